@@ -284,14 +284,17 @@ per echo and c(r) = -Ka(r) / (2 PRF^2), Ka(r) = 2 V^2 / (lambda R(r)). All
 three are held in units of 2^-48 cycles in 48-bit registers. The generator
 runs at a stride of two echoes per clock:
 
-- F_0 = 2 f + c (4 m_0 + 4), P_0 = f m_0 + c m_0^2, where m_0 is the first
+- G_0 = f + c (2 m_0 + 2) and P_0 = f m_0 + c m_0^2, where m_0 is the first
   echo offset of the column;
-- P_{k+1} = wrap(P_k + F_k, 48) and F_{k+1} = wrap(F_k + 8 c, 48);
+- P_{k+1} = wrap(P_k + 2 G_k, 48) and G_{k+1} = wrap(G_k + 4 c, 48);
 - phase of echo offset m_0 + 2k is P_k, and of m_0 + 2k + 1 it is
-  wrap(P_k + (F_k >>> 1) - c, 48).
+  wrap(P_k + G_k - c, 48).
 
-F_k is always even, so the halving is exact and the generator is exact
-integer arithmetic. Each phase is reduced to the 12-bit table index
+G_k is half the stride-two phase step. It is held instead of the step itself
+because the step is known only modulo 2^48, so halving it would lose its top
+bit and put half of the odd samples half a cycle off.
+
+Each phase is reduced to the 12-bit table index
 p = wrap(rnd(phase, 36), 12) and the sample is multiplied by
 (cos p, -sin p) from the quarter-wave table with cmul(., ., 17, 18). The
 derivation of c(r) from slant range is given in section "Deramp phase
