@@ -1,0 +1,61 @@
+# ============================================================================
+# Makefile : tarwhine-sar build, test and implementation targets
+# ============================================================================
+
+PYTHON   ?= /usr/bin/python3
+SEEDS    ?= 1 2 3 4
+TOP      ?= tw_top
+DEVICE   := --85k --package CABGA381 --speed 8
+
+export PYTHONPATH := $(CURDIR)
+export TMPDIR     := /tmp
+
+STAGE    := $(PYTHON) scripts/stage.py
+RTL      := rtl
+LPF      := constraints/tarwhine.lpf
+
+.PHONY: ci lint test synth pack pnr model scenes fullrate release clean
+
+# ---------------------------------------------------------------- continuous integration
+ci: lint test synth pack
+
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) \
+	  -f $(RTL)/files.f -f tb/primitives/files.f
+
+test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+
+# ---------------------------------------------------------------- synthesis and packing
+build/synth/$(TOP).json:
+	@mkdir -p build/synth
+	$(STAGE) synth -i $(RTL) flow/synth.ys -o $@ build/synth/utilization.txt -- \
+	  sh -c 'yosys -q -l build/synth/yosys.log -s flow/synth.ys'
+
+synth: build/synth/$(TOP).json
+	$(PYTHON) scripts/utilization.py build/synth/utilization.txt
+
+pack: synth
+	@mkdir -p build/pack
+	nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json --lpf $(LPF) \
+	  --pack-only --log build/pack/nextpnr.log
+
+# ---------------------------------------------------------------- place and route, outside CI
+pnr: synth
+	$(PYTHON) scripts/pnr.py --seeds $(SEEDS)
+
+# ---------------------------------------------------------------- protocol models, outside CI
+model:
+	$(MAKE) -C formal all
+
+# ---------------------------------------------------------------- full-size runs, outside CI
+scenes:
+	$(PYTHON) -m model.acceptance --all
+
+fullrate:
+	$(MAKE) -C tb/fullrate run
+
+release: ci model scenes fullrate pnr
+
+clean:
+	rm -rf build/synth build/pack build/pnr build/stamps

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# ============================================================================
+# pnr.py : place and route on several seeds side by side
+# ============================================================================
+"""Place and route the synthesized design with nextpnr-ecp5, one process per
+seed, and summarize utilization and the achieved frequency of every clock.
+
+Seed 1 is the committed seed. A run passes when every constrained clock meets
+its target on the committed seed and on at least one other seed. Any missing
+report, crash or unparsed report fails the run.
+"""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+COMMITTED_SEED = 1
+
+
+def run_seed(seed, options):
+    folder = os.path.join(options.build, f"seed_{seed}")
+    os.makedirs(folder, exist_ok=True)
+    command = ["nextpnr-ecp5", *DEVICE,
+               "--json", options.json,
+               "--lpf", options.lpf,
+               "--placer", "static",
+               "--seed", str(seed),
+               "--report", os.path.join(folder, "report.json"),
+               "--detailed-timing-report",
+               "--textcfg", os.path.join(folder, "tw_top.config"),
+               "--log", os.path.join(folder, "nextpnr.log")]
+    if seed == COMMITTED_SEED:
+        command += ["--placed-svg", os.path.join(folder, "placed.svg")]
+    log = open(os.path.join(folder, "stdout.txt"), "w")
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+
+
+def summarize(seed, options):
+    folder = os.path.join(options.build, f"seed_{seed}")
+    path = os.path.join(folder, "report.json")
+    if not os.path.exists(path):
+        return None, f"seed {seed}: no report (see {folder}/nextpnr.log)"
+    with open(path) as handle:
+        report = json.load(handle)
+    if "fmax" not in report or "utilization" not in report:
+        return None, f"seed {seed}: report lacks fmax or utilization"
+    return report, None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2, 3, 4])
+    parser.add_argument("--json", default="build/synth/tw_top.json")
+    parser.add_argument("--lpf", default="constraints/tarwhine.lpf")
+    parser.add_argument("--build", default="build/pnr")
+    options = parser.parse_args()
+
+    start = time.time()
+    processes = {seed: run_seed(seed, options) for seed in options.seeds}
+    codes = {seed: process.wait() for seed, process in processes.items()}
+    minutes = (time.time() - start) / 60.0
+
+    failures = []
+    met = {}
+    lines = [f"place and route, {len(options.seeds)} seeds, {minutes:.1f} min wall", ""]
+    utilization_done = False
+    for seed in options.seeds:
+        report, error = summarize(seed, options)
+        if error:
+            failures.append(error)
+            continue
+        if codes[seed] != 0:
+            failures.append(f"seed {seed}: nextpnr exit code {codes[seed]}")
+        if not utilization_done:
+            lines.append(f"{'resource':<16} {'used':>8} {'available':>10}")
+            for cell, entry in sorted(report["utilization"].items()):
+                if entry.get("used", 0):
+                    lines.append(f"{cell:<16} {entry['used']:>8} {entry['available']:>10}")
+            lines.append("")
+            lines.append(f"{'seed':>4}  {'clock':<40} {'achieved':>9} {'target':>9}  met")
+            utilization_done = True
+        all_met = True
+        for clock, entry in sorted(report["fmax"].items()):
+            achieved = entry["achieved"]
+            target = entry["constraint"]
+            ok = achieved >= target
+            all_met &= ok
+            lines.append(f"{seed:>4}  {clock:<40} {achieved:>9.2f} {target:>9.2f}  {'yes' if ok else 'NO'}")
+        met[seed] = all_met and codes[seed] == 0
+
+    lines.append("")
+    for failure in failures:
+        lines.append("FAIL " + failure)
+    committed = met.get(COMMITTED_SEED, False)
+    others = any(ok for seed, ok in met.items() if seed != COMMITTED_SEED)
+    verdict = committed and others and not failures
+    lines.append(f"committed seed met: {committed}; another seed met: {others}")
+    lines.append("timing closed" if verdict else "timing NOT closed")
+    text = "\n".join(lines)
+    print(text)
+    with open(os.path.join(options.build, "summary.txt"), "w") as handle:
+        handle.write(text + "\n")
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
