@@ -164,9 +164,10 @@ Range walk
    target d(n) bins toward range bin 0.
 
    The output image's range coordinate is the slant range at echo n_ref.
-   Every burst's bins are written to the mosaic D_b columns to the right of
-   their compressed position, so looks from all bursts of a target land on
-   one column and no per-line range shift is needed.
+   After the rotation a target sits at bin r_T + D_b for every echo of the
+   burst, where r_T is its bin at echo n_ref. Bin r of the burst is therefore
+   written to output column r - D_b, so looks from all bursts of a target land
+   on one column and no per-line range shift is needed.
 
 Quarter-wave sine table
    One table format serves the compressor and the deramp. The table holds
