@@ -1,0 +1,330 @@
+.. ============================================================================
+.. registers.rst : host-visible register map
+.. ============================================================================
+
+Register map
+============
+
+The host reaches every register over the register bus of section "Unit
+boundaries". Addresses are 24-bit word addresses and every register is 32 bits
+wide. A write to an unmapped address, a write to a read-only register and a
+refused write complete with ``register_error`` asserted and change nothing. A
+read of an unmapped address returns zero with ``register_error`` asserted.
+Fields not listed read as zero and ignore the written value.
+
+The regions of the map are listed below.
+
+.. list-table:: Address regions
+   :header-rows: 1
+
+   * - Base
+     - Words
+     - Region
+   * - 0x000000
+     - 256
+     - control, status and counters
+   * - 0x000100
+     - 80
+     - geometry staging set and commit
+   * - 0x000200
+     - 80
+     - active geometry, read only
+   * - 0x000300
+     - 32
+     - output grid, staging, commit and active copy
+   * - 0x001000
+     - 4,096
+     - replica spectrum of chain A (H polarization)
+   * - 0x002000
+     - 4,096
+     - replica spectrum of chain B (V polarization)
+   * - 0x003000
+     - 1,024
+     - azimuth weighting, 256 words per subswath
+   * - 0x004000
+     - 4,096
+     - flash controller, defined with that unit
+
+Access types are R (read only), RW (read and write), W1P (writing 1 pulses an
+action, the bit reads 1 while the action is in progress), W1C (sticky, writing
+1 clears) and W (write only, reads as zero).
+
+Control and status
+------------------
+
+The control and status registers are listed below. Chain A is the H
+polarization on link A and chain B is the V polarization on link B.
+
+.. list-table:: Control and status registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Description
+   * - 0x000000
+     - IDENT
+     - R
+     - 31:0
+     - 0x5457_0001
+   * - 0x000001
+     - CHAIN_ENABLE
+     - RW
+     - 1:0
+     - bit 0 chain A, bit 1 chain B; reset value 0
+   * - 0x000002
+     - SOFT_RESET
+     - W1P
+     - 5:0
+     - bit 0 link A, 1 link B, 2 chain A, 3 chain B, 4 SRAM A, 5 SRAM B
+   * - 0x000003
+     - STATUS
+     - R
+     - 9:0
+     - bit 0 link A trained, 1 link B trained, 2 chain A running, 3 chain B
+       running, 4 SRAM A ready, 5 SRAM B ready, 8 geometry active, 9 grid
+       active
+   * - 0x000004
+     - ERROR
+     - W1C
+     - 7:0
+     - bit 0 geometry commit refused, 1 grid commit refused, 2 write refused
+       while a chain is enabled, 3 unmapped access, 4 link A lost, 5 link B
+       lost, 6 ring overflow A, 7 ring overflow B
+   * - 0x000005
+     - GEOMETRY_VERSION
+     - R
+     - 7:0
+     - version of the active geometry set
+   * - 0x000006
+     - ENVELOPE
+     - R
+     - 10:0
+     - reasons of the last refused commit: bits 3:0 mosaic rate of subswath
+       0 to 3, bits 7:4 line slots of subswath 0 to 3, bit 8 burst length,
+       bit 9 empty line window, bit 10 zero PRF, cycle or pitch
+   * - 0x000010
+     - DETECT_SHIFT_A
+     - RW
+     - 3:0
+     - detection shift s_det of chain A
+   * - 0x000011
+     - DETECT_SHIFT_B
+     - RW
+     - 3:0
+     - detection shift s_det of chain B
+   * - 0x000012
+     - OUTPUT_OFFSET_A
+     - RW
+     - 7:0
+     - line-out offset o_out of chain A
+   * - 0x000013
+     - OUTPUT_OFFSET_B
+     - RW
+     - 7:0
+     - line-out offset o_out of chain B
+
+CHAIN_ENABLE bit s can be set only while a geometry set and a grid are
+active, otherwise the write is refused. A software reset of a domain follows
+the reset rules of section "Resets and faults". The Ethernet domains have no
+software reset, because the host would lose the path that releases it.
+
+Counters
+--------
+
+Every counter is 32 bits, counts modulo 2^32 and is cleared by the reset of
+its chain. The counters are listed below.
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - Address (A, B)
+     - Name
+     - Counts
+   * - 0x000020, 0x000021
+     - ECHOES
+     - echoes committed to the range compressor
+   * - 0x000022, 0x000023
+     - CRC_FAILS
+     - frames that failed their CRC
+   * - 0x000024, 0x000025
+     - BURSTS
+     - bursts focused
+   * - 0x000026, 0x000027
+     - MISSING
+     - bursts declared missing
+   * - 0x000028, 0x000029
+     - LINES
+     - image lines sent
+   * - 0x00002A, 0x00002B
+     - SRAM_ACCESSES
+     - SRAM accesses of every queue
+   * - 0x00002C, 0x00002D
+     - MOSAIC_ACCESSES
+     - SRAM accesses of the mosaic queue, readout included
+   * - 0x00002E, 0x00002F
+     - RING_PEAK
+     - largest number of echo ring rows in use (not cleared on read)
+
+Geometry
+--------
+
+The geometry of subswath s is staged at 0x000100 + 16 s. Every word below is
+written to the staging set and takes effect only at the next accepted commit.
+The units are those of section "Number formats and arithmetic" and section
+"Azimuth focuser".
+
+.. list-table:: Geometry words of one subswath
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+     - Description
+   * - 0x0
+     - ECHOES
+     - 8:0
+     - burst length N, 64 to 256
+   * - 0x1
+     - BURST_OFFSET
+     - 31:0
+     - first echo of the burst within the cycle
+   * - 0x2
+     - WALK
+     - 31:0
+     - w, signed, 2^-28 bins per echo
+   * - 0x3
+     - REFERENCE_ECHO
+     - 31:0
+     - n_ref
+   * - 0x4
+     - CENTROID_LOW
+     - 31:0
+     - host centroid f, bits 31:0, 2^-48 cycles per echo
+   * - 0x5
+     - CENTROID_HIGH
+     - 15:0
+     - host centroid f, bits 47:32
+   * - 0x6
+     - RATE
+     - 31:0
+     - K of the deramp phase generator
+   * - 0x7
+     - NEAR_RANGE
+     - 31:0
+     - R0 of the deramp phase generator
+   * - 0x8
+     - BIN_SPACING
+     - 31:0
+     - dR of the deramp phase generator
+   * - 0x9
+     - WINDOW_LOW
+     - 31:0
+     - A_lo, signed, 2^-16 echoes
+   * - 0xA
+     - WINDOW_HIGH
+     - 31:0
+     - A_hi, signed, 2^-16 echoes
+
+Offsets 0xB to 0xF of every subswath are unmapped. The words shared by all
+subswaths are listed below.
+
+.. list-table:: Shared geometry words
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Description
+   * - 0x000140
+     - PRF
+     - RW
+     - 15:0
+     - pulse repetition frequency in Hz, rounded up
+   * - 0x000141
+     - CYCLE
+     - RW
+     - 31:0
+     - C, echoes between two bursts of one subswath
+   * - 0x000142
+     - SCHEDULE_ORIGIN
+     - RW
+     - 31:0
+     - echo number at which cycle 0 starts
+   * - 0x00014F
+     - GEOMETRY_COMMIT
+     - W
+     - 7:0
+     - copies the staging set to the active set with this version
+
+The burst of subswath s in cycle k starts at echo number
+SCHEDULE_ORIGIN + k C + BURST_OFFSET(s). A commit runs the envelope check of
+section "Grid envelope" on the staged geometry and the active grid. A refused
+commit sets ERROR bit 0 and ENVELOPE, completes with ``register_error`` and
+leaves the active set unchanged. The first commit after reset is accepted
+without the check when no grid is active yet. The active set is latched into
+the descriptor of the next burst that starts. The active set can be read back
+at 0x000200 with the same offsets.
+
+Output grid
+-----------
+
+The grid words are listed below. They are staged like the geometry.
+
+.. list-table:: Grid words
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Description
+   * - 0x000300
+     - GRID_ORIGIN_LOW
+     - RW
+     - 31:0
+     - T_0 bits 31:0, 2^-16 echoes
+   * - 0x000301
+     - GRID_ORIGIN_HIGH
+     - RW
+     - 15:0
+     - T_0 bits 47:32
+   * - 0x000302
+     - GRID_PITCH
+     - RW
+     - 31:0
+     - P, 2^-16 echoes, nonzero
+   * - 0x00030F
+     - GRID_COMMIT
+     - W
+     - 0
+     - copies the staged grid to the active grid
+   * - 0x000310 to 0x000312
+     - GRID_ACTIVE
+     - R
+     - as above
+     - active T_0 and P
+
+A grid commit is refused while either chain is enabled, and when the envelope
+check fails against the active geometry. A refused grid commit sets ERROR bit 1
+(bit 2 as well when a chain is enabled) and leaves the active grid unchanged.
+The active geometry and the active grid therefore always pass the check
+together.
+
+Replica spectra
+---------------
+
+Word k of a replica region holds H[k] of section "Spectrum multiply" in
+natural bin order, with I in bits 31:16 and Q in bits 15:0 (1.15 format). A
+replica can be written only while its chain is disabled, otherwise the write
+is refused and sets ERROR bit 2. Replica words can be read back at any time.
+
+Azimuth weighting
+-----------------
+
+Word 0x003000 + 256 s + n holds a[n] of subswath s in bits 17:0, unsigned,
+at most 131,071. Entries at n of N and above are not used. The weighting can
+be written only while both chains are disabled. The default weighting is the
+Hann weighting of section "Azimuth weighting".

@@ -1,0 +1,150 @@
+# ============================================================================
+# test_model_chain.py : whole chain and the committed case files
+# ============================================================================
+
+import filecmp
+import os
+from dataclasses import replace
+
+import numpy as np
+import pytest
+
+from model import chain, geometry as geo
+from model.mosaic import unpack_header
+
+
+def _read_lines(path):
+    lines = []
+    with open(path) as stream:
+        for text in stream:
+            header, pixels = text.split()
+            lines.append((unpack_header(int(header, 16)), np.frombuffer(bytes.fromhex(pixels), np.uint8)))
+    return lines
+
+
+@pytest.fixture(scope="module")
+def cases(tmp_path_factory):
+    folders = {}
+    for name in chain.CASES:
+        folders[name] = str(tmp_path_factory.mktemp(name))
+        chain.write_case(name, folders[name])
+    return folders
+
+
+@pytest.fixture(scope="module")
+def regenerated(cases):
+    return cases["short"]
+
+
+@pytest.mark.parametrize("name", sorted(chain.CASES))
+def test_case_files_are_current(cases, name):
+    committed = os.path.join(chain.CASE_FOLDER, name)
+    names = sorted(os.listdir(cases[name]))
+    assert names == sorted(os.listdir(committed))
+    for file in names:
+        assert filecmp.cmp(os.path.join(cases[name], file), os.path.join(committed, file), shallow=False), file
+
+
+def test_targets_focus_at_their_place(regenerated):
+    spec = chain.short_case()
+    grid = spec["grid"]
+    for polarization, suffix in enumerate("ab"):
+        lines = _read_lines(os.path.join(regenerated, "lines_%s.txt" % suffix))
+        for target in spec["scenes"][polarization].targets:
+            rows = [(h["line"], p) for h, p in lines if h["subswath"] == target.subswath]
+            image = np.array([p for _, p in rows], dtype=np.int64)
+            expected_line = (target.zero_doppler * geo.TIME_ONE - grid.origin) / grid.pitch
+            column = int(round(target.range_bin))
+            near = image[:, column - 3:column + 4]
+            row, offset = np.unravel_index(np.argmax(near), near.shape)
+            assert abs(rows[row][0] - expected_line) <= 1.0
+            assert abs(column - 3 + offset - target.range_bin) <= 1.0
+            assert near.max() > 120
+
+
+def test_line_headers(regenerated):
+    for polarization, suffix in enumerate("ab"):
+        lines = _read_lines(os.path.join(regenerated, "lines_%s.txt" % suffix))
+        for subswath in range(4):
+            numbers = [h["line"] for h, _ in lines if h["subswath"] == subswath]
+            assert numbers == list(range(numbers[0], numbers[0] + len(numbers)))
+        assert max(h["looks"] for h, _ in lines) == 2
+        assert all(h["polarization"] == polarization and h["missing"] == 0 for h, _ in lines)
+        replaced = [h for h, _ in lines if h["replaced"]]
+        if polarization == 0:
+            assert not replaced
+        else:
+            assert replaced and all(h["subswath"] == 2 and h["replaced"] == 1 for h in replaced)
+
+
+def test_centroid_latch():
+    spec = chain.short_case()
+    geometry = spec["geometry"]
+    scene = spec["scenes"][0]
+    echoes = chain.burst_echoes(scene, geometry, range(2))
+    result = chain.focus(geometry, spec["grid"], chain.replica_spectrum(scene), echoes)
+    host = [geometry.subswaths[s].centroid % 2 ** 48 for s in range(4)]
+    first = {s: use for s, burst, use in result.centroids if burst < 4}
+    second = {s: use for s, burst, use in result.centroids if burst >= 4}
+    for subswath in range(4):
+        assert np.all(first[subswath] == host[subswath])
+        assert not np.all(second[subswath] == host[subswath])
+
+
+
+def test_fault_case_headers(cases):
+    lines = _read_lines(os.path.join(cases["faults"], "lines_a.txt"))
+    by_subswath = {s: [h for h, _ in lines if h["subswath"] == s] for s in range(4)}
+
+    # CRC errors on the first and the last echo of a burst
+    assert {h["replaced"] for h in by_subswath[0]} == {0, 1}
+    assert {h["replaced"] for h in by_subswath[3]} == {0, 1}
+
+    # A skipped burst and the burst cut by the link loss count as missing
+    for subswath in (1, 2):
+        missing = [h for h in by_subswath[subswath] if h["missing"]]
+        assert missing and all(h["missing"] == 1 for h in missing)
+        assert any(h["looks"] == 0 for h in missing)
+    assert not any(h["missing"] for s in (0, 3) for h in by_subswath[s])
+
+    with open(os.path.join(cases["faults"], "case.txt")) as stream:
+        summary = dict(line.strip().split(" = ") for line in stream)
+    assert summary["link_loss_a"] != "none" and summary["link_loss_b"] == "none"
+
+
+def test_link_loss_resets_centroid():
+    spec = chain.short_case()
+    geometry = spec["geometry"]
+    scene = spec["scenes"][0]
+    echoes = chain.burst_echoes(scene, geometry, range(3), loss=(2, 1, 20, 2))
+    result = chain.focus(geometry, spec["grid"], chain.replica_spectrum(scene), echoes)
+    assert result.link_losses == 1
+    host = geometry.subswaths[0].centroid % 2 ** 48
+    uses = [(s, burst, use) for s, burst, use in result.centroids if s == 0]
+    assert np.all(uses[0][2] == host) and not np.all(uses[1][2] == host)
+    assert np.all(uses[2][2] == host)
+    assert (2, 6) not in [(d.subswath, d.burst_number) for d in result.descriptors]
+
+
+def test_geometry_commit_reaches_next_burst():
+    spec = chain.short_case()
+    geometry = spec["geometry"]
+    scene = spec["scenes"][0]
+    moved = replace(geometry, version=2, subswaths=[replace(sub, near_range=sub.near_range + (40 << 14))
+                                                    for sub in geometry.subswaths])
+    too_fast = replace(geometry, version=3, prf=14000)
+    echoes = chain.burst_echoes(scene, geometry, range(2))
+    echoes.insert(300, chain.GeometryCommit(too_fast))
+    echoes.insert(301, chain.GeometryCommit(moved))
+    result = chain.focus(geometry, spec["grid"], chain.replica_spectrum(scene), echoes)
+
+    # Echo 300 lies inside the burst of subswath 0 in cycle 1
+    versions = [(d.subswath, d.cycle_number, d.geometry_version) for d in result.descriptors]
+    assert versions[:5] == [(0, 0, 1), (1, 0, 1), (2, 0, 1), (3, 0, 1), (0, 1, 1)]
+    assert all(version == 2 for _, _, version in versions[5:])
+    assert result.refused_commits == 1
+    with pytest.raises(ValueError):
+        moved_window = replace(geometry, subswaths=[replace(geometry.subswaths[0], window_low=0)] +
+                               geometry.subswaths[1:])
+        chain.focus(geometry, spec["grid"], chain.replica_spectrum(scene),
+                    [chain.GeometryCommit(moved_window)])
