@@ -194,12 +194,14 @@ Twiddle factors
    (floor(65536 cos(2 pi m / M) + 0.5), floor(-65536 sin(2 pi m / M) + 0.5)),
    18-bit signed (2.16 format). The inverse transform uses the conjugate.
    Multiplication by a twiddle factor is cmul(x, W, 16, 18). Multiplication
-   by 1 and by -j (or +j in the inverse) is exact and needs no multiplier.
+   by 1 and by -j (or +j in the inverse) needs no multiplier. It is exact
+   except that a negated -2^17 saturates to 2^17 - 1, as every other 18-bit
+   result does.
 
 W8 factors
    Multiplication by exp(-j pi / 4) is
    (sat(rnd((xr + xi) 46341, 16), 18), sat(rnd((xi - xr) 46341, 16), 18)),
-   and by exp(-j 3 pi / 4) it is the same product followed by an exact
+   and by exp(-j 3 pi / 4) it is the same product followed by a
    multiplication by -j. The inverse transform uses the conjugates,
    exp(+j pi / 4) = (rnd((xr - xi) 46341, 16), rnd((xr + xi) 46341, 16)),
    saturated the same way.
