@@ -1,0 +1,366 @@
+.. ============================================================================
+.. range.rst : range compressor structure, timing and interface
+.. ============================================================================
+
+Range compressor
+================
+
+The range compressor (``tw_range_compressor``) turns each committed echo
+into 3,072 range bins. It zero-fills the echo to 4,096 points, runs a
+streaming forward transform, multiplies each bin by the replica spectrum and
+the range-walk rotation, runs a streaming inverse transform and keeps bins 0
+to 3,071. The arithmetic is that of the sections "Range compressor", "Range
+walk", "Quarter-wave sine table" and "Fast Fourier transform arithmetic".
+One sample enters per clock of the dp domain (90 MHz), so an echo occupies
+the pipeline input for 4,096 clocks.
+
+Structure
+---------
+
+Both transforms are single-path delay-feedback pipelines of twelve radix-2
+stages, grouped three by three as radix-2^3. The forward transform is
+decimation in frequency with natural-order input and bit-reversed output.
+The inverse transform is decimation in time with bit-reversed input and
+natural-order output, so the spectrum needs no reorder buffer. The units
+along the data path are listed below.
+
+.. list-table:: Data path units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Framer
+     - ``tw_range_compressor``
+     - sign-extends samples to 18 bits, appends 512 zeros
+   * - Forward transform
+     - ``tw_range_fft``
+     - 12 stages, 4,096 points, bit-reversed output
+   * - Spectrum products
+     - ``tw_range_spectrum``
+     - replica multiply, then range-walk rotation
+   * - Inverse transform
+     - ``tw_range_fft``
+     - 12 stages, conjugate twiddles, natural output
+   * - Range gate and queue
+     - ``tw_range_compressor``
+     - keeps bins 0 to 3,071, four-entry output queue
+   * - Walk offset
+     - ``tw_range_walk``
+     - d(n) modulo 2^40 by serial shift and add
+
+Each transform stage (``tw_range_stage``) holds a delay of D samples. The
+first D samples of a block of 2D are stored, the butterfly runs on the second
+D, its sums leave at once and its differences are stored. The stored
+differences then leave without waiting for the next block, so a frame drains
+even when no further echo follows. A new first-half sample is written only
+into a slot whose difference has already left. A stage with D of 4 or more
+keeps its delay in memory with a registered read and writes two clocks after
+the read, and a slot is read again no sooner than D clocks after its write,
+so no read meets a pending write. Stages with D of 1 and 2 read their delay
+without a register and run the butterfly in the same clock.
+The stage parameters are given below, listed from the transform input.
+
+.. list-table:: Transform stages
+   :header-rows: 1
+
+   * - Stage
+     - Forward D
+     - Inverse D
+     - Forward factor, after the stage
+     - Inverse factor, before the stage
+   * - 1, 4, 7, 10
+     - 2048, 256, 32, 4
+     - 1, 8, 64, 512
+     - 1, W8, -j, W8^3 by pair position
+     - none
+   * - 2, 5, 8, 11
+     - 1024, 128, 16, 2
+     - 2, 16, 128, 1024
+     - 1, -j
+     - 1, +j
+   * - 3, 6, 9, 12
+     - 512, 64, 8, 1
+     - 4, 32, 256, 2048
+     - none
+     - conjugates of 1, W8, -j, W8^3
+
+Scaled stages are 2, 4, 6, 8, 10 and 12 in both transforms. The general
+twiddle (``tw_range_twiddle``) follows forward stages 3, 6 and 9 with 4,096,
+512 and 64 points, and precedes inverse stages 4, 7 and 10 with 64, 512 and
+4,096 points. Its exponent a c is accumulated, a step of c = bitrev(u) per
+sample within sub-block u. The twiddle is read from the first quadrant of
+the 4,096-entry image and turned by exact quarter turns, which reproduces
+every entry of the image.
+
+The W8 factor (``tw_range_rotate``) multiplies by 46,341 as
+5 (257 s) + 4,096 (11 s) with four fabric adders, then rounds and
+saturates. The quarter turns saturate -(-2^17) to 2^17 - 1.
+
+Range-walk rotation
+-------------------
+
+The spectrum leaves the forward transform in bit-reversed order, j = 0 to
+4,095 for bin k = bitrev(j). The rotation phase k d(n) is carried by two
+accumulators instead of a multiplier. When j steps to j + 1 with t trailing
+ones, k grows by 3 2^(11 - t) - 4,096, so one accumulator adds 3 d 2^(11 - t)
+and the other adds 4,096 d. Their difference, less 4,096 d when k is 2,048
+or above, is k_s d modulo 2^40. The second accumulator starts at -2^27, so
+bits 39 to 28 of the difference are the table index p directly.
+
+The walk unit computes d(n) = w (n - n_ref) - D_b 2^28 modulo 2^40 from the
+descriptor fields ``walk``, ``reference_echo`` and ``walk_columns`` and the
+header's echo number, and finishes within 45 clocks of the first sample. The
+offset waits in a four-entry frame table until the frame's spectrum starts,
+at least 2,048 clocks later. The table entry also holds the echo index and
+burst tag for the range gate.
+
+Pipeline control
+----------------
+
+Every data path register moves on one signal, ``advance``, which is
+registered from the fill of the four-entry output queue. It is low only when
+the queue holds three or more bins, so ``bin_ready`` never reaches the
+pipeline combinationally. Two copies of ``advance`` are kept, one for the
+framer and forward transform and one for the spectrum products and inverse
+transform. The second copy resets high so that synthesis does not merge
+them, and the two agree from the first clock after reset.
+
+A chain reset empties the pipeline and the frame table, and frames in flight
+are lost. It leaves the replica memory unchanged. While ``reset`` is high
+``echo_ready`` and ``bin_valid`` are low and replica writes are refused.
+
+Interface
+---------
+
+The ports are listed below. The echo and range bin streams follow section
+"Unit boundaries". All ports are in the dp domain.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - clock, reset
+     - 1, 1
+     - in
+     - dp clock, chain reset (synchronous release)
+   * - enable
+     - 1
+     - in
+     - chain enabled; a new echo is accepted only while high
+   * - echo_valid, echo_ready
+     - 1, 1
+     - in, out
+     - echo stream handshake
+   * - echo_data, echo_first, echo_last, echo_header
+     - 32, 1, 1, 64
+     - in
+     - echo stream
+   * - echo_descriptor, echo_burst_tag
+     - 187, 4
+     - in
+     - burst descriptor and ring slot, valid with echo_first
+   * - replica_write
+     - 1
+     - in
+     - one-cycle write of one replica word
+   * - replica_address, replica_data
+     - 12, 32
+     - in
+     - natural bin k, I in bits 31:16 and Q in bits 15:0
+   * - replica_refused
+     - 1
+     - out
+     - the write in this cycle was dropped
+   * - bin_valid, bin_ready
+     - 1, 1
+     - out, in
+     - range bin stream handshake
+   * - bin_data, bin_index, bin_echo_index, bin_burst_tag, bin_last
+     - 36, 12, 9, 4, 1
+     - out
+     - range bin stream
+   * - busy
+     - 1
+     - out
+     - an echo is being taken or a frame is in flight
+   * - echo_error
+     - 1
+     - out
+     - one-cycle pulse on a framing error of the echo stream
+
+An echo starts with the transfer that carries ``echo_first``, and its
+header, descriptor and burst tag are sampled on that transfer only. The
+compressor then takes samples 1 to 3,583 at up to one per clock and inserts
+the 512 zeros itself. ``echo_ready`` stays low during the zeros, while four
+frames are in flight and while ``enable`` is low between echoes. A transfer
+without ``echo_first`` outside an echo is dropped. That transfer, an
+``echo_first`` inside an echo, and an ``echo_last`` that does not fall on
+sample 3,583 each raise ``echo_error``. An echo that has started is always
+completed, even if ``enable`` falls.
+
+The replica is written in natural bin order and stored at address bitrev(k),
+so it is read in the order of the forward transform's output. A write is
+taken only while ``reset``, ``enable`` and ``busy`` are all low. Otherwise it is
+dropped and ``replica_refused`` is asserted in the same cycle, which the
+register block returns as ``register_error``.
+
+Bins leave in natural order, 0 to 3,071, and carry the echo index from
+header word 1 and the burst tag given with the echo. Bins 3,072 to 4,095 of
+the inverse transform are discarded without waiting for ``bin_ready``.
+
+Latency and rate
+----------------
+
+The figures below are from the Verilator testbench with ``bin_ready`` held
+high and no input gaps.
+
+.. list-table:: Latency and rate
+   :header-rows: 1
+
+   * - Quantity
+     - Clocks
+     - At 90 MHz
+   * - Echo period at full rate
+     - 4,096
+     - 45.5 us (21.97 k echoes/s)
+   * - First sample in to bin 0 out
+     - 8,355
+     - 92.8 us
+   * - First sample in to bin 3,071 out, single echo
+     - 11,426
+     - 127.0 us
+   * - Four echoes back to back, enable to busy low
+     - 24,740
+     - 274.9 us
+
+At the specification's PRF of 14 kHz the echo period is 6,428 clocks, so the
+compressor is busy for 64 % of the time.
+
+Memory and resources
+--------------------
+
+The compressor timed alone on the LFE5U-85F, speed grade 8, uses the
+resources below. The run is recorded in runs/range_ooc.md.
+
+.. list-table:: Resources, out of context
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Budget
+   * - LUT4 (logic, carry and distributed RAM)
+     - 16,007
+     - 10,000
+   * - Flip-flops
+     - 12,515
+     -
+   * - DP16KD
+     - 33
+     - 32
+   * - MULT18X18D
+     - 32
+     - 30
+   * - Fmax, seeds 1 and 2
+     - 126.3 MHz, 137.0 MHz
+     - 120 MHz
+
+The LUT count and the block count are above the specification's budget. The
+block memory use is given below.
+
+.. list-table:: Block RAM (DP16KD)
+   :header-rows: 1
+
+   * - Use
+     - Size
+     - Blocks
+   * - Delay lines D = 2,048, both transforms
+     - 2,048 x 36
+     - 8
+   * - Delay lines D = 1,024
+     - 1,024 x 36
+     - 4
+   * - Delay lines D = 512, 256, 128, 64
+     - up to 512 x 36
+     - 8
+   * - Replica spectrum
+     - 4,096 x 32
+     - 8
+   * - Twiddle quadrant, 4,096 and 512-point units, both transforms
+     - 1,024 x 36, two read ports
+     - 4
+   * - Quarter-wave sine table, sine and cosine ports
+     - 1,024 x 18
+     - 1
+
+The delays of 32 samples and less are in distributed RAM or registers. The 64-point twiddle unit reads 16 entries and is
+built from logic. Synthesis places 32 MULT18X18D: four per general twiddle
+(six units) and four for each of the two spectrum products.
+
+Contract notes
+--------------
+
+The echo stream of section "Unit boundaries" carries no descriptor. The
+compressor therefore takes ``echo_descriptor`` and ``echo_burst_tag`` beside
+the stream, valid with ``echo_first``, from the burst timing unit.
+
+The difference n - n_ref is taken as a signed 32-bit value, because echo
+numbers count modulo 2^32. Only d(n) modulo 2^40 reaches the rotation, so
+the walk unit forms it at 40 bits.
+
+Section "Fast Fourier transform arithmetic" calls a multiplication by -j or
++j exact, but -(-2^17) does not fit 18 bits. The compressor saturates it to
+2^17 - 1, as does the model, in line with the 18-bit stage data.
+
+The replica write port (``replica_write``, ``replica_address``,
+``replica_data``, ``replica_refused``) is not defined by section "Unit
+boundaries". The register block is expected to drive it from its address
+decode and to return a refused write as ``register_error``.
+
+Verification
+------------
+
+``tests/test_range.py`` writes stimulus and the output of
+``model.range_compress.compress_echo`` into build/range/ and runs the
+Verilator testbench ``tb/range/tw_range_tb.sv``. The testbench writes the
+replica, checks that a write while enabled is refused, drives echoes with
+random gaps and pauses, stalls ``bin_ready`` at random and stops at the first
+bin that differs from the model, naming the echo and bin. The five cases are
+listed below.
+
+.. list-table:: Test cases
+   :header-rows: 1
+
+   * - Case
+     - Echoes
+     - Replica
+     - Stall, gap
+   * - Mixed
+     - tone, chirps, random, walks of 0, slow, negative, wrapped and random d(n)
+     - chirp
+     - 30 %, 20 %
+   * - Heavy stalls
+     - random, chirp, small random
+     - random
+     - 70 %, 50 %
+   * - Back to back
+     - four, no pause, rate checked
+     - chirp
+     - 0 %, 0 %
+   * - Saturation corners
+     - full-scale blocks and signs that saturate the quarter turns
+     - flat
+     - 10 %, 5 %
+   * - Chain reset
+     - five, reset at sample 1,000 of echo 2, which is then sent again
+     - chirp
+     - 20 %, 10 %
+
+Each memory stage carries a simulation assertion that stops the run when a
+slot is read while a write to it is still in flight, which is the condition
+that lets the delay memories omit collision logic. Register contents are
+randomized at start. The tests do not cover a long run at the full echo rate
+or a replica rewrite between echoes.

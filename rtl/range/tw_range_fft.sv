@@ -1,0 +1,174 @@
+// ============================================================================
+// tw_range_fft.sv : 4,096-point radix-2^3 delay-feedback transform
+// ============================================================================
+
+module tw_range_fft #(
+  parameter bit    INVERSE = 1'b0,
+  parameter string TABLE   = "rtl/tables/twiddle_4096.hex"
+) (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        advance,
+
+  input  logic        in_valid,
+  input  logic [35:0] in_data,
+
+  output logic        out_valid,
+  output logic [35:0] out_data
+);
+
+  localparam int STAGES = 12;
+
+  // Forward: stage, small factor, then the general twiddle after a group.
+  // Inverse: general twiddle before a group, small factor, then the stage.
+  logic        link_valid [STAGES+1];
+  logic [35:0] link_data  [STAGES+1];
+
+  // twiddle units by size: 0 for 4,096 points, 1 for 512, 2 for 64
+  logic [9:0]  table_address [3];
+  logic [35:0] table_data    [3];
+  // second port of the narrow table is left open
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] spare_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign link_valid[0] = in_valid;
+  assign link_data[0]  = in_data;
+  assign out_valid     = link_valid[STAGES];
+  assign out_data      = link_data[STAGES];
+
+  genvar index;
+  generate
+    for (index = 0; index < STAGES; index++) begin : g_stage
+      localparam int  DEPTH   = INVERSE ? (1 << index) : (2048 >> index);
+      localparam int  STEPS   = INVERSE ? (index % 3) + 1 : 3 - (index % 3);
+      localparam bit  SCALED  = (index % 2) == 1;
+      localparam int  GROUP   = index / 3;
+      localparam bit  TWIDDLE = INVERSE ? (index % 3 == 0 && GROUP > 0)
+                                        : (index % 3 == 2 && GROUP < 3);
+      localparam int  POINTS  = 8 * DEPTH;
+      localparam int  UNIT    = (POINTS == 4096) ? 0 : (POINTS == 512) ? 1 : 2;
+
+      logic        stage_in_valid,  stage_out_valid;
+      logic [35:0] stage_in_data,   stage_out_data;
+      logic        factor_in_valid, factor_out_valid;
+      logic [35:0] factor_in_data,  factor_out_data;
+      logic        twiddle_in_valid, twiddle_out_valid;
+      logic [35:0] twiddle_in_data,  twiddle_out_data;
+
+      // ----------------------------------------------------------------------
+      // Order of the three units in this slot
+      // ----------------------------------------------------------------------
+      if (INVERSE) begin : g_order
+        assign twiddle_in_valid = link_valid[index];
+        assign twiddle_in_data  = link_data[index];
+        assign factor_in_valid  = twiddle_out_valid;
+        assign factor_in_data   = twiddle_out_data;
+        assign stage_in_valid   = factor_out_valid;
+        assign stage_in_data    = factor_out_data;
+        assign link_valid[index+1] = stage_out_valid;
+        assign link_data[index+1]  = stage_out_data;
+      end else begin : g_order
+        assign stage_in_valid   = link_valid[index];
+        assign stage_in_data    = link_data[index];
+        assign factor_in_valid  = stage_out_valid;
+        assign factor_in_data   = stage_out_data;
+        assign twiddle_in_valid = factor_out_valid;
+        assign twiddle_in_data  = factor_out_data;
+        assign link_valid[index+1] = twiddle_out_valid;
+        assign link_data[index+1]  = twiddle_out_data;
+      end
+
+      // ----------------------------------------------------------------------
+      // Butterfly stage
+      // ----------------------------------------------------------------------
+      tw_range_stage #(
+        .DEPTH  (DEPTH),
+        .SCALED (SCALED)
+      ) stage (
+        .clock     (clock),
+        .reset     (reset),
+        .advance   (advance),
+        .in_valid  (stage_in_valid),
+        .in_data   (stage_in_data),
+        .out_valid (stage_out_valid),
+        .out_data  (stage_out_data)
+      );
+
+      // ----------------------------------------------------------------------
+      // W8 or quarter-turn factors
+      // ----------------------------------------------------------------------
+      if (STEPS > 1) begin : g_factor
+        tw_range_rotate #(
+          .DEPTH   (DEPTH),
+          .STEPS   (STEPS),
+          .INVERSE (INVERSE)
+        ) factor (
+          .clock     (clock),
+          .reset     (reset),
+          .advance   (advance),
+          .in_valid  (factor_in_valid),
+          .in_data   (factor_in_data),
+          .out_valid (factor_out_valid),
+          .out_data  (factor_out_data)
+        );
+      end else begin : g_no_factor
+        assign factor_out_valid = factor_in_valid;
+        assign factor_out_data  = factor_in_data;
+      end
+
+      // ----------------------------------------------------------------------
+      // General twiddle
+      // ----------------------------------------------------------------------
+      if (TWIDDLE) begin : g_twiddle
+        tw_range_twiddle #(
+          .POINTS  (POINTS),
+          .INVERSE (INVERSE)
+        ) twiddle (
+          .clock         (clock),
+          .reset         (reset),
+          .advance       (advance),
+          .in_valid      (twiddle_in_valid),
+          .in_data       (twiddle_in_data),
+          .table_address (table_address[UNIT]),
+          .table_data    (table_data[UNIT]),
+          .out_valid     (twiddle_out_valid),
+          .out_data      (twiddle_out_data)
+        );
+      end else begin : g_no_twiddle
+        assign twiddle_out_valid = twiddle_in_valid;
+        assign twiddle_out_data  = twiddle_in_data;
+      end
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Twiddle tables
+  // --------------------------------------------------------------------------
+  // The 4,096 and 512-point units share one dual-port block. The 64-point
+  // unit reads only 16 entries, so its copy is built from logic.
+  tw_range_table #(
+    .FILE  (TABLE),
+    .LOGIC (1'b0)
+  ) wide_table (
+    .clock     (clock),
+    .advance   (advance),
+    .address_a (table_address[0]),
+    .address_b (table_address[1]),
+    .data_a    (table_data[0]),
+    .data_b    (table_data[1])
+  );
+
+  tw_range_table #(
+    .FILE  (TABLE),
+    .LOGIC (1'b1)
+  ) narrow_table (
+    .clock     (clock),
+    .advance   (advance),
+    .address_a (table_address[2]),
+    .address_b (10'd0),
+    .data_a    (table_data[2]),
+    .data_b    (spare_data)
+  );
+
+endmodule

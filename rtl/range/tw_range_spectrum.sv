@@ -1,0 +1,198 @@
+// ============================================================================
+// tw_range_spectrum.sv : replica multiply and range-walk rotation
+// ============================================================================
+
+module tw_range_spectrum #(
+  parameter string SINE = "rtl/tables/sine_quarter.hex"
+) (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        advance,
+
+  input  logic        replica_write,
+  input  logic [11:0] replica_address,
+  input  logic [31:0] replica_data,
+
+  input  logic        constants_valid,
+  input  logic [39:0] constants_tripled,
+  input  logic [27:0] constants_offset,
+  output logic        constants_taken,
+  output logic        constants_missing,
+
+  input  logic        in_valid,
+  input  logic [35:0] in_data,
+
+  output logic        out_valid,
+  output logic [35:0] out_data
+);
+
+  localparam int LATENCY = 8;
+
+  // ------------------------------------------------------------------------
+  // Spectrum position, bit-reversed bin order
+  // ------------------------------------------------------------------------
+  logic [11:0] position;
+  logic [3:0]  trailing, trailing_next;
+  logic [11:0] position_next;
+  logic        consume, frame_end;
+
+  assign consume       = advance && in_valid;
+  assign frame_end     = consume && &position;
+  assign position_next = position + 1'b1;
+
+  always_comb begin
+    trailing_next = 4'd12;
+    for (int bit_index = 11; bit_index >= 0; bit_index--)
+      if (!position_next[bit_index]) trailing_next = 4'(bit_index);
+  end
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      position <= '0;
+      trailing <= '0;
+    end else if (consume) begin
+      position <= position_next;
+      trailing <= trailing_next;
+    end
+
+  // ------------------------------------------------------------------------
+  // Walk constants of the frame
+  // ------------------------------------------------------------------------
+  // The next frame's constants are taken on the last bin of the current
+  // frame when they are ready, because its first bin may follow at once.
+  logic        loaded;
+  logic [39:0] tripled, shifted;
+
+  assign constants_taken = (frame_end || !loaded) && constants_valid;
+
+  always_ff @(posedge clock)
+    if (reset) loaded <= 1'b0;
+    else if (constants_taken) begin
+      loaded  <= 1'b1;
+      tripled <= constants_tripled;
+      shifted <= {constants_offset, 12'd0};
+    end else if (frame_end) loaded <= 1'b0;
+
+  assign constants_missing = consume && position == '0 && !loaded;
+
+  // ------------------------------------------------------------------------
+  // Rotation phase
+  // ------------------------------------------------------------------------
+  // Bin k = bitrev(j) grows by 3 d 2^(11 - t) - 4,096 d from one position
+  // to the next, t being the trailing ones of j. Two accumulators carry the
+  // two terms, and the second starts at -2^27 to fold in the rounding.
+  logic [39:0] phase_up, phase_down, phase_up_now, phase_down_now, step;
+  logic [39:0] theta_up, theta_down;
+  logic [11:0] phase_index;
+
+  assign phase_up_now   = (position == '0) ? 40'd0 : phase_up;
+  assign phase_down_now = (position == '0) ? -40'(1 << 27) : phase_down;
+  assign step           = tripled << (4'd11 - trailing);
+
+  always_ff @(posedge clock)
+    if (consume) begin
+      phase_up   <= phase_up_now + step;
+      phase_down <= phase_down_now + shifted;
+    end
+
+  always_ff @(posedge clock)
+    if (advance) begin
+      theta_up    <= phase_up_now;
+      theta_down  <= phase_down_now + (position[0] ? shifted : 40'd0);
+      phase_index <= 12'((theta_up - theta_down) >> 28);
+    end
+
+  // ------------------------------------------------------------------------
+  // Quarter-wave sine table, sine and cosine ports
+  // ------------------------------------------------------------------------
+  // Block reads are registered twice before any logic, here and for the
+  // replica, because the block clock-to-output delay is half the period.
+  logic [17:0] sine_table [1024];
+  initial $readmemh(SINE, sine_table);
+
+  logic [11:0] cosine_index;
+  logic [9:0]  sine_address, cosine_address;
+  logic [17:0] sine_raw, cosine_raw, sine_late, cosine_late;
+  logic        sine_negate, cosine_negate, sine_negate_late, cosine_negate_late;
+  logic [35:0] rotation;
+
+  assign cosine_index   = phase_index + 12'd1024;
+  assign sine_address   = phase_index[10] ? ~phase_index[9:0] : phase_index[9:0];
+  assign cosine_address = cosine_index[10] ? ~cosine_index[9:0] : cosine_index[9:0];
+
+  always_ff @(posedge clock)
+    if (advance) begin
+      sine_raw      <= sine_table[sine_address];
+      cosine_raw    <= sine_table[cosine_address];
+      sine_negate   <= phase_index[11];
+      cosine_negate <= cosine_index[11];
+
+      sine_late          <= sine_raw;
+      cosine_late        <= cosine_raw;
+      sine_negate_late   <= sine_negate;
+      cosine_negate_late <= cosine_negate;
+
+      rotation <= {cosine_negate_late ? -cosine_late : cosine_late,
+                   sine_negate_late   ? -sine_late   : sine_late};
+    end
+
+  // ------------------------------------------------------------------------
+  // Replica memory, held in bit-reversed bin order
+  // ------------------------------------------------------------------------
+  // written only while no frame is in flight, so reads never collide
+  (* no_rw_check *) logic [31:0] replica [4096];
+  logic [31:0] replica_read, replica_late;
+  logic [11:0] replica_slot;
+  logic [35:0] sample_early, sample_late;
+
+  always_comb
+    for (int bit_index = 0; bit_index < 12; bit_index++)
+      replica_slot[bit_index] = replica_address[11 - bit_index];
+
+  always_ff @(posedge clock)
+    if (replica_write) replica[replica_slot] <= replica_data;
+
+  always_ff @(posedge clock)
+    if (advance) begin
+      replica_read <= replica[position];
+      replica_late <= replica_read;
+      sample_early <= in_data;
+      sample_late  <= sample_early;
+    end
+
+  // ------------------------------------------------------------------------
+  // Replica and rotation products
+  // ------------------------------------------------------------------------
+  logic [35:0] matched;
+
+  tw_range_cmul #(
+    .SHIFT       (15),
+    .FACTOR_BITS (16)
+  ) replica_product (
+    .clock   (clock),
+    .advance (advance),
+    .sample  (sample_late),
+    .factor  (replica_late),
+    .product (matched)
+  );
+
+  tw_range_cmul #(
+    .SHIFT       (17),
+    .FACTOR_BITS (18)
+  ) walk_product (
+    .clock   (clock),
+    .advance (advance),
+    .sample  (matched),
+    .factor  (rotation),
+    .product (out_data)
+  );
+
+  logic [LATENCY-1:0] valid_pipe;
+
+  always_ff @(posedge clock)
+    if (reset)        valid_pipe <= '0;
+    else if (advance) valid_pipe <= LATENCY'({valid_pipe, in_valid});
+
+  assign out_valid = valid_pipe[LATENCY-1];
+
+endmodule
