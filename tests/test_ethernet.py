@@ -1,0 +1,62 @@
+# ============================================================================
+# test_ethernet.py : Ethernet block lint and self-checking testbench
+# ============================================================================
+
+import os
+import pathlib
+import re
+import subprocess
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "ethernet"
+
+RTL_FILES = ROOT / "rtl" / "ethernet" / "files.f"
+TB_FILES = ROOT / "tb" / "ethernet" / "files.f"
+
+
+def run(command, timeout):
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+
+
+def test_lint():
+    # The I/O cells are device primitives, so their simulation models stand in
+    result = run(["verilator", "--lint-only", "-Wall", "--timescale", "1ps/1ps",
+                  "--top-module", "tw_ethernet",
+                  "-f", str(RTL_FILES), "tb/primitives/DELAYF.v", "tb/primitives/IDDRX1F.v",
+                  "tb/primitives/ODDRX1F.v"], 300)
+    assert result.returncode == 0, result.stderr
+
+
+@pytest.fixture(scope="module")
+def simulation():
+    directory = BUILD / "sim"
+    directory.mkdir(parents=True, exist_ok=True)
+    build = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-TIMESCALEMOD",
+                 "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-ZERODLY",
+                 "--top-module", "tw_eth_tb", "-Mdir", str(directory), "-o", "tw_eth_tb",
+                 "-j", "2", "-f", str(RTL_FILES), "-f", str(TB_FILES)], 900)
+    assert build.returncode == 0, build.stderr[-4000:]
+    result = run([str(directory / "tw_eth_tb")], 900)
+    (directory / "output.txt").write_text(result.stdout)
+    return result
+
+
+def test_testbench_passes(simulation):
+    lines = simulation.stdout.splitlines()
+    failures = [line for line in lines if "FAIL" in line]
+    assert simulation.returncode == 0
+    assert not failures, "\n".join(failures[:20])
+    assert any(re.match(r"PASS\s+\d+ checks", line) for line in lines), simulation.stdout[-2000:]
+
+
+def test_testbench_exercised_everything(simulation):
+    text = simulation.stdout
+    complete = re.search(r"image lines complete (\d+), lost to resets (\d+)", text)
+    pressure = re.search(r"back-pressure cycles (\d+), cut frames at resets (\d+), "
+                         r"register requests (\d+)", text)
+    assert complete and pressure, text[-2000:]
+    assert int(complete.group(1)) >= 30
+    assert int(pressure.group(1)) > 0
+    assert int(pressure.group(3)) > 800
