@@ -1,0 +1,490 @@
+.. ============================================================================
+.. interface.rst : ports, protocols and registers seen from outside
+.. ============================================================================
+
+###################################
+tarwhine-sar external interface
+###################################
+
+.. sectnum::
+
+The processor meets the board at 170 pins in five groups and meets the host
+at one UDP port. The radar receiver drives two LVDS echo links and the board
+a 25 MHz reference clock, the design drives two NoBL SRAMs and a gigabit PHY,
+and the host configures the chains through registers and receives the image
+lines as UDP packets. This document gives what is seen at those pins and
+registers, including the outcome wherever two requests can meet on one
+address or resource. Formats that the specification already fixes are
+referred to by their section there, and the pin assignment is in
+doc/pinout.rst.
+
+Pins
+====
+
+The pin groups are listed below with the clock that times each group at the
+pins.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+   :widths: 18 34 18 30
+
+   * - Group
+     - Ports
+     - Standard
+     - Clock at the pins
+   * - Board
+     - reference_clock, reset_n, led[4:0], reconfigure_n
+     - LVCMOS25, reconfigure_n LVCMOS33 open drain
+     - reference_clock, 25 MHz
+   * - Link A, link B
+     - link_a_forwarded_clock, link_a_lane[3:0], and the same for link B
+     - LVDS, 100 ohm on-chip termination
+     - forwarded clock, 300 MHz DDR
+   * - SRAM A, SRAM B
+     - sram_a_clock, sram_a_address[20:0], sram_a_dq[35:0], sram_a_ce_n,
+       sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n, and the same for SRAM B
+     - LVCMOS25, fast slew
+     - sram, 150 MHz
+   * - Ethernet PHY
+     - rgmii_rxc, rgmii_rx_ctl, rgmii_rxd[3:0], rgmii_txc, rgmii_tx_ctl,
+       rgmii_txd[3:0], phy_mdc, phy_mdio, phy_reset_n
+     - LVCMOS25
+     - eth_rx and eth_tx, 125 MHz DDR
+   * - Configuration flash
+     - flash_cs_n, flash_mosi, flash_miso, with MCLK through USRMCLK
+     - LVCMOS33
+     - not built
+
+No pin has on-chip termination except the LVDS inputs. No pin is driven
+while the device configures, so the board holds SRAM CE# and WE# high and
+the PHY in reset with pull resistors until the image starts.
+
+Board pins
+----------
+
+reference_clock carries the 25 MHz board oscillator to the dedicated PLL
+input on A6. Its tolerance and jitter are not yet specified, and the PLL
+settings of section "PLL settings" assume only its frequency.
+
+reset_n is asserted low and has an on-chip pull-up. Any low level asserts all
+nine domain resets at once, without reference to a clock, and each reset is
+released through three flops of its own clock once reset_n is high again. A
+glitch asserts the resets as well, so the board must drive the pin clean. A
+domain whose clock is stopped stays in reset until the clock runs.
+
+led[0] is high while both PLLs are ready, that is after LOCK has stayed high
+for 1,024 reference cycles (41 us). led[4:1] are held low and have no
+assignment yet.
+
+reconfigure_n is an open-drain output to PROGRAMN. It is released after
+configuration and is driven low only to load the image again from the flash.
+The unit that drives it is not built, so it is held released.
+
+Link inputs
+-----------
+
+Each link has four data lanes and a forwarded clock, all LVDS. The behaviour
+at the pins is given below. The word format, the frame and the CRC are those
+of section "Link format".
+
+.. list-table:: Link at the pins
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Behaviour
+   * - Forwarded clock
+     - 300 MHz, on PCLKT6_0 (link A) or PCLKT3_0 (link B), asynchronous to
+       every other clock of the design
+   * - Data
+     - 600 Mb/s per lane, double data rate. Lane l carries word bit
+       4 (3 - t) + l in bit time t, so one 16-bit word takes four bit times
+   * - Clock to data phase
+     - free. Each lane is centred in its own eye by a DELAYF tap search over
+       128 taps (25 ps per tap, assumed, 3.2 ns in all)
+   * - Lane to lane skew
+     - absorbed within the bit by the taps, within the word by a bit slip of
+       0 to 3, and across words by a lane delay of 0 to 3 words. The
+       testbench covers skews of 90 to 1,310 ps
+   * - Between frames
+     - the idle word 0xFF00, which is also the training pattern. Any other
+       word except sync 0 is a framing error
+   * - Clock stopped
+     - declared after 64 dp clocks (711 ns) without a heartbeat from the link
+       domain, then counted as a link loss
+
+The transmitter must send the idle word whenever no frame is in progress,
+because training runs only in the gaps between frames, after every reset and
+every link loss. At 14 kHz the gap is 3,538 words. The shortest gap in which
+training completes has not been specified.
+
+A frame that fails its CRC never reaches the chain. Its echo reads as zero
+in the ring, is counted in CRC_FAILS and is flagged in the line headers as a
+replaced echo. A frame that finds the echo FIFO full is dropped and counted
+as well. A link loss drops the burst that is open, and its lines carry a
+missing burst. The electrical budget of the link inputs (eye width against
+jitter and the DELAYF step) has not been derived.
+
+SRAM bus
+--------
+
+Each chain drives its own 2M x 36 pipelined NoBL SRAM at 2.5 V, with a read
+latency of two clocks and no turnaround cycle. The FPGA has no pin for the
+byte-write, clock-enable, second chip-enable and sleep inputs of the device,
+so the board must tie them so that every access writes all 36 bits, every
+clock is enabled, CE# alone selects the device and the device never sleeps.
+ADV/LD# is held low, so every access loads its own address and the burst
+mode input has no effect.
+
+Every sram clock cycle carries one access or none. An idle cycle has CE#
+high. The forwarded clock sram_a_clock is an ODDRX1F copy of the sram clock,
+so its rising edge leaves with every sram edge. The bus cycles of one read
+and one write are given below, counted from the sram edge E0 at which the I/O
+registers launch the address.
+
+.. list-table:: Bus cycles
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Read
+     - Write
+   * - E0
+     - address, CE# low and WE# high leave the pins
+     - address, CE# low and WE# low leave the pins
+   * - E1
+     - SRAM registers the address
+     - SRAM registers the address
+   * - E2
+     - SRAM drives DQ after its clock-to-output time
+     - FPGA drives DQ from 2.667 ns after E2
+   * - E3
+     - FPGA captures DQ 2.667 ns after E3
+     - SRAM registers DQ, and the FPGA drive ends 2.667 ns after E3 unless
+       the next cycle also writes
+
+Accesses follow each other on every cycle in any mix of reads and writes.
+OE# is low whenever the sram domain is out of reset and high in reset. An
+sram reset takes CE# high on a clock edge, and an access that is already on
+the pins keeps its data cycle. The capture delay of 2.667 ns is the default
+of SRAM_CAPTURE_STEPS (16 steps of 0.167 ns) and is an assumed value. The
+routed transfers between the two clocks need at least 3.0 ns (section "Clock
+domain crossings"), so it must change. The SRAM I/O budget, which must fix it
+and show the setup, hold and bus hand-over margins at the SRAM and the FPGA
+pins, has not been derived. The word map and
+word formats are those of sections "Echo ring", "Mosaic accumulator" and
+"SRAM word formats".
+
+Ethernet PHY
+------------
+
+The PHY carries gigabit Ethernet over RGMII, and the pin timing is that of
+section "RGMII I/O timing". The PHY settings that the pins require are
+given below.
+
+.. list-table:: PHY settings required by the pins
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Requirement
+   * - Transmit clock delay
+     - off, because TXC leaves 2.0 ns after the data change
+   * - Receive clock delay
+     - on, because the FPGA captures with RXC centred in the data eye
+   * - Speed
+     - 1000 Mb/s full duplex only. The MAC runs at 125 MHz with a byte per
+       clock and has no 10 or 100 Mb/s mode
+   * - Management
+     - none from the FPGA. phy_mdc is held low and phy_mdio is not driven, so
+       the settings above must come from the PHY strap pins
+
+phy_reset_n is held low by the current top level, so the PHY stays in
+reset, and the full-rate runs of runs/fullrate.md stop on it before any
+traffic. When and by whom it is released has not been specified.
+
+Configuration flash
+-------------------
+
+The flash pins are held idle (flash_cs_n high) because the flash controller
+is not built. The intended behaviour is that of section "Flash update path"
+of the specification.
+
+Host protocol
+=============
+
+The host protocol is that of section "Host protocol". Commands arrive on UDP
+port 0x5457, are executed one at a time in the order in which their frames
+arrived, and are each acknowledged once with their sequence number. A block
+command makes one register bus transfer per word in increasing address
+order, and stops at the first refused or unanswered word.
+
+A host brings the processor into operation with the sequence below, which
+follows from the rules of section "Register map".
+
+#. Send any valid command with a nonzero image port, and repeat it until it
+   is acknowledged. It fixes the host address for image packets. Every later
+   command that is not malformed sets the host address and the image port
+   again, so every command must carry the image port.
+#. Write the geometry staging words of the four subswaths and the shared
+   words PRF, CYCLE and SCHEDULE_ORIGIN.
+#. Write GEOMETRY_COMMIT with a version. With no grid active, the first
+   commit is accepted without the envelope check.
+#. Write the grid words and GRID_COMMIT, which is checked against the active
+   geometry.
+#. Write the replica spectrum of each chain and the azimuth weighting, which
+   are refused while a chain is enabled.
+#. Write DETECT_SHIFT and OUTPUT_OFFSET of each chain.
+#. Set CHAIN_ENABLE, which is refused unless a geometry set and a grid are
+   active. Each chain then waits for the first echo that carries the
+   first-echo flag.
+
+A geometry set can be committed again while the chains run (see "Requests
+that meet"). The grid, the replicas and the weighting can be changed only
+with the chains disabled.
+
+Registers
+=========
+
+The register map is that of section "Register map". Every access is one
+transfer of the register bus of section "Unit boundaries", whose only master
+is the Ethernet command engine, so no two register accesses ever overlap.
+Counters and status are read in one dp clock, so a read returns the value of
+that clock. The ERROR bits 6 and 7 (ring overflow) have no source in the
+current RTL.
+
+Image lines
+===========
+
+Each line leaves as the three UDP packets of section "Image packets", with
+the header fields of section "Image lines". Lines of one subswath leave in
+increasing line number. The order between subswaths is free (the mosaic unit
+reads out the lowest-numbered subswath first when several have closed
+lines), and the order between polarizations is free, with packets of the two
+interleaved on the wire. From the first line of its first burst onwards
+every line of a subswath leaves once, and a line that no look reached leaves
+with code 0 in every pixel and a look count of zero.
+
+Each line must leave within 50 ms of its last echo. Section "Line latency"
+bounds the latency at 29.2 ms when the readout has the mosaic share to
+itself, and leaves the case of heavy update traffic during a readout open.
+Until the first valid command after control_reset, and while the image port
+is zero, lines are accepted and dropped.
+
+Requests that meet
+==================
+
+The outcome of every case in which two requests meet on one address or
+resource is given below. A case marked open has no outcome fixed by the RTL
+or the specification yet.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 28 62 10
+
+   * - Case
+     - Outcome
+     - Status
+   * - Geometry staging write while a burst starts
+     - No effect on the burst. A burst takes only the active set.
+     - settled
+   * - Geometry commit on the clock at which a burst's first echo is taken
+     - The active set changes on one dp clock edge, and the burst timing
+       unit copies it on the edge that ends the cycle in which it decides on
+       the burst's first committed echo. A burst decided on the edge of the
+       commit or earlier keeps the old set, and every later burst gets the
+       new one. The geometry version in the line header shows which set
+       reached a line.
+     - settled
+   * - Geometry commit while a chain runs
+     - The envelope check is repeated at every commit, against the active
+       grid. A refused commit leaves the active set unchanged, sets ERROR
+       bit 0 and ENVELOPE and completes with register_error, so the
+       acknowledgement reports status refused at the commit word. An
+       accepted commit reaches only bursts that start after it.
+     - settled
+   * - Geometry commit that moves the schedule (CYCLE, SCHEDULE_ORIGIN,
+       BURST_OFFSET) or a line window while a chain runs
+     - Accepted if it passes the check. Bursts off the new schedule are
+       refused and counted as missing. The content and closing of the lines
+       that straddle the change have no model reference.
+     - open
+   * - Grid commit while a chain is enabled
+     - Refused, with ERROR bits 1 and 2 set and register_error. The active
+       grid is unchanged.
+     - settled
+   * - CHAIN_ENABLE set while no geometry set or no grid is active
+     - Refused with register_error. The other bit of the write is not
+       applied either.
+     - settled
+   * - CHAIN_ENABLE cleared while a burst is open
+     - The burst is dropped at the next echo boundary and closed as dropped,
+       but unlike a link loss it is not reported missing, so the lines of
+       its window stay open. Bursts already closed in the ring are not
+       dropped by the burst timing unit. No missing burst is declared while
+       the chain is disabled, and the lines that wait across a disable and a
+       later enable have no model reference.
+     - open
+   * - Two pixel updates to one accumulator word in flight together
+     - Merged in the read-modify-write pipeline. The result equals the
+       updates applied one after the other, and because saturating addition
+       of non-negative values does not depend on order, the order is free.
+     - settled
+   * - Pixel update for a line already closed
+     - Dropped, and the mosaic unit's late error is set.
+     - settled
+   * - Readout of a line and the last updates of the bursts that close it
+     - The readout starts only after every update of those bursts has left
+       the in-flight table.
+     - settled
+   * - Lines of both polarizations at the packetizer
+     - Each polarization has its own packetizer and transmit buffer. The
+       transmit MAC sends acknowledgements and ARP replies first and then
+       alternates H and V packet by packet. When both are ready on one clock
+       the polarization that did not send the last image packet goes first,
+       and H goes first after eth_tx_reset.
+     - settled
+   * - Two command frames close together
+     - Executed one at a time in arrival order. A frame that starts while all
+       four receive slots are in use is dropped without a reply.
+     - settled
+   * - Host command during a flash update
+     - Executed like any other. A write to a flash register is refused while
+       the update runs, and the block stops there with status refused. The
+       flash controller is not built, and a flash-region access has no
+       responder in the current RTL.
+     - open
+   * - Register access that no unit answers
+     - The command engine stops after 1,024 dp clocks with status no answer.
+       The register block ends its own forwarded access with register_error
+       about four clocks later, while the engine is writing the
+       acknowledgement, and the engine ignores it.
+     - settled
+   * - Replica write while its chain is enabled
+     - Refused, with ERROR bit 2 set and register_error. Replica words can be
+       read at any time.
+     - settled
+   * - Replica write while the chain is disabled but an echo is still in the
+       compressor, or the chain is in reset
+     - Refused by the compressor with register_error. ERROR bit 2 is not set
+       in this case.
+     - settled
+   * - Azimuth weighting write after both chains are disabled, while a burst
+       is still being focused
+     - The write is accepted and can reach a burst in progress. No status
+       tells the host that the focusers are idle.
+     - open
+   * - ERROR bits cleared on the clock of a new event
+     - The event wins and the bit stays set.
+     - settled
+   * - Several SOFT_RESET bits written at once
+     - Every selected domain is reset by the same one-clock pulse.
+     - settled
+   * - Host address change while image packets are queued
+     - Takes effect at the next fragment.
+     - settled
+   * - Device address change
+     - Frames received after the write are judged against the new address.
+       The acknowledgement of the changing command still comes from the old
+       address.
+     - settled
+   * - Link loss while the compressor reads a committed echo
+     - The committed echo completes. The open burst is dropped at the next
+       echo boundary and its lines are flagged with a missing burst.
+     - settled
+   * - SRAM reset while the mosaic unit has read-modify-writes in flight
+     - The responses are lost in the controller. The mosaic unit has no
+       signal that tells it so, and its recovery is not specified.
+     - open
+
+Reset of one domain
+===================
+
+What each reset clears inside the design is given in section "Resets and
+faults". What the host and the board see when one domain is reset alone is
+given below. Only the six software resets can occur alone in the design.
+The other three share every source with other domains (eth_rx with the
+reset pin, eth_tx with PLL 1, which also resets both SRAM domains, control
+with PLL 0, which also resets both chains), so their rows apply to a
+testbench that forces them.
+
+.. list-table:: Reset of one domain, as seen from outside
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Domain
+     - Asserted alone by
+     - Seen at the pins and by the host
+   * - link A or B
+     - SOFT_RESET bit 0 or 1
+     - STATUS bit 0 or 1 falls until the link has trained again on the idle
+       words. The whole echo FIFO is flushed, committed echoes included, and
+       an echo cut in the middle of its read ends with echo_abort, which
+       neither the range compressor nor the burst timing unit takes yet
+       (open). The open burst is dropped and its lines carry a missing burst.
+       The other polarization is untouched.
+   * - chain A or B
+     - SOFT_RESET bit 2 or 3
+     - The chain's counters clear, and its accumulator is cleared again
+       (524,288 writes, at least 5.8 ms) before the first update. Lines of
+       that chain not yet sent are lost. Output resumes with the first line
+       of the first burst after the chain rejoins at a first echo. Packet
+       numbers continue. The other polarization is untouched.
+   * - SRAM A or B
+     - SOFT_RESET bit 4 or 5
+     - The SRAM pins go idle on a clock edge, and STATUS bit 4 or 5 falls
+       until the controller has restarted. Every burst in that ring is
+       dropped. How the lines of those bursts are closed, and the effect on
+       the accumulator, are open (see "Requests that meet").
+   * - eth_rx
+     - none
+     - The command being executed gets no acknowledgement, and words already
+       written stay written. Frames that arrive meanwhile are dropped. Image
+       output continues.
+   * - eth_tx
+     - none
+     - The frame on the wire is cut and carries a bad FCS. Queued packets are
+       lost, and packet numbers continue, so the host sees a gap. Lines wait
+       at line_ready low.
+   * - control
+     - none
+     - The registers return to their reset values, so CHAIN_ENABLE is zero
+       and no geometry or grid is active, and both chains stop at their next
+       echo boundary. The host address is lost, image lines are dropped until
+       the next valid command, and packet numbers restart at zero.
+
+An access in the first clock after a reset ends is accepted or refused by
+ready like any other. The exceptions visible from outside are given below.
+
+- The register block sweeps its geometry memory for 256 dp clocks after
+  control_reset. A request in that time is held and served afterwards, well
+  within the command engine's timeout of 1,024 clocks.
+- The receive MAC ignores RX_CTL for three RXC cycles after eth_rx_reset,
+  which costs at most three preamble bytes, so a frame that starts at once is
+  still received.
+- The line streams hold line_ready low for three dp clocks after
+  control_reset or eth_tx_reset ends.
+- After a chain reset the corner turn sweeps its row mask (512 clocks) and
+  the mosaic unit clears its accumulator before either accepts work.
+
+Open items
+==========
+
+The items below are not settled by the RTL or the specification, and a
+testbench cannot yet check them.
+
+- The release of phy_reset_n and the use of led[4:1].
+- The flash controller, its registers at 0x004000 and the drive of
+  reconfigure_n.
+- The shortest idle gap in which link training completes.
+- The SRAM and link I/O budgets, and with them the SRAM capture phase.
+- The mosaic unit's recovery from an SRAM reset alone, and the closing of
+  the lines of the bursts that the reset drops from the ring.
+- The end of an echo cut by a link reset (echo_abort), which has no consumer
+  in the chain.
+- The line output across a schedule change, or a disable and enable, while
+  a chain runs.
+- A status by which the host can tell that both focusers are idle before it
+  writes the weighting.
+- The source of ERROR bits 6 and 7.
+- The line latency under heavy update traffic during a readout.

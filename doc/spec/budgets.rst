@@ -1,0 +1,599 @@
+.. ============================================================================
+.. budgets.rst : rate, memory, latency and resource budgets
+.. ============================================================================
+
+Budgets
+=======
+
+Every budget below is derived from the device and from the specification's
+figures at its highest PRF of 14 kHz, where the echo period is 71.43 us. Rates
+are given per polarization unless stated, because the two chains share no
+path except the phase generator, the register bus and the Ethernet output.
+Where two figures of the specification disagree, the external figure is kept
+and the arithmetic is recorded in "Figures of the specification".
+
+Link rate
+---------
+
+Each link carries 16 bits per 150 MHz link clock on four lanes of 600 Mb/s.
+The frame of section "Link format" holds 7,176 words, of which 7,168 are
+payload. The link figures are given below.
+
+.. list-table:: Link rate at 14 kHz
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Line rate
+     - 2.4 Gb/s
+     - 4 lanes x 600 Mb/s
+   * - Frame time
+     - 47.84 us
+     - 7,176 words at 150 MHz
+   * - Echo period
+     - 10,714 link clocks
+     - 71.43 us at 150 MHz
+   * - Frame occupancy
+     - 67.0 %
+     - 47.84 us of 71.43 us
+   * - Idle gap between frames
+     - 3,538 words
+     - 10,714 - 7,176
+   * - Payload rate
+     - 1.61 Gb/s
+     - 3,584 samples x 32 bits x 14,000
+   * - Framing overhead
+     - 0.11 %
+     - 8 of 7,176 words (sync, header, CRC)
+   * - Highest echo rate
+     - 20.9 kHz
+     - 150 MHz / 7,176, frames back to back with no idle word
+
+At 14 kHz the link therefore has 49 % more capacity than it needs. The
+highest echo rate leaves no idle word, so training could not run at it, and
+the transmitter must keep gaps.
+
+Echo FIFO depth
+---------------
+
+The FIFO of each receiver holds 4,096 entries, of which 4,094 are usable
+because the full flag blocks two entries early. One echo takes 3,586 entries
+(two header entries and 3,584 samples). When an echo is committed the FIFO
+holds at least its 3,586 entries, and the next frame writes 3,586 more within
+one echo period. Had nothing been read, the FIFO would then hold 7,172
+entries, so it overflows unless the compressor has taken
+
+7,172 - 4,094 = 3,078 entries per echo period,
+
+which is 43.1 M entries/s or 47.9 % of the dp clocks. The compressor takes
+one sample per clock for 3,584 clocks and then inserts 512 zeros by itself,
+so while the range bin stream is not stalled it takes an echo every 45.5 us,
+64 % of the echo period, and the FIFO never holds more than two echoes.
+
+Range load
+----------
+
+Each compressor occupies 4,096 dp clocks per echo, 3,584 samples and 512
+inserted zeros. Its load is given below.
+
+.. list-table:: Range compressor load
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Samples per second through the FFT
+     - 57.3 MS/s
+     - 4,096 x 14,000
+   * - Load on the dp clock
+     - 63.7 %
+     - 57.3 MS/s of 90 MHz
+   * - Headroom
+     - 36.3 %
+     - 1 - 0.637
+   * - Highest echo rate
+     - 21.97 kHz
+     - 90 MHz / 4,096
+   * - Both polarizations
+     - 114.7 MS/s
+     - two compressors, one per chain
+
+Azimuth load
+------------
+
+A burst of N echoes is zero-padded to N_fft, the smallest of 64, 128 and 256
+not below N. Every burst brings 3,072 columns, and bursts arrive at PRF / N
+per second, so the padded sample rate is 3,072 N_fft PRF / N. The focuser
+carries two samples per clock. Its load at 14 kHz is given below for the
+burst lengths that bound it.
+
+.. list-table:: Azimuth load at 14 kHz
+   :header-rows: 1
+
+   * - N
+     - N_fft
+     - Padded rate (MS/s)
+     - dp clocks per second
+     - Load at two samples per clock
+     - Load at one sample per clock
+   * - 64
+     - 64
+     - 43.0
+     - 21.5 M
+     - 23.9 %
+     - 47.8 %
+   * - 65
+     - 128
+     - 84.7
+     - 42.3 M
+     - 47.1 %
+     - 94.1 %
+   * - 129
+     - 256
+     - 85.3
+     - 42.7 M
+     - 47.4 %
+     - 94.8 %
+   * - 256
+     - 256
+     - 43.0
+     - 21.5 M
+     - 23.9 %
+     - 47.8 %
+
+At the guaranteed 45.5 M reads/s a column of N echoes arrives in 1.98 N dp
+clocks. The transform needs N_fft / 2 clocks, which is less than N for every
+N from 64 to 256, so the focuser keeps pace with the guaranteed read rate
+with about half of its capacity spare, and it can hold back the reads only
+when they run above that rate. The phase generator takes one request every
+31 clocks and a column of 64 echoes lasts 32 clocks at two samples per
+clock, so the rotations keep pace with the shortest burst.
+
+The interpolator spends 9 clocks per window line of a column. The rate check
+of the grid envelope bounds the lines per burst L by
+L < 11,000,000 N / (6,144 PRF), which is 8.2 lines for N = 64 at 14 kHz,
+while a column lasts 90 MHz N / (3,072 PRF) clocks at the average echo rate.
+The interpolator therefore needs at most 55 % of the column time at any PRF
+that the envelope accepts.
+
+SRAM access rate
+----------------
+
+Each SRAM serves three queues. The average and peak rates at 14 kHz are
+given below, against the specification's figure of 105 M accesses/s at 70 %
+efficiency and against the controller's design efficiency of 90 %.
+
+.. list-table:: SRAM access budget at 14 kHz
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Queue
+     - Average (M/s)
+     - Peak (M/s)
+     - Derivation
+   * - Row writes
+     - 43.0
+     - 43.0
+     - 3,072 bins x 14,000 echoes
+   * - Column reads
+     - 43.0
+     - 45.5
+     - every written bin is read once. The peak is the guaranteed read
+       rate while a burst is read
+   * - Mosaic
+     - 11.0
+     - 11.0
+     - the mosaic share, held by the grid envelope
+   * - Total
+     - 97.0
+     - 99.5
+     -
+   * - Capacity at 70 % of 150 MHz
+     - 105.0
+     - 105.0
+     - the specification's figure
+   * - Margin at 70 %
+     - 8.0 (7.6 %)
+     - 5.5 (5.2 %)
+     -
+   * - Capacity at 90 % of 150 MHz
+     - 135.0
+     - 135.0
+     - the controller's design efficiency
+   * - Margin at 90 %
+     - 38.0
+     - 35.5
+     -
+
+A NoBL SRAM needs no bus-turnaround cycle, so the only loss of the controller
+is a cycle in which no request waits at its arbiter. The worst-case shares of
+section "SRAM controller" (66.7, 66.7 and 16.7 M/s) cover every need in the
+table. The efficiency reached has not been measured, because the full-rate
+runs of runs/fullrate.md stopped before any traffic. The controller's access,
+turnaround and idle counters are the means to measure it.
+
+Ring slack
+----------
+
+The ring holds 512 rows, two bursts of 256 echoes. While burst A is read,
+burst B is written, and the first echo of burst C needs a row of A, which is
+freed only when the last column of A has been read. The slack is given
+below.
+
+.. list-table:: Ring slack behind a 256-echo burst
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Time
+     - Derivation
+   * - Burst B arrives
+     - 18.29 ms
+     - 256 echo periods
+   * - Burst A is read
+     - 17.28 ms
+     - 786,432 column reads at 45.5 M/s
+   * - Slack
+     - 1.00 ms
+     - 18.29 - 17.28
+
+The compressor latency shifts both ends. Burst A becomes readable 127 us
+after its last echo, and the first row of burst C is written 93 us after its
+first echo, one echo period after the end of B. Together these add 0.04 ms to
+the slack. Shorter bursts leave more slack, because the ring then holds more
+than two bursts, and the 16 burst slots are the limit only for bursts shorter
+than 32 echoes.
+
+A burst is read in 67.5 us per echo and arrives in 71.4 us per echo, so the
+reader gains 3.9 us per echo on the arrivals. The reading of any burst
+therefore ends at most 17.28 ms after it becomes readable, whatever the mix
+of burst lengths before it.
+
+Line latency
+------------
+
+The specification requires each mosaic line to leave within 50 ms of its
+last echo. The last echo of a line is the last echo of the last burst whose
+window holds it. The chain of steps from that echo to the end of the line's
+last packet is given below for 256-echo bursts at 14 kHz on the densest
+accepted grid, which closes up to 31.7 lines per burst.
+
+.. list-table:: Worst-case line latency, N = 256 at 14 kHz
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Step
+     - Bound (ms)
+     - Derivation
+   * - Last echo to its last range bin
+     - 0.17
+     - one echo of 45.5 us ahead of it in the compressor, then 127.0 us from
+       first sample to bin 3,071
+   * - Last row write retired
+     - 0.001
+     - a row write waits at most 640 ns at the controller
+   * - Burst read from the ring
+     - 17.28
+     - bound of section "Ring slack", earlier bursts included
+   * - Last column focused
+     - 0.01
+     - 308 clocks to the spectrum, 21 to the first update and 9 per line
+       for 31 lines, from the focuser latencies
+   * - Readout of the closed lines
+     - 11.7
+     - 31.7 lines x 6,144 accesses at the mosaic share of 16.7 M/s
+   * - Line out, packetizer and wire
+     - 0.06
+     - three packets of 8.98 us, each possibly behind one of the other
+       polarization
+   * - Total
+     - 29.2
+     - margin 20.8 ms, with the mosaic pipeline not counted
+
+The readout step assumes that the readout has the mosaic share to itself.
+The mosaic unit gives readout and new update reads alternate turns, and every
+update read is followed by its write-back, so while updates of the next burst
+wait the readout gets one access in three. At that rate the readout step
+would take 35 ms and the total would pass 50 ms. Whether the grid envelope
+keeps the update traffic low enough during a readout has not been derived.
+The full-rate runs of runs/fullrate.md stopped before any traffic, because
+the top level holds phy_reset_n low, so the line latency has not been
+measured.
+
+A line whose last burst is missing closes when the burst timing unit declares
+that burst missing. The unit's echo-number estimate runs at the PRF and
+declares a burst missing two echo periods after its scheduled last echo
+while the link is up, and two echo periods after its scheduled first echo
+while the link is down. The readout and the line out then follow as above.
+
+Ethernet rate
+-------------
+
+A line leaves as three UDP packets of 1,122 bytes on the wire, 3,366 bytes
+or 27.0 us in all. The readout of a line costs 6,144 mosaic accesses, so the
+11 M/s mosaic share bounds each polarization to 11,000,000 / 6,144 = 1,790
+lines per second, updates aside. The resulting rates are given below.
+
+.. list-table:: Ethernet output at the envelope limit
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Lines per second, one polarization
+     - 1,790
+     - 11 M/s / 6,144
+   * - Wire rate, one polarization
+     - 48.2 Mb/s
+     - 1,790 x 3,366 bytes
+   * - Wire rate, both polarizations
+     - 96.4 Mb/s
+     - 9.6 % of the link
+   * - Pixel payload, both polarizations
+     - 88.0 Mb/s
+     - 2 x 1,790 x 3,072 bytes, against the specification's 200 Mb/s
+   * - Packetizer capacity, one polarization
+     - 26,900 lines/s
+     - 1,115 dp clocks per fragment
+
+Acknowledgements add one frame per host command and are negligible.
+
+Densest accepted grids
+----------------------
+
+The grid envelope of section "Grid envelope" holds the mosaic traffic to
+its share. At 14 kHz with four subswaths of equal length the rate check
+binds before the line-slot check in every case below. The densest grids
+that it accepts are given below, with the window given as a number of lines.
+
+.. list-table:: Densest accepted grids at 14 kHz
+   :header-rows: 1
+
+   * - N
+     - Lines per window
+     - Smallest pitch (echoes)
+     - Lines per second, one polarization
+     - Lines closed per burst
+   * - 256
+     - 1
+     - 32.3
+     - 1,736
+     - 31.7
+   * - 256
+     - 8
+     - 41.4
+     - 1,353
+     - 24.7
+   * - 256
+     - 16
+     - 61.2
+     - 915
+     - 16.7
+   * - 256
+     - 24
+     - 117.2
+     - 478
+     - 8.7
+   * - 64
+     - 1
+     - 35.6
+     - 1,572
+     - 7.2
+   * - 64
+     - 4
+     - 61.2
+     - 915
+     - 4.2
+
+A window of 8 lines at N = 64 needs a pitch of 1,387 echoes, so short bursts
+at 14 kHz support only windows of a few lines.
+
+Resource use
+------------
+
+The specification's estimate of each unit is given below beside the figures
+measured when the unit was placed and routed alone. Measured LUTs are the
+TRELLIS_COMB cells of nextpnr, which include carry halves and the logic of
+distributed RAM. Units without a run record have no measured figure yet.
+
+.. list-table:: Resources per unit, estimate and measured
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUTs each
+     - EBR each
+     - Multipliers each
+     - Run
+   * - Link receiver, deskew, framing
+     - 2
+     - 1,400, measured 1,614
+     - 8, measured 8
+     - 0
+     - runs/link_ooc.md, final netlist
+   * - Range compressor
+     - 2
+     - 10,000, measured 16,007
+     - 32, measured 33
+     - 30, measured 32
+     - runs/range_ooc.md, run5
+   * - Corner turn and SRAM controller
+     - 2
+     - 1,800, measured 3,435 LUT4 and 255 LUT RAM
+     - 6, measured 5
+     - 0
+     - runs/sram_ooc.md, run 5 and the corner turn run
+   * - Deramp phase generator
+     - 1
+     - 4,500, measured 4,625
+     - 6, measured 5
+     - 10, measured 9
+     - runs/phasegen_ooc.md, run 3
+   * - Azimuth focuser
+     - 2
+     - 5,000
+     - 10, by structure 9
+     - 14, by structure 31
+     - none recorded, counts from the focuser's memory and multiplier
+       tables
+   * - Doppler-centroid estimator
+     - 2
+     - 1,600
+     - 2
+     - 4
+     - none recorded
+   * - Mosaic and look summation
+     - 2
+     - 2,200
+     - 6
+     - 2
+     - none recorded
+   * - Ethernet, register bus, image packetizer
+     - 1
+     - 3,500, measured 4,049
+     - 10, measured 10
+     - 0
+     - runs/ethernet_ooc.md, seeds 1 to 4
+   * - Burst timing, control, status
+     - 1
+     - 1,500
+     - 2
+     - 0
+     - none recorded
+
+The device totals follow below. The projection replaces each estimate by its
+measured figure, or by the focuser's count by structure, where one exists.
+The LUT RAM of the SRAM units is left out of it.
+
+.. list-table:: Device totals
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Resource
+     - Device
+     - Estimate
+     - Projection
+     - Projection share
+   * - LUT4
+     - 83,640
+     - 53,500 (64.0 %)
+     - 69,886
+     - 83.6 %
+   * - EBR (DP16KD)
+     - 208
+     - 146 (70.2 %)
+     - 143
+     - 68.8 %
+   * - MULT18X18D
+     - 156
+     - 110 (70.5 %)
+     - 147
+     - 94.2 %
+
+The range compressors add 12,014 LUTs to the estimate and the corner turns
+and controllers 3,270, both known misses of their run records. The focusers'
+31 multipliers each leave 9 of the device's 156 free, before the
+antenna-pattern weighting that the specification adds later, which needs one
+more per polarization. The projection is not a synthesis of the whole
+design, which has not been placed yet.
+
+Pin count
+---------
+
+The pin plan of section "Pins and banks" uses 170 of the 205 user I/O. Its
+use by side is given below.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+
+   * - Side
+     - Banks
+     - Available
+     - Used
+     - Spare
+   * - Left
+     - 6, 7
+     - 65
+     - 65
+     - 0
+   * - Right
+     - 2, 3
+     - 67
+     - 67
+     - 0
+   * - Top
+     - 0, 1
+     - 60
+     - 34
+     - 26
+   * - Bottom
+     - 8
+     - 13
+     - 4
+     - 9
+   * - Total
+     -
+     - 205
+     - 170
+     - 35
+
+Interface timing
+----------------
+
+The RGMII budgets of section "RGMII I/O timing" leave 0.30 ns (transmit)
+and 0.55 ns (receive) on assumed figures. The SRAM I/O budget and the link
+I/O budget have not been derived. Until they are, the SRAM capture phase of
+2.667 ns and the DELAYF tap step of 25 ps remain assumed values, and the
+margin of neither interface is known. The routed transfers between the sram
+and capture clocks alone already confine the capture delay to 3.0 ns to
+5.3 ns (runs/sram_ooc.md), so the default of 2.667 ns leaves no margin for
+the skew between the two clocks.
+
+Figures of the specification
+----------------------------
+
+The figures of the specification were recomputed as listed below. None of
+them contradicts another, and each is kept as written.
+
+.. list-table:: Checked figures
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Figure
+     - Arithmetic
+     - Result
+   * - Unit totals of 53,500 LUTs, 146 RAMs, 110 multipliers
+     - sums of count x each over the nine rows
+     - agree
+   * - 1.61 Gb/s of payload on 2.4 Gb/s
+     - 3,584 x 32 x 14,000 = 1.606 Gb/s, 4 x 600 Mb/s = 2.4 Gb/s
+     - agree
+   * - 57.3 MS/s with about 35 % headroom at 90 MHz
+     - 4,096 x 14,000 = 57.34 MS/s, 1 - 57.34 / 90 = 36.3 %
+     - agree, with headroom taken as the idle share of the clock. Taken as
+       spare capacity over load it would be 57 %
+   * - 115 MS/s for both polarizations
+     - 2 x 57.34 = 114.7 MS/s
+     - agree, carried by two compressors
+   * - About 97 M accesses against 105 M
+     - 43.0 + 43.0 + 11.0 = 97.0, 150 x 0.70 = 105.0
+     - agree. The 11.0 holds only because the grid envelope limits the
+       mosaic traffic, which reaches 43 M/s for 64-echo bursts on the grid
+       of a 256-echo burst
+   * - Two frames and the accumulator in 2M words
+     - 2 x 786,432 + 524,288 = 2,097,152
+     - agree
+   * - About 180 of the 205 user I/O
+     - the pin plan uses 170, 10 fewer, with both side pairs full
+     - the specification's 205 is kept, and the plan lies within its
+       estimate
+   * - Link domains of 150 MHz from 600 Mb/s geared by four
+     - 600 / 4 = 150
+     - agree
+   * - Image lines under 200 Mb/s
+     - at most 88.0 Mb/s of pixels for both polarizations
+     - agree
