@@ -1,0 +1,347 @@
+// ============================================================================
+// tw_link_train.sv : tap search, word alignment and lane deskew
+// ============================================================================
+
+module tw_link_train #(
+  parameter int SETTLE_CYCLES = 8,
+  parameter int CHECK_WORDS   = 16,
+  parameter int MINIMUM_EYE   = 8,
+  parameter int RETRY_WAIT    = 128,
+  parameter int RETRY_LIMIT   = 64
+) (
+  input  logic                link_clock,
+  input  logic                restart,
+  input  logic [3:0][3:0]     lane_bits,
+  output logic [3:0]          delay_load_n,
+  output logic [3:0]          delay_move,
+  output logic [3:0]          delay_direction,
+  output logic [3:0][6:0]     lane_delay,
+  output logic                trained,
+  output logic [15:0]         word,
+  output logic                word_valid
+);
+
+  localparam logic [3:0] IDLE_NIBBLE = 4'b1100;
+
+  // sync 0 (0x1ACF) as seen on lanes 3 to 0
+  localparam logic [15:0] SYNC_NIBBLES = {4'b0111, 4'b0011, 4'b0101, 4'b1001};
+
+  function automatic logic is_rotation(logic [3:0] nibble);
+    return nibble == 4'b1100 || nibble == 4'b0110 || nibble == 4'b0011 || nibble == 4'b1001;
+  endfunction
+
+  // ==========================================================================
+  // Lane registers and word alignment
+  // ==========================================================================
+
+  logic [3:0][3:0] raw;
+  logic [3:0][3:0] raw_last;
+  logic [3:0][1:0] slip;
+  logic [3:0][3:0] aligned;
+  logic [3:0][4:0][3:0] history;
+
+  always_ff @(posedge link_clock) begin
+    raw      <= lane_bits;
+    raw_last <= raw;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [7:0] window;
+      window        = {raw_last[lane], raw[lane]};
+      aligned[lane] = window[7 - slip[lane] -: 4];
+    end
+  end
+
+  always_ff @(posedge link_clock) begin
+    for (int lane = 0; lane < 4; lane++)
+      history[lane] <= {history[lane][3:0], aligned[lane]};
+  end
+
+  // ==========================================================================
+  // Training sequence
+  // ==========================================================================
+
+  typedef enum logic [4:0] {
+    T_LOAD, T_SETTLE, T_CHECK, T_RECORD, T_RETRY, T_STEP, T_CENTRE_LOAD, T_CENTRE_MOVE,
+    T_CENTRE_COUNT, T_CENTRE_TEST, T_CENTRE_WAIT, T_ALIGN, T_ALIGN_SETTLE, T_ALIGN_CHECK,
+    T_ALIGN_RETRY, T_ARM, T_DESKEW, T_TRAINED
+  } train_state_t;
+
+  train_state_t    state;
+  logic [7:0]      timer;
+  logic            timer_done;
+  logic [6:0]      tap;
+  logic            last_tap;
+  logic [6:0]      retries;
+  logic            retry_left;
+  logic [3:0]      pass;
+  logic [3:0][3:0] reference;
+  logic [3:0][6:0] run_start;
+  logic [3:0][7:0] run_length;
+  logic [3:0]      run_longest;
+  logic [3:0][6:0] best_start;
+  logic [3:0][7:0] best_length;
+  logic [3:0][6:0] target;
+  logic [3:0]      centred;
+  logic            eye_small;
+  logic [3:0]      lane_idle;
+  logic [3:0]      departed;
+  logic [3:0][2:0] age;
+  logic [3:0][2:0] skew;
+
+  // deskew decision
+  logic [3:0]      departing;
+  logic [3:0]      departed_next;
+  logic            deciding;
+  logic            deskew_fault;
+
+  always_comb begin
+    departing    = '0;
+    deskew_fault = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      departing[lane] = !departed[lane] && !lane_idle[lane];
+      if (departing[lane] && history[lane][0] != SYNC_NIBBLES[4 * lane +: 4]) deskew_fault = 1'b1;
+      if (departed[lane] && age[lane] > 3'd2) deskew_fault = 1'b1;
+    end
+    departed_next = departed | departing;
+    deciding      = state == T_DESKEW && departed_next == 4'b1111 && !deskew_fault;
+  end
+
+  // Flags for the sequence below are registered a clock ahead, so every
+  // transition depends on the state and one flop.
+  always_ff @(posedge link_clock) begin
+    eye_small  <= best_length[0] < 8'(MINIMUM_EYE) || best_length[1] < 8'(MINIMUM_EYE) ||
+                  best_length[2] < 8'(MINIMUM_EYE) || best_length[3] < 8'(MINIMUM_EYE);
+    last_tap   <= tap == 7'd127;
+    retry_left <= retries != 7'(RETRY_LIMIT);
+    for (int lane = 0; lane < 4; lane++) begin
+      run_longest[lane] <= run_length[lane] >= best_length[lane];
+      centred[lane]     <= lane_delay[lane] == target[lane];
+      lane_idle[lane]   <= aligned[lane] == IDLE_NIBBLE;
+    end
+  end
+
+  // A timer loaded with n raises timer_done on the n-th clock after the load.
+  task automatic start_timer(input int cycles);
+    timer      <= 8'(cycles - 1);
+    timer_done <= cycles == 1;
+  endtask
+
+  always_ff @(posedge link_clock) begin
+    delay_move      <= '0;
+    delay_direction <= '0;
+
+    if (timer != '0) begin
+      timer      <= timer - 1'b1;
+      timer_done <= timer == 8'd1;
+    end
+
+    if (restart) begin
+      state        <= T_LOAD;
+      tap          <= '0;
+      retries      <= '0;
+      delay_load_n <= '0;
+      slip         <= '0;
+      skew         <= '0;
+      trained      <= 1'b0;
+      departed     <= '0;
+      age          <= '0;
+      start_timer(4);
+    end else begin
+      case (state)
+        // scan from tap 0
+        T_LOAD: begin
+          delay_load_n <= '0;
+          tap          <= '0;
+          run_length   <= '0;
+          best_length  <= '0;
+          if (timer_done) begin
+            delay_load_n <= '1;
+            state        <= T_SETTLE;
+            start_timer(SETTLE_CYCLES);
+          end
+        end
+
+        T_SETTLE: begin
+          pass      <= '1;
+          reference <= raw;
+          if (timer_done) begin
+            state <= T_CHECK;
+            start_timer(CHECK_WORDS);
+          end
+        end
+
+        T_CHECK: begin
+          for (int lane = 0; lane < 4; lane++)
+            if (raw[lane] != reference[lane] || !is_rotation(reference[lane])) pass[lane] <= 1'b0;
+          if (timer_done) state <= T_RECORD;
+        end
+
+        // When every lane fails at once a frame is the likely cause, because
+        // the lane skews spread the eye edges. The tap is checked again in a
+        // later idle gap, and the retries span more than one frame.
+        T_RECORD: begin
+          if (pass == '0 && retry_left) begin
+            retries <= retries + 1'b1;
+            state   <= T_RETRY;
+            start_timer(RETRY_WAIT);
+          end else begin
+            retries <= '0;
+            for (int lane = 0; lane < 4; lane++) begin
+              if (pass[lane]) begin
+                run_length[lane] <= run_length[lane] + 1'b1;
+                if (run_length[lane] == '0) run_start[lane] <= tap;
+                if (run_longest[lane]) begin
+                  best_length[lane] <= run_length[lane] + 1'b1;
+                  best_start[lane]  <= (run_length[lane] == '0) ? tap : run_start[lane];
+                end
+              end else begin
+                run_length[lane] <= '0;
+              end
+            end
+            if (last_tap) begin
+              state <= T_CENTRE_LOAD;
+              start_timer(4);
+            end else begin
+              state <= T_STEP;
+              start_timer(2);
+            end
+          end
+        end
+
+        T_RETRY:
+          if (timer_done) begin
+            state <= T_SETTLE;
+            start_timer(SETTLE_CYCLES);
+          end
+
+        // MOVE acts on its falling edge
+        T_STEP: begin
+          delay_move <= timer_done ? 4'b0000 : 4'b1111;
+          if (timer_done) begin
+            tap   <= tap + 1'b1;
+            state <= T_SETTLE;
+            start_timer(SETTLE_CYCLES);
+          end
+        end
+
+        // return to tap 0 and step each lane to the middle of its widest eye
+        T_CENTRE_LOAD: begin
+          for (int lane = 0; lane < 4; lane++)
+            target[lane] <= best_start[lane] + 7'(best_length[lane] >> 1);
+          delay_load_n <= '0;
+          lane_delay   <= '0;
+          if (timer_done) begin
+            if (eye_small) begin
+              state <= T_LOAD;
+              start_timer(4);
+            end else begin
+              delay_load_n <= '1;
+              state        <= T_CENTRE_MOVE;
+            end
+          end
+        end
+
+        // one step every three clocks, so the centred flags are current
+        T_CENTRE_MOVE: begin
+          delay_move <= ~centred;
+          state      <= T_CENTRE_COUNT;
+        end
+
+        T_CENTRE_COUNT: begin
+          for (int lane = 0; lane < 4; lane++)
+            if (!centred[lane]) lane_delay[lane] <= lane_delay[lane] + 1'b1;
+          state <= T_CENTRE_TEST;
+        end
+
+        T_CENTRE_TEST:
+          if (centred == 4'b1111) begin
+            state <= T_CENTRE_WAIT;
+            start_timer(SETTLE_CYCLES);
+          end else begin
+            state <= T_CENTRE_MOVE;
+          end
+
+        T_CENTRE_WAIT:
+          if (timer_done) state <= T_ALIGN;
+
+        // pick the slip that shows 1100 on every lane
+        T_ALIGN: begin
+          for (int lane = 0; lane < 4; lane++) begin
+            logic [7:0] window;
+            window = {raw[lane], raw[lane]};
+            for (int offset = 0; offset < 4; offset++)
+              if (window[7 - offset -: 4] == IDLE_NIBBLE) slip[lane] <= 2'(offset);
+          end
+          state <= T_ALIGN_SETTLE;
+          start_timer(4);
+        end
+
+        T_ALIGN_SETTLE:
+          if (timer_done) begin
+            state <= T_ALIGN_CHECK;
+            start_timer(CHECK_WORDS);
+          end
+
+        T_ALIGN_CHECK:
+          if (lane_idle != 4'b1111) begin
+            retries <= retries + 1'b1;
+            if (retry_left) begin
+              state <= T_ALIGN_RETRY;
+              start_timer(RETRY_WAIT);
+            end else begin
+              state <= T_LOAD;
+              start_timer(4);
+            end
+          end else if (timer_done) begin
+            retries <= '0;
+            state   <= T_ARM;
+            start_timer(16);
+          end
+
+        T_ALIGN_RETRY:
+          if (timer_done) state <= T_ALIGN;
+
+        // wait for idle on every lane, then for the first sync word
+        T_ARM: begin
+          departed <= '0;
+          age      <= '0;
+          if (lane_idle != 4'b1111) start_timer(16);
+          else if (timer_done)      state <= T_DESKEW;
+        end
+
+        T_DESKEW: begin
+          departed <= departed_next;
+          for (int lane = 0; lane < 4; lane++)
+            if (departed[lane]) age[lane] <= age[lane] + 1'b1;
+          if (deskew_fault) begin
+            state <= T_ARM;
+            start_timer(16);
+          end else if (deciding) begin
+            for (int lane = 0; lane < 4; lane++)
+              skew[lane] <= departed[lane] ? age[lane] + 3'd2 : 3'd1;
+            trained <= 1'b1;
+            state   <= T_TRAINED;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Deskewed word
+  // ==========================================================================
+
+  // Lane l carries word bit 4 k + l in nibble bit k. The skew is set on the
+  // deciding clock one word deeper than the sync nibbles sit then, so the
+  // first sync word is the first word out.
+  always_ff @(posedge link_clock) begin
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 4; k++) word[4 * k + lane] <= history[lane][skew[lane]][k];
+    word_valid <= !restart && state == T_TRAINED;
+  end
+
+endmodule
