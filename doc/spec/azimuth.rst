@@ -118,7 +118,7 @@ bin is given below, with the quantized kernel.
    * - 6
      - 0.136
 
-The specification allows 0.1 dB. ``test_model_tables`` repeats the check for
+The kernel is held to 0.1 dB of the 0.5 dB peak-power allowance. ``test_model_tables`` repeats the check for
 nine burst lengths.
 
 Azimuth weighting

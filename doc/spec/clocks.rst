@@ -239,10 +239,11 @@ What each reset does is given below.
      - Clears
      - Keeps running
    * - link_a_reset
-     - link receiver A (training, deskew, framing, CRC) and the uncommitted
-       part of the echo FIFO A
-     - committed echoes, which drain into range compressor A, and everything
-       of polarization B
+     - link receiver A (training, deskew, framing, CRC) and the whole echo
+       FIFO A; an echo cut in the compressor's read is ended with echo_abort
+       and completed with zeros, so the transform never sees a cut frame
+     - everything of polarization B. A link loss without this reset keeps
+       the committed echoes, which drain into range compressor A
    * - chain_a_reset
      - range compressor A, the dp side of corner turn A, centroid estimator A,
        focuser A, mosaic A and the chain A context of the phase generator

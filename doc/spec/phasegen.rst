@@ -69,7 +69,7 @@ The accuracy of c(r) against double precision is given below for bins 0 to
 3,071 and near ranges from 1 km to 100 km. The error comes from the single
 Newton step (at most 2^-22 relative) and the final rounding of c to half a
 unit. At the largest useful rate, 2^-9 cycles per echo^2, it moves the phase
-at |m| = 128 by less than 10^-5 cycles, far below the 2^-12 cycle step of the
+at an echo offset of 128 by less than 10^-5 cycles, far below the 2^-12 cycle step of the
 sine table.
 
 .. list-table:: Chirp-rate error over 1 km to 100 km
