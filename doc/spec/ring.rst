@@ -1,0 +1,369 @@
+.. ============================================================================
+.. ring.rst : echo ring, corner turn and SRAM controller
+.. ============================================================================
+
+Corner turn and SRAM controller
+===============================
+
+Each polarization writes its range-compressed echoes as rows into an echo
+ring in its own SRAM and reads finished bursts back as columns. The corner
+turn (tw_corner_turn) runs in the dp domain and owns the ring. The SRAM
+controller (tw_sram_controller) runs in the sram domain, serves three request
+queues and drives the SRAM pins. The two meet at the SRAM request ports of
+section "Unit boundaries".
+
+Echo ring
+---------
+
+The ring holds 512 rows of 3,072 words, words 0 to 1,572,863 of the SRAM.
+Range bin b of the echo in ring row r is at word 3,072 r + b. A burst of N
+echoes receives N consecutive rows (modulo 512) when it opens, and echo index
+n goes to row (base + n) mod 512. Rows are handed out in burst order and
+freed in the same order, so the free rows always form one contiguous run.
+
+Each open burst holds one of 16 slots, and its slot number is the burst tag
+that travels with its bins and columns. Slots are used in turn, 0 to 15 and
+round again. A slot stores the base row, N, the descriptor, the count of
+rows received, the committed count from the close message and the sequence
+number of its last row write.
+
+A mask holds one bit per ring row. The bit is set when the last bin of a row
+is written and cleared when the row is freed. A column read of a row whose
+bit is clear returns zero, so replaced and missing echoes read as zero. The
+burst timing unit opens a burst at its first good echo index, and the rows
+of earlier indices simply stay clear. After a reset of the dp side the whole
+mask is swept clear (512 cycles) before the first burst opens.
+
+Burst life cycle
+----------------
+
+A slot passes through the states below. Every transition is made by the
+corner turn itself, from the messages of the burst timing unit, the bin
+stream and the retired count of the controller.
+
+.. list-table:: Slot states
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - the last row of the burst is freed
+     - an open is accepted
+   * - open
+     - an open is accepted
+     - closed, all committed rows received and all row writes retired (to
+       written), or a drop or flush (to dropped)
+   * - written
+     - see above
+     - the column reader starts on the burst
+   * - reading
+     - the column reader starts on the burst
+     - the response of the last column read has returned (to done)
+   * - dropped
+     - a drop message or a flush
+     - closed, all committed rows received and all row writes retired (to done)
+   * - done
+     - see above
+     - its rows are freed, in allocation order
+
+Columns are read in the order in which the bursts opened. Dropped bursts are
+skipped. Column r is read for n = 0 to N - 1, then column r + 1, up to column
+3,071.
+
+Ring rules
+----------
+
+The ring protocol was model-checked before the RTL was written (formal/ring.m,
+with its results in runs/murphi_ring.md). The rules below are those that the
+model needed. Each of rules 1 to 3 fails in the model when it is weakened,
+and the weakened form is kept in the model as a variant.
+
+1. A slot counts as closed only when its end or drop message has arrived
+   and the number of rows received under its tag, kept or discarded, equals
+   the committed count in that message. A drop message alone is not enough,
+   because committed echoes of a dropped burst still drain through the
+   range compressor. If the slot were freed and its tag reused, those rows
+   would land in a later burst.
+2. A burst becomes readable only when it is closed and its last row write
+   has left the controller, which the corner turn learns from the retired
+   count. A column read queued at the controller could otherwise be served
+   before that write.
+3. Rows are freed when the response of the last column read has returned,
+   not when that read is issued. A row freed earlier can be given to a new
+   burst whose writes overtake the reads still queued.
+4. A bin whose tag is neither open nor dropped, and an end or drop message
+   for a slot that is not open, or a second one, are protocol errors. They
+   set protocol_error and are otherwise ignored.
+5. A reset of the sram domain alone restarts both sides of every crossing
+   FIFO, discards every request and response in flight and drops every burst
+   in the ring (see "Resets"). The burst timing unit drops the burst it has
+   open, still sending the committed count, and rejoins at the next burst
+   start.
+
+Rule 1 has a cost when the last echoes of a burst fail. The slot then waits
+for the close message, which the burst timing unit sends once the fate of
+the last echo index is known, so the burst becomes readable no later than
+after its last echo period.
+
+Burst control port
+------------------
+
+The burst timing unit opens and closes bursts through the port below. All
+signals are in the dp domain.
+
+.. list-table:: Burst control port
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - open_valid, open_ready
+     - 1, 1
+     - open a burst. Ready is low while the next slot is in use, while fewer
+       than N rows are free, during a flush and during the mask sweep.
+   * - open_descriptor
+     - 183
+     - burst_desc_t, N taken from field echoes (1 to 256)
+   * - open_tag
+     - 4
+     - slot of the burst, valid with open_ready
+   * - close_valid
+     - 1
+     - one-cycle message, always accepted
+   * - close_tag, close_drop
+     - 4, 1
+     - slot, and 1 for a drop
+   * - close_echoes
+     - 9
+     - echoes committed to the range compressor for this burst
+   * - ring_flush
+     - 1
+     - high while a flush lasts. Every burst that was open at its rise is
+       dropped.
+   * - descriptor_tag, descriptor
+     - 4, 183
+     - descriptor of a slot, combinational read, valid until the slot is
+       freed
+
+The corner turn also reports free_rows (10 bits), dropped_rows (rows of
+dropped bursts discarded, 16 bits, wrapping) and protocol_error (sticky
+until reset).
+
+SRAM controller
+---------------
+
+The controller takes three request queues across from the dp domain in
+gray-code FIFOs (tw_async_fifo), keeps two entries of each at its arbiter and
+issues at most one access per sram cycle. The queues are row writes (64
+entries), column reads (64) and mosaic accesses (32). Read data returns
+through two response FIFOs of 64 entries. Responses have no back-pressure,
+so every client keeps its reads in flight to at most 64.
+
+Accesses are served in batches. A batch keeps to one queue until that queue
+is empty or the batch has made 64 accesses. A mosaic batch also ends after 32
+accesses when row writes wait. At the end of a batch the next queue is
+chosen in this order:
+
+1. mosaic, if its oldest request has waited 256 cycles,
+2. column reads, if the batch that just ended was a full batch of 64 row
+   writes,
+3. row writes,
+4. column reads,
+5. mosaic.
+
+With every queue full this gives the shares below (one period is a full
+write batch, a full read batch, and a 32-access mosaic batch once in every
+256 cycles, 288 cycles in all).
+
+.. list-table:: Worst-case shares at 150 MHz
+   :header-rows: 1
+
+   * - Queue
+     - Cycles per 288
+     - Rate
+     - Need
+   * - Row writes
+     - 128
+     - 66.7 M/s
+     - 43.0 M/s
+   * - Column reads
+     - 128
+     - 66.7 M/s
+     - 45.5 M/s
+   * - Mosaic
+     - 32
+     - 16.7 M/s
+     - 11.0 M/s
+
+A row write waits at most one read batch and one mosaic batch (96 cycles,
+640 ns). The bins arrive at most at the dp rate, so at most 58 writes arrive
+meanwhile, within the 64 entries of the row write FIFO.
+
+The controller counts the accesses of each queue, the bus turnarounds
+(changes between read and write) and the idle cycles (cycles in which a
+request waited in a FIFO and none was issued). The counters are in the sram
+domain and are cleared by its reset.
+
+.. list-table:: Controller counters
+   :header-rows: 1
+
+   * - Counter
+     - Width
+     - Counts
+   * - count_row_writes
+     - 32
+     - row writes issued
+   * - count_column_reads
+     - 32
+     - column reads issued
+   * - count_mosaic
+     - 32
+     - mosaic reads and writes issued
+   * - count_turnarounds
+     - 32
+     - accesses whose direction differs from the access before
+   * - count_idle
+     - 32
+     - cycles with a request in a FIFO and no access issued
+   * - count_dropped_responses
+     - 32
+     - read data lost because its response FIFO was restarting
+
+The retired count (row_retired, 16 bits, dp domain) is the number of row
+writes whose data cycle has passed the pins, taken across in gray code. The
+corner turn compares it with the sequence number of a burst's last row write
+(rule 2).
+
+Bus timing
+----------
+
+The SRAM is a pipelined NoBL device with a read latency of two cycles and no
+turnaround cycles. Write data is taken by the SRAM two clock edges after its
+address, and read data is driven in the cycle after the address edge and
+taken by the FPGA at the next edge. A read followed by a write therefore uses
+the bus back to back. Every pin is registered in its I/O cell
+(syn_useioff, and OFS1P3DX for the tristate registers), and the clock is
+forwarded by an ODDRX1F in phase with the sram clock. ADV/LD# is a constant
+low, so every access loads its own address and that pin has no register.
+
+An ECP5 I/O cell has one clock for its input, output and tristate registers.
+The DQ cells therefore run wholly on the capture clock, write data as well
+as read data. Write data then leaves 2.667 ns after the sram edge, which
+puts the forwarded clock edge inside the data window. Address and control
+stay on the sram clock.
+
+.. list-table:: Pipeline from the command register (cycle 0)
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - command register loaded by the arbiter
+   * - 1
+     - address, CE#, WE# in the pin registers (sram clock)
+   * - 2
+     - SRAM takes the address
+   * - 3
+     - write data and tristate leave the pins (capture clock, 2.667 ns late),
+       read data leaves the SRAM
+   * - 4
+     - SRAM takes write data. Read data taken by the capture clock
+       (2.667 ns late)
+   * - 5
+     - read data in the sram domain (READ_LATENCY = 5)
+
+The transfers between the sram and capture clocks are not timed by nextpnr.
+With the default capture delay of 2.667 ns the sram to capture transfer has
+2.667 ns and the capture to sram transfer 4.000 ns. The routed delays are
+2.35 ns and 1.30 ns (runs/sram_ooc.md), so the first transfer has no real
+margin once clock skew is counted, and the capture delay must be at least
+3.0 ns. The capture delay and READ_LATENCY are fixed by the SRAM I/O budget,
+which this section does not derive.
+
+Resets
+------
+
+A reset of the sram domain alone reaches the controller through two flops of
+the sram clock, so CE# rises on a clock edge and never cuts an access in
+half. An access already on the pins keeps its data cycle. The crossing FIFOs
+restart on both sides, every request and response in flight is lost and the
+request ports hold ready low until the restart is over. The controller
+reports sram_ready low in the dp domain for that time.
+
+The corner turn starts a flush when sram_ready falls. Every open, written or
+reading burst becomes dropped, the column reader stops, the response buffer
+is emptied, and a column sample already in the output register is kept and
+delivered. While the flush lasts the issued-write count follows the retired
+count, so a new write is never matched against a write that the reset threw
+away. The flush ends one cycle after sram_ready returns, and a request can be
+taken in the first cycle after that.
+
+A reset of the dp side (chain reset) clears the corner turn, restarts the
+crossing FIFOs from the dp side and sweeps the mask. The sram side keeps
+running and finishes what it has already taken from the FIFOs.
+
+Verification
+------------
+
+The testbench (tb/sram/tw_sram_tb.sv, run by tests/test_sram.py under
+Icarus) connects the corner turn and the controller to a behavioural 2M x 36
+NoBL SRAM (tb/sram/tw_nobl_sram_model.sv) through board delays of 4.0 ns out,
+3.5 ns for the forwarded clock and 0.5 ns in. The model takes write data two
+edges after its address, drives read data from 2.5 ns after the following
+edge until 1.0 ns after the next one, and reports unknown control pins, a
+burst continue on ADV/LD#, undriven write data, a read of a word whose write
+is in flight and bus contention. Rows are shortened to 96 words in a ring of
+32 rows, which keeps the ratio of two 256-echo bursts to 512 rows, and one
+14 kHz echo period becomes 201 dp cycles at the same write rate. The column
+stream is checked word for word, replaced rows included, with the order of
+bursts, columns and echoes.
+
+The tests and their results are given below.
+
+.. list-table:: Corner turn and controller tests
+   :header-rows: 1
+
+   * - Test
+     - Case
+     - Result
+   * - test_random_traffic (3 seeds)
+     - replaced echoes, column stalls, mosaic traffic
+     - pass
+   * - test_replaced_first_and_last_echo
+     - burst opens at echo 1, last row missing
+     - pass
+   * - test_rows_reused_after_last_read
+     - every burst waits for the rows of the burst before last
+     - pass
+   * - test_read_right_after_last_write
+     - short bursts under heavy mosaic traffic
+     - pass
+   * - test_drop_with_rows_in_flight, test_drop_between_rows
+     - link lost inside a row and between rows
+     - pass
+   * - test_sram_reset_mid_traffic (2 seeds)
+     - three SRAM resets with reads outstanding and writes queued
+     - pass
+   * - test_access_in_first_cycle_after_reset
+     - mosaic write held through each reset, read back
+     - pass
+   * - test_full_rate_pattern
+     - 14 kHz pattern, mosaic share of 11 M/s
+     - pass, no burst waited for rows, efficiency 81.1 %
+   * - test_saturated_efficiency
+     - every queue kept full
+     - pass, efficiency 99.8 %
+   * - test_broken_copy_fails (3 faults)
+     - write data a cycle early, slot closed before its rows, mask ignored
+     - each fault fails the testbench
+   * - test_pins_in_io_cells
+     - packing on the SRAM A pins
+     - pass, 61 of 62 pins registered, ADV/LD# constant
+
+Efficiency is accesses divided by accesses plus idle cycles. At the
+full-rate pattern most idle cycles are the one cycle that a request needs
+from the FIFO to the queue head when the controller is otherwise empty, so
+that figure understates the bus. The saturated run gives the efficiency
+that the access budget assumes. A reset of the dp side alone and full-size
+rows were not simulated.

@@ -1,0 +1,69 @@
+# ============================================================================
+# Makefile : Murphi protocol models
+# ============================================================================
+
+BUILD   ?= ../build
+RUMUR   ?= rumur
+CC      ?= cc
+THREADS ?= 2
+
+.PHONY: all ring mosaic
+
+all: ring mosaic
+
+# ---------------------------------------------------------------- echo ring
+# The design must pass with and without the SRAM reset rule, and every kept
+# variant must fail, which shows that the checks can fire.
+RING_BUILD := $(BUILD)/sram/formal
+
+ring:
+	mkdir -p $(RING_BUILD)
+	cp ring.m $(RING_BUILD)/ring.m
+	sed 's/^  RESETS       : 1;/  RESETS       : 0;/' ring.m > $(RING_BUILD)/ring_noreset.m
+	for v in 1 2 3; do \
+	  sed "s/^  VARIANT      : 0;/  VARIANT      : $$v;/" ring.m > $(RING_BUILD)/ring_variant$$v.m; \
+	done
+	cd $(RING_BUILD) && for m in ring ring_noreset ring_variant1 ring_variant2 ring_variant3; do \
+	  $(RUMUR) --threads $(THREADS) $$m.m -o $$m.c && \
+	  $(CC) -O2 -mcx16 -o $$m $$m.c -lpthread || exit 1; \
+	done
+	cd $(RING_BUILD) && timeout 300 ./ring > ring.log 2>&1 && grep -q 'No error found' ring.log
+	cd $(RING_BUILD) && timeout 300 ./ring_noreset > ring_noreset.log 2>&1 && grep -q 'No error found' ring_noreset.log
+	cd $(RING_BUILD) && for v in 1 2 3; do \
+	  if timeout 300 ./ring_variant$$v > ring_variant$$v.log 2>&1; then \
+	    echo "ring_variant$$v passed but must fail"; exit 1; \
+	  fi; \
+	  grep -q 'error trace' ring_variant$$v.log || exit 1; \
+	done
+	cd $(RING_BUILD) && grep -h -E 'No error|states, .* rules fired' ring.log ring_noreset.log
+	cd $(RING_BUILD) && for v in 1 2 3; do grep -A2 'error trace for' ring_variant$$v.log | sed -n 3p; done
+
+# ---------------------------------------------------------------- mosaic pipeline
+# The design must pass with and without the chain reset rule, and every kept
+# variant must fail. Stuttering states are normal in a clocked model, so
+# deadlock is left to the liveness property.
+MOSAIC_BUILD := $(BUILD)/mosaic/formal
+MOSAIC_RUMUR := $(RUMUR) --deadlock-detection off --threads $(THREADS)
+MOSAIC_VARIANTS := 1 2 3 4 5 6
+
+mosaic:
+	mkdir -p $(MOSAIC_BUILD)
+	cp mosaic.m $(MOSAIC_BUILD)/mosaic.m
+	sed 's/^  RESETS      : 1;/  RESETS      : 0;/' mosaic.m > $(MOSAIC_BUILD)/mosaic_noreset.m
+	for v in $(MOSAIC_VARIANTS); do \
+	  sed "s/^  VARIANT     : 0;/  VARIANT     : $$v;/" mosaic.m > $(MOSAIC_BUILD)/mosaic_variant$$v.m; \
+	done
+	cd $(MOSAIC_BUILD) && for m in mosaic mosaic_noreset $(addprefix mosaic_variant,$(MOSAIC_VARIANTS)); do \
+	  $(MOSAIC_RUMUR) $$m.m -o $$m.c && \
+	  $(CC) -O2 -mcx16 -o $$m $$m.c -lpthread || exit 1; \
+	done
+	cd $(MOSAIC_BUILD) && timeout 300 ./mosaic > mosaic.log 2>&1 && grep -q 'No error found' mosaic.log
+	cd $(MOSAIC_BUILD) && timeout 300 ./mosaic_noreset > mosaic_noreset.log 2>&1 && grep -q 'No error found' mosaic_noreset.log
+	cd $(MOSAIC_BUILD) && for v in $(MOSAIC_VARIANTS); do \
+	  if timeout 300 ./mosaic_variant$$v > mosaic_variant$$v.log 2>&1; then \
+	    echo "mosaic_variant$$v passed but must fail"; exit 1; \
+	  fi; \
+	  grep -q 'error trace' mosaic_variant$$v.log || exit 1; \
+	done
+	cd $(MOSAIC_BUILD) && grep -h -E 'No error|states, .* rules fired' mosaic.log mosaic_noreset.log
+	cd $(MOSAIC_BUILD) && for v in $(MOSAIC_VARIANTS); do grep -A2 'error trace for' mosaic_variant$$v.log | sed -n 3p; done

@@ -1,0 +1,605 @@
+// ============================================================================
+// tw_corner_turn.sv : echo ring, burst slots and column reader
+// ============================================================================
+
+module tw_corner_turn
+  import tw_pkg::*;
+#(
+  parameter int ROW_WORDS   = RANGE_BINS,
+  parameter int ROWS        = RING_ROWS,
+  parameter int BUFFER_BITS = 6
+) (
+  input  logic              clock,
+  input  logic              reset,
+
+  // ---------------------------------------------------------------- burst control
+  input  logic              open_valid,
+  output logic              open_ready,
+  input  burst_desc_t       open_descriptor,
+  output logic [3:0]        open_tag,
+
+  input  logic              close_valid,
+  input  logic [3:0]        close_tag,
+  input  logic              close_drop,
+  input  logic [8:0]        close_echoes,
+
+  output logic              ring_flush,
+
+  input  logic [3:0]        descriptor_tag,
+  output burst_desc_t       descriptor,
+
+  // ---------------------------------------------------------------- range bins
+  input  logic              bin_valid,
+  output logic              bin_ready,
+  input  logic [35:0]       bin_data,
+  input  logic [11:0]       bin_index,
+  input  logic [8:0]        bin_echo_index,
+  input  logic [3:0]        bin_burst_tag,
+  input  logic              bin_last,
+
+  // ---------------------------------------------------------------- columns
+  output logic              column_valid,
+  input  logic              column_ready,
+  output logic [35:0]       column_data,
+  output logic [11:0]       column_index,
+  output logic [8:0]        column_echo_index,
+  output logic              column_first,
+  output logic              column_last,
+  output logic [3:0]        column_burst_tag,
+
+  // ---------------------------------------------------------------- SRAM controller
+  output logic              row_request_valid,
+  input  logic              row_request_ready,
+  output logic [20:0]       row_request_address,
+  output logic [35:0]       row_request_data,
+  input  logic [15:0]       row_retired,
+
+  output logic              column_request_valid,
+  input  logic              column_request_ready,
+  output logic [20:0]       column_request_address,
+  output logic [7:0]        column_request_tag,
+  input  logic              column_response_valid,
+  input  logic [35:0]       column_response_data,
+  input  logic [7:0]        column_response_tag,
+
+  input  logic              sram_ready,
+
+  // ---------------------------------------------------------------- status
+  output logic [9:0]        free_rows,
+  output logic [15:0]       dropped_rows,
+  output logic              protocol_error
+);
+
+  localparam int SLOTS       = 16;
+  localparam int RING_WORDS  = ROWS * ROW_WORDS;
+  localparam int ROW_BITS    = $clog2(ROWS);
+  localparam int BUFFER      = 1 << BUFFER_BITS;
+
+  typedef enum logic [2:0] {
+    SLOT_FREE, SLOT_OPEN, SLOT_WRITTEN, SLOT_READING, SLOT_DONE, SLOT_DROPPED
+  } slot_state_t;
+
+  typedef logic [ROW_BITS-1:0] row_t;
+  typedef logic [20:0]         address_t;
+
+  function automatic row_t row_add(row_t base, logic [8:0] offset);
+    logic [ROW_BITS:0] sum;
+    sum = {1'b0, base} + (ROW_BITS+1)'(offset);
+    if (sum >= (ROW_BITS+1)'(ROWS)) sum = sum - (ROW_BITS+1)'(ROWS);
+    return sum[ROW_BITS-1:0];
+  endfunction
+
+  // ==========================================================================
+  // Slot table
+  // ==========================================================================
+
+  slot_state_t slot_state     [SLOTS];
+  row_t        slot_base      [SLOTS];
+  logic [8:0]  slot_length    [SLOTS];
+  logic [8:0]  slot_seen      [SLOTS];
+  logic [8:0]  slot_committed [SLOTS];
+  logic        slot_closed    [SLOTS];
+  logic [15:0] slot_last      [SLOTS];
+
+  burst_desc_t descriptor_table [SLOTS];
+
+  logic [3:0]  next_slot;
+  logic [3:0]  oldest_slot;
+  row_t        head_row;
+  logic        flushing;
+  logic        flush_start;
+  logic [15:0] write_issued;
+
+  // ---------------------------------------------------------------- flush
+  // While the flush lasts, the issued count follows the retired count of the
+  // controller, so a write of a new burst is never counted against a write
+  // that the flush threw away.
+  logic sram_ready_seen;
+  logic sweeping;
+  row_t sweep_row;
+
+  assign flush_start = !sram_ready && !flushing;
+  assign ring_flush  = flushing;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      flushing        <= 1'b1;
+      sram_ready_seen <= 1'b0;
+    end else begin
+      sram_ready_seen <= sram_ready;
+      if (!sram_ready)          flushing <= 1'b1;
+      else if (sram_ready_seen) flushing <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- open
+  logic open_accept;
+
+  // The slot and flush part of ready is registered and falls for one cycle
+  // after each open, so it is never judged on the slot that the open just
+  // took. The row count is compared with the descriptor as presented. An
+  // open taken in the cycle a flush starts stays open, and the burst timing
+  // unit drops it when it sees ring_flush.
+  logic open_possible;
+
+  assign open_ready  = open_possible
+                       && {1'b0, free_rows} >= {2'b0, open_descriptor.echoes}
+                       && open_descriptor.echoes != '0;
+  assign open_tag    = next_slot;
+  assign open_accept = open_valid && open_ready;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)
+      open_possible <= 1'b0;
+    else
+      open_possible <= !flushing && !flush_start && !sweeping && !open_accept
+                       && slot_state[next_slot] == SLOT_FREE;
+  end
+
+  always_ff @(posedge clock) begin
+    if (open_accept) descriptor_table[next_slot] <= open_descriptor;
+  end
+
+  assign descriptor = descriptor_table[descriptor_tag];
+
+  // ==========================================================================
+  // Row writes
+  // ==========================================================================
+
+  logic        held_valid;
+  logic        held_write;
+  logic        held_last;
+  logic [3:0]  held_tag;
+  row_t        held_row;
+  logic [11:0] held_bin;
+  logic [35:0] held_data;
+  logic        held_done;
+  logic        bin_accept;
+  logic        bin_expected;
+
+  assign held_done  = held_valid && (!held_write || row_request_ready);
+  assign bin_ready  = !held_valid || held_done;
+  assign bin_accept = bin_valid && bin_ready;
+  assign bin_expected = slot_state[bin_burst_tag] == SLOT_OPEN
+                        || slot_state[bin_burst_tag] == SLOT_DROPPED;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+      held_write <= 1'b0;
+    end else begin
+      if (bin_accept) begin
+        held_valid <= 1'b1;
+        held_write <= slot_state[bin_burst_tag] == SLOT_OPEN && !flushing && !flush_start;
+      end else if (held_done) begin
+        held_valid <= 1'b0;
+      end else if (flush_start) begin
+        // the FIFO behind the port is restarting, so the write is lost anyway
+        held_write <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (bin_accept) begin
+      held_last <= bin_last;
+      held_tag  <= bin_burst_tag;
+      held_row  <= row_add(slot_base[bin_burst_tag], bin_echo_index);
+      held_bin  <= bin_index;
+      held_data <= bin_data;
+    end
+  end
+
+  assign row_request_valid   = held_valid && held_write;
+  assign row_request_address = address_t'(held_row * ROW_WORDS) + address_t'(held_bin);
+  assign row_request_data    = held_data;
+
+  // ==========================================================================
+  // Row-valid mask
+  // ==========================================================================
+
+  // One bit per ring row, set when a row's last bin is written and cleared
+  // as the row is freed. A row that never arrived reads as zero. After a
+  // reset the whole mask is swept clear before the first burst opens.
+  logic row_valid_memory [ROWS];
+  logic row_valid_set;
+  logic row_valid_clear;
+  row_t row_valid_clear_row;
+  row_t row_valid_read_row;
+  logic row_valid_read_enable;
+  logic row_valid_read;
+
+  assign row_valid_set = held_done && held_write && held_last;
+
+  always_ff @(posedge clock) begin
+    if (row_valid_set)        row_valid_memory[held_row] <= 1'b1;
+    else if (row_valid_clear) row_valid_memory[row_valid_clear_row] <= 1'b0;
+    if (row_valid_read_enable) row_valid_read <= row_valid_memory[row_valid_read_row];
+  end
+
+  // ==========================================================================
+  // Burst completion
+  // ==========================================================================
+
+  // The scan reads one slot per cycle and applies its result a cycle later.
+  // A slot that qualifies stays qualified, because its seen count, its
+  // committed count and the retired count only move toward completion.
+  logic [3:0]  scan;
+  logic [3:0]  scan_slot;
+  slot_state_t scan_state;
+  logic        scan_ready;
+  logic [15:0] scan_last;
+  logic        scan_complete;
+
+  // only the sign of the modular difference is needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] scan_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clock) begin
+    scan_slot  <= scan;
+    scan_state <= slot_state[scan];
+    scan_ready <= slot_closed[scan] && slot_seen[scan] == slot_committed[scan];
+    scan_last  <= slot_last[scan];
+  end
+
+  assign scan_margin   = row_retired - scan_last;
+  assign scan_complete = scan_ready && !scan_margin[15] && !flushing
+                         && slot_state[scan_slot] == scan_state;
+
+  // ==========================================================================
+  // Column reader
+  // ==========================================================================
+
+  typedef enum logic [1:0] {READ_IDLE, READ_ISSUE, READ_DRAIN} reader_state_t;
+
+  typedef struct packed {
+    logic        row_valid;
+    logic [11:0] column;
+    logic [8:0]  echo;
+    logic        first;
+    logic        last;
+    logic [3:0]  tag;
+  } meta_t;
+
+  reader_state_t reader;
+  logic [3:0]    read_slot;
+  logic [8:0]    read_length;
+  row_t          read_base;
+  logic [11:0]   read_column;
+  logic [8:0]    read_echo;
+  row_t          read_row;
+  address_t      read_address;
+  address_t      column_address;
+  logic          read_start;
+  logic          read_skip;
+  logic          read_finish;
+  logic          read_last_issue;
+
+  // pipeline: counters, stage one (mask read), request register
+  logic     stage_valid;
+  address_t stage_address;
+  meta_t    stage_meta;
+  logic     request_valid;
+  address_t request_address;
+  meta_t    request_meta;
+  logic     request_advance;
+  logic     stage_load;
+
+  // buffer pointers
+  logic [BUFFER_BITS:0] reserved;
+  logic [BUFFER_BITS:0] issue_pointer;
+  logic [BUFFER_BITS:0] response_pointer;
+  logic [BUFFER_BITS:0] output_pointer;
+  logic                 output_accept;
+  logic                 output_load;
+
+  assign read_skip  = reader == READ_IDLE
+                      && (slot_state[read_slot] == SLOT_DROPPED || slot_state[read_slot] == SLOT_DONE
+                          || (slot_state[read_slot] == SLOT_FREE && read_slot != next_slot));
+  assign read_start = reader == READ_IDLE && slot_state[read_slot] == SLOT_WRITTEN && !flushing;
+
+  assign request_advance = !request_valid || column_request_ready;
+  assign stage_load      = reader == READ_ISSUE && request_advance
+                           && reserved != (BUFFER_BITS+1)'(BUFFER) && !flushing;
+  assign read_last_issue = read_column == 12'(ROW_WORDS - 1) && read_echo == read_length - 1'b1;
+  assign read_finish     = reader == READ_DRAIN && !stage_valid && !request_valid
+                           && response_pointer == issue_pointer;
+
+  assign row_valid_read_enable = stage_load;
+  assign row_valid_read_row    = read_row;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      reader    <= READ_IDLE;
+      read_slot <= '0;
+    end else if (flush_start) begin
+      reader    <= READ_IDLE;
+    end else begin
+      case (reader)
+        READ_IDLE: begin
+          if (read_start)     reader    <= READ_ISSUE;
+          else if (read_skip) read_slot <= read_slot + 1'b1;
+        end
+        READ_ISSUE:
+          if (stage_load && read_last_issue) reader <= READ_DRAIN;
+        default:
+          if (read_finish) begin
+            reader    <= READ_IDLE;
+            read_slot <= read_slot + 1'b1;
+          end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- address walk
+  always_ff @(posedge clock) begin
+    if (read_start) begin
+      read_length    <= slot_length[read_slot];
+      read_base      <= slot_base[read_slot];
+      read_column    <= '0;
+      read_echo      <= '0;
+      read_row       <= slot_base[read_slot];
+      read_address   <= address_t'(slot_base[read_slot] * ROW_WORDS);
+      column_address <= address_t'(slot_base[read_slot] * ROW_WORDS);
+    end else if (stage_load) begin
+      if (read_echo == read_length - 1'b1) begin
+        read_echo      <= '0;
+        read_column    <= read_column + 1'b1;
+        read_row       <= read_base;
+        read_address   <= column_address + 1'b1;
+        column_address <= column_address + 1'b1;
+      end else begin
+        read_echo    <= read_echo + 1'b1;
+        read_row     <= row_add(read_row, 9'd1);
+        read_address <= read_address >= address_t'(RING_WORDS - ROW_WORDS)
+                        ? read_address - address_t'(RING_WORDS - ROW_WORDS)
+                        : read_address + address_t'(ROW_WORDS);
+      end
+    end
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      stage_valid   <= 1'b0;
+      request_valid <= 1'b0;
+    end else if (flush_start) begin
+      stage_valid   <= 1'b0;
+      request_valid <= 1'b0;
+    end else if (request_advance) begin
+      stage_valid   <= stage_load;
+      request_valid <= stage_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (request_advance) begin
+      stage_address         <= read_address;
+      stage_meta.row_valid  <= 1'b0;
+      stage_meta.column     <= read_column;
+      stage_meta.echo       <= read_echo;
+      stage_meta.first      <= read_echo == '0;
+      stage_meta.last       <= read_echo == read_length - 1'b1;
+      stage_meta.tag        <= read_slot;
+      request_address       <= stage_address;
+      request_meta          <= stage_meta;
+      request_meta.row_valid <= row_valid_read;
+    end
+  end
+
+  assign column_request_valid   = request_valid;
+  assign column_request_address = request_address;
+  assign column_request_tag     = 8'(issue_pointer);
+
+  // ---------------------------------------------------------------- response buffer
+  meta_t       meta_memory [BUFFER];
+  logic [35:0] data_memory [BUFFER];
+  logic        request_accept;
+
+  assign request_accept = request_valid && column_request_ready;
+
+  always_ff @(posedge clock) begin
+    if (request_accept) meta_memory[issue_pointer[BUFFER_BITS-1:0]] <= request_meta;
+    if (column_response_valid && !flushing)
+      data_memory[response_pointer[BUFFER_BITS-1:0]] <= column_response_data;
+  end
+
+  assign output_accept = column_valid && column_ready;
+  assign output_load   = output_pointer != response_pointer && (!column_valid || column_ready)
+                         && !flush_start && !flushing;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      reserved         <= '0;
+      issue_pointer    <= '0;
+      response_pointer <= '0;
+      output_pointer   <= '0;
+    end else if (flushing) begin
+      reserved         <= '0;
+      issue_pointer    <= '0;
+      response_pointer <= '0;
+      output_pointer   <= '0;
+    end else begin
+      reserved <= reserved + (BUFFER_BITS+1)'(stage_load) - (BUFFER_BITS+1)'(output_load);
+      if (request_accept)        issue_pointer    <= issue_pointer + 1'b1;
+      if (column_response_valid) response_pointer <= response_pointer + 1'b1;
+      if (output_load)           output_pointer   <= output_pointer + 1'b1;
+    end
+  end
+
+  // The register keeps its sample through a flush, so valid never falls
+  // under a waiting consumer.
+  meta_t output_meta;
+
+  assign output_meta = meta_memory[output_pointer[BUFFER_BITS-1:0]];
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset)              column_valid <= 1'b0;
+    else if (output_load)   column_valid <= 1'b1;
+    else if (output_accept) column_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (output_load) begin
+      column_data       <= output_meta.row_valid ? data_memory[output_pointer[BUFFER_BITS-1:0]] : '0;
+      column_index      <= output_meta.column;
+      column_echo_index <= output_meta.echo;
+      column_first      <= output_meta.first;
+      column_last       <= output_meta.last;
+      column_burst_tag  <= output_meta.tag;
+    end
+  end
+
+  // ==========================================================================
+  // Row freeing
+  // ==========================================================================
+
+  logic       freeing;
+  row_t       free_row;
+  logic [8:0] free_left;
+
+  assign row_valid_clear     = (freeing || sweeping) && !row_valid_set;
+  assign row_valid_clear_row = sweeping ? sweep_row : free_row;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      sweeping  <= 1'b1;
+      sweep_row <= '0;
+    end else if (sweeping) begin
+      sweep_row <= sweep_row + 1'b1;
+      if (sweep_row == row_t'(ROWS - 1)) sweeping <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Slot updates
+  // ==========================================================================
+
+  logic response_unexpected;
+
+  assign response_unexpected = column_response_valid && !flushing
+                               && (response_pointer == issue_pointer
+                                   || column_response_tag != 8'(response_pointer));
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_state[s]  <= SLOT_FREE;
+        slot_closed[s] <= 1'b0;
+        slot_last[s]   <= '0;
+      end
+      next_slot      <= '0;
+      oldest_slot    <= '0;
+      head_row       <= '0;
+      free_rows      <= 10'(ROWS);
+      write_issued   <= '0;
+      scan           <= '0;
+      freeing        <= 1'b0;
+      dropped_rows   <= '0;
+      protocol_error <= 1'b0;
+    end else begin
+      scan <= scan + 1'b1;
+
+      // open
+      if (open_accept) begin
+        slot_state[next_slot]  <= SLOT_OPEN;
+        slot_base[next_slot]   <= head_row;
+        slot_length[next_slot] <= open_descriptor.echoes;
+        slot_seen[next_slot]   <= '0;
+        slot_closed[next_slot] <= 1'b0;
+        slot_last[next_slot]   <= write_issued;
+        head_row  <= row_add(head_row, open_descriptor.echoes);
+        next_slot <= next_slot + 1'b1;
+      end
+
+      // close
+      if (close_valid) begin
+        if ((slot_state[close_tag] == SLOT_OPEN || slot_state[close_tag] == SLOT_DROPPED)
+            && !slot_closed[close_tag]) begin
+          slot_closed[close_tag]    <= 1'b1;
+          slot_committed[close_tag] <= close_echoes;
+          if (close_drop) slot_state[close_tag] <= SLOT_DROPPED;
+        end else begin
+          protocol_error <= 1'b1;
+        end
+      end
+
+      // bins
+      if (bin_accept && !bin_expected) protocol_error <= 1'b1;
+      if (held_done) begin
+        if (held_last) begin
+          slot_seen[held_tag] <= slot_seen[held_tag] + 1'b1;
+          if (!held_write) dropped_rows <= dropped_rows + 1'b1;
+        end
+        if (held_write) begin
+          slot_last[held_tag] <= write_issued + 1'b1;
+          write_issued        <= write_issued + 1'b1;
+        end
+      end
+
+      // completion
+      if (scan_complete) begin
+        if (slot_state[scan_slot] == SLOT_OPEN)    slot_state[scan_slot] <= SLOT_WRITTEN;
+        if (slot_state[scan_slot] == SLOT_DROPPED) slot_state[scan_slot] <= SLOT_DONE;
+      end
+
+      // reader
+      if (read_start)  slot_state[read_slot] <= SLOT_READING;
+      if (read_finish) slot_state[read_slot] <= SLOT_DONE;
+      if (response_unexpected) protocol_error <= 1'b1;
+
+      // freeing in allocation order
+      if (!freeing && !sweeping && slot_state[oldest_slot] == SLOT_DONE) begin
+        freeing   <= 1'b1;
+        free_row  <= slot_base[oldest_slot];
+        free_left <= slot_length[oldest_slot];
+      end else if (row_valid_clear && !sweeping) begin
+        free_row  <= row_add(free_row, 9'd1);
+        free_left <= free_left - 1'b1;
+        if (free_left == 9'd1) begin
+          freeing                 <= 1'b0;
+          slot_state[oldest_slot] <= SLOT_FREE;
+          oldest_slot             <= oldest_slot + 1'b1;
+        end
+      end
+      free_rows <= free_rows
+                   + ((row_valid_clear && !sweeping && free_left == 9'd1)
+                      ? 10'(slot_length[oldest_slot]) : 10'd0)
+                   - (open_accept ? {1'b0, open_descriptor.echoes} : 10'd0);
+
+      // flush drops every burst that still holds the ring
+      if (flush_start) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_state[s] == SLOT_OPEN || slot_state[s] == SLOT_WRITTEN
+              || slot_state[s] == SLOT_READING)
+            slot_state[s] <= SLOT_DROPPED;
+        end
+      end
+      if (flush_start || flushing) begin
+        for (int s = 0; s < SLOTS; s++) slot_last[s] <= row_retired;
+        write_issued <= row_retired;
+      end
+    end
+  end
+
+endmodule
