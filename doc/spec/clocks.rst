@@ -144,8 +144,10 @@ outputs and their phase steps are given below.
 
 The TXC phase of 90 degrees is exact, because 2 ns is one and a half VCO
 periods. The capture delay s is the parameter SRAM_CAPTURE_STEPS of
-tw_clocks (0 to 39). Its default of 16 is an assumed value that holds until
-the SRAM I/O budget sets it. nextpnr derives the frequency of every PLL
+tw_clocks (0 to 39). Its default of 25 (4.17 ns) is the centre of the 3.0 to
+5.3 ns window in which both capture transfers of the SRAM controller close
+(section "SRAM controller"), with the board delays of that section, which
+are assumed. nextpnr derives the frequency of every PLL
 output from the 25 MHz constraint on the reference pin, but it ignores the
 phase, so the capture and TXC timing is carried by the I/O budgets.
 

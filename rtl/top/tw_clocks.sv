@@ -6,7 +6,7 @@ module tw_clocks #(
   // SRAM read capture phase after the sram clock, in eighths of the 1.333 ns
   // VCO period (0 to 39). The default is an assumed value until the SRAM I/O
   // budget fixes it.
-  parameter int SRAM_CAPTURE_STEPS = 16
+  parameter int SRAM_CAPTURE_STEPS = 25
 ) (
   // ---------------------------------------------------------------- clocks in
   input  logic reference_clock,
