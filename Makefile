@@ -24,15 +24,12 @@ lint:
 	  -f $(RTL)/files.f -f tb/primitives/files.f
 
 test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider -n 8 --dist loadfile tests
 
 # ---------------------------------------------------------------- synthesis and packing
-build/synth/$(TOP).json:
-	@mkdir -p build/synth
-	$(STAGE) synth -i $(RTL) flow/synth.ys -o $@ build/synth/utilization.txt -- \
-	  sh -c 'yosys -q -l build/synth/yosys.log -s flow/synth.ys'
-
-synth: build/synth/$(TOP).json
+synth:
+	$(STAGE) synth -i $(RTL) flow/synth.sh -o build/synth/$(TOP).json \
+	  build/synth/utilization.txt -- flow/synth.sh
 	$(PYTHON) scripts/utilization.py build/synth/utilization.txt
 
 pack: synth
