@@ -34,7 +34,7 @@ def run_seed(seed, options):
                "--textcfg", os.path.join(folder, "tw_top.config"),
                "--log", os.path.join(folder, "nextpnr.log")]
     if seed == COMMITTED_SEED:
-        command += ["--placed-svg", os.path.join(folder, "placed.svg")]
+        command += ["--write", os.path.join(folder, "routed.json")]
     log = open(os.path.join(folder, "stdout.txt"), "w")
     return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
 

@@ -16,7 +16,6 @@ DEVICE = {
     "TRELLIS_FF": 83640,
     "DP16KD": 208,
     "MULT18X18D": 156,
-    "TRELLIS_IO": 205,
     "EHXPLLL": 4,
 }
 
