@@ -10,6 +10,6 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l $out/yosys.log -p "
   read_slang -v $primitives -f rtl/files.f --top tw_top
-  synth_ecp5 -top tw_top -json $out/tw_top.json
+  synth_ecp5 -abc9 -top tw_top -json $out/tw_top.json
   tee -q -o $out/utilization.txt stat
 "
