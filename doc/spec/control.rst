@@ -1,0 +1,507 @@
+.. ============================================================================
+.. control.rst : register file, burst timing and centroid estimator
+.. ============================================================================
+
+Control and burst timing
+========================
+
+The control block is made of three units in the dp domain. ``tw_control``
+holds the register file of section "Register map" on the register bus,
+stages and commits the geometry and the grid with the envelope check of
+section "Grid envelope", and keeps the status, error flags and counters.
+Each chain has its own ``tw_burst_timing``, which sits between the echo FIFO
+of its link and its range compressor, latches the burst descriptor at the
+first committed echo of every burst, follows the burst schedule of every
+subswath and declares missing bursts. Each chain also has its own
+``tw_doppler``, which taps the column stream and keeps the centroid in use
+for every range block. The two chains share only the active geometry and the
+active grid, so the descriptor path of one chain never waits for the other.
+
+The functions ``model.geometry.envelope_problems``, ``model.chain.open_burst``,
+``model.geometry.window_lines`` and ``model.azimuth.estimate_centroids`` are
+the executable form of the values that these units compute, and the
+testbenches compare the RTL with them bit for bit.
+
+Register file
+-------------
+
+A request on the register bus is held until it completes, because the bus
+has no ready. The master must wait for ``register_done`` before its next
+request. The completion times are listed below, counted in dp clocks from
+the clock in which ``register_request`` is high.
+
+.. list-table:: Register access times
+   :header-rows: 1
+
+   * - Access
+     - Clocks to register_done
+   * - Control, status, counter and grid registers
+     - 4
+   * - Geometry words, staged or active
+     - 4 for a write, 6 for a read
+   * - Grid commit, checked
+     - at most 230
+   * - Geometry commit, checked
+     - at most 310
+   * - Replica, weighting and flash regions
+     - 5 plus the answer time of the unit, at most 1,028
+
+The replica regions, the weighting and the flash controller are reached
+through a forward port. The port carries one request at a time, and a unit
+that does not answer within 1,023 clocks ends the access with
+``register_error``. The forward port is listed below.
+
+.. list-table:: Forward port of tw_control
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - forward_request
+     - 1
+     - one-clock request
+   * - forward_region
+     - 2
+     - 0 replica A, 1 replica B, 2 weighting, 3 flash
+   * - forward_write, forward_address, forward_write_data
+     - 1, 12, 32
+     - access within the region
+   * - forward_done
+     - 1
+     - one-clock answer, at least one clock after the request
+   * - forward_read_data, forward_error
+     - 32, 1
+     - valid with forward_done
+
+The outcome of every access that the register map leaves open is given
+below. A refused write changes nothing.
+
+.. list-table:: Refused and unchecked accesses
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+     - ERROR bits set
+   * - CHAIN_ENABLE sets a bit while no geometry or no grid is active
+     - refused
+     - none
+   * - Replica write while its chain is enabled
+     - refused
+     - 2
+   * - Weighting write while either chain is enabled
+     - refused
+     - 2
+   * - Grid word write while either chain is enabled
+     - refused
+     - 2
+   * - GRID_COMMIT while either chain is enabled
+     - refused, no check is run
+     - 1 and 2
+   * - GEOMETRY_COMMIT while no grid is active
+     - accepted without the check
+     - none
+   * - GRID_COMMIT while no geometry is active
+     - accepted if P is nonzero, else refused with ENVELOPE bit 10
+     - 1 when refused
+   * - Write to a read-only register or to the active copies
+     - refused
+     - none
+   * - Read or write of an unmapped address
+     - refused
+     - 3
+   * - Read of a write-only register (SOFT_RESET excepted)
+     - reads zero
+     - none
+
+The status and event inputs of ``tw_control`` are listed below. Every event
+is a one-clock pulse in dp, and bit 0 belongs to chain A.
+
+.. list-table:: Status and event inputs of tw_control
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - domain_reset
+     - 6
+     - the resets of link A, link B, chain A, chain B, SRAM A and SRAM B,
+       taken through two flip-flops
+   * - link_trained, sram_ready
+     - 2, 2
+     - levels for STATUS, taken through two flip-flops
+   * - link_lost, ring_overflow
+     - 2, 2
+     - events for ERROR bits 4 to 7
+   * - echo_committed, crc_failed, burst_focused, burst_missing, line_sent,
+       mosaic_access
+     - 2 each
+     - events for the counters
+   * - sram_accesses
+     - 2 x 2
+     - SRAM accesses of each chain in the clock, 0 to 3
+   * - ring_rows
+     - 2 x 10
+     - echo ring rows in use, for RING_PEAK
+
+An ERROR bit that is set by an event in the same clock in which the host
+clears it stays set, so no event is lost. SOFT_RESET bit n reads 1 while the
+reset of its domain is asserted, as seen through two flip-flops in dp.
+STATUS bit 2 (3) reads 1 while CHAIN_ENABLE bit 0 (1) is set and chain A
+(B) is out of reset.
+
+Geometry and grid commit
+------------------------
+
+The staged and active sets are held in registers, and a copy of both is
+kept in one block RAM for reading back. A commit runs the envelope check,
+and an accepted commit copies the whole staged set into the active set in
+one clock. The readable active copy follows in the next 81 clocks, before
+``register_done``. A commit that the check refuses leaves the active set,
+its version and the active copy unchanged.
+
+The check is sequential. It takes one subswath at a time and forms both
+sides of the mosaic rate limit with one shift-and-add multiplier, as exact
+integers of up to 66 bits. Its verdict and the ENVELOPE bits equal those of
+``model.geometry.envelope_problems``, with the model's reasons mapped as
+below.
+
+.. list-table:: ENVELOPE bits and the model's reasons
+   :header-rows: 1
+
+   * - Bits
+     - Reason in the model
+   * - 3:0
+     - mosaic rate of subswath 0 to 3 above the share
+   * - 7:4
+     - open lines of subswath 0 to 3 above the 42 slots
+   * - 8
+     - burst length outside 64 to 256 (its subswath is not checked further)
+   * - 9
+     - empty line window (its subswath is not checked further)
+   * - 10
+     - zero P, PRF or C (no other bit is set)
+
+Because a geometry commit is checked against the active grid and a grid
+commit against the active geometry, a host can meet two pairs that each pass
+but do not pass crosswise. A grid of pitch 2^32 - 1 passes with every
+geometry whose burst lengths are valid, whose windows are not empty, whose
+PRF is at most 56 kHz and whose cycle is below 2,686,976 echoes. The host
+moves from one pair to the other by committing that grid first, then the new
+geometry, then the new grid.
+
+Burst timing
+------------
+
+One ``tw_burst_timing`` serves each chain. Its ports are listed below. The
+echo data, echo_first, echo_last and echo_header go from the echo FIFO to the
+compressor directly, and the unit gates only the handshake.
+
+.. list-table:: Ports of tw_burst_timing
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - enable, link_up
+     - 1, 1
+     - CHAIN_ENABLE bit of the chain, link trained and framing in dp
+   * - geometry_active, geometry, grid
+     - 1, 1,340, 80
+     - active geometry and grid of tw_control
+   * - link_echo_valid, link_echo_ready, echo_first, echo_last, echo_header
+     - 1, 1, 1, 1, 64
+     - echo stream from the echo FIFO
+   * - echo_valid, echo_ready, echo_descriptor, echo_burst_tag
+     - 1, 1, 187, 4
+     - echo stream to the compressor, with the burst's descriptor and slot
+   * - open_valid, open_ready, open_descriptor, open_info, open_tag
+     - 1, 1, 187, 370, 4
+     - slot request to the corner turn, with the burst record
+   * - close_valid, close_tag, close_drop, close_echoes
+     - 1, 4, 1, 9
+     - end of the burst's echoes to the corner turn
+   * - missing_valid, missing_ready, missing_info
+     - 1, 1, 370
+     - missing bursts to the mosaic
+   * - echo_committed, burst_refused
+     - 1, 1
+     - events for the counters
+
+The unit holds the first sample of every echo until it has decided what to
+do with the echo. An echo of the open burst passes to the range compressor
+two clocks after its first sample is presented. The first committed echo of
+a new burst is held for about 280 clocks while the descriptor and the burst
+record are computed and a slot is opened in the corner turn. The echo FIFO
+absorbs this, since the link writes about 230 samples in that time. The
+rules are applied to every echo in the order below, which is the order of
+``model.chain.focus``.
+
+.. list-table:: Echo rules, first match applies
+   :header-rows: 1
+
+   * - Condition
+     - Action
+   * - No geometry active, or waiting after a loss and the echo has no
+       first-echo flag
+     - echo dropped
+   * - Echo of the burst last refused
+     - echo dropped
+   * - Echo of another burst while a burst is open
+     - open burst closed, then the echo is taken as a new burst
+   * - Echo of the open burst
+     - passed, dropped if its index is N or more
+   * - First echo of a new burst whose n_first is off the schedule, or whose
+       cycle is below the next expected cycle of its subswath
+     - burst refused, its echoes dropped
+   * - First echo of a new burst on the schedule
+     - bursts skipped on the schedule declared missing, then the burst is
+       opened
+
+The burst closes after an echo with the last-echo flag, or when an echo of
+another burst arrives. Its close carries the number of echoes passed to the
+compressor.
+
+The descriptor and the burst record are computed from one sample of the
+active geometry and grid, taken in the clock after the first sample of the
+burst's first echo is presented. A commit that changes the active set in
+that clock or before reaches this burst, and one that changes it later
+reaches the next burst. As seen by the host, a burst that starts after the
+commit's ``register_done`` always carries the new set. The descriptor fields
+are computed as follows.
+
+1. n_first = echo number - echo index, modulo 2^32.
+2. The cycle k = (n_first - SCHEDULE_ORIGIN - BURST_OFFSET) / C, with a
+   34-bit signed numerator. A nonzero remainder refuses the burst.
+3. n_c = n_first + n_ctr, modulo 2^32.
+4. D_b = rnd(w signed(n_c - n_ref, 32), 28), from a 64-bit product. The
+   descriptor keeps its low 16 bits.
+
+The burst record (``burst_info_t`` in ``tw_control_pkg``) carries what later
+stages need beyond the descriptor. It leaves with the descriptor on the open
+handshake, and the top level keeps it per ring slot next to the corner
+turn's descriptor table. The fields are listed below.
+
+.. list-table:: Burst record
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - subswath
+     - 2
+     - 0 to 3
+   * - cycle_number
+     - 32
+     - k
+   * - first_line, last_line
+     - 32, 32
+     - j_lo and j_hi of section "Line window", j_hi signed
+   * - lines
+     - 8
+     - j_hi - j_lo + 1, zero for an empty window
+   * - line_time
+     - 48
+     - T_{j_lo} - n_c 2^16, zero for an empty window
+   * - close_line
+     - 32
+     - lines below it close once this burst is done
+   * - pitch
+     - 32
+     - P of the active grid
+   * - host_centroid, rate, near_range, bin_spacing
+     - 48, 32, 32, 32
+     - the subswath's CENTROID, RATE, NEAR_RANGE and BIN_SPACING
+   * - chain_epoch
+     - 8
+     - as in the descriptor
+
+The focuser's inputs descriptor_first_line, descriptor_lines,
+descriptor_line_time, descriptor_pitch, descriptor_scale,
+descriptor_near_range and descriptor_spacing are the fields first_line,
+lines, line_time, pitch, rate, near_range and bin_spacing of the record.
+
+The window and the closing line are divisions by P with the numerators
+below, rounded as in section "Line window". All three are 52-bit signed
+values.
+
+.. list-table:: Window numerators
+   :header-rows: 1
+
+   * - Value
+     - Numerator
+     - Rounding
+   * - j_lo
+     - n_c 2^16 + A_lo - T_0
+     - up, then at least 0
+   * - j_hi
+     - n_c 2^16 + A_hi - T_0
+     - down
+   * - close_line
+     - (n_c + C) 2^16 + A_lo - T_0
+     - up, then at least 0
+
+The closing line follows from section "Line closing". Line j closes after
+the burst of cycle k when k_last(j) <= k, that is when
+T_j < n_c(s, k + 1) 2^16 + A_lo, so exactly the lines below j_lo of the
+next burst of the subswath close. ``test_control`` checks this against
+``model.geometry.last_cycle_of_line``. The mosaic reads out, in increasing
+j, every line below close_line once the burst is done and every earlier
+burst of the subswath is done or missing.
+
+Missing bursts
+--------------
+
+Every subswath that has had a burst since the chain was enabled has a next
+expected cycle and its first echo n_first(s, k). A burst is declared missing
+in three cases:
+
+- An echo of a later burst of its subswath opens. The bursts between are
+  declared first, in cycle order.
+- The link is lost while the burst is open. The burst is closed with its
+  rows dropped.
+- Its time has passed while no echo of it has opened it.
+
+The time is the echo number estimate. It is set to the echo number of every
+committed echo and advances by one every 1 / PRF seconds in between, using
+the PRF register and the dp clock rate. While the link is up a burst is
+overdue when the estimate reaches n_first + N + 2, so a burst whose first
+echoes failed their CRC still opens at its first good echo. While the link
+is down it is overdue at n_first + 2. Each declaration leaves as a burst
+record on the missing port (valid and ready) and takes about 190 clocks. A
+burst start that finds a declaration in progress waits for it.
+
+The model declares a burst missing only when a later burst of its subswath
+arrives or when its link is lost. The set of missing bursts is the same, and
+only the time of the declaration differs. The testbench therefore matches
+the missing records in any order.
+
+After a link loss the chain waits for an echo with the first-echo flag, and
+the chain epoch is incremented. After a reset or a new CHAIN_ENABLE the
+first good echo opens a burst, with or without the flag, as in the model.
+Clearing CHAIN_ENABLE closes the open burst with its rows dropped and
+declares nothing.
+
+Doppler-centroid estimator
+--------------------------
+
+The ports of ``tw_doppler`` are listed below. The column signals are the
+column stream between the corner turn and the focuser, which the unit only
+observes.
+
+.. list-table:: Ports of tw_doppler
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - column_valid, column_ready, column_data, column_index,
+       column_echo_index, column_first, column_last
+     - 1, 1, 36, 12, 9, 1, 1
+     - column stream
+   * - burst_subswath, burst_epoch, burst_host_centroid
+     - 2, 8, 48
+     - record of the column's burst, valid with the first sample of column 0
+   * - centroid_block, centroid
+     - 5, 48
+     - lookup of the focuser
+
+``tw_doppler`` forms the lag-one products of section "Doppler-centroid
+estimate" from consecutive samples of each column with four multipliers, and
+sums them per range block in two 52-bit accumulators. The largest sum,
+96 columns of 255 products of at most 2^35 each, stays below 2^50. A
+replaced or missing echo arrives as a zero sample, so its products are zero
+and no separate skip is needed.
+
+At the end of each block the sums go to a serial angle unit. It finds the
+normalizing shift from the leading one of the two magnitudes, shifts one bit
+a clock, folds the left half plane and runs the 24 CORDIC steps at two clocks
+a step. A block takes at most about 135 clocks, against at least 6,144
+clocks between the ends of two blocks.
+
+The estimates are kept in one block RAM of 4 subswaths by 32 blocks. The
+record of the burst (subswath, epoch and host centroid) is taken with the
+first sample of column 0. The burst uses the stored estimates of its
+subswath when they were completed in the same chain epoch, and the host
+centroid otherwise. The estimate of block b is written only after the last
+sample of block b, when every column of the block has already looked its
+centroid up, so the burst keeps the value that was in use at its start. An
+empty block keeps the value that was in use. The focuser's lookup (centroid_block
+to centroid) is registered, with the value valid one clock after the block
+number.
+
+The estimator relies on two properties of the column stream. Columns are
+read in increasing index, and the next burst of a subswath starts its column
+reads at least one echo period after the previous one ends, which holds
+because its echoes arrive a full cycle later.
+
+Resets
+------
+
+``control_reset`` clears the register file, both staged and active sets and
+all settings, and clears the geometry RAM in the 256 clocks after its
+release. A request that arrives meanwhile, in the first clock after the
+reset included, is held and completes afterwards. The reset of a chain
+clears its ``tw_burst_timing``, its ``tw_doppler`` and its counters, and
+leaves the other chain and the register file running.
+
+Departures from the other sections
+----------------------------------
+
+The points below extend or tighten other sections of this specification.
+
+- ``burst_desc_t`` has no field for the cycle number, the line window or the
+  host constants. They travel in the burst record of ``tw_control_pkg``,
+  which leaves with the descriptor, and the top level keeps it per ring
+  slot.
+- Section "Register map" refuses only GRID_COMMIT while a chain is enabled.
+  Here the grid words are refused as well, so a staged grid can never differ
+  from the one that a later commit checks.
+- Section "Line closing" declares a burst missing only when a later burst of
+  its subswath arrives or its chain is down. Here a burst is also missing
+  once its last echo is two echo periods overdue. With four bursts of 256
+  echoes at 14 kHz a cycle lasts 73 ms, so waiting for the next burst of the
+  subswath would hold a line beyond the specification's 50 ms.
+- A burst whose cycle is below the next expected cycle of its subswath, one
+  already declared missing or repeated, is refused. The model has no such
+  case and would open the burst again.
+- D_b is kept in the descriptor's 16 bits. Echo numbers and grid times must
+  not wrap within a run, because the model forms the schedule with integers
+  that do not wrap.
+
+Verification
+------------
+
+The testbenches in tb/control run in Verilator against vectors that
+``tb/control/make_vectors.py`` writes from the model, and
+``tests/test_control.py`` runs them. The checks are listed below.
+
+.. list-table:: Control testbench checks
+   :header-rows: 1
+
+   * - Testbench
+     - Checks
+   * - tw_control_tb
+     - 9,177 bus operations: map errors, field widths, staging and active
+       readback, 180 commits with the model's verdict and ENVELOPE bits
+       (each limit met with equality and exceeded by one), a lost commit,
+       refusals while enabled, the forward port and its time-out, status,
+       software reset pulses, both counter sets and their chain reset, a
+       control reset in mid-traffic with a read in its first clock after
+   * - tw_burst_timing_tb
+     - the short case with CRC failures at the start and end of bursts, a
+       skipped burst, a link loss inside a burst, a link down for a whole
+       cycle, an off-schedule burst, an echo index beyond N and a commit
+       during the run, with and without 30 % stalls on every port; every
+       descriptor, record and close, and the six missing bursts
+   * - tw_burst_timing_tb, switch mode
+     - a commit whose change reaches the unit two clocks before to three
+       clocks after the burst start, with the whole descriptor compared
+   * - tw_doppler_tb
+     - seven bursts of model range-compressed columns plus a tone per
+       block, with replaced echoes, an empty block and a rejoin, with and
+       without 25 % stalls; the centroid looked up at every column
+
+Each testbench also fails on a vector with one changed digit and on a
+missing vector folder, which ``test_control`` checks. The units were not
+simulated together with the link receiver, the compressor, the corner turn
+or the focuser, and the forward port was driven by a behavioural responder.

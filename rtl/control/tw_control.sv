@@ -1,0 +1,525 @@
+// ============================================================================
+// tw_control.sv : register file, geometry commit, status and counters
+// ============================================================================
+
+module tw_control
+  import tw_control_pkg::*;
+#(
+  parameter int FORWARD_TIMEOUT = 1023
+) (
+  input  logic             clock,
+  input  logic             reset,
+
+  // ---------------------------------------------------------------- register bus
+  input  logic             register_request,
+  input  logic             register_write,
+  input  logic [23:0]      register_address,
+  input  logic [31:0]      register_write_data,
+  output logic             register_done,
+  output logic [31:0]      register_read_data,
+  output logic             register_error,
+
+  // ---------------------------------------------------------------- replica, weighting and flash regions
+  output logic             forward_request,
+  output logic [1:0]       forward_region,
+  output logic             forward_write,
+  output logic [11:0]      forward_address,
+  output logic [31:0]      forward_write_data,
+  input  logic             forward_done,
+  input  logic [31:0]      forward_read_data,
+  input  logic             forward_error,
+
+  // ---------------------------------------------------------------- settings
+  output logic [1:0]       chain_enable,
+  output logic [1:0][3:0]  detect_shift,
+  output logic [1:0][7:0]  output_offset,
+  output logic [5:0]       software_reset,
+  output logic             geometry_active,
+  output geometry_t        active_geometry,
+  output logic             grid_active,
+  output grid_t            active_grid,
+
+  // ---------------------------------------------------------------- status
+  input  logic [5:0]       domain_reset,
+  input  logic [1:0]       link_trained,
+  input  logic [1:0]       sram_ready,
+  input  logic [1:0]       link_lost,
+  input  logic [1:0]       ring_overflow,
+
+  // ---------------------------------------------------------------- counter events, one bit per chain
+  input  logic [1:0]       echo_committed,
+  input  logic [1:0]       crc_failed,
+  input  logic [1:0]       burst_focused,
+  input  logic [1:0]       burst_missing,
+  input  logic [1:0]       line_sent,
+  input  logic [1:0][1:0]  sram_accesses,
+  input  logic [1:0]       mosaic_access,
+  input  logic [1:0][9:0]  ring_rows
+);
+
+  localparam logic [31:0] IDENT = 32'h5457_0001;
+
+  // ==========================================================================
+  // Reset and status synchronizers
+  // ==========================================================================
+  logic [5:0] reset_meta, reset_seen;
+  logic [1:0] trained_meta, trained_seen, ready_meta, ready_seen;
+
+  always_ff @(posedge clock) begin
+    reset_meta   <= domain_reset;
+    reset_seen   <= reset_meta;
+    trained_meta <= link_trained;
+    trained_seen <= trained_meta;
+    ready_meta   <= sram_ready;
+    ready_seen   <= ready_meta;
+  end
+
+  // ==========================================================================
+  // Bus request
+  // ==========================================================================
+  typedef enum logic [3:0] {
+    CLEAR, IDLE, ACCESS, RAM_READ, RAM_WAIT, FORWARD, GEOMETRY_CHECK, GEOMETRY_COPY, GRID_CHECK, FINISH
+  } state_t;
+
+  state_t      state;
+  logic        pending;
+  logic        write;
+  logic [23:0] address;
+  logic [31:0] data;
+  logic [31:0] read_data;
+  logic        refused;
+  logic        geometry_take, grid_take;
+
+  // A request that arrives while the geometry memory is cleared or a command
+  // is running is held and served afterwards, because the bus has no ready.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pending <= 1'b0;
+    end else if (register_request) begin
+      pending <= 1'b1;
+      write   <= register_write;
+      address <= register_address;
+      data    <= register_write_data;
+    end else if (state == IDLE) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- decode
+  logic [1:0]  region_subswath;
+  logic [3:0]  region_word;
+  logic        control_region, staging_region, active_region, grid_region;
+  logic        subswath_word, shared_word, geometry_word;
+  logic        replica_region, weighting_region, flash_region;
+  logic [31:0] field_mask;
+
+  assign control_region   = address[23:8] == 16'h0000;
+  assign staging_region   = address[23:7] == 17'h00002 && address[6:4] <= 3'd4;
+  assign active_region    = address[23:7] == 17'h00004 && address[6:4] <= 3'd4;
+  assign grid_region      = address[23:5] == 19'h00018;
+  assign replica_region   = address[23:12] == 12'h001 || address[23:12] == 12'h002;
+  assign weighting_region = address[23:10] == 14'h000C;
+  assign flash_region     = address[23:12] == 12'h004;
+
+  assign region_subswath  = address[5:4];
+  assign region_word      = address[3:0];
+  assign subswath_word    = !address[6] && region_word <= 4'hA;
+  assign shared_word      = address[6:4] == 3'd4 && region_word <= 4'h2;
+  assign geometry_word    = subswath_word || shared_word;
+
+  always_comb begin
+    field_mask = 32'hFFFF_FFFF;
+    if (subswath_word && region_word == 4'h0) field_mask = 32'h0000_01FF;
+    if (subswath_word && region_word == 4'h5) field_mask = 32'h0000_FFFF;
+    if (shared_word   && region_word == 4'h0) field_mask = 32'h0000_FFFF;
+  end
+
+  // ==========================================================================
+  // Geometry memory, staging at 0 and active copy at 128
+  // ==========================================================================
+  logic [31:0] geometry_memory [256];
+  logic        memory_write;
+  logic [7:0]  memory_write_address, memory_read_address;
+  logic [31:0] memory_write_data, memory_read_data, memory_held;
+
+  // The block RAM output is registered once more, because its clock-to-out
+  // leaves too little of the clock for the read mux behind it.
+  always_ff @(posedge clock) begin
+    if (memory_write) geometry_memory[memory_write_address] <= memory_write_data;
+    memory_read_data <= geometry_memory[memory_read_address];
+    memory_held      <= memory_read_data;
+  end
+
+  logic [7:0] sweep;
+  logic [1:0] copy_pipe;
+  logic [6:0] copy_word;
+
+  always_comb begin
+    memory_write         = 1'b0;
+    memory_write_address = {1'b0, address[6:0]};
+    memory_write_data    = data & field_mask;
+    memory_read_address  = {active_region, address[6:0]};
+    if (state == CLEAR) begin
+      memory_write         = 1'b1;
+      memory_write_address = sweep;
+      memory_write_data    = '0;
+    end else if (state == GEOMETRY_COPY) begin
+      memory_write         = copy_pipe[1];
+      memory_write_address = {1'b1, copy_word - 7'd2};
+      memory_write_data    = memory_held;
+      memory_read_address  = {1'b0, copy_word};
+    end else if (state == ACCESS && write && staging_region && geometry_word && !refused) begin
+      memory_write = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Staged geometry and grid
+  // ==========================================================================
+  geometry_t staged;
+  grid_t     staged_grid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      staged      <= '0;
+      staged_grid <= '0;
+    end else if (state == ACCESS && write && !refused) begin
+      for (int s = 0; s < SUBSWATHS; s++) begin
+        if (staging_region && subswath_word && region_subswath == 2'(s)) begin
+          case (region_word)
+            4'h0: staged.subswath[s].echoes          <= data[8:0];
+            4'h1: staged.subswath[s].burst_offset    <= data;
+            4'h2: staged.subswath[s].walk            <= data;
+            4'h3: staged.subswath[s].reference_echo  <= data;
+            4'h4: staged.subswath[s].centroid[31:0]  <= data;
+            4'h5: staged.subswath[s].centroid[47:32] <= data[15:0];
+            4'h6: staged.subswath[s].rate            <= data;
+            4'h7: staged.subswath[s].near_range      <= data;
+            4'h8: staged.subswath[s].bin_spacing     <= data;
+            4'h9: staged.subswath[s].window_low      <= data;
+            default: staged.subswath[s].window_high  <= data;
+          endcase
+        end
+      end
+      if (staging_region && shared_word) begin
+        case (region_word)
+          4'h0:    staged.prf             <= data[15:0];
+          4'h1:    staged.cycle           <= data;
+          default: staged.schedule_origin <= data;
+        endcase
+      end
+      if (grid_region) begin
+        case (address[4:0])
+          5'h00: staged_grid.origin[31:0]  <= data;
+          5'h01: staged_grid.origin[47:32] <= data[15:0];
+          5'h02: staged_grid.pitch         <= data;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Envelope check
+  // ==========================================================================
+  // A geometry commit checks the staged geometry against the active grid, a
+  // grid commit the staged grid against the active geometry.
+  logic             check_start, check_done;
+  logic             check_grid;
+  logic [10:0]      check_reasons;
+  logic [3:0][8:0]  check_echoes;
+  logic [3:0][31:0] check_low, check_high;
+
+  always_comb begin
+    for (int s = 0; s < SUBSWATHS; s++) begin
+      check_echoes[s] = check_grid ? active_geometry.subswath[s].echoes      : staged.subswath[s].echoes;
+      check_low[s]    = check_grid ? active_geometry.subswath[s].window_low  : staged.subswath[s].window_low;
+      check_high[s]   = check_grid ? active_geometry.subswath[s].window_high : staged.subswath[s].window_high;
+    end
+  end
+
+  tw_control_envelope envelope (
+    .clock       (clock),
+    .reset       (reset),
+    .start       (check_start),
+    .prf         (check_grid ? active_geometry.prf   : staged.prf),
+    .cycle       (check_grid ? active_geometry.cycle : staged.cycle),
+    .pitch       (check_grid ? staged_grid.pitch : active_grid.pitch),
+    .echoes      (check_echoes),
+    .window_low  (check_low),
+    .window_high (check_high),
+    .done        (check_done),
+    .reasons     (check_reasons)
+  );
+
+  // ==========================================================================
+  // Access
+  // ==========================================================================
+  logic [7:0]      error_flags;
+  logic [7:0]      error_set;
+  logic [10:0]     envelope_reasons;
+  logic [10:0]     forward_wait;
+  logic [7:0][1:0][31:0] counters;
+
+  // Writes refused by policy rather than by the map
+  always_comb begin
+    refused = 1'b0;
+    if (write && grid_region && (address[4:0] <= 5'h02 || address[4:0] == 5'h0F) && chain_enable != '0)
+      refused = 1'b1;
+    if (write && address[23:12] == 12'h001 && chain_enable[0]) refused = 1'b1;
+    if (write && address[23:12] == 12'h002 && chain_enable[1]) refused = 1'b1;
+    if (write && weighting_region && chain_enable != '0) refused = 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      state            <= CLEAR;
+      sweep            <= '0;
+      register_done    <= 1'b0;
+      register_error   <= 1'b0;
+      forward_request  <= 1'b0;
+      check_start      <= 1'b0;
+      check_grid       <= 1'b0;
+      software_reset   <= '0;
+      chain_enable     <= '0;
+      detect_shift     <= '0;
+      output_offset    <= '0;
+      envelope_reasons <= '0;
+      error_set        <= '0;
+      copy_pipe        <= '0;
+      geometry_take    <= 1'b0;
+      grid_take        <= 1'b0;
+    end else begin
+      geometry_take   <= 1'b0;
+      grid_take       <= 1'b0;
+      register_done   <= 1'b0;
+      forward_request <= 1'b0;
+      check_start     <= 1'b0;
+      software_reset  <= '0;
+      error_set       <= '0;
+
+      case (state)
+        CLEAR: begin
+          sweep <= sweep + 8'd1;
+          if (sweep == 8'd255) state <= IDLE;
+        end
+
+        IDLE: if (pending) begin
+          state          <= ACCESS;
+          register_error <= 1'b0;
+          read_data      <= '0;
+        end
+
+        ACCESS: begin
+          state <= FINISH;
+          if (refused) begin
+            register_error <= 1'b1;
+            error_set[2]   <= 1'b1;
+            error_set[1]   <= grid_region && address[4:0] == 5'h0F;
+          end else if (control_region) begin
+            case (address[7:0])
+              8'h00: if (write) register_error <= 1'b1; else read_data <= IDENT;
+              8'h01: if (!write) read_data <= {30'b0, chain_enable};
+                     else if ((data[1:0] & ~chain_enable) != '0 && !(geometry_active && grid_active))
+                       register_error <= 1'b1;
+                     else chain_enable <= data[1:0];
+              8'h02: if (write) software_reset <= data[5:0]; else read_data <= {26'b0, reset_seen};
+              8'h03: if (write) register_error <= 1'b1;
+                     else read_data <= {22'b0, grid_active, geometry_active, 2'b00, ready_seen,
+                                        chain_enable[1] && !reset_seen[3], chain_enable[0] && !reset_seen[2],
+                                        trained_seen};
+              8'h04: if (!write) read_data <= {24'b0, error_flags};
+              8'h05: if (write) register_error <= 1'b1; else read_data <= {24'b0, active_geometry.version};
+              8'h06: if (write) register_error <= 1'b1; else read_data <= {21'b0, envelope_reasons};
+              8'h10, 8'h11: if (write) detect_shift[address[0]] <= data[3:0];
+                            else read_data <= {28'b0, detect_shift[address[0]]};
+              8'h12, 8'h13: if (write) output_offset[address[0]] <= data[7:0];
+                            else read_data <= {24'b0, output_offset[address[0]]};
+              default:
+                if (address[7:4] == 4'h2) begin
+                  if (write) register_error <= 1'b1;
+                  else read_data <= counters[address[3:1]][address[0]];
+                end else begin
+                  register_error <= 1'b1;
+                  error_set[3]   <= 1'b1;
+                end
+            endcase
+          end else if (staging_region && geometry_word) begin
+            if (!write) state <= RAM_READ;
+          end else if (staging_region && address[6:0] == 7'h4F) begin
+            if (write) begin
+              check_grid <= 1'b0;
+              if (grid_active) begin
+                check_start <= 1'b1;
+                state       <= GEOMETRY_CHECK;
+              end else begin
+                geometry_take <= 1'b1;
+                copy_word     <= '0;
+                copy_pipe     <= '0;
+                state         <= GEOMETRY_COPY;
+              end
+            end
+          end else if (active_region && geometry_word) begin
+            if (write) register_error <= 1'b1;
+            else state <= RAM_READ;
+          end else if (grid_region && address[4:0] <= 5'h02) begin
+            if (!write)
+              case (address[1:0])
+                2'h0:    read_data <= staged_grid.origin[31:0];
+                2'h1:    read_data <= {16'b0, staged_grid.origin[47:32]};
+                default: read_data <= staged_grid.pitch;
+              endcase
+          end else if (grid_region && address[4:0] == 5'h0F) begin
+            if (write) begin
+              check_grid <= 1'b1;
+              if (!geometry_active) begin
+                if (staged_grid.pitch == '0) begin
+                  envelope_reasons <= 11'h400;
+                  error_set[1]     <= 1'b1;
+                  register_error   <= 1'b1;
+                end else begin
+                  grid_take <= 1'b1;
+                end
+              end else begin
+                check_start <= 1'b1;
+                state       <= GRID_CHECK;
+              end
+            end
+          end else if (grid_region && address[4:2] == 3'b100 && address[1:0] != 2'b11) begin
+            if (write) register_error <= 1'b1;
+            else
+              case (address[1:0])
+                2'h0:    read_data <= active_grid.origin[31:0];
+                2'h1:    read_data <= {16'b0, active_grid.origin[47:32]};
+                default: read_data <= active_grid.pitch;
+              endcase
+          end else if (replica_region || weighting_region || flash_region) begin
+            forward_request <= 1'b1;
+            forward_wait    <= '0;
+            state           <= FORWARD;
+          end else begin
+            register_error <= 1'b1;
+            error_set[3]   <= 1'b1;
+          end
+        end
+
+        RAM_READ: state <= RAM_WAIT;
+
+        RAM_WAIT: begin
+          read_data <= memory_held;
+          state     <= FINISH;
+        end
+
+        FORWARD: begin
+          forward_wait <= forward_wait + 11'd1;
+          if (forward_done) begin
+            read_data      <= write ? 32'b0 : forward_read_data;
+            register_error <= forward_error;
+            state          <= FINISH;
+          end else if (forward_wait == 11'(FORWARD_TIMEOUT)) begin
+            register_error <= 1'b1;
+            state          <= FINISH;
+          end
+        end
+
+        GEOMETRY_CHECK: if (check_done) begin
+          if (check_reasons != '0) begin
+            envelope_reasons <= check_reasons;
+            error_set[0]     <= 1'b1;
+            register_error   <= 1'b1;
+            state            <= FINISH;
+          end else begin
+            geometry_take <= 1'b1;
+            copy_word     <= '0;
+            copy_pipe     <= '0;
+            state         <= GEOMETRY_COPY;
+          end
+        end
+
+        // The readable active copy follows the registers one word a clock
+        GEOMETRY_COPY: begin
+          copy_word <= copy_word + 7'd1;
+          copy_pipe <= {copy_pipe[0], copy_word <= 7'h4F};
+          if (copy_word == 7'h51) state <= FINISH;
+        end
+
+        GRID_CHECK: if (check_done) begin
+          if (check_reasons != '0) begin
+            envelope_reasons <= check_reasons;
+            error_set[1]     <= 1'b1;
+            register_error   <= 1'b1;
+          end else begin
+            grid_take <= 1'b1;
+          end
+          state <= FINISH;
+        end
+
+        default: begin
+          register_done <= 1'b1;
+          state         <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- active sets
+  // The whole set changes in one clock, so a burst never sees half of it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      geometry_active <= 1'b0;
+      grid_active     <= 1'b0;
+      active_geometry <= '0;
+      active_grid     <= '0;
+    end else begin
+      if (geometry_take) begin
+        active_geometry         <= staged;
+        active_geometry.version <= data[7:0];
+        geometry_active         <= 1'b1;
+      end
+      if (grid_take) begin
+        active_grid <= staged_grid;
+        grid_active <= 1'b1;
+      end
+    end
+  end
+
+  assign register_read_data = read_data;
+  assign forward_region     = address[14] ? 2'd3 : address[13:12] == 2'd3 ? 2'd2 : address[13] ? 2'd1 : 2'd0;
+  assign forward_write      = write;
+  assign forward_address    = address[11:0];
+  assign forward_write_data = data;
+
+  // ==========================================================================
+  // Error flags
+  // ==========================================================================
+  // A new event wins over a clear in the same cycle, so no event is lost.
+  logic [7:0] error_clear;
+
+  assign error_clear = state == ACCESS && write && control_region && address[7:0] == 8'h04 ? data[7:0] : 8'h00;
+
+  always_ff @(posedge clock) begin
+    if (reset) error_flags <= '0;
+    else error_flags <= (error_flags & ~error_clear) | error_set | {ring_overflow, link_lost, 4'b0000};
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  always_ff @(posedge clock) begin
+    for (int chain = 0; chain < 2; chain++) begin
+      if (reset_seen[2 + chain]) begin
+        for (int kind = 0; kind < 8; kind++) counters[kind][chain] <= '0;
+      end else begin
+        counters[0][chain] <= counters[0][chain] + 32'(echo_committed[chain]);
+        counters[1][chain] <= counters[1][chain] + 32'(crc_failed[chain]);
+        counters[2][chain] <= counters[2][chain] + 32'(burst_focused[chain]);
+        counters[3][chain] <= counters[3][chain] + 32'(burst_missing[chain]);
+        counters[4][chain] <= counters[4][chain] + 32'(line_sent[chain]);
+        counters[5][chain] <= counters[5][chain] + 32'(sram_accesses[chain]);
+        counters[6][chain] <= counters[6][chain] + 32'(mosaic_access[chain]);
+        if (32'(ring_rows[chain]) > counters[7][chain]) counters[7][chain] <= 32'(ring_rows[chain]);
+      end
+    end
+  end
+
+endmodule

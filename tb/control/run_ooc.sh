@@ -1,0 +1,50 @@
+#!/bin/bash
+# ============================================================================
+# run_ooc.sh : control units synthesized and timed out of context
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+export TMPDIR=/tmp
+
+output=${1:-build/control/ooc}
+frequency=${FREQUENCY:-120}
+seed=${SEED:-1}
+units=${UNITS:-"tw_control tw_burst_timing tw_doppler"}
+mkdir -p "$output"
+
+sources="rtl/common/tw_pkg.sv rtl/control/tw_control_pkg.sv rtl/control/tw_control_divider.sv"
+sources="$sources rtl/control/tw_control_envelope.sv rtl/control/tw_control.sv"
+sources="$sources rtl/control/tw_burst_timing.sv rtl/control/tw_doppler.sv"
+
+# ---------------------------------------------------------------- synthesis
+for unit in $units; do
+  yosys -q -l "$output/yosys_$unit.log" -p "
+    read_slang $sources --top $unit
+    synth_ecp5 -top $unit -json $output/$unit.json
+    tee -o $output/utilization_$unit.txt stat"
+done
+
+# ---------------------------------------------------------------- place and route, two units at a time
+running=0
+for unit in $units; do
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$output/$unit.json" \
+    --out-of-context --placer static --freq "$frequency" --seed "$seed" \
+    --report "$output/report_$unit.json" --log "$output/nextpnr_$unit.log" --quiet &
+  running=$((running + 1))
+  if [ "$running" -ge 2 ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+done
+wait || true
+
+# ---------------------------------------------------------------- every unit must have met the clock
+status=0
+for unit in $units; do
+  final=$(grep "Max frequency for clock" "$output/nextpnr_$unit.log" 2>/dev/null | tail -n 1 || true)
+  if [[ "$final" != *"(PASS at"* ]]; then
+    echo "$unit: no passing timing report" >&2
+    status=1
+  fi
+done
+exit $status

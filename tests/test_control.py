@@ -1,0 +1,155 @@
+# ============================================================================
+# test_control.py : register file, burst timing and centroid estimator
+# ============================================================================
+
+import os
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+from model import chain, geometry as geo
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PACKAGES = ["rtl/common/tw_pkg.sv", "rtl/control/tw_control_pkg.sv"]
+UNITS = {
+    "tw_control":      PACKAGES + ["rtl/control/tw_control_envelope.sv", "rtl/control/tw_control.sv"],
+    "tw_burst_timing": PACKAGES + ["rtl/control/tw_control_divider.sv", "rtl/control/tw_burst_timing.sv"],
+    "tw_doppler":      ["rtl/control/tw_doppler.sv"],
+}
+
+
+# ---------------------------------------------------------------- closing line of the model
+def test_close_line_is_the_next_window_start():
+    # A line closes after burst k once k_last(j) <= k, which is every line below j_lo of burst k + 1
+    spec = chain.short_case()
+    geometry, grid = spec["geometry"], spec["grid"]
+    for pitch in (grid.pitch, 7 * geo.TIME_ONE + 12345, 100 * geo.TIME_ONE):
+        grid = geo.Grid(origin=spec["grid"].origin, pitch=pitch)
+        for subswath in range(4):
+            sub = geometry.subswaths[subswath]
+            for cycle_number in range(6):
+                low = geo.burst_centre(geometry, subswath, cycle_number + 1) * geo.TIME_ONE \
+                    + sub.window_low - grid.origin
+                limit = -((-low) // grid.pitch)
+                for line in range(max(0, limit - 3), limit + 3):
+                    closed = geo.last_cycle_of_line(geometry, grid, subswath, line) <= cycle_number
+                    assert closed == (line < limit)
+
+
+# ---------------------------------------------------------------- lint
+@pytest.mark.parametrize("unit", sorted(UNITS))
+def test_lint(unit):
+    command = ["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDPARAM", "--top-module", unit] + UNITS[unit]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+
+
+# ---------------------------------------------------------------- testbenches
+def build(folder, top, sources):
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", top,
+               "-Mdir", str(folder / top), "-o", top] + sources
+    subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
+    return folder / top / top
+
+
+@pytest.fixture(scope="module")
+def benches(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("control")
+    return {
+        "registers": build(folder, "tw_control_tb", UNITS["tw_control"] + ["tb/control/tw_control_tb.sv"]),
+        "bursts": build(folder, "tw_burst_timing_tb",
+                        UNITS["tw_burst_timing"] + ["tb/control/tw_burst_timing_tb.sv"]),
+        "doppler": build(folder, "tw_doppler_tb", UNITS["tw_doppler"] + ["tb/control/tw_doppler_tb.sv"]),
+    }
+
+
+@pytest.fixture(scope="module")
+def vectors(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("control_vectors")
+    environment = dict(os.environ, PYTHONPATH=ROOT)
+    subprocess.run([sys.executable, "tb/control/make_vectors.py", str(folder)], cwd=ROOT, env=environment,
+                   check=True, capture_output=True)
+    return folder
+
+
+def simulate(binary, folder, *arguments):
+    result = subprocess.run([str(binary), "+vectors=%s" % folder] + list(arguments), cwd=ROOT,
+                            capture_output=True, text=True, timeout=600)
+    return result.stdout
+
+
+def passed(output):
+    return "PASS" in output and "FAIL" not in output
+
+
+def test_register_file(benches, vectors):
+    output = simulate(benches["registers"], vectors)
+    assert passed(output), output
+
+
+@pytest.mark.parametrize("stall", [0, 30])
+def test_burst_descriptors(benches, vectors, stall):
+    output = simulate(benches["bursts"], vectors, "+stall=%d" % stall)
+    assert passed(output) and "6 missing" in output and "1 refused" in output, output
+
+
+@pytest.mark.parametrize("edge", [-2, -1, 0, 1, 2, 3])
+def test_commit_at_a_burst_start(benches, vectors, edge):
+    # The set that the device sees one clock after the first sample is taken
+    output = simulate(benches["bursts"], vectors, "+switch=%d" % edge)
+    version = 2 if edge <= 1 else 1
+    assert passed(output) and "version %d" % version in output, output
+
+
+@pytest.mark.parametrize("stall", [0, 25])
+def test_centroid_estimator(benches, vectors, stall):
+    output = simulate(benches["doppler"], vectors, "+stall=%d" % stall)
+    assert passed(output) and "7 bursts, 21504 lookups" in output, output
+
+
+# ---------------------------------------------------------------- the testbenches fail on bad input
+def corrupt(source, target, name, line_number, digit):
+    """Copy of the vectors with one hex digit of one line changed, counted from the right."""
+    shutil.copytree(source, target)
+    path = target / name
+    lines = path.read_text().splitlines()
+    text = lines[line_number]
+    position = len(text) - 1 - digit
+    changed = "%x" % (int(text[position], 16) ^ 1)
+    lines[line_number] = text[:position] + changed + text[position + 1:]
+    path.write_text("\n".join(lines) + "\n")
+    return target
+
+
+def first_read(folder, start):
+    """Line of the first register read with a mask at or after start."""
+    lines = (folder / "registers.hex").read_text().splitlines()
+    for number in range(start, len(lines)):
+        word = int(lines[number], 16)
+        if word >> 124 == 1 and (word >> 4) & 0xFFFFFFFF:
+            return number
+    raise ValueError("no register read in the vectors")
+
+
+# The register digit 9 from the right holds bit 36, the lowest expected bit
+@pytest.mark.parametrize("bench, name, line_number, digit", [
+    ("registers", "registers.hex", None, 9),
+    ("bursts", "burst_opens.hex", 5, 0),
+    ("bursts", "burst_closes.hex", 3, 0),
+    ("bursts", "burst_missing.hex", 1, 60),
+    ("doppler", "doppler_expected.hex", 70, 0),
+])
+def test_testbench_fails_on_a_wrong_vector(benches, vectors, tmp_path, bench, name, line_number, digit):
+    if line_number is None:
+        line_number = first_read(vectors, 200)
+    folder = corrupt(vectors, tmp_path / "broken", name, line_number, digit)
+    output = simulate(benches[bench], folder)
+    assert "FAIL" in output and "PASS" not in output, output
+
+
+@pytest.mark.parametrize("bench", ["registers", "bursts", "doppler"])
+def test_testbench_fails_without_vectors(benches, tmp_path, bench):
+    output = simulate(benches[bench], tmp_path / "missing")
+    assert "FAIL no vectors" in output and "PASS" not in output, output
