@@ -1,0 +1,507 @@
+.. ============================================================================
+.. focuser.rst : azimuth focuser datasheet section
+.. ============================================================================
+
+Azimuth focuser
+===============
+
+Each chain owns one focuser (``tw_azimuth_focuser``). It takes the columns of
+a finished burst from the corner turn one sample per transfer, holds a whole
+column, and then deramps, weights, pads and transforms it at two samples per
+clock. The spectrum is centred and reordered into natural bin order, and the
+interpolator forms every grid line of the burst's window, detects it and
+sends one pixel update per line. The arithmetic is that of section "Azimuth
+focuser", and the testbench compares every update with
+``model.azimuth.focus_burst`` bit for bit. The rotations come from the
+chain's own context of the phase generator, which is a separate unit.
+
+The blocks of the data path are listed below in stream order.
+
+.. list-table:: Focuser blocks
+   :header-rows: 1
+
+   * - Block
+     - Module
+     - Rate
+   * - Column buffer, two column slots
+     - ``tw_azimuth_focuser``
+     - one sample per clock in
+   * - Deramp, weighting, placement and zero padding
+     - ``tw_focuser_deramp``
+     - two samples per clock
+   * - Transform of 64, 128 or 256 points
+     - ``tw_focuser_fft``
+     - two samples per clock
+   * - Centring and reorder, four spectrum slots
+     - ``tw_focuser_reorder``
+     - two samples per clock in
+   * - Grid frequency of the first line and line step
+     - ``tw_focuser_mapping``
+     - one column in 53 clocks
+   * - Interpolation, detection and update queue
+     - ``tw_focuser_interp``
+     - one line in 9 clocks
+
+Interface
+---------
+
+All ports are in the dp domain. The column and update streams follow section
+"Unit boundaries", and the phase generator ports are those of one chain of
+``tw_phasegen``. The ports are listed below.
+
+.. list-table:: Ports of tw_azimuth_focuser
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - clk, reset
+     - 1, 1
+     - dp clock and the chain's synchronous reset, active high
+   * - column_valid, column_ready, column_data, column_index, column_echo_index, column_first, column_last, column_burst_tag
+     - 1, 1, 36, 12, 9, 1, 1, 4
+     - column stream of section "Unit boundaries"
+   * - descriptor_tag
+     - 4
+     - burst tag of the column being looked up
+   * - descriptor
+     - ``burst_desc_t``
+     - descriptor of that burst (subswath, echoes, log2_fft and walk_columns are used)
+   * - descriptor_first_line
+     - 32
+     - first line j_lo of the burst's window
+   * - descriptor_lines
+     - 8
+     - number of window lines j_hi - j_lo + 1, zero for an empty window
+   * - descriptor_line_time
+     - 48
+     - T_{j_lo} - n_c 2^16, signed, in 2^-16 echoes
+   * - descriptor_pitch
+     - 32
+     - grid pitch P in 2^-16 echoes
+   * - descriptor_scale, descriptor_near_range, descriptor_spacing
+     - 32 each
+     - K, R0 and dR of the burst's geometry
+   * - centroid_block, centroid
+     - 5, 48
+     - range block floor(r / 96) of the column and the burst's centroid in use for it
+   * - weight_write, weight_subswath, weight_index, weight_value
+     - 1, 2, 8, 18
+     - host write of a[n] of one subswath
+   * - detection_shift
+     - 4
+     - s_det of the polarization
+   * - request_valid, request_ready, request_bin, request_centroid, request_centre, request_echoes, request_scale, request_near_range, request_spacing
+     - 1, 1, 12, 48, 8, 9, 32, 32, 32
+     - column request to the phase generator
+   * - phase_valid, phase_ready, phase_even, phase_odd, phase_first, phase_last, phase_rate
+     - 1, 1, 36, 36, 1, 1, 48
+     - rotations from the phase generator
+   * - update_valid, update_ready, update_power, update_line, update_column, update_subswath
+     - 1, 1, 36, 32, 12, 2
+     - pixel update stream of section "Unit boundaries"
+
+The burst table is read by tag. The focuser holds descriptor_tag and
+centroid_block from the first sample of a column and samples every descriptor
+and centroid input on the second clock edge after, so the table may register
+its read. The window fields are not part of ``burst_desc_t``. They are
+derived from the geometry and the burst schedule as in section "Line window"
+and must be stored in the burst table beside the descriptor.
+
+Column input
+------------
+
+A column is written into the column buffer by echo index, even echoes in one
+bank and odd echoes in the other, so that a pair of echoes can be read in one
+clock. There are two column slots. column_ready is high while a column is
+being received, and at a column's first sample it also requires a free slot
+and a finished lookup of the previous column. On the first sample the
+focuser reads the burst table and then sends the column's request to the
+phase generator with n_ctr = N_fft / 2 - p0. The request is sent while the
+column is still arriving, so its first rotation is normally waiting when the
+column is complete.
+
+Transform input
+---------------
+
+A complete column starts the transform when a spectrum slot is free and the
+mapping unit is idle. A column of another transform size also waits until
+the transform is empty. Transfer t carries transform inputs 2t and 2t + 1,
+which hold echoes 2t - p0 and 2t + 1 - p0, and an input outside 0 to N - 1
+is zero. The rotations come in echo pairs (2k, 2k + 1). For an even p0 both
+samples of a transfer come from one pair. For an odd p0 (N = 65 or 129, for example)
+lane 0 takes the odd echo of the previous pair, which is held in a register. A
+transfer that needs a pair waits for phase_valid, and a transfer of padding
+never waits.
+
+Each sample is multiplied by (cos p, -sin p) with cmul(., ., 17, 18) and then
+by a[n] with sat(rnd(., 17), 18). Both samples of a transfer are multiplied
+every clock. The weighting RAM holds 256 weights for each of the four
+subswaths. Only bits 16:0 of a weight are used, because the specification's
+weights are at most 131,071.
+
+Transform
+---------
+
+The transform is a pipeline of eight radix-2 delay-feedback stages with two
+lanes. Lane 0 carries the even inputs and lane 1 the odd inputs, so every
+stage except the last pairs samples within a lane, and the last stage pairs
+the two lanes of one transfer. The stages, the small factors and the general
+twiddles follow the group splits of section "Fast Fourier transform
+arithmetic" and are listed below. A stage is scaled when its number, counted
+from the first stage in use, is even.
+
+.. list-table:: Transform stages
+   :header-rows: 1
+
+   * - Stage
+     - Span (inputs)
+     - Delay per lane
+     - Factor after the stage
+     - Used for
+     - Scaled for
+   * - first
+     - 128
+     - 64
+     - -j (group of 2)
+     - 256
+     - none
+   * - second
+     - 64
+     - 32
+     - W_256^(a c), or W_128^(a c) for 128 points
+     - 256, 128
+     - 256
+   * - third
+     - 32
+     - 16
+     - W8, -j, W8^3
+     - all
+     - 128
+   * - fourth
+     - 16
+     - 8
+     - -j
+     - all
+     - 256, 64
+   * - fifth
+     - 8
+     - 4
+     - W_64^(a c)
+     - all
+     - 128
+   * - sixth
+     - 4
+     - 2
+     - W8, -j, W8^3 (lane 1 only for W8)
+     - all
+     - 256, 64
+   * - seventh
+     - 2
+     - 1
+     - -j (lane 1)
+     - all
+     - 128
+   * - eighth
+     - 1
+     - none
+     - none
+     - all
+     - 256, 64
+
+Stages with a delay of 4 or more read their delay memory through two
+registers, and a difference is written back three clocks after its read.
+Accesses to one slot are at least a delay apart, so the write never meets a
+later read of the same slot. Stages with a delay of 1 or 2 hold the delay in
+registers and read it in the same clock. The
+multiplication by 46,341 of the W8 factors is made of four adds
+(46,341 = 256 (4 (9 (5 s)) + s) + 5 s). The general twiddles are read from
+the first quadrant of rtl/tables/twiddle_256.hex and turned by exact quarter
+turns, which reproduces every entry of the table.
+
+Spectrum buffer
+---------------
+
+Output t of lane 0 is bin bitrev(2t) and output t of lane 1 is that bin plus
+N_fft / 2, so the lower half of the spectrum goes to one bank and the upper
+half to the other, each at address bitrev(t). Bins with an odd index are
+negated on the write (Xc = (-1)^k X), with -(-2^17) held at 2^17 - 1. Each
+bank holds four spectrum slots of 128 bins. A slot is taken when its column
+enters the transform and released when the interpolator has read its last
+tap.
+
+Grid mapping and interpolation
+------------------------------
+
+The mapping unit starts when the column's first rotation arrives with c(r)
+on phase_rate. It forms both products -2 c P and -2 c (T_{j_lo} - n_c 2^16)
+with one radix-4 shift-and-add accumulator of 64 bits (24 steps each), and
+writes U_lo and S into the column's spectrum slot. A negative line time is
+taken unsigned and corrected by subtracting the multiplicand at bit 48,
+which gives bits 63:0 of the signed product.
+
+The interpolator works on one spectrum slot at a time. A column whose output
+column r - D_b lies outside 0 to 3,071, or whose window is empty, is
+released without updates. Otherwise every line of the window takes nine
+clocks: one to form q_j and phi_j from U_j (and step U_j by S) and eight to
+read the taps Xc[wrap(q_j - 3 + t, L)] and h[phi_j][t] and accumulate both
+parts at full width. The sum is reduced with sat(rnd(., 17), 18). One
+multiplier squares I and Q on consecutive clocks, and the power is rounded by
+s_det.
+
+Pixel updates
+-------------
+
+Updates leave in column order, and within a column in increasing line order.
+The update queue holds 16 updates. A line starts only while the lines in
+flight and the queued updates are fewer than 16, so update_ready may be held
+low for any time without loss. A held update stream backs up through the
+spectrum slots and the column slots to column_ready. The phase generator
+contexts of the two chains are separate, so a held chain never stalls the
+other chain.
+
+Throughput
+----------
+
+A column takes the largest of the following times, in clocks: N to receive
+it, N_fft / 2 + 3 to feed the transform, 9 lines + 3 to interpolate it and 53
+for the mapping unit. The specification's grid envelope allows fewer than
+N / 8 lines per burst. The budget at 14 kHz is 90 MHz N / (14,000 x 3,072)
+clocks per column. The rates measured in the testbench with no gaps, no
+stalls and N / 8 lines in every burst are given below (``test_focuser``, 60
+columns per burst).
+
+.. list-table:: Column rate per burst length
+   :header-rows: 1
+
+   * - N
+     - N_fft
+     - Budget at 14 kHz (clocks)
+     - Measured, chain a (clocks)
+     - Measured, chain b (clocks)
+   * - 64
+     - 64
+     - 133.9
+     - 64.0
+     - 71.9
+   * - 65
+     - 128
+     - 136.0
+     - 74.0
+     - 77.6
+   * - 128
+     - 128
+     - 267.9
+     - 129.9
+     - 142.7
+   * - 129
+     - 256
+     - 269.9
+     - 136.3
+     - 148.9
+   * - 256
+     - 256
+     - 535.7
+     - 268.7
+     - 268.5
+
+Latency
+-------
+
+The latencies measured in the testbench are given below for a free
+transform and a free interpolator. A change of transform size first waits
+for the previous column to leave the transform.
+
+.. list-table:: Latency in clocks
+   :header-rows: 1
+
+   * - Step
+     - 64 points
+     - 128 points
+     - 256 points
+   * - Last sample of a column to transform start
+     - 2
+     - 2
+     - 2
+   * - Transform start to first transform input
+     - 10
+     - 10
+     - 10
+   * - First transform input to first transform output
+     - 68
+     - 110
+     - 178
+   * - Transform start to spectrum written
+     - 110
+     - 184
+     - 316
+   * - Spectrum written to first update of the column
+     - 21
+     - 21
+     - 21
+   * - Each further line
+     - 9
+     - 9
+     - 9
+
+Memories and multipliers
+------------------------
+
+The memories of one focuser are listed below.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Memory
+     - Size
+     - Mapped to
+   * - Column buffer, even and odd echoes
+     - 2 x 256 x 36
+     - 2 EBR
+   * - Weighting, even and odd echoes
+     - 2 x 512 x 18
+     - 2 EBR
+   * - Spectrum buffer, lower and upper half
+     - 2 x 512 x 36
+     - 2 EBR
+   * - Interpolation kernel
+     - 512 x 18
+     - 1 EBR
+   * - Delay memory of the first stage
+     - 64 x 72
+     - 2 EBR
+   * - Delay memories of the second to fifth stages
+     - 32 x 72, 16 x 72, 8 x 72, 4 x 72
+     - LUT RAM
+   * - Delays of the sixth and seventh stages
+     - 2 x 72, 1 x 72
+     - flip-flops
+   * - Twiddle quadrants
+     - 64 x 36 (two reads), 16 x 36 (two reads)
+     - logic
+   * - Update queue
+     - 16 x 82
+     - LUT RAM
+
+The multipliers of one focuser are listed below. The plan allows about 14 per
+chain plus about 6 for two samples per clock. The two general twiddles alone
+need 16 at two samples per clock, so the budget cannot be met with this
+structure. Both focusers take 62 of the device's 156 MULT18X18D.
+
+.. list-table:: Multipliers (MULT18X18D)
+   :header-rows: 1
+
+   * - Use
+     - Count
+   * - Deramp, two complex products
+     - 8
+   * - Weighting, two samples
+     - 4
+   * - General twiddle after the front group, two lanes
+     - 8
+   * - General twiddle after the middle group, two lanes
+     - 8
+   * - Interpolation, I and Q
+     - 2
+   * - Detection
+     - 1
+   * - Total
+     - 31
+
+Resources and timing
+--------------------
+
+One focuser placed and routed alone (runs/focuser_ooc.md, run 10) uses the
+resources below and reaches 126.2 MHz and 127.8 MHz on seeds 1 and 2 against
+the unit target of 120 MHz.
+
+.. list-table:: Resources of one focuser
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Plan per focuser
+   * - TRELLIS_COMB
+     - 13,404
+     - 5,000 LUTs
+   * - TRELLIS_FF
+     - 10,297
+     -
+   * - LUT RAM (TRELLIS_RAMW)
+     - 245
+     -
+   * - EBR (DP16KD)
+     - 9
+     - 10
+   * - MULT18X18D
+     - 31
+     - about 20
+
+The logic is 2.7 times the plan. The scale flags of the transform stages are
+set at run time, because 128 points scale other stages than 64 and 256
+points, and the rounding, saturation and selection around a butterfly with a
+run-time flag cost about three times the logic of one with a fixed flag.
+
+Besides the registered delay reads, the flags of a transform input are
+formed one transfer ahead, so a column spends one clock forming the flags of
+its first transfer. The transform start is decided one clock ahead, the size
+and scale flags are registered, and each stage keeps its own copy of the
+scale flag.
+
+Reset
+-----
+
+reset clears the slots, the transform, the interpolator and the update
+queue in one clock. column_ready, phase_ready and update_valid are low and
+weight writes are ignored while reset is high. The weighting RAM keeps its
+contents through a reset. The phase
+generator context of the chain must be reset with it, because rotations of
+an abandoned column would otherwise reach the next one. The testbench resets
+chain a in mid-traffic, presents a column in the first clock after the
+reset, and checks that chain b continues unchanged.
+
+Verification
+------------
+
+``tests/test_focuser.py`` builds the testbench tb/focuser/tw_focuser_tb.sv in
+Verilator with both focusers and ``tw_phasegen``. tb/focuser/make_vectors.py
+draws five bursts per chain (N = 64, 65, 128, 129 and 256, in opposite orders
+for the two chains) with random geometry, centroids, weights and column data
+from 32 to full scale, runs ``model.azimuth.focus_burst`` on all 3,072
+columns and feeds a chosen set of columns (range bins at the block edges and
+at both ends of the output range among them). Every update is compared with
+the model, and the run stops at the first mismatch with the column, line and
+values. The cases run are listed below. A copy of the RTL that takes the
+centring sign from the wrong bit for 256 points was also run once and failed
+at its first update.
+
+.. list-table:: Testbench cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+   * - Three seeds
+     - random column gaps and update_ready stalls (20 and 30 %, 50 and 70 %, 5 and 90 %)
+   * - Other burst lengths
+     - N = 66, 67, 130, 200 and 255, where N = 66 has an odd p0 with an even N
+   * - Detection without rounding
+     - s_det = 0
+   * - Held chain
+     - chain b update_ready low for 150,000 clocks, and chain a must finish before its release
+   * - Reset
+     - chain a reset at clock 15,000 and fed again from the start
+   * - Column rate
+     - no gaps or stalls and N / 8 lines, with every rate within the budget above
+   * - Wrong vector
+     - one expected power changed, and the testbench must fail at that update
+   * - No vectors
+     - missing vector folder, and the testbench must fail
+
+Contract notes
+--------------
+
+The output column is r - D_b, as in section "Detection and update" and in
+the model. The window and the line time of the first line are read from the
+burst table, as described under "Interface", because ``burst_desc_t`` does
+not carry them. Lines per burst are limited to 255 by the width of
+descriptor_lines, far above what the grid envelope allows.

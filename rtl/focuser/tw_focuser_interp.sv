@@ -1,0 +1,256 @@
+// ============================================================================
+// tw_focuser_interp.sv : grid interpolation, detection and pixel updates
+// ============================================================================
+
+module tw_focuser_interp
+  import tw_focuser_pkg::*;
+#(
+  parameter string KERNEL_FILE = "rtl/tables/interp_kernel.hex"
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [3:0]       detection_shift,
+
+  // ---------------------------------------------------------------- column context
+  input  logic             column_valid,
+  output logic             column_done,
+  input  logic [1:0]       column_slot,
+  input  logic [3:0]       column_log2_fft,
+  input  logic [11:0]      column_bin,
+  input  logic [1:0]       column_subswath,
+  input  logic [15:0]      column_walk,
+  input  logic [31:0]      column_first_line,
+  input  logic [7:0]       column_lines,
+  input  logic [47:0]      column_frequency,
+  input  logic [47:0]      column_step,
+
+  // ---------------------------------------------------------------- spectrum read, data one clock later
+  output logic [1:0]       read_slot,
+  output logic [6:0]       read_index,
+  input  logic [1:0][35:0] read_data,
+
+  // ---------------------------------------------------------------- pixel updates
+  output logic             update_valid,
+  input  logic             update_ready,
+  output logic [35:0]      update_power,
+  output logic [31:0]      update_line,
+  output logic [11:0]      update_column,
+  output logic [1:0]       update_subswath
+);
+
+  localparam int QUEUE_DEPTH = 16;
+
+  // ================================================================ line sequence
+  typedef enum logic [1:0] {IDLE, CHECK, LINE, TAPS} state_t;
+
+  state_t             state;
+  logic [47:0]        frequency, step;
+  logic [7:0]         remaining;
+  logic [31:0]        line;
+  logic [3:0]         log2_fft;
+  logic [7:0]         mask;
+  logic [1:0]         subswath;
+  logic signed [16:0] target;
+  logic [13:0]        position;
+  logic [7:0]         bin;
+  logic [5:0]         fraction;
+  logic [2:0]         tap;
+  logic [4:0]         in_flight;
+  logic [4:0]         queue_fill;
+  logic               credit, line_start, issue, last_tap;
+
+  assign credit     = 6'(in_flight) + 6'(queue_fill) < 6'(QUEUE_DEPTH);
+  assign line_start = state == LINE && credit;
+  assign issue      = state == TAPS;
+  assign last_tap   = tap == 3'd7;
+
+  // v = wrap(rnd(U, 42 - L), L + 6): the bits of U from 42 - L up, plus the
+  // rounding bit below them
+  always_comb begin
+    case (log2_fft)
+      4'd8:    position = frequency[47:34] + 14'(frequency[33]);
+      4'd7:    position = 14'(frequency[47:35]) + 14'(frequency[34]);
+      default: position = 14'(frequency[47:36]) + 14'(frequency[35]);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    column_done <= 1'b0;
+    if (reset) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: if (column_valid && !column_done) begin
+          frequency <= column_frequency;
+          step      <= column_step;
+          remaining <= column_lines;
+          line      <= column_first_line;
+          log2_fft  <= column_log2_fft;
+          mask      <= 8'((9'd1 << column_log2_fft) - 9'd1);
+          subswath  <= column_subswath;
+          read_slot <= column_slot;
+          target    <= $signed({5'd0, column_bin}) - $signed({column_walk[15], column_walk});
+          state     <= CHECK;
+        end
+        CHECK: begin
+          if (remaining == 8'd0 || target < 17'sd0 || target > 17'sd3071) begin
+            column_done <= 1'b1;
+            state       <= IDLE;
+          end else begin
+            state <= LINE;
+          end
+        end
+        LINE: if (credit) begin
+          bin       <= 8'(position >> 6) - 8'd3;
+          fraction  <= position[5:0];
+          frequency <= frequency + step;
+          tap       <= '0;
+          state     <= TAPS;
+        end
+        default: begin
+          tap <= tap + 3'd1;
+          if (last_tap) begin
+            line      <= line + 32'd1;
+            remaining <= remaining - 8'd1;
+            if (remaining == 8'd1) begin
+              column_done <= 1'b1;
+              state       <= IDLE;
+            end else begin
+              state <= LINE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------- tap address
+  logic [7:0] tap_bin;
+  logic       upper_1;
+
+  assign tap_bin    = (bin + 8'(tap)) & mask;
+  assign read_index = 7'(tap_bin & (mask >> 1));
+
+  // ================================================================ multiply and accumulate
+  logic signed [17:0] kernel [512];
+  logic signed [17:0] coefficient_1, coefficient_2;
+  logic [35:0]        sample_2;
+  logic signed [35:0] product_real, product_imag;
+  logic signed [38:0] sum_real, sum_imag;
+  logic [17:0]        z_real, z_imag;
+
+  initial $readmemh(KERNEL_FILE, kernel);
+
+  localparam int DEPTH = 5;
+
+  logic [DEPTH-1:0] valid_pipe, last_pipe;
+  logic [2:0]       first_pipe;
+  logic [31:0]      line_pipe    [DEPTH];
+  logic [11:0]      column_pipe  [DEPTH];
+  logic [1:0]       subswath_pipe[DEPTH];
+
+  always_ff @(posedge clk) begin
+    if (reset) valid_pipe <= '0;
+    else       valid_pipe <= {valid_pipe[DEPTH-2:0], issue};
+    first_pipe       <= {first_pipe[1:0], tap == 3'd0};
+    last_pipe        <= {last_pipe[DEPTH-2:0], last_tap};
+    line_pipe[0]     <= line;
+    column_pipe[0]   <= target[11:0];
+    subswath_pipe[0] <= subswath;
+    for (int stage = 1; stage < DEPTH; stage++) begin
+      line_pipe[stage]     <= line_pipe[stage-1];
+      column_pipe[stage]   <= column_pipe[stage-1];
+      subswath_pipe[stage] <= subswath_pipe[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coefficient_1 <= kernel[{fraction, tap}];
+    upper_1       <= 1'(tap_bin >> (log2_fft - 4'd1));
+
+    coefficient_2 <= coefficient_1;
+    sample_2      <= upper_1 ? read_data[1] : read_data[0];
+
+    product_real <= $signed(sample_2[35:18]) * coefficient_2;
+    product_imag <= $signed(sample_2[17:0])  * coefficient_2;
+
+    if (first_pipe[2]) begin
+      sum_real <= 39'(product_real);
+      sum_imag <= 39'(product_imag);
+    end else begin
+      sum_real <= sum_real + 39'(product_real);
+      sum_imag <= sum_imag + 39'(product_imag);
+    end
+
+    if (last_pipe[3]) begin
+      z_real <= round_limit(48'(sum_real), 17);
+      z_imag <= round_limit(48'(sum_imag), 17);
+    end
+  end
+
+  // ================================================================ detection
+  // One multiplier squares I and Q on consecutive clocks, since lines are at
+  // least nine clocks apart.
+  logic               detect_1, detect_2, detect_3, detect_4;
+  logic signed [17:0] square_input;
+  logic [35:0]        square, square_real;
+  logic [35:0]        power_sum, power;
+  logic [31:0]        detect_line [4];
+  logic [11:0]        detect_column [4];
+  logic [1:0]         detect_subswath [4];
+
+  assign square_input = detect_1 ? $signed(z_real) : $signed(z_imag);
+
+  always_ff @(posedge clk) begin
+    detect_1 <= !reset && valid_pipe[DEPTH-1] && last_pipe[DEPTH-1];
+    detect_2 <= !reset && detect_1;
+    detect_3 <= !reset && detect_2;
+    detect_4 <= !reset && detect_3;
+
+    detect_line[0]     <= line_pipe[DEPTH-1];
+    detect_column[0]   <= column_pipe[DEPTH-1];
+    detect_subswath[0] <= subswath_pipe[DEPTH-1];
+    for (int stage = 1; stage < 4; stage++) begin
+      detect_line[stage]     <= detect_line[stage-1];
+      detect_column[stage]   <= detect_column[stage-1];
+      detect_subswath[stage] <= detect_subswath[stage-1];
+    end
+
+    square      <= 36'(square_input * square_input);
+    square_real <= square;
+    power_sum   <= square_real + square;
+
+    if (detection_shift == 4'd0) power <= power_sum;
+    else power <= 36'((37'(power_sum) + (37'd1 << (detection_shift - 4'd1))) >> detection_shift);
+  end
+
+  // ================================================================ update queue
+  logic [81:0] queue [QUEUE_DEPTH];
+  logic [3:0]  write_pointer, read_pointer;
+  logic        push, pop;
+
+  assign push = detect_4;
+  assign pop  = update_valid && update_ready;
+
+  always_ff @(posedge clk) begin
+    if (push) queue[write_pointer] <= {power, detect_line[3], detect_column[3], detect_subswath[3]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      queue_fill    <= '0;
+      in_flight     <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'(push);
+      read_pointer  <= read_pointer + 4'(pop);
+      queue_fill    <= queue_fill + 5'(push) - 5'(pop);
+      in_flight     <= in_flight + 5'(line_start) - 5'(push);
+    end
+  end
+
+  assign update_valid = queue_fill != 5'd0 && !reset;
+  assign {update_power, update_line, update_column, update_subswath} = queue[read_pointer];
+
+endmodule

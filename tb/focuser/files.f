@@ -1,0 +1,15 @@
+rtl/common/tw_pkg.sv
+rtl/phasegen/tw_phasegen.sv
+rtl/phasegen/tw_phasegen_rate.sv
+rtl/phasegen/tw_phasegen_chain.sv
+rtl/focuser/tw_focuser_pkg.sv
+rtl/focuser/tw_focuser_stage.sv
+rtl/focuser/tw_focuser_rotate.sv
+rtl/focuser/tw_focuser_twiddle.sv
+rtl/focuser/tw_focuser_fft.sv
+rtl/focuser/tw_focuser_deramp.sv
+rtl/focuser/tw_focuser_reorder.sv
+rtl/focuser/tw_focuser_mapping.sv
+rtl/focuser/tw_focuser_interp.sv
+rtl/focuser/tw_azimuth_focuser.sv
+tb/focuser/tw_focuser_tb.sv

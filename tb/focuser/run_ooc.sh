@@ -1,0 +1,31 @@
+#!/bin/bash
+# ============================================================================
+# run_ooc.sh : focuser synthesis and out-of-context timing
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+export TMPDIR=/tmp
+
+output=${1:-build/focuser/ooc}
+frequency=${FREQUENCY:-120}
+seeds=${SEEDS:-"1 2"}
+mkdir -p "$output"
+
+# ---------------------------------------------------------------- synthesis
+yosys -q -l "$output/yosys.log" -p "
+  read_slang -f rtl/focuser/files.f --top tw_azimuth_focuser
+  synth_ecp5 -top tw_azimuth_focuser -json $output/tw_azimuth_focuser.json
+  tee -o $output/utilization.txt stat"
+
+# ---------------------------------------------------------------- place and route, seeds side by side
+for seed in $seeds; do
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$output/tw_azimuth_focuser.json" \
+    --out-of-context --placer static --freq "$frequency" --seed "$seed" \
+    --report "$output/report_$seed.json" --log "$output/nextpnr_$seed.log" --quiet &
+done
+wait
+
+# ---------------------------------------------------------------- summary
+for seed in $seeds; do
+  grep -E "Max frequency for clock" "$output/nextpnr_$seed.log" | tail -1 | sed "s/^/seed $seed: /"
+done

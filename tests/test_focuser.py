@@ -1,0 +1,117 @@
+# ============================================================================
+# test_focuser.py : azimuth focuser RTL against the model
+# ============================================================================
+
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SOURCES = os.path.join(ROOT, "tb", "focuser", "files.f")
+RTL = os.path.join(ROOT, "rtl", "focuser", "files.f")
+CLOCK = 90e6
+PRF = 14000.0
+
+
+# ---------------------------------------------------------------- helpers
+@pytest.fixture(scope="module")
+def testbench(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("focuser")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "--top-module", "tw_focuser_tb",
+               "-Mdir", str(folder / "obj"), "-o", "tw_focuser_tb", "-f", SOURCES]
+    subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
+    return folder
+
+
+def vectors(folder, *arguments):
+    environment = dict(os.environ, PYTHONPATH=ROOT)
+    subprocess.run([sys.executable, "tb/focuser/make_vectors.py", str(folder)] + list(arguments),
+                   cwd=ROOT, env=environment, check=True)
+    return folder
+
+
+def simulate(testbench, folder, *arguments):
+    result = subprocess.run([str(testbench / "obj" / "tw_focuser_tb"), "+vectors=%s" % folder] + list(arguments),
+                            cwd=ROOT, capture_output=True, text=True, timeout=600)
+    return result.stdout
+
+
+def passed(output):
+    return "PASS" in output and "FAIL" not in output
+
+
+# ---------------------------------------------------------------- lint
+def test_lint_is_clean():
+    result = subprocess.run(["verilator", "--lint-only", "-Wall", "--top-module", "tw_azimuth_focuser", "-f", RTL],
+                            cwd=ROOT, capture_output=True, text=True)
+    own = [line for line in result.stderr.splitlines()
+           if line.startswith("%") and "rtl/common/tw_pkg.sv" not in line and not line.startswith("%Error: Exiting")]
+    assert not own, "\n".join(own)
+
+
+# ---------------------------------------------------------------- bit-exact runs
+@pytest.mark.parametrize("seed, arguments", [
+    (1, ()),
+    (2, ("+gaps=50", "+stalls=70")),
+    (3, ("+gaps=5", "+stalls=90")),
+])
+def test_rtl_matches_model(testbench, seed, arguments):
+    folder = vectors(testbench / ("case_%d" % seed), "--seed", str(seed), "--columns", "40")
+    output = simulate(testbench, folder, *arguments)
+    assert passed(output), output
+
+
+def test_other_burst_lengths(testbench):
+    # N = 66 has an odd pad with an even N, so its last transfer uses only the held odd echo
+    folder = vectors(testbench / "lengths", "--seed", "11", "--columns", "24", "--sizes", "66,67,130,200,255")
+    output = simulate(testbench, folder)
+    assert passed(output), output
+
+
+def test_detection_shift_zero(testbench):
+    folder = vectors(testbench / "unshifted", "--seed", "6", "--columns", "24", "--shift", "0")
+    output = simulate(testbench, folder)
+    assert passed(output), output
+
+
+def test_held_chain_does_not_stall_the_other(testbench):
+    folder = vectors(testbench / "held", "--seed", "7", "--columns", "40")
+    output = simulate(testbench, folder, "+hold=150000")
+    assert passed(output) and "while chain b was held" in output, output
+
+
+def test_reset_in_mid_traffic(testbench):
+    folder = vectors(testbench / "reset", "--seed", "8", "--columns", "40")
+    output = simulate(testbench, folder, "+reset_at=15000")
+    assert passed(output) and "chain a reset at cycle 15000" in output, output
+
+
+# ---------------------------------------------------------------- column rate
+def test_column_rate_meets_the_burst_budget(testbench):
+    folder = vectors(testbench / "rate", "--seed", "9", "--columns", "60", "--widest")
+    output = simulate(testbench, folder, "+gaps=0", "+stalls=0")
+    assert passed(output), output
+    rates = re.findall(r"burst \d+: N (\d+), \d+ columns, ([\d.]+) cycles per column", output)
+    assert len(rates) == 10, output
+    for echoes, cycles in rates:
+        budget = CLOCK * int(echoes) / (PRF * 3072)
+        assert float(cycles) < budget, "N %s: %s cycles per column against %.1f" % (echoes, cycles, budget)
+
+
+# ---------------------------------------------------------------- the checks fail when they must
+def test_testbench_fails_on_a_wrong_vector(testbench):
+    folder = vectors(testbench / "broken", "--seed", "10", "--columns", "8")
+    path = folder / "expected_a.hex"
+    lines = path.read_text().splitlines()
+    lines[5] = ("0" if lines[5][0] != "0" else "1") + lines[5][1:]
+    path.write_text("\n".join(lines) + "\n")
+    output = simulate(testbench, folder)
+    assert "FAIL chain a update 5" in output and "PASS" not in output, output
+
+
+def test_testbench_fails_without_vectors(testbench, tmp_path):
+    output = simulate(testbench, tmp_path / "missing")
+    assert "FAIL no vectors" in output and "PASS" not in output, output
