@@ -17,7 +17,7 @@ from model.scenes import GRID_ONE, RANGE_BINS, RANGE_POINTS, raised_cosine, repl
 # Chain gains
 RANGE_SCALE      = 2.0 ** -12
 REPLICA_SCALE    = 2.0 ** -15
-AZIMUTH_SCALED   = {6: 3, 7: 3, 8: 4}
+AZIMUTH_SCALED   = {6: 3, 7: 4, 8: 4}
 
 
 # ---------------------------------------------------------------- range

@@ -248,10 +248,16 @@ Group split
      - 2, 4, 6, 8
    * - 128
      - 1, 3, 3
-     - 2, 4, 6
+     - 1, 3, 5, 7
    * - 64
      - 3, 3
      - 2, 4, 6
+
+The azimuth transforms run on one pipeline of eight stages, and the shorter
+sizes skip its first stages. With the splits above, pipeline stages 2, 4, 6
+and 8 are the scaled ones for every size, so no stage needs a run-time
+scaling choice. The 128-point transform therefore scales by 1/16 rather than
+by the 1/8 that the square root of its size would suggest.
 
 The model's function ``model.fft`` is the executable form of this section.
 Where the text and that function disagree the text governs, and the
