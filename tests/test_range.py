@@ -10,6 +10,7 @@ import subprocess
 import numpy as np
 import pytest
 
+from model.fixed import rnd
 from model.range_compress import compress_echo, walk_columns, walk_offset, replica_words
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -138,19 +139,30 @@ def write_case(folder, replica, schedule, seed):
 
 
 # ---------------------------------------------------------------- simulator
-@pytest.fixture(scope="session")
-def simulator():
+def build(folder, *extra):
     if shutil.which("verilator") is None:
         pytest.fail("verilator is not installed")
     listing = open(os.path.join(SOURCE, "rtl", "range", "files.f")).read().splitlines()
     sources = [line.strip() for line in listing if line.strip() and not line.startswith("//")]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", "4",
                "--x-assign", "unique", "--x-initial", "unique",
-               "--top-module", "tw_range_tb", "-Mdir", os.path.dirname(SIMULATOR),
-               *sources, "tb/range/tw_range_tb.sv"]
+               "--top-module", "tw_range_tb", "-Mdir", folder,
+               *extra, *sources, "tb/range/tw_range_tb.sv"]
     result = subprocess.run(command, cwd=SOURCE, capture_output=True, text=True)
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
-    return SIMULATOR
+    return os.path.join(folder, "Vtw_range_tb")
+
+
+@pytest.fixture(scope="session")
+def simulator():
+    return build(os.path.dirname(SIMULATOR))
+
+
+# The synthesis branch instantiates MULT18X18D with its operand and output
+# registers. This build takes that branch against the model in tb/range.
+@pytest.fixture(scope="session")
+def primitive_simulator():
+    return build(os.path.dirname(SIMULATOR) + "_primitives", "-DSYNTHESIS", "tb/range/MULT18X18D.v")
 
 
 def run(simulator, folder, echoes, seed, stall, gap, pause, reset_echo=-1):
@@ -162,6 +174,20 @@ def run(simulator, folder, echoes, seed, stall, gap, pause, reset_echo=-1):
     passed = re.search(r"tw_range_tb: PASS echoes (\d+) bins (\d+) cycles (\d+)", output)
     assert result.returncode == 0 and passed, output[-3000:]
     return int(passed.group(3))
+
+
+# ---------------------------------------------------------------- W8 adders
+def w8_adders(s):
+    """W8 product of tw_range_rotate, 257 (5 s) + 2^12 (16 s - 5 s) rounded."""
+    five = s + (s << 2)
+    high = (five + (five >> 8)) >> 4
+    low = (s << 4) + 8 - five
+    return (high + low) >> 4
+
+
+def test_w8_adders_round_exactly():
+    s = np.arange(-2 ** 18, 2 ** 18, dtype=np.int64)
+    assert np.array_equal(w8_adders(s), rnd(s * 46341, 16))
 
 
 # ---------------------------------------------------------------- tests
@@ -209,3 +235,10 @@ def test_reset_mid_echo(simulator):
                        [("chirp", "slow"), ("small", "random"), ("tone", "negative"), ("full", "wrap"),
                         ("chirp", "random")], seed=51)
     run(simulator, folder, count, seed=13, stall=20, gap=10, pause=0, reset_echo=2)
+
+
+def test_multiplier_primitives(primitive_simulator):
+    folder = os.path.join(BUILD, "primitives")
+    count = write_case(folder, chirp_replica(),
+                       [("chirp", "slow"), ("full", "random"), ("blocks", "negative")], seed=61)
+    run(primitive_simulator, folder, count, seed=17, stall=25, gap=10, pause=200)

@@ -54,11 +54,16 @@ first D samples of a block of 2D are stored, the butterfly runs on the second
 D, its sums leave at once and its differences are stored. The stored
 differences then leave without waiting for the next block, so a frame drains
 even when no further echo follows. A new first-half sample is written only
-into a slot whose difference has already left. A stage with D of 4 or more
-keeps its delay in memory with a registered read and writes two clocks after
-the read, and a slot is read again no sooner than D clocks after its write,
-so no read meets a pending write. Stages with D of 1 and 2 read their delay
-without a register and run the butterfly in the same clock.
+into a slot whose difference has already left.
+
+Stages with D of 16 or less hold their delay in registers or one bank of
+distributed RAM, read it without a register and run the butterfly in the
+same clock. A
+stage with D of 32 or more reads its delay through a register, registers the
+read once more and writes two clocks after the read. Its delay is in block
+RAM from D = 64 and in distributed RAM at D = 32. A slot is read again no
+sooner than D clocks after its write, so no read meets a pending write.
+
 The stage parameters are given below, listed from the transform input.
 
 .. list-table:: Transform stages
@@ -93,9 +98,24 @@ sample within sub-block u. The twiddle is read from the first quadrant of
 the 4,096-entry image and turned by exact quarter turns, which reproduces
 every entry of the image.
 
-The W8 factor (``tw_range_rotate``) multiplies by 46,341 as
-5 (257 s) + 4,096 (11 s) with four fabric adders, then rounds and
-saturates. The quarter turns saturate -(-2^17) to 2^17 - 1.
+The W8 factor (``tw_range_rotate``) forms s = x_I + x_Q or its counterpart
+and multiplies it by 46,341 as 257 (5 s) + 4,096 (16 s - 5 s) with four
+further adders. The rounding half of 2^15 is placed in a zero bit of 16 s,
+so the last adder also rounds. The result is
+floor((floor(257 (5 s) / 2^12) + 11 s + 8) / 16), then saturated, and it
+equals rnd(46,341 s, 16) for every 19-bit s. The unit has a latency of four
+clocks. The quarter turns saturate -(-2^17) to 2^17 - 1.
+
+Each complex product (``tw_range_cmul``) uses four MULT18X18D with their
+operand and product registers enabled, so the fabric holds only the two sums,
+the rounding and the saturation. Synthesis instantiates the blocks directly,
+because yosys does not move registers into them. Simulation takes a
+behavioural branch with the same three registers. The operands reach the
+blocks unregistered. In the twiddle units the quarter-turned factor comes
+from the twice-registered table read, and the factor sign is applied as
+(x ^ mask) + 1 with one adder per part. In the spectrum products the replica
+read goes directly to the operand registers, and the replica product goes
+unregistered into the operand registers of the rotation multipliers.
 
 Range-walk rotation
 -------------------
@@ -215,8 +235,11 @@ the inverse transform are discarded without waiting for ``bin_ready``.
 Latency and rate
 ----------------
 
-The figures below are from the Verilator testbench with ``bin_ready`` held
-high and no input gaps.
+The figures below assume ``bin_ready`` held high and no input gaps. The
+back-to-back figure is from the Verilator testbench. The single-echo
+latencies were not measured on this netlist. They are those of the previous
+netlist less 28 clocks, the reduction seen in the back-to-back run, because
+every unit has a fixed latency.
 
 .. list-table:: Latency and rate
    :header-rows: 1
@@ -228,14 +251,14 @@ high and no input gaps.
      - 4,096
      - 45.5 us (21.97 k echoes/s)
    * - First sample in to bin 0 out
-     - 8,355
-     - 92.8 us
+     - 8,327
+     - 92.5 us
    * - First sample in to bin 3,071 out, single echo
-     - 11,426
-     - 127.0 us
+     - 11,398
+     - 126.6 us
    * - Four echoes back to back, enable to busy low
-     - 24,740
-     - 274.9 us
+     - 24,712
+     - 274.6 us
 
 At the specification's PRF of 14 kHz the echo period is 6,428 clocks, so the
 compressor is busy for 64 % of the time.
@@ -244,7 +267,7 @@ Memory and resources
 --------------------
 
 The compressor timed alone on the LFE5U-85F, speed grade 8, uses the
-resources below. The run is recorded in runs/range_ooc.md.
+resources below. The run is recorded in runs/range_ooc.md as area5.
 
 .. list-table:: Resources, out of context
    :header-rows: 1
@@ -253,10 +276,10 @@ resources below. The run is recorded in runs/range_ooc.md.
      - Used
      - Budget
    * - LUT4 (logic, carry and distributed RAM)
-     - 16,007
+     - 13,711
      - 10,000
    * - Flip-flops
-     - 12,515
+     - 7,987
      -
    * - DP16KD
      - 33
@@ -265,10 +288,11 @@ resources below. The run is recorded in runs/range_ooc.md.
      - 32
      - 30
    * - Fmax, seeds 1 and 2
-     - 126.3 MHz, 137.0 MHz
+     - 134.3 MHz, 133.1 MHz
      - 120 MHz
 
-The LUT count and the block count are above the specification's budget. The
+The LUT figure includes two LUTs per CCU2C and six per TRELLIS_DPR16X4. The
+LUT, block and multiplier counts are above the specification's budget. The
 block memory use is given below.
 
 .. list-table:: Block RAM (DP16KD)
@@ -296,9 +320,10 @@ block memory use is given below.
      - 1,024 x 18
      - 1
 
-The delays of 32 samples and less are in distributed RAM or registers. The 64-point twiddle unit reads 16 entries and is
-built from logic. Synthesis places 32 MULT18X18D: four per general twiddle
-(six units) and four for each of the two spectrum products.
+The delays of 32 samples and less are in distributed RAM or registers. The
+64-point twiddle unit reads 16 entries and is built from logic. The design
+instantiates 32 MULT18X18D: four per general twiddle (six units) and four
+for each of the two spectrum products.
 
 Contract notes
 --------------
@@ -328,8 +353,10 @@ Verification
 Verilator testbench ``tb/range/tw_range_tb.sv``. The testbench writes the
 replica, checks that a write while enabled is refused, drives echoes with
 random gaps and pauses, stalls ``bin_ready`` at random and stops at the first
-bin that differs from the model, naming the echo and bin. The five cases are
-listed below.
+bin that differs from the model, naming the echo and bin. The six cases are
+listed below. The last one is built with ``SYNTHESIS`` defined, so that it
+runs the MULT18X18D branch of ``tw_range_cmul`` against the model in
+``tb/range/MULT18X18D.v``, which covers only the register settings used.
 
 .. list-table:: Test cases
    :header-rows: 1
@@ -358,9 +385,16 @@ listed below.
      - five, reset at sample 1,000 of echo 2, which is then sent again
      - chirp
      - 20 %, 10 %
+   * - Multiplier primitives
+     - chirp, random, full-scale blocks, walks of slow, random and negative d(n)
+     - chirp
+     - 25 %, 10 %
 
-Each memory stage carries a simulation assertion that stops the run when a
+A seventh test checks the W8 adder identity of ``tw_range_rotate`` against
+``model.fixed.rnd`` for every 19-bit input. Each memory stage carries a
+simulation assertion that stops the run when a
 slot is read while a write to it is still in flight, which is the condition
 that lets the delay memories omit collision logic. Register contents are
 randomized at start. The tests do not cover a long run at the full echo rate
-or a replica rewrite between echoes.
+or a replica rewrite between echoes, and the synthesized netlist is not
+simulated.

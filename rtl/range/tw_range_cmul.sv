@@ -13,38 +13,111 @@ module tw_range_cmul #(
   output logic [35:0]                product
 );
 
+  // Only bits SHIFT - 1 and up of a sum reach the result, and a sum of two
+  // 36-bit products stays within 37 bits.
+  localparam int KEPT = 38 - SHIFT;
+
   function automatic logic [17:0] round_limit(input logic signed [36:0] value);
-    logic signed [36:0] shifted;
-    shifted = ((value >>> (SHIFT - 1)) + 37'sd1) >>> 1;
-    if (shifted > 37'sd131071)       return 18'h1FFFF;
-    else if (shifted < -37'sd131072) return 18'h20000;
-    else                             return shifted[17:0];
+    logic signed [KEPT-1:0] shifted;
+    shifted = KEPT'((value >>> (SHIFT - 1)) + 37'sd1) >>> 1;
+    if (shifted[KEPT-1:17] == '0 || shifted[KEPT-1:17] == '1) return shifted[17:0];
+    else return {shifted[KEPT-1], {17{~shifted[KEPT-1]}}};
   endfunction
 
-  logic signed [17:0]            sample_real, sample_imag;
-  logic signed [FACTOR_BITS-1:0] factor_real, factor_imag;
-  logic signed [35:0]            real_real, imag_imag, real_imag, imag_real;
-  logic signed [36:0]            real_sum, imag_sum;
+  // ------------------------------------------------------------------------
+  // Four products, registered inside the multiplier blocks
+  // ------------------------------------------------------------------------
+  // Operand pairs: real real, imag imag, real imag, imag real. Both operand
+  // registers and the product register are those of the MULT18X18D, so the
+  // inputs arrive unregistered and the result leaves two clocks later.
+  logic [17:0] left  [4];
+  logic [17:0] right [4];
+  logic [35:0] term  [4];
 
-  assign sample_real = sample[35:18];
-  assign sample_imag = sample[17:0];
-  assign factor_real = factor[2*FACTOR_BITS-1:FACTOR_BITS];
-  assign factor_imag = factor[FACTOR_BITS-1:0];
+  assign left[0]  = sample[35:18];
+  assign left[1]  = sample[17:0];
+  assign left[2]  = sample[35:18];
+  assign left[3]  = sample[17:0];
+  assign right[0] = 18'($signed(factor[2*FACTOR_BITS-1:FACTOR_BITS]));
+  assign right[1] = 18'($signed(factor[FACTOR_BITS-1:0]));
+  assign right[2] = 18'($signed(factor[FACTOR_BITS-1:0]));
+  assign right[3] = 18'($signed(factor[2*FACTOR_BITS-1:FACTOR_BITS]));
+
+  genvar index;
+  generate
+    for (index = 0; index < 4; index++) begin : g_term
+`ifdef SYNTHESIS
+      MULT18X18D #(
+        .REG_INPUTA_CLK ("CLK0"),
+        .REG_INPUTA_CE  ("CE0"),
+        .REG_INPUTA_RST ("RST0"),
+        .REG_INPUTB_CLK ("CLK0"),
+        .REG_INPUTB_CE  ("CE0"),
+        .REG_INPUTB_RST ("RST0"),
+        .REG_OUTPUT_CLK ("CLK0"),
+        .REG_OUTPUT_CE  ("CE0"),
+        .REG_OUTPUT_RST ("RST0"),
+        .GSR            ("DISABLED"),
+        .RESETMODE      ("SYNC")
+      ) multiplier (
+        .A17 (left[index][17]),  .A16 (left[index][16]),  .A15 (left[index][15]),
+        .A14 (left[index][14]),  .A13 (left[index][13]),  .A12 (left[index][12]),
+        .A11 (left[index][11]),  .A10 (left[index][10]),  .A9  (left[index][9]),
+        .A8  (left[index][8]),   .A7  (left[index][7]),   .A6  (left[index][6]),
+        .A5  (left[index][5]),   .A4  (left[index][4]),   .A3  (left[index][3]),
+        .A2  (left[index][2]),   .A1  (left[index][1]),   .A0  (left[index][0]),
+        .B17 (right[index][17]), .B16 (right[index][16]), .B15 (right[index][15]),
+        .B14 (right[index][14]), .B13 (right[index][13]), .B12 (right[index][12]),
+        .B11 (right[index][11]), .B10 (right[index][10]), .B9  (right[index][9]),
+        .B8  (right[index][8]),  .B7  (right[index][7]),  .B6  (right[index][6]),
+        .B5  (right[index][5]),  .B4  (right[index][4]),  .B3  (right[index][3]),
+        .B2  (right[index][2]),  .B1  (right[index][1]),  .B0  (right[index][0]),
+        .C17 (1'b0), .C16 (1'b0), .C15 (1'b0), .C14 (1'b0), .C13 (1'b0), .C12 (1'b0),
+        .C11 (1'b0), .C10 (1'b0), .C9  (1'b0), .C8  (1'b0), .C7  (1'b0), .C6  (1'b0),
+        .C5  (1'b0), .C4  (1'b0), .C3  (1'b0), .C2  (1'b0), .C1  (1'b0), .C0  (1'b0),
+        .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
+        .CLK0 (clock),   .CLK1 (1'b0), .CLK2 (1'b0), .CLK3 (1'b0),
+        .CE0  (advance), .CE1  (1'b0), .CE2  (1'b0), .CE3  (1'b0),
+        .RST0 (1'b0),    .RST1 (1'b0), .RST2 (1'b0), .RST3 (1'b0),
+        .P35 (term[index][35]), .P34 (term[index][34]), .P33 (term[index][33]),
+        .P32 (term[index][32]), .P31 (term[index][31]), .P30 (term[index][30]),
+        .P29 (term[index][29]), .P28 (term[index][28]), .P27 (term[index][27]),
+        .P26 (term[index][26]), .P25 (term[index][25]), .P24 (term[index][24]),
+        .P23 (term[index][23]), .P22 (term[index][22]), .P21 (term[index][21]),
+        .P20 (term[index][20]), .P19 (term[index][19]), .P18 (term[index][18]),
+        .P17 (term[index][17]), .P16 (term[index][16]), .P15 (term[index][15]),
+        .P14 (term[index][14]), .P13 (term[index][13]), .P12 (term[index][12]),
+        .P11 (term[index][11]), .P10 (term[index][10]), .P9  (term[index][9]),
+        .P8  (term[index][8]),  .P7  (term[index][7]),  .P6  (term[index][6]),
+        .P5  (term[index][5]),  .P4  (term[index][4]),  .P3  (term[index][3]),
+        .P2  (term[index][2]),  .P1  (term[index][1]),  .P0  (term[index][0])
+      );
+`else
+      logic signed [17:0] left_held, right_held;
+
+      always_ff @(posedge clock)
+        if (advance) begin
+          left_held   <= left[index];
+          right_held  <= right[index];
+          term[index] <= 36'(left_held * right_held);
+        end
+`endif
+    end
+  endgenerate
 
   // ------------------------------------------------------------------------
-  // Products, sums, rounding
+  // Sums, then rounding on the way out
   // ------------------------------------------------------------------------
+  // The rounded result is left unregistered. Each caller registers it, in
+  // the next multiplier's operand register or in its own output register.
+  logic signed [36:0] real_sum, imag_sum;
+
   always_ff @(posedge clock)
     if (advance) begin
-      real_real <= 36'(sample_real * factor_real);
-      imag_imag <= 36'(sample_imag * factor_imag);
-      real_imag <= 36'(sample_real * factor_imag);
-      imag_real <= 36'(sample_imag * factor_real);
-
-      real_sum  <= 37'(real_real) - 37'(imag_imag);
-      imag_sum  <= 37'(real_imag) + 37'(imag_real);
-
-      product   <= {round_limit(real_sum), round_limit(imag_sum)};
+      real_sum <= 37'($signed(term[0])) - 37'($signed(term[1]));
+      imag_sum <= 37'($signed(term[2])) + 37'($signed(term[3]));
     end
+
+  assign product = {round_limit(real_sum), round_limit(imag_sum)};
 
 endmodule

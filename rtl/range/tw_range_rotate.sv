@@ -19,7 +19,7 @@ module tw_range_rotate #(
 );
 
   localparam int COUNT_BITS = $clog2(2 * DEPTH);
-  localparam int LATENCY    = (STEPS == 3) ? 6 : 1;
+  localparam int LATENCY    = (STEPS == 3) ? 4 : 1;
 
   // ------------------------------------------------------------------------
   // Exact quarter turn, -j forward and +j inverse
@@ -65,28 +65,32 @@ module tw_range_rotate #(
     if (STEPS == 3) begin : g_w8
 
       // ----------------------------------------------------------------------
-      // Multiply by 46341 as 5 (257 s) + 4096 (11 s), then round
+      // Multiply by 46341 and round
       // ----------------------------------------------------------------------
-      logic signed [18:0] sum      [2];
-      logic signed [21:0] five     [2];
-      logic signed [18:0] sum_late [2];
-      logic signed [22:0] eleven   [2];
-      logic signed [29:0] spread   [2];
-      logic signed [35:0] product  [2];
-      logic        [17:0] scaled   [2];
-      logic        [35:0] sample_pipe [5];
-      logic        [1:0]  code_pipe   [5];
+      // 46341 s = 257 (5 s) + 2^12 (16 s - 5 s). The rounding half sits in a
+      // zero bit of 16 s (low = 11 s + 8), so no rounding adder is needed.
+      logic signed [18:0] sum     [2];
+      logic signed [21:0] five    [2];
+      logic signed [21:0] spread  [2];
+      logic signed [17:0] high    [2];
+      logic signed [22:0] low     [2];
+      logic signed [22:0] total   [2];
+      logic        [35:0] sample_pipe [2];
+      logic        [1:0]  code_pipe   [3];
       logic        [35:0] chosen;
 
-      assign chosen = code_pipe[4][0] ? {scaled[0], scaled[1]} : sample_pipe[4];
-
-      function automatic logic [17:0] round_limit(input logic signed [35:0] value);
-        logic signed [20:0] shifted;
-        shifted = 21'((value >>> 15) + 36'sd1) >>> 1;
-        if (shifted > 21'sd131071)       return 18'h1FFFF;
-        else if (shifted < -21'sd131072) return 18'h20000;
-        else                             return shifted[17:0];
+      function automatic logic [17:0] limit(input logic [18:0] value);
+        if (value[18:17] == 2'b01)      return 18'h1FFFF;
+        else if (value[18:17] == 2'b10) return 18'h20000;
+        else                            return value[17:0];
       endfunction
+
+      always_comb
+        for (int part = 0; part < 2; part++) begin
+          five[part]   = 22'(sum[part]) + 22'($signed({sum[part], 2'b00}));
+          spread[part] = five[part] + 22'($signed(five[part][21:8]));
+          total[part]  = 23'(high[part]) + low[part];
+        end
 
       always_ff @(posedge clock)
         if (advance) begin
@@ -98,24 +102,19 @@ module tw_range_rotate #(
             sum[1] <= 19'($signed(in_data[17:0])) - 19'($signed(in_data[35:18]));
           end
 
-          // low bits that meet only zeros pass around each adder
           for (int part = 0; part < 2; part++) begin
-            five[part]     <= {20'(sum[part]) + 20'($signed(sum[part][18:2])), sum[part][1:0]};
-            sum_late[part] <= sum[part];
-            eleven[part]   <= {22'(five[part]) + 22'($signed(sum_late[part][18:1])), sum_late[part][0]};
-            spread[part]   <= {22'(five[part]) + 22'($signed(five[part][21:8])), five[part][7:0]};
-            product[part]  <= {24'(eleven[part]) + 24'($signed(spread[part][29:12])), spread[part][11:0]};
-            scaled[part]   <= round_limit(product[part]);
+            high[part] <= spread[part][21:4];
+            low[part]  <= {sum[part], 4'b1000} - 23'(five[part]);
           end
 
           sample_pipe[0] <= in_data;
+          sample_pipe[1] <= sample_pipe[0];
           code_pipe[0]   <= code;
-          for (int step = 1; step < 5; step++) begin
-            sample_pipe[step] <= sample_pipe[step-1];
-            code_pipe[step]   <= code_pipe[step-1];
-          end
+          code_pipe[1]   <= code_pipe[0];
+          code_pipe[2]   <= code_pipe[1];
 
-          out_data <= code_pipe[4][1] ? quarter(chosen) : chosen;
+          chosen   <= code_pipe[1][0] ? {limit(total[0][22:4]), limit(total[1][22:4])} : sample_pipe[1];
+          out_data <= code_pipe[2][1] ? quarter(chosen) : chosen;
         end
 
     end else begin : g_j

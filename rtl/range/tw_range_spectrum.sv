@@ -105,8 +105,8 @@ module tw_range_spectrum #(
   // ------------------------------------------------------------------------
   // Quarter-wave sine table, sine and cosine ports
   // ------------------------------------------------------------------------
-  // Block reads are registered twice before any logic, here and for the
-  // replica, because the block clock-to-output delay is half the period.
+  // The sine reads are registered twice before the negation, because the
+  // block clock-to-output delay is half the period.
   logic [17:0] sine_table [1024];
   initial $readmemh(SINE, sine_table);
 
@@ -115,6 +115,10 @@ module tw_range_spectrum #(
   logic [17:0] sine_raw, cosine_raw, sine_late, cosine_late;
   logic        sine_negate, cosine_negate, sine_negate_late, cosine_negate_late;
   logic [35:0] rotation;
+
+  // negated as (x ^ mask) + 1, straight into the multiplier operand registers
+  assign rotation = {(cosine_late ^ {18{cosine_negate_late}}) + 18'(cosine_negate_late),
+                     (sine_late   ^ {18{sine_negate_late}})   + 18'(sine_negate_late)};
 
   assign cosine_index   = phase_index + 12'd1024;
   assign sine_address   = phase_index[10] ? ~phase_index[9:0] : phase_index[9:0];
@@ -131,19 +135,18 @@ module tw_range_spectrum #(
       cosine_late        <= cosine_raw;
       sine_negate_late   <= sine_negate;
       cosine_negate_late <= cosine_negate;
-
-      rotation <= {cosine_negate_late ? -cosine_late : cosine_late,
-                   sine_negate_late   ? -sine_late   : sine_late};
     end
 
   // ------------------------------------------------------------------------
   // Replica memory, held in bit-reversed bin order
   // ------------------------------------------------------------------------
-  // written only while no frame is in flight, so reads never collide
+  // Written only while no frame is in flight, so reads never collide. The
+  // read goes straight to the multiplier operand registers, with only
+  // routing after the block clock-to-output delay.
   (* no_rw_check *) logic [31:0] replica [4096];
-  logic [31:0] replica_read, replica_late;
+  logic [31:0] replica_read;
   logic [11:0] replica_slot;
-  logic [35:0] sample_early, sample_late;
+  logic [35:0] sample_early;
 
   always_comb
     for (int bit_index = 0; bit_index < 12; bit_index++)
@@ -155,15 +158,15 @@ module tw_range_spectrum #(
   always_ff @(posedge clock)
     if (advance) begin
       replica_read <= replica[position];
-      replica_late <= replica_read;
       sample_early <= in_data;
-      sample_late  <= sample_early;
     end
 
   // ------------------------------------------------------------------------
   // Replica and rotation products
   // ------------------------------------------------------------------------
-  logic [35:0] matched;
+  // The replica product is registered only in the operand registers of the
+  // rotation multipliers.
+  logic [35:0] matched, rotated;
 
   tw_range_cmul #(
     .SHIFT       (15),
@@ -171,8 +174,8 @@ module tw_range_spectrum #(
   ) replica_product (
     .clock   (clock),
     .advance (advance),
-    .sample  (sample_late),
-    .factor  (replica_late),
+    .sample  (sample_early),
+    .factor  (replica_read),
     .product (matched)
   );
 
@@ -184,8 +187,11 @@ module tw_range_spectrum #(
     .advance (advance),
     .sample  (matched),
     .factor  (rotation),
-    .product (out_data)
+    .product (rotated)
   );
+
+  always_ff @(posedge clock)
+    if (advance) out_data <= rotated;
 
   logic [LATENCY-1:0] valid_pipe;
 

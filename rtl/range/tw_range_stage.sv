@@ -81,10 +81,10 @@ module tw_range_stage #(
     end
 
   generate
-    if (DEPTH <= 2) begin : g_registers
+    if (DEPTH <= 16) begin : g_registers
 
       // ----------------------------------------------------------------------
-      // Short delay held in registers, read in the same cycle
+      // Short delay, read without a register
       // ----------------------------------------------------------------------
       logic [35:0] store [DEPTH];
       logic [35:0] held;

@@ -54,8 +54,9 @@ module tw_range_twiddle #(
   // ------------------------------------------------------------------------
   // The block read is registered once more before the quarter turn,
   // because its clock-to-output delay leaves no time for the negation.
+  // The factor then goes straight to the multiplier operand registers.
   logic [1:0]  quadrant_early, quadrant;
-  logic [35:0] sample_early, sample_middle, sample_late, factor, table_late;
+  logic [35:0] sample_early, sample_middle, factor, table_late, product;
   logic [17:0] cosine, sine;
 
   assign cosine = table_late[35:18];
@@ -68,19 +69,21 @@ module tw_range_twiddle #(
       table_late     <= table_data;
       sample_early   <= in_data;
       sample_middle  <= sample_early;
-      sample_late    <= sample_middle;
-
-      case ({INVERSE, quadrant})
-        3'b000:  factor <= {cosine, sine};
-        3'b001:  factor <= {sine, -cosine};
-        3'b010:  factor <= {-cosine, -sine};
-        3'b011:  factor <= {-sine, cosine};
-        3'b100:  factor <= {cosine, -sine};
-        3'b101:  factor <= {sine, cosine};
-        3'b110:  factor <= {-cosine, sine};
-        default: factor <= {-sine, -cosine};
-      endcase
     end
+
+  // Each part picks cosine or sine and negates it as (x ^ mask) + 1, so one
+  // adder per part serves both signs.
+  logic [1:0]  pick_sine, negate;
+  logic [17:0] picked [2];
+
+  assign pick_sine = {quadrant[0], !quadrant[0]};
+  assign negate    = {quadrant[1], (quadrant[0] ^ quadrant[1]) ^ INVERSE};
+
+  always_comb
+    for (int part = 0; part < 2; part++)
+      picked[part] = (pick_sine[part] ? sine : cosine) ^ {18{negate[part]}};
+
+  assign factor = {picked[1] + 18'(negate[1]), picked[0] + 18'(negate[0])};
 
   tw_range_cmul #(
     .SHIFT       (16),
@@ -88,10 +91,13 @@ module tw_range_twiddle #(
   ) multiply (
     .clock   (clock),
     .advance (advance),
-    .sample  (sample_late),
+    .sample  (sample_middle),
     .factor  (factor),
-    .product (out_data)
+    .product (product)
   );
+
+  always_ff @(posedge clock)
+    if (advance) out_data <= product;
 
   logic [LATENCY-1:0] valid_pipe;
 

@@ -1,89 +1,145 @@
-# Range compressor, out-of-context timing
+# Range compressor, out-of-context area and timing
 
 The range compressor (`tw_range_compressor`, rtl/range/) was synthesized with
 yosys 0.69 and placed and routed alone with nextpnr-ecp5 0.11 on the
 LFE5U-85F-8BG381, against a target of 120 MHz, a third above the 90 MHz dp
-clock. Each run used the same two commands, with seeds 1 and 2
-side by side.
+clock. Each run used the commands below, with seeds 1 and 2 side by side.
+The ECP5 black-box library is read first because the complex products
+instantiate MULT18X18D.
 
 ```
-yosys:   read_slang -f rtl/range/files.f --top tw_range_compressor
-         synth_ecp5 -top tw_range_compressor -json build/range/<run>/range.json
+yosys:   read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v -f rtl/range/files.f
+                    --top tw_range_compressor
+         synth_ecp5 -abc9 -top tw_range_compressor -json build/range_area/<run>/range.json
 nextpnr: nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
          --placer static --freq 120 --seed <1|2> --json ... --report ...
+counts:  nextpnr-ecp5 ... --out-of-context --pack-only
 ```
 
 No allow-fail option was given, so a run that misses 120 MHz ends with an
 error. The ports are not timed in out-of-context mode.
 
-## Results
+## Area results
 
-The table below gives each run that changed the design. LUT is the
-`TRELLIS_COMB` count of nextpnr, which includes the carry-chain halves and the
-distributed-RAM logic. Fmax is after routing.
+The whole design with two compressors did not fit the LFE5U-85F, so each
+compressor was given a target of 10,000 LUT equivalents and 8,000
+flip-flops, at most 32 MULT18X18D and 36 DP16KD. LUT eq. below is the sum
+that nextpnr reports before packing: logic LUTs, carry LUTs (two per CCU2C)
+and six LUTs per TRELLIS_DPR16X4 (four RAM, two RAMW). COMB is the
+TRELLIS_COMB count after packing. Each change includes those above it.
 
-| Run   | Change                                              | LUT    | FF     | EBR | MULT18 | Fmax seed 1 | Fmax seed 2 |
-|-------|-----------------------------------------------------|--------|--------|-----|--------|-------------|-------------|
-| base  | first netlist that matched the model                | 17,262 | 12,922 | 33  | 32     | 90.74 MHz   | 90.10 MHz   |
-| run2  | block reads registered, no collision logic, W8 trim | 16,013 | 12,405 | 33  | 32     | 117.90 MHz  | 132.66 MHz  |
-| run3  | walk start registered, advance copied               | 15,934 | 12,515 | 33  | 32     | 141.12 MHz  | 139.98 MHz  |
-| run5  | two explicit advance copies, ports gated in reset   | 16,007 | 12,515 | 33  | 32     | 126.28 MHz  | 137.02 MHz  |
+| Run   | Change                                  | LUT4  | CCU2C | LUT eq. | COMB   | FF     | EBR | MULT18 | Fmax seed 1 | Fmax seed 2 |
+|-------|-----------------------------------------|-------|-------|---------|--------|--------|-----|--------|-------------|-------------|
+| base  | committed RTL (run5 below)              | 7,261 | 3,259 | 14,649  | 16,007 | 12,515 | 33  | 32     | 126.28 MHz  | 137.02 MHz  |
+| area1 | W8 with rounding folded into its adders | 7,208 | 3,073 | 14,224  | 15,514 | 10,635 | 33  | 32     | not placed  | not placed  |
+| area2 | stages of D up to 16 in one clock       | 7,294 | 3,106 | 14,376  | 15,678 | 9,699  | 33  | 32     | 126.31 MHz  | 128.65 MHz  |
+| area3 | product registers inside MULT18X18D     | 7,315 | 3,121 | 14,427  | 15,733 | 7,987  | 33  | 32     | not placed  | not placed  |
+| area4 | rounding and saturation on kept bits    | 7,258 | 2,988 | 14,104  | 15,326 | 7,987  | 33  | 32     | 130.58 MHz  | 128.07 MHz  |
+| area5 | one adder per factor sign               | 6,865 | 2,988 | 13,711  | 14,933 | 7,987  | 33  | 32     | 134.30 MHz  | 133.14 MHz  |
 
-Run5 is the committed RTL. Its distributed RAM is 145 `TRELLIS_RAMW`. Run4
-differed from run5 only in the form of two range-gate comparisons and gave
-136.93 MHz and 132.17 MHz.
+Area5 is the RTL now in the tree. The RTL of every row passed the
+Verilator cases of tests/test_range.py. The flip-flop target is met
+with 13 to spare. The LUT target is missed by 3,711 LUT equivalents.
+
+One attempt was dropped. With the delay stages of D = 32 also run in one
+clock and the product sums left unregistered, the design had 9,060
+flip-flops but reached only 114.88 MHz and 114.72 MHz. The worst paths were
+a 37-bit sum followed by the rounding adder, and the two-bank
+distributed-RAM read of a D = 32 stage followed by its butterfly.
+
+## Where the area is
+
+The table below gives synthesis with the hierarchy kept, by kind of unit,
+for the base and area5 netlists. It is larger than the flat netlist because
+no logic is shared across unit boundaries. The 64-point twiddle ROM is left
+out, because only in the flat netlist is it reduced to the 16 entries read.
+
+| Unit kind                    | Count | LUT eq. base | LUT eq. area5 | FF base | FF area5 |
+|------------------------------|-------|--------------|---------------|---------|----------|
+| butterfly stages             | 24    | 7,458        | 7,386         | 4,102   | 3,166    |
+| W8 factors                   | 8     | 3,260        | 2,860         | 4,124   | 2,244    |
+| complex products             | 8     | 1,648        | 1,542         | 1,780   | 352      |
+| general twiddles             | 6     | 1,116        | 726           | 1,248   | 1,032    |
+| quarter turns                | 8     | 814          | 814           | 348     | 348      |
+| spectrum, walk, framing      | 3     | 1,322        | 1,320         | 863     | 795      |
+
+The 24 butterfly stages hold more than half of the logic. Each has four
+18-bit adders, a saturating limit on every unscaled result, and the output
+and write-back selections of the delay-feedback structure. These are fixed by
+the arithmetic of the contract. A stage of D = 256 synthesized alone came to
+49 CCU2C and 170 LUT4 unscaled, about two LUTs per output bit beyond its
+adders.
 
 ## Cause and fix
 
-In the base run both seeds failed at about 90 MHz. The worst path started at
-a replica block RAM, whose clock-to-output delay is 4.26 ns, and went through
-a LUT straight into a multiplier (3.07 ns). The twiddle and sine reads had the
-same shape, with a negation in place of the multiplier. The LUT behind each
-block read was read-during-write logic that synthesis adds when a memory
-written in one process is read in another.
+The W8 unit formed 46,341 s in five adders and rounded in a sixth, with six
+pipeline registers and a five-deep copy of the sample. It now uses
+257 (5 s) + 2^12 (16 s - 5 s) with the rounding half placed in a zero bit of
+16 s, which drops the rounding adder and two pipeline steps. The identity is
+checked for every 19-bit s by `test_w8_adders_round_exactly`.
+
+The delay stages of D = 4 to 16 had a registered read, a second register
+and a two-clock copy of the input, which cost about 150 flip-flops each.
+They now read their single-bank distributed RAM and run the butterfly in the
+same clock, as the D = 1 and 2 stages already did. These stages now set the critical
+path on both seeds of area5, mostly routing, from the input count through
+the read, the butterfly and back to the RAM write data.
 
 ```
-clk-to-q  4.26  4.26 Source spectrum.replica.0.7.DOB2
-   logic  0.18  5.44 Source spectrum.replica_read_LUT4_Z_1.F
-   logic  3.07  9.94 Source spectrum.replica_product.real_real_..._MULT18X18D_P9.P28
-   setup  0.00 11.02 Source spectrum.replica_product.real_real_TRELLIS_FF_Q_28.M
+seed 1: 134.30 MHz, 7.45 ns, 2.26 ns logic, 5.19 ns routing
+from inverse.g_stage[3].stage.in_count to inverse.g_stage[3].stage.g_registers.store (WD)
+seed 2: 133.14 MHz, 7.51 ns, 2.32 ns logic, 5.20 ns routing
+from forward.g_stage[7].stage.in_count to forward.g_stage[7].stage.g_registers.store (WD)
 ```
 
-Every block read that feeds logic now gets a second register (replica,
-twiddle tables, sine table), and the delay memories and the replica carry
-`no_rw_check`, because the stage never reads a slot in the cycle it is
-written and the replica is written only with no frame in flight. This also
-removed about 50 LUTs and 84 FFs per delay memory. Run2 then failed on
-seed 1 at 117.9 MHz. Its worst path was the registered `advance` crossing the
-die (3.12 ns of routing) into `echo_ready`, the frame start and the start of
-the walk unit, 8.48 ns in all with 6.90 ns of routing. The walk unit now
-starts one clock after the header is taken, from registered copies of the
-descriptor fields, and `advance` is kept as two registers.
-
-In run5 the worst path of seed 1 is a rotation register feeding the walk
-multiplier, which the placer put 38 columns away. Seed 2 is limited by the
-two-sample delay stage of the inverse transform, whose butterfly works in the
-same cycle as its distributed-RAM read.
-
-```
-seed 1: 126.28 MHz, 7.92 ns, 3.46 ns logic, 4.46 ns routing
-clk-to-q  0.40  0.40 Source spectrum.rotation_TRELLIS_FF_Q_11.Q
- routing  2.26  2.65 Net spectrum.rotation[10] (83,59) -> (45,58)
-   logic  3.07  5.72 Source spectrum.walk_product.real_imag_..._MULT18X18D_P9.P27
- routing  2.20  7.92 Net spectrum.walk_product.real_imag_TRELLIS_FF_Q_DI[27] (45,58) -> (83,57)
-
-seed 2: 137.02 MHz, 7.30 ns, 2.32 ns logic, 4.98 ns routing
-from inverse.g_stage[1].stage.emit_slot to inverse.g_stage[1].stage.g_registers.store
-```
+Synthesis does not move registers into MULT18X18D, so the 144 product
+flip-flops of each complex product and the operand registers in front of
+them were in the fabric. `tw_range_cmul` now instantiates the blocks with
+their operand and output registers on CLK0 and CE0. The twiddle units feed
+it one register earlier, and the replica product feeds the rotation
+multipliers without its own output register. The rounding check now uses
+only the bits of the sum above the rounding point, which removed the 37-bit
+comparators that synthesis had built as carry chains. The factor signs of the
+twiddle units and the rotation are applied as (x ^ mask) + 1, which replaced
+a four-way selection between two negators.
 
 ## Not met or not checked
 
-The LUT count of 16,007 is 60 % above the specification's budget of 10,000 per compressor, and
-the 33 EBR are one above its 32. Synthesis of single units puts about 6,600
-LUTs in the 24 saturating butterfly stages, 3,900 in the eight W8 units and
-2,400 in the six general twiddle units, so the excess lies in the arithmetic
-that the contract fixes rather than in control. The 32 MULT18X18D are two
-above the specification's 30.
+The LUT target of 10,000 is not met. Area5 has 13,711 LUT equivalents, and
+the two compressors together are 1,876 below the base, so the whole design
+still needs about 98,000 against the device's 83,640. The flip-flop count of
+the whole design falls by about 9,000 to about 67,000 and fits. Closing the
+LUT gap needs a change of structure, for example fewer saturating stages
+(which the contract would have to allow) or products summed in ALU54B
+blocks. ALU54B was not tried, because yosys does
+not map it and no simulation model of it is available here.
 
-Seed 1 passes with 5 % margin only. Hold time was not reported by nextpnr
-and was not checked. The netlist was not simulated.
+The MULT18X18D register settings are simulated only against the model in
+tb/range/MULT18X18D.v, which was written for this unit and covers only the
+settings it uses. The synthesized netlist was not simulated. The whole
+design was not synthesized with the new compressor. It was only elaborated
+with read_slang and the black-box library, which found the 64 MULT18X18D
+instances of the two compressors. Hold time was not reported by
+nextpnr and was not checked. Area1 and area3 were not placed and routed.
+
+## Earlier timing runs
+
+The runs below brought the first netlist that matched the model to 120 MHz.
+LUT is the TRELLIS_COMB count. Their netlists were built without -abc9,
+but synth_ecp5 of yosys 0.69 maps with abc9 in either case, and the base
+row above reproduces their run5 count.
+
+| Run  | Change                                              | LUT    | FF     | EBR | MULT18 | Fmax seed 1 | Fmax seed 2 |
+|------|-----------------------------------------------------|--------|--------|-----|--------|-------------|-------------|
+| base | first netlist that matched the model                | 17,262 | 12,922 | 33  | 32     | 90.74 MHz   | 90.10 MHz   |
+| run2 | block reads registered, no collision logic, W8 trim | 16,013 | 12,405 | 33  | 32     | 117.90 MHz  | 132.66 MHz  |
+| run3 | walk start registered, advance copied               | 15,934 | 12,515 | 33  | 32     | 141.12 MHz  | 139.98 MHz  |
+| run5 | two explicit advance copies, ports gated in reset   | 16,007 | 12,515 | 33  | 32     | 126.28 MHz  | 137.02 MHz  |
+
+The first netlist failed at about 90 MHz on a block RAM read that went
+through read-during-write logic into a multiplier. Every block read that
+feeds logic was given a second register and the delay memories and the
+replica were marked `no_rw_check`. Run2 then failed on the registered
+`advance` crossing the die into the frame start, so the walk unit was made
+to start a clock after the header is taken and `advance` was kept as two
+registers.
