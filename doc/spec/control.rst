@@ -35,14 +35,16 @@ the clock in which ``register_request`` is high.
 
    * - Access
      - Clocks to register_done
-   * - Control, status, counter and grid registers
+   * - Control, status, RING_PEAK and grid registers
      - 4
+   * - Event counters
+     - 5 to 20
    * - Geometry words, staged or active
      - 4 for a write, 6 for a read
    * - Grid commit, checked
-     - at most 230
+     - at most 280
    * - Geometry commit, checked
-     - at most 310
+     - at most 360
    * - Replica, weighting and flash regions
      - 5 plus the answer time of the unit, at most 1,028
 
@@ -143,6 +145,15 @@ is a one-clock pulse in dp, and bit 0 belongs to chain A.
      - 2 x 10
      - echo ring rows in use, for RING_PEAK
 
+The 14 event counters are kept in LUT RAM, one entry per counter. Every
+entry is read once in 16 clocks, and the events that arrived since its last
+turn are added and written back in the next clock. They wait in a pending
+count of 6 bits for the SRAM accesses and 4 bits for the other events. A
+counter read waits for the entry's turn and returns every event up to that
+turn, so the value can include events that arrived up to 16 clocks after
+the request. The two RING_PEAK values are kept in flip-flops, because a
+peak that lasts one clock must not be missed.
+
 An ERROR bit that is set by an event in the same clock in which the host
 clears it stays set, so no event is lost. SOFT_RESET bit n reads 1 while the
 reset of its domain is asserted, as seen through two flip-flops in dp.
@@ -159,9 +170,12 @@ one clock. The readable active copy follows in the next 81 clocks, before
 ``register_done``. A commit that the check refuses leaves the active set,
 its version and the active copy unchanged.
 
-The check is sequential. It takes one subswath at a time and forms both
-sides of the mosaic rate limit with one shift-and-add multiplier, as exact
-integers of up to 66 bits. Its verdict and the ENVELOPE bits equal those of
+The check is sequential. It reads its operands from the block RAM copy, the
+staged half for a geometry commit and the active half for a grid commit, so
+no wide multiplexer selects between the two register sets. It takes one
+subswath at a time and forms 42 P and both sides of the mosaic rate limit
+with one shift-and-add multiplier, as exact integers of up to 66 bits. Its
+verdict and the ENVELOPE bits equal those of
 ``model.geometry.envelope_problems``, with the model's reasons mapped as
 below.
 
@@ -230,9 +244,12 @@ compressor directly, and the unit gates only the handshake.
 The unit holds the first sample of every echo until it has decided what to
 do with the echo. An echo of the open burst passes to the range compressor
 two clocks after its first sample is presented. The first committed echo of
-a new burst is held for about 280 clocks while the descriptor and the burst
-record are computed and a slot is opened in the corner turn. The echo FIFO
-absorbs this, since the link writes about 230 samples in that time. The
+a new burst is held for about 285 clocks while the descriptor and the burst
+record are computed and a slot is opened in the corner turn. The link
+writes about 235 entries in that time. The echo FIFO holds them, because
+508 entries are left beside one whole echo of 3,586 entries. The hold and
+the compressor's 4,096 clocks per echo together take 4,381 clocks, which is
+within the 6,428 dp clocks of one echo period at 14 kHz. The
 rules are applied to every echo in the order below, which is the order of
 ``model.chain.focus``.
 
@@ -322,7 +339,10 @@ lines, line_time, pitch, rate, near_range and bin_spacing of the record.
 
 The window and the closing line are divisions by P with the numerators
 below, rounded as in section "Line window". All three are 52-bit signed
-values.
+values. They are formed one at a time with one adder, in the order j_lo,
+close_line, j_hi, because the closing numerator is the j_lo numerator plus
+C 2^16. The next expected cycle and first echo of each subswath are kept in
+LUT RAM.
 
 .. list-table:: Window numerators
    :header-rows: 1
@@ -367,7 +387,7 @@ the PRF register and the dp clock rate. While the link is up a burst is
 overdue when the estimate reaches n_first + N + 2, so a burst whose first
 echoes failed their CRC still opens at its first good echo. While the link
 is down it is overdue at n_first + 2. Each declaration leaves as a burst
-record on the missing port (valid and ready) and takes about 190 clocks. A
+record on the missing port (valid and ready) and takes about 195 clocks. A
 burst start that finds a declaration in progress waits for it.
 
 The model declares a burst missing only when a later burst of its subswath
@@ -412,11 +432,14 @@ sums them per range block in two 52-bit accumulators. The largest sum,
 replaced or missing echo arrives as a zero sample, so its products are zero
 and no separate skip is needed.
 
-At the end of each block the sums go to a serial angle unit. It finds the
-normalizing shift from the leading one of the two magnitudes, shifts one bit
-a clock, folds the left half plane and runs the 24 CORDIC steps at two clocks
-a step. A block takes at most about 135 clocks, against at least 6,144
-clocks between the ends of two blocks.
+At the end of each block the sums go to a serial angle unit. It shifts both
+sums left one bit a clock, in 53 bits, until either magnitude is at least
+2^51, which it tests on the signed values. The vector is then taken from
+bit 29 up, which equals the shift of the larger magnitude to 23 bits. The
+unit folds the left half plane and runs the 24 CORDIC steps, and the shift
+of step k is made one bit a clock, so step k takes k + 3 clocks. A block
+takes at most 405 clocks, against at least 6,144 clocks between the ends of
+two blocks.
 
 The estimates are kept in one block RAM of 4 subswaths by 32 blocks. The
 record of the burst (subswath, epoch and host centroid) is taken with the

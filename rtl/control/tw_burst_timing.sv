@@ -62,8 +62,9 @@ module tw_burst_timing
   // State
   // ==========================================================================
   typedef enum logic [4:0] {
-    IDLE, DECIDE, CLOSE, SCHEDULE, SCHEDULE_DIVIDE, ORDER, SETTLE, WALK, WALK_WAIT, WALK_ROUND,
-    WINDOW_LOW, WINDOW_HIGH, WINDOW_CLOSE, WINDOW_WAIT, WINDOW_EXACT, WINDOW_RESULT, WINDOW_APPLY,
+    IDLE, DECIDE, CLOSE, SCHEDULE, ORDER, SETTLE, WALK, WALK_WAIT, WALK_ROUND,
+    WINDOW_LOW, WINDOW_HIGH, WINDOW_CLOSE, WINDOW_DIVIDE, WINDOW_WAIT, WINDOW_EXACT, WINDOW_RESULT,
+    WINDOW_APPLY,
     OPEN, PASS, DROP, LOST, MISSING_START, MISSING_SEND
   } state_t;
 
@@ -81,9 +82,13 @@ module tw_burst_timing
   burst_info_t burst_info;
 
   // ---------------------------------------------------------------- schedule per subswath
-  logic [3:0]       started;
-  logic [3:0][31:0] next_cycle;
-  logic [3:0][31:0] next_first;
+  // Held in LUT RAM, with a second copy of the first echoes for the overdue scan
+  logic [3:0]  started;
+  logic [31:0] cycle_memory [SUBSWATHS];
+  logic [31:0] first_memory [SUBSWATHS];
+  logic [31:0] scan_memory  [SUBSWATHS];
+  logic [31:0] next_cycle, next_first, scan_first;
+  logic        schedule_write;
 
   // ---------------------------------------------------------------- rejoin and refusal
   logic        waiting;
@@ -156,7 +161,7 @@ module tw_burst_timing
       scan         <= scan + 2'd1;
       scan_late    <= scan;
       late_started <= started[scan];
-      late_echo    <= next_first[scan] + 32'(LATE_ECHOES)
+      late_echo    <= scan_first + 32'(LATE_ECHOES)
                       + (link_up ? 32'(geometry.subswath[scan].echoes) : 32'd0);
       scan_due     <= scan_late;
       missing_due  <= estimate_valid && late_started && $signed(estimate - late_echo) >= 0;
@@ -178,8 +183,7 @@ module tw_burst_timing
   logic [3:0]         log2_fft;
   logic [7:0]         centre_index;
   logic [31:0]        centre, reference_offset;
-  logic signed [51:0] window_base, low_numerator, high_numerator, close_numerator;
-  logic [51:0]        low_magnitude, high_magnitude, close_magnitude;
+  logic signed [51:0] window_base;
 
   function automatic logic [51:0] magnitude(input logic signed [51:0] value);
     return value[51] ? 52'(-value) : 52'(value);
@@ -195,12 +199,6 @@ module tw_burst_timing
     centre           <= window_first + 32'(centre_index);
     reference_offset <= centre - work.reference_echo;
     window_base      <= $signed({4'b0, centre, 16'h0000}) - $signed({4'b0, work_grid.origin});
-    low_numerator    <= window_base + 52'($signed(work.window_low));
-    high_numerator   <= window_base + 52'($signed(work.window_high));
-    close_numerator  <= low_numerator + $signed({4'b0, work_cycle, 16'h0000});
-    low_magnitude    <= magnitude(low_numerator);
-    high_magnitude   <= magnitude(high_numerator);
-    close_magnitude  <= magnitude(close_numerator);
   end
 
   // ==========================================================================
@@ -221,10 +219,18 @@ module tw_burst_timing
     .remainder (remainder)
   );
 
-  logic [63:0] product, multiplicand;
-  logic [31:0] multiplier;
+  // Shift-and-add with the multiplier in the low half of the product
+  logic [63:0] product;
+  logic [31:0] multiplicand;
+  logic [32:0] partial_product;
+  logic [43:0] rounded;
+  logic [15:0] walk_columns;
   logic        product_negative;
   logic [5:0]  multiply_count;
+
+  assign partial_product = {1'b0, product[63:32]} + (product[0] ? {1'b0, multiplicand} : 33'd0);
+  assign rounded         = product_negative ? 44'h800_0000 - product[43:0]
+                                          : product[43:0] + 44'h800_0000;
 
   function automatic logic [31:0] absolute(input logic [31:0] value);
     return value[31] ? 32'(-value) : value;
@@ -234,6 +240,7 @@ module tw_burst_timing
   typedef enum logic [1:0] {STEP_CYCLE, STEP_LOW, STEP_HIGH, STEP_CLOSE} step_t;
 
   step_t              window_step;
+  logic signed [51:0] numerator;
   logic               numerator_negative, inexact, off_schedule;
   logic signed [52:0] ceiling;
   logic [31:0]        floor_line, excess;
@@ -254,13 +261,27 @@ module tw_burst_timing
 
   assign load_subswath   = state == IDLE ? scan_due : header_subswath;
   assign loaded          = geometry.subswath[load_subswath];
-  assign following_cycle = (state == OPEN ? work_number : next_cycle[work_subswath]) + 32'd1;
-  assign following_first = (state == OPEN ? work_first : next_first[work_subswath]) + work_cycle;
+  assign following_cycle = (state == OPEN ? work_number : next_cycle) + 32'd1;
+  assign following_first = (state == OPEN ? work_first : next_first) + work_cycle;
+
+  assign next_cycle     = cycle_memory[work_subswath];
+  assign next_first     = first_memory[work_subswath];
+  assign scan_first     = scan_memory[scan];
+  assign schedule_write = !reset && (state == OPEN ? open_valid && open_ready
+                                                   : state == MISSING_SEND && !missing_valid);
+
+  always_ff @(posedge clock) begin
+    if (schedule_write) begin
+      cycle_memory[work_subswath] <= following_cycle;
+      first_memory[work_subswath] <= following_first;
+      scan_memory[work_subswath]  <= following_first;
+    end
+  end
 
   always_ff @(posedge clock) begin
     order_started <= started[work_subswath];
-    order_behind  <= $signed(work_number - next_cycle[work_subswath]) < 0;
-    order_skipped <= work_number != next_cycle[work_subswath];
+    order_behind  <= $signed(work_number - next_cycle) < 0;
+    order_skipped <= work_number != next_cycle;
   end
 
   // ==========================================================================
@@ -268,6 +289,9 @@ module tw_burst_timing
   // ==========================================================================
   logic               echo_end;
   logic signed [33:0] schedule_offset;
+
+  assign schedule_offset = $signed({2'b00, work_first}) - $signed({2'b00, work_origin})
+                         - $signed({2'b00, work.burst_offset});
 
   assign echo_end = link_echo_valid && link_echo_ready && echo_last;
 
@@ -320,7 +344,6 @@ module tw_burst_timing
             work_cycle    <= geometry.cycle;
             work_grid     <= grid;
             work_subswath <= scan_due;
-            window_first  <= next_first[scan_due];
             missing_back  <= IDLE;
             state         <= MISSING_START;
           end
@@ -362,18 +385,10 @@ module tw_burst_timing
 
         // ---------------------------------------------------------------- cycle number from the first echo
         SCHEDULE: begin
-          schedule_offset <= $signed({2'b00, work_first}) - $signed({2'b00, work_origin})
-                           - $signed({2'b00, work.burst_offset});
-          state           <= SCHEDULE_DIVIDE;
-        end
-
-        SCHEDULE_DIVIDE: begin
-          numerator_negative <= schedule_offset < 0;
-          dividend           <= magnitude(52'(schedule_offset));
-          divisor            <= work_cycle;
-          divide_start       <= 1'b1;
-          window_step        <= STEP_CYCLE;
-          state              <= WINDOW_WAIT;
+          numerator   <= 52'(schedule_offset);
+          divisor     <= work_cycle;
+          window_step <= STEP_CYCLE;
+          state       <= WINDOW_DIVIDE;
         end
 
         // Bursts skipped on the schedule are declared first, one at a time
@@ -384,7 +399,6 @@ module tw_burst_timing
             burst_refused <= 1'b1;
             state         <= DROP;
           end else if (order_started && order_skipped) begin
-            window_first <= next_first[work_subswath];
             missing_back <= ORDER;
             state        <= MISSING_START;
           end else begin
@@ -403,50 +417,50 @@ module tw_burst_timing
         // ---------------------------------------------------------------- D_b = rnd(w (n_c - n_ref), 28)
         WALK: begin
           product_negative <= work.walk[31] ^ reference_offset[31];
-          multiplicand     <= {32'b0, absolute(work.walk)};
-          multiplier       <= absolute(reference_offset);
-          product          <= '0;
+          multiplicand     <= absolute(work.walk);
+          product          <= {32'b0, absolute(reference_offset)};
           multiply_count   <= 6'd32;
           state            <= WALK_WAIT;
         end
 
         WALK_WAIT: begin
-          if (multiplier[0]) product <= product + multiplicand;
-          multiplicand   <= multiplicand << 1;
-          multiplier     <= multiplier >> 1;
+          if (multiply_count != 6'd0) product <= {partial_product, product[31:1]};
           multiply_count <= multiply_count - 6'd1;
           if (multiply_count == 6'd0) state <= WALK_ROUND;
         end
 
         WALK_ROUND: begin
-          product       <= product_negative ? 64'h0800_0000 - product : product + 64'h0800_0000;
+          walk_columns  <= 16'(rounded >> 28);
           window_return <= OPEN;
           state         <= WINDOW_LOW;
         end
 
         // ---------------------------------------------------------------- line window and closing line
+        // The closing line is divided before the last line, because its
+        // numerator is the low one plus a cycle and one adder serves all three.
         WINDOW_LOW: begin
-          numerator_negative <= low_numerator < 0;
-          dividend           <= low_magnitude;
-          divisor            <= work_grid.pitch;
-          divide_start       <= 1'b1;
-          window_step        <= STEP_LOW;
-          state              <= WINDOW_WAIT;
-        end
-
-        WINDOW_HIGH: begin
-          numerator_negative <= high_numerator < 0;
-          dividend           <= high_magnitude;
-          divide_start       <= 1'b1;
-          window_step        <= STEP_HIGH;
-          state              <= WINDOW_WAIT;
+          numerator   <= window_base + 52'($signed(work.window_low));
+          divisor     <= work_grid.pitch;
+          window_step <= STEP_LOW;
+          state       <= WINDOW_DIVIDE;
         end
 
         WINDOW_CLOSE: begin
-          numerator_negative <= close_numerator < 0;
-          dividend           <= close_magnitude;
+          numerator   <= numerator + $signed({4'b0, work_cycle, 16'h0000});
+          window_step <= STEP_CLOSE;
+          state       <= WINDOW_DIVIDE;
+        end
+
+        WINDOW_HIGH: begin
+          numerator   <= window_base + 52'($signed(work.window_high));
+          window_step <= STEP_HIGH;
+          state       <= WINDOW_DIVIDE;
+        end
+
+        WINDOW_DIVIDE: begin
+          numerator_negative <= numerator < 0;
+          dividend           <= magnitude(numerator);
           divide_start       <= 1'b1;
-          window_step        <= STEP_CLOSE;
           state              <= WINDOW_WAIT;
         end
 
@@ -462,7 +476,7 @@ module tw_burst_timing
                                            : $signed({1'b0, quotient}) + 53'(inexact);
           floor_line <= numerator_negative ? 32'(-quotient) - 32'(inexact) : quotient[31:0];
           excess     <= inexact ? divisor - remainder : 32'd0;
-          low_offset <= 48'($signed(work.window_low) - low_numerator);
+          low_offset <= 48'($signed(work.window_low) - numerator);
           state      <= WINDOW_APPLY;
           if (window_step == STEP_CYCLE) begin
             work_number   <= numerator_negative ? 32'(-quotient) : quotient[31:0];
@@ -481,17 +495,17 @@ module tw_burst_timing
               window_first_line <= ceiling < 0 ? 32'd0 : 32'(ceiling);
               window_line_time  <= ceiling <= 0 ? low_offset
                                  : 48'($signed(work.window_low) + $signed({16'b0, excess}));
+              state             <= WINDOW_CLOSE;
+            end
+            STEP_CLOSE: begin
+              window_close_line <= ceiling < 0 ? 32'd0 : 32'(ceiling);
               state             <= WINDOW_HIGH;
             end
-            STEP_HIGH: begin
-              window_last_line <= floor_line;
-              state            <= WINDOW_CLOSE;
-            end
             default: begin
-              window_close_line <= ceiling < 0 ? 32'd0 : 32'(ceiling);
-              window_lines      <= $signed(window_last_line) < $signed(window_first_line) ? 8'd0
-                                 : 8'(window_last_line - window_first_line + 32'd1);
-              state             <= window_return;
+              window_last_line <= floor_line;
+              window_lines     <= $signed(floor_line) < $signed(window_first_line) ? 8'd0
+                                : 8'(floor_line - window_first_line + 32'd1);
+              state            <= window_return;
             end
           endcase
         end
@@ -509,11 +523,7 @@ module tw_burst_timing
             burst_tag                 <= open_tag;
             burst_info                <= open_info;
             for (int s = 0; s < SUBSWATHS; s++) begin
-              if (work_subswath == 2'(s)) begin
-                started[s]    <= 1'b1;
-                next_cycle[s] <= following_cycle;
-                next_first[s] <= following_first;
-              end
+              if (work_subswath == 2'(s)) started[s] <= 1'b1;
             end
             echo_descriptor           <= open_descriptor;
             echo_burst_tag            <= open_tag;
@@ -564,6 +574,7 @@ module tw_burst_timing
 
         // ---------------------------------------------------------------- missing burst of the schedule
         MISSING_START: begin
+          window_first  <= next_first;
           settle_count  <= SETTLE_CLOCKS;
           settle_return <= WINDOW_LOW;
           window_return <= MISSING_SEND;
@@ -574,12 +585,6 @@ module tw_burst_timing
           if (!missing_valid) begin
             missing_info              <= scheduled_info;
             missing_valid             <= 1'b1;
-            for (int s = 0; s < SUBSWATHS; s++) begin
-              if (work_subswath == 2'(s)) begin
-                next_first[s] <= following_first;
-                next_cycle[s] <= following_cycle;
-              end
-            end
           end else if (missing_ready) begin
             missing_valid <= 1'b0;
             settle_count  <= 4'd2;
@@ -606,7 +611,7 @@ module tw_burst_timing
       log2_fft:           log2_fft,
       first_echo_number:  work_first,
       centre_echo_number: centre,
-      walk_columns:       product[43:28],
+      walk_columns:       walk_columns,
       walk:               work.walk,
       reference_echo:     work.reference_echo,
       geometry_version:   work_version,
@@ -615,7 +620,7 @@ module tw_burst_timing
 
     scheduled_info = '{
       subswath:      work_subswath,
-      cycle_number:  next_cycle[work_subswath],
+      cycle_number:  next_cycle,
       first_line:    window_first_line,
       last_line:     window_last_line,
       lines:         window_lines,

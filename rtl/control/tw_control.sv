@@ -78,7 +78,8 @@ module tw_control
   // Bus request
   // ==========================================================================
   typedef enum logic [3:0] {
-    CLEAR, IDLE, ACCESS, RAM_READ, RAM_WAIT, FORWARD, GEOMETRY_CHECK, GEOMETRY_COPY, GRID_CHECK, FINISH
+    CLEAR, IDLE, ACCESS, RAM_READ, RAM_WAIT, COUNTER_WAIT, FORWARD, GEOMETRY_CHECK, GEOMETRY_COPY,
+    GRID_CHECK, FINISH
   } state_t;
 
   state_t      state;
@@ -153,6 +154,8 @@ module tw_control
   logic [7:0] sweep;
   logic [1:0] copy_pipe;
   logic [6:0] copy_word;
+  logic [6:0] check_address;
+  logic       check_grid;
 
   always_comb begin
     memory_write         = 1'b0;
@@ -168,6 +171,8 @@ module tw_control
       memory_write_address = {1'b1, copy_word - 7'd2};
       memory_write_data    = memory_held;
       memory_read_address  = {1'b0, copy_word};
+    end else if (state == GEOMETRY_CHECK || state == GRID_CHECK) begin
+      memory_read_address = {check_grid, check_address};
     end else if (state == ACCESS && write && staging_region && geometry_word && !refused) begin
       memory_write = 1'b1;
     end
@@ -224,32 +229,20 @@ module tw_control
   // ==========================================================================
   // A geometry commit checks the staged geometry against the active grid, a
   // grid commit the staged grid against the active geometry.
-  logic             check_start, check_done;
-  logic             check_grid;
-  logic [10:0]      check_reasons;
-  logic [3:0][8:0]  check_echoes;
-  logic [3:0][31:0] check_low, check_high;
-
-  always_comb begin
-    for (int s = 0; s < SUBSWATHS; s++) begin
-      check_echoes[s] = check_grid ? active_geometry.subswath[s].echoes      : staged.subswath[s].echoes;
-      check_low[s]    = check_grid ? active_geometry.subswath[s].window_low  : staged.subswath[s].window_low;
-      check_high[s]   = check_grid ? active_geometry.subswath[s].window_high : staged.subswath[s].window_high;
-    end
-  end
+  // The geometry operands are read from the memory, the staging half for a
+  // geometry commit and the active half for a grid commit.
+  logic        check_start, check_done;
+  logic [10:0] check_reasons;
 
   tw_control_envelope envelope (
-    .clock       (clock),
-    .reset       (reset),
-    .start       (check_start),
-    .prf         (check_grid ? active_geometry.prf   : staged.prf),
-    .cycle       (check_grid ? active_geometry.cycle : staged.cycle),
-    .pitch       (check_grid ? staged_grid.pitch : active_grid.pitch),
-    .echoes      (check_echoes),
-    .window_low  (check_low),
-    .window_high (check_high),
-    .done        (check_done),
-    .reasons     (check_reasons)
+    .clock        (clock),
+    .reset        (reset),
+    .start        (check_start),
+    .pitch        (check_grid ? staged_grid.pitch : active_grid.pitch),
+    .read_address (check_address),
+    .read_data    (memory_held),
+    .done         (check_done),
+    .reasons      (check_reasons)
   );
 
   // ==========================================================================
@@ -259,7 +252,9 @@ module tw_control
   logic [7:0]      error_set;
   logic [10:0]     envelope_reasons;
   logic [10:0]     forward_wait;
-  logic [7:0][1:0][31:0] counters;
+  logic [3:0]      counter_index, flush_index;
+  logic [31:0]     counter_value;
+  logic [1:0][9:0] ring_peak;
 
   // Writes refused by policy rather than by the map
   always_comb begin
@@ -338,7 +333,8 @@ module tw_control
               default:
                 if (address[7:4] == 4'h2) begin
                   if (write) register_error <= 1'b1;
-                  else read_data <= counters[address[3:1]][address[0]];
+                  else if (address[3:1] == 3'd7) read_data <= 32'(ring_peak[address[0]]);
+                  else state <= COUNTER_WAIT;
                 end else begin
                   register_error <= 1'b1;
                   error_set[3]   <= 1'b1;
@@ -404,6 +400,11 @@ module tw_control
         end
 
         RAM_READ: state <= RAM_WAIT;
+
+        COUNTER_WAIT: if (flush_index == address[3:0]) begin
+          read_data <= counter_value;
+          state     <= FINISH;
+        end
 
         RAM_WAIT: begin
           read_data <= memory_held;
@@ -505,20 +506,63 @@ module tw_control
   // ==========================================================================
   // Counters
   // ==========================================================================
+  // The event counters are held in LUT RAM, entry {kind, chain}. Each entry
+  // is read once every 16 clocks, and its backlog of events is added and
+  // written back in the clock after. A register read waits for the entry's
+  // turn and sees every event up to that turn. The ring peaks stay in
+  // flip-flops, because a peak of one clock must not be missed.
+  logic [31:0]      counter_memory [16];
+  logic [15:0][1:0] events;
+  logic [15:0][5:0] backlog;
+  logic [15:0]      cleared;
+  logic [31:0]      flush_base;
+  logic [5:0]       flush_total;
+  logic [1:0]       counter_event;
+
+  always_comb begin
+    for (int chain = 0; chain < 2; chain++) begin
+      events[0  + chain] = {1'b0, echo_committed[chain]};
+      events[2  + chain] = {1'b0, crc_failed[chain]};
+      events[4  + chain] = {1'b0, burst_focused[chain]};
+      events[6  + chain] = {1'b0, burst_missing[chain]};
+      events[8  + chain] = {1'b0, line_sent[chain]};
+      events[10 + chain] = sram_accesses[chain];
+      events[12 + chain] = {1'b0, mosaic_access[chain]};
+      events[14 + chain] = 2'b00;
+    end
+  end
+
+  assign counter_event = reset_seen[2 + counter_index[0]] ? 2'b00 : events[counter_index];
+  assign counter_value = flush_base + 32'(flush_total);
+
+  always_ff @(posedge clock) begin
+    counter_index <= reset ? 4'd0 : counter_index + 4'd1;
+    flush_index   <= counter_index;
+    flush_base    <= cleared[counter_index] ? 32'd0 : counter_memory[counter_index];
+    flush_total   <= backlog[counter_index] + 6'(counter_event);
+    counter_memory[flush_index] <= counter_value;
+  end
+
+  // Up to 15 clocks of events wait in an entry. The SRAM access counts need
+  // 6 bits for 15 x 3, the others 4 bits, and the rest is held at zero.
+  always_ff @(posedge clock) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (reset_seen[2 + entry % 2]) begin
+        backlog[entry] <= '0;
+        cleared[entry] <= 1'b1;
+      end else if (counter_index == 4'(entry)) begin
+        backlog[entry] <= '0;
+        cleared[entry] <= 1'b0;
+      end else begin
+        backlog[entry] <= (backlog[entry] + 6'(events[entry])) & (entry / 2 == 5 ? 6'h3F : 6'h0F);
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int chain = 0; chain < 2; chain++) begin
-      if (reset_seen[2 + chain]) begin
-        for (int kind = 0; kind < 8; kind++) counters[kind][chain] <= '0;
-      end else begin
-        counters[0][chain] <= counters[0][chain] + 32'(echo_committed[chain]);
-        counters[1][chain] <= counters[1][chain] + 32'(crc_failed[chain]);
-        counters[2][chain] <= counters[2][chain] + 32'(burst_focused[chain]);
-        counters[3][chain] <= counters[3][chain] + 32'(burst_missing[chain]);
-        counters[4][chain] <= counters[4][chain] + 32'(line_sent[chain]);
-        counters[5][chain] <= counters[5][chain] + 32'(sram_accesses[chain]);
-        counters[6][chain] <= counters[6][chain] + 32'(mosaic_access[chain]);
-        if (32'(ring_rows[chain]) > counters[7][chain]) counters[7][chain] <= 32'(ring_rows[chain]);
-      end
+      if (reset_seen[2 + chain]) ring_peak[chain] <= '0;
+      else if (ring_rows[chain] > ring_peak[chain]) ring_peak[chain] <= ring_rows[chain];
     end
   end
 

@@ -7,12 +7,11 @@ module tw_control_envelope (
   input  logic             reset,
 
   input  logic             start,
-  input  logic [15:0]      prf,
-  input  logic [31:0]      cycle,
   input  logic [31:0]      pitch,
-  input  logic [3:0][8:0]  echoes,
-  input  logic [3:0][31:0] window_low,
-  input  logic [3:0][31:0] window_high,
+
+  // ---------------------------------------------------------------- geometry words, two clocks after the address
+  output logic [6:0]       read_address,
+  input  logic [31:0]      read_data,
 
   output logic             done,
   output logic [10:0]      reasons
@@ -22,11 +21,15 @@ module tw_control_envelope (
   localparam int          WIDE         = 66;
 
   typedef enum logic [3:0] {
-    IDLE, LOAD, WIDTH, LIMITS, PREPARE, DEMAND, SPAN, SUPPLY, COMPARE, NEXT
+    IDLE, SHARED, LOAD, WIDTH, LIMITS, PREPARE, SLOTS, SLOTS_CHECK, DEMAND, SPAN, SUPPLY,
+    COMPARE, NEXT
   } state_t;
 
   state_t          state;
   logic [1:0]      index;
+  logic [2:0]      fetch;
+  logic [15:0]     prf;
+  logic [31:0]     cycle;
   logic [WIDE-1:0] multiplicand, product, demand;
   logic [23:0]     multiplier;
 
@@ -36,10 +39,17 @@ module tw_control_envelope (
   logic signed [32:0] width;
   logic signed [49:0] span;
   logic [34:0]        partial;
-  logic [37:0]        slots;
 
-  // The inputs hold still while a check runs, so 42 P settles before use
-  always_ff @(posedge clock) slots <= {1'b0, pitch, 5'b0} + {3'b0, pitch, 3'b0} + {5'b0, pitch, 1'b0};
+  // ---------------------------------------------------------------- word read for each fetch step
+  always_comb begin
+    read_address = {3'b100, 3'b000, fetch[0]};
+    if (state == LOAD)
+      case (fetch)
+        3'd0:    read_address = {1'b0, index, 4'h0};
+        3'd1:    read_address = {1'b0, index, 4'h9};
+        default: read_address = {1'b0, index, 4'hA};
+      endcase
+  end
 
   // ---------------------------------------------------------------- shift-and-add step
   logic [WIDE-1:0] sum;
@@ -54,20 +64,35 @@ module tw_control_envelope (
       case (state)
         IDLE: if (start) begin
           index   <= 2'd0;
+          fetch   <= '0;
           reasons <= '0;
-          if (pitch == '0 || prf == '0 || cycle == '0) begin
-            reasons[10] <= 1'b1;
-            done        <= 1'b1;
-          end else begin
+          state   <= SHARED;
+        end
+
+        // PRF and cycle, then the zero test
+        SHARED: begin
+          fetch <= fetch + 3'd1;
+          if (fetch == 3'd2) prf <= read_data[15:0];
+          if (fetch == 3'd3) begin
+            cycle <= read_data;
+            fetch <= '0;
             state <= LOAD;
+            if (pitch == '0 || prf == '0 || read_data == '0) begin
+              reasons[10] <= 1'b1;
+              done        <= 1'b1;
+              state       <= IDLE;
+            end
           end
         end
 
         LOAD: begin
-          length <= echoes[index];
-          low    <= window_low[index];
-          high   <= window_high[index];
-          state  <= WIDTH;
+          fetch <= fetch + 3'd1;
+          if (fetch == 3'd2) length <= read_data[8:0];
+          if (fetch == 3'd3) low    <= read_data;
+          if (fetch == 3'd4) begin
+            high  <= read_data;
+            state <= WIDTH;
+          end
         end
 
         WIDTH: begin
@@ -89,8 +114,23 @@ module tw_control_envelope (
           end
         end
 
+        // 42 P on the multiplier, for the open-line limit
         PREPARE: begin
-          if (span >= $signed({12'b0, slots})) reasons[4 + index] <= 1'b1;
+          multiplicand <= WIDE'(pitch);
+          multiplier   <= 24'd42;
+          product      <= '0;
+          state        <= SLOTS;
+        end
+
+        SLOTS: begin
+          product      <= sum;
+          multiplicand <= multiplicand << 1;
+          multiplier   <= multiplier >> 1;
+          if (multiplier[23:1] == '0) state <= SLOTS_CHECK;
+        end
+
+        SLOTS_CHECK: begin
+          if (span >= $signed({12'b0, product[37:0]})) reasons[4 + index] <= 1'b1;
           multiplicand <= WIDE'(partial) + WIDE'({length, 18'b0});
           multiplier   <= 24'({prf, 1'b0} + {1'b0, prf});
           product      <= '0;
@@ -138,6 +178,7 @@ module tw_control_envelope (
 
         default: begin
           index <= index + 2'd1;
+          fetch <= '0;
           state <= LOAD;
           if (index == 2'd3) begin
             state <= IDLE;

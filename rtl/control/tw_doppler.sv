@@ -214,14 +214,13 @@ module tw_doppler (
   endfunction
 
   typedef enum logic [2:0] {
-    ANGLE_IDLE, ANGLE_SEARCH, ANGLE_SHIFT, ANGLE_FOLD, ANGLE_SHIFTED, ANGLE_ROTATE, ANGLE_WRITE
+    ANGLE_IDLE, ANGLE_SEARCH, ANGLE_FOLD, ANGLE_LOAD, ANGLE_SHIFT, ANGLE_ROTATE, ANGLE_WRITE
   } angle_state_t;
 
   angle_state_t          angle_state;
-  logic signed [SUM-1:0] vector_real, vector_imag;
-  logic [SUM-1:0]        span;
-  logic signed [6:0]     shift;
+  logic signed [SUM:0]   vector_real, vector_imag;
   logic signed [26:0]    x, y, shifted_x, shifted_y;
+  logic [4:0]            remaining;
   logic [31:0]           z, angle;
   logic [4:0]            step, angle_block;
   logic [1:0]            angle_subswath;
@@ -233,8 +232,14 @@ module tw_doppler (
   logic [6:0]            write_address;
   logic [47:0]           write_data;
 
-  function automatic logic [SUM-1:0] absolute(input logic signed [SUM-1:0] value);
-    return value < 0 ? SUM'(-value) : SUM'(value);
+  logic signed [23:0] scaled_real, scaled_imag;
+
+  assign scaled_real = vector_real[SUM:29];
+  assign scaled_imag = vector_imag[SUM:29];
+
+  // A magnitude of 2^51 or more, tested on the signed value
+  function automatic logic full_scale(input logic signed [SUM:0] value);
+    return value[SUM] != value[SUM-1] || value == {2'b11, (SUM-1)'(0)};
   endfunction
 
   always_ff @(posedge clock) begin
@@ -246,59 +251,57 @@ module tw_doppler (
       write_enable <= 1'b0;
       case (angle_state)
         ANGLE_IDLE: if (handoff) begin
-          vector_real    <= block_real;
-          vector_imag    <= block_imag;
-          span           <= absolute(block_real) | absolute(block_imag);
+          vector_real    <= (SUM+1)'(block_real);
+          vector_imag    <= (SUM+1)'(block_imag);
           angle_zero     <= block_real == '0 && block_imag == '0;
           angle_block    <= handoff_block;
           angle_subswath <= owner_subswath;
           angle_epoch    <= owner_epoch;
           angle_in_use   <= owner_in_use;
           angle_host     <= owner_host;
-          shift          <= -7'sd29;
           angle_state    <= ANGLE_SEARCH;
         end
 
-        // Shift that leaves the larger magnitude with exactly 23 bits
+        // The larger magnitude is brought to bit 51 and the vector then
+        // taken from bit 29 up, which leaves it with exactly 23 bits. The
+        // extra sign bit keeps the shifted vector from overflowing.
         ANGLE_SEARCH: begin
           if (angle_zero) begin
             angle_state <= ANGLE_WRITE;
-          end else if (span[SUM-1]) begin
-            angle_state <= ANGLE_SHIFT;
+          end else if (full_scale(vector_real) || full_scale(vector_imag)) begin
+            angle_state <= ANGLE_FOLD;
           end else begin
-            span  <= span << 1;
-            shift <= shift + 7'sd1;
-          end
-        end
-
-        ANGLE_SHIFT: begin
-          if (shift > 0) begin
             vector_real <= vector_real <<< 1;
             vector_imag <= vector_imag <<< 1;
-            shift       <= shift - 7'sd1;
-          end else if (shift < 0) begin
-            vector_real <= vector_real >>> 1;
-            vector_imag <= vector_imag >>> 1;
-            shift       <= shift + 7'sd1;
-          end else begin
-            angle_state <= ANGLE_FOLD;
           end
         end
 
         ANGLE_FOLD: begin
-          x           <= vector_real < 0 ? 27'(-vector_real) : 27'(vector_real);
-          y           <= vector_real < 0 ? 27'(-vector_imag) : 27'(vector_imag);
+          x           <= vector_real < 0 ? 27'(-scaled_real) : 27'(scaled_real);
+          y           <= vector_real < 0 ? 27'(-scaled_imag) : 27'(scaled_imag);
           z           <= vector_real < 0 ? 32'h8000_0000 : 32'h0;
           step        <= '0;
-          angle_state <= ANGLE_SHIFTED;
+          angle_state <= ANGLE_LOAD;
         end
 
-        // Each step takes two clocks, the shift registered ahead of the add
-        ANGLE_SHIFTED: begin
-          shifted_x   <= x >>> step;
-          shifted_y   <= y >>> step;
+        // The step shift is made one bit a clock, at most 23 clocks, because
+        // a block lasts at least 6,144 clocks and a barrel shifter costs more.
+        ANGLE_LOAD: begin
+          shifted_x   <= x;
+          shifted_y   <= y;
+          remaining   <= step;
           angle       <= angle_step(step);
-          angle_state <= ANGLE_ROTATE;
+          angle_state <= ANGLE_SHIFT;
+        end
+
+        ANGLE_SHIFT: begin
+          if (remaining != '0) begin
+            shifted_x <= shifted_x >>> 1;
+            shifted_y <= shifted_y >>> 1;
+            remaining <= remaining - 5'd1;
+          end else begin
+            angle_state <= ANGLE_ROTATE;
+          end
         end
 
         ANGLE_ROTATE: begin
@@ -312,7 +315,7 @@ module tw_doppler (
             z <= z - angle;
           end
           step        <= step + 5'd1;
-          angle_state <= step == 5'd23 ? ANGLE_WRITE : ANGLE_SHIFTED;
+          angle_state <= step == 5'd23 ? ANGLE_WRITE : ANGLE_LOAD;
         end
 
         // An empty block keeps the centroid that was in use

@@ -20,7 +20,7 @@ sources="$sources rtl/control/tw_burst_timing.sv rtl/control/tw_doppler.sv"
 for unit in $units; do
   yosys -q -l "$output/yosys_$unit.log" -p "
     read_slang $sources --top $unit
-    synth_ecp5 -top $unit -json $output/$unit.json
+    synth_ecp5 -abc9 -top $unit -json $output/$unit.json
     tee -o $output/utilization_$unit.txt stat"
 done
 

@@ -1,6 +1,14 @@
 # Control units timed alone
 
-The three control units (`tw_control`, `tw_burst_timing`, `tw_doppler`) were synthesized one at a time with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`). The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/control/run_ooc.sh build/control/ooc_runN`, with `SEED=2` for the second seed. Runs 1 to 5 used seed 1 only, and runs 6 to 8 both seeds. Run 8 is the current RTL.
+The three control units (`tw_control`, `tw_burst_timing`, `tw_doppler`) were synthesized one at a time with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`). The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/control/run_ooc.sh build/control/ooc_runN`, with `SEED=2` for the second seed. Runs 1 to 5 used seed 1 only, and runs 6 onwards both seeds. From run 9 the script passes `-abc9`, as the whole-design flow does, and the runs are kept in `build/control_area`. Run 9 repeats run 8 with it and gives the same netlist figures and frequencies, because yosys 0.69 already maps with abc9. Run 12 is the current RTL.
+
+The area targets for the units are listed below. TRELLIS_COMB is nextpnr's count, which holds LUT4s, two per CCU2C and the LUT RAM cells.
+
+| Unit                       | TRELLIS_COMB | TRELLIS_FF |
+|----------------------------|--------------|------------|
+| tw_control                 | 2,000        | 2,000      |
+| tw_burst_timing, per chain | 1,500        | 1,200      |
+| tw_doppler, per chain      | 1,600        | not set    |
 
 ## Results
 
@@ -19,14 +27,40 @@ The maximum frequency of each run is given below, in MHz after routing.
 | 7   | the same RTL, seed 2                                     | 149.7      | 124.9           | 163.4      |
 | 8   | remainder test registered ahead of the rounding, seed 1  | 148.3      | 136.1           | 172.4      |
 | 8   | the same RTL, seed 2                                     | 149.7      | 129.1           | 163.4      |
+| 9   | run 8 with `-abc9`, seed 1                               | 148.3      | 136.1           | 172.4      |
+| 9   | the same RTL, seed 2                                     | 149.7      | 129.1           | 163.4      |
+| 10  | area changes, counter update in one clock, seed 1        | 110.0 FAIL | 134.4           | 134.4      |
+| 10  | the same RTL, seed 2                                     | 114.8 FAIL | 154.5           | 132.7      |
+| 11  | counter update split over two clocks, seed 1             | 141.8      | not run         | not run    |
+| 11  | the same RTL, seed 2                                     | 146.6      | not run         | not run    |
+| 12  | counter read shares the write adder, seed 1              | 147.0      | as run 10       | as run 10  |
+| 12  | the same RTL, seed 2                                     | 146.6      | as run 10       | as run 10  |
 
-The utilization of run 8 is given below from the nextpnr report. It is the same on both seeds. The budget column is the specification's estimate, in which one line covers burst timing, control and status together, and the estimator has its own line per chain.
+The utilization before and after the area work is given below from the nextpnr reports. It is the same on both seeds. The budget column is the specification's estimate, in which one line covers burst timing, control and status together, and the estimator has its own line per chain.
 
-| Unit                       | TRELLIS_COMB | TRELLIS_FF | EBR | MULT18 | Budget (LUT, EBR, MULT)             |
-|----------------------------|--------------|------------|-----|--------|-------------------------------------|
-| tw_control                 | 3,094        | 4,081      | 1   | 0      | 1,500, 2, 0 with both burst timings |
-| tw_burst_timing, per chain | 4,890        | 3,109      | 0   | 0      | (in the line above)                 |
-| tw_doppler, per chain      | 1,941        | 1,308      | 2   | 4      | 1,600, 2, 4                         |
+| Unit                       | COMB run 9 | COMB run 12 | FF run 9 | FF run 12 | RAMW | EBR | MULT18 | Budget (LUT, EBR, MULT)             |
+|----------------------------|------------|-------------|----------|-----------|------|-----|--------|-------------------------------------|
+| tw_control                 | 3,094      | 2,007       | 4,081    | 3,772     | 8    | 1   | 0      | 1,500, 2, 0 with both burst timings |
+| tw_burst_timing, per chain | 4,890      | 4,116       | 3,109    | 2,518     | 24   | 0   | 0      | (in the line above)                 |
+| tw_doppler, per chain      | 1,941      | 1,424       | 1,308    | 1,256     | 0    | 2   | 4      | 1,600, 2, 4                         |
+
+Each change was measured in yosys before it was taken, with `synth_ecp5 -abc9` and `stat` on the unit alone. The figures are given below. Each step passed the tests of its own unit in `tests/test_control.py` on a copy of the tree, and all 23 tests passed before the files were moved in.
+
+| Step | Unit            | Change                                                        | LUT4  | CCU2C | DPR16X4 | FF    |
+|------|-----------------|---------------------------------------------------------------|-------|-------|---------|-------|
+| 0    | tw_control      | run 8 RTL                                                     | 2,110 | 431   | 0       | 4,081 |
+| C1   | tw_control      | envelope operands read from the geometry block RAM            | 1,728 | 431   | 0       | 4,133 |
+| C2   | tw_control      | event counters in LUT RAM, one entry updated a clock          | 1,507 | 281   | 8       | 3,790 |
+| C3   | tw_control      | counter read and write-back in separate clocks                | 1,499 | 284   | 8       | 3,838 |
+| C4   | tw_control      | read shares the write adder, 10-bit peaks, 42 P on multiplier | 1,455 | 213   | 8       | 3,772 |
+| 0    | tw_burst_timing | run 8 RTL                                                     | 3,234 | 732   | 0       | 3,109 |
+| B1   | tw_burst_timing | window numerators one at a time, product in 33-bit adds       | 2,954 | 628   | 0       | 2,772 |
+| B2   | tw_burst_timing | schedule of the four subswaths in LUT RAM                     | 2,536 | 628   | 24      | 2,518 |
+| 0    | tw_doppler      | run 8 RTL                                                     | 1,275 | 290   | 0       | 1,308 |
+| D1   | tw_doppler      | normalizing shift in one direction, 53-bit sums               | 1,245 | 279   | 0       | 1,302 |
+| D2   | tw_doppler      | CORDIC step shift one bit a clock, signed full-scale test     | 890   | 230   | 0       | 1,256 |
+
+Two further steps were measured and dropped. A two-clock trail of the copy address in place of the subtraction in `tw_control` raised the count to 2,033 TRELLIS_COMB on both seeds (140.3 and 134.4 MHz). Forming the window width straight from the block RAM word saved 33 flip-flops but added 14 LUT4.
 
 ## Cause and fix
 
@@ -35,6 +69,16 @@ Run 1 left every derived value combinational. In `tw_burst_timing` the path ran 
 Runs 2 and 3 moved the worst paths to the load enables of the 313-bit geometry copy, which depended on the DECIDE outcome, and to the schedule comparison in ORDER (9.8 ns). The copy now loads in every DECIDE clock, and the comparisons are registered, with two settle clocks before ORDER. The CORDIC step was split into a registered shift and an add, which took `tw_doppler` from 120.0 to 154.6 MHz.
 
 Run 5 found the largest area waste. Writes like `staged.subswath[region_subswath].walk <= data` into a packed array with a variable index were built as a shift and mask of the whole array. Writing them as a loop over constant indices took `tw_control` from 4,430 to 2,147 LUT4 in yosys (5,408 to 3,107 TRELLIS_COMB after packing). In `tw_burst_timing` the same rewrite, one subswath index for the geometry copy and one shared adder for the schedule took it from 4,142 to 3,195 LUT4 (5,870 to 4,851 TRELLIS_COMB). Run 6 registers the block RAM output once more, because its 4.26 ns clock-to-out left 3.5 ns for the read mux. Run 7 changed the geometry copy of `tw_burst_timing` without a timing aim, and its margin fell to 2 %. Its worst path ran from the divider remainder through the 32-bit zero test into the 53-bit rounding adder (8.2 ns). Run 8 registers the zero test one clock ahead.
+
+### Area, runs 10 to 12
+
+In `tw_control` the envelope check took its operands through a 372-bit multiplexer between the staged and active registers and then a 4-to-1 subswath multiplexer. The same words are already in the geometry block RAM, so the check now reads them there, the staged half for a geometry commit and the active half for a grid commit (C1). The 14 event counters were 32-bit incrementers with a 16-to-1 read multiplexer. They now sit in LUT RAM, and each entry is read, added to its pending count and written back once in 16 clocks. A register read waits for its entry's turn, so a counter read takes 5 to 20 clocks instead of 4 (C2). Run 10 failed at 110.0 MHz on the path from the LUT RAM read through both adders into the write data. Run 11 splits it over two clocks (C3). In C4 the read shares the write adder, the RING_PEAK registers are 10 bits wide, the pending counts are 4 bits except for the SRAM accesses, and 42 P is formed on the check's own multiplier. The commit check is 48 clocks longer. A copy of the register testbench with a wait counter added, kept outside the tree, measured at most 358 clocks for a geometry commit and 276 for a grid commit over the 180 commits of the vectors, against 310 and 228 for the run 8 RTL.
+
+In `tw_burst_timing` the three window numerators and their magnitudes were six registered 52-bit adders that ran in every clock. One adder now forms them in turn, j_lo first, then the closing line as the j_lo numerator plus C 2^16, then j_hi, and the divider takes the magnitude of that one value. The walk product uses the low half of the product register as the multiplier, so it adds 33 bits in each step instead of 64 (B1). The next expected cycle and first echo of the four subswaths moved to LUT RAM, with a second copy of the first echoes for the overdue scan (B2). The first echo of a burst is now held three clocks longer, about 285 clocks, and a missing declaration about 195. In 285 clocks the link writes about 235 entries, against 508 entries left in the echo FIFO beside one whole echo, and the hold with the compressor's 4,096 clocks per echo takes 4,381 of the 6,428 clocks of an echo period at 14 kHz.
+
+In `tw_doppler` the normalization shifted the sums left and then right by up to 29 bits. Both sums now shift left only, in 53 bits, until either magnitude reaches 2^51, and the vector is taken from bit 29 up (D1). The stop test is made on the signed values, which removes the two 52-bit magnitudes, and the CORDIC step shift is made one bit a clock instead of through two 27-bit barrel shifters (D2). A block takes at most 405 clocks against at least 6,144 between blocks. The new normalization was compared with the old one for 294,856 pairs (every ±2^k, ±2^k ± 1 and 200,000 random pairs) with a short Python script outside the tree. The script failed on (0, -1) when the test for exactly -2^51 was left out.
+
+The 313-bit subswath select of the geometry is the largest single item left in `tw_burst_timing`. Tying the select to subswath 0 in a copy took the unit from 2,954 to 2,019 LUT4, so each chain spends about 935 LUT4 on it. It is there because the port carries the whole active set as flip-flops, which is also why `tw_control` holds 1,340 active and 1,332 staged flip-flops.
 
 The worst paths of run 8 are listed below.
 
@@ -47,10 +91,23 @@ tw_doppler      seed 1  later_q -> product_qi (MULT18X18D input), 5.80 ns
 tw_doppler      seed 2  angle_state -> estimate_epoch (CE), 6.12 ns
 ```
 
-The script exits with an error when a unit's last timing line is not a pass. It was run once with `FREQUENCY=400 UNITS=tw_doppler`, and it reported `tw_doppler: no passing timing report` and exited with 1.
+The worst paths of runs 10 and 12 are listed below.
+
+```
+tw_control      seed 1  address -> staged (CE), 6.80 ns (run 12)
+tw_control      seed 2  address -> staged (CE), 6.82 ns (run 12)
+tw_burst_timing seed 1  state -> cycle_memory (LUT RAM write data), 7.44 ns
+tw_burst_timing seed 2  work_first -> numerator, 6.47 ns
+tw_doppler      seed 1  vector_real -> vector_real (LSR), full-scale test, 7.44 ns
+tw_doppler      seed 2  vector_real -> vector_real (LSR), full-scale test, 7.54 ns
+```
+
+The script exits with an error when a unit's last timing line is not a pass. It was run once with `FREQUENCY=400 UNITS=tw_doppler`, and it reported `tw_doppler: no passing timing report` and exited with 1. Run 10 failed in the same way on `tw_control`.
 
 ## Not done or not met
 
-- Area is over the estimate. `tw_control` and two `tw_burst_timing` come to 12,874 TRELLIS_COMB against 1,500. Most of it is the 52-bit window arithmetic and the divider of each chain, the 313-bit geometry copy, the 370-bit burst records and the register file's 2,680 staging and active flip-flops with their envelope check. `tw_doppler` is 21 % over its 1,600. No further reduction was tried.
-- Only two seeds were run, out of context, with no other unit placed beside these. The units have not been timed in the full design.
-- The RTL was checked against the model in Verilator only. No Icarus run and no simulation after place and route were made.
+- `tw_doppler` meets its 1,600 with 1,424 TRELLIS_COMB. `tw_control` is at 2,007 TRELLIS_COMB, 7 over its 2,000, and at 3,772 flip-flops against 2,000. `tw_burst_timing` is at 4,116 and 2,518 against 1,500 and 1,200. Together the changes remove about 3,670 TRELLIS_COMB and 1,600 flip-flops from the whole design, which does not make it fit the LFE5U-85F.
+- The flip-flop targets cannot be met with the present ports. The active set leaves `tw_control` as a 1,340-bit port, and a commit must change it in one clock, so the staged set is held in flip-flops as well. Each `tw_burst_timing` must select 313 bits of it by subswath. A read port into a double-buffered active set in block RAM, read by each chain at the burst start, would remove both, but it changes the ports of both units, `tw_chain`, `tw_top` and the burst testbench, and was not made.
+- The remaining logic of `tw_burst_timing` is mostly its 628 CCU2C of 32- to 53-bit arithmetic. Reaching 1,500 would need it to run on one shared adder with its operands in LUT RAM. This was not tried.
+- Only two seeds were run, out of context, with no other unit placed beside these. The units have not been timed in the full design, and the whole design was not synthesized again.
+- The RTL was checked against the model in Verilator only. No Icarus run and no simulation after place and route were made. `tests/test_top.py` was not run.
