@@ -1,0 +1,6 @@
+// ============================================================================
+// files.f : mosaic source list
+// ============================================================================
+rtl/common/tw_pkg.sv
+rtl/mosaic/tw_mosaic_line_out.sv
+rtl/mosaic/tw_mosaic.sv

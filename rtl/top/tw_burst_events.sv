@@ -1,0 +1,285 @@
+// ============================================================================
+// tw_burst_events.sv : ordered focused and missing burst events
+// ============================================================================
+
+module tw_burst_events
+  import tw_pkg::*;
+  import tw_control_pkg::*;
+#(
+  parameter int ORDER_BITS = 4
+) (
+  input  logic        clock,
+  input  logic        reset,
+
+  // ---------------------------------------------------------------- burst control, burst timing side
+  // Only the window, centre, version, walk and length fields are used here
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        open_valid,
+  output logic        open_ready,
+  input  burst_desc_t open_descriptor,
+  input  burst_info_t open_info,
+
+  // ---------------------------------------------------------------- burst control, corner turn side
+  output logic        slot_open_valid,
+  input  logic        slot_open_ready,
+  input  logic [3:0]  open_tag,
+
+  input  logic        close_valid,
+  input  logic [3:0]  close_tag,
+  input  logic        close_drop,
+  input  logic [8:0]  close_echoes,
+  input  logic        ring_flush,
+
+  input  logic        missing_valid,
+  output logic        missing_ready,
+  input  burst_info_t missing_info,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---------------------------------------------------------------- echoes completed with zeros
+  input  logic        replaced_valid,
+  input  logic [3:0]  replaced_tag,
+
+  // ---------------------------------------------------------------- column stream tap
+  input  logic        column_transfer,
+  input  logic [11:0] column_index,
+  input  logic        column_first,
+  input  logic        column_last,
+  input  logic [3:0]  column_burst_tag,
+
+  // ---------------------------------------------------------------- pixel update handshake
+  input  logic        focuser_update_valid,
+  output logic        focuser_update_ready,
+  output logic        mosaic_update_valid,
+  input  logic        mosaic_update_ready,
+
+  // ---------------------------------------------------------------- mosaic events
+  output logic        event_valid,
+  input  logic        event_ready,
+  output logic        event_missing,
+  output logic [1:0]  event_subswath,
+  output logic [31:0] event_first_line,
+  output logic [31:0] event_last_line,
+  output logic [31:0] event_close_line,
+  output logic [47:0] event_line_time,
+  output logic [15:0] event_replaced,
+  output logic [7:0]  event_version,
+
+  output logic        burst_focused,
+  output logic        burst_missing
+);
+
+  localparam int ORDER_DEPTH = 1 << ORDER_BITS;
+  localparam int DONE_DEPTH  = 4;
+
+  // ==========================================================================
+  // Event order
+  // ==========================================================================
+  typedef struct packed {
+    logic        missing;
+    logic [3:0]  tag;
+    logic [1:0]  subswath;
+    logic [31:0] first_line;
+    logic [31:0] last_line;
+    logic [31:0] close_line;
+    logic [47:0] line_time;
+    logic [7:0]  version;
+  } order_t;
+
+  order_t                order_memory [ORDER_DEPTH];
+  order_t                head;
+  logic [ORDER_BITS:0]   order_write, order_read, order_count;
+  logic                  order_push, order_pop, order_room;
+  order_t                order_entry;
+  logic                  open_push, missing_push;
+
+  // Missing bursts may take only half of the queue, so an open always finds room
+  assign order_count   = order_write - order_read;
+  assign order_room    = order_count < (ORDER_BITS+1)'(ORDER_DEPTH);
+  assign missing_ready = !reset && order_count < (ORDER_BITS+1)'(ORDER_DEPTH / 2);
+
+  assign slot_open_valid = open_valid && order_room;
+  assign open_ready      = slot_open_ready && order_room;
+  assign open_push       = slot_open_valid && slot_open_ready;
+  assign missing_push    = missing_valid && missing_ready;
+  assign order_push      = open_push || missing_push;
+
+  // Burst timing gives the window start relative to the burst centre, as
+  // the focuser wants it, and the mosaic takes the absolute T_j. The centre
+  // is added back here. A missing event carries the relative value, which
+  // the mosaic never reads because a missing event does not start a
+  // subswath.
+  always_comb begin
+    order_entry = '{
+      missing:    !open_push,
+      tag:        open_tag,
+      subswath:   open_push ? open_info.subswath   : missing_info.subswath,
+      first_line: open_push ? open_info.first_line : missing_info.first_line,
+      last_line:  open_push ? open_info.last_line  : missing_info.last_line,
+      close_line: open_push ? open_info.close_line : missing_info.close_line,
+      line_time:  open_push ? open_info.line_time + {open_descriptor.centre_echo_number, 16'h0000}
+                            : missing_info.line_time,
+      version:    open_push ? open_descriptor.geometry_version : 8'd0
+    };
+  end
+
+  always_ff @(posedge clock) begin
+    if (order_push) order_memory[order_write[ORDER_BITS-1:0]] <= order_entry;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      order_write <= '0;
+      order_read  <= '0;
+    end else begin
+      if (order_push) order_write <= order_write + 1'b1;
+      if (order_pop)  order_read  <= order_read + 1'b1;
+    end
+  end
+
+  assign head = order_memory[order_read[ORDER_BITS-1:0]];
+
+  // ==========================================================================
+  // Slot records
+  // ==========================================================================
+  logic [7:0]  slot_lines    [16];
+  logic [15:0] slot_walk     [16];
+  logic [8:0]  slot_echoes   [16];
+  logic [8:0]  slot_received [16];
+  logic [8:0]  slot_cut      [16];
+  logic [15:0] slot_skip;
+  logic [15:0] slot_flushed;
+  logic        flush_seen;
+
+  always_ff @(posedge clock) begin
+    if (open_push) begin
+      slot_lines[open_tag]  <= open_info.lines;
+      slot_walk[open_tag]   <= open_descriptor.walk_columns;
+      slot_echoes[open_tag] <= open_descriptor.echoes;
+    end
+    if (close_valid) slot_received[close_tag] <= close_echoes;
+  end
+
+  always_ff @(posedge clock) begin
+    if (open_push)
+      slot_cut[open_tag] <= '0;
+    else if (replaced_valid)
+      slot_cut[replaced_tag] <= slot_cut[replaced_tag] + 9'd1;
+  end
+
+  // A flush drops every burst in the ring. Those bursts still close their
+  // lines, so each becomes a missing event unless burst timing already
+  // dropped it and sends its own.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      slot_skip    <= '0;
+      slot_flushed <= '0;
+      flush_seen   <= 1'b0;
+    end else begin
+      flush_seen <= ring_flush;
+      if (ring_flush && !flush_seen) slot_flushed <= '1;
+      if (close_valid && close_drop) slot_skip[close_tag] <= 1'b1;
+      if (open_push) begin
+        slot_skip[open_tag]    <= 1'b0;
+        slot_flushed[open_tag] <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Updates owed by each burst
+  // ==========================================================================
+  // The focuser sends one update per window line for every column whose
+  // output column r - D_b lies in 0 to 3,071. The sum over the burst tells
+  // when its last update has reached the mosaic.
+  logic               column_start, burst_end;
+  logic signed [16:0] target;
+  logic [19:0]        owed, owed_sum;
+  logic [15:0]        burst_replaced;
+
+  assign column_start   = column_transfer && column_first;
+  assign burst_end      = column_transfer && column_last && column_index == 12'(RANGE_BINS - 1);
+  assign target         = $signed({5'd0, column_index}) - $signed({slot_walk[column_burst_tag][15], slot_walk[column_burst_tag]});
+  assign owed           = (target >= 0 && target < 17'sd3072) ? 20'(slot_lines[column_burst_tag]) : 20'd0;
+  assign burst_replaced = 16'(slot_echoes[column_burst_tag]) - 16'(slot_received[column_burst_tag])
+                        + 16'(slot_cut[column_burst_tag]);
+
+  always_ff @(posedge clock) begin
+    if (column_start) owed_sum <= (column_index == '0 ? 20'd0 : owed_sum) + owed;
+  end
+
+  // ---------------------------------------------------------------- finished bursts, in column order
+  logic [19:0] done_owed     [DONE_DEPTH];
+  logic [15:0] done_replaced [DONE_DEPTH];
+  logic [2:0]  done_write, done_read;
+  logic        done_pop, done_valid;
+  logic [19:0] updates;
+
+  always_ff @(posedge clock) begin
+    if (burst_end) begin
+      done_owed[done_write[1:0]]     <= owed_sum;
+      done_replaced[done_write[1:0]] <= burst_replaced;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || (ring_flush && !flush_seen)) begin
+      done_write <= '0;
+      done_read  <= '0;
+    end else begin
+      if (burst_end) done_write <= done_write + 3'd1;
+      if (done_pop)  done_read  <= done_read + 3'd1;
+    end
+  end
+
+  assign done_valid = done_write != done_read;
+
+  // ==========================================================================
+  // Event release
+  // ==========================================================================
+  logic head_valid, head_skip, head_missing, head_focused, fence;
+
+  assign head_valid   = order_count != '0;
+  assign head_skip    = head_valid && !head.missing && slot_skip[head.tag];
+  assign head_missing = head_valid && (head.missing || slot_flushed[head.tag] && !slot_skip[head.tag]);
+  assign head_focused = head_valid && !head.missing && !slot_skip[head.tag] && !slot_flushed[head.tag]
+                        && done_valid && updates == done_owed[done_read[1:0]];
+
+  // Updates of the next burst wait while the event of this one is offered
+  assign fence                = head_focused;
+  assign mosaic_update_valid  = focuser_update_valid && !fence;
+  assign focuser_update_ready = mosaic_update_ready && !fence;
+
+  assign event_valid      = !reset && (head_missing || head_focused);
+  assign event_missing    = head_missing;
+  assign event_subswath   = head.subswath;
+  assign event_first_line = head.first_line;
+  assign event_last_line  = head.last_line;
+  assign event_close_line = head.close_line;
+  assign event_line_time  = head.line_time;
+  assign event_replaced   = head_missing ? 16'd0 : done_replaced[done_read[1:0]];
+  assign event_version    = head_missing ? 8'd0 : head.version;
+
+  assign order_pop = head_skip || (event_valid && event_ready);
+  assign done_pop  = head_focused && event_ready;
+
+  always_ff @(posedge clock) begin
+    if (reset || (ring_flush && !flush_seen)) begin
+      updates <= '0;
+    end else if (done_pop) begin
+      updates <= '0;
+    end else if (mosaic_update_valid && mosaic_update_ready) begin
+      updates <= updates + 20'd1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      burst_focused <= 1'b0;
+      burst_missing <= 1'b0;
+    end else begin
+      burst_focused <= done_pop;
+      burst_missing <= event_valid && event_ready && head_missing;
+    end
+  end
+
+endmodule
