@@ -36,9 +36,11 @@ pack: synth
 	@mkdir -p build/pack
 	nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json --lpf $(LPF) \
 	  --pack-only --log build/pack/nextpnr.log
+	$(PYTHON) scripts/pack_report.py build/pack/nextpnr.log
 
 # ---------------------------------------------------------------- place and route, outside CI
-pnr: synth
+pnr: pack
+	$(PYTHON) scripts/pack_report.py build/pack/nextpnr.log --require-fit
 	$(PYTHON) scripts/pnr.py --seeds $(SEEDS)
 
 # ---------------------------------------------------------------- protocol models, outside CI

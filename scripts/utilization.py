@@ -13,6 +13,8 @@ import sys
 
 DEVICE = {
     "LUT4": 83640,
+    "CCU2C": 41820,
+    "TRELLIS_DPR16X4": 10455,
     "TRELLIS_FF": 83640,
     "DP16KD": 208,
     "MULT18X18D": 156,
