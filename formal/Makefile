@@ -40,30 +40,40 @@ ring:
 
 # ---------------------------------------------------------------- mosaic pipeline
 # The design must pass with and without the chain reset rule, and every kept
-# variant must fail. Stuttering states are normal in a clocked model, so
-# deadlock is left to the liveness property.
-MOSAIC_BUILD := $(BUILD)/mosaic/formal
-MOSAIC_RUMUR := $(RUMUR) --deadlock-detection off --threads $(THREADS)
+# variant must fail. Variants 2 and 3 need responses that wait 3 clocks,
+# which needs a clear of 6 writes. The design is run at that size without
+# the reset, which keeps the run under five minutes. Stuttering states are
+# normal in a clocked model, so deadlock is left to the liveness property.
+MOSAIC_BUILD    := $(BUILD)/mosaic/formal
+MOSAIC_RUMUR    := $(RUMUR) --deadlock-detection off --threads $(THREADS)
 MOSAIC_VARIANTS := 1 2 3 4 5 6
+MOSAIC_DELAY3   := sed 's/^  DELAY       : 2;/  DELAY       : 3;/; s/^  CLEAR_WRITES : 5;/  CLEAR_WRITES : 6;/'
+MOSAIC_NORESET  := sed 's/^  RESETS      : 1;/  RESETS      : 0;/'
 
 mosaic:
 	mkdir -p $(MOSAIC_BUILD)
 	cp mosaic.m $(MOSAIC_BUILD)/mosaic.m
-	sed 's/^  RESETS      : 1;/  RESETS      : 0;/' mosaic.m > $(MOSAIC_BUILD)/mosaic_noreset.m
-	for v in $(MOSAIC_VARIANTS); do \
+	$(MOSAIC_NORESET) mosaic.m > $(MOSAIC_BUILD)/mosaic_noreset.m
+	$(MOSAIC_DELAY3) mosaic.m > $(MOSAIC_BUILD)/mosaic_long.m
+	$(MOSAIC_NORESET) $(MOSAIC_BUILD)/mosaic_long.m > $(MOSAIC_BUILD)/mosaic_delay3.m
+	for v in 1 4 5 6; do \
 	  sed "s/^  VARIANT     : 0;/  VARIANT     : $$v;/" mosaic.m > $(MOSAIC_BUILD)/mosaic_variant$$v.m; \
 	done
-	cd $(MOSAIC_BUILD) && for m in mosaic mosaic_noreset $(addprefix mosaic_variant,$(MOSAIC_VARIANTS)); do \
+	for v in 2 3; do \
+	  sed "s/^  VARIANT     : 0;/  VARIANT     : $$v;/" $(MOSAIC_BUILD)/mosaic_long.m > $(MOSAIC_BUILD)/mosaic_variant$$v.m; \
+	done
+	cd $(MOSAIC_BUILD) && for m in mosaic mosaic_noreset mosaic_delay3 $(addprefix mosaic_variant,$(MOSAIC_VARIANTS)); do \
 	  $(MOSAIC_RUMUR) $$m.m -o $$m.c && \
 	  $(CC) -O2 -mcx16 -o $$m $$m.c -lpthread || exit 1; \
 	done
-	cd $(MOSAIC_BUILD) && timeout 300 ./mosaic > mosaic.log 2>&1 && grep -q 'No error found' mosaic.log
-	cd $(MOSAIC_BUILD) && timeout 300 ./mosaic_noreset > mosaic_noreset.log 2>&1 && grep -q 'No error found' mosaic_noreset.log
+	cd $(MOSAIC_BUILD) && for m in mosaic mosaic_noreset mosaic_delay3; do \
+	  timeout 300 ./$$m > $$m.log 2>&1 && grep -q 'No error found' $$m.log || exit 1; \
+	done
 	cd $(MOSAIC_BUILD) && for v in $(MOSAIC_VARIANTS); do \
 	  if timeout 300 ./mosaic_variant$$v > mosaic_variant$$v.log 2>&1; then \
 	    echo "mosaic_variant$$v passed but must fail"; exit 1; \
 	  fi; \
 	  grep -q 'error trace' mosaic_variant$$v.log || exit 1; \
 	done
-	cd $(MOSAIC_BUILD) && grep -h -E 'No error|states, .* rules fired' mosaic.log mosaic_noreset.log
+	cd $(MOSAIC_BUILD) && grep -h -E 'No error|states, .* rules fired' mosaic.log mosaic_noreset.log mosaic_delay3.log
 	cd $(MOSAIC_BUILD) && for v in $(MOSAIC_VARIANTS); do grep -A2 'error trace for' mosaic_variant$$v.log | sed -n 3p; done

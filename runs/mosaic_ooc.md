@@ -1,0 +1,58 @@
+<!-- ====================================================================== -->
+<!-- mosaic_ooc.md : mosaic timed alone, out of context                     -->
+<!-- ====================================================================== -->
+
+# Mosaic timed alone
+
+The mosaic (`tw_mosaic` with `tw_mosaic_line_out`, one chain) was synthesized with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`). The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/mosaic/run_ooc.sh build/mosaic/ooc_runN`, with `SEEDS="3 4"` for the last two seeds.
+
+## Results
+
+The runs are given below. Utilization is from the nextpnr report and is the same for every seed of a run. Run 14 is the current RTL.
+
+| Run | Change before the run                                                   | Seed 1 (MHz) | Seed 2 (MHz) | TRELLIS_COMB | FF    |
+|-----|-------------------------------------------------------------------------|--------------|--------------|--------------|-------|
+| 1   | first version                                                           | 96.63        | 92.08        | 4,757        | 1,717 |
+| 2   | stage B checks registered, deltas and keys in LUT RAM, event check state | 102.21       | 101.82       | 4,411        | 1,732 |
+| 3   | checks formed for stage S and stage B apart, then selected              | 113.06       | 110.12       | 4,663        | 1,730 |
+| 4   | match index by OR, pending reads counted, readout address registered    | 116.63       | 112.49       | 4,702        | 1,758 |
+| 5   | port fields loaded on every free clock, slot by `% 21`                  | 97.76        | 96.28        | 4,779        | 1,754 |
+| 6   | slot by a loop of compares                                              | 107.34       | 111.07       | 4,731        | 1,754 |
+| 7   | slot by a table, code pipeline split                                    | 98.14        | 101.53       | 4,630        | 1,803 |
+| 8   | line number folded in two stages                                        | 120.73       | 122.70       | 4,660        | 1,919 |
+| 9   | output register on the line record RAM                                  | 120.93       | 119.22       | 4,669        | 1,960 |
+| 10  | line advance one clock after the last zero write                        | 117.33       | 117.44       | 4,652        | 1,961 |
+| 11  | slot by compare and subtract in its own stage                           | 127.81       | 121.40       | 4,711        | 1,956 |
+| 12  | lint fixes                                                              | 126.15       | 128.29       | 4,743        | 1,956 |
+| 13  | subswath registers written in a loop by index (taken back)              | 122.23       | 125.17       | 4,850        | 1,956 |
+| 14  | stage B checks formed once, used from the second clock in stage B       | 130.28       | 128.45       | 4,519        | 1,957 |
+
+Run 12 with seeds 3 and 4 gave 129.10 MHz and 121.76 MHz, and run 14 with seeds 3 and 4 gave 137.38 MHz and 135.61 MHz. All four seeds of run 14 meet 120 MHz, the worst with 8.4 MHz to spare. Run 14 uses 4 DP16KD (line buffer and line records), 64 LUT RAM cells and no multiplier.
+
+```
+seed 1: Info: Max frequency for clock 'clock': 130.28 MHz (PASS at 120.00 MHz)
+seed 2: Info: Max frequency for clock 'clock': 128.45 MHz (PASS at 120.00 MHz)
+seed 3: Info: Max frequency for clock 'clock': 137.38 MHz (PASS at 120.00 MHz)
+seed 4: Info: Max frequency for clock 'clock': 135.61 MHz (PASS at 120.00 MHz)
+seed 1: next_line -> b_fits, 2.76 ns logic, 4.91 ns routing
+seed 2: next_line -> readout_subswath, 2.55 ns logic, 5.24 ns routing
+```
+
+## Cause and fix
+
+Run 1 failed on the slot check of stage B. The subswath mux of next_line, a 32-bit subtract and the compare drove b_move, and b_move enables every stage register. The checks were registered from the line that stage B holds after the edge (run 2), which is safe because next_line only grows and close_line changes only while the pipeline is empty. In run 2 the check register fed its own select through b_move, so run 3 forms the checks for both candidates and selects after the subtractors.
+
+Runs 3 and 4 then showed the table compare (a priority encoder after the 16 compares) and the request port (pointer compare, turn, source select, data mux). The index became an OR of the matches, which is exact because at most one open entry holds a key, and the pending read count, the readout address and the line buffer credit became registers.
+
+Runs 5 to 7 went backwards on the slot arithmetic. A `% 21` became a divider, a loop of compares became a priority chain, and a table let yosys move the address register behind the ROM, which put the fold adders and the table in one clock. Run 8 split the fold into two stages and run 11 forms the remainder by compare and subtract in its own stage. Run 7 also split the code pipeline (leading one, then the three bits below it).
+
+Run 14 forms the stage B checks once, from the update that stage B holds, and lets the update act on them from its second clock in the stage. Stage C takes two clocks per update, so the throughput is unchanged, and the second set of subtractors and the select went away.
+
+Run 8 showed the block RAM clock-to-out of the line records (4.1 ns) followed by the replaced-echo adder, and run 9 adds the RAM output register with one wait state in the event and readout engines. Run 10 moved the line advance one clock after the last zero write, and the readout starts no line in that clock.
+
+A bug was found while the timing changed. The new stage of the code pipeline in run 7 had no reset, and with random initial values (`--x-initial unique`) it wrote a code into the line buffer before the first line. The testbench failed on column 0 of the first line and the reset was added.
+
+## Not done or not met
+
+- TRELLIS_COMB is 4,519 against the estimate of 2,200, about twice. Cutting parts out in synthesis alone (run 12 RTL) gave their share: the stage B checks for two candidate lines took about 600 LUT4 and 94 CCU2C, of which run 14 saved about 180 LUT4 and 95 CCU2C, and the 16-entry compare takes about 460 LUT4. The rest is mostly the 32-bit line numbers and 48-bit line times of four subswaths with their muxes, adders and compares. Writing the subswath registers in a loop by index (run 13) gave no gain and was taken back. Narrower line offsets per subswath were not tried.
+- Only the unit alone was timed, with no other logic placed beside it, and no simulation after place and route was run.
