@@ -37,7 +37,7 @@ The blocks of the data path are listed below in stream order.
      - two samples per clock in
    * - Grid frequency of the first line and line step
      - ``tw_focuser_mapping``
-     - one column in 53 clocks
+     - one column in 84 clocks
    * - Interpolation, detection and update queue
      - ``tw_focuser_interp``
      - one line in 9 clocks
@@ -148,8 +148,10 @@ lanes. Lane 0 carries the even inputs and lane 1 the odd inputs, so every
 stage except the last pairs samples within a lane, and the last stage pairs
 the two lanes of one transfer. The stages, the small factors and the general
 twiddles follow the group splits of section "Fast Fourier transform
-arithmetic" and are listed below. A stage is scaled when its number, counted
-from the first stage in use, is even.
+arithmetic" and are listed below. The shorter sizes skip the first stages,
+and with the group splits of that section the second, fourth, sixth and
+eighth stages are the scaled ones for every size. The scaling of a stage is
+therefore fixed at synthesis (parameter SCALED of ``tw_focuser_stage``).
 
 .. list-table:: Transform stages
    :header-rows: 1
@@ -159,65 +161,71 @@ from the first stage in use, is even.
      - Delay per lane
      - Factor after the stage
      - Used for
-     - Scaled for
+     - Scaled
    * - first
      - 128
      - 64
      - -j (group of 2)
      - 256
-     - none
+     - no
    * - second
      - 64
      - 32
      - W_256^(a c), or W_128^(a c) for 128 points
      - 256, 128
-     - 256
+     - yes
    * - third
      - 32
      - 16
      - W8, -j, W8^3
      - all
-     - 128
+     - no
    * - fourth
      - 16
      - 8
      - -j
      - all
-     - 256, 64
+     - yes
    * - fifth
      - 8
      - 4
      - W_64^(a c)
      - all
-     - 128
+     - no
    * - sixth
      - 4
      - 2
      - W8, -j, W8^3 (lane 1 only for W8)
      - all
-     - 256, 64
+     - yes
    * - seventh
      - 2
      - 1
      - -j (lane 1)
      - all
-     - 128
+     - no
    * - eighth
      - 1
      - none
      - none
      - all
-     - 256, 64
+     - yes
 
-Stages with a delay of 4 or more read their delay memory through two
-registers, and a difference is written back three clocks after its read.
-Accesses to one slot are at least a delay apart, so the write never meets a
-later read of the same slot. Stages with a delay of 1 or 2 hold the delay in
-registers and read it in the same clock. The
-multiplication by 46,341 of the W8 factors is made of four adds
-(46,341 = 256 (4 (9 (5 s)) + s) + 5 s). The general twiddles are read from
-the first quadrant of rtl/tables/twiddle_256.hex and turned by exact quarter
-turns, which reproduces every entry of the table.
+The first stage keeps its delay in block RAM and reads it through two
+registers, so the slow output of the block RAM stays out of the butterfly,
+and a difference is written back three clocks after its read. The second to
+fifth stages keep their delays in LUT RAM, read them through one register and
+write a difference back two clocks after its read. Accesses to one slot are
+at least a delay apart, so the write never meets a later read of the same
+slot. Stages with a delay of 1 or 2 hold the delay in registers and read it
+in the same clock.
+
+The W8 factor multiplies by 46,341 over two clocks as
+45 s 2^10 + (s + 128) 2^8 + 5 s, which includes the rounding constant 2^15.
+A sample that takes no W8 factor goes through the same registers as
+s 2^16 + 2^15, so it needs no delay line of its own. The general twiddles are
+read from the first quadrant of rtl/tables/twiddle_256.hex and turned by
+exact quarter turns, which reproduces every entry of the table.
 
 Spectrum buffer
 ---------------
@@ -235,10 +243,12 @@ Grid mapping and interpolation
 
 The mapping unit starts when the column's first rotation arrives with c(r)
 on phase_rate. It forms both products -2 c P and -2 c (T_{j_lo} - n_c 2^16)
-with one radix-4 shift-and-add accumulator of 64 bits (24 steps each), and
-writes U_lo and S into the column's spectrum slot. A negative line time is
-taken unsigned and corrected by subtracting the multiplicand at bit 48,
-which gives bits 63:0 of the signed product.
+with one radix-2 shift-and-add accumulator of 64 bits (32 steps for P and 48
+for the line time), and writes U_lo and S into the column's spectrum slot. A
+negative line time is taken unsigned and corrected by subtracting the
+multiplicand at bit 48, which gives bits 63:0 of the signed product. P, the
+line time and the centroid are read from the column's input slot, which is
+held until the column has left the deramp.
 
 The interpolator works on one spectrum slot at a time. A column whose output
 column r - D_b lies outside 0 to 3,071, or whose window is empty, is
@@ -247,7 +257,8 @@ clocks: one to form q_j and phi_j from U_j (and step U_j by S) and eight to
 read the taps Xc[wrap(q_j - 3 + t, L)] and h[phi_j][t] and accumulate both
 parts at full width. The sum is reduced with sat(rnd(., 17), 18). One
 multiplier squares I and Q on consecutive clocks, and the power is rounded by
-s_det.
+s_det. The line number, output column and subswath of a line are held in a
+ring of four tags from the line's start until its update is queued.
 
 Pixel updates
 -------------
@@ -264,9 +275,10 @@ Throughput
 ----------
 
 A column takes the largest of the following times, in clocks: N to receive
-it, N_fft / 2 + 3 to feed the transform, 9 lines + 3 to interpolate it and 53
-for the mapping unit. The specification's grid envelope allows fewer than
-N / 8 lines per burst. The budget at 14 kHz is 90 MHz N / (14,000 x 3,072)
+it, N_fft / 2 + 3 to feed the transform, 9 lines + 3 to interpolate it and
+about p0 / 2 + 87 for the mapping unit, which starts with the column's first
+rotation and takes 84 clocks. The specification's grid envelope allows fewer
+than N / 8 lines per burst. The budget at 14 kHz is 90 MHz N / (14,000 x 3,072)
 clocks per column. The rates measured in the testbench with no gaps, no
 stalls and N / 8 lines in every burst are given below (``test_focuser``, 60
 columns per burst).
@@ -282,28 +294,28 @@ columns per burst).
    * - 64
      - 64
      - 133.9
-     - 64.0
-     - 71.9
+     - 86.7
+     - 89.2
    * - 65
      - 128
      - 136.0
-     - 74.0
-     - 77.6
+     - 103.3
+     - 104.3
    * - 128
      - 128
      - 267.9
-     - 129.9
+     - 129.7
      - 142.7
    * - 129
      - 256
      - 269.9
      - 136.3
-     - 148.9
+     - 148.8
    * - 256
      - 256
      - 535.7
-     - 268.7
-     - 268.5
+     - 268.6
+     - 268.4
 
 Latency
 -------
@@ -328,17 +340,17 @@ for the previous column to leave the transform.
      - 10
      - 10
    * - First transform input to first transform output
-     - 68
-     - 110
-     - 178
+     - 58
+     - 98
+     - 166
    * - Transform start to spectrum written
-     - 110
-     - 184
-     - 316
+     - 100
+     - 172
+     - 304
    * - Spectrum written to first update of the column
-     - 21
-     - 21
-     - 21
+     - 22
+     - 22
+     - 22
    * - Each further line
      - 9
      - 9
@@ -379,6 +391,9 @@ The memories of one focuser are listed below.
    * - Twiddle quadrants
      - 64 x 36 (two reads), 16 x 36 (two reads)
      - logic
+   * - Line tags
+     - 4 x 46
+     - LUT RAM
    * - Update queue
      - 16 x 82
      - LUT RAM
@@ -411,8 +426,8 @@ structure. Both focusers take 62 of the device's 156 MULT18X18D.
 Resources and timing
 --------------------
 
-One focuser placed and routed alone (runs/focuser_ooc.md, run 10) uses the
-resources below and reaches 126.2 MHz and 127.8 MHz on seeds 1 and 2 against
+One focuser placed and routed alone (runs/focuser_ooc.md, run 19) uses the
+resources below and reaches 141.9 MHz and 125.0 MHz on seeds 1 and 2 against
 the unit target of 120 MHz.
 
 .. list-table:: Resources of one focuser
@@ -420,33 +435,33 @@ the unit target of 120 MHz.
 
    * - Resource
      - Used
-     - Plan per focuser
+     - Target per focuser
    * - TRELLIS_COMB
-     - 13,404
-     - 5,000 LUTs
+     - 12,063
+     - 7,500
    * - TRELLIS_FF
-     - 10,297
-     -
+     - 7,541
+     - 6,500
    * - LUT RAM (TRELLIS_RAMW)
-     - 245
+     - 225
      -
    * - EBR (DP16KD)
      - 9
-     - 10
+     - 12
    * - MULT18X18D
      - 31
-     - about 20
+     - 31
 
-The logic is 2.7 times the plan. The scale flags of the transform stages are
-set at run time, because 128 points scale other stages than 64 and 256
-points, and the rounding, saturation and selection around a butterfly with a
-run-time flag cost about three times the logic of one with a fixed flag.
+The logic and the flip-flops are above their targets. The transform at two
+samples per clock holds most of both, and about 1,700 flip-flops are the
+input and output registers of the multipliers, which stay in the fabric
+because the multipliers are inferred.
 
 Besides the registered delay reads, the flags of a transform input are
 formed one transfer ahead, so a column spends one clock forming the flags of
-its first transfer. The transform start is decided one clock ahead, the size
-and scale flags are registered, and each stage keeps its own copy of the
-scale flag.
+its first transfer. The transform start is decided one clock ahead, and the
+size decodes of the transform and of the general twiddles are registered.
+The operand of the detection squarer is registered.
 
 Reset
 -----
@@ -473,7 +488,11 @@ at both ends of the output range among them). Every update is compared with
 the model, and the run stops at the first mismatch with the column, line and
 values. The cases run are listed below. A copy of the RTL that takes the
 centring sign from the wrong bit for 256 points was also run once and failed
-at its first update.
+at its first update, and so did a copy whose W8 multiply adds 127 in place of
+128. The RTL that still chose the scaled stages at run time fails the other
+burst lengths case since the 128-point split changed. A tag ring of two
+entries passes every case, so the depth of the ring is not checked by the
+testbench.
 
 .. list-table:: Testbench cases
    :header-rows: 1

@@ -316,13 +316,16 @@ module tw_azimuth_focuser
   assign phase_ready = rotation_ready && !reset;
 
   // ---------------------------------------------------------------- grid mapping of the column
+  // The rate of a column arrives before its transform is done, and its
+  // input slot is held until then, so the factors are read from the input
+  // context. The spectrum context then needs no second read port for them.
   tw_focuser_mapping mapping (
     .clk, .reset,
     .start           (rate_valid),
     .rate,
-    .line_time       (spectrum_context[feed_slot].line_time),
-    .pitch           (spectrum_context[feed_slot].pitch),
-    .centroid        (spectrum_context[feed_slot].centroid),
+    .line_time       (next_context.line_time),
+    .pitch           (next_context.pitch),
+    .centroid        (next_context.centroid),
     .busy            (map_busy),
     .done            (map_done),
     .first_frequency (map_frequency),

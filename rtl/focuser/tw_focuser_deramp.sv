@@ -71,7 +71,6 @@ module tw_focuser_deramp
   assign busy         = active;
 
   assign column_address = {slot, pair[6:0]};
-  assign weight_address = {subswath, pair[6:0]};
 
   // A column starts with one clock that only forms the flags of transfer 0
   always_ff @(posedge clk) begin
@@ -136,7 +135,8 @@ module tw_focuser_deramp
 
   // ---------------------------------------------------------------- deramp, cmul(s, (cos, -sin), 17, 18)
   logic [1:0][35:0]   rotation_1, rotation_2, sample_2;
-  logic [1:0][17:0]   weight_2, weight_3, weight_4, weight_5;
+  logic [1:0][17:0]   weight_2;
+  logic [8:0]         weight_address_1, weight_address_2;
   logic [1:0][17:0]   deramped_real, deramped_imag;
   logic [1:0][17:0]   weighted_real, weighted_imag;
   logic signed [35:0] real_cos   [2], imag_sin  [2], imag_cos [2], real_sin [2];
@@ -148,9 +148,12 @@ module tw_focuser_deramp
     rotation_2 <= rotation_1;
     sample_2   <= column_word;
     weight_2   <= weight_word;
-    weight_3   <= weight_2;
-    weight_4   <= weight_3;
-    weight_5   <= weight_4;
+
+    // The weight is read three clocks after its sample, so it arrives with
+    // the deramped value and needs no delay of its own.
+    weight_address_1 <= {subswath, pair[6:0]};
+    weight_address_2 <= weight_address_1;
+    weight_address   <= weight_address_2;
 
     for (int lane = 0; lane < 2; lane++) begin
       real_cos[lane] <= $signed(sample_2[lane][35:18]) * $signed(rotation_2[lane][35:18]);
@@ -165,8 +168,8 @@ module tw_focuser_deramp
       deramped_imag[lane] <= round_limit(48'(imag_sum[lane]), 17);
 
       // ------------------------------------------------------------ weighting
-      real_scaled[lane] <= $signed(deramped_real[lane]) * $signed({1'b0, weight_5[lane][16:0]});
-      imag_scaled[lane] <= $signed(deramped_imag[lane]) * $signed({1'b0, weight_5[lane][16:0]});
+      real_scaled[lane] <= $signed(deramped_real[lane]) * $signed({1'b0, weight_2[lane][16:0]});
+      imag_scaled[lane] <= $signed(deramped_imag[lane]) * $signed({1'b0, weight_2[lane][16:0]});
 
       weighted_real[lane] <= round_limit(48'(real_scaled[lane]), 17);
       weighted_imag[lane] <= round_limit(48'(imag_scaled[lane]), 17);

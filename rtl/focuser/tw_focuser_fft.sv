@@ -17,11 +17,10 @@ module tw_focuser_fft #(
 );
 
   // ---------------------------------------------------------------- size selection
-  // Stage k is scaled when it is an even stage counted from the input, so
-  // the flags of the last six stages shift by one for 128 points.
   // The size changes only while the transform is empty, so its decoded
-  // flags are registered.
-  logic size_256, size_128, size_64, odd_start;
+  // flags are registered. Pipeline stages 2, 4, 6 and 8 are the scaled ones
+  // for every size.
+  logic size_256, size_128, size_64;
 
   always_ff @(posedge clk) begin
     size_256 <= log2_fft == 4'd8;
@@ -29,14 +28,12 @@ module tw_focuser_fft #(
     size_64  <= log2_fft != 4'd8 && log2_fft != 4'd7;
   end
 
-  assign odd_start = size_128;
-
   // ---------------------------------------------------------------- front group, 2 stages (256) or 1 (128)
   logic             first_valid, turn_valid, second_in_valid, second_valid, front_valid;
   logic [1:0][35:0] first_data, turn_data, second_in_data, second_data, front_data;
 
-  tw_focuser_stage #(.DEPTH(64)) first (
-    .clk, .reset, .scaled(1'b0),
+  tw_focuser_stage #(.DEPTH(64), .SCALED(1'b0)) first (
+    .clk, .reset,
     .in_valid(in_valid && size_256), .in_data,
     .out_valid(first_valid), .out_data(first_data)
   );
@@ -50,8 +47,8 @@ module tw_focuser_fft #(
   assign second_in_valid = size_256 ? turn_valid : in_valid && size_128;
   assign second_in_data  = size_256 ? turn_data  : in_data;
 
-  tw_focuser_stage #(.DEPTH(32)) second (
-    .clk, .reset, .scaled(size_256),
+  tw_focuser_stage #(.DEPTH(32), .SCALED(1'b1)) second (
+    .clk, .reset,
     .in_valid(second_in_valid), .in_data(second_in_data),
     .out_valid(second_valid), .out_data(second_data)
   );
@@ -75,8 +72,8 @@ module tw_focuser_fft #(
   assign middle_in_valid = size_64 ? in_valid : front_valid;
   assign middle_in_data  = size_64 ? in_data  : front_data;
 
-  tw_focuser_stage #(.DEPTH(16)) third (
-    .clk, .reset, .scaled(odd_start),
+  tw_focuser_stage #(.DEPTH(16), .SCALED(1'b0)) third (
+    .clk, .reset,
     .in_valid(middle_in_valid), .in_data(middle_in_data),
     .out_valid(middle_valid[0]), .out_data(middle_data[0])
   );
@@ -87,8 +84,8 @@ module tw_focuser_fft #(
     .out_valid(middle_turn_valid[0]), .out_data(middle_turn_data[0])
   );
 
-  tw_focuser_stage #(.DEPTH(8)) fourth (
-    .clk, .reset, .scaled(!odd_start),
+  tw_focuser_stage #(.DEPTH(8), .SCALED(1'b1)) fourth (
+    .clk, .reset,
     .in_valid(middle_turn_valid[0]), .in_data(middle_turn_data[0]),
     .out_valid(middle_valid[1]), .out_data(middle_data[1])
   );
@@ -99,8 +96,8 @@ module tw_focuser_fft #(
     .out_valid(middle_turn_valid[1]), .out_data(middle_turn_data[1])
   );
 
-  tw_focuser_stage #(.DEPTH(4)) fifth (
-    .clk, .reset, .scaled(odd_start),
+  tw_focuser_stage #(.DEPTH(4), .SCALED(1'b0)) fifth (
+    .clk, .reset,
     .in_valid(middle_turn_valid[1]), .in_data(middle_turn_data[1]),
     .out_valid(middle_valid[2]), .out_data(middle_data[2])
   );
@@ -115,8 +112,8 @@ module tw_focuser_fft #(
   logic [1:0]            last_valid, last_turn_valid;
   logic [1:0][1:0][35:0] last_data, last_turn_data;
 
-  tw_focuser_stage #(.DEPTH(2)) sixth (
-    .clk, .reset, .scaled(!odd_start),
+  tw_focuser_stage #(.DEPTH(2), .SCALED(1'b1)) sixth (
+    .clk, .reset,
     .in_valid(middle_out_valid), .in_data(middle_out_data),
     .out_valid(last_valid[0]), .out_data(last_data[0])
   );
@@ -127,8 +124,8 @@ module tw_focuser_fft #(
     .out_valid(last_turn_valid[0]), .out_data(last_turn_data[0])
   );
 
-  tw_focuser_stage #(.DEPTH(1)) seventh (
-    .clk, .reset, .scaled(odd_start),
+  tw_focuser_stage #(.DEPTH(1), .SCALED(1'b0)) seventh (
+    .clk, .reset,
     .in_valid(last_turn_valid[0]), .in_data(last_turn_data[0]),
     .out_valid(last_valid[1]), .out_data(last_data[1])
   );
@@ -139,8 +136,8 @@ module tw_focuser_fft #(
     .out_valid(last_turn_valid[1]), .out_data(last_turn_data[1])
   );
 
-  tw_focuser_stage #(.DEPTH(0)) eighth (
-    .clk, .reset, .scaled(!odd_start),
+  tw_focuser_stage #(.DEPTH(0), .SCALED(1'b1)) eighth (
+    .clk, .reset,
     .in_valid(last_turn_valid[1]), .in_data(last_turn_data[1]),
     .out_valid, .out_data
   );

@@ -57,7 +57,7 @@ module tw_focuser_interp
   logic [2:0]         tap;
   logic [4:0]         in_flight;
   logic [4:0]         queue_fill;
-  logic               credit, line_start, issue, last_tap;
+  logic               credit, line_start, issue, last_tap, push;
 
   assign credit     = 6'(in_flight) + 6'(queue_fill) < 6'(QUEUE_DEPTH);
   assign line_start = state == LINE && credit;
@@ -145,22 +145,28 @@ module tw_focuser_interp
 
   logic [DEPTH-1:0] valid_pipe, last_pipe;
   logic [2:0]       first_pipe;
-  logic [31:0]      line_pipe    [DEPTH];
-  logic [11:0]      column_pipe  [DEPTH];
-  logic [1:0]       subswath_pipe[DEPTH];
 
   always_ff @(posedge clk) begin
     if (reset) valid_pipe <= '0;
     else       valid_pipe <= {valid_pipe[DEPTH-2:0], issue};
-    first_pipe       <= {first_pipe[1:0], tap == 3'd0};
-    last_pipe        <= {last_pipe[DEPTH-2:0], last_tap};
-    line_pipe[0]     <= line;
-    column_pipe[0]   <= target[11:0];
-    subswath_pipe[0] <= subswath;
-    for (int stage = 1; stage < DEPTH; stage++) begin
-      line_pipe[stage]     <= line_pipe[stage-1];
-      column_pipe[stage]   <= column_pipe[stage-1];
-      subswath_pipe[stage] <= subswath_pipe[stage-1];
+    first_pipe <= {first_pipe[1:0], tap == 3'd0};
+    last_pipe  <= {last_pipe[DEPTH-2:0], last_tap};
+  end
+
+  // ---------------------------------------------------------------- line tags
+  // Lines start at least nine clocks apart and are queued 18 clocks after
+  // their start, so no more than two tags are live at a clock edge.
+  logic [45:0] tags [4];
+  logic [1:0]  tag_write, tag_read;
+
+  always_ff @(posedge clk) begin
+    if (line_start) tags[tag_write] <= {line, target[11:0], subswath};
+    if (reset) begin
+      tag_write <= '0;
+      tag_read  <= '0;
+    end else begin
+      tag_write <= tag_write + 2'(line_start);
+      tag_read  <= tag_read + 2'(push);
     end
   end
 
@@ -190,35 +196,26 @@ module tw_focuser_interp
 
   // ================================================================ detection
   // One multiplier squares I and Q on consecutive clocks, since lines are at
-  // least nine clocks apart.
-  logic               detect_1, detect_2, detect_3, detect_4;
+  // least nine clocks apart. Its operand is registered to keep the select
+  // out of the multiplier path.
+  logic               detect_1, detect_2, detect_3, detect_4, detect_5;
   logic signed [17:0] square_input;
   logic [35:0]        square, square_real;
   logic [35:0]        power_sum, power;
-  logic [31:0]        detect_line [4];
-  logic [11:0]        detect_column [4];
-  logic [1:0]         detect_subswath [4];
 
-  assign square_input = detect_1 ? $signed(z_real) : $signed(z_imag);
+  assign push = detect_5;
 
   always_ff @(posedge clk) begin
     detect_1 <= !reset && valid_pipe[DEPTH-1] && last_pipe[DEPTH-1];
     detect_2 <= !reset && detect_1;
     detect_3 <= !reset && detect_2;
     detect_4 <= !reset && detect_3;
+    detect_5 <= !reset && detect_4;
 
-    detect_line[0]     <= line_pipe[DEPTH-1];
-    detect_column[0]   <= column_pipe[DEPTH-1];
-    detect_subswath[0] <= subswath_pipe[DEPTH-1];
-    for (int stage = 1; stage < 4; stage++) begin
-      detect_line[stage]     <= detect_line[stage-1];
-      detect_column[stage]   <= detect_column[stage-1];
-      detect_subswath[stage] <= detect_subswath[stage-1];
-    end
-
-    square      <= 36'(square_input * square_input);
-    square_real <= square;
-    power_sum   <= square_real + square;
+    square_input <= detect_1 ? $signed(z_real) : $signed(z_imag);
+    square       <= 36'(square_input * square_input);
+    square_real  <= square;
+    power_sum    <= square_real + square;
 
     if (detection_shift == 4'd0) power <= power_sum;
     else power <= 36'((37'(power_sum) + (37'd1 << (detection_shift - 4'd1))) >> detection_shift);
@@ -227,13 +224,12 @@ module tw_focuser_interp
   // ================================================================ update queue
   logic [81:0] queue [QUEUE_DEPTH];
   logic [3:0]  write_pointer, read_pointer;
-  logic        push, pop;
+  logic        pop;
 
-  assign push = detect_4;
   assign pop  = update_valid && update_ready;
 
   always_ff @(posedge clk) begin
-    if (push) queue[write_pointer] <= {power, detect_line[3], detect_column[3], detect_subswath[3]};
+    if (push) queue[write_pointer] <= {power, tags[tag_read]};
   end
 
   always_ff @(posedge clk) begin

@@ -18,7 +18,7 @@ module tw_focuser_rotate
   output logic [1:0][35:0] out_data
 );
 
-  localparam int LATENCY = (STEPS == 3) ? 8 : 1;
+  localparam int LATENCY = (STEPS == 3) ? 5 : 1;
 
   // ---------------------------------------------------------------- position
   // Position i is 2 t + lane. The factor of a difference output is set by
@@ -52,45 +52,43 @@ module tw_focuser_rotate
     if (STEPS == 3 && (SPAN > 2 || lane == 1)) begin : g_w8
 
       // ------------------------------------------------------------ multiply by 46341
-      // 46341 = 256 (4 (9 (5 s)) + s) + 5 s. Low bits that meet only zeros
-      // pass around each adder.
-      logic signed [18:0] sum       [2];
-      logic signed [18:0] sum_2     [2];
-      logic signed [18:0] sum_3     [2];
+      // 46341 s = 45 s 1024 + (s + 128) 256 + 5 s - 2^15, so the rounding
+      // constant rides in the second term. A sample that is not turned by
+      // W8 takes the same path as s 65536 + 2^15 and comes out unchanged.
+      // The first two terms each take two adds in one clock.
+      logic signed [18:0] base      [2];
+      logic signed [18:0] base_2    [2];
       logic signed [21:0] five      [2];
-      logic signed [21:0] five_3    [2];
-      logic signed [21:0] five_4    [2];
-      logic signed [24:0] nine_five [2];
-      logic signed [26:0] h         [2];
-      logic signed [34:0] product   [2];
+      logic signed [25:0] forty_five[2];
+      logic signed [28:0] low       [2];
+      logic signed [35:0] product   [2];
       logic        [17:0] rounded   [2];
-      logic        [35:0] sample_pipe [6];
-      logic        [1:0]  code_pipe   [7];
-      logic        [35:0] chosen;
+      logic        [1:0]  code_pipe [4];
+
+      always_comb
+        for (int part = 0; part < 2; part++) five[part] = 22'(base[part]) + (22'(base[part]) <<< 2);
 
       always_ff @(posedge clk) begin
-        sum[0] <= 19'($signed(in_data[lane][35:18])) + 19'($signed(in_data[lane][17:0]));
-        sum[1] <= 19'($signed(in_data[lane][17:0])) - 19'($signed(in_data[lane][35:18]));
+        base[0] <= code[lane][0] ? 19'($signed(in_data[lane][35:18])) + 19'($signed(in_data[lane][17:0]))
+                                 : 19'($signed(in_data[lane][35:18]));
+        base[1] <= code[lane][0] ? 19'($signed(in_data[lane][17:0])) - 19'($signed(in_data[lane][35:18]))
+                                 : 19'($signed(in_data[lane][17:0]));
 
         for (int part = 0; part < 2; part++) begin
-          five[part]      <= {20'(sum[part]) + 20'(sum[part] >>> 2), sum[part][1:0]};
-          sum_2[part]     <= sum[part];
-          nine_five[part] <= {22'(five[part]) + 22'(five[part] >>> 3), five[part][2:0]};
-          five_3[part]    <= five[part];
-          sum_3[part]     <= sum_2[part];
-          h[part]         <= {25'(nine_five[part]) + 25'(sum_3[part] >>> 2), sum_3[part][1:0]};
-          five_4[part]    <= five_3[part];
-          product[part]   <= {27'(h[part]) + 27'(five_4[part] >>> 8), five_4[part][7:0]};
-          rounded[part]   <= round_limit(48'(product[part]), 16);
+          forty_five[part] <= 26'(five[part]) + (26'(five[part]) <<< 3);
+          low[part]        <= ((29'(base[part]) + 29'sd128) <<< 8) + 29'(five[part]);
+          base_2[part]     <= base[part];
+
+          product[part]    <= code_pipe[1][0] ? (36'(forty_five[part]) <<< 10) + 36'(low[part])
+                                              : $signed({base_2[part][18], base_2[part], 16'h8000});
+          rounded[part]    <= limit(48'(product[part] >>> 16));
         end
 
-        sample_pipe[0] <= in_data[lane];
-        code_pipe[0]   <= code[lane];
-        for (int step = 1; step < 6; step++) sample_pipe[step] <= sample_pipe[step-1];
-        for (int step = 1; step < 7; step++) code_pipe[step] <= code_pipe[step-1];
+        code_pipe[0] <= code[lane];
+        for (int step = 1; step < 4; step++) code_pipe[step] <= code_pipe[step-1];
 
-        chosen         <= code_pipe[5][0] ? {rounded[0], rounded[1]} : sample_pipe[5];
-        out_data[lane] <= code_pipe[6][1] ? times_minus_j(chosen) : chosen;
+        out_data[lane] <= code_pipe[3][1] ? times_minus_j({rounded[0], rounded[1]})
+                                          : {rounded[0], rounded[1]};
       end
 
     end else if (LATENCY == 1) begin : g_direct

@@ -3,11 +3,11 @@
 // ============================================================================
 
 module tw_focuser_stage #(
-  parameter int DEPTH = 64
+  parameter int DEPTH  = 64,
+  parameter bit SCALED = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             scaled,
 
   input  logic             in_valid,
   input  logic [1:0][35:0] in_data,
@@ -37,24 +37,15 @@ module tw_focuser_stage #(
             combine(p[35:18], q[35:18], 1'b1, halve), combine(p[17:0], q[17:0], 1'b1, halve)};
   endfunction
 
-  // The scale flag changes only while the transform is empty. It is
-  // registered once per lane and stage to keep its fan-out local, and loaded
-  // only while the stage has no input, so that synthesis cannot merge the
-  // copies of different stages.
-  logic [1:0] halve;
-
-  always_ff @(posedge clk)
-    if (!in_valid) halve <= {2{scaled}};
-
   generate
     if (DEPTH == 0) begin : g_cross
 
       // ------------------------------------------------------------ pair within one transfer
       always_ff @(posedge clk) begin
-        out_data[0] <= {combine(in_data[0][35:18], in_data[1][35:18], 1'b0, halve[0]),
-                        combine(in_data[0][17:0],  in_data[1][17:0],  1'b0, halve[0])};
-        out_data[1] <= {combine(in_data[0][35:18], in_data[1][35:18], 1'b1, halve[1]),
-                        combine(in_data[0][17:0],  in_data[1][17:0],  1'b1, halve[1])};
+        out_data[0] <= {combine(in_data[0][35:18], in_data[1][35:18], 1'b0, SCALED),
+                        combine(in_data[0][17:0],  in_data[1][17:0],  1'b0, SCALED)};
+        out_data[1] <= {combine(in_data[0][35:18], in_data[1][35:18], 1'b1, SCALED),
+                        combine(in_data[0][17:0],  in_data[1][17:0],  1'b1, SCALED)};
         out_valid   <= in_valid && !reset;
       end
 
@@ -109,7 +100,7 @@ module tw_focuser_stage #(
         assign emitted = store[emit_slot & LAST_SLOT];
 
         for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-          assign {sum[lane], difference[lane]} = butterfly(held[lane], in_data[lane], halve[lane]);
+          assign {sum[lane], difference[lane]} = butterfly(held[lane], in_data[lane], SCALED);
         end
 
         always_ff @(posedge clk) begin
@@ -121,11 +112,12 @@ module tw_focuser_stage #(
       end else begin : g_memory
 
         // ---------------------------------------------------------- delay memory with a registered read
-        // The read is registered twice, so a block RAM keeps its slow output
-        // out of the butterfly, and the write of an input lands three clocks
-        // after its read. Successive accesses to one slot are at least DEPTH
-        // clocks apart, except an emission read and the next block's write
-        // in the same clock, which reads the old word as intended.
+        // A block RAM (depth 64) is read through two registers to keep its
+        // slow output out of the butterfly. LUT RAM needs only one. The write
+        // of an input lands two or three clocks after its read. Successive
+        // accesses to one slot are at least DEPTH clocks apart, except an
+        // emission read and the next block's write in the same clock, which
+        // reads the old word as intended.
         logic [1:0][35:0]     store [DEPTH];
         logic [1:0][35:0]     read_0, held, data_0, data_1, sum, difference;
         logic [SLOT_BITS-1:0] read_slot, slot_0, slot_1;
@@ -138,19 +130,30 @@ module tw_focuser_stage #(
           fly_0  <= !reset && fly;
           keep_0 <= !reset && keep;
           emit_0 <= !reset && emitting;
+        end
 
-          held   <= read_0;
-          data_1 <= data_0;
-          slot_1 <= slot_0;
-          fly_1  <= !reset && fly_0;
-          keep_1 <= !reset && keep_0;
-          emit_1 <= !reset && emit_0;
+        if (DEPTH >= 64) begin : g_block_ram
+          always_ff @(posedge clk) begin
+            held   <= read_0;
+            data_1 <= data_0;
+            slot_1 <= slot_0;
+            fly_1  <= !reset && fly_0;
+            keep_1 <= !reset && keep_0;
+            emit_1 <= !reset && emit_0;
+          end
+        end else begin : g_lut_ram
+          assign held   = read_0;
+          assign data_1 = data_0;
+          assign slot_1 = slot_0;
+          assign fly_1  = fly_0;
+          assign keep_1 = keep_0;
+          assign emit_1 = emit_0;
         end
 
         assign read_slot = fly ? in_slot : emit_slot;
 
         for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-          assign {sum[lane], difference[lane]} = butterfly(held[lane], data_1[lane], halve[lane]);
+          assign {sum[lane], difference[lane]} = butterfly(held[lane], data_1[lane], SCALED);
         end
 
         always_ff @(posedge clk) begin

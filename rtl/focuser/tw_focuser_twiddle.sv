@@ -19,13 +19,16 @@ module tw_focuser_twiddle
   output logic [1:0][35:0] out_data
 );
 
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 6;
 
   // ---------------------------------------------------------------- position
+  // The size changes only while the transform is empty, so its decodes are
+  // registered to keep the shared log2_fft off the exponent path.
   logic [6:0]         time_index, frame_mask;
   logic [LATENCY-1:0] valid_pipe;
 
-  assign frame_mask = (log2_fft == 4'd8) ? 7'h7F : (log2_fft == 4'd7) ? 7'h3F : 7'h1F;
+  always_ff @(posedge clk)
+    frame_mask <= (log2_fft == 4'd8) ? 7'h7F : (log2_fft == 4'd7) ? 7'h3F : 7'h1F;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -63,11 +66,13 @@ module tw_focuser_twiddle
       // a = i mod 64 and c = bitrev(i >> 6) over 2 bits (256 points) or 1 bit (128)
       logic [7:0] position;
       logic [1:0] column;
+      logic       size_256;
+      always_ff @(posedge clk) size_256 <= log2_fft == 4'd8;
       assign position = {time_index, 1'(lane)};
-      assign column   = (log2_fft == 4'd8) ? {position[6], position[7]} : {1'b0, position[6]};
+      assign column   = size_256 ? {position[6], position[7]} : {1'b0, position[6]};
       logic [7:0] product;
       assign product  = (column[0] ? 8'(position[5:0]) : 8'd0) + (column[1] ? {1'b0, position[5:0], 1'b0} : 8'd0);
-      assign exponent = (log2_fft == 4'd8) ? product : {product[6:0], 1'b0};
+      assign exponent = size_256 ? product : {product[6:0], 1'b0};
     end else begin : g_middle
       // a = i mod 8 and c = bitrev(i[5:3]), W_64^(a c) = W_256^(4 a c)
       logic [5:0] position;
@@ -82,13 +87,13 @@ module tw_focuser_twiddle
 
     // -------------------------------------------------------------- factor
     logic [7:0]  exponent_0;
-    logic [35:0] sample_0, entry_1, entry_2, factor_3;
-    logic [1:0]  quadrant_1, quadrant_2;
-    logic [35:0] sample_1, sample_2, sample_3;
+    logic [35:0] sample_0, entry_1, factor_2;
+    logic [1:0]  quadrant_1;
+    logic [35:0] sample_1, sample_2;
     logic [17:0] cosine, sine;
 
-    assign cosine = entry_2[35:18];
-    assign sine   = entry_2[17:0];
+    assign cosine = entry_1[35:18];
+    assign sine   = entry_1[17:0];
 
     always_ff @(posedge clk) begin
       exponent_0 <= exponent;
@@ -98,17 +103,13 @@ module tw_focuser_twiddle
       quadrant_1 <= exponent_0[7:6];
       sample_1   <= sample_0;
 
-      entry_2    <= entry_1;
-      quadrant_2 <= quadrant_1;
-      sample_2   <= sample_1;
-
-      case (quadrant_2)
-        2'd0:    factor_3 <= {cosine, sine};
-        2'd1:    factor_3 <= {sine, 18'(-cosine)};
-        2'd2:    factor_3 <= {18'(-cosine), 18'(-sine)};
-        default: factor_3 <= {18'(-sine), cosine};
+      case (quadrant_1)
+        2'd0:    factor_2 <= {cosine, sine};
+        2'd1:    factor_2 <= {sine, 18'(-cosine)};
+        2'd2:    factor_2 <= {18'(-cosine), 18'(-sine)};
+        default: factor_2 <= {18'(-sine), cosine};
       endcase
-      sample_3 <= sample_2;
+      sample_2 <= sample_1;
     end
 
     // -------------------------------------------------------------- product, cmul(x, W, 16, 18)
@@ -116,10 +117,10 @@ module tw_focuser_twiddle
     logic signed [36:0] real_sum, imag_sum;
 
     always_ff @(posedge clk) begin
-      real_real <= $signed(sample_3[35:18]) * $signed(factor_3[35:18]);
-      imag_imag <= $signed(sample_3[17:0])  * $signed(factor_3[17:0]);
-      real_imag <= $signed(sample_3[35:18]) * $signed(factor_3[17:0]);
-      imag_real <= $signed(sample_3[17:0])  * $signed(factor_3[35:18]);
+      real_real <= $signed(sample_2[35:18]) * $signed(factor_2[35:18]);
+      imag_imag <= $signed(sample_2[17:0])  * $signed(factor_2[17:0]);
+      real_imag <= $signed(sample_2[35:18]) * $signed(factor_2[17:0]);
+      imag_real <= $signed(sample_2[17:0])  * $signed(factor_2[35:18]);
 
       real_sum  <= 37'(real_real) - 37'(imag_imag);
       imag_sum  <= 37'(real_imag) + 37'(imag_real);
