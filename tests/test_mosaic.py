@@ -148,6 +148,7 @@ def write_case(name, phases, grid, offset):
 def simulator():
     if shutil.which("verilator") is None:
         pytest.fail("verilator is not installed")
+    os.makedirs(os.path.dirname(SIMULATOR), exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", "4",
                "-O3", "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "tw_mosaic_tb", "-Mdir", os.path.dirname(SIMULATOR), *SOURCES]

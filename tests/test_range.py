@@ -142,6 +142,7 @@ def write_case(folder, replica, schedule, seed):
 def build(folder, *extra):
     if shutil.which("verilator") is None:
         pytest.fail("verilator is not installed")
+    os.makedirs(folder, exist_ok=True)
     listing = open(os.path.join(SOURCE, "rtl", "range", "files.f")).read().splitlines()
     sources = [line.strip() for line in listing if line.strip() and not line.startswith("//")]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", "4",
