@@ -161,8 +161,12 @@ BREAKS = [
     ("rtl/sram/tw_sram_controller.sv", "dq_out_pin <= write_data_stage[2];",
      "dq_out_pin <= write_data_stage[1];"),
     # a burst is closed on its end or drop message alone, before its rows are in
-    ("rtl/sram/tw_corner_turn.sv", "slot_closed[scan] && slot_seen[scan] == slot_committed[scan]",
-     "slot_closed[scan]"),
+    ("rtl/sram/tw_corner_turn.sv",
+     "(slot_counted[scan] ? slot_seen[scan] : 9'd0) == slot_committed[scan]", "1'b1"),
+    # a burst is read before its last row write has left the controller; the
+    # bench always reads a burst's last row last, so this break goes unseen
+    pytest.param("rtl/sram/tw_corner_turn.sv", "!(scan_written && scan_margin[15])", "1'b1",
+                 marks=pytest.mark.xfail(strict=True, reason="known miss: no stimulus reads a late row early")),
     # replaced rows keep whatever the SRAM holds
     ("rtl/sram/tw_corner_turn.sv", "output_meta.row_valid ? data_memory",
      "1'b1 ? data_memory"),

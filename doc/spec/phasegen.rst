@@ -107,6 +107,12 @@ p = wrap(rnd(phase, 36), 12) and the output is (cos p, sin p) from the
 quarter-wave table of section "Number formats and arithmetic". The focuser
 applies the conjugate.
 
+The RTL forms P_0 as u (c u - f) in two radix-4 passes over the 8-bit u,
+the first giving c u and the second the product with c u - f. The second
+pass starts from 2^27 instead of zero, so the register ends at P_0 + 2^35.
+Every phase of the column then carries the 2^35, and the rounded table index
+is simply bits 47 to 36.
+
 Holding G rather than F is needed for exactness. F is known only modulo
 2^48, so F >>> 1 is right only modulo 2^47 and would put half a cycle on
 about half of the odd samples. ``model.phasegen.column_start`` returns F_0
@@ -175,13 +181,15 @@ Timing
 A request is accepted when the chain's start slot is free. Its rate leaves
 the shared pipeline 17 clocks later, and the start values take 11 more
 clocks, so a chain takes one request every 31 clocks. A finished column
-waits in a pending register and becomes active when the previous column's
-last pair issues, with no idle clock between columns. Columns of 64 echoes
-(32 transfers) therefore stream at two samples per clock with one clock to
-spare, provided the focuser offers the next request as soon as
-request_ready is high. Shorter columns are outside the specification's
-burst lengths and leave gaps. The first transfer of a chain leaves 39 clocks
-after its first request is accepted.
+waits in the start registers and becomes active when the previous column's
+last pair issues, with no idle clock between columns. The next request is
+accepted in the clock after that. Columns of 64 echoes (32 transfers)
+therefore stream at two samples per clock, provided the focuser offers the
+next request as soon as request_ready is high. Shorter columns are outside
+the specification's burst lengths and leave gaps. A column of one pair is
+always followed by one idle clock, because a column never becomes active in
+the clock after the first pair of the previous column issues. The first
+transfer of a chain leaves 37 clocks after its first request is accepted.
 
 The output queue holds 16 transfers. A pair issues only while fewer than 16
 are in flight or queued, so phase_ready may be held low for any time
@@ -194,7 +202,7 @@ sin. The reciprocal uses one EBR for the seed and nine MULT18X18D.
 Reset
 -----
 
-A chain reset clears the chain's slot, pending and active columns, pipeline
+A chain reset clears the chain's start slot and active column, pipeline
 and queue in one clock, and drops that chain's requests in the shared
 pipeline. The other chain keeps running at full rate. request_ready is low
 while the chain is in reset.
@@ -206,3 +214,11 @@ The accumulators are split into 24-bit halves. The lower halves update at
 issue, and the upper halves one clock later with the lower carries taken
 from registers. Each loop therefore closes a 24-bit add and a two-way select
 in one clock, and the outputs are reassembled exactly in the next stage.
+
+The shared rate pipeline does not carry the request fields along its
+stages. It reads bin, dR and R0 from the requesting chain's request
+registers at stages 1 and 3, and K at stage 12. This is exact because a
+chain holds those registers from acceptance until its rate returns, and a
+request dropped by a chain reset returns no rate. The phase rate is written
+into its own 16-entry queue when a pair issues, at the slot that the pair
+reaches six clocks later, so it does not ride through the phase pipeline.

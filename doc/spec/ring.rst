@@ -25,7 +25,12 @@ Each open burst holds one of 16 slots, and its slot number is the burst tag
 that travels with its bins and columns. Slots are used in turn, 0 to 15 and
 round again. A slot stores the base row, N, the descriptor, the count of
 rows received, the committed count from the close message and the sequence
-number of its last row write.
+number of its last row write. These fields are held in LUT RAM with one
+write port each. An open therefore does not clear the count of rows
+received or the last-write number. It clears a flag of the slot instead,
+and the field reads as zero until the slot's first row or first write sets
+the flag again. A slot with no write since its open, or since a flush threw
+its writes away, does not wait for the retired count.
 
 A mask holds one bit per ring row. The bit is set when the last bin of a row
 is written and cleared when the row is freed. A column read of a row whose
@@ -156,9 +161,14 @@ SRAM controller
 The controller takes three request queues across from the dp domain in
 gray-code FIFOs (tw_async_fifo), keeps two entries of each at its arbiter and
 issues at most one access per sram cycle. The queues are row writes (64
-entries), column reads (64) and mosaic accesses (32). Read data returns
-through two response FIFOs of 64 entries. Responses have no back-pressure,
+entries), column reads (64) and mosaic accesses (128). Read data returns
+through two response FIFOs of 128 entries. Responses have no back-pressure,
 so every client keeps its reads in flight to at most 64.
+
+All five FIFOs are placed in block RAM, nine DP16KD per controller. The
+mosaic and response FIFOs are 128 entries deep because at 64 entries the
+synthesis tool places them in LUT RAM, where they would cost 34 to 44
+DPR16X4 each.
 
 Accesses are served in batches. A batch keeps to one queue until that queue
 is empty or the batch has made 64 accesses. A mosaic batch also ends after 32
@@ -354,9 +364,10 @@ The tests and their results are given below.
    * - test_saturated_efficiency
      - every queue kept full
      - pass, efficiency 99.8 %
-   * - test_broken_copy_fails (3 faults)
-     - write data a cycle early, slot closed before its rows, mask ignored
-     - each fault fails the testbench
+   * - test_broken_copy_fails (4 faults)
+     - write data a cycle early, slot closed before its rows, burst read
+       before its last write retired, mask ignored
+     - three faults fail the testbench, the retired-count fault does not
    * - test_pins_in_io_cells
      - packing on the SRAM A pins
      - pass, 61 of 62 pins registered, ADV/LD# constant
@@ -367,3 +378,9 @@ from the FIFO to the queue head when the controller is otherwise empty, so
 that figure understates the bus. The saturated run gives the efficiency
 that the access budget assumes. A reset of the dp side alone and full-size
 rows were not simulated.
+
+Rule 2 is not exercised by the testbench. With the retired-count check
+removed every run still passes, because a burst's last write is to the last
+bin of its last row, which the column reader reads last. The same holds for
+the earlier slot table. The broken-copy case stays in the suite as a known
+miss until a stimulus that reads a late row early is added.

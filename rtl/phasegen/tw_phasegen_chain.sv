@@ -43,19 +43,18 @@ module tw_phasegen_chain #(
 
   start_state_t state;
   logic [3:0]   step;
-  logic [47:0]  centroid, centroid3;
+  logic [47:0]  centroid;
   logic [7:0]   centre;
   logic [8:0]   pairs;
-  logic [47:0]  rate, rate3;
-  logic [47:0]  linear, linear3, square, centroid_term;
+  logic [47:0]  rate, tripled, tripled_source;
+  logic [47:0]  linear, factor, square;
   logic [46:0]  difference;
-  logic [47:0]  start_phase, start_half;
+  logic [47:0]  start_half;
   logic [1:0]   digit;
-  logic         pending_valid, pending_load, active_load;
+  logic         active_load;
 
   assign request_ready = state == IDLE && !reset;
   assign rate_valid    = state == RATE_REQUEST;
-  assign pending_load  = state == DONE && (!pending_valid || active_load);
 
   function automatic logic [47:0] multiple(logic [1:0] select, logic [47:0] one, logic [47:0] three);
     case (select)
@@ -71,12 +70,12 @@ module tw_phasegen_chain #(
   endfunction
 
   // Radix-4 digits of the centre index, most significant first, for both
-  // passes (steps 1 to 4 and 6 to 9).
+  // passes (steps 1 to 4 and 7 to 10).
   always_comb begin
     case (step)
-      4'd1, 4'd6: digit = centre[7:6];
-      4'd2, 4'd7: digit = centre[5:4];
-      4'd3, 4'd8: digit = centre[3:2];
+      4'd1, 4'd7: digit = centre[7:6];
+      4'd2, 4'd8: digit = centre[5:4];
+      4'd3, 4'd9: digit = centre[3:2];
       default:    digit = centre[1:0];
     endcase
   end
@@ -90,7 +89,7 @@ module tw_phasegen_chain #(
         RATE_REQUEST: if (rate_ready) state <= RATE_WAIT;
         RATE_WAIT:    if (result_valid) state <= START;
         START:        if (step == 4'd10) state <= DONE;
-        DONE:         if (pending_load) state <= IDLE;
+        DONE:         if (active_load) state <= IDLE;
         default:      state <= IDLE;
       endcase
     end
@@ -109,7 +108,14 @@ module tw_phasegen_chain #(
     end
   end
 
-  // P0 = c u^2 - f u and F0 / 2 = f + 2 (c - c u) with u = -m0
+  // one tripling adder for both passes
+  assign tripled_source = step[2] ? factor : rate;
+
+  // P0 = c u^2 - f u is formed as u (c u - f), so one product pass serves
+  // both terms. F0 / 2 = f + 2 (c - c u) with u = -m0. The square pass
+  // starts from 2^27, which leaves P0 + 2^35 after four radix-4 steps, so
+  // the half-up rounding of the table index is paid once per column and
+  // every later phase of the column carries it.
   always_ff @(posedge clk) begin
     if (state == RATE_WAIT) begin
       rate <= result_rate;
@@ -120,60 +126,44 @@ module tw_phasegen_chain #(
       step <= step + 4'd1;
       case (step)
         4'd0: begin
-          rate3         <= triple(rate);
-          centroid3     <= triple(centroid);
-          linear        <= '0;
-          centroid_term <= '0;
+          tripled <= triple(tripled_source);
+          linear  <= '0;
         end
         4'd1, 4'd2, 4'd3, 4'd4: begin
-          linear        <= {linear[45:0], 2'b00} + multiple(digit, rate, rate3);
-          centroid_term <= {centroid_term[45:0], 2'b00} + multiple(digit, centroid, centroid3);
+          linear <= {linear[45:0], 2'b00} + multiple(digit, rate, tripled);
         end
         4'd5: begin
-          linear3    <= triple(linear);
+          factor     <= linear - centroid;
           difference <= 47'(rate - linear);
-          square     <= '0;
+          square     <= 48'(1) << 27;
         end
-        4'd6, 4'd7, 4'd8, 4'd9: begin
-          square <= {square[45:0], 2'b00} + multiple(digit, linear, linear3);
+        4'd6: begin
+          tripled    <= triple(tripled_source);
+          start_half <= centroid + {difference, 1'b0};
         end
         default: begin
-          start_phase <= square - centroid_term;
-          start_half  <= centroid + {difference, 1'b0};
+          square <= {square[45:0], 2'b00} + multiple(digit, factor, tripled);
         end
       endcase
     end
   end
 
-  // ================================================================ pending column
-  logic [47:0] pending_phase, pending_half, pending_rate;
-  logic [8:0]  pending_pairs;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      pending_valid <= 1'b0;
-    else if (pending_load)
-      pending_valid <= 1'b1;
-    else if (active_load)
-      pending_valid <= 1'b0;
-
-    if (pending_load) begin
-      pending_phase <= start_phase;
-      pending_half  <= start_half;
-      pending_rate  <= rate;
-      pending_pairs <= pairs;
-    end
-  end
-
   // ================================================================ active column
+  // A finished column waits in the start registers until the previous
+  // column's last pair issues.
   logic        active_valid, active_first, active_last, issue;
   logic [8:0]  active_count;
-  logic [47:0] active_phase, active_half, active_rate, active_four;
+  logic [47:0] active_phase, active_half, active_rate;
   logic [4:0]  occupancy;
 
   assign active_last = active_count == 9'd1;
   assign issue       = active_valid && occupancy < 5'(DEPTH);
-  assign active_load = pending_valid && (!active_valid || (issue && active_last));
+
+  // A column never loads in the clock after its first pair issues, because
+  // the upper halves read the start values from the active registers then.
+  // A column of one pair therefore leaves a gap of one clock.
+  assign active_load = state == DONE
+                       && (!active_valid || (issue && active_last && !active_first));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -186,11 +176,10 @@ module tw_phasegen_chain #(
 
     if (active_load) begin
       active_first <= 1'b1;
-      active_count <= pending_pairs;
-      active_phase <= pending_phase;
-      active_half  <= pending_half;
-      active_rate  <= pending_rate;
-      active_four  <= {pending_rate[45:0], 2'b00};
+      active_count <= pairs;
+      active_phase <= square;
+      active_half  <= start_half;
+      active_rate  <= rate;
     end else if (issue) begin
       active_first <= 1'b0;
       active_count <= active_count - 9'd1;
@@ -212,13 +201,13 @@ module tw_phasegen_chain #(
   always_ff @(posedge clk) begin
     if (issue) begin
       {phase_carry, phase_low} <= {1'b0, phase_low_in} + {1'b0, half_low_in[22:0], 1'b0};
-      {half_carry, half_low}   <= {1'b0, half_low_in}  + {1'b0, active_four[23:0]};
+      {half_carry, half_low}   <= {1'b0, half_low_in}  + {1'b0, active_rate[21:0], 2'b00};
     end
   end
 
   // Upper halves
   logic        valid_1, first_1, last_1;
-  logic [23:0] phase_low_1, half_low_1, start_phase_1, start_half_1, four_1;
+  logic [23:0] phase_low_1, half_low_1, four_1;
   logic [47:0] rate_1;
 
   always_ff @(posedge clk) begin
@@ -227,14 +216,13 @@ module tw_phasegen_chain #(
     last_1        <= active_last;
     phase_low_1   <= phase_low_in;
     half_low_1    <= half_low_in;
-    start_phase_1 <= active_phase[47:24];
-    start_half_1  <= active_half[47:24];
-    four_1        <= active_four[47:24];
     rate_1        <= active_rate;
   end
 
-  assign phase_high_in = first_1 ? start_phase_1 : phase_high;
-  assign half_high_in  = first_1 ? start_half_1  : half_high;
+  assign four_1 = rate_1[45:22];
+
+  assign phase_high_in = first_1 ? active_phase[47:24] : phase_high;
+  assign half_high_in  = first_1 ? active_half[47:24]  : half_high;
 
   always_ff @(posedge clk) begin
     if (valid_1) begin
@@ -244,97 +232,84 @@ module tw_phasegen_chain #(
   end
 
   // ================================================================ phase pipeline
-  logic        valid_2, valid_3, valid_4;
-  logic        first_2, first_3, first_4, last_2, last_3, last_4;
-  logic [47:0] even_2, half_2, rate_2, even_3, offset_3, rate_3, rate_4;
-  logic [47:35] even_4, odd_4;
+  logic        valid_2, valid_3;
+  logic        first_2, first_3, last_2, last_3;
+  logic [47:0] even_2, offset_2;
+  logic [11:0] even_3, odd_3;
 
-  // Only phase bits 47 to 35 reach the table index
+  // Only phase bits 47 to 36 reach the table index
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] odd_3;
+  logic [47:0] odd_2;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign odd_3 = even_3 + offset_3;
+  assign odd_2 = even_2 + offset_2;
 
   always_ff @(posedge clk) begin
     valid_2  <= valid_1 && !reset;
     first_2  <= first_1;
     last_2   <= last_1;
     even_2   <= {phase_high_in, phase_low_1};
-    half_2   <= {half_high_in, half_low_1};
-    rate_2   <= rate_1;
+    offset_2 <= {half_high_in, half_low_1} - rate_1;
 
     valid_3  <= valid_2 && !reset;
     first_3  <= first_2;
     last_3   <= last_2;
-    even_3   <= even_2;
-    offset_3 <= half_2 - rate_2;
-    rate_3   <= rate_2;
-
-    valid_4  <= valid_3 && !reset;
-    first_4  <= first_3;
-    last_4   <= last_3;
-    even_4   <= even_3[47:35];
-    odd_4    <= odd_3[47:35];
-    rate_4   <= rate_3;
+    even_3   <= even_2[47:36];
+    odd_3    <= odd_2[47:36];
   end
 
   // ---------------------------------------------------------------- table index
   logic [11:0] index_even, index_odd;
   logic [9:0]  sine_even_address, cosine_even_address, sine_odd_address, cosine_odd_address;
 
-  assign index_even = even_4[47:36] + 12'(even_4[35]);
-  assign index_odd  = odd_4[47:36]  + 12'(odd_4[35]);
+  assign index_even = even_3;
+  assign index_odd  = odd_3;
 
   assign sine_even_address   = index_even[10] ? ~index_even[9:0] : index_even[9:0];
   assign cosine_even_address = index_even[10] ? index_even[9:0]  : ~index_even[9:0];
   assign sine_odd_address    = index_odd[10]  ? ~index_odd[9:0]  : index_odd[9:0];
   assign cosine_odd_address  = index_odd[10]  ? index_odd[9:0]   : ~index_odd[9:0];
 
-  logic       valid_5, first_5, last_5;
-  logic [3:0] negative_5;
-  logic [47:0] rate_5;
+  logic       valid_4, first_4, last_4;
+  logic [3:0] negative_4;
 
   always_ff @(posedge clk) begin
-    valid_5    <= valid_4 && !reset;
-    first_5    <= first_4;
-    last_5     <= last_4;
-    negative_5 <= {index_even[11] ^ index_even[10], index_even[11],
+    valid_4    <= valid_3 && !reset;
+    first_4    <= first_3;
+    last_4     <= last_3;
+    negative_4 <= {index_even[11] ^ index_even[10], index_even[11],
                    index_odd[11] ^ index_odd[10], index_odd[11]};
-    rate_5     <= rate_4;
   end
 
   // ---------------------------------------------------------------- quarter-wave tables
   logic [17:0] table_even [0:1023];
   logic [17:0] table_odd  [0:1023];
-  logic [17:0] cosine_even_5, sine_even_5, cosine_odd_5, sine_odd_5;
+  logic [17:0] cosine_even_4, sine_even_4, cosine_odd_4, sine_odd_4;
 
   initial $readmemh(TABLE_FILE, table_even);
   initial $readmemh(TABLE_FILE, table_odd);
 
   always_ff @(posedge clk) begin
-    cosine_even_5 <= table_even[cosine_even_address];
-    sine_even_5   <= table_even[sine_even_address];
-    cosine_odd_5  <= table_odd[cosine_odd_address];
-    sine_odd_5    <= table_odd[sine_odd_address];
+    cosine_even_4 <= table_even[cosine_even_address];
+    sine_even_4   <= table_even[sine_even_address];
+    cosine_odd_4  <= table_odd[cosine_odd_address];
+    sine_odd_4    <= table_odd[sine_odd_address];
   end
 
   // EBR clock-to-out is long, so the table words are registered before the sign
-  logic        valid_6, first_6, last_6;
-  logic [3:0]  negative_6;
-  logic [47:0] rate_6;
-  logic [17:0] cosine_even_6, sine_even_6, cosine_odd_6, sine_odd_6;
+  logic        valid_5, first_5, last_5;
+  logic [3:0]  negative_5;
+  logic [17:0] cosine_even_5, sine_even_5, cosine_odd_5, sine_odd_5;
 
   always_ff @(posedge clk) begin
-    valid_6       <= valid_5 && !reset;
-    first_6       <= first_5;
-    last_6        <= last_5;
-    negative_6    <= negative_5;
-    rate_6        <= rate_5;
-    cosine_even_6 <= cosine_even_5;
-    sine_even_6   <= sine_even_5;
-    cosine_odd_6  <= cosine_odd_5;
-    sine_odd_6    <= sine_odd_5;
+    valid_5       <= valid_4 && !reset;
+    first_5       <= first_4;
+    last_5        <= last_4;
+    negative_5    <= negative_4;
+    cosine_even_5 <= cosine_even_4;
+    sine_even_5   <= sine_even_4;
+    cosine_odd_5  <= cosine_odd_4;
+    sine_odd_5    <= sine_odd_4;
   end
 
   function automatic logic [17:0] apply_sign(logic negative, logic [17:0] value);
@@ -342,39 +317,48 @@ module tw_phasegen_chain #(
   endfunction
 
   // ================================================================ output queue
-  localparam int WIDTH = 36 + 36 + 2 + 48;
+  localparam int WIDTH = 36 + 36 + 2;
 
-  logic [WIDTH-1:0] queue [0:DEPTH-1];
-  logic [3:0]       write_pointer, read_pointer;
+  // The rate is written at issue into the slot that the pair will reach five
+  // clocks later. The slot is free because fewer than DEPTH pairs are in
+  // flight or queued at every issue.
+  logic [WIDTH-1:0] queue      [0:DEPTH-1];
+  logic [47:0]      rate_queue [0:DEPTH-1];
+  logic [3:0]       write_pointer, read_pointer, issue_pointer;
   logic [4:0]       fill;
   logic             pop;
 
   assign pop = phase_valid && phase_ready;
 
   always_ff @(posedge clk) begin
-    if (valid_6)
-      queue[write_pointer] <= {apply_sign(negative_6[3], cosine_even_6),
-                               apply_sign(negative_6[2], sine_even_6),
-                               apply_sign(negative_6[1], cosine_odd_6),
-                               apply_sign(negative_6[0], sine_odd_6),
-                               first_6, last_6, rate_6};
+    if (valid_5)
+      queue[write_pointer] <= {apply_sign(negative_5[3], cosine_even_5),
+                               apply_sign(negative_5[2], sine_even_5),
+                               apply_sign(negative_5[1], cosine_odd_5),
+                               apply_sign(negative_5[0], sine_odd_5),
+                               first_5, last_5};
+    if (issue)
+      rate_queue[issue_pointer] <= active_rate;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      issue_pointer <= '0;
       fill          <= '0;
       occupancy     <= '0;
     end else begin
-      write_pointer <= write_pointer + 4'(valid_6);
+      write_pointer <= write_pointer + 4'(valid_5);
       read_pointer  <= read_pointer + 4'(pop);
-      fill          <= fill + 5'(valid_6) - 5'(pop);
+      issue_pointer <= issue_pointer + 4'(issue);
+      fill          <= fill + 5'(valid_5) - 5'(pop);
       occupancy     <= occupancy + 5'(issue) - 5'(pop);
     end
   end
 
   assign phase_valid = fill != 5'd0;
-  assign {phase_even, phase_odd, phase_first, phase_last, phase_rate} = queue[read_pointer];
+  assign {phase_even, phase_odd, phase_first, phase_last} = queue[read_pointer];
+  assign phase_rate = rate_queue[read_pointer];
 
 endmodule

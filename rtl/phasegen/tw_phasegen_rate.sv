@@ -38,47 +38,37 @@ module tw_phasegen_rate #(
 
   assign rate_ready = {!rate_valid[0], 1'b1};
 
-  // ---------------------------------------------------------------- capture
-  logic [11:0] bin;
-  logic [31:0] scale_1, near_range, spacing;
-
-  always_ff @(posedge clk) begin
-    bin        <= rate_bin[!rate_valid[0]];
-    scale_1    <= rate_scale[!rate_valid[0]];
-    near_range <= rate_near_range[!rate_valid[0]];
-    spacing    <= rate_spacing[!rate_valid[0]];
-  end
-
   // ---------------------------------------------------------------- slant range
+  // A chain holds its request fields until its rate returns, so each field
+  // is read from the requesting chain at the stage that uses it instead of
+  // riding down the pipeline. A request dropped by a chain reset returns no
+  // rate, so a later request never meets it.
   logic [28:0] offset_low;
   logic [26:0] offset_high;
-  logic [31:0] scale_2, near_range_2, near_range_3;
   logic [43:0] offset;
-  logic [31:0] scale_3, scale_4;
   logic [44:0] slant;
+  logic [11:0] bin;
+  logic [31:0] spacing, near_range;
+
+  assign bin        = rate_bin[chain[1]];
+  assign spacing    = rate_spacing[chain[1]];
+  assign near_range = rate_near_range[chain[3]];
 
   always_ff @(posedge clk) begin
-    offset_low   <= bin * spacing[16:0];
-    offset_high  <= bin * spacing[31:17];
-    scale_2      <= scale_1;
-    near_range_2 <= near_range;
+    offset_low  <= bin * spacing[16:0];
+    offset_high <= bin * spacing[31:17];
 
-    offset       <= {15'd0, offset_low} + {offset_high, 17'd0};
-    scale_3      <= scale_2;
-    near_range_3 <= near_range_2;
+    offset      <= {15'd0, offset_low} + {offset_high, 17'd0};
 
-    slant        <= {1'b0, offset} + {3'd0, near_range_3, 10'd0};
-    scale_4      <= scale_3;
+    slant       <= {1'b0, offset} + {3'd0, near_range, 10'd0};
   end
 
   // ---------------------------------------------------------------- clamp and normalize
   // Ranges outside 2^9 m to 2^18 m are clamped, so the shift stays 9 to 17.
   logic [41:0] clamped;
   logic [3:0]  shift_5;
-  logic [31:0] scale_5;
 
   always_ff @(posedge clk) begin
-    scale_5 <= scale_4;
     if (|slant[44:42]) begin
       clamped <= '1;
       shift_5 <= 4'd8;
@@ -95,12 +85,10 @@ module tw_phasegen_rate #(
 
   logic [24:0] mantissa_6;
   logic [3:0]  shift_6;
-  logic [31:0] scale_6;
 
   always_ff @(posedge clk) begin
     mantissa_6 <= 25'(clamped >> (9 + shift_5));
     shift_6    <= shift_5;
-    scale_6    <= scale_5;
   end
 
   // ---------------------------------------------------------------- seed
@@ -108,7 +96,6 @@ module tw_phasegen_rate #(
   logic [16:0] seed_7;
   logic [24:0] mantissa_7;
   logic [3:0]  shift_7;
-  logic [31:0] scale_7;
 
   initial $readmemh(SEED_FILE, seed_table);
 
@@ -116,20 +103,17 @@ module tw_phasegen_rate #(
     seed_7     <= seed_table[mantissa_6[23:14]];
     mantissa_7 <= mantissa_6;
     shift_7    <= shift_6;
-    scale_7    <= scale_6;
   end
 
   // EBR clock-to-out and the multiplier do not fit one clock
   logic [16:0] seed_8;
   logic [24:0] mantissa_8;
   logic [3:0]  shift_8;
-  logic [31:0] scale_8;
 
   always_ff @(posedge clk) begin
     seed_8     <= seed_7;
     mantissa_8 <= mantissa_7;
     shift_8    <= shift_7;
-    scale_8    <= scale_7;
   end
 
   // ---------------------------------------------------------------- Newton step
@@ -137,7 +121,7 @@ module tw_phasegen_rate #(
   logic [14:0] excess_high;
   logic [16:0] seed_9, seed_10, seed_11;
   logic [3:0]  shift_9, shift_10, shift_11, shift_12;
-  logic [31:0] scale_9, scale_10, scale_11, scale_12;
+  logic [31:0] scale_12;
   // Bits below 14 of the excess and of the refined inverse only feed carries
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] product_32;
@@ -151,21 +135,19 @@ module tw_phasegen_rate #(
     excess_high <= 15'(mantissa_8[24:17] * seed_8);
     seed_9      <= seed_8;
     shift_9     <= shift_8;
-    scale_9     <= scale_8;
 
     product_32  <= excess_low + {excess_high, 17'd0};
     seed_10     <= seed_9;
     shift_10    <= shift_9;
-    scale_10    <= scale_9;
 
     correction  <= $signed({1'b0, seed_10}) * $signed(product_32[31:14]);
     seed_11     <= seed_10;
     shift_11    <= shift_10;
-    scale_11    <= scale_10;
 
     shift_12    <= shift_11;
-    scale_12    <= scale_11;
   end
+
+  assign scale_12 = rate_scale[chain[12]];
 
   // The constant 0x7fff folds the round-half-up of the correction into one
   // subtraction, rnd(y0 e, 16) subtracted equals this floor shift.

@@ -100,6 +100,8 @@ module tw_corner_turn
   logic [8:0]  slot_committed [SLOTS];
   logic        slot_closed    [SLOTS];
   logic [15:0] slot_last      [SLOTS];
+  logic [15:0] slot_counted;
+  logic [15:0] slot_written;
 
   burst_desc_t descriptor_table [SLOTS];
 
@@ -249,6 +251,7 @@ module tw_corner_turn
   slot_state_t scan_state;
   logic        scan_ready;
   logic [15:0] scan_last;
+  logic        scan_written;
   logic        scan_complete;
 
   // only the sign of the modular difference is needed
@@ -257,14 +260,16 @@ module tw_corner_turn
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clock) begin
-    scan_slot  <= scan;
-    scan_state <= slot_state[scan];
-    scan_ready <= slot_closed[scan] && slot_seen[scan] == slot_committed[scan];
-    scan_last  <= slot_last[scan];
+    scan_slot    <= scan;
+    scan_state   <= slot_state[scan];
+    scan_ready   <= slot_closed[scan]
+                    && (slot_counted[scan] ? slot_seen[scan] : 9'd0) == slot_committed[scan];
+    scan_last    <= slot_last[scan];
+    scan_written <= slot_written[scan];
   end
 
   assign scan_margin   = row_retired - scan_last;
-  assign scan_complete = scan_ready && !scan_margin[15] && !flushing
+  assign scan_complete = scan_ready && !(scan_written && scan_margin[15]) && !flushing
                          && slot_state[scan_slot] == scan_state;
 
   // ==========================================================================
@@ -506,8 +511,9 @@ module tw_corner_turn
       for (int s = 0; s < SLOTS; s++) begin
         slot_state[s]  <= SLOT_FREE;
         slot_closed[s] <= 1'b0;
-        slot_last[s]   <= '0;
       end
+      slot_counted   <= '0;
+      slot_written   <= '0;
       next_slot      <= '0;
       oldest_slot    <= '0;
       head_row       <= '0;
@@ -522,12 +528,12 @@ module tw_corner_turn
 
       // open
       if (open_accept) begin
-        slot_state[next_slot]  <= SLOT_OPEN;
-        slot_base[next_slot]   <= head_row;
-        slot_length[next_slot] <= open_descriptor.echoes;
-        slot_seen[next_slot]   <= '0;
-        slot_closed[next_slot] <= 1'b0;
-        slot_last[next_slot]   <= write_issued;
+        slot_state[next_slot]   <= SLOT_OPEN;
+        slot_base[next_slot]    <= head_row;
+        slot_length[next_slot]  <= open_descriptor.echoes;
+        slot_closed[next_slot]  <= 1'b0;
+        slot_counted[next_slot] <= 1'b0;
+        slot_written[next_slot] <= 1'b0;
         head_row  <= row_add(head_row, open_descriptor.echoes);
         next_slot <= next_slot + 1'b1;
       end
@@ -548,12 +554,12 @@ module tw_corner_turn
       if (bin_accept && !bin_expected) protocol_error <= 1'b1;
       if (held_done) begin
         if (held_last) begin
-          slot_seen[held_tag] <= slot_seen[held_tag] + 1'b1;
+          slot_counted[held_tag] <= 1'b1;
           if (!held_write) dropped_rows <= dropped_rows + 1'b1;
         end
         if (held_write) begin
-          slot_last[held_tag] <= write_issued + 1'b1;
-          write_issued        <= write_issued + 1'b1;
+          slot_written[held_tag] <= 1'b1;
+          write_issued           <= write_issued + 1'b1;
         end
       end
 
@@ -596,10 +602,22 @@ module tw_corner_turn
         end
       end
       if (flush_start || flushing) begin
-        for (int s = 0; s < SLOTS; s++) slot_last[s] <= row_retired;
+        slot_written <= '0;
         write_issued <= row_retired;
       end
     end
+  end
+
+  // ---------------------------------------------------------------- counts in LUT RAM
+  // Each count has one write port, so an open does not clear it. The open
+  // clears the slot's flag instead, and a count reads as zero until the
+  // flag is set again. A slot without a write since its open, or since a
+  // flush threw its writes away, has nothing to wait for.
+  always_ff @(posedge clock) begin
+    if (held_done && held_last)
+      slot_seen[held_tag] <= (slot_counted[held_tag] ? slot_seen[held_tag] : 9'd0) + 1'b1;
+    if (held_done && held_write)
+      slot_last[held_tag] <= write_issued + 1'b1;
   end
 
 endmodule

@@ -5,8 +5,8 @@
 module tw_sram_controller #(
   parameter int ROW_QUEUE_BITS      = 6,
   parameter int READ_QUEUE_BITS     = 6,
-  parameter int MOSAIC_QUEUE_BITS   = 5,
-  parameter int RESPONSE_QUEUE_BITS = 6,
+  parameter int MOSAIC_QUEUE_BITS   = 7,
+  parameter int RESPONSE_QUEUE_BITS = 7,
   parameter int BATCH_MIN           = 32,
   parameter int BATCH_MAX           = 64,
   parameter int MOSAIC_WAIT         = 256,
@@ -65,6 +65,9 @@ module tw_sram_controller #(
   output logic        sram_oe_n
 );
 
+  // The mosaic and response FIFOs are 128 deep so that synthesis places
+  // them in block RAM. At 64 entries they land in LUT RAM, at 34 to 44
+  // DPR16X4 each, while one PDPW16KD pair holds 512.
   localparam int ROW_WIDTH      = 21 + 36;
   localparam int READ_WIDTH     = 21 + 8;
   localparam int MOSAIC_WIDTH   = 1 + 21 + 36 + 8;

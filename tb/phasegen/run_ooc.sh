@@ -14,7 +14,7 @@ mkdir -p "$output"
 # ---------------------------------------------------------------- synthesis
 yosys -q -l "$output/yosys.log" -p "
   read_slang rtl/phasegen/tw_phasegen.sv rtl/phasegen/tw_phasegen_rate.sv rtl/phasegen/tw_phasegen_chain.sv --top tw_phasegen
-  synth_ecp5 -top tw_phasegen -json $output/tw_phasegen.json
+  synth_ecp5 -abc9 -top tw_phasegen -json $output/tw_phasegen.json
   tee -o $output/utilization.txt stat"
 
 # ---------------------------------------------------------------- place and route, seeds side by side

@@ -32,7 +32,7 @@ yosys -q -l "$OUT/controller_yosys.log" -p "
   read_slang $ROOT/rtl/common/tw_sync.sv $ROOT/rtl/common/tw_async_fifo.sv \
              $ROOT/rtl/sram/tw_sram_head.sv $ROOT/rtl/sram/tw_sram_controller.sv \
              --top tw_sram_controller
-  synth_ecp5 -top tw_sram_controller
+  synth_ecp5 -abc9 -top tw_sram_controller
   delete t:ODDRX1F t:TRELLIS_IO
   setattr -unset syn_useioff
   setattr -unset syn_useioff w:*
@@ -41,7 +41,7 @@ yosys -q -l "$OUT/controller_yosys.log" -p "
 
 yosys -q -l "$OUT/corner_yosys.log" -p "
   read_slang $ROOT/rtl/common/tw_pkg.sv $ROOT/rtl/sram/tw_corner_turn.sv --top tw_corner_turn
-  synth_ecp5 -top tw_corner_turn -json $OUT/corner.json
+  synth_ecp5 -abc9 -top tw_corner_turn -json $OUT/corner.json
   tee -o $OUT/corner_utilization.txt stat"
 
 # ---------------------------------------------------------------- place and route

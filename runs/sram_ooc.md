@@ -1,3 +1,7 @@
+<!-- ====================================================================== -->
+<!-- sram_ooc.md : SRAM controller and corner turn, timing and area         -->
+<!-- ====================================================================== -->
+
 # SRAM controller and corner turn timed alone
 
 Both units were synthesized with yosys 0.69 (read_slang, synth_ecp5) and
@@ -98,3 +102,82 @@ known miss.
 Seeds other than 1, the full design, and timing with the forwarded clock and
 board delays were not run. The I/O budget of the SRAM bus is not part of
 this record.
+
+# Area cut for the whole-design fit
+
+The whole design does not fit the LFE5U-85F. The controller and corner turn
+together were cut toward 2,600 LUT-equivalents per chain (LUT4, plus two per
+CCU2C, plus six per TRELLIS_DPR16X4) with at most six more DP16KD per chain.
+`sram_ooc.sh` now synthesizes with `synth_ecp5 -abc9` like the whole-design
+flow. Both seeds were run side by side (`sram_ooc.sh build/fit/sram1_sN N`).
+Each change passed tests/test_sram.py in a copy of the tree before it was
+moved in.
+
+## Cause and fix
+
+The controller held its mosaic FIFO (32 x 66) and both response FIFOs
+(64 x 44) in LUT RAM, 122 DPR16X4 with their read multiplexers. At those
+depths synthesis prefers LUT RAM, while the 64 x 57 row and 64 x 29 column
+FIFOs already went to block RAM. The mosaic and response FIFOs are now 128
+deep, which synthesis places in PDPW16KD, two each. tw_async_fifo is not
+changed. The clients still bound their reads in flight to 64.
+
+In the corner turn, the count of rows received and the last-write number of
+each of the 16 slots were flip-flops, because an open cleared them and a
+flush rewrote every last-write number, so each field had two or more write
+ports. They are now LUT RAM with one write port each. An open clears a flag
+of the slot instead, the field reads as zero until the flag is set again,
+and a flush clears every last-write flag. A slot without a write since its
+open or since the flush does not wait for the retired count. Before, a slot
+with no write waited for every earlier write to retire, which no rule of the
+ring needs, because rows are freed in allocation order anyway.
+
+## Results
+
+The cells of each step are given below, from `stat` after `synth_ecp5 -abc9`.
+
+| Step | Unit       | Change                          | LUT4  | CCU2C | DPR16X4 | LUT-eq | FF    | DP16KD |
+|------|------------|---------------------------------|-------|-------|---------|--------|-------|--------|
+| 0    | controller | before                          | 823   | 188   | 162     | 2,171  | 1,773 | 3      |
+| 1    | controller | mosaic and response FIFOs 128 deep | 506 | 192  | 40      | 1,130  | 1,667 | 9      |
+| 0    | corner     | before                          | 2,612 | 130   | 93      | 3,430  | 997   | 2      |
+| 2    | corner     | slot counts in LUT RAM          | 1,442 | 130   | 103     | 2,320  | 630   | 2      |
+
+Together the two units go from 5,601 to 3,450 LUT-equivalents out of
+context, a cut of 2,151, for six more DP16KD per chain. The timing after
+both steps is given below. The before figures are run 5 above (seed 1).
+
+| Unit       | Clock | Target  | Before    | After, seed 1 | After, seed 2 |
+|------------|-------|---------|-----------|---------------|---------------|
+| controller | sram  | 150 MHz | 183.3 MHz | 177.9 MHz     | 174.2 MHz     |
+| controller | dp    | 120 MHz | 203.4 MHz | 188.5 MHz     | 190.5 MHz     |
+| corner     | dp    | 120 MHz | 131.8 MHz | 129.7 MHz     | 130.8 MHz     |
+
+```
+controller_nextpnr.log: ERROR: Max frequency for clock 'sram_clock': 177.90 MHz (FAIL at 200.00 MHz)   seed 1
+controller_nextpnr.log: Info: Max frequency for clock   'dp_clock': 188.50 MHz (PASS at 120.00 MHz)    seed 1
+corner_nextpnr.log:     Info: Max frequency for clock 'clock': 129.74 MHz (PASS at 120.00 MHz)         seed 1
+```
+
+The sram clock is held to 200 MHz by the script, so the controller run still
+reports a failure there. The unit target of 150 MHz is met on both seeds.
+
+## Not met or not run
+
+- The 2,600 target is for the units in context. Out of context they reach
+  3,450. The whole-design table in runs/whole_synthesis.md gives about 4,430
+  for step 0 in context (its counters and most descriptor fields are unused
+  there), against 5,601 here. If the cut carries over the pair comes to about
+  2,280 per chain, but no whole-design synthesis was run to confirm it.
+- The test suite has a new broken-copy case that removes the retired-count
+  check of rule 2. The testbench still passes with it, so the case fails and
+  is a known miss. The same check removed from the slot table before this
+  change also passes, so the gap is not new. The column reader reads the last
+  written word of a burst last, so a stimulus that reads a late row early is
+  needed.
+- test_pins_in_io_cells passed again. The routed delays of the sram to
+  capture crossings were not read again, because neither the pin registers
+  nor the DQ path changed.
+- With the final RTL, tests/test_sram.py gives 19 passed and the known miss
+  above. The efficiencies are unchanged (81.1 % at the full-rate pattern,
+  99.8 % saturated).
