@@ -23,8 +23,12 @@ def main(arguments):
         return 1
     path = arguments[0]
     require_fit = "--require-fit" in arguments[1:]
-    with open(path) as handle:
-        text = handle.read()
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        print(f"pack_report: cannot read {path}: {error.strerror}")
+        return 1
     found = {}
     for name in RESOURCES:
         match = re.search(r"^Info:\s+%s:\s+(\d+)/\s*(\d+)\s+(\d+)%%" % name, text, re.M)
