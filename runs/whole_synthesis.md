@@ -46,3 +46,38 @@ measure: run-time scaling choices in the focuser's transform (removed by
 fixing the 128-point scaling at pipeline stages 2, 4, 6 and 8), wide
 once-per-burst arithmetic done in parallel in burst timing and control, and
 short delay lines and pipeline registers held in flip-flops.
+
+# Second synthesis, after the unit cuts
+
+The range compressor, focuser, control, burst timing, estimator, SRAM
+controller, corner turn and phase generator were cut at the causes their
+owners measured (runs/range_ooc.md, focuser_ooc.md, control_ooc.md,
+sram_ooc.md, phasegen_ooc.md). The whole design was then synthesized twice
+with `synth_ecp5 -abc9`, with and without `-nowidelut`, and packed. It still
+does not fit. The packer's lines of the run without wide LUTs are given below.
+
+```
+Info:     Total LUT4s:     87527/83640   104%
+Info:         logic LUTs:  45863/83640    54%
+Info:         carry LUTs:  32778/83640    39%
+Info:           RAM LUTs:   5924/10455    56%
+Info:          RAMW LUTs:   2962/20910    14%
+Info:      Total DFFs:     57247/83640    68%
+```
+
+The two runs are compared below with the first synthesis.
+
+| Run                          | LUT4   | CCU2C  | DPR16X4 | FF     | TRELLIS_COMB packed | Share  |
+|------------------------------|--------|--------|---------|--------|---------------------|--------|
+| first, default ABC           | 59,123 | 18,414 | 1,785   | 75,820 | 114,183             | 136.5 % |
+| after cuts, abc9             | 46,080 | 16,380 | 1,481   | 57,247 |  94,640             | 113.2 % |
+| after cuts, abc9, -nowidelut | 45,863 | 16,389 | 1,481   | 57,247 |  94,445             | 112.9 % |
+
+Flip-flops now fit (68 %). Carry chains are 32,778 of the 87,527 LUTs
+before packing, and packing adds about 7,000 more. The largest units per
+chain are now the range compressor (5,770 LUT4, 3,473 CCU2C) and the focuser
+(5,387 LUT4, 2,271 CCU2C), together 51,000 LUT-equivalents for both chains.
+Their adders and saturation are set by the 18-bit arithmetic of the
+specification. At least 11,000 more TRELLIS_COMB must go before the design
+can be placed, and about 20,000 to leave the router room. The counts per unit
+were made with `scripts/unit_area.py`. Place and route was not run.
