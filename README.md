@@ -8,7 +8,10 @@ Production image of an airborne ScanSAR quicklook processor for one
 LFE5U-85F-8BG381. Two polarizations arrive on their own LVDS links, each
 chain corner-turns through its own 2M x 36 NoBL SRAM, the SPECAN chain
 focuses bursts of 64 to 256 echoes at PRFs up to 14 kHz, and 8-bit image
-lines leave over gigabit Ethernet (RGMII).
+lines leave over gigabit Ethernet (RGMII). The datasheet is
+`doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
+the pins in `doc/pinout.rst` and the review findings in
+`doc/design_review.rst`.
 
 ## Test command
 
@@ -16,42 +19,111 @@ lines leave over gigabit Ethernet (RGMII).
 make ci
 ```
 
-`make ci` lints the RTL with Verilator, runs the test suite with pytest (model
-tests, scene acceptance subset, pin check, unit testbenches), synthesizes the
-whole design with Yosys (`read_slang`, `synth_ecp5`) and packs it for the
-device with nextpnr-ecp5. `.ci/run` installs what it needs and calls it.
+`make ci` lints the whole RTL with Verilator, runs the pytest suite on eight
+workers (model, scene subset, pin check, clock and unit testbenches, lint
+checks, top-level testbench), synthesizes the whole design with Yosys
+(`read_slang`, `synth_ecp5 -abc9`) and packs it for the device with
+nextpnr-ecp5, printing the packed utilization. `.ci/run` installs what it
+needs from Debian's packages and calls it.
 
 Full-size runs are outside CI:
 
-| Target | What it runs |
-|---|---|
-| `make model` | Murphi models of the echo ring and the mosaic read-modify-write pipeline |
-| `make scenes` | all point-target scenes of the model against the double-precision reference |
-| `make fullrate` | whole top level in Verilator at 14 kHz, N = 256 and N = 129, refused-grid case |
-| `make pnr` | place and route on seeds 1 to 4 side by side, with the JSON reports |
-| `make release` | all of the above from a clean checkout |
+| Target          | What it runs                                                                 |
+|-----------------|------------------------------------------------------------------------------|
+| `make model`    | Murphi models of the echo ring and the mosaic read-modify-write pipeline     |
+| `make scenes`   | every point-target scene of the model against the double-precision reference |
+| `make fullrate` | whole top level in Verilator at 14 kHz, N = 256 and N = 129, refused grid    |
+| `make pnr`      | place and route on seeds 1 to 4 side by side; refuses a design that does not fit |
+| `make release`  | all of the above                                                             |
 
-`build/` may be a link to a cache folder. Every stage is keyed on the content
-of its inputs, so a clean clone reuses earlier results of the same content.
+`build/` may be a link to a cache folder. Synthesis is keyed on the content
+of its inputs (`scripts/stage.py`), so a clean clone reuses an earlier result
+of the same content.
 
 ## Layout
 
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one folder per unit; `rtl/files.f` lists the design |
-| `model/` | bit-exact fixed-point model, double-precision reference, scenes |
-| `tb/` | testbenches and behavioural models (ECP5 primitives, NoBL SRAM, link, PHY) |
-| `tests/` | pytest suite; `tests/cases/` holds inputs the project writes |
-| `formal/` | Murphi protocol models |
-| `constraints/` | LPF pin and clock constraints |
-| `doc/` | specification, interface, pinout, design review |
-| `runs/` | records of runs that decided something, with report excerpts |
-| `flow/`, `scripts/` | synthesis script and flow helpers |
+| Folder               | Contents                                                                  |
+|----------------------|---------------------------------------------------------------------------|
+| `rtl/`               | SystemVerilog, one folder per unit; `rtl/files.f` lists the design        |
+| `model/`             | bit-exact fixed-point model, double-precision reference, scenes           |
+| `tb/`                | testbenches and behavioural models (ECP5 primitives, NoBL SRAM, link, PHY) |
+| `tests/`             | pytest suite; `tests/cases/` holds inputs the project writes              |
+| `formal/`            | Murphi protocol models                                                    |
+| `constraints/`       | LPF pin and clock constraints                                             |
+| `doc/`               | specification, interface, pinout, design review                           |
+| `runs/`              | records of runs that decided something, with report excerpts              |
+| `flow/`, `scripts/`  | synthesis script and flow helpers                                         |
 
 ## Status
 
-The status below is filled from the runs named with each figure.
+Figures below come from the run records named with them, made on the
+commit this README was last changed in or the commit named in the record.
+
+Met:
+
+| Item | Figure | Run |
+|---|---|---|
+| Pin and bank plan against iodb.json | 170 pins, left 65 of 65, right 67 of 67, top 34 of 60; 19 bad LPFs rejected | `tests/test_pins.py` |
+| Model against double-precision reference | 21 targets in 6 scenes on the reference pixel, worst 0.17 dB | `runs/model_scenes.md` |
+| Grid interpolation kernel | worst peak error 0.043 dB over N = 64 to 256 | `doc/spec/azimuth.rst`, `tests/test_model_tables.py` |
+| Echo ring model | 312,504 states with SRAM reset, no error, liveness proved; 3 variants fail | `make model`, `runs/murphi_ring.md` |
+| Mosaic pipeline model | 310,136 states with reset, no error; 6 variants fail | `make model`, `runs/murphi_mosaic.md` |
+| Units bit-exact to the model alone | range compressor, phase generator, focuser, control and estimator, mosaic | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py` |
+| Units at a third above their clock alone | every unit; sram domain 174 to 178 MHz against 150 | `runs/*_ooc.md` |
+| Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
+
+Open (each is in the known issues below):
+
+| Item | State |
+|---|---|
+| Whole design fits the device | no: 94,445 TRELLIS_COMB of 83,640 (112.9 %), flip-flops 68 % (`runs/whole_synthesis.md`) |
+| Place and route, four seeds | not run, because the design does not fit |
+| Top-level testbench bit for bit | see known issues |
+| Full-rate runs (R1, R4, R5, R6) | not made |
+| Timing closure, crossings bounded from routed delays | not run |
+| Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
+| Flash update path with the golden image | not built |
 
 ## Known issues
 
-The list is kept in one place, here.
+1. The whole design does not fit the LFE5U-85F. After the unit cuts it packs
+   to 94,445 TRELLIS_COMB (112.9 %) with flip-flops at 68 %
+   (`runs/whole_synthesis.md`). Attempts so far: the abc9 flow (-4,760 LUT4);
+   unit cuts at measured causes in the range compressor, focuser, control,
+   burst timing, estimator, SRAM controller, corner turn and phase generator
+   (114,183 to 94,445 COMB); `-nowidelut` (no gain). The range compressors
+   and focusers hold about 51,000 LUT-equivalents, mostly adders and
+   saturation of the 18-bit arithmetic. At least 11,000 COMB must go before
+   placement.
+2. Unit sizes above the specification's estimates (estimates, recorded, not
+   targets to pad or cut to): range compressor 13,711 LUT-equivalents against
+   10,000, 33 EBR against 32, 32 multipliers against 30; focuser 12,063
+   against 5,000 with 31 multipliers against 14; burst timing 4,116 per chain
+   and control 2,007 against 1,500 together; mosaic 4,519 against 2,200;
+   Ethernet 4,049 against 3,500; link 1,614 against 1,400; phase generator
+   3,776 against 4,500 (met). Multipliers are 147 of 156.
+3. Top-level testbench: the image lines of the short case arrive with every
+   header field right, but most pixels differ from the model. The cause is
+   being traced; the failing cases stay in the suite as strict expected
+   failures.
+4. An SRAM reset alone loses the mosaic's in-flight reads and the mosaic
+   waits for them (second review, S3). The chain must be reset with its SRAM
+   or the mosaic must discard its table on a ring flush.
+5. The range compressor has no abort input. A link-domain reset that cuts an
+   echo is completed with zeros by glue and flagged replaced, but the start of
+   that echo keeps its real data and the centroid estimator does not skip it.
+6. Burst timing has no ring-flush input; a flush is taken as link down.
+7. The line window registers A_lo and A_hi (32 bits, 2^-16 echoes) reach
+   only 32,768 echoes, 2.34 s at 14 kHz, so a 10 m/s squint at 14 kHz does
+   not fit; the squint scene runs at 5 kHz.
+8. The SRAM and RGMII I/O budgets use assumed board and device figures, and
+   the 600 Mb/s LVDS capture is not timed.
+9. The worst-case line latency may reach about 52 ms against 50 ms when
+   readout shares the mosaic queue with updates (`doc/spec/budgets.rst`).
+10. A broken corner turn that reads a burst before its last write retires is
+    not caught by the SRAM testbench (strict expected failure in
+    `tests/test_sram.py`).
+11. The flash update path and golden image are not built; the flash pins are
+    tied off.
+12. The Ethernet receive buffer holds four frames, UDP checksums are not
+    checked, and MDIO is not driven (PHY settings from straps).
