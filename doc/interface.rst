@@ -72,9 +72,26 @@ released through three flops of its own clock once reset_n is high again. A
 glitch asserts the resets as well, so the board must drive the pin clean. A
 domain whose clock is stopped stays in reset until the clock runs.
 
-led[0] is high while both PLLs are ready, that is after LOCK has stayed high
-for 1,024 reference cycles (41 us). led[4:1] are held low and have no
-assignment yet.
+The LEDs are asserted high and are registered in dp. Their assignment is
+given below.
+
+.. list-table:: Status LEDs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - LED
+     - Lit while
+   * - led[0]
+     - both PLLs are ready, that is after LOCK has stayed high for 1,024
+       reference cycles (41 us)
+   * - led[1]
+     - link A is trained
+   * - led[2]
+     - link B is trained
+   * - led[3]
+     - chain A is running (CHAIN_ENABLE bit 0 set and chain A out of reset)
+   * - led[4]
+     - chain B is running (CHAIN_ENABLE bit 1 set and chain B out of reset)
 
 reconfigure_n is an open-drain output to PROGRAMN. It is released after
 configuration and is driven low only to load the image again from the flash.
@@ -199,16 +216,20 @@ given below.
      - none from the FPGA. phy_mdc is held low and phy_mdio is not driven, so
        the settings above must come from the PHY strap pins
 
-phy_reset_n is held low by the current top level, so the PHY stays in
-reset, and the full-rate runs of runs/fullrate.md stop on it before any
-traffic. When and by whom it is released has not been specified.
+phy_reset_n is asserted while eth_tx_reset or control_reset is asserted,
+and it is released 8,192 eth_tx cycles (65.5 us) after both have ended, that
+is after both PLLs are ready. control_reset is taken into eth_tx through two
+flip-flops for this. The release cannot wait for eth_rx_reset, because the
+PHY drives no RXC while it is held in reset. The board holds phy_reset_n low
+with its pull resistor until the image starts.
 
 Configuration flash
 -------------------
 
-The flash pins are held idle (flash_cs_n high) because the flash controller
-is not built. The intended behaviour is that of section "Flash update path"
-of the specification.
+The flash controller is not built, so the flash pins are tied. flash_cs_n
+is held high and flash_mosi low, flash_miso is not read, and MCLK is left in
+tristate through USRMCLK. reconfigure_n stays released. The intended
+behaviour is that of section "Flash update path" of the specification.
 
 Host protocol
 =============
@@ -249,9 +270,10 @@ Registers
 The register map is that of section "Register map". Every access is one
 transfer of the register bus of section "Unit boundaries", whose only master
 is the Ethernet command engine, so no two register accesses ever overlap.
-Counters and status are read in one dp clock, so a read returns the value of
-that clock. The ERROR bits 6 and 7 (ring overflow) have no source in the
-current RTL.
+Status is read in one dp clock. A counter read waits for the counter's turn
+in the LUT RAM and completes 5 to 20 clocks after the request, with every
+event up to its completion. ERROR bits 6 and 7 are set when a link receiver
+drops a frame with a good CRC at a full echo FIFO.
 
 Image lines
 ===========
@@ -418,10 +440,11 @@ testbench that forces them.
    * - link A or B
      - SOFT_RESET bit 0 or 1
      - STATUS bit 0 or 1 falls until the link has trained again on the idle
-       words. The whole echo FIFO is flushed, committed echoes included, and
-       an echo cut in the middle of its read ends with echo_abort, which
-       neither the range compressor nor the burst timing unit takes yet
-       (open). The open burst is dropped and its lines carry a missing burst.
+       words. The whole echo FIFO is flushed, committed echoes included. An
+       echo cut in the middle of its read ends with echo_abort, and the
+       chain (tw_echo_complete) fills the rest of it with zero samples and
+       counts it as replaced, so the range compressor never sees a cut
+       frame. The open burst is dropped and its lines carry a missing burst.
        The other polarization is untouched.
    * - chain A or B
      - SOFT_RESET bit 2 or 3
@@ -473,18 +496,17 @@ Open items
 The items below are not settled by the RTL or the specification, and a
 testbench cannot yet check them.
 
-- The release of phy_reset_n and the use of led[4:1].
 - The flash controller, its registers at 0x004000 and the drive of
   reconfigure_n.
 - The shortest idle gap in which link training completes.
 - The SRAM and link I/O budgets, and with them the SRAM capture phase.
-- The mosaic unit's recovery from an SRAM reset alone, and the closing of
-  the lines of the bursts that the reset drops from the ring.
-- The end of an echo cut by a link reset (echo_abort), which has no consumer
-  in the chain.
+- The mosaic unit's recovery from an SRAM reset alone, which today loses
+  its reads in flight and hangs. The fix will be that the control block
+  resets the chain together with its SRAM, or that the mosaic discards its
+  table on a ring flush. The closing of the lines of bursts that a flush
+  drops from the ring is open with it.
 - The line output across a schedule change, or a disable and enable, while
   a chain runs.
 - A status by which the host can tell that both focusers are idle before it
   writes the weighting.
-- The source of ERROR bits 6 and 7.
 - The line latency under heavy update traffic during a readout.

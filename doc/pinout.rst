@@ -546,8 +546,9 @@ the setting does not apply.
      - -
      - up
 
-The LEDs are asserted high. led[0] is lit when both PLLs are ready, and the
-other LEDs are assigned by the control block.
+The LEDs are asserted high. led[0] is lit when both PLLs are ready, led[1]
+and led[2] while link A and link B are trained, and led[3] and led[4] while
+chain A and chain B are running.
 
 Check
 -----

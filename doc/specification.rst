@@ -71,17 +71,17 @@ and the section that specifies them.
      - 2
      - dp
      - tw_azimuth_focuser
-     - Azimuth focuser
+     - Azimuth focuser, Focuser structure
    * - Doppler-centroid estimator
      - 2
      - dp
      - tw_doppler
-     - Doppler-centroid estimate
+     - Doppler-centroid estimate, Doppler-centroid estimator
    * - Mosaic and look summation
      - 2
      - dp
      - tw_mosaic
-     - Mosaic and line out
+     - Mosaic and line out, Mosaic pipeline
    * - Ethernet, register bus master, image packetizer
      - 1
      - eth_rx, eth_tx, dp
@@ -91,12 +91,12 @@ and the section that specifies them.
      - 2
      - dp
      - tw_burst_timing
-     - Burst timing and control
+     - Control and burst timing
    * - Control and status
      - 1
      - dp
      - tw_control
-     - Register map, Burst timing and control
+     - Register map, Control and burst timing
    * - Clocks and resets
      - 1
      - all
@@ -108,9 +108,9 @@ and the section that specifies them.
      - not built
      - Flash update path
 
-The top level (tw_top) currently holds the PLLs and the domain resets and
-ties every other output to its idle level. The units are joined there by the
-integration, which has not been done yet.
+The top level (tw_top) joins both chains (tw_chain), the phase generator,
+the control block and the Ethernet block. The whole design does not yet fit
+the device, and the figures are in section "Budgets".
 
 The operating range of the design is given below. Each unit section derives
 its own limits from these figures.
@@ -178,9 +178,10 @@ instances, resets and SRAM. They meet only at the phase generator's shared
 reciprocal pipeline, which serves chain A first when both chains request on
 one clock. A chain requests at most once in 31 clocks and the pipeline takes
 one request per clock, so chain B waits one clock at most. The focuser takes
-two sections, its arithmetic first and then its structure. The
-Doppler-centroid estimator is specified with the arithmetic, in section
-"Doppler-centroid estimate".
+two sections, its arithmetic first and then its structure, and so does the
+mosaic. The arithmetic of the Doppler-centroid estimator is in section
+"Doppler-centroid estimate" and its structure in section "Doppler-centroid
+estimator".
 
 .. include:: spec/link.rst
 
@@ -196,86 +197,23 @@ Doppler-centroid estimator is specified with the arithmetic, in section
 
 .. include:: spec/mosaic.rst
 
+.. include:: spec/mosaic_pipeline.rst
+
 ================
 Control and host
 ================
 
 The host reaches every register through the Ethernet block, which is the
 only master of the register bus. The control block holds the geometry, the
-grid and the settings, and each chain's burst timing unit turns the active
-geometry into burst descriptors. The flash update path is specified here
-although it is not built.
+grid and the settings, and the burst timing unit of each chain turns the
+active geometry into burst descriptors. The flash update path is specified
+here although it is not built.
 
 .. include:: spec/registers.rst
 
 .. include:: spec/host_protocol.rst
 
-Burst timing and control
-========================
-
-Each chain has a burst timing unit (tw_burst_timing) on its echo stream,
-between the link receiver and the range compressor. It decides, echo by
-echo, to which burst each committed echo belongs, opens and closes the
-burst's slot in the corner turn, and declares the bursts of the schedule
-that never arrive. The control block (tw_control) holds the register file of
-section "Register map".
-
-Burst start
------------
-
-An enabled chain waits for the first committed echo that carries the
-first-echo flag. At the first committed echo of each burst,
-whatever its echo index, the unit copies the active geometry and grid of
-that clock and works out the burst's records in the steps below. The echo
-waits at the head of the echo FIFO meanwhile.
-
-#. The cycle number k follows from the burst's first echo number,
-   n_first - SCHEDULE_ORIGIN - BURST_OFFSET(s) = k C. A burst whose
-   difference is not a whole multiple of C, or whose cycle lies before the
-   next one expected, is refused and its echoes are dropped.
-#. Every burst of the subswath skipped on the schedule before cycle k is
-   declared missing, in schedule order.
-#. D_b = rnd(w (n_c - n_ref), 28) is formed by a 32-step shift and add.
-#. The line window j_lo to j_hi of section "Line window" and the line that
-   the burst closes are formed by a 52 by 32 bit divider.
-#. The slot is opened at the corner turn, and the descriptor and slot go
-   with the echoes to the range compressor.
-
-An echo whose index is N or above is dropped. An echo of another burst
-number or subswath closes the open burst with its committed count and starts
-the next one, and the echo that carries the last-echo flag closes the burst
-at once.
-
-Missing bursts
---------------
-
-Between echoes the unit advances an estimate of the current echo number at
-the PRF register's rate, and it checks one subswath per clock. A started
-subswath's next burst is declared missing when the estimate reaches its
-scheduled first echo number plus N + 2 while the link is up, or plus 2 while
-the link is down. The window of a missing burst is computed as for a focused
-one, so it closes the same lines.
-
-Link loss and disable
----------------------
-
-A link loss, or a clear of CHAIN_ENABLE, is acted on at the next echo
-boundary, so no echo is cut. The open burst is closed as dropped with its
-committed count, and the chain epoch is incremented. After a link loss the
-dropped burst is also reported missing, so its lines close. The chain then
-waits for the next first-echo flag. No missing burst is declared while the
-chain is disabled.
-
-Control block
--------------
-
-The control block answers one bus request at a time. After control_reset it
-sweeps its geometry memory for 256 clocks, and a request that arrives
-meanwhile is held and served afterwards. A request forwarded to the replica,
-weighting or flash region ends with register_error when the region has not
-answered within 1,023 clocks. The software resets leave the block as
-one-clock pulses, and the domain resets, link training and SRAM readiness
-are taken into dp through two flops for SOFT_RESET and STATUS.
+.. include:: spec/control.rst
 
 Flash update path
 =================

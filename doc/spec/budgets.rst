@@ -211,9 +211,11 @@ efficiency and against the controller's design efficiency of 90 %.
 A NoBL SRAM needs no bus-turnaround cycle, so the only loss of the controller
 is a cycle in which no request waits at its arbiter. The worst-case shares of
 section "SRAM controller" (66.7, 66.7 and 16.7 M/s) cover every need in the
-table. The efficiency reached has not been measured, because the full-rate
-runs of runs/fullrate.md stopped before any traffic. The controller's access,
-turnaround and idle counters are the means to measure it.
+table. The controller testbench reaches 99.8 % when saturated, above the
+design efficiency of 90 % (runs/sram_ooc.md). Its 81.1 % at the full-rate
+pattern counts the idle cycles of a controller that is waiting for work, so
+it is not a limit. The efficiency in the whole design has not been measured,
+because the full-rate runs of runs/fullrate.md stopped before any traffic.
 
 Ring slack
 ----------
@@ -299,15 +301,15 @@ update read is followed by its write-back, so while updates of the next burst
 wait the readout gets one access in three. At that rate the readout step
 would take 35 ms and the total would pass 50 ms. Whether the grid envelope
 keeps the update traffic low enough during a readout has not been derived.
-The full-rate runs of runs/fullrate.md stopped before any traffic, because
-the top level holds phy_reset_n low, so the line latency has not been
-measured.
+The full-rate runs of runs/fullrate.md stopped before any traffic, so the
+line latency has not been measured.
 
 A line whose last burst is missing closes when the burst timing unit declares
-that burst missing. The unit's echo-number estimate runs at the PRF and
-declares a burst missing two echo periods after its scheduled last echo
-while the link is up, and two echo periods after its scheduled first echo
-while the link is down. The readout and the line out then follow as above.
+that burst missing, by the rule of section "Line closing". With the link up
+this is two echo periods after the burst's scheduled end, 18.43 ms after its
+first echo for N = 256 at 14 kHz, and the steps after the ring read then
+follow as above. With the link down it is no later than two echo periods
+after the scheduled first echo.
 
 Ethernet rate
 -------------
@@ -395,111 +397,182 @@ at 14 kHz support only windows of a few lines.
 Resource use
 ------------
 
-The specification's estimate of each unit is given below beside the figures
-measured when the unit was placed and routed alone. Measured LUTs are the
-TRELLIS_COMB cells of nextpnr, which include carry halves and the logic of
-distributed RAM. Units without a run record have no measured figure yet.
+The whole design was synthesized with ``synth_ecp5 -abc9`` after the area
+cuts of the units and packed by nextpnr (runs/whole_synthesis.md, second
+synthesis, run without wide LUTs). It does not fit the LFE5U-85F. Place and
+route has not been run. The packed totals are given below against the device
+and against the specification's unit estimates.
 
-.. list-table:: Resources per unit, estimate and measured
+.. list-table:: Whole design, second synthesis
    :header-rows: 1
+   :widths: 28 16 18 18 20
+
+   * - Resource
+     - Device
+     - Used
+     - Share
+     - Estimate
+   * - TRELLIS_COMB (packed)
+     - 83,640
+     - 94,445
+     - 112.9 %, does not fit
+     - 53,500 LUTs
+   * - TRELLIS_FF
+     - 83,640
+     - 57,247
+     - 68 %
+     - not estimated
+   * - MULT18X18D
+     - 156
+     - 147
+     - 94.2 %
+     - 110
+   * - DP16KD
+     - 208
+     - 150, sum of the unit records
+     - 72.1 %
+     - 146
+
+The packed count holds 45,863 logic LUTs and 32,778 carry LUTs before
+packing, and packing adds about 7,000 cells. At least 11,000 TRELLIS_COMB
+must be removed before the design can be placed, and about 20,000 to leave
+the router room. The run with wide LUTs gave 94,640 (113.2 %). The
+multipliers are 32 per range compressor, 31 per focuser, 4 per estimator,
+2 per corner turn and 9 in the phase generator, which leaves 9 of the
+device's 156 free. The whole-design record gives no block RAM count, so the
+DP16KD figure is the sum of the unit records below, without the replica
+read-back copies of the top level.
+
+The latest figures of each unit placed and routed alone are given below,
+each per instance and beside the specification's estimate. COMB is the
+TRELLIS_COMB count of nextpnr after packing. LUT-eq. is the count before
+packing, LUT4 plus two per CCU2C plus six per DPR16X4, and is given where the
+run record gives no COMB count.
+
+.. list-table:: Resources per unit, estimate and latest run
+   :header-rows: 1
+   :widths: 20 6 16 14 8 6 8 22
 
    * - Unit
      - Count
-     - LUTs each
-     - EBR each
-     - Multipliers each
+     - Estimate (LUT, EBR, MULT)
+     - Logic
+     - FF
+     - EBR
+     - MULT
      - Run
    * - Link receiver, deskew, framing
      - 2
-     - 1,400, measured 1,614
-     - 8, measured 8
+     - 1,400, 8, 0
+     - 1,614 COMB
+     - 1,114
+     - 8
      - 0
      - runs/link_ooc.md, final netlist
    * - Range compressor
      - 2
-     - 10,000, measured 16,007
-     - 32, measured 33
-     - 30, measured 32
-     - runs/range_ooc.md, run5
+     - 10,000, 32, 30
+     - 14,933 COMB (13,711 LUT-eq.)
+     - 7,987
+     - 33
+     - 32
+     - runs/range_ooc.md, area5
    * - Corner turn and SRAM controller
      - 2
-     - 1,800, measured 3,435 LUT4 and 255 LUT RAM
-     - 6, measured 5
-     - 0
-     - runs/sram_ooc.md, run 5 and the corner turn run
+     - 1,800, 6, 0
+     - 3,450 LUT-eq.
+     - 2,297
+     - 11
+     - 2
+     - runs/sram_ooc.md, area cut steps 1 and 2
    * - Deramp phase generator
      - 1
-     - 4,500, measured 4,625
-     - 6, measured 5
-     - 10, measured 9
-     - runs/phasegen_ooc.md, run 3
+     - 4,500, 6, 10
+     - 3,776 LUT-eq.
+     - 2,993
+     - 5
+     - 9
+     - runs/phasegen_ooc.md, area cut step 5 (EBR and MULT of run 3)
    * - Azimuth focuser
      - 2
-     - 5,000
-     - 10, by structure 9
-     - 14, by structure 31
-     - none recorded, counts from the focuser's memory and multiplier
-       tables
+     - 5,000, 10, 14
+     - 12,063 COMB
+     - 7,541
+     - 9
+     - 31
+     - runs/focuser_ooc.md, run 19
    * - Doppler-centroid estimator
      - 2
-     - 1,600
+     - 1,600, 2, 4
+     - 1,424 COMB
+     - 1,256
      - 2
      - 4
-     - none recorded
+     - runs/control_ooc.md, run 12 (tw_doppler as run 10)
    * - Mosaic and look summation
      - 2
-     - 2,200
-     - 6
-     - 2
-     - none recorded
+     - 2,200, 6, 2
+     - 4,519 COMB
+     - 1,957
+     - 4
+     - 0
+     - runs/mosaic_ooc.md, run 14
    * - Ethernet, register bus, image packetizer
      - 1
-     - 3,500, measured 4,049
-     - 10, measured 10
+     - 3,500, 10, 0
+     - 4,049 COMB
+     - 2,138
+     - 10
      - 0
      - runs/ethernet_ooc.md, seeds 1 to 4
-   * - Burst timing, control, status
-     - 1
-     - 1,500
+   * - Burst timing
      - 2
+     - 1,500, 2, 0 with control
+     - 4,116 COMB
+     - 2,518
      - 0
-     - none recorded
+     - 0
+     - runs/control_ooc.md, run 12 (tw_burst_timing as run 10)
+   * - Control and status
+     - 1
+     - (in the line above)
+     - 2,007 COMB
+     - 3,772
+     - 1
+     - 0
+     - runs/control_ooc.md, run 12
 
-The device totals follow below. The projection replaces each estimate by its
-measured figure, or by the focuser's count by structure, where one exists.
-The LUT RAM of the SRAM units is left out of it.
+The corner turn and controller row is the sum of the controller (1,130
+LUT-eq., 1,667 FF, 9 DP16KD) and the corner turn (2,320 LUT-eq., 630 FF,
+2 DP16KD). Its two multipliers belong to the corner turn and are taken
+from the first synthesis of runs/whole_synthesis.md, because the area runs
+of the unit do not list them. The estimator and the phase generator are the
+only units within their LUT estimates. The burst events and the echo
+completion of each chain have no estimate and no run of their own. The
+first synthesis gave the burst events 1,699 LUT-eq. per chain.
 
-.. list-table:: Device totals
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+The budgets below are missed.
 
-   * - Resource
-     - Device
-     - Estimate
-     - Projection
-     - Projection share
-   * - LUT4
-     - 83,640
-     - 53,500 (64.0 %)
-     - 69,886
-     - 83.6 %
-   * - EBR (DP16KD)
-     - 208
-     - 146 (70.2 %)
-     - 143
-     - 68.8 %
-   * - MULT18X18D
-     - 156
-     - 110 (70.5 %)
-     - 147
-     - 94.2 %
+- The whole design does not fit, at 94,445 TRELLIS_COMB against 83,640.
+- The LUT estimates of the link receiver, the range compressor, the corner
+  turn and controller, the focuser, the mosaic and the Ethernet block are
+  exceeded. Burst timing and control together take 10,239 COMB against
+  their shared 1,500.
+- The area targets set for the cuts are missed by the range compressor
+  (13,711 against 10,000 LUT-eq.), the focuser (12,063 against 7,500 COMB
+  and 7,541 against 6,500 FF), the phase generator (3,776 against 3,000
+  LUT-eq.), the corner turn and controller (3,450 against 2,600 LUT-eq.),
+  tw_control (2,007 against 2,000 COMB and 3,772 against 2,000 FF) and
+  tw_burst_timing (4,116 against 1,500 COMB and 2,518 against 1,200 FF).
+- The block RAM estimates of the range compressor (33 against 32) and of
+  the corner turn and controller (11 against 6) are exceeded.
+- The multipliers reach 147 against the estimate of 110, and fit the
+  device with 9 to spare. The excess lies in the range compressors (32
+  against 30 each) and the focusers (31 against 14 each).
 
-The range compressors add 12,014 LUTs to the estimate and the corner turns
-and controllers 3,270, both known misses of their run records. The focusers'
-31 multipliers each leave 9 of the device's 156 free, before the
-antenna-pattern weighting that the specification adds later, which needs one
-more per polarization. The projection is not a synthesis of the whole
-design, which has not been placed yet.
+The out-of-context counts of one unit differ from its share of the whole
+netlist, because synthesis optimizes across unit boundaries in the whole
+design. The flip-flops of the whole design fit, at 68 % of the device.
 
 Pin count
 ---------

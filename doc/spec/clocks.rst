@@ -254,8 +254,9 @@ What each reset does is given below.
    * - sram_a_reset
      - the sram side of SRAM controller A, and the SRAM A pins go idle (CE#
        high)
-     - chain A, whose requests wait at ready low, and everything of
-       polarization B
+     - everything of polarization B. Chain A is not reset, its requests
+       wait at ready low and corner turn A flushes the ring, but mosaic A
+       hangs (see below)
    * - link_b_reset, chain_b_reset, sram_b_reset
      - as for polarization A
      - as for polarization A, with the roles of A and B exchanged
@@ -272,6 +273,15 @@ What each reset does is given below.
        generator and the dp side of the Ethernet block
      - every other domain, which stays in reset only if its own sources are
        asserted
+
+An SRAM reset alone is not yet survived by its chain, and this is open. The
+mosaic loses the reads that it has in flight, its table then waits for
+responses that never come, and no further line leaves the chain. The fix
+will be one of two: the control block resets the chain together with its
+SRAM, or the mosaic discards its table when the corner turn flushes the
+ring. Until then a software reset of an SRAM should be written together with
+the reset of its chain (SOFT_RESET bits 2 and 4 for chain A), which has not
+been simulated.
 
 A lost link (forwarded clock stopped, training lost or framing errors) does
 not assert link_a_reset. The link receiver restarts its own training and

@@ -133,7 +133,9 @@ is a one-clock pulse in dp, and bit 0 belongs to chain A.
      - levels for STATUS, taken through two flip-flops
    * - link_lost, ring_overflow
      - 2, 2
-     - events for ERROR bits 4 to 7
+     - events for ERROR bits 4 to 7. ring_overflow marks a frame that the
+       link receiver dropped at a full echo FIFO, not an overflow of the
+       echo ring
    * - echo_committed, crc_failed, burst_focused, burst_missing, line_sent,
        mosaic_access
      - 2 each
@@ -479,11 +481,6 @@ The points below extend or tighten other sections of this specification.
 - Section "Register map" refuses only GRID_COMMIT while a chain is enabled.
   Here the grid words are refused as well, so a staged grid can never differ
   from the one that a later commit checks.
-- Section "Line closing" declares a burst missing only when a later burst of
-  its subswath arrives or its chain is down. Here a burst is also missing
-  once its last echo is two echo periods overdue. With four bursts of 256
-  echoes at 14 kHz a cycle lasts 73 ms, so waiting for the next burst of the
-  subswath would hold a line beyond the specification's 50 ms.
 - A burst whose cycle is below the next expected cycle of its subswath, one
   already declared missing or repeated, is refused. The model has no such
   case and would open the burst again.

@@ -153,13 +153,13 @@ run yet, so none of them has been measured.
      - none, dedicated path
      - not measured
    * - Row write, column read and mosaic request queues, pointers of 7, 7
-       and 6 bits (each SRAM)
+       and 8 bits (each SRAM)
      - dp
      - sram
      - tw_async_fifo, gray code, two flops
      - skew below 6.67 ns
      - not measured
-   * - Column and mosaic response queues, pointers of 7 bits (each SRAM)
+   * - Column and mosaic response queues, pointers of 8 bits (each SRAM)
      - sram
      - dp
      - tw_async_fifo, gray code, two flops
@@ -237,6 +237,12 @@ run yet, so none of them has been measured.
      - two tw_sync bridges of three flops, asynchronous assertion
      - settling only
      - not measured
+   * - control_reset to the PHY reset counter (tw_top)
+     - dp
+     - eth_tx
+     - level, two flops (tw_sync), high at power-up
+     - settling only
+     - not measured
    * - TXC forwarding
      - eth_tx
      - eth_tx TXC
@@ -278,13 +284,14 @@ between the two clocks, so the capture delay must rise to at least 3.0 ns.
 The following crossings are not yet defined, because the logic on one side
 is not built or not connected.
 
-- The SRAM_ACCESSES counters of the register map count per dp clock, while
-  the controller's access counters run in the sram domain. The crossing
-  between them has not been chosen.
 - rx_frame_good and rx_frame_dropped of the Ethernet block are pulses in
   eth_rx and have no consumer yet. A consumer in dp would need a stretch or a
   toggle crossing.
 - The flash controller and its clock (MCLK through USRMCLK) are not built.
+
+The SRAM_ACCESSES and MOSAIC_ACCESSES counters take their events from the dp
+side of the request queues (tw_chain), so they need no crossing. The access
+counters of the controller in the sram domain are left unconnected.
 
 The same-clock boundaries between reset domains of dp (control, chain A,
 chain B and the dp halves of the Ethernet block) are not clock crossings.

@@ -2,8 +2,8 @@
 .. focuser.rst : azimuth focuser datasheet section
 .. ============================================================================
 
-Azimuth focuser
-===============
+Focuser structure
+=================
 
 Each chain owns one focuser (``tw_azimuth_focuser``). It takes the columns of
 a finished burst from the corner turn one sample per transfer, holds a whole
@@ -277,11 +277,14 @@ Throughput
 A column takes the largest of the following times, in clocks: N to receive
 it, N_fft / 2 + 3 to feed the transform, 9 lines + 3 to interpolate it and
 about p0 / 2 + 87 for the mapping unit, which starts with the column's first
-rotation and takes 84 clocks. The specification's grid envelope allows fewer
-than N / 8 lines per burst. The budget at 14 kHz is 90 MHz N / (14,000 x 3,072)
-clocks per column. The rates measured in the testbench with no gaps, no
-stalls and N / 8 lines in every burst are given below (``test_focuser``, 60
-columns per burst).
+rotation and takes 84 clocks. The rate check of section "Grid envelope"
+bounds the lines L that a burst updates by L < 11,000,000 N / (6,144 PRF),
+which is 0.128 N at 14 kHz and more at lower PRFs. The budget is
+90 MHz N / (3,072 PRF) clocks per column, so the 9 L clocks of the
+interpolator take at most 55 % of it at any accepted PRF. The rates measured
+in the testbench with no gaps, no stalls and N / 8 lines in every burst, just
+below the bound at 14 kHz, are given below (``test_focuser``, 60 columns per
+burst).
 
 .. list-table:: Column rate per burst length
    :header-rows: 1

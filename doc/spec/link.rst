@@ -419,4 +419,6 @@ Contract notes
 The echo stream of section "Echo stream" does not name the ports that carry
 the fail fields, nor a way to end an echo that a reset has cut. The ports
 ``echo_fail_subswath``, ``echo_fail_burst`` and ``echo_abort`` above fill
-both gaps. The compressor must drop a partial echo on ``echo_abort``.
+both gaps. On ``echo_abort`` the chain completes the partial echo with zero
+samples (``tw_echo_complete``) before the burst timing unit and the
+compressor see it, and marks it as replaced.

@@ -52,11 +52,26 @@ after start is j_lo of its first burst. From then on every line is sent once,
 including lines that no window reaches, which leave with zero pixels and a
 look count of zero.
 
-A burst is declared missing when an echo of a later burst of the same
-subswath is committed first, or when its chain is down at its scheduled
-first echo. A missing burst closes lines like a focused one and adds one to
-the missing count of every line of its window. When a link is lost, the
-burst that is open in its chain is dropped and becomes missing as well.
+The burst timing unit of each chain keeps an echo-number estimate, which is
+set by every committed echo and advances at the PRF in between. Once
+subswath s has had a burst since the chain was enabled, a later burst of it
+in cycle k that has not opened is declared missing in the cases below. A
+burst that is open when the link is lost is dropped and declared missing at
+once. A ring flush counts as the link being down.
+
+- An echo of a later burst of the same subswath is committed first.
+- The estimate reaches n_first(s, k) + N_s + 2 while the link is up, which
+  is two echo periods after the end of the burst's schedule.
+- The estimate reaches n_first(s, k) + 2 while the link is down, so a burst
+  whose first echo has passed is declared as soon as the link goes down.
+
+The time-out is needed because the next burst of a subswath can come a
+whole cycle later (73 ms for four bursts of 256 echoes at 14 kHz), and a
+line waiting for it would leave after the specification's 50 ms. No burst is
+declared missing while the chain is disabled. A missing burst closes lines
+like a focused one and adds one to the missing count of every line of its
+window.
+
 After retraining the chain rejoins at the first good echo that carries the
 first-echo flag, and echoes before it are ignored. A change of centroid never
 moves a window, so it can neither reopen a closed line nor put a look into a
@@ -208,6 +223,7 @@ The model follows a geometry commit during a run only when the commit keeps
 the schedule and every line window, and it runs one grid for a whole case.
 Other commits during a run have no bit-exact reference yet. The model
 declares a burst missing only when a later burst of its subswath arrives or
-when its link is lost. The content of every line is the same either way, but the model
-closes some lines later than the RTL may, so the test cases leave out the
-lines that are still open at the end of the stimulus.
+when its link is lost, without the time-out of section "Line closing". The
+content of every line is the same either way, but the model closes some
+lines later than the RTL may, so the test cases leave out the lines that are
+still open at the end of the stimulus.

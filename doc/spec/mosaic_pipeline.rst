@@ -256,9 +256,11 @@ which ends the clear one write early).
 
 An SRAM reset alone loses every request and response in flight (section
 "Corner turn and SRAM controller", "Resets"). The mosaic does not recover
-from it by itself, because its table then waits for responses that never
-come. The chain must be reset with its SRAM, which also drops the lines that
-were open.
+from it today. It loses its reads in flight, its table waits for responses
+that never come, and the chain sends no further line. This is open, and the
+fix will be one of two. Either the control block resets the chain together
+with its SRAM, which also drops the lines that were open, or the mosaic
+discards its table when the corner turn flushes the ring.
 
 Resources and timing
 --------------------

@@ -275,9 +275,12 @@ resources below. The run is recorded in runs/range_ooc.md as area5.
    * - Resource
      - Used
      - Budget
-   * - LUT4 (logic, carry and distributed RAM)
+   * - LUT-equivalents (logic, carry and distributed RAM)
      - 13,711
      - 10,000
+   * - TRELLIS_COMB after packing
+     - 14,933
+     -
    * - Flip-flops
      - 7,987
      -
@@ -291,7 +294,7 @@ resources below. The run is recorded in runs/range_ooc.md as area5.
      - 134.3 MHz, 133.1 MHz
      - 120 MHz
 
-The LUT figure includes two LUTs per CCU2C and six per TRELLIS_DPR16X4. The
+The LUT-equivalents count two LUTs per CCU2C and six per TRELLIS_DPR16X4. The
 LUT, block and multiplier counts are above the specification's budget. The
 block memory use is given below.
 

@@ -91,7 +91,7 @@ polarization on link A and chain B is the V polarization on link B.
      - 7:0
      - bit 0 geometry commit refused, 1 grid commit refused, 2 write refused
        while a chain is enabled, 3 unmapped access, 4 link A lost, 5 link B
-       lost, 6 ring overflow A, 7 ring overflow B
+       lost, 6 frame dropped at a full echo FIFO A, 7 the same for B
    * - 0x000005
      - GEOMETRY_VERSION
      - R
@@ -130,11 +130,18 @@ active, otherwise the write is refused. A software reset of a domain follows
 the reset rules of section "Resets and faults". The Ethernet domains have no
 software reset, because the host would lose the path that releases it.
 
+ERROR bits 6 and 7 are set when the link receiver discards a frame with a
+good CRC, because its echo FIFO was full or a fail entry was still waiting
+for space. They do not refer to the echo ring in the SRAM. Bits 4 to 7 are
+set only while their chain is out of reset.
+
 Counters
 --------
 
-Every counter is 32 bits, counts modulo 2^32 and is cleared by the reset of
-its chain. The counters are listed below.
+The event counters are 32 bits wide and count modulo 2^32. RING_PEAK is
+10 bits wide. Every counter is cleared by the reset of its chain. A counter
+read completes 5 to 20 clocks after the request and includes the events up
+to its completion. The counters are listed below.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -159,13 +166,14 @@ its chain. The counters are listed below.
      - image lines sent
    * - 0x00002A, 0x00002B
      - SRAM_ACCESSES
-     - SRAM accesses of every queue
+     - requests accepted at the row write, column read and mosaic ports of
+       the SRAM controller, counted on the dp side, up to three per clock
    * - 0x00002C, 0x00002D
      - MOSAIC_ACCESSES
-     - SRAM accesses of the mosaic queue, readout included
+     - requests accepted at the mosaic port, readout included
    * - 0x00002E, 0x00002F
      - RING_PEAK
-     - largest number of echo ring rows in use (not cleared on read)
+     - largest number of echo ring rows in use
 
 Geometry
 --------

@@ -128,7 +128,7 @@ signals are in the dp domain.
      - open a burst. Ready is low while the next slot is in use, while fewer
        than N rows are free, during a flush and during the mask sweep.
    * - open_descriptor
-     - 183
+     - 187
      - burst_desc_t, N taken from field echoes (1 to 256)
    * - open_tag
      - 4
@@ -147,7 +147,7 @@ signals are in the dp domain.
      - high while a flush lasts. Every burst that was open at its rise is
        dropped.
    * - descriptor_tag, descriptor
-     - 4, 183
+     - 4, 187
      - descriptor of a slot, combinational read, valid until the slot is
        freed
 
