@@ -21,6 +21,11 @@ module tw_top #(
   input  logic [3:0]  link_b_lane,
 
   // ---------------------------------------------------------------- SRAM A
+  // The controllers capture read data three sram cycles and 4.17 ns after
+  // its address leaves the pins. For an SRAM with 2.5 ns clock to output
+  // and 1.0 ns output hold, the forwarded clock's delay to the SRAM plus the
+  // read data's delay back to the DQ registers must lie between 3.2 and
+  // 8.3 ns. With less, every read returns the word of the access after it.
   output logic        sram_a_clock,
   output logic [20:0] sram_a_address,
   inout  wire  [35:0] sram_a_dq,
