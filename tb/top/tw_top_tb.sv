@@ -1,0 +1,725 @@
+// ============================================================================
+// tw_top_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+// Delays are clock periods and run times taken from the options, never zero.
+/* verilator lint_off ZERODLY */
+
+module tw_top_tb #(
+  parameter int FRAME_LIMIT = 1024
+);
+
+  localparam int FRAME_STRIDE = 'h2000;
+  localparam int FRAME_WORDS  = 7176;
+  localparam int WORD_LIMIT   = FRAME_LIMIT * FRAME_STRIDE;
+
+  // ---------------------------------------------------------------- register addresses
+  localparam logic [31:0] IDENT        = 32'h000000;
+  localparam logic [31:0] CHAIN_ENABLE = 32'h000001;
+  localparam logic [31:0] SOFT_RESET   = 32'h000002;
+  localparam logic [31:0] STATUS       = 32'h000003;
+  localparam logic [31:0] ERROR        = 32'h000004;
+  localparam logic [31:0] ENVELOPE     = 32'h000006;
+  localparam logic [31:0] COUNTERS     = 32'h000020;
+  localparam logic [31:0] REPLICA_A    = 32'h001000;
+
+  // ============================================================================
+  // Options
+  // ============================================================================
+
+  string case_folder, lines_a, lines_b, reset_name, echo_log_path, line_log_path, refused_path;
+  int    frames [2];
+  int    loss_frame [2];
+  int    gap_words, timeout_ms, settle_ms, due_lines, reset_frame, stall_every_us, stall_us;
+  int    crc_fails [2];
+  real   reference_ppm;
+  bit    full_rate;
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_folder)) case_folder = "tests/cases/chain/short";
+    if (!$value$plusargs("lines_a=%s", lines_a)) lines_a = {case_folder, "/lines_a.txt"};
+    if (!$value$plusargs("lines_b=%s", lines_b)) lines_b = {case_folder, "/lines_b.txt"};
+    if (!$value$plusargs("frames_a=%d", frames[0])) frames[0] = 0;
+    if (!$value$plusargs("frames_b=%d", frames[1])) frames[1] = 0;
+    if (!$value$plusargs("loss_a=%d", loss_frame[0])) loss_frame[0] = -1;
+    if (!$value$plusargs("loss_b=%d", loss_frame[1])) loss_frame[1] = -1;
+    if (!$value$plusargs("crc_fails_a=%d", crc_fails[0])) crc_fails[0] = -1;
+    if (!$value$plusargs("crc_fails_b=%d", crc_fails[1])) crc_fails[1] = -1;
+    if (!$value$plusargs("gap=%d", gap_words)) gap_words = 3538;
+    if (!$value$plusargs("timeout_ms=%d", timeout_ms)) timeout_ms = 100;
+    if (!$value$plusargs("settle_ms=%d", settle_ms)) settle_ms = 60;
+    if (!$value$plusargs("due_lines=%d", due_lines)) due_lines = 0;
+    if (!$value$plusargs("reset=%s", reset_name)) reset_name = "none";
+    if (!$value$plusargs("reset_frame=%d", reset_frame)) reset_frame = 100;
+    if (!$value$plusargs("stall_every_us=%d", stall_every_us)) stall_every_us = 3000;
+    if (!$value$plusargs("stall_us=%d", stall_us)) stall_us = 400;
+    if (!$value$plusargs("reference_ppm=%f", reference_ppm)) reference_ppm = 60.0;
+    if (!$value$plusargs("echo_log=%s", echo_log_path)) echo_log_path = "";
+    if (!$value$plusargs("line_log=%s", line_log_path)) line_log_path = "";
+    if (!$value$plusargs("refused=%s", refused_path)) refused_path = "";
+    full_rate = $test$plusargs("full_rate");
+    host.keep_going = $test$plusargs("keep_going");
+  end
+
+  // ============================================================================
+  // Board
+  // ============================================================================
+
+  logic        reference_clock = 1'b0;
+  logic        reset_n = 1'b0;
+  logic        reconfigure_n;
+
+  // Board outputs without a model in this bench
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]  led;
+  logic        phy_mdc, flash_cs_n, flash_mosi;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        link_a_forwarded_clock, link_b_forwarded_clock;
+  logic [3:0]  link_a_lane, link_b_lane;
+
+  logic        sram_a_clock, sram_a_ce_n, sram_a_we_n, sram_a_adv_ld_n, sram_a_oe_n;
+  logic        sram_b_clock, sram_b_ce_n, sram_b_we_n, sram_b_adv_ld_n, sram_b_oe_n;
+  logic [20:0] sram_a_address, sram_b_address;
+  wire  [35:0] sram_a_dq, sram_b_dq;
+
+  logic        rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
+  logic [3:0]  rgmii_txd, rgmii_rxd;
+  logic        phy_reset_n;
+  wire         phy_mdio;
+
+  // Reference oscillator off nominal, so every PLL output drifts against the
+  // link transmitters and the PHY
+  real reference_half;
+
+  initial begin
+    #700;
+    forever begin
+      reference_half = 20000.0 / (1.0 + reference_ppm * 1.0e-6);
+      #(reference_half) reference_clock = ~reference_clock;
+    end
+  end
+
+`ifdef TW_STAND_IN
+  tw_top_stand_in dut (
+`else
+  tw_top dut (
+`endif
+    .reference_clock        (reference_clock),
+    .reset_n                (reset_n),
+    .reconfigure_n          (reconfigure_n),
+    .led                    (led),
+    .link_a_forwarded_clock (link_a_forwarded_clock),
+    .link_a_lane            (link_a_lane),
+    .link_b_forwarded_clock (link_b_forwarded_clock),
+    .link_b_lane            (link_b_lane),
+    .sram_a_clock           (sram_a_clock),
+    .sram_a_address         (sram_a_address),
+    .sram_a_dq              (sram_a_dq),
+    .sram_a_ce_n            (sram_a_ce_n),
+    .sram_a_we_n            (sram_a_we_n),
+    .sram_a_adv_ld_n        (sram_a_adv_ld_n),
+    .sram_a_oe_n            (sram_a_oe_n),
+    .sram_b_clock           (sram_b_clock),
+    .sram_b_address         (sram_b_address),
+    .sram_b_dq              (sram_b_dq),
+    .sram_b_ce_n            (sram_b_ce_n),
+    .sram_b_we_n            (sram_b_we_n),
+    .sram_b_adv_ld_n        (sram_b_adv_ld_n),
+    .sram_b_oe_n            (sram_b_oe_n),
+    .rgmii_txc              (rgmii_txc),
+    .rgmii_tx_ctl           (rgmii_tx_ctl),
+    .rgmii_txd              (rgmii_txd),
+    .rgmii_rxc              (rgmii_rxc),
+    .rgmii_rx_ctl           (rgmii_rx_ctl),
+    .rgmii_rxd              (rgmii_rxd),
+    .phy_mdc                (phy_mdc),
+    .phy_mdio               (phy_mdio),
+    .phy_reset_n            (phy_reset_n),
+    .flash_cs_n             (flash_cs_n),
+    .flash_mosi             (flash_mosi),
+    .flash_miso             (1'b1)
+  );
+
+  // ---------------------------------------------------------------- link transmitters
+  tw_top_link_tx link_a (
+    .forwarded_clock (link_a_forwarded_clock),
+    .lane_pads       (link_a_lane)
+  );
+
+  tw_top_link_tx link_b (
+    .forwarded_clock (link_b_forwarded_clock),
+    .lane_pads       (link_b_lane)
+  );
+
+  initial begin
+    link_a.ppm = -180.0;
+    link_b.ppm = 220.0;
+    link_b.skew_ps[0] = 640.0;
+    link_b.skew_ps[1] = 110.0;
+    link_b.skew_ps[2] = 1180.0;
+    link_b.skew_ps[3] = 300.0;
+  end
+
+  // ---------------------------------------------------------------- SRAMs
+  tw_nobl_sram_model sram_a (
+    .clock    (sram_a_clock),
+    .address  (sram_a_address),
+    .ce_n     (sram_a_ce_n),
+    .we_n     (sram_a_we_n),
+    .adv_ld_n (sram_a_adv_ld_n),
+    .oe_n     (sram_a_oe_n),
+    .dq       (sram_a_dq)
+  );
+
+  tw_nobl_sram_model sram_b (
+    .clock    (sram_b_clock),
+    .address  (sram_b_address),
+    .ce_n     (sram_b_ce_n),
+    .we_n     (sram_b_we_n),
+    .adv_ld_n (sram_b_adv_ld_n),
+    .oe_n     (sram_b_oe_n),
+    .dq       (sram_b_dq)
+  );
+
+  // ---------------------------------------------------------------- PHY and host
+  tw_top_host host (
+    .phy_reset_n  (phy_reset_n),
+    .rgmii_rxc    (rgmii_rxc),
+    .rgmii_rx_ctl (rgmii_rx_ctl),
+    .rgmii_rxd    (rgmii_rxd),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd)
+  );
+
+  // ============================================================================
+  // Checks and reporting
+  // ============================================================================
+
+  int errors = 0;
+  int checks = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("%0t ns  FAIL  %s", $time / 1000, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0t ns  NOTE  %s", $time / 1000, message);
+  endfunction
+
+  always @(negedge reconfigure_n)
+    if (reset_n) fail("reconfigure_n asserted, the device would load another image");
+
+  // ---------------------------------------------------------------- SRAM pin activity
+  longint sram_cycles   [2];
+  longint sram_accesses [2];
+  bit     traffic       = 1'b0;
+  real    traffic_start = 0.0;
+  real    traffic_end   = 0.0;
+
+  initial begin
+    sram_cycles   = '{0, 0};
+    sram_accesses = '{0, 0};
+    forever begin
+      @(posedge sram_a_clock or posedge sram_b_clock);
+      if (traffic && sram_a_clock) begin
+        sram_cycles[0]   += 1;
+        sram_accesses[0] += longint'(sram_a_ce_n === 1'b0);
+      end
+      if (traffic && sram_b_clock) begin
+        sram_cycles[1]   += 1;
+        sram_accesses[1] += longint'(sram_b_ce_n === 1'b0);
+      end
+    end
+  end
+
+  // ============================================================================
+  // Register access
+  // ============================================================================
+
+  logic [31:0] written [logic [31:0]];
+
+  task automatic expect_done(input string what, input int status);
+    checks++;
+    if (status == 255) fail($sformatf("%s: no acknowledgement", what));
+    else if (status != 0) fail($sformatf("%s: status %0d", what, status));
+  endtask
+
+  task automatic read_register(input logic [31:0] address, output logic [31:0] value);
+    int status;
+    host.read_word(address, status, value);
+    expect_done($sformatf("read of %06h", address), status);
+  endtask
+
+  task automatic write_register(input logic [31:0] address, input logic [31:0] value);
+    int status;
+    host.write_word(address, value, status);
+    expect_done($sformatf("write of %06h", address), status);
+  endtask
+
+  // Consecutive addresses of the case file go out as one write block.
+  task automatic configure(input string path);
+    int          handle, status, count;
+    logic [31:0] address, data, start;
+    logic [31:0] words [$];
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    count = 0;
+    while ($fscanf(handle, "%h %h\n", address, data) == 2) begin
+      if (words.size() != 0 && (address != start + words.size() || words.size() == 364)) begin
+        host.write_block(start, words, status);
+        expect_done($sformatf("write block at %06h", start), status);
+        words = {};
+      end
+      if (words.size() == 0) start = address;
+      words.push_back(data);
+      written[address] = data;
+      count++;
+    end
+    if (words.size() != 0) begin
+      host.write_block(start, words, status);
+      expect_done($sformatf("write block at %06h", start), status);
+    end
+    $fclose(handle);
+    note($sformatf("%0d register writes from %s", count, path));
+  endtask
+
+  // Rows carry the expected status in a third column. The refused commit
+  // must leave the accepted grid active, with its reasons in ENVELOPE.
+  task automatic configure_refused(input string path);
+    int          handle, status, expected;
+    logic [31:0] address, data, value;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(handle, "%h %h %d\n", address, data, expected) == 3) begin
+      host.write_word(address, data, status);
+      checks++;
+      if (status != expected)
+        fail($sformatf("write of %08h to %06h: status %0d, expected %0d", data, address, status,
+                       expected));
+    end
+    $fclose(handle);
+    read_register(ERROR, value);
+    $display("refused grid: ERROR %08h", value);
+    checks++;
+    if (!value[1]) fail("grid commit refused without ERROR bit 1");
+    read_register(ENVELOPE, value);
+    $display("refused grid: ENVELOPE %08h", value);
+    checks++;
+    if (value[7:0] == 0) fail("grid commit refused without a mosaic rate or line slot reason");
+    write_register(ERROR, 32'h0000_00FF);
+  endtask
+
+  task automatic check_trained(input int link, input int frame);
+    while (link == 0 ? link_a.frames_started <= frame : link_b.frames_started <= frame) #1000000;
+    #(FRAME_WORDS * 4.0e6 / 600.0 + 1.0e6);
+    wait_trained(32'(1) << link, 1000, $sformatf("link %s after frame %0d", link == 0 ? "A" : "B", frame));
+  endtask
+
+  task automatic wait_trained(input logic [31:0] mask, input int limit_us, input string what);
+    logic [31:0] value;
+    value = '0;
+    for (int t = 0; t < limit_us / 20; t++) begin
+      read_register(STATUS, value);
+      if ((value & mask) == mask) return;
+      #20000000;
+    end
+    fail($sformatf("%s: STATUS %08h after %0d us", what, value, limit_us));
+  endtask
+
+  // ============================================================================
+  // Link stimulus
+  // ============================================================================
+
+  logic [15:0] words_a [WORD_LIMIT];
+  logic [15:0] words_b [WORD_LIMIT];
+  int          frames_pushed [2] = '{0, 0};
+  bit          feeding [2] = '{1'b0, 1'b0};
+
+  task automatic load_frames();
+    for (int i = 0; i < WORD_LIMIT; i++) begin
+      words_a[i] = '0;
+      words_b[i] = '0;
+    end
+    if (frames[0] > FRAME_LIMIT || frames[1] > FRAME_LIMIT)
+      $fatal(1, "more frames than FRAME_LIMIT %0d", FRAME_LIMIT);
+    if (frames[0] != 0) $readmemh({case_folder, "/link_a.hex"}, words_a);
+    if (frames[1] != 0) $readmemh({case_folder, "/link_b.hex"}, words_b);
+  endtask
+
+  function automatic int queued(input int link);
+    return (link == 0) ? link_a.queue.size() : link_b.queue.size();
+  endfunction
+
+  function automatic void push(input int link, input logic [31:0] entry);
+    if (link == 0) link_a.queue.push_back(entry);
+    else           link_b.queue.push_back(entry);
+  endfunction
+
+  // The receiver finishes training only on the sync word of the frame that
+  // follows its deskew wait, and keeps that frame, so STATUS cannot show a
+  // trained link on idle words alone. Frames therefore resume after a fixed
+  // idle time that covers the tap search, and STATUS is checked afterwards.
+  localparam real TRAINING_IDLE_PS = 300.0e6;
+
+  // The clock is stopped only between frames, long past the 711 ns watchdog.
+  task automatic lose_link(input int link);
+    while (queued(link) != 0) #100000;
+    #20000;
+    note($sformatf("link %s stopped before frame %0d", link == 0 ? "A" : "B", frames_pushed[link]));
+    if (link == 0) link_a.stop_for(5.0e6);
+    else           link_b.stop_for(5.0e6);
+    #(TRAINING_IDLE_PS);
+  endtask
+
+  task automatic feed(input int link);
+    logic [15:0] word;
+    feeding[link] = 1'b1;
+    for (int frame = 0; frame < frames[link]; frame++) begin
+      if (frame == loss_frame[link]) lose_link(link);
+      while (queued(link) > 4 * FRAME_WORDS) #200000;
+      for (int i = 0; i < FRAME_WORDS; i++) begin
+        word = (link == 0) ? words_a[frame * FRAME_STRIDE + i] : words_b[frame * FRAME_STRIDE + i];
+        push(link, {(i == 0) ? 16'(frame + 1) : 16'd0, word});
+      end
+      for (int i = 0; i < gap_words; i++) push(link, 32'h0000_FF00);
+      frames_pushed[link] = frame + 1;
+      if (frame == 0 || frame == loss_frame[link]) fork
+        automatic int checked = frame;
+        check_trained(link, checked);
+      join_none
+    end
+    while (queued(link) != 0) #1000000;
+    feeding[link] = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- echo arrival log
+  int echo_log = 0;
+
+  always @(link_a.frames_started)
+    if (echo_log != 0) $fdisplay(echo_log, "frame 0 %0d %0.0f", link_a.last_frame, $realtime);
+
+  always @(link_b.frames_started)
+    if (echo_log != 0) $fdisplay(echo_log, "frame 1 %0d %0.0f", link_b.last_frame, $realtime);
+
+  // ============================================================================
+  // Ethernet stalls
+  // ============================================================================
+
+  // Two read blocks are kept outstanding for stall_us. Their acknowledgements
+  // go ahead of image packets, so line output is held back, and the replica
+  // words read back are checked against the configuration.
+  task automatic replica_reader(input real deadline);
+    int          status;
+    logic [31:0] data [$];
+    logic [31:0] address;
+    int          block;
+    block = 0;
+    while ($realtime < deadline) begin
+      address = REPLICA_A + 32'(364 * (block % 11));
+      host.read_block(address, 364, status, data);
+      expect_done($sformatf("replica read at %06h", address), status);
+      foreach (data[i])
+        if (written.exists(address + i) && data[i] !== written[address + i]) begin
+          fail($sformatf("replica word %06h reads %08h, written %08h", address + i, data[i],
+                         written[address + i]));
+          break;
+        end
+      block++;
+    end
+  endtask
+
+  int stalls = 0;
+
+  task automatic stall_loop();
+    real deadline;
+    forever begin
+      #(real'(stall_every_us) * 1.0e6);
+      if (!traffic) return;
+      deadline = $realtime + real'(stall_us) * 1.0e6;
+      stalls++;
+      fork
+        replica_reader(deadline);
+        replica_reader(deadline);
+      join
+    end
+  endtask
+
+  // ============================================================================
+  // Resets of one domain
+  // ============================================================================
+
+  task automatic soft_reset(input int bit_number, input bit polarization);
+    host.relaxed_from[polarization] = $realtime;
+    note($sformatf("SOFT_RESET bit %0d in mid-traffic", bit_number));
+    write_register(SOFT_RESET, 32'(1) << bit_number);
+  endtask
+
+  // The Ethernet and control domains have no software reset, so their reset
+  // nets in the top level are forced, and released just after a falling edge
+  // of their own clock so that the next rising edge is the first free cycle.
+  task automatic first_cycle_command(input string what);
+    logic [31:0] none [$];
+    bit          acknowledged;
+    
+    host.send_at_next_edge(host.command_frame(16'hF000, 8'h02, 1, IDENT, none));
+    acknowledged = 1'b0;
+    for (int t = 0; t < 4000 && !acknowledged; t++) begin
+      foreach (host.acks[i])
+        if (!acknowledged && host.ack_matches(host.acks[i], 16'hF000)) begin
+          acknowledged = host.field(host.acks[i], 58, 4) == 32'h5457_0001;
+          host.acks.delete(i);
+        end
+      if (!acknowledged) #100000;
+    end
+    checks++;
+    if (!acknowledged) fail($sformatf("%s: command sent in the first cycle after reset not answered", what));
+  endtask
+
+  task automatic forced_reset(input string name);
+    logic [31:0] value;
+    logic [31:0] none [$];
+    note($sformatf("%s forced in mid-traffic", name));
+    case (name)
+      "eth_rx": begin
+        host.send_queue.push_back(host.command_frame(16'hE000, 8'h02, 1, IDENT, none));
+        #3000000;
+        force dut.eth_rx_reset = 1'b1;
+        #3000000;
+        @(negedge rgmii_rxc);
+        release dut.eth_rx_reset;
+        #1;
+        first_cycle_command("eth_rx_reset");
+      end
+      "eth_tx": begin
+        host.relaxed_from  = '{$realtime, $realtime};
+        host.cut_allowed_until = $realtime + 40.0e6;
+        force dut.eth_tx_reset = 1'b1;
+        #3000000;
+        @(negedge dut.eth_tx_clock);
+        release dut.eth_tx_reset;
+        host.relaxed_until = '{$realtime + 300.0e6, $realtime + 300.0e6};
+        host.cut_allowed_until = $realtime + 40.0e6;
+      end
+      "control": begin
+        host.relaxed_from  = '{$realtime, $realtime};
+        host.cut_allowed_until = $realtime + 40.0e6;
+        force dut.control_reset = 1'b1;
+
+        // A command whose frame ends as the reset is released may be lost
+        // or answered, and only its answer may bring image packets back.
+        #2400000;
+        fork
+          begin
+            @(negedge rgmii_rxc);
+            host.send_at_next_edge(host.command_frame(16'hE100, 8'h02, 1, IDENT, none));
+          end
+        join_none
+        #600000;
+        @(negedge dut.dp_clock);
+        release dut.control_reset;
+        host.last_packet      = '{-1, -1};
+        host.restart_expected = '{1'b1, 1'b1};
+        for (int t = 0; t < 200; t++) begin
+          host.images_forbidden = 1'b1;
+          foreach (host.acks[i])
+            if (host.ack_matches(host.acks[i], 16'hE100)) host.images_forbidden = 1'b0;
+          if (!host.images_forbidden) break;
+          #100000;
+        end
+        host.images_forbidden = 1'b0;
+        read_register(IDENT, value);
+        checks++;
+        if (value !== 32'h5457_0001) fail($sformatf("IDENT reads %08h after control_reset", value));
+        read_register(CHAIN_ENABLE, value);
+        checks++;
+        if (value != 0) fail($sformatf("CHAIN_ENABLE reads %08h after control_reset", value));
+        configure({case_folder, "/registers.txt"});
+      end
+      default: fail($sformatf("unknown reset %s", name));
+    endcase
+  endtask
+
+  bit reset_done = 1'b0;
+
+  task automatic reset_scenario();
+    if (reset_name == "none") begin
+      reset_done = 1'b1;
+      return;
+    end
+    while (link_a.frames_started <= reset_frame) #1000000;
+    #(FRAME_WORDS * 4.0e6 / 600.0 / 2.0);
+
+    // The transmit side is reset while a line is on the wire
+    if (reset_name == "eth_tx" || reset_name == "control")
+      while (host.fragment_next[0] == 0 && host.fragment_next[1] == 0) #100000;
+    case (reset_name)
+      "link_a":  soft_reset(0, 0);
+      "link_b":  soft_reset(1, 1);
+      "chain_a": soft_reset(2, 0);
+      "chain_b": soft_reset(3, 1);
+      "sram_a":  soft_reset(4, 0);
+      "sram_b":  soft_reset(5, 1);
+      default:   forced_reset(reset_name);
+    endcase
+    reset_done = 1'b1;
+  endtask
+
+  // ============================================================================
+  // Sequence
+  // ============================================================================
+
+  task automatic final_report();
+    logic [31:0] counters [$];
+    logic [31:0] value;
+    int          status;
+    string       names [8] = '{"ECHOES", "CRC_FAILS", "BURSTS", "MISSING", "LINES",
+                                "SRAM_ACCESSES", "MOSAIC_ACCESSES", "RING_PEAK"};
+    host.read_block(COUNTERS, 16, status, counters);
+    expect_done("counter read", status);
+    if (counters.size() == 16)
+      for (int i = 0; i < 8; i++)
+        $display("counter %-16s A %0d B %0d", names[i], counters[2 * i], counters[2 * i + 1]);
+    read_register(ERROR, value);
+    $display("register ERROR %08h", value);
+    read_register(STATUS, value);
+    $display("register STATUS %08h", value);
+    read_register(ENVELOPE, value);
+    $display("register ENVELOPE %08h", value);
+    for (int p = 0; p < 2; p++) begin
+      if (crc_fails[p] >= 0 && counters.size() == 16 && reset_name == "none") begin
+        checks += 2;
+        if (counters[2 + p] != 32'(crc_fails[p]))
+          fail($sformatf("CRC_FAILS %s reads %0d, %0d frames carry a wrong CRC", p == 0 ? "A" : "B",
+                         counters[2 + p], crc_fails[p]));
+        if (loss_frame[p] < 0 && counters[p] != 32'(frames[p] - crc_fails[p]))
+          fail($sformatf("ECHOES %s reads %0d, %0d good frames were sent", p == 0 ? "A" : "B",
+                         counters[p], frames[p] - crc_fails[p]));
+      end
+    end
+
+    // Every link ends trained, after a loss or a reset too
+    read_register(STATUS, value);
+    checks++;
+    if (frames[0] != 0 && frames[1] != 0 && value[1:0] != 2'b11)
+      fail($sformatf("STATUS %08h at the end, a link is not trained", value));
+    for (int p = 0; p < 2; p++)
+      $display("polarization %0d: lines received %0d, matched %0d, relaxed %0d, skipped %0d, extra %0d, partial %0d, outstanding %0d, after reset %0d, packets %0d",
+               p, host.lines_received[p], host.lines_matched[p], host.lines_relaxed[p],
+               host.lines_skipped[p], host.lines_extra[p], host.lines_partial[p],
+               host.outstanding(p), host.lines_after[p], host.image_packets[p]);
+    for (int s = 0; s < 2; s++)
+      $display("sram %s: %0d accesses in %0d cycles, %0d model errors, %0.6f s of traffic",
+               s == 0 ? "A" : "B", sram_accesses[s], sram_cycles[s],
+               s == 0 ? sram_a.errors : sram_b.errors, (traffic_end - traffic_start) * 1.0e-12);
+    $display("frames sent A %0d B %0d, stalls %0d, commands %0d, retries %0d, cut frames %0d",
+             link_a.frames_started, link_b.frames_started, stalls, host.commands,
+             host.command_retries, host.cut_frames);
+  endtask
+
+  task automatic finish();
+    int total;
+    total = errors + host.errors + sram_a.errors + sram_b.errors;
+    if (total == 0) begin
+      $display("PASS tw_top_tb %0d checks", checks + host.checks);
+      $finish;
+    end else begin
+      $display("FAIL tw_top_tb %0d errors", total);
+      $fatal(1, "testbench failed");
+    end
+  endtask
+
+  // Watchdog on simulated time
+  initial begin
+    #1;
+    #(real'(timeout_ms) * 1.0e9);
+    fail($sformatf("time-out after %0d ms: frames sent A %0d B %0d, lines received %0d and %0d",
+                   timeout_ms, link_a.frames_started, link_b.frames_started,
+                   host.lines_received[0], host.lines_received[1]));
+    for (int p = 0; p < 2; p++)
+      for (int s = 0; s < 4; s++)
+        if (host.pending[p][s].size() != 0)
+          $display("polarization %0d subswath %0d: %0d lines outstanding, next line %0d", p, s,
+                   host.pending[p][s].size(),
+                   host.expected_header[p][host.pending[p][s][0]][127:96]);
+    finish();
+  end
+
+  initial begin
+    #1;
+    if (echo_log_path != "") echo_log = $fopen(echo_log_path, "w");
+    if (line_log_path != "") host.line_log = $fopen(line_log_path, "w");
+    load_frames();
+    if (!full_rate) begin
+      host.load_lines(0, lines_a);
+      host.load_lines(1, lines_b);
+    end
+
+    // board reset
+    #2000000;
+    reset_n = 1'b1;
+
+    // PHY out of reset
+    checks++;
+    for (int t = 0; t < 500 && phy_reset_n !== 1'b1; t++) #1000000;
+    if (phy_reset_n !== 1'b1) begin
+      fail("phy_reset_n still low 500 us after reset_n, the PHY cannot pass frames");
+      finish();
+    end
+    #2000000;
+
+    // address resolution, identity and configuration
+    host.check_arp();
+    begin
+      logic [31:0] value;
+      read_register(IDENT, value);
+      checks++;
+      if (value !== 32'h5457_0001) fail($sformatf("IDENT reads %08h", value));
+    end
+    configure({case_folder, "/registers.txt"});
+    if (refused_path != "") configure_refused(refused_path);
+    #(TRAINING_IDLE_PS);
+    note("frames start");
+
+    // traffic
+    traffic       = 1'b1;
+    traffic_start = $realtime;
+    fork
+      feed(0);
+      feed(1);
+      reset_scenario();
+      if (!full_rate && stall_us > 0) stall_loop();
+    join_none
+    while (feeding[0] || feeding[1] || link_a.frames_started < frames[0]
+           || link_b.frames_started < frames[1]) #1000000;
+    note("last frame sent");
+
+    // Rate runs wait out the line latency limit, others wait for every line
+    if (full_rate)
+      for (int t = 0; t < settle_ms * 10; t++) begin
+        if (due_lines > 0 && host.lines_received[0] >= due_lines
+            && host.lines_received[1] >= due_lines) break;
+        #100000000;
+      end
+    else           while (!host.lines_complete() || !reset_done) #1000000;
+    traffic     = 1'b0;
+    traffic_end = $realtime;
+    final_report();
+    if (echo_log != 0) $fclose(echo_log);
+    if (host.line_log != 0) $fclose(host.line_log);
+    finish();
+  end
+
+endmodule
+
+/* verilator lint_on ZERODLY */
