@@ -40,8 +40,9 @@ cover them.
        outside it is refused (section "Grid envelope").
      - test_model_geometry::test_dense_grid_refused_for_short_bursts,
        test_control::test_register_file (commits at every limit and one
-       past it). The full-rate run with 64-echo bursts at the densest
-       accepted grid is missing.
+       past it), runs/fullrate.md (64-echo bursts at 14 kHz: a grid of
+       86 M accesses/s refused at commit, the accepted grid kept; that grid
+       is not the densest accepted one).
    * - R2
      - serious
      - Link lost while the compressor is 1,100 samples into a committed
@@ -54,7 +55,9 @@ cover them.
      - test_link::test_link_scenario (loss during the compressor's read,
        clock stop mid-echo, link reset alone), test_sram::test_drop_with_rows_in_flight,
        test_sram::test_drop_between_rows. The top-level run with chain B
-       at full rate compared bit for bit is missing.
+       at full rate compared bit for bit is missing; a link reset alone on
+       the faults case left the other polarization matching (diagnostic run,
+       not in the suite).
    * - R3
      - serious
      - Link A down for 200 ms: lines whose last burst is missing are never
@@ -74,15 +77,17 @@ cover them.
        45.5 M/s (1.00 ms of slack), and the controller is designed for
        90 % efficiency.
      - test_sram::test_full_rate_pattern, test_sram::test_saturated_efficiency
-       (99.8 % with every queue full), runs/sram_ooc.md. The whole-design
-       full-rate run is missing.
+       (99.8 % with every queue full), runs/sram_ooc.md, runs/fullrate.md
+       (N = 256 at 14 kHz: no echo lost to the ring; one unexplained CRC
+       failure per link is a listed miss).
    * - R5
      - serious
      - N = 129 at 14 kHz pads to 256, 85.4 M samples/s, 95 % of a
        one-sample-per-clock path.
      - The azimuth path carries two samples per clock.
-     - test_focuser::test_column_rate_meets_the_burst_budget. The
-       whole-design full-rate runs at N = 65 and N = 129 are missing.
+     - test_focuser::test_column_rate_meets_the_burst_budget,
+       runs/fullrate.md (N = 129 at 14 kHz, lines within 5.5 ms). The
+       N = 65 run is missing.
    * - R6
      - serious
      - One sine-table port per chain gives half a sample per clock and the
