@@ -79,7 +79,7 @@ Open (each is in the known issues below):
 | Whole design fits the device | no: 94,445 TRELLIS_COMB of 83,640 (112.9 %), flip-flops 68 % (`runs/whole_synthesis.md`) |
 | Place and route, four seeds | not run, because the design does not fit |
 | Top-level testbench bit for bit | see known issues |
-| Full-rate runs (R1, R4, R5, R6) | not made |
+| Full-rate runs at 14 kHz | made (`runs/fullrate.md`): N = 256, N = 129 and 64-echo bursts with a refused grid; lines leave within 10.6 ms; one echo per link lost to an unexplained CRC failure, against zero |
 | Timing closure, crossings bounded from routed delays | not run |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
@@ -127,3 +127,17 @@ Open (each is in the known issues below):
     tied off.
 12. The Ethernet receive buffer holds four frames, UDP checksums are not
     checked, and MDIO is not driven (PHY settings from straps).
+13. The full-rate runs lose one echo per link to a CRC failure in about
+    1,025 frames (`runs/fullrate.md`). The stimulus checks clean, so the
+    fault is in the bench's transmitter or the receiver's capture; it is not
+    found. Dropped echoes must be zero.
+14. Write data and its output enable leave on the SRAM capture clock
+    (4.17 ns), because an ECP5 I/O cell has one clock. After a write that is
+    followed by a read, the FPGA still drives DQ for about 2.2 ns after the
+    SRAM starts to drive it (bus contention on a real board). The SRAM model
+    does not flag it.
+15. The outcome of a control-domain reset while the chains run is not
+    specified: the grid and geometry are cleared, and lines in flight carry
+    a wrong line echo.
+16. The full-rate runs report SRAM pin occupancy (57 to 62 %), not the
+    controller's efficiency against the 105 M/s budget.
