@@ -14,10 +14,11 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test synth pack pnr model scenes fullrate release clean
+.PHONY: ci lint test synth pack pnr model scenes fullrate toptest release clean
 
 # ---------------------------------------------------------------- continuous integration
-ci: lint test synth pack
+ci: lint
+	$(MAKE) -j2 test pack
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) \
@@ -54,7 +55,10 @@ scenes:
 fullrate:
 	$(MAKE) -C tb/fullrate run
 
-release: ci model scenes fullrate pnr
+toptest:
+	$(MAKE) -C tb/top toptest
+
+release: ci model scenes toptest fullrate pnr
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/stamps

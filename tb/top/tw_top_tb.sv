@@ -163,25 +163,46 @@ module tw_top_tb #(
     link_b.skew_ps[3] = 300.0;
   end
 
-  // ---------------------------------------------------------------- SRAMs
-  tw_nobl_sram_model sram_a (
-    .clock    (sram_a_clock),
-    .address  (sram_a_address),
-    .ce_n     (sram_a_ce_n),
-    .we_n     (sram_a_we_n),
-    .adv_ld_n (sram_a_adv_ld_n),
-    .oe_n     (sram_a_oe_n),
-    .dq       (sram_a_dq)
+  // ---------------------------------------------------------------- SRAMs and board traces
+  // The FPGA side of DQ is taken from the I/O cells, because the delayed
+  // write data cannot be told apart from the read data on one wire.
+  logic        fpga_enable_a, fpga_enable_b;
+  logic [35:0] fpga_value_a, fpga_value_b;
+
+`ifdef TW_STAND_IN
+  assign fpga_enable_a = 1'b0;
+  assign fpga_enable_b = 1'b0;
+  assign fpga_value_a  = '0;
+  assign fpga_value_b  = '0;
+`else
+  assign fpga_enable_a = !dut.u_chain_a.sram.dq_tristate_pin[0];
+  assign fpga_enable_b = !dut.u_chain_b.sram.dq_tristate_pin[0];
+  assign fpga_value_a  = dut.u_chain_a.sram.dq_out_pin;
+  assign fpga_value_b  = dut.u_chain_b.sram.dq_out_pin;
+`endif
+
+  tw_top_board board_a (
+    .clock_pin    (sram_a_clock),
+    .address_pin  (sram_a_address),
+    .ce_n_pin     (sram_a_ce_n),
+    .we_n_pin     (sram_a_we_n),
+    .adv_ld_n_pin (sram_a_adv_ld_n),
+    .oe_n_pin     (sram_a_oe_n),
+    .dq_pin       (sram_a_dq),
+    .fpga_enable  (fpga_enable_a),
+    .fpga_value   (fpga_value_a)
   );
 
-  tw_nobl_sram_model sram_b (
-    .clock    (sram_b_clock),
-    .address  (sram_b_address),
-    .ce_n     (sram_b_ce_n),
-    .we_n     (sram_b_we_n),
-    .adv_ld_n (sram_b_adv_ld_n),
-    .oe_n     (sram_b_oe_n),
-    .dq       (sram_b_dq)
+  tw_top_board board_b (
+    .clock_pin    (sram_b_clock),
+    .address_pin  (sram_b_address),
+    .ce_n_pin     (sram_b_ce_n),
+    .we_n_pin     (sram_b_we_n),
+    .adv_ld_n_pin (sram_b_adv_ld_n),
+    .oe_n_pin     (sram_b_oe_n),
+    .dq_pin       (sram_b_dq),
+    .fpga_enable  (fpga_enable_b),
+    .fpga_value   (fpga_value_b)
   );
 
   // ---------------------------------------------------------------- PHY and host
@@ -621,7 +642,8 @@ module tw_top_tb #(
     for (int s = 0; s < 2; s++)
       $display("sram %s: %0d accesses in %0d cycles, %0d model errors, %0.6f s of traffic",
                s == 0 ? "A" : "B", sram_accesses[s], sram_cycles[s],
-               s == 0 ? sram_a.errors : sram_b.errors, (traffic_end - traffic_start) * 1.0e-12);
+               s == 0 ? board_a.sram.errors : board_b.sram.errors,
+               (traffic_end - traffic_start) * 1.0e-12);
     $display("frames sent A %0d B %0d, stalls %0d, commands %0d, retries %0d, cut frames %0d",
              link_a.frames_started, link_b.frames_started, stalls, host.commands,
              host.command_retries, host.cut_frames);
@@ -629,7 +651,7 @@ module tw_top_tb #(
 
   task automatic finish();
     int total;
-    total = errors + host.errors + sram_a.errors + sram_b.errors;
+    total = errors + host.errors + board_a.sram.errors + board_b.sram.errors;
     if (total == 0) begin
       $display("PASS tw_top_tb %0d checks", checks + host.checks);
       $finish;

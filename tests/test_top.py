@@ -1,0 +1,336 @@
+# ============================================================================
+# test_top.py : top-level testbench builds and scenarios
+# ============================================================================
+
+import concurrent.futures
+import os
+import pathlib
+import re
+import subprocess
+
+import numpy as np
+import pytest
+
+from model import chain, geometry as geo
+from model.link import crc32_mpeg2, FRAME_WORDS
+
+ROOT  = pathlib.Path(__file__).resolve().parent.parent
+BUILD = pathlib.Path(os.environ.get("TW_TOP_BUILD", ROOT / "build" / "top"))
+CASES = ROOT / "tests" / "cases" / "chain"
+
+FRAME_STRIDE = 0x2000
+
+# The default tier cuts each design run at the first echo of a chosen burst.
+# Only the lines whose last burst ends before that echo are expected
+# (model.geometry.last_cycle_of_line), and the echo after a burst's last one
+# also closes a burst whose last echo failed. TW_TOP_FULL=1 runs the cases
+# whole and adds the resets and the stand-in runs that pass.
+FULL = os.environ.get("TW_TOP_FULL") == "1"
+full_only = pytest.mark.skipif(not FULL, reason="full tier, run with TW_TOP_FULL=1")
+
+# At most three simulations run at once to stay inside the CI budget.
+JOBS = min(3, int(os.environ.get("TW_TOP_JOBS", "3")))
+
+
+# ---------------------------------------------------------------- sources
+# The Ethernet block needs DELAYG, which tb/primitives does not model yet.
+def primitive_sources():
+    listed = ROOT / "tb" / "primitives" / "files.f"
+    files = ["-f", str(listed)]
+    if "DELAYG" not in listed.read_text():
+        files.append(str(ROOT / "tb" / "top" / "DELAYG.v"))
+    return files
+
+
+def rtl_sources():
+    return ["-f", str(ROOT / "rtl" / "files.f")]
+
+
+BENCH = ["tb/sram/tw_nobl_sram_model.sv", "tb/top/tw_top_board.sv", "tb/top/tw_top_link_tx.sv",
+         "tb/top/tw_top_host.sv", "tb/top/tw_top_tb.sv"]
+
+
+def build(name, extra=(), parameters=()):
+    directory = BUILD / name
+    directory.mkdir(parents=True, exist_ok=True)
+    # The simulation runs about a fifth faster with -O2 than with the default -Os.
+    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "4", "-O3",
+                "-MAKEFLAGS", "OPT_FAST=-O2",
+                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SYMRSVDWORD",
+                "--top-module", "tw_top_tb", "-Mdir", str(directory), "-o", "tw_top_tb"]
+               + list(parameters) + primitive_sources() + [str(ROOT / path) for path in BENCH]
+               + list(extra))
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=1800)
+    (directory / "build.log").write_text(result.stdout + result.stderr)
+    assert result.returncode == 0, result.stderr[-4000:]
+    return directory / "tw_top_tb"
+
+
+# ---------------------------------------------------------------- case preparation
+def read_case(name):
+    values = {}
+    for line in (CASES / name / "case.txt").read_text().splitlines():
+        key, _, value = line.partition("=")
+        values[key.strip()] = value.strip()
+    return values
+
+
+def read_frames(path, count):
+    words = np.zeros(count * FRAME_STRIDE, dtype=np.int64)
+    address = 0
+    for line in path.read_text().split():
+        if line.startswith("@"):
+            address = int(line[1:], 16)
+        else:
+            words[address] = int(line, 16)
+            address += 1
+    return words.reshape(count, FRAME_STRIDE)[:, :FRAME_WORDS]
+
+
+def frame_facts(frames):
+    """Echo number and CRC result of every frame."""
+    facts = []
+    for frame in frames:
+        body = frame[2:FRAME_WORDS - 2]
+        good = crc32_mpeg2(body) == (int(frame[-2]) << 16 | int(frame[-1]))
+        facts.append((int(frame[4]) << 16 | int(frame[5]), good))
+    return facts
+
+
+def prepare(name, work, cut=None):
+    """Plusargs for a case, cut at the first echo of burst cut = (subswath, cycle) when set."""
+    case = read_case(name)
+    spec = chain.CASES[name]()
+    geometry, grid = spec["geometry"], spec["grid"]
+    limit = geo.burst_first_echo(geometry, *cut) if cut is not None else None
+    arguments = ["+case=%s" % (CASES / name)]
+    for suffix, polarization in (("a", 0), ("b", 1)):
+        count = int(case["frames_" + suffix])
+        facts = frame_facts(read_frames(CASES / name / ("link_%s.hex" % suffix), count))
+        if limit is not None:
+            count = sum(1 for number, _ in facts if number <= limit)
+        loss = case["link_loss_" + suffix]
+        if loss != "none" and int(loss.split()[0]) < count:
+            arguments.append("+loss_%s=%s" % (suffix, loss.split()[0]))
+        crc_fails = sum(1 for _, good in facts[:count] if not good)
+        arguments += ["+frames_%s=%d" % (suffix, count), "+crc_fails_%s=%d" % (suffix, crc_fails)]
+
+        # expected lines, those whose last burst ends inside the cut
+        rows = (CASES / name / ("lines_%s.txt" % suffix)).read_text().splitlines()
+        if limit is not None:
+            kept = []
+            for row in rows:
+                header = int(row.split()[0], 16)
+                subswath, line = (header >> 94) & 3, header >> 96
+                cycle = geo.last_cycle_of_line(geometry, grid, subswath, line)
+                last = geo.burst_first_echo(geometry, subswath, cycle) \
+                    + geometry.subswaths[subswath].echoes - 1
+                if last < limit:
+                    kept.append(row)
+            rows = kept
+        path = work / ("lines_%s.txt" % suffix)
+        path.write_text("".join(row + "\n" for row in rows))
+        arguments.append("+lines_%s=%s" % (suffix, path))
+    return arguments
+
+
+def run(binary, work, name, arguments, timeout=3600):
+    work.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run([str(binary)] + arguments, cwd=ROOT, capture_output=True, text=True,
+                            timeout=timeout)
+    text = result.stdout + result.stderr
+    (work / (name + ".log")).write_text(text)
+    return result.returncode, text
+
+
+def passed(code, text):
+    return code == 0 and re.search(r"^PASS tw_top_tb \d+ checks", text, re.M) is not None
+
+
+def failures(text):
+    lines = [line for line in text.splitlines() if re.search(r"\bFAIL\b|%Error", line)]
+    return "\n".join(lines[:20]) or text[-3000:]
+
+
+# ============================================================================
+# Scenarios
+# ============================================================================
+
+def stand_in_arguments(expected_a, expected_b, played_a=None):
+    played_a = played_a or CASES / "short" / "lines_a.txt"
+    return ["+case=%s" % (CASES / "short"), "+frames_a=4", "+frames_b=4",
+            "+crc_fails_a=0", "+crc_fails_b=0",
+            "+play_a=%s" % played_a, "+play_b=%s" % (CASES / "short" / "lines_b.txt"),
+            "+lines_a=%s" % expected_a, "+lines_b=%s" % expected_b, "+timeout_ms=40",
+            "+stall_every_us=2000"]
+
+
+def broken_files(work):
+    """A wrong code in line 40 of chain B, chain A without its line 5, and other looks in its line 3."""
+    work.mkdir(parents=True, exist_ok=True)
+    rows = (CASES / "short" / "lines_b.txt").read_text().splitlines()
+    header, pixels = rows[40].split()
+    column = 1500
+    code = int(pixels[2 * column:2 * column + 2], 16) ^ 0x10
+    rows[40] = "%s %s%02x%s" % (header, pixels[:2 * column], code, pixels[2 * column + 2:])
+    broken = work / "broken_b.txt"
+    broken.write_text("\n".join(rows) + "\n")
+    rows = (CASES / "short" / "lines_a.txt").read_text().splitlines()
+    shorter = work / "played_a.txt"
+    shorter.write_text("\n".join(rows[:5] + rows[6:]) + "\n")
+    header, pixels = rows[3].split()
+    value = int(header, 16) ^ (1 << 80)
+    rows[3] = "%032x %s" % (value, pixels)
+    relabelled = work / "relabelled_a.txt"
+    relabelled.write_text("\n".join(rows) + "\n")
+    return broken, shorter, relabelled
+
+
+def stand_in_scenarios(work):
+    lines_a, lines_b = CASES / "short" / "lines_a.txt", CASES / "short" / "lines_b.txt"
+    broken, shorter, relabelled = broken_files(work)
+    scenarios = {
+        "wrong_pixel": stand_in_arguments(lines_a, broken),
+        "missing_line": stand_in_arguments(lines_a, lines_b, played_a=shorter),
+        "wrong_header": stand_in_arguments(relabelled, lines_b),
+    }
+    if FULL:
+        scenarios["match"] = stand_in_arguments(lines_a, lines_b)
+        scenarios["link_loss"] = stand_in_arguments(lines_a, lines_b) + ["+loss_a=2"]
+        for domain in STAND_IN_RESETS:
+            scenarios["reset_" + domain] = stand_in_arguments(lines_a, lines_b) + [
+                "+reset=%s" % domain, "+reset_frame=1"]
+    return scenarios
+
+
+STAND_IN_RESETS = ["link_a", "eth_rx", "eth_tx", "control"]
+
+# Each domain is reset alone in the middle of the first burst of subswath 0.
+# The reset runs end at the first echo of subswath 2, after subswath 1 has
+# shown that the chain came back. The control reset stops both chains until
+# the host writes the configuration again, so it runs a whole cycle.
+RESETS = ["link_a", "link_b", "chain_a", "chain_b", "sram_a", "sram_b", "eth_rx", "eth_tx",
+          "control"]
+
+# The cut at the first echo of cycle 1 keeps one burst of every subswath,
+# the fewest that give expected lines in all four.
+if FULL:
+    SCENARIOS = {"short": ("short", None, []), "faults": ("faults", None, [])}
+    SCENARIOS.update({"reset_" + domain: ("short", (0, 1) if domain == "control" else (2, 0),
+                                          ["+reset=%s" % domain, "+reset_frame=40"])
+                      for domain in RESETS})
+else:
+    SCENARIOS = {"short": ("short", (0, 1), []), "faults": ("faults", (0, 1), [])}
+
+
+def case_arguments(label):
+    name, cut, extra = SCENARIOS[label]
+    work = BUILD / "runs" / label
+    work.mkdir(parents=True, exist_ok=True)
+    arguments = prepare(name, work, cut)
+    return work, arguments + ["+timeout_ms=%d" % (150 if cut is None else 60)] + list(extra)
+
+
+# ---------------------------------------------------------------- builds and runs
+@pytest.fixture(scope="module")
+def binaries():
+    stand_in = ["-DTW_STAND_IN", str(ROOT / "tb" / "top" / "tw_top_stand_in.sv")] + rtl_sources()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        top = pool.submit(build, "top", rtl_sources())
+        bench = pool.submit(build, "stand_in", stand_in)
+        return {"top": top.result(), "stand_in": bench.result()}
+
+
+@pytest.fixture(scope="module")
+def runs(binaries):
+    """Every scenario of the tier, the design runs first because they are the longest."""
+    jobs = []
+    for label in SCENARIOS:
+        work, arguments = case_arguments(label)
+        jobs.append((label, binaries["top"], work, arguments))
+    work = BUILD / "stand_in"
+    for label, arguments in stand_in_scenarios(work).items():
+        jobs.append(("stand_in_" + label, binaries["stand_in"], work, arguments))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
+        futures = {label: pool.submit(run, binary, work, label, arguments)
+                   for label, binary, work, arguments in jobs}
+        return {label: future.result() for label, future in futures.items()}
+
+
+# ============================================================================
+# Testbench on the stand-in
+# ============================================================================
+
+def test_stand_in_catches_wrong_pixel(runs):
+    code, text = runs["stand_in_wrong_pixel"]
+    assert not passed(code, text)
+    assert re.search(r"FAIL  polarization 1 subswath \d line \d+ column 1500: code", text), text[-3000:]
+
+
+def test_stand_in_catches_missing_line(runs):
+    code, text = runs["stand_in_missing_line"]
+    assert not passed(code, text)
+    assert re.search(r"FAIL  polarization 0 subswath 0: line \d+ received, line \d+ expected", text), \
+        text[-3000:]
+
+
+def test_stand_in_catches_wrong_header(runs):
+    code, text = runs["stand_in_wrong_header"]
+    assert not passed(code, text)
+    assert re.search(r"FAIL  polarization 0 subswath 0 line \d+: looks \d+ missing", text), text[-3000:]
+
+
+@full_only
+def test_stand_in_lines_match(runs):
+    code, text = runs["stand_in_match"]
+    assert passed(code, text), failures(text)
+    assert "lines received 128, matched 128" in text
+
+
+# A stopped forwarded clock must be followed by retraining on the next frame.
+@full_only
+def test_stand_in_link_loss(runs):
+    code, text = runs["stand_in_link_loss"]
+    assert passed(code, text), failures(text)
+    assert "NOTE  link A stopped before frame 2" in text
+    assert "register ERROR 00000010" in text
+
+
+# The link, Ethernet and control domains are reset alone around the real
+# link receivers and Ethernet block, in mid-traffic. A link reset must end
+# with the link trained again.
+@full_only
+@pytest.mark.parametrize("domain", STAND_IN_RESETS)
+def test_stand_in_reset_alone(runs, domain):
+    code, text = runs["stand_in_reset_" + domain]
+    assert passed(code, text), failures(text)
+    assert re.search(r"NOTE  (%s forced|SOFT_RESET bit 0) in mid-traffic" % domain, text)
+
+
+# ============================================================================
+# Whole design
+# ============================================================================
+
+def test_short_case(runs):
+    code, text = runs["short"]
+    assert passed(code, text), failures(text)
+
+
+def test_faults_case(runs):
+    code, text = runs["faults"]
+    assert passed(code, text), failures(text)
+
+
+# After control_reset the grid and geometry are cleared while the chains keep
+# running, so the lines in flight carry a wrong line echo (888 against 936).
+# The specification does not yet decide that outcome.
+CONTROL_RESET = pytest.mark.xfail(strict=True, reason="lines in flight after control_reset carry "
+                                  "a wrong line echo, outcome not decided by the specification")
+
+
+@full_only
+@pytest.mark.parametrize("domain", [pytest.param(domain, marks=CONTROL_RESET)
+                                    if domain == "control" else domain for domain in RESETS])
+def test_reset_alone(runs, domain):
+    code, text = runs["reset_" + domain]
+    assert passed(code, text), failures(text)
