@@ -55,9 +55,9 @@ cover them.
      - test_link::test_link_scenario (loss during the compressor's read,
        clock stop mid-echo, link reset alone), test_sram::test_drop_with_rows_in_flight,
        test_sram::test_drop_between_rows. The top-level run with chain B
-       at full rate compared bit for bit is missing; a link reset alone on
-       the faults case left the other polarization matching (diagnostic run,
-       not in the suite).
+       at full rate compared bit for bit is missing;
+       test_top::test_reset_alone[link_a] and [link_b] (full tier) keep the
+       other polarization exact.
    * - R3
      - serious
      - Link A down for 200 ms: lines whose last burst is missing are never
@@ -193,7 +193,8 @@ the plan and is listed below with its fix and coverage.
      - runs/murphi_ring.md (SRAM reset in the model),
        test_sram::test_sram_reset_mid_traffic,
        test_sram::test_access_in_first_cycle_after_reset,
-       test_link::test_fifo_random_resets, test_mosaic::test_reset_in_mid_traffic.
+       test_link::test_fifo_random_resets, test_mosaic::test_reset_in_mid_traffic,
+       test_top::test_reset_alone (full tier: SRAM A/B and chain A/B).
        Recovery of the mosaic's in-flight accesses after an SRAM reset
        alone is open.
    * - S4

@@ -71,6 +71,8 @@ Met:
 | Units bit-exact to the model alone | range compressor, phase generator, focuser, control and estimator, mosaic | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py` |
 | Units at a third above their clock alone | every unit; sram domain 174 to 178 MHz against 150 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
+| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
+| Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
 
 Open (each is in the known issues below):
 
@@ -78,7 +80,6 @@ Open (each is in the known issues below):
 |---|---|
 | Whole design fits the device | no: 94,445 TRELLIS_COMB of 83,640 (112.9 %), flip-flops 68 % (`runs/whole_synthesis.md`) |
 | Place and route, four seeds | not run, because the design does not fit |
-| Top-level testbench bit for bit | see known issues |
 | Full-rate runs at 14 kHz | made (`runs/fullrate.md`): N = 256, N = 129 and 64-echo bursts with a refused grid; lines leave within 10.6 ms; one echo per link lost to an unexplained CRC failure, against zero |
 | Timing closure, crossings bounded from routed delays | not run |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
@@ -102,10 +103,12 @@ Open (each is in the known issues below):
    and control 2,007 against 1,500 together; mosaic 4,519 against 2,200;
    Ethernet 4,049 against 3,500; link 1,614 against 1,400; phase generator
    3,776 against 4,500 (met). Multipliers are 147 of 156.
-3. Top-level testbench: the image lines of the short case arrive with every
-   header field right, but most pixels differ from the model. The cause is
-   being traced; the failing cases stay in the suite as strict expected
-   failures.
+3. The top-level bench's SRAM board delays (3.5 ns clock, 4.0 ns address,
+   control and write data, 0.5 ns read data) are assumed. With no board the
+   read capture takes the wrong cycle, so the board must give a clock plus
+   read-data round trip of 3.17 to 8.33 ns. The bench checks no setup or
+   hold at the SRAM pins. The full-rate runs in `runs/fullrate.md` were made
+   before the board was added and have not been repeated.
 4. An SRAM reset alone loses the mosaic's in-flight reads and the mosaic
    waits for them (second review, S3). The chain must be reset with its SRAM
    or the mosaic must discard its table on a ring flush.
@@ -138,6 +141,10 @@ Open (each is in the known issues below):
     does not flag it.
 15. The outcome of a control-domain reset while the chains run is not
     specified: the grid and geometry are cleared, and lines in flight carry
-    a wrong line echo.
+    a wrong line echo (888 against 936). The case is a strict expected
+    failure in the full tier of `tests/test_top.py`.
+17. The CI tier of the top-level bench takes about 10 minutes on its own
+    worker, beside synthesis, so `make ci` is close to its twenty-minute
+    budget.
 16. The full-rate runs report SRAM pin occupancy (57 to 62 %), not the
     controller's efficiency against the 105 M/s budget.
