@@ -110,8 +110,10 @@ Open (each is in the known issues below):
    hold at the SRAM pins. The full-rate runs in `runs/fullrate.md` were made
    before the board was added and have not been repeated.
 4. An SRAM reset alone loses the mosaic's in-flight reads and the mosaic
-   waits for them (second review, S3). The chain must be reset with its SRAM
-   or the mosaic must discard its table on a ring flush.
+   waits for them (second review, S3). This was found by reading the RTL;
+   the bench's SRAM-reset cases pass, so their reset did not meet a read in
+   flight. The chain must be reset with its SRAM or the mosaic must discard
+   its table on a ring flush.
 5. The range compressor has no abort input. A link-domain reset that cuts an
    echo is completed with zeros by glue and flagged replaced, but the start of
    that echo keeps its real data and the centroid estimator does not skip it.
