@@ -56,8 +56,11 @@ of the same content.
 
 ## Status
 
-Figures below come from the run records named with them, made on the
-commit this README was last changed in or the commit named in the record.
+Figures below come from the run records named with them. The whole-design
+synthesis and packing figures are from commit dce38bc (`make ci` on later
+commits reproduces them: 94,640 TRELLIS_COMB with wide LUTs); the top-level
+bench figures are from commit 040a5d6; unit figures are from the
+commits of their run records.
 
 Met:
 
