@@ -82,7 +82,7 @@ Open (each is in the known issues below):
 | Item | State |
 |---|---|
 | Whole design fits the device | no: 94,445 TRELLIS_COMB of 83,640 (112.9 %), flip-flops 68 % (`runs/whole_synthesis.md`) |
-| Place and route, four seeds | not run, because the design does not fit |
+| Place and route, four seeds, placement picture | not run, because the design does not fit |
 | Full-rate runs at 14 kHz | made (`runs/fullrate.md`): N = 256, N = 129 and 64-echo bursts with a refused grid; lines leave within 10.6 ms; one echo per link lost to an unexplained CRC failure, against zero |
 | Timing closure, crossings bounded from routed delays | not run |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
