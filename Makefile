@@ -29,7 +29,7 @@ test:
 
 # ---------------------------------------------------------------- synthesis and packing
 synth:
-	$(STAGE) synth -i $(RTL) flow/synth.sh -o build/synth/$(TOP).json \
+	$(STAGE) synth -i $(RTL) flow -o build/synth/$(TOP).json \
 	  build/synth/utilization.txt -- flow/synth.sh
 	$(PYTHON) scripts/utilization.py build/synth/utilization.txt
 

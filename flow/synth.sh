@@ -8,8 +8,15 @@ out=build/synth
 mkdir -p $out
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
+# Adders take flow/ccu2c_map.v ahead of the stock carry map
 yosys -q -l $out/yosys.log -p "
   read_slang -v $primitives -f rtl/files.f --top tw_top
-  synth_ecp5 -abc9 -top tw_top -json $out/tw_top.json
+  synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run begin:map_gates
+  techmap -map +/techmap.v -map flow/ccu2c_map.v
+  synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run map_gates:
+  write_json $out/tw_top_mapped.json
   tee -q -o $out/utilization.txt stat
 "
+
+# Chain ends that need no fabric connection would each cost the packer a CCU2C
+${PYTHON:-/usr/bin/python3} flow/chain_ends.py $out/tw_top_mapped.json $out/tw_top.json

@@ -2,13 +2,13 @@
 # ============================================================================
 # placement_png.py : placement picture from a routed nextpnr design
 # ============================================================================
-"""Draw every placed cell of a nextpnr-ecp5 JSON design as a dot coloured by
-the top-level unit that owns it, and write a small PNG with a legend strip.
+"""Draw every placed cell as a dot coloured by the top-level unit that owns
+it, and write a small PNG with a legend strip. The placement is read from the
+dump of flow/placement_dump.py (one "bel type name" line per cell).
 
-usage: placement_png.py ROUTED.json OUT.png
+usage: placement_png.py PLACEMENT.txt OUT.png
 """
 
-import json
 import re
 import struct
 import sys
@@ -44,10 +44,14 @@ GLYPHS = {
 
 
 def unit_of(name):
-    parts = name.split(".")
+    parts = name.lstrip("\\").split(".")
+    if parts[0] in ("u_chain_a", "u_chain_b") and len(parts) > 2:
+        side = parts[0][-1]
+        unit = parts[1] if parts[1] in ("compressor", "focuser", "link") else "chain"
+        return f"{side} {unit}"
     for part in parts:
         if part.startswith("u_"):
-            return part
+            return part[2:]
     return "top"
 
 
@@ -67,16 +71,15 @@ def write_png(path, width, height, pixels):
 
 
 def main(source, target):
-    with open(source) as handle:
-        design = json.load(handle)
-    modules = design["modules"]
-    top = next(iter(modules.values()))
     placed = []
-    for name, cell in top["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        match = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if match:
-            placed.append((int(match.group(1)), int(match.group(2)), unit_of(name)))
+    with open(source) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split(maxsplit=2)
+            match = re.match(r"X(\d+)/Y(\d+)/", fields[0]) if len(fields) == 3 else None
+            if not match:
+                print(f"placement_png: {source}:{number}: unparsed line")
+                return 1
+            placed.append((int(match.group(1)), int(match.group(2)), unit_of(fields[2])))
     if not placed:
         print(f"placement_png: no placed cells in {source}")
         return 1

@@ -32,11 +32,36 @@ def run_seed(seed, options):
                "--report", os.path.join(folder, "report.json"),
                "--detailed-timing-report",
                "--textcfg", os.path.join(folder, "tw_top.config"),
+               "--post-route", os.path.join("flow", "placement_dump.py"),
                "--log", os.path.join(folder, "nextpnr.log")]
     if seed == COMMITTED_SEED:
         command += ["--write", os.path.join(folder, "routed.json")]
+    environment = dict(os.environ, PLACEMENT_DUMP=os.path.join(folder, "placement.txt"))
     log = open(os.path.join(folder, "stdout.txt"), "w")
-    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+    return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
+
+
+def unit_of(cell):
+    parts = cell.split(".")
+    if parts[0] in ("u_chain_a", "u_chain_b") and len(parts) > 2:
+        return parts[0] + "." + parts[1]
+    return parts[0] if len(parts) > 1 else "top"
+
+
+def worst_paths(report):
+    """One line per critical path: clocks, delay, end points and their units."""
+    rows = []
+    for path in report.get("critical_paths", []):
+        steps = path.get("path", [])
+        if not steps:
+            continue
+        delay = sum(step["delay"] for step in steps)
+        start, end = steps[0]["from"], steps[-1]["to"]
+        logic = sum(step["delay"] for step in steps if step["type"] == "logic")
+        rows.append((path["from"], path["to"], delay, logic, len(steps),
+                     unit_of(start["cell"]), tuple(start["loc"]),
+                     unit_of(end["cell"]), tuple(end["loc"]), start["cell"], end["cell"]))
+    return rows
 
 
 def summarize(seed, options):
@@ -57,15 +82,25 @@ def main():
     parser.add_argument("--json", default="build/synth/tw_top.json")
     parser.add_argument("--lpf", default="constraints/tarwhine.lpf")
     parser.add_argument("--build", default="build/pnr")
+    parser.add_argument("--summary-only", action="store_true",
+                        help="summarize the reports of an earlier run")
     options = parser.parse_args()
 
     start = time.time()
-    processes = {seed: run_seed(seed, options) for seed in options.seeds}
-    codes = {seed: process.wait() for seed, process in processes.items()}
+    if options.summary_only:
+        codes = {}
+        for seed in options.seeds:
+            log = os.path.join(options.build, f"seed_{seed}", "nextpnr.log")
+            finished = os.path.exists(log) and "Program finished normally" in open(log).read()
+            codes[seed] = 0 if finished else 1
+    else:
+        processes = {seed: run_seed(seed, options) for seed in options.seeds}
+        codes = {seed: process.wait() for seed, process in processes.items()}
     minutes = (time.time() - start) / 60.0
 
     failures = []
     met = {}
+    paths = {}
     lines = [f"place and route, {len(options.seeds)} seeds, {minutes:.1f} min wall", ""]
     utilization_done = False
     for seed in options.seeds:
@@ -91,6 +126,16 @@ def main():
             all_met &= ok
             lines.append(f"{seed:>4}  {clock:<40} {achieved:>9.2f} {target:>9.2f}  {'yes' if ok else 'NO'}")
         met[seed] = all_met and codes[seed] == 0
+        paths[seed] = worst_paths(report)
+
+    for seed in sorted(paths):
+        lines.append("")
+        lines.append(f"seed {seed} worst paths (ns; logic share; start unit at loc -> end unit at loc)")
+        for row in sorted(paths[seed], key=lambda row: (row[0] != row[1], row[0], row[1])):
+            kind = "" if row[0] == row[1] else "  crossing"
+            lines.append(f"  {row[0]} -> {row[1]}: {row[2]:.2f} ns, logic {row[3]:.2f} ns, "
+                         f"{row[4]} steps, {row[5]} {row[6]} -> {row[7]} {row[8]}{kind}")
+            lines.append(f"      {row[9]} -> {row[10]}")
 
     lines.append("")
     for failure in failures:
@@ -100,6 +145,19 @@ def main():
     verdict = committed and others and not failures
     lines.append(f"committed seed met: {committed}; another seed met: {others}")
     lines.append("timing closed" if verdict else "timing NOT closed")
+    dump = os.path.join(options.build, f"seed_{COMMITTED_SEED}", "placement.txt")
+    picture = os.path.join(options.build, "placement.png")
+    if not os.path.exists(dump) or subprocess.call(
+            [sys.executable, os.path.join("scripts", "placement_png.py"), dump, picture]):
+        lines.append(f"FAIL no placement picture from {dump}")
+        verdict = False
+    for seed in options.seeds:
+        report = os.path.join(options.build, f"seed_{seed}", "report.json")
+        table = os.path.join(options.build, f"seed_{seed}", "crossings.txt")
+        if subprocess.call([sys.executable, os.path.join("scripts", "crossings.py"), report,
+                            "--out", table], stdout=subprocess.DEVNULL):
+            lines.append(f"FAIL seed {seed}: a clock crossing exceeds its bound or is unreadable ({table})")
+            verdict = False
     text = "\n".join(lines)
     print(text)
     with open(os.path.join(options.build, "summary.txt"), "w") as handle:

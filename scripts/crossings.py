@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# ============================================================================
+# crossings.py : routed delays of every clock crossing
+# ============================================================================
+"""Bound the clock crossings of a routed design from its nextpnr report.
+
+nextpnr does not time paths between clocks, but its detailed report gives the
+routed delay of every net from a flop of one clock to a flop of another, and
+its critical-path list gives the worst path, logic included, of every pair of
+clocks. Each pair is held against the smaller of its two clock periods, the
+tightest bound of doc/spec/crossings.rst outside the pairs of one VCO, which
+are listed apart with their worst path.
+
+usage: crossings.py REPORT.json [--out TABLE.txt]
+
+Exits non-zero when the report lacks a section, a clock has no constraint, or
+a pair exceeds its bound.
+"""
+
+import argparse
+import collections
+import json
+import sys
+
+# Clocks from one VCO, whose paths are single-cycle paths over the phase offset
+SAME_VCO = [{"sram_clock", "sram_capture_clock"}, {"eth_tx_clock", "eth_txc_clock"}]
+
+
+def clock_of(event):
+    return event.split(" ", 1)[1] if event and " " in event else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--out")
+    options = parser.parse_args()
+
+    with open(options.report) as handle:
+        report = json.load(handle)
+    for section in ("fmax", "critical_paths", "detailed_net_timings"):
+        if section not in report:
+            print(f"crossings: {options.report} lacks {section} (run nextpnr with --detailed-timing-report)")
+            return 1
+    period = {clock: 1000.0 / entry["constraint"] for clock, entry in report["fmax"].items()}
+
+    nets = collections.defaultdict(list)
+    for net in report["detailed_net_timings"]:
+        source = clock_of(net.get("event"))
+        if source is None:
+            continue
+        for endpoint in net["endpoints"]:
+            target = clock_of(endpoint.get("event"))
+            if target is None or target == source:
+                continue
+            nets[(source, target)].append((max(endpoint["delay"]), net["driver"], endpoint["cell"]))
+
+    paths = {}
+    for path in report["critical_paths"]:
+        source, target = clock_of(path["from"]), clock_of(path["to"])
+        if source != target and path.get("path"):
+            paths[(source, target)] = (sum(step["delay"] for step in path["path"]),
+                                       path["path"][0]["from"]["cell"], path["path"][-1]["to"]["cell"])
+
+    lines = [f"{'from':<28} {'to':<28} {'nets':>5} {'worst net':>9} {'worst path':>10} {'bound':>7}  result"]
+    failed = False
+    for pair in sorted(set(nets) | set(paths)):
+        source, target = pair
+        if source not in period or target not in period:
+            lines.append(f"{source:<28} {target:<28} no constraint for one of the clocks")
+            failed = True
+            continue
+        worst_net = max((row[0] for row in nets.get(pair, [])), default=0.0)
+        worst_path = paths.get(pair, (0.0, "", ""))[0]
+        worst = max(worst_net, worst_path)
+        if {source, target} in SAME_VCO:
+            bound_text, result = "phase", "listed"
+        else:
+            bound = min(period[source], period[target])
+            bound_text = f"{bound:.2f}"
+            result = "within" if worst < bound else "EXCEEDED"
+            failed |= worst >= bound
+        lines.append(f"{source:<28} {target:<28} {len(nets.get(pair, [])):>5} {worst_net:>9.2f} "
+                     f"{worst_path:>10.2f} {bound_text:>7}  {result}")
+        if pair in paths:
+            lines.append(f"    worst path {paths[pair][1]} -> {paths[pair][2]}")
+    text = "\n".join(lines)
+    print(text)
+    if options.out:
+        with open(options.out, "w") as handle:
+            handle.write(text + "\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
