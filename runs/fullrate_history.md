@@ -1,0 +1,38 @@
+<!-- ====================================================================== -->
+<!-- fullrate_history.md : earlier full-rate runs and what followed         -->
+<!-- ====================================================================== -->
+
+# Full-rate runs, history
+
+runs/fullrate.md is rewritten by the report step of every full-rate run, so
+the runs that it replaced are kept here.
+
+## Harness a7d4707-dirty, before the SRAM board
+
+The three runs (n256, n129, refused) were made with the SRAM models wired
+straight to the pins. Every line left within 10.63 ms, but each run lost one
+echo per link to a CRC failure at the receiver, which the harness reported
+as its first failure.
+
+```
+84912200 ns  FAIL  CRC_FAILS A reads 1, 0 frames carry a wrong CRC
+84912200 ns  FAIL  ECHOES A reads 1024, 1025 good frames were sent
+```
+
+The counters do not say which frame failed, and the cause was not found.
+
+## Harness 3fa975c, with the SRAM board
+
+The same three runs were made again with tb/top/tw_top_board.sv between the
+design and the SRAM models (3.5 ns out, 4.0 ns back, 0.5 ns skew). All three
+passed: no CRC failure, no dropped echo, every due line left, the worst
+latency 10.62 ms (n256), 5.50 ms (n129) and 3.31 ms (refused). The earlier
+CRC failure did not recur. Between the two harness revisions the top level,
+several units and the testbench changed, the link receiver did not, and no
+run isolated which change removed the failure, so its cause stays unknown.
+
+| Run     | a7d4707-dirty                   | 3fa975c            |
+|---------|---------------------------------|--------------------|
+| n256    | failed, 1 CRC failure per link  | passed, 10.62 ms   |
+| n129    | failed, 1 CRC failure per link  | passed, 5.50 ms    |
+| refused | failed, 1 CRC failure on link B | passed, 3.31 ms    |
