@@ -168,7 +168,7 @@ BREAKS = [
     pytest.param("rtl/sram/tw_corner_turn.sv", "!(scan_written && scan_margin[15])", "1'b1",
                  marks=pytest.mark.xfail(strict=True, reason="known miss: no stimulus reads a late row early")),
     # replaced rows keep whatever the SRAM holds
-    ("rtl/sram/tw_corner_turn.sv", "output_meta.row_valid ? data_memory",
+    ("rtl/sram/tw_corner_turn.sv", "valid_memory[output_pointer[BUFFER_BITS-1:0]] ? data_memory",
      "1'b1 ? data_memory"),
 ]
 

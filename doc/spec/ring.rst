@@ -39,6 +39,12 @@ burst timing unit opens a burst at its first good echo index, and the rows
 of earlier indices simply stay clear. After a reset of the dp side the whole
 mask is swept clear (512 cycles) before the first burst opens.
 
+The column reader keeps up to 64 column reads in flight in a response
+buffer. The mask and the data and metadata of the buffer are placed in
+block RAM, three DP16KD per corner turn. The row-valid bit of each buffer
+entry is also kept in LUT RAM, because it selects the zero fill of
+column_data in the clock in which the entry is read.
+
 Burst life cycle
 ----------------
 

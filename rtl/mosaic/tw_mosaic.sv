@@ -101,6 +101,17 @@ module tw_mosaic
   logic [3:0][47:0] line_time;
   logic [3:0][4:0]  mark;
 
+  typedef enum logic [3:0] {EV_IDLE, EV_START, EV_PARTIAL, EV_FOLD, EV_SLOT, EV_CHECK, EV_LOOP, EV_READ,
+                            EV_HOLD, EV_WRITE, EV_FINISH} event_state_t;
+  typedef enum logic [2:0] {RO_IDLE, RO_RECORD, RO_HOLD, RO_HEADER, RO_READ, RO_ZERO} readout_state_t;
+
+  event_state_t   event_state;
+  readout_state_t readout_state;
+  logic [1:0]     es, readout_subswath;
+  logic           event_enter, event_done;
+  logic [31:0]    event_start_line;
+  logic           readout_step, readout_advance;
+
   // ==========================================================================
   // Admission pipeline
   // ==========================================================================
@@ -189,19 +200,28 @@ module tw_mosaic
   // clock in stage B, which costs no throughput because stage C takes two
   // clocks per update. next_line only grows and close_line changes only
   // while the pipeline is empty, so a check one clock old can only delay an
-  // update.
+  // update. The event engine runs only while the pipeline is empty, so it
+  // keeps its line and subswath in b_line and b_subswath and uses the same
+  // checks and read ports.
   assign b_drop = b_valid && b_checked && (b_late || (!b_fits && b_stuck));
   assign b_move = b_valid && b_checked && !b_late && b_fits && !c_valid;
   assign b_load = s_valid && (!b_valid || b_move || b_drop);
 
+  // The slot bound is tested as a zero top and a 6-bit compare, because a
+  // compare of the whole difference costs a second carry chain.
+  function automatic logic within_slots(input logic [31:0] distance);
+    within_slots = distance[31:6] == '0 && distance[5:0] < 6'(SLOT_COUNT);
+  endfunction
+
   function automatic logic [2:0] line_checks(input logic [1:0] subswath, input logic [31:0] line);
     line_checks = {started[subswath] && earlier(line, close_line[subswath]),
-                   !started[subswath] || line - next_line[subswath] < SLOT_COUNT,
+                   !started[subswath] || within_slots(line - next_line[subswath]),
                    started[subswath] && next_line[subswath] == close_line[subswath]};
   endfunction
 
   always_ff @(posedge clock) begin
     {b_late, b_fits, b_stuck} <= line_checks(b_subswath, b_line);
+    event_done <= earlier(event_last_line, b_line);
     b_checked <= b_valid && !b_load && !reset;
   end
 
@@ -228,10 +248,14 @@ module tw_mosaic
 
     if (b_load) begin
       b_subswath <= s_subswath;
-      b_line     <= s_line;
       b_power    <= s_power;
       b_key      <= {s_subswath, slot_offset(s_slot, s_column)};
     end
+    if (event_enter) b_subswath <= es;
+
+    if (b_load)                     b_line <= s_line;
+    else if (event_state == EV_START) b_line <= event_start_line;
+    else if (event_state == EV_WRITE) b_line <= b_line + 1'b1;
     if (b_move) begin
       c_key   <= b_key;
       c_power <= b_power;
@@ -337,31 +361,29 @@ module tw_mosaic
   // ==========================================================================
   // Event engine
   // ==========================================================================
-  typedef enum logic [3:0] {EV_IDLE, EV_START, EV_PARTIAL, EV_FOLD, EV_SLOT, EV_CHECK, EV_LOOP, EV_READ,
-                            EV_HOLD, EV_WRITE, EV_FINISH} event_state_t;
-  typedef enum logic [2:0] {RO_IDLE, RO_RECORD, RO_HOLD, RO_HEADER, RO_READ, RO_ZERO} readout_state_t;
+  logic [5:0]  event_slot;
+  logic [16:0] event_partial;
+  logic [7:0]  event_fold;
+  logic        event_go, event_ignore, event_first, event_opens;
+  logic        overflow_error, late_error, response_error;
+  logic [7:0]  looks, missing;
+  logic [15:0] replaced;
+  logic [16:0] replaced_sum;
 
-  event_state_t   event_state;
-  readout_state_t readout_state;
-  logic [1:0]     readout_subswath;
-  logic [31:0]    event_line;
-  logic [5:0]     event_slot;
-  logic [16:0]    event_partial;
-  logic [7:0]     event_fold;
-  logic           event_fits, event_done, event_stuck, event_go, event_ignore, event_first;
-  logic [1:0]     es;
-  logic           overflow_error, late_error, response_error;
-  logic [7:0]     looks, missing;
-  logic [15:0]    replaced;
-  logic [16:0]    replaced_sum;
-  logic           readout_step, readout_advance;
+  assign es          = event_subswath;
+  assign event_busy  = event_state != EV_IDLE;
+  assign event_ready = !reset && event_state == EV_FINISH;
+  assign event_opens = !started[es] && !event_missing;
+  assign event_go    = event_state == EV_LOOP && !event_done && b_fits
+                       && readout_state != RO_RECORD && readout_state != RO_HOLD
+                       && readout_state != RO_HEADER;
 
-  assign es             = event_subswath;
-  assign event_busy     = event_state != EV_IDLE;
-  assign event_ready    = !reset && event_state == EV_FINISH;
-  assign event_go       = event_state == EV_LOOP && !event_done && event_fits
-                          && readout_state != RO_RECORD && readout_state != RO_HOLD
-                          && readout_state != RO_HEADER;
+  // An event starts only when no line advance follows in the next clock,
+  // because the advance and the first line of a subswath share a write port.
+  assign event_enter = event_state == EV_IDLE && event_valid && pipeline_empty && !clearing
+                       && !readout_step;
+  assign event_start_line = !started[b_subswath] || earlier(close_line[b_subswath], event_first_line)
+                            ? event_first_line : close_line[b_subswath];
 
   assign looks        = record[39:32];
   assign missing      = record[31:24];
@@ -373,58 +395,41 @@ module tw_mosaic
       event_state    <= EV_IDLE;
       event_ignore   <= 1'b0;
       started        <= '0;
-      next_line      <= '0;
-      close_line     <= '0;
-      next_slot      <= '0;
-      line_time      <= '0;
       mark           <= '0;
       drained        <= '1;
       overflow_error <= 1'b0;
     end else begin
       case (event_state)
         EV_IDLE:
-          if (event_valid && pipeline_empty && !clearing) event_state <= EV_START;
+          if (event_enter) event_state <= EV_START;
         EV_START: begin
           event_ignore <= !started[es] && event_missing;
-          event_first  <= !started[es] && !event_missing;
-          if (!started[es]) begin
-            event_line <= event_first_line;
-            if (!event_missing) begin
-              started[es]    <= 1'b1;
-              next_line[es]  <= event_first_line;
-              close_line[es] <= event_first_line;
-              line_time[es]  <= event_line_time;
-            end
-          end else begin
-            event_line <= earlier(close_line[es], event_first_line) ? event_first_line : close_line[es];
-          end
+          event_first  <= event_opens;
+          if (event_opens) started[es] <= 1'b1;
           event_state <= EV_PARTIAL;
         end
         EV_PARTIAL: begin
-          event_partial <= fold_partial(event_line);
+          event_partial <= fold_partial(b_line);
           event_state   <= EV_FOLD;
         end
         EV_FOLD: begin
           event_fold  <= fold_finish(event_partial);
           event_state <= EV_SLOT;
         end
-        EV_SLOT: begin
-          event_slot <= slot_of_fold(event_fold);
-          if (event_first) next_slot[es] <= slot_of_fold(event_fold);
-          event_state <= event_ignore ? EV_FINISH : EV_CHECK;
-        end
-        EV_CHECK: begin
-          event_done  <= earlier(event_last_line, event_line);
-          event_fits  <= event_line - next_line[es] < SLOT_COUNT;
-          event_stuck <= next_line[es] == close_line[es];
+        EV_SLOT:
+          // the first slot of a subswath waits for a line advance to write
+          if (!(event_first && readout_advance)) begin
+            event_slot  <= slot_of_fold(event_fold);
+            event_state <= event_ignore ? EV_FINISH : EV_CHECK;
+          end
+        EV_CHECK:
           event_state <= EV_LOOP;
-        end
         EV_LOOP:
           if (event_done) begin
             event_state <= EV_FINISH;
           end else if (event_go) begin
             event_state <= EV_READ;
-          end else if (!event_fits && event_stuck) begin
+          end else if (!b_fits && b_stuck) begin
             // The window reaches past the slots even with every closed line
             // read out, which only a grid outside the envelope can do.
             overflow_error <= 1'b1;
@@ -437,13 +442,11 @@ module tw_mosaic
         EV_HOLD:
           event_state <= EV_WRITE;
         EV_WRITE: begin
-          event_line  <= event_line + 1'b1;
           event_slot  <= event_slot == LAST_SLOT ? '0 : event_slot + 1'b1;
           event_state <= EV_CHECK;
         end
         EV_FINISH: begin
           if (!event_ignore) begin
-            if (earlier(close_line[es], event_close_line)) close_line[es] <= event_close_line;
             mark[es]    <= allocate_pointer;
             drained[es] <= 1'b0;
           end
@@ -457,13 +460,50 @@ module tw_mosaic
       for (int s = 0; s < 4; s++)
         if (!drained[s] && head_pointer == mark[s] && !(event_state == EV_FINISH && es == 2'(s)))
           drained[s] <= 1'b1;
+    end
+  end
 
-      // readout advance
-      if (readout_advance) begin
-        next_line[readout_subswath] <= next_line[readout_subswath] + 1'b1;
-        next_slot[readout_subswath] <= next_slot[readout_subswath] == LAST_SLOT
-                                       ? '0 : next_slot[readout_subswath] + 1'b1;
-        line_time[readout_subswath] <= line_time[readout_subswath] + 48'(grid_pitch);
+  // ==========================================================================
+  // Subswath line registers
+  // ==========================================================================
+  // Each field has one write per clock, from the event engine or from the
+  // line advance, so every register bit needs only its clock enable.
+  logic        advance_write, close_write, slot_write;
+  logic [1:0]  advance_index, slot_index;
+  logic [31:0] next_line_data, close_line_data;
+  logic [47:0] line_time_data;
+  logic [5:0]  next_slot_data;
+
+  assign advance_write   = readout_advance || (event_state == EV_START && event_opens);
+  assign advance_index   = readout_advance ? readout_subswath : es;
+  assign next_line_data  = readout_advance ? next_line[readout_subswath] + 1'b1 : event_first_line;
+  assign line_time_data  = readout_advance ? line_time[readout_subswath] + 48'(grid_pitch) : event_line_time;
+
+  assign close_write     = (event_state == EV_START && event_opens)
+                           || (event_state == EV_FINISH && !event_ignore
+                               && earlier(close_line[b_subswath], event_close_line));
+  assign close_line_data = event_state == EV_START ? event_first_line : event_close_line;
+
+  assign slot_write      = readout_advance || (event_state == EV_SLOT && event_first);
+  assign slot_index      = readout_advance ? readout_subswath : es;
+  assign next_slot_data  = !readout_advance                           ? slot_of_fold(event_fold)
+                         : next_slot[readout_subswath] == LAST_SLOT   ? '0
+                         :                                              next_slot[readout_subswath] + 1'b1;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      next_line  <= '0;
+      close_line <= '0;
+      next_slot  <= '0;
+      line_time  <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (advance_write && advance_index == 2'(s)) begin
+          next_line[s] <= next_line_data;
+          line_time[s] <= line_time_data;
+        end
+        if (close_write && es == 2'(s)) close_line[s] <= close_line_data;
+        if (slot_write && slot_index == 2'(s)) next_slot[s] <= next_slot_data;
       end
     end
   end
@@ -478,11 +518,13 @@ module tw_mosaic
   logic         header_space, credit, readout_read, readout_zero;
   logic [127:0] header;
 
+  // next_line never passes close_line, so a subswath has a closed line
+  // waiting exactly when the two differ
   always_comb begin
     pick_valid = 1'b0;
     pick       = '0;
     for (int s = 3; s >= 0; s--)
-      if (started[s] && drained[s] && earlier(next_line[s], close_line[s])) begin
+      if (started[s] && drained[s] && next_line[s] != close_line[s]) begin
         pick_valid = 1'b1;
         pick       = 2'(s);
       end

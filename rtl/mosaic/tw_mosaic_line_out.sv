@@ -116,6 +116,8 @@ module tw_mosaic_line_out
   // ==========================================================================
   // Header queue and line stream
   // ==========================================================================
+  // Two headers are cheaper in registers than in LUT RAM
+  (* ram_style = "logic" *)
   logic [127:0] headers [2];
   logic         header_write, header_read;
   logic [1:0]   header_count;

@@ -71,12 +71,14 @@ module tw_corner_turn
 );
 
   localparam int SLOTS       = 16;
-  localparam int RING_WORDS  = ROWS * ROW_WORDS;
   localparam int ROW_BITS    = $clog2(ROWS);
   localparam int BUFFER      = 1 << BUFFER_BITS;
 
+  // The codes were chosen by packed size. Codes 0 to 5 in this order took
+  // about 300 more TRELLIS_COMB.
   typedef enum logic [2:0] {
-    SLOT_FREE, SLOT_OPEN, SLOT_WRITTEN, SLOT_READING, SLOT_DONE, SLOT_DROPPED
+    SLOT_FREE = 3'b000, SLOT_OPEN = 3'b001, SLOT_WRITTEN = 3'b011, SLOT_READING = 3'b010,
+    SLOT_DONE = 3'b110, SLOT_DROPPED = 3'b101
   } slot_state_t;
 
   typedef logic [ROW_BITS-1:0] row_t;
@@ -294,8 +296,6 @@ module tw_corner_turn
   logic [11:0]   read_column;
   logic [8:0]    read_echo;
   row_t          read_row;
-  address_t      read_address;
-  address_t      column_address;
   logic          read_start;
   logic          read_skip;
   logic          read_finish;
@@ -365,21 +365,14 @@ module tw_corner_turn
       read_column    <= '0;
       read_echo      <= '0;
       read_row       <= slot_base[read_slot];
-      read_address   <= address_t'(slot_base[read_slot] * ROW_WORDS);
-      column_address <= address_t'(slot_base[read_slot] * ROW_WORDS);
     end else if (stage_load) begin
       if (read_echo == read_length - 1'b1) begin
-        read_echo      <= '0;
-        read_column    <= read_column + 1'b1;
-        read_row       <= read_base;
-        read_address   <= column_address + 1'b1;
-        column_address <= column_address + 1'b1;
+        read_echo   <= '0;
+        read_column <= read_column + 1'b1;
+        read_row    <= read_base;
       end else begin
-        read_echo    <= read_echo + 1'b1;
-        read_row     <= row_add(read_row, 9'd1);
-        read_address <= read_address >= address_t'(RING_WORDS - ROW_WORDS)
-                        ? read_address - address_t'(RING_WORDS - ROW_WORDS)
-                        : read_address + address_t'(ROW_WORDS);
+        read_echo <= read_echo + 1'b1;
+        read_row  <= row_add(read_row, 9'd1);
       end
     end
   end
@@ -399,7 +392,7 @@ module tw_corner_turn
 
   always_ff @(posedge clock) begin
     if (request_advance) begin
-      stage_address         <= read_address;
+      stage_address         <= address_t'(read_row * ROW_WORDS) + address_t'(read_column);
       stage_meta.row_valid  <= 1'b0;
       stage_meta.column     <= read_column;
       stage_meta.echo       <= read_echo;
@@ -417,14 +410,22 @@ module tw_corner_turn
   assign column_request_tag     = 8'(issue_pointer);
 
   // ---------------------------------------------------------------- response buffer
+  // The metadata is placed in block RAM, where it costs no logic. The
+  // row-valid bit is kept in LUT RAM as well, because it chooses the data
+  // register's zero fill in the same clock as the read.
+  (* ram_style = "block" *)
   meta_t       meta_memory [BUFFER];
+  logic        valid_memory [BUFFER];
   logic [35:0] data_memory [BUFFER];
   logic        request_accept;
 
   assign request_accept = request_valid && column_request_ready;
 
   always_ff @(posedge clock) begin
-    if (request_accept) meta_memory[issue_pointer[BUFFER_BITS-1:0]] <= request_meta;
+    if (request_accept) begin
+      meta_memory[issue_pointer[BUFFER_BITS-1:0]]  <= request_meta;
+      valid_memory[issue_pointer[BUFFER_BITS-1:0]] <= request_meta.row_valid;
+    end
     if (column_response_valid && !flushing)
       data_memory[response_pointer[BUFFER_BITS-1:0]] <= column_response_data;
   end
@@ -452,11 +453,18 @@ module tw_corner_turn
     end
   end
 
-  // The register keeps its sample through a flush, so valid never falls
-  // under a waiting consumer.
+  // The registers keep their sample through a flush, so valid never falls
+  // under a waiting consumer. The row-valid bit of output_meta is not used,
+  // because valid_memory gives it a clock earlier.
+  /* verilator lint_off UNUSEDSIGNAL */
   meta_t output_meta;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign output_meta = meta_memory[output_pointer[BUFFER_BITS-1:0]];
+  assign column_index      = output_meta.column;
+  assign column_echo_index = output_meta.echo;
+  assign column_first      = output_meta.first;
+  assign column_last       = output_meta.last;
+  assign column_burst_tag  = output_meta.tag;
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)              column_valid <= 1'b0;
@@ -466,12 +474,8 @@ module tw_corner_turn
 
   always_ff @(posedge clock) begin
     if (output_load) begin
-      column_data       <= output_meta.row_valid ? data_memory[output_pointer[BUFFER_BITS-1:0]] : '0;
-      column_index      <= output_meta.column;
-      column_echo_index <= output_meta.echo;
-      column_first      <= output_meta.first;
-      column_last       <= output_meta.last;
-      column_burst_tag  <= output_meta.tag;
+      output_meta <= meta_memory[output_pointer[BUFFER_BITS-1:0]];
+      column_data <= valid_memory[output_pointer[BUFFER_BITS-1:0]] ? data_memory[output_pointer[BUFFER_BITS-1:0]] : '0;
     end
   end
 
@@ -500,18 +504,64 @@ module tw_corner_turn
   // Slot updates
   // ==========================================================================
 
-  logic response_unexpected;
+  logic        response_unexpected;
+  logic        close_accept, free_last;
+  slot_state_t next_state [SLOTS];
 
   assign response_unexpected = column_response_valid && !flushing
                                && (response_pointer == issue_pointer
                                    || column_response_tag != 8'(response_pointer));
+  assign close_accept = close_valid && !slot_closed[close_tag]
+                        && (slot_state[close_tag] == SLOT_OPEN || slot_state[close_tag] == SLOT_DROPPED);
+  assign free_last    = row_valid_clear && !sweeping && free_left == 9'd1;
+
+  // ---------------------------------------------------------------- slot states
+  // Each slot decodes its own transitions, and a later line wins over an
+  // earlier one in the same clock.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      next_state[s] = slot_state[s];
+      if (open_accept && next_slot == 4'(s))
+        next_state[s] = SLOT_OPEN;
+      if (close_accept && close_drop && close_tag == 4'(s))
+        next_state[s] = SLOT_DROPPED;
+      if (scan_complete && scan_slot == 4'(s) && slot_state[s] == SLOT_OPEN)
+        next_state[s] = SLOT_WRITTEN;
+      if (scan_complete && scan_slot == 4'(s) && slot_state[s] == SLOT_DROPPED)
+        next_state[s] = SLOT_DONE;
+      if (read_start && read_slot == 4'(s))
+        next_state[s] = SLOT_READING;
+      if (read_finish && read_slot == 4'(s))
+        next_state[s] = SLOT_DONE;
+      if (free_last && oldest_slot == 4'(s))
+        next_state[s] = SLOT_FREE;
+      // flush drops every burst that still holds the ring
+      if (flush_start && (slot_state[s] == SLOT_OPEN || slot_state[s] == SLOT_WRITTEN
+                          || slot_state[s] == SLOT_READING))
+        next_state[s] = SLOT_DROPPED;
+    end
+  end
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s]  <= SLOT_FREE;
-        slot_closed[s] <= 1'b0;
-      end
+      for (int s = 0; s < SLOTS; s++) slot_state[s] <= SLOT_FREE;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) slot_state[s] <= next_state[s];
+    end
+  end
+
+  // ---------------------------------------------------------------- slot fields
+  always_ff @(posedge clock) begin
+    if (open_accept) begin
+      slot_base[next_slot]   <= head_row;
+      slot_length[next_slot] <= open_descriptor.echoes;
+    end
+    if (close_accept) slot_committed[close_tag] <= close_echoes;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      for (int s = 0; s < SLOTS; s++) slot_closed[s] <= 1'b0;
       slot_counted   <= '0;
       slot_written   <= '0;
       next_slot      <= '0;
@@ -528,9 +578,6 @@ module tw_corner_turn
 
       // open
       if (open_accept) begin
-        slot_state[next_slot]   <= SLOT_OPEN;
-        slot_base[next_slot]    <= head_row;
-        slot_length[next_slot]  <= open_descriptor.echoes;
         slot_closed[next_slot]  <= 1'b0;
         slot_counted[next_slot] <= 1'b0;
         slot_written[next_slot] <= 1'b0;
@@ -539,16 +586,8 @@ module tw_corner_turn
       end
 
       // close
-      if (close_valid) begin
-        if ((slot_state[close_tag] == SLOT_OPEN || slot_state[close_tag] == SLOT_DROPPED)
-            && !slot_closed[close_tag]) begin
-          slot_closed[close_tag]    <= 1'b1;
-          slot_committed[close_tag] <= close_echoes;
-          if (close_drop) slot_state[close_tag] <= SLOT_DROPPED;
-        end else begin
-          protocol_error <= 1'b1;
-        end
-      end
+      if (close_accept)                 slot_closed[close_tag] <= 1'b1;
+      if (close_valid && !close_accept) protocol_error <= 1'b1;
 
       // bins
       if (bin_accept && !bin_expected) protocol_error <= 1'b1;
@@ -563,15 +602,7 @@ module tw_corner_turn
         end
       end
 
-      // completion
-      if (scan_complete) begin
-        if (slot_state[scan_slot] == SLOT_OPEN)    slot_state[scan_slot] <= SLOT_WRITTEN;
-        if (slot_state[scan_slot] == SLOT_DROPPED) slot_state[scan_slot] <= SLOT_DONE;
-      end
-
       // reader
-      if (read_start)  slot_state[read_slot] <= SLOT_READING;
-      if (read_finish) slot_state[read_slot] <= SLOT_DONE;
       if (response_unexpected) protocol_error <= 1'b1;
 
       // freeing in allocation order
@@ -583,24 +614,14 @@ module tw_corner_turn
         free_row  <= row_add(free_row, 9'd1);
         free_left <= free_left - 1'b1;
         if (free_left == 9'd1) begin
-          freeing                 <= 1'b0;
-          slot_state[oldest_slot] <= SLOT_FREE;
-          oldest_slot             <= oldest_slot + 1'b1;
+          freeing     <= 1'b0;
+          oldest_slot <= oldest_slot + 1'b1;
         end
       end
       free_rows <= free_rows
-                   + ((row_valid_clear && !sweeping && free_left == 9'd1)
-                      ? 10'(slot_length[oldest_slot]) : 10'd0)
+                   + (free_last ? 10'(slot_length[oldest_slot]) : 10'd0)
                    - (open_accept ? {1'b0, open_descriptor.echoes} : 10'd0);
 
-      // flush drops every burst that still holds the ring
-      if (flush_start) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          if (slot_state[s] == SLOT_OPEN || slot_state[s] == SLOT_WRITTEN
-              || slot_state[s] == SLOT_READING)
-            slot_state[s] <= SLOT_DROPPED;
-        end
-      end
       if (flush_start || flushing) begin
         slot_written <= '0;
         write_issued <= row_retired;

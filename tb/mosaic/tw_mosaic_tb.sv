@@ -240,11 +240,16 @@ module tw_mosaic_tb;
     if (dut.b_valid && !dut.b_fits && !dut.b_late) slot_stalls++;
     if (dut.event_state == 6 && !dut.event_go && !dut.event_done) event_waits++;
 
+    // the readout never passes the closed lines
+    for (int s = 0; s < 4; s++)
+      if (dut.started[s] && $signed(dut.close_line[s] - dut.next_line[s]) < 0)
+        $fatal(1, "tw_mosaic_tb: next line %0d passed close line %0d", dut.next_line[s], dut.close_line[s]);
+
     // slot arithmetic against j mod 42
     if (dut.s_valid && 32'(dut.s_slot) != dut.s_line % 42)
       $fatal(1, "tw_mosaic_tb: slot %0d of line %0d", dut.s_slot, dut.s_line);
-    if (dut.event_state >= 5 && dut.event_state <= 9 && 32'(dut.event_slot) != dut.event_line % 42)
-      $fatal(1, "tw_mosaic_tb: event slot %0d of line %0d", dut.event_slot, dut.event_line);
+    if (dut.event_state >= 5 && dut.event_state <= 9 && 32'(dut.event_slot) != dut.b_line % 42)
+      $fatal(1, "tw_mosaic_tb: event slot %0d of line %0d", dut.event_slot, dut.b_line);
     for (int s = 0; s < 4; s++)
       if (dut.started[s] && 32'(dut.next_slot[s]) != dut.next_line[s] % 42
           && (dut.event_state == 0 || dut.event_state >= 5))

@@ -56,3 +56,58 @@ A bug was found while the timing changed. The new stage of the code pipeline in 
 
 - TRELLIS_COMB is 4,519 against the estimate of 2,200, about twice. Cutting parts out in synthesis alone (run 12 RTL) gave their share: the stage B checks for two candidate lines took about 600 LUT4 and 94 CCU2C, of which run 14 saved about 180 LUT4 and 95 CCU2C, and the 16-entry compare takes about 460 LUT4. The rest is mostly the 32-bit line numbers and 48-bit line times of four subswaths with their muxes, adders and compares. Writing the subswath registers in a loop by index (run 13) gave no gain and was taken back. Narrower line offsets per subswath were not tried.
 - Only the unit alone was timed, with no other logic placed beside it, and no simulation after place and route was run.
+
+# Area cut for the whole-design fit
+
+The whole design packs to 94,445 TRELLIS_COMB against the 83,640 of the LFE5U-85F, so the mosaic was cut toward 1,900 TRELLIS_COMB per chain with the ports unchanged. Each step was synthesized alone (`synth_ecp5 -abc9`), counted with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only`, and passed tests/test_mosaic.py in a copy of the tree before it was moved in. Timing used seeds 1 and 2 side by side (`--placer static --freq 120`).
+
+## Cause and fix
+
+Before the cut the unit packed 2,991 LUT4, 459 CCU2C and 64 DPR16X4. The 32-bit line compare (`earlier`) was used eight times and took 128 CCU2C: four times in the readout pick, and once each for the late check, the end of an event window and the start and finish of an event. The per-subswath registers (next line, close line, line time, next slot) were each written from two places under different subswath indices, so every bit of every subswath had a multiplexer of its own. The event engine also repeated the fits and stuck checks of stage B.
+
+Step 1 gives each per-subswath field one write per clock. The line advance and the first event of a subswath share that write, and an event is taken only when no line advance follows in the next clock. The event engine runs only while the pipeline is empty, so it keeps its line in b_line and its subswath in b_subswath and uses the registered checks of stage B. The readout pick tests next_line != close_line, which is exact because next_line never passes close_line. The testbench now checks that invariant on every clock.
+
+Step 2 tests the slot bound (line - next_line < 42) as a zero top of 26 bits and a 6-bit compare. The compare of the whole difference against a constant had cost a second carry chain of 15 CCU2C.
+
+Step 3 keeps the two queued headers in registers. In LUT RAM they took 27 DPR16X4, which cost more than the 106 LUTs of the two-way read multiplexer.
+
+## Results
+
+The packed counts and the timing of each step are given below. Step 0 is run 14 above.
+
+| Step | Change                                                   | LUT4  | CCU2C | DPR16X4 | FF    | TRELLIS_COMB | Seed 1 (MHz) | Seed 2 (MHz) |
+|------|----------------------------------------------------------|-------|-------|---------|-------|--------------|--------------|--------------|
+| 0    | before                                                   | 2,991 | 459   | 64      | 1,957 | 4,519        | 130.28       | 128.45       |
+| 1    | one write per subswath field, shared checks, pick by !=  | 2,561 | 364   | 64      | 1,925 | 3,875        | not run      | not run      |
+| 2    | slot bound by zero top and 6-bit compare                 | 2,191 | 351   | 64      | 1,925 | 3,479        | 131.34       | 138.41       |
+| 3    | queued headers in registers                              | 2,277 | 351   | 37      | 2,137 | 3,403        | 137.99       | 133.64       |
+
+The cut is 1,116 TRELLIS_COMB per chain out of context, for no block RAM. The DP16KD count stays at 4. The line compare is left in four places (64 CCU2C): the late check, the end of the window, and the start and finish of an event.
+
+```
+seed 1: Info: Max frequency for clock 'clock': 137.99 MHz (PASS at 120.00 MHz)
+seed 2: Info: Max frequency for clock 'clock': 133.64 MHz (PASS at 120.00 MHz)
+Info: 	        TRELLIS_COMB:    3403/  83640     4%
+Info: 	          TRELLIS_FF:    2137/  83640     2%
+```
+
+The changes below were tried on top of step 3 and taken back, because each packed larger.
+
+| Change                                                                   | TRELLIS_COMB |
+|--------------------------------------------------------------------------|--------------|
+| readout reads shared by header and advance, one start and finish compare | 3,472        |
+| readout reads shared by header and advance only                          | 3,446        |
+| slot j mod 42 from a table of the 256 folded values                      | 3,945        |
+| event_state recoded by synthesis (one-hot, binary)                       | 3,461, 3,453 |
+
+To find where the rest goes, parts were cut out of a copy and the unit was packed again. The 16-entry key compare with the merge path behind it takes 646 TRELLIS_COMB, the log code pipeline 201 and the header queue 90.
+
+An event now waits one clock at its start, and the first event of a subswath one clock at its slot, when a line advance is due. The six cases of tests/test_mosaic.py were run on the RTL before and after the cut with the same stimulus and seeds, and every case gave the same clock count and the same hazard counters (for example merges 1,437 in 1,386,362 clocks, and 304 lines in 3,435,066 clocks with 2,247,653 slot stalls). Step 3 was also run with `tb/mosaic/run_ooc.sh`, which gave the same counts and frequencies as the table.
+
+The new invariant check was run once on a broken copy in which the start of a subswath set close_line one line below its first line. All six tests of tests/test_mosaic.py failed on it with `tw_mosaic_tb: next line 15 passed close line 14` (the slot case gave line 60 and 59).
+
+## Not met or not run
+
+- The unit reaches 3,403 TRELLIS_COMB against the target of 1,900. Most of the rest is the 16-entry compare and merge path, the four line compares, the 48-bit line times with their adder, and the log code. Fewer table entries would cost mosaic throughput and were not tried.
+- The cut was measured out of context only. No whole-design synthesis was run, so the share that reaches the packed design is not known.
+- tests/test_mosaic.py gives 6 passed, and tests/test_lint.py gives 7 passed. Of the top-level tests only `test_short_case` of tests/test_top.py was run, and it passed. No simulation after place and route was run.

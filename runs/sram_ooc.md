@@ -181,3 +181,93 @@ reports a failure there. The unit target of 150 MHz is met on both seeds.
 - With the final RTL, tests/test_sram.py gives 19 passed and the known miss
   above. The efficiencies are unchanged (81.1 % at the full-rate pattern,
   99.8 % saturated).
+
+# Area cut, corner turn second step
+
+The corner turn was cut further toward 1,000 TRELLIS_COMB per chain, with
+the ports unchanged and at most two more DP16KD per chain for the mosaic and
+the corner turn together. Each step was synthesized alone
+(`synth_ecp5 -abc9`), counted with `nextpnr-ecp5 --out-of-context
+--pack-only`, and passed tests/test_sram.py in a copy of the tree before it
+was moved in. The controller was not changed.
+
+## Cause and fix
+
+Parts were cut out of a copy to find the cost. The descriptor table (16 x
+187 bits in 47 DPR16X4, read combinationally at descriptor_tag) takes 361
+TRELLIS_COMB out of context, and the count of rows received with its
+compare takes 239. The slot table (16 states of 3 bits, written by seven
+events at four different indices and read at eight) takes most of the rest.
+
+Step 1 forms the column read address from the read row and column
+(row x ROW_WORDS + column) instead of keeping two address registers with a
+wrap compare, and decodes the slot states per slot. It saved 17 CCU2C and 62
+FF, and the packed count stayed level.
+
+Step 2 places the metadata of the response buffer (64 x 28) in block RAM.
+In LUT RAM it took 28 DPR16X4 with a four-way read multiplexer. The
+metadata is now read into its output register on output_load, so
+column_index, column_echo_index, column_first, column_last and
+column_burst_tag are driven by the block RAM output register. The row-valid
+bit is also kept in a 64 x 1 LUT RAM, because it selects the zero fill of
+column_data in the clock of the read.
+
+Step 3 chooses the codes of the slot states. The default codes 0 to 5 and
+one-hot states both packed larger, and the codes below were the smallest of
+seven sets tried.
+
+| State   | free | open | written | reading | done | dropped |
+|---------|------|------|---------|---------|------|---------|
+| Code    | 000  | 001  | 011     | 010     | 110  | 101     |
+
+## Results
+
+The packed counts of each step are given below. Step 0 is step 2 of the
+area cut above.
+
+| Step | Change                                       | LUT4  | CCU2C | DPR16X4 | FF  | DP16KD | TRELLIS_COMB |
+|------|----------------------------------------------|-------|-------|---------|-----|--------|--------------|
+| 0    | before                                       | 1,442 | 130   | 103     | 630 | 2      | 2,414        |
+| 1    | address from row and column, per-slot decode | 1,482 | 113   | 103     | 568 | 2      | 2,412        |
+| 2    | response metadata in block RAM               | 1,460 | 113   | 79      | 604 | 3      | 2,246        |
+| 3    | slot state codes                             | 1,147 | 113   | 79      | 604 | 3      | 1,933        |
+
+The five other sets of slot codes gave 1,999 to 2,125 TRELLIS_COMB, and
+one-hot states on step 1 gave 2,703. The cut is 481 TRELLIS_COMB per chain for one
+DP16KD. The multiplier count stays at 2.
+
+The timing of the final RTL from `sram_ooc.sh` with seeds 1 and 2 is given
+below. The controller figures are those of the unchanged controller.
+
+| Unit       | Clock | Target  | Step 0 (seeds 1, 2)  | Step 2 (seeds 1, 2)  | Step 3 (seeds 1, 2)  |
+|------------|-------|---------|----------------------|----------------------|----------------------|
+| corner     | dp    | 120 MHz | 129.7, 130.8 MHz     | 143.58, 142.15 MHz   | 140.96, 141.42 MHz   |
+| controller | dp    | 120 MHz | 188.5, 190.5 MHz     | not run              | 188.50, 190.51 MHz   |
+| controller | sram  | 200 MHz | 177.9, 174.2 MHz     | not run              | 177.90, 174.22 MHz   |
+
+```
+corner_nextpnr.log:     Info: Max frequency for clock 'clock': 140.96 MHz (PASS at 120.00 MHz)   seed 1
+corner_nextpnr.log:     Info: Max frequency for clock 'clock': 141.42 MHz (PASS at 120.00 MHz)   seed 2
+corner_nextpnr.log:     Info: 	        TRELLIS_COMB:    1933/  83640     2%
+controller_nextpnr.log: ERROR: Max frequency for clock 'sram_clock': 174.22 MHz (FAIL at 200.00 MHz)   seed 2
+```
+
+The broken-copy case that removes the zero fill of replaced rows now
+breaks the valid_memory select, and it still fails the testbench as
+required. With the final RTL, tests/test_sram.py gives 19 passed and the
+known miss of rule 2.
+
+## Not met or not run
+
+- The corner turn reaches 1,933 TRELLIS_COMB against the target of 1,000.
+  The descriptor table alone takes 361. Its read at descriptor_tag is
+  combinational by the port contract, so it cannot move to block RAM
+  without a change of the port timing, which was not made.
+- The sram clock of the controller stays below 200 MHz (177.9 and 174.2
+  MHz), as before this cut. The controller was not part of it.
+- The column outputs other than column_data and column_valid now come from
+  a block RAM output register. Out of context this is timed, but their path
+  into the focuser in the full design was not checked.
+- No whole-design synthesis was run, so the cut in context is not known.
+  Of the top-level tests only `test_short_case` of tests/test_top.py was
+  run, and it passed.
