@@ -128,6 +128,11 @@ adds one look (saturating at 255), adds its replaced echoes (saturating at
 (saturating at 255). Each line waits for the slot rule below. Finally the
 close line is raised to event_close_line and a drain mark is set.
 
+The per-subswath line state takes one write per clock. An event therefore
+waits one clock at its start when a line advance is due in that clock, and
+the first event of a subswath waits one clock at its slot for the same
+reason.
+
 Update pipeline
 ---------------
 
@@ -276,19 +281,19 @@ figures are given below.
    * - Clock target
      - 120 MHz (dp 90 MHz plus a third)
    * - TRELLIS_COMB
-     - 4,519 (estimate 2,200)
+     - 3,403 (estimate 2,200)
    * - TRELLIS_FF
-     - 1,957
+     - 2,137
    * - DP16KD
      - 4 (line buffer 2, line records 2)
    * - LUT RAM
-     - 64 cells (response data, deltas and keys of the table)
+     - 37 cells (response data, deltas and keys of the table)
    * - MULT18X18D
      - 0
 
-The logic is over its estimate. The per-subswath line state (32-bit next
-line, close line and 48-bit line time for four subswaths) with its compares
-and the 16-entry compare take most of it.
+The logic is over its estimate. Cutting parts out of a copy showed the
+16-entry key compare and merge path at 646 TRELLIS_COMB, the log code at 201
+and the header queue at 90.
 
 Verification
 ------------
