@@ -75,6 +75,7 @@ Met:
 | Units at a third above their clock alone | every unit; sram domain 174 to 178 MHz against 150 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
 | Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
+| Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.62 ms of its last echo against 50 ms (harness 3fa975c) | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
 
 Open (each is in the known issues below):
@@ -83,7 +84,6 @@ Open (each is in the known issues below):
 |---|---|
 | Whole design fits the device | no: 94,445 TRELLIS_COMB of 83,640 (112.9 %), flip-flops 68 % (`runs/whole_synthesis.md`) |
 | Place and route, four seeds, placement picture | not run, because the design does not fit |
-| Full-rate runs at 14 kHz | made (`runs/fullrate.md`): N = 256, N = 129 and 64-echo bursts with a refused grid; lines leave within 10.6 ms; one echo per link lost to an unexplained CRC failure, against zero |
 | Timing closure, crossings bounded from routed delays | not run |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
@@ -110,8 +110,7 @@ Open (each is in the known issues below):
    control and write data, 0.5 ns read data) are assumed. With no board the
    read capture takes the wrong cycle, so the board must give a clock plus
    read-data round trip of 3.17 to 8.33 ns. The bench checks no setup or
-   hold at the SRAM pins. The full-rate runs in `runs/fullrate.md` were made
-   before the board was added and have not been repeated.
+   hold at the SRAM pins.
 4. An SRAM reset alone loses the mosaic's in-flight reads and the mosaic
    waits for them (second review, S3). This was found by reading the RTL;
    the bench's SRAM-reset cases pass, so their reset did not meet a read in
@@ -135,10 +134,10 @@ Open (each is in the known issues below):
     tied off.
 12. The Ethernet receive buffer holds four frames, UDP checksums are not
     checked, and MDIO is not driven (PHY settings from straps).
-13. The full-rate runs lose one echo per link to a CRC failure in about
-    1,025 frames (`runs/fullrate.md`). The stimulus checks clean, so the
-    fault is in the bench's transmitter or the receiver's capture; it is not
-    found. Dropped echoes must be zero.
+13. The full-rate runs of harness a7d4707-dirty lost one echo per link to a
+    CRC failure. The runs of 3fa975c, with the SRAM board, lost none
+    (`runs/fullrate_history.md`), but the cause of the earlier failure was
+    not isolated.
 14. Write data and its output enable leave on the SRAM capture clock
     (4.17 ns), because an ECP5 I/O cell has one clock. After a write that is
     followed by a read, the FPGA still drives DQ for about 2.2 ns after the
