@@ -137,8 +137,9 @@ never waits.
 Each sample is multiplied by (cos p, -sin p) with cmul(., ., 17, 18) and then
 by a[n] with sat(rnd(., 17), 18). Both samples of a transfer are multiplied
 every clock. The weighting RAM holds 256 weights for each of the four
-subswaths. Only bits 16:0 of a weight are used, because the specification's
-weights are at most 131,071.
+subswaths, with the weights of an even and an odd echo in one word that is
+written a half at a time. Only bits 16:0 of a weight are used, because the
+specification's weights are at most 131,071.
 
 Transform
 ---------
@@ -211,21 +212,65 @@ therefore fixed at synthesis (parameter SCALED of ``tw_focuser_stage``).
      - all
      - yes
 
-The first stage keeps its delay in block RAM and reads it through two
-registers, so the slow output of the block RAM stays out of the butterfly,
-and a difference is written back three clocks after its read. The second to
-fifth stages keep their delays in LUT RAM, read them through one register and
-write a difference back two clocks after its read. Accesses to one slot are
-at least a delay apart, so the write never meets a later read of the same
-slot. Stages with a delay of 1 or 2 hold the delay in registers and read it
-in the same clock.
+Every butterfly except the last registers its unsaturated results
+together with two select terms for each result. In the next clock one LUT
+per bit forms the saturated result, or passes the word that the stage sends
+instead (the emitted difference or the first-half sample). A scaled sum
+(p + q + 1) >> 1 of two 18-bit values lies in [-2^17, 2^17 - 1], so it is
+never saturated, and its +1 enters as the carry of the adder. A scaled
+difference is formed from it as ((p + q + 1) >> 1) - q, which equals
+(p - q + 1) >> 1 without an adder layer in front of the carry chain.
+
+The delays are held as listed below.
+
+.. list-table:: Stage delays
+   :header-rows: 1
+
+   * - Stage
+     - Delay held in
+     - Read into the butterfly
+     - Difference written after its read
+   * - first
+     - block RAM
+     - through two registers
+     - 4 clocks
+   * - second
+     - LUT RAM, two banks
+     - through one register
+     - 3 clocks
+   * - third
+     - LUT RAM
+     - unregistered
+     - 2 clocks
+   * - fourth
+     - LUT RAM
+     - through one register
+     - 3 clocks
+   * - fifth, sixth
+     - two shift registers
+     - head of the input line
+     - enters the difference line 1 clock later
+   * - seventh
+     - pair registers
+     - held pair
+     - none
+
+Accesses to one slot of a delay memory are at least a delay apart, so a
+write never meets a later read of the same slot. The read slot follows the
+half of the block, not in_valid, because no emission runs during a second
+half. In the fifth and sixth stages every input shifts the input line, so at
+a second-half input its head is the input a delay earlier. The differences
+enter a second line and leave from its head, and the emission starts two
+clocks after the last input of a block. The seventh stage holds a pair when
+its second sample arrives and forms the sum and then the difference with one
+carry chain.
 
 The W8 factor multiplies by 46,341 over two clocks as
 45 s 2^10 + (s + 128) 2^8 + 5 s, which includes the rounding constant 2^15.
-A sample that takes no W8 factor goes through the same registers as
-s 2^16 + 2^15, so it needs no delay line of its own. The general twiddles are
-read from the first quadrant of rtl/tables/twiddle_256.hex and turned by
-exact quarter turns, which reproduces every entry of the table.
+A sample that takes no W8 factor passes the product in the select that also
+saturates it, so it needs no delay line of its own. Each lane of a general
+twiddle reads the whole of rtl/tables/twiddle_256.hex from its own block
+RAM, so no quadrant is folded and no factor is negated.
 
 Spectrum buffer
 ---------------
@@ -233,7 +278,8 @@ Spectrum buffer
 Output t of lane 0 is bin bitrev(2t) and output t of lane 1 is that bin plus
 N_fft / 2, so the lower half of the spectrum goes to one bank and the upper
 half to the other, each at address bitrev(t). Bins with an odd index are
-negated on the write (Xc = (-1)^k X), with -(-2^17) held at 2^17 - 1. Each
+negated on the write (Xc = (-1)^k X), with -(-2^17) held at 2^17 - 1. The
+negation is formed as a - x with a = -1 for x = -2^17 and 0 otherwise. Each
 bank holds four spectrum slots of 128 bins. A slot is taken when its column
 enters the transform and released when the interpolator has read its last
 tap.
@@ -298,7 +344,7 @@ burst).
      - 64
      - 133.9
      - 86.7
-     - 89.2
+     - 89.3
    * - 65
      - 128
      - 136.0
@@ -307,7 +353,7 @@ burst).
    * - 128
      - 128
      - 267.9
-     - 129.7
+     - 129.8
      - 142.7
    * - 129
      - 256
@@ -343,13 +389,13 @@ for the previous column to leave the transform.
      - 10
      - 10
    * - First transform input to first transform output
-     - 58
-     - 98
-     - 166
-   * - Transform start to spectrum written
-     - 100
+     - 62
+     - 103
      - 172
-     - 304
+   * - Transform start to spectrum written
+     - 104
+     - 177
+     - 310
    * - Spectrum written to first update of the column
      - 22
      - 22
@@ -373,9 +419,9 @@ The memories of one focuser are listed below.
    * - Column buffer, even and odd echoes
      - 2 x 256 x 36
      - 2 EBR
-   * - Weighting, even and odd echoes
-     - 2 x 512 x 18
-     - 2 EBR
+   * - Weighting, even and odd echoes in one word
+     - 512 x 36
+     - 1 EBR
    * - Spectrum buffer, lower and upper half
      - 2 x 512 x 36
      - 2 EBR
@@ -385,15 +431,18 @@ The memories of one focuser are listed below.
    * - Delay memory of the first stage
      - 64 x 72
      - 2 EBR
-   * - Delay memories of the second to fifth stages
-     - 32 x 72, 16 x 72, 8 x 72, 4 x 72
+   * - Delay memories of the second to fourth stages
+     - 32 x 72, 16 x 72, 8 x 72
      - LUT RAM
-   * - Delays of the sixth and seventh stages
-     - 2 x 72, 1 x 72
+   * - Delays of the fifth and sixth stages, input and difference lines
+     - 2 x 4 x 72, 2 x 2 x 72
      - flip-flops
-   * - Twiddle quadrants
-     - 64 x 36 (two reads), 16 x 36 (two reads)
-     - logic
+   * - Pair registers of the seventh stage
+     - 3 x 72
+     - flip-flops
+   * - Twiddle tables, one copy per lane
+     - 4 x 256 x 36
+     - 4 EBR
    * - Line tags
      - 4 x 46
      - LUT RAM
@@ -429,36 +478,39 @@ structure. Both focusers take 62 of the device's 156 MULT18X18D.
 Resources and timing
 --------------------
 
-One focuser placed and routed alone (runs/focuser_ooc.md, run 19) uses the
-resources below and reaches 141.9 MHz and 125.0 MHz on seeds 1 and 2 against
-the unit target of 120 MHz.
+One focuser placed and routed alone (runs/focuser_ooc.md, run 32) uses the
+resources below and reaches 144.0 MHz and 151.7 MHz on seeds 1 and 2 against
+the unit target of 120 MHz. TRELLIS_COMB and TRELLIS_FF are the packer's
+counts.
 
 .. list-table:: Resources of one focuser
    :header-rows: 1
 
    * - Resource
      - Used
-     - Target per focuser
+     - Budget per focuser
    * - TRELLIS_COMB
-     - 12,063
-     - 7,500
+     - 9,134
+     - 9,500
    * - TRELLIS_FF
-     - 7,541
-     - 6,500
+     - 9,853
+     -
    * - LUT RAM (TRELLIS_RAMW)
-     - 225
+     - 148
      -
    * - EBR (DP16KD)
-     - 9
+     - 12
      - 12
    * - MULT18X18D
      - 31
      - 31
 
-The logic and the flip-flops are above their targets. The transform at two
-samples per clock holds most of both, and about 1,700 flip-flops are the
-input and output registers of the multipliers, which stay in the fabric
-because the multipliers are inferred.
+The flip-flops have no budget of their own, because the device has room for
+them. They grew by 2,312 over run 19, because the butterflies register their
+results, the delays of 4 and 2 are shift registers and the input contexts
+are registers. About 1,700 flip-flops are the input and output registers of
+the multipliers, which stay in the fabric because the multipliers are
+inferred.
 
 Besides the registered delay reads, the flags of a transform input are
 formed one transfer ahead, so a column spends one clock forming the flags of
@@ -492,8 +544,10 @@ the model, and the run stops at the first mismatch with the column, line and
 values. The cases run are listed below. A copy of the RTL that takes the
 centring sign from the wrong bit for 256 points was also run once and failed
 at its first update, and so did a copy whose W8 multiply adds 127 in place of
-128. The RTL that still chose the scaled stages at run time fails the other
-burst lengths case since the 128-point split changed. A tag ring of two
+128. A copy whose scaled sums lose their rounding carry and a copy whose
+seventh stage loses the carry of its subtraction failed the first seed at
+updates 0 and 4. The RTL that still chose the scaled stages at run time fails
+the other burst lengths case since the 128-point split changed. A tag ring of two
 entries passes every case, so the depth of the ring is not checked by the
 testbench.
 

@@ -81,8 +81,10 @@ module tw_azimuth_focuser
   assign accept       = column_valid && column_ready;
 
   // ---------------------------------------------------------------- column buffer, even and odd echoes
-  logic [35:0]      even_echoes [256];
-  logic [35:0]      odd_echoes  [256];
+  // A slot is never read while it is filled, so no bypass is built for a
+  // read and write of one word.
+  (* no_rw_check *) logic [35:0] even_echoes [256];
+  (* no_rw_check *) logic [35:0] odd_echoes  [256];
   logic [7:0]       column_address;
   logic [1:0][35:0] column_word;
 
@@ -94,16 +96,16 @@ module tw_azimuth_focuser
   end
 
   // ---------------------------------------------------------------- weighting, even and odd echoes
-  logic [17:0]      even_weights [512];
-  logic [17:0]      odd_weights  [512];
+  // Both weights of a pair share one block RAM word, written a half at a
+  // time
+  logic [1:0][17:0] weights [512];
   logic [8:0]       weight_address;
   logic [1:0][17:0] weight_word;
 
   always_ff @(posedge clk) begin
-    if (weight_write && !reset && !weight_index[0]) even_weights[{weight_subswath, weight_index[7:1]}] <= weight_value;
-    if (weight_write && !reset &&  weight_index[0]) odd_weights[{weight_subswath, weight_index[7:1]}]  <= weight_value;
-    weight_word[0] <= even_weights[weight_address];
-    weight_word[1] <= odd_weights[weight_address];
+    if (weight_write && !reset && !weight_index[0]) weights[{weight_subswath, weight_index[7:1]}][0] <= weight_value;
+    if (weight_write && !reset &&  weight_index[0]) weights[{weight_subswath, weight_index[7:1]}][1] <= weight_value;
+    weight_word <= weights[weight_address];
   end
 
   // ---------------------------------------------------------------- column context
@@ -123,7 +125,11 @@ module tw_azimuth_focuser
     logic [47:0] centroid;
   } column_context_t;
 
-  column_context_t input_context [2];
+  // The contexts of the two column slots form a queue in slot order. The
+  // head belongs to the column that transforms next, so it is read without
+  // a select, and a context always enters at the tail.
+  column_context_t context_head, context_tail;
+  logic            head_full, tail_full, advance;
   logic [11:0]     bin;
   logic [7:0]      pad;
 
@@ -162,7 +168,7 @@ module tw_azimuth_focuser
     end
 
     if (request_state == REQUEST_LATCH) begin
-      input_context[input_slot ^ !filling] <= '{
+      context_tail <= '{
         bin:           bin,
         subswath:      descriptor.subswath,
         echoes:        descriptor.echoes,
@@ -218,6 +224,27 @@ module tw_azimuth_focuser
     end
   end
 
+  // ---------------------------------------------------------------- context queue
+  // The tail moves up when the head column finishes its transform, or at
+  // once when the head is empty. A context can enter the tail in the clock
+  // it moves up, because at most two columns hold slots.
+  assign advance = tail_full && (!head_full || transform_done);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_full <= 1'b0;
+      tail_full <= 1'b0;
+    end else begin
+      if (request_state == REQUEST_LATCH) tail_full <= 1'b1;
+      else if (advance)                   tail_full <= 1'b0;
+
+      if (advance)             head_full <= 1'b1;
+      else if (transform_done) head_full <= 1'b0;
+    end
+
+    if (advance) context_head <= context_tail;
+  end
+
   // ================================================================ transform
   // Four spectrum slots are taken in order at the start of a column and
   // released by the interpolator. The transform size changes only when no
@@ -237,8 +264,8 @@ module tw_azimuth_focuser
   // stays true until the start itself, so the late start is still valid.
   logic can_start;
 
-  assign next_context = input_context[transform_slot];
-  assign can_start    = slot_full[transform_slot] && slot_known[transform_slot]
+  assign next_context = context_head;
+  assign can_start    = head_full && slot_full[transform_slot] && slot_known[transform_slot]
                         && !transform_busy && !transform_done
                         && !spectrum_taken[take_pointer] && !map_busy
                         && (frames == 3'd0 || next_context.log2_fft == log2_fft);

@@ -180,17 +180,14 @@ module tw_focuser_interp
     product_real <= $signed(sample_2[35:18]) * coefficient_2;
     product_imag <= $signed(sample_2[17:0])  * coefficient_2;
 
-    if (first_pipe[2]) begin
-      sum_real <= 39'(product_real);
-      sum_imag <= 39'(product_imag);
-    end else begin
-      sum_real <= sum_real + 39'(product_real);
-      sum_imag <= sum_imag + 39'(product_imag);
-    end
+    // The rounding half of sat(rnd(., 17), 18) starts the sum, so the
+    // accumulator needs no second adder.
+    sum_real <= (first_pipe[2] ? 39'sd65536 : sum_real) + 39'(product_real);
+    sum_imag <= (first_pipe[2] ? 39'sd65536 : sum_imag) + 39'(product_imag);
 
     if (last_pipe[3]) begin
-      z_real <= round_limit(48'(sum_real), 17);
-      z_imag <= round_limit(48'(sum_imag), 17);
+      z_real <= limit(48'(sum_real >>> 17));
+      z_imag <= limit(48'(sum_imag >>> 17));
     end
   end
 
@@ -217,8 +214,8 @@ module tw_focuser_interp
     square_real  <= square;
     power_sum    <= square_real + square;
 
-    if (detection_shift == 4'd0) power <= power_sum;
-    else power <= 36'((37'(power_sum) + (37'd1 << (detection_shift - 4'd1))) >> detection_shift);
+    // rnd(p, s) as (({p, 0} >> s) + 1) >> 1, which also gives p for s = 0
+    power <= 36'((({power_sum, 1'b0} >> detection_shift) + 37'd1) >> 1);
   end
 
   // ================================================================ update queue

@@ -2,9 +2,7 @@
 // tw_focuser_reorder.sv : centring and bit-reversal spectrum buffer
 // ============================================================================
 
-module tw_focuser_reorder
-  import tw_focuser_pkg::*;
-(
+module tw_focuser_reorder (
   input  logic             clk,
   input  logic             reset,
   input  logic [3:0]       log2_fft,
@@ -51,14 +49,30 @@ module tw_focuser_reorder
     frame_done    <= in_valid && last && !reset;
   end
 
+  // sat(-x, 18) is formed as a - x with a = -1 for x = -2^17 and 0 otherwise,
+  // and an even bin as a + x. Yosys then builds one carry chain with the
+  // sign applied at its inputs, where a negation and a select after it take
+  // about twice the LUTs.
+  function automatic logic [17:0] flipped(input logic [17:0] value, input logic negative);
+    logic [17:0] offset;
+    offset = {18{negative && value == 18'h20000}};
+    return negative ? offset - value : offset + value;
+  endfunction
+
+  function automatic logic [35:0] centred(input logic [35:0] value, input logic negative);
+    return {flipped(value[35:18], negative), flipped(value[17:0], negative)};
+  endfunction
+
   // ---------------------------------------------------------------- banks
-  logic [35:0] lower [512];
-  logic [35:0] upper [512];
+  // The slot being written is never the slot being read, so no bypass is
+  // built for a read and write of one word.
+  (* no_rw_check *) logic [35:0] lower [512];
+  (* no_rw_check *) logic [35:0] upper [512];
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      lower[write_address] <= centre(write_data[0], odd);
-      upper[write_address] <= centre(write_data[1], odd);
+      lower[write_address] <= centred(write_data[0], odd);
+      upper[write_address] <= centred(write_data[1], odd);
     end
   end
 

@@ -53,20 +53,27 @@ module tw_focuser_rotate
 
       // ------------------------------------------------------------ multiply by 46341
       // 46341 s = 45 s 1024 + (s + 128) 256 + 5 s - 2^15, so the rounding
-      // constant rides in the second term. A sample that is not turned by
-      // W8 takes the same path as s 65536 + 2^15 and comes out unchanged.
-      // The first two terms each take two adds in one clock.
+      // constant rides in the second term. The first two terms each take
+      // two adds in one clock. A sample that is not turned by W8 skips the
+      // product in the select after it, which also saturates.
       logic signed [18:0] base      [2];
       logic signed [18:0] base_2    [2];
+      logic signed [18:0] base_3    [2];
       logic signed [21:0] five      [2];
       logic signed [25:0] forty_five[2];
       logic signed [28:0] low       [2];
       logic signed [35:0] product   [2];
+      logic signed [35:0] product_next[2];
+      logic               forced    [2];
+      logic               chosen    [2];
       logic        [17:0] rounded   [2];
       logic        [1:0]  code_pipe [4];
 
       always_comb
-        for (int part = 0; part < 2; part++) five[part] = 22'(base[part]) + (22'(base[part]) <<< 2);
+        for (int part = 0; part < 2; part++) begin
+          five[part]         = 22'(base[part]) + (22'(base[part]) <<< 2);
+          product_next[part] = (36'(forty_five[part]) <<< 10) + 36'(low[part]);
+        end
 
       always_ff @(posedge clk) begin
         base[0] <= code[lane][0] ? 19'($signed(in_data[lane][35:18])) + 19'($signed(in_data[lane][17:0]))
@@ -74,14 +81,19 @@ module tw_focuser_rotate
         base[1] <= code[lane][0] ? 19'($signed(in_data[lane][17:0])) - 19'($signed(in_data[lane][35:18]))
                                  : 19'($signed(in_data[lane][17:0]));
 
+        // |46341 s| < 2^34, so the product fits 35 bits and bits 34:16 are
+        // the unsaturated result.
         for (int part = 0; part < 2; part++) begin
           forty_five[part] <= 26'(five[part]) + (26'(five[part]) <<< 3);
           low[part]        <= ((29'(base[part]) + 29'sd128) <<< 8) + 29'(five[part]);
           base_2[part]     <= base[part];
 
-          product[part]    <= code_pipe[1][0] ? (36'(forty_five[part]) <<< 10) + 36'(low[part])
-                                              : $signed({base_2[part][18], base_2[part], 16'h8000});
-          rounded[part]    <= limit(48'(product[part] >>> 16));
+          product[part]    <= product_next[part];
+          forced[part]     <= code_pipe[1][0] && overflows(product_next[part][34:33]);
+          chosen[part]     <= code_pipe[1][0] && !falls_below(product_next[part][34:33]);
+          base_3[part]     <= base_2[part];
+
+          rounded[part]    <= pick(product[part][34:16], base_3[part][17:0], forced[part], chosen[part]);
         end
 
         code_pipe[0] <= code[lane];

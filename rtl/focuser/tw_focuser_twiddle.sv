@@ -42,22 +42,13 @@ module tw_focuser_twiddle
 
   assign out_valid = valid_pipe[LATENCY-1];
 
-  // ---------------------------------------------------------------- first quadrant of W_256
-  // W_256^(m + 64) is W_256^m times -j exactly in the table, so only entries
-  // 0 to 63 are held. Verilator refuses an image longer than its array, so
-  // it loads the whole image and copies.
-  logic [35:0] quarter [64];
-`ifdef VERILATOR
-  logic [35:0] image [256];
-  initial begin
-    $readmemh(TABLE, image);
-    for (int entry = 0; entry < 64; entry++) quarter[entry] = image[entry];
-  end
-`else
-  initial $readmemh(TABLE, quarter, 0, 63);
-`endif
-
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+
+    // -------------------------------------------------------------- W_256 table, one block RAM a lane
+    // The whole table is held, so no quadrant is folded and no factor is
+    // negated.
+    logic [35:0] factors [256];
+    initial $readmemh(TABLE, factors);
 
     // -------------------------------------------------------------- exponent m of W_256
     logic [7:0] exponent;
@@ -86,30 +77,21 @@ module tw_focuser_twiddle
     end
 
     // -------------------------------------------------------------- factor
+    // The block RAM word is registered once more before the multipliers,
+    // because its clock-to-out is slow.
     logic [7:0]  exponent_0;
     logic [35:0] sample_0, entry_1, factor_2;
-    logic [1:0]  quadrant_1;
     logic [35:0] sample_1, sample_2;
-    logic [17:0] cosine, sine;
-
-    assign cosine = entry_1[35:18];
-    assign sine   = entry_1[17:0];
 
     always_ff @(posedge clk) begin
       exponent_0 <= exponent;
       sample_0   <= in_data[lane];
 
-      entry_1    <= quarter[exponent_0[5:0]];
-      quadrant_1 <= exponent_0[7:6];
+      entry_1    <= factors[exponent_0];
       sample_1   <= sample_0;
 
-      case (quadrant_1)
-        2'd0:    factor_2 <= {cosine, sine};
-        2'd1:    factor_2 <= {sine, 18'(-cosine)};
-        2'd2:    factor_2 <= {18'(-cosine), 18'(-sine)};
-        default: factor_2 <= {18'(-sine), cosine};
-      endcase
-      sample_2 <= sample_1;
+      factor_2   <= entry_1;
+      sample_2   <= sample_1;
     end
 
     // -------------------------------------------------------------- product, cmul(x, W, 16, 18)

@@ -4,7 +4,7 @@
 
 # Azimuth focuser timed alone
 
-One focuser (`tw_azimuth_focuser`, one chain, without the phase generator) was synthesized with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`), seeds 1 and 2 side by side. The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/focuser/run_ooc.sh build/focuser/ooc_runN`. Every RTL change below was run through the focuser testbench against the model before it was timed. Runs 1 to 10 brought the unit to 120 MHz, and runs 11 to 19 reduce its area.
+One focuser (`tw_azimuth_focuser`, one chain, without the phase generator) was synthesized with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`), seeds 1 and 2 side by side. The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/focuser/run_ooc.sh build/focuser/ooc_runN`. Every RTL change below was run through the focuser testbench against the model before it was timed. Runs 1 to 10 brought the unit to 120 MHz, runs 11 to 19 reduce its area, and runs 20 to 32 bring its packed logic below 9,500 TRELLIS_COMB.
 
 ## Timing runs
 
@@ -95,11 +95,97 @@ Run 19 was repeated with `tb/focuser/run_ooc.sh` on the RTL now in rtl/focuser a
 
 The testbench was also run on two broken copies of run 19 in a temporary folder. A rounding constant of 127 in place of 128 in the W8 multiply failed all three seeds at their first affected update. A tag ring of two entries in place of four passed all three seeds, so the testbench does not show how many tags are needed. The ring depth rests on the line timing, where a line is queued 18 clocks after its start and lines start at least nine clocks apart.
 
+## Logic runs
+
+The whole design packs to more TRELLIS_COMB than the device has, so one focuser must pack to at most 9,500 TRELLIS_COMB out of context, within 12 DP16KD and 31 MULT18X18D, and still reach 120 MHz. These runs count with the packer itself, `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only`, on the flattened `synth_ecp5` netlist, and place and route seeds 1 and 2 as before. The full focuser test (`tests/test_focuser.py`, 11 cases) passed on a copy of the RTL at every run, except that runs 23 and 24 were tested only together with run 25.
+
+The packer count is not the LUT4 count of yosys. Every LUT4 is one TRELLIS_COMB, a CCU2C is two, a DPR16X4 is six (four LUT RAM halves and two RAMW halves), and nextpnr 0.11 adds two CCU2C to every carry chain, because the chains start from a constant carry. A 20-bit adder therefore packs to 24 TRELLIS_COMB, and run 19 spent 792 on chain ends alone. Three findings of the first measurement set the course:
+
+- A scaled difference (p - q + 1) >> 1 was built as a LUT adder layer of 36 LUT4 in front of its carry chain, because yosys turns an add of three terms into a carry-save stage. The scaled sum (p + q + 1) >> 1 takes its +1 as the carry in.
+- A saturation followed by a select (the butterfly outputs and the write data of the delay memories) was mapped as a 5-input function, two LUT4 and a PFUMX per bit. Marking the select terms `(* keep *)` did not change the mapping.
+- 225 DPR16X4 cost 1,350 TRELLIS_COMB, 372 of them for the two-entry input contexts.
+
+The runs are given below, each on top of the previous one. EBR is 9 in run 20 and 12 from run 21, and MULT18X18D stays at 31. Runs without frequencies were not placed and routed.
+
+| Run | Change                                                        | LUT4  | CCU2C | DPR16X4 | FF    | TRELLIS_COMB | Fmax seed 1 | Fmax seed 2 |
+|-----|---------------------------------------------------------------|-------|-------|---------|-------|--------------|-------------|-------------|
+| 19  | before                                                        | 5,935 | 1,992 | 225     | 7,541 | 12,063       | 141.9 MHz   | 125.0 MHz   |
+| 20  | scaled sum unsaturated, scaled difference from the sum        | 5,489 | 1,992 | 225     | 7,541 | 11,617       | 128.5 MHz   | 137.0 MHz   |
+| 21  | whole twiddle tables in block RAM, weight pairs in one        | 4,723 | 1,929 | 225     | 7,349 | 10,697       | 128.4 MHz   | 130.6 MHz   |
+| 22  | butterfly results and select terms registered, stages 1 to 5  | 4,306 | 1,929 | 225     | 8,286 | 10,280       | 107.0 MHz   | 109.7 MHz   |
+| 23  | rounding half starts the sum, input contexts in flip-flops    | 4,545 | 1,905 | 166     | 8,753 | 10,109       |             |             |
+| 24  | unneeded collision bypasses dropped, centring in one chain    | 4,372 | 1,909 | 166     | 8,514 | 9,960        |             |             |
+| 25  | input contexts as a two-entry queue                           | 4,138 | 1,900 | 166     | 8,447 | 9,704        | 105.2 MHz   | 109.8 MHz   |
+| 26  | W8 bypass and saturation in one select                        | 4,042 | 1,910 | 166     | 8,549 | 9,632        |             |             |
+| 27  | seventh stage forms sum and difference with one chain         | 3,951 | 1,869 | 166     | 8,774 | 9,443        |             |             |
+| 28  | detection rounding as (({p, 0} >> s) + 1) >> 1                | 3,884 | 1,860 | 166     | 8,774 | 9,354        |             |             |
+| 29  | delays of 4 and 2 in shift registers                          | 3,702 | 1,869 | 148     | 9,501 | 9,086        |             |             |
+| 30  | read slot by block half, read register for depth 32           | 3,701 | 1,869 | 148     | 9,655 | 9,085        | 129.1 MHz   | 133.4 MHz   |
+| 31  | collision bypass kept for the weights                         | 3,758 | 1,869 | 148     | 9,703 | 9,142        | 121.1 MHz   | 128.6 MHz   |
+| 32  | read register for the scaled LUT RAM stage                    | 3,750 | 1,869 | 148     | 9,853 | 9,134        | 144.0 MHz   | 151.7 MHz   |
+
+The split by block before and after is given below as TRELLIS_COMB / flip-flops. The TRELLIS_COMB figure is estimated from hierarchical synthesis (`--keep-hierarchy`, `-noflatten`) as LUT4 + 2 CCU2C + 4 per carry chain + 6 DPR16X4, which counts 580 to 770 more than the packer does on the flat netlist.
+
+| Block                          | Run 19           | Run 32           |
+|--------------------------------|------------------|------------------|
+| transform stages (8)           | 4,639 / 1,845    | 3,409 / 4,039    |
+| W8 and -j rotations (5)        | 1,990 / 1,262    | 1,888 / 1,364    |
+| general twiddles (2)           | 2,075 / 1,672    | 1,012 / 1,528    |
+| deramp and weighting           | 780 / 1,129      | 780 / 1,129      |
+| interpolation and detection    | 1,348 / 634      | 1,243 / 634      |
+| grid mapping                   | 481 / 380        | 481 / 380        |
+| spectrum reorder               | 440 / 246        | 252 / 91         |
+| top level and size selects     | 1,076 / 377      | 645 / 693        |
+
+## Cause and fix of the logic runs
+
+In a scaled stage (p + q + 1) >> 1 of two 18-bit values lies in [-2^17, 2^17 - 1], so the saturation of the sum was removed. The difference is formed as ((p + q + 1) >> 1) - q, which equals (p - q + 1) >> 1 and replaces the LUT adder layer with a second plain carry chain (run 20). The unscaled stages keep both saturations, because their sums and differences can overflow.
+
+The general twiddles held the first quadrant of W_256 in logic, 64 entries of 36 bits for each lane, and turned it by quarter turns with two negations and a four-way select. Each lane now reads the whole table from its own block RAM (run 21), 2 EBR for each twiddle. The even and odd weights share one block RAM word with half-word writes, which frees one EBR, so the focuser uses 12.
+
+The saturation of a butterfly result and the select of the word a stage sends instead took two LUT4 and a PFUMX per bit, because abc maps them as one function of five inputs for depth. The butterflies of the first five stages now register the raw 19-bit result together with two select terms (forced, chosen), and one LUT4 per bit forms the word in the next clock (run 22). The seventh stage pairs two consecutive inputs and forms the sum and then the difference with one carry chain, p + (q ^ s) + s, so its slot store, its saturating selects and half of its adders went (run 27). The fifth and sixth stages hold their delays in two shift registers, an input line whose head is the input a delay earlier and a difference line that the emission reads from its head (run 29). This removes the read and write selects and 18 DPR16X4, at 727 flip-flops.
+
+Run 22 failed timing in the second stage, where the size decode into in_valid, the read slot, the LUT RAM, the bank select and the two chains of the scaled difference were in one clock (9.3 ns). Run 30 takes the read slot from the half of the block instead of in_valid, because no emission runs during a second half, and reads the 32-deep LUT RAM through one register. The scaled stage of depth 8 then had the same path with one bank (8.26 ns on seed 1 of run 31), and run 32 reads it through a register as well.
+
+The two input contexts were 62 DPR16X4 (372 TRELLIS_COMB) for two words of 245 bits. They became registers (run 23) and then a queue of two entries (run 25). A context enters at the tail, the tail moves up at the end of the head column's transform or at once into an empty head, and a column starts only with a full head, so the head is read without a select. The column buffer and the spectrum banks are never read and written at one word in the same clock, because a column slot stays busy until its transform is done and the interpolator reads only a written spectrum slot. `(* no_rw_check *)` drops the bypass that yosys built for that case (run 24). Runs 21 to 30 also carried the attribute on the weights, where the host may write the word that the deramp reads, and run 31 restores the old-word read of that collision at 57 TRELLIS_COMB.
+
+Smaller changes are given below.
+
+- The centring sat(-x) is formed as a - x with a = -1 for x = -2^17 and 0 otherwise, and an even bin as a + x, which halves its LUTs (run 24).
+- The W8 path selects the sample of a non-W8 position in the register after the product, together with the saturation, instead of a select on the 36-bit product (run 26).
+- The interpolation sum starts from the rounding half 2^16, so the second adder of sat(rnd(., 17), 18) went (run 23).
+- The detection rounding rnd(p, s) is formed as (({p, 0} >> s) + 1) >> 1, which needs no decode of 2^(s - 1) and gives p for s = 0 (run 28).
+
+The changes added 4 clocks to the 64-point transform, 5 to the 128-point transform and 6 to the 256-point transform, measured from the first transform input to the first output with a probe in a temporary copy of the testbench. The column rates of the rate case were read from the same run and moved by at most 0.1 clock.
+
+The worst paths of run 32 are given below.
+
+```
+Info: Device utilisation:
+Info:               DP16KD:      12/    208     5%
+Info:           MULT18X18D:      31/    156    19%
+Info:           TRELLIS_FF:    9853/  83640    11%
+Info:         TRELLIS_COMB:    9134/  83640    10%
+Info:         TRELLIS_RAMW:     148/  10455     1%
+seed 1: Info: Max frequency for clock 'clk': 144.01 MHz (PASS at 120.00 MHz)
+        deramp.first_echo -> deramp.lane_1_echo, 6.94 ns
+seed 2: Info: Max frequency for clock 'clk': 151.70 MHz (PASS at 120.00 MHz)
+        reorder.write_data -> reorder.lower (block RAM write data), 6.59 ns
+```
+
+The testbench was run on two broken copies of run 31 in a temporary folder. Scaled sums without their rounding carry failed seed 1 at chain a update 0, and a seventh stage whose subtraction lost its carry failed seed 1 at chain a update 4.
+
 ## Not done or not met
 
-- The area targets are not met. Run 19 has 12,063 TRELLIS_COMB against 7,500 and 7,541 flip-flops against 6,500. EBR (9), MULT18X18D (31) and timing are within their targets.
+- The per-focuser budget of 9,500 TRELLIS_COMB is met with 9,134. The earlier targets of 7,500 TRELLIS_COMB and 6,500 TRELLIS_FF are not, and the flip-flops grew from 7,541 to 9,853 in runs 20 to 32.
+- Runs 23, 24 and 26 to 29 were not placed and routed. They carry the second-stage path of run 22, which run 30 removed.
+- The figures are for one focuser out of context. The whole design was not synthesized or packed with this RTL, and the whole-design tests (`tests/test_top.py`) were not run.
 - About 1,100 flip-flops are the output registers of the 31 multipliers and about 600 more are registers that feed only a multiplier. Yosys 0.69 does not move them into MULT18X18D, and the primitive was not instantiated, because the design has no simulation model for it.
+- The W8 products still take four adders and a rounding chain each, and a search of adder graphs found no form of 46,341 with three adders. The -j turn after them keeps its own negation.
+- The stages keep their own input and emission counters. A stage sends its differences as a burst after the last input of a block, so the valid pattern after a stage is not a delayed copy of the one before it, and one shared counter was not tried.
+- The -j turns (`times_minus_j`) keep the negation with its test of -2^17. The select and negation written as one add or subtract saved about 8 LUT4 per lane in a trial outside the design, and was not taken.
+- The detection shift and its rounding take about 220 LUT4, most of them the 37-bit barrel shifter. A serial shift over the nine clocks of a line was not tried.
 - A transform at one sample per clock would roughly halve the stages, rotations and twiddles, but N = 65 would then need at least 128 transform clocks per column against a budget of 136.0, so it was not tried.
-- The latencies in the datasheet section were measured again with a probe in a temporary copy of the testbench, which is not part of the suite. The column rates were read from a run of the rate case's vectors, because the test checks them against the budget without printing them.
+- The latencies in the datasheet section were measured with a probe in a temporary copy of the testbench, which is not part of the suite. The column rates were read from a run of the rate case's vectors, because the test checks them against the budget without printing them.
 - Only seeds 1 and 2 were run, out of context, with no other unit placed beside the focuser. The input and output ports are not timed in this mode.
-- No simulation after place and route was run, no Icarus run was made, and the whole-design tests (`tests/test_top.py`) were not run with this RTL.
+- No simulation after place and route was run, and no Icarus run was made.
