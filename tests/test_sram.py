@@ -11,7 +11,7 @@ import subprocess
 import pytest
 
 ROOT  = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.path.join(ROOT, "build", "sram")
+BUILD = os.environ.get("TW_SRAM_BUILD", os.path.join(ROOT, "build", "sram"))
 
 RTL = ["rtl/common/tw_pkg.sv", "rtl/common/tw_sync.sv", "rtl/common/tw_async_fifo.sv",
        "rtl/sram/tw_sram_head.sv", "rtl/sram/tw_sram_controller.sv", "rtl/sram/tw_corner_turn.sv"]
@@ -49,12 +49,16 @@ def run(image, **options):
     counters = re.search(r"tw_sram_tb: counters writes (\d+) reads (\d+) mosaic (\d+) "
                          r"turnarounds (\d+) idle (\d+) dropped_responses (\d+)", output)
     waits = re.search(r"tw_sram_tb: waits open (\d+) bin (\d+)", output)
-    assert passed and counters and waits, output[-3000:]
+    turns = re.search(r"tw_nobl_sram_model: turns write_read (\d+) adjacent (\d+) spaced (\d+) "
+                      r"longest_overlap_ps (\d+)", output)
+    assert passed and counters and waits and turns, output[-3000:]
     names = ["bursts", "opened", "read", "dropped", "flushes", "samples", "mosaic_checked", "time_ns"]
     figures = dict(zip(names, map(int, passed.groups())))
     names = ["writes", "reads", "mosaic", "turnarounds", "idle", "dropped_responses"]
     figures.update(zip(names, map(int, counters.groups())))
     figures.update(zip(["open_wait", "bin_wait"], map(int, waits.groups())))
+    figures.update(zip(["write_read", "adjacent", "spaced", "overlap_ps"],
+                       map(int, turns.groups())))
     return figures
 
 
@@ -135,10 +139,10 @@ def test_full_rate_pattern(simulator):
     assert figures["read"] == 10
     accesses = figures["writes"] + figures["reads"] + figures["mosaic"]
     efficiency = accesses / (accesses + figures["idle"])
-    print("full rate: accesses %d idle %d turnarounds %d efficiency %.3f time_ns %d "
-          "open_wait %d bin_wait %d" % (accesses, figures["idle"], figures["turnarounds"],
-                                        efficiency, figures["time_ns"], figures["open_wait"],
-                                        figures["bin_wait"]))
+    print("full rate: accesses %d idle %d turnarounds %d write_read %d efficiency %.3f "
+          "time_ns %d open_wait %d bin_wait %d"
+          % (accesses, figures["idle"], figures["turnarounds"], figures["write_read"], efficiency,
+             figures["time_ns"], figures["open_wait"], figures["bin_wait"]))
     # a burst that waits for rows, or a row that waits for the queue, would
     # cost echoes at the compressor
     assert figures["open_wait"] == 0
@@ -150,8 +154,8 @@ def test_saturated_efficiency(simulator):
     figures = run(simulator, seed=13, bursts=6, min_echoes=16, max_echoes=16, mosaic=90)
     accesses = figures["writes"] + figures["reads"] + figures["mosaic"]
     efficiency = accesses / (accesses + figures["idle"])
-    print("saturated: accesses %d idle %d turnarounds %d efficiency %.3f"
-          % (accesses, figures["idle"], figures["turnarounds"], efficiency))
+    print("saturated: accesses %d idle %d turnarounds %d write_read %d efficiency %.3f"
+          % (accesses, figures["idle"], figures["turnarounds"], figures["write_read"], efficiency))
     assert efficiency >= 0.90
 
 
@@ -160,6 +164,9 @@ BREAKS = [
     # write data one stage early: the model sees undriven data
     ("rtl/sram/tw_sram_controller.sv", "dq_out_pin <= write_data_stage[2];",
      "dq_out_pin <= write_data_stage[1];"),
+    # a read issued in the cycle after a write meets the late write data on DQ
+    ("rtl/sram/tw_sram_controller.sv", "assign write_issued  = command_valid && command.write;",
+     "assign write_issued  = 1'b0;"),
     # a burst is closed on its end or drop message alone, before its rows are in
     ("rtl/sram/tw_corner_turn.sv",
      "(slot_counted[scan] ? slot_seen[scan] : 9'd0) == slot_committed[scan]", "1'b1"),
@@ -188,6 +195,8 @@ def test_broken_copy_fails(tmp_path, path, good, bad):
                             capture_output=True, text=True, timeout=1800)
     assert "tw_sram_tb: PASS" not in result.stdout
     assert "tw_sram_tb: FAIL" in result.stdout
+    if "write_issued" in good:
+        assert "bus contention: FPGA drives DQ" in result.stdout
 
 
 # ---------------------------------------------------------------- pins in I/O cells

@@ -208,14 +208,56 @@ efficiency and against the controller's design efficiency of 90 %.
      - 35.5
      -
 
-A NoBL SRAM needs no bus-turnaround cycle, so the only loss of the controller
-is a cycle in which no request waits at its arbiter. The worst-case shares of
-section "SRAM controller" (66.7, 66.7 and 16.7 M/s) cover every need in the
-table. The controller testbench reaches 99.8 % when saturated, above the
-design efficiency of 90 % (runs/sram_ooc.md). Its 81.1 % at the full-rate
-pattern counts the idle cycles of a controller that is waiting for work, so
-it is not a limit. The efficiency in the whole design has not been measured,
-because the full-rate runs of runs/fullrate.md stopped before any traffic.
+A NoBL SRAM needs no bus-turnaround cycle of its own. The write data of
+this design leaves on the capture clock, however, and must be off DQ before
+the SRAM drives it, so the controller spends one deselect cycle between a
+write and a following read (section "Bus turnaround"). These waits and the
+cycles in which no request waits at the arbiter are the losses of the
+controller, and they must stay within the 30 % that the specification's
+efficiency leaves. The cost of the waits is given below.
+
+.. list-table:: Cost of the turnaround waits
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Traffic
+     - Reads in the cycle after a write, before the change
+     - Share of accesses
+     - Efficiency, before and after
+   * - Worst-case schedule, every queue full
+     - 18 per 288 accesses
+     - 6.25 %
+     - 100 % and 94.1 %
+   * - Controller testbench, saturated
+     - 1,109 in 22,385
+     - 5.0 %
+     - 99.8 % and 95.3 %
+   * - Controller testbench, full-rate pattern
+     - 1,435 in 34,684
+     - 4.1 %
+     - 81.1 % and 80.8 %
+   * - Top-level short case, SRAM A and B
+     - 173,362 and 195,186 in 2,556,789
+     - 6.8 % and 7.6 %
+     - not counted
+
+Each of these reads waits one cycle after the change. In the top-level
+short case the bus carried 2,556,789 accesses in 3,950,748 cycles (64.7 %)
+before the change, and the waits add at most 7.6 % of the accesses, which
+brings the bus to 69.7 %. With the change, the same accesses took
+4,009,251 cycles instead of 3,950,748 from the first access to the last
+line (26.73 ms against 26.34 ms, 1.5 % longer). At the full-rate runs of
+runs/fullrate.md (85.5 M pin accesses/s, 57.0 % of the cycles at N = 256)
+the same share adds about 6.5 M/s, for about 61.3 %. At the need of
+97.0 M/s it adds 7.4 M/s, so the bus is busy 104.4 M cycles/s (69.6 %) and
+the controller runs at 92.9 % under that load, above the specification's
+70 % and the design efficiency of 90 %. Charged instead against the 105 M/s
+as accesses, the waits would take 7.4 of the 8.0 M/s margin. The figures
+for the full-rate runs are scaled from the short case and were not measured
+with the change. The worst-case shares of section "SRAM controller" (62.7,
+62.7 and 15.7 M/s) still cover every need in the table. The 80.8 % of the
+testbench at the full-rate pattern (81.1 % before) counts the idle cycles
+of a controller that is waiting for work, so it is not a limit.
 
 Ring slack
 ----------
@@ -620,11 +662,12 @@ Interface timing
 The RGMII budgets of section "RGMII I/O timing" leave 0.30 ns (transmit)
 and 0.55 ns (receive) on assumed figures. The SRAM I/O budget and the link
 I/O budget have not been derived. Until they are, the SRAM capture phase of
-2.667 ns and the DELAYF tap step of 25 ps remain assumed values, and the
+4.167 ns and the DELAYF tap step of 25 ps remain assumed values, and the
 margin of neither interface is known. The routed transfers between the sram
-and capture clocks alone already confine the capture delay to 3.0 ns to
-5.3 ns (runs/sram_ooc.md), so the default of 2.667 ns leaves no margin for
-the skew between the two clocks.
+and capture clocks alone confine the capture delay to 3.0 ns to 5.3 ns
+(runs/sram_ooc.md), and 4.167 ns is the centre of that window. The
+write-to-read turnaround on DQ is derived with the assumed SRAM and board
+figures in section "Bus turnaround".
 
 Figures of the specification
 ----------------------------

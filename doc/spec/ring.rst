@@ -178,8 +178,10 @@ DPR16X4 each.
 
 Accesses are served in batches. A batch keeps to one queue until that queue
 is empty or the batch has made 64 accesses. A mosaic batch also ends after 32
-accesses when row writes wait. At the end of a batch the next queue is
-chosen in this order:
+accesses when row writes wait. A read is never issued in the cycle after a
+write. It waits one cycle, which leaves a deselect cycle on the pins (see
+"Bus turnaround"), and the wait does not count toward the batch. At the end
+of a batch the next queue is chosen in this order:
 
 1. mosaic, if its oldest request has waited 256 cycles,
 2. column reads, if the batch that just ended was a full batch of 64 row
@@ -188,29 +190,35 @@ chosen in this order:
 4. column reads,
 5. mosaic.
 
-With every queue full this gives the shares below (one period is a full
-write batch, a full read batch, and a 32-access mosaic batch once in every
-256 cycles, 288 cycles in all).
+With every queue full this gives the shares below. One period holds two
+full write batches, two full read batches and a 32-access mosaic batch,
+288 accesses in all. Each write batch is followed by a wait before its read
+batch, and a mosaic batch that alternates writes and reads waits before
+every read, 16 times at most. The period is therefore 306 cycles.
 
 .. list-table:: Worst-case shares at 150 MHz
    :header-rows: 1
 
    * - Queue
-     - Cycles per 288
+     - Cycles per 306
      - Rate
      - Need
    * - Row writes
      - 128
-     - 66.7 M/s
+     - 62.7 M/s
      - 43.0 M/s
    * - Column reads
      - 128
-     - 66.7 M/s
+     - 62.7 M/s
      - 45.5 M/s
    * - Mosaic
      - 32
-     - 16.7 M/s
+     - 15.7 M/s
      - 11.0 M/s
+   * - Turnaround waits
+     - 18
+     - 8.8 M/s
+     -
 
 A row write waits at most one read batch and one mosaic batch (96 cycles,
 640 ns). The bins arrive at most at the dp rate, so at most 58 writes arrive
@@ -218,8 +226,9 @@ meanwhile, within the 64 entries of the row write FIFO.
 
 The controller counts the accesses of each queue, the bus turnarounds
 (changes between read and write) and the idle cycles (cycles in which a
-request waited in a FIFO and none was issued). The counters are in the sram
-domain and are cleared by its reset.
+request waited in a FIFO or at the arbiter and none was issued, turnaround
+waits included). The counters are in the sram domain and are cleared by its
+reset.
 
 .. list-table:: Controller counters
    :header-rows: 1
@@ -241,7 +250,7 @@ domain and are cleared by its reset.
      - accesses whose direction differs from the access before
    * - count_idle
      - 32
-     - cycles with a request in a FIFO and no access issued
+     - cycles with a request waiting and no access issued
    * - count_dropped_responses
      - 32
      - read data lost because its response FIFO was restarting
@@ -258,16 +267,18 @@ The SRAM is a pipelined NoBL device with a read latency of two cycles and no
 turnaround cycles. Write data is taken by the SRAM two clock edges after its
 address, and read data is driven in the cycle after the address edge and
 taken by the FPGA at the next edge. A read followed by a write therefore uses
-the bus back to back. Every pin is registered in its I/O cell
-(syn_useioff, and OFS1P3DX for the tristate registers), and the clock is
-forwarded by an ODDRX1F in phase with the sram clock. ADV/LD# is a constant
-low, so every access loads its own address and that pin has no register.
+the bus back to back, while a write followed by a read needs one deselect
+cycle in this design (see "Bus turnaround"). Every pin is registered in its
+I/O cell (syn_useioff, and OFS1P3DX for the tristate registers), and the
+clock is forwarded by an ODDRX1F in phase with the sram clock. ADV/LD# is a
+constant low, so every access loads its own address and that pin has no
+register.
 
 An ECP5 I/O cell has one clock for its input, output and tristate registers.
 The DQ cells therefore run wholly on the capture clock, write data as well
-as read data. Write data then leaves 2.667 ns after the sram edge, which
-puts the forwarded clock edge inside the data window. Address and control
-stay on the sram clock.
+as read data. Write data then leaves 4.167 ns after the sram edge
+(SRAM_CAPTURE_STEPS = 25 in tw_clocks), which puts the forwarded clock edge
+inside the data window. Address and control stay on the sram clock.
 
 .. list-table:: Pipeline from the command register (cycle 0)
    :header-rows: 1
@@ -281,21 +292,97 @@ stay on the sram clock.
    * - 2
      - SRAM takes the address
    * - 3
-     - write data and tristate leave the pins (capture clock, 2.667 ns late),
+     - write data and tristate leave the pins (capture clock, 4.167 ns late),
        read data leaves the SRAM
    * - 4
      - SRAM takes write data. Read data taken by the capture clock
-       (2.667 ns late)
+       (4.167 ns late)
    * - 5
      - read data in the sram domain (READ_LATENCY = 5)
 
 The transfers between the sram and capture clocks are not timed by nextpnr.
-With the default capture delay of 2.667 ns the sram to capture transfer has
-2.667 ns and the capture to sram transfer 4.000 ns. The routed delays are
-2.35 ns and 1.30 ns (runs/sram_ooc.md), so the first transfer has no real
-margin once clock skew is counted, and the capture delay must be at least
-3.0 ns. The capture delay and READ_LATENCY are fixed by the SRAM I/O budget,
-which this section does not derive.
+With the capture delay of 4.167 ns the sram to capture transfer has
+4.167 ns and the capture to sram transfer 2.500 ns. The routed delays were
+2.35 ns and 1.30 ns at the pins (runs/sram_ooc.md), which confines the
+capture delay to 3.0 to 5.3 ns once clock skew is counted. The capture delay
+and READ_LATENCY are fixed by the SRAM I/O budget, which this section does
+not derive.
+
+Bus turnaround
+--------------
+
+Because write data leaves on the capture clock, it stays on DQ for 4.167 ns
+of the next bus cycle. A read issued in the cycle after a write has that
+next cycle as its data cycle, so the SRAM turns its outputs on while the
+FPGA still drives. The controller therefore waits one cycle before a read
+that follows a write, and the pins show one deselect cycle (CE# high)
+between the two. A read followed by a write needs no wait.
+
+The SRAM figures used are given below. They are assumed values of a
+2M x 36 pipelined NoBL part in its 167 MHz grade, the grade run at 150 MHz,
+and are not taken from a chosen part. The board delays are those of the
+testbench (3.5 ns clock, 4.0 ns address, control and write data, 0.5 ns
+read data), also assumed, and are taken to include the FPGA output buffer.
+
+.. list-table:: Assumed SRAM output timing
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+     - Value
+   * - tCLZ
+     - clock to output on, minimum
+     - 1.5 ns
+   * - tCHZ
+     - clock to output off, maximum
+     - 3.4 ns
+   * - tOELZ
+     - OE# low to output on, minimum
+     - 0 ns
+   * - tOEHZ
+     - OE# high to output off, maximum
+     - 3.4 ns
+   * - tOEV
+     - OE# low to data valid, maximum
+     - 3.4 ns
+
+Times below are taken from sram edge 0 of the FPGA, at which the address of
+the write leaves its pin register, with T = 6.667 ns. The SRAM edges arrive
+3.5 ns after the FPGA edges, so the SRAM takes the write address at 1T + 3.5
+and its data at 3T + 3.5 ns. The arithmetic of the three cases is given
+below.
+
+.. list-table:: Turnaround arithmetic at the SRAM pins
+   :header-rows: 1
+
+   * - Case
+     - FPGA drive at the SRAM
+     - SRAM outputs on
+     - Margin
+   * - write, then read in the next cycle
+     - until 3T + 4.167 + 4.0 = 3T + 8.167 ns
+     - from 3T + 3.5 + tCLZ = 3T + 5.0 ns
+     - overlap of 3.167 ns
+   * - write, deselect cycle, read
+     - until 3T + 8.167 ns
+     - from 4T + 5.0 = 3T + 11.667 ns
+     - 3.5 ns
+   * - read, then write in the next cycle
+     - from 3T + 8.167 ns
+     - until 3T + 3.5 + tCHZ = 3T + 6.9 ns
+     - 1.267 ns
+
+In the first case the read's data cycle starts at the SRAM edge 3T + 3.5,
+which is the edge that takes the write data. In the last case the read's
+address leaves at edge 0 and the write's at edge 1, so the read data cycle
+ends at the same SRAM edge.
+
+OE# cannot replace the deselect cycle. OE# leaves on the sram clock and
+reaches the SRAM 4.0 ns after an edge, so the first edge at which it may
+fall without an overlap is 4T, which reaches the SRAM at 4T + 4.0 ns. The
+read data is then valid at 4T + 7.4 ns at the SRAM and 4T + 7.9 ns at the
+FPGA, after the capture edge at 4T + 4.167 ns that was to take it. The read
+is lost, so OE# costs the same cycle as the deselect cycle and is kept low.
 
 Resets
 ------
@@ -325,11 +412,18 @@ Verification
 The testbench (tb/sram/tw_sram_tb.sv, run by tests/test_sram.py under
 Icarus) connects the corner turn and the controller to a behavioural 2M x 36
 NoBL SRAM (tb/sram/tw_nobl_sram_model.sv) through board delays of 4.0 ns out,
-3.5 ns for the forwarded clock and 0.5 ns in. The model takes write data two
-edges after its address, drives read data from 2.5 ns after the following
-edge until 1.0 ns after the next one, and reports unknown control pins, a
-burst continue on ADV/LD#, undriven write data, a read of a word whose write
-is in flight and bus contention. Rows are shortened to 96 words in a ring of
+3.5 ns for the forwarded clock and 0.5 ns in, with the capture clock
+4.167 ns after the sram clock. The model takes write data two edges after
+its address, drives read data from 2.5 ns after the following edge until
+1.0 ns after the next one, and reports unknown control pins, a burst
+continue on ADV/LD#, undriven write data, a read of a word whose write is in
+flight and bus contention. For the contention check the SRAM outputs count
+as on from tCLZ after the edge that starts a read's data cycle to tCHZ after
+the edge that ends it, and while OE# is low within tOELZ and tOEHZ (table
+"Assumed SRAM output timing"). The FPGA enable is taken from the tristate
+registers, delayed by the board, and any overlap of the two fails the run.
+The top-level testbench uses the same model behind its own board model.
+Rows are shortened to 96 words in a ring of
 32 rows, which keeps the ratio of two 256-echo bursts to 512 rows, and one
 14 kHz echo period becomes 201 dp cycles at the same write rate. The column
 stream is checked word for word, replaced rows included, with the order of
@@ -366,24 +460,27 @@ The tests and their results are given below.
      - pass
    * - test_full_rate_pattern
      - 14 kHz pattern, mosaic share of 11 M/s
-     - pass, no burst waited for rows, efficiency 81.1 %
+     - pass, no burst waited for rows, efficiency 80.8 %
    * - test_saturated_efficiency
      - every queue kept full
-     - pass, efficiency 99.8 %
-   * - test_broken_copy_fails (4 faults)
-     - write data a cycle early, slot closed before its rows, burst read
-       before its last write retired, mask ignored
-     - three faults fail the testbench, the retired-count fault does not
+     - pass, efficiency 95.3 %
+   * - test_broken_copy_fails (5 faults)
+     - write data a cycle early, read in the cycle after a write, slot
+       closed before its rows, burst read before its last write retired,
+       mask ignored
+     - four faults fail the testbench, the retired-count fault does not
    * - test_pins_in_io_cells
      - packing on the SRAM A pins
      - pass, 61 of 62 pins registered, ADV/LD# constant
 
-Efficiency is accesses divided by accesses plus idle cycles. At the
-full-rate pattern most idle cycles are the one cycle that a request needs
-from the FIFO to the queue head when the controller is otherwise empty, so
-that figure understates the bus. The saturated run gives the efficiency
-that the access budget assumes. A reset of the dp side alone and full-size
-rows were not simulated.
+Efficiency is accesses divided by accesses plus idle cycles, and the
+turnaround waits count as idle. At the full-rate pattern most idle cycles
+are the one cycle that a request needs from the FIFO to the queue head when
+the controller is otherwise empty, so that figure understates the bus. The
+saturated run gives the efficiency that the access budget assumes. Its
+losses are mostly turnaround waits, because the mosaic stimulus mixes reads
+and writes at random. A reset of the dp side alone and full-size rows were
+not simulated.
 
 Rule 2 is not exercised by the testbench. With the retired-count check
 removed every run still passes, because a burst's last write is to the last

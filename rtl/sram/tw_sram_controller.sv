@@ -242,6 +242,8 @@ module tw_sram_controller #(
   logic   mosaic_served;
   logic [6:0] next_count;
   queue_t chosen;
+  logic   waiting;
+  logic   write_issued;
   logic   issue;
 
   always_comb begin
@@ -268,12 +270,17 @@ module tw_sram_controller #(
     else
       chosen = QUEUE_MOSAIC;
 
-    issue      = row_waiting || column_waiting || mosaic_waiting;
+    waiting    = row_waiting || column_waiting || mosaic_waiting;
     next_count = (keep_batch ? batch_count : 7'd0) + 7'd1;
 
-    row_pop    = issue && chosen == QUEUE_ROW;
-    column_pop = issue && chosen == QUEUE_COLUMN;
-    mosaic_pop = issue && chosen == QUEUE_MOSAIC;
+    // A read never follows a write in the next cycle. The write data leaves
+    // on the capture clock and stays on DQ until the SRAM has turned its
+    // outputs on for that read, so the read waits one cycle and the pins
+    // show a deselect cycle.
+    row_pop    = waiting && chosen == QUEUE_ROW;
+    column_pop = waiting && chosen == QUEUE_COLUMN && !write_issued;
+    mosaic_pop = waiting && chosen == QUEUE_MOSAIC && !(write_issued && !mosaic_head.write);
+    issue      = row_pop || column_pop || mosaic_pop;
   end
 
   // The batch limits are kept as flags a cycle ahead, so the arbiter
@@ -289,7 +296,7 @@ module tw_sram_controller #(
       mosaic_age    <= '0;
       mosaic_owed   <= 1'b0;
     end else begin
-      batch_open <= issue;
+      batch_open <= waiting;
       current    <= chosen;
       if (issue) begin
         batch_count   <= next_count;
@@ -299,6 +306,11 @@ module tw_sram_controller #(
         // a write batch that ran to BATCH_MAX is followed by a read batch
         if (chosen == QUEUE_ROW && next_count >= 7'(BATCH_MAX)) read_owed <= 1'b1;
         else if (chosen == QUEUE_COLUMN)                        read_owed <= 1'b0;
+      end else if (waiting && !keep_batch) begin
+        // a read batch that waits out a turnaround starts its count afresh
+        batch_count   <= '0;
+        batch_started <= 1'b0;
+        batch_full    <= 1'b0;
       end
 
       // the age restarts a cycle after a mosaic access, off the arbiter path
@@ -333,6 +345,7 @@ module tw_sram_controller #(
   end
 
   assign mosaic_served = command_valid && command_queue == QUEUE_MOSAIC;
+  assign write_issued  = command_valid && command.write;
 
   always_ff @(posedge sram_clock) begin
     if (reset_local) begin
@@ -355,8 +368,9 @@ module tw_sram_controller #(
         if (command.write != last_write) count_turnarounds <= count_turnarounds + 1'b1;
       end
 
-      // a cycle is idle when work waited in a FIFO but no access went out
-      idle_seen <= !issue && (row_fifo_valid || column_fifo_valid || mosaic_fifo_valid);
+      // a cycle is idle when work waited but no access went out
+      idle_seen <= !issue && (waiting || row_fifo_valid || column_fifo_valid
+                              || mosaic_fifo_valid);
       if (idle_seen) count_idle <= count_idle + 1'b1;
     end
   end
@@ -436,7 +450,7 @@ module tw_sram_controller #(
 
   // The DQ cells run on the capture clock, because an ECP5 I/O cell has one
   // clock for its input, output and tristate registers. The sram to capture
-  // transfer below has the capture delay (2.667 ns by default) and the
+  // transfer below has the capture delay (4.167 ns by default) and the
   // capture to sram transfer the rest of the period. nextpnr does not time
   // either, so both are read from the routed report.
   (* syn_useioff *) logic [35:0] dq_out_pin;

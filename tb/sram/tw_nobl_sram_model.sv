@@ -8,7 +8,12 @@ module tw_nobl_sram_model #(
   parameter int ADDRESS_BITS    = 21,
   parameter int WIDTH           = 36,
   parameter int CLOCK_TO_OUTPUT = 2500,
-  parameter int OUTPUT_HOLD     = 1000
+  parameter int OUTPUT_HOLD     = 1000,
+  // Output buffer limits of a 167 MHz grade part, assumed figures
+  parameter int CLOCK_TO_LOW_Z  = 1500,
+  parameter int CLOCK_TO_HIGH_Z = 3400,
+  parameter int OE_TO_LOW_Z     = 0,
+  parameter int OE_TO_HIGH_Z    = 3400
 ) (
   input  logic                    clock,
   input  logic [ADDRESS_BITS-1:0] address,
@@ -16,7 +21,8 @@ module tw_nobl_sram_model #(
   input  logic                    we_n,
   input  logic                    adv_ld_n,
   input  logic                    oe_n,
-  inout  wire  [WIDTH-1:0]        dq
+  inout  wire  [WIDTH-1:0]        dq,
+  input  logic                    fpga_enable
 );
 
   logic [WIDTH-1:0] memory [1 << ADDRESS_BITS];
@@ -24,6 +30,9 @@ module tw_nobl_sram_model #(
   int errors;
   int reads;
   int writes;
+  int write_read_turns;
+  int write_read_adjacent;
+  int write_read_spaced;
 
   // ---------------------------------------------------------------- access pipeline
   logic                    stage_valid   [2];
@@ -33,19 +42,27 @@ module tw_nobl_sram_model #(
   logic                    incoming_write;
   logic [ADDRESS_BITS-1:0] incoming_address;
   logic [WIDTH-1:0]        read_value;
+  logic                    last_bus_write;
+  int                      bus_gap;
 
   logic             drive;
   logic [WIDTH-1:0] drive_value;
+  logic             clock_window = 1'b0;
 
   assign dq = (drive && oe_n === 1'b0) ? drive_value : {WIDTH{1'bz}};
 
   initial begin
-    errors = 0;
-    reads  = 0;
-    writes = 0;
-    drive  = 1'b0;
-    stage_valid[0] = 0;
-    stage_valid[1] = 0;
+    errors              = 0;
+    reads               = 0;
+    writes              = 0;
+    write_read_turns    = 0;
+    write_read_adjacent = 0;
+    write_read_spaced   = 0;
+    last_bus_write      = 0;
+    bus_gap             = 0;
+    drive               = 1'b0;
+    stage_valid[0]      = 0;
+    stage_valid[1]      = 0;
   end
 
   task automatic fail(input string message);
@@ -91,11 +108,26 @@ module tw_nobl_sram_model #(
     if (stage_valid[0] && !stage_write[0]) begin
       read_value = memory[stage_address[0]];
       reads++;
-      drive_value <= #(OUTPUT_HOLD) {WIDTH{1'bx}};
-      drive       <= #(CLOCK_TO_OUTPUT) 1'b1;
-      drive_value <= #(CLOCK_TO_OUTPUT) read_value;
+      drive_value  <= #(OUTPUT_HOLD) {WIDTH{1'bx}};
+      drive        <= #(CLOCK_TO_OUTPUT) 1'b1;
+      drive_value  <= #(CLOCK_TO_OUTPUT) read_value;
+      clock_window <= #(CLOCK_TO_LOW_Z) 1'b1;
     end else begin
-      drive <= #(OUTPUT_HOLD) 1'b0;
+      drive        <= #(OUTPUT_HOLD) 1'b0;
+      clock_window <= #(CLOCK_TO_HIGH_Z) 1'b0;
+    end
+
+    // bus cycles that begin at this edge, for the turnaround counts
+    if (stage_valid[0]) begin
+      if (!stage_write[0] && last_bus_write) begin
+        write_read_turns++;
+        if (bus_gap == 0) write_read_adjacent++;
+        if (bus_gap == 1) write_read_spaced++;
+      end
+      last_bus_write = stage_write[0];
+      bus_gap        = 0;
+    end else begin
+      bus_gap++;
     end
 
     stage_valid[1]   = stage_valid[0];
@@ -114,5 +146,36 @@ module tw_nobl_sram_model #(
     if (drive && oe_n === 1'b0 && !$isunknown(drive_value) && dq !== drive_value)
       fail($sformatf("bus contention while the SRAM drives %h, bus %h", drive_value, dq));
   end
+
+  // The outputs count as on from the earliest turn-on to the latest turn-off
+  // of the datasheet, wider than the window in which the model drives data.
+  // The FPGA enable at these pins comes in on its own port, because a
+  // two-state simulator cannot show a second driver on the resolved bus.
+  logic enable_window = 1'b0;
+  logic overlap;
+  time  overlap_start;
+  time  overlap_longest = 0;
+
+  always @(oe_n) begin
+    if (oe_n === 1'b0) enable_window <= #(OE_TO_LOW_Z) 1'b1;
+    else               enable_window <= #(OE_TO_HIGH_Z) 1'b0;
+  end
+
+  assign overlap = clock_window && enable_window && fpga_enable === 1'b1;
+
+  always @(posedge overlap) overlap_start = $time;
+
+  // an overlap of zero length is an ordering race of one time step
+  always @(negedge overlap) begin
+    if ($time > overlap_start) begin
+      if ($time - overlap_start > overlap_longest) overlap_longest = $time - overlap_start;
+      fail($sformatf("bus contention: FPGA drives DQ for %0d ps while the SRAM outputs are on",
+                     $time - overlap_start));
+    end
+  end
+
+  final
+    $display("tw_nobl_sram_model: turns write_read %0d adjacent %0d spaced %0d longest_overlap_ps %0d",
+             write_read_turns, write_read_adjacent, write_read_spaced, overlap_longest);
 
 endmodule

@@ -12,7 +12,7 @@ module tw_sram_tb;
   localparam int ROWS        = 32;
   localparam int DP_PERIOD   = 11111;
   localparam int SRAM_PERIOD = 6667;
-  localparam int CAPTURE     = 2667;
+  localparam int CAPTURE     = 4167;
   localparam int BOARD_OUT   = 4000;
   localparam int BOARD_CLOCK = 3500;
   localparam int BOARD_IN    = 500;
@@ -60,12 +60,12 @@ module tw_sram_tb;
     #(SRAM_PERIOD);
     forever begin
       sram_clock = 1'b1;
-      #(CAPTURE) capture_clock = 1'b1;
-      #(SRAM_PERIOD / 2 - CAPTURE) sram_clock = 1'b0;
-      #(CAPTURE) capture_clock = 1'b0;
-      #(SRAM_PERIOD - SRAM_PERIOD / 2 - CAPTURE);
+      #(SRAM_PERIOD / 2) sram_clock = 1'b0;
+      #(SRAM_PERIOD - SRAM_PERIOD / 2);
     end
   end
+
+  always @(sram_clock) capture_clock <= #(CAPTURE) sram_clock;
 
   // ==========================================================================
   // Design
@@ -227,6 +227,7 @@ module tw_sram_tb;
   logic [20:0] address_at_sram;
   logic        ce_n_at_sram, we_n_at_sram, adv_ld_n_at_sram, oe_n_at_sram;
   logic [35:0] fpga_drive, fpga_drive_at_sram;
+  logic        fpga_enable, fpga_enable_at_sram;
   logic [35:0] sram_drive_at_fpga;
   wire  [35:0] dq_sram;
 
@@ -246,11 +247,18 @@ module tw_sram_tb;
     oe_n_at_sram     = sram_oe_n_pin;
   end
 
-  always_comb
-    for (int i = 0; i < 36; i++)
+  always_comb begin
+    fpga_enable = 1'b0;
+    for (int i = 0; i < 36; i++) begin
       fpga_drive[i] = controller.dq_tristate_pin[i] === 1'b0 ? controller.dq_out_pin[i] : 1'bz;
+      if (controller.dq_tristate_pin[i] === 1'b0) fpga_enable = 1'b1;
+    end
+  end
 
-  always @(fpga_drive)  fpga_drive_at_sram <= #(BOARD_OUT) fpga_drive;
+  initial fpga_enable_at_sram = 1'b0;
+
+  always @(fpga_drive)  fpga_drive_at_sram  <= #(BOARD_OUT) fpga_drive;
+  always @(fpga_enable) fpga_enable_at_sram <= #(BOARD_OUT) fpga_enable;
   always @(sram.drive or sram.drive_value or oe_n_at_sram)
     sram_drive_at_fpga <= #(BOARD_IN) ((sram.drive && oe_n_at_sram === 1'b0) ? sram.drive_value
                                                                             : {36{1'bz}});
@@ -259,13 +267,14 @@ module tw_sram_tb;
   assign dq_fpga = sram_drive_at_fpga;
 
   tw_nobl_sram_model sram (
-    .clock    (clock_at_sram),
-    .address  (address_at_sram),
-    .ce_n     (ce_n_at_sram),
-    .we_n     (we_n_at_sram),
-    .adv_ld_n (adv_ld_n_at_sram),
-    .oe_n     (oe_n_at_sram),
-    .dq       (dq_sram)
+    .clock       (clock_at_sram),
+    .address     (address_at_sram),
+    .ce_n        (ce_n_at_sram),
+    .we_n        (we_n_at_sram),
+    .adv_ld_n    (adv_ld_n_at_sram),
+    .oe_n        (oe_n_at_sram),
+    .dq          (dq_sram),
+    .fpga_enable (fpga_enable_at_sram)
   );
 
   // ==========================================================================

@@ -69,13 +69,14 @@ module tw_top_board #(
 
   // ---------------------------------------------------------------- SRAM
   tw_nobl_sram_model sram (
-    .clock    (clock_at_sram),
-    .address  (address_at_sram),
-    .ce_n     (ce_n_at_sram),
-    .we_n     (we_n_at_sram),
-    .adv_ld_n (adv_ld_n_at_sram),
-    .oe_n     (oe_n_at_sram),
-    .dq       (dq_at_sram)
+    .clock       (clock_at_sram),
+    .address     (address_at_sram),
+    .ce_n        (ce_n_at_sram),
+    .we_n        (we_n_at_sram),
+    .adv_ld_n    (adv_ld_n_at_sram),
+    .oe_n        (oe_n_at_sram),
+    .dq          (dq_at_sram),
+    .fpga_enable (fpga_enable_at_sram)
   );
 
   // ---------------------------------------------------------------- SRAM to FPGA

@@ -271,3 +271,126 @@ known miss of rule 2.
 - No whole-design synthesis was run, so the cut in context is not known.
   Of the top-level tests only `test_short_case` of tests/test_top.py was
   run, and it passed.
+
+# Write-to-read turnaround on DQ
+
+The DQ cells run on the capture clock, 4.167 ns after the sram clock
+(SRAM_CAPTURE_STEPS = 25). Write data and its output enable therefore stay
+on DQ until 4.167 ns into the next bus cycle, 8.167 ns after that edge at
+the SRAM pins with the assumed 4.0 ns board delay. A read issued in the
+cycle after a write has that next cycle as its data cycle, and the SRAM may
+turn its outputs on 1.5 ns (tCLZ, assumed) after the SRAM clock edge, which
+arrives 3.5 ns after the FPGA edge. The two drivers then overlap for
+3.167 ns. The SRAM model did not see it, because it checked the bus only in
+the middle of each half cycle and only while its own data was valid.
+
+## Check
+
+The model now holds the datasheet output window (tCLZ 1.5 ns, tCHZ 3.4 ns,
+tOELZ 0 ns, tOEHZ 3.4 ns, all assumed) and takes the FPGA enable at its pins
+on a new port, `fpga_enable`, because Verilator resolves two drivers on one
+wire without an X. Any overlap of non-zero length is an error. Both the
+SRAM testbench and the top-level board model connect the FPGA tristate
+registers, delayed by the board, to that port. The SRAM testbench also moved
+its capture clock from 2.667 ns to the 4.167 ns of tw_clocks.
+
+With the unchanged controller the check fails in both benches.
+
+```
+tw_nobl_sram_model: ERROR 7461873 bus contention: FPGA drives DQ for 3167 ps while the SRAM outputs are on
+tw_sram_tb: ERROR 180220865 SRAM model found 655 bus errors
+tw_sram_tb: FAIL errors 1
+sram A: 2556789 accesses in 3950748 cycles, 173362 model errors, 0.026337 s of traffic
+sram B: 2556789 accesses in 3950748 cycles, 195186 model errors, 0.026337 s of traffic
+FAIL tw_top_tb 368548 errors
+```
+
+The first three lines are the SRAM testbench (seed 1 of test_random_traffic
+and seed 12 of the full-rate pattern), the last three the top-level short
+case built into build/sram_turn/top_before.
+
+## Fix
+
+The arbiter does not issue a read (a column read or a mosaic read) in the
+cycle after a write was issued. The read waits one cycle, the pins show a
+deselect cycle, and the read's outputs then turn on 3.5 ns after the write
+data has left the SRAM pins. OE# was not used, because it leaves on the
+sram clock and the first OE# edge late enough to avoid the overlap makes
+the read data valid 3.7 ns after the capture edge that was to take it. A
+read followed by a write keeps 1.267 ns between tCHZ and the write data and
+needs no wait. The arithmetic is in doc/spec/ring.rst, section "Bus
+turnaround".
+
+The wait is taken from the command register (`command_valid &&
+command.write`), so it adds one input to the column and mosaic pops and
+nothing to the queue choice. A batch that starts with a wait keeps its
+choice and starts its count in the next cycle. Waits count as idle cycles
+in count_idle. The controller ports are unchanged.
+
+## Results
+
+The bench figures before and after the fix are given below.
+
+| Run | Before | After |
+|---|---|---|
+| test_random_traffic seed 1, contention errors | 655 | 0 |
+| full-rate pattern, reads in the cycle after a write | 1,435 | 0 |
+| full-rate pattern, efficiency | 81.1 % (check failing) | 80.8 % |
+| full-rate pattern, run time | 380.4 us | 380.4 us |
+| saturated, reads in the cycle after a write | 1,109 | 0 |
+| saturated, efficiency | 99.8 % (check failing) | 95.3 % |
+| top-level short case, model errors A and B | 173,362 and 195,186 | 0 and 0 |
+| top-level short case, cycles of traffic | 3,950,748 | 4,009,251 |
+
+The timing out of context, from `sram_ooc.sh` with seeds 1 and 2, is given
+below. The before figures were run again from a copy of the tree with the
+old controller and agree with the area cut above.
+
+| Unit       | Clock | Target  | Before (seeds 1, 2)  | After (seeds 1, 2)   |
+|------------|-------|---------|----------------------|----------------------|
+| controller | sram  | 150 MHz | 177.90, 174.22 MHz   | 182.62, 172.98 MHz   |
+| controller | dp    | 120 MHz | 188.50, 190.51 MHz   | 195.35, 186.50 MHz   |
+
+```
+controller_nextpnr.log: ERROR: Max frequency for clock 'sram_clock': 182.62 MHz (FAIL at 200.00 MHz)   seed 1
+controller_nextpnr.log: ERROR: Max frequency for clock 'sram_clock': 172.98 MHz (FAIL at 200.00 MHz)   seed 2
+```
+
+The critical path of seed 2 is the arbiter path of before, from a queue
+count through read_owed and the queue choice into the column pop and the
+read_owed enable, 5.78 ns with 4.18 ns of routing. The sram clock stays
+above the 150 MHz of the unit by 15 % on the slower seed. The controller
+grew by 12 LUT4 and 1 FF (518 LUT4, 1,668 FF, 1,264 TRELLIS_COMB out of
+context).
+
+With the fix, tests/test_sram.py gives 20 passed and the known miss of rule
+2. It has a new broken-copy case that removes the wait (`write_issued`
+forced low), which fails the testbench with the contention message. With the
+old controller and the new model, every simulation case of the file fails
+(12 of 12), and the known-miss case passes, because the whole testbench
+fails. The top-level CI tier
+(`/usr/bin/python3 -m pytest -q -n 4 tests/test_top.py -k short`, built
+into build/sram_turn/top_ci) passed in 601 s. Its short and faults runs
+end with no model error.
+
+```
+sram A: 2556789 accesses in 4009251 cycles, 0 model errors, 0.026727 s of traffic
+PASS tw_top_tb 680 checks
+tw_nobl_sram_model: turns write_read 258782 adjacent 0 spaced 225887 longest_overlap_ps 0
+```
+
+## Not met or not run
+
+- The figures of the SRAM and the board are assumed. No part was chosen, so
+  the 3.5 ns margin of the deselect cycle and the 1.267 ns of a read
+  followed by a write rest on tCLZ, tCHZ and a 4.0 ns output delay that
+  includes the FPGA output buffer. Overlap is checked at the SRAM pins
+  only. How the 4.0 ns splits between buffer and trace is not known, so no
+  check is made at the FPGA pins.
+- The full-rate runs were not repeated. Their cost in tb/fullrate terms is
+  estimated from the share of reads after a write in the top-level short
+  case (7.6 %), about 6.5 M cycles/s on 85.5 M pin accesses/s.
+- Mosaic reads and writes are not reordered to save waits, because a read
+  may follow a write to the same word.
+- test_pins_in_io_cells passed. The routed delays of the sram to capture
+  crossings were not read again, because the DQ path did not change.
