@@ -174,21 +174,22 @@ registers launch the address.
      - SRAM registers the address
    * - E2
      - SRAM drives DQ after its clock-to-output time
-     - FPGA drives DQ from 2.667 ns after E2
+     - FPGA drives DQ from 4.167 ns after E2
    * - E3
-     - FPGA captures DQ 2.667 ns after E3
-     - SRAM registers DQ, and the FPGA drive ends 2.667 ns after E3 unless
+     - FPGA captures DQ 4.167 ns after E3
+     - SRAM registers DQ, and the FPGA drive ends 4.167 ns after E3 unless
        the next cycle also writes
 
-Accesses follow each other on every cycle in any mix of reads and writes.
-OE# is low whenever the sram domain is out of reset and high in reset. An
-sram reset takes CE# high on a clock edge, and an access that is already on
-the pins keeps its data cycle. The capture delay of 2.667 ns is the default
-of SRAM_CAPTURE_STEPS (16 steps of 0.167 ns) and is an assumed value. The
-routed transfers between the two clocks need at least 3.0 ns (section "Clock
-domain crossings"), so it must change. The SRAM I/O budget, which must fix it
-and show the setup, hold and bus hand-over margins at the SRAM and the FPGA
-pins, has not been derived. The word map and
+Accesses follow each other on every cycle, except that a read never
+directly follows a write: the controller puts one deselect cycle (CE# high)
+between them, because the FPGA's write drive ends 4.167 ns after E3 and the
+SRAM could turn its outputs on before that (section "Echo ring", "Bus
+turnaround"). A write may directly follow a read. OE# is low whenever the
+sram domain is out of reset and high in reset. An sram reset takes CE# high
+on a clock edge, and an access that is already on the pins keeps its data
+cycle. The capture delay of 4.167 ns is set by SRAM_CAPTURE_STEPS (25 steps
+of 0.167 ns). The SRAM timing figures behind it are assumed (section
+"Budgets"). The word map and
 word formats are those of sections "Echo ring", "Mosaic accumulator" and
 "SRAM word formats".
 

@@ -124,7 +124,7 @@ outputs and their phase steps are given below.
      - 5
      - 4 + s / 8
      - s mod 8
-     - s x 0.167 ns, 2.667 ns (144 degrees) for s = 16
+     - s x 0.167 ns, 4.167 ns (225 degrees) for s = 25
      - 1.333 ns, 72 degrees
      - 0.167 ns, 9 degrees
    * - eth_tx (CLKOS2)

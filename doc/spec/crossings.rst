@@ -193,7 +193,7 @@ run yet, so none of them has been measured.
      - sram
      - sram capture
      - phase offset of one VCO
-     - below 2.667 ns less setup, at SRAM_CAPTURE_STEPS = 16
+     - below 4.167 ns less setup, at SRAM_CAPTURE_STEPS = 25
      - not measured
    * - Read data from the DQ cells, 36 bits (each SRAM)
      - sram capture
@@ -278,8 +278,8 @@ The sram to capture transfer and its return sit between two phases of PLL 1.
 nextpnr derives both frequencies but ignores the phase, so these paths are
 not reported as crossings either, and their delays must be read from the
 routed netlist by hand. The SRAM A pins placed alone (runs/sram_ooc.md) gave
-2.35 ns and 1.30 ns, which leaves 0.32 ns against 2.667 ns before any skew
-between the two clocks, so the capture delay must rise to at least 3.0 ns.
+2.35 ns and 1.30 ns, which left 0.32 ns against the first capture delay of
+2.667 ns, so the capture delay was raised to 4.167 ns (25 steps).
 
 The following crossings are not yet defined, because the logic on one side
 is not built or not connected.

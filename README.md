@@ -139,10 +139,12 @@ Open (each is in the known issues below):
     (`runs/fullrate_history.md`), but the cause of the earlier failure was
     not isolated.
 14. Write data and its output enable leave on the SRAM capture clock
-    (4.17 ns), because an ECP5 I/O cell has one clock. After a write that is
-    followed by a read, the FPGA still drives DQ for about 2.2 ns after the
-    SRAM starts to drive it (bus contention on a real board). The SRAM model
-    does not flag it.
+    (4.17 ns), because an ECP5 I/O cell has one clock. A read right after a
+    write would have met the write data on DQ for 3.17 ns, so the controller
+    now puts a deselect cycle between them and the SRAM model checks the
+    drive windows. The check rests on assumed SRAM figures (tCLZ 1.5 ns,
+    tCHZ 3.4 ns) and assumed board delays, and the wait costs about 1.5 % of
+    the SRAM cycles in the short case (`doc/spec/budgets.rst`).
 15. The outcome of a control-domain reset while the chains run is not
     specified: the grid and geometry are cleared, and lines in flight carry
     a wrong line echo (888 against 936). The case is a strict expected
