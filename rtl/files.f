@@ -18,6 +18,7 @@ rtl/link/tw_link_framer.sv
 rtl/link/tw_link_reader.sv
 rtl/link/tw_link_core.sv
 rtl/link/tw_link_rx.sv
+rtl/range/tw_range_chain.sv
 rtl/range/tw_range_cmul.sv
 rtl/range/tw_range_table.sv
 rtl/range/tw_range_stage.sv

@@ -160,10 +160,12 @@ def simulator():
 
 
 # The synthesis branch instantiates MULT18X18D with its operand and output
-# registers. This build takes that branch against the model in tb/range.
+# registers, and CCU2C with selections folded into the carry chains. This
+# build takes that branch against the models in tb/range.
 @pytest.fixture(scope="session")
 def primitive_simulator():
-    return build(os.path.dirname(SIMULATOR) + "_primitives", "-DSYNTHESIS", "tb/range/MULT18X18D.v")
+    return build(os.path.dirname(SIMULATOR) + "_primitives", "-DSYNTHESIS",
+                 "tb/range/MULT18X18D.v", "tb/range/CCU2C.v")
 
 
 def run(simulator, folder, echoes, seed, stall, gap, pause, reset_echo=-1):
@@ -178,17 +180,17 @@ def run(simulator, folder, echoes, seed, stall, gap, pause, reset_echo=-1):
 
 
 # ---------------------------------------------------------------- W8 adders
-def w8_adders(s):
-    """W8 product of tw_range_rotate, 257 (5 s) + 2^12 (16 s - 5 s) rounded."""
-    five = s + (s << 2)
+def w8_adders(w):
+    """W8 product of tw_range_rotate, w + floor((high - 5 w + 8) / 16)."""
+    five = ((w + (w >> 2)) << 2) | (w & 3)
     high = (five + (five >> 8)) >> 4
-    low = (s << 4) + 8 - five
-    return (high + low) >> 4
+    margin = high - five
+    return w + (margin >> 4) + ((margin >> 3) & 1)
 
 
 def test_w8_adders_round_exactly():
-    s = np.arange(-2 ** 18, 2 ** 18, dtype=np.int64)
-    assert np.array_equal(w8_adders(s), rnd(s * 46341, 16))
+    w = np.arange(-2 ** 18, 2 ** 18, dtype=np.int64)
+    assert np.array_equal(w8_adders(w), rnd(w * 46341, 16))
 
 
 # ---------------------------------------------------------------- tests

@@ -56,13 +56,41 @@ differences then leave without waiting for the next block, so a frame drains
 even when no further echo follows. A new first-half sample is written only
 into a slot whose difference has already left.
 
-Stages with D of 16 or less hold their delay in registers or one bank of
-distributed RAM, read it without a register and run the butterfly in the
-same clock. A
-stage with D of 32 or more reads its delay through a register, registers the
-read once more and writes two clocks after the read. Its delay is in block
-RAM from D = 64 and in distributed RAM at D = 32. A slot is read again no
-sooner than D clocks after its write, so no read meets a pending write.
+An unscaled stage with D of 16 or less, and a scaled stage with D of 2 or
+less, holds its delay in registers or one bank of distributed RAM, reads it
+without a register and runs the butterfly in the same clock. Every other
+stage reads its delay through a register, registers the read once more and
+writes two clocks after the read. Its delay is in block RAM from D = 64 and
+in distributed RAM below. A slot is read again no sooner than D clocks after
+its write, so no read meets a pending write. The read address of every stage
+is its emission counter, which also steps on each butterfly, so it equals
+the input slot through the second half of a block and is back at 0 when the
+differences start to leave.
+
+Each stage takes the position of its input in the block from the unit
+before it, which passes the position of every output along with the data.
+Only the first inverse stage counts its inputs. A forward factor or twiddle
+unit takes the position of its own stage. An inverse one takes the low bits
+from the stage before and counts the upper bits itself.
+
+The adders are carry chains of CCU2C cells instantiated through
+``tw_range_chain``, with the selections of the data path folded into the
+LUT in front of each carry. A stage that is not flying passes the stored
+sample through its sum chain: the new sample is dropped from an unscaled
+sum, and a scaled sum adds the stored sample to itself and halves. The
+rounding of a scaled sum is the carry into the chain, and (p + q + 1) >>> 1
+of two 18-bit values always fits 18 bits, so the scaled sum has no limit.
+The scaled difference is rounded as (d >>> 1) + d[0] in a second chain that
+also selects the sample to store. Only d = 2^18 - 1, from p = 2^17 - 1 and
+q = -2^17, would overflow there, so that increment is dropped and 2^17 - 1
+remains. The I and Q parts of a unit share one chain as two segments,
+because the packer adds a cell at each end of every chain.
+
+The first forward stage sees only 16-bit samples, so its results stay within
+2^16 in magnitude and it has no limits. The W8 or quarter turn after it keeps
+every part within 92,682, so the second forward stage never meets its
+overflow case and neither factor saturates. Simulation assertions stop the
+run if any of these bounds is broken.
 
 The stage parameters are given below, listed from the transform input.
 
@@ -98,22 +126,28 @@ sample within sub-block u. The twiddle is read from the first quadrant of
 the 4,096-entry image and turned by exact quarter turns, which reproduces
 every entry of the image.
 
-The W8 factor (``tw_range_rotate``) forms s = x_I + x_Q or its counterpart
-and multiplies it by 46,341 as 257 (5 s) + 4,096 (16 s - 5 s) with four
-further adders. The rounding half of 2^15 is placed in a zero bit of 16 s,
-so the last adder also rounds. The result is
-floor((floor(257 (5 s) / 2^12) + 11 s + 8) / 16), then saturated, and it
-equals rnd(46,341 s, 16) for every 19-bit s. The unit has a latency of four
-clocks. The quarter turns saturate -(-2^17) to 2^17 - 1.
+The W8 factor (``tw_range_rotate``) forms w = x_I + x_Q or its counterpart
+and multiplies it by 46,341, which is 257 (5 w) + 4,096 (16 w - 5 w). With
+five = 5 w and high = floor(257 five / 2^12), the product is
+w + floor((high - five + 8) / 16), then saturated. It takes four further
+chains (five, high, high - five, and the sum with w that adds bit 3 as its
+carry) and equals rnd(46,341 w, 16) for every 19-bit w. A sample without
+W8 enters as w = x with weight 0, so it passes the same adders unchanged
+and needs no bypass. The unit has a latency of four clocks. A quarter turn
+negates one part as ~x + 1 in a chain that also selects the part that is not
+turned, and drops the increment for x = -2^17, which leaves 2^17 - 1.
 
 Each complex product (``tw_range_cmul``) uses four MULT18X18D with their
-operand and product registers enabled, so the fabric holds only the two sums,
-the rounding and the saturation. Synthesis instantiates the blocks directly,
+operand and product registers enabled, so the fabric holds only the two sums
+and one chain that either rounds or puts out the saturated value. The
+increment of 2^17 - 1 is dropped there, because 2^17 - 1 is also its
+saturated result. Synthesis instantiates the blocks directly,
 because yosys does not move registers into them. Simulation takes a
 behavioural branch with the same three registers. The operands reach the
 blocks unregistered. In the twiddle units the quarter-turned factor comes
 from the twice-registered table read, and the factor sign is applied as
-(x ^ mask) + 1 with one adder per part. In the spectrum products the replica
+(x ^ mask) + 1, with the increment as the carry of a chain segment per part.
+The exponent a c restarts at 0 after the last sample of each sub-block. In the spectrum products the replica
 read goes directly to the operand registers, and the replica product goes
 unregistered into the operand registers of the rotation multipliers.
 
@@ -126,11 +160,17 @@ accumulators instead of a multiplier. When j steps to j + 1 with t trailing
 ones, k grows by 3 2^(11 - t) - 4,096, so one accumulator adds 3 d 2^(11 - t)
 and the other adds 4,096 d. Their difference, less 4,096 d when k is 2,048
 or above, is k_s d modulo 2^40. The second accumulator starts at -2^27, so
-bits 39 to 28 of the difference are the table index p directly.
+bits 39 to 28 of the difference are the table index p directly. Both
+accumulators restart on the last bin of a frame, so they hold their start
+values at j = 0, and t for j + 1 is read from j itself.
 
 The walk unit computes d(n) = w (n - n_ref) - D_b 2^28 modulo 2^40 from the
 descriptor fields ``walk``, ``reference_echo`` and ``walk_columns`` and the
-header's echo number, and finishes within 45 clocks of the first sample. The
+header's echo number, and finishes within 45 clocks of the first sample. It
+works bit-serially: n - n_ref is formed one bit per clock, the accumulator
+starts at ~D_b 2^28 and shifts one product bit out per clock, the + 2^28
+that completes -D_b 2^28 enters as the carry with multiplier bit 28, and
+3 d(n) is formed from the product bits as they leave. The
 offset waits in a four-entry frame table until the frame's spectrum starts,
 at least 2,048 clocks later. The table entry also holds the echo index and
 burst tag for the range gate.
@@ -238,8 +278,9 @@ Latency and rate
 The figures below assume ``bin_ready`` held high and no input gaps. The
 back-to-back figure is from the Verilator testbench. The single-echo
 latencies were not measured on this netlist. They are those of the previous
-netlist less 28 clocks, the reduction seen in the back-to-back run, because
-every unit has a fixed latency.
+netlist plus 6 clocks, the change seen in the back-to-back run, because
+every unit has a fixed latency. The 6 clocks are the registered reads of the
+three scaled stages with D of 4 to 16.
 
 .. list-table:: Latency and rate
    :header-rows: 1
@@ -251,13 +292,13 @@ every unit has a fixed latency.
      - 4,096
      - 45.5 us (21.97 k echoes/s)
    * - First sample in to bin 0 out
-     - 8,327
-     - 92.5 us
+     - 8,333
+     - 92.6 us
    * - First sample in to bin 3,071 out, single echo
-     - 11,398
-     - 126.6 us
+     - 11,404
+     - 126.7 us
    * - Four echoes back to back, enable to busy low
-     - 24,712
+     - 24,718
      - 274.6 us
 
 At the specification's PRF of 14 kHz the echo period is 6,428 clocks, so the
@@ -267,7 +308,7 @@ Memory and resources
 --------------------
 
 The compressor timed alone on the LFE5U-85F, speed grade 8, uses the
-resources below. The run is recorded in runs/range_ooc.md as area5.
+resources below. The run is recorded in runs/range_ooc.md as cut14.
 
 .. list-table:: Resources, out of context
    :header-rows: 1
@@ -275,14 +316,11 @@ resources below. The run is recorded in runs/range_ooc.md as area5.
    * - Resource
      - Used
      - Budget
-   * - LUT-equivalents (logic, carry and distributed RAM)
-     - 13,711
-     - 10,000
    * - TRELLIS_COMB after packing
-     - 14,933
+     - 10,970
      -
    * - Flip-flops
-     - 7,987
+     - 9,046
      -
    * - DP16KD
      - 33
@@ -291,11 +329,12 @@ resources below. The run is recorded in runs/range_ooc.md as area5.
      - 32
      - 30
    * - Fmax, seeds 1 and 2
-     - 134.3 MHz, 133.1 MHz
+     - 123.23 MHz, 128.98 MHz
      - 120 MHz
 
-The LUT-equivalents count two LUTs per CCU2C and six per TRELLIS_DPR16X4. The
-LUT, block and multiplier counts are above the specification's budget. The
+TRELLIS_COMB counts every LUT, both halves of every CCU2C, the cells that the
+packer adds at the ends of each carry chain, and four per TRELLIS_DPR16X4.
+The block and multiplier counts are above the specification's budget. The
 block memory use is given below.
 
 .. list-table:: Block RAM (DP16KD)
@@ -358,8 +397,10 @@ replica, checks that a write while enabled is refused, drives echoes with
 random gaps and pauses, stalls ``bin_ready`` at random and stops at the first
 bin that differs from the model, naming the echo and bin. The six cases are
 listed below. The last one is built with ``SYNTHESIS`` defined, so that it
-runs the MULT18X18D branch of ``tw_range_cmul`` against the model in
-``tb/range/MULT18X18D.v``, which covers only the register settings used.
+runs the MULT18X18D branch of ``tw_range_cmul`` and the CCU2C branch of
+``tw_range_chain`` against the models in ``tb/range/MULT18X18D.v`` and
+``tb/range/CCU2C.v``. The first covers only the register settings used, and
+the second only cells without INJECT1.
 
 .. list-table:: Test cases
    :header-rows: 1
@@ -395,9 +436,12 @@ runs the MULT18X18D branch of ``tw_range_cmul`` against the model in
 
 A seventh test checks the W8 adder identity of ``tw_range_rotate`` against
 ``model.fixed.rnd`` for every 19-bit input. Each memory stage carries a
-simulation assertion that stops the run when a
-slot is read while a write to it is still in flight, which is the condition
-that lets the delay memories omit collision logic. Register contents are
+simulation assertion that stops the run when a slot is read while a write
+to it is still in flight, which is the condition that lets the delay
+memories omit collision logic. Every stage asserts that a butterfly reads
+the slot of its input, and the units of the first two forward stages assert
+that none of their results needs the limit they leave out. The
+assertions are left out of the build with ``SYNTHESIS`` defined. Register contents are
 randomized at start. The tests do not cover a long run at the full echo rate
 or a replica rewrite between echoes, and the synthesized netlist is not
 simulated.

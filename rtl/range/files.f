@@ -2,6 +2,7 @@
 // files.f : range compressor source list
 // ============================================================================
 rtl/common/tw_pkg.sv
+rtl/range/tw_range_chain.sv
 rtl/range/tw_range_cmul.sv
 rtl/range/tw_range_table.sv
 rtl/range/tw_range_stage.sv

@@ -13,17 +13,6 @@ module tw_range_cmul #(
   output logic [35:0]                product
 );
 
-  // Only bits SHIFT - 1 and up of a sum reach the result, and a sum of two
-  // 36-bit products stays within 37 bits.
-  localparam int KEPT = 38 - SHIFT;
-
-  function automatic logic [17:0] round_limit(input logic signed [36:0] value);
-    logic signed [KEPT-1:0] shifted;
-    shifted = KEPT'((value >>> (SHIFT - 1)) + 37'sd1) >>> 1;
-    if (shifted[KEPT-1:17] == '0 || shifted[KEPT-1:17] == '1) return shifted[17:0];
-    else return {shifted[KEPT-1], {17{~shifted[KEPT-1]}}};
-  endfunction
-
   // ------------------------------------------------------------------------
   // Four products, registered inside the multiplier blocks
   // ------------------------------------------------------------------------
@@ -118,6 +107,38 @@ module tw_range_cmul #(
       imag_sum <= 37'($signed(term[2])) + 37'($signed(term[3]));
     end
 
-  assign product = {round_limit(real_sum), round_limit(imag_sum)};
+  // Rounding adds bit SHIFT - 1 to the sum shifted down. The chain either
+  // increments or puts out the saturated value. An increment of 2^17 - 1
+  // is dropped, because 2^17 - 1 is also its saturated result.
+  logic signed [36-SHIFT:0] high [2];
+  logic [1:0]               sign, saturate, round_up;
+  logic [35:0]              saturated;
+
+  assign high[0] = imag_sum[36:SHIFT];
+  assign high[1] = real_sum[36:SHIFT];
+
+  always_comb
+    for (int part = 0; part < 2; part++) begin
+      sign[part]      = high[part][36-SHIFT];
+      saturate[part]  = high[part][36-SHIFT:17] != '0 && high[part][36-SHIFT:17] != '1;
+      saturated[18*part +: 18] = {sign[part], {17{!sign[part]}}};
+    end
+
+  assign round_up[0] = imag_sum[SHIFT-1] && !saturate[0] && high[0][17:0] != 18'h1FFFF;
+  assign round_up[1] = real_sum[SHIFT-1] && !saturate[1] && high[1][17:0] != 18'h1FFFF;
+
+  tw_range_chain #(
+    .WIDTH     (18),
+    .SEGMENTS  (2),
+    .PROPAGATE (8'hCA),
+    .GENERATE  (4'h0),
+    .CARRY_PIN (1'b1)
+  ) round_chain (
+    .a        ({high[1][17:0], high[0][17:0]}),
+    .b        (saturated),
+    .c        ({{18{saturate[1]}}, {18{saturate[0]}}}),
+    .carry_in (round_up),
+    .sum      (product)
+  );
 
 endmodule

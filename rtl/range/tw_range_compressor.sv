@@ -118,11 +118,16 @@ module tw_range_compressor
       end
     end
 
-  // samples are sign-extended without shift, padding is zero
+  // Samples are sign-extended without shift, and padding is zero. The
+  // position of each sample goes with it to the first transform stage.
+  logic [11:0] frame_index;
+
   always_ff @(posedge clock)
-    if (advance[0])
-      frame_data <= (state == PAD) ? 36'd0
-                  : {{2{echo_data[31]}}, echo_data[31:16], {2{echo_data[15]}}, echo_data[15:0]};
+    if (advance[0]) begin
+      frame_data  <= (state == PAD) ? 36'd0
+                   : {{2{echo_data[31]}}, echo_data[31:16], {2{echo_data[15]}}, echo_data[15:0]};
+      frame_index <= sample_count;
+    end
 
   // ==========================================================================
   // Walk offset and frame tags
@@ -207,6 +212,12 @@ module tw_range_compressor
   // ==========================================================================
   logic        spectrum_valid, walked_valid, range_valid;
   logic [35:0] spectrum_data,  walked_data,  range_data;
+  // The last inverse stage has D = 2,048, so its output position is the bin.
+  // The forward output is bit-reversed, and the spectrum unit counts it.
+  logic [11:0] range_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] spectrum_index;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tw_range_fft #(
     .INVERSE (1'b0),
@@ -217,8 +228,10 @@ module tw_range_compressor
     .advance   (advance[0]),
     .in_valid  (frame_valid),
     .in_data   (frame_data),
+    .in_index  (frame_index),
     .out_valid (spectrum_valid),
-    .out_data  (spectrum_data)
+    .out_data  (spectrum_data),
+    .out_index (spectrum_index)
   );
 
   assign replica_refused = replica_write && (reset || enable || busy);
@@ -252,24 +265,27 @@ module tw_range_compressor
     .advance   (advance[1]),
     .in_valid  (walked_valid),
     .in_data   (walked_data),
+    .in_index  (12'd0),
     .out_valid (range_valid),
-    .out_data  (range_data)
+    .out_data  (range_data),
+    .out_index (range_index)
   );
 
   // ==========================================================================
   // Range gate and output queue
   // ==========================================================================
-  logic [11:0] range_index;
   logic [61:0] queue [OUTPUT_DEPTH];
   logic [1:0]  queue_read, queue_write;
   logic [61:0] queue_head;
 
   assign frame_close = advance[0] && range_valid && &range_index;
-  assign queue_push  = advance[0] && range_valid && range_index <= LAST_BIN;
+  // Bins 3,072 and up have both top bits set, which avoids a magnitude
+  // compare and its carry chain.
+  assign queue_push  = advance[0] && range_valid && !(&range_index[11:10]);
 
-  always_ff @(posedge clock)
-    if (reset)                           range_index <= '0;
-    else if (advance[0] && range_valid)  range_index <= range_index + 1'b1;
+  if (RANGE_BINS != 3072) begin : g_bins
+    $error("tw_range_compressor: the range gate assumes 3,072 bins");
+  end
 
   always_ff @(posedge clock)
     if (queue_push)

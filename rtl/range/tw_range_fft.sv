@@ -12,9 +12,13 @@ module tw_range_fft #(
 
   input  logic        in_valid,
   input  logic [35:0] in_data,
+  // position of each input in the frame, only given to the forward transform
+  input  logic [11:0] in_index,
 
   output logic        out_valid,
-  output logic [35:0] out_data
+  output logic [35:0] out_data,
+  // position of each output in the frame, only from the inverse transform
+  output logic [11:0] out_index
 );
 
   localparam int STAGES = 12;
@@ -23,6 +27,8 @@ module tw_range_fft #(
   // Inverse: general twiddle before a group, small factor, then the stage.
   logic        link_valid [STAGES+1];
   logic [35:0] link_data  [STAGES+1];
+  // position of each sample in the output block of the unit before
+  logic [11:0] link_index [STAGES+1];
 
   // twiddle units by size: 0 for 4,096 points, 1 for 512, 2 for 64
   logic [9:0]  table_address [3];
@@ -34,8 +40,10 @@ module tw_range_fft #(
 
   assign link_valid[0] = in_valid;
   assign link_data[0]  = in_data;
+  assign link_index[0] = in_index;
   assign out_valid     = link_valid[STAGES];
   assign out_data      = link_data[STAGES];
+  assign out_index     = link_index[STAGES];
 
   genvar index;
   generate
@@ -51,10 +59,14 @@ module tw_range_fft #(
 
       logic        stage_in_valid,  stage_out_valid;
       logic [35:0] stage_in_data,   stage_out_data;
+      logic [11:0] stage_in_index,  stage_out_index;
       logic        factor_in_valid, factor_out_valid;
       logic [35:0] factor_in_data,  factor_out_data;
+      logic [11:0] factor_in_index, factor_out_index;
       logic        twiddle_in_valid, twiddle_out_valid;
       logic [35:0] twiddle_in_data,  twiddle_out_data;
+      logic [11:0] twiddle_out_index;
+      logic [11:0] twiddle_in_index;
 
       // ----------------------------------------------------------------------
       // Order of the three units in this slot
@@ -62,59 +74,89 @@ module tw_range_fft #(
       if (INVERSE) begin : g_order
         assign twiddle_in_valid = link_valid[index];
         assign twiddle_in_data  = link_data[index];
+        assign twiddle_in_index = link_index[index];
         assign factor_in_valid  = twiddle_out_valid;
         assign factor_in_data   = twiddle_out_data;
+        assign factor_in_index  = twiddle_out_index;
         assign stage_in_valid   = factor_out_valid;
         assign stage_in_data    = factor_out_data;
+        assign stage_in_index   = factor_out_index;
         assign link_valid[index+1] = stage_out_valid;
         assign link_data[index+1]  = stage_out_data;
+        assign link_index[index+1] = stage_out_index;
       end else begin : g_order
         assign stage_in_valid   = link_valid[index];
         assign stage_in_data    = link_data[index];
+        assign stage_in_index   = link_index[index];
         assign factor_in_valid  = stage_out_valid;
         assign factor_in_data   = stage_out_data;
+        assign factor_in_index  = stage_out_index;
         assign twiddle_in_valid = factor_out_valid;
         assign twiddle_in_data  = factor_out_data;
+        assign twiddle_in_index = factor_out_index;
         assign link_valid[index+1] = twiddle_out_valid;
         assign link_data[index+1]  = twiddle_out_data;
+        assign link_index[index+1] = twiddle_out_index;
       end
 
       // ----------------------------------------------------------------------
       // Butterfly stage
       // ----------------------------------------------------------------------
+      // The first forward stage sees only 16-bit echo samples, so its results
+      // stay within 2^16 in magnitude. The W8 or quarter turn after it keeps
+      // them within 92,682, so the second stage never reaches its single
+      // overflow case (2^17 - 1) - (-2^17), and the factors of the first two
+      // stages never saturate. Every stage takes its position from the unit
+      // before it, except the first inverse stage, which counts.
+      localparam bit SATURATES = INVERSE || index > 1;
+
       tw_range_stage #(
-        .DEPTH  (DEPTH),
-        .SCALED (SCALED)
+        .DEPTH     (DEPTH),
+        .SCALED    (SCALED),
+        .SATURATES (SATURATES),
+        .COUNT     (INVERSE && index == 0)
       ) stage (
         .clock     (clock),
         .reset     (reset),
         .advance   (advance),
         .in_valid  (stage_in_valid),
         .in_data   (stage_in_data),
+        .in_index  (stage_in_index),
         .out_valid (stage_out_valid),
-        .out_data  (stage_out_data)
+        .out_data  (stage_out_data),
+        .out_index (stage_out_index)
       );
 
       // ----------------------------------------------------------------------
       // W8 or quarter-turn factors
       // ----------------------------------------------------------------------
+      // A forward factor or twiddle follows its own stage and takes the
+      // position of the stage, 12 - index bits. An inverse one follows the
+      // stage before, which gives index bits, and counts the rest itself.
+      localparam int FOLLOW = INVERSE ? index : 12 - index;
+
       if (STEPS > 1) begin : g_factor
         tw_range_rotate #(
-          .DEPTH   (DEPTH),
-          .STEPS   (STEPS),
-          .INVERSE (INVERSE)
+          .DEPTH     (DEPTH),
+          .STEPS     (STEPS),
+          .INVERSE   (INVERSE),
+          .FOLLOW    (FOLLOW),
+          .SATURATES (SATURATES)
         ) factor (
           .clock     (clock),
           .reset     (reset),
           .advance   (advance),
           .in_valid  (factor_in_valid),
           .in_data   (factor_in_data),
+          .in_index  (factor_in_index),
           .out_valid (factor_out_valid),
-          .out_data  (factor_out_data)
+          .out_data  (factor_out_data),
+          .out_index (factor_out_index)
         );
       end else begin : g_no_factor
         assign factor_out_valid = factor_in_valid;
         assign factor_out_data  = factor_in_data;
+        assign factor_out_index = factor_in_index;
       end
 
       // ----------------------------------------------------------------------
@@ -123,21 +165,25 @@ module tw_range_fft #(
       if (TWIDDLE) begin : g_twiddle
         tw_range_twiddle #(
           .POINTS  (POINTS),
-          .INVERSE (INVERSE)
+          .INVERSE (INVERSE),
+          .FOLLOW  (FOLLOW)
         ) twiddle (
           .clock         (clock),
           .reset         (reset),
           .advance       (advance),
           .in_valid      (twiddle_in_valid),
           .in_data       (twiddle_in_data),
+          .in_index      (twiddle_in_index),
           .table_address (table_address[UNIT]),
           .table_data    (table_data[UNIT]),
           .out_valid     (twiddle_out_valid),
-          .out_data      (twiddle_out_data)
+          .out_data      (twiddle_out_data),
+          .out_index     (twiddle_out_index)
         );
       end else begin : g_no_twiddle
         assign twiddle_out_valid = twiddle_in_valid;
         assign twiddle_out_data  = twiddle_in_data;
+        assign twiddle_out_index = twiddle_in_index;
       end
     end
   endgenerate

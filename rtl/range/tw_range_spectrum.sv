@@ -40,10 +40,14 @@ module tw_range_spectrum #(
   assign frame_end     = consume && &position;
   assign position_next = position + 1'b1;
 
+  // The trailing ones of j + 1 are read from j, without waiting for the
+  // increment: none when j is odd, otherwise one more than the ones that
+  // follow bit 0 of j.
   always_comb begin
     trailing_next = 4'd12;
-    for (int bit_index = 11; bit_index >= 0; bit_index--)
-      if (!position_next[bit_index]) trailing_next = 4'(bit_index);
+    for (int bit_index = 11; bit_index >= 1; bit_index--)
+      if (!position[bit_index]) trailing_next = 4'(bit_index);
+    if (position[0]) trailing_next = 4'd0;
   end
 
   always_ff @(posedge clock)
@@ -81,24 +85,42 @@ module tw_range_spectrum #(
   // Bin k = bitrev(j) grows by 3 d 2^(11 - t) - 4,096 d from one position
   // to the next, t being the trailing ones of j. Two accumulators carry the
   // two terms, and the second starts at -2^27 to fold in the rounding.
-  logic [39:0] phase_up, phase_down, phase_up_now, phase_down_now, step;
+  // Both restart on the last bin of a frame, so that they hold their start
+  // values whenever the position is 0.
+  localparam logic [39:0] DOWN_START = -40'(1 << 27);
+
+  logic [39:0] phase_up, phase_down, step, theta_down_next;
   logic [39:0] theta_up, theta_down;
   logic [11:0] phase_index;
 
-  assign phase_up_now   = (position == '0) ? 40'd0 : phase_up;
-  assign phase_down_now = (position == '0) ? -40'(1 << 27) : phase_down;
-  assign step           = tripled << (4'd11 - trailing);
+  assign step = tripled << (4'd11 - trailing);
 
   always_ff @(posedge clock)
-    if (consume) begin
-      phase_up   <= phase_up_now + step;
-      phase_down <= phase_down_now + shifted;
+    if (reset || frame_end) begin
+      phase_up   <= '0;
+      phase_down <= DOWN_START;
+    end else if (consume) begin
+      phase_up   <= phase_up + step;
+      phase_down <= phase_down + shifted;
     end
+
+  // phase_down + shifted at odd positions, phase_down otherwise
+  tw_range_chain #(
+    .WIDTH     (40),
+    .PROPAGATE (8'h6A),
+    .GENERATE  (4'hA)
+  ) theta_chain (
+    .a        (phase_down),
+    .b        (shifted),
+    .c        ({40{position[0]}}),
+    .carry_in (1'b0),
+    .sum      (theta_down_next)
+  );
 
   always_ff @(posedge clock)
     if (advance) begin
-      theta_up    <= phase_up_now;
-      theta_down  <= phase_down_now + (position[0] ? shifted : 40'd0);
+      theta_up    <= phase_up;
+      theta_down  <= theta_down_next;
       phase_index <= 12'((theta_up - theta_down) >> 28);
     end
 
@@ -116,9 +138,22 @@ module tw_range_spectrum #(
   logic        sine_negate, cosine_negate, sine_negate_late, cosine_negate_late;
   logic [35:0] rotation;
 
-  // negated as (x ^ mask) + 1, straight into the multiplier operand registers
-  assign rotation = {(cosine_late ^ {18{cosine_negate_late}}) + 18'(cosine_negate_late),
-                     (sine_late   ^ {18{sine_negate_late}})   + 18'(sine_negate_late)};
+  // Negated as (x ^ mask) + 1 in one chain of two segments, with the mask
+  // folded into the chain and the increment at the pin bit. The result goes
+  // straight into the multiplier operand registers.
+  tw_range_chain #(
+    .WIDTH     (18),
+    .SEGMENTS  (2),
+    .PROPAGATE (8'h5A),
+    .GENERATE  (4'h0),
+    .CARRY_PIN (1'b1)
+  ) negate_chain (
+    .a        ({cosine_late, sine_late}),
+    .b        ('0),
+    .c        ({{18{cosine_negate_late}}, {18{sine_negate_late}}}),
+    .carry_in ({cosine_negate_late, sine_negate_late}),
+    .sum      (rotation)
+  );
 
   assign cosine_index   = phase_index + 12'd1024;
   assign sine_address   = phase_index[10] ? ~phase_index[9:0] : phase_index[9:0];
