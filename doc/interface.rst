@@ -312,9 +312,12 @@ or the specification yet.
      - No effect on the burst. A burst takes only the active set.
      - settled
    * - Geometry commit on the clock at which a burst's first echo is taken
-     - The active set changes on one dp clock edge, and the burst timing
-       unit copies it on the edge that ends the cycle in which it decides on
-       the burst's first committed echo. A burst decided on the edge of the
+     - The active set changes on one dp clock edge, when the bank bit of
+       each chain's geometry memory flips, and the burst timing unit latches
+       that bit on the edge that ends the cycle in which it decides on the
+       burst's first committed echo, then reads the burst's 17 words from the
+       latched bank within 20 clocks. A commit waits until no chain reads the
+       bank that it would overwrite. A burst decided on the edge of the
        commit or earlier keeps the old set, and every later burst gets the
        new one. The geometry version in the line header shows which set
        reached a line.

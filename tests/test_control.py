@@ -3,6 +3,8 @@
 # ============================================================================
 
 import os
+import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -84,14 +86,22 @@ def passed(output):
     return "PASS" in output and "FAIL" not in output
 
 
-def test_register_file(benches, vectors):
-    output = simulate(benches["registers"], vectors)
+# A chain reads its copy for 17 clocks from its decision edge. Held for
+# 1,000 clocks from every bank flip, the reads must make the next commit wait.
+@pytest.mark.parametrize("hold", [17, 1000])
+def test_register_file(benches, vectors, hold):
+    output = simulate(benches["registers"], vectors, "+hold=%d" % hold)
     assert passed(output), output
+    longest = int(re.search(r"longest geometry commit (\d+) clocks", output).group(1))
+    assert longest <= 380 if hold == 17 else longest > 400, output
 
 
+# The edge set moves the grid origin by 20 pitches, so the first windows
+# start below line 0 or hold no line.
 @pytest.mark.parametrize("stall", [0, 30])
-def test_burst_descriptors(benches, vectors, stall):
-    output = simulate(benches["bursts"], vectors, "+stall=%d" % stall)
+@pytest.mark.parametrize("vector_set", ["burst", "edge"])
+def test_burst_descriptors(benches, vectors, stall, vector_set):
+    output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=%s" % vector_set)
     assert passed(output) and "6 missing" in output and "1 refused" in output, output
 
 
@@ -153,3 +163,19 @@ def test_testbench_fails_on_a_wrong_vector(benches, vectors, tmp_path, bench, na
 def test_testbench_fails_without_vectors(benches, tmp_path, bench):
     output = simulate(benches[bench], tmp_path / "missing")
     assert "FAIL no vectors" in output and "PASS" not in output, output
+
+
+# Without the wait for a chain that reads the idle bank, the bank check of
+# tw_control must stop the register testbench.
+def test_bank_check_fails_without_the_interlock(vectors, tmp_path):
+    source = (pathlib.Path(ROOT) / "rtl/control/tw_control.sv").read_text()
+    guarded = "COPY_WAIT: if (!bank_busy) begin"
+    assert guarded in source
+    broken = tmp_path / "tw_control.sv"
+    broken.write_text(source.replace(guarded, "COPY_WAIT: if (1'b1) begin"))
+    sources = PACKAGES + ["rtl/control/tw_control_envelope.sv", str(broken), "tb/control/tw_control_tb.sv"]
+    binary = build(tmp_path, "tw_control_tb", sources)
+    result = subprocess.run([str(binary), "+vectors=%s" % vectors, "+hold=1000"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=600)
+    output = result.stdout + result.stderr
+    assert "written while chain 0 reads it" in output and "PASS" not in output, output

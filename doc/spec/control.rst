@@ -10,12 +10,13 @@ holds the register file of section "Register map" on the register bus,
 stages and commits the geometry and the grid with the envelope check of
 section "Grid envelope", and keeps the status, error flags and counters.
 Each chain has its own ``tw_burst_timing``, which sits between the echo FIFO
-of its link and its range compressor, latches the burst descriptor at the
+of its link and its range compressor, computes the burst descriptor at the
 first committed echo of every burst, follows the burst schedule of every
 subswath and declares missing bursts. Each chain also has its own
 ``tw_doppler``, which taps the column stream and keeps the centroid in use
-for every range block. The two chains share only the active geometry and the
-active grid, so the descriptor path of one chain never waits for the other.
+for every range block. The active geometry and grid are held in one block
+RAM per chain, written by ``tw_control`` and read by that chain alone, so
+the descriptor path of one chain never waits for the other.
 
 The functions ``model.geometry.envelope_problems``, ``model.chain.open_burst``,
 ``model.geometry.window_lines`` and ``model.azimuth.estimate_centroids`` are
@@ -35,16 +36,16 @@ the clock in which ``register_request`` is high.
 
    * - Access
      - Clocks to register_done
-   * - Control, status, RING_PEAK and grid registers
+   * - Control, status and RING_PEAK registers
      - 4
    * - Event counters
      - 5 to 20
-   * - Geometry words, staged or active
+   * - Geometry and grid words, staged or active
      - 4 for a write, 6 for a read
    * - Grid commit, checked
-     - at most 280
+     - at most 310
    * - Geometry commit, checked
-     - at most 360
+     - at most 380
    * - Replica, weighting and flash regions
      - 5 plus the answer time of the unit, at most 1,028
 
@@ -165,19 +166,68 @@ STATUS bit 2 (3) reads 1 while CHAIN_ENABLE bit 0 (1) is set and chain A
 Geometry and grid commit
 ------------------------
 
-The staged and active sets are held in registers, and a copy of both is
-kept in one block RAM for reading back. A commit runs the envelope check,
-and an accepted commit copies the whole staged set into the active set in
-one clock. The readable active copy follows in the next 81 clocks, before
-``register_done``. A commit that the check refuses leaves the active set,
-its version and the active copy unchanged.
+The staged and active sets are held in one block RAM of 256 words, the
+staged words at 0x00 and the active words at 0x80, with the words of a
+subswath and the shared words at the offsets of the staging registers. The
+grid words are kept at offsets 0x43 (origin, low word), 0x44 (origin, high
+half) and 0x45 (pitch). Only the PRF, the pitch, the version and the active
+flags are held in flip-flops as well, because the chains and the mosaic use
+them in every clock.
 
-The check is sequential. It reads its operands from the block RAM copy, the
-staged half for a geometry commit and the active half for a grid commit, so
-no wide multiplexer selects between the two register sets. It takes one
-subswath at a time and forms 42 P and both sides of the mosaic rate limit
-with one shift-and-add multiplier, as exact integers of up to 66 bits. Its
-verdict and the ENVELOPE bits equal those of
+Each chain has a copy of the active set in a block RAM of its own, with two
+banks of 128 words at the same offsets and the version at offset 0x4F. The
+output geometry_bank names the active bank. An accepted geometry commit
+copies the staged words into the readable active half and into the idle
+bank of both chain copies, one word a clock, and flips geometry_bank on the
+clock in which the version is written. The grid words of the new bank are
+copied from the active half, so both banks always hold the active grid. A
+commit that the check refuses writes nothing.
+
+A copy never writes a bank that a chain is reading. A chain latches
+geometry_bank on its decision edge and raises geometry_reading on the same
+edge, with the latched bank in bit 7 of its read address. A geometry copy
+starts only while no chain reads the idle bank, and waits otherwise. This
+is enough because a chain that starts to read while a copy runs latches the
+active bank, and the banks change roles only at the end of a copy. The wait
+is at most the 20 clocks of one chain read. A grid commit is accepted only
+while both chains are disabled. It waits until no chain reads at all and
+then writes its three words into both banks. In simulation ``tw_control``
+stops with an error on any write into a bank that a chain is reading.
+
+The ports of the chain copies are listed below. Bit 0 of each two-bit signal
+and the first word of each pair belong to chain A.
+
+.. list-table:: Active geometry ports of tw_control
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - geometry_active, grid_active
+     - 1, 1
+     - a geometry set and a grid are active
+   * - geometry_bank
+     - 1
+     - active bank of both chain copies
+   * - geometry_prf, grid_pitch
+     - 16, 32
+     - PRF and pitch of the active set
+   * - geometry_reading
+     - 2
+     - a chain reads its copy, with the bank in bit 7 of its address
+   * - geometry_address
+     - 2 x 8
+     - bank and word of each chain's read
+   * - geometry_data
+     - 2 x 32
+     - word read, two clocks after its address
+
+The check is sequential. It reads its operands from the block RAM, the
+staged half for a geometry commit and the active half for a grid commit,
+and the pitch from the other half, so no wide multiplexer selects between
+the two sets. It takes one subswath at a time and forms 42 P and both sides
+of the mosaic rate limit with one shift-and-add multiplier, as exact
+integers of up to 66 bits. Its verdict and the ENVELOPE bits equal those of
 ``model.geometry.envelope_problems``, with the model's reasons mapped as
 below.
 
@@ -221,39 +271,39 @@ compressor directly, and the unit gates only the handshake.
    * - enable, link_up
      - 1, 1
      - CHAIN_ENABLE bit of the chain, link trained and framing in dp
-   * - geometry_active, geometry, grid
-     - 1, 1,340, 80
-     - active geometry and grid of tw_control
+   * - geometry_active, geometry_bank, geometry_prf
+     - 1, 1, 16
+     - active set of tw_control
+   * - geometry_reading, geometry_address, geometry_data
+     - 1, 8, 32
+     - read port into the chain's copy
    * - link_echo_valid, link_echo_ready, echo_first, echo_last, echo_header
      - 1, 1, 1, 1, 64
      - echo stream from the echo FIFO
    * - echo_valid, echo_ready, echo_descriptor, echo_burst_tag
      - 1, 1, 187, 4
      - echo stream to the compressor, with the burst's descriptor and slot
-   * - open_valid, open_ready, open_descriptor, open_info, open_tag
-     - 1, 1, 187, 370, 4
-     - slot request to the corner turn, with the burst record
-   * - close_valid, close_tag, close_drop, close_echoes
-     - 1, 4, 1, 9
-     - end of the burst's echoes to the corner turn
-   * - missing_valid, missing_ready, missing_info
-     - 1, 1, 370
+   * - open_valid, open_ready, open_descriptor, open_tag
+     - 1, 1, 187, 4
+     - slot request to the corner turn
+   * - close_valid, close_tag, close_drop, close_missing, close_echoes
+     - 1, 4, 1, 1, 9
+     - end of the burst's echoes to the corner turn, close_missing to the
+       event glue only
+   * - missing_valid, missing_ready
+     - 1, 1
      - missing bursts to the mosaic
+   * - burst_record
+     - 370
+     - record of the burst, valid with open_valid and with missing_valid
    * - echo_committed, burst_refused
      - 1, 1
      - events for the counters
 
 The unit holds the first sample of every echo until it has decided what to
 do with the echo. An echo of the open burst passes to the range compressor
-two clocks after its first sample is presented. The first committed echo of
-a new burst is held for about 285 clocks while the descriptor and the burst
-record are computed and a slot is opened in the corner turn. The link
-writes about 235 entries in that time. The echo FIFO holds them, because
-508 entries are left beside one whole echo of 3,586 entries. The hold and
-the compressor's 4,096 clocks per echo together take 4,381 clocks, which is
-within the 6,428 dp clocks of one echo period at 14 kHz. The
-rules are applied to every echo in the order below, which is the order of
-``model.chain.focus``.
+two clocks after its first sample is presented. The rules are applied to
+every echo in the order below, which is the order of ``model.chain.focus``.
 
 .. list-table:: Echo rules, first match applies
    :header-rows: 1
@@ -280,25 +330,71 @@ The burst closes after an echo with the last-echo flag, or when an echo of
 another burst arrives. Its close carries the number of echoes passed to the
 compressor.
 
-The descriptor and the burst record are computed from one sample of the
-active geometry and grid, taken in the clock after the first sample of the
-burst's first echo is presented. A commit that changes the active set in
-that clock or before reaches this burst, and one that changes it later
-reaches the next burst. As seen by the host, a burst that starts after the
-commit's ``register_done`` always carries the new set. The descriptor fields
-are computed as follows.
+The descriptor and the burst record are computed from the bank that was
+active on the decision edge, the clock edge that ends the cycle after the
+first sample of the burst's first echo is presented. A commit whose bank
+flip is on that edge or earlier reaches this burst, and a later one reaches
+the next burst. As seen by the host, a burst that starts after the commit's
+``register_done`` always carries the new set. From the decision edge the
+unit reads 17 words of its bank (the 11 words of the subswath, CYCLE,
+SCHEDULE_ORIGIN, the version and the three grid words) into a LUT RAM of 32
+words, which also holds the running values and the schedule of the four
+subswaths. A short program then forms every value of the descriptor and
+the record on one 52-bit accumulator and one serial divider. Each program
+step takes three clocks (decode, operand, accumulate) and each division 59.
+The descriptor fields are computed as follows.
 
 1. n_first = echo number - echo index, modulo 2^32.
 2. The cycle k = (n_first - SCHEDULE_ORIGIN - BURST_OFFSET) / C, with a
    34-bit signed numerator. A nonzero remainder refuses the burst.
 3. n_c = n_first + n_ctr, modulo 2^32.
-4. D_b = rnd(w signed(n_c - n_ref, 32), 28), from a 64-bit product. The
-   descriptor keeps its low 16 bits.
+4. D_b = rnd(w signed(n_c - n_ref, 32), 28), from a signed shift-and-add
+   product that starts at 2^27. The descriptor keeps its low 16 bits.
+
+The divider takes the magnitude of a nonnegative numerator and the ones'
+complement |n| - 1 of a negative one. For a negative numerator the floor of
+n / d is then the complement of the quotient, the ceiling is at most 0 and
+is taken as line 0, and n / d is exact when d minus the remainder is 1.
+
+The times of one decision are given below, counted from the decision edge
+at a dp clock of 90 MHz.
+
+.. list-table:: Decision times
+   :header-rows: 1
+
+   * - Work
+     - Clocks
+   * - Read of the 17 words
+     - 20
+   * - First echo, cycle number and place on the schedule
+     - 87
+   * - Line window, closing line and D_b (three divisions)
+     - 215
+   * - Open handshake and schedule update
+     - 23
+   * - Whole burst start, first echo held
+     - 346 (349 measured)
+   * - Each missing burst declared ahead of it
+     - 245
+
+The first committed echo of a new burst is held for these 346 clocks. The
+link writes about 290 entries into the echo FIFO in that time, at about
+0.83 entries a clock, and the FIFO has 508 entries left beside one whole
+echo of 3,586. The hold and the compressor's 4,096 clocks per echo together
+take 4,442 clocks, which is within the 6,428 dp clocks of one echo period at
+14 kHz. A burst start that must first declare one skipped burst of its
+subswath holds the echo for about 590 clocks (about 490 entries), which
+still fits. Two or more declarations at one burst start would not fit. They
+are made only when the overdue scan has not already declared the bursts,
+because it declares a burst two echoes after its last scheduled echo, a
+whole cycle before the next burst of the subswath arrives.
 
 The burst record (``burst_info_t`` in ``tw_control_pkg``) carries what later
-stages need beyond the descriptor. It leaves with the descriptor on the open
-handshake, and the top level keeps it per ring slot next to the corner
-turn's descriptor table. The fields are listed below.
+stages need beyond the descriptor. The unit drives one record for an opened
+and for a missing burst alike, valid with open_valid or missing_valid, from
+registers that each have a single source. The top level keeps the record of
+an opened burst per ring slot next to the corner turn's descriptor table.
+The fields are listed below.
 
 .. list-table:: Burst record
    :header-rows: 1
@@ -341,10 +437,10 @@ lines, line_time, pitch, rate, near_range and bin_spacing of the record.
 
 The window and the closing line are divisions by P with the numerators
 below, rounded as in section "Line window". All three are 52-bit signed
-values. They are formed one at a time with one adder, in the order j_lo,
+values. They are formed one at a time on the accumulator, in the order j_lo,
 close_line, j_hi, because the closing numerator is the j_lo numerator plus
 C 2^16. The next expected cycle and first echo of each subswath are kept in
-LUT RAM.
+the LUT RAM.
 
 .. list-table:: Window numerators
    :header-rows: 1
@@ -380,22 +476,30 @@ in three cases:
 - An echo of a later burst of its subswath opens. The bursts between are
   declared first, in cycle order.
 - The link is lost while the burst is open. The burst is closed with its
-  rows dropped.
+  rows dropped and close_missing set.
 - Its time has passed while no echo of it has opened it.
 
 The time is the echo number estimate. It is set to the echo number of every
 committed echo and advances by one every 1 / PRF seconds in between, using
-the PRF register and the dp clock rate. While the link is up a burst is
-overdue when the estimate reaches n_first + N + 2, so a burst whose first
-echoes failed their CRC still opens at its first good echo. While the link
-is down it is overdue at n_first + 2. Each declaration leaves as a burst
-record on the missing port (valid and ready) and takes about 195 clocks. A
-burst start that finds a declaration in progress waits for it.
+the PRF of the active set and the dp clock rate. While the link is up a
+burst is overdue when the estimate reaches n_first + N + 2, so a burst whose
+first echoes failed their CRC still opens at its first good echo. While the
+link is down it is overdue at n_first + 2. Both echo numbers are stored per
+subswath when its schedule moves on, with the N of the set that moved it.
+Each declaration leaves as a record with missing_valid and takes about 245
+clocks. A burst start that finds a declaration in progress waits for it.
+
+A burst lost while open is not sent as a record. ``tw_burst_events`` turns
+the entry of its open into the missing event when the close carries
+close_missing, in the place that the burst held in the event order, so its
+record is the one computed when it opened. A burst dropped because
+CHAIN_ENABLE was cleared is closed without close_missing and leaves no event.
 
 The model declares a burst missing only when a later burst of its subswath
 arrives or when its link is lost. The set of missing bursts is the same, and
 only the time of the declaration differs. The testbench therefore matches
-the missing records in any order.
+the missing records in any order, and takes the record of a lost burst from
+its open.
 
 After a link loss the chain waits for an echo with the first-echo flag, and
 the chain epoch is incremented. After a reset or a new CHAIN_ENABLE the
@@ -465,9 +569,12 @@ Resets
 ``control_reset`` clears the register file, both staged and active sets and
 all settings, and clears the geometry RAM in the 256 clocks after its
 release. A request that arrives meanwhile, in the first clock after the
-reset included, is held and completes afterwards. The reset of a chain
-clears its ``tw_burst_timing``, its ``tw_doppler`` and its counters, and
-leaves the other chain and the register file running.
+reset included, is held and completes afterwards. The chain copies are not
+cleared. No chain reads them while no set is active, and the first geometry
+commit and the first grid commit after the reset write every word that a
+chain reads. The reset of a chain clears its ``tw_burst_timing``, its
+``tw_doppler`` and its counters, and leaves the other chain and the register
+file running.
 
 Departures from the other sections
 ----------------------------------
@@ -478,6 +585,10 @@ The points below extend or tighten other sections of this specification.
   host constants. They travel in the burst record of ``tw_control_pkg``,
   which leaves with the descriptor, and the top level keeps it per ring
   slot.
+- The overdue time of a burst uses the N of the geometry set with which
+  its subswath's schedule last moved on, not the N of the set active when
+  the time passes. The two differ only after a commit that changes N while
+  the chain runs.
 - Section "Register map" refuses only GRID_COMMIT while a chain is enabled.
   Here the grid words are refused as well, so a staged grid can never differ
   from the one that a later commit checks.
@@ -501,27 +612,36 @@ The testbenches in tb/control run in Verilator against vectors that
    * - Testbench
      - Checks
    * - tw_control_tb
-     - 9,177 bus operations: map errors, field widths, staging and active
-       readback, 180 commits with the model's verdict and ENVELOPE bits
+     - 9,543 bus operations: map errors, field widths, staging and active
+       readback, 186 commits with the model's verdict and ENVELOPE bits
        (each limit met with equality and exceeded by one), a lost commit,
        refusals while enabled, the forward port and its time-out, status,
        software reset pulses, both counter sets and their chain reset, a
-       control reset in mid-traffic with a read in its first clock after
+       control reset in mid-traffic with a read in its first clock after.
+       The active words are read through both chain copies. Two modelled
+       chains read their copies, chain A for 17 clocks (or 1,000 clocks)
+       from every bank flip and chain B at random, and the 1,000-clock run
+       must make a commit wait
    * - tw_burst_timing_tb
      - the short case with CRC failures at the start and end of bursts, a
        skipped burst, a link loss inside a burst, a link down for a whole
        cycle, an off-schedule burst, an echo index beyond N and a commit
        during the run, with and without 30 % stalls on every port; every
-       descriptor, record and close, and the six missing bursts
+       descriptor, record and close, and the six missing bursts. The same
+       run again with the grid origin 20 pitches later, so that the first
+       windows start below line 0 or hold no line
    * - tw_burst_timing_tb, switch mode
-     - a commit whose change reaches the unit two clocks before to three
-       clocks after the burst start, with the whole descriptor compared
+     - a bank flip that reaches the unit two clocks before to three clocks
+       after the burst start, with the whole descriptor compared
    * - tw_doppler_tb
      - seven bursts of model range-compressed columns plus a tone per
        block, with replaced echoes, an empty block and a rejoin, with and
        without 25 % stalls; the centroid looked up at every column
 
 Each testbench also fails on a vector with one changed digit and on a
-missing vector folder, which ``test_control`` checks. The units were not
+missing vector folder, which ``test_control`` checks. ``test_control`` also
+builds a copy of ``tw_control`` without the wait for a chain read and
+checks that its bank check stops the register testbench. The units were not
 simulated together with the link receiver, the compressor, the corner turn
-or the focuser, and the forward port was driven by a behavioural responder.
+or the focuser except in the top-level testbench, and the forward port was
+driven by a behavioural responder.

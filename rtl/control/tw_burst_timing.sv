@@ -9,67 +9,88 @@ module tw_burst_timing
   parameter int CLOCK_HZ    = 90_000_000,
   parameter int LATE_ECHOES = 2
 ) (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic        enable,
-  input  logic        link_up,
+  input  logic             clock,
+  input  logic             reset,
+  input  logic             enable,
+  input  logic             link_up,
 
-  input  logic        geometry_active,
-  input  geometry_t   geometry,
-  input  grid_t       grid,
+  // ---------------------------------------------------------------- active geometry copy of this chain
+  input  logic             geometry_active,
+  input  logic             geometry_bank,
+  input  logic [15:0]      geometry_prf,
+  output logic             geometry_reading,
+  output logic [7:0]       geometry_address,
+  input  logic [31:0]      geometry_data,
 
   // ---------------------------------------------------------------- echo stream, link side
-  input  logic        link_echo_valid,
-  output logic        link_echo_ready,
-  input  logic        echo_first,
-  input  logic        echo_last,
+  input  logic             link_echo_valid,
+  output logic             link_echo_ready,
+  input  logic             echo_first,
+  input  logic             echo_last,
   // header word 1 bits 15:9 are reserved
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0] echo_header,
+  input  logic [63:0]      echo_header,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------- echo stream, compressor side
-  output logic        echo_valid,
-  input  logic        echo_ready,
-  output burst_desc_t echo_descriptor,
-  output logic [3:0]  echo_burst_tag,
+  output logic             echo_valid,
+  input  logic             echo_ready,
+  output burst_desc_t      echo_descriptor,
+  output logic [3:0]       echo_burst_tag,
 
   // ---------------------------------------------------------------- corner turn slots
-  output logic        open_valid,
-  input  logic        open_ready,
-  output burst_desc_t open_descriptor,
-  output burst_info_t open_info,
-  input  logic [3:0]  open_tag,
+  output logic             open_valid,
+  input  logic             open_ready,
+  output burst_desc_t      open_descriptor,
+  input  logic [3:0]       open_tag,
 
-  output logic        close_valid,
-  output logic [3:0]  close_tag,
-  output logic        close_drop,
-  output logic [8:0]  close_echoes,
+  output logic             close_valid,
+  output logic [3:0]       close_tag,
+  output logic             close_drop,
+  output logic             close_missing,
+  output logic [8:0]       close_echoes,
 
   // ---------------------------------------------------------------- missing bursts
-  output logic        missing_valid,
-  input  logic        missing_ready,
-  output burst_info_t missing_info,
+  output logic             missing_valid,
+  input  logic             missing_ready,
+
+  // ---------------------------------------------------------------- record of the open or missing burst
+  output burst_info_t      burst_record,
 
   // ---------------------------------------------------------------- counter events
-  output logic        echo_committed,
-  output logic        burst_refused
+  output logic             echo_committed,
+  output logic             burst_refused
 );
 
-  localparam logic [3:0] SETTLE_CLOCKS = 4'd8;
+  localparam logic [4:0] LOAD_DELAY = 5'd3;
+  localparam logic [4:0] LOAD_WORDS = 5'd17;
+
+  // ---------------------------------------------------------------- operand file slots
+  // Slots 0 to 15 take the words of the geometry copy in load order, and
+  // the pitch, loaded last, takes the place of the burst length in slot 0.
+  // Slots 20 to 23 hold the next expected cycle and 24 to 27 its first
+  // echo, one per subswath.
+  localparam logic [4:0] SLOT_PITCH     = 5'd0;
+  localparam logic [4:0] SLOT_OFFSET    = 5'd1;
+  localparam logic [4:0] SLOT_REFERENCE = 5'd3;
+  localparam logic [4:0] SLOT_LOW       = 5'd9;
+  localparam logic [4:0] SLOT_HIGH      = 5'd10;
+  localparam logic [4:0] SLOT_CYCLE     = 5'd11;
+  localparam logic [4:0] SLOT_ORIGIN    = 5'd12;
+  localparam logic [4:0] SLOT_GRID_LOW  = 5'd14;
+  localparam logic [4:0] SLOT_GRID_HIGH = 5'd15;
+  localparam logic [4:0] SLOT_FIRST     = 5'd16;
+  localparam logic [4:0] SLOT_NUMBER    = 5'd17;
+  localparam logic [4:0] SLOT_CENTRE    = 5'd18;
 
   // ==========================================================================
   // State
   // ==========================================================================
-  typedef enum logic [4:0] {
-    IDLE, DECIDE, CLOSE, SCHEDULE, ORDER, SETTLE, WALK, WALK_WAIT, WALK_ROUND,
-    WINDOW_LOW, WINDOW_HIGH, WINDOW_CLOSE, WINDOW_DIVIDE, WINDOW_WAIT, WINDOW_EXACT, WINDOW_RESULT,
-    WINDOW_APPLY,
-    OPEN, PASS, DROP, LOST, MISSING_START, MISSING_SEND
+  typedef enum logic [3:0] {
+    IDLE, DECIDE, CLOSE, LOAD, RUN, OPEN, PASS, DROP, LOST, MISSING_SEND
   } state_t;
 
-  state_t      state, settle_return, window_return, missing_back;
-  logic [3:0]  settle_count;
+  state_t      state;
   logic [2:0]  quiet;
 
   // ---------------------------------------------------------------- open burst
@@ -79,18 +100,9 @@ module tw_burst_timing
   logic [8:0]  burst_echoes;
   logic [8:0]  burst_count;
   logic [3:0]  burst_tag;
-  burst_info_t burst_info;
-
-  // ---------------------------------------------------------------- schedule per subswath
-  // Held in LUT RAM, with a second copy of the first echoes for the overdue scan
-  logic [3:0]  started;
-  logic [31:0] cycle_memory [SUBSWATHS];
-  logic [31:0] first_memory [SUBSWATHS];
-  logic [31:0] scan_memory  [SUBSWATHS];
-  logic [31:0] next_cycle, next_first, scan_first;
-  logic        schedule_write;
 
   // ---------------------------------------------------------------- rejoin and refusal
+  logic [3:0]  started;
   logic        waiting;
   logic        lost;
   logic        link_seen, enable_seen;
@@ -123,23 +135,25 @@ module tw_burst_timing
   // Echo number estimate
   // ==========================================================================
   // Between echoes the estimate advances at the PRF, so a burst whose echoes
-  // never come is still declared missing while the link is down.
-  logic        estimate_valid;
-  logic [31:0] estimate;
-  logic [27:0] phase, phase_next;
+  // never come is still declared missing while the link is down. The phase
+  // counts down from CLOCK_HZ - 1, so the sign of one subtraction tells
+  // when an echo period has passed.
+  logic               estimate_valid;
+  logic [31:0]        estimate;
+  logic signed [28:0] phase, phase_next;
 
-  assign phase_next = phase + 28'(geometry.prf);
+  assign phase_next = phase - 29'(geometry_prf);
 
   always_ff @(posedge clock) begin
     if (reset || !enable) begin
       estimate_valid <= 1'b0;
-      phase          <= '0;
+      phase          <= 29'(CLOCK_HZ - 1);
     end else if (state == DECIDE) begin
       estimate_valid <= 1'b1;
       estimate       <= header_number;
-      phase          <= '0;
-    end else if (phase_next >= 28'(CLOCK_HZ)) begin
-      phase    <= phase_next - 28'(CLOCK_HZ);
+      phase          <= 29'(CLOCK_HZ - 1);
+    end else if (phase_next < 0) begin
+      phase    <= phase_next + 29'(CLOCK_HZ);
       estimate <= estimate + 32'd1;
     end else begin
       phase <= phase_next;
@@ -149,8 +163,10 @@ module tw_burst_timing
   // ---------------------------------------------------------------- overdue bursts, one subswath a clock
   // A burst is overdue two echoes after its first scheduled echo while the
   // link is down, and two echoes after its last one while the link is up.
+  // Both echo numbers are kept per subswath, with the link state as the
+  // upper address bit.
+  logic [31:0] late_memory [2 * SUBSWATHS];
   logic [1:0]  scan, scan_late, scan_due;
-  logic [31:0] late_echo;
   logic        late_started, missing_due;
 
   always_ff @(posedge clock) begin
@@ -160,53 +176,136 @@ module tw_burst_timing
     end else begin
       scan         <= scan + 2'd1;
       scan_late    <= scan;
-      late_started <= started[scan];
-      late_echo    <= scan_first + 32'(LATE_ECHOES)
-                      + (link_up ? 32'(geometry.subswath[scan].echoes) : 32'd0);
+      late_started <= started[scan] && $signed(estimate - late_memory[{link_up, scan}]) >= 0;
       scan_due     <= scan_late;
-      missing_due  <= estimate_valid && late_started && $signed(estimate - late_echo) >= 0;
+      missing_due  <= estimate_valid && late_started;
     end
   end
 
   // ==========================================================================
   // Geometry of the burst being worked on
   // ==========================================================================
-  subswath_geometry_t work;
-  logic [31:0]        work_cycle, work_origin;
-  logic [7:0]         work_version;
-  grid_t              work_grid;
-  logic [1:0]         work_subswath;
-  logic [31:0]        work_first, work_number;
-  logic [31:0]        window_first;
+  // Words are read from the bank that was active on the decision edge. The
+  // bank stays readable until the last word has arrived, because the control
+  // block does not start a copy into a bank that a chain is reading.
+  logic        load_bank;
+  logic [4:0]  load_count, load_arrived;
+  logic [6:0]  load_address;
 
-  // ---------------------------------------------------------------- derived values, settled in SETTLE_CLOCKS
-  logic [3:0]         log2_fft;
-  logic [7:0]         centre_index;
-  logic [31:0]        centre, reference_offset;
-  logic signed [51:0] window_base;
+  logic [8:0]  work_echoes;
+  logic [31:0] work_walk, work_reference;
+  logic [47:0] work_centroid;
+  logic [31:0] work_rate, work_near_range, work_spacing;
+  logic [7:0]  work_version;
+  logic [31:0] work_pitch;
+  logic [1:0]  work_subswath;
+  logic [31:0] work_first;
 
-  function automatic logic [51:0] magnitude(input logic signed [51:0] value);
-    return value[51] ? 52'(-value) : 52'(value);
-  endfunction
+  assign load_arrived     = load_count - LOAD_DELAY;
+  assign geometry_address = {load_bank, load_address};
 
   always_ff @(posedge clock) begin
-    if (work.echoes <= 9'd64)       log2_fft <= 4'd6;
-    else if (work.echoes <= 9'd128) log2_fft <= 4'd7;
-    else                            log2_fft <= 4'd8;
-    centre_index     <= work.echoes <= 9'd64  ? 8'(10'd32  - ((10'd64  - 10'(work.echoes)) >> 1))
-                      : work.echoes <= 9'd128 ? 8'(10'd64  - ((10'd128 - 10'(work.echoes)) >> 1))
-                      :                         8'(10'd128 - ((10'd256 - 10'(work.echoes)) >> 1));
-    centre           <= window_first + 32'(centre_index);
-    reference_offset <= centre - work.reference_echo;
-    window_base      <= $signed({4'b0, centre, 16'h0000}) - $signed({4'b0, work_grid.origin});
+    case (load_count)
+      5'd11:   load_address <= 7'h41;
+      5'd12:   load_address <= 7'h42;
+      5'd13:   load_address <= 7'h4F;
+      5'd14:   load_address <= 7'h43;
+      5'd15:   load_address <= 7'h44;
+      5'd16:   load_address <= 7'h45;
+      default: load_address <= {1'b0, work_subswath, load_count[3:0]};
+    endcase
   end
+
+  always_ff @(posedge clock) begin
+    if (state == LOAD)
+      case (load_arrived)
+        5'd0:    work_echoes          <= geometry_data[8:0];
+        5'd2:    work_walk            <= geometry_data;
+        5'd3:    work_reference       <= geometry_data;
+        5'd4:    work_centroid[31:0]  <= geometry_data;
+        5'd5:    work_centroid[47:32] <= geometry_data[15:0];
+        5'd6:    work_rate            <= geometry_data;
+        5'd7:    work_near_range      <= geometry_data;
+        5'd8:    work_spacing         <= geometry_data;
+        5'd13:   work_version         <= geometry_data[7:0];
+        5'd16:   work_pitch           <= geometry_data;
+        default: ;
+      endcase
+  end
+
+  // ---------------------------------------------------------------- burst length in the transform
+  logic [3:0] log2_fft;
+  logic [7:0] centre_index;
+
+  always_ff @(posedge clock) begin
+    if (work_echoes <= 9'd64)       log2_fft <= 4'd6;
+    else if (work_echoes <= 9'd128) log2_fft <= 4'd7;
+    else                            log2_fft <= 4'd8;
+    centre_index <= work_echoes <= 9'd64  ? 8'(10'd32  - ((10'd64  - 10'(work_echoes)) >> 1))
+                  : work_echoes <= 9'd128 ? 8'(10'd64  - ((10'd128 - 10'(work_echoes)) >> 1))
+                  :                         8'(10'd128 - ((10'd256 - 10'(work_echoes)) >> 1));
+  end
+
+  // ==========================================================================
+  // Operand file and accumulator
+  // ==========================================================================
+  // The once-per-burst arithmetic runs as a short program on one 52-bit
+  // accumulator. Its operands are the loaded words, the first echo, the
+  // running values and the schedule of the four subswaths, all held in one
+  // LUT RAM of 32 words.
+  typedef enum logic [1:0] {SOURCE_FILE, SOURCE_LINE, SOURCE_INCREMENT} source_t;
+  typedef enum logic [1:0] {EXTEND_ZERO, EXTEND_SIGN, EXTEND_SHIFT, EXTEND_HIGH} extend_t;
+  typedef enum logic [1:0] {ACC_HOLD, ACC_LOAD, ACC_ADD, ACC_SUB} operation_t;
+
+  logic [31:0]        file_memory [32];
+  logic [4:0]         file_address, file_write_address;
+  logic [31:0]        file_write_data, file_read;
+  logic               file_write;
+
+  source_t            source, source_next;
+  extend_t            extend, extend_next;
+  operation_t         operation, operation_next;
+  logic [4:0]         file_address_next;
+  logic [8:0]         increment, increment_next;
+  logic [31:0]        operand_word;
+  logic signed [51:0] operand, operand_next, acc, acc_sum;
+  logic [31:0]        line;
+
+  assign file_read = file_memory[file_address];
+
+  always_ff @(posedge clock) begin
+    if (file_write) file_memory[file_write_address] <= file_write_data;
+  end
+
+  assign operand_next = extend == EXTEND_HIGH  ? 52'({4'b0, operand_word[15:0], 32'h0000_0000})
+                      : extend == EXTEND_SHIFT ? 52'({4'b0, operand_word, 16'h0000})
+                      : extend == EXTEND_SIGN  ? 52'($signed(operand_word))
+                      :                          52'(operand_word);
+
+  always_comb begin
+    case (source)
+      SOURCE_FILE: operand_word = file_read;
+      SOURCE_LINE: operand_word = line;
+      default:     operand_word = 32'(increment);
+    endcase
+  end
+
+  // A load clears the accumulator in the operand clock and adds to zero,
+  // and a subtraction takes the operand inverted, so the adder has no
+  // select in front of it.
+  assign acc_sum = acc + operand + 52'(operation == ACC_SUB);
 
   // ==========================================================================
   // Divider and multiplier
   // ==========================================================================
   logic        divide_start, divide_done;
-  logic [51:0] dividend, quotient;
+  logic [51:0] dividend;
   logic [31:0] divisor, remainder;
+
+  // Lines and cycles are kept modulo 2^32, as in the descriptor
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [51:0] quotient;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tw_control_divider #(.DIVIDEND(52), .DIVISOR(32)) divider (
     .clock     (clock),
@@ -219,100 +318,200 @@ module tw_burst_timing
     .remainder (remainder)
   );
 
-  // Shift-and-add with the multiplier in the low half of the product
-  logic [63:0] product;
-  logic [31:0] multiplicand;
-  logic [32:0] partial_product;
-  logic [43:0] rounded;
-  logic [15:0] walk_columns;
-  logic        product_negative;
-  logic [5:0]  multiply_count;
+  // Signed shift-and-add, with the multiplier in the low half of the
+  // product. The upper half starts at 2^27, which is the rounding term, and
+  // the sign bit of the multiplier is subtracted in the last step.
+  logic signed [32:0] product_high, partial_product;
+  logic [31:0]        product_low;
+  logic [5:0]         multiply_count;
+  logic               multiply_start;
+  logic [32:0]        multiplicand;
 
-  assign partial_product = {1'b0, product[63:32]} + (product[0] ? {1'b0, multiplicand} : 33'd0);
-  assign rounded         = product_negative ? 44'h800_0000 - product[43:0]
-                                          : product[43:0] + 44'h800_0000;
-
-  function automatic logic [31:0] absolute(input logic [31:0] value);
-    return value[31] ? 32'(-value) : value;
-  endfunction
-
-  // ---------------------------------------------------------------- division results
-  typedef enum logic [1:0] {STEP_CYCLE, STEP_LOW, STEP_HIGH, STEP_CLOSE} step_t;
-
-  step_t              window_step;
-  logic signed [51:0] numerator;
-  logic               numerator_negative, inexact, off_schedule;
-  logic signed [52:0] ceiling;
-  logic [31:0]        floor_line, excess;
-  logic signed [47:0] low_offset;
-  logic [31:0]        window_first_line, window_last_line, window_close_line;
-  logic [47:0]        window_line_time;
-  logic [7:0]         window_lines;
-  burst_info_t        scheduled_info;
-
-  // ---------------------------------------------------------------- place of the burst on its schedule
-  // An opened burst and a missing one both move their subswath on by one
-  // cycle, from the burst's own cycle and first echo.
-  logic        order_started, order_behind, order_skipped;
-  logic [1:0]  load_subswath;
-  logic [31:0] following_cycle, following_first;
-
-  subswath_geometry_t loaded;
-
-  assign load_subswath   = state == IDLE ? scan_due : header_subswath;
-  assign loaded          = geometry.subswath[load_subswath];
-  assign following_cycle = (state == OPEN ? work_number : next_cycle) + 32'd1;
-  assign following_first = (state == OPEN ? work_first : next_first) + work_cycle;
-
-  assign next_cycle     = cycle_memory[work_subswath];
-  assign next_first     = first_memory[work_subswath];
-  assign scan_first     = scan_memory[scan];
-  assign schedule_write = !reset && (state == OPEN ? open_valid && open_ready
-                                                   : state == MISSING_SEND && !missing_valid);
+  assign multiplicand    = (multiply_count == 6'd1 ? ~33'($signed(work_walk)) : 33'($signed(work_walk)))
+                         & {33{product_low[0]}};
+  assign partial_product = product_high + multiplicand + 33'(multiply_count == 6'd1 && product_low[0]);
 
   always_ff @(posedge clock) begin
-    if (schedule_write) begin
-      cycle_memory[work_subswath] <= following_cycle;
-      first_memory[work_subswath] <= following_first;
-      scan_memory[work_subswath]  <= following_first;
+    if (reset) begin
+      multiply_count <= '0;
+    end else if (multiply_start) begin
+      product_high   <= 33'h0_0800_0000;
+      product_low    <= acc[31:0];
+      multiply_count <= 6'd32;
+    end else if (multiply_count != 6'd0) begin
+      {product_high, product_low} <= {partial_product[32], partial_product, product_low[31:1]};
+      multiply_count              <= multiply_count - 6'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------- division results
+  // The dividend is the ones' complement of a negative numerator, |n| - 1,
+  // so its quotient q' rounds every negative case without a negation:
+  // floor(n / d) = ~q', ceil(n / d) <= 0, and n / d is exact when the
+  // remainder is d - 1. The first and closing lines round up, the cycle
+  // and the last line round down.
+  logic        numerator_negative, round_up, remainder_zero, inexact, off_schedule;
+  logic [31:0] excess;
+  logic [1:0]  result_count;
+
+  assign inexact = numerator_negative ? excess != 32'd1 : !remainder_zero;
+
+  // ==========================================================================
+  // Program
+  // ==========================================================================
+  typedef enum logic [5:0] {
+    SCHEDULE_FIRST, SCHEDULE_INDEX, SCHEDULE_STORE, SCHEDULE_RELOAD, SCHEDULE_ORIGIN, SCHEDULE_OFFSET, SCHEDULE_DIVIDE, SCHEDULE_CYCLE,
+    ORDER_COMPARE, ORDER_DECIDE, ORDER_RELOAD,
+    MISSING_CYCLE,
+    WINDOW_FIRST, WINDOW_CENTRE, WINDOW_REFERENCE, WINDOW_BASE, WINDOW_GRID_LOW, WINDOW_GRID_HIGH,
+    WINDOW_LOW,
+    WINDOW_LOW_DIVIDE, WINDOW_LOW_LINE, WINDOW_CLOSE, WINDOW_CLOSE_DIVIDE, WINDOW_CLOSE_LINE,
+    WINDOW_LESS_LOW, WINDOW_HIGH, WINDOW_HIGH_DIVIDE, WINDOW_HIGH_LINE,
+    ADVANCE_CYCLE, ADVANCE_NEXT, ADVANCE_FIRST, ADVANCE_CYCLE_LENGTH, ADVANCE_STORE,
+    ADVANCE_LATE_DOWN, ADVANCE_LATE_UP
+  } step_t;
+
+  step_t       step;
+  logic        decoded, fetched, fetch, dividing, missing_work, missing_from_order;
+  logic [31:0] record_cycle;
+  logic [31:0] window_first_line, window_last_line, window_close_line, centre;
+  logic [47:0] window_line_time;
+  logic [7:0]  window_lines;
+  logic [4:0]  next_cycle_slot, next_first_slot;
+  logic        line_empty;
+
+  assign fetch           = decoded && !fetched;
+  assign multiply_start  = state == RUN && fetch && step == WINDOW_BASE;
+  assign next_cycle_slot = {3'b101, work_subswath};
+  assign next_first_slot = {3'b110, work_subswath};
+  assign line_empty      = $signed(line) < $signed(window_first_line);
+
+  // ---------------------------------------------------------------- operand of each step
+  // The decoded step is registered before the operand is read, so the
+  // operand select does not depend on the step number directly.
+  always_comb begin
+    file_address_next = SLOT_FIRST;
+    source_next       = SOURCE_FILE;
+    extend_next       = EXTEND_ZERO;
+    operation_next    = ACC_HOLD;
+    increment_next    = 9'(centre_index);
+    case (step)
+      SCHEDULE_FIRST:       begin file_address_next = SLOT_FIRST;      operation_next = ACC_LOAD; end
+      SCHEDULE_INDEX:       begin source_next       = SOURCE_INCREMENT; operation_next = ACC_SUB;
+                                  increment_next    = header_index; end
+      SCHEDULE_RELOAD:      begin file_address_next = SLOT_FIRST;      operation_next = ACC_LOAD; end
+      SCHEDULE_ORIGIN:      begin file_address_next = SLOT_ORIGIN;     operation_next = ACC_SUB;  end
+      SCHEDULE_OFFSET:      begin file_address_next = SLOT_OFFSET;     operation_next = ACC_SUB;  end
+      SCHEDULE_DIVIDE:      begin file_address_next = SLOT_CYCLE;                                 end
+      SCHEDULE_CYCLE:       begin source_next       = SOURCE_LINE;     operation_next = ACC_LOAD; end
+      ORDER_RELOAD:         begin file_address_next = SLOT_NUMBER;     operation_next = ACC_LOAD; end
+      ORDER_COMPARE:        begin file_address_next = next_cycle_slot; operation_next = ACC_SUB;  end
+      MISSING_CYCLE:        begin file_address_next = next_cycle_slot; operation_next = ACC_LOAD; end
+      WINDOW_FIRST:         begin file_address_next = missing_work ? next_first_slot : SLOT_FIRST;
+                                  operation_next    = ACC_LOAD; end
+      WINDOW_CENTRE:        begin source_next       = SOURCE_INCREMENT; operation_next = ACC_ADD; end
+      WINDOW_REFERENCE:     begin file_address_next = SLOT_REFERENCE;  operation_next = ACC_SUB;  end
+      WINDOW_BASE:          begin file_address_next = SLOT_CENTRE;     operation_next = ACC_LOAD;
+                                  extend_next       = EXTEND_SHIFT; end
+      WINDOW_GRID_LOW:      begin file_address_next = SLOT_GRID_LOW;   operation_next = ACC_SUB;  end
+      WINDOW_GRID_HIGH:     begin file_address_next = SLOT_GRID_HIGH;  operation_next = ACC_SUB;
+                                  extend_next       = EXTEND_HIGH; end
+      WINDOW_LOW:           begin file_address_next = SLOT_LOW;        operation_next = ACC_ADD;
+                                  extend_next       = EXTEND_SIGN; end
+      WINDOW_LOW_DIVIDE,
+      WINDOW_CLOSE_DIVIDE,
+      WINDOW_HIGH_DIVIDE:   begin file_address_next = SLOT_PITCH;                                 end
+      WINDOW_LOW_LINE:      begin file_address_next = SLOT_LOW;        extend_next    = EXTEND_SIGN; end
+      WINDOW_CLOSE:         begin file_address_next = SLOT_CYCLE;      operation_next = ACC_ADD;
+                                  extend_next       = EXTEND_SHIFT; end
+      WINDOW_CLOSE_LINE:    begin file_address_next = SLOT_CYCLE;      operation_next = ACC_SUB;
+                                  extend_next       = EXTEND_SHIFT; end
+      WINDOW_LESS_LOW:      begin file_address_next = SLOT_LOW;        operation_next = ACC_SUB;
+                                  extend_next       = EXTEND_SIGN; end
+      WINDOW_HIGH:          begin file_address_next = SLOT_HIGH;       operation_next = ACC_ADD;
+                                  extend_next       = EXTEND_SIGN; end
+      ADVANCE_CYCLE:        begin file_address_next = missing_work ? next_cycle_slot : SLOT_NUMBER;
+                                  operation_next    = ACC_LOAD; end
+      ADVANCE_NEXT:         begin source_next       = SOURCE_INCREMENT; operation_next = ACC_ADD;
+                                  increment_next    = 9'd1; end
+      ADVANCE_FIRST:        begin file_address_next = missing_work ? next_first_slot : SLOT_FIRST;
+                                  operation_next    = ACC_LOAD; end
+      ADVANCE_CYCLE_LENGTH: begin file_address_next = SLOT_CYCLE;      operation_next = ACC_ADD;  end
+      ADVANCE_STORE:        begin source_next       = SOURCE_INCREMENT; operation_next = ACC_ADD;
+                                  increment_next    = 9'(LATE_ECHOES); end
+      ADVANCE_LATE_DOWN:    begin source_next       = SOURCE_INCREMENT; operation_next = ACC_ADD;
+                                  increment_next    = work_echoes; end
+      default: ;
+    endcase
+  end
+
+  // ---------------------------------------------------------------- file writes
+  // The loaded words, the echo number of every decided echo and the stored
+  // accumulator share the write port.
+  always_comb begin
+    file_write         = 1'b0;
+    file_write_address = {1'b0, load_arrived[3:0]};
+    file_write_data    = geometry_data;
+    if (state == LOAD) begin
+      file_write = load_arrived < LOAD_WORDS;
+    end else if (state == DECIDE) begin
+      file_write         = 1'b1;
+      file_write_address = SLOT_FIRST;
+      file_write_data    = header_number;
+    end else if (state == RUN && fetch) begin
+      file_write_data = acc[31:0];
+      case (step)
+        SCHEDULE_STORE:   begin file_write = 1'b1; file_write_address = SLOT_FIRST; end
+        ORDER_COMPARE:    begin file_write = 1'b1; file_write_address = SLOT_NUMBER; end
+        WINDOW_REFERENCE: begin file_write = 1'b1; file_write_address = SLOT_CENTRE; end
+        ADVANCE_FIRST:    begin file_write = 1'b1; file_write_address = next_cycle_slot; end
+        ADVANCE_STORE:    begin file_write = 1'b1; file_write_address = next_first_slot; end
+        default: ;
+      endcase
     end
   end
 
   always_ff @(posedge clock) begin
-    order_started <= started[work_subswath];
-    order_behind  <= $signed(work_number - next_cycle) < 0;
-    order_skipped <= work_number != next_cycle;
+    if (!decoded) begin
+      file_address <= file_address_next;
+      source       <= source_next;
+      extend       <= extend_next;
+      operation    <= operation_next;
+      increment    <= increment_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (state == RUN && fetch && (step == ADVANCE_LATE_DOWN || step == ADVANCE_LATE_UP))
+      late_memory[{step == ADVANCE_LATE_UP, work_subswath}] <= acc[31:0];
   end
 
   // ==========================================================================
   // Sequencer
   // ==========================================================================
-  logic               echo_end;
-  logic signed [33:0] schedule_offset;
-
-  assign schedule_offset = $signed({2'b00, work_first}) - $signed({2'b00, work_origin})
-                         - $signed({2'b00, work.burst_offset});
+  logic echo_end;
 
   assign echo_end = link_echo_valid && link_echo_ready && echo_last;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      state          <= IDLE;
-      burst_open     <= 1'b0;
-      started        <= '0;
-      waiting        <= 1'b0;
-      lost           <= 1'b0;
-      link_seen      <= 1'b0;
-      enable_seen    <= 1'b0;
-      epoch          <= '0;
-      refused_valid  <= 1'b0;
-      open_valid     <= 1'b0;
-      close_valid    <= 1'b0;
-      missing_valid  <= 1'b0;
-      divide_start   <= 1'b0;
-      echo_committed <= 1'b0;
-      burst_refused  <= 1'b0;
-      quiet          <= '1;
+      state            <= IDLE;
+      burst_open       <= 1'b0;
+      started          <= '0;
+      waiting          <= 1'b0;
+      lost             <= 1'b0;
+      link_seen        <= 1'b0;
+      enable_seen      <= 1'b0;
+      epoch            <= '0;
+      refused_valid    <= 1'b0;
+      geometry_reading <= 1'b0;
+      open_valid       <= 1'b0;
+      close_valid      <= 1'b0;
+      missing_valid    <= 1'b0;
+      divide_start     <= 1'b0;
+      echo_committed   <= 1'b0;
+      burst_refused    <= 1'b0;
+      quiet            <= '1;
     end else begin
       divide_start   <= 1'b0;
       close_valid    <= 1'b0;
@@ -340,27 +539,27 @@ module tw_burst_timing
           end else if (link_echo_valid && echo_first) begin
             state <= DECIDE;
           end else if (missing_due && quiet == 0 && geometry_active) begin
-            work          <= loaded;
-            work_cycle    <= geometry.cycle;
-            work_grid     <= grid;
-            work_subswath <= scan_due;
-            missing_back  <= IDLE;
-            state         <= MISSING_START;
+            load_bank          <= geometry_bank;
+            load_count         <= '0;
+            work_subswath      <= scan_due;
+            missing_work       <= 1'b1;
+            missing_from_order <= 1'b0;
+            step               <= MISSING_CYCLE;
+            geometry_reading   <= 1'b1;
+            state              <= LOAD;
           end
         end
 
         // ---------------------------------------------------------------- one committed echo
-        // The geometry is taken in every case, so its load enable is the
-        // state alone and not the outcome below.
+        // The bank is latched in every case, so its load enable is the state
+        // alone and not the outcome below.
         DECIDE: begin
           waiting       <= waiting && !header_first;
-          work          <= loaded;
-          work_cycle    <= geometry.cycle;
-          work_origin   <= geometry.schedule_origin;
-          work_version  <= geometry.version;
-          work_grid     <= grid;
+          load_bank     <= geometry_bank;
+          load_count    <= '0;
           work_subswath <= header_subswath;
-          work_first    <= header_number - 32'(header_index);
+          missing_work  <= 1'b0;
+          step          <= SCHEDULE_FIRST;
           if (!geometry_active || waiting && !header_first) begin
             state <= DROP;
           end else if (refused_valid && refused_burst == {header_subswath, header_burst}) begin
@@ -370,164 +569,163 @@ module tw_burst_timing
           end else if (burst_open) begin
             state <= header_index < burst_echoes ? PASS : DROP;
           end else begin
-            state <= SCHEDULE;
+            geometry_reading <= 1'b1;
+            state            <= LOAD;
           end
         end
 
         CLOSE: begin
-          close_valid  <= 1'b1;
-          close_tag    <= burst_tag;
-          close_drop   <= 1'b0;
-          close_echoes <= burst_count;
-          burst_open   <= 1'b0;
-          state        <= DECIDE;
+          close_valid   <= 1'b1;
+          close_tag     <= burst_tag;
+          close_drop    <= 1'b0;
+          close_missing <= 1'b0;
+          close_echoes  <= burst_count;
+          burst_open    <= 1'b0;
+          state         <= DECIDE;
         end
 
-        // ---------------------------------------------------------------- cycle number from the first echo
-        SCHEDULE: begin
-          numerator   <= 52'(schedule_offset);
-          divisor     <= work_cycle;
-          window_step <= STEP_CYCLE;
-          state       <= WINDOW_DIVIDE;
+        LOAD: begin
+          load_count <= load_count + 5'd1;
+          if (load_arrived == LOAD_WORDS - 5'd1) begin
+            geometry_reading <= 1'b0;
+            decoded          <= 1'b0;
+            fetched          <= 1'b0;
+            dividing         <= 1'b0;
+            state            <= RUN;
+          end
         end
 
-        // Bursts skipped on the schedule are declared first, one at a time
-        ORDER: begin
-          if (off_schedule || order_started && order_behind) begin
-            refused_valid <= 1'b1;
-            refused_burst <= {header_subswath, header_burst};
-            burst_refused <= 1'b1;
-            state         <= DROP;
-          end else if (order_started && order_skipped) begin
-            missing_back <= ORDER;
-            state        <= MISSING_START;
+        // ---------------------------------------------------------------- program
+        // Every step is decoded in one clock, takes its operand in the next
+        // and acts in the third, so the step decode, the LUT RAM read and the
+        // 52-bit carry chain fall in different clocks.
+        RUN: begin
+          if (!decoded) begin
+            decoded <= 1'b1;
+          end else if (!fetched) begin
+            operand <= operation == ACC_SUB ? ~operand_next : operand_next;
+            if (operation == ACC_LOAD) acc <= '0;
+            fetched <= 1'b1;
+
+            // Values taken from the accumulator of the step before
+            case (step)
+              SCHEDULE_STORE:   work_first <= acc[31:0];
+              SCHEDULE_CYCLE:   off_schedule <= inexact;
+              ORDER_COMPARE:    record_cycle <= acc[31:0];
+              WINDOW_FIRST:     if (missing_work) record_cycle <= acc[31:0];
+              WINDOW_REFERENCE: centre <= acc[31:0];
+              default: ;
+            endcase
+          end else if (dividing) begin
+            // Quotient and remainder settle in two clocks after done
+            if (divide_done) result_count <= 2'd1;
+            else if (result_count == 2'd1) begin
+              excess         <= divisor - remainder;
+              remainder_zero <= remainder == '0;
+              result_count   <= 2'd2;
+            end else if (result_count == 2'd2) begin
+              line         <= round_up && numerator_negative ? 32'd0
+                            : (quotient[31:0] ^ {32{numerator_negative}}) + 32'(round_up && inexact);
+              result_count <= 2'd0;
+              dividing     <= 1'b0;
+              decoded      <= 1'b0;
+              fetched      <= 1'b0;
+              step         <= step_t'(step + 1'b1);
+            end
           end else begin
-            window_first  <= work_first;
-            settle_count  <= SETTLE_CLOCKS;
-            settle_return <= WALK;
-            state         <= SETTLE;
+            acc     <= operation == ACC_HOLD ? acc : acc_sum;
+            decoded <= 1'b0;
+            fetched <= 1'b0;
+            step    <= step_t'(step + 1'b1);
+            case (step)
+              SCHEDULE_DIVIDE, WINDOW_LOW_DIVIDE, WINDOW_CLOSE_DIVIDE, WINDOW_HIGH_DIVIDE: begin
+                numerator_negative <= acc[51];
+                round_up           <= step == WINDOW_LOW_DIVIDE || step == WINDOW_CLOSE_DIVIDE;
+                dividend           <= acc ^ {52{acc[51]}};
+                divisor            <= operand[31:0];
+                divide_start       <= 1'b1;
+                result_count       <= 2'd0;
+                dividing           <= 1'b1;
+                decoded            <= 1'b1;
+                fetched            <= 1'b1;
+                step               <= step;
+              end
+
+              // A window that starts below line 0 starts at line 0, whose
+              // time is T_0, so its offset from the centre is A_lo - n.
+              WINDOW_LOW_LINE: begin
+                window_first_line <= line;
+                window_line_time  <= operand[47:0] + 48'(numerator_negative)
+                                   + (numerator_negative ? dividend[47:0] : {16'b0, excess & {32{inexact}}});
+              end
+
+              WINDOW_CLOSE_LINE: window_close_line <= line;
+
+              WINDOW_HIGH_LINE: begin
+                window_last_line <= line;
+                window_lines     <= 8'(line - window_first_line + 32'd1);
+                if (line_empty) begin
+                  window_lines     <= 8'd0;
+                  window_line_time <= 48'd0;
+                end
+                state <= missing_work ? MISSING_SEND : OPEN;
+              end
+
+              // Bursts skipped on the schedule are declared first, one at a time
+              ORDER_DECIDE: begin
+                if (off_schedule || started[work_subswath] && acc[31]) begin
+                  refused_valid <= 1'b1;
+                  refused_burst <= {header_subswath, header_burst};
+                  burst_refused <= 1'b1;
+                  state         <= DROP;
+                end else if (started[work_subswath] && acc[31:0] != '0) begin
+                  missing_work       <= 1'b1;
+                  missing_from_order <= 1'b1;
+                  step               <= MISSING_CYCLE;
+                end else begin
+                  step <= WINDOW_FIRST;
+                end
+              end
+
+              ORDER_RELOAD:  step <= ORDER_COMPARE;
+              MISSING_CYCLE: step <= WINDOW_FIRST;
+
+              ADVANCE_LATE_UP: begin
+                if (!missing_work) begin
+                  state <= header_index < burst_echoes ? PASS : DROP;
+                end else if (missing_from_order) begin
+                  missing_work <= 1'b0;
+                  step         <= ORDER_RELOAD;
+                end else begin
+                  state <= IDLE;
+                end
+              end
+
+              default: ;
+            endcase
           end
-        end
-
-        SETTLE: begin
-          settle_count <= settle_count - 4'd1;
-          if (settle_count == 4'd0) state <= settle_return;
-        end
-
-        // ---------------------------------------------------------------- D_b = rnd(w (n_c - n_ref), 28)
-        WALK: begin
-          product_negative <= work.walk[31] ^ reference_offset[31];
-          multiplicand     <= absolute(work.walk);
-          product          <= {32'b0, absolute(reference_offset)};
-          multiply_count   <= 6'd32;
-          state            <= WALK_WAIT;
-        end
-
-        WALK_WAIT: begin
-          if (multiply_count != 6'd0) product <= {partial_product, product[31:1]};
-          multiply_count <= multiply_count - 6'd1;
-          if (multiply_count == 6'd0) state <= WALK_ROUND;
-        end
-
-        WALK_ROUND: begin
-          walk_columns  <= 16'(rounded >> 28);
-          window_return <= OPEN;
-          state         <= WINDOW_LOW;
-        end
-
-        // ---------------------------------------------------------------- line window and closing line
-        // The closing line is divided before the last line, because its
-        // numerator is the low one plus a cycle and one adder serves all three.
-        WINDOW_LOW: begin
-          numerator   <= window_base + 52'($signed(work.window_low));
-          divisor     <= work_grid.pitch;
-          window_step <= STEP_LOW;
-          state       <= WINDOW_DIVIDE;
-        end
-
-        WINDOW_CLOSE: begin
-          numerator   <= numerator + $signed({4'b0, work_cycle, 16'h0000});
-          window_step <= STEP_CLOSE;
-          state       <= WINDOW_DIVIDE;
-        end
-
-        WINDOW_HIGH: begin
-          numerator   <= window_base + 52'($signed(work.window_high));
-          window_step <= STEP_HIGH;
-          state       <= WINDOW_DIVIDE;
-        end
-
-        WINDOW_DIVIDE: begin
-          numerator_negative <= numerator < 0;
-          dividend           <= magnitude(numerator);
-          divide_start       <= 1'b1;
-          state              <= WINDOW_WAIT;
-        end
-
-        WINDOW_WAIT: if (divide_done) state <= WINDOW_EXACT;
-
-        WINDOW_EXACT: begin
-          inexact <= remainder != '0;
-          state   <= WINDOW_RESULT;
-        end
-
-        WINDOW_RESULT: begin
-          ceiling    <= numerator_negative ? -$signed({1'b0, quotient})
-                                           : $signed({1'b0, quotient}) + 53'(inexact);
-          floor_line <= numerator_negative ? 32'(-quotient) - 32'(inexact) : quotient[31:0];
-          excess     <= inexact ? divisor - remainder : 32'd0;
-          low_offset <= 48'($signed(work.window_low) - numerator);
-          state      <= WINDOW_APPLY;
-          if (window_step == STEP_CYCLE) begin
-            work_number   <= numerator_negative ? 32'(-quotient) : quotient[31:0];
-            off_schedule  <= inexact;
-            settle_count  <= 4'd2;
-            settle_return <= ORDER;
-            state         <= SETTLE;
-          end
-        end
-
-        // A window that starts below line 0 starts at line 0, whose time
-        // is T_0, so its offset from the centre is A_lo less the numerator.
-        WINDOW_APPLY: begin
-          case (window_step)
-            STEP_LOW: begin
-              window_first_line <= ceiling < 0 ? 32'd0 : 32'(ceiling);
-              window_line_time  <= ceiling <= 0 ? low_offset
-                                 : 48'($signed(work.window_low) + $signed({16'b0, excess}));
-              state             <= WINDOW_CLOSE;
-            end
-            STEP_CLOSE: begin
-              window_close_line <= ceiling < 0 ? 32'd0 : 32'(ceiling);
-              state             <= WINDOW_HIGH;
-            end
-            default: begin
-              window_last_line <= floor_line;
-              window_lines     <= $signed(floor_line) < $signed(window_first_line) ? 8'd0
-                                : 8'(floor_line - window_first_line + 32'd1);
-              state            <= window_return;
-            end
-          endcase
         end
 
         // ---------------------------------------------------------------- slot in the corner turn
         OPEN: begin
           open_valid <= 1'b1;
           if (open_valid && open_ready) begin
-            open_valid                <= 1'b0;
-            burst_open                <= 1'b1;
-            burst_subswath            <= work_subswath;
-            burst_number              <= header_burst;
-            burst_echoes              <= work.echoes;
-            burst_count               <= '0;
-            burst_tag                 <= open_tag;
-            burst_info                <= open_info;
+            open_valid      <= 1'b0;
+            burst_open      <= 1'b1;
+            burst_subswath  <= work_subswath;
+            burst_number    <= header_burst;
+            burst_echoes    <= work_echoes;
+            burst_count     <= '0;
+            burst_tag       <= open_tag;
             for (int s = 0; s < SUBSWATHS; s++) begin
               if (work_subswath == 2'(s)) started[s] <= 1'b1;
             end
-            echo_descriptor           <= open_descriptor;
-            echo_burst_tag            <= open_tag;
-            state                     <= header_index < work.echoes ? PASS : DROP;
+            echo_descriptor <= open_descriptor;
+            echo_burst_tag  <= open_tag;
+            step            <= ADVANCE_CYCLE;
+            decoded         <= 1'b0;
+            fetched         <= 1'b0;
+            state           <= RUN;
           end
         end
 
@@ -540,11 +738,12 @@ module tw_burst_timing
           if (echo_end) begin
             state <= IDLE;
             if (header_last) begin
-              close_valid  <= 1'b1;
-              close_tag    <= burst_tag;
-              close_drop   <= 1'b0;
-              close_echoes <= burst_count + 9'(echo_first);
-              burst_open   <= 1'b0;
+              close_valid   <= 1'b1;
+              close_tag     <= burst_tag;
+              close_drop    <= 1'b0;
+              close_missing <= 1'b0;
+              close_echoes  <= burst_count + 9'(echo_first);
+              burst_open    <= 1'b0;
             end
           end
         end
@@ -552,6 +751,8 @@ module tw_burst_timing
         DROP: if (echo_end) state <= IDLE;
 
         // ---------------------------------------------------------------- link lost or chain disabled
+        // A lost burst is declared missing through its close, and the event
+        // glue turns its own open record into the missing event.
         LOST: begin
           lost       <= 1'b0;
           waiting    <= 1'b1;
@@ -559,37 +760,23 @@ module tw_burst_timing
           burst_open <= 1'b0;
           state      <= IDLE;
           if (burst_open) begin
-            close_valid  <= 1'b1;
-            close_tag    <= burst_tag;
-            close_drop   <= 1'b1;
-            close_echoes <= burst_count;
-          end
-          if (burst_open && enable) begin
-            missing_info  <= burst_info;
-            missing_valid <= 1'b1;
-            missing_back  <= IDLE;
-            state         <= MISSING_SEND;
+            close_valid   <= 1'b1;
+            close_tag     <= burst_tag;
+            close_drop    <= 1'b1;
+            close_missing <= enable;
+            close_echoes  <= burst_count;
           end
         end
 
         // ---------------------------------------------------------------- missing burst of the schedule
-        MISSING_START: begin
-          window_first  <= next_first;
-          settle_count  <= SETTLE_CLOCKS;
-          settle_return <= WINDOW_LOW;
-          window_return <= MISSING_SEND;
-          state         <= SETTLE;
-        end
-
         default: begin
-          if (!missing_valid) begin
-            missing_info              <= scheduled_info;
-            missing_valid             <= 1'b1;
-          end else if (missing_ready) begin
+          missing_valid <= 1'b1;
+          if (missing_valid && missing_ready) begin
             missing_valid <= 1'b0;
-            settle_count  <= 4'd2;
-            settle_return <= missing_back;
-            state         <= SETTLE;
+            step          <= ADVANCE_CYCLE;
+            decoded       <= 1'b0;
+            fetched       <= 1'b0;
+            state         <= RUN;
           end
         end
       endcase
@@ -607,35 +794,32 @@ module tw_burst_timing
     open_descriptor = '{
       subswath:           work_subswath,
       burst_number:       header_burst,
-      echoes:             work.echoes,
+      echoes:             work_echoes,
       log2_fft:           log2_fft,
       first_echo_number:  work_first,
       centre_echo_number: centre,
-      walk_columns:       walk_columns,
-      walk:               work.walk,
-      reference_echo:     work.reference_echo,
+      walk_columns:       {product_high[11:0], product_low[31:28]},
+      walk:               work_walk,
+      reference_echo:     work_reference,
       geometry_version:   work_version,
       chain_epoch:        epoch
     };
 
-    scheduled_info = '{
+    burst_record = '{
       subswath:      work_subswath,
-      cycle_number:  next_cycle,
+      cycle_number:  record_cycle,
       first_line:    window_first_line,
       last_line:     window_last_line,
       lines:         window_lines,
-      line_time:     window_lines == '0 ? 48'd0 : window_line_time,
+      line_time:     window_line_time,
       close_line:    window_close_line,
-      pitch:         work_grid.pitch,
-      host_centroid: work.centroid,
-      rate:          work.rate,
-      near_range:    work.near_range,
-      bin_spacing:   work.bin_spacing,
+      pitch:         work_pitch,
+      host_centroid: work_centroid,
+      rate:          work_rate,
+      near_range:    work_near_range,
+      bin_spacing:   work_spacing,
       chain_epoch:   epoch
     };
-
-    open_info              = scheduled_info;
-    open_info.cycle_number = work_number;
   end
 
 endmodule

@@ -35,9 +35,15 @@ module tw_control
   output logic [1:0][7:0]  output_offset,
   output logic [5:0]       software_reset,
   output logic             geometry_active,
-  output geometry_t        active_geometry,
   output logic             grid_active,
-  output grid_t            active_grid,
+  output logic [31:0]      grid_pitch,
+
+  // ---------------------------------------------------------------- active geometry copy of each chain
+  output logic             geometry_bank,
+  output logic [15:0]      geometry_prf,
+  input  logic [1:0]       geometry_reading,
+  input  logic [1:0][7:0]  geometry_address,
+  output logic [1:0][31:0] geometry_data,
 
   // ---------------------------------------------------------------- status
   input  logic [5:0]       domain_reset,
@@ -78,8 +84,8 @@ module tw_control
   // Bus request
   // ==========================================================================
   typedef enum logic [3:0] {
-    CLEAR, IDLE, ACCESS, RAM_READ, RAM_WAIT, COUNTER_WAIT, FORWARD, GEOMETRY_CHECK, GEOMETRY_COPY,
-    GRID_CHECK, FINISH
+    CLEAR, IDLE, ACCESS, RAM_READ, RAM_WAIT, COUNTER_WAIT, FORWARD, GEOMETRY_CHECK, COPY_WAIT,
+    GEOMETRY_COPY, GRID_CHECK, FINISH
   } state_t;
 
   state_t      state;
@@ -89,7 +95,7 @@ module tw_control
   logic [31:0] data;
   logic [31:0] read_data;
   logic        refused;
-  logic        geometry_take, grid_take;
+  logic        grid_take;
 
   // A request that arrives while the geometry memory is cleared or a command
   // is running is held and served afterwards, because the bus has no ready.
@@ -107,12 +113,13 @@ module tw_control
   end
 
   // ---------------------------------------------------------------- decode
-  logic [1:0]  region_subswath;
   logic [3:0]  region_word;
   logic        control_region, staging_region, active_region, grid_region;
   logic        subswath_word, shared_word, geometry_word;
   logic        replica_region, weighting_region, flash_region;
   logic [31:0] field_mask;
+  logic        grid_word;
+  logic [6:0]  grid_memory_word;
 
   assign control_region   = address[23:8] == 16'h0000;
   assign staging_region   = address[23:7] == 17'h00002 && address[6:4] <= 3'd4;
@@ -122,17 +129,25 @@ module tw_control
   assign weighting_region = address[23:10] == 14'h000C;
   assign flash_region     = address[23:12] == 12'h004;
 
-  assign region_subswath  = address[5:4];
   assign region_word      = address[3:0];
   assign subswath_word    = !address[6] && region_word <= 4'hA;
   assign shared_word      = address[6:4] == 3'd4 && region_word <= 4'h2;
   assign geometry_word    = subswath_word || shared_word;
 
+  // Grid words 0x300 to 0x302 (0x310 to 0x312 active) are kept as words
+  // 0x43 to 0x45 of each half
+  assign grid_word        = grid_region && address[3:2] == 2'b00 && address[1:0] != 2'b11;
+  assign grid_memory_word = 7'h43 + 7'(address[1:0]);
+
   always_comb begin
     field_mask = 32'hFFFF_FFFF;
-    if (subswath_word && region_word == 4'h0) field_mask = 32'h0000_01FF;
-    if (subswath_word && region_word == 4'h5) field_mask = 32'h0000_FFFF;
-    if (shared_word   && region_word == 4'h0) field_mask = 32'h0000_FFFF;
+    if (grid_region) begin
+      if (address[1:0] == 2'h1) field_mask = 32'h0000_FFFF;
+    end else begin
+      if (subswath_word && region_word == 4'h0) field_mask = 32'h0000_01FF;
+      if (subswath_word && region_word == 4'h5) field_mask = 32'h0000_FFFF;
+      if (shared_word   && region_word == 4'h0) field_mask = 32'h0000_FFFF;
+    end
   end
 
   // ==========================================================================
@@ -154,14 +169,21 @@ module tw_control
   logic [7:0] sweep;
   logic [1:0] copy_pipe;
   logic [6:0] copy_word;
+  logic       copy_grid, copy_pass, copy_grid_word;
   logic [6:0] check_address;
   logic       check_grid;
 
+  // A geometry copy takes the grid words from the active half, so the chain
+  // bank that it fills holds the active grid. A grid copy takes them from
+  // the staging half. The check reads the pitch from the other half than
+  // the geometry words.
+  assign copy_grid_word = copy_word >= 7'h43 && copy_word <= 7'h45;
+
   always_comb begin
     memory_write         = 1'b0;
-    memory_write_address = {1'b0, address[6:0]};
+    memory_write_address = {1'b0, grid_region ? grid_memory_word : address[6:0]};
     memory_write_data    = data & field_mask;
-    memory_read_address  = {active_region, address[6:0]};
+    memory_read_address  = grid_region ? {address[4], grid_memory_word} : {active_region, address[6:0]};
     if (state == CLEAR) begin
       memory_write         = 1'b1;
       memory_write_address = sweep;
@@ -170,59 +192,68 @@ module tw_control
       memory_write         = copy_pipe[1];
       memory_write_address = {1'b1, copy_word - 7'd2};
       memory_write_data    = memory_held;
-      memory_read_address  = {1'b0, copy_word};
+      memory_read_address  = {!copy_grid && copy_grid_word, copy_word};
     end else if (state == GEOMETRY_CHECK || state == GRID_CHECK) begin
-      memory_read_address = {check_grid, check_address};
-    end else if (state == ACCESS && write && staging_region && geometry_word && !refused) begin
+      memory_read_address = {check_grid ^ (check_address == 7'h45), check_address};
+    end else if (state == ACCESS && write && !refused && (staging_region && geometry_word || grid_word)) begin
       memory_write = 1'b1;
     end
   end
 
   // ==========================================================================
-  // Staged geometry and grid
+  // Staged settings held in registers
   // ==========================================================================
-  geometry_t staged;
-  grid_t     staged_grid;
+  // The PRF and the pitch are used in every clock by the chains and the
+  // mosaic, so they are staged here as well as in the memory.
+  logic [15:0]     staged_prf;
+  logic [31:0]     staged_pitch;
+  logic [7:0]      active_version;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      staged      <= '0;
-      staged_grid <= '0;
+      staged_prf   <= '0;
+      staged_pitch <= '0;
     end else if (state == ACCESS && write && !refused) begin
-      for (int s = 0; s < SUBSWATHS; s++) begin
-        if (staging_region && subswath_word && region_subswath == 2'(s)) begin
-          case (region_word)
-            4'h0: staged.subswath[s].echoes          <= data[8:0];
-            4'h1: staged.subswath[s].burst_offset    <= data;
-            4'h2: staged.subswath[s].walk            <= data;
-            4'h3: staged.subswath[s].reference_echo  <= data;
-            4'h4: staged.subswath[s].centroid[31:0]  <= data;
-            4'h5: staged.subswath[s].centroid[47:32] <= data[15:0];
-            4'h6: staged.subswath[s].rate            <= data;
-            4'h7: staged.subswath[s].near_range      <= data;
-            4'h8: staged.subswath[s].bin_spacing     <= data;
-            4'h9: staged.subswath[s].window_low      <= data;
-            default: staged.subswath[s].window_high  <= data;
-          endcase
-        end
-      end
-      if (staging_region && shared_word) begin
-        case (region_word)
-          4'h0:    staged.prf             <= data[15:0];
-          4'h1:    staged.cycle           <= data;
-          default: staged.schedule_origin <= data;
-        endcase
-      end
-      if (grid_region) begin
-        case (address[4:0])
-          5'h00: staged_grid.origin[31:0]  <= data;
-          5'h01: staged_grid.origin[47:32] <= data[15:0];
-          5'h02: staged_grid.pitch         <= data;
-          default: ;
-        endcase
-      end
+      if (staging_region && shared_word && region_word == 4'h0) staged_prf <= data[15:0];
+      if (grid_region && address[4:0] == 5'h02) staged_pitch <= data;
     end
   end
+
+  // ==========================================================================
+  // Active copies of the chains
+  // ==========================================================================
+  // Each chain reads its own block RAM, so neither waits for the other. A
+  // geometry commit writes the idle bank and then flips geometry_bank in
+  // one clock. It starts only while no chain reads the idle bank. A chain
+  // latches the bank on its decision edge and raises geometry_reading on
+  // the same edge, and the bank flips only at the end of a copy, so a chain
+  // that starts to read during a copy always reads the other bank. A grid
+  // commit, made only while both chains are disabled, writes its three
+  // words into both banks once no chain reads at all.
+  logic [31:0] chain_copy_a [256];
+  logic [31:0] chain_copy_b [256];
+  logic        chain_write, bank_busy;
+  logic [7:0]  chain_write_address;
+  logic [31:0] chain_write_data;
+  logic [1:0][31:0] chain_read;
+
+  assign chain_write         = state == GEOMETRY_COPY && copy_pipe[1];
+  assign chain_write_address = {copy_grid ? copy_pass : !geometry_bank, copy_word - 7'd2};
+  assign chain_write_data    = copy_word == 7'h51 ? {24'b0, data[7:0]} : memory_held;
+  assign bank_busy           = geometry_reading[0] && (copy_grid || geometry_address[0][7] != geometry_bank)
+                            || geometry_reading[1] && (copy_grid || geometry_address[1][7] != geometry_bank);
+
+  always_ff @(posedge clock) begin
+    if (chain_write) begin
+      chain_copy_a[chain_write_address] <= chain_write_data;
+      chain_copy_b[chain_write_address] <= chain_write_data;
+    end
+    chain_read[0] <= chain_copy_a[geometry_address[0]];
+    chain_read[1] <= chain_copy_b[geometry_address[1]];
+  end
+
+  // The read data are registered once more on their way to the chains
+  always_ff @(posedge clock) geometry_data <= chain_read;
 
   // ==========================================================================
   // Envelope check
@@ -238,7 +269,6 @@ module tw_control
     .clock        (clock),
     .reset        (reset),
     .start        (check_start),
-    .pitch        (check_grid ? staged_grid.pitch : active_grid.pitch),
     .read_address (check_address),
     .read_data    (memory_held),
     .done         (check_done),
@@ -282,10 +312,8 @@ module tw_control
       envelope_reasons <= '0;
       error_set        <= '0;
       copy_pipe        <= '0;
-      geometry_take    <= 1'b0;
       grid_take        <= 1'b0;
     end else begin
-      geometry_take   <= 1'b0;
       grid_take       <= 1'b0;
       register_done   <= 1'b0;
       forward_request <= 1'b0;
@@ -324,7 +352,7 @@ module tw_control
                                         chain_enable[1] && !reset_seen[3], chain_enable[0] && !reset_seen[2],
                                         trained_seen};
               8'h04: if (!write) read_data <= {24'b0, error_flags};
-              8'h05: if (write) register_error <= 1'b1; else read_data <= {24'b0, active_geometry.version};
+              8'h05: if (write) register_error <= 1'b1; else read_data <= {24'b0, active_version};
               8'h06: if (write) register_error <= 1'b1; else read_data <= {21'b0, envelope_reasons};
               8'h10, 8'h11: if (write) detect_shift[address[0]] <= data[3:0];
                             else read_data <= {28'b0, detect_shift[address[0]]};
@@ -345,50 +373,39 @@ module tw_control
           end else if (staging_region && address[6:0] == 7'h4F) begin
             if (write) begin
               check_grid <= 1'b0;
+              copy_grid  <= 1'b0;
               if (grid_active) begin
                 check_start <= 1'b1;
                 state       <= GEOMETRY_CHECK;
               end else begin
-                geometry_take <= 1'b1;
-                copy_word     <= '0;
-                copy_pipe     <= '0;
-                state         <= GEOMETRY_COPY;
+                state <= COPY_WAIT;
               end
             end
           end else if (active_region && geometry_word) begin
             if (write) register_error <= 1'b1;
             else state <= RAM_READ;
-          end else if (grid_region && address[4:0] <= 5'h02) begin
-            if (!write)
-              case (address[1:0])
-                2'h0:    read_data <= staged_grid.origin[31:0];
-                2'h1:    read_data <= {16'b0, staged_grid.origin[47:32]};
-                default: read_data <= staged_grid.pitch;
-              endcase
+          end else if (grid_word && !address[4]) begin
+            if (!write) state <= RAM_READ;
           end else if (grid_region && address[4:0] == 5'h0F) begin
             if (write) begin
               check_grid <= 1'b1;
+              copy_grid  <= 1'b1;
               if (!geometry_active) begin
-                if (staged_grid.pitch == '0) begin
+                if (staged_pitch == '0) begin
                   envelope_reasons <= 11'h400;
                   error_set[1]     <= 1'b1;
                   register_error   <= 1'b1;
                 end else begin
-                  grid_take <= 1'b1;
+                  state <= COPY_WAIT;
                 end
               end else begin
                 check_start <= 1'b1;
                 state       <= GRID_CHECK;
               end
             end
-          end else if (grid_region && address[4:2] == 3'b100 && address[1:0] != 2'b11) begin
+          end else if (grid_word) begin
             if (write) register_error <= 1'b1;
-            else
-              case (address[1:0])
-                2'h0:    read_data <= active_grid.origin[31:0];
-                2'h1:    read_data <= {16'b0, active_grid.origin[47:32]};
-                default: read_data <= active_grid.pitch;
-              endcase
+            else state <= RAM_READ;
           end else if (replica_region || weighting_region || flash_region) begin
             forward_request <= 1'b1;
             forward_wait    <= '0;
@@ -430,18 +447,34 @@ module tw_control
             register_error   <= 1'b1;
             state            <= FINISH;
           end else begin
-            geometry_take <= 1'b1;
-            copy_word     <= '0;
-            copy_pipe     <= '0;
-            state         <= GEOMETRY_COPY;
+            state <= COPY_WAIT;
           end
         end
 
-        // The readable active copy follows the registers one word a clock
+        COPY_WAIT: if (!bank_busy) begin
+          copy_word <= copy_grid ? 7'h43 : 7'h00;
+          copy_pipe <= '0;
+          copy_pass <= 1'b0;
+          state     <= GEOMETRY_COPY;
+        end
+
+        // The staged words go one a clock to the readable active copy and to
+        // the idle bank of both chains. The version is written last, as word
+        // 0x4F, in the clock in which the bank flips. A grid copy fills bank
+        // 0 and then bank 1.
         GEOMETRY_COPY: begin
           copy_word <= copy_word + 7'd1;
           copy_pipe <= {copy_pipe[0], copy_word <= 7'h4F};
-          if (copy_word == 7'h51) state <= FINISH;
+          if (!copy_grid && copy_word == 7'h51) state <= FINISH;
+          if (copy_grid && copy_word == 7'h47) begin
+            copy_word <= 7'h43;
+            copy_pipe <= '0;
+            copy_pass <= 1'b1;
+            if (copy_pass) begin
+              grid_take <= 1'b1;
+              state     <= FINISH;
+            end
+          end
         end
 
         GRID_CHECK: if (check_done) begin
@@ -449,10 +482,10 @@ module tw_control
             envelope_reasons <= check_reasons;
             error_set[1]     <= 1'b1;
             register_error   <= 1'b1;
+            state            <= FINISH;
           end else begin
-            grid_take <= 1'b1;
+            state <= COPY_WAIT;
           end
-          state <= FINISH;
         end
 
         default: begin
@@ -464,21 +497,23 @@ module tw_control
   end
 
   // ---------------------------------------------------------------- active sets
-  // The whole set changes in one clock, so a burst never sees half of it
   always_ff @(posedge clock) begin
     if (reset) begin
       geometry_active <= 1'b0;
+      geometry_bank   <= 1'b0;
+      geometry_prf    <= '0;
+      active_version  <= '0;
       grid_active     <= 1'b0;
-      active_geometry <= '0;
-      active_grid     <= '0;
+      grid_pitch      <= '0;
     end else begin
-      if (geometry_take) begin
-        active_geometry         <= staged;
-        active_geometry.version <= data[7:0];
-        geometry_active         <= 1'b1;
+      if (state == GEOMETRY_COPY && !copy_grid && copy_word == 7'h51) begin
+        geometry_active <= 1'b1;
+        geometry_bank   <= !geometry_bank;
+        geometry_prf    <= staged_prf;
+        active_version  <= data[7:0];
       end
       if (grid_take) begin
-        active_grid <= staged_grid;
+        grid_pitch  <= staged_pitch;
         grid_active <= 1'b1;
       end
     end
@@ -565,5 +600,17 @@ module tw_control
       else if (ring_rows[chain] > ring_peak[chain]) ring_peak[chain] <= ring_rows[chain];
     end
   end
+
+  // ==========================================================================
+  // Simulation checks
+  // ==========================================================================
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    for (int chain = 0; chain < 2; chain++)
+      if (!reset && chain_write && geometry_reading[chain]
+          && geometry_address[chain][7] == chain_write_address[7])
+        $error("tw_control: geometry bank %0d written while chain %0d reads it",
+               chain_write_address[7], chain);
+`endif
 
 endmodule

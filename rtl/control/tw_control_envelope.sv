@@ -7,7 +7,6 @@ module tw_control_envelope (
   input  logic             reset,
 
   input  logic             start,
-  input  logic [31:0]      pitch,
 
   // ---------------------------------------------------------------- geometry words, two clocks after the address
   output logic [6:0]       read_address,
@@ -29,7 +28,7 @@ module tw_control_envelope (
   logic [1:0]      index;
   logic [2:0]      fetch;
   logic [15:0]     prf;
-  logic [31:0]     cycle;
+  logic [31:0]     cycle, pitch;
   logic [WIDE-1:0] multiplicand, product, demand;
   logic [23:0]     multiplier;
 
@@ -42,7 +41,11 @@ module tw_control_envelope (
 
   // ---------------------------------------------------------------- word read for each fetch step
   always_comb begin
-    read_address = {3'b100, 3'b000, fetch[0]};
+    case (fetch)
+      3'd0:    read_address = 7'h40;
+      3'd1:    read_address = 7'h41;
+      default: read_address = 7'h45;
+    endcase
     if (state == LOAD)
       case (fetch)
         3'd0:    read_address = {1'b0, index, 4'h0};
@@ -69,15 +72,16 @@ module tw_control_envelope (
           state   <= SHARED;
         end
 
-        // PRF and cycle, then the zero test
+        // PRF, cycle and pitch, then the zero test
         SHARED: begin
           fetch <= fetch + 3'd1;
-          if (fetch == 3'd2) prf <= read_data[15:0];
-          if (fetch == 3'd3) begin
-            cycle <= read_data;
+          if (fetch == 3'd2) prf   <= read_data[15:0];
+          if (fetch == 3'd3) cycle <= read_data;
+          if (fetch == 3'd4) begin
+            pitch <= read_data;
             fetch <= '0;
             state <= LOAD;
-            if (pitch == '0 || prf == '0 || read_data == '0) begin
+            if (read_data == '0 || prf == '0 || cycle == '0) begin
               reasons[10] <= 1'b1;
               done        <= 1'b1;
               state       <= IDLE;

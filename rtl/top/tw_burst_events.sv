@@ -17,7 +17,7 @@ module tw_burst_events
   input  logic        open_valid,
   output logic        open_ready,
   input  burst_desc_t open_descriptor,
-  input  burst_info_t open_info,
+  input  burst_info_t burst_record,
 
   // ---------------------------------------------------------------- burst control, corner turn side
   output logic        slot_open_valid,
@@ -27,12 +27,12 @@ module tw_burst_events
   input  logic        close_valid,
   input  logic [3:0]  close_tag,
   input  logic        close_drop,
+  input  logic        close_missing,
   input  logic [8:0]  close_echoes,
   input  logic        ring_flush,
 
   input  logic        missing_valid,
   output logic        missing_ready,
-  input  burst_info_t missing_info,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------- echoes completed with zeros
@@ -103,22 +103,22 @@ module tw_burst_events
   assign missing_push    = missing_valid && missing_ready;
   assign order_push      = open_push || missing_push;
 
-  // Burst timing gives the window start relative to the burst centre, as
-  // the focuser wants it, and the mosaic takes the absolute T_j. The centre
-  // is added back here. A missing event carries the relative value, which
-  // the mosaic never reads because a missing event does not start a
-  // subswath.
+  // Burst timing drives one record for an open and a missing burst alike,
+  // so the entry needs no select. It gives the window start relative to
+  // the burst centre, as the focuser wants it, and the mosaic takes the
+  // absolute T_j, so the centre is added back here. The time and version of
+  // a missing entry are never read, because a missing event does not start
+  // a subswath and its version goes out as zero.
   always_comb begin
     order_entry = '{
       missing:    !open_push,
       tag:        open_tag,
-      subswath:   open_push ? open_info.subswath   : missing_info.subswath,
-      first_line: open_push ? open_info.first_line : missing_info.first_line,
-      last_line:  open_push ? open_info.last_line  : missing_info.last_line,
-      close_line: open_push ? open_info.close_line : missing_info.close_line,
-      line_time:  open_push ? open_info.line_time + {open_descriptor.centre_echo_number, 16'h0000}
-                            : missing_info.line_time,
-      version:    open_push ? open_descriptor.geometry_version : 8'd0
+      subswath:   burst_record.subswath,
+      first_line: burst_record.first_line,
+      last_line:  burst_record.last_line,
+      close_line: burst_record.close_line,
+      line_time:  burst_record.line_time + {open_descriptor.centre_echo_number, 16'h0000},
+      version:    open_descriptor.geometry_version
     };
   end
 
@@ -147,12 +147,13 @@ module tw_burst_events
   logic [8:0]  slot_received [16];
   logic [8:0]  slot_cut      [16];
   logic [15:0] slot_skip;
+  logic [15:0] slot_lost;
   logic [15:0] slot_flushed;
   logic        flush_seen;
 
   always_ff @(posedge clock) begin
     if (open_push) begin
-      slot_lines[open_tag]  <= open_info.lines;
+      slot_lines[open_tag]  <= burst_record.lines;
       slot_walk[open_tag]   <= open_descriptor.walk_columns;
       slot_echoes[open_tag] <= open_descriptor.echoes;
     end
@@ -166,20 +167,25 @@ module tw_burst_events
       slot_cut[replaced_tag] <= slot_cut[replaced_tag] + 9'd1;
   end
 
-  // A flush drops every burst in the ring. Those bursts still close their
-  // lines, so each becomes a missing event unless burst timing already
-  // dropped it and sends its own.
+  // A burst that burst timing drops on a link loss, and every burst that a
+  // flush drops from the ring, still closes its lines, so its own entry
+  // goes out as a missing event. A burst dropped by a disable is skipped.
   always_ff @(posedge clock) begin
     if (reset) begin
       slot_skip    <= '0;
+      slot_lost    <= '0;
       slot_flushed <= '0;
       flush_seen   <= 1'b0;
     end else begin
       flush_seen <= ring_flush;
       if (ring_flush && !flush_seen) slot_flushed <= '1;
-      if (close_valid && close_drop) slot_skip[close_tag] <= 1'b1;
+      if (close_valid && close_drop) begin
+        slot_skip[close_tag] <= !close_missing;
+        slot_lost[close_tag] <= close_missing;
+      end
       if (open_push) begin
         slot_skip[open_tag]    <= 1'b0;
+        slot_lost[open_tag]    <= 1'b0;
         slot_flushed[open_tag] <= 1'b0;
       end
     end
@@ -240,9 +246,10 @@ module tw_burst_events
 
   assign head_valid   = order_count != '0;
   assign head_skip    = head_valid && !head.missing && slot_skip[head.tag];
-  assign head_missing = head_valid && (head.missing || slot_flushed[head.tag] && !slot_skip[head.tag]);
+  assign head_missing = head_valid && (head.missing || (slot_flushed[head.tag] || slot_lost[head.tag])
+                                                       && !slot_skip[head.tag]);
   assign head_focused = head_valid && !head.missing && !slot_skip[head.tag] && !slot_flushed[head.tag]
-                        && done_valid && updates == done_owed[done_read[1:0]];
+                        && !slot_lost[head.tag] && done_valid && updates == done_owed[done_read[1:0]];
 
   // Updates of the next burst wait while the event of this one is offered
   assign fence                = head_focused;

@@ -33,8 +33,12 @@ module tw_chain
   // ---------------------------------------------------------------- settings
   input  logic             enable,
   input  logic             geometry_active,
-  input  geometry_t        geometry,
-  input  grid_t            grid,
+  input  logic             geometry_bank,
+  input  logic [15:0]      geometry_prf,
+  output logic             geometry_reading,
+  output logic [7:0]       geometry_address,
+  input  logic [31:0]      geometry_data,
+  input  logic [31:0]      grid_pitch,
   input  logic [3:0]       detection_shift,
   input  logic [7:0]       output_offset,
 
@@ -177,13 +181,12 @@ module tw_chain
 
   logic        open_valid, open_ready, slot_open_valid, slot_open_ready;
   burst_desc_t open_descriptor;
-  burst_info_t open_info;
   logic [3:0]  open_tag;
-  logic        close_valid, close_drop;
+  logic        close_valid, close_drop, close_missing;
   logic [3:0]  close_tag;
   logic [8:0]  close_echoes;
   logic        missing_valid, missing_ready;
-  burst_info_t missing_info;
+  burst_info_t burst_record;
   logic        ring_flush;
 
   // A ring flush counts as a link loss, so burst timing drops its open
@@ -195,9 +198,12 @@ module tw_chain
     .reset           (chain_reset),
     .enable          (enable),
     .link_up         (link_trained && !ring_flush),
-    .geometry_active (geometry_active),
-    .geometry        (geometry),
-    .grid            (grid),
+    .geometry_active  (geometry_active),
+    .geometry_bank    (geometry_bank),
+    .geometry_prf     (geometry_prf),
+    .geometry_reading (geometry_reading),
+    .geometry_address (geometry_address),
+    .geometry_data    (geometry_data),
     .link_echo_valid (echo_valid),
     .link_echo_ready (echo_ready),
     .echo_first      (echo_first),
@@ -210,15 +216,15 @@ module tw_chain
     .open_valid      (open_valid),
     .open_ready      (open_ready),
     .open_descriptor (open_descriptor),
-    .open_info       (open_info),
     .open_tag        (open_tag),
     .close_valid     (close_valid),
     .close_tag       (close_tag),
     .close_drop      (close_drop),
+    .close_missing   (close_missing),
     .close_echoes    (close_echoes),
     .missing_valid   (missing_valid),
     .missing_ready   (missing_ready),
-    .missing_info    (missing_info),
+    .burst_record    (burst_record),
     .echo_committed  (echo_committed),
     .burst_refused   (burst_refused)
   );
@@ -440,16 +446,16 @@ module tw_chain
 
   always_ff @(posedge dp_clock) begin
     if (slot_open) begin
-      record_first_line[open_tag] <= open_info.first_line;
-      record_lines[open_tag]      <= open_info.lines;
-      record_line_time[open_tag]  <= open_info.line_time;
-      record_pitch[open_tag]      <= open_info.pitch;
-      record_rate[open_tag]       <= open_info.rate;
-      record_near_range[open_tag] <= open_info.near_range;
-      record_spacing[open_tag]    <= open_info.bin_spacing;
-      record_subswath[open_tag]   <= open_info.subswath;
-      record_epoch[open_tag]      <= open_info.chain_epoch;
-      record_centroid[open_tag]   <= open_info.host_centroid;
+      record_first_line[open_tag] <= burst_record.first_line;
+      record_lines[open_tag]      <= burst_record.lines;
+      record_line_time[open_tag]  <= burst_record.line_time;
+      record_pitch[open_tag]      <= burst_record.pitch;
+      record_rate[open_tag]       <= burst_record.rate;
+      record_near_range[open_tag] <= burst_record.near_range;
+      record_spacing[open_tag]    <= burst_record.bin_spacing;
+      record_subswath[open_tag]   <= burst_record.subswath;
+      record_epoch[open_tag]      <= burst_record.chain_epoch;
+      record_centroid[open_tag]   <= burst_record.host_centroid;
     end
   end
 
@@ -568,18 +574,18 @@ module tw_chain
     .open_valid           (open_valid),
     .open_ready           (open_ready),
     .open_descriptor      (open_descriptor),
-    .open_info            (open_info),
+    .burst_record         (burst_record),
     .slot_open_valid      (slot_open_valid),
     .slot_open_ready      (slot_open_ready),
     .open_tag             (open_tag),
     .close_valid          (close_valid),
     .close_tag            (close_tag),
     .close_drop           (close_drop),
+    .close_missing        (close_missing),
     .close_echoes         (close_echoes),
     .ring_flush           (ring_flush),
     .missing_valid        (missing_valid),
     .missing_ready        (missing_ready),
-    .missing_info         (missing_info),
     .replaced_valid       (echo_replaced && echo_passed),
     .replaced_tag         (echo_tag),
     .column_transfer      (column_valid && column_ready),
@@ -624,7 +630,7 @@ module tw_chain
   ) mosaic (
     .clock            (dp_clock),
     .reset            (chain_reset),
-    .grid_pitch       (grid.pitch),
+    .grid_pitch       (grid_pitch),
     .output_offset    (output_offset),
     .update_valid     (mosaic_update_valid),
     .update_ready     (mosaic_update_ready),

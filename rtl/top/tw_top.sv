@@ -132,8 +132,12 @@ module tw_top #(
   logic [1:0][3:0]  detect_shift;
   logic [1:0][7:0]  output_offset;
   logic             geometry_active, grid_active;
-  geometry_t        active_geometry;
-  grid_t            active_grid;
+  logic [31:0]      grid_pitch;
+  logic             geometry_bank;
+  logic [15:0]      geometry_prf;
+  logic [1:0]       geometry_reading;
+  logic [1:0][7:0]  geometry_address;
+  logic [1:0][31:0] geometry_data;
 
   logic [1:0]       link_trained, sram_ready, link_lost, ring_overflow;
   logic [1:0]       echo_committed, crc_failed, burst_focused, burst_missing, line_sent;
@@ -164,9 +168,13 @@ module tw_top #(
     .output_offset       (output_offset),
     .software_reset      (software_reset),
     .geometry_active     (geometry_active),
-    .active_geometry     (active_geometry),
     .grid_active         (grid_active),
-    .active_grid         (active_grid),
+    .grid_pitch          (grid_pitch),
+    .geometry_bank       (geometry_bank),
+    .geometry_prf        (geometry_prf),
+    .geometry_reading    (geometry_reading),
+    .geometry_address    (geometry_address),
+    .geometry_data       (geometry_data),
     .domain_reset        ({sram_b_reset, sram_a_reset, chain_b_reset, chain_a_reset,
                            link_b_reset, link_a_reset}),
     .link_trained        (link_trained),
@@ -261,8 +269,12 @@ module tw_top #(
     .sram_oe_n                (sram_a_oe_n),
     .enable                   (chain_enable[0]),
     .geometry_active          (geometry_active),
-    .geometry                 (active_geometry),
-    .grid                     (active_grid),
+    .geometry_bank            (geometry_bank),
+    .geometry_prf             (geometry_prf),
+    .geometry_reading         (geometry_reading[0]),
+    .geometry_address         (geometry_address[0]),
+    .geometry_data            (geometry_data[0]),
+    .grid_pitch               (grid_pitch),
     .detection_shift          (detect_shift[0]),
     .output_offset            (output_offset[0]),
     .replica_write            (replica_write[0]),
@@ -330,8 +342,12 @@ module tw_top #(
     .sram_oe_n                (sram_b_oe_n),
     .enable                   (chain_enable[1]),
     .geometry_active          (geometry_active),
-    .geometry                 (active_geometry),
-    .grid                     (active_grid),
+    .geometry_bank            (geometry_bank),
+    .geometry_prf             (geometry_prf),
+    .geometry_reading         (geometry_reading[1]),
+    .geometry_address         (geometry_address[1]),
+    .geometry_data            (geometry_data[1]),
+    .grid_pitch               (grid_pitch),
     .detection_shift          (detect_shift[1]),
     .output_offset            (output_offset[1]),
     .replica_write            (replica_write[1]),

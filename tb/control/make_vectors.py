@@ -370,12 +370,21 @@ def register_operations(seed):
     regs.check_errors()
     regs.read(0x302, grid.pitch)
 
-    # Geometry commits are allowed while a chain runs
+    # Geometry commits are allowed while a chain runs, here with both chains
+    # reading their copies
     words = case_geometry_words(spec["geometry"])
     words[2] = 0x00001234
     regs.stage(words)
     regs.commit_geometry(2)
     regs.check_active()
+    regs.write(0x01, 3)
+    for version in range(40, 46):
+        words[3] = version
+        regs.stage(words)
+        regs.commit_geometry(version)
+        regs.read(VERSION, version)
+    regs.check_active()
+    regs.write(0x01, 1)
 
     # Flash region, and a forward that is never answered
     regs.write(0x004010, 0xCAFE0001)
@@ -637,11 +646,14 @@ def expected_bursts(geometry, second, grid, events):
     return opens, closes, missing
 
 
-def write_bursts(folder):
+def write_bursts(folder, name="burst", origin_lines=0):
+    """Vector files name_*.hex. A grid origin moved by origin_lines pitches gives
+    windows that start below line 0 or are empty in the first bursts."""
     geometry, second, grid, events = burst_stimulus()
+    grid = Grid(origin=grid.origin + origin_lines * grid.pitch, pitch=grid.pitch)
     opens, closes, missing = expected_bursts(geometry, second, grid, events)
 
-    with open(os.path.join(folder, "burst_geometry.hex"), "w") as stream:
+    with open(os.path.join(folder, name + "_geometry.hex"), "w") as stream:
         stream.write("%0*x\n" % ((GEOMETRY_BITS + 3) // 4, pack_geometry(geometry)))
         stream.write("%0*x\n" % ((GEOMETRY_BITS + 3) // 4, pack_geometry(second)))
         stream.write("%020x\n" % (grid.origin << 32 | grid.pitch))
@@ -649,21 +661,23 @@ def write_bursts(folder):
     # Kind, header and time in echo periods from the schedule origin
     origin = geometry.schedule_origin
     kinds = {"echo": 0, "down": 1, "commit": 2}
-    with open(os.path.join(folder, "burst_events.hex"), "w") as stream:
+    with open(os.path.join(folder, name + "_events.hex"), "w") as stream:
         for kind, s, number, index, echo_number, first, last in events:
             header = header_word(s, number, index, echo_number, first, last)
             stream.write("%x %016x %08x\n" % (kinds[kind], header, echo_number - origin))
         stream.write("f %016x %08x\n" % (0, events[-1][4] - origin + 20))
 
-    with open(os.path.join(folder, "burst_opens.hex"), "w") as stream:
+    with open(os.path.join(folder, name + "_opens.hex"), "w") as stream:
         for fields, record in opens:
             stream.write("%x %x\n" % (pack(fields, DESCRIPTOR_WIDTHS), pack(record, RECORD_WIDTHS)))
-    with open(os.path.join(folder, "burst_closes.hex"), "w") as stream:
+    with open(os.path.join(folder, name + "_closes.hex"), "w") as stream:
         for tag, drop, count in closes:
             stream.write("%x %x %03x\n" % (tag, drop, count))
-    with open(os.path.join(folder, "burst_missing.hex"), "w") as stream:
+    with open(os.path.join(folder, name + "_missing.hex"), "w") as stream:
         for record in missing:
             stream.write("%x\n" % pack(record, RECORD_WIDTHS))
+    if name != "burst":
+        return len(opens), len(closes), len(missing)
 
     # The first burst under either geometry, for the commit at a burst start
     with open(os.path.join(folder, "burst_switch.hex"), "w") as stream:
@@ -756,6 +770,7 @@ def main():
         print("registers: %d operations" % write_registers(options.folder, options.seed))
     if options.only in (None, "bursts"):
         print("bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder))
+        print("edge bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "edge", 20))
     if options.only in (None, "doppler"):
         print("doppler: %d bursts" % write_doppler(options.folder, options.seed))
 

@@ -9,12 +9,13 @@ export TMPDIR=/tmp
 output=${1:-build/control/ooc}
 frequency=${FREQUENCY:-120}
 seed=${SEED:-1}
-units=${UNITS:-"tw_control tw_burst_timing tw_doppler"}
+units=${UNITS:-"tw_control tw_burst_timing tw_burst_events tw_doppler"}
+parallel=${PARALLEL:-2}
 mkdir -p "$output"
 
 sources="rtl/common/tw_pkg.sv rtl/control/tw_control_pkg.sv rtl/control/tw_control_divider.sv"
 sources="$sources rtl/control/tw_control_envelope.sv rtl/control/tw_control.sv"
-sources="$sources rtl/control/tw_burst_timing.sv rtl/control/tw_doppler.sv"
+sources="$sources rtl/control/tw_burst_timing.sv rtl/control/tw_doppler.sv rtl/top/tw_burst_events.sv"
 
 # ---------------------------------------------------------------- synthesis
 for unit in $units; do
@@ -24,14 +25,14 @@ for unit in $units; do
     tee -o $output/utilization_$unit.txt stat"
 done
 
-# ---------------------------------------------------------------- place and route, two units at a time
+# ---------------------------------------------------------------- place and route, PARALLEL units at a time
 running=0
 for unit in $units; do
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$output/$unit.json" \
     --out-of-context --placer static --freq "$frequency" --seed "$seed" \
     --report "$output/report_$unit.json" --log "$output/nextpnr_$unit.log" --quiet &
   running=$((running + 1))
-  if [ "$running" -ge 2 ]; then
+  if [ "$running" -ge "$parallel" ]; then
     wait -n || true
     running=$((running - 1))
   fi

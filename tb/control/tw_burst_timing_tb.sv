@@ -16,7 +16,7 @@ module tw_burst_timing_tb;
   localparam int PASSED_BITS  = 48 + 32 + 32 + 32 + 8;
 
   // ---------------------------------------------------------------- options
-  string folder;
+  string folder, set;
   int    stall_percent, switch_delay;
   bit    switch_mode;
 
@@ -39,10 +39,12 @@ module tw_burst_timing_tb;
   int          missing_count;
 
   // ---------------------------------------------------------------- device
-  logic        clock = 1'b0;
-  logic        reset, enable, link_up, geometry_active;
-  geometry_t   geometry;
-  grid_t       grid;
+  logic            clock = 1'b0;
+  logic            reset, enable, link_up, geometry_active;
+  logic            geometry_bank, geometry_reading;
+  logic [15:0]     geometry_prf;
+  logic [7:0]      geometry_address;
+  logic [31:0]     geometry_data;
   logic        link_echo_valid, link_echo_ready, echo_first, echo_last;
   logic [63:0] echo_header;
   logic        echo_valid, echo_ready;
@@ -50,18 +52,56 @@ module tw_burst_timing_tb;
   logic [3:0]  echo_burst_tag;
   logic        open_valid, open_ready;
   burst_desc_t open_descriptor;
-  burst_info_t open_info;
   logic [3:0]  open_tag;
-  logic        close_valid, close_drop;
+  logic        close_valid, close_drop, close_missing;
   logic [3:0]  close_tag;
   logic [8:0]  close_echoes;
   logic        missing_valid, missing_ready;
-  burst_info_t missing_info;
+  burst_info_t burst_record;
   logic        echo_committed, burst_refused;
 
   tw_burst_timing #(.CLOCK_HZ(PRF * ECHO_CLOCKS)) dut (.*);
 
   always #5 clock = !clock;
+
+  // ---------------------------------------------------------------- active copy of the control block
+  // Bank 0 holds the first set and bank 1 the second, so a commit is a flip
+  // of the bank bit. The read takes three clocks, as in tw_control.
+  logic [31:0] copy_memory [256];
+  logic [31:0] copy_read;
+
+  always @(posedge clock) begin
+    copy_read     <= copy_memory[geometry_address];
+    geometry_data <= copy_read;
+  end
+
+  function automatic void write_bank(bit bank, geometry_t set);
+    for (int s = 0; s < SUBSWATHS; s++) begin
+      copy_memory[{bank, 3'(s), 4'h0}] = 32'(set.subswath[s].echoes);
+      copy_memory[{bank, 3'(s), 4'h1}] = set.subswath[s].burst_offset;
+      copy_memory[{bank, 3'(s), 4'h2}] = set.subswath[s].walk;
+      copy_memory[{bank, 3'(s), 4'h3}] = set.subswath[s].reference_echo;
+      copy_memory[{bank, 3'(s), 4'h4}] = set.subswath[s].centroid[31:0];
+      copy_memory[{bank, 3'(s), 4'h5}] = 32'(set.subswath[s].centroid[47:32]);
+      copy_memory[{bank, 3'(s), 4'h6}] = set.subswath[s].rate;
+      copy_memory[{bank, 3'(s), 4'h7}] = set.subswath[s].near_range;
+      copy_memory[{bank, 3'(s), 4'h8}] = set.subswath[s].bin_spacing;
+      copy_memory[{bank, 3'(s), 4'h9}] = set.subswath[s].window_low;
+      copy_memory[{bank, 3'(s), 4'hA}] = set.subswath[s].window_high;
+    end
+    copy_memory[{bank, 7'h40}] = 32'(set.prf);
+    copy_memory[{bank, 7'h41}] = set.cycle;
+    copy_memory[{bank, 7'h42}] = set.schedule_origin;
+    copy_memory[{bank, 7'h43}] = grid_word.origin[31:0];
+    copy_memory[{bank, 7'h44}] = 32'(grid_word.origin[47:32]);
+    copy_memory[{bank, 7'h45}] = grid_word.pitch;
+    copy_memory[{bank, 7'h4F}] = 32'(set.version);
+  endfunction
+
+  function automatic void activate(bit bank);
+    geometry_bank = bank;
+    geometry_prf  = geometries[bank].prf;
+  endfunction
 
   // ---------------------------------------------------------------- random stalls
   logic [31:0] random_state = 32'h1;
@@ -74,7 +114,7 @@ module tw_burst_timing_tb;
   endfunction
 
   // ---------------------------------------------------------------- checks
-  int errors, opens_seen, closes_seen, missing_seen, committed, refused, cycle;
+  int errors, opens_seen, closes_seen, missing_seen, committed, refused, cycle, longest_hold;
 
   task automatic fail(string text);
     errors++;
@@ -83,7 +123,20 @@ module tw_burst_timing_tb;
 
   // Inputs change at the falling edge and are checked once they settle, so
   // a handshake seen here is the one that the next rising edge transfers.
-  bit open_taken;
+  bit          open_taken;
+  burst_info_t tag_record [16];
+
+  task automatic declared(burst_info_t record);
+    bit found = 1'b0;
+    for (int i = 0; i < missing_count; i++)
+      if (!found && !missing_found[i]
+          && record[RECORD_BITS-1:PASSED_BITS] === expected_missing[i][RECORD_BITS-1:PASSED_BITS]) begin
+        missing_found[i] = 1'b1;
+        found = 1'b1;
+      end
+    if (!found) fail($sformatf("unexpected missing burst %h", record));
+    missing_seen++;
+  endtask
 
   always @(posedge clock) cycle <= cycle + 1;
 
@@ -102,10 +155,11 @@ module tw_burst_timing_tb;
           if (open_descriptor !== expected_descriptor[opens_seen])
             fail($sformatf("open %0d descriptor\n  got      %h\n  expected %h", opens_seen,
                            open_descriptor, expected_descriptor[opens_seen]));
-          if (open_info !== expected_record[opens_seen])
+          if (burst_record !== expected_record[opens_seen])
             fail($sformatf("open %0d record\n  got      %h\n  expected %h", opens_seen,
-                           open_info, expected_record[opens_seen]));
+                           burst_record, expected_record[opens_seen]));
         end
+        tag_record[open_tag] = burst_record;
         opens_seen++;
         open_taken = 1'b1;
       end
@@ -118,20 +172,14 @@ module tw_burst_timing_tb;
                          close_tag, close_drop, close_echoes, expected_tag[closes_seen],
                          expected_drop[closes_seen], expected_echoes[closes_seen]));
         closes_seen++;
+
+        // A lost burst is declared by its close, with the record of its open
+        if (close_missing && !close_drop) fail("close declares a burst missing without dropping it");
+        if (close_missing) declared(tag_record[close_tag]);
       end
 
       // Missing bursts of different subswaths may be declared in either order
-      if (missing_valid && missing_ready) begin
-        automatic bit found = 1'b0;
-        for (int i = 0; i < missing_count; i++)
-          if (!found && !missing_found[i]
-              && missing_info[RECORD_BITS-1:PASSED_BITS] === expected_missing[i][RECORD_BITS-1:PASSED_BITS]) begin
-            missing_found[i] = 1'b1;
-            found = 1'b1;
-          end
-        if (!found) fail($sformatf("unexpected missing burst %h", missing_info));
-        missing_seen++;
-      end
+      if (missing_valid && missing_ready) declared(burst_record);
 
       if (echo_valid && echo_ready && echo_first) begin
         committed++;
@@ -144,6 +192,7 @@ module tw_burst_timing_tb;
   // ---------------------------------------------------------------- echo driver
   task automatic send_echo(logic [63:0] header);
     bit accepted;
+    int presented;
     for (int sample = 0; sample < ECHO_SAMPLES; sample++) begin
       @(negedge clock);
       while (chance(stall_percent)) begin
@@ -154,12 +203,14 @@ module tw_burst_timing_tb;
       echo_first      = sample == 0;
       echo_last       = sample == ECHO_SAMPLES - 1;
       echo_header     = header;
+      presented       = cycle;
       do begin
         #2;
         accepted = link_echo_ready;
         @(posedge clock);
         if (!accepted) @(negedge clock);
       end while (!accepted);
+      if (sample == 0 && cycle - presented > longest_hold) longest_hold = cycle - presented;
     end
     @(negedge clock);
     link_echo_valid = 1'b0;
@@ -171,13 +222,13 @@ module tw_burst_timing_tb;
     logic [511:0] first_word, second_word;
     logic [1599:0] geometry_words [3];
 
-    $readmemh({folder, "/burst_geometry.hex"}, geometry_words);
+    $readmemh({folder, "/", set, "_geometry.hex"}, geometry_words);
     geometries[0] = geometry_t'(geometry_words[0]);
     geometries[1] = geometry_t'(geometry_words[1]);
     grid_word     = grid_t'(geometry_words[2]);
 
     event_count = 0;
-    file = $fopen({folder, "/burst_events.hex"}, "r");
+    file = $fopen({folder, "/", set, "_events.hex"}, "r");
     if (file != 0) begin
       while ($fscanf(file, "%h %h %h\n", kind, header, event_time[event_count]) == 3 && kind != 15) begin
         event_kind[event_count]   = 4'(kind);
@@ -188,7 +239,7 @@ module tw_burst_timing_tb;
     end
 
     open_count = 0;
-    file = $fopen({folder, switch_mode ? "/burst_switch.hex" : "/burst_opens.hex"}, "r");
+    file = $fopen({folder, "/", set, switch_mode ? "_switch.hex" : "_opens.hex"}, "r");
     if (file != 0) begin
       while ($fscanf(file, "%h %h\n", first_word, second_word) == 2) begin
         expected_descriptor[open_count] = burst_desc_t'(first_word);
@@ -199,7 +250,7 @@ module tw_burst_timing_tb;
     end
 
     close_count = 0;
-    file = $fopen({folder, "/burst_closes.hex"}, "r");
+    file = $fopen({folder, "/", set, "_closes.hex"}, "r");
     if (file != 0) begin
       while ($fscanf(file, "%h %h %h\n", expected_tag[close_count], expected_drop[close_count],
                      expected_echoes[close_count]) == 3)
@@ -208,7 +259,7 @@ module tw_burst_timing_tb;
     end
 
     missing_count = 0;
-    file = $fopen({folder, "/burst_missing.hex"}, "r");
+    file = $fopen({folder, "/", set, "_missing.hex"}, "r");
     if (file != 0) begin
       while ($fscanf(file, "%h\n", first_word) == 1) begin
         expected_missing[missing_count] = burst_info_t'(first_word);
@@ -224,8 +275,9 @@ module tw_burst_timing_tb;
     enable          = 1'b0;
     link_up         = 1'b1;
     geometry_active = 1'b1;
-    geometry        = geometries[0];
-    grid            = grid_word;
+    write_bank(1'b0, geometries[0]);
+    write_bank(1'b1, geometries[1]);
+    activate(1'b0);
     link_echo_valid = 1'b0;
     echo_first      = 1'b0;
     echo_last       = 1'b0;
@@ -248,8 +300,13 @@ module tw_burst_timing_tb;
           link_up = 1'b1;
           send_echo(event_header[index]);
         end
-        4'd1: link_up = 1'b0;
-        4'd2: geometry = geometries[1];
+        // A loss lasts at least a few clocks, even when the device has held
+        // the echoes so long that the next event is already due
+        4'd1: begin
+          link_up = 1'b0;
+          repeat (4) @(posedge clock);
+        end
+        4'd2: activate(1'b1);
         default: ;
       endcase
     end
@@ -268,7 +325,7 @@ module tw_burst_timing_tb;
         echo_last       = 1'b0;
         echo_header     = event_header[0];
       end
-      if (edge_number == switch_delay) geometry = geometries[1];
+      if (edge_number == switch_delay) activate(1'b1);
     end
     while (opens_seen == 0 && cycle < 100000) @(posedge clock);
   endtask
@@ -276,9 +333,11 @@ module tw_burst_timing_tb;
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) folder = ".";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    if (!$value$plusargs("set=%s", set)) set = "burst";
     switch_mode = $value$plusargs("switch=%d", switch_delay);
     errors = 0;
     cycle = 0;
+    longest_hold = 0;
     load_vectors();
 
     // A finish takes effect only at the next wait, so each branch ends the run
@@ -303,8 +362,8 @@ module tw_burst_timing_tb;
       if (closes_seen != close_count)    fail($sformatf("%0d closes, expected %0d", closes_seen, close_count));
       if (missing_seen != missing_count) fail($sformatf("%0d missing, expected %0d", missing_seen, missing_count));
       if (errors == 0)
-        $display("PASS %0d opens, %0d closes, %0d missing, %0d echoes committed, %0d refused",
-                 opens_seen, closes_seen, missing_seen, committed, refused);
+        $display("PASS %0d opens, %0d closes, %0d missing, %0d echoes committed, %0d refused, longest hold %0d clocks",
+                 opens_seen, closes_seen, missing_seen, committed, refused, longest_hold);
       else
         $display("FAIL %0d errors", errors);
     end

@@ -32,8 +32,12 @@ module tw_control_tb;
   logic [1:0][7:0]  output_offset;
   logic [5:0]       software_reset;
   logic             geometry_active, grid_active;
-  geometry_t        active_geometry;
-  grid_t            active_grid;
+  logic [31:0]      grid_pitch;
+  logic             geometry_bank;
+  logic [15:0]      geometry_prf;
+  logic [1:0]       geometry_reading;
+  logic [1:0][7:0]  geometry_address;
+  logic [1:0][31:0] geometry_data;
   logic [5:0]       domain_reset;
   logic [1:0]       link_trained, sram_ready, link_lost, ring_overflow;
   logic [1:0]       echo_committed, crc_failed, burst_focused, burst_missing, line_sent, mosaic_access;
@@ -79,44 +83,102 @@ module tw_control_tb;
     reset_pulses   = reset_pulses | software_reset;
   end
 
-  // ---------------------------------------------------------------- outputs by selector
-  function automatic logic [31:0] output_word(int selector);
-    subswath_geometry_t sub;
-    if (selector >= 16 && selector < 16 + 64) begin
-      sub = active_geometry.subswath[(selector - 16) / 16];
-      case ((selector - 16) % 16)
-        0:       return 32'(sub.echoes);
-        1:       return sub.burst_offset;
-        2:       return sub.walk;
-        3:       return sub.reference_echo;
-        4:       return sub.centroid[31:0];
-        5:       return 32'(sub.centroid[47:32]);
-        6:       return sub.rate;
-        7:       return sub.near_range;
-        8:       return sub.bin_spacing;
-        9:       return sub.window_low;
-        default: return sub.window_high;
-      endcase
-    end
-    case (selector)
-      0:       return 32'(chain_enable);
-      1:       return 32'(reset_pulses);
-      2:       return {30'b0, grid_active, geometry_active};
-      3:       return 32'(active_geometry.version);
-      4:       return {24'b0, detect_shift};
-      5:       return {16'b0, output_offset};
-      'h80:    return active_grid.origin[31:0];
-      'h81:    return 32'(active_grid.origin[47:32]);
-      'h82:    return active_grid.pitch;
-      'h90:    return 32'(active_geometry.prf);
-      'h91:    return active_geometry.cycle;
-      'h92:    return active_geometry.schedule_origin;
-      default: return 32'hDEAD_BEEF;
-    endcase
+  // ---------------------------------------------------------------- chains reading their copies
+  // Chain A reads the old bank for hold_clocks from every flip, as a chain
+  // that decided on the edge of the commit would. Chain B reads the active
+  // bank at random times. Like the burst timing, neither starts a read
+  // while its chain is disabled. tw_control must hold back a copy into a
+  // bank that is read, and its own check reports any write that it lets
+  // through.
+  int   hold_clocks;
+  int   reading_left [2];
+  bit   probing;
+  logic bank_seen;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic int random_below(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % 32'(limit));
   endfunction
 
+  always @(negedge clock) begin
+    if (reset) begin
+      geometry_reading = '0;
+      reading_left     = '{0, 0};
+      bank_seen        = 1'b0;
+    end else begin
+      if (geometry_bank != bank_seen && hold_clocks > 0 && chain_enable[0]) begin
+        geometry_reading[0]    = 1'b1;
+        geometry_address[0][7] = bank_seen;
+        reading_left[0]        = hold_clocks;
+      end
+      if (reading_left[1] == 0 && !probing && chain_enable[1] && random_below(64) == 0) begin
+        geometry_reading[1]    = 1'b1;
+        geometry_address[1][7] = geometry_bank;
+        reading_left[1]        = 1 + random_below(17);
+      end
+      bank_seen = geometry_bank;
+      for (int chain = 0; chain < 2; chain++) begin
+        if (reading_left[chain] > 0) begin
+          geometry_address[chain][6:0] = 7'(random_below(128));
+          reading_left[chain]--;
+          if (reading_left[chain] == 0) geometry_reading[chain] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- active words through both read ports
+  // The copies are not cleared by a control reset, and no chain reads them
+  // while no set is active, so a word then counts as zero.
+  task automatic read_copies(logic [6:0] word, output logic [31:0] value);
+    if (word >= 7'h43 && word <= 7'h45 ? !grid_active : !geometry_active) begin
+      value = '0;
+      return;
+    end
+    while (reading_left[0] != 0 || reading_left[1] != 0) @(negedge clock);
+    probing = 1'b1;
+    geometry_address = {{geometry_bank, word}, {geometry_bank, word}};
+    repeat (4) @(negedge clock);
+    value = geometry_data[0];
+    if (geometry_data[1] !== value)
+      fail($sformatf("copies differ at word %02x: %08x and %08x", word, geometry_data[0], geometry_data[1]));
+    probing = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- outputs by selector
+  task automatic output_word(int selector, output logic [31:0] value);
+    if (selector >= 16 && selector < 16 + 64 && (selector - 16) % 16 <= 10) begin
+      read_copies(7'(selector - 16), value);
+      return;
+    end
+    case (selector)
+      0:       value = 32'(chain_enable);
+      1:       value = 32'(reset_pulses);
+      2:       value = {30'b0, grid_active, geometry_active};
+      3:       read_copies(7'h4F, value);
+      4:       value = {24'b0, detect_shift};
+      5:       value = {16'b0, output_offset};
+      'h80:    read_copies(7'h43, value);
+      'h81:    read_copies(7'h44, value);
+      'h82:    begin
+        read_copies(7'h45, value);
+        if (grid_active && grid_pitch !== value) fail("pitch output differs from its copy");
+      end
+      'h90:    begin
+        read_copies(7'h40, value);
+        if (32'(geometry_prf) !== value) fail("PRF output differs from its copy");
+      end
+      'h91:    read_copies(7'h41, value);
+      'h92:    read_copies(7'h42, value);
+      default: value = 32'hDEAD_BEEF;
+    endcase
+  endtask
+
   // ---------------------------------------------------------------- run
-  int errors, count, checks;
+  int errors, count, checks, longest_commit, longest_grid;
 
   task automatic fail(string text);
     errors++;
@@ -139,6 +201,8 @@ module tw_control_tb;
       waited++;
     end
     checks++;
+    if (write && address == 24'h00014F && waited > longest_commit) longest_commit = waited;
+    if (write && address == 24'h00030F && waited > longest_grid) longest_grid = waited;
     if (!register_done) fail($sformatf("operation %0d at %06x never completed", index, address));
     else if (register_error !== error)
       fail($sformatf("operation %0d at %06x: error %b, expected %b", index, address, register_error, error));
@@ -152,8 +216,13 @@ module tw_control_tb;
     logic [23:0] address;
     logic [31:0] data, expected, mask;
     logic        error;
+    logic [31:0] value;
 
     if (!$value$plusargs("vectors=%s", folder)) folder = ".";
+    if (!$value$plusargs("hold=%d", hold_clocks)) hold_clocks = 17;
+    probing = 1'b0;
+    longest_commit = 0;
+    longest_grid   = 0;
     // The list ends with an operation of kind 15
     for (int i = 0; i < MAXIMUM_OPERATIONS; i++) operations[i] = '0;
     $readmemh({folder, "/registers.hex"}, operations);
@@ -209,9 +278,9 @@ module tw_control_tb;
         OUTPUT:    begin
           @(negedge clock);
           checks++;
-          if (output_word(int'(address)) !== expected)
-            fail($sformatf("operation %0d output %0h: %08x, expected %08x", index, address,
-                           output_word(int'(address)), expected));
+          output_word(int'(address), value);
+          if (value !== expected)
+            fail($sformatf("operation %0d output %0h: %08x, expected %08x", index, address, value, expected));
           if (address == 1) reset_pulses = '0;
         end
         RESPONDER: responder_delay = int'(data);
@@ -227,7 +296,8 @@ module tw_control_tb;
 
     if (long_pulses != 0) fail($sformatf("%0d software reset pulses longer than one clock", long_pulses));
     if (count == 0)       ;
-    else if (errors == 0) $display("PASS %0d operations, %0d checks", count, checks);
+    else if (errors == 0) $display("PASS %0d operations, %0d checks, longest geometry commit %0d clocks, grid %0d",
+                                   count, checks, longest_commit, longest_grid);
     else                  $display("FAIL %0d errors in %0d checks", errors, checks);
     $finish;
   end

@@ -111,3 +111,92 @@ The script exits with an error when a unit's last timing line is not a pass. It 
 - The remaining logic of `tw_burst_timing` is mostly its 628 CCU2C of 32- to 53-bit arithmetic. Reaching 1,500 would need it to run on one shared adder with its operands in LUT RAM. This was not tried.
 - Only two seeds were run, out of context, with no other unit placed beside these. The units have not been timed in the full design, and the whole design was not synthesized again.
 - The RTL was checked against the model in Verilator only. No Icarus run and no simulation after place and route were made. `tests/test_top.py` was not run.
+
+# Active geometry in block RAM and one accumulator
+
+The whole design packed above the LFE5U-85F, and burst timing, the control block and the burst event glue were far over the specification's estimate. Their cause was the active geometry. `tw_control` held the 1,340-bit active set and the staged set in flip-flops, each `tw_burst_timing` selected a subswath's 313 bits and many fields from it with wide multiplexers, and the window, schedule and walk arithmetic ran on a dozen dedicated 32- to 53-bit adders with a multiplexer in front of each register. The event glue chose every field of its order entry between the open and the missing record.
+
+Every count below is the packer's TRELLIS_COMB for the unit synthesized alone (`synth_ecp5 -abc9`, then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --pack-only`), with the script kept outside the tree. Each step passed the burst and register testbenches of `tests/test_control.py` on a copy of the tree before the next one was made.
+
+| Step | Change                                                                 | tw_burst_timing | tw_control | tw_burst_events |
+|------|------------------------------------------------------------------------|-----------------|------------|-----------------|
+| 0    | run 12 RTL                                                             | 4,116           | 2,007      | 993             |
+| 1    | active set in one block RAM per chain with two banks, read by address  | 2,820           | 2,054      | 993             |
+| 2    | one record for open and missing bursts, lost burst declared by its close | 2,820         | 2,054      | 876             |
+| 3    | signed walk product from 2^27, one rounding adder, one window adder    | 2,499           |            |                 |
+| 4    | program on one 52-bit accumulator with a 32-word LUT RAM of operands   | 2,534           |            |                 |
+| 5    | step decode registered ahead of the operand read                       | 1,934           |            |                 |
+| 6    | accumulator cleared for a load, operand inverted for a subtraction     | 1,866           |            |                 |
+| 7    | overdue echo numbers stored per subswath, burst-length port removed    | 1,808           | 2,075      |                 |
+| 8    | grid words in the chain copies and in the control RAM                  | 1,774           | 1,941      | 876             |
+| 9    | first echo number formed on the accumulator                            | 1,735           |            |                 |
+
+The flip-flops and block RAMs before and after are given below.
+
+| Unit            | FF step 0 | FF step 9 | DP16KD step 0 | DP16KD step 9 | DPR16X4 step 9 |
+|-----------------|-----------|-----------|---------------|---------------|----------------|
+| tw_burst_timing | 2,518     | 1,371     | 0             | 0             | 24             |
+| tw_control      | 3,772     | 1,218     | 1             | 3             | 8              |
+| tw_burst_events | 97        | 113       | 0             | 0             | 67             |
+
+Together the three units pack to 7,163 TRELLIS_COMB for both chains against 12,225 before, 5,062 fewer. The unit targets (1,800 for burst timing, 900 for the event glue, 2,000 for control with its envelope check) are met with 65, 24 and 59 to spare. The 6,000 asked of the three units together is not reached.
+
+## Cause and fix
+
+In step 1 each chain reads its own block RAM copy of the active set through an 8-bit address, with the bank in bit 7 and the data three clocks later. A commit writes the idle bank and flips geometry_bank in the clock in which it writes the version. Burst timing latches the bank on its decision edge and reads 17 words within 20 clocks, and `tw_control` does not start a copy into a bank that a chain is reading. A simulation check in `tw_control` stops on any write into a bank that a chain reads. It was seen to fail once: a copy of `tw_control` with the wait removed stopped the register testbench (`geometry bank 0 written while chain 0 reads it`) when chain A held the old bank for 1,000 clocks from each flip, and `test_control` now repeats this. With the wait in place the longest geometry commit of that run took 889 clocks, against 358 without the long hold.
+
+In step 2 burst timing drives one record for an opened and a missing burst, so the order entry of the event glue needs no select. A burst lost while open is no longer sent as a second record. Its close carries close_missing, and the glue releases the burst's own open entry as the missing event.
+
+Step 4 replaced the dedicated adders by a program of 32 steps on one accumulator, with every operand in a LUT RAM, and gained nothing. The step number went straight into the 52-bit operand select, so each bit's select took the step decode with it (266 L6MUX21). Registering the decode ahead of the operand read (step 5) removed 600 TRELLIS_COMB. A step now takes three clocks and a division 59, so a burst start holds its first echo for 346 clocks (349 measured in the burst testbench) against about 285 before. Forming the window width and the line count on the accumulator as well saved 4 more TRELLIS_COMB and cost 12 clocks, which would have taken a burst start with one skipped burst past the echo FIFO margin, so it was not kept. Steps 7 and 8 take the burst length and the grid out of the wide operand select and off the ports. A negative numerator is divided as its ones' complement, which removes the 52-bit negation, and the overdue test compares the estimate with echo numbers precomputed for both link states.
+
+## Whole design
+
+The whole design was synthesized with `flow/synth.sh` of the current flow (`-cmp2softlogic`, the carry map and the chain-end rewrite) on the committed tree (d90bd39) and on the same tree with the step 9 files, and both netlists were packed with `nextpnr-ecp5 --lpf constraints/tarwhine.lpf --pack-only`. The packer's lines are given below.
+
+```
+committed tree   TRELLIS_COMB: 80398/ 83640    96%   TRELLIS_FF: 61879   DP16KD: 174
+with this work   TRELLIS_COMB: 75675/ 83640    90%   TRELLIS_FF: 57813   DP16KD: 176
+```
+
+The design packs to 4,723 fewer TRELLIS_COMB. The same comparison on the earlier commit 0231c3a with the step 8 files gave 88,780 and 84,175 (4,605 fewer). The cells of each unit in the two d90bd39 netlists, from `scripts/unit_area.py`, are given below as LUT4 plus two per CCU2C.
+
+| Unit                 | LUT-equivalents before | LUT-equivalents after |
+|----------------------|------------------------|-----------------------|
+| chain A burst timing | 3,629                  | 1,537                 |
+| chain B burst timing | 3,549                  | 1,570                 |
+| chain A events       | 1,204                  | 796                   |
+| chain B events       | 1,219                  | 790                   |
+| control              | 1,617                  | 1,587                 |
+| sum                  | 11,218                 | 6,280                 |
+
+On 0231c3a the events rows counted about 1,000 cells more than the unit packs to alone. In chain A 1,372 LUT4 and PFUMX cells carried the names of the order memory's read nets, and of 300 of them that were followed forward, 177 reached registers of the mosaic within six cells, so much of the row was mosaic logic named after the net that feeds it. With the mosaic of d90bd39 the rows are close to the unit's own count. Why they changed was not examined.
+
+## Timing
+
+`tb/control/run_ooc.sh` now also times `tw_burst_events` and takes PARALLEL for the number of place and route jobs. It was run with `--placer static --freq 120` and PARALLEL=1 on two seeds, on the step 8 RTL for `tw_control` and `tw_burst_events` and on the step 9 RTL for `tw_burst_timing`.
+
+| Unit            | Seed 1 MHz | Seed 2 MHz |
+|-----------------|------------|------------|
+| tw_burst_timing | 152.3      | 160.7      |
+| tw_control      | 151.9      | 158.1      |
+| tw_burst_events | 134.9      | 149.3      |
+
+```
+tw_burst_timing seed 1  state -> step (LUT input), 1.76 ns logic, 4.80 ns routing
+tw_burst_timing seed 2  load_count -> file_write_address (carry input), 2.61 ns logic, 3.61 ns routing
+tw_control      seed 1  envelope.demand -> envelope.reasons (CE), 1.48 ns logic, 5.11 ns routing
+tw_burst_events seed 1  done_pop -> done_owed (LUT RAM write), 1.96 ns logic, 5.46 ns routing
+```
+
+## Top level
+
+`/usr/bin/python3 -m pytest -q tests/test_top.py` (CI tier) passed on the working tree with the step 8 files, with the step 9 files, and on a copy of commit d90bd39 with the step 9 files: 5 passed, 15 skipped (full tier) each time, with the short case (680 checks, 42 lines of each polarization matched) and the faults case (477 checks, 20 lines each). Run with `-n 4` the same command failed at the build (4 errors, `c++: internal compiler error` and invalid precompiled headers), because every xdist worker builds into the one folder `build/top/top`. It passed without `-n`. `tests/test_review_cases.py` and `tests/test_control.py` passed (31 tests), and `tests/test_lint.py` passed.
+
+## Not done or not met
+
+- The 6,000 TRELLIS_COMB asked of the three units is not met, neither out of context (5,062) nor in the whole design (4,723 fewer packed TRELLIS_COMB, 4,938 fewer LUT-equivalents in the three units). The largest items left in burst timing are the echo number estimate (about 140), the walk multiplier (about 125) and the line time adder (about 100), and in the event glue the replaced-echo and owed-update counts (about 170 and 150).
+- Two or more missing bursts declared at one burst start would hold its first echo longer than the echo FIFO allows. The overdue scan normally declares them a cycle earlier, but no testbench forces this case.
+- The overdue time now uses the N of the set with which the subswath's schedule last moved on. It differs from the set active at the time only after a commit that changes N during a run, which no testbench covers.
+- `tw_doppler` was not changed and not timed again.
+- The full tier of the top-level testbench (`make -C tb/top toptest`) was not run. The units were not timed in the placed whole design.
+
