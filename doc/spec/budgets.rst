@@ -439,13 +439,14 @@ at 14 kHz support only windows of a few lines.
 Resource use
 ------------
 
-The whole design was synthesized with ``synth_ecp5 -abc9`` after the area
-cuts of the units and packed by nextpnr (runs/whole_synthesis.md, second
-synthesis, run without wide LUTs). It does not fit the LFE5U-85F. Place and
-route has not been run. The packed totals are given below against the device
-and against the specification's unit estimates.
+The whole design is synthesized with ``flow/synth.sh`` (``synth_ecp5 -abc9
+-cmp2softlogic`` with the project's carry map, and the chain ends opened for
+the packer) and packed by nextpnr with the committed LPF. At commit 6c84ae3
+it fits the LFE5U-85F (runs/whole_synthesis.md, third synthesis). The packed
+totals are given below against the device and the specification's unit
+estimates.
 
-.. list-table:: Whole design, second synthesis
+.. list-table:: Whole design, commit 6c84ae3
    :header-rows: 1
    :widths: 28 16 18 18 20
 
@@ -456,13 +457,13 @@ and against the specification's unit estimates.
      - Estimate
    * - TRELLIS_COMB (packed)
      - 83,640
-     - 94,445
-     - 112.9 %, does not fit
+     - 69,445
+     - 83.0 %
      - 53,500 LUTs
    * - TRELLIS_FF
      - 83,640
-     - 57,247
-     - 68 %
+     - 59,933
+     - 71.7 %
      - not estimated
    * - MULT18X18D
      - 156
@@ -471,150 +472,157 @@ and against the specification's unit estimates.
      - 110
    * - DP16KD
      - 208
-     - 150, sum of the unit records
-     - 72.1 %
+     - 176
+     - 84.6 %
      - 146
 
-The packed count holds 45,863 logic LUTs and 32,778 carry LUTs before
-packing, and packing adds about 7,000 cells. At least 11,000 TRELLIS_COMB
-must be removed before the design can be placed, and about 20,000 to leave
-the router room. The run with wide LUTs gave 94,640 (113.2 %). The
-multipliers are 32 per range compressor, 31 per focuser, 4 per estimator,
-2 per corner turn and 9 in the phase generator, which leaves 9 of the
-device's 156 free. The whole-design record gives no block RAM count, so the
-DP16KD figure is the sum of the unit records below, without the replica
-read-back copies of the top level.
+The packed count holds 33,873 logic LUTs, 27,680 carry LUTs and 4,900 LUT
+RAM cells before packing. The multipliers are 32 per range compressor, 31 per
+focuser, 4 per estimator, 2 per corner turn and 9 in the phase generator,
+which leaves 9 of the device's 156 free.
 
-The latest figures of each unit placed and routed alone are given below,
-each per instance and beside the specification's estimate. COMB is the
-TRELLIS_COMB count of nextpnr after packing. LUT-eq. is the count before
-packing, LUT4 plus two per CCU2C plus six per DPR16X4, and is given where the
-run record gives no COMB count.
+The figures of each unit are given below, per instance: its share of the
+whole netlist of 6c84ae3 (LUT4 plus two per CCU2C, counted with
+scripts/unit_area.py) and its latest run alone (TRELLIS_COMB after packing).
 
-.. list-table:: Resources per unit, estimate and latest run
+.. list-table:: Resources per unit
    :header-rows: 1
-   :widths: 20 6 16 14 8 6 8 22
+   :widths: 22 6 16 12 12 8 6 6 18
 
    * - Unit
      - Count
      - Estimate (LUT, EBR, MULT)
-     - Logic
+     - Whole netlist
+     - Alone
      - FF
      - EBR
      - MULT
-     - Run
+     - Run alone
    * - Link receiver, deskew, framing
      - 2
      - 1,400, 8, 0
-     - 1,614 COMB
-     - 1,114
+     - 1,366
+     - 1,614
+     - 1,042
      - 8
      - 0
-     - runs/link_ooc.md, final netlist
+     - runs/link_ooc.md
    * - Range compressor
      - 2
      - 10,000, 32, 30
-     - 14,933 COMB (13,711 LUT-eq.)
-     - 7,987
+     - 9,418
+     - 10,970
+     - 9,046
      - 33
      - 32
-     - runs/range_ooc.md, area5
-   * - Corner turn and SRAM controller
+     - runs/range_ooc.md
+   * - Corner turn
      - 2
-     - 1,800, 6, 0
-     - 3,450 LUT-eq.
-     - 2,297
-     - 11
+     - 1,800, 6, 0 with the controller
+     - 1,465
+     - 1,933
+     - 546
+     - 3
      - 2
-     - runs/sram_ooc.md, area cut steps 1 and 2
+     - runs/sram_ooc.md
+   * - SRAM controller
+     - 2
+     - (in the line above)
+     - 738
+     - not run after the turnaround change
+     - 1,467
+     - 9
+     - 0
+     - runs/sram_ooc.md
    * - Deramp phase generator
      - 1
      - 4,500, 6, 10
+     - 3,250
      - 3,776 LUT-eq.
      - 2,993
      - 5
      - 9
-     - runs/phasegen_ooc.md, area cut step 5 (EBR and MULT of run 3)
+     - runs/phasegen_ooc.md
    * - Azimuth focuser
      - 2
      - 5,000, 10, 14
-     - 12,063 COMB
-     - 7,541
-     - 9
+     - 7,564
+     - 9,134
+     - 9,809
+     - 12
      - 31
-     - runs/focuser_ooc.md, run 19
+     - runs/focuser_ooc.md, run 32
    * - Doppler-centroid estimator
      - 2
      - 1,600, 2, 4
-     - 1,424 COMB
+     - 1,145
+     - 1,424
      - 1,256
      - 2
      - 4
-     - runs/control_ooc.md, run 12 (tw_doppler as run 10)
+     - runs/control_ooc.md
    * - Mosaic and look summation
      - 2
      - 2,200, 6, 2
-     - 4,519 COMB
-     - 1,957
+     - 2,605
+     - 3,403
+     - 2,234
      - 4
      - 0
-     - runs/mosaic_ooc.md, run 14
+     - runs/mosaic_ooc.md
    * - Ethernet, register bus, image packetizer
      - 1
      - 3,500, 10, 0
-     - 4,049 COMB
-     - 2,138
+     - 2,903
+     - 4,049
+     - 1,788
      - 10
      - 0
-     - runs/ethernet_ooc.md, seeds 1 to 4
+     - runs/ethernet_ooc.md
    * - Burst timing
      - 2
      - 1,500, 2, 0 with control
-     - 4,116 COMB
-     - 2,518
+     - 1,563
+     - 1,735
+     - 1,231
      - 0
      - 0
-     - runs/control_ooc.md, run 12 (tw_burst_timing as run 10)
+     - runs/control_ooc.md
+   * - Burst events (glue)
+     - 2
+     - none
+     - 802
+     - 876
+     - 117
+     - 0
+     - 0
+     - runs/control_ooc.md
    * - Control and status
      - 1
-     - (in the line above)
-     - 2,007 COMB
-     - 3,772
-     - 1
+     - (with burst timing)
+     - 1,437
+     - 1,941
+     - 1,208
+     - 3
      - 0
-     - runs/control_ooc.md, run 12
+     - runs/control_ooc.md
 
-The corner turn and controller row is the sum of the controller (1,130
-LUT-eq., 1,667 FF, 9 DP16KD) and the corner turn (2,320 LUT-eq., 630 FF,
-2 DP16KD). Its two multipliers belong to the corner turn and are taken
-from the first synthesis of runs/whole_synthesis.md, because the area runs
-of the unit do not list them. The estimator and the phase generator are the
-only units within their LUT estimates. The burst events and the echo
-completion of each chain have no estimate and no run of their own. The
-first synthesis gave the burst events 1,699 LUT-eq. per chain.
+The counts alone are higher than the shares of the whole netlist, because a
+unit placed alone keeps logic that the whole design optimizes across its
+boundaries, and because the packer adds feed cells to its carry chains.
 
 The budgets below are missed.
 
-- The whole design does not fit, at 94,445 TRELLIS_COMB against 83,640.
-- The LUT estimates of the link receiver, the range compressor, the corner
-  turn and controller, the focuser, the mosaic and the Ethernet block are
-  exceeded. Burst timing and control together take 10,239 COMB against
-  their shared 1,500.
-- The area targets set for the cuts are missed by the range compressor
-  (13,711 against 10,000 LUT-eq.), the focuser (12,063 against 7,500 COMB
-  and 7,541 against 6,500 FF), the phase generator (3,776 against 3,000
-  LUT-eq.), the corner turn and controller (3,450 against 2,600 LUT-eq.),
-  tw_control (2,007 against 2,000 COMB and 3,772 against 2,000 FF) and
-  tw_burst_timing (4,116 against 1,500 COMB and 2,518 against 1,200 FF).
-- The block RAM estimates of the range compressor (33 against 32) and of
-  the corner turn and controller (11 against 6) are exceeded.
-- The multipliers reach 147 against the estimate of 110, and fit the
-  device with 9 to spare. The excess lies in the range compressors (32
-  against 30 each) and the focusers (31 against 14 each).
-
-The out-of-context counts of one unit differ from its share of the whole
-netlist, because synthesis optimizes across unit boundaries in the whole
-design. The flip-flops of the whole design fit, at 68 % of the device.
+- The LUT estimates of the focuser (7,564 against 5,000 in the whole
+  netlist), the mosaic (2,605 against 2,200) and of burst timing with
+  control (two burst timing units, the event glue and control, 6,167 against
+  1,500) are exceeded.
+- The block RAM estimates of the range compressor (33 against 32), of the
+  corner turn and controller (12 against 6) and of the focuser (12 against
+  10) are exceeded.
+- The multipliers reach 147 against the estimate of 110 and fit the device
+  with 9 to spare. The excess lies in the range compressors (32 against 30
+  each) and the focusers (31 against 14 each).
 
 Pin count
 ---------

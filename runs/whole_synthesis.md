@@ -81,3 +81,59 @@ Their adders and saturation are set by the 18-bit arithmetic of the
 specification. At least 11,000 more TRELLIS_COMB must go before the design
 can be placed, and about 20,000 to leave the router room. The counts per unit
 were made with `scripts/unit_area.py`. Place and route was not run.
+
+# Third synthesis, the design fits
+
+Three things changed after the second synthesis. The carry ends that the
+packer had filled with CCU2C cells were removed in the flow
+(runs/flow_carry.md). The range compressor, the focuser, the mosaic, the
+corner turn, burst timing, control and the event glue were cut again, each at
+causes measured out of context (runs/range_ooc.md, focuser_ooc.md,
+mosaic_ooc.md, sram_ooc.md, control_ooc.md). The SRAM controller gained a
+deselect cycle between a write and a read, which costs 12 LUT4. Each step was
+synthesized whole with `flow/synth.sh` and packed with the committed LPF.
+
+| Commit  | Change                                            | TRELLIS_COMB | Share   | TRELLIS_FF | DP16KD |
+|---------|---------------------------------------------------|--------------|---------|------------|--------|
+| 3fa975c | second synthesis, stock flow                      | 94,640       | 113.2 % | 56,983     | 166    |
+| 0231c3a | carry map and chain ends in the flow              | 89,020       | 106.4 % | 56,979     | 166    |
+| 8c8e2fd | focuser, mosaic and corner turn cut               | 80,299       | 96.0 %  | 61,877     | 174    |
+| c88078c | range compressor cut                              | 73,845       | 88.3 %  | 63,997     | 174    |
+| 6c84ae3 | burst timing, control and event glue cut          | 69,445       | 83.0 %  | 59,933     | 176    |
+
+The packer's lines for 6c84ae3 are given below.
+
+```
+Info:     Total LUT4s:     68903/83640    82%
+Info:         logic LUTs:  33873/83640    40%
+Info:         carry LUTs:  27680/83640    33%
+Info:           RAM LUTs:   4900/10455    46%
+Info:      Total DFFs:     60197/83640    71%
+Info: 	        TRELLIS_COMB:   69445/  83640    83%
+```
+
+The cells of each unit in the netlist of 6c84ae3 are given below (chain A;
+chain B is within 3 % except where noted). LUT-equivalents are LUT4 plus two
+per CCU2C, LUT RAM not included; they were counted with
+`scripts/unit_area.py`.
+
+| Unit                     | LUT4  | CCU2C | LUT-equivalents | FF    | DP16KD | MULT18 | Estimate (LUT) |
+|--------------------------|-------|-------|-----------------|-------|--------|--------|----------------|
+| Range compressor         | 3,430 | 2,994 | 9,418           | 9,046 | 33     | 32     | 10,000         |
+| Azimuth focuser          | 3,742 | 1,911 | 7,564           | 9,809 | 12     | 31     | 5,000          |
+| Mosaic                   | 2,007 |   299 | 2,605           | 2,234 | 4      | 0      | 2,200          |
+| Corner turn              | 1,199 |   133 | 1,465           |   546 | 3      | 2      | 1,800 (with controller) |
+| SRAM controller          |   564 |    87 |   738           | 1,467 | 9      | 0      | see corner turn |
+| Link receiver            | 1,032 |   167 | 1,366           | 1,042 | 8      | 0      | 1,400          |
+| Doppler estimator        |   717 |   214 | 1,145           | 1,256 | 2      | 4      | 1,600          |
+| Burst timing             | 1,031 |   266 | 1,563           | 1,231 | 0      | 0      | 1,500 (shared) |
+| Burst events (glue)      |   430 |   186 |   802           |   117 | 0      | 0      | none           |
+| Phase generator (shared) | 1,776 |   737 | 3,250           | 2,993 | 5      | 9      | 4,500          |
+| Control (shared)         | 1,019 |   209 | 1,437           | 1,208 | 3      | 0      | see burst timing |
+| Ethernet (shared)        | 2,255 |   324 | 2,903           | 1,788 | 10     | 0      | 3,500          |
+
+The design now packs to 83.0 % of the TRELLIS_COMB cells and 71.7 % of the
+flip-flops. The range compressors and focusers still hold about 34,000 of the
+69,445 cells. A first placement of commit 8c8e2fd (96.0 %) with seed 1 was
+stopped after 25 minutes, its static placer holding 13 % COMB overlap. The
+place-and-route runs of 6c84ae3 are recorded in runs/pnr.md.
