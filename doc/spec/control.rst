@@ -352,7 +352,7 @@ The descriptor fields are computed as follows.
    product that starts at 2^27. The descriptor keeps its low 16 bits.
 
 The divider takes the magnitude of a nonnegative numerator and the ones'
-complement |n| - 1 of a negative one. For a negative numerator the floor of
+complement (the magnitude less one) of a negative one. For a negative numerator the floor of
 n / d is then the complement of the quotient, the ceiling is at most 0 and
 is taken as line 0, and n / d is exact when d minus the remainder is 1.
 
