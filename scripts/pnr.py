@@ -28,6 +28,7 @@ def run_seed(seed, options):
                "--json", options.json,
                "--lpf", options.lpf,
                "--placer", "static",
+               "--router", "router2",
                "--seed", str(seed),
                "--report", os.path.join(folder, "report.json"),
                "--detailed-timing-report",
