@@ -1,8 +1,8 @@
 # ============================================================================
 # placement_dump.py : nextpnr hook writing every placed cell's bel
 # ============================================================================
-# Runs after routing, before the timing check, so a run that misses timing
-# still leaves its placement. The output path comes from PLACEMENT_DUMP.
+# Runs before routing, so a run that fails to route or misses timing still
+# leaves its placement. The output path comes from PLACEMENT_DUMP.
 
 import os
 

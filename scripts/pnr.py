@@ -33,7 +33,7 @@ def run_seed(seed, options):
                "--report", os.path.join(folder, "report.json"),
                "--detailed-timing-report",
                "--textcfg", os.path.join(folder, "tw_top.config"),
-               "--post-route", os.path.join("flow", "placement_dump.py"),
+               "--pre-route", os.path.join("flow", "placement_dump.py"),
                "--log", os.path.join(folder, "nextpnr.log")]
     if seed == COMMITTED_SEED:
         command += ["--write", os.path.join(folder, "routed.json")]

@@ -22,7 +22,8 @@ make ci
 `make ci` lints the whole RTL with Verilator, runs the pytest suite on eight
 workers (model, scene subset, pin check, clock and unit testbenches, lint
 checks, top-level testbench), synthesizes the whole design with Yosys
-(`read_slang`, `synth_ecp5 -abc9`) and packs it for the device with
+(`flow/synth.sh`: `read_slang`, `synth_ecp5 -abc9` with the project's carry
+map, then `flow/chain_ends.py`) and packs it for the device with
 nextpnr-ecp5, printing the packed utilization. `.ci/run` installs what it
 needs from Debian's packages and calls it.
 
@@ -57,10 +58,11 @@ of the same content.
 ## Status
 
 Figures below come from the run records named with them. The whole-design
-synthesis and packing figures are from commit dce38bc (`make ci` on later
-commits reproduces them: 94,640 TRELLIS_COMB with wide LUTs); the top-level
-bench figures are from commit 040a5d6; unit figures are from the
-commits of their run records.
+synthesis, packing and place-and-route figures are from commit 6c84ae3
+(`runs/whole_synthesis.md`, `runs/pnr.md`); later commits change only
+documents and scripts. The top-level bench figures (CI tier and full tier)
+are from 6c84ae3 too, and the full-rate runs from 3fa975c. Unit figures are
+from the commits of their run records.
 
 Met:
 
@@ -72,9 +74,10 @@ Met:
 | Echo ring model | 312,504 states with SRAM reset, no error, liveness proved; 3 variants fail | `make model`, `runs/murphi_ring.md` |
 | Mosaic pipeline model | 310,136 states with reset, no error; 6 variants fail | `make model`, `runs/murphi_mosaic.md` |
 | Units bit-exact to the model alone | range compressor, phase generator, focuser, control and estimator, mosaic | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py` |
-| Units at a third above their clock alone | every unit; sram domain 174 to 178 MHz against 150 | `runs/*_ooc.md` |
+| Units at a third above their clock alone | every unit; range compressor 123.2 and 129.0 MHz, sram domain 173.0 and 182.6 MHz against 150 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
 | Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
+| Whole design fits the device | 69,445 TRELLIS_COMB of 83,640 (83.0 %), flip-flops 71.7 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
 | Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.62 ms of its last echo against 50 ms (harness 3fa975c) | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
 
@@ -82,30 +85,30 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Whole design fits the device | no: 94,445 TRELLIS_COMB of 83,640 (112.9 %), flip-flops 68 % (`runs/whole_synthesis.md`) |
-| Place and route, four seeds, placement picture | not run, because the design does not fit |
-| Timing closure, crossings bounded from routed delays | not run |
+| Place and route, four seeds, placement picture | routing did not converge: router2 held about 27,000 overused wires and then lost ground on all four seeds (`runs/pnr.md`) |
+| Timing closure, crossings bounded from routed delays | not measured, because no run routed |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
 
 ## Known issues
 
-1. The whole design does not fit the LFE5U-85F. After the unit cuts it packs
-   to 94,445 TRELLIS_COMB (112.9 %) with flip-flops at 68 %
-   (`runs/whole_synthesis.md`). Attempts so far: the abc9 flow (-4,760 LUT4);
-   unit cuts at measured causes in the range compressor, focuser, control,
-   burst timing, estimator, SRAM controller, corner turn and phase generator
-   (114,183 to 94,445 COMB); `-nowidelut` (no gain). The range compressors
-   and focusers hold about 51,000 LUT-equivalents, mostly adders and
-   saturation of the 18-bit arithmetic. At least 11,000 COMB must go before
-   placement.
+1. The whole design is not routed. At commit 6c84ae3 it packs to 69,445
+   TRELLIS_COMB (83.0 %), but router2 did not converge on any of four seeds
+   after static placement: the overused wires fell to about 27,000 and then
+   rose again (`runs/pnr.md`). Router1 thrashed on the 88 % netlist of
+   c88078c. So no clock frequency, worst path or routed crossing delay has
+   been measured, and the placement picture is missing. Attempts so far:
+   cuts from 94,640 to 69,445 COMB (`runs/whole_synthesis.md`), router2 in
+   place of router1, and the heap placer with lower density (see
+   `runs/pnr.md` for its outcome).
 2. Unit sizes above the specification's estimates (estimates, recorded, not
-   targets to pad or cut to): range compressor 13,711 LUT-equivalents against
-   10,000, 33 EBR against 32, 32 multipliers against 30; focuser 12,063
-   against 5,000 with 31 multipliers against 14; burst timing 4,116 per chain
-   and control 2,007 against 1,500 together; mosaic 4,519 against 2,200;
-   Ethernet 4,049 against 3,500; link 1,614 against 1,400; phase generator
-   3,776 against 4,500 (met). Multipliers are 147 of 156.
+   targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
+   LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
+   against 10; mosaic 2,605 against 2,200; burst timing, event glue and
+   control 6,167 against 1,500 together; range compressor 33 EBR against 32
+   and 32 multipliers against 30; corner turn and SRAM controller 12 EBR
+   against 6. Multipliers are 147 of 156 and EBR 176 of 208
+   (`doc/spec/budgets.rst`).
 3. The top-level bench's SRAM board delays (3.5 ns clock, 4.0 ns address,
    control and write data, 0.5 ns read data) are assumed. With no board the
    read capture takes the wrong cycle, so the board must give a clock plus
@@ -149,8 +152,36 @@ Open (each is in the known issues below):
     specified: the grid and geometry are cleared, and lines in flight carry
     a wrong line echo (888 against 936). The case is a strict expected
     failure in the full tier of `tests/test_top.py`.
-17. The CI tier of the top-level bench takes about 10 minutes on its own
-    worker, beside synthesis, so `make ci` is close to its twenty-minute
-    budget.
 16. The full-rate runs report SRAM pin occupancy (57 to 62 %), not the
     controller's efficiency against the 105 M/s budget.
+17. The CI tier of the top-level bench takes about 10 minutes on its own
+    worker, beside synthesis, so `make ci` is close to its twenty-minute
+    budget. Under load the whole suite took 19.8 minutes.
+18. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
+    (`flow/chain_ends.py`) and the range compressor's hand-built carry
+    chains (`rtl/range/tw_range_chain.sv`) rely on the CCU2C behaviour of the
+    cell models shipped with yosys. They are proved or simulated against
+    those models only; no hardware was run.
+19. The synthesized netlist of the whole range compressor was not simulated
+    (a first attempt gave a wrong first bin, as did the old netlist in the
+    same set-up, so the set-up is suspect). The rotate and stage netlists
+    agreed with their RTL on 600,000 and 1,500,000 outputs.
+20. The first two forward stages of the range FFT have no saturation. They
+    rely on the framer's 16-bit sign extension, which simulation assertions
+    check; a change there would be caught in simulation only.
+21. A burst start holds the first echo for 349 dp clocks while burst timing
+    reads its geometry. A start that also declares one skipped burst takes
+    about 590 clocks of the echo FIFO's 508 spare entries plus its drain;
+    two or more skipped bursts declared at one start would overrun it, and
+    no test forces that case.
+22. A control reset does not clear the chains' geometry copies (no chain
+    reads them while no set is active), and the overdue rule of burst timing
+    uses the burst length of the set active when the subswath's schedule
+    last advanced, which differs only after a commit that changes N mid-run
+    and is not tested.
+23. The focuser's two-entry context queue and its shift-register delays
+    rest on ordering arguments written in comments (at most two columns hold
+    slots; no emission during a second half), not on a proof.
+24. The full-rate runs were not repeated after the area cuts of this round
+    (commits 3989bc2 to 6c84ae3); the CI and full tiers of the top-level
+    bench were.
