@@ -61,8 +61,8 @@ Figures below come from the run records named with them. The whole-design
 synthesis, packing and place-and-route figures are from commit 6c84ae3
 (`runs/whole_synthesis.md`, `runs/pnr.md`); later commits change only
 documents and scripts. The top-level bench figures (CI tier and full tier)
-are from 6c84ae3 too, and the full-rate runs from 3fa975c. Unit figures are
-from the commits of their run records.
+and the full-rate runs are from 6c84ae3 too. Unit figures are from the
+commits of their run records.
 
 Met:
 
@@ -78,7 +78,7 @@ Met:
 | Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
 | Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
 | Whole design fits the device | 69,445 TRELLIS_COMB of 83,640 (83.0 %), flip-flops 71.7 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
-| Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.62 ms of its last echo against 50 ms (harness 3fa975c) | `make fullrate`, `runs/fullrate.md` |
+| Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.78 ms of its last echo against 50 ms | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
 
 Open (each is in the known issues below):
@@ -182,6 +182,5 @@ Open (each is in the known issues below):
 23. The focuser's two-entry context queue and its shift-register delays
     rest on ordering arguments written in comments (at most two columns hold
     slots; no emission during a second half), not on a proof.
-24. The full-rate runs were not repeated after the area cuts of this round
-    (commits 3989bc2 to 6c84ae3); the CI and full tiers of the top-level
-    bench were.
+24. The Verilog netlist of the whole design has not been simulated; every
+    bench runs the RTL.

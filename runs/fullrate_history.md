@@ -36,3 +36,14 @@ run isolated which change removed the failure, so its cause stays unknown.
 | n256    | failed, 1 CRC failure per link  | passed, 10.62 ms   |
 | n129    | failed, 1 CRC failure per link  | passed, 5.50 ms    |
 | refused | failed, 1 CRC failure on link B | passed, 3.31 ms    |
+
+## Harness 6c84ae3, after the area cuts and the SRAM deselect cycle
+
+The three runs were repeated on the RTL of 6c84ae3, which carries this
+round's area cuts and the deselect cycle between a write and a following
+read. All three passed again, with no CRC failure, no dropped echo and no
+DQ overlap at the SRAM model (187,793 and 187,644 write-to-read turns in
+the refused run, each spaced by the deselect cycle). The worst line latency
+rose slightly, from 10.62 to 10.78 ms (n256), 5.50 to 5.58 ms (n129) and
+3.31 to 3.32 ms (refused), from the longer burst start of burst timing and
+the deselect cycles.
