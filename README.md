@@ -97,7 +97,8 @@ Open (each is in the known issues below):
    after static placement: the overused wires fell to about 27,000 and then
    rose again (`runs/pnr.md`). Router1 thrashed on the 88 % netlist of
    c88078c. So no clock frequency, worst path or routed crossing delay has
-   been measured, and the placement picture is missing. Attempts so far:
+   been measured. The placement of seed 1 is drawn in
+   `runs/placement_6c84ae3.png`. Attempts so far:
    cuts from 94,640 to 69,445 COMB (`runs/whole_synthesis.md`), router2 in
    place of router1, and the heap placer with lower density (see
    `runs/pnr.md` for its outcome).

@@ -46,8 +46,7 @@ Info:     iter=14 wires=1556444 overused=36820 overuse=37459 archfail=NA
 
 The overuse grew on all four seeds (seed 1: 36,820 at iteration 14; seed 4:
 54,774 at iteration 14), so the runs were stopped after about 45 minutes of
-routing. No seed produced a routed design, a frequency report or a
-placement dump.
+routing. No seed produced a routed design or a frequency report.
 
 ## Attempt 4: commit 6c84ae3, heap placer, seed 1, router2 with heat maps
 
@@ -69,6 +68,17 @@ the problem.
 - The single nets with most overuse are the packer's constant nets, the
   range compressors' copies of `advance` (182 and 85 in chain A), the chain
   resets and the focusers' request state.
+
+## Placement picture
+
+A fifth run of commit 6c84ae3 (static placer, seed 1) wrote its placement
+before routing with `flow/placement_dump.py`, and `scripts/placement_png.py`
+drew it into `runs/placement_6c84ae3.png` (one dot per placed cell, coloured
+by unit, y = 0 at the top). SA placement took 814 s; the run was stopped
+once routing began. The two chains are not kept apart. Chain A's compressor
+fills most of the lower half and chain B's compressor the right of the
+middle, while chain B's focuser sits in the upper left, so both chains'
+multiplier traffic crosses the DSP rows at y = 34 and 58.
 
 ## What limits the design and what the next run changes
 
