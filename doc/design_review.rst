@@ -77,16 +77,16 @@ cover them.
        45.5 M/s (1.00 ms of slack), and the controller is designed for
        90 % efficiency.
      - test_sram::test_full_rate_pattern, test_sram::test_saturated_efficiency
-       (99.8 % with every queue full), runs/sram_ooc.md, runs/fullrate.md
-       (N = 256 at 14 kHz: no echo lost to the ring; one unexplained CRC
-       failure per link is a listed miss).
+       (99.8 % with every queue full, 95.3 % with the write-to-read
+       deselect cycle), runs/sram_ooc.md, runs/fullrate.md (N = 256 at
+       14 kHz, commit 6c84ae3: no echo lost, ring peak 512 of 512).
    * - R5
      - serious
      - N = 129 at 14 kHz pads to 256, 85.4 M samples/s, 95 % of a
        one-sample-per-clock path.
      - The azimuth path carries two samples per clock.
      - test_focuser::test_column_rate_meets_the_burst_budget,
-       runs/fullrate.md (N = 129 at 14 kHz, lines within 5.5 ms). The
+       runs/fullrate.md (N = 129 at 14 kHz, lines within 5.58 ms). The
        N = 65 run is missing.
    * - R6
      - serious
