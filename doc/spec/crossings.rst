@@ -24,8 +24,9 @@ clocks. The bounds are of the following kinds.
   the phase offset.
 
 The crossings of the design are listed below. The routed figures will be
-taken from the place-and-route report of the whole design, which has not been
-run yet, so none of them has been measured.
+taken by scripts/crossings.py from the place-and-route report of the whole
+design. No run of the whole design has routed yet (runs/pnr.md), so none of
+them has been measured.
 
 .. list-table:: Clock crossings
    :header-rows: 1
