@@ -80,6 +80,18 @@ fills most of the lower half and chain B's compressor the right of the
 middle, while chain B's focuser sits in the upper left, so both chains'
 multiplier traffic crosses the DSP rows at y = 34 and 58.
 
+## Attempt 5: commit 6c84ae3, chains confined to their halves, seed 1
+
+A pre-place script confined the cells of chain A to x = 1 to 63 and those of
+chain B to x = 64 to 126 (about 58,000 cells each, I/O cells excluded),
+with router2. With the heap placer, the analytical placer gave up on a
+burst-timing LUT of chain A (`Unable to find legal placement ... after
+5672606 attempts`). With the static placer, the spreading ended at 11.4 %
+COMB overlap and strict legalization of 64,738 cells had not finished after
+20 minutes, when the run was stopped. The unconstrained static runs of
+attempt 2 showed the same stall on one seed in four. The region script was
+not committed.
+
 ## What limits the design and what the next run changes
 
 Routing, not logic count, now limits the design: 83 % of the COMB cells is
@@ -90,6 +102,9 @@ per stage from registered copies; the products of the complex multipliers
 summed in the DSP blocks (ALU54B) or registered inside MULT18X18D instead of
 in the fabric next to it; and a floorplan that keeps each chain's
 compressor and focuser on its own half of the die, next to its own link and
-SRAM (nextpnr region constraints from a pre-place script). Timing, the
+SRAM. Attempt 5 shows that a hard split of each chain onto its half does not
+legalize at this density, so the floorplan needs either fewer cells per
+chain or softer regions (for example only the compressor and focuser
+confined, to wider windows). Timing, the
 worst paths by clock and the routed crossing delays remain unmeasured until
 a run routes.
