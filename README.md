@@ -93,15 +93,16 @@ Open (each is in the known issues below):
 ## Known issues
 
 1. The whole design is not routed. At commit 6c84ae3 it packs to 69,445
-   TRELLIS_COMB (83.0 %), but router2 did not converge on any of four seeds
-   after static placement: the overused wires fell to about 27,000 and then
-   rose again (`runs/pnr.md`). Router1 thrashed on the 88 % netlist of
-   c88078c. So no clock frequency, worst path or routed crossing delay has
-   been measured. The placement of seed 1 is drawn in
-   `runs/placement_6c84ae3.png`. Attempts so far:
-   cuts from 94,640 to 69,445 COMB (`runs/whole_synthesis.md`), router2 in
-   place of router1, and the heap placer with lower density (see
-   `runs/pnr.md` for its outcome).
+   TRELLIS_COMB (83.0 %), but no place-and-route run finished routing
+   (`runs/pnr.md`). Attempts: router1 on the 88 % netlist of c88078c
+   (thrashed, 349,000 of 363,000 arcs left after 12 minutes); router2 on
+   four static-placed seeds of 6c84ae3 (best 26,691 overused wires at
+   iteration 8, then rising); the heap placer (same course); each chain
+   confined to its half of the die (did not legalize). The cause is
+   congestion on the DSP rows (y = 34 and 58), where the range compressors'
+   and focusers' 126 multipliers and the logic around them meet. So no
+   clock frequency, worst path or routed crossing delay has been measured.
+   The placement of seed 1 is drawn in `runs/placement_6c84ae3.png`.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
