@@ -156,9 +156,11 @@ Open (each is in the known issues below):
     failure in the full tier of `tests/test_top.py`.
 16. The full-rate runs report SRAM pin occupancy (57 to 62 %), not the
     controller's efficiency against the 105 M/s budget.
-17. The CI tier of the top-level bench takes about 10 minutes on its own
-    worker, beside synthesis, so `make ci` is close to its twenty-minute
-    budget. Under load the whole suite took 19.8 minutes.
+17. `make ci` took 21 minutes on a clean clone of 56f0940 with an empty
+    HOME and an idle machine (test suite 20.2 minutes, synthesis and packing
+    beside it), at the limit of its twenty-minute budget. The top-level
+    bench's CI tier sets the pace; its share grew in this round and was not
+    profiled (the range compressor's bit-level chain model is a suspect).
 18. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
     (`flow/chain_ends.py`) and the range compressor's hand-built carry
     chains (`rtl/range/tw_range_chain.sv`) rely on the CCU2C behaviour of the
