@@ -8,9 +8,12 @@ out=build/synth
 mkdir -p $out
 primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
-# Adders take flow/ccu2c_map.v ahead of the stock carry map
+# Adders take flow/ccu2c_map.v ahead of the stock carry map. A register
+# driving a wire marked keep is a deliberate copy and must not be merged.
 yosys -q -l $out/yosys.log -p "
   read_slang -v $primitives -f rtl/files.f --top tw_top
+  proc
+  setattr -set keep 1 tw_top/a:keep %ci1 tw_top/c:* %i
   synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run begin:map_gates
   techmap -map +/techmap.v -map flow/ccu2c_map.v
   synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run map_gates:
@@ -19,4 +22,7 @@ yosys -q -l $out/yosys.log -p "
 "
 
 # Chain ends that need no fabric connection would each cost the packer a CCU2C
-${PYTHON:-/usr/bin/python3} flow/chain_ends.py $out/tw_top_mapped.json $out/tw_top.json
+${PYTHON:-/usr/bin/python3} flow/chain_ends.py $out/tw_top_mapped.json $out/tw_top_ends.json
+
+# Constant inputs nextpnr would route from one driver across the die
+${PYTHON:-/usr/bin/python3} flow/tie_offs.py $out/tw_top_ends.json $out/tw_top.json

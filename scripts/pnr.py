@@ -34,7 +34,8 @@ def run_seed(seed, options):
                "--detailed-timing-report",
                "--textcfg", os.path.join(folder, "tw_top.config"),
                "--pre-route", os.path.join("flow", "placement_dump.py"),
-               "--log", os.path.join(folder, "nextpnr.log")]
+               "--log", os.path.join(folder, "nextpnr.log"),
+               *options.extra.split()]
     if seed == COMMITTED_SEED:
         command += ["--write", os.path.join(folder, "routed.json")]
     environment = dict(os.environ, PLACEMENT_DUMP=os.path.join(folder, "placement.txt"))
@@ -83,6 +84,8 @@ def main():
     parser.add_argument("--json", default="build/synth/tw_top.json")
     parser.add_argument("--lpf", default="constraints/tarwhine.lpf")
     parser.add_argument("--build", default="build/pnr")
+    parser.add_argument("--extra", default="",
+                        help="further nextpnr options for an experiment, recorded in the summary")
     parser.add_argument("--summary-only", action="store_true",
                         help="summarize the reports of an earlier run")
     options = parser.parse_args()
@@ -102,7 +105,8 @@ def main():
     failures = []
     met = {}
     paths = {}
-    lines = [f"place and route, {len(options.seeds)} seeds, {minutes:.1f} min wall", ""]
+    lines = [f"place and route, {len(options.seeds)} seeds, {minutes:.1f} min wall"
+             + (f", options {options.extra}" if options.extra else ""), ""]
     utilization_done = False
     for seed in options.seeds:
         report, error = summarize(seed, options)
