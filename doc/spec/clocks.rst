@@ -296,7 +296,10 @@ Crossings made by tw_clocks
 
 The crossings inside tw_clocks are given below for the crossing table of the
 design. Each reset synchronizer takes an asynchronous assertion and releases
-through three flip-flops of the destination clock.
+through three flip-flops of the destination clock. The last flip-flop of the
+chain and control resets is built once for each unit it feeds (14 per chain,
+3 for control), every copy set by the same request and fed by the same
+second stage, so that no reset net spans the die.
 
 .. list-table:: Crossings in tw_clocks
    :header-rows: 1

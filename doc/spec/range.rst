@@ -181,10 +181,12 @@ Pipeline control
 Every data path register moves on one signal, ``advance``, which is
 registered from the fill of the four-entry output queue. It is low only when
 the queue holds three or more bins, so ``bin_ready`` never reaches the
-pipeline combinationally. Two copies of ``advance`` are kept, one for the
-framer and forward transform and one for the spectrum products and inverse
-transform. The second copy resets high so that synthesis does not merge
-them, and the two agree from the first clock after reset.
+pipeline combinationally. Each unit of the pipeline registers its own copy
+of ``advance`` from the same condition, 57 copies in all, so that no copy
+drives more than about 330 enables. Synthesis keeps the copies because each
+drives a wire marked ``keep``. The copies of the framer and forward
+transform reset low and those of the spectrum products and inverse
+transform reset high, and all agree from the first clock after reset.
 
 A chain reset empties the pipeline and the frame table, and frames in flight
 are lost. It leaves the replica memory unchanged. While ``reset`` is high

@@ -17,6 +17,10 @@ package tw_pkg;
   localparam int SUBSWATH_WORDS = 131072;
   localparam int LINE_SLOTS     = 42;
 
+  // ---------------------------------------------------------------- reset copies
+  // copies of chain_reset taken by tw_chain, one per unit it contains
+  localparam int CHAIN_RESET_COPIES = 11;
+
   // ---------------------------------------------------------------- link words
   localparam logic [15:0] LINK_IDLE  = 16'hFF00;
   localparam logic [15:0] LINK_SYNC0 = 16'h1ACF;

@@ -45,25 +45,27 @@ module tw_range_compressor
   localparam logic [11:0] LAST_SAMPLE = 12'(ECHO_SAMPLES - 1);
   localparam logic [11:0] LAST_BIN    = 12'(RANGE_BINS - 1);
   localparam int OUTPUT_DEPTH = 4;
-  localparam int COPIES       = 2;
 
   // ==========================================================================
   // Pipeline advance
   // ==========================================================================
   // Every datapath register moves on advance, registered from the output
-  // queue fill. The second copy resets high only so that synthesis keeps it
-  // apart. It drives the spectrum and inverse transform, and both copies
-  // agree from the first clock after reset.
-  logic [COPIES-1:0] advance;
+  // queue fill. Each sub-unit registers its own copy of advance_next, so
+  // that no single enable spans the compressor. The copies in the spectrum
+  // unit and the inverse transform reset high, as their shared register
+  // did, and every copy agrees from the first clock after reset.
+  (* keep *) logic advance;
+  logic       advance_next;
   logic [2:0] queue_count, queue_count_next;
   logic       queue_push, queue_pop;
 
   assign queue_pop        = bin_valid && bin_ready;
   assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
+  assign advance_next     = queue_count_next <= 3'(OUTPUT_DEPTH - 2);
 
   always_ff @(posedge clock)
-    if (reset) advance <= 2'b10;
-    else       advance <= {COPIES{queue_count_next <= 3'(OUTPUT_DEPTH - 2)}};
+    if (reset) advance <= 1'b0;
+    else       advance <= advance_next;
 
   // ==========================================================================
   // Echo framing
@@ -78,7 +80,7 @@ module tw_range_compressor
   logic         frame_valid;
   logic [35:0]  frame_data;
 
-  assign echo_ready = !reset && advance[0] && ((state == ECHO) ||
+  assign echo_ready = !reset && advance && ((state == ECHO) ||
                       (state == IDLE && enable && frames < 3'(FRAMES) && !walk_busy && !walk_start));
   assign take       = echo_valid && echo_ready;
   assign frame_open = take && state == IDLE && echo_first;
@@ -94,7 +96,7 @@ module tw_range_compressor
                              (state == ECHO && echo_first) ||
                              (state == ECHO && echo_last != (sample_count == LAST_SAMPLE)));
 
-      if (advance[0]) begin
+      if (advance) begin
         frame_valid <= 1'b0;
         case (state)
           IDLE:
@@ -123,7 +125,7 @@ module tw_range_compressor
   logic [11:0] frame_index;
 
   always_ff @(posedge clock)
-    if (advance[0]) begin
+    if (advance) begin
       frame_data  <= (state == PAD) ? 36'd0
                    : {{2{echo_data[31]}}, echo_data[31:16], {2{echo_data[15]}}, echo_data[15:0]};
       frame_index <= sample_count;
@@ -220,28 +222,30 @@ module tw_range_compressor
   /* verilator lint_on UNUSEDSIGNAL */
 
   tw_range_fft #(
-    .INVERSE (1'b0),
-    .TABLE   (TWIDDLE)
+    .INVERSE       (1'b0),
+    .TABLE         (TWIDDLE),
+    .ADVANCE_RESET (1'b0)
   ) forward (
-    .clock     (clock),
-    .reset     (reset),
-    .advance   (advance[0]),
-    .in_valid  (frame_valid),
-    .in_data   (frame_data),
-    .in_index  (frame_index),
-    .out_valid (spectrum_valid),
-    .out_data  (spectrum_data),
-    .out_index (spectrum_index)
+    .clock        (clock),
+    .reset        (reset),
+    .advance_next (advance_next),
+    .in_valid     (frame_valid),
+    .in_data      (frame_data),
+    .in_index     (frame_index),
+    .out_valid    (spectrum_valid),
+    .out_data     (spectrum_data),
+    .out_index    (spectrum_index)
   );
 
   assign replica_refused = replica_write && (reset || enable || busy);
 
   tw_range_spectrum #(
-    .SINE (SINE)
+    .SINE          (SINE),
+    .ADVANCE_RESET (1'b1)
   ) spectrum (
     .clock             (clock),
     .reset             (reset),
-    .advance           (advance[1]),
+    .advance_next      (advance_next),
     .replica_write     (replica_write && !replica_refused),
     .replica_address   (replica_address),
     .replica_data      (replica_data),
@@ -257,18 +261,19 @@ module tw_range_compressor
   );
 
   tw_range_fft #(
-    .INVERSE (1'b1),
-    .TABLE   (TWIDDLE)
+    .INVERSE       (1'b1),
+    .TABLE         (TWIDDLE),
+    .ADVANCE_RESET (1'b1)
   ) inverse (
-    .clock     (clock),
-    .reset     (reset),
-    .advance   (advance[1]),
-    .in_valid  (walked_valid),
-    .in_data   (walked_data),
-    .in_index  (12'd0),
-    .out_valid (range_valid),
-    .out_data  (range_data),
-    .out_index (range_index)
+    .clock        (clock),
+    .reset        (reset),
+    .advance_next (advance_next),
+    .in_valid     (walked_valid),
+    .in_data      (walked_data),
+    .in_index     (12'd0),
+    .out_valid    (range_valid),
+    .out_data     (range_data),
+    .out_index    (range_index)
   );
 
   // ==========================================================================
@@ -278,10 +283,10 @@ module tw_range_compressor
   logic [1:0]  queue_read, queue_write;
   logic [61:0] queue_head;
 
-  assign frame_close = advance[0] && range_valid && &range_index;
+  assign frame_close = advance && range_valid && &range_index;
   // Bins 3,072 and up have both top bits set, which avoids a magnitude
   // compare and its carry chain.
-  assign queue_push  = advance[0] && range_valid && !(&range_index[11:10]);
+  assign queue_push  = advance && range_valid && !(&range_index[11:10]);
 
   if (RANGE_BINS != 3072) begin : g_bins
     $error("tw_range_compressor: the range gate assumes 3,072 bins");

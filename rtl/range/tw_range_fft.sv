@@ -3,12 +3,15 @@
 // ============================================================================
 
 module tw_range_fft #(
-  parameter bit    INVERSE = 1'b0,
-  parameter string TABLE   = "rtl/tables/twiddle_4096.hex"
+  parameter bit    INVERSE       = 1'b0,
+  parameter string TABLE         = "rtl/tables/twiddle_4096.hex",
+  // value of every advance copy while reset is asserted
+  parameter bit    ADVANCE_RESET = 1'b0
 ) (
   input  logic        clock,
   input  logic        reset,
-  input  logic        advance,
+  // advance of the next clock, registered here once per unit
+  input  logic        advance_next,
 
   input  logic        in_valid,
   input  logic [35:0] in_data,
@@ -110,6 +113,12 @@ module tw_range_fft #(
       // before it, except the first inverse stage, which counts.
       localparam bit SATURATES = INVERSE || index > 1;
 
+      (* keep *) logic stage_advance;
+
+      always_ff @(posedge clock)
+        if (reset) stage_advance <= ADVANCE_RESET;
+        else       stage_advance <= advance_next;
+
       tw_range_stage #(
         .DEPTH     (DEPTH),
         .SCALED    (SCALED),
@@ -118,7 +127,7 @@ module tw_range_fft #(
       ) stage (
         .clock     (clock),
         .reset     (reset),
-        .advance   (advance),
+        .advance   (stage_advance),
         .in_valid  (stage_in_valid),
         .in_data   (stage_in_data),
         .in_index  (stage_in_index),
@@ -136,6 +145,12 @@ module tw_range_fft #(
       localparam int FOLLOW = INVERSE ? index : 12 - index;
 
       if (STEPS > 1) begin : g_factor
+        (* keep *) logic factor_advance;
+
+        always_ff @(posedge clock)
+          if (reset) factor_advance <= ADVANCE_RESET;
+          else       factor_advance <= advance_next;
+
         tw_range_rotate #(
           .DEPTH     (DEPTH),
           .STEPS     (STEPS),
@@ -145,7 +160,7 @@ module tw_range_fft #(
         ) factor (
           .clock     (clock),
           .reset     (reset),
-          .advance   (advance),
+          .advance   (factor_advance),
           .in_valid  (factor_in_valid),
           .in_data   (factor_in_data),
           .in_index  (factor_in_index),
@@ -163,6 +178,12 @@ module tw_range_fft #(
       // General twiddle
       // ----------------------------------------------------------------------
       if (TWIDDLE) begin : g_twiddle
+        (* keep *) logic twiddle_advance;
+
+        always_ff @(posedge clock)
+          if (reset) twiddle_advance <= ADVANCE_RESET;
+          else       twiddle_advance <= advance_next;
+
         tw_range_twiddle #(
           .POINTS  (POINTS),
           .INVERSE (INVERSE),
@@ -170,7 +191,7 @@ module tw_range_fft #(
         ) twiddle (
           .clock         (clock),
           .reset         (reset),
-          .advance       (advance),
+          .advance       (twiddle_advance),
           .in_valid      (twiddle_in_valid),
           .in_data       (twiddle_in_data),
           .in_index      (twiddle_in_index),
@@ -193,12 +214,23 @@ module tw_range_fft #(
   // --------------------------------------------------------------------------
   // The 4,096 and 512-point units share one dual-port block. The 64-point
   // unit reads only 16 entries, so its copy is built from logic.
+  (* keep *) logic wide_table_advance;
+  (* keep *) logic narrow_table_advance;
+
+  always_ff @(posedge clock)
+    if (reset) wide_table_advance <= ADVANCE_RESET;
+    else       wide_table_advance <= advance_next;
+
+  always_ff @(posedge clock)
+    if (reset) narrow_table_advance <= ADVANCE_RESET;
+    else       narrow_table_advance <= advance_next;
+
   tw_range_table #(
     .FILE  (TABLE),
     .LOGIC (1'b0)
   ) wide_table (
     .clock     (clock),
-    .advance   (advance),
+    .advance   (wide_table_advance),
     .address_a (table_address[0]),
     .address_b (table_address[1]),
     .data_a    (table_data[0]),
@@ -210,7 +242,7 @@ module tw_range_fft #(
     .LOGIC (1'b1)
   ) narrow_table (
     .clock     (clock),
-    .advance   (advance),
+    .advance   (narrow_table_advance),
     .address_a (table_address[2]),
     .address_b (10'd0),
     .data_a    (table_data[2]),

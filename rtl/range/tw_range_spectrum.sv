@@ -3,11 +3,14 @@
 // ============================================================================
 
 module tw_range_spectrum #(
-  parameter string SINE = "rtl/tables/sine_quarter.hex"
+  parameter string SINE          = "rtl/tables/sine_quarter.hex",
+  // value of every advance copy while reset is asserted
+  parameter bit    ADVANCE_RESET = 1'b0
 ) (
   input  logic        clock,
   input  logic        reset,
-  input  logic        advance,
+  // advance of the next clock, registered here once per group
+  input  logic        advance_next,
 
   input  logic        replica_write,
   input  logic [11:0] replica_address,
@@ -29,6 +32,40 @@ module tw_range_spectrum #(
   localparam int LATENCY = 8;
 
   // ------------------------------------------------------------------------
+  // Advance copies
+  // ------------------------------------------------------------------------
+  (* keep *) logic phase_advance;
+  (* keep *) logic sine_advance;
+  (* keep *) logic replica_advance;
+  (* keep *) logic replica_product_advance;
+  (* keep *) logic walk_product_advance;
+  (* keep *) logic output_advance;
+
+  always_ff @(posedge clock)
+    if (reset) phase_advance <= ADVANCE_RESET;
+    else       phase_advance <= advance_next;
+
+  always_ff @(posedge clock)
+    if (reset) sine_advance <= ADVANCE_RESET;
+    else       sine_advance <= advance_next;
+
+  always_ff @(posedge clock)
+    if (reset) replica_advance <= ADVANCE_RESET;
+    else       replica_advance <= advance_next;
+
+  always_ff @(posedge clock)
+    if (reset) replica_product_advance <= ADVANCE_RESET;
+    else       replica_product_advance <= advance_next;
+
+  always_ff @(posedge clock)
+    if (reset) walk_product_advance <= ADVANCE_RESET;
+    else       walk_product_advance <= advance_next;
+
+  always_ff @(posedge clock)
+    if (reset) output_advance <= ADVANCE_RESET;
+    else       output_advance <= advance_next;
+
+  // ------------------------------------------------------------------------
   // Spectrum position, bit-reversed bin order
   // ------------------------------------------------------------------------
   logic [11:0] position;
@@ -36,7 +73,7 @@ module tw_range_spectrum #(
   logic [11:0] position_next;
   logic        consume, frame_end;
 
-  assign consume       = advance && in_valid;
+  assign consume       = phase_advance && in_valid;
   assign frame_end     = consume && &position;
   assign position_next = position + 1'b1;
 
@@ -118,7 +155,7 @@ module tw_range_spectrum #(
   );
 
   always_ff @(posedge clock)
-    if (advance) begin
+    if (phase_advance) begin
       theta_up    <= phase_up;
       theta_down  <= theta_down_next;
       phase_index <= 12'((theta_up - theta_down) >> 28);
@@ -160,7 +197,7 @@ module tw_range_spectrum #(
   assign cosine_address = cosine_index[10] ? ~cosine_index[9:0] : cosine_index[9:0];
 
   always_ff @(posedge clock)
-    if (advance) begin
+    if (sine_advance) begin
       sine_raw      <= sine_table[sine_address];
       cosine_raw    <= sine_table[cosine_address];
       sine_negate   <= phase_index[11];
@@ -191,7 +228,7 @@ module tw_range_spectrum #(
     if (replica_write) replica[replica_slot] <= replica_data;
 
   always_ff @(posedge clock)
-    if (advance) begin
+    if (replica_advance) begin
       replica_read <= replica[position];
       sample_early <= in_data;
     end
@@ -208,7 +245,7 @@ module tw_range_spectrum #(
     .FACTOR_BITS (16)
   ) replica_product (
     .clock   (clock),
-    .advance (advance),
+    .advance (replica_product_advance),
     .sample  (sample_early),
     .factor  (replica_read),
     .product (matched)
@@ -219,20 +256,20 @@ module tw_range_spectrum #(
     .FACTOR_BITS (18)
   ) walk_product (
     .clock   (clock),
-    .advance (advance),
+    .advance (walk_product_advance),
     .sample  (matched),
     .factor  (rotation),
     .product (rotated)
   );
 
   always_ff @(posedge clock)
-    if (advance) out_data <= rotated;
+    if (output_advance) out_data <= rotated;
 
   logic [LATENCY-1:0] valid_pipe;
 
   always_ff @(posedge clock)
     if (reset)        valid_pipe <= '0;
-    else if (advance) valid_pipe <= LATENCY'({valid_pipe, in_valid});
+    else if (output_advance) valid_pipe <= LATENCY'({valid_pipe, in_valid});
 
   assign out_valid = valid_pipe[LATENCY-1];
 

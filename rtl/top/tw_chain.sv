@@ -10,7 +10,7 @@ module tw_chain
 ) (
   // ---------------------------------------------------------------- clocks and resets
   input  logic             dp_clock,
-  input  logic             chain_reset,
+  input  logic [CHAIN_RESET_COPIES-1:0] chain_reset,
   output logic             link_clock,
   input  logic             link_reset,
   input  logic             sram_clock,
@@ -95,6 +95,27 @@ module tw_chain
 );
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  // Each unit takes its own copy of chain_reset. The copies come from
+  // duplicates of one flop, so they are asserted and released together.
+  localparam int LINK_RESET        = 0;
+  localparam int COMPLETE_RESET    = 1;
+  localparam int TIMING_RESET      = 2;
+  localparam int COMPRESSOR_RESET  = 3;
+  localparam int CORNER_TURN_RESET = 4;
+  localparam int SRAM_RESET        = 5;
+  localparam int DOPPLER_RESET     = 6;
+  localparam int FOCUSER_RESET     = 7;
+  localparam int EVENTS_RESET      = 8;
+  localparam int MOSAIC_RESET      = 9;
+  localparam int OWN_RESET         = 10;
+
+  if (CHAIN_RESET_COPIES != OWN_RESET + 1) begin : g_reset_copies
+    $error("tw_chain: CHAIN_RESET_COPIES must match the units of the chain");
+  end
+
+  // ==========================================================================
   // Link receiver
   // ==========================================================================
   logic            link_valid, link_ready, link_first, link_last, link_abort;
@@ -118,7 +139,7 @@ module tw_chain
     .link_clock         (link_clock),
     .link_reset_n       (!link_reset),
     .dp_clock           (dp_clock),
-    .dp_reset_n         (!chain_reset),
+    .dp_reset_n         (!chain_reset[LINK_RESET]),
     .echo_valid         (link_valid),
     .echo_ready         (link_ready),
     .echo_data          (link_data),
@@ -144,7 +165,7 @@ module tw_chain
 
   tw_echo_complete complete (
     .clock      (dp_clock),
-    .reset      (chain_reset),
+    .reset      (chain_reset[COMPLETE_RESET]),
     .in_valid   (link_valid),
     .in_ready   (link_ready),
     .in_data    (link_data),
@@ -167,9 +188,9 @@ module tw_chain
   always_ff @(posedge dp_clock) begin
     drops_seen    <= link_drops;
     losses_seen   <= link_losses;
-    ring_overflow <= !chain_reset && link_drops != drops_seen;
-    link_lost     <= !chain_reset && link_losses != losses_seen;
-    crc_failed    <= !chain_reset && link_fail;
+    ring_overflow <= !chain_reset[OWN_RESET] && link_drops != drops_seen;
+    link_lost     <= !chain_reset[OWN_RESET] && link_losses != losses_seen;
+    crc_failed    <= !chain_reset[OWN_RESET] && link_fail;
   end
 
   // ==========================================================================
@@ -195,7 +216,7 @@ module tw_chain
 
   tw_burst_timing timing (
     .clock           (dp_clock),
-    .reset           (chain_reset),
+    .reset           (chain_reset[TIMING_RESET]),
     .enable          (enable),
     .link_up         (link_trained && !ring_flush),
     .geometry_active  (geometry_active),
@@ -236,7 +257,7 @@ module tw_chain
   logic [3:0] echo_tag;
 
   always_ff @(posedge dp_clock) begin
-    if (chain_reset) begin
+    if (chain_reset[OWN_RESET]) begin
       echo_passed <= 1'b0;
     end else if (echo_valid && echo_ready && echo_first) begin
       echo_passed <= compress_valid;
@@ -260,7 +281,7 @@ module tw_chain
 
   tw_range_compressor compressor (
     .clock           (dp_clock),
-    .reset           (chain_reset),
+    .reset           (chain_reset[COMPRESSOR_RESET]),
     .enable          (enable),
     .echo_valid      (compress_valid),
     .echo_ready      (compress_ready),
@@ -323,7 +344,7 @@ module tw_chain
 
   tw_corner_turn corner_turn (
     .clock                  (dp_clock),
-    .reset                  (chain_reset),
+    .reset                  (chain_reset[CORNER_TURN_RESET]),
     .open_valid             (slot_open_valid),
     .open_ready             (slot_open_ready),
     .open_descriptor        (open_descriptor),
@@ -373,7 +394,7 @@ module tw_chain
   /* verilator lint_off PINCONNECTEMPTY */
   tw_sram_controller sram (
     .dp_clock                (dp_clock),
-    .dp_reset                (chain_reset),
+    .dp_reset                (chain_reset[SRAM_RESET]),
     .sram_clock              (sram_clock),
     .sram_reset              (sram_reset),
     .capture_clock           (sram_capture_clock),
@@ -482,7 +503,7 @@ module tw_chain
 
   tw_doppler doppler (
     .clock               (dp_clock),
-    .reset               (chain_reset),
+    .reset               (chain_reset[DOPPLER_RESET]),
     .column_valid        (column_valid),
     .column_ready        (column_ready),
     .column_data         (column_data),
@@ -508,7 +529,7 @@ module tw_chain
 
   tw_azimuth_focuser focuser (
     .clk                   (dp_clock),
-    .reset                 (chain_reset),
+    .reset                 (chain_reset[FOCUSER_RESET]),
     .column_valid          (column_valid),
     .column_ready          (column_ready),
     .column_data           (column_data),
@@ -570,7 +591,7 @@ module tw_chain
 
   tw_burst_events events (
     .clock                (dp_clock),
-    .reset                (chain_reset),
+    .reset                (chain_reset[EVENTS_RESET]),
     .open_valid           (open_valid),
     .open_ready           (open_ready),
     .open_descriptor      (open_descriptor),
@@ -629,7 +650,7 @@ module tw_chain
     .POLARIZATION (POLARIZATION)
   ) mosaic (
     .clock            (dp_clock),
-    .reset            (chain_reset),
+    .reset            (chain_reset[MOSAIC_RESET]),
     .grid_pitch       (grid_pitch),
     .output_offset    (output_offset),
     .update_valid     (mosaic_update_valid),
@@ -668,7 +689,7 @@ module tw_chain
   );
 
   always_ff @(posedge dp_clock) begin
-    line_sent <= !chain_reset && line_valid && line_ready && line_last;
+    line_sent <= !chain_reset[OWN_RESET] && line_valid && line_ready && line_last;
   end
 
 endmodule

@@ -6,7 +6,10 @@ module tw_clocks #(
   // SRAM read capture phase after the sram clock, in eighths of the 1.333 ns
   // VCO period (0 to 39). The default is an assumed value until the SRAM I/O
   // budget fixes it.
-  parameter int SRAM_CAPTURE_STEPS = 25
+  parameter int SRAM_CAPTURE_STEPS = 25,
+  // copies of the control and chain resets, one per unit that takes them
+  parameter int CONTROL_COPIES = 1,
+  parameter int CHAIN_COPIES   = 1
 ) (
   // ---------------------------------------------------------------- clocks in
   input  logic reference_clock,
@@ -32,9 +35,9 @@ module tw_clocks #(
   output logic [1:0] pll_ready,
 
   // ---------------------------------------------------------------- resets out
-  output logic control_reset,
-  output logic chain_a_reset,
-  output logic chain_b_reset,
+  output logic [CONTROL_COPIES-1:0] control_reset,
+  output logic [CHAIN_COPIES-1:0]   chain_a_reset,
+  output logic [CHAIN_COPIES-1:0]   chain_b_reset,
   output logic link_a_reset,
   output logic link_b_reset,
   output logic sram_a_reset,
@@ -214,19 +217,19 @@ module tw_clocks #(
   assign sram_pll_down  = external_reset | ~lock[1] | ~ready[1];
 
   // ---------------------------------------------------------------- dp
-  tw_reset_sync u_control_reset (
+  tw_reset_sync #(.COPIES(CONTROL_COPIES)) u_control_reset (
     .clock   (dp_clock),
     .request (dp_pll_down),
     .reset   (control_reset)
   );
 
-  tw_reset_sync u_chain_a_reset (
+  tw_reset_sync #(.COPIES(CHAIN_COPIES)) u_chain_a_reset (
     .clock   (dp_clock),
     .request (dp_pll_down | software_reset_chain_a),
     .reset   (chain_a_reset)
   );
 
-  tw_reset_sync u_chain_b_reset (
+  tw_reset_sync #(.COPIES(CHAIN_COPIES)) u_chain_b_reset (
     .clock   (dp_clock),
     .request (dp_pll_down | software_reset_chain_b),
     .reset   (chain_b_reset)

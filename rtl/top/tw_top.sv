@@ -74,9 +74,23 @@ module tw_top #(
   logic [1:0] pll_ready;
   logic [1:0] link_clock;
 
-  logic       control_reset;
-  logic       chain_a_reset;
-  logic       chain_b_reset;
+  // Every unit on a dp reset takes its own copy, and the first copies of
+  // a chain reset go to its tw_chain.
+  localparam int CONTROL_COPIES   = 3;
+  localparam int CONTROL_BLOCK    = 0;
+  localparam int CONTROL_ETHERNET = 1;
+  localparam int CONTROL_OWN      = 2;
+
+  localparam int CHAIN_UNITS      = tw_pkg::CHAIN_RESET_COPIES;
+  localparam int CHAIN_COPIES     = CHAIN_UNITS + 3;
+  localparam int CHAIN_PHASEGEN   = CHAIN_UNITS;
+  localparam int CHAIN_STATUS     = CHAIN_UNITS + 1;
+  localparam int CHAIN_OWN        = CHAIN_UNITS + 2;
+
+  logic [CONTROL_COPIES-1:0] control_reset;
+  logic [CHAIN_COPIES-1:0]   chain_a_reset;
+  logic [CHAIN_COPIES-1:0]   chain_b_reset;
+
   logic       link_a_reset;
   logic       link_b_reset;
   logic       sram_a_reset;
@@ -86,7 +100,10 @@ module tw_top #(
 
   logic [5:0] software_reset;
 
-  tw_clocks u_clocks (
+  tw_clocks #(
+    .CONTROL_COPIES (CONTROL_COPIES),
+    .CHAIN_COPIES   (CHAIN_COPIES)
+  ) u_clocks (
     .reference_clock        (reference_clock),
     .link_a_clock           (link_clock[0]),
     .link_b_clock           (link_clock[1]),
@@ -147,7 +164,7 @@ module tw_top #(
 
   tw_control u_control (
     .clock               (dp_clock),
-    .reset               (control_reset),
+    .reset               (control_reset[CONTROL_BLOCK]),
     .register_request    (register_request),
     .register_write      (register_write),
     .register_address    (register_address),
@@ -175,8 +192,8 @@ module tw_top #(
     .geometry_reading    (geometry_reading),
     .geometry_address    (geometry_address),
     .geometry_data       (geometry_data),
-    .domain_reset        ({sram_b_reset, sram_a_reset, chain_b_reset, chain_a_reset,
-                           link_b_reset, link_a_reset}),
+    .domain_reset        ({sram_b_reset, sram_a_reset, chain_b_reset[CHAIN_STATUS],
+                           chain_a_reset[CHAIN_STATUS], link_b_reset, link_a_reset}),
     .link_trained        (link_trained),
     .sram_ready          (sram_ready),
     .link_lost           (link_lost),
@@ -217,7 +234,7 @@ module tw_top #(
   logic forward_taken, forward_refused;
 
   always_ff @(posedge dp_clock) begin
-    if (control_reset) begin
+    if (control_reset[CONTROL_OWN]) begin
       forward_taken <= 1'b0;
       forward_done  <= 1'b0;
     end else begin
@@ -252,7 +269,7 @@ module tw_top #(
     .POLARIZATION (1'b0)
   ) u_chain_a (
     .dp_clock                 (dp_clock),
-    .chain_reset              (chain_a_reset),
+    .chain_reset              (chain_a_reset[CHAIN_UNITS-1:0]),
     .link_clock               (link_clock[0]),
     .link_reset               (link_a_reset),
     .sram_clock               (sram_clock),
@@ -325,7 +342,7 @@ module tw_top #(
     .POLARIZATION (1'b1)
   ) u_chain_b (
     .dp_clock                 (dp_clock),
-    .chain_reset              (chain_b_reset),
+    .chain_reset              (chain_b_reset[CHAIN_UNITS-1:0]),
     .link_clock               (link_clock[1]),
     .link_reset               (link_b_reset),
     .sram_clock               (sram_clock),
@@ -400,7 +417,7 @@ module tw_top #(
 
   tw_phasegen u_phasegen (
     .clk                (dp_clock),
-    .chain_reset        ({chain_b_reset, chain_a_reset}),
+    .chain_reset        ({chain_b_reset[CHAIN_PHASEGEN], chain_a_reset[CHAIN_PHASEGEN]}),
     .request_valid      (phase_request_valid),
     .request_ready      (phase_request_ready),
     .request_bin        (phase_request_bin),
@@ -439,7 +456,7 @@ module tw_top #(
     .eth_txc_clock       (eth_txc_clock),
     .eth_tx_reset        (eth_tx_reset),
     .dp_clock            (dp_clock),
-    .control_reset       (control_reset),
+    .control_reset       (control_reset[CONTROL_ETHERNET]),
     .rgmii_rxd           (rgmii_rxd),
     .rgmii_rx_ctl        (rgmii_rx_ctl),
     .rgmii_txc           (rgmii_txc),
@@ -474,7 +491,7 @@ module tw_top #(
   tw_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b1)) u_phy_control_sync (
     .clock    (eth_tx_clock),
     .reset_n  (1'b1),
-    .data_in  (control_reset),
+    .data_in  (control_reset[CONTROL_OWN]),
     .data_out (control_seen)
   );
 
@@ -520,7 +537,8 @@ module tw_top #(
 
   // ---------------------------------------------------------------- status LEDs
   always_ff @(posedge dp_clock) begin
-    led <= {chain_enable[1] && !chain_b_reset, chain_enable[0] && !chain_a_reset,
+    led <= {chain_enable[1] && !chain_b_reset[CHAIN_OWN],
+            chain_enable[0] && !chain_a_reset[CHAIN_OWN],
             link_trained[1], link_trained[0], &pll_ready};
   end
 

@@ -535,7 +535,7 @@ module tw_top_tb #(
       "control": begin
         host.relaxed_from  = '{$realtime, $realtime};
         host.cut_allowed_until = $realtime + 40.0e6;
-        force dut.control_reset = 1'b1;
+        force dut.control_reset = '1;
 
         // A command whose frame ends as the reset is released may be lost
         // or answered, and only its answer may bring image packets back.
