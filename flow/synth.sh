@@ -13,7 +13,7 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l $out/yosys.log -p "
   read_slang -v $primitives -f rtl/files.f --top tw_top
   proc
-  setattr -set keep 1 tw_top/a:keep %ci1 tw_top/c:* %i
+  setattr -set keep 1 a:keep %ci1 c:* %i
   synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run begin:map_gates
   techmap -map +/techmap.v -map flow/ccu2c_map.v
   synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run map_gates:
