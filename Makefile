@@ -14,7 +14,7 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test synth pack pnr model scenes fullrate toptest release clean
+.PHONY: ci lint test synth pack fanout pnr model scenes fullrate toptest release clean
 
 # ---------------------------------------------------------------- continuous integration
 ci: lint
@@ -40,6 +40,12 @@ pack: synth
 	$(PYTHON) scripts/pack_report.py build/pack/nextpnr.log
 
 # ---------------------------------------------------------------- place and route, outside CI
+fanout: synth
+	@mkdir -p build/pack
+	FANOUT_DUMP=build/pack/fanout.txt nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json \
+	  --lpf $(LPF) --pre-place flow/fanout_dump.py --log build/pack/fanout.log
+	@test -s build/pack/fanout.txt || { echo "fanout: no list written"; exit 1; }
+
 pnr: pack
 	$(PYTHON) scripts/pack_report.py build/pack/nextpnr.log --require-fit
 	$(PYTHON) scripts/pnr.py --seeds $(SEEDS)
