@@ -25,7 +25,7 @@ lint:
 	  -f $(RTL)/files.f -f tb/primitives/files.f
 
 test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider -n 8 --dist loadfile tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider -n 8 --dist loadfile --durations=15 tests
 
 # ---------------------------------------------------------------- synthesis and packing
 synth:

@@ -27,7 +27,7 @@ def run_seed(seed, options):
     command = ["nextpnr-ecp5", *DEVICE,
                "--json", options.json,
                "--lpf", options.lpf,
-               "--placer", "static",
+               "--placer", options.placer,
                "--router", "router2",
                "--seed", str(seed),
                "--report", os.path.join(folder, "report.json"),
@@ -36,6 +36,8 @@ def run_seed(seed, options):
                "--pre-route", os.path.join("flow", "placement_dump.py"),
                "--log", os.path.join(folder, "nextpnr.log"),
                *options.extra.split()]
+    if options.floorplan:
+        command += ["--pre-place", os.path.join("flow", "floorplan.py")]
     if seed == COMMITTED_SEED:
         command += ["--write", os.path.join(folder, "routed.json")]
     environment = dict(os.environ, PLACEMENT_DUMP=os.path.join(folder, "placement.txt"))
@@ -86,6 +88,9 @@ def main():
     parser.add_argument("--build", default="build/pnr")
     parser.add_argument("--extra", default="",
                         help="further nextpnr options for an experiment, recorded in the summary")
+    parser.add_argument("--placer", default="static", choices=["static", "heap"])
+    parser.add_argument("--floorplan", action="store_true",
+                        help="confine the big units to bands with flow/floorplan.py")
     parser.add_argument("--summary-only", action="store_true",
                         help="summarize the reports of an earlier run")
     options = parser.parse_args()
@@ -106,7 +111,9 @@ def main():
     met = {}
     paths = {}
     lines = [f"place and route, {len(options.seeds)} seeds, {minutes:.1f} min wall"
-             + (f", options {options.extra}" if options.extra else ""), ""]
+             + (f", options {options.extra}" if options.extra else "")
+             + (", floorplan" if options.floorplan else "")
+             + (f", placer {options.placer}" if options.placer != "static" else ""), ""]
     utilization_done = False
     for seed in options.seeds:
         report, error = summarize(seed, options)

@@ -1,0 +1,43 @@
+# ============================================================================
+# floorplan.py : nextpnr hook placing the big units in bands
+# ============================================================================
+# Congestion sits between and around the multiplier rows (y 10, 34, 58),
+# where the compressors and focusers bring their multipliers. Each chain's
+# compressor and focuser go to its own half above y 62, and the units with
+# no multiplier go below y 60, so the band with the multipliers carries
+# less logic. Other units, and every cell bound to a pin, are left free.
+
+REGIONS = {
+    "chain_a_dsp":   (1, 1, 63, 62),
+    "chain_b_dsp":   (64, 1, 125, 62),
+    "chain_a_plain": (1, 60, 63, 94),
+    "chain_b_plain": (64, 60, 125, 94),
+}
+
+UNITS = {
+    "u_chain_a.compressor.": "chain_a_dsp",
+    "u_chain_a.focuser.":    "chain_a_dsp",
+    "u_chain_b.compressor.": "chain_b_dsp",
+    "u_chain_b.focuser.":    "chain_b_dsp",
+    "u_chain_a.mosaic.":     "chain_a_plain",
+    "u_chain_a.timing.":     "chain_a_plain",
+    "u_chain_a.events.":     "chain_a_plain",
+    "u_chain_b.mosaic.":     "chain_b_plain",
+    "u_chain_b.timing.":     "chain_b_plain",
+    "u_chain_b.events.":     "chain_b_plain",
+}
+
+for region, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+
+counts = {region: 0 for region in REGIONS}
+for name, cell in ctx.cells:
+    if cell.bel is not None:
+        continue
+    for prefix, region in UNITS.items():
+        if name.startswith(prefix):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] += 1
+            break
+
+print("floorplan: " + ", ".join(f"{region} {count}" for region, count in counts.items()))

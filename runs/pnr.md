@@ -69,17 +69,6 @@ the problem.
   range compressors' copies of `advance` (182 and 85 in chain A), the chain
   resets and the focusers' request state.
 
-## Placement picture
-
-A fifth run of commit 6c84ae3 (static placer, seed 1) wrote its placement
-before routing with `flow/placement_dump.py`, and `scripts/placement_png.py`
-drew it into `runs/placement_6c84ae3.png` (one dot per placed cell, coloured
-by unit, y = 0 at the top). SA placement took 814 s; the run was stopped
-once routing began. The two chains are not kept apart. Chain A's compressor
-fills most of the lower half and chain B's compressor the right of the
-middle, while chain B's focuser sits in the upper left, so both chains'
-multiplier traffic crosses the DSP rows at y = 34 and 58.
-
 ## Attempt 5: commit 6c84ae3, chains confined to their halves, seed 1
 
 A pre-place script confined the cells of chain A to x = 1 to 63 and those of
@@ -91,6 +80,66 @@ COMB overlap and strict legalization of 64,738 cells had not finished after
 20 minutes, when the run was stopped. The unconstrained static runs of
 attempt 2 showed the same stall on one seed in four. The region script was
 not committed.
+
+## Attempt 6: commit df94f48, constants and wide nets removed, seeds 1 to 4
+
+Before this run the packed netlist was read with `make fanout`
+(`flow/fanout_dump.py`). nextpnr drove 6,138 constant inputs from one LUT
+for logic 0 (1,228 of them multiplier control pins on the DSP rows), and
+single flip-flops drove the range compressor's `advance` (4,314 and 4,152
+enables per chain) and the chain and control resets (1,900 and 1,035
+sinks). Commits 462880b to df94f48 fold or tie off the constants locally
+(`flow/tie_offs.py`, 423 tie cells) and register a copy of `advance` and of
+each reset per unit. After packing, the constant nets have 442 and 199
+sinks and no other net has more than 811.
+
+| packed netlist | 6c84ae3 | df94f48 |
+|---|---|---|
+| TRELLIS_COMB | 69,445 | 69,643 |
+| TRELLIS_FF | 59,933 | 60,071 |
+| sinks of the logic-0 net | 6,138 | 442 |
+| widest non-clock net | 4,314 | 811 |
+
+Placement was faster (SA refinement 439 to 833 s), but router2 followed
+the course of attempt 3 on all four seeds:
+
+| seed | SA refinement (s) | fewest overused wires (iteration) | last iteration read |
+|---|---|---|---|
+| 1 | 664 | 37,686 (7) | 43,343 (10) |
+| 2 | 833 | 31,431 (7) | 34,070 (10) |
+| 3 | 439 | 27,394 (8) | 37,641 (14) |
+| 4 | 755 | 36,581 (7) | 46,446 (11) |
+
+The runs were stopped once the overuse had grown for three iterations.
+The wide nets were therefore not the cause. A fifth run (seed 5) wrote
+router2's congestion maps. At iteration 4 its 90,343 overused wire-uses sit
+mostly between y = 8 and y = 36, around the multiplier rows at y = 10 and
+34 and the block RAM row at y = 22, and fall off below y = 68:
+
+```
+4-row bands (y): (4, 4595) (8, 5303) (12, 5643) (16, 5807) (20, 7311) (24, 5431)
+  (28, 4413) (32, 5346) (36, 4694) ... (56, 5093) (60, 4629) ... (72, 2296)
+  (76, 1836) (80, 1639) (84, 1701) (88, 1827)
+by unit: compressor A 12,709, compressor B 11,700, focuser A 9,149,
+  focuser B 7,552, mosaic B 5,583, mosaic A 4,805
+by wire type: V02 10,978, local 9,976, H06 6,009, H02 5,044, H01 4,417
+```
+
+The congestion is that of the multiplier band itself. 147 of the 156
+multipliers sit on three rows, each with about 40 operand and 34 product
+pins in use, because the complex products are summed at full precision in
+the fabric next to them.
+
+## Placement picture
+
+A fifth run of commit 6c84ae3 (static placer, seed 1) wrote its placement
+before routing with `flow/placement_dump.py`, and `scripts/placement_png.py`
+drew it into `runs/placement_6c84ae3.png` (one dot per placed cell, coloured
+by unit, y = 0 at the top). SA placement took 814 s; the run was stopped
+once routing began. The two chains are not kept apart. Chain A's compressor
+fills most of the lower half and chain B's compressor the right of the
+middle, while chain B's focuser sits in the upper left, so both chains'
+multiplier traffic crosses the DSP rows at y = 34 and 58.
 
 ## What limits the design and what the next run changes
 
