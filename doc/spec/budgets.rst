@@ -441,12 +441,12 @@ Resource use
 
 The whole design is synthesized with ``flow/synth.sh`` (``synth_ecp5 -abc9
 -cmp2softlogic`` with the project's carry map, and the chain ends opened for
-the packer) and packed by nextpnr with the committed LPF. At commit 6c84ae3
-it fits the LFE5U-85F (runs/whole_synthesis.md, third synthesis). The packed
-totals are given below against the device and the specification's unit
-estimates.
+the packer, constants tied off locally) and packed by nextpnr with the
+committed LPF. At commit df94f48 it fits the LFE5U-85F
+(runs/whole_synthesis.md). The packed totals are given below against the
+device and the specification's unit estimates.
 
-.. list-table:: Whole design, commit 6c84ae3
+.. list-table:: Whole design, commit df94f48
    :header-rows: 1
    :widths: 28 16 18 18 20
 
@@ -457,13 +457,13 @@ estimates.
      - Estimate
    * - TRELLIS_COMB (packed)
      - 83,640
-     - 69,445
-     - 83.0 %
+     - 69,643
+     - 83.3 %
      - 53,500 LUTs
    * - TRELLIS_FF
      - 83,640
-     - 59,933
-     - 71.7 %
+     - 60,071
+     - 71.8 %
      - not estimated
    * - MULT18X18D
      - 156
@@ -476,7 +476,7 @@ estimates.
      - 84.6 %
      - 146
 
-The packed count holds 33,873 logic LUTs, 27,680 carry LUTs and 4,900 LUT
+The packed count holds 34,073 logic LUTs, 27,678 carry LUTs and 4,900 LUT
 RAM cells before packing. The multipliers are 32 per range compressor, 31 per
 focuser, 4 per estimator, 2 per corner turn and 9 in the phase generator,
 which leaves 9 of the device's 156 free.

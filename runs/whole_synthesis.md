@@ -100,8 +100,11 @@ synthesized whole with `flow/synth.sh` and packed with the committed LPF.
 | 8c8e2fd | focuser, mosaic and corner turn cut               | 80,299       | 96.0 %  | 61,877     | 174    |
 | c88078c | range compressor cut                              | 73,845       | 88.3 %  | 63,997     | 174    |
 | 6c84ae3 | burst timing, control and event glue cut          | 69,445       | 83.0 %  | 59,933     | 176    |
+| df94f48 | constants tied off locally, enable and reset copies | 69,643     | 83.3 %  | 60,071     | 176    |
 
-The packer's lines for 6c84ae3 are given below.
+At df94f48 the 423 local tie cells of `flow/tie_offs.py` and the register
+copies of `advance` and the resets add 198 COMB and 138 flip-flops to the packed design
+(runs/pnr.md, attempt 6). The packer's lines for 6c84ae3 are given below.
 
 ```
 Info:     Total LUT4s:     68903/83640    82%
