@@ -7,6 +7,8 @@
 # no multiplier go below y 60, so the band with the multipliers carries
 # less logic. Other units, and every cell bound to a pin, are left free.
 
+import os
+
 REGIONS = {
     "chain_a_dsp":   (1, 1, 63, 62),
     "chain_b_dsp":   (64, 1, 125, 62),
@@ -26,6 +28,10 @@ UNITS = {
     "u_chain_b.timing.":     "chain_b_plain",
     "u_chain_b.events.":     "chain_b_plain",
 }
+
+# FLOORPLAN=plain confines only the units with no multiplier
+if os.environ.get("FLOORPLAN") == "plain":
+    UNITS = {prefix: region for prefix, region in UNITS.items() if region.endswith("_plain")}
 
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)

@@ -130,30 +130,52 @@ multipliers sit on three rows, each with about 40 operand and 34 product
 pins in use, because the complex products are summed at full precision in
 the fabric next to them.
 
+## Attempt 7: commit df94f48, bands for the multiplier units, seeds 1 to 3
+
+`flow/floorplan.py` (`scripts/pnr.py --floorplan`) put each chain's
+compressor and focuser in its own half above y = 62 (about 38,000 cells
+per chain) and the mosaics, burst timing and event glue below y = 60
+(about 9,700 cells per chain), to lower the logic density in the
+congested band. Other units and every cell bound to a pin stayed free.
+
+| run | placer | constrained units | outcome |
+|---|---|---|---|
+| seeds 1 and 2 | static | all four groups | spreading stopped at 11.1 and 11.4 % COMB overlap; strict legalization of 65,283 cells unfinished after 25 minutes, stopped |
+| seed 3 | heap | all four groups | `Unable to find legal placement for cell 'u_chain_b.focuser.interp.queue.0.10$DPRAM_COMB0'` |
+| seed 1 | static | plain units only (`FLOORPLAN=plain`) | spreading stopped at 9.8 % COMB overlap; strict legalization unfinished after 28 minutes, stopped |
+
+As in attempt 5, the placers did not legalize region constraints at this
+density, so no floorplanned placement reached the router.
+
 ## Placement picture
 
-A fifth run of commit 6c84ae3 (static placer, seed 1) wrote its placement
-before routing with `flow/placement_dump.py`, and `scripts/placement_png.py`
-drew it into `runs/placement_6c84ae3.png` (one dot per placed cell, coloured
-by unit, y = 0 at the top). SA placement took 814 s; the run was stopped
-once routing began. The two chains are not kept apart. Chain A's compressor
-fills most of the lower half and chain B's compressor the right of the
-middle, while chain B's focuser sits in the upper left, so both chains'
-multiplier traffic crosses the DSP rows at y = 34 and 58.
+Seed 1 of attempt 6 wrote its placement before routing with
+`flow/placement_dump.py`, and `scripts/placement_png.py` drew it into
+`runs/placement_df94f48.png` (one dot per placed cell, coloured by unit,
+y = 0 at the top). The chains are only partly apart. Chain A's compressor
+fills the lower band and chain B's compressor the right of the upper half,
+with the focusers between them on the multiplier rows.
 
 ## What limits the design and what the next run changes
 
-Routing, not logic count, now limits the design: 83 % of the COMB cells is
-placed, but the fabric around the three DSP rows cannot carry the
-multipliers' operands and products. The next run will change, in this
-order: the range compressor's `advance` and the chain resets fanned out
-per stage from registered copies; the products of the complex multipliers
-summed in the DSP blocks (ALU54B) or registered inside MULT18X18D instead of
-in the fabric next to it; and a floorplan that keeps each chain's
-compressor and focuser on its own half of the die, next to its own link and
-SRAM. Attempt 5 shows that a hard split of each chain onto its half does not
-legalize at this density, so the floorplan needs either fewer cells per
-chain or softer regions (for example only the compressor and focuser
-confined, to wider windows). Timing, the
-worst paths by clock and the routed crossing delays remain unmeasured until
-a run routes.
+Routing limits the design. 83 % of the COMB cells is placed, and with the
+wide nets gone the overuse is that of the multiplier band: 147 of the 156
+multipliers on three rows, each with about 74 pins in use, and the
+compressors' and focusers' adders, registers and block RAM ports around
+them. Region constraints, which would lower the density there, do not
+legalize in nextpnr at this fill (attempts 5 and 7).
+
+The next run must lower the demand in that band rather than move it:
+
+- fewer multipliers. The focusers use 31 each against an estimate of 14,
+  because the deramp and both twiddle units are built twice for two
+  samples per clock (12 and 16 multipliers), so a shared or three-multiplier
+  form there is the first candidate;
+- fewer product pins. Summing the products inside the DSP blocks (ALU54B)
+  would halve them, but nextpnr 0.11 does not time paths through ALU54B, so
+  those paths would need a bound of their own before this is taken;
+- then the bands of `flow/floorplan.py` again, once fewer cells sit in the
+  multiplier band.
+
+Timing, the worst paths by clock and the routed crossing delays remain
+unmeasured until a run routes.
