@@ -23,7 +23,7 @@ make ci
 workers (model, scene subset, pin check, clock and unit testbenches, lint
 checks, top-level testbench), synthesizes the whole design with Yosys
 (`flow/synth.sh`: `read_slang`, `synth_ecp5 -abc9` with the project's carry
-map, then `flow/chain_ends.py`) and packs it for the device with
+map, then `flow/chain_ends.py` and `flow/tie_offs.py`) and packs it for the device with
 nextpnr-ecp5, printing the packed utilization. `.ci/run` installs what it
 needs from Debian's packages and calls it.
 
@@ -34,6 +34,7 @@ Full-size runs are outside CI:
 | `make model`    | Murphi models of the echo ring and the mosaic read-modify-write pipeline     |
 | `make scenes`   | every point-target scene of the model against the double-precision reference |
 | `make fullrate` | whole top level in Verilator at 14 kHz, N = 256 and N = 129, refused grid    |
+| `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
 | `make pnr`      | place and route on seeds 1 to 4 side by side; refuses a design that does not fit |
 | `make release`  | all of the above                                                             |
 
@@ -58,11 +59,12 @@ of the same content.
 ## Status
 
 Figures below come from the run records named with them. The whole-design
-synthesis, packing and place-and-route figures are from commit 6c84ae3
+synthesis, packing and place-and-route figures are from commit df94f48
 (`runs/whole_synthesis.md`, `runs/pnr.md`); later commits change only
-documents and scripts. The top-level bench figures (CI tier and full tier)
-and the full-rate runs are from 6c84ae3 too. Unit figures are from the
-commits of their run records.
+documents, tests and scripts. The top-level full tier ran at
+d94d29d, whose RTL is that of df94f48, and the CI tier at every landing.
+The full-rate runs are from d94d29d too. Unit figures are from the commits
+of their run records.
 
 Met:
 
@@ -77,7 +79,7 @@ Met:
 | Units at a third above their clock alone | every unit; range compressor 123.2 and 129.0 MHz, sram domain 173.0 and 182.6 MHz against 150 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
 | Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
-| Whole design fits the device | 69,445 TRELLIS_COMB of 83,640 (83.0 %), flip-flops 71.7 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
+| Whole design fits the device | 69,643 TRELLIS_COMB of 83,640 (83.3 %), flip-flops 71.8 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
 | Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.78 ms of its last echo against 50 ms | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
 
@@ -85,24 +87,35 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Place and route, four seeds, placement picture | routing did not converge: router2 held about 27,000 overused wires and then lost ground on all four seeds (`runs/pnr.md`) |
+| Place and route, four seeds, placement picture | routing did not converge: router2 bottomed out at 27,394 overused wires (df94f48, seed 3, iteration 8) and then lost ground on all four seeds; floorplan bands did not legalize (`runs/pnr.md`) |
 | Timing closure, crossings bounded from routed delays | not measured, because no run routed |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
 
 ## Known issues
 
-1. The whole design is not routed. At commit 6c84ae3 it packs to 69,445
-   TRELLIS_COMB (83.0 %), but no place-and-route run finished routing
+1. The whole design is not routed. At commit df94f48 it packs to 69,643
+   TRELLIS_COMB (83.3 %), but no place-and-route run finished routing
    (`runs/pnr.md`). Attempts: router1 on the 88 % netlist of c88078c
-   (thrashed, 349,000 of 363,000 arcs left after 12 minutes); router2 on
-   four static-placed seeds of 6c84ae3 (best 26,691 overused wires at
-   iteration 8, then rising); the heap placer (same course); each chain
-   confined to its half of the die (did not legalize). The cause is
-   congestion on the DSP rows (y = 34 and 58), where the range compressors'
-   and focusers' 126 multipliers and the logic around them meet. So no
+   (thrashed); router2 on four static-placed seeds of 6c84ae3 (best 26,691
+   overused wires at iteration 8, then rising) and the heap placer (same
+   course); each chain confined to its half of the die (did not legalize);
+   the constant nets and the single-flop enables and resets removed at
+   df94f48 (best 27,394 overused wires, seed 3, iteration 8, then rising on
+   all four seeds); the multiplier units and the plain units confined to
+   bands (the static placer did not finish strict legalization in 25 to 28
+   minutes, the heap placer could not place a LUT-RAM cell). The cause is
+   congestion in the band between y = 8 and 36 around the multiplier rows
+   (y = 10 and 34) and the block RAM row (y = 22), mostly on vertical
+   span-2 and local wires and in the range compressors and focusers: 147 of
+   the 156 multipliers sit on three rows with about 40 operand and 34
+   product pins in use each, because complex products are summed at full
+   precision in the fabric. Summing them in ALU54B blocks would halve the
+   product pins, but nextpnr-ecp5 gives ALU54B no timing arcs (its source
+   marks them unimplemented), so paths through it would go unchecked. So no
    clock frequency, worst path or routed crossing delay has been measured.
-   The placement of seed 1 is drawn in `runs/placement_6c84ae3.png`.
+   The placement of seed 1 of df94f48 is drawn in
+   `runs/placement_df94f48.png`.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
@@ -158,14 +171,25 @@ Open (each is in the known issues below):
     controller's efficiency against the 105 M/s budget.
 17. `make ci` took 21 minutes on a clean clone of 56f0940 with an empty
     HOME and an idle machine (test suite 20.2 minutes, synthesis and packing
-    beside it), at the limit of its twenty-minute budget. The top-level
-    bench's CI tier sets the pace; its share grew in this round and was not
-    profiled (the range compressor's bit-level chain model is a suspect).
+    beside it), at the limit of its twenty-minute budget. A profile of the
+    suite at d94d29d (Verilator objects already built, machine shared with
+    the full-rate runs) took 14.7 minutes, of which the top-level fixture
+    took 14.7: the short case, cut at its first cycle, simulates for about
+    14 minutes on its own, and no other single test takes a minute.
+    A four-thread Verilator build of the top level ran that case slower
+    than one thread (stopped after 23 minutes). A shorter CI cut would trade
+    lines checked for time and was not made. The test target prints the
+    fifteen slowest tests.
 18. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
-    (`flow/chain_ends.py`) and the range compressor's hand-built carry
-    chains (`rtl/range/tw_range_chain.sv`) rely on the CCU2C behaviour of the
-    cell models shipped with yosys. They are proved or simulated against
-    those models only; no hardware was run.
+    (`flow/chain_ends.py`), the constant folding of `flow/tie_offs.py` and
+    the range compressor's hand-built carry chains
+    (`rtl/range/tw_range_chain.sv`) rely on the CCU2C behaviour of the cell
+    models shipped with yosys. They are proved or simulated against those
+    models only; no hardware was run. The proof of `flow/tie_offs.py` is
+    bounded to four clocks from a zero state and uses the project's own
+    combinational MULT18X18D model; multiplier clock, enable and reset pins
+    that no register selects are opened on the reading that the block
+    ignores them.
 19. The synthesized netlist of the whole range compressor was not simulated
     (a first attempt gave a wrong first bin, as did the old netlist in the
     same set-up, so the set-up is suspect). The rotate and stage netlists

@@ -47,3 +47,12 @@ the refused run, each spaced by the deselect cycle). The worst line latency
 rose slightly, from 10.62 to 10.78 ms (n256), 5.50 to 5.58 ms (n129) and
 3.31 to 3.32 ms (refused), from the longer burst start of burst timing and
 the deselect cycles.
+
+## Harness d94d29d, with register copies of the enables and resets
+
+The three runs were repeated on the RTL of d94d29d, in which the range
+compressor's pipeline enable and the dp-domain resets are built as one
+flip-flop copy per unit. The copies are identical registers, and the runs
+gave the same figures as 6c84ae3: all three passed, no dropped echo, no CRC
+failure, worst line latency 10.78 ms (n256), 5.58 ms (n129) and 3.32 ms
+(refused). Each run took about 61 minutes of wall time, three side by side.

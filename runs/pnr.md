@@ -168,12 +168,15 @@ legalize in nextpnr at this fill (attempts 5 and 7).
 The next run must lower the demand in that band rather than move it:
 
 - fewer multipliers. The focusers use 31 each against an estimate of 14,
-  because the deramp and both twiddle units are built twice for two
-  samples per clock (12 and 16 multipliers), so a shared or three-multiplier
-  form there is the first candidate;
+  or about 20 with the six that the plan adds for two samples per clock,
+  because the deramp and both twiddle units are built twice (12 and 16
+  multipliers). A twiddle path that multiplies only one of the two samples
+  of each pair, as a two-path delay-commutator transform does, is the first
+  candidate;
 - fewer product pins. Summing the products inside the DSP blocks (ALU54B)
-  would halve them, but nextpnr 0.11 does not time paths through ALU54B, so
-  those paths would need a bound of their own before this is taken;
+  would halve them, but nextpnr-ecp5 gives ALU54B no timing arcs (its
+  source marks them unimplemented), so those paths would need a bound of
+  their own before this is taken;
 - then the bands of `flow/floorplan.py` again, once fewer cells sit in the
   multiplier band.
 
