@@ -36,6 +36,8 @@ rtl/phasegen/tw_phasegen_chain.sv
 rtl/phasegen/tw_phasegen.sv
 rtl/focuser/tw_focuser_stage.sv
 rtl/focuser/tw_focuser_rotate.sv
+rtl/focuser/tw_focuser_multiplier.sv
+rtl/focuser/tw_focuser_cmul.sv
 rtl/focuser/tw_focuser_twiddle.sv
 rtl/focuser/tw_focuser_fft.sv
 rtl/focuser/tw_focuser_deramp.sv

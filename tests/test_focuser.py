@@ -115,3 +115,24 @@ def test_testbench_fails_on_a_wrong_vector(testbench):
 def test_testbench_fails_without_vectors(testbench, tmp_path):
     output = simulate(testbench, tmp_path / "missing")
     assert "FAIL no vectors" in output and "PASS" not in output, output
+
+
+# ---------------------------------------------------------------- multiplier blocks
+# The synthesis branch puts every operand and product register into
+# MULT18X18D and rounds in CCU2C chains. This build takes that branch
+# against the models in tb/range.
+def test_synthesis_branch_matches_model(tmp_path):
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "-DSYNTHESIS", "--top-module",
+               "tw_focuser_tb", "-Mdir", str(tmp_path / "obj"), "-o", "tw_focuser_tb",
+               "tb/range/MULT18X18D.v", "tb/range/CCU2C.v", "-f", SOURCES]
+    subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
+    folder = vectors(tmp_path / "case", "--seed", "12", "--columns", "24")
+    output = simulate(tmp_path, folder, "+gaps=20", "+stalls=40")
+    assert passed(output), output
+
+
+def test_rounding_equals_round_limit(tmp_path):
+    result = subprocess.run(["bash", "tb/focuser/round_check.sh", str(tmp_path)], cwd=ROOT,
+                            capture_output=True, text=True, timeout=900)
+    proved = re.findall(r"unit (\d) shift (\d+): rounding equals round_limit", result.stdout)
+    assert result.returncode == 0 and len(proved) == 6, result.stdout + result.stderr

@@ -475,11 +475,48 @@ structure. Both focusers take 62 of the device's 156 MULT18X18D.
    * - Total
      - 31
 
+Every multiplier is a MULT18X18D with both operand registers and the output
+register on CLK0. The pipelines have no enable, so CE0 is tied high and
+RST0 low. A multiplier takes unregistered operands and puts out the 36-bit
+signed product two clocks later, so the pipeline registers listed below are
+held in the blocks and not in the fabric.
+
+.. list-table:: Pipeline registers held in the multipliers
+   :header-rows: 1
+
+   * - Use
+     - Operand registers
+     - Output registers
+   * - General twiddle
+     - sample and block RAM word of W_256
+     - the four terms of cmul(x, W, 16, 18)
+   * - Deramp
+     - column word and rotation
+     - the four terms of cmul(s, (cos p, -sin p), 17, 18)
+   * - Weighting
+     - rounded deramp result and the weight read
+     - I a[n] and Q a[n]
+   * - Interpolation
+     - selected tap and kernel word
+     - I h and Q h
+   * - Detection
+     - z_I or z_Q, selected
+     - the square
+
+The complex products add their terms in a fabric register and round each
+part with one carry chain whose carry in is bit SHIFT - 1 of the sum. An
+overflow of the kept bits selects the limit inside the same chain. This
+gives round_limit(., 16) and round_limit(., 17) exactly, which a SAT proof
+over every 37-bit sum (tb/focuser/round_check.sh) shows for the focuser's
+complex product and for the range compressor's. The deramp takes the
+conjugate form, with the real part I cos p + Q sin p and the imaginary part
+Q cos p - I sin p, so no factor is negated.
+
 Resources and timing
 --------------------
 
-One focuser placed and routed alone (runs/focuser_ooc.md, run 32) uses the
-resources below and reaches 144.0 MHz and 151.7 MHz on seeds 1 and 2 against
+One focuser placed and routed alone (runs/focuser_ooc.md, run 33) uses the
+resources below and reaches 127.8 MHz and 134.2 MHz on seeds 1 and 2 against
 the unit target of 120 MHz. TRELLIS_COMB and TRELLIS_FF are the packer's
 counts.
 
@@ -490,10 +527,10 @@ counts.
      - Used
      - Budget per focuser
    * - TRELLIS_COMB
-     - 9,134
+     - 8,926
      - 9,500
    * - TRELLIS_FF
-     - 9,853
+     - 8,191
      -
    * - LUT RAM (TRELLIS_RAMW)
      - 148
@@ -506,17 +543,19 @@ counts.
      - 31
 
 The flip-flops have no budget of their own, because the device has room for
-them. They grew by 2,312 over run 19, because the butterflies register their
-results, the delays of 4 and 2 are shift registers and the input contexts
-are registers. About 1,700 flip-flops are the input and output registers of
-the multipliers, which stay in the fabric because the multipliers are
-inferred.
+them. The butterflies register their results, the delays of 4 and 2 are
+shift registers and the input contexts are registers. The operand and
+product registers of the multipliers are in the blocks, which took 1,662
+flip-flops out of the fabric beside the multiplier rows.
 
 Besides the registered delay reads, the flags of a transform input are
 formed one transfer ahead, so a column spends one clock forming the flags of
 its first transfer. The transform start is decided one clock ahead, and the
 size decodes of the transform and of the general twiddles are registered.
-The operand of the detection squarer is registered.
+The block RAM words of the twiddles, the column buffer, the weights and
+the spectrum enter the operand registers of the multipliers directly. Only
+the bank select of the spectrum and the collision bypass of the weights lie
+on the way, and these paths are the worst of the unit.
 
 Reset
 -----
@@ -546,7 +585,9 @@ centring sign from the wrong bit for 256 points was also run once and failed
 at its first update, and so did a copy whose W8 multiply adds 127 in place of
 128. A copy whose scaled sums lose their rounding carry and a copy whose
 seventh stage loses the carry of its subtraction failed the first seed at
-updates 0 and 4. The RTL that still chose the scaled stages at run time fails
+updates 0 and 4. A copy of tw_focuser_cmul whose conjugate form subtracts
+the terms of its imaginary part in the wrong order failed every case that
+compares updates. The RTL that still chose the scaled stages at run time fails
 the other burst lengths case since the 128-point split changed. A tag ring of two
 entries passes every case, so the depth of the ring is not checked by the
 testbench.
@@ -572,6 +613,11 @@ testbench.
      - one expected power changed, and the testbench must fail at that update
    * - No vectors
      - missing vector folder, and the testbench must fail
+
+The suite simulates the behavioural branch of tw_focuser_multiplier and of
+the rounding chain. The branch with MULT18X18D and CCU2C was simulated only
+outside the suite, against the models in tb/range, and its twiddle, deramp
+and update streams matched those of the behavioural branch clock for clock.
 
 Contract notes
 --------------

@@ -134,45 +134,49 @@ module tw_focuser_deramp
   end
 
   // ---------------------------------------------------------------- deramp, cmul(s, (cos, -sin), 17, 18)
-  logic [1:0][35:0]   rotation_1, rotation_2, sample_2;
-  logic [1:0][17:0]   weight_2;
-  logic [8:0]         weight_address_1, weight_address_2;
-  logic [1:0][17:0]   deramped_real, deramped_imag;
-  logic [1:0][17:0]   weighted_real, weighted_imag;
-  logic signed [35:0] real_cos   [2], imag_sin  [2], imag_cos [2], real_sin [2];
-  logic signed [36:0] real_sum   [2], imag_sum  [2];
-  logic signed [35:0] real_scaled[2], imag_scaled[2];
+  logic [1:0][35:0] rotation_1, deramped;
+  logic [8:0]       weight_address_1, weight_address_2;
+  logic [35:0]      real_scaled [2], imag_scaled [2];
+  logic [1:0][17:0] weighted_real, weighted_imag;
 
   always_ff @(posedge clk) begin
     if (pop) rotation_1 <= {phase_odd, phase_even};
-    rotation_2 <= rotation_1;
-    sample_2   <= column_word;
-    weight_2   <= weight_word;
 
     // The weight is read three clocks after its sample, so it arrives with
     // the deramped value and needs no delay of its own.
     weight_address_1 <= {subswath, pair[6:0]};
     weight_address_2 <= weight_address_1;
     weight_address   <= weight_address_2;
+  end
 
-    for (int lane = 0; lane < 2; lane++) begin
-      real_cos[lane] <= $signed(sample_2[lane][35:18]) * $signed(rotation_2[lane][35:18]);
-      imag_sin[lane] <= $signed(sample_2[lane][17:0])  * $signed(rotation_2[lane][17:0]);
-      imag_cos[lane] <= $signed(sample_2[lane][17:0])  * $signed(rotation_2[lane][35:18]);
-      real_sin[lane] <= $signed(sample_2[lane][35:18]) * $signed(rotation_2[lane][17:0]);
+  // The column and weight words and the rounded deramp products are
+  // registered only in the operand registers of the multiplier blocks.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    tw_focuser_cmul #(.SHIFT(17), .CONJUGATE(1'b1)) deramp_product (
+      .clk     (clk),
+      .sample  (column_word[lane]),
+      .factor  (rotation_1[lane]),
+      .product (deramped[lane])
+    );
 
-      real_sum[lane] <= 37'(real_cos[lane]) + 37'(imag_sin[lane]);
-      imag_sum[lane] <= 37'(imag_cos[lane]) - 37'(real_sin[lane]);
+    // ------------------------------------------------------------ weighting
+    tw_focuser_multiplier real_weighting (
+      .clk     (clk),
+      .left    (deramped[lane][35:18]),
+      .right   ({1'b0, weight_word[lane][16:0]}),
+      .product (real_scaled[lane])
+    );
 
-      deramped_real[lane] <= round_limit(48'(real_sum[lane]), 17);
-      deramped_imag[lane] <= round_limit(48'(imag_sum[lane]), 17);
+    tw_focuser_multiplier imag_weighting (
+      .clk     (clk),
+      .left    (deramped[lane][17:0]),
+      .right   ({1'b0, weight_word[lane][16:0]}),
+      .product (imag_scaled[lane])
+    );
 
-      // ------------------------------------------------------------ weighting
-      real_scaled[lane] <= $signed(deramped_real[lane]) * $signed({1'b0, weight_2[lane][16:0]});
-      imag_scaled[lane] <= $signed(deramped_imag[lane]) * $signed({1'b0, weight_2[lane][16:0]});
-
-      weighted_real[lane] <= round_limit(48'(real_scaled[lane]), 17);
-      weighted_imag[lane] <= round_limit(48'(imag_scaled[lane]), 17);
+    always_ff @(posedge clk) begin
+      weighted_real[lane] <= round_limit(48'($signed(real_scaled[lane])), 17);
+      weighted_imag[lane] <= round_limit(48'($signed(imag_scaled[lane])), 17);
     end
   end
 

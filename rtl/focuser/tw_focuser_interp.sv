@@ -133,13 +133,31 @@ module tw_focuser_interp
 
   // ================================================================ multiply and accumulate
   logic signed [17:0] kernel [512];
-  logic signed [17:0] coefficient_1, coefficient_2;
-  logic [35:0]        sample_2;
-  logic signed [35:0] product_real, product_imag;
+  logic signed [17:0] coefficient_1;
+  logic [35:0]        tap_sample;
+  logic [35:0]        product_real, product_imag;
   logic signed [38:0] sum_real, sum_imag;
   logic [17:0]        z_real, z_imag;
 
   initial $readmemh(KERNEL_FILE, kernel);
+
+  // The selected tap and its coefficient are held in the operand registers
+  // of the multiplier blocks
+  assign tap_sample = upper_1 ? read_data[1] : read_data[0];
+
+  tw_focuser_multiplier real_tap (
+    .clk     (clk),
+    .left    (tap_sample[35:18]),
+    .right   (coefficient_1),
+    .product (product_real)
+  );
+
+  tw_focuser_multiplier imag_tap (
+    .clk     (clk),
+    .left    (tap_sample[17:0]),
+    .right   (coefficient_1),
+    .product (product_imag)
+  );
 
   localparam int DEPTH = 5;
 
@@ -174,16 +192,10 @@ module tw_focuser_interp
     coefficient_1 <= kernel[{fraction, tap}];
     upper_1       <= 1'(tap_bin >> (log2_fft - 4'd1));
 
-    coefficient_2 <= coefficient_1;
-    sample_2      <= upper_1 ? read_data[1] : read_data[0];
-
-    product_real <= $signed(sample_2[35:18]) * coefficient_2;
-    product_imag <= $signed(sample_2[17:0])  * coefficient_2;
-
     // The rounding half of sat(rnd(., 17), 18) starts the sum, so the
     // accumulator needs no second adder.
-    sum_real <= (first_pipe[2] ? 39'sd65536 : sum_real) + 39'(product_real);
-    sum_imag <= (first_pipe[2] ? 39'sd65536 : sum_imag) + 39'(product_imag);
+    sum_real <= (first_pipe[2] ? 39'sd65536 : sum_real) + 39'($signed(product_real));
+    sum_imag <= (first_pipe[2] ? 39'sd65536 : sum_imag) + 39'($signed(product_imag));
 
     if (last_pipe[3]) begin
       z_real <= limit(48'(sum_real >>> 17));
@@ -193,14 +205,23 @@ module tw_focuser_interp
 
   // ================================================================ detection
   // One multiplier squares I and Q on consecutive clocks, since lines are at
-  // least nine clocks apart. Its operand is registered to keep the select
-  // out of the multiplier path.
+  // least nine clocks apart. The select is registered in both operand
+  // registers of the block.
   logic               detect_1, detect_2, detect_3, detect_4, detect_5;
-  logic signed [17:0] square_input;
+  logic [17:0]        square_input;
   logic [35:0]        square, square_real;
   logic [35:0]        power_sum, power;
 
   assign push = detect_5;
+
+  assign square_input = detect_1 ? z_real : z_imag;
+
+  tw_focuser_multiplier squarer (
+    .clk     (clk),
+    .left    (square_input),
+    .right   (square_input),
+    .product (square)
+  );
 
   always_ff @(posedge clk) begin
     detect_1 <= !reset && valid_pipe[DEPTH-1] && last_pipe[DEPTH-1];
@@ -209,8 +230,6 @@ module tw_focuser_interp
     detect_4 <= !reset && detect_3;
     detect_5 <= !reset && detect_4;
 
-    square_input <= detect_1 ? $signed(z_real) : $signed(z_imag);
-    square       <= 36'(square_input * square_input);
     square_real  <= square;
     power_sum    <= square_real + square;
 

@@ -77,11 +77,10 @@ module tw_focuser_twiddle
     end
 
     // -------------------------------------------------------------- factor
-    // The block RAM word is registered once more before the multipliers,
-    // because its clock-to-out is slow.
+    // The block RAM word goes straight into the operand register of the
+    // multiplier blocks, which takes its slow clock-to-out off the product.
     logic [7:0]  exponent_0;
-    logic [35:0] sample_0, entry_1, factor_2;
-    logic [35:0] sample_1, sample_2;
+    logic [35:0] sample_0, entry_1, sample_1, rounded;
 
     always_ff @(posedge clk) begin
       exponent_0 <= exponent;
@@ -89,26 +88,18 @@ module tw_focuser_twiddle
 
       entry_1    <= factors[exponent_0];
       sample_1   <= sample_0;
-
-      factor_2   <= entry_1;
-      sample_2   <= sample_1;
     end
 
     // -------------------------------------------------------------- product, cmul(x, W, 16, 18)
-    logic signed [35:0] real_real, imag_imag, real_imag, imag_real;
-    logic signed [36:0] real_sum, imag_sum;
+    tw_focuser_cmul #(.SHIFT(16), .CONJUGATE(1'b0)) twiddle_product (
+      .clk     (clk),
+      .sample  (sample_1),
+      .factor  (entry_1),
+      .product (rounded)
+    );
 
-    always_ff @(posedge clk) begin
-      real_real <= $signed(sample_2[35:18]) * $signed(factor_2[35:18]);
-      imag_imag <= $signed(sample_2[17:0])  * $signed(factor_2[17:0]);
-      real_imag <= $signed(sample_2[35:18]) * $signed(factor_2[17:0]);
-      imag_real <= $signed(sample_2[17:0])  * $signed(factor_2[35:18]);
-
-      real_sum  <= 37'(real_real) - 37'(imag_imag);
-      imag_sum  <= 37'(real_imag) + 37'(imag_real);
-
-      out_data[lane] <= {round_limit(48'(real_sum), 16), round_limit(48'(imag_sum), 16)};
-    end
+    always_ff @(posedge clk)
+      out_data[lane] <= rounded;
 
   end
 

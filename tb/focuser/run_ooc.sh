@@ -12,10 +12,16 @@ seeds=${SEEDS:-"1 2"}
 mkdir -p "$output"
 
 # ---------------------------------------------------------------- synthesis
+# The ECP5 black boxes come first, because the multipliers instantiate MULT18X18D
+primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l "$output/yosys.log" -p "
-  read_slang -f rtl/focuser/files.f --top tw_azimuth_focuser
+  read_slang -v $primitives -f rtl/focuser/files.f --top tw_azimuth_focuser
   synth_ecp5 -top tw_azimuth_focuser -json $output/tw_azimuth_focuser.json
   tee -o $output/utilization.txt stat"
+
+# ---------------------------------------------------------------- packed counts
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$output/tw_azimuth_focuser.json" \
+  --out-of-context --pack-only --log "$output/pack.log" --quiet
 
 # ---------------------------------------------------------------- place and route, seeds side by side
 for seed in $seeds; do
@@ -26,6 +32,7 @@ done
 wait
 
 # ---------------------------------------------------------------- summary
+grep -E "(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD):" "$output/pack.log"
 for seed in $seeds; do
   grep -E "Max frequency for clock" "$output/nextpnr_$seed.log" | tail -1 | sed "s/^/seed $seed: /"
 done

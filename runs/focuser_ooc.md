@@ -4,7 +4,7 @@
 
 # Azimuth focuser timed alone
 
-One focuser (`tw_azimuth_focuser`, one chain, without the phase generator) was synthesized with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`), seeds 1 and 2 side by side. The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/focuser/run_ooc.sh build/focuser/ooc_runN`. Every RTL change below was run through the focuser testbench against the model before it was timed. Runs 1 to 10 brought the unit to 120 MHz, runs 11 to 19 reduce its area, and runs 20 to 32 bring its packed logic below 9,500 TRELLIS_COMB.
+One focuser (`tw_azimuth_focuser`, one chain, without the phase generator) was synthesized with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`), seeds 1 and 2 side by side. The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/focuser/run_ooc.sh build/focuser/ooc_runN`. Every RTL change below was run through the focuser testbench against the model before it was timed. Runs 1 to 10 brought the unit to 120 MHz, runs 11 to 19 reduce its area, runs 20 to 32 bring its packed logic below 9,500 TRELLIS_COMB, and run 33 moves the multiplier pipeline registers into the MULT18X18D blocks.
 
 ## Timing runs
 
@@ -175,12 +175,45 @@ seed 2: Info: Max frequency for clock 'clk': 151.70 MHz (PASS at 120.00 MHz)
 
 The testbench was run on two broken copies of run 31 in a temporary folder. Scaled sums without their rounding carry failed seed 1 at chain a update 0, and a seventh stage whose subtraction lost its carry failed seed 1 at chain a update 4.
 
+## Multiplier register run
+
+The whole design with both chains does not route, and the congestion sits around the three multiplier rows. Yosys 0.69 maps each focuser product to a MULT18X18D without its registers, so the operand and product registers of all 31 multipliers were fabric flip-flops placed next to the rows. Run 33 instantiates the primitive under `SYNTHESIS` in `tw_focuser_multiplier`, with REG_INPUTA, REG_INPUTB and REG_OUTPUT on CLK0, CE0 tied high and RST0 low, and keeps a behavioural model with the same two registers in the other branch. The register that fed a product now drives nothing but the block input, and the product register is the block output, so every latency is unchanged.
+
+The complex products of the twiddles and the deramp use `tw_focuser_cmul`, which has four of these multipliers, the sum registers and the rounding chain of `tw_range_cmul`, with a CONJUGATE parameter for the deramp (real I cos + Q sin, imaginary Q cos - I sin). The weighting takes the rounded deramp result and the weight read straight into its operand registers, the interpolation takes the selected spectrum word and the kernel word, and the squarer takes the z_I or z_Q select in both operand registers. `tb/focuser/run_ooc.sh` now reads the ECP5 black boxes (`read_slang -v cells_bb.v`) and runs the packer count (`--pack-only`) before the two seeds.
+
+The rounding of `tw_focuser_cmul` and of `tw_range_cmul` was compared with `round_limit` by a SAT proof over every 37-bit sum (`tb/focuser/round_check.sh`, yosys `sat -seq 1` with the sum registers free), for shifts 16 and 17 and both forms. All six proofs pass. A copy without the guard against incrementing 2^17 - 1 failed with real_sum = 0x1FFFF8000 at shift 16, where the chain gave 0x20000 and `round_limit` 0x1FFFF.
+
+The figures are given below, seeds 1 and 2 side by side. LUT4, CCU2C, DPR16X4 and FF are the yosys counts, and TRELLIS_COMB is the packer's.
+
+| Run | Change                                   | LUT4  | CCU2C | DPR16X4 | FF    | TRELLIS_COMB | EBR | MULT18 | Fmax seed 1 | Fmax seed 2 |
+|-----|------------------------------------------|-------|-------|---------|-------|--------------|-----|--------|-------------|-------------|
+| 32  | before                                   | 3,750 | 1,869 | 148     | 9,853 | 9,134        | 12  | 31     | 144.0 MHz   | 151.7 MHz   |
+| 33  | operand and product registers in blocks  | 3,640 | 1,834 | 148     | 8,191 | 8,926        | 12  | 31     | 127.8 MHz   | 134.2 MHz   |
+
+Run 33 has 1,662 fewer flip-flops in the fabric. TRELLIS_COMB fell by 208, because the rounding chain replaces the 26-bit add and the limit of `round_limit` in the six complex products. Seeds 3 and 4 of run 33 reached 139.1 MHz and 140.7 MHz.
+
+The margin fell by 16 MHz on seed 1 and 18 MHz on seed 2. The block RAM words used to land in a fabric register next to the RAM, and now travel from the RAM across to the multiplier row in the same clock as the RAM clock-to-out. The worst paths are given below.
+
+```
+run 32 seed 1: 144.01 MHz, deramp.first_echo -> deramp.lane_1_echo, 2.92 ns logic, 4.03 ns routing
+run 32 seed 2: 151.70 MHz, reorder.write_data -> reorder.lower.0.0.DIA17, 2.39 ns logic, 4.20 ns routing
+run 33 seed 1: 127.75 MHz, weights.0.0.DOB16 (clk-to-q 4.26 ns) -> weight collision bypass
+               -> deramp.g_lane[1].real_weighting.multiplier.B16 (setup 0.04 ns), 4.49 ns logic, 3.34 ns routing
+run 33 seed 2: 134.16 MHz, reorder.lower.0.0.DOA10 (clk-to-q 4.10 ns) -> bank select
+               -> interp.imag_tap.multiplier.A10 (setup 0.04 ns), 4.32 ns logic, 3.13 ns routing
+```
+
+nextpnr-ecp5 0.11 times a fully registered MULT18X18D only at its pins. The report shows a setup of 0.04 ns at the A and B inputs and a clock-to-out of 0.58 ns at the P outputs, measured on one registered multiplier placed alone between flip-flops. The multiply from the operand registers to the output register inside the block does not appear in any path, so its speed was not checked. An unregistered block is timed with 3.07 ns from A to P. Hold at the block pins is not reported.
+
+The test suite (`tests/test_focuser.py`, then 11 cases) passed on run 33 unchanged, and its lint case passed (`verilator --lint-only -Wall`, no message outside rtl/common/tw_pkg.sv). A copy whose conjugate product takes the imaginary part as I sin - Q cos failed 9 of the 11 cases (seed 1 at chain a update 0, range bin 1643, power 99,024 against 162,427), and only the lint and missing-vector cases passed. The suite builds only the behavioural branch. The branch with MULT18X18D was built in Verilator with `-DSYNTHESIS` and the models tb/range/MULT18X18D.v and tb/range/CCU2C.v, and passed the eight vector cases of the suite. Probes bound to every twiddle, the deramp and the interpolator wrote each valid output with its time, and run 32, run 33 and the `SYNTHESIS` branch of run 33 gave the same 809,753 lines on those eight cases. The probes are not part of the suite.
+
 ## Not done or not met
 
 - The per-focuser budget of 9,500 TRELLIS_COMB is met with 9,134. The earlier targets of 7,500 TRELLIS_COMB and 6,500 TRELLIS_FF are not, and the flip-flops grew from 7,541 to 9,853 in runs 20 to 32.
 - Runs 23, 24 and 26 to 29 were not placed and routed. They carry the second-stage path of run 22, which run 30 removed.
 - The figures are for one focuser out of context. The whole design was not synthesized or packed with this RTL, and the whole-design tests (`tests/test_top.py`) were not run.
-- About 1,100 flip-flops are the output registers of the 31 multipliers and about 600 more are registers that feed only a multiplier. Yosys 0.69 does not move them into MULT18X18D, and the primitive was not instantiated, because the design has no simulation model for it.
+- Run 33 moved the multiplier registers into the blocks. Its figures are for one focuser out of context. rtl/files.f lists the two new files, and tests/test_focuser.py now also builds the `SYNTHESIS` branch against the cell models (one vector case) and runs the rounding proof. The whole-design effect is recorded in runs/pnr.md.
+- The multiply inside a registered MULT18X18D is not timed by nextpnr-ecp5, and the paths from the block RAM outputs into the operand registers are now the worst of the unit. The netlist of run 33 was not simulated with the cell models.
 - The W8 products still take four adders and a rounding chain each, and a search of adder graphs found no form of 46,341 with three adders. The -j turn after them keeps its own negation.
 - The stages keep their own input and emission counters. A stage sends its differences as a burst after the last input of a block, so the valid pattern after a stage is not a delayed copy of the one before it, and one shared counter was not tried.
 - The -j turns (`times_minus_j`) keep the negation with its test of -2^17. The select and negation written as one add or subtract saved about 8 LUT4 per lane in a trial outside the design, and was not taken.
