@@ -10,13 +10,15 @@ primitives=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # Adders take flow/ccu2c_map.v ahead of the stock carry map. A register
 # driving a wire marked keep is a deliberate copy and must not be merged.
+# Logic is mapped to LUT4 only, because PFUMX pairs bind two LUTs to one
+# slice and the packed design is the smaller and the easier to route without.
 yosys -q -l $out/yosys.log -p "
   read_slang -v $primitives -f rtl/files.f --top tw_top
   proc
   setattr -set keep 1 a:keep %ci1 c:* %i
-  synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run begin:map_gates
+  synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top tw_top -run begin:map_gates
   techmap -map +/techmap.v -map flow/ccu2c_map.v
-  synth_ecp5 -abc9 -cmp2softlogic -top tw_top -run map_gates:
+  synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top tw_top -run map_gates:
   write_json $out/tw_top_mapped.json
   tee -q -o $out/utilization.txt stat
 "
