@@ -33,12 +33,42 @@ UNITS = {
 if os.environ.get("FLOORPLAN") == "plain":
     UNITS = {prefix: region for prefix, region in UNITS.items() if region.endswith("_plain")}
 
+# FLOORPLAN=blocks puts each chain's multipliers and block RAMs on its own
+# side of the die, where its link and SRAM pins are. The fabric stays free,
+# so the placer legalizes it as usual and pulls it towards its blocks.
+BLOCK_TYPES = ("MULT18X18D", "DP16KD")
+blocks = os.environ.get("FLOORPLAN") in ("blocks", "rows")
+if blocks:
+    REGIONS = {"chain_a_side": (1, 1, 63, 94), "chain_b_side": (64, 1, 126, 94)}
+    UNITS = {
+        "u_chain_a.":           "chain_a_side",
+        "u_phasegen.chains[0]": "chain_a_side",
+        "u_chain_b.":           "chain_b_side",
+        "u_phasegen.chains[1]": "chain_b_side",
+    }
+
+# FLOORPLAN=rows also splits the multiplier rows of a side between the two
+# big units. The compressor takes rows 34 and 58 with the block RAM rows
+# below, the focuser rows 10 and 34 with the block RAM row at 22.
+if os.environ.get("FLOORPLAN") == "rows":
+    REGIONS.update({
+        "chain_a_compressor": (1, 30, 63, 94),  "chain_b_compressor": (64, 30, 126, 94),
+        "chain_a_focuser":    (1, 1, 63, 40),   "chain_b_focuser":    (64, 1, 126, 40),
+    })
+    UNITS = {
+        "u_chain_a.compressor.": "chain_a_compressor",
+        "u_chain_b.compressor.": "chain_b_compressor",
+        "u_chain_a.focuser.":    "chain_a_focuser",
+        "u_chain_b.focuser.":    "chain_b_focuser",
+        **UNITS,
+    }
+
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
 counts = {region: 0 for region in REGIONS}
 for name, cell in ctx.cells:
-    if cell.bel is not None:
+    if cell.bel is not None or (blocks and str(cell.type) not in BLOCK_TYPES):
         continue
     for prefix, region in UNITS.items():
         if name.startswith(prefix):

@@ -38,6 +38,8 @@ def run_seed(seed, options):
                *options.extra.split()]
     if options.floorplan:
         command += ["--pre-place", os.path.join("flow", "floorplan.py")]
+    if options.heatmap:
+        command += ["--router2-heatmap", os.path.join(folder, "heat")]
     if seed == COMMITTED_SEED:
         command += ["--write", os.path.join(folder, "routed.json")]
     environment = dict(os.environ, PLACEMENT_DUMP=os.path.join(folder, "placement.txt"))
@@ -91,6 +93,8 @@ def main():
     parser.add_argument("--placer", default="static", choices=["static", "heap"])
     parser.add_argument("--floorplan", action="store_true",
                         help="confine the big units to bands with flow/floorplan.py")
+    parser.add_argument("--heatmap", action="store_true",
+                        help="write router2's congestion maps of every iteration into the seed folder")
     parser.add_argument("--summary-only", action="store_true",
                         help="summarize the reports of an earlier run")
     options = parser.parse_args()

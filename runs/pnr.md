@@ -147,6 +147,55 @@ congested band. Other units and every cell bound to a pin stayed free.
 As in attempt 5, the placers did not legalize region constraints at this
 density, so no floorplanned placement reached the router.
 
+## Attempt 8: commit 4c9485a, where the congestion comes from, and side floorplans
+
+Three diagnostic runs were made on the netlist of 4c9485a (seed 1, static
+placer, router2) before any change.
+
+- Chain B's focuser, then both focusers, were deleted from the packed
+  netlist (62,000 and 52,500 TRELLIS_COMB, 72 % and 62 %). Neither routed:
+  at 72 % the overuse bottomed out at 4,983 wires (iteration 15) and then
+  rose, and at 62 % it crept down to 660 (iteration 36) and rose again.
+  Logic density alone is therefore not the cause.
+- The placement of the whole design (seed 1) was read unit by unit. The
+  two range compressors, 19,700 cells each, were smeared across the die:
+  chain A's compressor had its centre at x = 74 with a spread of 35
+  columns, in chain B's half, although its link and SRAM pins are on the
+  left. The COMB fill was even (70 % to 99 % in every 8 x 8 block), and
+  router2's map put the overuse where the two compressors and the shared
+  phase generator crossed, around x = 48 to 64 and the multiplier row at
+  y = 58.
+
+The floorplan hook gained two modes that confine only the multipliers and
+block RAMs, which the placers legalize on their own, and leave every
+fabric cell free, so legalization runs as without regions.
+
+- `FLOORPLAN=blocks`: each chain's MULT18X18D and DP16KD (and its half of
+  the phase generator) on its own side, chain A at x = 1 to 63 and chain B
+  at x = 64 to 126. Each side has enough sites (84 and 72 multipliers, 108
+  and 100 block RAMs against 69 and 73 per chain).
+- `FLOORPLAN=rows`: as blocks, and the compressor's blocks at y = 30 to 94
+  (multiplier rows 34 and 58), the focuser's at y = 1 to 40 (rows 10 and
+  34).
+
+| run | netlist | placed wirelength | fewest overused wires (iteration) |
+|---|---|---|---|
+| no floorplan, seeds 1 to 4 (attempt 6) | df94f48 | 796,715 (seed 1) | 37,686, 31,431, 27,394, 36,581 |
+| blocks, seeds 1 to 3 | 4c9485a | 670,841, 652,394, 636,685 | 20,112 (9), 15,854 (11), 11,635 (13) |
+| blocks, seed 1, `-nowidelut` | 4c9485a | 658,204 | 18,107 (10) |
+| rows, seeds 1 to 3 | 4c9485a | 587,429, 621,385, 620,593 | 9,555 (13), 15,069 (11), 12,642 (12) |
+
+Both modes legalized in the usual time (SA refinement 638 to 847 s). The
+chains now keep to their sides (seed 3 of blocks: chain A's compressor at
+x = 34, chain B's at x = 92), and the placed wirelength fell by a fifth.
+Router2 still bottomed out and then rose on every seed. Its map of seed 3
+(blocks, iteration 13) puts a third of the remaining overuse in the eight
+columns at each die edge, next to the fully used SRAM banks, mostly on the
+range compressors' inverse transforms (3,425 and 2,985 overused wire-uses
+of 23,342), which feed the corner turn and its SRAM. On rows, seed 1,
+iteration 13, the overuse peaks at y = 28 to 44, where the compressor
+and focuser regions share multiplier row 34.
+
 ## Placement picture
 
 Seed 1 of attempt 6 wrote its placement before routing with
