@@ -37,7 +37,7 @@ if os.environ.get("FLOORPLAN") == "plain":
 # side of the die, where its link and SRAM pins are. The fabric stays free,
 # so the placer legalizes it as usual and pulls it towards its blocks.
 BLOCK_TYPES = ("MULT18X18D", "DP16KD")
-blocks = os.environ.get("FLOORPLAN") in ("blocks", "rows")
+blocks = os.environ.get("FLOORPLAN") in ("blocks", "rows", "inner")
 if blocks:
     REGIONS = {"chain_a_side": (1, 1, 63, 94), "chain_b_side": (64, 1, 126, 94)}
     UNITS = {
@@ -50,7 +50,7 @@ if blocks:
 # FLOORPLAN=rows also splits the multiplier rows of a side between the two
 # big units. The compressor takes rows 34 and 58 with the block RAM rows
 # below, the focuser rows 10 and 34 with the block RAM row at 22.
-if os.environ.get("FLOORPLAN") == "rows":
+if os.environ.get("FLOORPLAN") in ("rows", "inner"):
     REGIONS.update({
         "chain_a_compressor": (1, 30, 63, 94),  "chain_b_compressor": (64, 30, 126, 94),
         "chain_a_focuser":    (1, 1, 63, 40),   "chain_b_focuser":    (64, 1, 126, 40),
@@ -62,6 +62,13 @@ if os.environ.get("FLOORPLAN") == "rows":
         "u_chain_b.focuser.":    "chain_b_focuser",
         **UNITS,
     }
+
+# FLOORPLAN=inner also keeps the compressors' blocks off the four multiplier
+# and block RAM columns next to each die edge, where the SRAM and link I/O
+# already load the routing.
+if os.environ.get("FLOORPLAN") == "inner":
+    REGIONS["chain_a_compressor"] = (13, 30, 63, 94)
+    REGIONS["chain_b_compressor"] = (64, 30, 110, 94)
 
 for region, (x0, y0, x1, y1) in REGIONS.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)

@@ -28,7 +28,7 @@ def run_seed(seed, options):
                "--json", options.json,
                "--lpf", options.lpf,
                "--placer", options.placer,
-               "--router", "router2",
+               "--router", options.router,
                "--seed", str(seed),
                "--report", os.path.join(folder, "report.json"),
                "--detailed-timing-report",
@@ -36,13 +36,14 @@ def run_seed(seed, options):
                "--pre-route", os.path.join("flow", "placement_dump.py"),
                "--log", os.path.join(folder, "nextpnr.log"),
                *options.extra.split()]
-    if options.floorplan:
+    if options.floorplan != "none":
         command += ["--pre-place", os.path.join("flow", "floorplan.py")]
     if options.heatmap:
         command += ["--router2-heatmap", os.path.join(folder, "heat")]
     if seed == COMMITTED_SEED:
         command += ["--write", os.path.join(folder, "routed.json")]
-    environment = dict(os.environ, PLACEMENT_DUMP=os.path.join(folder, "placement.txt"))
+    environment = dict(os.environ, PLACEMENT_DUMP=os.path.join(folder, "placement.txt"),
+                       FLOORPLAN=options.floorplan)
     log = open(os.path.join(folder, "stdout.txt"), "w")
     return subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)
 
@@ -91,8 +92,10 @@ def main():
     parser.add_argument("--extra", default="",
                         help="further nextpnr options for an experiment, recorded in the summary")
     parser.add_argument("--placer", default="static", choices=["static", "heap"])
-    parser.add_argument("--floorplan", action="store_true",
-                        help="confine the big units to bands with flow/floorplan.py")
+    parser.add_argument("--floorplan", default="rows",
+                        choices=["none", "bands", "plain", "blocks", "rows", "inner"],
+                        help="region mode of flow/floorplan.py")
+    parser.add_argument("--router", default="router1", choices=["router1", "router2"])
     parser.add_argument("--heatmap", action="store_true",
                         help="write router2's congestion maps of every iteration into the seed folder")
     parser.add_argument("--summary-only", action="store_true",
@@ -116,7 +119,7 @@ def main():
     paths = {}
     lines = [f"place and route, {len(options.seeds)} seeds, {minutes:.1f} min wall"
              + (f", options {options.extra}" if options.extra else "")
-             + (", floorplan" if options.floorplan else "")
+             + f", floorplan {options.floorplan}, {options.router}"
              + (f", placer {options.placer}" if options.placer != "static" else ""), ""]
     utilization_done = False
     for seed in options.seeds:
