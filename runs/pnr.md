@@ -196,6 +196,51 @@ of 23,342), which feed the corner turn and its SRAM. On rows, seed 1,
 iteration 13, the overuse peaks at y = 28 to 44, where the compressor
 and focuser regions share multiplier row 34.
 
+## Attempt 9: commit 6abdcf8, rows floorplan, router2 weights and router1
+
+The netlist of 6abdcf8 has the focuser's operand and product registers in
+its multipliers (02d18b8, 3,324 fewer fabric flip-flops in the whole
+design) and is mapped to LUT4 only (6abdcf8). It packs to 69,013
+TRELLIS_COMB (82.5 %), 56,747 TRELLIS_FF (67.8 %), 176 DP16KD and 147
+MULT18X18D. On the rows floorplan the placed wirelength fell to 562,835
+to 574,234 (from 587,429 to 621,385 at 4c9485a).
+
+| run | seeds | fewest overused wires (iteration) | last read |
+|---|---|---|---|
+| router2, default weights | 1, 2 | 2,176 (25), 1,626 (27) | 8,766 (38), 10,316 (48) |
+| router2, default weights, `FLOORPLAN=inner` | 1, 2 | 3,452 (19), 4,842 (18) | 11,302 (32), 10,609 (27) |
+| router2, `--router2-alt-weights` | 1 to 4 | 1,698 (299), 1,818 (273), 2,630 (245), 1,934 (240) | stopped after about 45 minutes |
+| router1 on the placed design of seeds 1 and 2 | 1, 2 | routed in 1,009 s and 1,062 s | |
+
+Router2's default schedule raises the weight of present congestion by 2
+every iteration; once the overuse was small, the rising weight sent nets on
+ever longer detours (the wire count grew from 1.44 to 1.48 million) and
+the overuse climbed again. Its alternative weights hold that weight
+constant, and the overuse then fell only slowly. Moving the compressors'
+blocks off the edge columns (`inner`) did not help.
+
+Router1 was run on the placed designs of seeds 1 and 2, written with
+`--no-route --write` and read back with `--no-pack --no-place`. Both routed
+completely, the first complete routes of the whole design. The LPF clock
+constraints were not applied when the placed design was read back (every
+clock was timed against the 12 MHz default), so the router was not driven
+towards the real targets and the figures below only bound the result.
+
+```
+seed 1: dp_clock 64.99 MHz, sram_clock 122.16 MHz, link_clock[0] 147.62 MHz,
+        link_clock[1] 145.05 MHz, eth_tx_clock 159.24 MHz, rgmii_rxc 193.24 MHz
+seed 2: dp_clock 70.47 MHz, sram_clock 118.81 MHz, link_clock[0] 155.98 MHz,
+        link_clock[1] 154.85 MHz, eth_tx_clock 177.43 MHz, rgmii_rxc 176.46 MHz
+```
+
+On both seeds the worst dp_clock path starts at chain B's corner-turn
+metadata RAM (clock-to-out 4.1 to 4.3 ns), runs through the estimator's
+end-of-block compare and ends on the clock enable of an estimator register
+placed 30 columns away (14.2 and 15.4 ns). The worst sram_clock path runs
+from the command queue to the batch counter (8.2 and 8.4 ns, of which 5.8
+to 6.0 ns routing). `scripts/pnr.py` now uses the rows floorplan and
+router1 by default.
+
 ## Placement picture
 
 Seed 1 of attempt 6 wrote its placement before routing with
