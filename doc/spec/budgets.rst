@@ -439,14 +439,14 @@ at 14 kHz support only windows of a few lines.
 Resource use
 ------------
 
-The whole design is synthesized with ``flow/synth.sh`` (``synth_ecp5 -abc9
+The whole design is synthesized with ``flow/synth.sh`` (``synth_ecp5 -abc9 -nowidelut
 -cmp2softlogic`` with the project's carry map, and the chain ends opened for
 the packer, constants tied off locally) and packed by nextpnr with the
-committed LPF. At commit df94f48 it fits the LFE5U-85F
+committed LPF. At commit 6abdcf8 it fits the LFE5U-85F
 (runs/whole_synthesis.md). The packed totals are given below against the
 device and the specification's unit estimates.
 
-.. list-table:: Whole design, commit df94f48
+.. list-table:: Whole design, commit 6abdcf8
    :header-rows: 1
    :widths: 28 16 18 18 20
 
@@ -457,13 +457,13 @@ device and the specification's unit estimates.
      - Estimate
    * - TRELLIS_COMB (packed)
      - 83,640
-     - 69,643
-     - 83.3 %
+     - 69,013
+     - 82.5 %
      - 53,500 LUTs
    * - TRELLIS_FF
      - 83,640
-     - 60,071
-     - 71.8 %
+     - 56,747
+     - 67.8 %
      - not estimated
    * - MULT18X18D
      - 156
@@ -476,7 +476,7 @@ device and the specification's unit estimates.
      - 84.6 %
      - 146
 
-The packed count holds 34,073 logic LUTs, 27,678 carry LUTs and 4,900 LUT
+The packed count holds 33,523 logic LUTs, 27,574 carry LUTs and 4,900 LUT
 RAM cells before packing. The multipliers are 32 per range compressor, 31 per
 focuser, 4 per estimator, 2 per corner turn and 9 in the phase generator,
 which leaves 9 of the device's 156 free.

@@ -22,7 +22,7 @@ make ci
 `make ci` lints the whole RTL with Verilator, runs the pytest suite on eight
 workers (model, scene subset, pin check, clock and unit testbenches, lint
 checks, top-level testbench), synthesizes the whole design with Yosys
-(`flow/synth.sh`: `read_slang`, `synth_ecp5 -abc9` with the project's carry
+(`flow/synth.sh`: `read_slang`, `synth_ecp5 -abc9 -nowidelut` with the project's carry
 map, then `flow/chain_ends.py` and `flow/tie_offs.py`) and packs it for the device with
 nextpnr-ecp5, printing the packed utilization. `.ci/run` installs what it
 needs from Debian's packages and calls it.

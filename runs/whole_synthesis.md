@@ -101,10 +101,24 @@ synthesized whole with `flow/synth.sh` and packed with the committed LPF.
 | c88078c | range compressor cut                              | 73,845       | 88.3 %  | 63,997     | 174    |
 | 6c84ae3 | burst timing, control and event glue cut          | 69,445       | 83.0 %  | 59,933     | 176    |
 | df94f48 | constants tied off locally, enable and reset copies | 69,643     | 83.3 %  | 60,071     | 176    |
+| 6abdcf8 | focuser registers in MULT18X18D, LUT4-only mapping | 69,013       | 82.5 %  | 56,747     | 176    |
 
 At df94f48 the 423 local tie cells of `flow/tie_offs.py` and the register
 copies of `advance` and the resets add 198 COMB and 138 flip-flops to the packed design
-(runs/pnr.md, attempt 6). The packer's lines for 6c84ae3 are given below.
+(runs/pnr.md, attempt 6). At 6abdcf8 the focusers' operand and product registers sit in
+their MULT18X18D blocks (3,324 fewer fabric flip-flops) and logic is mapped to LUT4 only
+(`-nowidelut`, no PFUMX); at 4c9485a the LUT4-only mapping alone gave 69,269 COMB against
+69,643. The packer's lines for 6abdcf8 are given below, then those of 6c84ae3.
+
+```
+Info:     Total LUT4s:     68447/83640    81%
+Info:         logic LUTs:  33523/83640    40%
+Info:         carry LUTs:  27574/83640    32%
+Info:           RAM LUTs:   4900/10455    46%
+Info:      Total DFFs:     57011/83640    68%
+Info: 	        TRELLIS_COMB:   69013/  83640    82%
+```
+
 
 ```
 Info:     Total LUT4s:     68903/83640    82%
