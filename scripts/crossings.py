@@ -26,8 +26,28 @@ import sys
 SAME_VCO = [{"sram_clock", "sram_capture_clock"}, {"eth_tx_clock", "eth_txc_clock"}]
 
 
+def clock_name(name):
+    """Clock as the LPF names it, without the global-buffer decoration."""
+    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
 def clock_of(event):
-    return event.split(" ", 1)[1] if event and " " in event else None
+    """Clock of a report event; pins outside any clock give '<async>'."""
+    if not event:
+        return None
+    if " " not in event:
+        return event if event == "<async>" else None
+    return clock_name(event.split(" ", 1)[1])
+
+
+def asynchronous(pin):
+    """Set or reset input of a reset synchronizer or a reset bridge.
+
+    Their assertion is asynchronous and their release leaves through the
+    flops of the destination clock, so they need settling only.
+    """
+    cell = pin.get("cell", "")
+    return pin.get("port") == "LSR" and ("_reset." in cell or "_sync." in cell)
 
 
 def main():
@@ -42,9 +62,10 @@ def main():
         if section not in report:
             print(f"crossings: {options.report} lacks {section} (run nextpnr with --detailed-timing-report)")
             return 1
-    period = {clock: 1000.0 / entry["constraint"] for clock, entry in report["fmax"].items()}
+    period = {clock_name(clock): 1000.0 / entry["constraint"] for clock, entry in report["fmax"].items()}
 
     nets = collections.defaultdict(list)
+    releases = collections.defaultdict(list)
     for net in report["detailed_net_timings"]:
         source = clock_of(net.get("event"))
         if source is None:
@@ -53,12 +74,16 @@ def main():
             target = clock_of(endpoint.get("event"))
             if target is None or target == source:
                 continue
-            nets[(source, target)].append((max(endpoint["delay"]), net["driver"], endpoint["cell"]))
+            entry = (max(endpoint["delay"]), net["driver"], endpoint["cell"])
+            if asynchronous(endpoint):
+                releases[(source, target)].append(entry)
+            else:
+                nets[(source, target)].append(entry)
 
     paths = {}
     for path in report["critical_paths"]:
         source, target = clock_of(path["from"]), clock_of(path["to"])
-        if source != target and path.get("path"):
+        if source != target and path.get("path") and not asynchronous(path["path"][-1]["to"]):
             paths[(source, target)] = (sum(step["delay"] for step in path["path"]),
                                        path["path"][0]["from"]["cell"], path["path"][-1]["to"]["cell"])
 
@@ -66,15 +91,22 @@ def main():
     failed = False
     for pair in sorted(set(nets) | set(paths)):
         source, target = pair
-        if source not in period or target not in period:
-            lines.append(f"{source:<28} {target:<28} no constraint for one of the clocks")
-            failed = True
+        if "<async>" in pair:
+            # A pin with no clock: the reset input into its synchronizers or a
+            # status output. Listed with its delay, bounded by no clock.
+            worst = max([row[0] for row in nets.get(pair, [])] + [paths.get(pair, (0.0,))[0]])
+            lines.append(f"{source:<28} {target:<28} {len(nets.get(pair, [])):>5} {'':>9} "
+                         f"{worst:>10.2f} {'none':>7}  pin, not a clock crossing")
             continue
         worst_net = max((row[0] for row in nets.get(pair, [])), default=0.0)
         worst_path = paths.get(pair, (0.0, "", ""))[0]
         worst = max(worst_net, worst_path)
         if {source, target} in SAME_VCO:
             bound_text, result = "phase", "listed"
+        elif source not in period or target not in period:
+            lines.append(f"{source:<28} {target:<28} no constraint for one of the clocks")
+            failed = True
+            continue
         else:
             bound = min(period[source], period[target])
             bound_text = f"{bound:.2f}"
@@ -84,6 +116,16 @@ def main():
                      f"{worst_path:>10.2f} {bound_text:>7}  {result}")
         if pair in paths:
             lines.append(f"    worst path {paths[pair][1]} -> {paths[pair][2]}")
+        if nets.get(pair):
+            delay, driver, sink = max(nets[pair])
+            lines.append(f"    worst net {driver} -> {sink}")
+    if releases:
+        lines.append("")
+        lines.append("asynchronous assertion into reset synchronizers and bridges, settling only, not bounded:")
+        for pair in sorted(releases):
+            delay, driver, sink = max(releases[pair])
+            lines.append(f"{pair[0]:<28} {pair[1]:<28} {len(releases[pair]):>5} {delay:>9.2f}  "
+                         f"{driver} -> {sink}")
     text = "\n".join(lines)
     print(text)
     if options.out:
