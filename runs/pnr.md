@@ -241,38 +241,103 @@ from the command queue to the batch counter (8.2 and 8.4 ns, of which 5.8
 to 6.0 ns routing). `scripts/pnr.py` now uses the rows floorplan and
 router1 by default.
 
+## Attempt 10: commit 42032bd, netlist of 6abdcf8, rows floorplan, router1, seeds 1 to 4
+
+`scripts/pnr.py --seeds 1 2 3 4` (rows floorplan, static placer, router1,
+committed LPF) placed and routed all four seeds in 43.4 minutes of wall
+time: SA refinement 685 to 935 s, router1 1,251 to 1,316 s. Every seed
+finished routing. Timing is not met. The utilization is the same on every
+seed.
+
+| resource | used | available |
+|---|---|---|
+| TRELLIS_COMB | 69,013 | 83,640 |
+| TRELLIS_FF | 56,747 | 83,640 |
+| TRELLIS_RAMW | 1,225 | 10,455 |
+| DP16KD | 176 | 208 |
+| MULT18X18D | 147 | 156 |
+| TRELLIS_IO | 160 | 365 |
+| IOLOGIC, SIOLOGIC | 118, 23 | 224, 141 |
+| EHXPLLL, CLKDIVF, ECLKSYNCB, DCCA | 2, 2, 2, 9 | 4, 4, 10, 56 |
+
+The achieved frequencies in MHz are given below. sram_capture_clock and
+eth_txc_clock clock only I/O cells, which nextpnr does not time.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| dp_clock | 90.00 | 62.85 | 68.90 | 66.38 | 69.44 |
+| sram_clock | 150.01 | 122.53 | 116.20 | 119.47 | 126.82 |
+| link_clock[0] | 150.01 | 147.02 | 156.10 | 150.44 | 154.97 |
+| link_clock[1] | 150.01 | 137.82 | 154.18 | 142.37 | 141.68 |
+| eth_tx_clock | 125.00 | 169.69 | 180.15 | 168.32 | 160.85 |
+| rgmii_rxc | 125.00 | 187.30 | 179.34 | 178.99 | 197.20 |
+| reference_clock | 25.00 | 350.88 | 306.28 | 359.84 | 356.89 |
+
+The worst path of each failing clock, as `scripts/pnr.py` lists it (delay,
+then the start and end cells with their tiles), is given below.
+
+```
+dp_clock    seed 1  15.91 ns  u_chain_b.corner_turn.meta_memory.0.0 (96,46) -> u_chain_b.doppler.owner_host (63,19)
+            seed 2  14.51 ns  u_chain_b.corner_turn.meta_memory.0.0 (96,22) -> u_chain_b.doppler.owner_epoch (71,36)
+            seed 3  15.06 ns  u_chain_b.corner_turn.meta_memory.0.0 (84,46) -> u_chain_b.doppler.owner_host (62,20)
+            seed 4  14.40 ns  u_chain_b.corner_turn.meta_memory.0.0 (84,46) -> u_chain_b.doppler.owner_host (66,26)
+sram_clock  seed 1   8.16 ns  u_chain_b.sram.command_queue -> batch_full, 25 steps, 1.98 ns in LUTs
+            seed 2   8.61 ns  u_chain_b.sram.command_queue -> batch_started
+            seed 3   8.37 ns  u_chain_a.sram.row_queue.count -> batch_started
+            seed 4   7.89 ns  u_chain_b.sram.row_queue.count -> batch_full
+link_clock  seeds 1 to 4, 6.41 to 7.26 ns: echo_fifo.read_pointer_sync -> read_binary (gray decode),
+            train.history -> train.timer, framer.pending_fails
+```
+
+The dp_clock path starts at the clock-to-out of the corner turn's metadata
+block RAM (4.1 to 4.3 ns, no output register), runs through the Doppler
+estimator's end-of-block compare (a carry chain on the column index) and
+ends on the clock enable of the estimator's owner registers, which the
+placer put 20 to 33 columns away, near the shared control unit that reads
+them. The sram_clock paths run from the request queues into the batch
+state of the controller, with 5.9 to 6.6 ns of routing over a few tiles.
+The link clocks fail by up to 0.6 ns on the gray-code decode after the
+read-pointer synchronizer and on the training timer.
+
+`scripts/crossings.py` bounds every pair of clocks from the routed net
+delays (each seed's `crossings.txt`). It passes on all four seeds. Every
+pair is within the smaller of its two periods (worst: link_clock[1] to
+dp_clock 1.12 to 2.45 ns, sram_clock to dp_clock 1.47 ns, eth_tx to dp
+2.29 ns). The asynchronous assertion into the reset synchronizers, which
+needs settling only, is listed apart (worst 8.72 ns from the link B reset
+request into its synchronizer). The two pairs of one VCO are listed
+against their phase: sram_clock to sram_capture_clock 3.11 ns against the
+4.17 ns capture offset, and sram_capture_clock to sram_clock 1.52 ns
+against the 2.50 ns that remain of the period. The first version of the
+script stopped on the first routed report, because the reset pin has no
+clock; it was fixed and given tests (`tests/test_crossings.py`) before
+these figures were taken.
+
 ## Placement picture
 
-Seed 1 of attempt 6 wrote its placement before routing with
+Seed 1 of attempt 10 wrote its placement before routing with
 `flow/placement_dump.py`, and `scripts/placement_png.py` drew it into
-`runs/placement_df94f48.png` (one dot per placed cell, coloured by unit,
-y = 0 at the top). The chains are only partly apart. Chain A's compressor
-fills the lower band and chain B's compressor the right of the upper half,
-with the focusers between them on the multiplier rows.
+`runs/placement_6abdcf8.png` (one dot per placed cell, coloured by unit,
+y = 0 at the top). Chain A fills the left half and chain B the right, each
+with its focuser in the upper part and its compressor in the lower part,
+and the shared phase generator, control and Ethernet units sit between
+them at the top.
 
 ## What limits the design and what the next run changes
 
-Routing limits the design. 83 % of the COMB cells is placed, and with the
-wide nets gone the overuse is that of the multiplier band: 147 of the 156
-multipliers on three rows, each with about 74 pins in use, and the
-compressors' and focusers' adders, registers and block RAM ports around
-them. Region constraints, which would lower the density there, do not
-legalize in nextpnr at this fill (attempts 5 and 7).
+The design routes, and timing now limits it. dp_clock reaches 62.9 to
+69.4 MHz against 90, sram_clock 116 to 127 MHz against 150, and link
+clock B misses 150 MHz on three seeds. Only the worst path of each clock
+is reported, so the paths behind it are not yet known. The next run
+changes the three reported paths:
 
-The next run must lower the demand in that band rather than move it:
+- the estimator's end-of-block flag is taken from a registered copy of the
+  column metadata (or written with the metadata by the corner turn), so
+  that no block RAM clock-to-out feeds a compare and a remote enable;
+- the SRAM controller's batch state takes registered queue flags instead
+  of decoding the queue counts in the same clock;
+- the link receiver's gray decode after the read-pointer synchronizer gets
+  a register of its own.
 
-- fewer multipliers. The focusers use 31 each against an estimate of 14,
-  or about 20 with the six that the plan adds for two samples per clock,
-  because the deramp and both twiddle units are built twice (12 and 16
-  multipliers). A twiddle path that multiplies only one of the two samples
-  of each pair, as a two-path delay-commutator transform does, is the first
-  candidate;
-- fewer product pins. Summing the products inside the DSP blocks (ALU54B)
-  would halve them, but nextpnr-ecp5 gives ALU54B no timing arcs (its
-  source marks them unimplemented), so those paths would need a bound of
-  their own before this is taken;
-- then the bands of `flow/floorplan.py` again, once fewer cells sit in the
-  multiplier band.
-
-Timing, the worst paths by clock and the routed crossing delays remain
-unmeasured until a run routes.
+Each is a change of cycle timing that the unit and top-level testbenches
+must pass again before it is placed.
