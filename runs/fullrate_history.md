@@ -56,3 +56,13 @@ flip-flop copy per unit. The copies are identical registers, and the runs
 gave the same figures as 6c84ae3: all three passed, no dropped echo, no CRC
 failure, worst line latency 10.78 ms (n256), 5.58 ms (n129) and 3.32 ms
 (refused). Each run took about 61 minutes of wall time, three side by side.
+
+## Harness d27ff28, with the focuser's products in the multiplier blocks
+
+The three runs were repeated on the RTL of d27ff28, in which the focuser's
+operand and product registers are those of MULT18X18D (the behavioural
+branch in simulation, with the same two registers). All three passed with
+the figures of d94d29d: no dropped echo, no CRC failure, worst line latency
+10.78 ms (n256), 5.58 ms (n129) and 3.32 ms (refused). The full tier of the
+top-level testbench at the same revision gave 19 passed and the strict
+expected failure of the control reset, in 56.7 minutes.
