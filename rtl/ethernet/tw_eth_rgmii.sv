@@ -100,10 +100,12 @@ module tw_eth_rgmii (
   );
 
   // TXC is cut from the 90 degree clock, so its edges fall in the middle of
-  // each data half and the PHY's own transmit delay must stay disabled.
+  // each data half and the PHY's own transmit delay must stay disabled. The
+  // cell has no reset, because eth_tx_reset is released on the other phase
+  // and would reach it with only 2 ns to spare.
   ODDRX1F clock_cell (
     .SCLK (eth_txc_clock),
-    .RST  (eth_tx_reset),
+    .RST  (1'b0),
     .D0   (1'b1),
     .D1   (1'b0),
     .Q    (rgmii_txc)
