@@ -23,10 +23,15 @@ clocks. The bounds are of the following kinds.
 - A path between two phases of one VCO is a single-cycle path whose time is
   the phase offset.
 
-The crossings of the design are listed below. The routed figures will be
-taken by scripts/crossings.py from the place-and-route report of the whole
-design. No run of the whole design has routed yet (runs/pnr.md), so none of
-them has been measured.
+The crossings of the design are listed below. scripts/crossings.py takes
+the routed delays from the place-and-route report of the whole design and
+holds every pair of clocks against the smaller of its two periods, which
+is at least as tight as the bound of each row, and each pair of one VCO
+against the time between its edges. The asynchronous assertion into a
+reset synchronizer or reset bridge needs settling only and is listed apart.
+The routed figures by pair are given in runs/pnr.md (attempt 10 and
+later). They have not been split per crossing, so the last column of the
+table is not yet filled.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -247,9 +252,10 @@ them has been measured.
    * - TXC forwarding
      - eth_tx
      - eth_tx TXC
-     - ODDRX1F with constant data on the 90 degree phase
+     - ODDRX1F with constant data on the 90 degree phase, no reset
      - none
-     - not measured
+     - no path since 768aec4; before it, eth_tx_reset reached the cell
+       2.64 to 3.88 ns after the eth_tx edge against the 2 ns phase
    * - Domain resets to SOFT_RESET and STATUS (tw_control)
      - link, sram, dp
      - dp
@@ -276,9 +282,10 @@ entry and the pointer change on the same source edge, so the entry path must
 also stay below the two destination periods in the table.
 
 The sram to capture transfer and its return sit between two phases of PLL 1.
-nextpnr derives both frequencies but ignores the phase, so these paths are
-not reported as crossings either, and their delays must be read from the
-routed netlist by hand. The SRAM A pins placed alone (runs/sram_ooc.md) gave
+nextpnr derives both frequencies but ignores the phase, so scripts/crossings.py
+holds them against 4.167 ns and 2.500 ns. In the routed whole design
+(runs/pnr.md, attempt 10) they took 3.11 to 3.32 ns and 1.52 to 1.76 ns on
+four seeds, without clock skew. The SRAM A pins placed alone (runs/sram_ooc.md) gave
 2.35 ns and 1.30 ns, which left 0.32 ns against the first capture delay of
 2.667 ns, so the capture delay was raised to 4.167 ns (25 steps).
 

@@ -307,8 +307,9 @@ Clock crossings
 ---------------
 
 Every crossing of the receiver is listed below. nextpnr does not time paths
-between clocks, and their routed delays have not yet been bounded from a
-routed design.
+between clocks. In the routed whole design (runs/pnr.md, attempt 10) every
+net between a link clock and dp_clock stayed below 3.2 ns on four seeds,
+within the smallest bound of the table (6.67 ns).
 
 .. list-table:: Clock crossings
    :header-rows: 1

@@ -304,7 +304,9 @@ The transfers between the sram and capture clocks are not timed by nextpnr.
 With the capture delay of 4.167 ns the sram to capture transfer has
 4.167 ns and the capture to sram transfer 2.500 ns. The routed delays were
 2.35 ns and 1.30 ns at the pins (runs/sram_ooc.md), which confines the
-capture delay to 3.0 to 5.3 ns once clock skew is counted. The capture delay
+capture delay to 3.0 to 5.3 ns once clock skew is counted. In the routed
+whole design (runs/pnr.md, attempt 10) the two transfers took 3.11 to
+3.32 ns and 1.52 to 1.76 ns on four seeds. The capture delay
 and READ_LATENCY are fixed by the SRAM I/O budget, which this section does
 not derive.
 

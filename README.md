@@ -35,7 +35,7 @@ Full-size runs are outside CI:
 | `make scenes`   | every point-target scene of the model against the double-precision reference |
 | `make fullrate` | whole top level in Verilator at 14 kHz, N = 256 and N = 129, refused grid    |
 | `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
-| `make pnr`      | place and route on seeds 1 to 4 side by side; refuses a design that does not fit |
+| `make pnr`      | place and route on seeds 1 to 4 side by side (rows floorplan, router1), clock crossings bounded |
 | `make release`  | all of the above                                                             |
 
 `build/` may be a link to a cache folder. Synthesis is keyed on the content
@@ -59,12 +59,14 @@ of the same content.
 ## Status
 
 Figures below come from the run records named with them. The whole-design
-synthesis, packing and place-and-route figures are from commit df94f48
-(`runs/whole_synthesis.md`, `runs/pnr.md`); later commits change only
-documents, tests and scripts. The top-level full tier ran at
-d94d29d, whose RTL is that of df94f48, and the CI tier at every landing.
-The full-rate runs are from d94d29d too. Unit figures are from the commits
-of their run records.
+synthesis and packing figures are from commit 6abdcf8
+(`runs/whole_synthesis.md`), and the place-and-route figures from commit
+42032bd, which places the netlist of 6abdcf8 (`runs/pnr.md`, attempt 10).
+The top-level full tier and the full-rate runs ran at d27ff28, whose RTL is
+that of 6abdcf8, and the CI tier at every landing. Commit 768aec4 removes
+the reset of the TXC output cell; it passed the Ethernet unit testbench and
+the CI tier, and its other figures are listed where they were taken. Unit
+figures are from the commits of their run records.
 
 Met:
 
@@ -79,7 +81,9 @@ Met:
 | Units at a third above their clock alone | every unit; range compressor 123.2 and 129.0 MHz, sram domain 173.0 and 182.6 MHz against 150 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
 | Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
-| Whole design fits the device | 69,643 TRELLIS_COMB of 83,640 (83.3 %), flip-flops 71.8 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
+| Whole design fits the device | 69,013 TRELLIS_COMB of 83,640 (82.5 %), flip-flops 67.8 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
+| Whole design placed and routed | seeds 1 to 4 routed completely (rows floorplan, router1, 43.4 minutes side by side); placement picture `runs/placement_6abdcf8.png` | `make pnr`, `runs/pnr.md` attempt 10 |
+| Clock crossings bounded from routed delays | every pair of unrelated clocks within the smaller period on four seeds; sram to capture 3.11 to 3.32 ns against 4.17 ns and back 1.52 to 1.76 ns against 2.50 ns (the TXC pair is open) | `scripts/crossings.py`, `runs/pnr.md` attempt 10 |
 | Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.78 ms of its last echo against 50 ms | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
 
@@ -87,35 +91,29 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Place and route, four seeds, placement picture | routing did not converge: router2 bottomed out at 27,394 overused wires (df94f48, seed 3, iteration 8) and then lost ground on all four seeds; floorplan bands did not legalize (`runs/pnr.md`) |
-| Timing closure, crossings bounded from routed delays | not measured, because no run routed |
+| Timing closure | not met: dp_clock 62.9 to 69.4 MHz against 90, sram_clock 116.2 to 126.8 MHz against 150, link_clock[1] 137.8 to 154.2 MHz against 150 (met on one seed of four), link_clock[0] 147.0 MHz on seed 1; eth_tx, rgmii_rxc and the reference clock met (`runs/pnr.md`, attempt 10) |
+| TXC reset crossing | eth_tx_reset reached the TXC output cell 2.64 to 3.88 ns after the eth_tx edge against the 2 ns phase (attempt 10); 768aec4 removes the reset, not yet placed and routed |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
 
 ## Known issues
 
-1. The whole design is not routed. At commit df94f48 it packs to 69,643
-   TRELLIS_COMB (83.3 %), but no place-and-route run finished routing
-   (`runs/pnr.md`). Attempts: router1 on the 88 % netlist of c88078c
-   (thrashed); router2 on four static-placed seeds of 6c84ae3 (best 26,691
-   overused wires at iteration 8, then rising) and the heap placer (same
-   course); each chain confined to its half of the die (did not legalize);
-   the constant nets and the single-flop enables and resets removed at
-   df94f48 (best 27,394 overused wires, seed 3, iteration 8, then rising on
-   all four seeds); the multiplier units and the plain units confined to
-   bands (the static placer did not finish strict legalization in 25 to 28
-   minutes, the heap placer could not place a LUT-RAM cell). The cause is
-   congestion in the band between y = 8 and 36 around the multiplier rows
-   (y = 10 and 34) and the block RAM row (y = 22), mostly on vertical
-   span-2 and local wires and in the range compressors and focusers: 147 of
-   the 156 multipliers sit on three rows with about 40 operand and 34
-   product pins in use each, because complex products are summed at full
-   precision in the fabric. Summing them in ALU54B blocks would halve the
-   product pins, but nextpnr-ecp5 gives ALU54B no timing arcs (its source
-   marks them unimplemented), so paths through it would go unchecked. So no
-   clock frequency, worst path or routed crossing delay has been measured.
-   The placement of seed 1 of df94f48 is drawn in
-   `runs/placement_df94f48.png`.
+1. Timing is not met in the routed whole design (`runs/pnr.md`, attempt
+   10, commit 42032bd with the netlist of 6abdcf8, four seeds). dp_clock
+   reaches 62.9 to 69.4 MHz against 90, sram_clock 116.2 to 126.8 MHz
+   against 150, and link_clock[1] misses 150 MHz on three seeds (137.8 to
+   142.4 MHz) and link_clock[0] on one (147.0 MHz). nextpnr reports only
+   the worst path of each clock, so the paths behind these are not known.
+   The worst dp_clock path runs from the corner turn's metadata block RAM
+   (4.1 to 4.3 ns clock-to-out) through the Doppler estimator's end-of-block
+   compare to a clock enable placed 20 to 33 columns away; the worst
+   sram_clock paths run from the request queues into the controller's batch
+   state, mostly routing; the link clocks miss on the gray decode after the
+   read-pointer synchronizer and on the training timer. The design routes
+   only with the rows floorplan (each chain's multipliers and block RAMs on
+   its own side, compressor and focuser on their own rows) and router1;
+   router2 bottomed out at 1,626 overused wires or more on that placement
+   and at 27,394 without a floorplan (attempts 1 to 9).
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
@@ -212,3 +210,9 @@ Open (each is in the known issues below):
     slots; no emission during a second half), not on a proof.
 24. The Verilog netlist of the whole design has not been simulated; every
     bench runs the RTL.
+25. nextpnr-ecp5 times a MULT18X18D with operand and output registers only
+    at its pins (0.04 ns setup, 0.58 ns clock-to-out), so the multiply
+    inside the range compressor's and the focuser's blocks is not checked,
+    and no hold time is reported anywhere in the design.
+26. The pairs of one VCO are checked by `scripts/crossings.py` against
+    their phase offsets without clock skew between the PLL outputs.
