@@ -1,14 +1,17 @@
 # ============================================================================
-# floorplan.py : nextpnr hook placing the big units in bands
+# floorplan.py : nextpnr hook confining units to regions
 # ============================================================================
-# Congestion sits between and around the multiplier rows (y 10, 34, 58),
-# where the compressors and focusers bring their multipliers. Each chain's
-# compressor and focuser go to its own half above y 62, and the units with
-# no multiplier go below y 60, so the band with the multipliers carries
-# less logic. Other units, and every cell bound to a pin, are left free.
+# The mode comes from FLOORPLAN. The flow uses rows: each chain's multipliers
+# and block RAMs stay on the side of the die where its link and SRAM pins
+# are, the compressor's on multiplier rows 34 and 58 and the focuser's on
+# rows 10 and 34. Fabric cells stay free, because the placers do not
+# legalize region constraints on them at this fill (runs/pnr.md, attempts 5
+# and 7). The bands, plain, blocks and inner modes are the earlier attempts.
 
 import os
 
+# FLOORPLAN=bands confines whole units: each chain's compressor and focuser
+# to its own half above y 62, and the units with no multiplier below y 60.
 REGIONS = {
     "chain_a_dsp":   (1, 1, 63, 62),
     "chain_b_dsp":   (64, 1, 125, 62),
