@@ -8,8 +8,8 @@ nextpnr does not time paths between clocks, but its detailed report gives the
 routed delay of every net from a flop of one clock to a flop of another, and
 its critical-path list gives the worst path, logic included, of every pair of
 clocks. Each pair is held against the smaller of its two clock periods, the
-tightest bound of doc/spec/crossings.rst outside the pairs of one VCO, which
-are listed apart with their worst path.
+tightest bound of doc/spec/crossings.rst, and a pair of clocks from one VCO
+against the time between their edges.
 
 usage: crossings.py REPORT.json [--out TABLE.txt]
 
@@ -22,8 +22,11 @@ import collections
 import json
 import sys
 
-# Clocks from one VCO, whose paths are single-cycle paths over the phase offset
-SAME_VCO = [{"sram_clock", "sram_capture_clock"}, {"eth_tx_clock", "eth_txc_clock"}]
+# Clocks from one VCO: the later clock's delay after the earlier one in ns
+# (doc/spec/clocks.rst). A path from the earlier clock has that delay to
+# arrive, and a path back has the rest of the period.
+PHASES = {("sram_clock", "sram_capture_clock"): 4.167, ("eth_tx_clock", "eth_txc_clock"): 2.0}
+PERIODS = {"sram_clock": 6.667, "eth_tx_clock": 8.0}
 
 
 def clock_name(name):
@@ -101,8 +104,14 @@ def main():
         worst_net = max((row[0] for row in nets.get(pair, [])), default=0.0)
         worst_path = paths.get(pair, (0.0, "", ""))[0]
         worst = max(worst_net, worst_path)
-        if {source, target} in SAME_VCO:
-            bound_text, result = "phase", "listed"
+        if (source, target) in PHASES or (target, source) in PHASES:
+            if (source, target) in PHASES:
+                bound = PHASES[(source, target)]
+            else:
+                bound = PERIODS[target] - PHASES[(target, source)]
+            bound_text = f"{bound:.2f}"
+            result = "within phase" if worst < bound else "EXCEEDED phase"
+            failed |= worst >= bound
         elif source not in period or target not in period:
             lines.append(f"{source:<28} {target:<28} no constraint for one of the clocks")
             failed = True

@@ -60,3 +60,15 @@ def test_report_without_net_timings_fails(tmp_path):
     del content["detailed_net_timings"]
     result = run(tmp_path, content)
     assert result.returncode == 1 and "lacks detailed_net_timings" in result.stdout, result.stdout
+
+
+def test_pair_of_one_vco_is_held_against_its_phase(tmp_path):
+    clocks = (("$glbnet$sram_clock", 150.0), ("$glbnet$sram_capture_clock", 150.0))
+    early = report([("a.q", "sram_clock", "dq$IOL", "DI", "sram_capture_clock", 3.5)], clocks=clocks)
+    late = report([("a.q", "sram_clock", "dq$IOL", "DI", "sram_capture_clock", 4.5)], clocks=clocks)
+    back = report([("dq$IOL", "sram_capture_clock", "b.q", "DI", "sram_clock", 3.0)], clocks=clocks)
+    assert run(tmp_path, early).returncode == 0
+    result = run(tmp_path, late)
+    assert result.returncode == 1 and "EXCEEDED phase" in result.stdout, result.stdout
+    result = run(tmp_path, back)
+    assert result.returncode == 1 and "EXCEEDED phase" in result.stdout, result.stdout

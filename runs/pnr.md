@@ -300,18 +300,28 @@ The link clocks fail by up to 0.6 ns on the gray-code decode after the
 read-pointer synchronizer and on the training timer.
 
 `scripts/crossings.py` bounds every pair of clocks from the routed net
-delays (each seed's `crossings.txt`). It passes on all four seeds. Every
-pair is within the smaller of its two periods (worst: link_clock[1] to
-dp_clock 1.12 to 2.45 ns, sram_clock to dp_clock 1.47 ns, eth_tx to dp
-2.29 ns). The asynchronous assertion into the reset synchronizers, which
-needs settling only, is listed apart (worst 8.72 ns from the link B reset
-request into its synchronizer). The two pairs of one VCO are listed
-against their phase: sram_clock to sram_capture_clock 3.11 ns against the
-4.17 ns capture offset, and sram_capture_clock to sram_clock 1.52 ns
-against the 2.50 ns that remain of the period. The first version of the
-script stopped on the first routed report, because the reset pin has no
-clock; it was fixed and given tests (`tests/test_crossings.py`) before
-these figures were taken.
+delays (each seed's `crossings.txt`). Every pair of unrelated clocks is
+within the smaller of its two periods on all four seeds; the largest are
+dp_clock to link_clock[0] (3.14 ns on seed 2) and dp_clock to
+link_clock[1] (2.71 ns on seed 4) against 6.67 ns. The asynchronous
+assertion into the reset synchronizers, which needs settling only, is
+listed apart (worst 8.72 ns from the link B reset request into its
+synchronizer). The pairs of one VCO are held against the time between
+their edges:
+
+| pair | bound | seeds 1 to 4 |
+|---|---|---|
+| sram_clock to sram_capture_clock | 4.17 ns | 3.11, 3.13, 3.24, 3.32 ns |
+| sram_capture_clock to sram_clock | 2.50 ns | 1.52, 1.76, 1.56, 1.57 ns |
+| eth_tx_clock to eth_txc_clock | 2.00 ns | 2.64, 3.88, 3.60, 3.45 ns, exceeded |
+
+The eth_tx pair is the reset of the TXC output cell (`rgmii_txc`
+ODDRX1F), released from the eth_tx domain 2 ns before the TXC edge. The
+cell forwards a constant pattern and needs no reset, so 768aec4 removes it.
+The first version of the script stopped on the first routed report,
+because the reset pin has no clock, and held the pairs of one VCO against
+nothing; both were fixed and given tests (`tests/test_crossings.py`)
+before these figures were taken.
 
 ## Placement picture
 
