@@ -60,12 +60,12 @@ of the same content.
 
 Figures below come from the run records named with them. The whole-design
 synthesis and packing figures are from commit 6abdcf8
-(`runs/whole_synthesis.md`), and the place-and-route figures from commit
-42032bd, which places the netlist of 6abdcf8 (`runs/pnr.md`, attempt 10).
-The top-level full tier and the full-rate runs ran at d27ff28, whose RTL is
-that of 6abdcf8, and the CI tier at every landing. Commit 768aec4 removes
-the reset of the TXC output cell; it passed the Ethernet unit testbench and
-the CI tier, and its other figures are listed where they were taken. Unit
+(`runs/whole_synthesis.md`); the netlist of 768aec4 differs only in the
+reset of the TXC output cell and packs to the same counts. The
+place-and-route figures are from 768aec4 (`runs/pnr.md`, attempt 11), with
+attempt 10 (42032bd, netlist of 6abdcf8) for comparison. The top-level
+full tier and the full-rate runs ran at 768aec4, and the CI tier at every
+landing; later commits change only documents, tests and scripts. Unit
 figures are from the commits of their run records.
 
 Met:
@@ -82,8 +82,8 @@ Met:
 | Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
 | Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
 | Whole design fits the device | 69,013 TRELLIS_COMB of 83,640 (82.5 %), flip-flops 67.8 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
-| Whole design placed and routed | seeds 1 to 4 routed completely (rows floorplan, router1, 43.4 minutes side by side); placement picture `runs/placement_6abdcf8.png` | `make pnr`, `runs/pnr.md` attempt 10 |
-| Clock crossings bounded from routed delays | every pair of unrelated clocks within the smaller period on four seeds; sram to capture 3.11 to 3.32 ns against 4.17 ns and back 1.52 to 1.76 ns against 2.50 ns (the TXC pair is open) | `scripts/crossings.py`, `runs/pnr.md` attempt 10 |
+| Whole design placed and routed | seeds 1 to 4 routed completely at 768aec4 and at 42032bd (rows floorplan, router1, 43 to 54 minutes side by side); placement picture `runs/placement_768aec4.png` | `make pnr`, `runs/pnr.md` attempts 10 and 11 |
+| Clock crossings bounded from routed delays | every pair on four seeds at 768aec4: unrelated clocks at most 3.19 ns against 6.67 ns, sram to capture 3.06 to 3.30 ns against 4.17 ns, back 1.56 to 1.59 ns against 2.50 ns | `scripts/crossings.py`, `runs/pnr.md` attempt 11 |
 | Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.78 ms of its last echo against 50 ms | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
 
@@ -91,18 +91,17 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Timing closure | not met: dp_clock 62.9 to 69.4 MHz against 90, sram_clock 116.2 to 126.8 MHz against 150, link_clock[1] 137.8 to 154.2 MHz against 150 (met on one seed of four), link_clock[0] 147.0 MHz on seed 1; eth_tx, rgmii_rxc and the reference clock met (`runs/pnr.md`, attempt 10) |
-| TXC reset crossing | eth_tx_reset reached the TXC output cell 2.64 to 3.88 ns after the eth_tx edge against the 2 ns phase (attempt 10); 768aec4 removes the reset, not yet placed and routed |
+| Timing closure | not met at 768aec4: dp_clock 66.4 to 69.4 MHz against 90, sram_clock 113.3 to 121.5 MHz against 150, link clocks A and B 140.0 and 137.3 MHz on seed 3 (met on seeds 1, 2 and 4); eth_tx, rgmii_rxc and the reference clock met (`runs/pnr.md`, attempt 11) |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
 
 ## Known issues
 
 1. Timing is not met in the routed whole design (`runs/pnr.md`, attempt
-   10, commit 42032bd with the netlist of 6abdcf8, four seeds). dp_clock
-   reaches 62.9 to 69.4 MHz against 90, sram_clock 116.2 to 126.8 MHz
-   against 150, and link_clock[1] misses 150 MHz on three seeds (137.8 to
-   142.4 MHz) and link_clock[0] on one (147.0 MHz). nextpnr reports only
+   11, commit 768aec4, four seeds). dp_clock reaches 66.4 to 69.4 MHz
+   against 90, sram_clock 113.3 to 121.5 MHz against 150, and both link
+   clocks miss 150 MHz on seed 3 (140.0 and 137.3 MHz). Attempt 10
+   (42032bd) gave 62.9 to 69.4, 116.2 to 126.8 and down to 137.8 MHz. nextpnr reports only
    the worst path of each clock, so the paths behind these are not known.
    The worst dp_clock path runs from the corner turn's metadata block RAM
    (4.1 to 4.3 ns clock-to-out) through the Doppler estimator's end-of-block

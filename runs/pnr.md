@@ -323,11 +323,47 @@ because the reset pin has no clock, and held the pairs of one VCO against
 nothing; both were fixed and given tests (`tests/test_crossings.py`)
 before these figures were taken.
 
+## Attempt 11: commit 768aec4, TXC cell without reset, seeds 1 to 4
+
+The netlist of 768aec4 differs from that of 6abdcf8 only in the reset of
+the TXC output cell, and packs to the same counts. `scripts/pnr.py --seeds
+1 2 3 4` (rows floorplan, router1) routed all four seeds in 53.9 minutes of
+wall time, beside three full-rate simulations and the full tier of the
+top-level testbench: SA refinement 579 to 983 s, router1 1,453 to 1,694 s.
+nextpnr exits with code 1 on every seed, because timing is not met; the
+routed design, its report and its configuration are written.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| dp_clock | 90.00 | 69.32 | 68.28 | 66.37 | 69.42 |
+| sram_clock | 150.01 | 119.96 | 115.05 | 121.48 | 113.26 |
+| link_clock[0] | 150.01 | 159.18 | 160.31 | 139.96 | 156.91 |
+| link_clock[1] | 150.01 | 150.60 | 154.87 | 137.25 | 158.81 |
+| eth_tx_clock | 125.00 | 163.83 | 172.32 | 169.20 | 162.89 |
+| rgmii_rxc | 125.00 | 174.70 | 187.69 | 185.98 | 184.26 |
+| reference_clock | 25.00 | 362.98 | 342.70 | 364.43 | 376.08 |
+
+```
+dp_clock    seeds 1 to 4  14.41 to 15.07 ns  u_chain_b.corner_turn.meta_memory.0.0 -> u_chain_b.doppler.owner_host / owner_epoch
+sram_clock  seeds 1 to 4   8.23 to  8.83 ns  u_chain_a/b.sram request queues (current, row_queue.count,
+                                             command_queue, mosaic_queue.count) -> batch_count / batch_started
+link_clock  seed 3         7.15 and 7.29 ns  link A train.history -> train.timer; link B read_pointer_sync -> read_binary
+```
+
+The worst paths are those of attempt 10. Link clock A and B meet 150 MHz
+on three seeds of four, and fail on seed 3. Every clock crossing passes
+`scripts/crossings.py` on all four seeds: the largest routed delay between
+unrelated clocks is 3.19 ns (dp_clock to link_clock[1], seed 4) against
+6.67 ns, sram to capture takes 3.06 to 3.30 ns against 4.17 ns and the
+return 1.56 to 1.59 ns against 2.50 ns, and the eth_tx to TXC path is
+gone. The asynchronous assertion into the reset synchronizers is listed
+apart (7.42 to 8.16 ns, settling only).
+
 ## Placement picture
 
-Seed 1 of attempt 10 wrote its placement before routing with
+Seed 1 of attempt 11 wrote its placement before routing with
 `flow/placement_dump.py`, and `scripts/placement_png.py` drew it into
-`runs/placement_6abdcf8.png` (one dot per placed cell, coloured by unit,
+`runs/placement_768aec4.png` (one dot per placed cell, coloured by unit,
 y = 0 at the top). Chain A fills the left half and chain B the right, each
 with its focuser in the upper part and its compressor in the lower part,
 and the shared phase generator, control and Ethernet units sit between
@@ -335,9 +371,9 @@ them at the top.
 
 ## What limits the design and what the next run changes
 
-The design routes, and timing now limits it. dp_clock reaches 62.9 to
-69.4 MHz against 90, sram_clock 116 to 127 MHz against 150, and link
-clock B misses 150 MHz on three seeds. Only the worst path of each clock
+The design routes, and timing now limits it. At 768aec4 (attempt 11)
+dp_clock reaches 66.4 to 69.4 MHz against 90, sram_clock 113 to 121 MHz
+against 150, and both link clocks miss 150 MHz on one seed of four. Only the worst path of each clock
 is reported, so the paths behind it are not yet known. The next run
 changes the three reported paths:
 
