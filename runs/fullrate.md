@@ -2,7 +2,7 @@
 
 # Full-rate runs
 
-Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz), the host configures the design over UDP and collects the image lines, and the harness then waits until every due line has left, or 60 ms at most. The runs are built and started by `make -C tb/fullrate run`, and this record is rewritten by its report step. The harness was built from revision d27ff28 (a -dirty suffix marks uncommitted changes).
+Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz), the host configures the design over UDP and collects the image lines, and the harness then waits until every due line has left, or 60 ms at most. The runs are built and started by `make -C tb/fullrate run`, and this record is rewritten by its report step. The harness was built from revision 768aec4 (a -dirty suffix marks uncommitted changes).
 
 The outcome of each run is given below, with the lines that left and the worst line latency against the limit of 50 ms.
 

@@ -66,3 +66,12 @@ the figures of d94d29d: no dropped echo, no CRC failure, worst line latency
 10.78 ms (n256), 5.58 ms (n129) and 3.32 ms (refused). The full tier of the
 top-level testbench at the same revision gave 19 passed and the strict
 expected failure of the control reset, in 56.7 minutes.
+
+## Harness 768aec4, with the TXC output cell without reset
+
+The three runs and the full tier were repeated on the RTL of 768aec4, whose
+TXC output cell no longer takes eth_tx_reset. All three runs passed with
+the same figures (no dropped echo, no CRC failure, worst line latency
+10.78 ms, 5.58 ms and 3.32 ms), and the full tier gave 19 passed and the
+strict expected failure of the control reset, in 66 minutes beside the
+place-and-route runs.
