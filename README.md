@@ -101,18 +101,20 @@ Open (each is in the known issues below):
    11, commit 768aec4, four seeds). dp_clock reaches 66.4 to 69.4 MHz
    against 90, sram_clock 113.3 to 121.5 MHz against 150, and both link
    clocks miss 150 MHz on seed 3 (140.0 and 137.3 MHz). Attempt 10
-   (42032bd) gave 62.9 to 69.4, 116.2 to 126.8 and down to 137.8 MHz. nextpnr reports only
-   the worst path of each clock, so the paths behind these are not known.
+   (42032bd) gave 62.9 to 69.4, 116.2 to 126.8 and down to 137.8 MHz.
+   nextpnr reports only the worst path of each clock, so the paths behind
+   these are not known.
    The worst dp_clock path runs from the corner turn's metadata block RAM
    (4.1 to 4.3 ns clock-to-out) through the Doppler estimator's end-of-block
    compare to a clock enable placed 20 to 33 columns away; the worst
    sram_clock paths run from the request queues into the controller's batch
    state, mostly routing; the link clocks miss on the gray decode after the
-   read-pointer synchronizer and on the training timer. The design routes
-   only with the rows floorplan (each chain's multipliers and block RAMs on
-   its own side, compressor and focuser on their own rows) and router1;
-   router2 bottomed out at 1,626 overused wires or more on that placement
-   and at 27,394 without a floorplan (attempts 1 to 9).
+   read-pointer synchronizer and on the training timer. The routed runs
+   use the rows floorplan (each chain's multipliers and block RAMs on its
+   own side, compressor and focuser on their own rows) and router1.
+   Router2 bottomed out at 1,626 overused wires or more on that placement
+   and at 27,394 without a floorplan (attempts 1 to 9), and router1 was not
+   tried without the floorplan on this netlist.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR

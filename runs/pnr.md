@@ -373,8 +373,9 @@ them at the top.
 
 The design routes, and timing now limits it. At 768aec4 (attempt 11)
 dp_clock reaches 66.4 to 69.4 MHz against 90, sram_clock 113 to 121 MHz
-against 150, and both link clocks miss 150 MHz on one seed of four. Only the worst path of each clock
-is reported, so the paths behind it are not yet known. The next run
+against 150, and both link clocks miss 150 MHz on one seed of four. Only
+the worst path of each clock is reported, so the paths behind it are not
+yet known. The next run
 changes the three reported paths:
 
 - the estimator's end-of-block flag is taken from a registered copy of the
