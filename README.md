@@ -168,17 +168,15 @@ Open (each is in the known issues below):
     failure in the full tier of `tests/test_top.py`.
 16. The full-rate runs report SRAM pin occupancy (57 to 62 %), not the
     controller's efficiency against the 105 M/s budget.
-17. `make ci` took 21 minutes on a clean clone of 56f0940 with an empty
-    HOME and an idle machine (test suite 20.2 minutes, synthesis and packing
-    beside it), at the limit of its twenty-minute budget. A profile of the
-    suite at d94d29d (Verilator objects already built, machine shared with
-    the full-rate runs) took 14.7 minutes, of which the top-level fixture
-    took 14.7: the short case, cut at its first cycle, simulates for about
-    14 minutes on its own, and no other single test takes a minute.
-    A four-thread Verilator build of the top level ran that case slower
-    than one thread (stopped after 23 minutes). A shorter CI cut would trade
-    lines checked for time and was not made. The test target prints the
-    fifteen slowest tests.
+17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
+    HOME and an idle machine (test suite 20.8 minutes, synthesis and
+    packing beside it), just over its twenty-minute budget. The suite is
+    paced by the top-level fixture (20.8 minutes: the Verilator build and
+    the short case, cut at its first cycle); no other single test takes
+    more than 1.5 minutes. A four-thread Verilator build of the top level
+    ran that case slower than one thread (stopped after 23 minutes). A
+    shorter CI cut would trade lines checked for time and was not made.
+    The test target prints the fifteen slowest tests.
 18. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
     (`flow/chain_ends.py`), the constant folding of `flow/tie_offs.py` and
     the range compressor's hand-built carry chains
