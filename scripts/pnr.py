@@ -33,6 +33,7 @@ def run_seed(seed, options):
                "--report", os.path.join(folder, "report.json"),
                "--detailed-timing-report",
                "--textcfg", os.path.join(folder, "tw_top.config"),
+               "--sdf", os.path.join(folder, "tw_top.sdf"),
                "--pre-route", os.path.join("flow", "placement_dump.py"),
                "--log", os.path.join(folder, "nextpnr.log"),
                *options.extra.split()]
