@@ -10,7 +10,8 @@ chain corner-turns through its own 2M x 36 NoBL SRAM, the SPECAN chain
 focuses bursts of 64 to 256 echoes at PRFs up to 14 kHz, and 8-bit image
 lines leave over gigabit Ethernet (RGMII). The datasheet is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
-the pins in `doc/pinout.rst` and the review findings in
+the pins in `doc/pinout.rst`, the placement regions in `doc/floorplan.rst`
+and the review findings in
 `doc/design_review.rst`.
 
 ## Test command
