@@ -1,0 +1,3 @@
+LOCATE COMP "reference_clock" SITE "A6";
+IOBUF  PORT "reference_clock" IO_TYPE=LVCMOS25;
+FREQUENCY PORT "reference_clock" 62.5 MHZ;
