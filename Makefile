@@ -14,7 +14,7 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test synth pack fanout pnr model scenes fullrate toptest release clean
+.PHONY: ci lint test synth pack fanout pnr sta model scenes fullrate toptest release clean
 
 # ---------------------------------------------------------------- continuous integration
 ci: lint
@@ -49,6 +49,10 @@ fanout: synth
 pnr: pack
 	$(PYTHON) scripts/pack_report.py build/pack/nextpnr.log --require-fit
 	$(PYTHON) scripts/pnr.py --seeds $(SEEDS)
+
+# timing analysis and summary of the routed seeds in build/pnr, without nextpnr
+sta:
+	$(PYTHON) scripts/pnr.py --seeds $(SEEDS) --summary-only
 
 # ---------------------------------------------------------------- protocol models, outside CI
 model:

@@ -6,11 +6,14 @@
 seed, and summarize utilization and the achieved frequency of every clock.
 
 Seed 1 is the committed seed. A run passes when every constrained clock meets
-its target on the committed seed and on at least one other seed. Any missing
-report, crash or unparsed report fails the run.
+its target on the committed seed and on at least one other seed. Each seed's
+routed delays are then analysed by scripts/sta.py, and a seed counts as met
+only if no endpoint fails setup or hold there. Any missing report, crash,
+unparsed report or failed analysis fails the run.
 """
 
 import argparse
+import concurrent.futures
 import json
 import os
 import subprocess
@@ -70,6 +73,25 @@ def worst_paths(report):
                      unit_of(start["cell"]), tuple(start["loc"]),
                      unit_of(end["cell"]), tuple(end["loc"]), start["cell"], end["cell"]))
     return rows
+
+
+def analyse(seed, options):
+    """Static timing analysis of one seed's routed delays (scripts/sta.py)."""
+    folder = os.path.join(options.build, f"seed_{seed}")
+    sdf = os.path.join(folder, "tw_top.sdf")
+    summary = os.path.join(folder, "timing.json")
+    if not os.path.exists(sdf):
+        return None, f"seed {seed}: no routed delays ({sdf})"
+    if os.path.exists(summary):
+        os.remove(summary)
+    code = subprocess.call([sys.executable, os.path.join("scripts", "sta.py"), sdf,
+                            "--report", os.path.join(folder, "report.json"), "--lpf", options.lpf,
+                            "--out", os.path.join(folder, "timing.txt"), "--json", summary],
+                           stdout=subprocess.DEVNULL)
+    if code != 0 or not os.path.exists(summary):
+        return None, f"seed {seed}: timing analysis failed ({folder}/timing.txt)"
+    with open(summary) as handle:
+        return json.load(handle), None
 
 
 def summarize(seed, options):
@@ -147,6 +169,26 @@ def main():
             lines.append(f"{seed:>4}  {clock:<40} {achieved:>9.2f} {target:>9.2f}  {'yes' if ok else 'NO'}")
         met[seed] = all_met and codes[seed] == 0
         paths[seed] = worst_paths(report)
+
+    # The analyses take a few GB each, so two run at a time.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        analyses = dict(zip(options.seeds, pool.map(lambda seed: analyse(seed, options), options.seeds)))
+    lines.append("")
+    lines.append(f"{'seed':>4}  {'clock':<24} {'worst setup':>11} {'failing':>8} {'worst hold':>10} "
+                 f"{'failing':>8}  (scripts/sta.py, ns)")
+    for seed in options.seeds:
+        timing, error = analyses[seed]
+        if error:
+            failures.append(error)
+            met[seed] = False
+            continue
+        for clock, entry in sorted(timing["clocks"].items()):
+            if "worst_setup" not in entry:
+                continue
+            lines.append(f"{seed:>4}  {clock:<24} {entry['worst_setup']:>11.3f} {entry['failing_setup']:>8} "
+                         f"{entry['worst_hold']:>10.3f} {entry['failing_hold']:>8}")
+        if timing["failing"]:
+            met[seed] = False
 
     for seed in sorted(paths):
         lines.append("")
