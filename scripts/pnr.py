@@ -86,6 +86,7 @@ def analyse(seed, options):
         os.remove(summary)
     code = subprocess.call([sys.executable, os.path.join("scripts", "sta.py"), sdf,
                             "--report", os.path.join(folder, "report.json"), "--lpf", options.lpf,
+                            "--log", os.path.join(folder, "nextpnr.log"),
                             "--out", os.path.join(folder, "timing.txt"), "--json", summary],
                            stdout=subprocess.DEVNULL)
     if code != 0 or not os.path.exists(summary):

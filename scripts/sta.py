@@ -557,6 +557,38 @@ def lpf_periods(path):
     return periods
 
 
+HOLD_COUNT = re.compile(r"Info: (\d+) Hold/min time violations")
+HOLD_CLOCK = re.compile(r"(?:ERROR|Warning): Hold/min time violation for clock '(\S+) (.+)':$")
+HOLD_END = re.compile(r"Info:\s+hold\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+Source (\S+)$")
+
+
+def nextpnr_holds(path):
+    """Hold violations that nextpnr printed after routing: count and (clock, endpoint, slack ns)."""
+    count, found, clock = 0, [], None
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            match = HOLD_COUNT.match(line)
+            if match:
+                count, found = int(match.group(1)), []
+                continue
+            match = HOLD_CLOCK.match(line)
+            if match:
+                clock = match.group(2)
+                continue
+            match = HOLD_END.match(line)
+            if match and clock is not None:
+                cell, port = match.group(3).rsplit(".", 1)
+                found.append((clock, cell, port, float(match.group(2))))
+                clock = None
+    return count, found
+
+
+def data_steps(path):
+    """Steps of a nextpnr critical path without its clock skew and clock-to-clock steps."""
+    return [step for step in path.get("path") or [] if step["type"] not in ("clk-skew", "clk-to-clk")]
+
+
 def event_clock(event):
     if not event or " " not in event:
         return None, None
@@ -592,7 +624,7 @@ class Analysis:
                 names[self.clocks.root(clock)[0]].add(name)
 
         for path in report["critical_paths"]:
-            steps = path.get("path") or []
+            steps = data_steps(path)
             if steps:
                 first, last = steps[0]["from"], steps[-1]["to"]
                 note(first["cell"], first["port"], path.get("from"))
@@ -681,6 +713,7 @@ class Analysis:
 
         # every capture point against every launch column of its own source
         self.setup_rows, self.hold_rows, self.untimed = [], [], 0
+        self.nextpnr_delay = {}
         self.crossings, self.crossing_count = {}, collections.Counter()
         for data, clock, root, edge, setup, hold, insertion_low, insertion_high in captures:
             reached = False
@@ -705,6 +738,8 @@ class Analysis:
                 hold_slack = self.early[data, index] - (hold_time + insertion_high + hold)
                 self.setup_rows.append((setup_slack, data, index, root, capture_time + insertion_low - setup))
                 self.hold_rows.append((hold_slack, data, index, root, hold_time + insertion_high + hold))
+                # the path delay as nextpnr counts it: both clock routes at their max
+                self.nextpnr_delay[(data, index)] = late - offset(root, launch_edge) - insertion_high + setup
             if not reached:
                 self.untimed += 1
 
@@ -919,19 +954,24 @@ def write_report(analysis, options, started, database_path, multiplier):
 
     # ---------------------------------------------------------------- cross-check
     out("cross-check against nextpnr's critical path of each clock (ns)")
-    out(f"  nextpnr starts each path at clock-to-out and ends it at setup, without clock insertion; the data")
-    out(f"  delay here must agree within {AGREEMENT / 1000:.3f} ns at the same endpoint, and the slack within")
-    out(f"  that plus the clock's insertion span (largest minus smallest insertion over its registers).")
+    out("  nextpnr takes both clock routes at their max delay; here the capture clock is taken at its min.")
+    out(f"  The path delay in nextpnr's terms must agree within {AGREEMENT / 1000:.3f} ns at nextpnr's endpoint "
+        f"and over the")
+    out("  clock, and the slack here may be lower by at most the capture clocks' min-max spread.")
     out(f"  {'clock':<24} {'nextpnr':>8} {'here':>8} {'here max':>8} {'slack np':>8} {'slack':>8} "
-        f"{'span':>6}  result")
+        f"{'spread':>6}  result")
     disagreements = 0
+    spread = collections.defaultdict(float)
+    for data, (clock, edge, setup, hold) in design.checks.items():
+        root, low, high = analysis.clocks.root(clock)
+        spread[root] = max(spread[root], high - low)
     timed = {row[3] for row in analysis.setup_rows}
     for root in roots:
         if root not in timed:
             continue
         name = analysis.root_name(root)
         paths = [path for path in analysis.report["critical_paths"]
-                 if path.get("path") and event_clock(path.get("from"))[1] in analysis.aliases[root]
+                 if data_steps(path) and event_clock(path.get("from"))[1] in analysis.aliases[root]
                  and path.get("from") == path.get("to")]
         if not paths:
             if len(analysis.aliases[root]) > 1:
@@ -942,30 +982,26 @@ def write_report(analysis, options, started, database_path, multiplier):
                 disagreements += 1
             continue
         for path in paths:
-            steps = path["path"]
-            launch_edge = event_clock(path["from"])[0]
-            column = analysis.domains.index((root, launch_edge))
-            reported = sum(step["delay"] for step in steps) * 1000
+            steps = data_steps(path)
+            column = analysis.domains.index((root, event_clock(path["from"])[0]))
+            reported = sum(step["delay"] for step in path["path"]) * 1000
             end = steps[-1]["to"]
             end_pin = design.pin_index.get(end["cell"] + "\x00" + end["port"])
-            if end_pin is None or end_pin not in design.checks:
-                out(f"  {name:<24} endpoint {end['cell']}/{end['port']} is not a checked pin here  DISAGREES")
+            if end_pin is None or (end_pin, column) not in analysis.nextpnr_delay:
+                out(f"  {name:<24} endpoint {end['cell']}/{end['port']} is not timed here  DISAGREES")
                 disagreements += 1
                 continue
-            here = analysis.data[end_pin, column] + design.checks[end_pin][2]
-            worst_here = max((analysis.data[data, column] + check[2]
-                              for data, check in design.checks.items()
-                              if analysis.clocks.root(check[0])[0] == root
-                              and analysis.data[data, column] > -numpy.inf), default=-numpy.inf)
+            here = analysis.nextpnr_delay[(end_pin, column)]
+            worst_here = max(delay for (data, index), delay in analysis.nextpnr_delay.items()
+                             if index == column and analysis.clocks.root(design.checks[data][0])[0] == root)
             reported_slack = analysis.period[root] - reported
-            slacks = [row[0] for row in analysis.setup_rows if row[3] == root and row[2] == column]
-            slack = min(slacks) if slacks else numpy.inf
+            slack = min(row[0] for row in analysis.setup_rows if row[3] == root and row[2] == column)
             same = abs(here - reported) <= AGREEMENT and abs(worst_here - reported) <= AGREEMENT
-            close = abs(slack - reported_slack) <= AGREEMENT + spans[root]
+            close = -spread[root] - AGREEMENT <= slack - reported_slack <= AGREEMENT
             ok = same and close
             disagreements += not ok
             out(f"  {name:<24} {reported / 1000:8.3f} {here / 1000:8.3f} {worst_here / 1000:8.3f} "
-                f"{reported_slack / 1000:8.3f} {slack / 1000:8.3f} {spans[root] / 1000:6.3f}  "
+                f"{reported_slack / 1000:8.3f} {slack / 1000:8.3f} {spread[root] / 1000:6.3f}  "
                 f"{'agrees' if ok else 'DISAGREES'}")
             out(f"      {steps[0]['from']['cell']}/{steps[0]['from']['port']} -> {end['cell']}/{end['port']}")
             summary["clocks"].setdefault(name, {})["crosscheck"] = {
@@ -974,6 +1010,31 @@ def write_report(analysis, options, started, database_path, multiplier):
     if disagreements:
         summary["errors"].append(f"{disagreements} clocks disagree with nextpnr")
     out("")
+
+    if options.log:
+        # nextpnr prints its hold check only when it fails, with 0.01 ns figures
+        count, found = nextpnr_holds(options.log)
+        worst_hold = {}
+        for slack, data, column, root, required in analysis.hold_rows:
+            worst_hold[data] = min(slack, worst_hold.get(data, numpy.inf))
+        failing_here = sum(1 for value in worst_hold.values() if value < 0)
+        out(f"hold violations printed by nextpnr ({options.log}): {count}, listed {len(found)}; "
+            f"failing hold endpoints here: {failing_here}")
+        missed = 0
+        for clock, cell, port, slack in found:
+            pin = design.pin_index.get(cell + "\x00" + port)
+            here = worst_hold.get(pin)
+            ok = here is not None and here <= slack * 1000 + 6.0
+            missed += not ok
+            here_text = f"{here / 1000:8.3f}" if here is not None else f"{'none':>8}"
+            out(f"  {clock_name(clock):<24} {slack:8.3f} {here_text}  {cell}/{port}  "
+                f"{'found' if ok else 'NOT FOUND'}")
+        if len(found) < min(count, 10):
+            summary["errors"].append(f"nextpnr counts {count} hold violations, {len(found)} were read from its log")
+        if missed or failing_here < count:
+            summary["errors"].append(f"{missed} of nextpnr's hold violations not found here")
+        summary["nextpnr_holds"] = count
+        out("")
 
     # ---------------------------------------------------------------- crossings
     out("paths between clocks (not timed here; bounded by scripts/crossings.py), worst routed path in ns")
@@ -1029,6 +1090,7 @@ def main():
     parser.add_argument("sdf")
     parser.add_argument("--report", required=True, help="nextpnr report.json of the same run")
     parser.add_argument("--lpf", help="constraints, for pin clocks that nextpnr did not time")
+    parser.add_argument("--log", help="nextpnr log of the same run, for its hold violations")
     parser.add_argument("--out", help="text report")
     parser.add_argument("--json", help="summary for scripts/pnr.py")
     parser.add_argument("--groups", type=int, default=12, help="groups per clock listed with a full path")

@@ -18,13 +18,14 @@ SCRIPT = os.path.join(ROOT, "scripts", "sta.py")
 CROSSINGS = os.path.join(ROOT, "scripts", "crossings.py")
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 
-# top module, source, constraints
+# top module, source, constraints, nextpnr options
 DESIGNS = {
-    "basic": ("sta_basic", "basic.v", "basic.lpf"),
-    "tight": ("sta_basic", "basic.v", "basic_tight.lpf"),
-    "io": ("sta_io", "io.v", "io.lpf"),
-    "planted": ("sta_hold_planted", "hold.v", "hold.lpf"),
-    "clean": ("sta_hold_clean", "hold.v", "hold.lpf"),
+    "basic": ("sta_basic", "basic.v", "basic.lpf", []),
+    "tight": ("sta_basic", "basic.v", "basic_tight.lpf", []),
+    "fabric": ("sta_basic", "basic.v", "basic.lpf", ["--no-promote-globals"]),
+    "io": ("sta_io", "io.v", "io.lpf", []),
+    "planted": ("sta_hold_planted", "hold.v", "hold.lpf", []),
+    "clean": ("sta_hold_clean", "hold.v", "hold.lpf", []),
 }
 
 
@@ -38,29 +39,32 @@ def routed(tmp_path_factory):
         assert shutil.which(tool), f"{tool} is not installed"
     folder = tmp_path_factory.mktemp("sta")
     designs = {}
-    for name, (top, source, constraints) in DESIGNS.items():
-        netlist = folder / f"{name}.json"
-        result = run(["yosys", "-q", "-p", f"read_verilog {os.path.join(CASES, source)}; "
-                      f"synth_ecp5 -top {top} -json {netlist}"])
-        assert result.returncode == 0, result.stderr
+    netlists = {}
+    for name, (top, source, constraints, options) in DESIGNS.items():
+        netlist = netlists.get(top)
+        if netlist is None:
+            netlist = netlists[top] = folder / f"{top}.json"
+            result = run(["yosys", "-q", "-p", f"read_verilog {os.path.join(CASES, source)}; "
+                          f"synth_ecp5 -top {top} -json {netlist}"])
+            assert result.returncode == 0, result.stderr
         lpf = os.path.join(CASES, constraints)
         result = run(["nextpnr-ecp5", *DEVICE, "--json", str(netlist), "--lpf", lpf,
                       "--lpf-allow-unconstrained", "--seed", "1", "--timing-allow-fail",
                       "--sdf", str(folder / f"{name}.sdf"), "--report", str(folder / f"{name}.json.report"),
-                      "--detailed-timing-report", "--log", str(folder / f"{name}.log")])
+                      "--detailed-timing-report", "--log", str(folder / f"{name}.log"), *options])
         assert result.returncode == 0, result.stderr[-2000:]
         designs[name] = (folder / f"{name}.sdf", folder / f"{name}.json.report", lpf, folder / f"{name}.log")
     return folder, designs
 
 
-def analyse(routed, name, *extra, sdf=None, report=None, environment=None):
+def analyse(routed, name, *extra, sdf=None, report=None, log=None, environment=None):
     folder, designs = routed
-    design_sdf, design_report, lpf, log = designs[name]
+    design_sdf, design_report, lpf, design_log = designs[name]
     summary = folder / f"{name}.summary.json"
     if summary.exists():
         summary.unlink()
     result = run([sys.executable, SCRIPT, str(sdf or design_sdf), "--report", str(report or design_report),
-                  "--lpf", lpf, "--json", str(summary), *extra],
+                  "--lpf", lpf, "--log", str(log or design_log), "--json", str(summary), *extra],
                  env=dict(os.environ, **(environment or {})))
     content = json.loads(summary.read_text()) if summary.exists() else {}
     return result, content
@@ -144,6 +148,29 @@ def test_planted_hold_violation_is_reported(routed):
     assert clock["failing_hold"] == 1 and clock["worst_hold"] < -1.0
     assert clock["hold_groups"][0]["kind"] == "TRELLIS_FF Q -> TRELLIS_FF M"
     assert "nextpnr times the paths between its nets" in result.stdout
+
+
+def test_every_hold_violation_of_nextpnr_is_found(routed):
+    # Without global buffers the clock reaches each register through the
+    # fabric, nextpnr times the skew and prints hold violations.
+    folder, designs = routed
+    assert "Hold/min time violation" in designs["fabric"][3].read_text()
+    result, summary = analyse(routed, "fabric")
+    assert result.returncode == 0, result.stdout
+    assert summary["nextpnr_holds"] > 0
+    assert summary["clocks"]["fast_clock"]["failing_hold"] >= summary["nextpnr_holds"]
+    assert result.stdout.count("  found") == min(summary["nextpnr_holds"], 10)
+    assert "NOT FOUND" not in result.stdout and summary["clocks"]["fast_clock"]["crosscheck"]["agrees"]
+
+
+def test_hold_violation_missing_here_fails(routed):
+    folder, designs = routed
+    text = designs["fabric"][3].read_text()
+    endpoint = re.search(r"hold\s+-?[0-9.]+\s+-?[0-9.]+ Source (\S+)", text).group(1)
+    log = folder / "fabric_planted.log"
+    log.write_text(text.replace(f"Source {endpoint}", "Source total_TRELLIS_FF_Q.DI", 1))
+    result = analyse(routed, "fabric", log=log)[0]
+    assert result.returncode == 1 and "NOT FOUND" in result.stdout, result.stdout
 
 
 def test_same_path_on_one_clock_passes_hold(routed):
