@@ -2,22 +2,15 @@
 # ============================================================================
 # sta.py : static timing analysis of a routed nextpnr-ecp5 design
 # ============================================================================
-"""Setup and hold analysis of every register, block RAM and multiplier
-endpoint from the SDF that nextpnr-ecp5 writes with --sdf.
+"""Setup and hold slack at every checked pin of a routed design, from the SDF
+that nextpnr-ecp5 writes with --sdf.
 
-usage: sta.py DESIGN.sdf --report REPORT.json [--out TIMING.txt] [--json TIMING.json]
+usage: sta.py DESIGN.sdf --report REPORT.json [--lpf LPF] [--log NEXTPNR.log]
+              [--out TIMING.txt] [--json TIMING.json] [--require-met]
 
-Cell arcs come from IOPATH, net arcs from INTERCONNECT and the setup and hold
-times from TIMINGCHECK SETUPHOLD. The clock of every register is found by
-tracing its clock pin back through the routed clock net to its source (PLL
-output, clock divider or pin), and the insertion delay of that trace enters
-every slack. Clock names and periods are taken from the nextpnr report.
-
-Exit status 0 means the analysis ran to its end, whatever the slacks; 1 means
-it could not be completed (an unparsed SDF construct, a missing clock or
-constraint, a clock pin without a source, a combinational cycle, a missing
-timing database or a disagreement with nextpnr's own critical paths). With
---require-met a failing endpoint also gives 2.
+Exit status 0 means the analysis ran to its end, whatever the slacks. It is 1
+when the analysis could not be completed or disagrees with nextpnr, and 2
+with --require-met when an endpoint fails.
 """
 
 import argparse
@@ -337,7 +330,7 @@ class Clocks:
 class Graph:
     """Data arcs in topological levels, and the launch and capture points."""
 
-    def __init__(self, design, clocks):
+    def __init__(self, design):
         self.design = design
         count = len(design.pin_cell)
         clock_pins = set()
@@ -603,7 +596,7 @@ class Analysis:
         self.report = report
         self.lpf = lpf_periods(lpf)
         self.clocks = Clocks(design)
-        self.graph = Graph(design, self.clocks)
+        self.graph = Graph(design)
         self.name_roots(report)
 
     def name_roots(self, report):
@@ -1037,15 +1030,46 @@ def write_report(analysis, options, started, database_path, multiplier):
         out("")
 
     # ---------------------------------------------------------------- crossings
-    out("paths between clocks (not timed here; bounded by scripts/crossings.py), worst routed path in ns")
-    out(f"  {'from':<24} {'to':<24} {'endpoints':>9} {'worst':>7}  endpoint")
+    out("paths between clocks, not timed here (scripts/crossings.py bounds them); worst path in ns from")
+    out("clock-to-out to setup without insertion, and nextpnr's worst path of the pair without its clock steps")
+    out(f"  {'from':<24} {'to':<24} {'endpoints':>9} {'worst':>7} {'nextpnr':>8}  endpoint")
+    reported_pairs = {}
+    for path in analysis.report["critical_paths"]:
+        launch, capture = event_clock(path.get("from"))[1], event_clock(path.get("to"))[1]
+        steps = data_steps(path)
+        if launch != capture and steps and "<async>" not in (launch, capture):
+            reported_pairs[(launch, capture)] = sum(step["delay"] for step in steps) * 1000
     for key in sorted(analysis.crossings,
                       key=lambda pair: (analysis.root_name(pair[0]), analysis.root_name(pair[1]))):
         delay, data = analysis.crossings[key]
         count = analysis.crossing_count[key]
+        matches = [value for (launch, capture), value in reported_pairs.items()
+                   if launch in analysis.aliases[key[0]] and capture in analysis.aliases[key[1]]]
+        reported = max(matches) if matches else None
+        flag = ""
+        if reported is not None and abs(reported - delay) > AGREEMENT:
+            flag = "  DISAGREES"
+            summary["errors"].append(f"crossing {analysis.root_name(key[0])} to {analysis.root_name(key[1])} "
+                                     f"disagrees with nextpnr")
+        reported_text = f"{reported / 1000:8.3f}" if reported is not None else f"{'-':>8}"
         out(f"  {analysis.root_name(key[0]):<24} {analysis.root_name(key[1]):<24} {count:>9} "
-            f"{delay / 1000:7.3f}  {design.label(data)}")
+            f"{delay / 1000:7.3f} {reported_text}  {design.label(data)}{flag}")
     out("")
+
+    # ---------------------------------------------------------------- outputs of one PLL
+    plls = collections.defaultdict(list)
+    for root in roots:
+        if analysis.clocks.cell_type(root) == "EHXPLLL":
+            low = min(row[0] for row in insertions[root])
+            high = max(row[1] for row in insertions[root])
+            plls[design.pin_cell[root]].append((design.pin_name[root], analysis.root_name(root), low, high))
+    if plls:
+        out("outputs of one PLL: insertion from each output to its registers (ns); the SDF gives no delay")
+        out("from the PLL input to its outputs, and the Trellis data holds no EHXPLLL timing")
+        for cell, outputs in sorted(plls.items()):
+            text = ", ".join(f"{pin} {name} {low / 1000:.3f}..{high / 1000:.3f}" for pin, name, low, high in outputs)
+            out(f"  {cell}: {text}")
+        out("")
 
     # ---------------------------------------------------------------- failing groups
     for title, rows, latest in (("setup", analysis.setup_rows, True), ("hold", analysis.hold_rows, False)):
