@@ -504,19 +504,30 @@ def multiplier_figures(database):
     return clock_to_product + operand_setup, clock_to_product + operand_setup - through, pins
 
 
-def multiplier_blocks(design, graph):
-    """Blocks whose operand pins are checked and whose product leaves a clock pin."""
+def multiplier_blocks(design, graph, pins):
+    """Blocks with operand and product registers, and the count of all blocks.
+
+    nextpnr gives such a block the REGS=ALL figures, the setup of an operand
+    register at A and B and the clock-to-out of the product register at P.
+    Any other mode is timed at its pins only.
+    """
     operand = {}
     product = {}
     for data, (clock, edge, setup, hold) in design.checks.items():
         cell = design.pin_cell[data]
         if design.cell_type.get(cell) == "MULT18X18D" and pin_base(design.pin_name[data]) in ("A", "B"):
-            operand.setdefault(cell, (clock, edge, setup))
+            registered = abs(setup - pins["input_setup"]) <= 1.0
+            if operand.setdefault(cell, (clock, edge, registered))[2] != registered:
+                raise AnalysisError(f"{cell}: operand pins with and without a register")
     for target, clock, edge, low, high in graph.launch:
         cell = design.pin_cell[target]
         if design.cell_type.get(cell) == "MULT18X18D" and pin_base(design.pin_name[target]) == "P":
-            product.setdefault(cell, (clock, high))
-    return {cell: (operand[cell], product[cell]) for cell in operand if cell in product}
+            registered = abs(high - pins["output_clock_to_product"]) <= 1.0
+            product.setdefault(cell, (clock, registered))
+    blocks = {cell: (operand[cell], product[cell]) for cell in operand
+              if cell in product and operand[cell][2] and product[cell][1]}
+    total = sum(1 for cell, kind in design.cell_type.items() if kind == "MULT18X18D")
+    return blocks, total
 
 
 # ============================================================================
@@ -915,14 +926,15 @@ def write_report(analysis, options, started, database_path, multiplier):
 
     # ---------------------------------------------------------------- multipliers
     bound, estimate, pins = multiplier
-    blocks = multiplier_blocks(design, graph)
+    blocks, total_blocks = multiplier_blocks(design, graph, pins)
     out("MULT18X18D operand register to product register, inside the block")
-    out(f"  Trellis data ({database_path}) holds no such arc. Bound used: REGS=INPUT clock-to-P "
-        f"{pins['input_only_clock_to_product'] / 1000:.3f} + REGS=OUTPUT setup at A "
-        f"{pins['output_only_operand_setup'] / 1000:.3f} = {bound / 1000:.3f} ns; estimate without the "
-        f"unregistered A-to-P {pins['unregistered'] / 1000:.3f}: {estimate / 1000:.3f} ns.")
+    out(f"  The Trellis data ({database_path}) holds no such arc.")
+    out(f"  Bound: REGS=INPUT clock-to-P {pins['input_only_clock_to_product'] / 1000:.3f} + REGS=OUTPUT setup at A "
+        f"{pins['output_only_operand_setup'] / 1000:.3f} = {bound / 1000:.3f} ns; less the unregistered A-to-P "
+        f"{pins['unregistered'] / 1000:.3f}: {estimate / 1000:.3f} ns (estimate).")
     by_clock = collections.defaultdict(list)
-    for cell, ((operand_clock, operand_edge, operand_setup), (product_clock, product_high)) in blocks.items():
+    out(f"  {len(blocks)} of {total_blocks} MULT18X18D have both; the others are timed at their pins")
+    for cell, ((operand_clock, operand_edge, _), (product_clock, _)) in blocks.items():
         operand_root, operand_low, operand_high = analysis.clocks.root(operand_clock)
         product_root, product_low, product_high_insertion = analysis.clocks.root(product_clock)
         if operand_root != product_root:

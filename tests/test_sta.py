@@ -22,7 +22,7 @@ DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 DESIGNS = {
     "basic": ("sta_basic", "basic.v", "basic.lpf", []),
     "tight": ("sta_basic", "basic.v", "basic_tight.lpf", []),
-    "fabric": ("sta_basic", "basic.v", "basic.lpf", ["--no-promote-globals"]),
+    "fabric": ("sta_fabric", "fabric.v", "basic.lpf", ["--no-promote-globals"]),
     "io": ("sta_io", "io.v", "io.lpf", []),
     "planted": ("sta_hold_planted", "hold.v", "hold.lpf", []),
     "clean": ("sta_hold_clean", "hold.v", "hold.lpf", []),
@@ -111,6 +111,9 @@ def test_require_met_fails_on_a_failing_endpoint(routed):
 
 
 def test_multiplier_internal_arc_is_bounded(routed):
+    # the second block has a product register only, its array is in the setup at A
+    result = analyse(routed, "basic")[0]
+    assert "1 of 2 MULT18X18D have both" in result.stdout, result.stdout
     relaxed = analyse(routed, "basic")[1]["clocks"]["fast_clock"]
     tight = analyse(routed, "tight")[1]["clocks"]["fast_clock"]
     assert relaxed["multiplier_blocks"] == tight["multiplier_blocks"] == 1

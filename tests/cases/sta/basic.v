@@ -82,11 +82,34 @@ module sta_basic (
     .P3 (product[3]), .P2 (product[2]), .P1 (product[1]), .P0 (product[0])
   );
 
-  // ---------------------------------------------------------------- accumulator after the product
+  // ---------------------------------------------------------------- multiplier, product register only
+  wire [35:0] square;
+
+  MULT18X18D #(
+    .REG_OUTPUT_CLK ("CLK0"), .REG_OUTPUT_CE ("CE0"), .REG_OUTPUT_RST ("RST0"),
+    .GSR ("DISABLED"), .RESETMODE ("SYNC")
+  ) square_multiplier (
+    .A17 (1'b0), .A16 (1'b0), .A15 (1'b0), .A14 (1'b0), .A13 (1'b0), .A12 (1'b0),
+    .A11 (1'b0), .A10 (1'b0), .A9 (1'b0), .A8 (1'b0), .A7 (sample[7]), .A6 (sample[6]),
+    .A5 (sample[5]), .A4 (sample[4]), .A3 (sample[3]), .A2 (sample[2]), .A1 (sample[1]), .A0 (sample[0]),
+    .B17 (1'b0), .B16 (1'b0), .B15 (1'b0), .B14 (1'b0), .B13 (1'b0), .B12 (1'b0),
+    .B11 (1'b0), .B10 (1'b0), .B9 (1'b0), .B8 (1'b0), .B7 (sample[7]), .B6 (sample[6]),
+    .B5 (sample[5]), .B4 (sample[4]), .B3 (sample[3]), .B2 (sample[2]), .B1 (sample[1]), .B0 (sample[0]),
+    .SIGNEDA (1'b0), .SIGNEDB (1'b0), .SOURCEA (1'b0), .SOURCEB (1'b0),
+    .CLK0 (fast_clock), .CLK1 (1'b0), .CLK2 (1'b0), .CLK3 (1'b0),
+    .CE0 (1'b1), .CE1 (1'b0), .CE2 (1'b0), .CE3 (1'b0),
+    .RST0 (1'b0), .RST1 (1'b0), .RST2 (1'b0), .RST3 (1'b0),
+    .P15 (square[15]), .P14 (square[14]), .P13 (square[13]), .P12 (square[12]),
+    .P11 (square[11]), .P10 (square[10]), .P9 (square[9]), .P8 (square[8]),
+    .P7 (square[7]), .P6 (square[6]), .P5 (square[5]), .P4 (square[4]),
+    .P3 (square[3]), .P2 (square[2]), .P1 (square[1]), .P0 (square[0])
+  );
+
+  // ---------------------------------------------------------------- accumulator after the products
   reg [35:0] total;
 
   always @(posedge fast_clock)
-    total <= total + product;
+    total <= total + product + {20'd0, square[15:0]};
 
   assign fast_out = total[35:28] ^ total[7:0];
 
