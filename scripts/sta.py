@@ -272,6 +272,7 @@ class Clocks:
         for source, target, low, high in design.cell_arcs:
             self.into[target].append((source, low, high))
         self.memo = {}
+        self.buffers = collections.defaultdict(set)
 
     def cell_type(self, pin):
         return self.design.cell_type.get(self.design.pin_cell[pin], "")
@@ -307,6 +308,8 @@ class Clocks:
             for upstream, cell_low, cell_high in inputs:
                 for root, low, high in self.sources(upstream, trail + (pin,)):
                     found.append((root, low + cell_low + net_low, high + cell_high + net_high))
+                    if kind[0] == "DCCA":
+                        self.buffers[root].add(design.pin_cell[source])
         roots = {root for root, _, _ in found}
         if len(roots) > 1:
             names = ", ".join(sorted(design.label(root) for root in roots))
@@ -346,10 +349,20 @@ class Graph:
         edges = collections.defaultdict(set)
         for data, (clock, edge, setup, hold) in design.checks.items():
             edges[clock].add(edge)
+        # An output that drives no net, or a checked pin on a net without a
+        # driver (a block RAM port left unused), is not timed, and its clock
+        # pin may be open.
+        driven = {sink for source, sink, low, high in design.nets}
+        fanout = {source for source, sink, low, high in design.nets}
+        self.checks = {data: check for data, check in design.checks.items() if data in driven}
         self.launch = []
+        self.idle = len(design.checks) - len(self.checks)
         sources, targets, lows, highs, kinds = [], [], [], [], []
         for source, target, low, high in design.cell_arcs:
             if source in clock_pins:
+                if target not in fanout:
+                    self.idle += 1
+                    continue
                 edge = edges.get(source, {"posedge"})
                 if len(edge) > 1:
                     raise AnalysisError(f"{design.label(source)} launches on both edges")
@@ -513,7 +526,7 @@ def multiplier_blocks(design, graph, pins):
     """
     operand = {}
     product = {}
-    for data, (clock, edge, setup, hold) in design.checks.items():
+    for data, (clock, edge, setup, hold) in graph.checks.items():
         cell = design.pin_cell[data]
         if design.cell_type.get(cell) == "MULT18X18D" and pin_base(design.pin_name[data]) in ("A", "B"):
             registered = abs(setup - pins["input_setup"]) <= 1.0
@@ -614,6 +627,10 @@ class Analysis:
         """Clock names and periods: nextpnr names each clock net, we name its source."""
         design = self.design
         names = collections.defaultdict(set)
+        for clock, edge, setup, hold in self.graph.checks.values():
+            self.clocks.root(clock)
+        for target, clock, edge, low, high in self.graph.launch:
+            self.clocks.root(clock)
 
         def note(cell, port, event):
             edge, name = event_clock(event)
@@ -637,6 +654,11 @@ class Analysis:
             note(net["driver"], net["port"], net.get("event"))
             for endpoint in net["endpoints"]:
                 note(endpoint["cell"], endpoint["port"], endpoint.get("event"))
+        # nextpnr names a global buffer $gbuf$X and the clock net it drives $glbnet$X
+        for root, buffers in self.clocks.buffers.items():
+            for buffer in buffers:
+                if buffer.startswith("$gbuf$"):
+                    names[root].add("$glbnet$" + buffer[len("$gbuf$"):])
         self.aliases = names
         self.period = {}
         for root, found in names.items():
@@ -651,7 +673,7 @@ class Analysis:
 
     def check_clock(self, pin):
         """Clock pin of a register pin: its check clock, or the clock of its clock-to-out."""
-        check = self.design.checks.get(pin)
+        check = self.graph.checks.get(pin)
         if check:
             return check[0]
         for target, clock, edge, low, high in self.launch_by_pin().get(pin, []):
@@ -682,16 +704,12 @@ class Analysis:
             root, insertion_low, insertion_high = clocks.root(clock)
             launches.append((target, clock, root, edge, low, high, insertion_low, insertion_high))
         captures = []
-        for data, (clock, edge, setup, hold) in design.checks.items():
+        for data, (clock, edge, setup, hold) in graph.checks.items():
             root, insertion_low, insertion_high = clocks.root(clock)
             captures.append((data, clock, root, edge, setup, hold, insertion_low, insertion_high))
         domains = sorted({(row[2], row[3]) for row in launches} | {(row[2], row[3]) for row in captures})
         self.domains = domains
         column = {domain: index for index, domain in enumerate(domains)}
-        roots = sorted({domain[0] for domain in domains})
-        for root in roots:
-            if not self.aliases.get(root):
-                raise AnalysisError(f"clock source {design.label(root)} has no name in the nextpnr report")
 
         # each register launches at its own edge time plus insertion
         def offset(root, edge):
@@ -864,16 +882,16 @@ def write_report(analysis, options, started, database_path, multiplier):
     out(f"static timing analysis of {options.sdf}")
     out(f"report {options.report}; {design.lines:,} SDF lines, {len(design.cell_type):,} cells, "
         f"{len(design.nets):,} net arcs, {len(design.cell_arcs):,} cell arcs, "
-        f"{len(design.checks):,} checked pins, {len(graph.launch):,} clock-to-out arcs, "
+        f"{len(graph.checks):,} checked pins, {len(graph.launch):,} clock-to-out arcs, "
         f"{graph.depth} levels")
     out("")
 
     # ---------------------------------------------------------------- clocks
     out("clocks (insertion is the routed delay from the source to the register clock pins, ns)")
-    out(f"  {'clock':<24} {'source':<44} {'period':>7} {'registers':>9} {'insertion':>15}  names in report")
+    out(f"  {'clock':<24} {'source':<56} {'period':>7} {'registers':>9} {'insertion':>15}  names in report")
     registers = collections.Counter()
     insertions = collections.defaultdict(list)
-    for data, (clock, edge, setup, hold) in design.checks.items():
+    for data, (clock, edge, setup, hold) in graph.checks.items():
         root, low, high = analysis.clocks.root(clock)
         insertions[root].append((low, high))
     for target, clock, edge, low, high in graph.launch:
@@ -890,7 +908,7 @@ def write_report(analysis, options, started, database_path, multiplier):
         period = analysis.period.get(root)
         period_text = f"{period / 1000:7.3f}" if period else f"{'none':>7}"
         source = f"{design.label(root)} ({kind})"
-        out(f"  {analysis.root_name(root):<24} {source:<44} {period_text} {registers[root]:>9} "
+        out(f"  {analysis.root_name(root):<24} {source:<56} {period_text} {registers[root]:>9} "
             f"{low / 1000:7.3f}..{high / 1000:<6.3f}  {', '.join(sorted(analysis.aliases[root]))}")
     out("")
 
@@ -921,6 +939,7 @@ def write_report(analysis, options, started, database_path, multiplier):
                                    "failing_hold": hold_fail,
                                    "period": analysis.period[root] / 1000}
     out(f"  endpoints reached only from pins or constants, not timed here: {analysis.untimed:,}")
+    out(f"  checked pins without a driver and clock-to-out arcs without a load, not timed: {graph.idle:,}")
     out(f"  width and period checks in the SDF, not timed here: {design.widths:,}")
     out("")
 
@@ -967,7 +986,7 @@ def write_report(analysis, options, started, database_path, multiplier):
         f"{'spread':>6}  result")
     disagreements = 0
     spread = collections.defaultdict(float)
-    for data, (clock, edge, setup, hold) in design.checks.items():
+    for data, (clock, edge, setup, hold) in graph.checks.items():
         root, low, high = analysis.clocks.root(clock)
         spread[root] = max(spread[root], high - low)
     timed = {row[3] for row in analysis.setup_rows}
@@ -998,7 +1017,7 @@ def write_report(analysis, options, started, database_path, multiplier):
                 continue
             here = analysis.nextpnr_delay[(end_pin, column)]
             worst_here = max(delay for (data, index), delay in analysis.nextpnr_delay.items()
-                             if index == column and analysis.clocks.root(design.checks[data][0])[0] == root)
+                             if index == column and analysis.clocks.root(graph.checks[data][0])[0] == root)
             reported_slack = analysis.period[root] - reported
             slack = min(row[0] for row in analysis.setup_rows if row[3] == root and row[2] == column)
             same = abs(here - reported) <= AGREEMENT and abs(worst_here - reported) <= AGREEMENT
