@@ -849,6 +849,7 @@ def group_failures(analysis, rows, latest):
     result = {}
     for root, found in by_root.items():
         units = collections.OrderedDict()
+        kinds = collections.OrderedDict()
         groups = collections.OrderedDict()
         seen = set()
         for slack, data, column, _, required in found:
@@ -861,7 +862,12 @@ def group_failures(analysis, rows, latest):
             start_unit = unit_of(design.pin_cell[start])
             unit = units.setdefault(end_unit, {"count": 0, "worst": slack})
             unit["count"] += 1
-            key = (end_unit, start_unit, analysis.kind_of(start, data))
+            kind_name = analysis.kind_of(start, data)
+            kind = kinds.setdefault(kind_name, {"count": 0, "worst": slack, "depth": 0, "carry": 0})
+            kind["count"] += 1
+            kind["depth"] = max(kind["depth"], facts["logic"])
+            kind["carry"] = max(kind["carry"], facts["carry"])
+            key = (end_unit, start_unit, kind_name)
             group = groups.get(key)
             if group is None:
                 group = groups[key] = {"count": 0, "worst": slack, "example": (start, steps, column, required, slack),
@@ -869,7 +875,7 @@ def group_failures(analysis, rows, latest):
             group["count"] += 1
             group["depth"] = max(group["depth"], facts["logic"])
             group["carry"] = max(group["carry"], facts["carry"])
-        result[root] = (len(seen), units, groups)
+        result[root] = (len(seen), units, kinds, groups)
     return result
 
 
@@ -1108,25 +1114,30 @@ def write_report(analysis, options, started, database_path, multiplier):
         for root in roots:
             if root not in grouped:
                 continue
-            count, units, groups = grouped[root]
+            count, units, kinds, groups = grouped[root]
             name = analysis.root_name(root)
             out(f"failing {title} endpoints of {name}: {count}")
             out(f"  by unit of the endpoint")
             for unit, entry in sorted(units.items(), key=lambda item: item[1]["worst"]):
                 out(f"    {unit:<36} {entry['count']:>6}  worst {entry['worst'] / 1000:8.3f}")
-            out(f"  by end unit, start unit and kind (depth = LUT levels, carry = carry cells, "
-                f"routing share of the worst path)")
+            out(f"  by kind of path (depth = LUT levels, carry = carry cells, largest in the kind)")
+            for kind, entry in sorted(kinds.items(), key=lambda item: item[1]["worst"]):
+                out(f"    {kind:<44} {entry['count']:>6}  worst {entry['worst'] / 1000:8.3f}  "
+                    f"depth {entry['depth']:>2}  carry {entry['carry']:>2}")
+            out(f"  by end unit, start unit and kind, each with its worst path (depth, carry and routing share "
+                f"of that path)")
             ordered = sorted(groups.items(), key=lambda item: item[1]["worst"])
             summary["clocks"].setdefault(name, {})[f"{title}_groups"] = [
                 {"end_unit": key[0], "start_unit": key[1], "kind": key[2], "count": group["count"],
-                 "worst": group["worst"] / 1000, "depth": group["depth"], "carry": group["carry"],
+                 "worst": group["worst"] / 1000, "depth": group["facts"]["logic"], "depth_max": group["depth"],
+                 "carry": group["facts"]["carry"], "carry_max": group["carry"],
                  "routing_share": group["facts"]["share"]} for key, group in ordered]
             for index, (key, group) in enumerate(ordered):
                 facts = group["facts"]
                 out(f"    {group['count']:>6}  worst {group['worst'] / 1000:8.3f}  {key[0]} <- {key[1]}: {key[2]}, "
                     f"depth {facts['logic']} (max {group['depth']}), carry {facts['carry']} (max {group['carry']}), "
                     f"routing {100 * facts['share']:.0f} %")
-                if index < options.groups:
+                if options.groups is None or index < options.groups:
                     start, steps, column, required, slack = group["example"]
                     lines.extend(analysis.listing(start, steps, column, latest, required, slack))
             out("")
@@ -1148,7 +1159,7 @@ def main():
     parser.add_argument("--log", help="nextpnr log of the same run, for its hold violations")
     parser.add_argument("--out", help="text report")
     parser.add_argument("--json", help="summary for scripts/pnr.py")
-    parser.add_argument("--groups", type=int, default=12, help="groups per clock listed with a full path")
+    parser.add_argument("--groups", type=int, help="groups per clock listed with a full path (default all)")
     parser.add_argument("--require-met", action="store_true", help="exit 2 when any endpoint fails")
     options = parser.parse_args()
 
