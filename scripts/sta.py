@@ -1041,6 +1041,56 @@ def write_report(analysis, options, started, database_path, multiplier):
         summary["errors"].append(f"{disagreements} clocks disagree with nextpnr")
     out("")
 
+    # ---------------------------------------------------------------- arrival at every endpoint
+    # nextpnr's arrival starts at the net into the register clock pin, this
+    # one at the clock source; the part in between is the same for every
+    # register of a clock through one global buffer.
+    common = collections.defaultdict(set)
+    for target, clock, edge, low, high in graph.launch:
+        root, insertion_low, insertion_high = analysis.clocks.root(clock)
+        common[root].add(insertion_high - design.nets[analysis.clocks.driver[clock]][3])
+    # The report gives each endpoint once per launch clock but names only
+    # the capture clock, so the arrivals of one endpoint are compared as a set.
+    reported = collections.defaultdict(list)
+    for net in analysis.report.get("detailed_net_timings", []):
+        for endpoint in net["endpoints"]:
+            pin = design.pin_index.get(endpoint["cell"] + "\x00" + endpoint["port"])
+            if pin in graph.checks:
+                reported[pin].append(max(endpoint["delay"]) * 1000)
+    comparable = {root for root in roots if len(analysis.aliases[root]) == 1 and len(common[root]) == 1}
+    compared, differing, largest, skipped = 0, 0, -1.0, 0
+    example = None
+    for pin, values in reported.items():
+        columns = [index for index, (root, edge) in enumerate(analysis.domains)
+                   if analysis.late[pin, index] > -numpy.inf]
+        if any(analysis.domains[index][0] not in comparable for index in columns):
+            skipped += 1
+            continue
+        remaining = list(values)
+        for index in columns:
+            here = analysis.late[pin, index] - next(iter(common[analysis.domains[index][0]]))
+            match = min(remaining, key=lambda value: abs(value - here), default=None)
+            compared += 1
+            if match is None or abs(match - here) > AGREEMENT:
+                differing += 1
+                difference = abs(match - here) if match is not None else numpy.inf
+                if difference > largest:
+                    largest = difference
+                    example = (f"{design.label(pin)}: here {here / 1000:.3f}, nextpnr "
+                               f"{', '.join(f'{value / 1000:.3f}' for value in values)}")
+            else:
+                remaining.remove(match)
+    out(f"arrival at every endpoint against nextpnr's detailed net timings: {compared:,} compared, "
+        f"{differing:,} differ by more than {AGREEMENT / 1000:.3f} ns; {skipped:,} endpoints on a clock that "
+        f"nextpnr splits not compared")
+    if differing:
+        out(f"  largest difference at {example}")
+        summary["errors"].append(f"{differing} endpoint arrivals differ from nextpnr's")
+    if not compared and not skipped:
+        summary["errors"].append("no endpoint arrival could be compared with nextpnr's (no detailed net timings)")
+    summary["arrivals_compared"] = compared
+    out("")
+
     if options.log:
         # nextpnr prints its hold check only when it fails, with 0.01 ns figures
         count, found = nextpnr_holds(options.log)

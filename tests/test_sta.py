@@ -86,6 +86,7 @@ def test_design_that_meets_timing_passes(routed):
     assert result.returncode == 0, result.stdout
     assert summary["failing"] == 0
     assert set(summary["clocks"]) == {"fast_clock", "slow_clock"}
+    assert summary["arrivals_compared"] > 100
     for clock in summary["clocks"].values():
         assert clock["crosscheck"]["agrees"]
         assert clock["worst_setup"] > 0 and clock["worst_hold"] > 0
@@ -235,6 +236,17 @@ def test_disagreement_with_nextpnr_fails(routed):
     path.write_text(json.dumps(report))
     result = analyse(routed, "basic", report=path)[0]
     assert result.returncode == 1 and "DISAGREES" in result.stdout, result.stdout
+
+
+def test_arrival_unlike_nextpnr_fails(routed):
+    # one net into a register of the slow clock made 0.5 ns longer than routed
+    def slower(text):
+        match = re.search(r"\(INTERCONNECT (\S+) (slow_count_TRELLIS_FF_Q\S*/DI) \((\d+):(\d+):(\d+)\)", text)
+        low, typical, high = (int(value) + 500 for value in match.groups()[2:])
+        return text.replace(match.group(0), f"(INTERCONNECT {match.group(1)} {match.group(2)} "
+                                            f"({low}:{typical}:{high})", 1)
+    result = analyse(routed, "basic", sdf=mutate(routed, "basic", slower))[0]
+    assert result.returncode == 1 and "endpoint arrivals differ from nextpnr's" in result.stdout, result.stdout
 
 
 def test_missing_timing_database_fails(routed, tmp_path):
