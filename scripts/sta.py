@@ -711,9 +711,7 @@ class Analysis:
         self.domains = domains
         column = {domain: index for index, domain in enumerate(domains)}
 
-        # each register launches at its own edge time plus insertion
-        def offset(root, edge):
-            return 0.0 if edge == "posedge" else self.period_of(root, required=False) / 2
+        offset = self.offset
 
         def table(kind):
             rows = {}
@@ -764,6 +762,10 @@ class Analysis:
                 self.nextpnr_delay[(data, index)] = late - offset(root, launch_edge) - insertion_high + setup
             if not reached:
                 self.untimed += 1
+
+    def offset(self, root, edge):
+        """Launch time of an edge within the period."""
+        return 0.0 if edge == "posedge" else self.period_of(root, required=False) / 2
 
     def period_of(self, root, required=True):
         if root not in self.period:
@@ -894,7 +896,7 @@ def write_report(analysis, options, started, database_path, multiplier):
 
     # ---------------------------------------------------------------- clocks
     out("clocks (insertion is the routed delay from the source to the register clock pins, ns)")
-    out(f"  {'clock':<24} {'source':<56} {'period':>7} {'registers':>9} {'insertion':>15}  names in report")
+    out(f"  {'clock':<24} {'source':<56} {'period':>7} {'launches':>9} {'insertion':>15}  names in report")
     registers = collections.Counter()
     insertions = collections.defaultdict(list)
     for data, (clock, edge, setup, hold) in graph.checks.items():
@@ -1002,7 +1004,7 @@ def write_report(analysis, options, started, database_path, multiplier):
         name = analysis.root_name(root)
         paths = [path for path in analysis.report["critical_paths"]
                  if data_steps(path) and event_clock(path.get("from"))[1] in analysis.aliases[root]
-                 and path.get("from") == path.get("to")]
+                 and event_clock(path.get("from"))[1] == event_clock(path.get("to"))[1]]
         if not paths:
             if len(analysis.aliases[root]) > 1:
                 out(f"  {name:<24} no nextpnr path inside one of its nets; nextpnr times the paths between "
@@ -1013,8 +1015,13 @@ def write_report(analysis, options, started, database_path, multiplier):
             continue
         for path in paths:
             steps = data_steps(path)
-            column = analysis.domains.index((root, event_clock(path["from"])[0]))
+            launch_edge, capture_edge = event_clock(path["from"])[0], event_clock(path["to"])[0]
+            column = analysis.domains.index((root, launch_edge))
             reported = sum(step["delay"] for step in path["path"]) * 1000
+
+            def captured(data):
+                check = graph.checks[data]
+                return check[1] == capture_edge and analysis.clocks.root(check[0])[0] == root
             end = steps[-1]["to"]
             end_pin = design.pin_index.get(end["cell"] + "\x00" + end["port"])
             if end_pin is None or (end_pin, column) not in analysis.nextpnr_delay:
@@ -1023,9 +1030,10 @@ def write_report(analysis, options, started, database_path, multiplier):
                 continue
             here = analysis.nextpnr_delay[(end_pin, column)]
             worst_here = max(delay for (data, index), delay in analysis.nextpnr_delay.items()
-                             if index == column and analysis.clocks.root(graph.checks[data][0])[0] == root)
-            reported_slack = analysis.period[root] - reported
-            slack = min(row[0] for row in analysis.setup_rows if row[3] == root and row[2] == column)
+                             if index == column and captured(data))
+            window = analysis.period[root] if launch_edge == capture_edge else analysis.period[root] / 2
+            reported_slack = window - reported
+            slack = min(row[0] for row in analysis.setup_rows if row[2] == column and captured(row[1]))
             same = abs(here - reported) <= AGREEMENT and abs(worst_here - reported) <= AGREEMENT
             close = -spread[root] - AGREEMENT <= slack - reported_slack <= AGREEMENT
             ok = same and close
@@ -1033,7 +1041,8 @@ def write_report(analysis, options, started, database_path, multiplier):
             out(f"  {name:<24} {reported / 1000:8.3f} {here / 1000:8.3f} {worst_here / 1000:8.3f} "
                 f"{reported_slack / 1000:8.3f} {slack / 1000:8.3f} {spread[root] / 1000:6.3f}  "
                 f"{'agrees' if ok else 'DISAGREES'}")
-            out(f"      {steps[0]['from']['cell']}/{steps[0]['from']['port']} -> {end['cell']}/{end['port']}")
+            out(f"      {launch_edge} {steps[0]['from']['cell']}/{steps[0]['from']['port']} -> "
+                f"{capture_edge} {end['cell']}/{end['port']}")
             summary["clocks"].setdefault(name, {})["crosscheck"] = {
                 "nextpnr": reported / 1000, "here": here / 1000, "here_worst": worst_here / 1000,
                 "slack_nextpnr": reported_slack / 1000, "slack": slack / 1000, "agrees": bool(ok)}
@@ -1068,7 +1077,8 @@ def write_report(analysis, options, started, database_path, multiplier):
             continue
         remaining = list(values)
         for index in columns:
-            here = analysis.late[pin, index] - next(iter(common[analysis.domains[index][0]]))
+            root, edge = analysis.domains[index]
+            here = analysis.late[pin, index] - next(iter(common[root])) - analysis.offset(root, edge)
             match = min(remaining, key=lambda value: abs(value - here), default=None)
             compared += 1
             if match is None or abs(match - here) > AGREEMENT:

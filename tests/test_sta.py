@@ -130,6 +130,8 @@ def test_pin_clock_divider_and_io_registers(routed):
     assert "divider/CDIVX (clock divider)" in result.stdout
     assert "receive_clock$tr_io/O (pin)" in result.stdout
     assert all(clock["crosscheck"]["agrees"] for clock in summary["clocks"].values())
+    # the falling-edge register gives the pin clock a half-cycle critical path
+    assert re.search(r"posedge \S+ -> negedge falling_TRELLIS_FF_Q/DI", result.stdout), result.stdout
 
 
 def test_crossings_agree_with_crossings_script(routed):

@@ -22,8 +22,14 @@ module sta_io (
 
   always @(posedge receive_clock) begin
     held   <= {rise, fall};
-    parity <= parity ^ held;
+    parity <= parity ^ held ^ {3'd0, falling};
   end
+
+  // ---------------------------------------------------------------- half-cycle paths through a falling-edge register
+  reg falling;
+
+  always @(negedge receive_clock)
+    falling <= ^held;
 
   ODDRX1F output_cell_0 (.D0 (parity[0]), .D1 (parity[1]), .SCLK (receive_clock), .RST (1'b0), .Q (transmit_data[0]));
   ODDRX1F output_cell_1 (.D0 (parity[2]), .D1 (parity[3]), .SCLK (receive_clock), .RST (1'b0), .Q (transmit_data[1]));
