@@ -176,7 +176,7 @@ def main():
         analyses = dict(zip(options.seeds, pool.map(lambda seed: analyse(seed, options), options.seeds)))
     lines.append("")
     lines.append(f"{'seed':>4}  {'clock':<24} {'worst setup':>11} {'failing':>8} {'worst hold':>10} "
-                 f"{'failing':>8}  (scripts/sta.py, ns)")
+                 f"{'failing':>8} {'MULT arc':>8}  (scripts/sta.py, ns)")
     for seed in options.seeds:
         timing, error = analyses[seed]
         if error:
@@ -186,8 +186,9 @@ def main():
         for clock, entry in sorted(timing["clocks"].items()):
             if "worst_setup" not in entry:
                 continue
+            multiplier = (f"{entry['multiplier_worst']:>8.3f}" if "multiplier_worst" in entry else f"{'':>8}")
             lines.append(f"{seed:>4}  {clock:<24} {entry['worst_setup']:>11.3f} {entry['failing_setup']:>8} "
-                         f"{entry['worst_hold']:>10.3f} {entry['failing_hold']:>8}")
+                         f"{entry['worst_hold']:>10.3f} {entry['failing_hold']:>8} {multiplier}")
         if timing["failing"]:
             met[seed] = False
 

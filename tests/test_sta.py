@@ -254,3 +254,24 @@ def test_arrival_unlike_nextpnr_fails(routed):
 def test_missing_timing_database_fails(routed, tmp_path):
     result = analyse(routed, "basic", environment={"TRELLIS_DB": str(tmp_path)})[0]
     assert result.returncode == 1 and "database" in result.stdout, result.stdout
+
+
+# ---------------------------------------------------------------- place-and-route summary
+def test_place_and_route_summary_runs_the_analysis(routed, tmp_path):
+    folder, designs = routed
+    sdf, report, lpf, log = designs["tight"]
+    for seed in (1, 2):
+        seed_folder = tmp_path / "pnr" / f"seed_{seed}"
+        seed_folder.mkdir(parents=True)
+        shutil.copy(report, seed_folder / "report.json")
+        shutil.copy(log, seed_folder / "nextpnr.log")
+        text = sdf.read_text()
+        if seed == 2:
+            text = text.replace("(IOPATH CLK Q", "(COND x (IOPATH CLK Q", 1)
+        (seed_folder / "tw_top.sdf").write_text(text)
+    result = run([sys.executable, os.path.join(ROOT, "scripts", "pnr.py"), "--seeds", "1", "2", "--summary-only",
+                  "--build", str(tmp_path / "pnr"), "--lpf", lpf], cwd=ROOT)
+    assert re.search(r"^\s+1\s+fast_clock\s+-2\.\d+\s+\d+\s+0\.\d+\s+0\s+-1\.680", result.stdout, re.M), result.stdout
+    assert "FAIL seed 2: timing analysis failed" in result.stdout, result.stdout
+    assert (tmp_path / "pnr" / "seed_1" / "timing.txt").exists()
+    assert result.returncode == 1
