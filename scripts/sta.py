@@ -325,6 +325,50 @@ class Clocks:
             raise AnalysisError(f"clock pin {self.design.label(pin)} is driven by a constant")
         return found[0]
 
+    def chain(self, pin):
+        """Input pins from a clock pin back to its source, or None where the trace branches."""
+        design = self.design
+        pins = [pin]
+        while True:
+            source = design.nets[self.driver[pin]][0]
+            kind = (self.cell_type(source), design.pin_name[source])
+            if kind in ROOTS:
+                return pins
+            if self.into.get(source):
+                inputs = [upstream for upstream, low, high in self.into[source]]
+            else:
+                inputs = [design.pin(design.pin_cell[source], PASS_THROUGH[kind])]
+            live = [upstream for upstream in inputs if upstream in self.driver and self.sources(upstream)]
+            if len(live) != 1:
+                return None
+            pin = live[0]
+            pins.append(pin)
+
+    def credits(self, pins):
+        """Min-max spread of the trace that every clock pin of a source shares.
+
+        Launch and capture clock take that common part at the same delay, so
+        its spread is given back to every slack inside the clock.
+        """
+        chains = collections.defaultdict(list)
+        for pin in pins:
+            chains[self.root(pin)[0]].append(self.chain(pin))
+        result = {}
+        for root, found in chains.items():
+            if any(chain is None for chain in found):
+                result[root] = (None, 0.0)
+                continue
+            common = set(found[0])
+            for chain in found[1:]:
+                common.intersection_update(chain)
+            shared = next((pin for pin in found[0] if pin in common), None)
+            if shared is None:
+                result[root] = (None, 0.0)
+                continue
+            _, low, high = self.root(shared)
+            result[root] = (shared, high - low)
+        return result
+
 
 # ============================================================================
 # Timing graph
@@ -707,6 +751,7 @@ class Analysis:
         for data, (clock, edge, setup, hold) in graph.checks.items():
             root, insertion_low, insertion_high = clocks.root(clock)
             captures.append((data, clock, root, edge, setup, hold, insertion_low, insertion_high))
+        self.credit = clocks.credits([row[1] for row in launches] + [row[1] for row in captures])
         domains = sorted({(row[2], row[3]) for row in launches} | {(row[2], row[3]) for row in captures})
         self.domains = domains
         column = {domain: index for index, domain in enumerate(domains)}
@@ -754,10 +799,11 @@ class Analysis:
                 launch_time = offset(root, launch_edge)
                 capture_time = launch_time + (period if launch_edge == edge else period / 2)
                 hold_time = capture_time - period
-                setup_slack = capture_time + insertion_low - setup - late
-                hold_slack = self.early[data, index] - (hold_time + insertion_high + hold)
-                self.setup_rows.append((setup_slack, data, index, root, capture_time + insertion_low - setup))
-                self.hold_rows.append((hold_slack, data, index, root, hold_time + insertion_high + hold))
+                credit = self.credit[root][1]
+                setup_slack = capture_time + insertion_low - setup - late + credit
+                hold_slack = self.early[data, index] - (hold_time + insertion_high + hold) + credit
+                self.setup_rows.append((setup_slack, data, index, root, capture_time + insertion_low - setup + credit))
+                self.hold_rows.append((hold_slack, data, index, root, hold_time + insertion_high + hold - credit))
                 # the path delay as nextpnr counts it: both clock routes at their max
                 self.nextpnr_delay[(data, index)] = late - offset(root, launch_edge) - insertion_high + setup
             if not reached:
@@ -832,6 +878,10 @@ class Analysis:
             word = "setup" if latest else "hold"
             lines.append(f"{indent}{word} {(check[2] if latest else check[3]) / 1000:.3f} at "
                          f"{design.label(end)}, capture clock insertion {capture / 1000:.3f}")
+            shared, credit = self.credit[root]
+            if credit:
+                lines.append(f"{indent}common clock trace to {design.label(shared)}: {credit / 1000:.3f} "
+                             f"of min-max spread given back")
         word = "required" if latest else "hold requirement"
         lines.append(f"{indent}{word} {required / 1000:.3f} ns, slack {slack / 1000:.3f} ns")
         return lines
