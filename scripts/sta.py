@@ -77,6 +77,16 @@ def pin_base(pin):
     return pin.rstrip("0123456789") or pin
 
 
+PACKED = re.compile(r"(_TRELLIS_FF|_LUT4|_CCU2C|_PFUMX|_L6MUX|\$).*$")
+
+
+def register_of(cell):
+    """RTL name behind a packed cell: the text before the packer's suffixes and the RAM tile index."""
+    name = PACKED.sub("", cell)
+    name = re.sub(r"\.\d+\.\d+_([A-Z]+)\d*$", r"_\1", name)
+    return re.sub(r"\.\d+\.\d+$", "", name) or cell
+
+
 # ============================================================================
 # SDF reader
 # ============================================================================
@@ -902,6 +912,7 @@ def group_failures(analysis, rows, latest):
     for root, found in by_root.items():
         units = collections.OrderedDict()
         kinds = collections.OrderedDict()
+        registers = collections.OrderedDict()
         groups = collections.OrderedDict()
         seen = set()
         for slack, data, column, _, required in found:
@@ -914,6 +925,10 @@ def group_failures(analysis, rows, latest):
             start_unit = unit_of(design.pin_cell[start])
             unit = units.setdefault(end_unit, {"count": 0, "worst": slack})
             unit["count"] += 1
+            register = registers.setdefault(register_of(design.pin_cell[data]),
+                                            {"count": 0, "worst": slack, "start": register_of(design.pin_cell[start]),
+                                             "pin": pin_base(design.pin_name[data])})
+            register["count"] += 1
             kind_name = analysis.kind_of(start, data)
             kind = kinds.setdefault(kind_name, {"count": 0, "worst": slack, "depth": 0, "carry": 0})
             kind["count"] += 1
@@ -927,7 +942,7 @@ def group_failures(analysis, rows, latest):
             group["count"] += 1
             group["depth"] = max(group["depth"], facts["logic"])
             group["carry"] = max(group["carry"], facts["carry"])
-        result[root] = (len(seen), units, kinds, groups)
+        result[root] = (len(seen), units, kinds, registers, groups)
     return result
 
 
@@ -1224,7 +1239,7 @@ def write_report(analysis, options, started, database_path, multiplier):
         for root in roots:
             if root not in grouped:
                 continue
-            count, units, kinds, groups = grouped[root]
+            count, units, kinds, registers, groups = grouped[root]
             name = analysis.root_name(root)
             out(f"failing {title} endpoints of {name}: {count}")
             out(f"  by unit of the endpoint")
@@ -1234,6 +1249,14 @@ def write_report(analysis, options, started, database_path, multiplier):
             for kind, entry in sorted(kinds.items(), key=lambda item: item[1]["worst"]):
                 out(f"    {kind:<44} {entry['count']:>6}  worst {entry['worst'] / 1000:8.3f}  "
                     f"depth {entry['depth']:>2}  carry {entry['carry']:>2}")
+            out(f"  by register of the endpoint (name before the packer's suffixes), with the start of its worst path")
+            for register, entry in sorted(registers.items(), key=lambda item: item[1]["worst"]):
+                out(f"    {entry['count']:>6}  worst {entry['worst'] / 1000:8.3f}  {register} {entry['pin']} <- "
+                    f"{entry['start']}")
+            summary["clocks"].setdefault(name, {})[f"{title}_registers"] = [
+                {"register": register, "pin": entry["pin"], "count": entry["count"], "worst": entry["worst"] / 1000,
+                 "start": entry["start"]}
+                for register, entry in sorted(registers.items(), key=lambda item: item[1]["worst"])]
             out(f"  by end unit, start unit and kind, each with its worst path (depth, carry and routing share "
                 f"of that path)")
             ordered = sorted(groups.items(), key=lambda item: item[1]["worst"])

@@ -103,6 +103,9 @@ def test_every_failing_endpoint_is_listed_and_grouped(routed):
     assert fast["crosscheck"]["agrees"]
     assert fast["worst_setup"] == pytest.approx(fast["crosscheck"]["slack_nextpnr"], abs=0.002)
     assert re.search(r"failing setup endpoints of fast_clock: \d+", result.stdout)
+    registers = fast["setup_registers"]
+    assert sum(entry["count"] for entry in registers) == fast["failing_setup"]
+    assert any(entry["register"] == "multiplier" and entry["start"] == "memory" for entry in registers), registers
     assert "required" in result.stdout and "clock-to-out" in result.stdout
 
 

@@ -26,7 +26,7 @@ and on any disagreement with nextpnr (section 2).
 
 The designs below are in `tests/cases/sta/` and run through
 `yosys synth_ecp5` and `nextpnr-ecp5 --85k --package CABGA381 --speed 8
---seed 1` in `tests/test_sta.py` (18 tests, 26 s on one core). The slacks of
+--seed 1` in `tests/test_sta.py` (19 tests, 27 s on one core). The slacks of
 each case are given below, in ns.
 
 | case | content | worst setup | failing | worst hold | failing |
@@ -34,7 +34,7 @@ each case are given below, in ns.
 | basic | PLL 100 and 50 MHz, carry chain, DP16KD, two MULT18X18D, a crossing | 3.072 | 0 | 0.359 | 0 |
 | tight | basic at 250 and 125 MHz | -2.928 | 45 | 0.359 | 0 |
 | fabric | basic before its second multiplier, `--no-promote-globals` | 2.031 | 0 | -0.593 | 52 |
-| io | pin clock with IDDRX1F and ODDRX1F, ECLKSYNCB and CLKDIVF with IDDRX2F, tristate pin | 3.727 | 0 | 0.469 | 0 |
+| io | pin clock with IDDRX1F, ODDRX1F and a falling-edge register, ECLKSYNCB and CLKDIVF with IDDRX2F, tristate pin | 2.576 | 0 | 0.469 | 0 |
 | planted | capture clock through four LUTs | 8.361 | 0 | -1.564 | 1 |
 | clean | the same two registers on one clock | 7.153 | 0 | 0.220 | 0 |
 
