@@ -145,3 +145,100 @@ The database has no EHXPLLL entry. The SDF gives every PLL output the same
 0.150 ns to its global buffer and no arc through the PLL, so it holds no
 skew between the outputs of one PLL, and `scripts/crossings.py` keeps its
 phase bounds without skew.
+
+## 4. Whole design, main at 16ab00f, four seeds
+
+The routed run of 16ab00f (`scripts/pnr.py --seeds 1 2 3 4`, rows
+floorplan, router1) was analysed with `make sta`. Its netlist is that of
+768aec4, and nextpnr gave the figures of attempt 11 in `runs/pnr.md` again on
+every seed. Each analysis read an SDF of 2.2 million lines (144 MB, 127,627
+cells, 421,795 net arcs) in 33 to 40 s with 1.0 GB, and the four ran in
+82 s of wall time, two at a time.
+
+### 4.1 Agreement with nextpnr
+
+Every clock's critical path agrees with nextpnr's on every seed, at the same
+endpoints. The path delays are given below in ns, nextpnr first.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| dp_clock | 14.425 / 14.425 | 14.646 / 14.646 | 15.066 / 15.066 | 14.405 / 14.405 |
+| sram_clock | 8.336 / 8.336 | 8.692 / 8.692 | 8.232 / 8.232 | 8.829 / 8.829 |
+| link_clock[0] | 6.282 / 6.282 | 6.238 / 6.238 | 7.145 / 7.145 | 6.373 / 6.373 |
+| link_clock[1] | 6.640 / 6.640 | 6.457 / 6.457 | 7.286 / 7.286 | 6.297 / 6.297 |
+| eth_tx_clock | 6.104 / 6.104 | 5.803 / 5.803 | 5.910 / 5.910 | 6.139 / 6.139 |
+| rgmii_rxc | 5.724 / 5.724 | 5.328 / 5.328 | 5.377 / 5.377 | 5.427 / 5.427 |
+| reference_clock | 2.755 / 2.755 | 2.918 / 2.918 | 2.744 / 2.744 | 2.659 / 2.659 |
+
+The slacks are equal as well. Every clock runs on a global buffer, and the
+only insertion spread is that of the reference clock, 0.42 to 0.47 ns on
+the 2.6 to 3.3 ns of fabric from the A6 pin to its buffer. All its
+registers share that route, so the spread is given back. The max arrival at
+every endpoint also matches nextpnr's detailed net timings (141,058 to
+141,071 arrivals per seed, none off by more than 2 ps).
+
+### 4.2 Hold
+
+No endpoint fails hold on any seed. The worst hold slack is 0.263 ns
+(dp_clock, seed 2) and 0.317 ns on the other seeds, and nextpnr printed no
+hold violation. The 126 MULT18X18D with operand and product registers, all on
+dp_clock, hold the 5.680 ns bound with 5.431 ns to spare.
+
+### 4.3 Failing setup paths
+
+The failing endpoints of each seed are given below, with the worst slack in
+ns.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| dp_clock | 635, -3.314 | 540, -3.535 | 1,027, -3.955 | 289, -3.294 |
+| sram_clock | 91, -1.670 | 127, -2.026 | 130, -1.566 | 94, -2.163 |
+| link_clock[0] | 0, 0.384 | 0, 0.428 | 4, -0.479 | 0, 0.293 |
+| link_clock[1] | 0, 0.026 | 0, 0.209 | 3, -0.620 | 0, 0.369 |
+
+eth_tx_clock, rgmii_rxc and the reference clock pass on every seed. The
+failing registers fall into a few groups, which are the same on every seed.
+The groups below hold 624 of 635, 537 of 540, 934 of 1,027 and 274 of 289
+failing dp_clock endpoints and every failing sram_clock endpoint, and give
+the failing count and worst slack per seed.
+
+| clock | endpoint registers | start | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| dp_clock | u_chain_b.doppler.owner_host, owner_epoch, owner_in_use, owner_subswath (CE) | u_chain_b.corner_turn.meta_memory | 59, -3.314 | 59, -3.535 | 59, -3.955 | 59, -3.294 |
+| dp_clock | u_chain_a.doppler, the same four (CE) | u_chain_a.corner_turn.meta_memory | 59, -2.468 | 59, -2.628 | 59, -2.249 | 59, -2.872 |
+| dp_clock | u_chain_b.events.owed_sum (DI) | u_chain_b.corner_turn.meta_memory | 20, -1.809 | 20, -2.810 | 20, -2.523 | 20, -1.713 |
+| dp_clock | u_chain_a.events.owed_sum (DI) | u_chain_a.corner_turn.meta_memory | 18, -1.223 | 19, -1.207 | 20, -1.755 | 20, -1.969 |
+| dp_clock | u_chain_a/b.doppler.block_end (DI) | corner_turn.meta_memory | 2, -1.898 | 2, -2.346 | 2, -2.271 | 2, -1.864 |
+| dp_clock | u_chain_a.mosaic.next_line, line_time, close_line (CE) | u_chain_a.events.order_pop | 15, -0.300 | 18, -0.164 | 448, -2.397 | 106, -0.693 |
+| dp_clock | u_chain_b.mosaic.next_line, line_time, close_line (CE) | u_chain_b.events.order_pop | 438, -1.728 | 337, -1.410 | 307, -0.706 | 4, -0.172 |
+| dp_clock | u_chain_b.events.done_replaced (distributed RAM WD) | u_chain_b.corner_turn.meta_memory | 8, -0.715 | 15, -1.715 | 10, -0.968 | |
+| dp_clock | u_chain_a/b.focuser.interp.queue_fill (DI) | events.order_pop, done_pop | 5, -0.982 | 8, -0.325 | 9, -0.880 | 4, -0.509 |
+| sram_clock | u_chain_b.sram.batch_count, batch_full, batch_started, read_owed (CE, DI) | u_chain_b.sram.command_queue, current, mosaic_queue.count | 17, -1.670 | 18, -0.706 | 18, -1.566 | 18, -2.163 |
+| sram_clock | u_chain_a.sram.batch_count, batch_full, batch_started, read_owed (CE, DI) | u_chain_a.sram.row_queue.count | 17, -1.324 | 18, -2.026 | 17, -1.565 | |
+| sram_clock | u_chain_b.sram.command, command_valid, queue counts and read slots (DI) | u_chain_b.sram.command_queue | 28, -0.734 | 52, -0.646 | 79, -1.177 | 76, -1.570 |
+| sram_clock | u_chain_a.sram.command, command_valid, queue counts and read slots (DI) | u_chain_a.sram.row_queue.count | 29, -0.694 | 39, -0.692 | 16, -0.452 | |
+| link_clock[0] | u_chain_a.link.core.train.timer (DI) | u_chain_a.link.core.train.history | | | 4, -0.479 | |
+| link_clock[1] | u_chain_b.link.core.echo_fifo.read_binary (DI) | u_chain_b.link.core.echo_fifo.read_pointer_sync.stage | | | 3, -0.620 | |
+
+The doppler paths start at the block RAM clock-to-out (4.10 to 4.26 ns),
+pass the end-of-block compare in the estimator (depth 7, up to 12 carry
+cells) and end on the enables of the owner registers, with about half of
+the delay in routing. The mosaic paths start at the event glue's order
+queue, read its distributed RAM and decode in ten LUT levels to the enables
+of the line registers, with 83 % in routing. Their count swings from 4 to
+448 between seeds with the placement of the line registers. The SRAM
+controller's batch state decodes the queue counts in eleven LUT levels, 71
+to 73 % routing. The full lists, with every group's worst path, are written to
+`build/pnr/seed_N/timing.txt` by `make sta`.
+
+## 5. Not checked
+
+The analysis does not time paths from or to pins (5,006 to 5,029 endpoints
+per seed are reached only from pins or constants), so the SRAM, RGMII and
+LVDS I/O budgets remain as they were. It does not time paths between clocks,
+which `scripts/crossings.py` bounds from the same figures. The SDF holds no
+width or period check, no delay through a PLL and no arc inside a block RAM
+with output registers. The multiplier bound rests on the reading that the
+INPUT and OUTPUT figures each contain the whole array. Inside a clock net
+that runs in the fabric the shared part of the route is not known from the
+SDF, so its spread stays in the slack.
