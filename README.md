@@ -36,7 +36,8 @@ Full-size runs are outside CI:
 | `make scenes`   | every point-target scene of the model against the double-precision reference |
 | `make fullrate` | whole top level in Verilator at 14 kHz, N = 256 and N = 129, refused grid    |
 | `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
-| `make pnr`      | place and route on seeds 1 to 4 side by side (rows floorplan, router1), clock crossings bounded |
+| `make pnr`      | place and route on seeds 1 to 4 side by side (rows floorplan, router1), timing analysis of each seed, clock crossings bounded |
+| `make sta`      | timing analysis of an earlier run's routed SDFs again (`scripts/sta.py`)      |
 | `make release`  | all of the above                                                             |
 
 `build/` may be a link to a cache folder. Synthesis is keyed on the content
@@ -98,24 +99,25 @@ Open (each is in the known issues below):
 
 ## Known issues
 
-1. Timing is not met in the routed whole design (`runs/pnr.md`, attempt
-   11, commit 768aec4, four seeds). dp_clock reaches 66.4 to 69.4 MHz
-   against 90, sram_clock 113.3 to 121.5 MHz against 150, and both link
-   clocks miss 150 MHz on seed 3 (140.0 and 137.3 MHz). Attempt 10
-   (42032bd) gave 62.9 to 69.4, 116.2 to 126.8 and down to 137.8 MHz.
-   nextpnr reports only the worst path of each clock, so the paths behind
-   these are not known.
-   The worst dp_clock path runs from the corner turn's metadata block RAM
-   (4.1 to 4.3 ns clock-to-out) through the Doppler estimator's end-of-block
-   compare to a clock enable placed 20 to 33 columns away; the worst
-   sram_clock paths run from the request queues into the controller's batch
-   state, mostly routing; the link clocks miss on the gray decode after the
-   read-pointer synchronizer and on the training timer. The routed runs
-   use the rows floorplan (each chain's multipliers and block RAMs on its
-   own side, compressor and focuser on their own rows) and router1.
-   Router2 bottomed out at 1,626 overused wires or more on that placement
-   and at 27,394 without a floorplan (attempts 1 to 9), and router1 was not
-   tried without the floorplan on this netlist.
+1. Timing is not met in the routed whole design (`runs/pnr.md`, attempts
+   11 and 12, netlist of 768aec4, four seeds). dp_clock reaches 66.4 to 69.4
+   MHz against 90, sram_clock 113.3 to 121.5 MHz against 150, and both link
+   clocks miss 150 MHz on seed 3 (140.0 and 137.3 MHz). `scripts/sta.py`
+   lists every failing endpoint of attempt 12 (`runs/sta.md`): dp_clock 289
+   to 1,027 endpoints (worst -3.29 to -3.96 ns), sram_clock 91 to 130 (-1.57
+   to -2.16 ns), link clocks 4 and 3 on seed 3 only. The dp_clock failures
+   start at the corner turn's metadata block RAM (4.1 to 4.3 ns
+   clock-to-out) and end at the Doppler estimator's owner registers and
+   block end, the burst events' owed sum and replaced flags, or start at the
+   burst events' order queue and end at the mosaic's line registers and the
+   focuser's interpolation queue. The sram_clock failures run from the
+   request queue counts into the controller's batch state and command
+   register, mostly routing. The link clocks miss on the training timer and
+   on the gray decode after the read-pointer synchronizer. The routed runs
+   use the rows floorplan (`doc/floorplan.rst`) and router1. Router2
+   bottomed out at 1,626 overused wires or more on that placement and at
+   27,394 without a floorplan (attempts 1 to 9), and router1 was not tried
+   without the floorplan on this netlist.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
@@ -210,9 +212,14 @@ Open (each is in the known issues below):
     slots; no emission during a second half), not on a proof.
 24. The Verilog netlist of the whole design has not been simulated; every
     bench runs the RTL.
-25. nextpnr-ecp5 times a MULT18X18D with operand and output registers only
-    at its pins (0.04 ns setup, 0.58 ns clock-to-out), so the multiply
-    inside the range compressor's and the focuser's blocks is not checked,
-    and no hold time is reported anywhere in the design.
-26. The pairs of one VCO are checked by `scripts/crossings.py` against
-    their phase offsets without clock skew between the PLL outputs.
+25. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
+    and product registers only at its pins, so the multiply inside the range
+    compressor's and the focuser's blocks is checked nowhere by the tools.
+    `scripts/sta.py` holds the 126 such blocks against a bound of 5.68 ns
+    built from the data's INPUT and OUTPUT modes (worst slack 5.43 ns at
+    dp_clock in attempt 12). The bound is derived, not measured. Hold is
+    checked at every endpoint inside one clock by `scripts/sta.py` (worst
+    0.26 ns, none failing); paths to and from pins are not timed by it.
+26. Neither the Trellis database nor nextpnr's SDF holds any skew between
+    the outputs of one PLL, so the pairs of one VCO are checked by
+    `scripts/crossings.py` against their phase offsets without that skew.

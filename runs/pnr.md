@@ -359,6 +359,46 @@ return 1.56 to 1.59 ns against 2.50 ns, and the eth_tx to TXC path is
 gone. The asynchronous assertion into the reset synchronizers is listed
 apart (7.42 to 8.16 ns, settling only).
 
+## Attempt 12: commit 16ab00f, netlist of 768aec4 with SDF, seeds 1 to 4
+
+The same netlist was placed and routed again on a new machine, with each
+seed now writing its routed delays as SDF for `scripts/sta.py`. It took 93.1
+minutes of wall time beside eight other jobs, and every clock reached
+exactly the figures of attempt 11, so the flow is repeatable from the
+committed files. `scripts/sta.py` (`runs/sta.md`) then listed every failing
+endpoint, which attempt 11 could not. Its worst path of each clock agrees
+with nextpnr's to 2 ps on every seed.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| dp_clock, failing endpoints, worst (ns) | 635, -3.314 | 540, -3.535 | 1,027, -3.955 | 289, -3.294 |
+| sram_clock | 91, -1.670 | 127, -2.026 | 130, -1.566 | 94, -2.163 |
+| link_clock[0] | 0 | 0 | 4, -0.479 | 0 |
+| link_clock[1] | 0 | 0 | 3, -0.620 | 0 |
+| worst hold, any clock | 0.317 | 0.263 | 0.317 | 0.317 |
+
+The failing endpoints fall into a few kinds, the same on every seed:
+
+```
+u_chain_b.doppler <- u_chain_b.corner_turn: DP16KD DOB -> TRELLIS_FF CE, depth 7, carry 9, routing 52 %
+u_chain_b.events  <- u_chain_b.corner_turn: DP16KD DOA -> TRELLIS_FF DI, depth 6, carry 32, routing 47 %
+u_chain_a.mosaic.next_line CE    14 -0.300   18 -0.164  128 -2.397   79 -0.693  u_chain_a.events.order_pop
+u_chain_b.sram.batch_count CE    12 -1.670   12 -0.706   12 -1.566   12 -2.151  u_chain_b.sram.command_queue, current, mosaic_queue.count
+```
+
+- dp_clock: the corner turn's metadata block RAM read (no output register)
+  into the estimator's owner registers and block end and the burst events'
+  owed sum and replaced flags; the burst events' order queue into the
+  mosaic's line registers and the focuser's interpolation queue fill; the
+  control address decode into the software resets.
+- sram_clock: the request queue counts into the batch state, the read debt
+  and the command register.
+- link clocks: the training timer and the gray decode after the
+  read-pointer synchronizer, on seed 3 only.
+
+No endpoint fails hold. The next netlist registers these paths at their
+source.
+
 ## Placement picture
 
 Seed 1 of attempt 11 wrote its placement before routing with
