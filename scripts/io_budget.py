@@ -38,6 +38,7 @@ ETH_PERIOD  = 8.0
 LINK_PERIOD = 20.0 / 3.0
 UNIT_INTERVAL = 5.0 / 3.0
 CAPTURE_STEP = SRAM_PERIOD / 40.0
+MINIMUM_EYE = 8
 
 # ============================================================================
 # I/O cells of tw_top
@@ -653,8 +654,11 @@ def link_budget(figures, cells):
               "127 taps, tap assumed")
     table.margin("margin", (None, span - UNIT_INTERVAL - ideal))
     table.add("smallest tap for which the range holds a whole eye", ((UNIT_INTERVAL + ideal) / 127, None), "")
-    table.add("expected passing run in taps, against the 8 that training accepts",
-              (eye / assumed("delay_tap"), 8.0), "")
+    seen = eye + assumed("delay_tap") + assumed("lvds_drift")
+    needed = 2 * (assumed("delay_tap") + assumed("lvds_drift"))
+    table.add("passing run at training, in taps", (seen / assumed("delay_tap"), None), "eye before drift")
+    table.add("run that covers drift and centring, against MINIMUM_EYE",
+              (needed / assumed("delay_tap"), MINIMUM_EYE), "tw_link_train")
     table.add("edge clock half period against the ECLK pulse width",
               (UNIT_INTERVAL - assumed("lvds_clock_duty") / 2, edge_width), "Trellis IOLOGIC IDDRX2F")
     table.margin("margin", (None, UNIT_INTERVAL - assumed("lvds_clock_duty") / 2 - edge_width))
