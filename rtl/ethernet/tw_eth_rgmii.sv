@@ -29,12 +29,15 @@ module tw_eth_rgmii (
   // tree so that the capture edge stays in the middle of the data eye.
   // Q0 holds the rising-edge half (RXD[3:0], RX_DV) and Q1 the falling-edge
   // half (RXD[7:4], RX_DV xor RX_ER) of the same RXC cycle.
+  // nextpnr takes an explicit DEL_VALUE over the delay of the mode, and
+  // read_slang always passes one, so the 39 taps that nextpnr gives
+  // SCLK_CENTERED are set here. Without it the inputs get no delay.
   logic [4:0] rx_pins, rx_delayed, rise_half, fall_half;
 
   assign rx_pins = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar i = 0; i < 5; i++) begin : input_cells
-    DELAYF #(.DEL_MODE("SCLK_CENTERED")) input_delay (
+    DELAYF #(.DEL_MODE("SCLK_CENTERED"), .DEL_VALUE(39)) input_delay (
       .A         (rx_pins[i]),
       .LOADN     (1'b1),
       .MOVE      (1'b0),
