@@ -12,7 +12,10 @@ database of speed grade 8, and everything else from the assumed figures
 below. Several SDFs (one per seed) give the worst case over all of them.
 
 usage: io_budget.py SDF [SDF ...] [--trellis DIR] [--capture-steps S]
-                    [--address-delay-taps N]
+                    [--address-delay-taps N] [--rgmii-taps N]
+
+The taps of the RGMII receive DELAYFs are read from the tw_top.config
+that nextpnr writes beside each SDF, unless --rgmii-taps gives them.
 
 Exits 1 when an SDF cannot be read, an I/O cell is missing or has the wrong
 clock or mode, or a database entry is missing, and 2 when a margin is
@@ -39,6 +42,7 @@ LINK_PERIOD = 20.0 / 3.0
 UNIT_INTERVAL = 5.0 / 3.0
 CAPTURE_STEP = SRAM_PERIOD / 40.0
 MINIMUM_EYE = 8
+CENTRED_TAPS = 39
 
 # ============================================================================
 # I/O cells of tw_top
@@ -100,7 +104,7 @@ ASSUMED = {
     "rgmii_phy_rx":      (1.20, "assumed, RGMII v2.0 delayed-clock source, usual value"),
     "rgmii_phy_rx_skew": (0.50, "assumed, RGMII v2.0 source without delay, usual value"),
     "rgmii_phy_tx":      (1.00, "assumed, RGMII v2.0 receiver setup and hold, usual value"),
-    "centred_mismatch":  (0.35, "assumed, SCLK_CENTERED delay against RXC clock tree"),
+    "centred_mismatch":  (0.35, "assumed, RXC clock tree against 39 DELAYF taps"),
     "lvds_tx_jitter":    (0.15, "assumed, transmitter data jitter, peak to peak"),
     "lvds_clock_jitter": (0.10, "assumed, forwarded clock jitter, peak to peak"),
     "lvds_clock_duty":   (0.10, "assumed, forwarded clock and edge tree duty cycle"),
@@ -358,9 +362,11 @@ def extract(sdf, interface, group, spec):
             for source, delay in sources:
                 if source.startswith("$PACKER_"):
                     continue
+                # A pin register fed through a LUT is a path of its own clock,
+                # which nextpnr times. Only the DQ and RGMII transfers need a flop.
                 flop = sdf["flops"].get(source)
-                if flop is None or "clock_to_q" not in flop:
-                    raise BudgetError(f"{sdf['path']}: {cell}/{pin} is driven by {source}, not a flop")
+                if flop is not None and "clock_to_q" not in flop:
+                    raise BudgetError(f"{sdf['path']}: flop {source} has no clock to output")
                 figures["into"].append(dict(cell=cell, pin=pin, source=source, route=delay,
                                             clock=sdf["clock"].get(source), flop=flop))
         for pin, targets in sdf["out_of"].get(cell, {}).items():
@@ -518,6 +524,10 @@ def sram_budget(figures, cells, capture, address_taps):
 
     # ---------------------------------------------------------------- transfers inside the FPGA
     table = Table("SRAM transfers between the sram and capture clocks", ["worst", "bound"])
+    for side in figures:
+        for entry in side["data"]["into"]:
+            if entry["flop"] is None:
+                raise BudgetError(f"{entry['cell']}/{entry['pin']} is driven by {entry['source']}, not a flop")
     launch = [entry["flop"]["clock_to_q"][1] + entry["route"][1]
               + (oreg_setup if entry["pin"] == "TXDATA0" else tsreg_setup)
               for side in figures for entry in side["data"]["into"]]
@@ -562,7 +572,32 @@ def sram_budget(figures, cells, capture, address_taps):
     return tables
 
 
-def rgmii_budget(figures, cells):
+def receive_taps(path, option):
+    """DELAYF taps of the RGMII inputs, from the option or the configuration beside the SDF.
+
+    The receive inputs are the only I/O cells with a fixed delay, so the
+    nonzero DEL_VALUE words of the configuration must be five equal ones,
+    or none at all.
+    """
+    if option is not None:
+        return option
+    config = os.path.join(os.path.dirname(os.path.abspath(path)), "tw_top.config")
+    try:
+        with open(config) as handle:
+            words = re.findall(r"DELAY\.DEL_VALUE ([01]{7})", handle.read())
+    except OSError:
+        raise BudgetError(f"no {config} beside {path} (give --rgmii-taps)")
+    if not words:
+        raise BudgetError(f"{config} has no DEL_VALUE word")
+    values = [int(word, 2) for word in words if int(word, 2)]
+    if not values:
+        return 0
+    if len(values) == 5 and len(set(values)) == 1:
+        return values[0]
+    raise BudgetError(f"{config}: cannot tell the RGMII receive taps from {sorted(values)}")
+
+
+def rgmii_budget(figures, cells, taps):
     oddr = cells.path_delay("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")
     pad_out = cells.path_delay("PIO:IOTYPE=LVCMOS25", "PADDO", "PAD")
     pad_in = cells.path_delay("PIO:IOTYPE=LVCMOS25", "PAD", "PADDI")
@@ -589,6 +624,7 @@ def rgmii_budget(figures, cells):
     tables.append(table)
 
     spread = pad_in[1] - pad_in[0]
+    offset = (CENTRED_TAPS - taps) * assumed("delay_tap")
     for title, available in (("PHY receive delay on", assumed("rgmii_phy_rx")),
                              ("PHY receive delay off", -assumed("rgmii_phy_rx_skew"))):
         table = Table(f"RGMII receive at the FPGA, {title}", ["setup", "hold"])
@@ -596,8 +632,9 @@ def rgmii_budget(figures, cells):
         table.add("data valid around RXC at the PHY", (available, available), source)
         table.add("board trace mismatch", (-assumed("rgmii_trace_match"),) * 2, ASSUMED["rgmii_trace_match"][1])
         table.add("input buffers, RXC against data", (-spread, -spread), "Trellis PIO LVCMOS25")
-        table.add("SCLK_CENTERED delay against the RXC tree", (-assumed("centred_mismatch"),) * 2,
-                  ASSUMED["centred_mismatch"][1])
+        table.add(f"RXC tree insertion less DELAYF delay of {taps} taps", (offset, -offset),
+                  f"tree taken as {CENTRED_TAPS} taps")
+        table.add("mismatch of the two", (-assumed("centred_mismatch"),) * 2, ASSUMED["centred_mismatch"][1])
         table.add("IDDRX1F setup, hold", (-iddr_setup, -iddr_hold), "Trellis IOLOGIC IDDRX1F")
         total = (sum(row[1][0] for row in table.rows), sum(row[1][1] for row in table.rows))
         if available > 0:
@@ -607,15 +644,20 @@ def rgmii_budget(figures, cells):
         tables.append(table)
 
     table = Table("RGMII transfers inside the FPGA", ["worst", "bound"])
+    for entry in figures["transmit"]["into"]:
+        if entry["flop"] is None:
+            raise BudgetError(f"{entry['cell']}/{entry['pin']} is driven by {entry['source']}, not a flop")
     launch = [entry["flop"]["clock_to_q"][1] + entry["route"][1] + oddr_setup
               for entry in figures["transmit"]["into"]]
-    back = [iddr_out[1] + entry["route"][1] + (entry["setup"] or 0.0) for entry in figures["receive"]["out_of"]]
+    # Paths through logic stay in their own clock and are timed by nextpnr.
+    receive = [entry for entry in figures["receive"]["out_of"] if entry["setup"] is not None]
+    back = [iddr_out[1] + entry["route"][1] + entry["setup"] for entry in receive]
     if not launch or not back:
         raise BudgetError("RGMII cells have no route to or from a flop")
     for entry in figures["transmit"]["into"]:
         if entry["clock"] != "eth_tx_clock":
             raise BudgetError(f"{entry['cell']} is fed from {entry['clock']}")
-    for entry in figures["receive"]["out_of"]:
+    for entry in receive:
         if entry["clock"] != "rgmii_rxc":
             raise BudgetError(f"{entry['cell']} feeds {entry['target']} on {entry['clock']}")
     table.add("eth_tx flop to ODDRX1F", (max(launch), ETH_PERIOD), "SDF, Trellis")
@@ -670,7 +712,9 @@ def link_budget(figures, cells):
     routes = []
     for side, expected in (("link_a", "link_clock[0]"), ("link_b", "link_clock[1]")):
         for entry in figures[side]["lanes"]["out_of"]:
-            if entry["clock"] != expected or entry["setup"] is None:
+            if entry["setup"] is None:
+                continue
+            if entry["clock"] != expected:
                 raise BudgetError(f"{entry['cell']} feeds {entry['target']} on {entry['clock']}")
             routes.append(gearing_out[1] + entry["route"][1] + entry["setup"])
     if not routes:
@@ -707,13 +751,16 @@ def main():
     parser.add_argument("--trellis")
     parser.add_argument("--capture-steps", type=int, default=25)
     parser.add_argument("--address-delay-taps", type=int, default=0)
+    parser.add_argument("--rgmii-taps", type=int)
     options = parser.parse_args()
 
     try:
         cells = Cells(find_database(options.trellis))
         runs = []
+        taps = set()
         for path in options.sdf:
             sdf = read_sdf(path)
+            taps.add(receive_taps(path, options.rgmii_taps))
             figures = {interface: {group: extract(sdf, interface, group, spec)
                                    for group, spec in groups.items()}
                        for interface, groups in GROUPS.items()}
@@ -730,7 +777,7 @@ def main():
         figures = merge(runs)
         capture = options.capture_steps * CAPTURE_STEP
         tables = (sram_budget([figures["sram_a"], figures["sram_b"]], cells, capture, options.address_delay_taps)
-                  + rgmii_budget(figures["rgmii"], cells)
+                  + rgmii_budget(figures["rgmii"], cells, max(taps, key=lambda value: abs(CENTRED_TAPS - value)))
                   + link_budget({side: figures[side] for side in ("link_a", "link_b")}, cells))
     except BudgetError as error:
         print(f"io_budget: ERROR {error}")

@@ -113,7 +113,7 @@ def tw_top(route=1500, leave_out=None):
     return design.text()
 
 
-def run(tmp_path, *texts, arguments=()):
+def run(tmp_path, *texts, arguments=("--rgmii-taps", "39")):
     paths = []
     for index, text in enumerate(texts):
         path = tmp_path / f"seed_{index + 1}.sdf"
@@ -207,5 +207,47 @@ def test_missing_file_fails(tmp_path):
 
 
 def test_missing_database_fails(tmp_path):
-    result = run(tmp_path, tw_top(), arguments=("--trellis", str(tmp_path)))
+    result = run(tmp_path, tw_top(), arguments=("--rgmii-taps", "39", "--trellis", str(tmp_path)))
     assert result.returncode == 1 and "Trellis database not found" in result.stdout
+
+
+# ---------------------------------------------------------------- receive taps from the configuration
+def configuration(tmp_path, values):
+    words = [f"word: IOLOGICA.DELAY.DEL_VALUE {value:07b}" for value in values]
+    (tmp_path / "tw_top.config").write_text("\n".join(words) + "\n")
+
+
+def test_receive_taps_read_beside_the_sdf(tmp_path):
+    configuration(tmp_path, [0] * 136 + [39] * 5)
+    result = run(tmp_path, tw_top(), arguments=("--address-delay-taps", "60"))
+    assert result.returncode == 0, result.stdout
+    assert "DELAYF delay of 39 taps" in result.stdout
+
+
+def test_receive_without_delay_fails(tmp_path):
+    # the DELAYFs of the routed 16ab00f carried DEL_VALUE 0
+    configuration(tmp_path, [0] * 141)
+    result = run(tmp_path, tw_top(), arguments=())
+    assert result.returncode == 2, result.stdout
+    assert "NEGATIVE margin in RGMII receive at the FPGA, PHY receive delay on" in result.stdout
+
+
+@pytest.mark.parametrize("values, message", [
+    ([0] * 136 + [39] * 4 + [20], "cannot tell the RGMII receive taps"),
+    ([], "has no DEL_VALUE word"),
+    (None, "tw_top.config beside"),
+])
+def test_unclear_receive_taps_fail(tmp_path, values, message):
+    if values is not None:
+        configuration(tmp_path, values)
+    result = run(tmp_path, tw_top(), arguments=())
+    assert result.returncode == 1 and message in result.stdout, result.stdout
+
+
+def test_address_hold_needs_the_output_delay(tmp_path):
+    # the forwarded clock leaves its ODDRX1F 0.28 ns before an address
+    # leaves its OREG, less than the SRAM's hold time
+    plain = run(tmp_path, tw_top())
+    delayed = run(tmp_path, tw_top(), arguments=("--rgmii-taps", "39", "--address-delay-taps", "60"))
+    assert "NEGATIVE margin in SRAM address and control" in plain.stdout
+    assert delayed.returncode == 0, delayed.stdout
