@@ -139,8 +139,8 @@ A frame that fails its CRC never reaches the chain. Its echo reads as zero
 in the ring, is counted in CRC_FAILS and is flagged in the line headers as a
 replaced echo. A frame that finds the echo FIFO full is dropped and counted
 as well. A link loss drops the burst that is open, and its lines carry a
-missing burst. The electrical budget of the link inputs (eye width against
-jitter and the DELAYF step) has not been derived.
+missing burst. The timing budget of the link inputs (eye width against
+jitter and the DELAYF step) is given in section "Link I/O timing".
 
 SRAM bus
 --------
@@ -188,8 +188,8 @@ turnaround"). A write may directly follow a read. OE# is low whenever the
 sram domain is out of reset and high in reset. An sram reset takes CE# high
 on a clock edge, and an access that is already on the pins keeps its data
 cycle. The capture delay of 4.167 ns is set by SRAM_CAPTURE_STEPS (25 steps
-of 0.167 ns). The SRAM timing figures behind it are assumed (section
-"Budgets"). The word map and
+of 0.167 ns). The pin timing is that of section "SRAM I/O timing", whose
+SRAM and board figures are assumed. The word map and
 word formats are those of sections "Echo ring", "Mosaic accumulator" and
 "SRAM word formats".
 
@@ -503,7 +503,9 @@ testbench cannot yet check them.
 - The flash controller, its registers at 0x004000 and the drive of
   reconfigure_n.
 - The shortest idle gap in which link training completes.
-- The SRAM and link I/O budgets, and with them the SRAM capture phase.
+- The hold time of the SRAM address and control pins, which is negative
+  in section "SRAM I/O timing" until an output delay or longer traces are
+  added.
 - The mosaic unit's recovery from an SRAM reset alone, which today loses
   its reads in flight and hangs. The fix will be that the control block
   resets the chain together with its SRAM, or that the mosaic discards its

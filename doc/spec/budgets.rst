@@ -664,18 +664,665 @@ use by side is given below.
      - 170
      - 35
 
-Interface timing
+I/O timing figures
+------------------
+
+Each external interface is timed by a budget at its pins in the three
+sections below. The FPGA figures of these budgets come from two sources.
+The routed delays between every I/O cell and the register behind it are
+read from the SDF that nextpnr writes for each seed. nextpnr writes only
+fixed estimates for the I/O logic itself (500 ps clock to output and 100 ps
+setup) and nothing for the pad buffers or the clock trees, so the I/O cell
+and pad buffer figures are taken from the Trellis timing database of speed
+grade 8 (``ECP5/timing/speed_8/cells.json``). The insertion delay of a
+clock tree is common to every I/O cell on one clock net and cancels, and
+only the skew between cells and between nets is charged. Every other figure
+is assumed, because no SRAM part, PHY, link transmitter or board has been
+chosen.
+
+The budgets below were computed from the run of commit 16ab00f on seeds 1
+to 4 (rows floorplan, router1). ``scripts/io_budget.py`` rebuilds every
+table from the SDFs of a run and keeps the worst case over the seeds that
+it is given. It reads the taps of the RGMII receive DELAYFs from the
+``tw_top.config`` beside each SDF, and ``--address-delay-taps`` adds the
+output delay proposed in section "SRAM I/O timing".
+
+.. code-block:: none
+
+   scripts/io_budget.py build/pnr/seed_*/tw_top.sdf [--address-delay-taps N] [--rgmii-taps N]
+
+The script stops with an error when an I/O cell of the table below is
+missing, unregistered, clocked by another net or in another mode, when a
+line of an SDF cannot be parsed and when the database lacks an entry. It
+exits with status 2 when a margin is negative. The I/O cells that it checks
+are given below.
+
+.. list-table:: I/O cells of the budgets
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Cell
+     - Clock
+     - Cells
+   * - SRAM A and B
+     - clock
+     - ODDRX1F
+     - sram_clock
+     - 1 each
+   * - SRAM A and B
+     - address, CE#, WE#, OE#
+     - OREG
+     - sram_clock
+     - 24 each
+   * - SRAM A and B
+     - DQ
+     - OREG, TSREG and IREG
+     - sram_capture_clock
+     - 36 each
+   * - RGMII
+     - RXD, RX_CTL
+     - IDDRX1F behind DELAYF
+     - rgmii_rxc
+     - 5
+   * - RGMII
+     - TXD, TX_CTL
+     - ODDRX1F
+     - eth_tx_clock
+     - 5
+   * - RGMII
+     - TXC
+     - ODDRX1F
+     - eth_txc_clock
+     - 1
+   * - Link A and B
+     - lanes
+     - IDDRX2F behind DELAYF
+     - link_clock, edge clock
+     - 4 each
+
+ADV/LD# is a constant and has no register. The device figures taken from
+the database are given below as minimum and maximum, in ns.
+
+.. list-table:: I/O cell and buffer figures, speed grade 8
+   :header-rows: 1
+
+   * - Cell
+     - Path or check
+     - Minimum
+     - Maximum
+   * - ODDRX1F
+     - clock to output
+     - 0.739
+     - 0.743
+   * - OREG
+     - clock to output
+     - 1.018
+     - 1.018
+   * - TSREG
+     - clock to output enable
+     - 0.763
+     - 0.763
+   * - IREG
+     - setup, hold
+     - 0.317
+     - 0.258
+   * - IREG
+     - clock to fabric
+     - 0.364
+     - 0.364
+   * - IDDRX1F
+     - setup, hold
+     - 0.305
+     - 0.197
+   * - IDDRX2F
+     - setup, hold on ECLK
+     - 0.284
+     - 0.098
+   * - IDDRX2F
+     - ECLK pulse width
+     - 1.250
+     -
+   * - LVCMOS25 buffer
+     - output
+     - 1.736
+     - 1.766
+   * - LVCMOS25 buffer
+     - output enable
+     - 1.747
+     - 1.940
+   * - LVCMOS25 buffer
+     - input
+     - 0.826
+     - 0.876
+   * - LVDS buffer
+     - input pulse width
+     - 1.250
+     -
+
+The SDF adds fixed hops of 0.10 ns from an I/O cell to its output buffer,
+0.05 ns to its output enable and 0.05 ns from the input buffer. The
+assumed figures are given below. They must be replaced by the figures of
+the chosen parts and board before release.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+
+   * - Figure
+     - Value (ns)
+     - Basis
+   * - SRAM trace delay, every net
+     - 0.50 +- 0.05
+     - about 75 mm, nets matched within 7 mm
+   * - SRAM tCO, tDOH
+     - 3.40, 1.50
+     - 2M x 36 pipelined NoBL SRAM, 167 MHz grade, run at 150 MHz
+   * - SRAM tS, tH
+     - 1.50, 0.50
+     - same part
+   * - SRAM tCLZ, tCHZ
+     - 1.50, 3.40
+     - same part
+   * - PLL output jitter, peak
+     - 0.10
+     - both PLLs
+   * - Phase error between outputs of one VCO
+     - 0.10
+     - PLL 1
+   * - Clock skew between I/O cells or between two global nets
+     - 0.15
+     - not given by nextpnr or the database
+   * - Duty-cycle distortion of a DDR output
+     - 0.20
+     - ODDRX1F on a PLL output
+   * - RGMII trace mismatch
+     - 0.05
+     - nets matched within 7 mm
+   * - RGMII PHY output, receive delay on
+     - 1.20 before and after RXC
+     - usual value of the RGMII specification v2.0 (delayed clock)
+   * - RGMII PHY output, receive delay off
+     - data within 0.50 of RXC
+     - usual value of the RGMII specification v2.0
+   * - RGMII PHY input setup and hold
+     - 1.00
+     - usual value of the RGMII specification v2.0
+   * - RXC clock tree insertion against 39 DELAYF taps
+     - 0.35
+     - either way, the tree is in neither the SDF nor the database
+   * - Link transmitter data jitter, peak to peak
+     - 0.15
+     - transmitter not chosen
+   * - Forwarded clock jitter, peak to peak
+     - 0.10
+     - same
+   * - Forwarded clock and edge tree duty cycle
+     - 0.10
+     - same
+   * - Link channel, intersymbol interference and crosstalk
+     - 0.05
+     - board not designed
+   * - Sampling point drift between trainings
+     - 0.10
+     - voltage and temperature in flight
+   * - DELAYF tap step
+     - 0.025
+     - 128 taps
+
+SRAM I/O timing
+---------------
+
+Each SRAM bus runs on the sram clock and its capture clock, both from
+PLL 1. The forwarded clock leaves an ODDRX1F and the address and control
+pins leave OREG cells on the sram clock. The DQ cells run on the capture clock,
+4.167 ns (SRAM_CAPTURE_STEPS = 25) after the sram clock, with the write
+data in an OREG, the output enable in a TSREG and the read data in an IREG.
+Times are counted from an sram clock edge at the I/O cells, and the capture
+clock is charged 0.35 ns against it for skew, phase error and jitter. The
+FPGA paths to and from the pins are given below.
+
+.. list-table:: SRAM paths at the FPGA pins
+   :header-rows: 1
+
+   * - Path
+     - Minimum (ns)
+     - Maximum (ns)
+   * - sram clock to the forwarded clock pin
+     - 2.575
+     - 2.609
+   * - sram clock to address and control pins
+     - 2.854
+     - 2.884
+   * - capture clock to write data valid at the DQ pins
+     - 2.560
+     - 2.884
+   * - DQ pin to the IREG
+     - 0.876
+     - 0.926
+
+The address and control budget at the SRAM is given below. The address
+that leaves at one edge is taken by the SRAM at the next edge of the
+forwarded clock.
+
+.. list-table:: SRAM address and control
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - clock period
+     - 6.67
+     -
+   * - forwarded clock path less address path, traces included
+     - -0.41
+     - 0.15
+   * - SRAM tS, tH
+     - -1.50
+     - -0.50
+   * - clock skew between I/O cells
+     - -0.15
+     - -0.15
+   * - PLL jitter
+     - -0.10
+     -
+   * - margin
+     - 4.51
+     - -0.51
+
+The hold margin is negative. The forwarded clock leaves its ODDRX1F
+0.28 ns before an address leaves its OREG, so in the worst case the address
+at the SRAM changes 0.15 ns after the clock edge, against a hold time of
+0.50 ns. Neither testbench shows this, because the SRAM model takes the
+address at the clock edge with no hold time. A copy of the SRAM testbench
+with the board figures of this budget (3.11 ns clock, 3.38 ns address,
+control and write data, 1.43 ns read data, tCO 3.4 ns, tDOH 1.5 ns) passes
+six of its cases, and it fails only once the address reaches the SRAM
+before the clock (3.00 ns against 3.11 ns).
+
+The address and control traces could be made at least 0.51 ns longer than
+the clock trace. A shorter clock trace would not do, because it takes the
+time from the write data setup, which has 0.24 ns. The proposed fix is a
+fixed output delay of 60 DELAYF taps (1.5 ns) behind every address and
+control OREG, a DELAYG with DEL_MODE USER_DEFINED and DEL_VALUE 60 between
+each pin register and its port. On a small design placed on the same pins
+nextpnr puts such a delay into the I/O cell of the register (DELAY.OUTDEL
+enabled). The budget with the delay is given below. Both margins stay
+positive for any tap step from 8.4 ps to 75 ps, and the six cases of the
+testbench copy pass with the address and control pins delayed to 4.88 ns
+at the SRAM. The change touches tw_sram_controller and has not been made.
+
+.. list-table:: SRAM address and control with a 60-tap output delay
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - clock period
+     - 6.67
+     -
+   * - forwarded clock path less address path, traces included
+     - -1.91
+     - 1.65
+   * - SRAM tS, tH
+     - -1.50
+     - -0.50
+   * - clock skew between I/O cells
+     - -0.15
+     - -0.15
+   * - PLL jitter
+     - -0.10
+     -
+   * - margin
+     - 3.01
+     - 1.00
+
+A read issued at edge E0 is driven by the SRAM after edge E2 and taken by
+the capture clock after edge E3. The read capture budget is given below.
+
+.. list-table:: SRAM read capture at the FPGA
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - capture edge after E2, and after E3 for the next data
+     - 10.83
+     - -4.17
+   * - forwarded clock to its pin
+     - -2.61
+     - 2.58
+   * - clock trace
+     - -0.55
+     - 0.45
+   * - SRAM tCO, tDOH
+     - -3.40
+     - 1.50
+   * - data trace
+     - -0.55
+     - 0.45
+   * - DQ pin to the IREG
+     - -0.93
+     - 0.88
+   * - IREG setup, hold
+     - -0.32
+     - -0.26
+   * - sram against capture clock
+     - -0.35
+     - -0.35
+   * - margin
+     - 2.13
+     - 1.08
+
+A write issued at E0 has its data driven from the capture edge after E2
+and taken by the SRAM at E3. The write data budget at the SRAM is given
+below. The data path sets the setup. The output enable, which can turn
+off 2.56 ns after the capture edge, sets the hold.
+
+.. list-table:: SRAM write data at the SRAM
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - E3 less the capture edge after E2, and that capture edge
+     - 2.50
+     - 4.17
+   * - forwarded clock to the SRAM
+     - 3.03
+     - -3.16
+   * - write data and output enable to the SRAM
+     - -3.43
+     - 3.01
+   * - SRAM tS, tH
+     - -1.50
+     - -0.50
+   * - sram against capture clock
+     - -0.35
+     - -0.35
+   * - margin
+     - 0.24
+     - 3.17
+
+The write drive ends 2.75 ns after a capture edge at the FPGA pins, late
+in the next bus cycle, so the controller puts one deselect cycle between a
+write and a following read. The bus turnaround at the SRAM pins is given
+below, with the SRAM outputs on from tCLZ after the edge that starts a read
+data cycle until tCHZ after the edge that ends it.
+
+.. list-table:: SRAM bus turnaround
+   :header-rows: 1
+
+   * - Sequence
+     - Margin (ns)
+   * - write, then read in the next cycle
+     - -3.30 (overlap, not issued)
+   * - write, deselect cycle, read
+     - 3.37
+   * - read, then write in the next cycle
+     - 0.27
+
+The transfers between the sram clock and the capture clock are not timed
+by nextpnr. Each is counted from the clock to output of its flop (0.395 ns)
+or of the IREG (0.364 ns) through the routed net to the setup of the I/O
+cell (0.113 ns for OREG, 0.155 ns for TSREG) or of the sram flop
+(0.232 ns), and is held against the capture delay or the rest of the
+period, less the 0.35 ns between the two clocks. The worst case of every
+seed is given below.
+
+.. list-table:: SRAM transfers inside the FPGA, commit 16ab00f
+   :header-rows: 1
+
+   * - Seed
+     - sram flop to DQ cell (ns)
+     - DQ cell to sram flop (ns)
+   * - 1
+     - 3.18
+     - 1.66
+   * - 2
+     - 3.35
+     - 1.68
+   * - 3
+     - 3.11
+     - 1.67
+   * - 4
+     - 3.18
+     - 1.67
+   * - bound
+     - 3.82
+     - 2.15
+   * - margin, worst seed
+     - 0.46
+     - 0.47
+
+Each budget above holds for a range of capture delays. The ranges and
+their overlap are given below.
+
+.. list-table:: Capture delay window
+   :header-rows: 1
+
+   * - Budget
+     - From (ns)
+     - To (ns)
+   * - read capture
+     - 2.04
+     - 5.24
+   * - write data
+     - 1.00
+     - 4.41
+   * - read, then write
+     - 3.90
+     -
+   * - transfers inside the FPGA, worst seed
+     - 3.70
+     - 4.64
+   * - all
+     - 3.90
+     - 4.41
+
+The capture delay of 4.167 ns lies in the window, 0.27 ns above its lower
+end and 0.24 ns below its upper end. One step of 0.167 ns either way stays
+inside, so SRAM_CAPTURE_STEPS keeps its value of 25 and READ_LATENCY its
+value of 5. Every SRAM margin is positive except the address and control
+hold.
+
+RGMII I/O timing
 ----------------
 
-The RGMII budgets of section "RGMII I/O timing" leave 0.30 ns (transmit)
-and 0.55 ns (receive) on assumed figures. The SRAM I/O budget and the link
-I/O budget have not been derived. Until they are, the SRAM capture phase of
-4.167 ns and the DELAYF tap step of 25 ps remain assumed values, and the
-margin of neither interface is known. The routed transfers between the sram
-and capture clocks alone confine the capture delay to 3.0 ns to 5.3 ns
-(runs/sram_ooc.md), and 4.167 ns is the centre of that window. The
-write-to-read turnaround on DQ is derived with the assumed SRAM and board
-figures in section "Bus turnaround".
+Transmit data leaves ODDRX1F cells on eth_tx, and TXC leaves an ODDRX1F on
+the TXC clock, 90 degrees (2.0 ns) later, so each TXC edge falls in the
+middle of its data half. The PHY must have its transmit clock delay
+disabled. Receive data enters IDDRX1F cells on RXC, each behind a DELAYF in
+SCLK_CENTERED mode, and the PHY must have its receive clock delay enabled.
+The transmit budget at the PHY pins is given below for each half cycle.
+
+.. list-table:: RGMII transmit at the PHY
+   :header-rows: 1
+
+   * - Item
+     - Setup (ns)
+     - Hold (ns)
+   * - TXC edge after the data change
+     - 2.00
+     - 2.00
+   * - TXC path less data path, ODDRX1F and buffer
+     - -0.03
+     - -0.03
+   * - PLL phase error between CLKOS2 and CLKOS3
+     - -0.10
+     - -0.10
+   * - PLL jitter
+     - -0.10
+     - -0.10
+   * - skew between the eth_tx and TXC clock nets
+     - -0.15
+     - -0.15
+   * - duty-cycle distortion of the DDR output
+     - -0.20
+     - -0.20
+   * - board trace mismatch
+     - -0.05
+     - -0.05
+   * - PHY setup and hold
+     - -1.00
+     - -1.00
+   * - margin
+     - 0.37
+     - 0.37
+
+SCLK_CENTERED stands for the delay that matches the insertion delay of the
+RXC clock tree, for which nextpnr sets 39 taps (0.975 ns). nextpnr takes an
+explicit DEL_VALUE over the delay of the mode, however, and read_slang
+passes DEL_VALUE 0 to every DELAYF, so the inputs of the routed 16ab00f had
+no delay (every DEL_VALUE word of its tw_top.config is 0). A one-cell design
+placed through read_slang shows 0 taps without the value and 39 with it.
+tw_eth_rgmii sets DEL_VALUE 39 explicitly, and the Ethernet testbench and
+lint pass with it. The clock tree itself is in neither the SDF nor the
+database, so it is taken as the 39 taps, within 0.35 ns. The receive budget
+at the IDDRX1F is given below for the routed taps and for the taps of the
+corrected RTL, both with the PHY's receive delay on.
+
+.. list-table:: RGMII receive at the FPGA
+   :header-rows: 1
+
+   * - Item
+     - 0 taps, setup (ns)
+     - 0 taps, hold (ns)
+     - 39 taps, setup (ns)
+     - 39 taps, hold (ns)
+   * - data valid around RXC at the PHY
+     - 1.20
+     - 1.20
+     - 1.20
+     - 1.20
+   * - board trace mismatch
+     - -0.05
+     - -0.05
+     - -0.05
+     - -0.05
+   * - input buffers, RXC against data
+     - -0.05
+     - -0.05
+     - -0.05
+     - -0.05
+   * - RXC tree insertion less DELAYF delay
+     - 0.98
+     - -0.98
+     - 0.00
+     - 0.00
+   * - mismatch of the two
+     - -0.35
+     - -0.35
+     - -0.35
+     - -0.35
+   * - IDDRX1F setup, hold
+     - -0.31
+     - -0.20
+     - -0.31
+     - -0.20
+   * - margin
+     - 1.42
+     - -0.42
+     - 0.45
+     - 0.55
+
+Without the PHY's receive delay the data changes within 0.50 ns of the RXC
+edge, and the margins with 39 taps fall to -1.26 ns and -1.15 ns. A DELAYF
+could shift the data by 2.0 ns more (80 taps beyond the 39), but the
+IDDRX1F would then pair the falling half of one cycle with the rising half
+of the next, which the RTL does not handle. The register paths behind the
+cells are timed by nextpnr in their own clocks, and their routed worst case
+is given below.
+
+.. list-table:: RGMII transfers inside the FPGA, commit 16ab00f
+   :header-rows: 1
+
+   * - Transfer
+     - Worst (ns)
+     - Bound (ns)
+   * - eth_tx flop to ODDRX1F
+     - 2.45
+     - 8.00
+   * - IDDRX1F to eth_rx flop
+     - 2.85
+     - 8.00
+
+Every RGMII margin is positive with the 39 receive taps of the corrected
+RTL. The routed 16ab00f has a receive hold margin of -0.42 ns.
+
+Link I/O timing
+---------------
+
+Each lane of a link enters an IDDRX2F behind its own DELAYF. The forwarded
+300 MHz clock drives the edge clock through ECLKSYNCB, both of its edges
+sample, and CLKDIVF divides it into the 150 MHz link clock. Training
+steps every lane's DELAYF until the lane is centred in its own eye (section
+"Training"), so every static delay is taken out, whether it lies in the
+board, the input buffers, the DELAYF insertion or the edge clock tree. Skew
+between pairs is absorbed within a bit by the taps, within a word by the
+bit slip of 0 to 3, and across words by a lane delay of 0 to 3 words, in
+all up to 15 bit times (25 ns). What remains is the eye of each lane
+against the capture window, given below per bit.
+
+.. list-table:: Link eye at each IDDRX2F
+   :header-rows: 1
+
+   * - Item
+     - Width (ns)
+   * - bit time at 600 Mb/s
+     - 1.667
+   * - IDDRX2F setup and hold on ECLK
+     - -0.382
+   * - transmitter data jitter
+     - -0.150
+   * - forwarded clock jitter
+     - -0.100
+   * - forwarded clock duty cycle, both edges sample
+     - -0.100
+   * - channel
+     - -0.050
+   * - centring error, one tap
+     - -0.025
+   * - drift after training
+     - -0.100
+   * - margin, split evenly around the sampling point
+     - 0.760
+
+Training sees an eye of 0.885 ns, about 35 taps. The checks on the tap
+search and on the clocking are given below, and every margin in them is
+positive.
+
+.. list-table:: Link training and clocking
+   :header-rows: 1
+
+   * - Check
+     - Value
+     - Bound
+     - Margin
+   * - tap range against one bit time plus an eye without jitter
+     - 3.175 ns
+     - 2.951 ns
+     - 0.224 ns
+   * - edge clock half period, less duty cycle, against the ECLK pulse width
+     - 1.617 ns
+     - 1.250 ns
+     - 0.367 ns
+   * - shortest data pulse against the LVDS buffer pulse width
+     - 1.467 ns
+     - 1.250 ns
+     - 0.217 ns
+   * - IDDRX2F to link flop, routed worst case
+     - 2.453 ns
+     - 6.667 ns
+     - 4.214 ns
+
+The tap range holds a whole eye only for a tap step of 23.2 ps or more, so
+the assumed 25 ps leaves 7 %. With a smaller step the longest passing run
+can be an eye cut off by either end of the search, and the lane is then
+centred off the middle of its eye. A lane that drifts by 0.10 ns and is
+centred within one tap needs a passing run of 10 taps, while training
+accepts 8 (MINIMUM_EYE of tw_link_train). A lane that trains at 8 taps is
+therefore outside this budget, and MINIMUM_EYE should be raised to 10. This
+change has not been made.
 
 Figures of the specification
 ----------------------------

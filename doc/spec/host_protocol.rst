@@ -519,8 +519,8 @@ descriptor and the buffer bytes before it are stable when they are read.
 
 The device address, host address and register bus stay in dp.
 
-RGMII I/O timing
-----------------
+RGMII pins
+----------
 
 Transmit data leaves from ODDRX1F cells on eth_tx, and TXC from an ODDRX1F on
 the 90 degree clock, so each TXC edge falls 2.0 ns after the data change, in
@@ -528,86 +528,5 @@ the middle of the 4.0 ns half cycle. The PHY must have its own transmit clock
 delay disabled. Receive data is captured by IDDRX1F cells on RXC, each behind
 a DELAYF held in SCLK_CENTERED mode, and the PHY must have its receive clock delay
 enabled, so that data arrives centred on RXC. The PHY delay modes are set by
-its strap pins or through MDIO, which this block does not drive. All figures
-marked assumed must be replaced by the data sheet figures of the chosen PHY
-and of the device before release.
-
-The transmit budget at the PHY pins is given below.
-
-.. list-table:: Transmit budget, each half cycle
-   :header-rows: 1
-
-   * - Item
-     - Setup (ns)
-     - Hold (ns)
-     - Source
-   * - TXC edge offset from the data change
-     - 2.00
-     - 2.00
-     - 90 degrees of 8 ns, exact in PLL 1
-   * - PLL phase error between CLKOS2 and CLKOS3
-     - -0.10
-     - -0.10
-     - assumed
-   * - PLL output jitter, peak
-     - -0.10
-     - -0.10
-     - assumed
-   * - output skew between TXC and data pins, same bank
-     - -0.25
-     - -0.25
-     - assumed
-   * - duty-cycle distortion of the DDR output
-     - -0.20
-     - -0.20
-     - assumed
-   * - board trace mismatch
-     - -0.05
-     - -0.05
-     - assumed, traces matched within 7 mm
-   * - available at the PHY
-     - 1.30
-     - 1.30
-     -
-   * - PHY requirement
-     - 1.00
-     - 1.00
-     - assumed, RGMII receiver setup and hold
-   * - margin
-     - 0.30
-     - 0.30
-     -
-
-The receive budget at the FPGA pins is given below.
-
-.. list-table:: Receive budget, each half cycle
-   :header-rows: 1
-
-   * - Item
-     - Setup (ns)
-     - Hold (ns)
-     - Source
-   * - data valid around RXC at the PHY pins, receive delay on
-     - 1.20
-     - 1.20
-     - assumed, RGMII delayed-clock source figures
-   * - board trace mismatch
-     - -0.05
-     - -0.05
-     - assumed, traces matched within 7 mm
-   * - available at the FPGA
-     - 1.15
-     - 1.15
-     -
-   * - IDDRX1F requirement with PCLK clock and SCLK_CENTERED delay
-     - 0.60
-     - 0.60
-     - assumed, not taken from the device data sheet
-   * - margin
-     - 0.55
-     - 0.55
-     -
-
-Both budgets are positive on the assumed figures. The transmit margin of
-0.30 ns is the smaller one and rests mostly on the assumed output skew and
-duty-cycle distortion.
+its strap pins or through MDIO, which this block does not drive. The timing
+budget of these pins is given in section "RGMII I/O timing".
