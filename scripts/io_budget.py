@@ -26,11 +26,18 @@ import argparse
 import json
 import os
 import re
+import shutil
 import sys
 
 SPEED = "speed_8"
-DATABASES = [os.environ.get("TRELLIS_DB", ""), "/usr/local/share/trellis/database",
-             "/usr/share/trellis/database"]
+# Next to ecppack first, then the usual install folders (Debian names its
+# package fpga-trellis).
+ECPPACK = shutil.which("ecppack")
+DATABASES = [os.environ.get("TRELLIS_DB", ""),
+             os.path.join(os.path.dirname(os.path.dirname(ECPPACK)), "share", "trellis", "database")
+             if ECPPACK else "",
+             "/usr/local/share/trellis/database", "/usr/share/trellis/database",
+             "/usr/share/fpga-trellis/database"]
 
 # ============================================================================
 # Clocks
