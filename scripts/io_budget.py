@@ -341,13 +341,6 @@ def mode_of(sdf, cell):
     return modes
 
 
-def hop(sdf, cell, pin):
-    delay = sdf["hops"].get(cell, {}).get(pin)
-    if delay is None:
-        raise BudgetError(f"{sdf['path']}: {cell} has no {pin} connection to its pad")
-    return delay
-
-
 def extract(sdf, interface, group, spec):
     """Routes of one group of I/O cells, checked against its clock and mode."""
     missing = [cell for cell in spec["cells"] if cell not in sdf["iologic"]]
@@ -419,10 +412,6 @@ class Table:
             cells = "".join(f"{'':>10}" if value is None else f"{value:10.3f}" for value in values)
             flag = "  NEGATIVE" if source == "margin" and any(v is not None and v < 0 for v in values) else ""
             print(f"  {item:58}{cells}  {source}{flag}")
-
-
-def worst(values, pick=max):
-    return pick(values)
 
 
 def sram_budget(figures, cells, capture, address_taps):
