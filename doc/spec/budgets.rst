@@ -680,8 +680,9 @@ only the skew between cells and between nets is charged. Every other figure
 is assumed, because no SRAM part, PHY, link transmitter or board has been
 chosen.
 
-The budgets below were computed from the run of commit 16ab00f on seeds 1
-to 4 (rows floorplan, router1). ``scripts/io_budget.py`` rebuilds every
+The budgets below were computed from the routed run of commit 16ab00f
+(netlist of 768aec4, seeds 1 to 4, rows floorplan, router1), attempt 12 of
+runs/pnr.md. ``scripts/io_budget.py`` rebuilds every
 table from the SDFs of a run and keeps the worst case over the seeds that
 it is given. It reads the taps of the RGMII receive DELAYFs from the
 ``tw_top.config`` beside each SDF, and ``--address-delay-taps`` adds the
