@@ -418,6 +418,16 @@ or the specification yet.
      - The committed echo completes. The open burst is dropped at the next
        echo boundary and its lines are flagged with a missing burst.
      - settled
+   * - control_reset while a chain decides a burst start or declares a
+       missing burst
+     - The decision runs to its end on the bank that it latched, and the
+       burst opens or is declared missing. The chain then stops at the next
+       echo boundary, where a burst that it opened is declared missing.
+     - settled
+   * - Register request in the first dp clock after control_reset
+     - Held while the geometry memory is swept and served afterwards, at
+       most 260 clocks after the release.
+     - settled
    * - SRAM reset while the mosaic unit has read-modify-writes in flight
      - The responses are lost in the controller. The mosaic unit has no
        signal that tells it so, and its recovery is not specified.
@@ -476,16 +486,24 @@ testbench that forces them.
    * - control
      - none
      - The registers return to their reset values, so CHAIN_ENABLE is zero
-       and no geometry or grid is active, and both chains stop at their next
-       echo boundary. The host address is lost, image lines are dropped until
-       the next valid command, and packet numbers restart at zero.
+       and no geometry or grid is active, and the counters read zero. Both
+       chains stop at their next echo boundary and drop later echoes. The
+       open burst of each chain is declared missing in its lines. Lines of
+       bursts already closed leave as they would have without the reset, and
+       lines that wait for a later burst leave when the chain runs again. The
+       host address is lost, image lines are dropped until the next valid
+       command, and packet numbers restart at zero. No burst starts until the
+       host has committed a geometry and a grid and set CHAIN_ENABLE again.
 
 An access in the first clock after a reset ends is accepted or refused by
 ready like any other. The exceptions visible from outside are given below.
 
 - The register block sweeps its geometry memory for 256 dp clocks after
-  control_reset. A request in that time is held and served afterwards, well
-  within the command engine's timeout of 1,024 clocks.
+  control_reset. A request in that time, in the first clock after the reset
+  included, is held and served afterwards, at most 260 clocks after the
+  release and well within the command engine's timeout of 1,024 clocks.
+  The command engine itself leaves its reset two dp clocks after the
+  register block.
 - The receive MAC ignores RX_CTL for three RXC cycles after eth_rx_reset,
   which costs at most three preamble bytes, so a frame that starts at once is
   still received.
@@ -511,8 +529,8 @@ testbench cannot yet check them.
   resets the chain together with its SRAM, or that the mosaic discards its
   table on a ring flush. The closing of the lines of bursts that a flush
   drops from the ring is open with it.
-- The line output across a schedule change, or a disable and enable, while
-  a chain runs.
+- The line output across a schedule change while a chain runs, and across a
+  disable and enable by the host, whose open burst is not declared missing.
 - A status by which the host can tell that both focusers are idle before it
   writes the weighting.
 - The line latency under heavy update traffic during a readout.

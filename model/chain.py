@@ -42,6 +42,15 @@ class LinkLoss:
 
 
 @dataclass
+class ControlReset:
+    """Marker in an echo list: the control block is reset here, and the host
+    commits geometry (None keeps the set) and the same grid and enables the
+    chain again before the next echo in the list. The caller leaves out the
+    echoes that arrive while the chain is stopped."""
+    geometry: object = None
+
+
+@dataclass
 class GeometryCommit:
     """Marker in an echo list: an accepted geometry commit takes effect here."""
     geometry: object
@@ -73,6 +82,7 @@ class ChainResult:
     refused_bursts: int = 0
     link_losses: int = 0
     refused_commits: int = 0
+    control_resets: int = 0
 
 
 # ---------------------------------------------------------------- descriptors
@@ -89,6 +99,17 @@ def open_burst(geometry, echo):
                       walk_columns=walk_columns(sub.walk, centre, sub.reference_echo),
                       walk=sub.walk, reference_echo=sub.reference_echo,
                       geometry_version=geometry.version, cycle_number=cycle, geometry=geometry)
+
+
+def overdue_cycle(geometry, subswath, done, latest, late_echoes=2):
+    """Last cycle of a subswath that the burst timing has declared missing by
+    echo number latest, two echoes after its last scheduled echo."""
+    echoes = geometry.subswaths[subswath].echoes
+    cycle = done
+    while latest is not None and \
+            geo.burst_first_echo(geometry, subswath, cycle + 1) + echoes + late_echoes <= latest:
+        cycle += 1
+    return cycle
 
 
 # ---------------------------------------------------------------- whole chain
@@ -159,6 +180,7 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
     active = [geometry]
     refused = None
     waiting = False
+    latest = None
     for echo in echoes:
 
         # A commit reaches the next burst that starts, through its descriptor
@@ -168,6 +190,35 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
                 continue
             _check_commit(active[0], echo.geometry)
             active[0] = echo.geometry
+            continue
+
+        # A control reset declares the open burst missing and closes the lines
+        # that it would have closed. The chain then forgets its schedule, so
+        # bursts skipped while it is stopped are not declared, and starts
+        # again at the next good echo with the host centroid.
+        if isinstance(echo, ControlReset):
+            descriptor = burst["descriptor"]
+            burst["descriptor"] = None
+            for s in range(SUBSWATHS):
+                if descriptor is not None and descriptor.subswath == s:
+                    last = descriptor.cycle_number
+                elif done_cycle[s] is not None:
+                    last = overdue_cycle(active[0], s, done_cycle[s], latest)
+                else:
+                    continue
+                first = last if done_cycle[s] is None else done_cycle[s] + 1
+                for cycle in range(first, last + 1):
+                    mosaics[s].add_missing(geometry, grid, cycle)
+                if last >= first:
+                    result.lines[s].extend(mosaics[s].close(geometry, grid, last, output_offset))
+            if echo.geometry is not None:
+                _check_commit(active[0], echo.geometry)
+                active[0] = echo.geometry
+            done_cycle[:] = [None] * SUBSWATHS
+            estimates[:] = [None] * SUBSWATHS
+            refused = None
+            waiting = False
+            result.control_resets += 1
             continue
 
         # A lost link drops the open burst, and the chain rejoins at the next
@@ -186,6 +237,7 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
         if not echo.good:
             result.failed_echoes += 1
             continue
+        latest = echo.echo_number
         if refused == (echo.subswath, echo.burst_number):
             continue
         current = burst["descriptor"]

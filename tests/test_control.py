@@ -105,6 +105,15 @@ def test_burst_descriptors(benches, vectors, stall, vector_set):
     assert passed(output) and "6 missing" in output and "1 refused" in output, output
 
 
+# A control reset in mid-burst: the open burst and the overdue one are
+# declared missing, echoes are dropped while the chain is stopped, and the
+# chain opens its next burst in mid-burst with the second set.
+@pytest.mark.parametrize("stall", [0, 30])
+def test_control_reset_outcome(benches, vectors, stall):
+    output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=reset")
+    assert passed(output) and "17 opens, 17 closes, 2 missing" in output, output
+
+
 @pytest.mark.parametrize("edge", [-2, -1, 0, 1, 2, 3])
 def test_commit_at_a_burst_start(benches, vectors, edge):
     # The set that the device sees one clock after the first sample is taken
@@ -143,19 +152,23 @@ def first_read(folder, start):
     raise ValueError("no register read in the vectors")
 
 
-# The register digit 9 from the right holds bit 36, the lowest expected bit
+# The register digit 9 from the right holds bit 36, the lowest expected bit.
+# Close 8 of the reset set is the burst that the reset cuts.
 @pytest.mark.parametrize("bench, name, line_number, digit", [
     ("registers", "registers.hex", None, 9),
     ("bursts", "burst_opens.hex", 5, 0),
     ("bursts", "burst_closes.hex", 3, 0),
     ("bursts", "burst_missing.hex", 1, 60),
+    ("bursts", "reset_closes.hex", 8, 0),
+    ("bursts", "reset_missing.hex", 0, 60),
     ("doppler", "doppler_expected.hex", 70, 0),
 ])
 def test_testbench_fails_on_a_wrong_vector(benches, vectors, tmp_path, bench, name, line_number, digit):
     if line_number is None:
         line_number = first_read(vectors, 200)
     folder = corrupt(vectors, tmp_path / "broken", name, line_number, digit)
-    output = simulate(benches[bench], folder)
+    arguments = ["+set=reset"] if name.startswith("reset") else []
+    output = simulate(benches[bench], folder, *arguments)
     assert "FAIL" in output and "PASS" not in output, output
 
 
@@ -179,3 +192,25 @@ def test_bank_check_fails_without_the_interlock(vectors, tmp_path):
                             capture_output=True, text=True, timeout=600)
     output = result.stdout + result.stderr
     assert "written while chain 0 reads it" in output and "PASS" not in output, output
+
+
+# The control reset outcome rests on three lines of RTL. Each is undone in a
+# copy, and the testbench that covers it must fail.
+@pytest.mark.parametrize("unit, guarded, broken, bench, arguments, message", [
+    ("tw_control", "    if (grid_active) begin\n      chain_shift", "    if (1'b1) begin\n      chain_shift",
+     "registers", [], "output 4"),
+    ("tw_burst_timing", "close_missing <= enable || stopped;", "close_missing <= enable;",
+     "bursts", ["+set=reset"], "never declared"),
+    ("tw_burst_timing", "if (link_echo_valid && echo_first) state <= DROP;", "",
+     "bursts", ["+set=reset"], "FAIL time-out"),
+])
+def test_reset_checks_fail_on_broken_rtl(vectors, tmp_path, unit, guarded, broken, bench, arguments, message):
+    source = (pathlib.Path(ROOT) / "rtl/control" / (unit + ".sv")).read_text()
+    assert guarded in source
+    copy = tmp_path / (unit + ".sv")
+    copy.write_text(source.replace(guarded, broken))
+    top = {"registers": "tw_control_tb", "bursts": "tw_burst_timing_tb"}[bench]
+    sources = [str(copy) if path.endswith(unit + ".sv") else path for path in UNITS[unit]]
+    binary = build(tmp_path, top, sources + ["tb/control/%s.sv" % top])
+    output = simulate(binary, vectors, *arguments)
+    assert message in output and "PASS" not in output, output

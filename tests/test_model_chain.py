@@ -148,3 +148,43 @@ def test_geometry_commit_reaches_next_burst():
                                geometry.subswaths[1:])
         chain.focus(geometry, spec["grid"], chain.replica_spectrum(scene),
                     [chain.GeometryCommit(moved_window)])
+
+
+def test_control_reset_outcome():
+    spec = chain.short_case()
+    geometry, grid = spec["geometry"], spec["grid"]
+    scene = spec["scenes"][0]
+    replica = chain.replica_spectrum(scene)
+    echoes = chain.burst_echoes(scene, geometry, range(3))
+
+    # Reset after echo 20 of subswath 1 in cycle 1, chain running again from
+    # echo 10 of subswath 0 in cycle 2
+    def position(subswath, cycle, index):
+        number = geo.burst_first_echo(geometry, subswath, cycle) + index
+        return next(i for i, e in enumerate(echoes) if e.echo_number == number)
+
+    stop, start = position(1, 1, 20), position(0, 2, 10)
+    reset = echoes[:stop + 1] + [chain.ControlReset()] + echoes[start:]
+    result = chain.focus(geometry, grid, replica, reset, detection_shift=4, output_offset=20)
+    plain = chain.focus(geometry, grid, replica, echoes, detection_shift=4, output_offset=20)
+    assert result.control_resets == 1
+
+    # Lines of bursts closed before the reset leave as without it
+    def key(line):
+        return (line.line, line.looks, line.missing, line.replaced, line.line_echo, line.codes.tobytes())
+
+    before = [key(line) for line in plain.lines[0]
+              if geo.last_cycle_of_line(geometry, grid, 0, line.line) <= 1]
+    assert before and [key(line) for line in result.lines[0]][:len(before)] == before
+
+    # The cut burst is declared missing, the bursts skipped while stopped are not
+    missing = [line for line in result.lines[1] if line.missing]
+    assert missing and all(line.missing == 1 for line in missing)
+    assert not any(line.missing for s in (0, 2, 3) for line in result.lines[s])
+
+    # The next burst opens in mid-burst with the host centroid
+    after = [d for d in result.descriptors if d.cycle_number == 2]
+    assert (after[0].subswath, after[0].first_echo_number) == (0, geo.burst_first_echo(geometry, 0, 2))
+    host = geometry.subswaths[0].centroid % 2 ** 48
+    uses = [use for s, burst, use in result.centroids if s == 0]
+    assert np.all(uses[-1] == host) and not np.all(uses[-2] == host)

@@ -269,8 +269,11 @@ What each reset does is given below.
        held low
      - both chains, whose image lines wait at line_ready low
    * - control_reset
-     - the control block, the register bus, the shared part of the phase
-       generator and the dp side of the Ethernet block
+     - the register file, the active sets, the counters, the register bus
+       and the dp side of the Ethernet block. Both chains stop at their next
+       echo boundary, their open bursts are declared missing, and the bursts
+       already closed are focused and read out with the settings in use at
+       the reset (section "Resets" of the control block)
      - every other domain, which stays in reset only if its own sources are
        asserted
 

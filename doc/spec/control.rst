@@ -310,6 +310,8 @@ every echo in the order below, which is the order of ``model.chain.focus``.
 
    * - Condition
      - Action
+   * - Chain disabled
+     - echo dropped
    * - No geometry active, or waiting after a loss and the echo has no
        first-echo flag
      - echo dropped
@@ -475,8 +477,8 @@ in three cases:
 
 - An echo of a later burst of its subswath opens. The bursts between are
   declared first, in cycle order.
-- The link is lost while the burst is open. The burst is closed with its
-  rows dropped and close_missing set.
+- The link is lost, or the control block is reset, while the burst is
+  open. The burst is closed with its rows dropped and close_missing set.
 - Its time has passed while no echo of it has opened it.
 
 The time is the echo number estimate. It is set to the echo number of every
@@ -493,7 +495,8 @@ A burst lost while open is not sent as a record. ``tw_burst_events`` turns
 the entry of its open into the missing event when the close carries
 close_missing, in the place that the burst held in the event order, so its
 record is the one computed when it opened. A burst dropped because
-CHAIN_ENABLE was cleared is closed without close_missing and leaves no event.
+CHAIN_ENABLE was cleared by the host is closed without close_missing and
+leaves no event.
 
 The model declares a burst missing only when a later burst of its subswath
 arrives or when its link is lost. The set of missing bursts is the same, and
@@ -566,15 +569,91 @@ because its echoes arrive a full cycle later.
 Resets
 ------
 
-``control_reset`` clears the register file, both staged and active sets and
-all settings, and clears the geometry RAM in the 256 clocks after its
-release. A request that arrives meanwhile, in the first clock after the
-reset included, is held and completes afterwards. The chain copies are not
-cleared. No chain reads them while no set is active, and the first geometry
-commit and the first grid commit after the reset write every word that a
-chain reads. The reset of a chain clears its ``tw_burst_timing``, its
+``control_reset`` returns the register file to its reset values. The staged
+and active sets, the settings, ERROR, ENVELOPE, the event counters and both
+RING_PEAK values are cleared, and the geometry RAM is cleared in the 256
+clocks after the release. No request is taken while the reset is asserted.
+A request that arrives after it, in the first clock after the reset
+included, is held and completes once the RAM is clear, at most 260 clocks
+after the release. The reset of a chain clears its ``tw_burst_timing``, its
 ``tw_doppler`` and its counters, and leaves the other chain and the register
 file running.
+
+The chains take DETECT_SHIFT, OUTPUT_OFFSET and the pitch of the active grid
+from registers of their own (``chain_shift``, ``chain_offset`` and
+``chain_pitch``), which follow the register file while a grid is active and
+keep their value otherwise. They have no reset and hold zero after
+configuration. Because a control reset clears the grid, these registers keep
+the values of the bursts already in the chains until the next grid commit,
+while DETECT_SHIFT and OUTPUT_OFFSET read zero. Lines read out after that
+commit use the new values.
+
+A control reset while the chains run stops both chains in the way a write of
+zero to CHAIN_ENABLE does, except that the open burst is declared missing and
+the chains keep their settings. ``tw_burst_timing`` tells the two apart by
+the active set, which falls in the same clock as the enable only at a control
+reset. The outcome for each part of the design is given below.
+
+.. list-table:: Control reset while the chains run
+   :header-rows: 1
+
+   * - Part
+     - Outcome
+   * - Echo in the range compressor
+     - completes, and the chain stops at the echo boundary after it
+   * - Open burst
+     - closed with its rows dropped and declared missing, so every line in
+       its window carries one more missing burst
+   * - Bursts already closed
+     - focused with their own descriptor and record and summed as usual
+   * - Lines whose bursts are all closed or missing
+     - read out with the pitch, detection shift and output offset in use at
+       the reset, so each equals the line of a run without the reset
+   * - Lines that wait for a later burst
+     - stay open while the chain is stopped, and leave with the looks they
+       have when a burst of the new schedule closes them
+   * - Schedule and overdue scan
+     - stop with the chain. A burst already overdue was declared before the
+       reset, no later burst of the old schedule is declared, and the
+       schedule of every subswath starts again from its first burst after
+       the restart, with the N of the new set
+   * - Echoes while the chain is stopped
+     - dropped by ``tw_burst_timing``, so the echo FIFO keeps draining
+   * - Centroid estimates
+     - not used again, because the chain epoch is incremented. The first
+       burst of every subswath after the restart uses the host centroid
+   * - Geometry copies of the chains
+     - not cleared. No chain reads them while no set is active, and the
+       first geometry commit and the first grid commit after the reset write
+       every word that a chain reads
+   * - Forward port
+     - a forwarded access in flight is abandoned and its answer is ignored
+   * - Image output
+     - the Ethernet block forgets the host, drops lines until the next valid
+       command and restarts its packet numbers at zero, so lines that leave
+       the mosaic in that time are lost
+
+No burst starts until the host has committed a geometry and a grid and has
+set CHAIN_ENABLE again. The first good echo after that opens a burst, with
+or without its first-echo flag, and the echoes of that burst before it are
+counted as replaced.
+
+The flash controller is not built. It must abandon any operation at a
+control reset, deassert ``flash_cs_n`` (high) within one MCLK period and
+drive no MCLK edge while the reset is asserted. An erase or program that the
+flash has already accepted runs to its end inside the flash, so the
+controller must read the flash status register and wait while its
+write-in-progress bit is set before it issues any other command after a
+reset. The primary region that was being written is then invalid until the
+host repeats the update, and the golden region is never written.
+
+``model.chain.focus`` takes a ``ControlReset`` marker at the point of the
+reset, with the set that the host commits before the restart. At the marker
+the model declares the open burst missing, and every burst whose overdue time
+has passed by the echo number of the last good echo, and closes the lines
+that these declarations close. It then forgets the schedule and the
+estimates. The caller leaves out the echoes that arrive while the chain is
+stopped.
 
 Departures from the other sections
 ----------------------------------
@@ -588,7 +667,9 @@ The points below extend or tighten other sections of this specification.
 - The overdue time of a burst uses the N of the geometry set with which
   its subswath's schedule last moved on, not the N of the set active when
   the time passes. The two differ only after a commit that changes N while
-  the chain runs.
+  the chain runs. A control reset or a cleared CHAIN_ENABLE forgets the
+  schedule, so no N of an earlier set is used after the chain is enabled
+  again.
 - Section "Register map" refuses only GRID_COMMIT while a chain is enabled.
   Here the grid words are refused as well, so a staged grid can never differ
   from the one that a later commit checks.
@@ -612,12 +693,15 @@ The testbenches in tb/control run in Verilator against vectors that
    * - Testbench
      - Checks
    * - tw_control_tb
-     - 9,543 bus operations: map errors, field widths, staging and active
-       readback, 186 commits with the model's verdict and ENVELOPE bits
+     - 9,649 bus operations: map errors, field widths, staging and active
+       readback, 188 commits with the model's verdict and ENVELOPE bits
        (each limit met with equality and exceeded by one), a lost commit,
        refusals while enabled, the forward port and its time-out, status,
-       software reset pulses, both counter sets and their chain reset, a
-       control reset in mid-traffic with a read in its first clock after.
+       software reset pulses, both counter sets and their chain reset. A
+       control reset while both chains are enabled and events arrive, with
+       a STATUS read in its first clock after, the counters and the register
+       file read back as zero and the chain settings held until the next
+       grid commit, and a second control reset after a disable.
        The active words are read through both chain copies. Two modelled
        chains read their copies, chain A for 17 clocks (or 1,000 clocks)
        from every bank flip and chain B at random, and the 1,000-clock run
@@ -630,6 +714,13 @@ The testbenches in tb/control run in Verilator against vectors that
        descriptor, record and close, and the six missing bursts. The same
        run again with the grid origin 20 pitches later, so that the first
        windows start below line 0 or hold no line
+   * - tw_burst_timing_tb, reset set
+     - the short case with a skipped burst and a control reset in the
+       middle of a burst, echoes sent on while the chain is stopped, and a
+       restart in the middle of a later burst with the second set, with and
+       without 30 % stalls. The cut burst and the overdue burst are the two
+       missing bursts, and the run fails on a time-out if an echo is never
+       taken
    * - tw_burst_timing_tb, switch mode
      - a bank flip that reaches the unit two clocks before to three clocks
        after the burst start, with the whole descriptor compared
@@ -640,6 +731,10 @@ The testbenches in tb/control run in Verilator against vectors that
 
 Each testbench also fails on a vector with one changed digit and on a
 missing vector folder, which ``test_control`` checks. ``test_control`` also
+undoes each of the three RTL lines of the control reset outcome in a copy
+(the held chain settings, the missing declaration of the cut burst and the
+drop of echoes while the chain is stopped) and checks that the testbench
+that covers it fails. ``test_control`` also
 builds a copy of ``tw_control`` without the wait for a chain read and
 checks that its bank check stops the register testbench. The units were not
 simulated together with the link receiver, the compressor, the corner turn

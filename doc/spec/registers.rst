@@ -126,7 +126,10 @@ polarization on link A and chain B is the V polarization on link B.
      - line-out offset o_out of chain B
 
 CHAIN_ENABLE bit s can be set only while a geometry set and a grid are
-active, otherwise the write is refused. A software reset of a domain follows
+active, otherwise the write is refused. The chains use DETECT_SHIFT and
+OUTPUT_OFFSET while a grid is active, and after a control reset they keep
+the values in use until the next grid commit (section "Resets" of the
+control block). A software reset of a domain follows
 the reset rules of section "Resets and faults". The Ethernet domains have no
 software reset, because the host would lose the path that releases it.
 

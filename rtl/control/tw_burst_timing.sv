@@ -105,7 +105,7 @@ module tw_burst_timing
   logic [3:0]  started;
   logic        waiting;
   logic        lost;
-  logic        link_seen, enable_seen;
+  logic        link_seen, enable_seen, stopped;
   logic [7:0]  epoch;
   logic        refused_valid;
   logic [13:0] refused_burst;
@@ -502,6 +502,7 @@ module tw_burst_timing
       lost             <= 1'b0;
       link_seen        <= 1'b0;
       enable_seen      <= 1'b0;
+      stopped          <= 1'b0;
       epoch            <= '0;
       refused_valid    <= 1'b0;
       geometry_reading <= 1'b0;
@@ -525,8 +526,11 @@ module tw_burst_timing
       if (state != IDLE)   quiet <= '1;
       else if (quiet != 0) quiet <= quiet - 3'd1;
 
-      // A loss is acted on at the next echo boundary, so no echo is cut
+      // A loss is acted on at the next echo boundary, so no echo is cut. An
+      // enable that falls together with the active set marks a control
+      // reset, whose open burst is declared missing like a lost one.
       if (link_seen && !link_up || enable_seen && !enable) lost <= 1'b1;
+      if (enable_seen && !enable) stopped <= !geometry_active;
 
       case (state)
         IDLE: begin
@@ -536,6 +540,7 @@ module tw_burst_timing
             started       <= '0;
             waiting       <= 1'b0;
             refused_valid <= 1'b0;
+            if (link_echo_valid && echo_first) state <= DROP;
           end else if (link_echo_valid && echo_first) begin
             state <= DECIDE;
           end else if (missing_due && quiet == 0 && geometry_active) begin
@@ -763,7 +768,7 @@ module tw_burst_timing
             close_valid   <= 1'b1;
             close_tag     <= burst_tag;
             close_drop    <= 1'b1;
-            close_missing <= enable;
+            close_missing <= enable || stopped;
             close_echoes  <= burst_count;
           end
         end

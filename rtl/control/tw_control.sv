@@ -90,6 +90,8 @@ module tw_control
 
   state_t      state;
   logic        pending;
+  logic [1:0][3:0] shift_setting;
+  logic [1:0][7:0] offset_setting;
   logic        write;
   logic [23:0] address;
   logic [31:0] data;
@@ -307,8 +309,8 @@ module tw_control
       check_grid       <= 1'b0;
       software_reset   <= '0;
       chain_enable     <= '0;
-      detect_shift     <= '0;
-      output_offset    <= '0;
+      shift_setting    <= '0;
+      offset_setting   <= '0;
       envelope_reasons <= '0;
       error_set        <= '0;
       copy_pipe        <= '0;
@@ -354,10 +356,10 @@ module tw_control
               8'h04: if (!write) read_data <= {24'b0, error_flags};
               8'h05: if (write) register_error <= 1'b1; else read_data <= {24'b0, active_version};
               8'h06: if (write) register_error <= 1'b1; else read_data <= {21'b0, envelope_reasons};
-              8'h10, 8'h11: if (write) detect_shift[address[0]] <= data[3:0];
-                            else read_data <= {28'b0, detect_shift[address[0]]};
-              8'h12, 8'h13: if (write) output_offset[address[0]] <= data[7:0];
-                            else read_data <= {24'b0, output_offset[address[0]]};
+              8'h10, 8'h11: if (write) shift_setting[address[0]] <= data[3:0];
+                            else read_data <= {28'b0, shift_setting[address[0]]};
+              8'h12, 8'h13: if (write) offset_setting[address[0]] <= data[7:0];
+                            else read_data <= {24'b0, offset_setting[address[0]]};
               default:
                 if (address[7:4] == 4'h2) begin
                   if (write) register_error <= 1'b1;
@@ -497,6 +499,8 @@ module tw_control
   end
 
   // ---------------------------------------------------------------- active sets
+  logic [31:0] active_pitch;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       geometry_active <= 1'b0;
@@ -504,7 +508,7 @@ module tw_control
       geometry_prf    <= '0;
       active_version  <= '0;
       grid_active     <= 1'b0;
-      grid_pitch      <= '0;
+      active_pitch    <= '0;
     end else begin
       if (state == GEOMETRY_COPY && !copy_grid && copy_word == 7'h51) begin
         geometry_active <= 1'b1;
@@ -513,11 +517,35 @@ module tw_control
         active_version  <= data[7:0];
       end
       if (grid_take) begin
-        grid_pitch  <= staged_pitch;
-        grid_active <= 1'b1;
+        active_pitch <= staged_pitch;
+        grid_active  <= 1'b1;
       end
     end
   end
+
+  // ---------------------------------------------------------------- settings in use by the chains
+  // The chains take the pitch and their detection and output settings while
+  // a grid is active and keep them otherwise. A control reset clears the
+  // grid, so the bursts already in the chains finish with the values they
+  // started with, until the next grid commit. These registers have no reset
+  // and start from their configuration value.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0][3:0] chain_shift  = '0;
+  logic [1:0][7:0] chain_offset = '0;
+  logic [31:0]     chain_pitch  = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clock) begin
+    if (grid_active) begin
+      chain_shift  <= shift_setting;
+      chain_offset <= offset_setting;
+      chain_pitch  <= active_pitch;
+    end
+  end
+
+  assign detect_shift  = chain_shift;
+  assign output_offset = chain_offset;
+  assign grid_pitch    = chain_pitch;
 
   assign register_read_data = read_data;
   assign forward_region     = address[14] ? 2'd3 : address[13:12] == 2'd3 ? 2'd2 : address[13] ? 2'd1 : 2'd0;
@@ -582,7 +610,7 @@ module tw_control
   // 6 bits for 15 x 3, the others 4 bits, and the rest is held at zero.
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < 16; entry++) begin
-      if (reset_seen[2 + entry % 2]) begin
+      if (reset || reset_seen[2 + entry % 2]) begin
         backlog[entry] <= '0;
         cleared[entry] <= 1'b1;
       end else if (counter_index == 4'(entry)) begin
@@ -596,7 +624,7 @@ module tw_control
 
   always_ff @(posedge clock) begin
     for (int chain = 0; chain < 2; chain++) begin
-      if (reset_seen[2 + chain]) ring_peak[chain] <= '0;
+      if (reset || reset_seen[2 + chain]) ring_peak[chain] <= '0;
       else if (ring_rows[chain] > ring_peak[chain]) ring_peak[chain] <= ring_rows[chain];
     end
   end

@@ -75,9 +75,16 @@ class Registers:
     def __init__(self):
         self.operations = []
         self.reasons_seen = []
+        self.held = (0, 0, 0)
+        self.grid_is_active = False
         self.reset()
 
     def reset(self):
+        # The chains keep the settings of the last active grid
+        if self.grid_is_active:
+            self.held = self.settings()
+        self.shift = [0, 0]
+        self.offset = [0, 0]
         self.staged = [0] * 0x50
         self.active = [0] * 0x50
         self.grid_staged = [0, 0, 0]
@@ -94,6 +101,20 @@ class Registers:
 
     def write(self, address, data, error=0):
         self.add(WRITE, address, data & MASK_32, error=error)
+        if not error and 0x10 <= address <= 0x11:
+            self.shift[address - 0x10] = data & 0xF
+        if not error and 0x12 <= address <= 0x13:
+            self.offset[address - 0x12] = data & 0xFF
+
+    def settings(self):
+        """DETECT_SHIFT, OUTPUT_OFFSET and pitch as the outputs to the chains carry them."""
+        if not self.grid_is_active:
+            return self.held
+        return (self.shift[1] << 4 | self.shift[0], self.offset[1] << 8 | self.offset[0], self.grid_active[2])
+
+    def check_settings(self):
+        for selector, value in zip((4, 5, 6), self.settings()):
+            self.add(OUTPUT, selector, expected=value)
 
     def read(self, address, expected, mask=MASK_32, error=0):
         self.add(READ, address, 0, expected & mask, mask, error)
@@ -238,8 +259,7 @@ def register_operations(seed):
     regs.read(0x11, 5)
     regs.read(0x12, 0x34)
     regs.read(0x13, 0xAB)
-    regs.add(OUTPUT, 4, expected=0x57)
-    regs.add(OUTPUT, 5, expected=0xAB34)
+    regs.check_settings()
 
     # Enable is refused until a geometry and a grid are active
     regs.write(0x01, 1, error=1)
@@ -278,6 +298,7 @@ def register_operations(seed):
     regs.commit_grid()
     regs.check_active()
     regs.check_errors()
+    regs.check_settings()
 
     # Envelope verdicts of random geometry and grid commits
     for trial in range(160):
@@ -440,6 +461,44 @@ def register_operations(seed):
         regs.read(0x20 + 2 * kind, 0)
         regs.read(0x21 + 2 * kind, int(counts[kind, 1]))
 
+    # Control reset while both chains run and count events. The counters,
+    # the register file and the enables are cleared, and the chains keep
+    # their settings until the next grid commit.
+    regs.write(0x10, 9)
+    regs.write(0x11, 3)
+    regs.write(0x12, 0x5A)
+    regs.write(0x13, 0xC3)
+    regs.write(0x01, 3)
+    regs.enable = 3
+    regs.add(OUTPUT, 0, expected=3)
+    regs.check_settings()
+    regs.add(EVENTS, 12, 0xFFFF0)
+    regs.add(RING, data=200 << 10 | 100)
+    regs.add(RING, data=0)
+    regs.read(0x20, 12)
+    regs.add(RESET, 0xFFFF0, data=40)
+    regs.reset()
+    regs.read(STATUS, 0b11 << 4 | 0b10)
+    regs.add(OUTPUT, 0, expected=0)
+    regs.check_settings()
+    for kind in range(8):
+        for chain_index in range(2):
+            regs.read(0x20 + 2 * kind + chain_index, 0)
+    regs.read(0x10, 0)
+    regs.read(0x13, 0)
+    regs.check_errors()
+    regs.write(0x01, 1, error=1)
+    regs.stage(case_geometry_words(spec["geometry"]))
+    regs.commit_geometry(4)
+    regs.check_settings()
+    regs.write(0x10, 5)
+    regs.write(0x13, 0x77)
+    regs.stage_grid(grid.origin, grid.pitch + 5)
+    regs.commit_grid()
+    regs.check_settings()
+    regs.write(0x01, 3)
+    regs.enable = 3
+
     # Disable, then a control reset in mid-traffic and a read in the first clock after it
     regs.write(0x01, 0)
     regs.enable = 0
@@ -582,6 +641,33 @@ def burst_stimulus():
     return geometry, second, grid, events
 
 
+def reset_stimulus():
+    """Echo headers with a skipped burst and a control reset in mid-burst. The
+    host commits the second set before the chain runs again in mid-burst."""
+    geometry, second, grid, _ = burst_stimulus()
+    skipped = {(3, 1)}
+    stop = (1, 2, 20)
+    start = (0, 3, 10)
+
+    bursts = []
+    for cycle_number in range(5):
+        for s in range(4):
+            if (s, cycle_number) not in skipped:
+                bursts.append((geo.burst_first_echo(geometry, s, cycle_number), s, cycle_number))
+    bursts.sort()
+
+    events = []
+    for first, s, cycle_number in bursts:
+        number = cycle_number * 4 + s
+        for index in range(64):
+            if (s, cycle_number, index) == start:
+                events.append(("start", 0, 0, 0, first + index, False, False))
+            events.append(("echo", s, number, index, first + index, index == 0, index == 63))
+            if (s, cycle_number, index) == stop:
+                events.append(("stop", 0, 0, 0, first + index + 1, False, False))
+    return geometry, second, grid, events
+
+
 def expected_bursts(geometry, second, grid, events):
     """Opens, closes and missing bursts that the model's burst logic gives."""
     opens, closes, missing = [], [], []
@@ -600,9 +686,31 @@ def expected_bursts(geometry, second, grid, events):
                 missing.append(burst_record(active, grid, s, k, centre, epoch))
             done[s] = max(done[s], upto - 1)
 
+    stopped = False
+    latest = None
     for kind, s, number, index, echo_number, first, last in events:
-        if kind == "commit":
+        if kind in ("commit", "start"):
             active = second
+            stopped = False
+            continue
+
+        # A control reset declares the open burst and the overdue ones
+        # missing, and the schedule starts afresh after the restart
+        if kind == "stop":
+            if open_burst is not None:
+                closes.append((open_burst["tag"], 1, open_burst["count"]))
+                missing.append(open_burst["record"])
+                done.pop(open_burst["s"], None)
+                open_burst = None
+            for t in list(done):
+                declare(t, chain.overdue_cycle(active, t, done[t], latest) + 1)
+            done = {}
+            epoch += 1
+            stopped = True
+            refused = None
+            waiting = False
+            continue
+        if stopped:
             continue
         if kind == "down":
             if open_burst is not None:
@@ -616,6 +724,7 @@ def expected_bursts(geometry, second, grid, events):
             if not first:
                 continue
             waiting = False
+        latest = echo_number
         if refused == (s, number):
             continue
         if open_burst is not None and (open_burst["s"], open_burst["number"]) != (s, number):
@@ -649,7 +758,7 @@ def expected_bursts(geometry, second, grid, events):
 def write_bursts(folder, name="burst", origin_lines=0):
     """Vector files name_*.hex. A grid origin moved by origin_lines pitches gives
     windows that start below line 0 or are empty in the first bursts."""
-    geometry, second, grid, events = burst_stimulus()
+    geometry, second, grid, events = reset_stimulus() if name == "reset" else burst_stimulus()
     grid = Grid(origin=grid.origin + origin_lines * grid.pitch, pitch=grid.pitch)
     opens, closes, missing = expected_bursts(geometry, second, grid, events)
 
@@ -660,7 +769,7 @@ def write_bursts(folder, name="burst", origin_lines=0):
 
     # Kind, header and time in echo periods from the schedule origin
     origin = geometry.schedule_origin
-    kinds = {"echo": 0, "down": 1, "commit": 2}
+    kinds = {"echo": 0, "down": 1, "commit": 2, "stop": 3, "start": 4}
     with open(os.path.join(folder, name + "_events.hex"), "w") as stream:
         for kind, s, number, index, echo_number, first, last in events:
             header = header_word(s, number, index, echo_number, first, last)
@@ -771,6 +880,7 @@ def main():
     if options.only in (None, "bursts"):
         print("bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder))
         print("edge bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "edge", 20))
+        print("reset bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "reset"))
     if options.only in (None, "doppler"):
         print("doppler: %d bursts" % write_doppler(options.folder, options.seed))
 

@@ -307,6 +307,22 @@ module tw_burst_timing_tb;
           repeat (4) @(posedge clock);
         end
         4'd2: activate(1'b1);
+
+        // A control reset clears the enable and the active set in one clock,
+        // and the bank and PRF return to zero. The host later commits the
+        // second set into bank 1 and enables the chain again.
+        4'd3: begin
+          enable          = 1'b0;
+          geometry_active = 1'b0;
+          geometry_bank   = 1'b0;
+          geometry_prf    = '0;
+        end
+        4'd4: begin
+          activate(1'b1);
+          geometry_active = 1'b1;
+          repeat (2) @(negedge clock);
+          enable = 1'b1;
+        end
         default: ;
       endcase
     end
@@ -329,6 +345,17 @@ module tw_burst_timing_tb;
     end
     while (opens_seen == 0 && cycle < 100000) @(posedge clock);
   endtask
+
+  // ---------------------------------------------------------------- watchdog
+  // An echo that the device never takes would stop the sequence for good
+  initial begin
+    #1;
+    wait (event_count != 0);
+    #((real'(event_time[event_count - 1]) + 100.0) * ECHO_CLOCKS * 10.0 * 2.0);
+    $display("FAIL time-out at clock %0d: %0d opens, %0d closes, %0d missing", cycle, opens_seen,
+             closes_seen, missing_seen);
+    $finish;
+  end
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) folder = ".";

@@ -161,6 +161,7 @@ module tw_control_tb;
       3:       read_copies(7'h4F, value);
       4:       value = {24'b0, detect_shift};
       5:       value = {16'b0, output_offset};
+      6:       value = grid_pitch;
       'h80:    read_copies(7'h43, value);
       'h81:    read_copies(7'h44, value);
       'h82:    begin
@@ -285,9 +286,14 @@ module tw_control_tb;
         end
         RESPONDER: responder_delay = int'(data);
         RESET:     begin
-          // The reset is released and the next request is issued in the same clock
+          // Events go on during the reset. The reset is released and the next
+          // request is issued in the same clock.
           reset = 1'b1;
+          {sram_accesses, mosaic_access, line_sent, burst_missing, burst_focused, crc_failed,
+           echo_committed, ring_overflow, link_lost} = address[19:0];
           repeat (data) @(negedge clock);
+          {sram_accesses, mosaic_access, line_sent, burst_missing, burst_focused, crc_failed,
+           echo_committed, ring_overflow, link_lost} = '0;
           reset = 1'b0;
         end
         default:   fail($sformatf("operation %0d has unknown kind %0d", index, kind));
