@@ -492,8 +492,9 @@ testbench that forces them.
        bursts already closed leave as they would have without the reset, and
        lines that wait for a later burst leave when the chain runs again. The
        host address is lost, image lines are dropped until the next valid
-       command, and packet numbers restart at zero. No burst starts until the
-       host has committed a geometry and a grid and set CHAIN_ENABLE again.
+       command, the line cut by the reset is dropped whole, and packet
+       numbers restart at zero. No burst starts until the host has committed
+       a geometry and a grid and set CHAIN_ENABLE again.
 
 An access in the first clock after a reset ends is accepted or refused by
 ready like any other. The exceptions visible from outside are given below.

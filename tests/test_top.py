@@ -321,16 +321,11 @@ def test_faults_case(runs):
     assert passed(code, text), failures(text)
 
 
-# After control_reset the grid and geometry are cleared while the chains keep
-# running, so the lines in flight carry a wrong line echo (888 against 936).
-# The specification does not yet decide that outcome.
-CONTROL_RESET = pytest.mark.xfail(strict=True, reason="lines in flight after control_reset carry "
-                                  "a wrong line echo, outcome not decided by the specification")
-
-
 @full_only
-@pytest.mark.parametrize("domain", [pytest.param(domain, marks=CONTROL_RESET)
-                                    if domain == "control" else domain for domain in RESETS])
+@pytest.mark.parametrize("domain", RESETS)
 def test_reset_alone(runs, domain):
     code, text = runs["reset_" + domain]
     assert passed(code, text), failures(text)
+    if domain == "control":
+        assert re.search(r"NOTE  STATUS read in the first dp cycle after control_reset: [0-9a-f]{8}, "
+                         r"done after \d+ cycles", text), text[-3000:]

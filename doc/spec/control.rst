@@ -631,7 +631,9 @@ reset. The outcome for each part of the design is given below.
    * - Image output
      - the Ethernet block forgets the host, drops lines until the next valid
        command and restarts its packet numbers at zero, so lines that leave
-       the mosaic in that time are lost
+       the mosaic in that time are lost. The line that the reset cut in the
+       middle is dropped up to its last pixel, so no short image packet
+       leaves
 
 No burst starts until the host has committed a geometry and a grid and has
 set CHAIN_ENABLE again. The first good echo after that opens a burst, with

@@ -466,7 +466,9 @@ clears is given below.
    * - control_reset
      - every dp part and, through the buffers, both Ethernet sides
      - all of the above and the host address, so image lines are dropped
-       until the next valid command, and packet numbers restart at zero
+       until the next valid command, and packet numbers restart at zero. The
+       mosaic is not reset, so the line that it was sending goes on without
+       its first pixel, and the packetizer drops it up to line_last
      - nothing of the Ethernet block
 
 No port accepts a transfer while the logic behind it is in reset. The line

@@ -49,6 +49,7 @@ module tw_eth_packetizer
   logic [15:0]  first_column;
   logic [7:0]   fragment;
   logic         line_done, length_error;
+  logic         cut_line, line_tail;
   logic [31:0]  packet_number;
   logic [4:0]   header_index;
 
@@ -152,7 +153,12 @@ module tw_eth_packetizer
     tx_write_data    <= write_data_next;
   end
 
-  assign claim         = state == CLAIM && !tx_reset && host_known && image_port != 16'd0 && !tx_full;
+  // A control reset can leave the mosaic in the middle of a line. Its tail
+  // arrives without line_first and is dropped up to line_last, so no packet
+  // leaves with a cut line.
+  assign line_tail     = cut_line || (first_column == 16'd0 && line_valid && !line_first);
+  assign claim         = state == CLAIM && line_valid && !line_tail && !tx_reset && host_known
+                         && image_port != 16'd0 && !tx_full;
   assign tx_push       = state == PUSH && sending && !tx_aborted;
   logic [10:0] payload_bytes;
 
@@ -203,6 +209,7 @@ module tw_eth_packetizer
       fragment         <= '0;
       line_done        <= 1'b0;
       length_error     <= 1'b0;
+      cut_line         <= 1'b0;
       line_number      <= '0;
       subswath         <= '0;
       looks            <= '0;
@@ -222,9 +229,10 @@ module tw_eth_packetizer
         // Lines are taken and dropped while no host has asked for them, so
         // the mosaic never waits on an absent host.
         CLAIM:
-          if (!tx_reset && (claim || !host_known || image_port == 16'd0)) begin
+          if (!tx_reset && line_valid && (claim || line_tail || !host_known || image_port == 16'd0)) begin
             state            <= PIXELS;
             sending          <= claim;
+            cut_line         <= line_tail;
             count            <= '0;
             line_done        <= 1'b0;
             length_error     <= first_column >= 16'(LINE_PIXELS);
@@ -249,6 +257,7 @@ module tw_eth_packetizer
             end
             if (fragment_end) begin
               line_done    <= line_last;
+              if (line_last) cut_line <= 1'b0;
               header_index <= '0;
               if (line_last && first_column + 16'(count) != 16'(LINE_PIXELS - 1))
                 length_error <= 1'b1;

@@ -507,6 +507,50 @@ module tw_top_tb #(
     if (!acknowledged) fail($sformatf("%s: command sent in the first cycle after reset not answered", what));
   endtask
 
+  // The register bus of the control block is driven by the bench in the
+  // first dp cycle after control_reset, because the Ethernet command engine
+  // leaves its own reset two cycles later. The engine and the host stay
+  // quiet until the access completes, so that no other request meets it.
+  int matched_at_reset [2] = '{0, 0};
+
+  task automatic first_cycle_access();
+    int          waited;
+    logic        in_reset, error;
+    logic [31:0] value;
+    force dut.register_request    = 1'b1;
+    force dut.register_write      = 1'b0;
+    force dut.register_address    = 24'(STATUS);
+    force dut.register_write_data = '0;
+    @(posedge dut.dp_clock);
+    in_reset = |dut.control_reset;
+    @(negedge dut.dp_clock);
+    release dut.register_request;
+    release dut.register_write;
+    release dut.register_address;
+    release dut.register_write_data;
+    waited = 1;
+    while (dut.register_done !== 1'b1 && waited < 1000) begin
+      @(negedge dut.dp_clock);
+      waited++;
+    end
+    value = dut.register_read_data;
+    error = dut.register_error;
+    checks++;
+    if (in_reset !== 1'b0 || dut.register_done !== 1'b1)
+      fail($sformatf("STATUS read in the first dp cycle after control_reset: reset %b, done after %0d cycles",
+                     in_reset, waited));
+    else if (error !== 1'b0)
+      fail($sformatf("STATUS read in the first dp cycle after control_reset: error %b", error));
+`ifndef TW_STAND_IN
+    else if (value[9:8] != 2'b00 || value[3:2] != 2'b00)
+      fail($sformatf("STATUS read in the first dp cycle after control_reset: %08h, a set is active or a chain runs",
+                     value));
+`endif
+    else
+      note($sformatf("STATUS read in the first dp cycle after control_reset: %08h, done after %0d cycles",
+                     value, waited));
+  endtask
+
   task automatic forced_reset(input string name);
     logic [31:0] value;
     logic [31:0] none [$];
@@ -535,22 +579,21 @@ module tw_top_tb #(
       "control": begin
         host.relaxed_from  = '{$realtime, $realtime};
         host.cut_allowed_until = $realtime + 40.0e6;
+        matched_at_reset   = host.lines_matched;
+        host.hold_sending  = 1'b1;
         force dut.control_reset = '1;
-
-        // A command whose frame ends as the reset is released may be lost
-        // or answered, and only its answer may bring image packets back.
-        #2400000;
-        fork
-          begin
-            @(negedge rgmii_rxc);
-            host.send_at_next_edge(host.command_frame(16'hE100, 8'h02, 1, IDENT, none));
-          end
-        join_none
-        #600000;
+        #3000000;
         @(negedge dut.dp_clock);
         release dut.control_reset;
+        first_cycle_access();
+        host.hold_sending     = 1'b0;
         host.last_packet      = '{-1, -1};
         host.restart_expected = '{1'b1, 1'b1};
+
+        // Only the answer to a command may bring image packets back
+        fork
+          host.send_at_next_edge(host.command_frame(16'hE100, 8'h02, 1, IDENT, none));
+        join_none
         for (int t = 0; t < 200; t++) begin
           host.images_forbidden = 1'b1;
           foreach (host.acks[i])
@@ -628,6 +671,14 @@ module tw_top_tb #(
                          counters[p], frames[p] - crc_fails[p]));
       end
     end
+
+    // Lines of bursts closed before a control reset leave as without it
+    if (reset_name == "control")
+      for (int p = 0; p < 2; p++) begin
+        checks++;
+        if (host.lines_matched[p] <= matched_at_reset[p])
+          fail($sformatf("polarization %0d: no line matched in full after control_reset", p));
+      end
 
     // Every link ends trained, after a loss or a reset too
     read_register(STATUS, value);

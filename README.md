@@ -165,10 +165,20 @@ Open (each is in the known issues below):
     drive windows. The check rests on assumed SRAM figures (tCLZ 1.5 ns,
     tCHZ 3.4 ns) and assumed board delays, and the wait costs about 1.5 % of
     the SRAM cycles in the short case (`doc/spec/budgets.rst`).
-15. The outcome of a control-domain reset while the chains run is not
-    specified: the grid and geometry are cleared, and lines in flight carry
-    a wrong line echo (888 against 936). The case is a strict expected
-    failure in the full tier of `tests/test_top.py`.
+15. The top-level control reset case ends at the first echo of cycle 1, so
+    it compares the lines of bursts closed before the reset with the model
+    in full (20 of each polarization) but no line of a burst opened after
+    the restart leaves within it. Such lines would also differ from the
+    model of a run without the reset, because the first burst of every
+    subswath after a restart uses the host centroid. The model takes the
+    reset (`ControlReset` in `model.chain.focus`), but no expected lines
+    are made from the times of a run, so the restart is compared with the
+    model only at the burst level (`tests/test_control.py`). The access in
+    the first cycle after the reset is forced on the register bus by the
+    bench, because the Ethernet command engine leaves its reset two cycles
+    later. While a chain is stopped, by a control reset or by the host,
+    lines that wait for a later burst stay open, and a burst dropped by a
+    host write of zero to CHAIN_ENABLE is not flagged missing.
 16. The full-rate runs report SRAM pin occupancy (57 to 62 %), not the
     controller's efficiency against the 105 M/s budget.
 17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
@@ -202,11 +212,14 @@ Open (each is in the known issues below):
     about 590 clocks of the echo FIFO's 508 spare entries plus its drain;
     two or more skipped bursts declared at one start would overrun it, and
     no test forces that case.
-22. A control reset does not clear the chains' geometry copies (no chain
-    reads them while no set is active), and the overdue rule of burst timing
-    uses the burst length of the set active when the subswath's schedule
-    last advanced, which differs only after a commit that changes N mid-run
-    and is not tested.
+22. The overdue rule of burst timing uses the burst length of the set
+    active when the subswath's schedule last advanced, which differs only
+    after a commit that changes N mid-run and is not tested. A control
+    reset forgets the schedule, so no earlier N is used after it. At a
+    control reset the model declares the bursts overdue by the last good
+    echo number, and the RTL by its running estimate, so the two can differ
+    for a reset within one echo period of an overdue time; no test places
+    a reset there.
 23. The focuser's two-entry context queue and its shift-register delays
     rest on ordering arguments written in comments (at most two columns hold
     slots; no emission during a second half), not on a proof.
