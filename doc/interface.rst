@@ -315,8 +315,8 @@ or the specification yet.
      - The active set changes on one dp clock edge, when the bank bit of
        each chain's geometry memory flips, and the burst timing unit latches
        that bit on the edge that ends the cycle in which it decides on the
-       burst's first committed echo, then reads the burst's 17 words from the
-       latched bank within 20 clocks. A commit waits until no chain reads the
+       burst's first committed echo, then reads the burst's 19 words from the
+       latched bank within 22 clocks. A commit waits until no chain reads the
        bank that it would overwrite. A burst decided on the edge of the
        commit or earlier keeps the old set, and every later burst gets the
        new one. The geometry version in the line header shows which set

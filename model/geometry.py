@@ -19,6 +19,8 @@ PHASE_ONE        = 1 << 48
 WEIGHT_MAX       = 131071
 MIN_ECHOES       = 64
 MAX_ECHOES       = 256
+WINDOW_BITS      = 48
+WINDOW_WIDTH_MAX = (1 << 32) - 1
 
 
 # ---------------------------------------------------------------- register values
@@ -32,8 +34,8 @@ class Subswath:
     rate: int                # K of the phase generator
     near_range: int          # R0 of the phase generator
     bin_spacing: int         # dR of the phase generator
-    window_low: int          # A_lo, signed, 2^-16 echoes
-    window_high: int         # A_hi, signed, 2^-16 echoes
+    window_low: int          # A_lo, signed 48 bits, 2^-16 echoes
+    window_high: int         # A_hi, signed 48 bits, 2^-16 echoes
     weighting: np.ndarray = field(default=None, repr=False)
 
     def __post_init__(self):
@@ -125,6 +127,10 @@ def envelope_problems(geometry, grid):
             continue
         if width < 0:
             problems.append("subswath %d: empty line window" % index)
+            continue
+        if width > WINDOW_WIDTH_MAX:
+            problems.append("subswath %d: line window of %d echoes above %d"
+                            % (index, width >> 16, WINDOW_WIDTH_MAX >> 16))
             continue
 
         # Mosaic accesses while this burst is focused, with W / P + 1 lines per
@@ -270,7 +276,8 @@ def geometry_writes(geometry):
         centroid = int(sub.centroid) & ((1 << 48) - 1)
         values = [sub.echoes, sub.burst_offset, sub.walk, sub.reference_echo,
                   centroid & 0xFFFFFFFF, centroid >> 32, sub.rate, sub.near_range,
-                  sub.bin_spacing, sub.window_low, sub.window_high]
+                  sub.bin_spacing, sub.window_low, sub.window_high,
+                  (sub.window_low >> 32) & 0xFFFF, (sub.window_high >> 32) & 0xFFFF]
         writes += [(base + offset, _word(value)) for offset, value in enumerate(values)]
     writes += [(PRF_REGISTER, geometry.prf), (CYCLE_REGISTER, _word(geometry.cycle)),
                (ORIGIN_REGISTER, _word(geometry.schedule_origin)),

@@ -409,9 +409,11 @@ def from_dict(data):
 
 def check_registers(scene):
     """Refuse a scene whose grid or windows do not fit their registers."""
+    from model.geometry import WINDOW_WIDTH_MAX
+
     problems = []
     for subswath, (low, high) in enumerate(scene.window):
-        if not -(1 << 31) <= low <= high < (1 << 31):
+        if not -(1 << 47) <= low <= high < (1 << 47) or high - low > WINDOW_WIDTH_MAX:
             problems.append("subswath %d window %.0f to %.0f echoes" % (subswath, low / GRID_ONE, high / GRID_ONE))
     if not 0 < scene.grid_pitch < (1 << 32):
         problems.append("line pitch %.1f echoes" % (scene.grid_pitch / GRID_ONE))

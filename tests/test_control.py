@@ -97,9 +97,10 @@ def test_register_file(benches, vectors, hold):
 
 
 # The edge set moves the grid origin by 20 pitches, so the first windows
-# start below line 0 or hold no line.
+# start below line 0 or hold no line. The far set moves every line window
+# 75,000 echoes ahead of its burst centre, beyond a 32-bit A_lo and A_hi.
 @pytest.mark.parametrize("stall", [0, 30])
-@pytest.mark.parametrize("vector_set", ["burst", "edge"])
+@pytest.mark.parametrize("vector_set", ["burst", "edge", "far"])
 def test_burst_descriptors(benches, vectors, stall, vector_set):
     output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=%s" % vector_set)
     assert passed(output) and "6 missing" in output and "1 refused" in output, output
@@ -194,8 +195,9 @@ def test_bank_check_fails_without_the_interlock(vectors, tmp_path):
     assert "written while chain 0 reads it" in output and "PASS" not in output, output
 
 
-# The control reset outcome rests on three lines of RTL. Each is undone in a
-# copy, and the testbench that covers it must fail.
+# The control reset outcome rests on three lines of RTL, and the 48-bit line
+# window on the upper halves of A_lo and A_hi. Each is undone in a copy, and
+# the testbench that covers it must fail.
 @pytest.mark.parametrize("unit, guarded, broken, bench, arguments, message", [
     ("tw_control", "    if (grid_active) begin\n      chain_shift", "    if (1'b1) begin\n      chain_shift",
      "registers", [], "output 4"),
@@ -203,6 +205,8 @@ def test_bank_check_fails_without_the_interlock(vectors, tmp_path):
      "bursts", ["+set=reset"], "never declared"),
     ("tw_burst_timing", "if (link_echo_valid && echo_first) state <= DROP;", "",
      "bursts", ["+set=reset"], "FAIL time-out"),
+    ("tw_burst_timing", "work_low[47:32]      <= geometry_data[15:0];", "work_low[47:32] <= {16{work_low[31]}};",
+     "bursts", ["+set=far"], "mismatch"),
 ])
 def test_reset_checks_fail_on_broken_rtl(vectors, tmp_path, unit, guarded, broken, bench, arguments, message):
     source = (pathlib.Path(ROOT) / "rtl/control" / (unit + ".sv")).read_text()

@@ -97,7 +97,21 @@ def test_register_writes():
     assert writes[0x000100] == 64
     assert writes[0x000114] == geometry.subswaths[1].centroid & 0xFFFFFFFF
     assert writes[0x000115] == (geometry.subswaths[1].centroid >> 32) & 0xFFFF
+    assert writes[0x000109] == geometry.subswaths[0].window_low & 0xFFFFFFFF
+    assert writes[0x00010B] == (geometry.subswaths[0].window_low >> 32) & 0xFFFF
+    assert writes[0x00010C] == (geometry.subswaths[0].window_high >> 32) & 0xFFFF
     assert writes[0x00014F] == geometry.version
     assert geo.geometry_writes(geometry)[-1][0] == 0x00014F
     assert geo.grid_writes(grid)[-1] == (0x00030F, 1)
     assert len(geo.weighting_writes(geometry)) == 1024
+
+
+def test_line_window_width_limit():
+    geometry, grid = from_physical(0.03, 170.0, 1000.0, 2000.0, 0.5, 64, 24, centroid=-5.0)
+    grid = geo.Grid(origin=grid.origin, pitch=(1 << 32) - 1)
+    sub = geometry.subswaths[2]
+    sub.window_low = -(100_000 << 16)
+    sub.window_high = sub.window_low + geo.WINDOW_WIDTH_MAX
+    assert not geo.envelope_problems(geometry, grid)
+    sub.window_high += 1
+    assert geo.envelope_problems(geometry, grid) == ["subswath 2: line window of 65536 echoes above 65535"]

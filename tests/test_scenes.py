@@ -35,13 +35,21 @@ def test_scene_files_load():
         scene = scenes.load(name)
         assert scene.targets
         for low, high in scene.window:
-            assert -(1 << 31) <= low <= high < (1 << 31)
+            assert -(1 << 47) <= low <= high < (1 << 47) and high - low <= geometry.WINDOW_WIDTH_MAX
+
+
+# At 14 kHz the squinted window lies more than 32,768 echoes ahead of the
+# burst centre, which needs the upper halves of WINDOW_LOW and WINDOW_HIGH.
+def test_squint_window_needs_wide_registers():
+    scene = scenes.load("squint")
+    assert scene.radar.prf == 14000.0
+    assert min(low for low, _ in scene.window) < -(1 << 31)
 
 
 def test_scene_outside_registers_refused():
     with open(os.path.join(scenes.SCENE_FOLDER, "squint.json")) as stream:
         data = json.load(stream)
-    data["radar"]["prf"] = 8000.0
+    data["radar"]["prf"] = 30000.0
     with pytest.raises(ValueError, match="does not fit the registers"):
         scenes.from_dict(data)
 

@@ -142,7 +142,7 @@ Line window
 
 Each burst updates exactly the lines j_lo to j_hi of its window: the lines
 with n_c 2^16 + A_lo <= T_j <= n_c 2^16 + A_hi, where A_lo and A_hi (signed,
-32 bits, 2^-16 echoes) are part of the subswath's geometry. With integer
+48 bits, 2^-16 echoes) are part of the subswath's geometry. With integer
 division rounding toward minus infinity,
 
 j_lo = max(0, ceil((n_c 2^16 + A_lo - T_0) / P))

@@ -227,7 +227,9 @@ staged half for a geometry commit and the active half for a grid commit,
 and the pitch from the other half, so no wide multiplexer selects between
 the two sets. It takes one subswath at a time and forms 42 P and both sides
 of the mosaic rate limit with one shift-and-add multiplier, as exact
-integers of up to 66 bits. Its verdict and the ENVELOPE bits equal those of
+integers of up to 66 bits. A_lo and A_hi are read as 48-bit values, and a
+window of 2^32 or more is refused before any product, so the products take
+the width in 33 bits. Its verdict and the ENVELOPE bits equal those of
 ``model.geometry.envelope_problems``, with the model's reasons mapped as
 below.
 
@@ -243,7 +245,8 @@ below.
    * - 8
      - burst length outside 64 to 256 (its subswath is not checked further)
    * - 9
-     - empty line window (its subswath is not checked further)
+     - empty line window, or one of 65,536 echoes or wider (its subswath is
+       not checked further)
    * - 10
      - zero P, PRF or C (no other bit is set)
 
@@ -338,10 +341,10 @@ first sample of the burst's first echo is presented. A commit whose bank
 flip is on that edge or earlier reaches this burst, and a later one reaches
 the next burst. As seen by the host, a burst that starts after the commit's
 ``register_done`` always carries the new set. From the decision edge the
-unit reads 17 words of its bank (the 11 words of the subswath, CYCLE,
-SCHEDULE_ORIGIN, the version and the three grid words) into a LUT RAM of 32
-words, which also holds the running values and the schedule of the four
-subswaths. A short program then forms every value of the descriptor and
+unit reads 19 words of its bank (the 13 words of the subswath, CYCLE,
+SCHEDULE_ORIGIN, the version and the three grid words). The line window goes
+to two 48-bit registers, and the other words go into a LUT RAM of 32 words,
+which also holds the running values and the schedule of the four subswaths. A short program then forms every value of the descriptor and
 the record on one 52-bit accumulator and one serial divider. Each program
 step takes three clocks (decode, operand, accumulate) and each division 59.
 The descriptor fields are computed as follows.
@@ -366,8 +369,8 @@ at a dp clock of 90 MHz.
 
    * - Work
      - Clocks
-   * - Read of the 17 words
-     - 20
+   * - Read of the 19 words
+     - 22
    * - First echo, cycle number and place on the schedule
      - 87
    * - Line window, closing line and D_b (three divisions)
@@ -375,17 +378,17 @@ at a dp clock of 90 MHz.
    * - Open handshake and schedule update
      - 23
    * - Whole burst start, first echo held
-     - 346 (349 measured)
+     - 348 (351 measured)
    * - Each missing burst declared ahead of it
-     - 245
+     - 247
 
-The first committed echo of a new burst is held for these 346 clocks. The
+The first committed echo of a new burst is held for these 348 clocks. The
 link writes about 290 entries into the echo FIFO in that time, at about
 0.83 entries a clock, and the FIFO has 508 entries left beside one whole
 echo of 3,586. The hold and the compressor's 4,096 clocks per echo together
-take 4,442 clocks, which is within the 6,428 dp clocks of one echo period at
+take 4,444 clocks, which is within the 6,428 dp clocks of one echo period at
 14 kHz. A burst start that must first declare one skipped burst of its
-subswath holds the echo for about 590 clocks (about 490 entries), which
+subswath holds the echo for about 595 clocks (about 495 entries), which
 still fits. Two or more declarations at one burst start would not fit. They
 are made only when the overdue scan has not already declared the bursts,
 because it declares a burst two echoes after its last scheduled echo, a
@@ -488,7 +491,7 @@ burst is overdue when the estimate reaches n_first + N + 2, so a burst whose
 first echoes failed their CRC still opens at its first good echo. While the
 link is down it is overdue at n_first + 2. Both echo numbers are stored per
 subswath when its schedule moves on, with the N of the set that moved it.
-Each declaration leaves as a record with missing_valid and takes about 245
+Each declaration leaves as a record with missing_valid and takes about 247
 clocks. A burst start that finds a declaration in progress waits for it.
 
 A burst lost while open is not sent as a record. ``tw_burst_events`` turns
@@ -695,9 +698,10 @@ The testbenches in tb/control run in Verilator against vectors that
    * - Testbench
      - Checks
    * - tw_control_tb
-     - 9,649 bus operations: map errors, field widths, staging and active
-       readback, 188 commits with the model's verdict and ENVELOPE bits
-       (each limit met with equality and exceeded by one), a lost commit,
+     - 11,292 bus operations: map errors, field widths, staging and active
+       readback, 191 commits with the model's verdict and ENVELOPE bits
+       (each limit met with equality and exceeded by one, and line windows
+       across the full 48 bits and around the 2^32 width), a lost commit,
        refusals while enabled, the forward port and its time-out, status,
        software reset pulses, both counter sets and their chain reset. A
        control reset while both chains are enabled and events arrive, with
@@ -716,6 +720,10 @@ The testbenches in tb/control run in Verilator against vectors that
        descriptor, record and close, and the six missing bursts. The same
        run again with the grid origin 20 pitches later, so that the first
        windows start below line 0 or hold no line
+   * - tw_burst_timing_tb, far set
+     - the burst stimulus 200,000 echoes later with every line window moved
+       75,000 echoes ahead of its burst centre, so that A_lo and A_hi need
+       their upper halves, with and without 30 % stalls
    * - tw_burst_timing_tb, reset set
      - the short case with a skipped burst and a control reset in the
        middle of a burst, echoes sent on while the chain is stopped, and a
@@ -735,8 +743,8 @@ Each testbench also fails on a vector with one changed digit and on a
 missing vector folder, which ``test_control`` checks. ``test_control`` also
 undoes each of the three RTL lines of the control reset outcome in a copy
 (the held chain settings, the missing declaration of the cut burst and the
-drop of echoes while the chain is stopped) and checks that the testbench
-that covers it fails. ``test_control`` also
+drop of echoes while the chain is stopped), and the upper half of A_lo in
+the burst timing, and checks that the testbench that covers it fails. ``test_control`` also
 builds a copy of ``tw_control`` without the wait for a chain read and
 checks that its bank check stops the register testbench. The units were not
 simulated together with the link receiver, the compressor, the corner turn

@@ -106,8 +106,9 @@ Line slots
 
    W + C 2^16 < 42 P
 
-Every burst length must also lie in 64 to 256 and every window must satisfy
-A_lo <= A_hi, and PRF, C and P must be nonzero. The ENVELOPE register names
+Every burst length must also lie in 64 to 256, every window must satisfy
+0 <= W < 2^32 (a width below 65,536 echoes, 4.68 s at 14 kHz), and PRF, C
+and P must be nonzero. The ENVELOPE register names
 the limit that refused a commit. Examples of the rate check are given below,
 with the line window W given as a number of pitches.
 

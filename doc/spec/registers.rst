@@ -103,7 +103,8 @@ polarization on link A and chain B is the V polarization on link B.
      - 10:0
      - reasons of the last refused commit: bits 3:0 mosaic rate of subswath
        0 to 3, bits 7:4 line slots of subswath 0 to 3, bit 8 burst length,
-       bit 9 empty line window, bit 10 zero PRF, cycle or pitch
+       bit 9 line window empty or 65,536 echoes or wider, bit 10 zero PRF,
+       cycle or pitch
    * - 0x000010
      - DETECT_SHIFT_A
      - RW
@@ -232,13 +233,27 @@ The units are those of section "Number formats and arithmetic" and section
    * - 0x9
      - WINDOW_LOW
      - 31:0
-     - A_lo, signed, 2^-16 echoes
+     - A_lo bits 31:0
    * - 0xA
      - WINDOW_HIGH
      - 31:0
-     - A_hi, signed, 2^-16 echoes
+     - A_hi bits 31:0
+   * - 0xB
+     - WINDOW_LOW_UPPER
+     - 15:0
+     - A_lo bits 47:32
+   * - 0xC
+     - WINDOW_HIGH_UPPER
+     - 15:0
+     - A_hi bits 47:32
 
-Offsets 0xB to 0xF of every subswath are unmapped. The words shared by all
+A_lo and A_hi are signed 48-bit offsets from the burst centre in 2^-16
+echoes, so a line window may lie up to 2^31 echoes from its burst. A
+squinted beam needs this range: at 10 m/s of radial velocity and 14 kHz the
+window of the squint scene starts 72,854 echoes ahead of the burst centre,
+beyond the 32,768 echoes of a 32-bit offset. The width A_hi - A_lo must stay
+below 2^32 (section "Grid envelope"). Offsets 0xD to 0xF of every subswath
+are unmapped. The words shared by all
 subswaths are listed below.
 
 .. list-table:: Shared geometry words

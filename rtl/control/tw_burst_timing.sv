@@ -63,18 +63,18 @@ module tw_burst_timing
 );
 
   localparam logic [4:0] LOAD_DELAY = 5'd3;
-  localparam logic [4:0] LOAD_WORDS = 5'd17;
+  localparam logic [4:0] LOAD_WORDS = 5'd19;
+  localparam logic [4:0] FILE_WORDS = 5'd17;
 
   // ---------------------------------------------------------------- operand file slots
   // Slots 0 to 15 take the words of the geometry copy in load order, and
-  // the pitch, loaded last, takes the place of the burst length in slot 0.
-  // Slots 20 to 23 hold the next expected cycle and 24 to 27 its first
-  // echo, one per subswath.
+  // the pitch takes the place of the burst length in slot 0. The upper
+  // halves of the line window, loaded last, go to registers only. Slots 20
+  // to 23 hold the next expected cycle and 24 to 27 its first echo, one per
+  // subswath.
   localparam logic [4:0] SLOT_PITCH     = 5'd0;
   localparam logic [4:0] SLOT_OFFSET    = 5'd1;
   localparam logic [4:0] SLOT_REFERENCE = 5'd3;
-  localparam logic [4:0] SLOT_LOW       = 5'd9;
-  localparam logic [4:0] SLOT_HIGH      = 5'd10;
   localparam logic [4:0] SLOT_CYCLE     = 5'd11;
   localparam logic [4:0] SLOT_ORIGIN    = 5'd12;
   localparam logic [4:0] SLOT_GRID_LOW  = 5'd14;
@@ -200,6 +200,7 @@ module tw_burst_timing
   logic [31:0] work_pitch;
   logic [1:0]  work_subswath;
   logic [31:0] work_first;
+  logic [47:0] work_low, work_high;
 
   assign load_arrived     = load_count - LOAD_DELAY;
   assign geometry_address = {load_bank, load_address};
@@ -212,6 +213,8 @@ module tw_burst_timing
       5'd14:   load_address <= 7'h43;
       5'd15:   load_address <= 7'h44;
       5'd16:   load_address <= 7'h45;
+      5'd17:   load_address <= {1'b0, work_subswath, 4'hB};
+      5'd18:   load_address <= {1'b0, work_subswath, 4'hC};
       default: load_address <= {1'b0, work_subswath, load_count[3:0]};
     endcase
   end
@@ -227,8 +230,12 @@ module tw_burst_timing
         5'd6:    work_rate            <= geometry_data;
         5'd7:    work_near_range      <= geometry_data;
         5'd8:    work_spacing         <= geometry_data;
+        5'd9:    work_low[31:0]       <= geometry_data;
+        5'd10:   work_high[31:0]      <= geometry_data;
         5'd13:   work_version         <= geometry_data[7:0];
         5'd16:   work_pitch           <= geometry_data;
+        5'd17:   work_low[47:32]      <= geometry_data[15:0];
+        5'd18:   work_high[47:32]     <= geometry_data[15:0];
         default: ;
       endcase
   end
@@ -252,9 +259,9 @@ module tw_burst_timing
   // The once-per-burst arithmetic runs as a short program on one 52-bit
   // accumulator. Its operands are the loaded words, the first echo, the
   // running values and the schedule of the four subswaths, all held in one
-  // LUT RAM of 32 words.
-  typedef enum logic [1:0] {SOURCE_FILE, SOURCE_LINE, SOURCE_INCREMENT} source_t;
-  typedef enum logic [1:0] {EXTEND_ZERO, EXTEND_SIGN, EXTEND_SHIFT, EXTEND_HIGH} extend_t;
+  // LUT RAM of 32 words. The 48-bit line window comes from its registers.
+  typedef enum logic [1:0] {SOURCE_FILE, SOURCE_LINE, SOURCE_INCREMENT, SOURCE_WINDOW} source_t;
+  typedef enum logic [1:0] {EXTEND_ZERO, EXTEND_SHIFT, EXTEND_HIGH} extend_t;
   typedef enum logic [1:0] {ACC_HOLD, ACC_LOAD, ACC_ADD, ACC_SUB} operation_t;
 
   logic [31:0]        file_memory [32];
@@ -267,6 +274,7 @@ module tw_burst_timing
   operation_t         operation, operation_next;
   logic [4:0]         file_address_next;
   logic [8:0]         increment, increment_next;
+  logic               upper, upper_next;
   logic [31:0]        operand_word;
   logic signed [51:0] operand, operand_next, acc, acc_sum;
   logic [31:0]        line;
@@ -277,10 +285,10 @@ module tw_burst_timing
     if (file_write) file_memory[file_write_address] <= file_write_data;
   end
 
-  assign operand_next = extend == EXTEND_HIGH  ? 52'({4'b0, operand_word[15:0], 32'h0000_0000})
-                      : extend == EXTEND_SHIFT ? 52'({4'b0, operand_word, 16'h0000})
-                      : extend == EXTEND_SIGN  ? 52'($signed(operand_word))
-                      :                          52'(operand_word);
+  assign operand_next = source == SOURCE_WINDOW ? 52'($signed(upper ? work_high : work_low))
+                      : extend == EXTEND_HIGH    ? 52'({4'b0, operand_word[15:0], 32'h0000_0000})
+                      : extend == EXTEND_SHIFT   ? 52'({4'b0, operand_word, 16'h0000})
+                      :                            52'(operand_word);
 
   always_comb begin
     case (source)
@@ -394,6 +402,7 @@ module tw_burst_timing
     source_next       = SOURCE_FILE;
     extend_next       = EXTEND_ZERO;
     operation_next    = ACC_HOLD;
+    upper_next        = 1'b0;
     increment_next    = 9'(centre_index);
     case (step)
       SCHEDULE_FIRST:       begin file_address_next = SLOT_FIRST;      operation_next = ACC_LOAD; end
@@ -416,20 +425,18 @@ module tw_burst_timing
       WINDOW_GRID_LOW:      begin file_address_next = SLOT_GRID_LOW;   operation_next = ACC_SUB;  end
       WINDOW_GRID_HIGH:     begin file_address_next = SLOT_GRID_HIGH;  operation_next = ACC_SUB;
                                   extend_next       = EXTEND_HIGH; end
-      WINDOW_LOW:           begin file_address_next = SLOT_LOW;        operation_next = ACC_ADD;
-                                  extend_next       = EXTEND_SIGN; end
+      WINDOW_LOW:           begin source_next       = SOURCE_WINDOW;   operation_next = ACC_ADD;  end
       WINDOW_LOW_DIVIDE,
       WINDOW_CLOSE_DIVIDE,
       WINDOW_HIGH_DIVIDE:   begin file_address_next = SLOT_PITCH;                                 end
-      WINDOW_LOW_LINE:      begin file_address_next = SLOT_LOW;        extend_next    = EXTEND_SIGN; end
+      WINDOW_LOW_LINE:      begin source_next       = SOURCE_WINDOW;                              end
       WINDOW_CLOSE:         begin file_address_next = SLOT_CYCLE;      operation_next = ACC_ADD;
                                   extend_next       = EXTEND_SHIFT; end
       WINDOW_CLOSE_LINE:    begin file_address_next = SLOT_CYCLE;      operation_next = ACC_SUB;
                                   extend_next       = EXTEND_SHIFT; end
-      WINDOW_LESS_LOW:      begin file_address_next = SLOT_LOW;        operation_next = ACC_SUB;
-                                  extend_next       = EXTEND_SIGN; end
-      WINDOW_HIGH:          begin file_address_next = SLOT_HIGH;       operation_next = ACC_ADD;
-                                  extend_next       = EXTEND_SIGN; end
+      WINDOW_LESS_LOW:      begin source_next       = SOURCE_WINDOW;   operation_next = ACC_SUB;  end
+      WINDOW_HIGH:          begin source_next       = SOURCE_WINDOW;   operation_next = ACC_ADD;
+                                  upper_next        = 1'b1; end
       ADVANCE_CYCLE:        begin file_address_next = missing_work ? next_cycle_slot : SLOT_NUMBER;
                                   operation_next    = ACC_LOAD; end
       ADVANCE_NEXT:         begin source_next       = SOURCE_INCREMENT; operation_next = ACC_ADD;
@@ -453,7 +460,7 @@ module tw_burst_timing
     file_write_address = {1'b0, load_arrived[3:0]};
     file_write_data    = geometry_data;
     if (state == LOAD) begin
-      file_write = load_arrived < LOAD_WORDS;
+      file_write = load_arrived < FILE_WORDS;
     end else if (state == DECIDE) begin
       file_write         = 1'b1;
       file_write_address = SLOT_FIRST;
@@ -478,6 +485,7 @@ module tw_burst_timing
       extend       <= extend_next;
       operation    <= operation_next;
       increment    <= increment_next;
+      upper        <= upper_next;
     end
   end
 

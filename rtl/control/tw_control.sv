@@ -132,7 +132,7 @@ module tw_control
   assign flash_region     = address[23:12] == 12'h004;
 
   assign region_word      = address[3:0];
-  assign subswath_word    = !address[6] && region_word <= 4'hA;
+  assign subswath_word    = !address[6] && region_word <= 4'hC;
   assign shared_word      = address[6:4] == 3'd4 && region_word <= 4'h2;
   assign geometry_word    = subswath_word || shared_word;
 
@@ -147,7 +147,7 @@ module tw_control
       if (address[1:0] == 2'h1) field_mask = 32'h0000_FFFF;
     end else begin
       if (subswath_word && region_word == 4'h0) field_mask = 32'h0000_01FF;
-      if (subswath_word && region_word == 4'h5) field_mask = 32'h0000_FFFF;
+      if (subswath_word && (region_word == 4'h5 || region_word >= 4'hB)) field_mask = 32'h0000_FFFF;
       if (shared_word   && region_word == 4'h0) field_mask = 32'h0000_FFFF;
     end
   end

@@ -34,8 +34,8 @@ module tw_control_envelope (
 
   // ---------------------------------------------------------------- operands of one subswath, registered
   logic [8:0]         length;
-  logic [31:0]        low, high;
-  logic signed [32:0] width;
+  logic [47:0]        low, high;
+  logic signed [48:0] width;
   logic signed [49:0] span;
   logic [34:0]        partial;
 
@@ -50,7 +50,9 @@ module tw_control_envelope (
       case (fetch)
         3'd0:    read_address = {1'b0, index, 4'h0};
         3'd1:    read_address = {1'b0, index, 4'h9};
-        default: read_address = {1'b0, index, 4'hA};
+        3'd2:    read_address = {1'b0, index, 4'hA};
+        3'd3:    read_address = {1'b0, index, 4'hB};
+        default: read_address = {1'b0, index, 4'hC};
       endcase
   end
 
@@ -91,28 +93,31 @@ module tw_control_envelope (
 
         LOAD: begin
           fetch <= fetch + 3'd1;
-          if (fetch == 3'd2) length <= read_data[8:0];
-          if (fetch == 3'd3) low    <= read_data;
-          if (fetch == 3'd4) begin
-            high  <= read_data;
-            state <= WIDTH;
+          if (fetch == 3'd2) length      <= read_data[8:0];
+          if (fetch == 3'd3) low[31:0]   <= read_data;
+          if (fetch == 3'd4) high[31:0]  <= read_data;
+          if (fetch == 3'd5) low[47:32]  <= read_data[15:0];
+          if (fetch == 3'd6) begin
+            high[47:32] <= read_data[15:0];
+            state       <= WIDTH;
           end
         end
 
         WIDTH: begin
-          width <= $signed({high[31], high}) - $signed({low[31], low});
+          width <= $signed({high[47], high}) - $signed({low[47], low});
           state <= LIMITS;
         end
 
-        // Limits that need no product
+        // Limits that need no product. A window of 2^32 or more is refused,
+        // so the products below take the width in 33 bits.
         LIMITS: begin
-          span    <= 50'(width) + $signed({2'b00, cycle, 16'h0000});
-          partial <= 35'(width) + 35'(pitch);
+          span    <= 50'(width[32:0]) + $signed({2'b00, cycle, 16'h0000});
+          partial <= 35'(width[32:0]) + 35'(pitch);
           state   <= PREPARE;
           if (length < 9'd64 || length > 9'd256) begin
             reasons[8] <= 1'b1;
             state      <= NEXT;
-          end else if (width < 0) begin
+          end else if (width < 0 || width[48:32] != '0) begin
             reasons[9] <= 1'b1;
             state      <= NEXT;
           end

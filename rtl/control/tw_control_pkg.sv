@@ -16,8 +16,8 @@ package tw_control_pkg;
     logic [31:0] rate;
     logic [31:0] near_range;
     logic [31:0] bin_spacing;
-    logic [31:0] window_low;
-    logic [31:0] window_high;
+    logic [47:0] window_low;
+    logic [47:0] window_high;
   } subswath_geometry_t;
 
   typedef struct packed {

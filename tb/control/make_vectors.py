@@ -27,12 +27,17 @@ VERSION       = 0x000005
 ENVELOPE      = 0x000006
 ACTIVE_BASE   = 0x000200
 GRID_ACTIVE   = 0x000310
-FIELD_MASKS   = [0x1FF] + [MASK_32] * 4 + [0xFFFF] + [MASK_32] * 5
+FIELD_MASKS   = [0x1FF] + [MASK_32] * 4 + [0xFFFF] + [MASK_32] * 5 + [0xFFFF] * 2
 
 
 def signed32(value):
     value &= MASK_32
     return value - (1 << 32) if value >> 31 else value
+
+
+def signed48(low, high):
+    value = (high & 0xFFFF) << 32 | (low & MASK_32)
+    return value - (1 << 48) if value >> 47 else value
 
 
 def reason_bits(problems):
@@ -45,7 +50,7 @@ def reason_bits(problems):
         subswath = int(text.split(":")[0].split()[1])
         if "burst length" in text:
             bits |= 1 << 8
-        elif "empty line window" in text:
+        elif "empty line window" in text or "line window of" in text:
             bits |= 1 << 9
         elif "mosaic rate" in text:
             bits |= 1 << subswath
@@ -60,11 +65,12 @@ def geometry_from_words(words):
     """Model geometry from staged register words, read as the RTL reads them."""
     subswaths = []
     for s in range(4):
-        w = words[16 * s:16 * s + 11]
+        w = words[16 * s:16 * s + 13]
         subswaths.append(Subswath(
             echoes=w[0] & 0x1FF, burst_offset=w[1], walk=signed32(w[2]), reference_echo=w[3],
             centroid=(w[5] & 0xFFFF) << 32 | w[4], rate=w[6], near_range=w[7], bin_spacing=w[8],
-            window_low=signed32(w[9]), window_high=signed32(w[10]), weighting=np.zeros(256)))
+            window_low=signed48(w[9], w[11]), window_high=signed48(w[10], w[12]),
+            weighting=np.zeros(256)))
     return Geometry(prf=words[0x40] & 0xFFFF, cycle=words[0x41], schedule_origin=words[0x42],
                     subswaths=subswaths)
 
@@ -122,7 +128,7 @@ class Registers:
     # ------------------------------------------------------------ geometry and grid
     def stage(self, words):
         for offset, value in enumerate(words):
-            subswath_word = offset < 0x40 and (offset & 15) <= 10
+            subswath_word = offset < 0x40 and (offset & 15) <= 12
             shared_word = 0x40 <= offset <= 0x42
             if not (subswath_word or shared_word):
                 continue
@@ -179,8 +185,8 @@ class Registers:
         return True
 
     def check_active(self):
-        for offset in list(range(0, 0x40, 5)) + [0x0A, 0x3A, 0x40, 0x41, 0x42]:
-            if offset < 0x40 and (offset & 15) > 10:
+        for offset in list(range(0, 0x40, 5)) + [0x0A, 0x0B, 0x3A, 0x3C, 0x40, 0x41, 0x42]:
+            if offset < 0x40 and (offset & 15) > 12:
                 continue
             self.read(ACTIVE_BASE + offset, self.active[offset])
         self.read(VERSION, self.version)
@@ -189,7 +195,7 @@ class Registers:
         self.add(OUTPUT, 3, expected=self.version)
         self.add(OUTPUT, 2, expected=int(self.grid_is_active) << 1 | int(self.geometry_active))
         for s in range(4):
-            for offset in range(11):
+            for offset in range(13):
                 self.add(OUTPUT, 16 + 16 * s + offset, expected=self.active[16 * s + offset])
         for index in range(3):
             self.add(OUTPUT, 0x90 + index, expected=self.active[0x40 + index])
@@ -219,12 +225,16 @@ def random_geometry_words(generator, base):
     for s in range(4):
         n = int(generator.choice([63, 64, 65, 128, 129, 256, 257, int(generator.integers(60, 300))]))
         words[16 * s] = n
-        low = int(generator.integers(-(1 << 31), 1 << 31))
+        low = int(generator.integers(-(1 << 47), 1 << 47)) if generator.random() < 0.3 \
+            else int(generator.integers(-(1 << 31), 1 << 31))
         width = int(generator.choice([0, int(generator.integers(0, 1 << 24)), int(generator.integers(0, 1 << 30)),
-                                      -int(generator.integers(1, 1000))]))
-        high = max(-(1 << 31), min((1 << 31) - 1, low + width))
+                                      -int(generator.integers(1, 1000)), (1 << 32) - 1, 1 << 32,
+                                      int(generator.integers(1 << 32, 1 << 40))]))
+        high = max(-(1 << 47), min((1 << 47) - 1, low + width))
         words[16 * s + 9] = low & MASK_32
         words[16 * s + 10] = high & MASK_32
+        words[16 * s + 11] = (low >> 32) & 0xFFFF
+        words[16 * s + 12] = (high >> 32) & 0xFFFF
         words[16 * s + 2] = int(generator.integers(0, 1 << 32))
     return words
 
@@ -240,7 +250,7 @@ def register_operations(seed):
     regs.write(0x000000, 1, error=1)
     regs.read(0x000007, 0, error=1)
     regs.write(0x000099, 5, error=1)
-    regs.read(0x00010B, 0, error=1)
+    regs.read(0x00010D, 0, error=1)
     regs.read(0x000143, 0, error=1)
     regs.read(0x00024F, 0, error=1)
     regs.write(0x000200, 5, error=1)
@@ -270,8 +280,9 @@ def register_operations(seed):
     words = case_geometry_words(spec["geometry"])
     words[0] = 0xFFFFFF2C
     words[5] = 0xABCD1234
+    words[0x1B] = 0xABCD8765
     regs.stage(words)
-    for offset in (0, 5, 0x40, 0x41, 0x42, 0x19, 0x3A):
+    for offset in (0, 5, 0x40, 0x41, 0x42, 0x19, 0x3A, 0x1B, 0x3C):
         regs.read(0x100 + offset, regs.staged[offset])
     regs.read(0x14F, 0)
     regs.read(ACTIVE_BASE, 0)
@@ -328,11 +339,14 @@ def register_operations(seed):
         boundary[16 * s] = 64
         boundary[16 * s + 9] = 0
         boundary[16 * s + 10] = 3667784
+        boundary[16 * s + 11] = 0
+        boundary[16 * s + 12] = 0
     regs.stage(boundary)
     regs.commit_geometry(20)
     regs.stage_grid(0, 180000)
     regs.commit_grid()
-    trials = [(2, 10, 3667785), (1, 10, 0), (3, 10, MASK_32), (3, 10, 0)]
+    trials = [(2, 10, 3667785), (1, 10, 0), (3, 10, MASK_32), (3, 10, 0), (3, 12, 0xFFFF), (1, 12, 1),
+              (0, 11, 0x8000)]
     for s, offset, value in trials:
         words = list(boundary)
         words[16 * s + offset] = value
@@ -533,7 +547,7 @@ def write_registers(folder, seed):
 # ---------------------------------------------------------------- burst timing
 ECHO_CLOCKS   = 40
 ECHO_SAMPLES  = 8
-GEOMETRY_BITS = 4 * 313 + 16 + 32 + 32 + 8
+GEOMETRY_BITS = 4 * 345 + 16 + 32 + 32 + 8
 
 
 def pack_geometry(geometry):
@@ -542,7 +556,7 @@ def pack_geometry(geometry):
         sub = geometry.subswaths[s]
         fields = [(sub.echoes, 9), (sub.burst_offset, 32), (sub.walk, 32), (sub.reference_echo, 32),
                   (sub.centroid, 48), (sub.rate, 32), (sub.near_range, 32), (sub.bin_spacing, 32),
-                  (sub.window_low, 32), (sub.window_high, 32)]
+                  (sub.window_low, 48), (sub.window_high, 48)]
         for field, width in fields:
             value = value << width | (int(field) & ((1 << width) - 1))
     for field, width in [(geometry.prf, 16), (geometry.cycle, 32), (geometry.schedule_origin, 32),
@@ -755,10 +769,27 @@ def expected_bursts(geometry, second, grid, events):
     return opens, closes, missing
 
 
+def far_stimulus(later=200_000, before=75_000):
+    """The burst stimulus later echo numbers, with every line window moved
+    before echoes ahead of the burst centre, beyond the 32-bit range."""
+    geometry, second, grid, events = burst_stimulus()
+    for setup in (geometry, second):
+        setup.schedule_origin += later
+        for sub in setup.subswaths:
+            sub.reference_echo += later
+            sub.window_low -= before * TIME_ONE
+            sub.window_high -= before * TIME_ONE
+    grid = Grid(origin=grid.origin + (later - before) * TIME_ONE, pitch=grid.pitch)
+    events = [(kind, s, number, index, echo_number + later, first, last)
+              for kind, s, number, index, echo_number, first, last in events]
+    return geometry, second, grid, events
+
+
 def write_bursts(folder, name="burst", origin_lines=0):
     """Vector files name_*.hex. A grid origin moved by origin_lines pitches gives
     windows that start below line 0 or are empty in the first bursts."""
-    geometry, second, grid, events = reset_stimulus() if name == "reset" else burst_stimulus()
+    stimulus = {"reset": reset_stimulus, "far": far_stimulus}.get(name, burst_stimulus)
+    geometry, second, grid, events = stimulus()
     grid = Grid(origin=grid.origin + origin_lines * grid.pitch, pitch=grid.pitch)
     opens, closes, missing = expected_bursts(geometry, second, grid, events)
 
@@ -881,6 +912,7 @@ def main():
         print("bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder))
         print("edge bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "edge", 20))
         print("reset bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "reset"))
+        print("far bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "far"))
     if options.only in (None, "doppler"):
         print("doppler: %d bursts" % write_doppler(options.folder, options.seed))
 

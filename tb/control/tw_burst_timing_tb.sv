@@ -86,8 +86,10 @@ module tw_burst_timing_tb;
       copy_memory[{bank, 3'(s), 4'h6}] = set.subswath[s].rate;
       copy_memory[{bank, 3'(s), 4'h7}] = set.subswath[s].near_range;
       copy_memory[{bank, 3'(s), 4'h8}] = set.subswath[s].bin_spacing;
-      copy_memory[{bank, 3'(s), 4'h9}] = set.subswath[s].window_low;
-      copy_memory[{bank, 3'(s), 4'hA}] = set.subswath[s].window_high;
+      copy_memory[{bank, 3'(s), 4'h9}] = set.subswath[s].window_low[31:0];
+      copy_memory[{bank, 3'(s), 4'hA}] = set.subswath[s].window_high[31:0];
+      copy_memory[{bank, 3'(s), 4'hB}] = 32'(set.subswath[s].window_low[47:32]);
+      copy_memory[{bank, 3'(s), 4'hC}] = 32'(set.subswath[s].window_high[47:32]);
     end
     copy_memory[{bank, 7'h40}] = 32'(set.prf);
     copy_memory[{bank, 7'h41}] = set.cycle;

@@ -150,7 +150,7 @@ module tw_control_tb;
 
   // ---------------------------------------------------------------- outputs by selector
   task automatic output_word(int selector, output logic [31:0] value);
-    if (selector >= 16 && selector < 16 + 64 && (selector - 16) % 16 <= 10) begin
+    if (selector >= 16 && selector < 16 + 64 && (selector - 16) % 16 <= 12) begin
       read_copies(7'(selector - 16), value);
       return;
     end

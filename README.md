@@ -75,7 +75,7 @@ Met:
 | Item | Figure | Run |
 |---|---|---|
 | Pin and bank plan against iodb.json | 170 pins, left 65 of 65, right 67 of 67, top 34 of 60; 19 bad LPFs rejected | `tests/test_pins.py` |
-| Model against double-precision reference | 21 targets in 6 scenes on the reference pixel, worst 0.17 dB | `runs/model_scenes.md` |
+| Model against double-precision reference | 21 targets in 6 scenes on the reference pixel, worst 0.17 dB, squint at 14 kHz | `runs/model_scenes.md` |
 | Grid interpolation kernel | worst peak error 0.043 dB over N = 64 to 256 | `doc/spec/azimuth.rst`, `tests/test_model_tables.py` |
 | Echo ring model | 312,504 states with SRAM reset, no error, liveness proved; 3 variants fail | `make model`, `runs/murphi_ring.md` |
 | Mosaic pipeline model | 310,136 states with reset, no error; 6 variants fail | `make model`, `runs/murphi_mosaic.md` |
@@ -140,9 +140,12 @@ Open (each is in the known issues below):
    echo is completed with zeros by glue and flagged replaced, but the start of
    that echo keeps its real data and the centroid estimator does not skip it.
 6. Burst timing has no ring-flush input; a flush is taken as link down.
-7. The line window registers A_lo and A_hi (32 bits, 2^-16 echoes) reach
-   only 32,768 echoes, 2.34 s at 14 kHz, so a 10 m/s squint at 14 kHz does
-   not fit; the squint scene runs at 5 kHz.
+7. The 48-bit line window (A_lo and A_hi with their upper halves at
+   subswath offsets 0xB and 0xC) is checked by the control testbenches, whose
+   far set places every window 75,000 echoes ahead of its burst, and by the
+   squint scene at 14 kHz in the model (`runs/model_scenes.md`). No
+   top-level case uses a window beyond 32,768 echoes; the case files only
+   write the new words.
 8. The SRAM and RGMII I/O budgets use assumed board and device figures, and
    the 600 Mb/s LVDS capture is not timed.
 9. The worst-case line latency may reach about 52 ms against 50 ms when
@@ -207,9 +210,9 @@ Open (each is in the known issues below):
 20. The first two forward stages of the range FFT have no saturation. They
     rely on the framer's 16-bit sign extension, which simulation assertions
     check; a change there would be caught in simulation only.
-21. A burst start holds the first echo for 349 dp clocks while burst timing
+21. A burst start holds the first echo for 351 dp clocks while burst timing
     reads its geometry. A start that also declares one skipped burst takes
-    about 590 clocks of the echo FIFO's 508 spare entries plus its drain;
+    about 595 clocks of the echo FIFO's 508 spare entries plus its drain;
     two or more skipped bursts declared at one start would overrun it, and
     no test forces that case.
 22. The overdue rule of burst timing uses the burst length of the set

@@ -200,3 +200,24 @@ tw_burst_events seed 1  done_pop -> done_owed (LUT RAM write), 1.96 ns logic, 5.
 - `tw_doppler` was not changed and not timed again.
 - The full tier of the top-level testbench (`make -C tb/top toptest`) was not run. The units were not timed in the placed whole design.
 
+
+# Control reset and 48-bit line window
+
+`tw_control` gained the held chain settings (pitch, detection shift and
+output offset of the last active grid) and reads the upper halves of A_lo
+and A_hi in its envelope check. `tw_burst_timing` gained the flag that marks
+a control reset, the drop of echoes while its chain is disabled, and two
+48-bit window registers with their operand source. Both units were run with
+`UNITS='tw_control tw_burst_timing' PARALLEL=1 tb/control/run_ooc.sh`, seed
+1 only, on the main tree and on this RTL with the same tools.
+
+| Unit            | TRELLIS_COMB before | after | TRELLIS_FF before | after | MHz before | after |
+|-----------------|---------------------|-------|-------------------|-------|------------|-------|
+| tw_control      | 1,941               | 1,914 | 1,218             | 1,321 | 151.9      | 148.4 |
+| tw_burst_timing | 1,735               | 1,813 | 1,371             | 1,469 | 152.3      | 150.6 |
+
+Both units still meet 120 MHz. The 103 flip-flops added to `tw_control` are
+the 56 bits of held chain settings and the wider window operands of the
+envelope check, and the 98 of `tw_burst_timing` are the two window registers
+and two control bits. Seed 2 was not run, and the units were not timed in the
+whole design.

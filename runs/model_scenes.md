@@ -60,16 +60,16 @@ Over the model looks, the reference peak line lay this far from the nearest tran
 
 ## 5 squint (pass)
 
-Squinted beam, 10 m/s radial velocity, looks over more than 2 s. The PRF is 5000 Hz with bursts of 256/256/256/256 echoes, a line pitch of 600.0 echoes and a radial velocity of 10.0 m/s, which walks 0.205 bins per burst. The line window spans 2.48 s, and 15 bursts of 3840 echoes in all were simulated.
+Squinted beam at 14 kHz, 10 m/s radial velocity, looks over more than 2 s. The PRF is 14000 Hz with bursts of 256/256/256/256 echoes, a line pitch of 1680.0 echoes and a radial velocity of 10.0 m/s, which walks 0.073 bins per burst. The line window spans 2.48 s, and 41 bursts of 10496 echoes in all were simulated.
 
 The peaks of the scene's targets are listed below.
 
 | Target | Model line, column | Reference line, column | Offset | Power difference (dB) | Looks | Result |
 |---|---|---|---|---|---|---|
-| walker | 22, 610 | 22, 610 | +0, +0 | +0.00 | 11 / 11 | pass |
-| far | 26, 1207 | 26, 1207 | +0, +0 | -0.05 | 11 / 11 | pass |
+| walker | 22, 610 | 22, 610 | +0, +0 | -0.08 | 32 / 32 | pass |
+| far | 26, 1207 | 26, 1207 | +0, +0 | -0.06 | 32 / 32 | pass |
 
-Over the model looks, the reference peak line lay this far from the nearest transform bin: -0.02 to +0.00 bin (walker), +0.14 to +0.16 bin (far).
+Over the model looks, the reference peak line lay this far from the nearest transform bin: -0.27 to -0.25 bin (walker), -0.28 to -0.27 bin (far).
 
 ## 6 swath_four (pass)
 
@@ -100,7 +100,7 @@ Each fault below replaced one chain function for a single run of the scene that 
 
 | Planted fault | Scene | Clean chain | Faulty chain |
 |---|---|---|---|
-| bins written to column r + D_b | squint | +0, +0, -0.05 dB, pass | +0, +8, -6.34 dB, miss |
+| bins written to column r + D_b | squint | +0, +0, -0.08 dB, pass | +0, +4, -7.33 dB, miss |
 | walk rotation with unsigned bin index | low_prf_walk | +0, +0, -0.06 dB, pass | +0, +0, -3.74 dB, miss |
 | deramp rate with the wrong sign | low_prf_high_rate | +0, +0, -0.10 dB, pass | +0, +0, -1.43 dB, miss |
 
