@@ -90,14 +90,15 @@ module tw_control
 
   state_t      state;
   logic        pending;
-  logic [1:0][3:0] shift_setting;
-  logic [1:0][7:0] offset_setting;
   logic        write;
   logic [23:0] address;
   logic [31:0] data;
   logic [31:0] read_data;
   logic        refused;
   logic        grid_take;
+
+  logic [1:0][3:0] shift_setting;
+  logic [1:0][7:0] offset_setting;
 
   // A request that arrives while the geometry memory is cleared or a command
   // is running is held and served afterwards, because the bus has no ready.

@@ -511,10 +511,13 @@ module tw_top_tb #(
   // first dp cycle after control_reset, because the Ethernet command engine
   // leaves its own reset two cycles later. The engine and the host stay
   // quiet until the access completes, so that no other request meets it.
+  // A released net keeps its forced value until its driver changes, and the
+  // engine's request flop does not change in reset, so the request is forced
+  // low for one cycle before it is released.
   int matched_at_reset [2] = '{0, 0};
 
   task automatic first_cycle_access();
-    int          waited;
+    int          waited, again;
     logic        in_reset, error;
     logic [31:0] value;
     force dut.register_request    = 1'b1;
@@ -524,21 +527,32 @@ module tw_top_tb #(
     @(posedge dut.dp_clock);
     in_reset = |dut.control_reset;
     @(negedge dut.dp_clock);
+    force dut.register_request = 1'b0;
+    waited = 1;
+    if (dut.register_done !== 1'b1) begin
+      @(negedge dut.dp_clock);
+      waited++;
+    end
     release dut.register_request;
     release dut.register_write;
     release dut.register_address;
     release dut.register_write_data;
-    waited = 1;
     while (dut.register_done !== 1'b1 && waited < 1000) begin
       @(negedge dut.dp_clock);
       waited++;
     end
     value = dut.register_read_data;
     error = dut.register_error;
+    again = 0;
+    if (dut.register_done === 1'b1)
+      repeat (300) begin
+        @(negedge dut.dp_clock);
+        if (dut.register_done === 1'b1) again++;
+      end
     checks++;
-    if (in_reset !== 1'b0 || dut.register_done !== 1'b1)
-      fail($sformatf("STATUS read in the first dp cycle after control_reset: reset %b, done after %0d cycles",
-                     in_reset, waited));
+    if (in_reset !== 1'b0 || waited >= 1000 || again != 0)
+      fail($sformatf("STATUS read in the first dp cycle after control_reset: reset %b, done after %0d cycles, %0d more times",
+                     in_reset, waited, again));
     else if (error !== 1'b0)
       fail($sformatf("STATUS read in the first dp cycle after control_reset: error %b", error));
 `ifndef TW_STAND_IN
@@ -672,13 +686,16 @@ module tw_top_tb #(
       end
     end
 
-    // Lines of bursts closed before a control reset leave as without it
+    // Lines of bursts closed before a control reset leave as without it.
+    // The stand-in plays its lines again from the first.
+`ifndef TW_STAND_IN
     if (reset_name == "control")
       for (int p = 0; p < 2; p++) begin
         checks++;
         if (host.lines_matched[p] <= matched_at_reset[p])
           fail($sformatf("polarization %0d: no line matched in full after control_reset", p));
       end
+`endif
 
     // Every link ends trained, after a loss or a reset too
     read_register(STATUS, value);

@@ -87,7 +87,7 @@ Met:
 | Whole design placed and routed | seeds 1 to 4 routed completely at 768aec4 and at 42032bd (rows floorplan, router1, 43 to 54 minutes side by side); placement picture `runs/placement_768aec4.png` | `make pnr`, `runs/pnr.md` attempts 10 and 11 |
 | Clock crossings bounded from routed delays | every pair on four seeds at 768aec4: unrelated clocks at most 3.19 ns against 6.67 ns, sram to capture 3.06 to 3.30 ns against 4.17 ns, back 1.56 to 1.59 ns against 2.50 ns | `scripts/crossings.py`, `runs/pnr.md` attempt 11 |
 | Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.78 ms of its last echo against 50 ms | `make fullrate`, `runs/fullrate.md` |
-| Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case) | `make toptest` |
+| Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case); after control_reset a STATUS read in the first dp cycle is served once, 259 cycles later, and 20 lines of each polarization from bursts closed before the reset match in full (full tier at f04385c, control case again with its final bench) | `make toptest` |
 
 Open (each is in the known issues below):
 
