@@ -14,7 +14,7 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test synth pack fanout pnr sta model scenes fullrate toptest release clean
+.PHONY: ci lint test synth pack fanout pnr sta flashimage model scenes fullrate toptest release clean
 
 # ---------------------------------------------------------------- continuous integration
 ci: lint
@@ -53,6 +53,21 @@ pnr: pack
 # timing analysis and summary of the routed seeds in build/pnr, without nextpnr
 sta:
 	$(PYTHON) scripts/pnr.py --seeds $(SEEDS) --summary-only
+
+# ---------------------------------------------------------------- flash image, outside CI
+# Golden image at 0 with the primary slot as its boot address, primary
+# image at 0x400000, in one file for a 128 Mbit flash
+FLASH_CONFIG ?= build/pnr/seed_1/$(TOP).config
+FLASH_OUT    ?= build/flash
+
+flashimage:
+	@test -s $(FLASH_CONFIG) || { echo "flashimage: $(FLASH_CONFIG) missing, run make pnr"; exit 1; }
+	@mkdir -p $(FLASH_OUT)
+	ecppack --bootaddr 0x400000 $(FLASH_CONFIG) $(FLASH_OUT)/golden.bit
+	ecppack $(FLASH_CONFIG) $(FLASH_OUT)/primary.bit
+	ecpmulti --flashsize 128 --input $(FLASH_OUT)/golden.bit --input $(FLASH_OUT)/primary.bit \
+	  --address 0x400000 $(FLASH_OUT)/flash.bin
+	$(PYTHON) scripts/flash_image.py $(FLASH_OUT)/flash.bin $(FLASH_OUT)/primary_slot.bin
 
 # ---------------------------------------------------------------- protocol models, outside CI
 model:
