@@ -161,7 +161,7 @@ module tw_flash #(
   // 64 words of 256 bytes, byte 4 i in bits 31:24 of word i. The host owns
   // both ports while no operation runs, and the engine owns them otherwise.
   logic [31:0] buffer [64];
-  logic [31:0] buffer_word;
+  logic [31:0] buffer_output, buffer_word;
   logic [5:0]  buffer_read_address, buffer_write_address;
   logic [31:0] buffer_write_data;
   logic        buffer_write;
@@ -188,9 +188,12 @@ module tw_flash #(
     end
   end
 
+  // The block RAM output is registered again before the compare and the
+  // read data, which both see it a clock later than the address.
   always_ff @(posedge clock) begin
     if (buffer_write) buffer[buffer_write_address] <= buffer_write_data;
-    buffer_word <= buffer[buffer_read_address];
+    buffer_output <= buffer[buffer_read_address];
+    buffer_word   <= buffer_output;
   end
 
   assign read_data = read_buffer ? buffer_word : value_held;
