@@ -97,6 +97,31 @@ def test_bench_catches_short_select_gap(tmp_path):
     assert "FAIL  flash timing: select high for 33.3 ns" in text
 
 
+# ---------------------------------------------------------------- golden-slot proof
+def prove(root, folder):
+    result = subprocess.run(["sby", "-f", "-d", str(folder), "tw_flash_guard.sby"],
+                            cwd=root / "tb" / "flash", capture_output=True, text=True, timeout=900)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_golden_slot_proof(tmp_path):
+    code, text = prove(ROOT, tmp_path / "proof")
+    assert code == 0 and "successful proof by k-induction" in text and "DONE (PASS" in text, text[-3000:]
+
+
+# The same proof on a copy whose primary slot starts at sector 0
+def test_golden_slot_proof_fails_on_open_slot(tmp_path):
+    for name in UNIT + ["tb/flash/tw_flash_guard.sby"]:
+        (tmp_path / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / name, tmp_path / name)
+    source = tmp_path / "rtl" / "flash" / "tw_flash.sv"
+    text = source.read_text()
+    assert "PRIMARY_FIRST = 8'h40" in text
+    source.write_text(text.replace("PRIMARY_FIRST = 8'h40", "PRIMARY_FIRST = 8'h00"))
+    code, text = prove(tmp_path, tmp_path / "proof")
+    assert code != 0 and "DONE (FAIL" in text, text[-3000:]
+
+
 # ---------------------------------------------------------------- flash image target
 # The routed configuration of the whole design comes from make pnr, which
 # runs outside CI, so the target is checked on a small design's configuration.

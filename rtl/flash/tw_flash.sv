@@ -386,4 +386,62 @@ module tw_flash #(
     end
   end
 
+`ifdef FORMAL
+  // ============================================================================
+  // Golden-slot protection, proved by tb/flash/tw_flash_guard.sby
+  // ============================================================================
+
+  // Every transaction that starts with an erase or program opcode carries
+  // an address inside the primary slot, and the opcode and address stay
+  // unchanged on every clock rise of the transaction.
+  logic        past_valid = 1'b0;
+  logic        reset_before, clock_before, in_transaction;
+  logic [7:0]  opcode_sent;
+  logic [23:0] address_sent;
+
+  always_ff @(posedge clock) begin
+    past_valid   <= 1'b1;
+    reset_before <= reset;
+    clock_before <= flash_clock;
+    if (reset || spi_ready) in_transaction <= 1'b0;
+    if (spi_start && spi_ready && !reset) begin
+      in_transaction <= 1'b1;
+      opcode_sent    <= opcode;
+      address_sent   <= flash_address;
+    end
+  end
+
+  always_comb if (!past_valid) assume (reset);
+
+  // The slot is written out here rather than taken from PRIMARY_FIRST and
+  // PRIMARY_LAST, so a wrong constant fails the proof.
+  logic address_in_slot;
+  assign address_in_slot = flash_address[23:22] == 2'b01;
+
+  always_comb if (past_valid) begin
+    if (spi_start && spi_ready && opcode == 8'hD8)
+      assert (address_in_slot && flash_address[15:0] == 16'h0000);
+    if (spi_start && spi_ready && opcode == 8'h02)
+      assert (address_in_slot && flash_address[7:0] == 8'h00);
+    if (flash_clock && !clock_before) assert (in_transaction && !flash_cs_n);
+    if (in_transaction) assert (opcode == opcode_sent && flash_address == address_sent);
+
+    // Invariants that make the properties inductive
+    if (in_transaction || spi_start) assert (state != IDLE);
+    if (state != IDLE)
+      assert (command == READ_ID || command == READ_STATUS || command == WRITE_ENABLE
+              || command == ERASE || command == PROGRAM || command == READ || command == VERIFY);
+    if (state == ENABLE || state == CHECK_ENABLE || state == POLL)
+      assert (command == ERASE || command == PROGRAM);
+    if (state == WAIT_IDLE)
+      assert (command == ERASE || command == PROGRAM || command == READ || command == VERIFY);
+    if (flash_clock) assert (!flash_cs_n);
+    if (!flash_cs_n) assert (in_transaction || reset_before);
+    if (opcode == 8'hD8) assert (state == TRANSFER && command == ERASE);
+    if (opcode == 8'h02) assert (state == TRANSFER && command == PROGRAM);
+    if (state != IDLE && command == ERASE) assert (address_in_slot && flash_address[15:0] == 16'h0000);
+    if (state != IDLE && command == PROGRAM) assert (address_in_slot && flash_address[7:0] == 8'h00);
+  end
+`endif
+
 endmodule

@@ -114,7 +114,9 @@ module tw_flash_spi #(
         end
 
         GAP: begin
-          gap_count <= gap_count + 1'b1;
+          flash_cs_n  <= 1'b1;
+          flash_clock <= 1'b0;
+          gap_count   <= gap_count + 1'b1;
           if (gap_count == GAP_BITS'(SELECT_GAP - 1)) begin
             load_index <= '0;
             state      <= IDLE;
