@@ -62,6 +62,8 @@ rtl/ethernet/tw_eth_control.sv
 rtl/ethernet/tw_eth_packetizer.sv
 rtl/ethernet/tw_eth_core.sv
 rtl/ethernet/tw_ethernet.sv
+rtl/flash/tw_flash_spi.sv
+rtl/flash/tw_flash.sv
 rtl/top/tw_echo_complete.sv
 rtl/top/tw_burst_events.sv
 rtl/top/tw_chain.sv

@@ -46,8 +46,8 @@ def rtl_sources():
     return ["-f", str(ROOT / "rtl" / "files.f")]
 
 
-BENCH = ["tb/sram/tw_nobl_sram_model.sv", "tb/top/tw_top_board.sv", "tb/top/tw_top_link_tx.sv",
-         "tb/top/tw_top_host.sv", "tb/top/tw_top_tb.sv"]
+BENCH = ["tb/sram/tw_nobl_sram_model.sv", "tb/flash/tw_spi_nor_model.sv", "tb/top/tw_top_board.sv",
+         "tb/top/tw_top_link_tx.sv", "tb/top/tw_top_host.sv", "tb/top/tw_top_tb.sv"]
 
 
 def build(name, extra=(), parameters=()):
@@ -213,14 +213,19 @@ RESETS = ["link_a", "link_b", "chain_a", "chain_b", "sram_a", "sram_b", "eth_rx"
           "control"]
 
 # The cut at the first echo of cycle 1 keeps one burst of every subswath,
-# the fewest that give expected lines in all four.
+# the fewest that give expected lines in all four. The short case also
+# erases, programs and reads back one flash page while the chains run,
+# which fits inside its traffic. The flash update run cuts an update at
+# three points by control_reset before the chains start, and by a host
+# that stops sending while they run, then completes one.
 if FULL:
-    SCENARIOS = {"short": ("short", None, []), "faults": ("faults", None, [])}
+    SCENARIOS = {"short": ("short", None, ["+flash=smoke"]), "faults": ("faults", None, []),
+                 "flash": ("short", (0, 1), ["+flash=update"])}
     SCENARIOS.update({"reset_" + domain: ("short", (0, 1) if domain == "control" else (2, 0),
                                           ["+reset=%s" % domain, "+reset_frame=40"])
                       for domain in RESETS})
 else:
-    SCENARIOS = {"short": ("short", (0, 1), []), "faults": ("faults", (0, 1), [])}
+    SCENARIOS = {"short": ("short", (0, 1), ["+flash=smoke"]), "faults": ("faults", (0, 1), [])}
 
 
 def case_arguments(label):
@@ -314,11 +319,27 @@ def test_stand_in_reset_alone(runs, domain):
 def test_short_case(runs):
     code, text = runs["short"]
     assert passed(code, text), failures(text)
+    assert "NOTE  flash smoke" in text, text[-3000:]
 
 
 def test_faults_case(runs):
     code, text = runs["faults"]
     assert passed(code, text), failures(text)
+
+
+# Every cut leaves a primary slot that the boot rule rejects, every write
+# outside the primary slot is refused, and the image lines of both
+# polarizations match the model while the update runs.
+@full_only
+def test_flash_update(runs):
+    code, text = runs["flash"]
+    assert passed(code, text), failures(text)
+    for stop in ("erase", "program", "header"):
+        assert "update cut by control_reset at %s: primary slot rejected" % stop in text
+        assert "update left by the host at %s: primary slot rejected" % stop in text
+    assert "flash: 6 golden and out-of-slot commands refused" in text
+    assert "flash update complete" in text
+    assert len(re.findall(r"lines received (\d+), matched \1,", text)) == 2, text[-3000:]
 
 
 @full_only

@@ -76,10 +76,11 @@ module tw_top #(
 
   // Every unit on a dp reset takes its own copy, and the first copies of
   // a chain reset go to its tw_chain.
-  localparam int CONTROL_COPIES   = 3;
+  localparam int CONTROL_COPIES   = 4;
   localparam int CONTROL_BLOCK    = 0;
   localparam int CONTROL_ETHERNET = 1;
   localparam int CONTROL_OWN      = 2;
+  localparam int CONTROL_FLASH    = 3;
 
   localparam int CHAIN_UNITS      = tw_pkg::CHAIN_RESET_COPIES;
   localparam int CHAIN_COPIES     = CHAIN_UNITS + 3;
@@ -208,9 +209,9 @@ module tw_top #(
     .ring_rows           (ring_rows)
   );
 
-  // ---------------------------------------------------------------- replica and weighting access
+  // ---------------------------------------------------------------- replica, weighting and flash access
   // Regions 0 and 1 are the replicas of chain A and B, region 2 the shared
-  // weighting and region 3 the flash controller, which is not built.
+  // weighting and region 3 the flash controller.
   logic [1:0] replica_write, replica_refused;
   logic       weight_write;
 
@@ -231,7 +232,9 @@ module tw_top #(
     replica_read_b <= replica_copy_b[forward_address];
   end
 
-  logic forward_taken, forward_refused;
+  logic        forward_taken, forward_refused;
+  logic        flash_error;
+  logic [31:0] flash_read_data;
 
   always_ff @(posedge dp_clock) begin
     if (control_reset[CONTROL_OWN]) begin
@@ -242,10 +245,12 @@ module tw_top #(
       forward_done  <= forward_taken;
     end
     forward_refused <= |(replica_write & replica_refused);
-    forward_error   <= forward_region == 2'd3 || (forward_write ? forward_refused : forward_region == 2'd2);
+    forward_error   <= forward_region == 2'd3 ? flash_error
+                     : forward_write ? forward_refused : forward_region == 2'd2;
   end
 
-  assign forward_read_data = forward_region[0] ? replica_read_b : replica_read_a;
+  assign forward_read_data = forward_region == 2'd3 ? flash_read_data
+                           : forward_region[0] ? replica_read_b : replica_read_a;
 
   // ============================================================================
   // Chains A and B
@@ -516,24 +521,31 @@ module tw_top #(
   // Configuration flash and board
   // ============================================================================
 
-  // The flash controller is not built. The flash stays deselected and MCLK
-  // is left in tristate through USRMCLK.
+  // MCLK reaches its dedicated pin through USRMCLK, driven from the first
+  // clock after configuration, and idles low between commands.
+  logic flash_clock;
+
   USRMCLK u_flash_clock (
-    .USRMCLKI  (1'b0),
-    .USRMCLKTS (1'b1)
+    .USRMCLKI  (flash_clock),
+    .USRMCLKTS (1'b0)
   );
 
-  assign flash_cs_n = 1'b1;
-  assign flash_mosi = 1'b0;
-
-  // MISO has no reader until the flash controller exists
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic flash_unused;
-  assign flash_unused = flash_miso;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // The reconfiguration request is open drain and stays released
-  assign reconfigure_n = 1'b1;
+  // reconfigure_n is open drain, so a high output releases PROGRAMN
+  tw_flash u_flash (
+    .clock         (dp_clock),
+    .reset         (control_reset[CONTROL_FLASH]),
+    .request       (forward_request && forward_region == 2'd3),
+    .write         (forward_write),
+    .address       (forward_address),
+    .write_data    (forward_write_data),
+    .error         (flash_error),
+    .read_data     (flash_read_data),
+    .flash_clock   (flash_clock),
+    .flash_cs_n    (flash_cs_n),
+    .flash_mosi    (flash_mosi),
+    .flash_miso    (flash_miso),
+    .reconfigure_n (reconfigure_n)
+  );
 
   // ---------------------------------------------------------------- status LEDs
   always_ff @(posedge dp_clock) begin

@@ -389,6 +389,46 @@ module tw_top_host (
   endtask
 
   // ============================================================================
+  // Flash commands
+  // ============================================================================
+
+  localparam logic [31:0] FLASH_BUFFER  = 32'h004000;
+  localparam logic [31:0] FLASH_ADDRESS = 32'h004040;
+  localparam logic [31:0] FLASH_STATUS  = 32'h004042;
+
+  // ADDRESS and COMMAND in one write block. The acknowledgement status and
+  // the words done are returned, the operation may still run.
+  task automatic flash_start(input logic [31:0] address, input logic [8:0] code,
+                             output int status, output int done);
+    logic [31:0] words [$];
+    logic [31:0] unused [$];
+    words = {address, 32'(code)};
+    command(8'h01, FLASH_ADDRESS, 2, words, status, done, unused);
+  endtask
+
+  // A page, its address and a program or compare command in one block
+  task automatic flash_page(input logic [31:0] address, input logic [31:0] page [64],
+                            input logic [8:0] code, output int status, output int done);
+    logic [31:0] words [$];
+    logic [31:0] unused [$];
+    foreach (page[i]) words.push_back(page[i]);
+    words.push_back(address);
+    words.push_back(32'(code));
+    command(8'h01, FLASH_BUFFER, 66, words, status, done, unused);
+  endtask
+
+  // Polls FLASH_STATUS until the operation has ended. Status 255 means no
+  // acknowledgement, 254 an operation still running after the poll limit.
+  task automatic flash_wait(output logic [31:0] flash_status, output int status);
+    for (int poll = 0; poll < 2000; poll++) begin
+      read_word(FLASH_STATUS, status, flash_status);
+      if (status != 0 || !flash_status[0]) return;
+      #2000000;
+    end
+    status = 254;
+  endtask
+
+  // ============================================================================
   // Expected lines
   // ============================================================================
 

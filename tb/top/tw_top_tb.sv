@@ -30,6 +30,7 @@ module tw_top_tb #(
   // ============================================================================
 
   string case_folder, lines_a, lines_b, reset_name, echo_log_path, line_log_path, refused_path;
+  string flash_mode;
   int    frames [2];
   int    loss_frame [2];
   int    gap_words, timeout_ms, settle_ms, due_lines, reset_frame, stall_every_us, stall_us;
@@ -59,6 +60,7 @@ module tw_top_tb #(
     if (!$value$plusargs("echo_log=%s", echo_log_path)) echo_log_path = "";
     if (!$value$plusargs("line_log=%s", line_log_path)) line_log_path = "";
     if (!$value$plusargs("refused=%s", refused_path)) refused_path = "";
+    if (!$value$plusargs("flash=%s", flash_mode)) flash_mode = "none";
     full_rate = $test$plusargs("full_rate");
     host.keep_going = $test$plusargs("keep_going");
   end
@@ -74,8 +76,10 @@ module tw_top_tb #(
   // Board outputs without a model in this bench
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]  led;
-  logic        phy_mdc, flash_cs_n, flash_mosi;
+  logic        phy_mdc;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        flash_cs_n, flash_mosi, flash_miso, flash_sck;
 
   logic        link_a_forwarded_clock, link_b_forwarded_clock;
   logic [3:0]  link_a_lane, link_b_lane;
@@ -140,7 +144,22 @@ module tw_top_tb #(
     .phy_reset_n            (phy_reset_n),
     .flash_cs_n             (flash_cs_n),
     .flash_mosi             (flash_mosi),
-    .flash_miso             (1'b1)
+    .flash_miso             (flash_miso)
+  );
+
+  // ---------------------------------------------------------------- configuration flash
+  // MCLK has no port, so the flash takes it from the USRMCLK model
+`ifdef TW_STAND_IN
+  assign flash_sck = 1'b0;
+`else
+  assign flash_sck = dut.u_flash_clock.MCLK;
+`endif
+
+  tw_spi_nor_model flash (
+    .sck  (flash_sck),
+    .cs_n (flash_cs_n),
+    .mosi (flash_mosi),
+    .miso (flash_miso)
   );
 
   // ---------------------------------------------------------------- link transmitters
@@ -654,6 +673,352 @@ module tw_top_tb #(
   endtask
 
   // ============================================================================
+  // Flash update
+  // ============================================================================
+
+  localparam logic [31:0] FLASH_ID      = 32'h004043;
+  localparam logic [31:0] FLASH_STATUS  = 32'h004042;
+  localparam logic [31:0] FLASH_REFUSED = 32'h004044;
+
+  // The primary slot and the test image. The image spans three sectors like
+  // the first sectors of a real slot: page 0 is left erased as ecpmulti pads
+  // it, the header page 1 holds the preamble, and the rest is sparse so the
+  // update fits a short run. Pages not listed stay 0xFF.
+  localparam int SLOT        = 'h400000;
+  localparam int SLOT_BYTES  = 'h400000;
+  localparam int IMAGE_BYTES = 3 * 'h10000;
+  localparam int HEADER_PAGE = 1;
+  int image_pages [$] = '{1, 2, 3, 128, 255, 256, 257, 456, 512, 529};
+
+  bit flash_done  = 1'b1;
+  int flash_refusals = 0;
+
+  // Busy times of the model, shortened so that an update fits a short run
+  initial begin
+    flash.erase_time   = 300.0e6;
+    flash.program_time = 20.0e6;
+  end
+
+  function automatic bit image_page(input int page);
+    foreach (image_pages[i]) if (image_pages[i] == page) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic byte unsigned image_byte(input int seed, input int offset);
+    string       text = "tarwhine flash test";
+    int          page = offset / 256;
+    int          index = offset % 256;
+    logic [31:0] hash;
+    if (!image_page(page)) return 8'hFF;
+    if (page == HEADER_PAGE) begin
+      if (index == 0) return 8'hFF;
+      if (index == 1) return 8'h00;
+      if (index < 2 + text.len()) return text[index - 2];
+      case (index - 2 - text.len())
+        0: return 8'h00;
+        1, 2, 3: return 8'hFF;
+        4: return 8'hBD;
+        5: return 8'hB3;
+        default: ;
+      endcase
+    end
+    hash = 32'(offset) * 32'h9E37_79B1 ^ 32'(seed) * 32'h85EB_CA6B;
+    hash = hash ^ (hash >> 15);
+    return hash[7:0];
+  endfunction
+
+  function automatic void image_words(input int seed, input int page, output logic [31:0] words [64]);
+    for (int i = 0; i < 64; i++)
+      for (int b = 0; b < 4; b++) words[i][31 - 8 * b -: 8] = image_byte(seed, 256 * page + 4 * i + b);
+  endfunction
+
+  // Boot rule: the slot is taken only with the preamble in its header page
+  function automatic bit slot_bootable();
+    int base = SLOT + 256 * HEADER_PAGE;
+    for (int i = 0; i + 3 < 256; i++)
+      if (flash.memory[base + i] == 8'hFF && flash.memory[base + i + 1] == 8'hFF
+          && flash.memory[base + i + 2] == 8'hBD && flash.memory[base + i + 3] == 8'hB3)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int slot_differences(input int seed);
+    int count = 0;
+    for (int i = 0; i < IMAGE_BYTES; i++) if (flash.memory[SLOT + i] != image_byte(seed, i)) count++;
+    return count;
+  endfunction
+
+  logic [31:0] golden_sum;
+
+  function automatic logic [31:0] golden_checksum();
+    logic [31:0] sum = '0;
+    for (int i = 0; i < SLOT; i++) sum = {sum[30:0], sum[31]} ^ 32'(flash.memory[i]);
+    return sum;
+  endfunction
+
+  // The golden slot and an older primary image, both bootable
+  task automatic flash_fill();
+    for (int i = 0; i < 'h40000; i++) flash.memory[i] = image_byte(7, i % IMAGE_BYTES);
+    for (int i = 0; i < IMAGE_BYTES; i++) flash.memory[SLOT + i] = 8'(image_byte(3, i) ^ 8'h5A);
+    for (int i = 0; i < 256; i++) flash.memory[SLOT + 256 * HEADER_PAGE + i] = image_byte(3, 256 + i);
+    golden_sum = golden_checksum();
+    checks++;
+    if (!slot_bootable()) fail("flash model: the older primary image is not bootable");
+  endtask
+
+  // ---------------------------------------------------------------- host steps
+  task automatic flash_op(input logic [31:0] address, input logic [8:0] code, input string what,
+                          output logic [31:0] value);
+    int status, done;
+    host.flash_start(address, code, status, done);
+    expect_done(what, status);
+    host.flash_wait(value, status);
+    expect_done($sformatf("%s: status poll", what), status);
+    checks++;
+    if (!value[1] || value[5:2] != 0)
+      fail($sformatf("%s at %06h: FLASH_STATUS %08h", what, address, value));
+  endtask
+
+  task automatic flash_page_op(input int seed, input int base, input int page, input logic [8:0] code,
+                               input string what);
+    logic [31:0] words [64];
+    logic [31:0] value;
+    int          status, done;
+    image_words(seed, page, words);
+    host.flash_page(32'(base + 256 * page), words, code, status, done);
+    expect_done(what, status);
+    host.flash_wait(value, status);
+    expect_done($sformatf("%s: status poll", what), status);
+    checks++;
+    if (!value[1] || value[5:2] != 0)
+      fail($sformatf("%s of page %0d: FLASH_STATUS %08h", what, page, value));
+  endtask
+
+  // Program one page and read it back while the page is still in the buffer
+  task automatic flash_program(input int seed, input int page);
+    logic [31:0] value;
+    flash_page_op(seed, SLOT, page, 9'h002, "program");
+    flash_op(32'(SLOT + 256 * page), 9'h103, "read-back", value);
+  endtask
+
+  // The update sequence stops before the step named by stop: "erase" in the
+  // erase of the second sector, "program" in the program of the fourth
+  // page, "header" before the header page, "none" runs it whole.
+  task automatic flash_update(input int seed, input string stop, output bit cut);
+    logic [31:0] value, words [64];
+    int          status, done, programmed;
+    cut = 1'b1;
+    flash_op(32'(SLOT), 9'h0D8, "header sector erase", value);
+    if (stop == "erase") begin
+      host.flash_start(32'(SLOT + 'h10000), 9'h0D8, status, done);
+      expect_done("erase before the cut", status);
+      return;
+    end
+    for (int sector = 1; sector < IMAGE_BYTES / 'h10000; sector++)
+      flash_op(32'(SLOT + 'h10000 * sector), 9'h0D8, "sector erase", value);
+    programmed = 0;
+    foreach (image_pages[i]) begin
+      if (image_pages[i] == HEADER_PAGE) continue;
+      if (stop == "program" && programmed == 3) begin
+        image_words(seed, image_pages[i], words);
+        host.flash_page(32'(SLOT + 256 * image_pages[i]), words, 9'h002, status, done);
+        expect_done("program before the cut", status);
+        return;
+      end
+      flash_program(seed, image_pages[i]);
+      programmed++;
+    end
+    if (stop == "header") return;
+    flash_program(seed, HEADER_PAGE);
+    cut = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- cuts
+  task automatic wait_flash_quiet();
+    int quiet = 0;
+    while (quiet < 20) begin
+      #1000000;
+      quiet = (flash_cs_n && !flash.write_in_progress) ? quiet + 1 : 0;
+    end
+  endtask
+
+  task automatic check_rejected(input string what);
+    wait_flash_quiet();
+    checks++;
+    if (slot_bootable()) fail($sformatf("%s: the primary slot is bootable", what));
+    else note($sformatf("flash %s: primary slot rejected by the boot rule", what));
+  endtask
+
+  // control_reset is forced while the update is at its cut point
+  task automatic flash_reset_cut(input string stop);
+    logic [31:0] value;
+    int          erases, programs, status;
+    bit          cut;
+    erases   = flash.erases;
+    programs = flash.programs;
+    fork
+      flash_update(11, stop, cut);
+      begin
+        if (stop == "erase") wait (flash.erases == erases + 2 && flash.write_in_progress);
+        if (stop == "program") begin
+          wait (flash.programs == programs + 3);
+          wait (flash.opcode == 8'h02 && !flash_cs_n && flash.bit_count > 32 + 8 * 90 + 3);
+        end
+      end
+    join
+    force dut.control_reset = '1;
+    #1;
+    @(posedge dut.dp_clock);
+    #1;
+    checks++;
+    if (!flash_cs_n && stop == "program") begin
+      @(posedge dut.dp_clock);
+      #1;
+      if (!flash_cs_n) fail("flash_cs_n still low two clocks into control_reset");
+    end
+    #2000000;
+    @(negedge dut.dp_clock);
+    release dut.control_reset;
+    note($sformatf("control_reset forced in the flash update, cut at %s", stop));
+    check_rejected($sformatf("update cut by control_reset at %s", stop));
+
+    // The flash master comes out idle and refuses nothing
+    host.read_word(FLASH_STATUS, status, value);
+    expect_done("FLASH_STATUS after control_reset", status);
+    checks++;
+    if (value != 0) fail($sformatf("FLASH_STATUS %08h after control_reset", value));
+  endtask
+
+  // The host stops sending at the cut point and comes back later
+  task automatic flash_host_cut(input string stop);
+    logic [31:0] value;
+    int          status;
+    bit          cut;
+    flash_update(13, stop, cut);
+    note($sformatf("host stops sending in the flash update at %s", stop));
+    check_rejected($sformatf("update left by the host at %s", stop));
+    host.read_word(FLASH_STATUS, status, value);
+    expect_done("FLASH_STATUS after the host returns", status);
+    checks++;
+    if (value[0] || value[5:2] != 0) fail($sformatf("FLASH_STATUS %08h after the host returns", value));
+  endtask
+
+  // ---------------------------------------------------------------- refusals
+  task automatic flash_refused(input logic [31:0] address, input logic [8:0] code);
+    int          status, done;
+    logic [31:0] value;
+    int          transactions;
+    transactions = flash.transactions;
+    host.flash_start(address, code, status, done);
+    checks++;
+    if (status != 1 || done != 1)
+      fail($sformatf("command %03h at %06h: status %0d, %0d words done, refusal expected", code,
+                     address, status, done));
+    host.read_word(FLASH_STATUS, status, value);
+    expect_done("FLASH_STATUS after a refusal", status);
+    checks += 2;
+    if (!value[2] || value[0]) fail($sformatf("command %03h at %06h: FLASH_STATUS %08h", code, address, value));
+    if (flash.transactions != transactions)
+      fail($sformatf("refused command %03h at %06h reached the flash", code, address));
+    flash_refusals++;
+  endtask
+
+  task automatic flash_golden_refusals();
+    logic [31:0] value, words [64];
+    int          status, done;
+    flash_refused(32'h00_0000, 9'h0D8);
+    flash_refused(32'h3F_0000, 9'h0D8);
+    flash_refused(32'h80_0000, 9'h0D8);
+    flash_refused(32'h00_0100, 9'h002);
+    flash_refused(32'h3F_FF00, 9'h002);
+    flash_refused(32'h80_0000, 9'h002);
+
+    // A write while an erase runs stops the block with status refused
+    host.flash_start(32'(SLOT + 'h3F0000), 9'h0D8, status, done);
+    expect_done("erase of the last primary sector", status);
+    image_words(5, 2, words);
+    host.flash_page(32'h00_0000, words, 9'h002, status, done);
+    checks++;
+    if (status != 1 || done != 0)
+      fail($sformatf("write block while busy: status %0d, %0d words done", status, done));
+    host.flash_wait(value, status);
+    expect_done("erase of the last primary sector: status poll", status);
+    checks++;
+    if (!value[1] || flash.memory[SLOT + 'h3F0000] != 8'hFF)
+      fail($sformatf("erase of the last primary sector: FLASH_STATUS %08h", value));
+    read_register(FLASH_REFUSED, value);
+    checks++;
+    if (value != 32'(flash_refusals)) fail($sformatf("FLASH_REFUSED %0d, %0d refused", value, flash_refusals));
+    note($sformatf("flash: %0d golden and out-of-slot commands refused", flash_refusals));
+  endtask
+
+  // ---------------------------------------------------------------- scenarios
+  // Before the chains are configured: a control reset at each cut point
+  task automatic flash_before_traffic();
+    logic [31:0] value;
+    if (flash_mode != "update") return;
+    flash_fill();
+    flash_op(32'h0, 9'h09F, "read ID", value);
+    read_register(FLASH_ID, value);
+    checks++;
+    if (value != 32'h00A5_4018) fail($sformatf("FLASH_ID reads %08h", value));
+    flash_reset_cut("erase");
+    flash_reset_cut("program");
+    flash_reset_cut("header");
+  endtask
+
+  // With the chains running: refusals, the host stopping at each cut point,
+  // and a whole update whose slot must equal the image
+  task automatic flash_with_traffic();
+    logic [31:0] value;
+    bit          cut;
+    int          differences;
+    if (flash_mode == "none") return;
+    flash_done = 1'b0;
+    if (flash_mode == "smoke") begin
+      golden_sum = golden_checksum();
+      flash_op(32'h0, 9'h09F, "read ID", value);
+      read_register(FLASH_ID, value);
+      checks++;
+      if (value != 32'h00A5_4018) fail($sformatf("FLASH_ID reads %08h", value));
+      flash_refused(32'h00_0000, 9'h0D8);
+      flash_op(32'(SLOT + 'h3F0000), 9'h0D8, "erase of the last primary sector", value);
+      flash_page_op(21, SLOT + 'h3F0000, 2, 9'h002, "program");
+      flash_op(32'(SLOT + 'h3F0000 + 512), 9'h103, "read-back", value);
+      checks++;
+      for (int i = 0; i < 256; i++)
+        if (flash.memory[SLOT + 'h3F0000 + 512 + i] != image_byte(21, 512 + i)) begin
+          fail($sformatf("flash byte %06h after the page program", SLOT + 'h3F0000 + 512 + i));
+          break;
+        end
+      note("flash smoke: identity, refusal, erase, program and read-back");
+    end else begin
+      flash_golden_refusals();
+      flash_host_cut("erase");
+      flash_host_cut("program");
+      flash_host_cut("header");
+      flash_update(17, "none", cut);
+      wait_flash_quiet();
+      differences = slot_differences(17);
+      checks += 2;
+      if (differences != 0) fail($sformatf("flash update: %0d bytes of the slot differ from the image", differences));
+      if (!slot_bootable()) fail("flash update: the primary slot is not bootable");
+      else note("flash update complete: slot equals the image and the boot rule takes it");
+    end
+    flash_done = 1'b1;
+  endtask
+
+  task automatic flash_report();
+    if (flash_mode == "none") return;
+    flash.report();
+    checks += 3;
+    if (flash.timing_errors != 0) fail($sformatf("%0d flash timing errors", flash.timing_errors));
+    if (flash.guard_errors != 0) fail($sformatf("%0d flash writes outside the primary slot", flash.guard_errors));
+    if (golden_checksum() != golden_sum) fail("the golden slot changed");
+    errors += flash.errors;
+  endtask
+
+  // ============================================================================
   // Sequence
   // ============================================================================
 
@@ -776,6 +1141,7 @@ module tw_top_tb #(
       checks++;
       if (value !== 32'h5457_0001) fail($sformatf("IDENT reads %08h", value));
     end
+    flash_before_traffic();
     configure({case_folder, "/registers.txt"});
     if (refused_path != "") configure_refused(refused_path);
     #(TRAINING_IDLE_PS);
@@ -788,6 +1154,7 @@ module tw_top_tb #(
       feed(0);
       feed(1);
       reset_scenario();
+      flash_with_traffic();
       if (!full_rate && stall_us > 0) stall_loop();
     join_none
     while (feeding[0] || feeding[1] || link_a.frames_started < frames[0]
@@ -801,10 +1168,11 @@ module tw_top_tb #(
             && host.lines_received[1] >= due_lines) break;
         #100000000;
       end
-    else           while (!host.lines_complete() || !reset_done) #1000000;
+    else           while (!host.lines_complete() || !reset_done || !flash_done) #1000000;
     traffic     = 1'b0;
     traffic_end = $realtime;
     final_report();
+    flash_report();
     if (echo_log != 0) $fclose(echo_log);
     if (host.line_log != 0) $fclose(host.line_log);
     finish();
