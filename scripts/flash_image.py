@@ -7,7 +7,11 @@ the specification and write the primary slot, which the host programs in an
 update. Any layout fault fails the run."""
 
 import argparse
+import os
+import re
+import subprocess
 import sys
+import tempfile
 
 FLASH_BYTES  = 16 * 1024 * 1024
 SECTOR       = 0x10000
@@ -31,6 +35,20 @@ def check_slot(data, start, name, faults):
     if header[:2] != b"\xFF\x00" or PREAMBLE not in header:
         faults.append(f"{name} slot at {start:06X}: no bitstream preamble in the header page")
     return len(slot.rstrip(b"\xFF"))
+
+
+def boot_address(bitstream):
+    """BOOTADDR of one bitstream in 64 KiB units, from ecpunpack, zero when unset."""
+    with tempfile.TemporaryDirectory() as folder:
+        bit, config = os.path.join(folder, "image.bit"), os.path.join(folder, "image.config")
+        with open(bit, "wb") as handle:
+            handle.write(bitstream)
+        result = subprocess.run(["ecpunpack", bit, config], capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError("ecpunpack failed: " + result.stderr[-500:])
+        with open(config) as handle:
+            found = re.search(r"^word: BOOTADDR ([01]+)$", handle.read(), re.M)
+    return int(found.group(1), 2) if found else 0
 
 
 def main():
@@ -61,6 +79,16 @@ def main():
     print(f"golden image    {golden:>10,} bytes from {GOLDEN:06X}, {-(-golden // SECTOR)} sectors")
     print(f"primary image   {primary:>10,} bytes from {PRIMARY:06X}, {-(-primary // SECTOR)} sectors, "
           f"{pages} pages to program")
+
+    # The golden image must jump to the primary slot and the primary back to 0
+    if not faults:
+        golden_next = boot_address(data[GOLDEN + HEADER:PRIMARY].rstrip(b"\xFF"))
+        primary_next = boot_address(data[PRIMARY + HEADER:])
+        print(f"boot addresses  golden {golden_next << 16:06X}, primary {primary_next << 16:06X}")
+        if golden_next << 16 != PRIMARY:
+            faults.append(f"golden image boots {golden_next << 16:06X}, not the primary slot")
+        if primary_next != 0:
+            faults.append(f"primary image boots {primary_next << 16:06X}, not the golden slot")
 
     if faults:
         for fault in faults:

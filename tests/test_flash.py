@@ -159,6 +159,7 @@ def test_flash_image_layout(flash_image):
     golden = (out / "golden.bit").stat().st_size
     assert 0x100 + golden <= 0x400000 and len(data) <= 0x400000 + 0x100 + golden
     assert "primary slot written" in text
+    assert "boot addresses  golden 400000, primary 000000" in text
 
 
 def layout_check(folder, data):
@@ -169,8 +170,8 @@ def layout_check(folder, data):
 
 
 # The layout check must fail on a primary image without its preamble, a
-# golden image that runs into the primary slot and a primary image longer
-# than its slot.
+# golden image that runs into the primary slot, a primary image longer
+# than its slot and a golden image without the boot address.
 def test_flash_layout_check_fails_on_bad_files(flash_image, tmp_path):
     out, _ = flash_image
     data = bytearray((out / "flash.bin").read_bytes())
@@ -190,3 +191,10 @@ def test_flash_layout_check_fails_on_bad_files(flash_image, tmp_path):
     longer = bytes(data) + b"\x00" * 0x400000
     result = layout_check(tmp_path, longer)
     assert result.returncode != 0 and "exceeds its slot" in result.stdout
+
+    # a golden image packed without the boot address of the primary slot
+    plain = (out / "primary.bit").read_bytes()
+    unjumped = b"\xff" * 256 + plain
+    unjumped += b"\xff" * (0x400000 - len(unjumped)) + bytes(data[0x400000:])
+    result = layout_check(tmp_path, unjumped)
+    assert result.returncode != 0 and "golden image boots 000000, not the primary slot" in result.stdout
