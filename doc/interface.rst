@@ -53,7 +53,7 @@ pins.
    * - Configuration flash
      - flash_cs_n, flash_mosi, flash_miso, with MCLK through USRMCLK
      - LVCMOS33
-     - not built
+     - MCLK, 22.5 MHz from dp
 
 No pin has on-chip termination except the LVDS inputs. No pin is driven
 while the device configures, so the board holds SRAM CE# and WE# high and
@@ -94,8 +94,9 @@ given below.
      - chain B is running (CHAIN_ENABLE bit 1 set and chain B out of reset)
 
 reconfigure_n is an open-drain output to PROGRAMN. It is released after
-configuration and is driven low only to load the image again from the flash.
-The unit that drives it is not built, so it is held released.
+configuration and is driven low only when the host writes the key to
+FLASH_RECONFIGURE, and then stays low until the device reconfigures. A
+control reset releases it.
 
 Link inputs
 -----------
@@ -227,10 +228,13 @@ with its pull resistor until the image starts.
 Configuration flash
 -------------------
 
-The flash controller is not built, so the flash pins are tied. flash_cs_n
-is held high and flash_mosi low, flash_miso is not read, and MCLK is left in
-tristate through USRMCLK. reconfigure_n stays released. The intended
-behaviour is that of section "Flash update path" of the specification.
+The flash is driven in SPI mode 0 with the timing of section "SPI
+interface" of the specification. MCLK idles low and flash_cs_n high between
+commands, and flash_mosi is low outside a command. The flash layout, the
+commands and the update sequence are those of section "Flash update path",
+and the registers those of section "Flash controller". The design never
+erases or programs outside the primary slot, 0x400000 to 0x7FFFFF, whatever
+the host writes. The flash figures behind the timing are assumed.
 
 Host protocol
 =============
@@ -374,12 +378,22 @@ or the specification yet.
      - Executed one at a time in arrival order. A frame that starts while all
        four receive slots are in use is dropped without a reply.
      - settled
-   * - Host command during a flash update
-     - Executed like any other. A write to a flash register is refused while
-       the update runs, and the block stops there with status refused. The
-       flash controller is not built, and a flash-region access has no
-       responder in the current RTL.
-     - open
+   * - Host command during a flash operation
+     - Executed like any other. A write to a flash register, a read of the
+       page buffer and a reconfiguration request are refused while
+       FLASH_STATUS bit 0 is set, and a block stops there with status
+       refused. Status, identity and counter reads are answered.
+     - settled
+   * - Erase or program outside the primary slot
+     - Refused with register_error, FLASH_STATUS bit 2 and FLASH_REFUSED,
+       and nothing reaches the flash.
+     - settled
+   * - control_reset during a flash operation
+     - The operation is aborted, the flash clock falls in the first dp clock
+       and flash_cs_n rises in the second. The flash completes an erase or
+       program that it had accepted, and the next erase, program or read
+       waits for it. The first command after the reset is accepted.
+     - settled
    * - Register access that no unit answers
      - The command engine stops after 1,024 dp clocks with status no answer.
        The register block ends its own forwarded access with register_error
@@ -494,7 +508,9 @@ testbench that forces them.
        host address is lost, image lines are dropped until the next valid
        command, the line cut by the reset is dropped whole, and packet
        numbers restart at zero. No burst starts until the host has committed
-       a geometry and a grid and set CHAIN_ENABLE again.
+       a geometry and a grid and set CHAIN_ENABLE again. A flash operation is
+       aborted as given in "Requests that meet", and reconfigure_n is
+       released.
 
 An access in the first clock after a reset ends is accepted or refused by
 ready like any other. The exceptions visible from outside are given below.
@@ -519,8 +535,6 @@ Open items
 The items below are not settled by the RTL or the specification, and a
 testbench cannot yet check them.
 
-- The flash controller, its registers at 0x004000 and the drive of
-  reconfigure_n.
 - The shortest idle gap in which link training completes.
 - The hold time of the SRAM address and control pins, which is negative
   in section "SRAM I/O timing" until an output delay or longer traces are

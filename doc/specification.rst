@@ -104,8 +104,8 @@ and the section that specifies them.
      - Clocks and resets
    * - Flash update path
      - 1
-     - not built
-     - not built
+     - dp
+     - tw_flash
      - Flash update path
 
 The top level (tw_top) joins both chains (tw_chain), the phase generator,
@@ -206,8 +206,8 @@ Control and host
 The host reaches every register through the Ethernet block, which is the
 only master of the register bus. The control block holds the geometry, the
 grid and the settings, and the burst timing unit of each chain turns the
-active geometry into burst descriptors. The flash update path is specified
-here although it is not built.
+active geometry into burst descriptors. The flash controller sits behind the
+same bus and lets the host replace the primary configuration image.
 
 .. include:: spec/registers.rst
 
@@ -220,31 +220,253 @@ Flash update path
 
 The configuration flash holds two images. The golden image is written at
 production and is never written by the design. The primary image is the one
-that the host replaces in the field. The flash image is assembled with
-ecpmulti from the golden and the primary bitstream, each packed by ecppack,
-and ecppack --bootaddr sets the multiboot address that the configuration
-logic loads next. When the primary image fails to load, the device falls
-back to the golden image, so a failed or cut update leaves a working board.
-The region addresses and the flash size are not yet fixed.
+that the host replaces in the field. The flash controller (tw_flash) drives
+the flash pins in the dp domain and executes one flash operation at a time
+for the host, through its registers at 0x004000 (section "Flash
+controller"). It refuses every erase or program outside the primary slot
+before any byte reaches the flash, so no command of the host can change the
+golden image. The unit takes 964 TRELLIS_COMB, 395 flip-flops and one DP16KD
+for its page buffer, and alone it routes at 156.4 MHz against the 90 MHz dp
+clock (runs/flash_ooc.md).
 
-An update runs as follows.
+The refusal is enforced in the RTL and proved. Assertions in tw_flash state
+that every flash transaction that starts with 0xD8 or 0x02 carries a sector-
+or page-aligned address from 0x400000 to 0x7FFFFF, and that the opcode and
+address do not change on any clock rise of that transaction, with resets and
+register requests left free. tb/flash/tw_flash_guard.sby proves them by
+k-induction, and the proof fails when the slot constant opens the golden
+slot.
 
-#. The host writes the new primary image in blocks through the flash
-   controller's registers at 0x004000.
-#. The controller erases and programs only the primary region.
-#. The controller reads the primary region back and compares it, and
-   reports the result in its status.
-#. The host then requests reconfiguration, and reconfigure_n pulls PROGRAMN
-   low.
+Flash layout
+------------
 
-The flash is reached through flash_cs_n, flash_mosi and flash_miso in bank 8
-and through MCLK, which USRMCLK drives after configuration. Commands to other
-units run normally during an update, and a write to a flash register while
-an update runs is refused (section "Flash update").
+The flash is assumed to be a 128 Mbit SPI NOR device at 3.3 V with 64 KiB
+sectors and 256-byte pages, which reads as 0xFF when erased and whose
+program only clears bits. The layout is given below.
 
-This unit is not built yet. Its registers, its clock and its timing are to be
-defined with it. The current top level holds flash_cs_n high and
-reconfigure_n released, and a flash-region access has no responder.
+.. list-table:: Flash layout
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Bytes
+     - Sectors
+     - Content
+   * - 0x000000 to 0x3FFFFF
+     - 0x00 to 0x3F
+     - golden slot, image from 0x000000, never erased or programmed
+   * - 0x400000 to 0x7FFFFF
+     - 0x40 to 0x7F
+     - primary slot, image from 0x400000, the boot address of the golden
+       image
+   * - 0x800000 to 0xFFFFFF
+     - 0x80 to 0xFF
+     - unused, never erased or programmed
+
+Each slot holds 4 MiB. An uncompressed bitstream of the LFE5U-85F with no
+block RAM contents is 1,927,725 bytes (30 sectors), and the contents of
+every DP16KD of the device add about 480 KB, so 2 MiB would not be enough
+for every image while 4 MiB leaves room for both. The image file is built
+by ``make flashimage`` from the routed configuration of the committed seed.
+ecppack packs it twice, once with ``--bootaddr 0x400000`` for the golden
+image and once for the primary image, and ecpmulti places them at 0x000000
+and 0x400000 of a 128 Mbit flash. ecpmulti writes one page of 0xFF before
+each bitstream, so the bitstream of a slot starts at its second page, the
+header page, which holds the bitstream preamble (0xFFFFBDB3). ecpmulti
+sets the boot address of the last image, the primary, to 0x000000. The
+target checks this layout and both boot addresses, the latter with
+ecpunpack, and writes the primary slot as the file that the host programs.
+
+Boot and fallback
+-----------------
+
+The boot behaviour below follows the multiboot settings that ecppack and
+ecpmulti write. It is an assumption of this specification and has not been
+shown on a device.
+
+- At power-up the device loads the golden image from address 0.
+- A reconfiguration request (FLASH_RECONFIGURE) asserts PROGRAMN through
+  reconfigure_n, and the device then loads the image at the boot address of
+  the running image. That is the primary slot when the golden image runs
+  and the golden slot when the primary image runs, so two requests take a
+  board that runs the primary image to a new primary image.
+- A load from the primary slot that finds no preamble, or fails a CRC or
+  the device ID check, ends with the golden image loaded from address 0.
+
+The update sequence relies on the last assumption only through the boot
+rule below.
+
+Boot rule. The primary slot can boot only when its header page holds the
+preamble. An erased header page reads as 0xFF, so the device finds no
+preamble and falls back. The pages after it begin inside the configuration
+data, which carries its own CRC, so a preamble found there by chance leads
+to a CRC failure and the same fallback.
+
+Update sequence
+---------------
+
+The host replaces the primary image with the steps below. Every step waits
+until FLASH_STATUS shows the operation done, and any other outcome stops the
+update.
+
+#. Erase the sector that holds the header page (0x400000). From here on the
+   slot cannot boot.
+#. Erase every other sector that the new image spans, in any order.
+#. Program every page of the new image that is not all 0xFF, except the
+   header page, and read each page back with the read-compare command while
+   it is still in the page buffer. A page of 0xFF is left erased.
+#. Program the header page and read it back.
+#. Request reconfiguration.
+
+The slot can boot only after step 4 has ended, and every other page has
+been read back by then. An update cut at any earlier point, by a control
+reset, a lost host or a power loss, leaves a slot that the boot rule
+rejects, and the board falls back to the golden image. A cut during the
+program of the header page itself can leave a partial header page with the
+preamble, and that load then fails on its CRC. The update can be restarted
+from step 1 after any cut. With the figures of the table below, the image
+of a small design (7,531 pages to program, 30 sectors) takes about 4.5 s
+of erase and 7 s of program and read-back, and an update of the whole
+design has not been timed.
+
+SPI interface
+-------------
+
+The flash is driven in SPI mode 0. Its clock is dp divided by four
+(22.5 MHz), driven from a flop onto MCLK through USRMCLK, and it idles low.
+MOSI changes with the falling clock edge. MISO is captured on the dp edge of
+the next falling clock edge, a whole clock period (44.4 ns) after the edge
+that launched it, because the USRMCLK path and the flash output delay
+together may exceed half a period. This capture is a path of four dp clocks
+from the launching dp edge. No timing tool sees it, because it leaves the
+device and returns, so the testbench checks it: the flash model drives the
+complement of each bit until its output is valid, and a capture one dp
+clock after the falling edge reads a wrong device ID.
+
+The interface timing is given below against the flash figures, which are
+assumed and must be replaced by the data sheet figures of the chosen part.
+The figures at the flash include an assumed 8 ns delay of the USRMCLK path
+and its trace against 2 ns on the select and data traces, as in the
+testbench.
+
+.. list-table:: SPI timing
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Parameter
+     - Design
+     - Flash, assumed
+     - At the flash in the testbench
+   * - clock period, read at 0x03
+     - 44.4 ns
+     - 20.0 ns minimum
+     - 44.4 ns
+   * - clock high and low time
+     - 22.2 ns
+     - 9.0 ns minimum
+     - 22.2 ns
+   * - select low to first clock rise
+     - 22.2 ns
+     - 5.0 ns minimum
+     - 28.2 ns
+   * - last clock rise to select high
+     - 66.7 ns
+     - 5.0 ns minimum
+     - 60.7 ns
+   * - select high between commands
+     - 111.1 ns
+     - 50.0 ns minimum
+     - 111.1 ns
+   * - MOSI setup before clock rise
+     - 22.2 ns
+     - 2.0 ns minimum
+     - 28.2 ns
+   * - MOSI hold after clock rise
+     - 22.2 ns
+     - 5.0 ns minimum
+     - 16.2 ns
+   * - clock fall to MISO valid at the flash
+     - 
+     - 7.0 ns maximum
+     - 
+   * - MISO valid at the input flop after the launching dp edge
+     - 44.4 ns available
+     - 18.0 ns
+     - margin 26.4 ns
+   * - MISO held at the input flop after the capturing dp edge
+     - 0 ns required
+     - 12.0 ns
+     - margin 12.0 ns
+   * - page program time
+     - time-out 5 ms
+     - 0.7 ms typical, 3 ms maximum
+     - 20 us
+   * - 64 KiB sector erase time
+     - time-out 3 s
+     - 150 ms typical, 2 s maximum
+     - 200 us, 300 us at the top level
+
+The MISO rows add the assumed USRMCLK path (8 ns), the flash figure (7 ns
+valid, 1 ns hold) and 3 ns of trace and input delay. The busy times of the
+testbench are shortened so that the runs stay short, and the time-outs are
+scaled with them in the unit testbench.
+
+The 64 KiB sector erase (0xD8) is used rather than the 4 KiB erase (0x20).
+The slot boundaries and the boot address are 64 KiB multiples, so a sector
+never straddles the golden and the primary slot, and an image needs about
+30 erase commands instead of about 480, with a lower erase time per byte on
+the usual parts. The 4 KiB erase and every other flash command are refused.
+
+Operations
+----------
+
+Each command of section "Flash controller" runs as the flash transactions
+below. A transaction is one period of flash_cs_n low.
+
+.. list-table:: Flash transactions of each command
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command
+     - Transactions
+   * - read ID
+     - 0x9F and three bytes in, which go to FLASH_ID
+   * - read status
+     - 0x05 and one byte in, which goes to FLASH_STATUS bits 15:8
+   * - write enable
+     - 0x06
+   * - sector erase
+     - status reads until the flash is idle, 0x06, one status read that must
+       show the write enable latch set, 0xD8 with the address, then status
+       reads until the flash is idle
+   * - page program
+     - as the erase, with 0x02, the address and the 256 buffer bytes
+   * - read, read-compare
+     - status reads until the flash is idle, then 0x03 with the address and
+       256 bytes in, written to the buffer or compared with it
+
+The wait before an erase, program or read covers an operation that a
+control reset left running in the flash, and it uses the erase time-out.
+A wait that reaches its time-out ends the command with the time-out bit
+set and FLASH_TIMEOUTS counted, and the flash may still be busy. A write
+enable latch that is not set after 0x06 ends the command with bit 5 set
+and nothing sent, which a write-protected or absent flash would cause.
+
+Control reset
+-------------
+
+A control reset aborts the operation in progress. The flash clock goes low
+in the first dp clock of the reset and flash_cs_n goes high in the second,
+so the flash sees mode 0 at the select edge. The command, flags, address,
+device ID, counters and reconfigure_n return to their reset values, and
+the page buffer keeps its contents. The select stays high for at least
+eight dp clocks after the reset ends, and from then on every command is
+accepted as usual, so nothing is refused because of the reset.
+
+The flash itself completes an erase or program that it had already
+accepted, and the next erase, program or read waits for it. A command cut
+in the middle of a byte is discarded by the flash. A page program cut on a
+byte boundary programs the bytes already sent, which the update sequence
+erases again when it restarts.
 
 ===========================
 Budgets and clock crossings

@@ -428,13 +428,18 @@ sends.
 Flash update
 ------------
 
-The flash controller is not built yet. Its registers at 0x004000 answer a
-read as usual and refuse a write with register_error while an update is in
-progress. A command during a flash update is therefore executed like any
-other. Words addressed to other units are written or read normally, and a
-write block that reaches a flash register stops there with status refused and
-the number of words done before it. The host polls the flash status by a read
-block and repeats the refused write when the update has finished.
+The flash controller registers at 0x004000 answer reads of their status as
+usual and refuse a write with register_error while a flash operation runs. A
+command during a flash operation is therefore executed like any other. Words
+addressed to other units are written or read normally, and a write block
+that reaches a flash register stops there with status refused and the number
+of words done before it. The host polls FLASH_STATUS by a read block and
+repeats the refused write when the operation has ended.
+
+FLASH_BUFFER, FLASH_ADDRESS and FLASH_COMMAND are consecutive, so one write
+block of 66 words loads a page, its address and a program or read-compare
+command (292 bytes of payload). Each step of the update sequence is then one
+write block followed by status reads.
 
 Resets
 ------

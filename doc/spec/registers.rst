@@ -42,8 +42,8 @@ The regions of the map are listed below.
      - 1,024
      - azimuth weighting, 256 words per subswath
    * - 0x004000
-     - 4,096
-     - flash controller, defined with that unit
+     - 72
+     - flash controller
 
 Access types are R (read only), RW (read and write), W1P (writing 1 pulses an
 action, the bit reads 1 while the action is in progress), W1C (sticky, writing
@@ -354,3 +354,116 @@ Word 0x003000 + 256 s + n holds a[n] of subswath s in bits 17:0, unsigned,
 at most 131,071. Entries at n of N and above are not used. The weighting can
 be written only while both chains are disabled. The default weighting is the
 Hann weighting of section "Azimuth weighting".
+
+Flash controller
+----------------
+
+The flash controller registers are listed below. The flash layout, the
+commands and the update sequence are those of section "Flash update path".
+Addresses of the region from 0x004048 to 0x004FFF are unmapped.
+
+.. list-table:: Flash controller registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Description
+   * - 0x004000 to 0x00403F
+     - FLASH_BUFFER
+     - RW
+     - 31:0
+     - page buffer of 256 bytes. Flash byte 4 i of the page is bits 31:24
+       of word i, byte 4 i + 3 is bits 7:0
+   * - 0x004040
+     - FLASH_ADDRESS
+     - RW
+     - 23:0
+     - flash byte address of the next command
+   * - 0x004041
+     - FLASH_COMMAND
+     - W
+     - 8:0
+     - writing a command code starts that command
+   * - 0x004042
+     - FLASH_STATUS
+     - R
+     - 24:0
+     - bit 0 busy, 1 done, 2 refused, 3 time-out, 4 compare mismatch,
+       5 write enable not latched, bits 15:8 flash status register from the
+       last status read, bits 24:16 code of the last command
+   * - 0x004043
+     - FLASH_ID
+     - R
+     - 23:0
+     - manufacturer, memory type and capacity bytes of the last read ID
+   * - 0x004044
+     - FLASH_REFUSED
+     - R
+     - 15:0
+     - commands refused since control_reset, modulo 2^16
+   * - 0x004045
+     - FLASH_TIMEOUTS
+     - R
+     - 15:0
+     - commands ended by a time-out since control_reset, modulo 2^16
+   * - 0x004046
+     - FLASH_RECONFIGURE
+     - W
+     - 31:0
+     - the key 0x5052_4F47 asserts reconfigure_n until the device
+       reconfigures
+   * - 0x004047
+     - FLASH_LAYOUT
+     - R
+     - 15:0
+     - last and first sector of the primary slot, 0x7F40
+
+The command codes are listed below. An erase or program is accepted only
+inside the primary slot, sectors 0x40 to 0x7F, with FLASH_ADDRESS aligned
+to its sector or page.
+
+.. list-table:: Flash command codes
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - FLASH_ADDRESS
+   * - 0x09F
+     - read ID
+     - not used
+   * - 0x005
+     - read status
+     - not used
+   * - 0x006
+     - write enable
+     - not used
+   * - 0x0D8
+     - 64 KiB sector erase
+     - 0x400000 to 0x7F0000, bits 15:0 zero
+   * - 0x002
+     - page program of the buffer
+     - 0x400000 to 0x7FFF00, bits 7:0 zero
+   * - 0x003
+     - read of 256 bytes into the buffer
+     - any
+   * - 0x103
+     - read of 256 bytes compared with the buffer
+     - any
+
+A write of FLASH_COMMAND with any other value, with bits 31:9 not zero, or
+with an erase or program outside these ranges, is refused. The refusal
+completes with ``register_error``, sets FLASH_STATUS bit 2, counts in
+FLASH_REFUSED and sends nothing to the flash. An accepted command clears
+bits 1 to 5 and sets bit 0 until the command has ended, and then bit 1, 3,
+or 5 tells how it ended. Bit 4 is set by a read-compare that found a
+difference. A read wraps at the end of the flash, and bits 15:8 hold the
+flash's own status register, in which bit 0 is its write in progress and
+bit 1 its write enable latch.
+
+Every write to the region, the buffer and FLASH_RECONFIGURE included, is
+refused with ``register_error`` while bit 0 is set, and changes nothing.
+Reads of FLASH_BUFFER are refused in that time as well, and every other
+register can be read at any time. FLASH_RECONFIGURE with any other value
+than the key is refused.
