@@ -727,9 +727,14 @@ module tw_top_tb #(
     return hash[7:0];
   endfunction
 
+  // The loop bound is a variable so that the simulator does not unroll the
+  // loop with a copy of image_byte in every step, which made the bench
+  // take half an hour to compile.
+  int page_bytes = 256;
+
   function automatic void image_words(input int seed, input int page, output logic [31:0] words [64]);
-    for (int i = 0; i < 64; i++)
-      for (int b = 0; b < 4; b++) words[i][31 - 8 * b -: 8] = image_byte(seed, 256 * page + 4 * i + b);
+    for (int i = 0; i < page_bytes; i++)
+      words[i / 4][31 - 8 * (i % 4) -: 8] = image_byte(seed, 256 * page + i);
   endfunction
 
   // Boot rule: the slot is taken only with the preamble in its header page
@@ -766,13 +771,61 @@ module tw_top_tb #(
     if (!slot_bootable()) fail("flash model: the older primary image is not bootable");
   endtask
 
+  // ---------------------------------------------------------------- host requests
+  // Every flash step reaches the host through this one process. A call of
+  // the host's command task in each step would be copied into every caller
+  // and made the bench several times slower to build.
+  typedef enum {FLASH_START, FLASH_PAGE, FLASH_READ, FLASH_WAIT} flash_request_t;
+
+  flash_request_t flash_request = FLASH_START;
+  logic [31:0]    flash_request_address;
+  logic [8:0]     flash_request_code;
+  logic [31:0]    flash_request_words [64];
+  bit             flash_request_pending = 1'b0;
+  int             flash_reply_status, flash_reply_done;
+  logic [31:0]    flash_reply_value;
+
+  initial forever begin
+    wait (flash_request_pending);
+    flash_reply_done  = 0;
+    flash_reply_value = '0;
+    case (flash_request)
+      FLASH_START: host.flash_start(flash_request_address, flash_request_code, flash_reply_status,
+                                    flash_reply_done);
+      FLASH_PAGE:  host.flash_page(flash_request_address, flash_request_words, flash_request_code,
+                                   flash_reply_status, flash_reply_done);
+      FLASH_READ:  host.read_word(flash_request_address, flash_reply_status, flash_reply_value);
+      default:     host.flash_wait(flash_reply_value, flash_reply_status);
+    endcase
+    flash_request_pending = 1'b0;
+  end
+
+  task automatic flash_host(input flash_request_t kind, input logic [31:0] address,
+                            input logic [8:0] code, output int status, output int done,
+                            output logic [31:0] value);
+    flash_request         = kind;
+    flash_request_address = address;
+    flash_request_code    = code;
+    flash_request_pending = 1'b1;
+    wait (!flash_request_pending);
+    status = flash_reply_status;
+    done   = flash_reply_done;
+    value  = flash_reply_value;
+  endtask
+
+  task automatic flash_read(input logic [31:0] address, output logic [31:0] value);
+    int status, done;
+    flash_host(FLASH_READ, address, 9'h0, status, done, value);
+    expect_done($sformatf("read of %06h", address), status);
+  endtask
+
   // ---------------------------------------------------------------- host steps
   task automatic flash_op(input logic [31:0] address, input logic [8:0] code, input string what,
                           output logic [31:0] value);
     int status, done;
-    host.flash_start(address, code, status, done);
+    flash_host(FLASH_START, address, code, status, done, value);
     expect_done(what, status);
-    host.flash_wait(value, status);
+    flash_host(FLASH_WAIT, 32'h0, 9'h0, status, done, value);
     expect_done($sformatf("%s: status poll", what), status);
     checks++;
     if (!value[1] || value[5:2] != 0)
@@ -781,13 +834,12 @@ module tw_top_tb #(
 
   task automatic flash_page_op(input int seed, input int base, input int page, input logic [8:0] code,
                                input string what);
-    logic [31:0] words [64];
     logic [31:0] value;
     int          status, done;
-    image_words(seed, page, words);
-    host.flash_page(32'(base + 256 * page), words, code, status, done);
+    image_words(seed, page, flash_request_words);
+    flash_host(FLASH_PAGE, 32'(base + 256 * page), code, status, done, value);
     expect_done(what, status);
-    host.flash_wait(value, status);
+    flash_host(FLASH_WAIT, 32'h0, 9'h0, status, done, value);
     expect_done($sformatf("%s: status poll", what), status);
     checks++;
     if (!value[1] || value[5:2] != 0)
@@ -805,12 +857,12 @@ module tw_top_tb #(
   // erase of the second sector, "program" in the program of the fourth
   // page, "header" before the header page, "none" runs it whole.
   task automatic flash_update(input int seed, input string stop, output bit cut);
-    logic [31:0] value, words [64];
+    logic [31:0] value;
     int          status, done, programmed;
     cut = 1'b1;
     flash_op(32'(SLOT), 9'h0D8, "header sector erase", value);
     if (stop == "erase") begin
-      host.flash_start(32'(SLOT + 'h10000), 9'h0D8, status, done);
+      flash_host(FLASH_START, 32'(SLOT + 'h10000), 9'h0D8, status, done, value);
       expect_done("erase before the cut", status);
       return;
     end
@@ -820,8 +872,8 @@ module tw_top_tb #(
     foreach (image_pages[i]) begin
       if (image_pages[i] == HEADER_PAGE) continue;
       if (stop == "program" && programmed == 3) begin
-        image_words(seed, image_pages[i], words);
-        host.flash_page(32'(SLOT + 256 * image_pages[i]), words, 9'h002, status, done);
+        image_words(seed, image_pages[i], flash_request_words);
+        flash_host(FLASH_PAGE, 32'(SLOT + 256 * image_pages[i]), 9'h002, status, done, value);
         expect_done("program before the cut", status);
         return;
       end
@@ -852,7 +904,7 @@ module tw_top_tb #(
   // control_reset is forced while the update is at its cut point
   task automatic flash_reset_cut(input string stop);
     logic [31:0] value;
-    int          erases, programs, status;
+    int          erases, programs;
     bit          cut;
     erases   = flash.erases;
     programs = flash.programs;
@@ -883,8 +935,7 @@ module tw_top_tb #(
     check_rejected($sformatf("update cut by control_reset at %s", stop));
 
     // The flash master comes out idle and refuses nothing
-    host.read_word(FLASH_STATUS, status, value);
-    expect_done("FLASH_STATUS after control_reset", status);
+    flash_read(FLASH_STATUS, value);
     checks++;
     if (value != 0) fail($sformatf("FLASH_STATUS %08h after control_reset", value));
   endtask
@@ -892,13 +943,11 @@ module tw_top_tb #(
   // The host stops sending at the cut point and comes back later
   task automatic flash_host_cut(input string stop);
     logic [31:0] value;
-    int          status;
     bit          cut;
     flash_update(13, stop, cut);
     note($sformatf("host stops sending in the flash update at %s", stop));
     check_rejected($sformatf("update left by the host at %s", stop));
-    host.read_word(FLASH_STATUS, status, value);
-    expect_done("FLASH_STATUS after the host returns", status);
+    flash_read(FLASH_STATUS, value);
     checks++;
     if (value[0] || value[5:2] != 0) fail($sformatf("FLASH_STATUS %08h after the host returns", value));
   endtask
@@ -909,13 +958,12 @@ module tw_top_tb #(
     logic [31:0] value;
     int          transactions;
     transactions = flash.transactions;
-    host.flash_start(address, code, status, done);
+    flash_host(FLASH_START, address, code, status, done, value);
     checks++;
     if (status != 1 || done != 1)
       fail($sformatf("command %03h at %06h: status %0d, %0d words done, refusal expected", code,
                      address, status, done));
-    host.read_word(FLASH_STATUS, status, value);
-    expect_done("FLASH_STATUS after a refusal", status);
+    flash_read(FLASH_STATUS, value);
     checks += 2;
     if (!value[2] || value[0]) fail($sformatf("command %03h at %06h: FLASH_STATUS %08h", code, address, value));
     if (flash.transactions != transactions)
@@ -924,7 +972,7 @@ module tw_top_tb #(
   endtask
 
   task automatic flash_golden_refusals();
-    logic [31:0] value, words [64];
+    logic [31:0] value;
     int          status, done;
     flash_refused(32'h00_0000, 9'h0D8);
     flash_refused(32'h3F_0000, 9'h0D8);
@@ -934,19 +982,19 @@ module tw_top_tb #(
     flash_refused(32'h80_0000, 9'h002);
 
     // A write while an erase runs stops the block with status refused
-    host.flash_start(32'(SLOT + 'h3F0000), 9'h0D8, status, done);
+    flash_host(FLASH_START, 32'(SLOT + 'h3F0000), 9'h0D8, status, done, value);
     expect_done("erase of the last primary sector", status);
-    image_words(5, 2, words);
-    host.flash_page(32'h00_0000, words, 9'h002, status, done);
+    image_words(5, 2, flash_request_words);
+    flash_host(FLASH_PAGE, 32'h00_0000, 9'h002, status, done, value);
     checks++;
     if (status != 1 || done != 0)
       fail($sformatf("write block while busy: status %0d, %0d words done", status, done));
-    host.flash_wait(value, status);
+    flash_host(FLASH_WAIT, 32'h0, 9'h0, status, done, value);
     expect_done("erase of the last primary sector: status poll", status);
     checks++;
     if (!value[1] || flash.memory[SLOT + 'h3F0000] != 8'hFF)
       fail($sformatf("erase of the last primary sector: FLASH_STATUS %08h", value));
-    read_register(FLASH_REFUSED, value);
+    flash_read(FLASH_REFUSED, value);
     checks++;
     if (value != 32'(flash_refusals)) fail($sformatf("FLASH_REFUSED %0d, %0d refused", value, flash_refusals));
     note($sformatf("flash: %0d golden and out-of-slot commands refused", flash_refusals));
@@ -959,7 +1007,7 @@ module tw_top_tb #(
     if (flash_mode != "update") return;
     flash_fill();
     flash_op(32'h0, 9'h09F, "read ID", value);
-    read_register(FLASH_ID, value);
+    flash_read(FLASH_ID, value);
     checks++;
     if (value != 32'h00A5_4018) fail($sformatf("FLASH_ID reads %08h", value));
     flash_reset_cut("erase");
@@ -978,7 +1026,7 @@ module tw_top_tb #(
     if (flash_mode == "smoke") begin
       golden_sum = golden_checksum();
       flash_op(32'h0, 9'h09F, "read ID", value);
-      read_register(FLASH_ID, value);
+      flash_read(FLASH_ID, value);
       checks++;
       if (value != 32'h00A5_4018) fail($sformatf("FLASH_ID reads %08h", value));
       flash_refused(32'h00_0000, 9'h0D8);
