@@ -456,7 +456,8 @@ Control reset
 
 A control reset aborts the operation in progress. The flash clock goes low
 in the first dp clock of the reset and flash_cs_n goes high in the second,
-so the flash sees mode 0 at the select edge. The command, flags, address,
+so the flash sees mode 0 at the select edge. The last clock high time can
+then be one dp clock (11.1 ns), which the assumed 9 ns minimum allows. The command, flags, address,
 device ID, counters and reconfigure_n return to their reset values, and
 the page buffer keeps its contents. The select stays high for at least
 eight dp clocks after the reset ends, and from then on every command is
