@@ -32,9 +32,9 @@ module tw_spi_nor_model #(
   real output_hold      = 1000.0;     // MISO kept after clock fall
   real output_valid     = 7000.0;     // MISO valid after clock fall
 
-  // Busy times, shortened in the testbenches
-  real erase_time       = 150.0e6;
-  real program_time     = 20.0e6;
+  // Typical busy times, which the testbenches shorten
+  real erase_time       = 150.0e9;
+  real program_time     = 700.0e6;
 
   // Test modes
   bit  ignore_write_enable = 1'b0;
