@@ -140,7 +140,7 @@ def test_link_scenario(link_bench, scenario):
 # ---------------------------------------------------------------- planted faults
 MUTANTS = [
     # the read side leaves the flush before the write pointer has settled
-    ("common/tw_async_fifo.sv", "if (commit_gray_seen == '0) read_ack_state <= 1'b0;",
+    ("common/tw_async_fifo.sv", "if (commit_gray_local == '0) read_ack_state <= 1'b0;",
      "read_ack_state <= 1'b0;", "fifo"),
     # an echo is committed whatever its CRC
     ("link/tw_link_framer.sv", "assign frame_good     = crc_match &&",

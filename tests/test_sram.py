@@ -165,8 +165,8 @@ BREAKS = [
     ("rtl/sram/tw_sram_controller.sv", "dq_out_pin <= write_data_stage[2];",
      "dq_out_pin <= write_data_stage[1];"),
     # a read issued in the cycle after a write meets the late write data on DQ
-    ("rtl/sram/tw_sram_controller.sv", "assign write_issued  = command_valid && command.write;",
-     "assign write_issued  = 1'b0;"),
+    ("rtl/sram/tw_sram_controller.sv", "write_issued  <= issue && chosen_write;",
+     "write_issued  <= 1'b0;"),
     # a burst is closed on its end or drop message alone, before its rows are in
     ("rtl/sram/tw_corner_turn.sv",
      "(slot_counted[scan] ? slot_seen[scan] : 9'd0) == slot_committed[scan]", "1'b1"),
@@ -190,13 +190,19 @@ def test_broken_copy_fails(tmp_path, path, good, bad):
     assert good in text
     (tmp_path / path).write_text(text.replace(good, bad))
     image = build(str(tmp_path), str(tmp_path / "tw_sram_tb.vvp"))
-    result = subprocess.run(["vvp", "-n", image, "+seed=3", "+bursts=8", "+first_replaced=1",
-                             "+mosaic=40", "+drop=40", "+drop_in_row=1"],
-                            capture_output=True, text=True, timeout=1800)
-    assert "tw_sram_tb: PASS" not in result.stdout
-    assert "tw_sram_tb: FAIL" in result.stdout
+    # Seed 3 alone no longer closes a burst early enough for the close
+    # break once the retired count arrives two dp cycles later, so seed 2
+    # runs too and one failing run is enough.
+    outputs = []
+    for seed in (3, 2):
+        result = subprocess.run(["vvp", "-n", image, f"+seed={seed}", "+bursts=8", "+first_replaced=1",
+                                 "+mosaic=40", "+drop=40", "+drop_in_row=1"],
+                                capture_output=True, text=True, timeout=1800)
+        outputs.append(result.stdout)
+    failed = [output for output in outputs if "tw_sram_tb: FAIL" in output]
+    assert failed, outputs[0][-2000:]
     if "write_issued" in good:
-        assert "bus contention: FPGA drives DQ" in result.stdout
+        assert any("bus contention: FPGA drives DQ" in output for output in failed)
 
 
 # ---------------------------------------------------------------- pins in I/O cells

@@ -96,9 +96,17 @@ module tw_async_fifo #(
   assign write_accept = write_valid && write_ready;
   assign write_busy   = !write_open;
 
+  // The synchronized pointer is copied once more before its decode, because
+  // the synchronizer flops are placed towards the other clock domain. The
+  // older read pointer can only make the FIFO look fuller.
+  /* verilator lint_off PROCASSINIT */
+  pointer_t read_gray_local = '0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge write_clock) begin
-    read_binary <= from_gray(read_gray_seen);
-    write_full  <= pointer_t'(write_pointer - read_binary) >= pointer_t'(DEPTH - 2);
+    read_gray_local <= read_gray_seen;
+    read_binary     <= from_gray(read_gray_local);
+    write_full      <= pointer_t'(write_pointer - read_binary) >= pointer_t'(DEPTH - 2);
   end
 
   // The memory write is registered once more for timing. The commit pointer
@@ -118,7 +126,7 @@ module tw_async_fifo #(
   always_ff @(posedge write_clock) begin
     if (!write_reset_n)
       write_pending <= 1'b1;
-    else if (write_state == W_CLEAR && read_gray_seen == '0)
+    else if (write_state == W_CLEAR && read_gray_local == '0)
       write_pending <= 1'b0;
   end
 
@@ -150,7 +158,7 @@ module tw_async_fifo #(
         write_pointer  <= '0;
         write_next     <= pointer_t'(1);
         commit_pointer <= '0;
-        if (read_gray_seen == '0 && write_reset_n) begin
+        if (read_gray_local == '0 && write_reset_n) begin
           write_state   <= W_RELEASE;
           flush_request <= 1'b0;
         end
@@ -224,14 +232,20 @@ module tw_async_fifo #(
       read_request_state <= 1'b0;
   end
 
+  // copied before the decode, as on the write side
+  /* verilator lint_off PROCASSINIT */
+  pointer_t commit_gray_local = '0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge read_clock) begin
-    commit_binary <= from_gray(commit_gray_seen);
+    commit_gray_local <= commit_gray_seen;
+    commit_binary     <= from_gray(commit_gray_local);
 
     if (flush_request_seen) begin
       read_ack_state <= 1'b1;
       read_pointer   <= '0;
     end else if (read_ack_state) begin
-      if (commit_gray_seen == '0) read_ack_state <= 1'b0;
+      if (commit_gray_local == '0) read_ack_state <= 1'b0;
     end else if (fetch_take) begin
       read_pointer <= read_pointer + 1'b1;
     end

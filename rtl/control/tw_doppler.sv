@@ -77,15 +77,17 @@ module tw_doppler (
   assign last_of_block = transfer && column_last
                          && (column_index == 12'd3071 || block_of(next_coarse) != block_of(column_index[11:5]));
 
-  // The owner of a block is taken with its last sample, because the next
-  // burst can start before the block sum reaches the angle unit.
+  // The owner of a block is taken a clock after its last sample, because
+  // the next burst can start before the block sum reaches the angle unit.
+  // The burst registers change at the earliest on that clock edge, since a
+  // block end and a burst start are never one sample.
   logic [1:0]  owner_subswath;
   logic [7:0]  owner_epoch;
   logic        owner_in_use;
   logic [47:0] owner_host;
 
   always_ff @(posedge clock) begin
-    if (last_of_block) begin
+    if (block_end) begin
       owner_subswath <= subswath;
       owner_epoch    <= epoch;
       owner_in_use   <= estimate_in_use;

@@ -53,9 +53,15 @@ module tw_link_train #(
     end
   end
 
+  // sync_miss[lane] is history[lane][0] against the lane's sync nibble,
+  // compared as the nibble enters the history
+  logic [3:0] sync_miss;
+
   always_ff @(posedge link_clock) begin
-    for (int lane = 0; lane < 4; lane++)
-      history[lane] <= {history[lane][3:0], aligned[lane]};
+    for (int lane = 0; lane < 4; lane++) begin
+      history[lane]   <= {history[lane][3:0], aligned[lane]};
+      sync_miss[lane] <= aligned[lane] != SYNC_NIBBLES[4 * lane +: 4];
+    end
   end
 
   // ==========================================================================
@@ -101,7 +107,7 @@ module tw_link_train #(
     deskew_fault = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       departing[lane] = !departed[lane] && !lane_idle[lane];
-      if (departing[lane] && history[lane][0] != SYNC_NIBBLES[4 * lane +: 4]) deskew_fault = 1'b1;
+      if (departing[lane] && sync_miss[lane]) deskew_fault = 1'b1;
       if (departed[lane] && age[lane] > 3'd2) deskew_fault = 1'b1;
     end
     departed_next = departed | departing;

@@ -318,6 +318,7 @@ module tw_corner_turn
   logic [BUFFER_BITS:0] output_pointer;
   logic                 output_accept;
   logic                 output_load;
+  logic                 fetch_load;
 
   assign read_skip  = reader == READ_IDLE
                       && (slot_state[read_slot] == SLOT_DROPPED || slot_state[read_slot] == SLOT_DONE
@@ -430,8 +431,14 @@ module tw_corner_turn
       data_memory[response_pointer[BUFFER_BITS-1:0]] <= column_response_data;
   end
 
+  // The column outputs leave from fabric registers one stage after the
+  // block RAM read, because the consumers sit far from the corner turn and
+  // the RAM clock-to-output time left no room for their routing.
+  logic fetch_valid;
+
   assign output_accept = column_valid && column_ready;
-  assign output_load   = output_pointer != response_pointer && (!column_valid || column_ready)
+  assign output_load   = fetch_valid && (!column_valid || column_ready) && !flush_start && !flushing;
+  assign fetch_load    = output_pointer != response_pointer && (!fetch_valid || output_load)
                          && !flush_start && !flushing;
 
   always_ff @(posedge clock or posedge reset) begin
@@ -446,19 +453,22 @@ module tw_corner_turn
       response_pointer <= '0;
       output_pointer   <= '0;
     end else begin
-      reserved <= reserved + (BUFFER_BITS+1)'(stage_load) - (BUFFER_BITS+1)'(output_load);
+      reserved <= reserved + (BUFFER_BITS+1)'(stage_load) - (BUFFER_BITS+1)'(fetch_load);
       if (request_accept)        issue_pointer    <= issue_pointer + 1'b1;
       if (column_response_valid) response_pointer <= response_pointer + 1'b1;
-      if (output_load)           output_pointer   <= output_pointer + 1'b1;
+      if (fetch_load)            output_pointer   <= output_pointer + 1'b1;
     end
   end
 
-  // The registers keep their sample through a flush, so valid never falls
-  // under a waiting consumer. The row-valid bit of output_meta is not used,
+  // The output registers keep their sample through a flush, so valid never
+  // falls under a waiting consumer. The fetched sample behind them is
+  // dropped with the buffer. The row-valid bit of the metadata is not used,
   // because valid_memory gives it a clock earlier.
   /* verilator lint_off UNUSEDSIGNAL */
-  meta_t output_meta;
+  meta_t       fetch_meta;
+  meta_t       output_meta;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [35:0] fetch_data;
 
   assign column_index      = output_meta.column;
   assign column_echo_index = output_meta.echo;
@@ -467,15 +477,26 @@ module tw_corner_turn
   assign column_burst_tag  = output_meta.tag;
 
   always_ff @(posedge clock or posedge reset) begin
+    if (reset)                        fetch_valid <= 1'b0;
+    else if (flush_start || flushing) fetch_valid <= 1'b0;
+    else if (fetch_load)              fetch_valid <= 1'b1;
+    else if (output_load)             fetch_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clock or posedge reset) begin
     if (reset)              column_valid <= 1'b0;
     else if (output_load)   column_valid <= 1'b1;
     else if (output_accept) column_valid <= 1'b0;
   end
 
   always_ff @(posedge clock) begin
+    if (fetch_load) begin
+      fetch_meta <= meta_memory[output_pointer[BUFFER_BITS-1:0]];
+      fetch_data <= valid_memory[output_pointer[BUFFER_BITS-1:0]] ? data_memory[output_pointer[BUFFER_BITS-1:0]] : '0;
+    end
     if (output_load) begin
-      output_meta <= meta_memory[output_pointer[BUFFER_BITS-1:0]];
-      column_data <= valid_memory[output_pointer[BUFFER_BITS-1:0]] ? data_memory[output_pointer[BUFFER_BITS-1:0]] : '0;
+      output_meta <= fetch_meta;
+      column_data <= fetch_data;
     end
   end
 

@@ -232,6 +232,8 @@ module tw_sram_controller #(
   logic   batch_open;
   logic   batch_started;
   logic   batch_full;
+  logic   batch_near_min;
+  logic   batch_near_max;
   logic [6:0] batch_count;
   logic   read_owed;
   logic   mosaic_owed;
@@ -244,7 +246,10 @@ module tw_sram_controller #(
   queue_t chosen;
   logic   waiting;
   logic   write_issued;
+  logic   chosen_write;
   logic   issue;
+  logic   reaches_min;
+  logic   reaches_max;
 
   always_comb begin
     case (current)
@@ -273,6 +278,11 @@ module tw_sram_controller #(
     waiting    = row_waiting || column_waiting || mosaic_waiting;
     next_count = (keep_batch ? batch_count : 7'd0) + 7'd1;
 
+    // next_count against the limits, from flags of the current count
+    reaches_min = keep_batch ? batch_near_min : BATCH_MIN <= 1;
+    reaches_max = keep_batch ? batch_near_max : BATCH_MAX <= 1;
+    chosen_write = chosen == QUEUE_ROW || (chosen == QUEUE_MOSAIC && mosaic_head.write);
+
     // A read never follows a write in the next cycle. The write data leaves
     // on the capture clock and stays on DQ until the SRAM has turned its
     // outputs on for that read, so the read waits one cycle and the pins
@@ -283,34 +293,40 @@ module tw_sram_controller #(
     issue      = row_pop || column_pop || mosaic_pop;
   end
 
-  // The batch limits are kept as flags a cycle ahead, so the arbiter
-  // compares nothing wider than a bit.
+  // The batch limits are kept as flags a cycle ahead, and the near flags
+  // two cycles ahead, so the arbiter compares nothing wider than a bit.
   always_ff @(posedge sram_clock) begin
     if (reset_local) begin
-      current       <= QUEUE_ROW;
-      batch_open    <= 1'b0;
-      batch_count   <= '0;
-      batch_started <= 1'b0;
-      batch_full    <= 1'b0;
-      read_owed     <= 1'b0;
-      mosaic_age    <= '0;
-      mosaic_owed   <= 1'b0;
+      current        <= QUEUE_ROW;
+      batch_open     <= 1'b0;
+      batch_count    <= '0;
+      batch_started  <= 1'b0;
+      batch_full     <= 1'b0;
+      batch_near_min <= BATCH_MIN <= 1;
+      batch_near_max <= BATCH_MAX <= 1;
+      read_owed      <= 1'b0;
+      mosaic_age     <= '0;
+      mosaic_owed    <= 1'b0;
     end else begin
       batch_open <= waiting;
       current    <= chosen;
       if (issue) begin
-        batch_count   <= next_count;
-        batch_started <= next_count >= 7'(BATCH_MIN);
-        batch_full    <= next_count >= 7'(BATCH_MAX);
+        batch_count    <= next_count;
+        batch_started  <= reaches_min;
+        batch_full     <= reaches_max;
+        batch_near_min <= keep_batch ? batch_count >= 7'(BATCH_MIN - 2) : BATCH_MIN <= 2;
+        batch_near_max <= keep_batch ? batch_count >= 7'(BATCH_MAX - 2) : BATCH_MAX <= 2;
 
         // a write batch that ran to BATCH_MAX is followed by a read batch
-        if (chosen == QUEUE_ROW && next_count >= 7'(BATCH_MAX)) read_owed <= 1'b1;
-        else if (chosen == QUEUE_COLUMN)                        read_owed <= 1'b0;
+        if (chosen == QUEUE_ROW && reaches_max) read_owed <= 1'b1;
+        else if (chosen == QUEUE_COLUMN)        read_owed <= 1'b0;
       end else if (waiting && !keep_batch) begin
         // a read batch that waits out a turnaround starts its count afresh
-        batch_count   <= '0;
-        batch_started <= 1'b0;
-        batch_full    <= 1'b0;
+        batch_count    <= '0;
+        batch_started  <= 1'b0;
+        batch_full     <= 1'b0;
+        batch_near_min <= BATCH_MIN <= 1;
+        batch_near_max <= BATCH_MAX <= 1;
       end
 
       // the age restarts a cycle after a mosaic access, off the arbiter path
@@ -328,14 +344,18 @@ module tw_sram_controller #(
   logic     last_write;
   logic     idle_seen;
 
+  // write_issued is command_valid && command.write, kept as its own flop
+  // so the pop conditions do not wait for the command mux.
   always_ff @(posedge sram_clock) begin
     if (reset_local) begin
       command_valid <= 1'b0;
       command_queue <= QUEUE_ROW;
       command       <= '0;
+      write_issued  <= 1'b0;
     end else begin
       command_valid <= issue;
       command_queue <= chosen;
+      write_issued  <= issue && chosen_write;
       case (chosen)
         QUEUE_ROW:    command <= row_head;
         QUEUE_COLUMN: command <= column_head;
@@ -345,7 +365,6 @@ module tw_sram_controller #(
   end
 
   assign mosaic_served = command_valid && command_queue == QUEUE_MOSAIC;
-  assign write_issued  = command_valid && command.write;
 
   always_ff @(posedge sram_clock) begin
     if (reset_local) begin
@@ -536,7 +555,19 @@ module tw_sram_controller #(
     return result;
   endfunction
 
-  assign row_retired = from_gray(retired_gray_seen);
+  // Copied once and decoded into a register, so the corner turn compares
+  // against a flop. A retirement seen late only holds rows longer.
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0] retired_gray_local = '0;
+  logic [15:0] retired_binary     = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dp_clock) begin
+    retired_gray_local <= retired_gray_seen;
+    retired_binary     <= from_gray(retired_gray_local);
+  end
+
+  assign row_retired = retired_binary;
 
   // ==========================================================================
   // Responses to the dp domain
