@@ -14,7 +14,7 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test synth pack fanout pnr sta flashimage model scenes fullrate toptest release clean
+.PHONY: ci lint test synth pack fanout boundaries pnr sta flashimage model scenes fullrate toptest release clean
 
 # ---------------------------------------------------------------- continuous integration
 ci: lint
@@ -45,6 +45,13 @@ fanout: synth
 	FANOUT_DUMP=build/pack/fanout.txt nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json \
 	  --lpf $(LPF) --pre-place flow/fanout_dump.py --log build/pack/fanout.log
 	@test -s build/pack/fanout.txt || { echo "fanout: no list written"; exit 1; }
+
+boundaries:
+	@mkdir -p build/survey
+	yosys -q -l build/survey/yosys.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	  -f $(RTL)/files.f --top $(TOP) --keep-hierarchy; proc; opt; memory_dff; opt_clean; \
+	  write_json build/survey/rtl.json"
+	$(PYTHON) scripts/boundaries.py build/survey/rtl.json --top $(TOP) --output build/survey/boundaries.txt
 
 pnr: pack
 	$(PYTHON) scripts/pack_report.py build/pack/nextpnr.log --require-fit
