@@ -256,9 +256,11 @@ reset.
      - read data lost because its response FIFO was restarting
 
 The retired count (row_retired, 16 bits, dp domain) is the number of row
-writes whose data cycle has passed the pins, taken across in gray code. The
-corner turn compares it with the sequence number of a burst's last row write
-(rule 2).
+writes whose data cycle has passed the pins, taken across in gray code. It
+is copied once after its synchronizer and decoded into a register, so it
+lags the synchronized code by two dp clocks, which only holds a burst
+back longer. The corner turn compares it with the sequence number of a
+burst's last row write (rule 2).
 
 Bus timing
 ----------
@@ -399,7 +401,10 @@ reports sram_ready low in the dp domain for that time.
 The corner turn starts a flush when sram_ready falls. Every open, written or
 reading burst becomes dropped, the column reader stops, the response buffer
 is emptied, and a column sample already in the output register is kept and
-delivered. While the flush lasts the issued-write count follows the retired
+delivered. The sample fetched from the buffer behind it is dropped with the
+buffer. The column outputs leave from fabric registers one stage after the
+block RAM that holds the buffered metadata, so the stream takes one dp clock
+more from a response to its consumers than the buffer read alone. While the flush lasts the issued-write count follows the retired
 count, so a new write is never matched against a write that the reset threw
 away. The flush ends one cycle after sram_ready returns, and a request can be
 taken in the first cycle after that.
