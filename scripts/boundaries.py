@@ -189,6 +189,16 @@ def analyse(name, modules, summaries):
         elif info["direction"] == "input":
             summary.input_depth[port] = max((require(bit) for bit in bits), default=0)
 
+    # ---------------------------------------------------------------- block RAM reads into logic
+    ram_reads = {}
+    for cell_name, cell in cells.items():
+        if cell["type"] == "$memrd_v2" and is_source(cell) and block_ram(cell):
+            levels = max((require(bit) for bit in cell["connections"]["DATA"] if isinstance(bit, int)),
+                         default=0)
+            memory = cell["parameters"].get("MEMID", "").lstrip("\\")
+            ram_reads[memory] = max(ram_reads.get(memory, 0), levels)
+    summary.ram_reads = ram_reads
+
     # ---------------------------------------------------------------- paths between child units
     crossings = []
     for cell_name, cell in cells.items():
@@ -280,6 +290,16 @@ def main():
     if not units:
         sys.exit("boundaries: no module below the top, was the hierarchy kept?")
 
+    lines.append("# Block RAM reads that feed logic inside their unit")
+    lines.append(f"{'instance':60s} {'memory':28s} {'levels':>6s}")
+    count = 0
+    for name in summaries:
+        for memory, levels in sorted(getattr(summaries[name], "ram_reads", {}).items()):
+            if levels > 0:
+                lines.append(f"{short(name):60s} {memory:28s} {levels:6d}")
+                count += 1
+    lines.append(f"# {count} reads")
+    lines.append("")
     lines.append("# Outputs of a unit that leave through logic or straight from a RAM read")
     lines.append(f"{'instance':60s} {'port':28s} {'levels':>6s}  sources")
     count = 0
