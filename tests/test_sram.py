@@ -165,7 +165,7 @@ BREAKS = [
     ("rtl/sram/tw_sram_controller.sv", "dq_out_pin <= write_data_stage[2];",
      "dq_out_pin <= write_data_stage[1];"),
     # a read issued in the cycle after a write meets the late write data on DQ
-    ("rtl/sram/tw_sram_controller.sv", "write_issued  <= issue && chosen_write;",
+    ("rtl/sram/tw_sram_controller.sv", "write_issued  <= issue && current_write;",
      "write_issued  <= 1'b0;"),
     # a burst is closed on its end or drop message alone, before its rows are in
     ("rtl/sram/tw_corner_turn.sv",

@@ -561,8 +561,8 @@ centroid otherwise. The estimate of block b is written only after the last
 sample of block b, when every column of the block has already looked its
 centroid up, so the burst keeps the value that was in use at its start. An
 empty block keeps the value that was in use. The focuser's lookup (centroid_block
-to centroid) is registered, with the value valid one clock after the block
-number.
+to centroid) is registered twice, in the block RAM and at the output, with
+the value valid two clocks after the block number.
 
 The estimator relies on two properties of the column stream. Columns are
 read in increasing index, and the next burst of a subswath starts its column

@@ -103,8 +103,8 @@ All ports are in the dp domain. The column and update streams follow section
 
 The burst table is read by tag. The focuser holds descriptor_tag and
 centroid_block from the first sample of a column and samples every descriptor
-and centroid input on the second clock edge after, so the table may register
-its read. The window fields are not part of ``burst_desc_t``. They are
+and centroid input on the third clock edge after, so the table may register
+its read and the estimator its output. The window fields are not part of ``burst_desc_t``. They are
 derived from the geometry and the burst schedule as in section "Line window"
 and must be stored in the burst table beside the descriptor.
 

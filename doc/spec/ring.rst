@@ -181,7 +181,10 @@ is empty or the batch has made 64 accesses. A mosaic batch also ends after 32
 accesses when row writes wait. A read is never issued in the cycle after a
 write. It waits one cycle, which leaves a deselect cycle on the pins (see
 "Bus turnaround"), and the wait does not count toward the batch. At the end
-of a batch the next queue is chosen in this order:
+of a batch the next queue is chosen in a cycle that issues no access, so
+that the access path depends on registers only. After a write batch this
+cycle is also the deselect cycle in front of the reads. The next queue is
+chosen in this order:
 
 1. mosaic, if its oldest request has waited 256 cycles,
 2. column reads, if the batch that just ended was a full batch of 64 row
@@ -192,37 +195,38 @@ of a batch the next queue is chosen in this order:
 
 With every queue full this gives the shares below. One period holds two
 full write batches, two full read batches and a 32-access mosaic batch,
-288 accesses in all. Each write batch is followed by a wait before its read
-batch, and a mosaic batch that alternates writes and reads waits before
-every read, 16 times at most. The period is therefore 306 cycles.
+288 accesses in all. Each of the five batches starts after a choice cycle,
+and a mosaic batch that alternates writes and reads waits before every
+read, 16 times at most. The period is therefore 309 cycles.
 
 .. list-table:: Worst-case shares at 150 MHz
    :header-rows: 1
 
    * - Queue
-     - Cycles per 306
+     - Cycles per 309
      - Rate
      - Need
    * - Row writes
      - 128
-     - 62.7 M/s
+     - 62.1 M/s
      - 43.0 M/s
    * - Column reads
      - 128
-     - 62.7 M/s
+     - 62.1 M/s
      - 45.5 M/s
    * - Mosaic
      - 32
-     - 15.7 M/s
+     - 15.5 M/s
      - 11.0 M/s
-   * - Turnaround waits
-     - 18
-     - 8.8 M/s
+   * - Choice cycles and turnaround waits
+     - 21
+     - 10.2 M/s
      -
 
-A row write waits at most one read batch and one mosaic batch (96 cycles,
-640 ns). The bins arrive at most at the dp rate, so at most 58 writes arrive
-meanwhile, within the 64 entries of the row write FIFO.
+A row write waits at most one read batch and one mosaic batch with their
+choice cycles (98 cycles, 653 ns). The bins arrive at most at the dp rate,
+so at most 59 writes arrive meanwhile, within the 64 entries of the row
+write FIFO.
 
 The controller counts the accesses of each queue, the bus turnarounds
 (changes between read and write) and the idle cycles (cycles in which a

@@ -20,7 +20,7 @@ module tw_doppler (
   input  logic [7:0]  burst_epoch,
   input  logic [47:0] burst_host_centroid,
 
-  // ---------------------------------------------------------------- centroid in use, one clock after the block
+  // ---------------------------------------------------------------- centroid in use, two clocks after the block
   input  logic [4:0]  centroid_block,
   output logic [47:0] centroid
 );
@@ -70,12 +70,20 @@ module tw_doppler (
   logic               product_valid, sum_valid, block_end, product_end, sum_end;
   logic [4:0]         block, product_block, sum_block;
 
-  logic [6:0] next_coarse;
+  // The last bin of a block is 96 b + 95 = 32 (3 b + 2) + 31, so the end
+  // of a block is tested on the low five bits and the residue of the rest
+  // modulo 3, with no carry chain.
   logic       last_of_block;
 
-  assign next_coarse   = 7'((column_index + 12'd1) >> 5);
-  assign last_of_block = transfer && column_last
-                         && (column_index == 12'd3071 || block_of(next_coarse) != block_of(column_index[11:5]));
+  function automatic logic third_of_block(input logic [6:0] coarse);
+    logic hit;
+    hit = 1'b0;
+    for (int k = 2; k < 128; k += 3) hit |= coarse == 7'(k);
+    return hit;
+  endfunction
+
+  assign last_of_block = transfer && column_last && column_index[4:0] == 5'h1f
+                         && third_of_block(column_index[11:5]);
 
   // The owner of a block is taken a clock after its last sample, because
   // the next burst can start before the block sum reaches the angle unit.
@@ -347,13 +355,14 @@ module tw_doppler (
   logic        read_in_use;
   logic [47:0] read_host;
 
+  // The centroid leaves through a register of its own, because the block
+  // RAM output would otherwise travel to the focuser through the select.
   always_ff @(posedge clock) begin
     if (write_enable) estimates[write_address] <= write_data;
     estimate_read <= estimates[{subswath, centroid_block}];
     read_in_use   <= estimate_in_use;
     read_host     <= host_centroid;
+    centroid      <= read_in_use ? estimate_read : read_host;
   end
-
-  assign centroid = read_in_use ? estimate_read : read_host;
 
 endmodule

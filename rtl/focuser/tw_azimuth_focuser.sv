@@ -71,7 +71,9 @@ module tw_azimuth_focuser
   // ================================================================ column input
   // Two column slots. A column is accepted into a free slot only when the
   // previous column's table lookup and rotation request have finished.
-  typedef enum logic [1:0] {REQUEST_IDLE, REQUEST_WAIT, REQUEST_LATCH, REQUEST_SEND} request_state_t;
+  typedef enum logic [2:0] {
+    REQUEST_IDLE, REQUEST_WAIT, REQUEST_HOLD, REQUEST_LATCH, REQUEST_SEND
+  } request_state_t;
 
   request_state_t request_state;
   logic           input_slot, filling, accept;
@@ -149,7 +151,9 @@ module tw_azimuth_focuser
     end else begin
       case (request_state)
         REQUEST_IDLE:  if (accept && column_first) request_state <= REQUEST_WAIT;
-        REQUEST_WAIT:  request_state <= REQUEST_LATCH;
+        // the centroid arrives two clocks after the block number
+        REQUEST_WAIT:  request_state <= REQUEST_HOLD;
+        REQUEST_HOLD:  request_state <= REQUEST_LATCH;
         REQUEST_LATCH: begin
           request_valid <= 1'b1;
           request_state <= REQUEST_SEND;

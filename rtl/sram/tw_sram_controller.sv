@@ -223,6 +223,11 @@ module tw_sram_controller #(
   // ==========================================================================
   // Batch arbiter
   // ==========================================================================
+  // A batch runs on the queue in current until the queue is empty or a
+  // limit is reached. The next queue is then chosen in a cycle of its own
+  // that issues nothing, so the access path reads flops only and the queue
+  // choice never reaches the pops in the same clock. After a write batch
+  // that cycle also serves as the deselect cycle in front of a read.
 
   request_t command;
   logic     command_valid;
@@ -241,15 +246,13 @@ module tw_sram_controller #(
 
   logic   current_waiting;
   logic   keep_batch;
+  logic   blocked;
   logic   mosaic_served;
-  logic [6:0] next_count;
   queue_t chosen;
   logic   waiting;
   logic   write_issued;
-  logic   chosen_write;
+  logic   current_write;
   logic   issue;
-  logic   reaches_min;
-  logic   reaches_max;
 
   always_comb begin
     case (current)
@@ -262,9 +265,14 @@ module tw_sram_controller #(
     keep_batch = batch_open && current_waiting && !batch_full
                  && !(current == QUEUE_MOSAIC && row_waiting && batch_started);
 
-    if (keep_batch)
-      chosen = current;
-    else if (mosaic_owed && mosaic_waiting)
+    // A read never follows a write in the next cycle. The write data leaves
+    // on the capture clock and stays on DQ until the SRAM has turned its
+    // outputs on for that read, so the read waits one cycle and the pins
+    // show a deselect cycle.
+    blocked = write_issued && (current == QUEUE_COLUMN || (current == QUEUE_MOSAIC && !mosaic_head.write));
+    issue   = keep_batch && !blocked;
+
+    if (mosaic_owed && mosaic_waiting)
       chosen = QUEUE_MOSAIC;
     else if (read_owed && column_waiting)
       chosen = QUEUE_COLUMN;
@@ -275,22 +283,11 @@ module tw_sram_controller #(
     else
       chosen = QUEUE_MOSAIC;
 
-    waiting    = row_waiting || column_waiting || mosaic_waiting;
-    next_count = (keep_batch ? batch_count : 7'd0) + 7'd1;
-
-    // next_count against the limits, from flags of the current count
-    reaches_min = keep_batch ? batch_near_min : BATCH_MIN <= 1;
-    reaches_max = keep_batch ? batch_near_max : BATCH_MAX <= 1;
-    chosen_write = chosen == QUEUE_ROW || (chosen == QUEUE_MOSAIC && mosaic_head.write);
-
-    // A read never follows a write in the next cycle. The write data leaves
-    // on the capture clock and stays on DQ until the SRAM has turned its
-    // outputs on for that read, so the read waits one cycle and the pins
-    // show a deselect cycle.
-    row_pop    = waiting && chosen == QUEUE_ROW;
-    column_pop = waiting && chosen == QUEUE_COLUMN && !write_issued;
-    mosaic_pop = waiting && chosen == QUEUE_MOSAIC && !(write_issued && !mosaic_head.write);
-    issue      = row_pop || column_pop || mosaic_pop;
+    waiting       = row_waiting || column_waiting || mosaic_waiting;
+    current_write = current == QUEUE_ROW || (current == QUEUE_MOSAIC && mosaic_head.write);
+    row_pop       = issue && current == QUEUE_ROW;
+    column_pop    = issue && current == QUEUE_COLUMN;
+    mosaic_pop    = issue && current == QUEUE_MOSAIC;
   end
 
   // The batch limits are kept as flags a cycle ahead, and the near flags
@@ -308,25 +305,24 @@ module tw_sram_controller #(
       mosaic_age     <= '0;
       mosaic_owed    <= 1'b0;
     end else begin
-      batch_open <= waiting;
-      current    <= chosen;
-      if (issue) begin
-        batch_count    <= next_count;
-        batch_started  <= reaches_min;
-        batch_full     <= reaches_max;
-        batch_near_min <= keep_batch ? batch_count >= 7'(BATCH_MIN - 2) : BATCH_MIN <= 2;
-        batch_near_max <= keep_batch ? batch_count >= 7'(BATCH_MAX - 2) : BATCH_MAX <= 2;
-
-        // a write batch that ran to BATCH_MAX is followed by a read batch
-        if (chosen == QUEUE_ROW && reaches_max) read_owed <= 1'b1;
-        else if (chosen == QUEUE_COLUMN)        read_owed <= 1'b0;
-      end else if (waiting && !keep_batch) begin
-        // a read batch that waits out a turnaround starts its count afresh
+      if (!keep_batch) begin
+        current        <= chosen;
+        batch_open     <= waiting;
         batch_count    <= '0;
         batch_started  <= 1'b0;
         batch_full     <= 1'b0;
         batch_near_min <= BATCH_MIN <= 1;
         batch_near_max <= BATCH_MAX <= 1;
+      end else if (issue) begin
+        batch_count    <= batch_count + 7'd1;
+        batch_started  <= batch_near_min;
+        batch_full     <= batch_near_max;
+        batch_near_min <= batch_count >= 7'(BATCH_MIN - 2);
+        batch_near_max <= batch_count >= 7'(BATCH_MAX - 2);
+
+        // a write batch that ran to BATCH_MAX is followed by a read batch
+        if (current == QUEUE_ROW && batch_near_max) read_owed <= 1'b1;
+        else if (current == QUEUE_COLUMN)            read_owed <= 1'b0;
       end
 
       // the age restarts a cycle after a mosaic access, off the arbiter path
@@ -354,9 +350,9 @@ module tw_sram_controller #(
       write_issued  <= 1'b0;
     end else begin
       command_valid <= issue;
-      command_queue <= chosen;
-      write_issued  <= issue && chosen_write;
-      case (chosen)
+      command_queue <= current;
+      write_issued  <= issue && current_write;
+      case (current)
         QUEUE_ROW:    command <= row_head;
         QUEUE_COLUMN: command <= column_head;
         default:      command <= mosaic_head;

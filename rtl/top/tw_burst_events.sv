@@ -202,15 +202,35 @@ module tw_burst_events
   logic [19:0]        owed, owed_sum;
   logic [15:0]        burst_replaced;
 
-  assign column_start   = column_transfer && column_first;
-  assign burst_end      = column_transfer && column_last && column_index == 12'(RANGE_BINS - 1);
-  assign target         = $signed({5'd0, column_index}) - $signed({slot_walk[column_burst_tag][15], slot_walk[column_burst_tag]});
-  assign owed           = (target >= 0 && target < 17'sd3072) ? 20'(slot_lines[column_burst_tag]) : 20'd0;
-  assign burst_replaced = 16'(slot_echoes[column_burst_tag]) - 16'(slot_received[column_burst_tag])
-                        + 16'(slot_cut[column_burst_tag]);
+  assign column_start = column_transfer && column_first;
+  assign burst_end    = column_transfer && column_last && column_index == 12'(RANGE_BINS - 1);
+
+  // The owed count of a column is added two clocks after its first sample,
+  // and the replaced count is read from the slot of the current sample a
+  // clock late. Both are complete long before the burst's last sample,
+  // because a column holds at least 64 samples and the slot counts do not
+  // change while the burst is read.
+  logic        start_read, start_sum, first_read, first_sum;
+  logic [11:0] index_read;
+  logic [15:0] walk_read;
+  logic [7:0]  lines_read;
+  logic [19:0] owed_read;
+
+  assign target = $signed({5'd0, index_read}) - $signed({walk_read[15], walk_read});
+  assign owed   = (target >= 0 && target < 17'sd3072) ? 20'(lines_read) : 20'd0;
 
   always_ff @(posedge clock) begin
-    if (column_start) owed_sum <= (column_index == '0 ? 20'd0 : owed_sum) + owed;
+    start_read     <= column_start;
+    first_read     <= column_index == '0;
+    index_read     <= column_index;
+    walk_read      <= slot_walk[column_burst_tag];
+    lines_read     <= slot_lines[column_burst_tag];
+    start_sum      <= start_read;
+    first_sum      <= first_read;
+    owed_read      <= owed;
+    burst_replaced <= 16'(slot_echoes[column_burst_tag]) - 16'(slot_received[column_burst_tag])
+                      + 16'(slot_cut[column_burst_tag]);
+    if (start_sum) owed_sum <= (first_sum ? 20'd0 : owed_sum) + owed_read;
   end
 
   // ---------------------------------------------------------------- finished bursts, in column order
@@ -243,31 +263,51 @@ module tw_burst_events
   // Event release
   // ==========================================================================
   logic head_valid, head_skip, head_missing, head_focused, fence;
+  logic owed_reached;
 
   assign head_valid   = order_count != '0;
   assign head_skip    = head_valid && !head.missing && slot_skip[head.tag];
   assign head_missing = head_valid && (head.missing || (slot_flushed[head.tag] || slot_lost[head.tag])
                                                        && !slot_skip[head.tag]);
   assign head_focused = head_valid && !head.missing && !slot_skip[head.tag] && !slot_flushed[head.tag]
-                        && !slot_lost[head.tag] && done_valid && updates == done_owed[done_read[1:0]];
+                        && !slot_lost[head.tag] && done_valid && owed_reached;
 
-  // Updates of the next burst wait while the event of this one is offered
-  assign fence                = head_focused;
+  // The event leaves from registers, so the mosaic never sees the queue
+  // read and the slot flags in the clock in which it decides. It is loaded
+  // when the register is free or taken in the same clock.
+  logic event_load, event_take, event_focused;
+
+  assign event_take = event_valid && event_ready;
+  assign event_load = (head_missing || head_focused) && (!event_valid || event_ready);
+
+  always_ff @(posedge clock) begin
+    if (reset)           event_valid <= 1'b0;
+    else if (event_load) event_valid <= 1'b1;
+    else if (event_take) event_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (event_load) begin
+      event_missing    <= head_missing;
+      event_focused    <= head_focused;
+      event_subswath   <= head.subswath;
+      event_first_line <= head.first_line;
+      event_last_line  <= head.last_line;
+      event_close_line <= head.close_line;
+      event_line_time  <= head.line_time;
+      event_replaced   <= head_missing ? 16'd0 : done_replaced[done_read[1:0]];
+      event_version    <= head_missing ? 8'd0 : head.version;
+    end
+  end
+
+  // Updates of the next burst wait until the mosaic has taken the event
+  // of this one
+  assign fence                = head_focused || (event_valid && event_focused);
   assign mosaic_update_valid  = focuser_update_valid && !fence;
   assign focuser_update_ready = mosaic_update_ready && !fence;
 
-  assign event_valid      = !reset && (head_missing || head_focused);
-  assign event_missing    = head_missing;
-  assign event_subswath   = head.subswath;
-  assign event_first_line = head.first_line;
-  assign event_last_line  = head.last_line;
-  assign event_close_line = head.close_line;
-  assign event_line_time  = head.line_time;
-  assign event_replaced   = head_missing ? 16'd0 : done_replaced[done_read[1:0]];
-  assign event_version    = head_missing ? 8'd0 : head.version;
-
-  assign order_pop = head_skip || (event_valid && event_ready);
-  assign done_pop  = head_focused && event_ready;
+  assign order_pop = head_skip || event_load;
+  assign done_pop  = head_focused && event_load;
 
   always_ff @(posedge clock) begin
     if (reset || (ring_flush && !flush_seen)) begin
@@ -279,14 +319,67 @@ module tw_burst_events
     end
   end
 
+  // ---------------------------------------------------------------- update count against the head entry
+  // owed_reached is updates == done_owed[done_read] for the next clock.
+  // Every compare it may need is formed from registers, and the pop, the
+  // update handshake and a write of the head entry only select among them,
+  // because the fence that it drives reaches the focuser and the mosaic.
+  logic [1:0]  read_here, read_next;
+  logic [19:0] owed_here, owed_next, owed_first;
+  logic        match_here_sum, match_here_memory, step_here_sum, step_here_memory;
+  logic        zero_next_sum, zero_next_memory, zero_first_memory;
+  logic        write_here, write_next, write_first;
+
+  assign read_here  = done_read[1:0];
+  assign read_next  = done_read[1:0] + 2'd1;
+  assign owed_here  = done_owed[read_here];
+  assign owed_next  = done_owed[read_next];
+  assign owed_first = done_owed[0];
+
+  assign match_here_memory = updates == owed_here;
+  assign match_here_sum    = updates == owed_sum;
+  assign step_here_memory  = updates + 20'd1 == owed_here;
+  assign step_here_sum     = updates + 20'd1 == owed_sum;
+  assign zero_next_memory  = owed_next == '0;
+  assign zero_next_sum     = owed_sum == '0;
+  assign zero_first_memory = owed_first == '0;
+
+  assign write_here  = burst_end && done_write[1:0] == read_here;
+  assign write_next  = burst_end && done_write[1:0] == read_next;
+  assign write_first = burst_end && done_write[1:0] == 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset || (ring_flush && !flush_seen))
+      owed_reached <= write_first ? zero_next_sum : zero_first_memory;
+    else if (done_pop)
+      owed_reached <= write_next ? zero_next_sum : zero_next_memory;
+    else if (mosaic_update_valid && mosaic_update_ready)
+      owed_reached <= write_here ? step_here_sum : step_here_memory;
+    else
+      owed_reached <= write_here ? match_here_sum : match_here_memory;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       burst_focused <= 1'b0;
       burst_missing <= 1'b0;
     end else begin
-      burst_focused <= done_pop;
-      burst_missing <= event_valid && event_ready && head_missing;
+      burst_focused <= event_take && event_focused;
+      burst_missing <= event_take && event_missing;
     end
   end
+
+  // ==========================================================================
+  // Simulation checks
+  // ==========================================================================
+`ifdef FORMAL
+  always_comb if (done_valid) assert (owed_reached == (updates == done_owed[done_read[1:0]]));
+`elsif SYNTHESIS
+`else
+  always_ff @(posedge clock)
+    if (!reset && done_valid && owed_reached != (updates == done_owed[done_read[1:0]]))
+      $fatal(1, "tw_burst_events: owed_reached %0d against updates %0d and owed %0d", owed_reached,
+             updates, done_owed[done_read[1:0]]);
+`endif
 
 endmodule

@@ -249,8 +249,17 @@ module tw_top #(
                      : forward_write ? forward_refused : forward_region == 2'd2;
   end
 
-  assign forward_read_data = forward_region == 2'd3 ? flash_read_data
-                           : forward_region[0] ? replica_read_b : replica_read_a;
+  // The replica word is selected into a register, so no block RAM output
+  // reaches the control unit. It is taken with forward_done, two clocks
+  // after the request, while the region and address are held. The flash
+  // read word already leaves registers in its own unit.
+  logic [31:0] replica_read_data;
+
+  always_ff @(posedge dp_clock) begin
+    replica_read_data <= forward_region[0] ? replica_read_b : replica_read_a;
+  end
+
+  assign forward_read_data = forward_region == 2'd3 ? flash_read_data : replica_read_data;
 
   // ============================================================================
   // Chains A and B

@@ -57,7 +57,7 @@ module tw_doppler_tb;
 
   // ---------------------------------------------------------------- stream
   // After a column's first sample the block is set as the focuser sets it,
-  // and the centroid is checked one clock later, when the focuser takes it.
+  // and the centroid is checked two clocks later, when the focuser takes it.
   task automatic send(int burst, int column, int echo, logic [35:0] data, int echoes);
     bit accepted;
     @(negedge clock);
@@ -82,6 +82,7 @@ module tw_doppler_tb;
       @(negedge clock);
       column_valid   = 1'b0;
       centroid_block = 5'((column >> 5) * 43 >> 7);
+      @(negedge clock);
       @(negedge clock);
       lookups++;
       if (centroid !== expected[burst * BLOCKS + int'(centroid_block)])

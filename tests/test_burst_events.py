@@ -1,0 +1,43 @@
+# ============================================================================
+# test_burst_events.py : precomputed update-count flag of the event unit
+# ============================================================================
+
+import os
+import shutil
+import subprocess
+
+import pytest
+
+ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SOURCES = ["rtl/common/tw_pkg.sv", "rtl/control/tw_control_pkg.sv"]
+EVENTS  = "rtl/top/tw_burst_events.sv"
+
+# From any state and any inputs, one clock later owed_reached must equal the
+# compare of the update count with the head entry that it replaces.
+PROOF = ("proc; chformal -lower; opt_clean; memory -nomap; memory_map; opt -fast; flatten; "
+         "sat -seq 2 -prove-asserts -prove-skip 1 -verify -timeout 300")
+
+
+def prove(events):
+    if shutil.which("yosys") is None:
+        pytest.fail("yosys is not installed")
+    sources = " ".join(os.path.join(ROOT, name) for name in SOURCES)
+    return subprocess.run(["yosys", "-q", "-p",
+                           f"read_slang -D FORMAL {sources} {events} --top tw_burst_events; {PROOF}"],
+                          capture_output=True, text=True, timeout=600)
+
+
+def test_owed_flag_matches_the_compare():
+    result = prove(os.path.join(ROOT, EVENTS))
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+
+
+def test_proof_fails_on_a_wrong_flag(tmp_path):
+    text = open(os.path.join(ROOT, EVENTS)).read()
+    good = "owed_reached <= write_here ? step_here_sum : step_here_memory;"
+    assert text.count(good) == 1
+    broken = tmp_path / "tw_burst_events.sv"
+    broken.write_text(text.replace(good, "owed_reached <= write_here ? step_here_sum : match_here_memory;"))
+    result = prove(str(broken))
+    assert result.returncode != 0
+    assert "proof did fail" in result.stdout + result.stderr
