@@ -33,8 +33,7 @@ module tw_async_fifo #(
 
   function automatic pointer_t from_gray(pointer_t value);
     pointer_t result;
-    result[ADDRESS_WIDTH] = value[ADDRESS_WIDTH];
-    for (int i = ADDRESS_WIDTH - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= ADDRESS_WIDTH; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 

@@ -46,6 +46,7 @@ module tw_link_framer #(
   logic [15:0]   crc_high;
   logic          overflow;
   logic [7:0]    pending_fails;
+  logic          fails_pending;
   logic [1:0]    last_subswath;
   logic [11:0]   last_burst;
   logic [13:0]   header_word0;
@@ -96,9 +97,9 @@ module tw_link_framer #(
   logic [35:0] write_entry;
   logic        marker_slot;
 
-  // A marker never shares a cycle with a discard, which would drop it
-  assign marker_slot = (state == F_GAP || state == F_RESYNC) && pending_fails != '0
-                       && !fifo_discard;
+  // A marker never shares a cycle with a discard, which would drop it.
+  // fails_pending is pending_fails != 0, kept as its own flop.
+  assign marker_slot = (state == F_GAP || state == F_RESYNC) && fails_pending && !fifo_discard;
 
   always_comb begin
     write_wanted = 1'b0;
@@ -130,7 +131,7 @@ module tw_link_framer #(
   logic between_frames;
 
   assign crc_match      = crc_high_match && crc_low_match;
-  assign frame_good     = crc_match && !overflow && pending_fails == '0;
+  assign frame_good     = crc_match && !overflow && !fails_pending;
   assign between_frames = state == F_GAP || state == F_CHECK;
   assign framing_error  = word_valid && ((between_frames && !word_sync0 && !word_idle)
                                         || (state == F_SYNC1 && !word_sync1));
@@ -157,6 +158,7 @@ module tw_link_framer #(
       fifo_discard  <= 1'b1;
       if (link_reset) begin
         pending_fails <= '0;
+        fails_pending <= 1'b0;
         last_subswath <= '0;
         last_burst    <= '0;
       end
@@ -165,6 +167,7 @@ module tw_link_framer #(
 
       if (marker_slot && fifo_ready) begin
         pending_fails <= '0;
+        fails_pending <= 1'b0;
         fifo_commit   <= 1'b1;
       end
 
@@ -228,6 +231,7 @@ module tw_link_framer #(
             end else begin
               fifo_discard  <= 1'b1;
               if (pending_fails != 8'hFF) pending_fails <= pending_fails + 1'b1;
+              fails_pending <= 1'b1;
               if (!crc_match) crc_error_event <= 1'b1;
               else            drop_event      <= 1'b1;
             end

@@ -546,8 +546,7 @@ module tw_sram_controller #(
 
   function automatic logic [15:0] from_gray(logic [15:0] value);
     logic [15:0] result;
-    result[15] = value[15];
-    for (int i = 14; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i < 16; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
