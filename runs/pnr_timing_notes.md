@@ -147,3 +147,80 @@ RAM read and 482 such paths between units at this point, against 272 and
 ranks candidates and does not replace the routed analysis. The residue
 table of the estimator, for example, counts as 43 levels there and maps
 to a seven-input function.
+
+## Attempt 13: commit bf42096, seeds 1 and 3
+
+The netlist packs to 69,043 TRELLIS_COMB and 57,785 TRELLIS_FF (69 and
+606 more than attempt 12), with the same block RAMs and multipliers. Both
+seeds routed in 52 minutes of wall time. sram_clock and both link clocks
+now meet 150 MHz on both seeds, and dp_clock still misses 90 MHz.
+
+| clock | target | attempt 12 seed 1 | attempt 13 seed 1 | attempt 12 seed 3 | attempt 13 seed 3 |
+|---|---|---|---|---|---|
+| dp_clock | 90.00 | 80.07 | 81.82 | 86.30 | 79.82 |
+| sram_clock | 150.01 | 127.42 | 174.92 | 123.08 | 160.23 |
+| link_clock[0] | 150.01 | 134.75 | 161.32 | 141.86 | 168.32 |
+| link_clock[1] | 150.01 | 144.91 | 153.85 | 151.45 | 158.55 |
+| eth_tx_clock | 125.00 | 179.18 | 159.64 | 155.26 | 167.45 |
+| rgmii_rxc | 125.00 | 188.04 | 199.72 | 190.11 | 194.93 |
+
+The routed analysis finds two failing setup endpoints on each seed, both
+the owed_reached flop of an event unit, and no failing endpoint in any
+other clock.
+
+| clock | attempt 13 seed 1 | attempt 13 seed 3 |
+|---|---|---|
+| dp_clock | 2 failing, worst -1.111 ns | 2 failing, worst -1.417 ns |
+| sram_clock | 0, worst +0.949 ns | 0, worst +0.425 ns |
+| link_clock[0] | 0, worst +0.467 ns | 0, worst +0.725 ns |
+| link_clock[1] | 0, worst +0.166 ns | 0, worst +0.359 ns |
+| reference_clock, hold | 4 failing, worst -0.161 ns | 2 failing, worst -0.073 ns |
+
+```
+seed 1  dp_clock  12.22 ns  u_chain_a.events.order_pop (order_read) -> order_memory LUT RAM
+                            -> head flags -> head_focused -> done_pop -> owed_reached, 2.91 ns logic, 9.31 ns routing
+        1  worst -1.111  u_chain_a.events <- u_chain_a.events: TRELLIS_FF Q -> TRELLIS_FF DI, depth 14, routing 76 %
+        1  worst -0.831  u_chain_b.events <- u_chain_b.events: TRELLIS_FF Q -> TRELLIS_FF DI, depth 14, routing 76 %
+```
+
+The precomputed compare moved the update count off the fence, but the
+choice among the candidates still waits for the pop and the update
+handshake, and both are decided on the head entry, which is read from
+LUT RAM and then tested against four 16-bit slot flag vectors. The event
+unit's cells are spread between the focuser and the mosaic, so each of the
+14 levels costs about 0.7 ns of routing. The next change is to hold the
+head entry and its slot flags in registers (a prefetched head, as the
+queue heads of the SRAM controller do), so that head_focused is formed
+from flops, and to take the pop into owed_reached from a registered copy,
+closing the next event's test for one clock after a pop. It was not made
+or run.
+
+Every clock crossing stayed within its bound on both seeds
+(`scripts/crossings.py`): sram to capture 3.32 and 3.38 ns against
+4.17 ns, the return 1.72 and 1.66 ns against 2.50 ns, and the largest
+unrelated pair 3.41 ns (dp_clock to link_clock[1], seed 1) against
+6.67 ns.
+
+The phase generator again keeps its accumulators far from the limit.
+
+| seed | unit worst | accumulators (phase, half) |
+|---|---|---|
+| 1 | +1.423 ns, 9.69 ns, context_unit.step -> linear, 8 LUT levels, 35 carry cells | +6.510 and +6.691 ns (4.60 and 4.42 ns) |
+| 3 | +1.509 ns, 9.60 ns, context_unit.step -> linear, 8 LUT levels, 43 carry cells | +6.493 and +6.631 ns (4.62 and 4.48 ns) |
+
+## Not run or not met
+
+- dp_clock misses 90 MHz on both seeds of attempt 13 (81.82 and
+  79.82 MHz) on the event unit's owed_reached flop; the change above was
+  not made.
+- The reference-clock hold failures of the routed analysis (lock
+  synchronizer in u_clocks, -0.073 to -0.161 ns) come from a 0.45 ns
+  spread of the pin clock's insertion between neighbouring flops. nextpnr
+  reports no hold violation. They were not changed.
+- Only seeds 1 and 3 were run, and only the CI tier of the top-level
+  testbench; the full tier and the full-rate runs were not run on this
+  RTL, so the cost of the SRAM choice cycle at 14 kHz was not measured.
+- The tw_sram_controller sram clock misses the third-above target alone
+  (186.4 MHz against 200), now on the row FIFO's block RAM clock-to-out.
+- The link core timed alone misses 200 MHz by 1 % on heap seed 2, and its
+  static placer no longer legalizes seed 1.
