@@ -33,10 +33,11 @@ module tw_top_tb #(
   string flash_mode;
   int    frames [2];
   int    loss_frame [2];
+  int    outage_us [2];
   int    gap_words, timeout_ms, settle_ms, due_lines, reset_frame, stall_every_us, stall_us;
   int    crc_fails [2];
   real   reference_ppm;
-  bit    full_rate;
+  bit    full_rate, compare;
 
   initial begin
     if (!$value$plusargs("case=%s", case_folder)) case_folder = "tests/cases/chain/short";
@@ -46,6 +47,8 @@ module tw_top_tb #(
     if (!$value$plusargs("frames_b=%d", frames[1])) frames[1] = 0;
     if (!$value$plusargs("loss_a=%d", loss_frame[0])) loss_frame[0] = -1;
     if (!$value$plusargs("loss_b=%d", loss_frame[1])) loss_frame[1] = -1;
+    if (!$value$plusargs("outage_us_a=%d", outage_us[0])) outage_us[0] = 5;
+    if (!$value$plusargs("outage_us_b=%d", outage_us[1])) outage_us[1] = 5;
     if (!$value$plusargs("crc_fails_a=%d", crc_fails[0])) crc_fails[0] = -1;
     if (!$value$plusargs("crc_fails_b=%d", crc_fails[1])) crc_fails[1] = -1;
     if (!$value$plusargs("gap=%d", gap_words)) gap_words = 3538;
@@ -62,6 +65,7 @@ module tw_top_tb #(
     if (!$value$plusargs("refused=%s", refused_path)) refused_path = "";
     if (!$value$plusargs("flash=%s", flash_mode)) flash_mode = "none";
     full_rate = $test$plusargs("full_rate");
+    compare   = !full_rate || $test$plusargs("compare");
     host.keep_going = $test$plusargs("keep_going");
   end
 
@@ -413,20 +417,32 @@ module tw_top_tb #(
   localparam real TRAINING_IDLE_PS = 300.0e6;
 
   // The clock is stopped only between frames, long past the 711 ns watchdog.
+  // A negative outage leaves the link down to the end of the run.
   task automatic lose_link(input int link);
     while (queued(link) != 0) #100000;
     #20000;
     note($sformatf("link %s stopped before frame %0d", link == 0 ? "A" : "B", frames_pushed[link]));
-    if (link == 0) link_a.stop_for(5.0e6);
-    else           link_b.stop_for(5.0e6);
+    if (outage_us[link] < 0) begin
+      if (link == 0) link_a.stopped = 1'b1;
+      else           link_b.stopped = 1'b1;
+      return;
+    end
+    if (link == 0) link_a.stop_for(real'(outage_us[link]) * 1.0e6);
+    else           link_b.stop_for(real'(outage_us[link]) * 1.0e6);
+    note($sformatf("link %s started again", link == 0 ? "A" : "B"));
     #(TRAINING_IDLE_PS);
   endtask
+
+  function automatic bit down_to_end(input int link);
+    return loss_frame[link] >= 0 && outage_us[link] < 0;
+  endfunction
 
   task automatic feed(input int link);
     logic [15:0] word;
     feeding[link] = 1'b1;
-    for (int frame = 0; frame < frames[link]; frame++) begin
+    for (int frame = 0; frame <= frames[link]; frame++) begin
       if (frame == loss_frame[link]) lose_link(link);
+      if (frame == frames[link] || down_to_end(link) && frame >= loss_frame[link]) break;
       while (queued(link) > 4 * FRAME_WORDS) #200000;
       for (int i = 0; i < FRAME_WORDS; i++) begin
         word = (link == 0) ? words_a[frame * FRAME_STRIDE + i] : words_b[frame * FRAME_STRIDE + i];
@@ -434,7 +450,7 @@ module tw_top_tb #(
       end
       for (int i = 0; i < gap_words; i++) push(link, 32'h0000_FF00);
       frames_pushed[link] = frame + 1;
-      if (frame == 0 || frame == loss_frame[link]) fork
+      if (frame == 0 || frame == loss_frame[link] && !down_to_end(link)) fork
         automatic int checked = frame;
         check_trained(link, checked);
       join_none
@@ -451,6 +467,63 @@ module tw_top_tb #(
 
   always @(link_b.frames_started)
     if (echo_log != 0) $fdisplay(echo_log, "frame 1 %0d %0.0f", link_b.last_frame, $realtime);
+
+  // ---------------------------------------------------------------- SRAM accesses by class
+  // Requests taken at the ports of each SRAM controller, in dp. The running
+  // counts go to the echo log every 500 us with the pin count and the
+  // controller's count of cycles in which work waited and no access went out.
+  longint row_writes    [2];
+  longint column_reads  [2];
+  longint mosaic_reads  [2];
+  longint mosaic_writes [2];
+
+`ifndef TW_STAND_IN
+  initial begin
+    row_writes    = '{0, 0};
+    column_reads  = '{0, 0};
+    mosaic_reads  = '{0, 0};
+    mosaic_writes = '{0, 0};
+    forever begin
+      @(posedge dut.dp_clock);
+      if (traffic) begin
+        row_writes[0]    += longint'(dut.u_chain_a.sram.row_request_valid && dut.u_chain_a.sram.row_request_ready);
+        column_reads[0]  += longint'(dut.u_chain_a.sram.column_request_valid && dut.u_chain_a.sram.column_request_ready);
+        mosaic_reads[0]  += longint'(dut.u_chain_a.sram.mosaic_request_valid && dut.u_chain_a.sram.mosaic_request_ready
+                                     && !dut.u_chain_a.sram.mosaic_request_write);
+        mosaic_writes[0] += longint'(dut.u_chain_a.sram.mosaic_request_valid && dut.u_chain_a.sram.mosaic_request_ready
+                                     && dut.u_chain_a.sram.mosaic_request_write);
+        row_writes[1]    += longint'(dut.u_chain_b.sram.row_request_valid && dut.u_chain_b.sram.row_request_ready);
+        column_reads[1]  += longint'(dut.u_chain_b.sram.column_request_valid && dut.u_chain_b.sram.column_request_ready);
+        mosaic_reads[1]  += longint'(dut.u_chain_b.sram.mosaic_request_valid && dut.u_chain_b.sram.mosaic_request_ready
+                                     && !dut.u_chain_b.sram.mosaic_request_write);
+        mosaic_writes[1] += longint'(dut.u_chain_b.sram.mosaic_request_valid && dut.u_chain_b.sram.mosaic_request_ready
+                                     && dut.u_chain_b.sram.mosaic_request_write);
+      end
+    end
+  end
+`endif
+
+  function automatic void sram_snapshot();
+    logic [31:0] idle [2];
+`ifdef TW_STAND_IN
+    idle = '{0, 0};
+`else
+    idle = '{dut.u_chain_a.sram.count_idle, dut.u_chain_b.sram.count_idle};
+`endif
+    if (echo_log != 0)
+      for (int s = 0; s < 2; s++)
+        $fdisplay(echo_log, "sram %0d %0.0f %0d %0d %0d %0d %0d %0d %0d", s, $realtime,
+                  row_writes[s], column_reads[s], mosaic_reads[s], mosaic_writes[s],
+                  sram_accesses[s], sram_cycles[s], idle[s]);
+  endfunction
+
+  initial begin
+    #1;
+    forever begin
+      #500000000;
+      if (traffic) sram_snapshot();
+    end
+  end
 
   // ============================================================================
   // Ethernet stalls
@@ -1110,11 +1183,15 @@ module tw_top_tb #(
       end
 `endif
 
-    // Every link ends trained, after a loss or a reset too
+    // Every link ends trained, after a loss or a reset too, except a link
+    // that stays down, which must not read as trained
     read_register(STATUS, value);
     checks++;
-    if (frames[0] != 0 && frames[1] != 0 && value[1:0] != 2'b11)
-      fail($sformatf("STATUS %08h at the end, a link is not trained", value));
+    if (frames[0] != 0 && frames[1] != 0)
+      for (int p = 0; p < 2; p++)
+        if (value[p] != !down_to_end(p))
+          fail($sformatf("STATUS %08h at the end, link %s %s", value, p == 0 ? "A" : "B",
+                         down_to_end(p) ? "reads trained with its clock stopped" : "is not trained"));
     for (int p = 0; p < 2; p++)
       $display("polarization %0d: lines received %0d, matched %0d, relaxed %0d, skipped %0d, extra %0d, partial %0d, outstanding %0d, after reset %0d, packets %0d",
                p, host.lines_received[p], host.lines_matched[p], host.lines_relaxed[p],
@@ -1125,6 +1202,7 @@ module tw_top_tb #(
                s == 0 ? "A" : "B", sram_accesses[s], sram_cycles[s],
                s == 0 ? board_a.sram.errors : board_b.sram.errors,
                (traffic_end - traffic_start) * 1.0e-12);
+    sram_snapshot();
     $display("frames sent A %0d B %0d, stalls %0d, commands %0d, retries %0d, cut frames %0d",
              link_a.frames_started, link_b.frames_started, stalls, host.commands,
              host.command_retries, host.cut_frames);
@@ -1163,7 +1241,7 @@ module tw_top_tb #(
     if (echo_log_path != "") echo_log = $fopen(echo_log_path, "w");
     if (line_log_path != "") host.line_log = $fopen(line_log_path, "w");
     load_frames();
-    if (!full_rate) begin
+    if (compare) begin
       host.load_lines(0, lines_a);
       host.load_lines(1, lines_b);
     end
@@ -1210,13 +1288,19 @@ module tw_top_tb #(
     note("last frame sent");
 
     // Rate runs wait out the line latency limit, others wait for every line
-    if (full_rate)
+    if (full_rate) begin
       for (int t = 0; t < settle_ms * 10; t++) begin
-        if (due_lines > 0 && host.lines_received[0] >= due_lines
-            && host.lines_received[1] >= due_lines) break;
+        if (compare ? host.lines_complete()
+                    : due_lines > 0 && host.lines_received[0] >= due_lines
+                      && host.lines_received[1] >= due_lines) break;
         #100000000;
       end
-    else           while (!host.lines_complete() || !reset_done || !flash_done) #1000000;
+      checks++;
+      if (compare && !host.lines_complete())
+        fail($sformatf("%0d and %0d expected lines outstanding %0d ms after the last frame",
+                       host.outstanding(0), host.outstanding(1), settle_ms));
+    end else
+      while (!host.lines_complete() || !reset_done || !flash_done) #1000000;
     traffic     = 1'b0;
     traffic_end = $realtime;
     final_report();
