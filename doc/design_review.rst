@@ -40,9 +40,12 @@ cover them.
        outside it is refused (section "Grid envelope").
      - test_model_geometry::test_dense_grid_refused_for_short_bursts,
        test_control::test_register_file (commits at every limit and one
-       past it), runs/fullrate.md (64-echo bursts at 14 kHz: a grid of
-       86 M accesses/s refused at commit, the accepted grid kept; that grid
-       is not the densest accepted one).
+       past it), runs/fullrate.md runs n64, n65, n129 and n256 (14 kHz on
+       the densest accepted grid, mosaic rate at 99.99999 % of its share,
+       96.1 to 97.1 M SRAM accesses/s, every line matched; in n64 the grid
+       one pitch step denser and the R1 grid refused at commit). The
+       line-slot limit cannot be reached at the same time without gaps
+       between bursts (at most 75.6 % of the slots at N = 256).
    * - R2
      - serious
      - Link lost while the compressor is 1,100 samples into a committed
@@ -54,10 +57,12 @@ cover them.
        corner turn drops a dropped burst's rows.
      - test_link::test_link_scenario (loss during the compressor's read,
        clock stop mid-echo, link reset alone), test_sram::test_drop_with_rows_in_flight,
-       test_sram::test_drop_between_rows. The top-level run with chain B
-       at full rate compared bit for bit is missing;
-       test_top::test_reset_alone[link_a] and [link_b] (full tier) keep the
-       other polarization exact.
+       test_sram::test_drop_between_rows,
+       test_top::test_reset_alone[link_a] and [link_b] (full tier, the
+       other polarization exact). runs/fullrate.md run outage (link A
+       down for 200 ms, chain B at full rate compared bit for bit) fails:
+       chain B replaces one echo in some bursts while link A is down
+       (README, known issues).
    * - R3
      - serious
      - Link A down for 200 ms: lines whose last burst is missing are never
@@ -68,7 +73,9 @@ cover them.
      - test_model_mosaic::test_missing_burst_is_counted_and_closes_lines,
        test_model_chain::test_fault_case_headers,
        test_control::test_burst_descriptors (a cycle with the link down).
-       The top-level 200 ms outage run is missing.
+       runs/fullrate.md runs outage (200 ms) and lost (down to the end)
+       fail: with the forwarded clock stopped for good, chain A declares no
+       missing burst and its lines stop (README, known issues).
    * - R4
      - serious
      - Two 256-echo bursts: reading burst A at 43.0 M/s takes as long as
@@ -79,15 +86,18 @@ cover them.
      - test_sram::test_full_rate_pattern, test_sram::test_saturated_efficiency
        (99.8 % with every queue full, 95.3 % with the write-to-read
        deselect cycle), runs/sram_ooc.md, runs/fullrate.md (N = 256 at
-       14 kHz, commit 6c84ae3: no echo lost, ring peak 512 of 512).
+       14 kHz on the densest grid: no echo lost, ring peak 512 of 512,
+       97.1 M/s at the pins; the 256/64 mix of run mix loses 68 echoes per
+       link because three bursts do not fit the ring, README, known
+       issues).
    * - R5
      - serious
      - N = 129 at 14 kHz pads to 256, 85.4 M samples/s, 95 % of a
        one-sample-per-clock path.
      - The azimuth path carries two samples per clock.
      - test_focuser::test_column_rate_meets_the_burst_budget,
-       runs/fullrate.md (N = 129 at 14 kHz, lines within 5.58 ms). The
-       N = 65 run is missing.
+       runs/fullrate.md runs n65 and n129 (14 kHz, no dropped echo, every
+       line matched, within 4.03 and 6.00 ms).
    * - R6
      - serious
      - One sine-table port per chain gives half a sample per clock and the

@@ -246,15 +246,15 @@ short case the bus carried 2,556,789 accesses in 3,950,748 cycles (64.7 %)
 before the change, and the waits add at most 7.6 % of the accesses, which
 brings the bus to 69.7 %. With the change, the same accesses took
 4,009,251 cycles instead of 3,950,748 from the first access to the last
-line (26.73 ms against 26.34 ms, 1.5 % longer). At the full-rate runs of
-runs/fullrate.md (85.5 M pin accesses/s, 57.0 % of the cycles at N = 256)
-the same share adds about 6.5 M/s, for about 61.3 %. At the need of
-97.0 M/s it adds 7.4 M/s, so the bus is busy 104.4 M cycles/s (69.6 %) and
-the controller runs at 92.9 % under that load, above the specification's
-70 % and the design efficiency of 90 %. Charged instead against the 105 M/s
-as accesses, the waits would take 7.4 of the 8.0 M/s margin. The figures
-for the full-rate runs are scaled from the short case and were not measured
-with the change. The worst-case shares of section "SRAM controller" (62.7,
+line (26.73 ms against 26.34 ms, 1.5 % longer). The full-rate run at
+N = 256 on the densest grid that the envelope accepts (runs/fullrate.md)
+measured 97.1 M accesses/s at the pins with the change in place, 64.7 % of
+the cycles and 7.9 M/s below the 105 M/s. The waits themselves were not
+counted there. At the short case's share they add about 7.4 M/s, so the
+bus is busy about 104.5 M cycles/s (69.7 %) and the controller runs at
+about 93 % under that load, above the specification's 70 % and the design
+efficiency of 90 %. Charged instead against the 105 M/s as accesses, the
+waits would take 7.4 of the 7.9 M/s margin. The worst-case shares of section "SRAM controller" (62.7,
 62.7 and 15.7 M/s) still cover every need in the table. The 80.8 % of the
 testbench at the full-rate pattern (81.1 % before) counts the idle cycles
 of a controller that is waiting for work, so it is not a limit.
@@ -343,8 +343,9 @@ update read is followed by its write-back, so while updates of the next burst
 wait the readout gets one access in three. At that rate the readout step
 would take 35 ms and the total would pass 50 ms. Whether the grid envelope
 keeps the update traffic low enough during a readout has not been derived.
-The full-rate runs of runs/fullrate.md stopped before any traffic, so the
-line latency has not been measured.
+The full-rate runs of runs/fullrate.md measured at most 11.7 ms at
+N = 256 on the densest accepted grid, so that traffic did not reach this
+case.
 
 A line whose last burst is missing closes when the burst timing unit declares
 that burst missing, by the rule of section "Line closing". With the link up

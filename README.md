@@ -34,7 +34,7 @@ Full-size runs are outside CI:
 |-----------------|------------------------------------------------------------------------------|
 | `make model`    | Murphi models of the echo ring and the mosaic read-modify-write pipeline     |
 | `make scenes`   | every point-target scene of the model against the double-precision reference |
-| `make fullrate` | whole top level in Verilator at 14 kHz, N = 256 and N = 129, refused grid    |
+| `make fullrate` | whole top level in Verilator at 14 kHz on the densest accepted grids (N = 256, 129, 65, 64 and a 256/64 mix), link A down for 200 ms and for good, every line compared with the model |
 | `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
 | `make pnr`      | place and route on seeds 1 to 4 side by side (rows floorplan, router1), timing analysis of each seed, clock crossings bounded |
 | `make sta`      | timing analysis of an earlier run's routed SDFs again (`scripts/sta.py`)      |
@@ -66,8 +66,9 @@ synthesis and packing figures are from commit 6abdcf8
 reset of the TXC output cell and packs to the same counts. The
 place-and-route figures are from 768aec4 (`runs/pnr.md`, attempt 11), with
 attempt 10 (42032bd, netlist of 6abdcf8) for comparison. The top-level
-full tier and the full-rate runs ran at 768aec4, and the CI tier at every
-landing; later commits change only documents, tests and scripts. Unit
+full tier ran at 768aec4, the full-rate runs at 16ab00f with the harness of
+this revision, and the CI tier at every landing; later commits change only
+documents, tests and scripts. Unit
 figures are from the commits of their run records.
 
 Met:
@@ -86,7 +87,7 @@ Met:
 | Whole design fits the device | 69,013 TRELLIS_COMB of 83,640 (82.5 %), flip-flops 67.8 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
 | Whole design placed and routed | seeds 1 to 4 routed completely at 768aec4 and at 42032bd (rows floorplan, router1, 43 to 54 minutes side by side); placement picture `runs/placement_768aec4.png` | `make pnr`, `runs/pnr.md` attempts 10 and 11 |
 | Clock crossings bounded from routed delays | every pair on four seeds at 768aec4: unrelated clocks at most 3.19 ns against 6.67 ns, sram to capture 3.06 to 3.30 ns against 4.17 ns, back 1.56 to 1.59 ns against 2.50 ns | `scripts/crossings.py`, `runs/pnr.md` attempt 11 |
-| Full-rate runs at 14 kHz, four subswaths | N = 256, N = 129 and 64-echo bursts with a refused grid: no dropped echo, every line within 10.78 ms of its last echo against 50 ms | `make fullrate`, `runs/fullrate.md` |
+| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | N = 256, 129, 65 and 64: no dropped echo, every line of both polarizations bit for bit with the model, worst latency 11.67 ms against 50 ms; SRAM 96.1 to 97.1 M accesses/s at the pins on average (7.9 to 8.9 M/s below 105 M/s), at most 98.5 M/s over one burst; the next denser grid refused at commit | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case); after control_reset a STATUS read in the first dp cycle is served once, 259 cycles later, and 20 lines of each polarization from bursts closed before the reset match in full (full tier at f04385c, control case again with its final bench) | `make toptest` |
 
 Open (each is in the known issues below):
@@ -96,6 +97,7 @@ Open (each is in the known issues below):
 | Timing closure | not met at 768aec4: dp_clock 66.4 to 69.4 MHz against 90, sram_clock 113.3 to 121.5 MHz against 150, link clocks A and B 140.0 and 137.3 MHz on seed 3 (met on seeds 1, 2 and 4); eth_tx, rgmii_rxc and the reference clock met (`runs/pnr.md`, attempt 11) |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
+| Full-rate runs with a 256/64 mix and with link A down | failed: the mix drops 68 echoes per link, a link down for good closes no line, a 200 ms outage disturbs chain B (`runs/fullrate.md`) |
 
 ## Known issues
 
@@ -182,8 +184,15 @@ Open (each is in the known issues below):
     later. While a chain is stopped, by a control reset or by the host,
     lines that wait for a later burst stay open, and a burst dropped by a
     host write of zero to CHAIN_ENABLE is not flagged missing.
-16. The full-rate runs report SRAM pin occupancy (57 to 62 %), not the
-    controller's efficiency against the 105 M/s budget.
+16. With link A down, chain A and chain B fail at full rate
+    (`runs/fullrate.md`, runs lost and outage, 16ab00f). When the forwarded
+    clock of link A stops for good, a link loss is counted (ERROR bit 4),
+    but STATUS still shows link A trained at the end, chain A declares no
+    missing burst (MISSING 0) and 25 lines of A never leave, 89 ms after the
+    loss. With link A down for 200 ms, chain B replaces one echo in its
+    bursts of subswath 1 in cycles 1, 5 and 7 (header replaced 1, codes
+    differ from the model); the same stimulus without the loss gives the
+    model's lines. The causes were not isolated.
 17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
     HOME and an idle machine (test suite 20.8 minutes, synthesis and
     packing beside it), just over its twenty-minute budget. The suite is
@@ -239,3 +248,13 @@ Open (each is in the known issues below):
 26. Neither the Trellis database nor nextpnr's SDF holds any skew between
     the outputs of one PLL, so the pairs of one VCO are checked by
     `scripts/crossings.py` against their phase offsets without that skew.
+27. A schedule of 256- and 64-echo bursts (256, 64, 256, 64) at 14 kHz loses
+    68 echoes per link at the start of the second 256-echo burst (CRC_FAILS
+    68, ERROR bits 6 and 7, `runs/fullrate.md` run mix). A burst takes its N
+    rows when it opens, and 256 + 64 + 256 rows do not fit the 512-row ring
+    while the first burst is still read, so the burst start waits and the
+    echo FIFO overflows. The grid envelope accepts the schedule.
+28. The full-rate run with link A down for 200 ms simulates about 250 ms and
+    took over three hours beside other jobs (about 1.3 ms of simulated time
+    per minute), above the 90 minutes aimed at. The other runs took 30 to
+    100 minutes.

@@ -75,3 +75,37 @@ the same figures (no dropped echo, no CRC failure, worst line latency
 10.78 ms, 5.58 ms and 3.32 ms), and the full tier gave 19 passed and the
 strict expected failure of the control reset, in 66 minutes beside the
 place-and-route runs.
+
+## Harness 481a674, densest grids and link A down, on the RTL of 16ab00f
+
+The harness was built before its commit, so runs/fullrate.md names it
+16ab00f-dirty. Its bench and stimulus are those of 481a674. The three runs
+above were replaced by seven, each on the densest grid that
+the envelope accepts at 14 kHz, with every line of both polarizations
+compared bit for bit with model.chain and the SRAM accesses counted by
+class at the controller ports: N = 256, 129, 65 and 64, a 256/64 mix, link
+A down for 200 ms and link A down for good. The record of 768aec4 used
+grids of a pitch of 128 echoes, compared no line and counted only CE# at
+the pins.
+
+The shake-out found three faults of the harness. The model declares the
+bursts of a long outage missing all at once when the link returns and then
+holds more than 42 lines open, so make_stimulus.py closes lines after every
+missing burst, as the design does on its time-outs, and collects the lines
+of a link that stays down up to the last cycle sent. A detection shift of 8
+with an offset of 40 left most codes below 45, and the runs use 4 and 20.
+The frame limit of the harness was raised to 4,096 for the outage run.
+
+| Run     | 768aec4 record               | This harness                                  |
+|---------|------------------------------|-----------------------------------------------|
+| n256    | passed, 10.78 ms, pitch 128  | passed, 11.67 ms, pitch 64.53, 97.1 M/s       |
+| n129    | passed, 5.58 ms, pitch 128   | passed, 6.00 ms, pitch 66.59, 96.1 M/s        |
+| n64     | refused run, pitch 128       | passed, 3.51 ms, pitch 71.26, 96.1 M/s        |
+| n65     | not run                      | passed, 4.03 ms, pitch 71.11, 96.7 M/s        |
+| mix     | not run                      | failed, 68 echoes lost per link               |
+| lost    | not run                      | failed, 25 lines of A never left              |
+| outage  | not run                      | failed, chain B replaces echoes               |
+
+The mix, lost and outage runs fail on the design, as listed in the README
+known issues. The runs took 30 to 100 minutes each beside other jobs, four
+at a time, and the outage run over three hours.
