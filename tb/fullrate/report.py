@@ -4,6 +4,7 @@
 
 import bisect
 import json
+import math
 import os
 import re
 import sys
@@ -217,7 +218,7 @@ def describe(run, facts):
     paragraph.append(table(["Subswath", "N", "Window W (echoes)", "Mosaic rate (M/s)",
                             "Share of 11 M/s", "Open lines", "Share of 42 slots"],
                            [[r["subswath"], r["echoes"], "%.2f" % r["window"], "%.4f" % (r["rate"] / 1e6),
-                             "%.6f %%" % (100.0 * r["rate_share"]), r["open_lines"],
+                             "%.6f %%" % (math.floor(1.0e8 * r["rate_share"]) / 1.0e6), r["open_lines"],
                              "%.1f %%" % (100.0 * r["slot_share"])] for r in limits]))
     paragraph.append("")
     return paragraph
@@ -241,6 +242,9 @@ def run_section(run, folder):
     else:
         text.append("The harness %s without a failure line." % verdict)
     text.append("")
+    if output["registers"].get("ERROR"):
+        text.append("ERROR read %08x at the end." % output["registers"]["ERROR"][0])
+        text.append("")
     if output["refused"]:
         text.append("The refused commits left these registers: %s."
                     % ", ".join("%s %s" % pair for pair in output["refused"]))
@@ -255,8 +259,8 @@ def run_section(run, folder):
     for index, side in enumerate("AB"):
         echoes = counters.get("ECHOES", (None, None))[index]
         crc = counters.get("CRC_FAILS", (None, None))[index]
-        if echoes is not None and crc is not None:
-            dropped = sent[index] - echoes - crc - facts["waiting"][index]
+        if echoes is not None:
+            dropped = sent[index] - echoes - facts["waiting"][index]
             dropped_any |= dropped != 0
         else:
             dropped = "not read"
@@ -276,8 +280,9 @@ def run_section(run, folder):
             counts.get("extra", "not read"),
             "%.3f" % max(measured) if measured else "-", late])
     text.append("The figures of each chain are given below. Dropped echoes are the frames sent "
-                "less ECHOES, CRC_FAILS and the echoes that a rejoining chain must skip until "
-                "the first echo of a burst. Lines matched are the model's lines received with "
+                "less ECHOES and the echoes that a rejoining chain must skip until the first "
+                "echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a "
+                "dropped echo as well. Lines matched are the model's lines received with "
                 "the same header and codes. Extra lines left after the model's last line of "
                 "their subswath and are not compared.")
     text.append("")
@@ -431,9 +436,8 @@ def main(build, target):
                 "The first failure of each run is given below.", "",
                 table(["Run", "First failure"], first), ""]
     unchecked = ["## Not measured", "",
-                 "Frames that the link receiver drops for lack of FIFO space are counted only in "
-                 "its status_drops output, which has no register, so they appear here as "
-                 "dropped echoes. The line latency of a line whose last burst was missed is taken "
+                 "Dropped echoes are not told apart by cause beyond CRC_FAILS and ERROR bits 6 "
+                 "and 7 (a frame dropped at a full echo FIFO). The line latency of a line whose last burst was missed is taken "
                  "from the time that burst's last echo arrived on the other link, because no "
                  "echo of it was received. Lines after the model's last line of a subswath, "
                  "which the design closes after the last frame, are listed as extra and not "
