@@ -61,8 +61,8 @@ cover them.
        test_top::test_reset_alone[link_a] and [link_b] (full tier, the
        other polarization exact). runs/fullrate.md run outage (link A
        down for 200 ms, chain B at full rate compared bit for bit) fails:
-       chain B replaces one echo in some bursts while link A is down
-       (README, known issues).
+       link B fails the CRC of 3 frames while link A is down, and chain A
+       does not rejoin (README, known issues).
    * - R3
      - serious
      - Link A down for 200 ms: lines whose last burst is missing are never

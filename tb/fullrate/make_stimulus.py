@@ -118,10 +118,10 @@ def echo_list(geometry, count, seed, loss=None):
     echoes = []
     for frame in range(count):
         samples = generator.integers(-512, 512, size=(3584, 2))
+        if loss is not None and frame == loss[0] and loss[1] is not None:
+            echoes.append(chain.LinkLoss())
         if loss is not None and frame >= loss[0] and (loss[1] is None or frame < loss[0] + loss[1]):
             continue
-        if loss is not None and frame == loss[0]:
-            echoes.append(chain.LinkLoss())
         cycle, offset = divmod(frame, geometry.cycle)
         subswath = max(s for s in range(geo.SUBSWATHS)
                        if geometry.subswaths[s].burst_offset <= offset)

@@ -97,7 +97,7 @@ Open (each is in the known issues below):
 | Timing closure | not met at 768aec4: dp_clock 66.4 to 69.4 MHz against 90, sram_clock 113.3 to 121.5 MHz against 150, link clocks A and B 140.0 and 137.3 MHz on seed 3 (met on seeds 1, 2 and 4); eth_tx, rgmii_rxc and the reference clock met (`runs/pnr.md`, attempt 11) |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
-| Full-rate runs with a 256/64 mix and with link A down | failed: the mix drops 68 echoes per link, a link down for good closes no line, a 200 ms outage disturbs chain B (`runs/fullrate.md`) |
+| Full-rate runs with a 256/64 mix and with link A down | failed: the mix drops 68 echoes per link; with link A down chain A closes no line and does not rejoin, and link B fails 3 CRCs (`runs/fullrate.md`) |
 
 ## Known issues
 
@@ -189,10 +189,13 @@ Open (each is in the known issues below):
     clock of link A stops for good, a link loss is counted (ERROR bit 4),
     but STATUS still shows link A trained at the end, chain A declares no
     missing burst (MISSING 0) and 25 lines of A never leave, 89 ms after the
-    loss. With link A down for 200 ms, chain B replaces one echo in its
-    bursts of subswath 1 in cycles 1, 5 and 7 (header replaced 1, codes
-    differ from the model); the same stimulus without the loss gives the
-    model's lines. The causes were not isolated.
+    loss. With link A down for 200 ms, chain A declares no missing burst
+    either, commits none of the 301 echoes sent after link A returns
+    (ECHOES A 292, ERROR bit 6 set) and 176 of its lines never leave, and
+    link B fails the CRC of 3 frames while link A is down (CRC_FAILS B 3,
+    replaced echoes in the subswath-1 bursts of cycles 1, 5 and 7). The
+    same stimulus without the loss gives no CRC failure and the model's
+    lines. The causes were not isolated.
 17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
     HOME and an idle machine (test suite 20.8 minutes, synthesis and
     packing beside it), just over its twenty-minute budget. The suite is

@@ -2,273 +2,382 @@
 
 # Full-rate runs
 
-Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz), the host configures the design over UDP and collects the image lines, and the harness then waits until every due line has left, or 60 ms at most. The runs are built and started by `make -C tb/fullrate run`, and this record is rewritten by its report step. The harness was built from revision 768aec4 (a -dirty suffix marks uncommitted changes).
+Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz) across four subswaths, the host configures the design over UDP, and every image line of both polarizations is compared bit for bit with the lines of model.chain. The harness waits until every expected line has left, or 60 ms after the last frame at most. The runs are built and started by `make fullrate` (tb/fullrate), and this record is rewritten by its report step. The harness was built from revision 16ab00f-dirty (a -dirty suffix marks uncommitted changes).
 
-The outcome of each run is given below, with the lines that left and the worst line latency against the limit of 50 ms.
+The outcome of each run is given below, with the lines matched, the worst line latency against the limit of 50 ms and the SRAM accesses at the pins of chains A and B.
 
-| Run     | Outcome | Lines left (A and B of due) | Worst latency (ms) |
-|---------|---------|-----------------------------|--------------------|
-| n256    | passed  | 32 and 32 of 32             | 10.78              |
-| n129    | passed  | 32 and 32 of 32             | 5.58               |
-| refused | passed  | 32 and 32 of 32             | 3.32               |
+| Run    | Outcome | Lines matched (A and B of expected) | Worst latency (ms) | SRAM at pins (M/s) |
+|--------|---------|-------------------------------------|--------------------|--------------------|
+| n256   | passed  | 64 and 64 of 64 and 64              | 11.67              | 97.07 and 97.10    |
+| n64    | passed  | 28 and 28 of 28 and 28              | 3.51               | 96.05 and 96.05    |
+| mix    | failed  | 13 and 13 of 18 and 18              | 10.22              | 93.35 and 93.40    |
+| n65    | passed  | 29 and 29 of 29 and 29              | 4.03               | 96.66 and 96.69    |
+| n129   | passed  | 30 and 30 of 30 and 30              | 6.00               | 96.06 and 96.09    |
+| outage | failed  | 15 and 170 of 191 and 191           | 3.51               | 7.02 and 95.74     |
+| lost   | failed  | 32 and 57 of 57 and 57              | 3.51               | 56.49 and 96.11    |
 
 ## Findings
 
-The first failure of each run is given below. A failure that stops a run leaves the figures after it empty.
+The first failure of each run is given below.
 
-| Run     | First failure |
-|---------|---------------|
-| n256    | none          |
-| n129    | none          |
-| refused | none          |
+| Run    | First failure                                                                                             |
+|--------|-----------------------------------------------------------------------------------------------------------|
+| n256   | none                                                                                                      |
+| n64    | none                                                                                                      |
+| mix    | polarization 1 subswath 2 line 0: looks 1 missing 0 replaced 68 version 1 echo 0, expected 1 0 0 1 0      |
+| n65    | none                                                                                                      |
+| n129   | none                                                                                                      |
+| outage | polarization 1 subswath 1 line 6: looks 1 missing 0 replaced 1 version 1 echo 1282, expected 1 0 0 1 1282 |
+| lost   | 25 and 0 expected lines outstanding 60 ms after the last frame                                            |
 
 ## Run n256
 
-The run sends 1025 echoes per link at 14000 Hz with 256-echo bursts, a cycle of 1024 echoes, a grid pitch of 128 echoes and an envelope mosaic rate of 6.4 M/s. 32 lines of each polarization have every burst sent and must leave.
+The run sends 1025 echoes on link A and 1025 on link B at 14000 Hz with N = 256, a cycle of 1024 echoes. The grid pitch is 64.528 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused.
+
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
+
+| Subswath | N   | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|-----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 256 | 1024.00           | 11.0000           | 99.999999 %     | 32         | 75.6 %            |
+| 1        | 256 | 1024.00           | 11.0000           | 99.999999 %     | 32         | 75.6 %            |
+| 2        | 256 | 1024.00           | 11.0000           | 99.999999 %     | 32         | 75.6 %            |
+| 3        | 256 | 1024.00           | 11.0000           | 99.999999 %     | 32         | 75.6 %            |
 
 The harness passed without a failure line.
 
-The figures of each polarization are given below. Dropped echoes are frames sent less ECHOES and CRC_FAILS. Efficiency is the share of SRAM clocks with CE# low at the pins, against the 97 M/s that the chain needs and the 105 M/s that 150 MHz gives at 70 %.
+ERROR read 00000000 at the end.
 
-| Chain | Echoes sent | Dropped | Ring peak  | SRAM efficiency | Pin accesses | SRAM_ACCESSES | MOSAIC_ACCESSES | SRAM model errors | Lines left | Over 50 ms |
-|-------|-------------|---------|------------|-----------------|--------------|---------------|-----------------|-------------------|------------|------------|
-| A     | 1025        | 0       | 512 of 512 | 57.0 %          | 85.5 M/s     | 87.9 M/s      | 11.7 M/s        | 0                 | 32 of 32   | 0          |
-| B     | 1025        | 0       | 512 of 512 | 57.0 %          | 85.5 M/s     | 87.9 M/s      | 11.7 M/s        | 0                 | 32 of 32   | 0          |
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
 
-Every line that left is listed below with the echo number of its last echo and its latency from the end of that echo on the link to the end of its last fragment on RGMII.
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 1025        | 0                 | 0       | 0            | 512 of 512 | 4      | 0       | 64             | 64      | 0     | 11.665             | 0          |
+| B     | 1025        | 0                 | 0       | 0            | 512 of 512 | 4      | 0       | 64             | 64      | 0     | 11.665             | 0          |
 
-| Pol. | Subswath | Line | Looks | Missing | Last echo | Latency (ms) | Limit |
-|------|----------|------|-------|---------|-----------|--------------|-------|
-| 1    | 0        | 1    | 1     | 0       | 1255      | 10.142       | met   |
-| 0    | 0        | 1    | 1     | 0       | 1255      | 10.144       | met   |
-| 1    | 0        | 2    | 1     | 0       | 1255      | 10.228       | met   |
-| 0    | 0        | 2    | 1     | 0       | 1255      | 10.230       | met   |
-| 1    | 0        | 3    | 1     | 0       | 1255      | 10.314       | met   |
-| 0    | 0        | 3    | 1     | 0       | 1255      | 10.316       | met   |
-| 1    | 0        | 4    | 1     | 0       | 1255      | 10.419       | met   |
-| 0    | 0        | 4    | 1     | 0       | 1255      | 10.421       | met   |
-| 1    | 0        | 5    | 1     | 0       | 1255      | 10.505       | met   |
-| 0    | 0        | 5    | 1     | 0       | 1255      | 10.507       | met   |
-| 1    | 0        | 6    | 1     | 0       | 1255      | 10.592       | met   |
-| 0    | 0        | 6    | 1     | 0       | 1255      | 10.593       | met   |
-| 1    | 0        | 7    | 1     | 0       | 1255      | 10.686       | met   |
-| 0    | 0        | 7    | 1     | 0       | 1255      | 10.688       | met   |
-| 1    | 0        | 8    | 1     | 0       | 1255      | 10.783       | met   |
-| 0    | 0        | 8    | 1     | 0       | 1255      | 10.784       | met   |
-| 1    | 1        | 3    | 1     | 0       | 1511      | 10.142       | met   |
-| 0    | 1        | 3    | 1     | 0       | 1511      | 10.143       | met   |
-| 1    | 1        | 4    | 1     | 0       | 1511      | 10.228       | met   |
-| 0    | 1        | 4    | 1     | 0       | 1511      | 10.229       | met   |
-| 1    | 1        | 5    | 1     | 0       | 1511      | 10.316       | met   |
-| 0    | 1        | 5    | 1     | 0       | 1511      | 10.315       | met   |
-| 1    | 1        | 6    | 1     | 0       | 1511      | 10.418       | met   |
-| 0    | 1        | 6    | 1     | 0       | 1511      | 10.415       | met   |
-| 1    | 1        | 7    | 1     | 0       | 1511      | 10.505       | met   |
-| 0    | 1        | 7    | 1     | 0       | 1511      | 10.506       | met   |
-| 1    | 1        | 8    | 1     | 0       | 1511      | 10.594       | met   |
-| 0    | 1        | 8    | 1     | 0       | 1511      | 10.592       | met   |
-| 1    | 1        | 9    | 1     | 0       | 1511      | 10.685       | met   |
-| 0    | 1        | 9    | 1     | 0       | 1511      | 10.682       | met   |
-| 1    | 1        | 10   | 1     | 0       | 1511      | 10.782       | met   |
-| 0    | 1        | 10   | 1     | 0       | 1511      | 10.784       | met   |
-| 1    | 2        | 5    | 1     | 0       | 1767      | 10.142       | met   |
-| 0    | 2        | 5    | 1     | 0       | 1767      | 10.142       | met   |
-| 1    | 2        | 6    | 1     | 0       | 1767      | 10.231       | met   |
-| 0    | 2        | 6    | 1     | 0       | 1767      | 10.228       | met   |
-| 1    | 2        | 7    | 1     | 0       | 1767      | 10.322       | met   |
-| 0    | 2        | 7    | 1     | 0       | 1767      | 10.314       | met   |
-| 1    | 2        | 8    | 1     | 0       | 1767      | 10.419       | met   |
-| 0    | 2        | 8    | 1     | 0       | 1767      | 10.413       | met   |
-| 1    | 2        | 9    | 1     | 0       | 1767      | 10.505       | met   |
-| 0    | 2        | 9    | 1     | 0       | 1767      | 10.505       | met   |
-| 1    | 2        | 10   | 1     | 0       | 1767      | 10.600       | met   |
-| 0    | 2        | 10   | 1     | 0       | 1767      | 10.591       | met   |
-| 1    | 2        | 11   | 1     | 0       | 1767      | 10.686       | met   |
-| 0    | 2        | 11   | 1     | 0       | 1767      | 10.680       | met   |
-| 1    | 2        | 12   | 1     | 0       | 1767      | 10.783       | met   |
-| 0    | 2        | 12   | 1     | 0       | 1767      | 10.783       | met   |
-| 1    | 3        | 7    | 1     | 0       | 2023      | 8.958        | met   |
-| 0    | 3        | 7    | 1     | 0       | 2023      | 8.960        | met   |
-| 1    | 3        | 8    | 1     | 0       | 2023      | 9.026        | met   |
-| 0    | 3        | 8    | 1     | 0       | 2023      | 9.029        | met   |
-| 1    | 3        | 9    | 1     | 0       | 2023      | 9.094        | met   |
-| 0    | 3        | 9    | 1     | 0       | 2023      | 9.097        | met   |
-| 1    | 3        | 10   | 1     | 0       | 2023      | 9.163        | met   |
-| 0    | 3        | 10   | 1     | 0       | 2023      | 9.165        | met   |
-| 1    | 3        | 11   | 1     | 0       | 2023      | 9.231        | met   |
-| 0    | 3        | 11   | 1     | 0       | 2023      | 9.233        | met   |
-| 1    | 3        | 12   | 1     | 0       | 2023      | 9.299        | met   |
-| 0    | 3        | 12   | 1     | 0       | 2023      | 9.302        | met   |
-| 1    | 3        | 13   | 1     | 0       | 2023      | 9.368        | met   |
-| 0    | 3        | 13   | 1     | 0       | 2023      | 9.370        | met   |
-| 1    | 3        | 14   | 1     | 0       | 2023      | 9.436        | met   |
-| 0    | 3        | 14   | 1     | 0       | 2023      | 9.436        | met   |
+The SRAM accesses of each chain are given below in M/s, averaged over 54.0 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 18.3 ms (one burst of 256 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
+
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 43.01      | 43.20        | 5.43         | 5.43          | 97.07        | 97.07   | 64.7 %     | 7.93 (7.6 %)      | 97.16      | 80.0 %          |
+| B     | 43.05      | 43.19        | 5.43         | 5.43          | 97.10        | 97.10   | 64.7 %     | 7.90 (7.5 %)      | 97.20      | 79.9 %          |
+
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
+
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 16    | 1 to 16      | 1 to 1 | 0       | 0                   | 11.665             | -                              |
+| A    | 1        | 16    | 5 to 20      | 1 to 1 | 0       | 0                   | 11.664             | -                              |
+| A    | 2        | 16    | 9 to 24      | 1 to 1 | 0       | 0                   | 11.663             | -                              |
+| A    | 3        | 16    | 13 to 28     | 1 to 1 | 0       | 0                   | 9.984              | -                              |
+| B    | 0        | 16    | 1 to 16      | 1 to 1 | 0       | 0                   | 11.663             | -                              |
+| B    | 1        | 16    | 5 to 20      | 1 to 1 | 0       | 0                   | 11.665             | -                              |
+| B    | 2        | 16    | 9 to 24      | 1 to 1 | 0       | 0                   | 11.663             | -                              |
+| B    | 3        | 16    | 13 to 28     | 1 to 1 | 0       | 0                   | 9.984              | -                              |
+
+## Run n64
+
+The run sends 513 echoes on link A and 513 on link B at 14000 Hz with N = 64, a cycle of 256 echoes. The grid pitch is 71.264 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused. Before the traffic, two grids are committed and must be refused, leaving the densest grid active: a pitch of 8.00000 echoes (87.3600051 M/s, 8 reasons) and a pitch of 71.26428 echoes (11.0000018 M/s, 4 reasons).
+
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
+
+| Subswath | N  | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 1        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 2        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 3        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+
+The harness passed without a failure line.
+
+ERROR read 00000000 at the end.
+
+The refused commits left these registers: ERROR 00000002, ENVELOPE 0000000f.
+
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
+
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 513         | 0                 | 0       | 0            | 128 of 512 | 8      | 0       | 28             | 28      | 0     | 3.515              | 0          |
+| B     | 513         | 0                 | 0       | 0            | 128 of 512 | 8      | 0       | 28             | 28      | 0     | 3.508              | 0          |
+
+The SRAM accesses of each chain are given below in M/s, averaged over 31.5 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 4.6 ms (one burst of 64 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
+
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 43.00      | 43.69        | 4.68         | 4.68          | 96.05        | 96.05   | 64.0 %     | 8.95 (8.5 %)      | 98.45      | 81.5 %          |
+| B     | 43.01      | 43.68        | 4.68         | 4.68          | 96.05        | 96.05   | 64.0 %     | 8.95 (8.5 %)      | 98.51      | 81.5 %          |
+
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
+
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 7     | 1 to 7       | 1 to 1 | 0       | 0                   | 3.515              | -                              |
+| A    | 1        | 7     | 2 to 8       | 1 to 1 | 0       | 0                   | 3.513              | -                              |
+| A    | 2        | 7     | 3 to 9       | 1 to 1 | 0       | 0                   | 3.511              | -                              |
+| A    | 3        | 7     | 4 to 10      | 1 to 1 | 0       | 0                   | 3.422              | -                              |
+| B    | 0        | 7     | 1 to 7       | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 1        | 7     | 2 to 8       | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 2        | 7     | 3 to 9       | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 3        | 7     | 4 to 10      | 1 to 1 | 0       | 0                   | 3.421              | -                              |
+
+## Run mix
+
+The run sends 641 echoes on link A and 641 on link B at 14000 Hz with N = 256, 64, 256, 64 in subswaths 0 to 3, a cycle of 640 echoes. The grid pitch is 124.713 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused.
+
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
+
+| Subswath | N   | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|-----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 256 | 2934.14           | 11.0000           | 99.999999 %     | 29         | 68.2 %            |
+| 1        | 64  | 640.00            | 11.0000           | 99.999999 %     | 11         | 24.4 %            |
+| 2        | 256 | 2934.14           | 11.0000           | 99.999999 %     | 29         | 68.2 %            |
+| 3        | 64  | 640.00            | 11.0000           | 99.999999 %     | 11         | 24.4 %            |
+
+The harness failed. Its first failure lines are given below.
+
+```
+53104339 ns  FAIL  polarization 1 subswath 2 line 0: looks 1 missing 0 replaced 68 version 1 echo 0, expected 1 0 0 1 0
+53104339 ns  FAIL  polarization 1 subswath 2 line 0 column 0: code 36, expected 3c
+53120802 ns  FAIL  polarization 0 subswath 2 line 0: looks 1 missing 0 replaced 68 version 1 echo 0, expected 1 0 0 1 0
+53120802 ns  FAIL  polarization 0 subswath 2 line 0 column 0: code 46, expected 44
+53228989 ns  FAIL  polarization 1 subswath 2 line 1: looks 1 missing 0 replaced 68 version 1 echo 124, expected 1 0 0 1 124
+53228989 ns  FAIL  polarization 1 subswath 2 line 1 column 0: code 37, expected 3d
+53245460 ns  FAIL  polarization 0 subswath 2 line 1: looks 1 missing 0 replaced 68 version 1 echo 124, expected 1 0 0 1 124
+53245460 ns  FAIL  polarization 0 subswath 2 line 1 column 0: code 47, expected 45
+53354054 ns  FAIL  polarization 1 subswath 2 line 2: looks 1 missing 0 replaced 68 version 1 echo 249, expected 1 0 0 1 249
+53354054 ns  FAIL  polarization 1 subswath 2 line 2 column 0: code 39, expected 3f
+53369926 ns  FAIL  polarization 0 subswath 2 line 2: looks 1 missing 0 replaced 68 version 1 echo 249, expected 1 0 0 1 249
+53369926 ns  FAIL  polarization 0 subswath 2 line 2 column 0: code 48, expected 47
+```
+
+ERROR read 000000c0 at the end.
+
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
+
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 641         | 0                 | 68      | 68           | 320 of 512 | 4      | 0       | 18             | 13      | 0     | 10.222             | 0          |
+| B     | 641         | 0                 | 68      | 68           | 320 of 512 | 4      | 0       | 18             | 13      | 0     | 10.221             | 0          |
+
+The SRAM accesses of each chain are given below in M/s, averaged over 27.0 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 18.3 ms (one burst of 256 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
+
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 35.27      | 48.13        | 4.98         | 4.98          | 93.35        | 93.35   | 62.2 %     | 11.65 (11.1 %)    | 94.53      | 77.9 %          |
+| B     | 35.28      | 48.15        | 4.98         | 4.98          | 93.40        | 93.40   | 62.3 %     | 11.60 (11.0 %)    | 94.54      | 77.9 %          |
+
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
+
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 3     | 0 to 2       | 1 to 1 | 0       | 0                   | 10.108             | -                              |
+| A    | 1        | 5     | 8 to 12      | 1 to 1 | 0       | 0                   | 8.522              | -                              |
+| A    | 2        | 5     | 0 to 4       | 1 to 1 | 0       | 0                   | 10.222             | -                              |
+| A    | 3        | 5     | 11 to 15     | 1 to 1 | 0       | 0                   | 8.354              | -                              |
+| B    | 0        | 3     | 0 to 2       | 1 to 1 | 0       | 0                   | 10.125             | -                              |
+| B    | 1        | 5     | 8 to 12      | 1 to 1 | 0       | 0                   | 8.522              | -                              |
+| B    | 2        | 5     | 0 to 4       | 1 to 1 | 0       | 0                   | 10.221             | -                              |
+| B    | 3        | 5     | 11 to 15     | 1 to 1 | 0       | 0                   | 8.358              | -                              |
+
+## Run n65
+
+The run sends 521 echoes on link A and 521 on link B at 14000 Hz with N = 65, a cycle of 260 echoes. The grid pitch is 71.112 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused.
+
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
+
+| Subswath | N  | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 65 | 260.00            | 11.0000           | 99.999997 %     | 8          | 17.4 %            |
+| 1        | 65 | 260.00            | 11.0000           | 99.999997 %     | 8          | 17.4 %            |
+| 2        | 65 | 260.00            | 11.0000           | 99.999997 %     | 8          | 17.4 %            |
+| 3        | 65 | 260.00            | 11.0000           | 99.999997 %     | 8          | 17.4 %            |
+
+The harness passed without a failure line.
+
+ERROR read 00000000 at the end.
+
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
+
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 521         | 0                 | 0       | 0            | 130 of 512 | 8      | 0       | 29             | 29      | 0     | 4.026              | 0          |
+| B     | 521         | 0                 | 0       | 0            | 130 of 512 | 8      | 0       | 29             | 29      | 0     | 4.019              | 0          |
+
+The SRAM accesses of each chain are given below in M/s, averaged over 32.0 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 4.6 ms (one burst of 65 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
+
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 42.99      | 43.68        | 4.99         | 4.99          | 96.66        | 96.66   | 64.4 %     | 8.34 (7.9 %)      | 97.53      | 81.4 %          |
+| B     | 43.03      | 43.68        | 4.99         | 4.99          | 96.69        | 96.69   | 64.5 %     | 8.31 (7.9 %)      | 97.56      | 81.4 %          |
+
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
+
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 8     | 1 to 8       | 1 to 1 | 0       | 0                   | 4.026              | -                              |
+| A    | 1        | 7     | 2 to 8       | 1 to 1 | 0       | 0                   | 4.024              | -                              |
+| A    | 2        | 7     | 3 to 9       | 1 to 1 | 0       | 0                   | 4.022              | -                              |
+| A    | 3        | 7     | 4 to 10      | 1 to 1 | 0       | 0                   | 4.021              | -                              |
+| B    | 0        | 8     | 1 to 8       | 1 to 1 | 0       | 0                   | 4.019              | -                              |
+| B    | 1        | 7     | 2 to 8       | 1 to 1 | 0       | 0                   | 4.019              | -                              |
+| B    | 2        | 7     | 3 to 9       | 1 to 1 | 0       | 0                   | 4.019              | -                              |
+| B    | 3        | 7     | 4 to 10      | 1 to 1 | 0       | 0                   | 4.019              | -                              |
 
 ## Run n129
 
-The run sends 1033 echoes per link at 14000 Hz with 129-echo bursts, a cycle of 516 echoes, a grid pitch of 128 echoes and an envelope mosaic rate of 7.4 M/s. 32 lines of each polarization have every burst sent and must leave.
+The run sends 517 echoes on link A and 517 on link B at 14000 Hz with N = 129, a cycle of 516 echoes. The grid pitch is 66.594 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused.
+
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
+
+| Subswath | N   | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|-----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 129 | 516.00            | 11.0000           | 99.999999 %     | 16         | 36.9 %            |
+| 1        | 129 | 516.00            | 11.0000           | 99.999999 %     | 16         | 36.9 %            |
+| 2        | 129 | 516.00            | 11.0000           | 99.999999 %     | 16         | 36.9 %            |
+| 3        | 129 | 516.00            | 11.0000           | 99.999999 %     | 16         | 36.9 %            |
 
 The harness passed without a failure line.
 
-The figures of each polarization are given below. Dropped echoes are frames sent less ECHOES and CRC_FAILS. Efficiency is the share of SRAM clocks with CE# low at the pins, against the 97 M/s that the chain needs and the 105 M/s that 150 MHz gives at 70 %.
+ERROR read 00000000 at the end.
 
-| Chain | Echoes sent | Dropped | Ring peak  | SRAM efficiency | Pin accesses | SRAM_ACCESSES | MOSAIC_ACCESSES | SRAM model errors | Lines left | Over 50 ms |
-|-------|-------------|---------|------------|-----------------|--------------|---------------|-----------------|-------------------|------------|------------|
-| A     | 1033        | 0       | 258 of 512 | 60.6 %          | 91.0 M/s     | 93.5 M/s      | 12.9 M/s        | 0                 | 32 of 32   | 0          |
-| B     | 1033        | 0       | 258 of 512 | 60.6 %          | 91.0 M/s     | 93.5 M/s      | 12.9 M/s        | 0                 | 32 of 32   | 0          |
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
 
-Every line that left is listed below with the echo number of its last echo and its latency from the end of that echo on the link to the end of its last fragment on RGMII.
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 517         | 0                 | 0       | 0            | 258 of 512 | 4      | 0       | 30             | 30      | 0     | 6.000              | 0          |
+| B     | 517         | 0                 | 0       | 0            | 258 of 512 | 4      | 0       | 30             | 30      | 0     | 5.999              | 0          |
 
-| Pol. | Subswath | Line | Looks | Missing | Last echo | Latency (ms) | Limit |
-|------|----------|------|-------|---------|-----------|--------------|-------|
-| 1    | 0        | 1    | 1     | 0       | 1128      | 5.297        | met   |
-| 0    | 0        | 1    | 1     | 0       | 1128      | 5.302        | met   |
-| 1    | 0        | 2    | 1     | 0       | 1128      | 5.383        | met   |
-| 0    | 0        | 2    | 1     | 0       | 1128      | 5.388        | met   |
-| 1    | 0        | 3    | 1     | 0       | 1128      | 5.483        | met   |
-| 0    | 0        | 3    | 1     | 0       | 1128      | 5.488        | met   |
-| 1    | 0        | 4    | 1     | 0       | 1128      | 5.574        | met   |
-| 0    | 0        | 4    | 1     | 0       | 1128      | 5.579        | met   |
-| 1    | 1        | 2    | 1     | 0       | 1257      | 5.297        | met   |
-| 0    | 1        | 2    | 1     | 0       | 1257      | 5.299        | met   |
-| 1    | 1        | 3    | 1     | 0       | 1257      | 5.383        | met   |
-| 0    | 1        | 3    | 1     | 0       | 1257      | 5.385        | met   |
-| 1    | 1        | 4    | 1     | 0       | 1257      | 5.483        | met   |
-| 0    | 1        | 4    | 1     | 0       | 1257      | 5.485        | met   |
-| 1    | 1        | 5    | 1     | 0       | 1257      | 5.574        | met   |
-| 0    | 1        | 5    | 1     | 0       | 1257      | 5.576        | met   |
-| 1    | 2        | 3    | 1     | 0       | 1386      | 5.297        | met   |
-| 0    | 2        | 3    | 1     | 0       | 1386      | 5.297        | met   |
-| 1    | 2        | 4    | 1     | 0       | 1386      | 5.383        | met   |
-| 0    | 2        | 4    | 1     | 0       | 1386      | 5.384        | met   |
-| 1    | 2        | 5    | 1     | 0       | 1386      | 5.483        | met   |
-| 0    | 2        | 5    | 1     | 0       | 1386      | 5.481        | met   |
-| 1    | 2        | 6    | 1     | 0       | 1386      | 5.574        | met   |
-| 0    | 2        | 6    | 1     | 0       | 1386      | 5.574        | met   |
-| 1    | 3        | 4    | 1     | 0       | 1515      | 5.297        | met   |
-| 0    | 3        | 4    | 1     | 0       | 1515      | 5.298        | met   |
-| 1    | 3        | 5    | 1     | 0       | 1515      | 5.385        | met   |
-| 0    | 3        | 5    | 1     | 0       | 1515      | 5.384        | met   |
-| 1    | 3        | 6    | 1     | 0       | 1515      | 5.483        | met   |
-| 0    | 3        | 6    | 1     | 0       | 1515      | 5.482        | met   |
-| 1    | 3        | 7    | 1     | 0       | 1515      | 5.574        | met   |
-| 0    | 3        | 7    | 1     | 0       | 1515      | 5.575        | met   |
-| 1    | 0        | 5    | 2     | 0       | 1644      | 5.297        | met   |
-| 0    | 0        | 5    | 2     | 0       | 1644      | 5.297        | met   |
-| 1    | 0        | 6    | 2     | 0       | 1644      | 5.388        | met   |
-| 0    | 0        | 6    | 2     | 0       | 1644      | 5.384        | met   |
-| 1    | 0        | 7    | 1     | 0       | 1644      | 5.483        | met   |
-| 0    | 0        | 7    | 1     | 0       | 1644      | 5.481        | met   |
-| 1    | 0        | 8    | 1     | 0       | 1644      | 5.574        | met   |
-| 0    | 0        | 8    | 1     | 0       | 1644      | 5.575        | met   |
-| 1    | 1        | 6    | 2     | 0       | 1773      | 5.298        | met   |
-| 0    | 1        | 6    | 2     | 0       | 1773      | 5.298        | met   |
-| 1    | 1        | 7    | 2     | 0       | 1773      | 5.383        | met   |
-| 0    | 1        | 7    | 2     | 0       | 1773      | 5.384        | met   |
-| 1    | 1        | 8    | 1     | 0       | 1773      | 5.483        | met   |
-| 0    | 1        | 8    | 1     | 0       | 1773      | 5.482        | met   |
-| 1    | 1        | 9    | 1     | 0       | 1773      | 5.574        | met   |
-| 0    | 1        | 9    | 1     | 0       | 1773      | 5.575        | met   |
-| 1    | 2        | 7    | 2     | 0       | 1902      | 5.300        | met   |
-| 0    | 2        | 7    | 2     | 0       | 1902      | 5.297        | met   |
-| 1    | 2        | 8    | 2     | 0       | 1902      | 5.383        | met   |
-| 0    | 2        | 8    | 2     | 0       | 1902      | 5.384        | met   |
-| 1    | 2        | 9    | 1     | 0       | 1902      | 5.483        | met   |
-| 0    | 2        | 9    | 1     | 0       | 1902      | 5.481        | met   |
-| 1    | 2        | 10   | 1     | 0       | 1902      | 5.574        | met   |
-| 0    | 2        | 10   | 1     | 0       | 1902      | 5.574        | met   |
-| 1    | 3        | 8    | 2     | 0       | 2031      | 4.724        | met   |
-| 0    | 3        | 8    | 2     | 0       | 2031      | 4.726        | met   |
-| 1    | 3        | 9    | 2     | 0       | 2031      | 4.792        | met   |
-| 0    | 3        | 9    | 2     | 0       | 2031      | 4.795        | met   |
-| 1    | 3        | 10   | 1     | 0       | 2031      | 4.860        | met   |
-| 0    | 3        | 10   | 1     | 0       | 2031      | 4.863        | met   |
-| 1    | 3        | 11   | 1     | 0       | 2031      | 4.929        | met   |
-| 0    | 3        | 11   | 1     | 0       | 2031      | 4.929        | met   |
+The SRAM accesses of each chain are given below in M/s, averaged over 27.5 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 9.2 ms (one burst of 129 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
 
-## Run refused
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 42.99      | 43.23        | 4.92         | 4.92          | 96.06        | 96.06   | 64.0 %     | 8.94 (8.5 %)      | 96.74      | 79.5 %          |
+| B     | 43.03      | 43.23        | 4.92         | 4.92          | 96.09        | 96.09   | 64.1 %     | 8.91 (8.5 %)      | 96.80      | 79.5 %          |
 
-The run sends 1025 echoes per link at 14000 Hz with 64-echo bursts, a cycle of 256 echoes, a grid pitch of 128 echoes and an envelope mosaic rate of 6.6 M/s. 32 lines of each polarization have every burst sent and must leave.
-Before the traffic, a grid with a pitch of 8 echoes is committed and must be refused (subswath 0: mosaic rate 86.02 M/s above 11.00 M/s), leaving the accepted grid active.
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
 
-The harness passed without a failure line.
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 7     | 1 to 7       | 1 to 1 | 0       | 0                   | 5.877              | -                              |
+| A    | 1        | 7     | 3 to 9       | 1 to 1 | 0       | 0                   | 5.873              | -                              |
+| A    | 2        | 8     | 4 to 11      | 1 to 1 | 0       | 0                   | 6.000              | -                              |
+| A    | 3        | 8     | 6 to 13      | 1 to 1 | 0       | 0                   | 5.203              | -                              |
+| B    | 0        | 7     | 1 to 7       | 1 to 1 | 0       | 0                   | 5.872              | -                              |
+| B    | 1        | 7     | 3 to 9       | 1 to 1 | 0       | 0                   | 5.871              | -                              |
+| B    | 2        | 8     | 4 to 11      | 1 to 1 | 0       | 0                   | 5.999              | -                              |
+| B    | 3        | 8     | 6 to 13      | 1 to 1 | 0       | 0                   | 5.204              | -                              |
 
-The figures of each polarization are given below. Dropped echoes are frames sent less ECHOES and CRC_FAILS. Efficiency is the share of SRAM clocks with CE# low at the pins, against the 97 M/s that the chain needs and the 105 M/s that 150 MHz gives at 70 %.
+## Run outage
 
-| Chain | Echoes sent | Dropped | Ring peak  | SRAM efficiency | Pin accesses | SRAM_ACCESSES | MOSAIC_ACCESSES | SRAM model errors | Lines left | Over 50 ms |
-|-------|-------------|---------|------------|-----------------|--------------|---------------|-----------------|-------------------|------------|------------|
-| A     | 1025        | 0       | 128 of 512 | 61.1 %          | 91.7 M/s     | 94.4 M/s      | 12.0 M/s        | 0                 | 32 of 32   | 0          |
-| B     | 1025        | 0       | 128 of 512 | 61.1 %          | 91.7 M/s     | 94.4 M/s      | 12.0 M/s        | 0                 | 32 of 32   | 0          |
+The run sends 593 echoes on link A and 3393 on link B at 14000 Hz with N = 64, a cycle of 256 echoes. The grid pitch is 71.264 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused. Link A stops before frame 292 (echo 1292) and misses 2800 echoes, 200.0 ms, before it is trained again. Link B runs at full rate throughout.
 
-Every line that left is listed below with the echo number of its last echo and its latency from the end of that echo on the link to the end of its last fragment on RGMII.
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
 
-| Pol. | Subswath | Line | Looks | Missing | Last echo | Latency (ms) | Limit |
-|------|----------|------|-------|---------|-----------|--------------|-------|
-| 1    | 0        | 1    | 1     | 0       | 1063      | 3.229        | met   |
-| 0    | 0        | 1    | 1     | 0       | 1063      | 3.236        | met   |
-| 1    | 0        | 2    | 1     | 0       | 1063      | 3.315        | met   |
-| 0    | 0        | 2    | 1     | 0       | 1063      | 3.323        | met   |
-| 1    | 1        | 1    | 1     | 0       | 1127      | 3.229        | met   |
-| 0    | 1        | 1    | 1     | 0       | 1127      | 3.234        | met   |
-| 1    | 1        | 2    | 1     | 0       | 1127      | 3.315        | met   |
-| 0    | 1        | 2    | 1     | 0       | 1127      | 3.321        | met   |
-| 1    | 2        | 2    | 1     | 0       | 1191      | 3.229        | met   |
-| 0    | 2        | 2    | 1     | 0       | 1191      | 3.232        | met   |
-| 1    | 2        | 3    | 1     | 0       | 1191      | 3.315        | met   |
-| 0    | 2        | 3    | 1     | 0       | 1191      | 3.319        | met   |
-| 1    | 3        | 2    | 1     | 0       | 1255      | 3.229        | met   |
-| 0    | 3        | 2    | 1     | 0       | 1255      | 3.231        | met   |
-| 1    | 3        | 3    | 1     | 0       | 1255      | 3.315        | met   |
-| 0    | 3        | 3    | 1     | 0       | 1255      | 3.317        | met   |
-| 1    | 0        | 3    | 1     | 0       | 1319      | 3.229        | met   |
-| 0    | 0        | 3    | 1     | 0       | 1319      | 3.229        | met   |
-| 1    | 0        | 4    | 1     | 0       | 1319      | 3.315        | met   |
-| 0    | 0        | 4    | 1     | 0       | 1319      | 3.316        | met   |
-| 1    | 1        | 3    | 1     | 0       | 1383      | 3.229        | met   |
-| 0    | 1        | 3    | 1     | 0       | 1383      | 3.229        | met   |
-| 1    | 1        | 4    | 1     | 0       | 1383      | 3.315        | met   |
-| 0    | 1        | 4    | 1     | 0       | 1383      | 3.316        | met   |
-| 1    | 2        | 4    | 1     | 0       | 1447      | 3.229        | met   |
-| 0    | 2        | 4    | 1     | 0       | 1447      | 3.229        | met   |
-| 1    | 2        | 5    | 1     | 0       | 1447      | 3.315        | met   |
-| 0    | 2        | 5    | 1     | 0       | 1447      | 3.316        | met   |
-| 1    | 3        | 4    | 1     | 0       | 1511      | 3.229        | met   |
-| 0    | 3        | 4    | 1     | 0       | 1511      | 3.229        | met   |
-| 1    | 3        | 5    | 1     | 0       | 1511      | 3.317        | met   |
-| 0    | 3        | 5    | 1     | 0       | 1511      | 3.316        | met   |
-| 1    | 0        | 5    | 1     | 0       | 1575      | 3.229        | met   |
-| 0    | 0        | 5    | 1     | 0       | 1575      | 3.229        | met   |
-| 1    | 0        | 6    | 1     | 0       | 1575      | 3.318        | met   |
-| 0    | 0        | 6    | 1     | 0       | 1575      | 3.316        | met   |
-| 1    | 1        | 5    | 1     | 0       | 1639      | 3.229        | met   |
-| 0    | 1        | 5    | 1     | 0       | 1639      | 3.229        | met   |
-| 1    | 1        | 6    | 1     | 0       | 1639      | 3.320        | met   |
-| 0    | 1        | 6    | 1     | 0       | 1639      | 3.316        | met   |
-| 1    | 2        | 6    | 1     | 0       | 1703      | 3.230        | met   |
-| 0    | 2        | 6    | 1     | 0       | 1703      | 3.229        | met   |
-| 1    | 2        | 7    | 1     | 0       | 1703      | 3.322        | met   |
-| 0    | 2        | 7    | 1     | 0       | 1703      | 3.316        | met   |
-| 1    | 3        | 6    | 1     | 0       | 1767      | 3.232        | met   |
-| 0    | 3        | 6    | 1     | 0       | 1767      | 3.229        | met   |
-| 1    | 3        | 7    | 1     | 0       | 1767      | 3.324        | met   |
-| 0    | 3        | 7    | 1     | 0       | 1767      | 3.316        | met   |
-| 1    | 0        | 7    | 1     | 0       | 1831      | 3.234        | met   |
-| 0    | 0        | 7    | 1     | 0       | 1831      | 3.229        | met   |
-| 1    | 0        | 8    | 1     | 0       | 1831      | 3.315        | met   |
-| 0    | 0        | 8    | 1     | 0       | 1831      | 3.316        | met   |
-| 1    | 1        | 7    | 1     | 0       | 1895      | 3.236        | met   |
-| 0    | 1        | 7    | 1     | 0       | 1895      | 3.229        | met   |
-| 1    | 1        | 8    | 1     | 0       | 1895      | 3.315        | met   |
-| 0    | 1        | 8    | 1     | 0       | 1895      | 3.316        | met   |
-| 1    | 2        | 8    | 1     | 0       | 1959      | 3.238        | met   |
-| 0    | 2        | 8    | 1     | 0       | 1959      | 3.229        | met   |
-| 1    | 2        | 9    | 1     | 0       | 1959      | 3.315        | met   |
-| 0    | 2        | 9    | 1     | 0       | 1959      | 3.316        | met   |
-| 1    | 3        | 8    | 1     | 0       | 2023      | 3.211        | met   |
-| 0    | 3        | 8    | 1     | 0       | 2023      | 3.214        | met   |
-| 1    | 3        | 9    | 1     | 0       | 2023      | 3.279        | met   |
-| 0    | 3        | 9    | 1     | 0       | 2023      | 3.279        | met   |
+| Subswath | N  | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 1        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 2        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 3        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+
+The harness failed. Its first failure lines are given below.
+
+```
+32900693 ns  FAIL  polarization 1 subswath 1 line 6: looks 1 missing 0 replaced 1 version 1 echo 1282, expected 1 0 0 1 1282
+32900693 ns  FAIL  polarization 1 subswath 1 line 6 column 0: code 3b, expected 37
+32987065 ns  FAIL  polarization 1 subswath 1 line 7: looks 1 missing 0 replaced 1 version 1 echo 1354, expected 1 0 0 1 1354
+32987065 ns  FAIL  polarization 1 subswath 1 line 7 column 0: code 3c, expected 38
+33091468 ns  FAIL  polarization 1 subswath 1 line 8: looks 1 missing 0 replaced 1 version 1 echo 1425, expected 1 0 0 1 1425
+33091468 ns  FAIL  polarization 1 subswath 1 line 8 column 0: code 3c, expected 38
+51182747 ns  FAIL  polarization 1 subswath 1 line 9 column 4: code 3f, expected 3e
+51269319 ns  FAIL  polarization 1 subswath 1 line 10 column 3: code 30, expected 31
+51374233 ns  FAIL  polarization 1 subswath 1 line 11 column 3: code 30, expected 31
+51459821 ns  FAIL  polarization 1 subswath 1 line 12 column 3: code 30, expected 31
+106026349 ns  FAIL  polarization 1 subswath 1 line 20: looks 1 missing 0 replaced 1 version 1 echo 2280, expected 1 0 0 1 2280
+106026349 ns  FAIL  polarization 1 subswath 1 line 20 column 0: code 49, expected 47
+```
+
+ERROR read 00000050 at the end.
+
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
+
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 593         | 44                | 257     | 0            | 128 of 512 | 4      | 0       | 191            | 15      | 0     | 3.515              | 0          |
+| B     | 3393        | 0                 | 3       | 3            | 128 of 512 | 53     | 0       | 191            | 170     | 0     | 3.508              | 0          |
+
+The SRAM accesses of each chain are given below in M/s, averaged over 237.5 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 4.6 ms (one burst of 64 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
+
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 2.95       | 3.30         | 0.39         | 0.39          | 7.02         | 7.02    | 4.7 %      | 97.98 (93.3 %)    | 98.45      | 81.9 %          |
+| B     | 42.98      | 43.03        | 4.86         | 4.86          | 95.74        | 95.74   | 63.8 %     | 9.26 (8.8 %)      | 98.52      | 81.5 %          |
+
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
+
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 4     | 1 to 4       | 1 to 1 | 0       | 0                   | 3.515              | -                              |
+| A    | 1        | 4     | 2 to 5       | 1 to 1 | 0       | 0                   | 3.513              | -                              |
+| A    | 2        | 4     | 3 to 6       | 1 to 1 | 0       | 0                   | 3.511              | -                              |
+| A    | 3        | 3     | 4 to 6       | 1 to 1 | 0       | 0                   | 3.348              | -                              |
+| B    | 0        | 50    | 1 to 50      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 1        | 47    | 2 to 48      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 2        | 47    | 3 to 49      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 3        | 47    | 4 to 50      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+
+## Run lost
+
+The run sends 612 echoes on link A and 1025 on link B at 14000 Hz with N = 64, a cycle of 256 echoes. The grid pitch is 71.264 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused. Link A stops before frame 612 (echo 1612) and stays down to the end of the run. Link B runs at full rate throughout.
+
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
+
+| Subswath | N  | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 1        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 2        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 3        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+
+The harness failed. Its first failure lines are given below.
+
+```
+135469800 ns  FAIL  25 and 0 expected lines outstanding 60 ms after the last frame
+135487900 ns  FAIL  STATUS 0000033f at the end, link A reads trained with its clock stopped
+FAIL tw_top_tb 2 errors
+[135487900001] %Fatal: tw_top_tb.sv:738: Assertion failed in tw_top_tb.finish: testbench failed
+%Error: /tmp/wt_fullrate/tb/top/tw_top_tb.sv:738: Verilog $stop
+```
+
+ERROR read 00000010 at the end.
+
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
+
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 612         | 0                 | 0       | 0            | 128 of 512 | 9      | 0       | 57             | 32      | 0     | 3.515              | 0          |
+| B     | 1025        | 0                 | 0       | 0            | 128 of 512 | 16     | 0       | 57             | 57      | 0     | 3.508              | 0          |
+
+The SRAM accesses of each chain are given below in M/s, averaged over 68.0 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 4.6 ms (one burst of 64 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
+
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 24.74      | 25.97        | 2.89         | 2.89          | 56.49        | 56.49   | 37.7 %     | 48.51 (46.2 %)    | 98.46      | 81.5 %          |
+| B     | 43.04      | 43.32        | 4.88         | 4.88          | 96.11        | 96.11   | 64.1 %     | 8.89 (8.5 %)      | 98.51      | 81.6 %          |
+
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
+
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 11    | 1 to 11      | 1 to 1 | 0       | 0                   | 3.515              | -                              |
+| A    | 1        | 7     | 2 to 8       | 1 to 1 | 0       | 0                   | 3.513              | -                              |
+| A    | 2        | 7     | 3 to 9       | 1 to 1 | 0       | 0                   | 3.511              | -                              |
+| A    | 3        | 7     | 4 to 10      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 0        | 15    | 1 to 15      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 1        | 14    | 2 to 15      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 2        | 14    | 3 to 16      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
+| B    | 3        | 14    | 4 to 17      | 1 to 1 | 0       | 0                   | 3.508              | -                              |
 
 ## Not measured
 
-Frames that the link receiver drops for lack of FIFO space are counted only in its status_drops output, which has no register, so they appear here as frames sent less ECHOES. The SRAM efficiency counts clock edges with CE# low at the pins and does not split reads from writes. The latency is taken from the end of the last echo of the line's last burst on the link, and lines of bursts past the end of the stimulus are not expected. MOSAIC_ACCESSES also counts the clearing of the 524,288 accumulator words at start, which a run of under 0.1 s spreads into several M/s, so it overstates the steady mosaic rate.
+Dropped echoes are not told apart by cause beyond CRC_FAILS and ERROR bits 6 and 7 (a frame dropped at a full echo FIFO). The line latency of a line whose last burst was missed is taken from the time that burst's last echo arrived on the other link, because no echo of it was received. Lines after the model's last line of a subswath, which the design closes after the last frame, are listed as extra and not compared. The class counts are taken where the controller accepts a request, and the pins show the same accesses later, so the two differ by the queued requests at the ends of the window.

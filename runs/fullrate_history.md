@@ -95,16 +95,21 @@ missing burst, as the design does on its time-outs, and collects the lines
 of a link that stays down up to the last cycle sent. A detection shift of 8
 with an offset of 40 left most codes below 45, and the runs use 4 and 20.
 The frame limit of the harness was raised to 4,096 for the outage run.
+After the runs, the outage stimulus was found to leave the link loss out of
+the model's echo list, so the model's lines of A after the loss were wrong.
+The expected lines were written again with the loss in place. Link A's
+frames and the 15 lines that chain A sent, all before the loss, are the
+same in both, so the run was not repeated.
 
-| Run     | 768aec4 record               | This harness                                  |
-|---------|------------------------------|-----------------------------------------------|
-| n256    | passed, 10.78 ms, pitch 128  | passed, 11.67 ms, pitch 64.53, 97.1 M/s       |
-| n129    | passed, 5.58 ms, pitch 128   | passed, 6.00 ms, pitch 66.59, 96.1 M/s        |
-| n64     | refused run, pitch 128       | passed, 3.51 ms, pitch 71.26, 96.1 M/s        |
-| n65     | not run                      | passed, 4.03 ms, pitch 71.11, 96.7 M/s        |
-| mix     | not run                      | failed, 68 echoes lost per link               |
-| lost    | not run                      | failed, 25 lines of A never left              |
-| outage  | not run                      | failed, chain B replaces echoes               |
+| Run     | 768aec4 record               | This harness                                   |
+|---------|------------------------------|------------------------------------------------|
+| n256    | passed, 10.78 ms, pitch 128  | passed, 11.67 ms, pitch 64.53, 97.1 M/s        |
+| n129    | passed, 5.58 ms, pitch 128   | passed, 6.00 ms, pitch 66.59, 96.1 M/s         |
+| n64     | refused run, pitch 128       | passed, 3.51 ms, pitch 71.26, 96.1 M/s         |
+| n65     | not run                      | passed, 4.03 ms, pitch 71.11, 96.7 M/s         |
+| mix     | not run                      | failed, 68 echoes lost per link                |
+| lost    | not run                      | failed, 25 lines of A never left               |
+| outage  | not run                      | failed, A does not rejoin, 3 CRC failures on B |
 
 The mix, lost and outage runs fail on the design, as listed in the README
 known issues. The runs took 30 to 100 minutes each beside other jobs, four
