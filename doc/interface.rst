@@ -469,11 +469,13 @@ testbench that forces them.
      - SOFT_RESET bit 0 or 1
      - STATUS bit 0 or 1 falls until the link has trained again on the idle
        words. The whole echo FIFO is flushed, committed echoes included. An
-       echo cut in the middle of its read ends with echo_abort, and the
-       chain (tw_echo_complete) fills the rest of it with zero samples and
-       counts it as replaced, so the range compressor never sees a cut
-       frame. The open burst is dropped and its lines carry a missing burst.
-       The other polarization is untouched.
+       echo cut in its read, from an offered first sample to its last
+       sample, is completed with zero samples (tw_echo_complete) and leaves
+       the range compressor as a zero echo at its echo index, counted as
+       replaced. An open burst whose last echo was cut closes with that
+       zero echo. Any other open burst is dropped and its lines carry a
+       missing burst. The chain then rejoins at the next first echo of a
+       burst with the host centroid. The other polarization is untouched.
    * - chain A or B
      - SOFT_RESET bit 2 or 3
      - The chain's counters clear, and its accumulator is cleared again

@@ -11,7 +11,7 @@ import numpy as np
 import pytest
 
 from model.fixed import rnd
-from model.range_compress import compress_echo, walk_columns, walk_offset, replica_words
+from model.range_compress import compress_echo, walk_columns, walk_offset, replica_words, RANGE_BINS
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD     = os.path.join(ROOT, "build", "range")
@@ -109,16 +109,24 @@ def pack(samples, bits):
     return ((samples[..., 0] & mask) << bits) | (samples[..., 1] & mask)
 
 
-def write_case(folder, replica, schedule, seed):
-    """Write stimulus and model output for a list of (echo kind, walk kind)."""
+def write_case(folder, replica, schedule, seed, cuts=None):
+    """Write stimulus and model output for a list of (echo kind, walk kind).
+
+    cuts maps an echo to the sample from which it is sent as zeros with
+    echo_abort, and such an echo is expected as a zero echo.
+    """
     generator = np.random.default_rng(seed)
     os.makedirs(folder, exist_ok=True)
+    cuts = cuts or {}
     echoes, expected, headers, walks, references, columns, tags = [], [], [], [], [], [], []
     for index, (echo_kind, walk_kind) in enumerate(schedule):
         echo = echo_of(echo_kind, generator)
         w, n, n_ref, d_b = walk_case(walk_kind, generator)
         d = walk_offset(w, n, n_ref, d_b)
-        expected.append(compress_echo(echo, replica, d))
+        if index in cuts:
+            expected.append(np.zeros((RANGE_BINS, 2), dtype=np.int64))
+        else:
+            expected.append(compress_echo(echo, replica, d))
         echoes.append(echo)
         echo_index = (37 * index + 5) % 512
         headers.append((0x4000 | 0x123) << 48 | echo_index << 32 | n)
@@ -135,6 +143,7 @@ def write_case(folder, replica, schedule, seed):
     write_lines(os.path.join(folder, "reference.hex"), references, 32)
     write_lines(os.path.join(folder, "columns.hex"), columns, 16)
     write_lines(os.path.join(folder, "tag.hex"), tags, 4)
+    write_lines(os.path.join(folder, "abort.hex"), [cuts.get(i, SAMPLES) for i in range(len(schedule))], 12)
     return len(schedule)
 
 
@@ -245,3 +254,14 @@ def test_multiplier_primitives(primitive_simulator):
     count = write_case(folder, chirp_replica(),
                        [("chirp", "slow"), ("full", "random"), ("blocks", "negative")], seed=61)
     run(primitive_simulator, folder, count, seed=17, stall=25, gap=10, pause=200)
+
+
+# Echoes cut by a link reset before their first, second, middle and last
+# sample leave as zero echoes, and the echoes around them stay exact.
+def test_cut_echoes_leave_as_zero_echoes(simulator):
+    folder = os.path.join(BUILD, "cut")
+    cuts = {1: 0, 2: 1, 4: 1792, 5: 3583}
+    count = write_case(folder, chirp_replica(),
+                       [("chirp", "slow"), ("full", "random"), ("tone", "negative"), ("chirp", "wrap"),
+                        ("small", "slow"), ("full", "none"), ("chirp", "random")], seed=71, cuts=cuts)
+    run(simulator, folder, count, seed=19, stall=20, gap=10, pause=200)

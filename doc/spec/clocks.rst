@@ -243,7 +243,7 @@ What each reset does is given below.
    * - link_a_reset
      - link receiver A (training, deskew, framing, CRC) and the whole echo
        FIFO A; an echo cut in the compressor's read is ended with echo_abort
-       and completed with zeros, so the transform never sees a cut frame
+       and completed with zeros, and the compressor sends it as a zero echo
      - everything of polarization B. A link loss without this reset keeps
        the committed echoes, which drain into range compressor A
    * - chain_a_reset

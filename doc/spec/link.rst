@@ -422,4 +422,17 @@ the fail fields, nor a way to end an echo that a reset has cut. The ports
 ``echo_fail_subswath``, ``echo_fail_burst`` and ``echo_abort`` above fill
 both gaps. On ``echo_abort`` the chain completes the partial echo with zero
 samples (``tw_echo_complete``) before the burst timing unit and the
-compressor see it, and marks it as replaced.
+compressor see it, and flags every zero sample with ``echo_abort`` on its
+side. The compressor turns such an echo into a zero echo at its echo index,
+the same as a failed echo, and the chain counts it as replaced in its
+burst's lines when its last sample reaches the compressor. An echo that
+burst timing drops is not counted.
+
+The reader sends no ``echo_abort`` for an echo whose first sample was
+offered but not yet taken, and the flush then takes that sample back.
+Burst timing may already have decided on the echo's header. The chain
+therefore treats a first sample that is withdrawn before it is taken as a
+cut echo as well, and completes it from sample 0 with zero samples under
+the header that it offered. The stream towards burst timing and the
+compressor thus keeps ``echo_valid`` high from an offered sample until it is
+taken, also across a link reset.

@@ -221,6 +221,10 @@ The ports are listed below. The echo and range bin streams follow section
      - 32, 1, 1, 64
      - in
      - echo stream
+   * - echo_abort
+     - 1
+     - in
+     - the sample belongs to an echo that a link reset cut
    * - echo_descriptor, echo_burst_tag
      - 187, 4
      - in
@@ -263,6 +267,16 @@ without ``echo_first`` outside an echo is dropped. That transfer, an
 ``echo_first`` inside an echo, and an ``echo_last`` that does not fall on
 sample 3,583 each raise ``echo_error``. An echo that has started is always
 completed, even if ``enable`` falls.
+
+An echo that carries ``echo_abort`` on any of its samples leaves as a zero
+echo. Its 3,072 bins carry its echo index and burst tag as usual, and every
+bin is zero, the same result as an echo of zero samples. The samples taken
+before the flag are already in the forward transform, so the flag is kept
+per frame (one bit for each of the four frames in flight) from the echo's
+last sample to the range gate, which clears the data of every bin of that
+frame. The chain raises ``echo_abort`` from the first sample that it fills
+with zeros to the end of the echo (section "Link receiver", "Contract
+notes").
 
 The replica is written in natural bin order and stored at address bitrev(k),
 so it is read in the order of the forward transform's output. A write is
@@ -397,7 +411,7 @@ Verification
 Verilator testbench ``tb/range/tw_range_tb.sv``. The testbench writes the
 replica, checks that a write while enabled is refused, drives echoes with
 random gaps and pauses, stalls ``bin_ready`` at random and stops at the first
-bin that differs from the model, naming the echo and bin. The six cases are
+bin that differs from the model, naming the echo and bin. The seven cases are
 listed below. The last one is built with ``SYNTHESIS`` defined, so that it
 runs the MULT18X18D branch of ``tw_range_cmul`` and the CCU2C branch of
 ``tw_range_chain`` against the models in ``tb/range/MULT18X18D.v`` and
@@ -431,12 +445,17 @@ the second only cells without INJECT1.
      - five, reset at sample 1,000 of echo 2, which is then sent again
      - chirp
      - 20 %, 10 %
+   * - Cut echoes
+     - seven, echoes 1, 2, 4 and 5 sent as zeros with echo_abort from sample
+       0, 1, 1,792 and 3,583, each expected as a zero echo
+     - chirp
+     - 20 %, 10 %
    * - Multiplier primitives
      - chirp, random, full-scale blocks, walks of slow, random and negative d(n)
      - chirp
      - 25 %, 10 %
 
-A seventh test checks the W8 adder identity of ``tw_range_rotate`` against
+An eighth test checks the W8 adder identity of ``tw_range_rotate`` against
 ``model.fixed.rnd`` for every 19-bit input. Each memory stage carries a
 simulation assertion that stops the run when a slot is read while a write
 to it is still in flight, which is the condition that lets the delay

@@ -17,6 +17,7 @@ module tw_range_compressor
   input  logic [31:0] echo_data,
   input  logic        echo_first,
   input  logic        echo_last,
+  input  logic        echo_abort,
   // only the echo index, the echo number and the walk fields are used here
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] echo_header,
@@ -139,6 +140,7 @@ module tw_range_compressor
   logic [39:0] walk_tripled;
   logic [8:0]  pending_echo_index;
   logic [3:0]  pending_burst_tag;
+  logic        pending_abort;
 
   logic [31:0] walk_rate, walk_echo_number, walk_reference;
   logic [15:0] walk_shift;
@@ -176,6 +178,26 @@ module tw_range_compressor
       pending_echo_index <= echo_header[40:32];
       pending_burst_tag  <= echo_burst_tag;
     end
+
+  // ---------------------------------------------------------------- cut echoes
+  // An echo with echo_abort on any of its samples leaves as a zero echo at
+  // its echo index. Its real samples are already in the forward transform,
+  // so the flag goes with the frame and the range gate zeroes its bins.
+  logic       frame_end;
+  logic [2:0] abort_pointer;
+  logic       abort_frame [FRAMES];
+
+  assign frame_end = take && state == ECHO && sample_count == LAST_SAMPLE;
+
+  always_ff @(posedge clock) begin
+    if (take)
+      pending_abort <= (pending_abort && state == ECHO) || echo_abort;
+    if (frame_end) abort_frame[abort_pointer[1:0]] <= pending_abort || echo_abort;
+  end
+
+  always_ff @(posedge clock)
+    if (reset)          abort_pointer <= '0;
+    else if (frame_end) abort_pointer <= abort_pointer + 1'b1;
 
   // One entry per frame in flight. The rotation reads an entry when the
   // frame's spectrum starts and the range gate frees it after the last bin.
@@ -294,7 +316,8 @@ module tw_range_compressor
 
   always_ff @(posedge clock)
     if (queue_push)
-      queue[queue_write] <= {range_data, range_index, tag_echo_index[gate_pointer[1:0]],
+      queue[queue_write] <= {range_data & {36{!abort_frame[gate_pointer[1:0]]}}, range_index,
+                             tag_echo_index[gate_pointer[1:0]],
                              tag_burst_tag[gate_pointer[1:0]], range_index == LAST_BIN};
 
   always_ff @(posedge clock)

@@ -159,7 +159,7 @@ module tw_chain
   );
 
   // ---------------------------------------------------------------- cut echoes
-  logic        echo_valid, echo_ready, echo_first, echo_last, echo_replaced;
+  logic        echo_valid, echo_ready, echo_first, echo_last, echo_abort;
   logic [31:0] echo_data;
   logic [63:0] echo_header;
 
@@ -179,7 +179,7 @@ module tw_chain
     .out_first  (echo_first),
     .out_last   (echo_last),
     .out_header (echo_header),
-    .replaced   (echo_replaced)
+    .out_abort  (echo_abort)
   );
 
   // ---------------------------------------------------------------- link events
@@ -251,19 +251,11 @@ module tw_chain
   );
 
   // ---------------------------------------------------------------- echoes completed with zeros
-  // The echo that a link reset cut belongs to the burst that took its first
-  // sample. It is counted as replaced in that burst's lines.
-  logic       echo_passed;
-  logic [3:0] echo_tag;
+  // An echo that a link reset cut and that went to the compressor is
+  // counted as replaced in its burst's lines, on its last sample.
+  logic echo_cut;
 
-  always_ff @(posedge dp_clock) begin
-    if (chain_reset[OWN_RESET]) begin
-      echo_passed <= 1'b0;
-    end else if (echo_valid && echo_ready && echo_first) begin
-      echo_passed <= compress_valid;
-      echo_tag    <= compress_tag;
-    end
-  end
+  assign echo_cut = compress_valid && compress_ready && echo_last && echo_abort;
 
   // ==========================================================================
   // Range compressor
@@ -288,6 +280,7 @@ module tw_chain
     .echo_data       (echo_data),
     .echo_first      (echo_first),
     .echo_last       (echo_last),
+    .echo_abort      (echo_abort),
     .echo_header     (echo_header),
     .echo_descriptor (compress_descriptor),
     .echo_burst_tag  (compress_tag),
@@ -607,8 +600,8 @@ module tw_chain
     .ring_flush           (ring_flush),
     .missing_valid        (missing_valid),
     .missing_ready        (missing_ready),
-    .replaced_valid       (echo_replaced && echo_passed),
-    .replaced_tag         (echo_tag),
+    .replaced_valid       (echo_cut),
+    .replaced_tag         (compress_tag),
     .column_transfer      (column_valid && column_ready),
     .column_index         (column_index),
     .column_first         (column_first),

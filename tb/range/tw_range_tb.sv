@@ -21,6 +21,7 @@ module tw_range_tb;
   logic [31:0]  meta_reference  [MAX_ECHOES];
   logic [15:0]  meta_columns    [MAX_ECHOES];
   logic [3:0]   meta_tag        [MAX_ECHOES];
+  logic [11:0]  meta_abort      [MAX_ECHOES];
 
   string folder;
   int    echoes, stall_percent, gap_percent, pause_limit, reset_echo;
@@ -42,6 +43,7 @@ module tw_range_tb;
     $readmemh({folder, "/reference.hex"}, meta_reference, 0, echoes - 1);
     $readmemh({folder, "/columns.hex"},   meta_columns, 0, echoes - 1);
     $readmemh({folder, "/tag.hex"},       meta_tag, 0, echoes - 1);
+    $readmemh({folder, "/abort.hex"},     meta_abort, 0, echoes - 1);
   end
 
   // ==========================================================================
@@ -52,6 +54,7 @@ module tw_range_tb;
   logic        enable = 1'b0;
 
   logic        echo_valid = 1'b0, echo_ready, echo_first = 1'b0, echo_last = 1'b0;
+  logic        echo_abort = 1'b0;
   logic [31:0] echo_data = '0;
   logic [63:0] echo_header = '0;
   burst_desc_t echo_descriptor = '0;
@@ -146,8 +149,11 @@ module tw_range_tb;
           echo_valid = 1'b0;
           @(negedge clock);
         end
+        // A cut echo goes on with zero samples flagged echo_abort, as the
+        // zero completion in the chain sends it
         echo_valid      = 1'b1;
-        echo_data       = echo_words[echo * SAMPLES + sample];
+        echo_abort      = sample >= int'(meta_abort[echo]);
+        echo_data       = echo_abort ? 32'd0 : echo_words[echo * SAMPLES + sample];
         echo_first      = sample == 0;
         echo_last       = sample == SAMPLES - 1;
         echo_header     = (sample == 0) ? meta_header[echo] : 64'hDEAD_BEEF_DEAD_BEEF;
@@ -163,6 +169,7 @@ module tw_range_tb;
       echo_valid = 1'b0;
       echo_first = 1'b0;
       echo_last  = 1'b0;
+      echo_abort = 1'b0;
     end
   end
 
