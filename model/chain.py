@@ -29,6 +29,8 @@ class Echo:
     first: bool = False
     last: bool = False
     good: bool = True                # False when the frame fails its CRC
+    cut: bool = False                # a link reset cut it after its header
+    lost: bool = False               # sent while the link was training
 
     def header(self):
         return {"subswath": self.subswath, "first": int(self.first), "last": int(self.last),
@@ -152,8 +154,8 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
             for cycle in range(done_cycle[s] + 1, descriptor.cycle_number):
                 mosaics[s].add_missing(geometry, grid, cycle)
 
-        samples = np.stack(burst["samples"])
-        indices = np.array(burst["indices"])
+        samples = np.stack(burst["samples"]) if burst["samples"] else np.zeros((0, 3584, 2), dtype=np.int64)
+        indices = np.array(burst["indices"], dtype=np.int64)
         distances = [walk_offset(sub.walk, descriptor.first_echo_number + n, sub.reference_echo,
                                  descriptor.walk_columns) for n in indices]
         rows = np.zeros((descriptor.echoes, RANGE_BINS, 2), dtype=np.int64)
@@ -229,6 +231,8 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
             waiting = True
             result.link_losses += 1
             continue
+        if echo.lost:
+            continue
         if waiting:
             if not (echo.good and echo.first):
                 continue
@@ -253,8 +257,12 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
             burst.update(descriptor=descriptor, samples=[], indices=[])
         if echo.echo_index >= burst["descriptor"].echoes:
             continue
-        burst["samples"].append(np.asarray(echo.samples, dtype=np.int64))
-        burst["indices"].append(echo.echo_index)
+
+        # A cut echo passes the burst rules whole and is replaced by a zero
+        # echo at its index, as a failed one is
+        if not echo.cut:
+            burst["samples"].append(np.asarray(echo.samples, dtype=np.int64))
+            burst["indices"].append(echo.echo_index)
         if echo.last:
             finish()
     finish()
@@ -320,13 +328,15 @@ def echo_samples(scene, geometry, subswath, echo_number):
     return from_complex(echo, 16)
 
 
-def burst_echoes(scene, geometry, cycles, corrupt=(), skip=(), loss=None):
+def burst_echoes(scene, geometry, cycles, corrupt=(), skip=(), loss=None, cut=None):
     """Echoes of every subswath's burst for the given cycles, in schedule order.
 
     corrupt lists (subswath, cycle, echo index) of frames with a wrong CRC,
     skip lists (subswath, cycle) of bursts that are not sent, and loss is
     (subswath, cycle, echo index, resent): the link is lost after that echo,
-    and resent more echoes of the burst follow the retraining.
+    and resent more echoes of the burst follow the retraining. cut is
+    (subswath, cycle, echo index, lost): a link reset cuts that echo while
+    it is read, and the next lost frames are sent while the link trains.
     """
     echoes = []
     bursts = []
@@ -347,6 +357,14 @@ def burst_echoes(scene, geometry, cycles, corrupt=(), skip=(), loss=None):
                                good=(subswath, cycle, index) not in corrupt))
             if loss is not None and loss[:3] == (subswath, cycle, index):
                 echoes.append(LinkLoss())
+            if cut is not None and cut[:3] == (subswath, cycle, index):
+                echoes[-1].cut = True
+                echoes.append(LinkLoss())
+    if cut is not None:
+        frames = [echo for echo in echoes if isinstance(echo, Echo)]
+        place = next(i for i, echo in enumerate(frames) if echo.cut)
+        for echo in frames[place + 1:place + 1 + cut[3]]:
+            echo.lost = True
     return echoes
 
 
@@ -453,7 +471,21 @@ def faults_case():
     return spec
 
 
-CASES = {"short": short_case, "faults": faults_case}
+def cut_case():
+    """Short case with a link reset on chain A that cuts the last echo of subswath 1, cycle 0.
+
+    The frames are those of the short case. The frame after the cut is lost
+    while the link trains, and the chain then waits for the first echo of a
+    burst, so the result is the same for any loss of 1 to 64 frames.
+    """
+    spec = short_case()
+    spec["faults"] = [{"cut": (1, 0, 63, 1)}, {}]
+    spec["rows"] = 0
+    spec["links_of"] = "short"
+    return spec
+
+
+CASES = {"short": short_case, "faults": faults_case, "cut": cut_case}
 
 
 def write_case(name, folder=None):
@@ -465,26 +497,37 @@ def write_case(name, folder=None):
     if problems:
         raise ValueError("case outside the grid envelope: " + "; ".join(problems))
 
+    # A case with links_of runs on the frames and registers of that case, so
+    # only the lines of its faulty polarizations are written.
+    links_of = spec.get("links_of")
     replicas = []
-    summary = []
+    summary = ["links_of = %s" % links_of] if links_of else []
     for polarization, scene in enumerate(spec["scenes"]):
         replica = replica_spectrum(scene)
         replicas.append(replica)
+        if links_of and not spec["faults"][polarization]:
+            continue
         echoes = burst_echoes(scene, geometry, spec["cycles"], **spec["faults"][polarization])
         result = focus(geometry, grid, replica, echoes, polarization, spec["shifts"][polarization],
                        spec["offsets"][polarization], keep_rows=spec["rows"])
         suffix = "ab"[polarization]
-        frames, losses = write_frames(os.path.join(folder, "link_%s.hex" % suffix), echoes)
         write_lines(os.path.join(folder, "lines_%s.txt" % suffix), result)
+        if links_of:
+            frames = [echo for echo in echoes if isinstance(echo, Echo)]
+            summary.append("cut_frame_%s = %d" % (suffix, next(i for i, echo in enumerate(frames) if echo.cut)))
+            summary.append("lines_%s = %s" % (suffix, " ".join(str(len(result.lines[s])) for s in range(SUBSWATHS))))
+            continue
+        frames, losses = write_frames(os.path.join(folder, "link_%s.hex" % suffix), echoes)
         if spec["rows"]:
             write_rows(os.path.join(folder, "rows_%s.txt" % suffix), result)
         summary.append("frames_%s = %d" % (suffix, frames))
         summary.append("link_loss_%s = %s" % (suffix, " ".join(str(f) for f in losses) or "none"))
         summary.append("lines_%s = %s" % (suffix, " ".join(str(len(result.lines[s])) for s in range(SUBSWATHS))))
 
-    writes = register_writes(geometry, grid, replicas, spec["shifts"], spec["offsets"])
-    with open(os.path.join(folder, "registers.txt"), "w") as stream:
-        stream.write("".join("%06x %08x\n" % (address, data) for address, data in writes))
+    if not links_of:
+        writes = register_writes(geometry, grid, replicas, spec["shifts"], spec["offsets"])
+        with open(os.path.join(folder, "registers.txt"), "w") as stream:
+            stream.write("".join("%06x %08x\n" % (address, data) for address, data in writes))
     with open(os.path.join(folder, "case.txt"), "w") as stream:
         stream.write("\n".join(["case = %s" % name, "frame_stride = 0x%x" % FRAME_STRIDE,
                                  "frame_words = %d" % link.FRAME_WORDS] + summary) + "\n")

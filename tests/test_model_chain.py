@@ -9,7 +9,7 @@ from dataclasses import replace
 import numpy as np
 import pytest
 
-from model import chain, geometry as geo
+from model import azimuth, chain, geometry as geo
 from model.mosaic import unpack_header
 
 
@@ -188,3 +188,32 @@ def test_control_reset_outcome():
     host = geometry.subswaths[0].centroid % 2 ** 48
     uses = [use for s, burst, use in result.centroids if s == 0]
     assert np.all(uses[-1] == host) and not np.all(uses[-2] == host)
+
+
+def test_cut_case_headers(cases):
+    lines = _read_lines(os.path.join(cases["cut"], "lines_a.txt"))
+    short = {(h["subswath"], h["line"]): h for h, _ in _read_lines(os.path.join(cases["short"], "lines_a.txt"))}
+
+    # The cut echo closes its burst as a replaced echo
+    cut = [h for h, _ in lines if h["subswath"] == 1 and h["replaced"]]
+    assert cut and all(h["replaced"] == 1 and h["missing"] == 0 for h in cut)
+
+    # The burst after the cut is never opened, so subswath 2 starts a cycle later
+    first = {s: min(h["line"] for h, _ in lines if h["subswath"] == s) for s in range(4)}
+    assert first[2] > min(line for s, line in short if s == 2)
+    assert all(first[s] == min(line for t, line in short if t == s) for s in (0, 1, 3))
+
+
+# The RTL estimator has no replaced flags. A replaced echo reaches it as a
+# zero row, whose lag products are zero, which is the model's skip.
+def test_zero_row_is_skipped_by_the_estimator():
+    generator = np.random.default_rng(5)
+    columns = generator.integers(-2 ** 17, 2 ** 17, size=(3072, 64, 2))
+    in_use = np.zeros(32, dtype=np.int64)
+    for row in (0, 17, 63):
+        zeroed = columns.copy()
+        zeroed[:, row] = 0
+        replaced = np.zeros(64, dtype=bool)
+        replaced[row] = True
+        skipped = azimuth.estimate_centroids(columns, replaced, in_use)
+        assert np.array_equal(azimuth.estimate_centroids(zeroed, np.zeros(64, dtype=bool), in_use), skipped)
