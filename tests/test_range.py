@@ -265,3 +265,41 @@ def test_cut_echoes_leave_as_zero_echoes(simulator):
                        [("chirp", "slow"), ("full", "random"), ("tone", "negative"), ("chirp", "wrap"),
                         ("small", "slow"), ("full", "none"), ("chirp", "random")], seed=71, cuts=cuts)
     run(simulator, folder, count, seed=19, stall=20, gap=10, pause=200)
+
+
+# ---------------------------------------------------------------- zero completion of cut echoes
+def build_completion(folder, source):
+    os.makedirs(folder, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", "tw_echo_complete_tb",
+               "-Mdir", folder, "-o", "tb", "rtl/common/tw_pkg.sv", source, "tb/range/tw_echo_complete_tb.sv"]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
+    return os.path.join(folder, "tb")
+
+
+def run_completion(binary, stall):
+    result = subprocess.run([binary, "+stall=%d" % stall], cwd=ROOT, capture_output=True, text=True,
+                            timeout=600)
+    return result.stdout + result.stderr
+
+
+# Cuts after a taken sample and while a sample is offered, the first one
+# included, with the sink stalling at random
+@pytest.mark.parametrize("stall", [0, 40, 70])
+def test_cut_echoes_are_completed_whole(stall):
+    binary = build_completion(os.path.join(BUILD, "completion"), "rtl/top/tw_echo_complete.sv")
+    output = run_completion(binary, stall)
+    assert "tw_echo_complete_tb: PASS echoes 13" in output, output[-3000:]
+
+
+# Without the completion of a withdrawn sample the stream drops an offered
+# sample, and a withdrawn first sample leaves its echo unfinished
+def test_completion_check_fails_without_withdrawal(tmp_path):
+    source = open(os.path.join(ROOT, "rtl", "top", "tw_echo_complete.sv")).read()
+    guarded = "assign withdrawn = offered && !in_valid && !filling;"
+    assert guarded in source
+    broken = tmp_path / "tw_echo_complete.sv"
+    broken.write_text(source.replace(guarded, "assign withdrawn = 1'b0;"))
+    binary = build_completion(str(tmp_path / "obj"), str(broken))
+    output = run_completion(binary, 0)
+    assert "withdrawn" in output and "PASS" not in output, output[-3000:]

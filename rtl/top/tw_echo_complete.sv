@@ -33,24 +33,28 @@ module tw_echo_complete
   logic        filling;
   logic        offered;
   logic        withdrawn;
+  logic        cut;
   logic        zero;
   logic [11:0] count;
   logic [63:0] held_header;
   logic        transfer;
 
-  // A flush can take back a first sample that was offered but not taken,
-  // and the reader sends no abort for it. Burst timing may already have
-  // decided on its header, so the echo is completed from sample 0.
-  assign withdrawn = offered && !in_valid;
-  assign zero      = filling || withdrawn;
+  // A flush takes back a sample that is offered but not taken, a cycle
+  // before the reader's abort, and the reader sends no abort at all for a
+  // first sample. Burst timing may already have decided on the header, so
+  // a withdrawn sample is completed like a cut one, from sample 0 for a
+  // first sample. The sample stays offered, as a zero.
+  assign withdrawn = offered && !in_valid && !filling;
+  assign cut       = in_abort && in_echo && !filling;
+  assign zero      = filling || withdrawn || cut;
 
   // The link side is held while zeros are sent, and in the abort cycle, so
   // the next echo cannot start inside the one being completed.
   assign in_ready   = out_ready && !zero && !in_abort && !reset;
   assign out_valid  = !reset && (zero || (in_valid && !in_abort));
   assign out_data   = zero ? 32'd0 : in_data;
-  assign out_first  = filling ? count == 12'd0 : withdrawn || in_first;
-  assign out_last   = filling ? count == LAST_SAMPLE : !withdrawn && in_last;
+  assign out_first  = zero ? (filling ? count == 12'd0 : !in_echo) : in_first;
+  assign out_last   = zero ? (filling || in_echo) && count == LAST_SAMPLE : in_last;
   assign out_header = zero ? held_header : in_header;
   assign out_abort  = zero;
   assign transfer   = out_valid && out_ready;
@@ -66,19 +70,16 @@ module tw_echo_complete
       offered <= 1'b0;
       count   <= '0;
     end else begin
-      offered <= out_valid && out_first && !out_ready;
+      offered <= out_valid && !out_ready;
 
-      if (withdrawn && !filling) begin
-        filling <= 1'b1;
-        count   <= transfer ? 12'd1 : 12'd0;
-        in_echo <= transfer;
-      end else if (in_abort && in_echo && !filling) begin
-        filling <= 1'b1;
-      end else if (transfer) begin
+      if (transfer) begin
         count   <= out_first ? 12'd1 : count + 12'd1;
         in_echo <= (in_echo || out_first) && !out_last;
-        if (out_last) filling <= 1'b0;
       end
+      if (withdrawn && !in_echo && !transfer) count <= '0;
+
+      if (zero && !filling)         filling <= !(transfer && out_last);
+      else if (transfer && out_last) filling <= 1'b0;
     end
   end
 
