@@ -49,11 +49,20 @@ def test_lint(unit):
 
 
 # ---------------------------------------------------------------- testbenches
-def build(folder, top, sources):
+# An echo may wait at most 609 dp clocks for burst timing, the time in which
+# the link fills the 508 entries that the echo FIFO has beside one whole echo.
+HOLD_LIMIT = 609
+
+# Echoes of 3,584 samples in the 6,428 dp clocks of a 14 kHz echo period
+REAL_ECHOES = ["-GECHO_CLOCKS=6428", "-GECHO_SAMPLES=3584"]
+
+
+def build(folder, top, sources, name=None, options=()):
+    name = name or top
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", top,
-               "-Mdir", str(folder / top), "-o", top] + sources
+               "-Mdir", str(folder / name), "-o", top] + list(options) + sources
     subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
-    return folder / top / top
+    return folder / name / top
 
 
 @pytest.fixture(scope="module")
@@ -63,6 +72,9 @@ def benches(tmp_path_factory):
         "registers": build(folder, "tw_control_tb", UNITS["tw_control"] + ["tb/control/tw_control_tb.sv"]),
         "bursts": build(folder, "tw_burst_timing_tb",
                         UNITS["tw_burst_timing"] + ["tb/control/tw_burst_timing_tb.sv"]),
+        "real_bursts": build(folder, "tw_burst_timing_tb",
+                             UNITS["tw_burst_timing"] + ["tb/control/tw_burst_timing_tb.sv"],
+                             name="real_echoes", options=REAL_ECHOES),
         "doppler": build(folder, "tw_doppler_tb", UNITS["tw_doppler"] + ["tb/control/tw_doppler_tb.sv"]),
     }
 
@@ -103,7 +115,28 @@ def test_register_file(benches, vectors, hold):
 @pytest.mark.parametrize("vector_set", ["burst", "edge", "far"])
 def test_burst_descriptors(benches, vectors, stall, vector_set):
     output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=%s" % vector_set)
-    assert passed(output) and "6 missing" in output and "1 refused" in output, output
+    assert passed(output) and "7 missing" in output and "1 refused" in output, output
+
+
+# No burst is sent in cycles 1, 2 and 4 to 6, and the echo numbers jump, so
+# the first burst of each subswath after a gap finds two and then three
+# skipped bursts of its own that the overdue scan could not declare.
+@pytest.mark.parametrize("stall", [0, 30])
+def test_skipped_bursts_at_one_start(benches, vectors, stall):
+    output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=jump")
+    assert passed(output) and "12 opens, 12 closes, 20 missing" in output, output
+
+
+# With real echoes no first echo may wait longer than the FIFO allows, also
+# when a start has two or three skipped bursts to declare.
+@pytest.mark.parametrize("stall", [0, 30])
+@pytest.mark.parametrize("vector_set", ["burst", "jump"])
+def test_hold_of_real_echoes(benches, vectors, stall, vector_set):
+    output = simulate(benches["real_bursts"], vectors, "+stall=%d" % stall, "+set=%s" % vector_set,
+                      "+hold_limit=%d" % HOLD_LIMIT)
+    assert passed(output), output
+    longest = int(re.search(r"longest hold (\d+) clocks", output).group(1))
+    assert longest <= HOLD_LIMIT, output
 
 
 # A control reset in mid-burst: the open burst and the overdue one are
@@ -218,3 +251,33 @@ def test_reset_checks_fail_on_broken_rtl(vectors, tmp_path, unit, guarded, broke
     binary = build(tmp_path, top, sources + ["tb/control/%s.sv" % top])
     output = simulate(binary, vectors, *arguments)
     assert message in output and "PASS" not in output, output
+
+
+# Declared ahead of the open, as before the open was deferred, two skipped
+# bursts hold the first echo for about 850 clocks and three for 1,100.
+def test_hold_check_fails_with_declarations_ahead_of_the_open(vectors, tmp_path):
+    source = (pathlib.Path(ROOT) / "rtl/control/tw_burst_timing.sv").read_text()
+    deferred = "acc[31:0] != '0 && deferring) begin"
+    assert deferred in source
+    broken = tmp_path / "tw_burst_timing.sv"
+    broken.write_text(source.replace(deferred, "acc[31:0] != '0) begin"))
+    sources = UNITS["tw_burst_timing"][:-1] + [str(broken), "tb/control/tw_burst_timing_tb.sv"]
+    binary = build(tmp_path, "tw_burst_timing_tb", sources, options=REAL_ECHOES)
+    output = simulate(binary, vectors, "+set=jump", "+hold_limit=%d" % HOLD_LIMIT)
+    holds = [int(value) for value in re.findall(r"held (\d+) clocks, limit", output)]
+    assert "FAIL" in output and "PASS" not in output, output
+    assert holds and max(holds) > 1000, output
+
+
+# Without the deferred entry the open's event would reach the mosaic ahead
+# of the bursts skipped before it, which the order check must catch.
+def test_order_check_fails_without_the_deferred_entry(vectors, tmp_path):
+    source = (pathlib.Path(ROOT) / "rtl/control/tw_burst_timing.sv").read_text()
+    held = "assign open_defer      = deferring;"
+    assert held in source
+    broken = tmp_path / "tw_burst_timing.sv"
+    broken.write_text(source.replace(held, "assign open_defer      = 1'b0;"))
+    sources = UNITS["tw_burst_timing"][:-1] + [str(broken), "tb/control/tw_burst_timing_tb.sv"]
+    binary = build(tmp_path, "tw_burst_timing_tb", sources)
+    output = simulate(binary, vectors, "+set=jump")
+    assert "queued before skipped cycle" in output and "PASS" not in output, output

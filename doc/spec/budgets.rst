@@ -72,6 +72,55 @@ one sample per clock for 3,584 clocks and then inserts 512 zeros by itself,
 so while the range bin stream is not stalled it takes an echo every 45.5 us,
 64 % of the echo period, and the FIFO never holds more than two echoes.
 
+Burst start hold
+----------------
+
+While burst timing decides on an echo it holds the echo's first sample, and
+the echo FIFO is not read. The hold must fit even when the whole held echo
+is in the FIFO and the next frame is arriving, which is the case whenever
+the compressor has fallen behind, for example after the range bin stream
+was stalled. The link writes 75 M entries/s during a frame, 0.833 entries
+per dp clock at 90 MHz, and the FIFO has 4,094 - 3,586 = 508 entries beside
+the held echo, so no echo may be held longer than
+
+508 / 0.833 = 609 dp clocks.
+
+The holds are given below from the testbench of burst timing with echoes of
+3,584 samples in 6,428 clocks, with the open port always ready.
+
+.. list-table:: Hold of one echo
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Case
+     - Clocks
+     - Margin to 609
+   * - Echo of the open burst
+     - 2
+     - 607
+   * - First echo of a burst, any number of skipped bursts up to 16
+     - 326 to 330
+     - 279
+   * - First echo presented as an overdue declaration starts (263 clocks)
+     - 593 at most
+     - 16
+
+Skipped bursts that a start must declare itself are declared after the open
+while its first echo passes, at 21 + 251 m clocks for m of them. The first
+echo takes at least 3,584 clocks, so the declarations end inside it for
+m up to 14. For m of 15 and 16 the second echo waits 204 and 455 clocks, and
+from m = 17 on it would wait more than 609 clocks, 251 clocks more for
+every further burst, and the link would drop it as a frame without FIFO
+space, which the line headers then count as a replaced echo. A start has
+more than one skipped burst to declare only when the overdue scan could
+not see the bursts, that is when the echo numbers jump ahead or the PRF
+register is below the echo rate, because the scan declares every burst two
+echo periods after its scheduled end.
+
+Before the declarations were moved behind the open, a start held its first
+echo for 349 clocks plus 250 for each skipped burst, so one skipped burst
+gave 590 clocks, two gave 849 and three 1,100, which overran the bound.
+
 Range load
 ----------
 

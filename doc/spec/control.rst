@@ -274,6 +274,9 @@ compressor directly, and the unit gates only the handshake.
    * - enable, link_up
      - 1, 1
      - CHAIN_ENABLE bit of the chain, link trained and framing in dp
+   * - ring_flush
+     - 1
+     - the corner turn flushes its ring
    * - geometry_active, geometry_bank, geometry_prf
      - 1, 1, 16
      - active set of tw_control
@@ -289,6 +292,10 @@ compressor directly, and the unit gates only the handshake.
    * - open_valid, open_ready, open_descriptor, open_tag
      - 1, 1, 187, 4
      - slot request to the corner turn
+   * - open_defer, open_release
+     - 1, 1
+     - to the event glue: the open's event waits for skipped bursts, and a
+       one-clock pulse when they are declared
    * - close_valid, close_tag, close_drop, close_missing, close_echoes
      - 1, 4, 1, 1, 9
      - end of the burst's echoes to the corner turn, close_missing to the
@@ -305,7 +312,8 @@ compressor directly, and the unit gates only the handshake.
 
 The unit holds the first sample of every echo until it has decided what to
 do with the echo. An echo of the open burst passes to the range compressor
-two clocks after its first sample is presented. The rules are applied to
+two clocks after its first sample is presented, and the first echo of a new
+burst passes from the clock after its open handshake. The rules are applied to
 every echo in the order below, which is the order of ``model.chain.focus``.
 
 .. list-table:: Echo rules, first match applies
@@ -328,8 +336,8 @@ every echo in the order below, which is the order of ``model.chain.focus``.
        cycle is below the next expected cycle of its subswath
      - burst refused, its echoes dropped
    * - First echo of a new burst on the schedule
-     - bursts skipped on the schedule declared missing, then the burst is
-       opened
+     - burst opened, then the bursts of its subswath skipped on the schedule
+       declared missing while the echo passes
 
 The burst closes after an echo with the last-echo flag, or when an echo of
 another burst arrives. Its close carries the number of echoes passed to the
@@ -375,24 +383,23 @@ at a dp clock of 90 MHz.
      - 87
    * - Line window, closing line and D_b (three divisions)
      - 215
-   * - Open handshake and schedule update
-     - 23
-   * - Whole burst start, first echo held
-     - 348 (351 measured)
-   * - Each missing burst declared ahead of it
-     - 247
+   * - Open handshake
+     - 2
+   * - First echo held from its decision edge to its first transfer
+     - 325 (326 to 330 measured)
+   * - Schedule update after the open, while the first echo passes
+     - 21
+   * - Each skipped burst declared after the open, while the first echo
+       passes
+     - 251 (533 and 784 clocks measured for two and three)
+   * - Missing burst declared by the overdue scan, from IDLE to IDLE
+     - 263 measured
 
-The first committed echo of a new burst is held for these 348 clocks. The
-link writes about 290 entries into the echo FIFO in that time, at about
-0.83 entries a clock, and the FIFO has 508 entries left beside one whole
-echo of 3,586. The hold and the compressor's 4,096 clocks per echo together
-take 4,444 clocks, which is within the 6,428 dp clocks of one echo period at
-14 kHz. A burst start that must first declare one skipped burst of its
-subswath holds the echo for about 595 clocks (about 495 entries), which
-still fits. Two or more declarations at one burst start would not fit. They
-are made only when the overdue scan has not already declared the bursts,
-because it declares a burst two echoes after its last scheduled echo, a
-whole cycle before the next burst of the subswath arrives.
+A burst start holds its first echo only for the work that the open needs.
+Skipped bursts are declared after the open, so the hold does not depend on
+how many there are. The bound on the hold and on the number of skipped
+bursts that one start can declare without holding a later echo is derived
+in section "Burst start hold" of the budgets.
 
 The burst record (``burst_info_t`` in ``tw_control_pkg``) carries what later
 stages need beyond the descriptor. The unit drives one record for an opened
@@ -491,8 +498,17 @@ burst is overdue when the estimate reaches n_first + N + 2, so a burst whose
 first echoes failed their CRC still opens at its first good echo. While the
 link is down it is overdue at n_first + 2. Both echo numbers are stored per
 subswath when its schedule moves on, with the N of the set that moved it.
-Each declaration leaves as a record with missing_valid and takes about 247
+Each declaration leaves as a record with missing_valid and takes 263
 clocks. A burst start that finds a declaration in progress waits for it.
+
+Bursts that a new burst of the same subswath skipped, and that the scan has
+not declared, are declared by the start itself. It opens the burst first
+with open_defer high and passes the echo, then declares them one at a time,
+updates the schedule and pulses open_release. ``tw_burst_events`` gives the
+corner turn its slot at the open, but keeps the open's entry out of the
+event order until the release, so the missing bursts reach the mosaic ahead
+of the burst that follows them. No other burst is opened or declared before
+the release.
 
 A burst lost while open is not sent as a record. ``tw_burst_events`` turns
 the entry of its open into the missing event when the close carries
@@ -507,8 +523,9 @@ only the time of the declaration differs. The testbench therefore matches
 the missing records in any order, and takes the record of a lost burst from
 its open.
 
-After a link loss the chain waits for an echo with the first-echo flag, and
-the chain epoch is incremented. After a reset or a new CHAIN_ENABLE the
+After a link loss or at the start of a ring flush the chain waits for an
+echo with the first-echo flag, and the chain epoch is incremented. Echoes
+decided while the flush lasts are dropped. After a reset or a new CHAIN_ENABLE the
 first good echo opens a burst, with or without the flag, as in the model.
 Clearing CHAIN_ENABLE closes the open burst with its rows dropped and
 declares nothing.
@@ -731,6 +748,19 @@ The testbenches in tb/control run in Verilator against vectors that
        without 30 % stalls. The cut burst and the overdue burst are the two
        missing bursts, and the run fails on a time-out if an echo is never
        taken
+   * - tw_burst_timing_tb, jump set
+     - the short case with no burst sent in cycles 1, 2 and 4 to 6 and the
+       echo numbers jumping over the gaps, so that starts must declare two
+       and three skipped bursts themselves; 12 opens and closes and 20
+       missing bursts, with and without 30 % stalls
+   * - tw_burst_timing_tb, all sets
+     - no burst's event is queued (at an open without open_defer, or at
+       open_release) while a skipped burst of an earlier cycle of its
+       subswath is still undeclared
+   * - tw_burst_timing_tb, real echoes
+     - the short case and the jump set with echoes of 3,584 samples in
+       6,428 clocks (``-GECHO_CLOCKS=6428 -GECHO_SAMPLES=3584``); no echo
+       held longer than 609 clocks
    * - tw_burst_timing_tb, switch mode
      - a bank flip that reaches the unit two clocks before to three clocks
        after the burst start, with the whole descriptor compared
@@ -746,7 +776,11 @@ undoes each of the three RTL lines of the control reset outcome in a copy
 drop of echoes while the chain is stopped), and the upper half of A_lo in
 the burst timing, and checks that the testbench that covers it fails. ``test_control`` also
 builds a copy of ``tw_control`` without the wait for a chain read and
-checks that its bank check stops the register testbench. The units were not
+checks that its bank check stops the register testbench. It also builds a
+copy of ``tw_burst_timing`` that declares skipped bursts ahead of the open,
+as the unit did before, whose jump set fails the hold check with holds of
+849 and 1,100 clocks, and a copy with open_defer tied low, which fails the
+order check. The units were not
 simulated together with the link receiver, the compressor, the corner turn
 or the focuser except in the top-level testbench, and the forward port was
 driven by a behavioural responder.

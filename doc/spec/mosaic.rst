@@ -57,7 +57,8 @@ set by every committed echo and advances at the PRF in between. Once
 subswath s has had a burst since the chain was enabled, a later burst of it
 in cycle k that has not opened is declared missing in the cases below. A
 burst that is open when the link is lost is dropped and declared missing at
-once. A ring flush counts as the link being down.
+once. A burst dropped by a ring flush is declared missing in the same way,
+but the overdue rule of a flush is the one of a link that is up.
 
 - An echo of a later burst of the same subswath is committed first.
 - The estimate reaches n_first(s, k) + N_s + 2 while the link is up, which

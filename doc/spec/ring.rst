@@ -413,6 +413,15 @@ count, so a new write is never matched against a write that the reset threw
 away. The flush ends one cycle after sram_ready returns, and a request can be
 taken in the first cycle after that.
 
+Burst timing takes ``ring_flush`` on an input of its own. On its rise the
+burst that it has open is dropped at the next echo boundary, with the
+committed count in the drop message, and is declared missing. While the
+flush lasts no burst is opened and every echo is dropped, so the echo path
+never waits for open_ready during a flush. Afterwards the chain rejoins at
+the next first echo of a burst with the host centroid, as after a link
+loss. The link is not taken as down, so the overdue rule keeps the link-up
+time-out of section "Line closing".
+
 A reset of the dp side (chain reset) clears the corner turn, restarts the
 crossing FIFOs from the dp side and sweeps the mask. The sram side keeps
 running and finishes what it has already taken from the FIFOs.

@@ -13,6 +13,7 @@ module tw_burst_timing
   input  logic             reset,
   input  logic             enable,
   input  logic             link_up,
+  input  logic             ring_flush,
 
   // ---------------------------------------------------------------- active geometry copy of this chain
   input  logic             geometry_active,
@@ -43,6 +44,8 @@ module tw_burst_timing
   input  logic             open_ready,
   output burst_desc_t      open_descriptor,
   input  logic [3:0]       open_tag,
+  output logic             open_defer,
+  output logic             open_release,
 
   output logic             close_valid,
   output logic [3:0]       close_tag,
@@ -105,7 +108,7 @@ module tw_burst_timing
   logic [3:0]  started;
   logic        waiting;
   logic        lost;
-  logic        link_seen, enable_seen, stopped;
+  logic        link_seen, enable_seen, stopped, flush_seen;
   logic [7:0]  epoch;
   logic        refused_valid;
   logic [13:0] refused_burst;
@@ -381,6 +384,7 @@ module tw_burst_timing
 
   step_t       step;
   logic        decoded, fetched, fetch, dividing, missing_work, missing_from_order;
+  logic        deferring, early, early_keep, pass_state, drop_state;
   logic [31:0] record_cycle;
   logic [31:0] window_first_line, window_last_line, window_close_line, centre;
   logic [47:0] window_line_time;
@@ -511,6 +515,7 @@ module tw_burst_timing
       link_seen        <= 1'b0;
       enable_seen      <= 1'b0;
       stopped          <= 1'b0;
+      flush_seen       <= 1'b0;
       epoch            <= '0;
       refused_valid    <= 1'b0;
       geometry_reading <= 1'b0;
@@ -521,13 +526,18 @@ module tw_burst_timing
       echo_committed   <= 1'b0;
       burst_refused    <= 1'b0;
       quiet            <= '1;
+      deferring        <= 1'b0;
+      early            <= 1'b0;
+      open_release     <= 1'b0;
     end else begin
       divide_start   <= 1'b0;
       close_valid    <= 1'b0;
       echo_committed <= 1'b0;
       burst_refused  <= 1'b0;
+      open_release   <= 1'b0;
       link_seen      <= link_up;
       enable_seen    <= enable;
+      flush_seen     <= ring_flush;
 
       // The overdue pipeline is three clocks long, so it is trusted again only
       // after it has seen the schedule that the last burst left.
@@ -536,9 +546,28 @@ module tw_burst_timing
 
       // A loss is acted on at the next echo boundary, so no echo is cut. An
       // enable that falls together with the active set marks a control
-      // reset, whose open burst is declared missing like a lost one.
-      if (link_seen && !link_up || enable_seen && !enable) lost <= 1'b1;
+      // reset, whose open burst is declared missing like a lost one. A ring
+      // flush drops the open burst in the same way, but the link stays up
+      // for the overdue rule.
+      if (link_seen && !link_up || enable_seen && !enable || ring_flush && !flush_seen) lost <= 1'b1;
       if (enable_seen && !enable) stopped <= !geometry_active;
+
+      // ---------------------------------------------------------------- echo transfer
+      // The first echo of a burst passes from its open handshake, while the
+      // program goes on with the schedule and any skipped bursts.
+      if (pass_state && link_echo_valid && link_echo_ready && echo_first) begin
+        burst_count    <= burst_count + 9'd1;
+        echo_committed <= 1'b1;
+      end
+      if (pass_state && echo_end && header_last) begin
+        close_valid   <= 1'b1;
+        close_tag     <= burst_tag;
+        close_drop    <= 1'b0;
+        close_missing <= 1'b0;
+        close_echoes  <= burst_count + 9'(echo_first);
+        burst_open    <= 1'b0;
+      end
+      if (echo_end) early <= 1'b0;
 
       case (state)
         IDLE: begin
@@ -566,14 +595,16 @@ module tw_burst_timing
         // ---------------------------------------------------------------- one committed echo
         // The bank is latched in every case, so its load enable is the state
         // alone and not the outcome below.
+        // No burst opens while a flush lasts, so the echo path never waits
+        // for the corner turn to come back.
         DECIDE: begin
-          waiting       <= waiting && !header_first;
+          waiting       <= ring_flush || waiting && !header_first;
           load_bank     <= geometry_bank;
           load_count    <= '0;
           work_subswath <= header_subswath;
           missing_work  <= 1'b0;
           step          <= SCHEDULE_FIRST;
-          if (!geometry_active || waiting && !header_first) begin
+          if (!geometry_active || ring_flush || waiting && !header_first) begin
             state <= DROP;
           end else if (refused_valid && refused_burst == {header_subswath, header_burst}) begin
             state <= DROP;
@@ -684,19 +715,24 @@ module tw_burst_timing
                 state <= missing_work ? MISSING_SEND : OPEN;
               end
 
-              // Bursts skipped on the schedule are declared first, one at a time
+              // Bursts skipped on the schedule are declared after the open,
+              // one at a time, so the echo is not held for them. The event
+              // glue keeps the open's entry back until they are declared.
               ORDER_DECIDE: begin
                 if (off_schedule || started[work_subswath] && acc[31]) begin
                   refused_valid <= 1'b1;
                   refused_burst <= {header_subswath, header_burst};
                   burst_refused <= 1'b1;
                   state         <= DROP;
-                end else if (started[work_subswath] && acc[31:0] != '0) begin
+                end else if (started[work_subswath] && acc[31:0] != '0 && deferring) begin
                   missing_work       <= 1'b1;
                   missing_from_order <= 1'b1;
                   step               <= MISSING_CYCLE;
+                end else if (started[work_subswath] && acc[31:0] != '0) begin
+                  deferring <= 1'b1;
+                  step      <= WINDOW_FIRST;
                 end else begin
-                  step <= WINDOW_FIRST;
+                  step <= deferring ? ADVANCE_CYCLE : WINDOW_FIRST;
                 end
               end
 
@@ -705,7 +741,10 @@ module tw_burst_timing
 
               ADVANCE_LATE_UP: begin
                 if (!missing_work) begin
-                  state <= header_index < burst_echoes ? PASS : DROP;
+                  state        <= !early || echo_end ? IDLE : early_keep ? PASS : DROP;
+                  early        <= 1'b0;
+                  deferring    <= 1'b0;
+                  open_release <= deferring;
                 end else if (missing_from_order) begin
                   missing_work <= 1'b0;
                   step         <= ORDER_RELOAD;
@@ -735,33 +774,16 @@ module tw_burst_timing
             end
             echo_descriptor <= open_descriptor;
             echo_burst_tag  <= open_tag;
-            step            <= ADVANCE_CYCLE;
+            early           <= 1'b1;
+            early_keep      <= header_index < work_echoes;
+            step            <= deferring ? ORDER_RELOAD : ADVANCE_CYCLE;
             decoded         <= 1'b0;
             fetched         <= 1'b0;
             state           <= RUN;
           end
         end
 
-        // ---------------------------------------------------------------- echo transfer
-        PASS: begin
-          if (link_echo_valid && link_echo_ready && echo_first) begin
-            burst_count    <= burst_count + 9'd1;
-            echo_committed <= 1'b1;
-          end
-          if (echo_end) begin
-            state <= IDLE;
-            if (header_last) begin
-              close_valid   <= 1'b1;
-              close_tag     <= burst_tag;
-              close_drop    <= 1'b0;
-              close_missing <= 1'b0;
-              close_echoes  <= burst_count + 9'(echo_first);
-              burst_open    <= 1'b0;
-            end
-          end
-        end
-
-        DROP: if (echo_end) state <= IDLE;
+        PASS, DROP: if (echo_end) state <= IDLE;
 
         // ---------------------------------------------------------------- link lost or chain disabled
         // A lost burst is declared missing through its close, and the event
@@ -796,9 +818,12 @@ module tw_burst_timing
     end
   end
 
-  assign link_echo_ready = state == PASS ? echo_ready
-                         : state == DROP || (state == IDLE && !echo_first && !lost);
-  assign echo_valid      = state == PASS && link_echo_valid;
+  assign pass_state      = state == PASS || early && early_keep;
+  assign drop_state      = state == DROP || early && !early_keep;
+  assign link_echo_ready = pass_state ? echo_ready
+                         : drop_state || (state == IDLE && !echo_first && !lost);
+  assign echo_valid      = pass_state && link_echo_valid;
+  assign open_defer      = deferring;
 
   // ==========================================================================
   // Burst records

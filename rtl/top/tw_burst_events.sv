@@ -23,6 +23,8 @@ module tw_burst_events
   output logic        slot_open_valid,
   input  logic        slot_open_ready,
   input  logic [3:0]  open_tag,
+  input  logic        open_defer,
+  input  logic        open_release,
 
   input  logic        close_valid,
   input  logic [3:0]  close_tag,
@@ -89,7 +91,7 @@ module tw_burst_events
   order_t                head;
   logic [ORDER_BITS:0]   order_write, order_read, order_count;
   logic                  order_push, order_pop, order_room;
-  order_t                order_entry;
+  order_t                order_entry, held_entry;
   logic                  open_push, missing_push;
 
   // Missing bursts may take only half of the queue, so an open always finds room
@@ -101,7 +103,7 @@ module tw_burst_events
   assign open_ready      = slot_open_ready && order_room;
   assign open_push       = slot_open_valid && slot_open_ready;
   assign missing_push    = missing_valid && missing_ready;
-  assign order_push      = open_push || missing_push;
+  assign order_push      = open_push && !open_defer || missing_push || open_release;
 
   // Burst timing drives one record for an open and a missing burst alike,
   // so the entry needs no select. It gives the window start relative to
@@ -122,8 +124,18 @@ module tw_burst_events
     };
   end
 
+  // ---------------------------------------------------------------- deferred open
+  // A burst that opens with skipped bursts of its subswath still to be
+  // declared takes its slot at once, but its entry waits here until burst
+  // timing has declared them, so the mosaic sees the bursts in cycle order.
+  // Burst timing declares only those bursts and opens no other before the
+  // release.
   always_ff @(posedge clock) begin
-    if (order_push) order_memory[order_write[ORDER_BITS-1:0]] <= order_entry;
+    if (open_push && open_defer) held_entry <= order_entry;
+  end
+
+  always_ff @(posedge clock) begin
+    if (order_push) order_memory[order_write[ORDER_BITS-1:0]] <= open_release ? held_entry : order_entry;
   end
 
   always_ff @(posedge clock) begin

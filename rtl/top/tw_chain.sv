@@ -200,7 +200,7 @@ module tw_chain
   burst_desc_t compress_descriptor;
   logic [3:0]  compress_tag;
 
-  logic        open_valid, open_ready, slot_open_valid, slot_open_ready;
+  logic        open_valid, open_ready, slot_open_valid, slot_open_ready, open_defer, open_release;
   burst_desc_t open_descriptor;
   logic [3:0]  open_tag;
   logic        close_valid, close_drop, close_missing;
@@ -210,15 +210,14 @@ module tw_chain
   burst_info_t burst_record;
   logic        ring_flush;
 
-  // A ring flush counts as a link loss, so burst timing drops its open
-  // burst and rejoins at the next burst start.
   logic burst_refused, event_missing_sent;
 
   tw_burst_timing timing (
     .clock           (dp_clock),
     .reset           (chain_reset[TIMING_RESET]),
     .enable          (enable),
-    .link_up         (link_trained && !ring_flush),
+    .link_up         (link_trained),
+    .ring_flush      (ring_flush),
     .geometry_active  (geometry_active),
     .geometry_bank    (geometry_bank),
     .geometry_prf     (geometry_prf),
@@ -238,6 +237,8 @@ module tw_chain
     .open_ready      (open_ready),
     .open_descriptor (open_descriptor),
     .open_tag        (open_tag),
+    .open_defer      (open_defer),
+    .open_release    (open_release),
     .close_valid     (close_valid),
     .close_tag       (close_tag),
     .close_drop      (close_drop),
@@ -592,6 +593,8 @@ module tw_chain
     .slot_open_valid      (slot_open_valid),
     .slot_open_ready      (slot_open_ready),
     .open_tag             (open_tag),
+    .open_defer           (open_defer),
+    .open_release         (open_release),
     .close_valid          (close_valid),
     .close_tag            (close_tag),
     .close_drop           (close_drop),

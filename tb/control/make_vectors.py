@@ -620,6 +620,7 @@ def burst_stimulus():
     failed = {(0, 0, 0), (0, 0, 1), (3, 0, 63), (1, 2, 63)}
     overlong = {(1, 2)}
     loss = (2, 1, 20)
+    flush = (1, 5, 30)
     outage = 3
     off_schedule = 99
 
@@ -644,6 +645,10 @@ def burst_stimulus():
             # The link is down from the end of cycle 2 to the start of cycle 4
             if cycle_number == outage - 1 and s == 3 and last:
                 events.append(("down", 0, 0, 0, first + index + 1, False, False))
+
+            # A ring flush drops the open burst, and the chain waits for the next first echo
+            if flush == (s, cycle_number, index):
+                events.append(("flush", 0, 0, 0, first + index, False, False))
 
             # Two echoes of the lost burst are sent again after the retraining
             if loss == (s, cycle_number, index):
@@ -680,6 +685,24 @@ def reset_stimulus():
             if (s, cycle_number, index) == stop:
                 events.append(("stop", 0, 0, 0, first + index + 1, False, False))
     return geometry, second, grid, events
+
+
+def jump_stimulus():
+    """Echo headers of the short case with no burst sent in cycles 1, 2 and 4 to 6.
+
+    The echoes after each gap follow at once, as if the echo numbers had
+    jumped, so the estimate cannot reach the skipped bursts and the first
+    burst after the gap must declare two and then three of them itself.
+    """
+    spec = chain.short_case()
+    geometry, grid = spec["geometry"], spec["grid"]
+    events = []
+    for cycle_number in (0, 3, 7):
+        for s in range(4):
+            first = geo.burst_first_echo(geometry, s, cycle_number)
+            for index in range(64):
+                events.append(("echo", s, cycle_number * 4 + s, index, first + index, index == 0, index == 63))
+    return geometry, geometry, grid, events
 
 
 def expected_bursts(geometry, second, grid, events):
@@ -726,7 +749,7 @@ def expected_bursts(geometry, second, grid, events):
             continue
         if stopped:
             continue
-        if kind == "down":
+        if kind in ("down", "flush"):
             if open_burst is not None:
                 closes.append((open_burst["tag"], 1, open_burst["count"]))
                 missing.append(open_burst["record"])
@@ -785,10 +808,10 @@ def far_stimulus(later=200_000, before=75_000):
     return geometry, second, grid, events
 
 
-def write_bursts(folder, name="burst", origin_lines=0):
+def write_bursts(folder, name="burst", origin_lines=0, stimulus=None):
     """Vector files name_*.hex. A grid origin moved by origin_lines pitches gives
     windows that start below line 0 or are empty in the first bursts."""
-    stimulus = {"reset": reset_stimulus, "far": far_stimulus}.get(name, burst_stimulus)
+    stimulus = stimulus or {"reset": reset_stimulus, "far": far_stimulus}.get(name, burst_stimulus)
     geometry, second, grid, events = stimulus()
     grid = Grid(origin=grid.origin + origin_lines * grid.pitch, pitch=grid.pitch)
     opens, closes, missing = expected_bursts(geometry, second, grid, events)
@@ -798,14 +821,18 @@ def write_bursts(folder, name="burst", origin_lines=0):
         stream.write("%0*x\n" % ((GEOMETRY_BITS + 3) // 4, pack_geometry(second)))
         stream.write("%020x\n" % (grid.origin << 32 | grid.pitch))
 
-    # Kind, header and time in echo periods from the schedule origin
+    # Kind, header and time in echo periods from the schedule origin. An
+    # echo never waits for more than one echo period, so a jump in the echo
+    # numbers takes no time.
     origin = geometry.schedule_origin
-    kinds = {"echo": 0, "down": 1, "commit": 2, "stop": 3, "start": 4}
+    kinds = {"echo": 0, "down": 1, "commit": 2, "stop": 3, "start": 4, "flush": 5}
+    time = 0
     with open(os.path.join(folder, name + "_events.hex"), "w") as stream:
         for kind, s, number, index, echo_number, first, last in events:
             header = header_word(s, number, index, echo_number, first, last)
-            stream.write("%x %016x %08x\n" % (kinds[kind], header, echo_number - origin))
-        stream.write("f %016x %08x\n" % (0, events[-1][4] - origin + 20))
+            time = time + 1 if stimulus is jump_stimulus and time else echo_number - origin
+            stream.write("%x %016x %08x\n" % (kinds[kind], header, time))
+        stream.write("f %016x %08x\n" % (0, time + 20))
 
     with open(os.path.join(folder, name + "_opens.hex"), "w") as stream:
         for fields, record in opens:
@@ -913,6 +940,8 @@ def main():
         print("edge bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "edge", 20))
         print("reset bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "reset"))
         print("far bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "far"))
+        print("jump bursts: %d opens, %d closes, %d missing"
+              % write_bursts(options.folder, "jump", stimulus=jump_stimulus))
     if options.only in (None, "doppler"):
         print("doppler: %d bursts" % write_doppler(options.folder, options.seed))
 

@@ -4,12 +4,15 @@
 
 `timescale 1ns / 1ps
 
-module tw_burst_timing_tb;
+// The default echo is 8 samples in 40 clocks. A build with the real echo
+// of 3,584 samples in the 6,428 clocks of 14 kHz gives the real holds.
+module tw_burst_timing_tb #(
+  parameter int ECHO_CLOCKS  = 40,
+  parameter int ECHO_SAMPLES = 8
+);
   import tw_pkg::*;
   import tw_control_pkg::*;
 
-  localparam int ECHO_CLOCKS  = 40;
-  localparam int ECHO_SAMPLES = 8;
   localparam int PRF          = 1000;
   localparam int MAXIMUM      = 4096;
   localparam int RECORD_BITS  = $bits(burst_info_t);
@@ -17,7 +20,7 @@ module tw_burst_timing_tb;
 
   // ---------------------------------------------------------------- options
   string folder, set;
-  int    stall_percent, switch_delay;
+  int    stall_percent, switch_delay, hold_limit;
   bit    switch_mode;
 
   // ---------------------------------------------------------------- vectors
@@ -41,6 +44,7 @@ module tw_burst_timing_tb;
   // ---------------------------------------------------------------- device
   logic            clock = 1'b0;
   logic            reset, enable, link_up, geometry_active;
+  logic            ring_flush = 1'b0;
   logic            geometry_bank, geometry_reading;
   logic [15:0]     geometry_prf;
   logic [7:0]      geometry_address;
@@ -53,6 +57,7 @@ module tw_burst_timing_tb;
   logic        open_valid, open_ready;
   burst_desc_t open_descriptor;
   logic [3:0]  open_tag;
+  logic        open_defer, open_release;
   logic        close_valid, close_drop, close_missing;
   logic [3:0]  close_tag;
   logic [8:0]  close_echoes;
@@ -140,6 +145,20 @@ module tw_burst_timing_tb;
     missing_seen++;
   endtask
 
+  // The event of an opened burst goes to the glue's queue at its open, or
+  // at the release when the open was deferred. Every skipped burst of its
+  // subswath must have been declared by then.
+  bit          held_open;
+  burst_info_t held_record;
+
+  task automatic check_order(burst_info_t record);
+    for (int i = 0; i < missing_count; i++)
+      if (!missing_found[i] && expected_missing[i].subswath == record.subswath
+          && $signed(expected_missing[i].cycle_number - record.cycle_number) < 0)
+        fail($sformatf("burst of subswath %0d cycle %0d queued before skipped cycle %0d was declared",
+                       record.subswath, record.cycle_number, expected_missing[i].cycle_number));
+  endtask
+
   always @(posedge clock) cycle <= cycle + 1;
 
   always @(negedge clock) begin
@@ -164,6 +183,19 @@ module tw_burst_timing_tb;
         tag_record[open_tag] = burst_record;
         opens_seen++;
         open_taken = 1'b1;
+        if (held_open) fail("open while an earlier open is held back");
+        if (open_defer) begin
+          held_open   = 1'b1;
+          held_record = burst_record;
+        end else begin
+          check_order(burst_record);
+        end
+      end
+
+      if (open_release) begin
+        if (!held_open) fail("release without a deferred open");
+        else check_order(held_record);
+        held_open = 1'b0;
       end
 
       if (close_valid) begin
@@ -213,6 +245,8 @@ module tw_burst_timing_tb;
         if (!accepted) @(negedge clock);
       end while (!accepted);
       if (sample == 0 && cycle - presented > longest_hold) longest_hold = cycle - presented;
+      if (sample == 0 && hold_limit > 0 && cycle - presented > hold_limit)
+        fail($sformatf("echo %016h held %0d clocks, limit %0d", header, cycle - presented, hold_limit));
     end
     @(negedge clock);
     link_echo_valid = 1'b0;
@@ -325,6 +359,11 @@ module tw_burst_timing_tb;
           repeat (2) @(negedge clock);
           enable = 1'b1;
         end
+        4'd5: begin
+          ring_flush = 1'b1;
+          repeat (4) @(posedge clock);
+          ring_flush = 1'b0;
+        end
         default: ;
       endcase
     end
@@ -363,6 +402,7 @@ module tw_burst_timing_tb;
     if (!$value$plusargs("vectors=%s", folder)) folder = ".";
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("set=%s", set)) set = "burst";
+    if (!$value$plusargs("hold_limit=%d", hold_limit)) hold_limit = 0;
     switch_mode = $value$plusargs("switch=%d", switch_delay);
     errors = 0;
     cycle = 0;
@@ -390,6 +430,7 @@ module tw_burst_timing_tb;
       if (opens_seen != open_count)      fail($sformatf("%0d opens, expected %0d", opens_seen, open_count));
       if (closes_seen != close_count)    fail($sformatf("%0d closes, expected %0d", closes_seen, close_count));
       if (missing_seen != missing_count) fail($sformatf("%0d missing, expected %0d", missing_seen, missing_count));
+      if (held_open) fail("an open is still held back at the end");
       if (errors == 0)
         $display("PASS %0d opens, %0d closes, %0d missing, %0d echoes committed, %0d refused, longest hold %0d clocks",
                  opens_seen, closes_seen, missing_seen, committed, refused, longest_hold);
