@@ -428,11 +428,11 @@ the same as a failed echo, and the chain counts it as replaced in its
 burst's lines when its last sample reaches the compressor. An echo that
 burst timing drops is not counted.
 
-The reader sends no ``echo_abort`` for an echo whose first sample was
-offered but not yet taken, and the flush then takes that sample back.
+A flush takes back a sample that is offered but not taken one clock before
+the abort pulse, and for a first sample the reader sends no abort at all.
 Burst timing may already have decided on the echo's header. The chain
-therefore treats a first sample that is withdrawn before it is taken as a
-cut echo as well, and completes it from sample 0 with zero samples under
-the header that it offered. The stream towards burst timing and the
-compressor thus keeps ``echo_valid`` high from an offered sample until it is
-taken, also across a link reset.
+therefore completes an echo from the clock in which an offered sample is
+withdrawn, from sample 0 with the offered header when it was the first
+sample. The stream towards burst timing and the compressor thus keeps
+``echo_valid`` high from every offer until its transfer, also across a link
+reset, and a withdrawn sample stays offered as a zero.
