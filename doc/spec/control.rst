@@ -731,10 +731,11 @@ The testbenches in tb/control run in Verilator against vectors that
        must make a commit wait
    * - tw_burst_timing_tb
      - the short case with CRC failures at the start and end of bursts, a
-       skipped burst, a link loss inside a burst, a link down for a whole
-       cycle, an off-schedule burst, an echo index beyond N and a commit
-       during the run, with and without 30 % stalls on every port; every
-       descriptor, record and close, and the six missing bursts. The same
+       skipped burst, a link loss inside a burst, a ring flush inside a
+       burst, a link down for a whole cycle, an off-schedule burst, an echo
+       index beyond N and a commit during the run, with and without 30 %
+       stalls on every port; every descriptor, record and close, and the
+       seven missing bursts. The same
        run again with the grid origin 20 pitches later, so that the first
        windows start below line 0 or hold no line
    * - tw_burst_timing_tb, far set

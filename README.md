@@ -138,10 +138,6 @@ Open (each is in the known issues below):
    the bench's SRAM-reset cases pass, so their reset did not meet a read in
    flight. The chain must be reset with its SRAM or the mosaic must discard
    its table on a ring flush.
-5. The range compressor has no abort input. A link-domain reset that cuts an
-   echo is completed with zeros by glue and flagged replaced, but the start of
-   that echo keeps its real data and the centroid estimator does not skip it.
-6. Burst timing has no ring-flush input; a flush is taken as link down.
 7. The 48-bit line window (A_lo and A_hi with their upper halves at
    subswath offsets 0xB and 0xC) is checked by the control testbenches, whose
    far set places every window 75,000 echoes ahead of its burst, and by the
@@ -222,11 +218,6 @@ Open (each is in the known issues below):
 20. The first two forward stages of the range FFT have no saturation. They
     rely on the framer's 16-bit sign extension, which simulation assertions
     check; a change there would be caught in simulation only.
-21. A burst start holds the first echo for 351 dp clocks while burst timing
-    reads its geometry. A start that also declares one skipped burst takes
-    about 595 clocks of the echo FIFO's 508 spare entries plus its drain;
-    two or more skipped bursts declared at one start would overrun it, and
-    no test forces that case.
 22. The overdue rule of burst timing uses the burst length of the set
     active when the subswath's schedule last advanced, which differs only
     after a commit that changes N mid-run and is not tested. A control
@@ -261,3 +252,20 @@ Open (each is in the known issues below):
     took over three hours beside other jobs (about 1.3 ms of simulated time
     per minute), above the 90 minutes aimed at. The other runs took 30 to
     100 minutes.
+29. A burst start that must declare more than 16 skipped bursts of its
+    subswath itself holds the second echo of the burst beyond the 609 dp
+    clocks that the echo FIFO allows, 251 clocks more for every further
+    burst, and the link may then drop that echo. This needs an echo-number
+    jump or a PRF register below the echo rate, which the overdue scan
+    cannot follow (`doc/spec/budgets.rst`, "Burst start hold").
+30. A first echo that arrives as an overdue declaration starts is held up to
+    593 dp clocks against 609, measured in the burst timing testbench with
+    the corner turn's open port always ready. A slot or ring that is not
+    ready at the open adds to the hold.
+31. After a link reset the next bursts use the host centroid, so the
+    top-level runs cannot show in the lines that the estimator skips the
+    cut echo. They check the zero bins of the cut echo instead, and the
+    model shows that a zero row gives the same lag sums as a skipped one.
+    The ring-flush input of burst timing is simulated only in its unit
+    testbench (one flush inside a burst); the top-level SRAM resets relax
+    their polarization.
