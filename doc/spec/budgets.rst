@@ -85,8 +85,11 @@ the held echo, so no echo may be held longer than
 
 508 / 0.833 = 609 dp clocks.
 
-The holds are given below from the testbench of burst timing with echoes of
-3,584 samples in 6,428 clocks, with the open port always ready.
+The holds are given below. The first two rows are measured in the burst
+timing testbench with echoes of 3,584 samples in 6,428 clocks, with the open
+port always ready and starts that declare none, two and three skipped
+bursts. The third row adds the longest overdue declaration (263 clocks) to
+the longest start.
 
 .. list-table:: Hold of one echo
    :header-rows: 1
@@ -98,28 +101,25 @@ The holds are given below from the testbench of burst timing with echoes of
    * - Echo of the open burst
      - 2
      - 607
-   * - First echo of a burst, any number of skipped bursts up to 16
+   * - First echo of a burst
      - 326 to 330
      - 279
-   * - First echo presented as an overdue declaration starts (263 clocks)
-     - 593 at most
+   * - First echo presented as an overdue declaration starts
+     - 593
      - 16
 
 Skipped bursts that a start must declare itself are declared after the open
 while its first echo passes, at 21 + 251 m clocks for m of them. The first
 echo takes at least 3,584 clocks, so the declarations end inside it for
-m up to 14. For m of 15 and 16 the second echo waits 204 and 455 clocks, and
-from m = 17 on it would wait more than 609 clocks, 251 clocks more for
-every further burst, and the link would drop it as a frame without FIFO
-space, which the line headers then count as a replaced echo. A start has
+m up to 14. For m of 15 and 16 the second echo waits 204 and 455 clocks.
+From m = 17 on it would wait more than 609 clocks, 251 clocks more for
+every further burst, so the FIFO can overflow and the link drop the frame
+that is arriving, which the line headers then count as a replaced echo. A
+start has
 more than one skipped burst to declare only when the overdue scan could
 not see the bursts, that is when the echo numbers jump ahead or the PRF
 register is below the echo rate, because the scan declares every burst two
 echo periods after its scheduled end.
-
-Before the declarations were moved behind the open, a start held its first
-echo for 349 clocks plus 250 for each skipped burst, so one skipped burst
-gave 590 clocks, two gave 849 and three 1,100, which overran the bound.
 
 Range load
 ----------
