@@ -52,17 +52,23 @@ cover them.
        echo: a FIFO reset cuts the frame and every later frame straddles
        two echoes.
      - Link loss resets only the link side and the uncommitted part of the
-       echo FIFO. A link-domain reset ends a cut echo with echo_abort and
-       the glue completes it with zeros. Output is tagged by burst and the
-       corner turn drops a dropped burst's rows.
+       echo FIFO. A link-domain reset ends a cut echo with echo_abort, the
+       glue completes it with zeros, also when only its first sample was
+       offered, and the compressor sends the whole echo as a zero echo at
+       its echo index, counted as replaced. Output is tagged by burst and
+       the corner turn drops a dropped burst's rows.
      - test_link::test_link_scenario (loss during the compressor's read,
-       clock stop mid-echo, link reset alone), test_sram::test_drop_with_rows_in_flight,
+       clock stop mid-echo, link reset alone), test_range::test_cut_echoes_leave_as_zero_echoes,
+       test_sram::test_drop_with_rows_in_flight,
        test_sram::test_drop_between_rows,
-       test_top::test_reset_alone[link_a] and [link_b] (full tier, the
-       other polarization exact). runs/fullrate.md run outage (link A
-       down for 200 ms, chain B at full rate compared bit for bit) fails:
-       link B fails the CRC of 3 frames while link A is down, and chain A
-       does not rejoin (README, known issues).
+       test_top::test_link_reset_cuts_an_echo (full tier: link A reset on
+       the last echo of a burst while its first sample is offered, after
+       2,132 and after 3,583 samples, chain A against the model's cut case
+       and chain B exact), test_top::test_reset_alone[link_a] and [link_b]
+       (full tier, the other polarization exact). runs/fullrate.md run
+       outage (link A down for 200 ms, chain B at full rate compared bit for
+       bit) fails: link B fails the CRC of 3 frames while link A is down,
+       and chain A does not rejoin (README, known issues).
    * - R3
      - serious
      - Link A down for 200 ms: lines whose last burst is missing are never

@@ -97,8 +97,12 @@ def frame_facts(frames):
     return facts
 
 
-def prepare(name, work, cut=None):
-    """Plusargs for a case, cut at the first echo of burst cut = (subswath, cycle) when set."""
+def prepare(name, work, cut=None, lines_from=None):
+    """Plusargs for a case, cut at the first echo of burst cut = (subswath, cycle) when set.
+
+    lines_from maps a polarization suffix to the case whose lines it expects.
+    """
+    lines_from = lines_from or {}
     case = read_case(name)
     spec = chain.CASES[name]()
     geometry, grid = spec["geometry"], spec["grid"]
@@ -116,7 +120,7 @@ def prepare(name, work, cut=None):
         arguments += ["+frames_%s=%d" % (suffix, count), "+crc_fails_%s=%d" % (suffix, crc_fails)]
 
         # expected lines, those whose last burst ends inside the cut
-        rows = (CASES / name / ("lines_%s.txt" % suffix)).read_text().splitlines()
+        rows = (CASES / lines_from.get(suffix, name) / ("lines_%s.txt" % suffix)).read_text().splitlines()
         if limit is not None:
             kept = []
             for row in rows:
@@ -212,6 +216,12 @@ STAND_IN_RESETS = ["link_a", "eth_rx", "eth_tx", "control"]
 RESETS = ["link_a", "link_b", "chain_a", "chain_b", "sram_a", "sram_b", "eth_rx", "eth_tx",
           "control"]
 
+# A link A reset cuts the last echo of subswath 1, cycle 0, while its first
+# sample is offered, after its middle sample and before its last one. That burst still closes, so the zero echo shows in its lines,
+# and chain A must match the cut case of the model.
+CUT_FRAME = int(read_case("cut")["cut_frame_a"])
+CUT_SAMPLES = {"first": 0, "middle": 1792, "last": 3583}
+
 # The cut at the first echo of cycle 1 keeps one burst of every subswath,
 # the fewest that give expected lines in all four. The short case also
 # erases, programs and reads back one flash page while the chains run,
@@ -224,15 +234,18 @@ if FULL:
     SCENARIOS.update({"reset_" + domain: ("short", (0, 1) if domain == "control" else (2, 0),
                                           ["+reset=%s" % domain, "+reset_frame=40"])
                       for domain in RESETS})
+    SCENARIOS.update({"cut_" + place: ("short", (0, 1),
+                                       ["+cut_frame=%d" % CUT_FRAME, "+cut_sample=%d" % sample], {"a": "cut"})
+                      for place, sample in CUT_SAMPLES.items()})
 else:
     SCENARIOS = {"short": ("short", (0, 1), ["+flash=smoke"]), "faults": ("faults", (0, 1), [])}
 
 
 def case_arguments(label):
-    name, cut, extra = SCENARIOS[label]
+    name, cut, extra, *lines_from = SCENARIOS[label]
     work = BUILD / "runs" / label
     work.mkdir(parents=True, exist_ok=True)
-    arguments = prepare(name, work, cut)
+    arguments = prepare(name, work, cut, *lines_from)
     return work, arguments + ["+timeout_ms=%d" % (150 if cut is None else 60)] + list(extra)
 
 
@@ -340,6 +353,17 @@ def test_flash_update(runs):
     assert "flash: 6 golden and out-of-slot commands refused" in text
     assert "flash update complete" in text
     assert len(re.findall(r"lines received (\d+), matched \1,", text)) == 2, text[-3000:]
+
+
+# The cut polarization matches the model and the other one in full. The
+# bench checks the place of the cut and the zero bins of the cut echo.
+@full_only
+@pytest.mark.parametrize("place", sorted(CUT_SAMPLES))
+def test_link_reset_cuts_an_echo(runs, place):
+    code, text = runs["cut_" + place]
+    assert passed(code, text), failures(text)
+    assert "cut after %d real samples, 3584 samples in all" % CUT_SAMPLES[place] in text, text[-3000:]
+    assert "3,072 bins at echo index 63, 0 not zero" in text, text[-3000:]
 
 
 @full_only

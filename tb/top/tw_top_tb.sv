@@ -35,6 +35,7 @@ module tw_top_tb #(
   int    loss_frame [2];
   int    outage_us [2];
   int    gap_words, timeout_ms, settle_ms, due_lines, reset_frame, stall_every_us, stall_us;
+  int    cut_frame, cut_sample;
   int    crc_fails [2];
   real   reference_ppm;
   bit    full_rate, compare;
@@ -57,6 +58,8 @@ module tw_top_tb #(
     if (!$value$plusargs("due_lines=%d", due_lines)) due_lines = 0;
     if (!$value$plusargs("reset=%s", reset_name)) reset_name = "none";
     if (!$value$plusargs("reset_frame=%d", reset_frame)) reset_frame = 100;
+    if (!$value$plusargs("cut_frame=%d", cut_frame)) cut_frame = -1;
+    if (!$value$plusargs("cut_sample=%d", cut_sample)) cut_sample = 0;
     if (!$value$plusargs("stall_every_us=%d", stall_every_us)) stall_every_us = 3000;
     if (!$value$plusargs("stall_us=%d", stall_us)) stall_us = 400;
     if (!$value$plusargs("reference_ppm=%f", reference_ppm)) reference_ppm = 60.0;
@@ -720,9 +723,106 @@ module tw_top_tb #(
     endcase
   endtask
 
+  // ============================================================================
+  // Link A reset that cuts one echo
+  // ============================================================================
+
+  // Chain A's compressor is held by forcing its echo_ready low once
+  // cut_sample samples of the echo of frame cut_frame are taken. The link
+  // reset then lands on that sample whatever its latency, and the hold is
+  // released when the zero completion starts. The compressor stalls in the
+  // same way when its bin queue is full.
+`ifndef TW_STAND_IN
+  bit cut_bins_seen = 1'b0;
+
+  // Every range bin of the cut echo must leave the compressor as zero
+  task automatic cut_bins(input logic [8:0] index, input logic [3:0] tag);
+    int seen, nonzero;
+    seen    = 0;
+    nonzero = 0;
+    while (seen < 3072) begin
+      @(negedge dut.dp_clock);
+      if (dut.u_chain_a.compressor.bin_valid && dut.u_chain_a.compressor.bin_ready
+          && dut.u_chain_a.compressor.bin_echo_index == index
+          && dut.u_chain_a.compressor.bin_burst_tag == tag) begin
+        seen++;
+        nonzero += int'(dut.u_chain_a.compressor.bin_data != '0);
+      end
+    end
+    checks++;
+    if (nonzero != 0) fail($sformatf("%0d of the 3,072 bins of the cut echo are not zero", nonzero));
+    note($sformatf("cut echo: 3,072 bins at echo index %0d, %0d not zero", index, nonzero));
+    cut_bins_seen = 1'b1;
+  endtask
+
+  task automatic cut_scenario();
+    logic [31:0] number;
+    bit          found, zero_seen, ended;
+    int          taken, real_samples;
+    number = {words_a[cut_frame * FRAME_STRIDE + 4], words_a[cut_frame * FRAME_STRIDE + 5]};
+    found = 1'b0;
+    taken = 0;
+    forever begin
+      @(negedge dut.dp_clock);
+      if (!found && dut.u_chain_a.compressor.echo_valid && dut.u_chain_a.compressor.echo_first
+          && dut.u_chain_a.compressor.echo_header[31:0] == number) begin
+        found = 1'b1;
+        fork
+          automatic logic [8:0] index = dut.u_chain_a.compressor.echo_header[40:32];
+          automatic logic [3:0] tag   = dut.u_chain_a.compressor.echo_burst_tag;
+          cut_bins(index, tag);
+        join_none
+      end
+      if (found && taken == cut_sample) break;
+      if (found && dut.u_chain_a.compressor.echo_valid && dut.u_chain_a.compressor.echo_ready) taken++;
+    end
+    force dut.u_chain_a.compressor.echo_ready = 1'b0;
+    note($sformatf("echo %0d of frame %0d held after %0d samples, link A reset", number, cut_frame, taken));
+    write_register(SOFT_RESET, 32'h0000_0001);
+    while (!dut.u_chain_a.complete.out_abort) @(negedge dut.dp_clock);
+    release dut.u_chain_a.compressor.echo_ready;
+    #1;
+
+    // The rest of the echo, real samples first and then the zeros. The
+    // first transfer is the one in the edge after the release.
+    zero_seen    = 1'b0;
+    ended        = 1'b0;
+    real_samples = taken;
+    while (!ended) begin
+      if (dut.u_chain_a.compressor.echo_valid && dut.u_chain_a.compressor.echo_ready) begin
+        if (taken == 0 && dut.u_chain_a.compressor.echo_header[31:0] != number)
+          fail($sformatf("cut echo completed with header %016h", dut.u_chain_a.compressor.echo_header));
+        if (!dut.u_chain_a.compressor.echo_abort && zero_seen)
+          fail($sformatf("real sample %0d after the zeros of the cut echo", taken));
+        if (!dut.u_chain_a.compressor.echo_abort) real_samples++;
+        zero_seen |= dut.u_chain_a.compressor.echo_abort;
+        taken++;
+        ended = dut.u_chain_a.compressor.echo_last;
+      end
+      if (!ended) @(negedge dut.dp_clock);
+    end
+    checks += 3;
+    if (real_samples != cut_sample)
+      fail($sformatf("cut after %0d real samples, intended %0d", real_samples, cut_sample));
+    if (taken != 3584) fail($sformatf("cut echo ended after %0d samples", taken));
+    if (!zero_seen) fail("cut echo carries no abort");
+    note($sformatf("echo %0d cut after %0d real samples, %0d samples in all", number, real_samples, taken));
+  endtask
+
+  always @(posedge dut.dp_clock)
+    if (cut_frame >= 0 && dut.u_chain_a.compressor.echo_error) fail("chain A compressor framing error");
+`endif
+
   bit reset_done = 1'b0;
 
   task automatic reset_scenario();
+`ifndef TW_STAND_IN
+    if (cut_frame >= 0) begin
+      cut_scenario();
+      reset_done = 1'b1;
+      return;
+    end
+`endif
     if (reset_name == "none") begin
       reset_done = 1'b1;
       return;
@@ -1161,7 +1261,7 @@ module tw_top_tb #(
     read_register(ENVELOPE, value);
     $display("register ENVELOPE %08h", value);
     for (int p = 0; p < 2; p++) begin
-      if (crc_fails[p] >= 0 && counters.size() == 16 && reset_name == "none") begin
+      if (crc_fails[p] >= 0 && counters.size() == 16 && reset_name == "none" && !(p == 0 && cut_frame >= 0)) begin
         checks += 2;
         if (counters[2 + p] != 32'(crc_fails[p]))
           fail($sformatf("CRC_FAILS %s reads %0d, %0d frames carry a wrong CRC", p == 0 ? "A" : "B",
@@ -1181,6 +1281,10 @@ module tw_top_tb #(
         if (host.lines_matched[p] <= matched_at_reset[p])
           fail($sformatf("polarization %0d: no line matched in full after control_reset", p));
       end
+    if (cut_frame >= 0) begin
+      checks++;
+      if (!cut_bins_seen) fail("the bins of the cut echo never left the compressor");
+    end
 `endif
 
     // Every link ends trained, after a loss or a reset too, except a link

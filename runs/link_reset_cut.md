@@ -1,0 +1,74 @@
+# Link reset that cuts an echo, and skipped bursts at one start
+
+## Cut echo
+
+A link-domain reset that cut an echo in its read left the samples already
+taken in the range compressor, so the echo left as the compression of a
+partial echo, and a first sample that the flush withdrew before its
+transfer left burst timing waiting in PASS for any later echo. The
+compressor now has an abort input, the zero completion flags every zero
+sample and completes a withdrawn sample in the clock it is withdrawn, and
+the range gate clears every bin of a flagged frame.
+
+The top-level runs cut the last echo of subswath 1, cycle 0 (frame 127,
+echo 1127) on link A, with chain A expected to match the model's cut case
+and chain B the short case, each cut at the first echo of cycle 1 (257
+frames per link).
+
+| Run | Cut | Bench result | Lines A | Lines B |
+|---|---|---|---|---|
+| cut_first, first build | first sample offered | FAIL, 3,583 samples counted | 32 of 32 | 42 of 42 |
+| cut_middle, first build | after 1,792 samples | FAIL, 3,583 samples counted | 32 of 32 | 42 of 42 |
+| cut_last, first build | after 3,583 samples | FAIL, 7,167 samples, no abort seen | 32 of 32 | 42 of 42 |
+| cut_first | first sample offered | PASS, 0 real samples, 3,584 in all | 32 of 32 | 42 of 42 |
+| cut_middle | after 1,792 samples | PASS, 1,792 real samples, 3,584 in all | 32 of 32 | 42 of 42 |
+| cut_last | after 3,583 samples | PASS, 3,583 real samples, 3,584 in all | 32 of 32 | 42 of 42 |
+
+The first build's failures were the bench's own count. It sampled the
+handshake only from the falling edge after releasing the forced
+echo_ready, so it missed the transfer in the edge right after the release,
+and for the last sample it then counted on into the next echo. Every line
+matched and all 3,072 bins of the cut echo were zero in all three runs. The
+bench now samples the handshake in the clock of the release, and the
+second build passed all three runs (831, 2,007 and 868 s of wall time, the
+middle one beside two other simulations). A link A reset at frame 40
+(reset_link_a, full tier) passed on the same RTL with chain B exact.
+
+```
+11393432 ns  NOTE  echo 1127 of frame 127 held after 0 samples, link A reset
+11523147 ns  NOTE  cut echo: 3,072 bins at echo index 63, 0 not zero
+polarization 0: lines received 32, matched 32, relaxed 0, skipped 0, extra 0, ...
+polarization 1: lines received 42, matched 42, relaxed 0, skipped 0, extra 0, ...
+```
+
+## Skipped bursts at one start
+
+The burst timing testbench was built with real echoes (3,584 samples in
+6,428 clocks) and a hold limit of 609 clocks, the time in which the link
+fills the echo FIFO's 508 spare entries. The jump set skips cycles 1, 2 and
+4 to 6 and lets the echo numbers jump, so that starts must declare two and
+three skipped bursts themselves.
+
+| Design | Set, stalls | Longest hold | Result |
+|---|---|---|---|
+| declarations ahead of the open | burst, 0 % | 349 | pass |
+| declarations ahead of the open | jump, 0 % | 849 (two), 1,100 (three) | FAIL |
+| declarations ahead of the open | jump, 30 % | 1,104 | FAIL, 8 holds over |
+| declarations after the open | burst, 0 % and 30 % | 328, 329 | pass |
+| declarations after the open | jump, 0 % and 30 % | 326, 329 | pass |
+
+```
+mismatch at clock 1646424: echo 200c0000000006e8 held 849 clocks, limit 609
+mismatch at clock 3292243: echo 201c000000000ae8 held 1100 clocks, limit 609
+```
+
+The deferred declarations took 533 and 784 clocks after the open for two
+and three bursts, inside the first echo. The overdue scan's declaration
+took 263 clocks, so a start that meets one is held 593 clocks at most.
+
+## Not checked
+
+The top-level runs do not show the estimator's skip in the lines, because
+the bursts after a link reset use the host centroid. No run was made at
+full rate with a cut, and the designs were not synthesized or placed after
+these changes.
