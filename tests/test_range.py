@@ -303,3 +303,26 @@ def test_completion_check_fails_without_withdrawal(tmp_path):
     binary = build_completion(str(tmp_path / "obj"), str(broken))
     output = run_completion(binary, 0)
     assert "withdrawn" in output and "PASS" not in output, output[-3000:]
+
+
+# Without the range gate's zeroing a cut echo leaves with the bins of its
+# real samples, which the testbench must catch
+def test_cut_check_fails_without_the_zeroing(tmp_path):
+    source = open(os.path.join(ROOT, "rtl", "range", "tw_range_compressor.sv")).read()
+    zeroing = "range_data & {36{!abort_frame[gate_pointer[1:0]]}}"
+    assert zeroing in source
+    (tmp_path / "tw_range_compressor.sv").write_text(source.replace(zeroing, "range_data"))
+    listing = open(os.path.join(ROOT, "rtl", "range", "files.f")).read().splitlines()
+    sources = [line.strip() for line in listing if line.strip() and not line.startswith("//")]
+    sources = [str(tmp_path / "tw_range_compressor.sv") if name.endswith("tw_range_compressor.sv") else name
+               for name in sources]
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", "4",
+               "--top-module", "tw_range_tb", "-Mdir", str(tmp_path / "obj"), *sources, "tb/range/tw_range_tb.sv"]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr[-4000:]
+    folder = os.path.join(BUILD, "cut_broken")
+    count = write_case(folder, chirp_replica(), [("chirp", "slow"), ("full", "random")], seed=81, cuts={1: 1792})
+    result = subprocess.run([str(tmp_path / "obj" / "Vtw_range_tb"), "+vectors=" + folder, "+echoes=%d" % count],
+                            cwd=ROOT, capture_output=True, text=True, timeout=1800)
+    output = result.stdout + result.stderr
+    assert "mismatch echo 1 bin" in output and "PASS" not in output, output[-3000:]
