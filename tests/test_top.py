@@ -217,10 +217,11 @@ RESETS = ["link_a", "link_b", "chain_a", "chain_b", "sram_a", "sram_b", "eth_rx"
           "control"]
 
 # A link A reset cuts the last echo of subswath 1, cycle 0, while its first
-# sample is offered, after its middle sample and before its last one. That burst still closes, so the zero echo shows in its lines,
-# and chain A must match the cut case of the model.
+# sample is offered, inside its target return (samples 2,100 to 2,163) and
+# before its last sample. That burst still closes, so the zero echo shows in
+# its lines, and chain A must match the cut case of the model.
 CUT_FRAME = int(read_case("cut")["cut_frame_a"])
-CUT_SAMPLES = {"first": 0, "middle": 1792, "last": 3583}
+CUT_SAMPLES = {"first": 0, "middle": 2132, "last": 3583}
 
 # The cut at the first echo of cycle 1 keeps one burst of every subswath,
 # the fewest that give expected lines in all four. The short case also

@@ -89,7 +89,7 @@ Met:
 | Clock crossings bounded from routed delays | every pair on four seeds at 768aec4: unrelated clocks at most 3.19 ns against 6.67 ns, sram to capture 3.06 to 3.30 ns against 4.17 ns, back 1.56 to 1.59 ns against 2.50 ns | `scripts/crossings.py`, `runs/pnr.md` attempt 11 |
 | Full-rate runs at 14 kHz, four subswaths, densest accepted grids | N = 256, 129, 65 and 64: no dropped echo, every line of both polarizations bit for bit with the model, worst latency 11.67 ms against 50 ms; SRAM 96.1 to 97.1 M accesses/s at the pins on average (7.9 to 8.9 M/s below 105 M/s), at most 98.5 M/s over one burst; the next denser grid refused at commit | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case); after control_reset a STATUS read in the first dp cycle is served once, 259 cycles later, and 20 lines of each polarization from bursts closed before the reset match in full (full tier at f04385c, control case again with its final bench) | `make toptest` |
-| Link A reset that cuts an echo | cut while the first sample is offered, after 1,792 and after 3,583 samples: chain A 32/32 lines against the model's cut case, chain B 42/42, every bin of the cut echo zero | `tests/test_top.py` full tier, `runs/link_reset_cut.md` |
+| Link A reset that cuts an echo | cut while the first sample is offered, inside its target return after 2,132 samples and after 3,583 samples: chain A 32/32 lines against the model's cut case, chain B 42/42, every bin of the cut echo zero | `tests/test_top.py` full tier, `runs/link_reset_cut.md` |
 | Hold of a first echo at a burst start | at most 330 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 
 Open (each is in the known issues below):
@@ -266,8 +266,10 @@ Open (each is in the known issues below):
     ready at the open adds to the hold.
 31. After a link reset the next bursts use the host centroid, so the
     top-level runs cannot show in the lines that the estimator skips the
-    cut echo. They check the zero bins of the cut echo instead, and the
-    model shows that a zero row gives the same lag sums as a skipped one.
+    cut echo. The lines of the cut case do not even change with the cut
+    echo's data (only its burst's replaced count does), so the runs check
+    the zero bins of the cut echo, and the model shows that a zero row
+    gives the same lag sums as a skipped one.
     The ring-flush input of burst timing is simulated only in its unit
     testbench (one flush inside a burst); the top-level SRAM resets relax
     their polarization.

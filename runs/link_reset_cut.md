@@ -22,6 +22,9 @@ frames per link).
 | cut_last, first build | after 3,583 samples | FAIL, 7,167 samples, no abort seen | 32 of 32 | 42 of 42 |
 | cut_first | first sample offered | PASS, 0 real samples, 3,584 in all | 32 of 32 | 42 of 42 |
 | cut_middle | after 1,792 samples | PASS, 1,792 real samples, 3,584 in all | 32 of 32 | 42 of 42 |
+| cut_middle, gate zeroing removed | after 1,792 samples | PASS, every bin zero | 32 of 32 | 42 of 42 |
+| cut_middle | after 2,132 samples | PASS, 2,132 real samples, 3,584 in all | 32 of 32 | 42 of 42 |
+| cut_last, gate zeroing removed | after 3,583 samples | FAIL, 2,666 of 3,072 bins not zero | 32 of 32 | 42 of 42 |
 | cut_last | after 3,583 samples | PASS, 3,583 real samples, 3,584 in all | 32 of 32 | 42 of 42 |
 
 The first build's failures were the bench's own count. It sampled the
@@ -33,6 +36,25 @@ bench now samples the handshake in the clock of the release, and the
 second build passed all three runs (831, 2,007 and 868 s of wall time, the
 middle one beside two other simulations). A link A reset at frame 40
 (reset_link_a, full tier) passed on the same RTL with chain B exact.
+
+A copy of the design without the range gate's zeroing also passed the cut
+after 1,792 samples. The cut echo carries its only target return in
+samples 2,100 to 2,163, so its first 1,792 samples are zero and the cut
+echo compresses to zero bins either way. The middle cut was moved to
+sample 2,132, inside the return, where the design passed (853 s). The
+lines do not show the cut echo either: replacing the whole echo by zeros
+changes only its burst's replaced count in the model, no pixel code, and
+the copy without the zeroing still matched every line on the cut after
+3,583 samples. The bins check failed it there:
+
+```
+11523147 ns  FAIL  2666 of the 3,072 bins of the cut echo are not zero
+```
+
+The whole faults case (full tier, 663 frames on link A, with its skipped
+burst and link loss) passed on the final RTL with 64 of 64 lines on each
+polarization (1,526 s), as did the short and faults cases of the CI tier
+(42 and 20 lines on each polarization).
 
 ```
 11393432 ns  NOTE  echo 1127 of frame 127 held after 0 samples, link A reset
