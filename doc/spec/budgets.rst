@@ -88,7 +88,7 @@ the held echo, so no echo may be held longer than
 The holds are given below. The first two rows are measured in the burst
 timing testbench with echoes of 3,584 samples in 6,428 clocks, with the open
 port always ready and starts that declare none, two and three skipped
-bursts. The third row adds the longest overdue declaration (263 clocks) to
+bursts. The third row adds the longest overdue declaration (265 clocks) to
 the longest start.
 
 .. list-table:: Hold of one echo
@@ -102,11 +102,11 @@ the longest start.
      - 2
      - 607
    * - First echo of a burst
-     - 326 to 330
-     - 279
+     - 328 to 332
+     - 277
    * - First echo presented as an overdue declaration starts
-     - 593
-     - 16
+     - 597
+     - 12
 
 Skipped bursts that a start must declare itself are declared after the open
 while its first echo passes, at 21 + 251 m clocks for m of them. The first

@@ -386,14 +386,14 @@ at a dp clock of 90 MHz.
    * - Open handshake
      - 2
    * - First echo held from its decision edge to its first transfer
-     - 325 (326 to 330 measured)
+     - 327 (328 to 332 measured)
    * - Schedule update after the open, while the first echo passes
      - 21
    * - Each skipped burst declared after the open, while the first echo
        passes
-     - 251 (533 and 784 clocks measured for two and three)
+     - 251 (533 and 784 to 787 clocks measured for two and three)
    * - Missing burst declared by the overdue scan, from IDLE to IDLE
-     - 263 measured
+     - 265 measured
 
 A burst start holds its first echo only for the work that the open needs.
 Skipped bursts are declared after the open, so the hold does not depend on
@@ -498,7 +498,7 @@ burst is overdue when the estimate reaches n_first + N + 2, so a burst whose
 first echoes failed their CRC still opens at its first good echo. While the
 link is down it is overdue at n_first + 2. Both echo numbers are stored per
 subswath when its schedule moves on, with the N of the set that moved it.
-Each declaration leaves as a record with missing_valid and takes 263
+Each declaration leaves as a record with missing_valid and takes 265
 clocks. A burst start that finds a declaration in progress waits for it.
 
 Bursts that a new burst of the same subswath skipped, and that the scan has

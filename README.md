@@ -90,7 +90,7 @@ Met:
 | Full-rate runs at 14 kHz, four subswaths, densest accepted grids | N = 256, 129, 65 and 64: no dropped echo, every line of both polarizations bit for bit with the model, worst latency 11.67 ms against 50 ms; SRAM 96.1 to 97.1 M accesses/s at the pins on average (7.9 to 8.9 M/s below 105 M/s), at most 98.5 M/s over one burst; the next denser grid refused at commit | `make fullrate`, `runs/fullrate.md` |
 | Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case); after control_reset a STATUS read in the first dp cycle is served once, 259 cycles later, and 20 lines of each polarization from bursts closed before the reset match in full (full tier at f04385c, control case again with its final bench) | `make toptest` |
 | Link A reset that cuts an echo | cut while the first sample is offered, inside its target return after 2,132 samples and after 3,583 samples: chain A 32/32 lines against the model's cut case, chain B 42/42, every bin of the cut echo zero | `tests/test_top.py` full tier, `runs/link_reset_cut.md` |
-| Hold of a first echo at a burst start | at most 330 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
+| Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 
 Open (each is in the known issues below):
 
@@ -261,7 +261,7 @@ Open (each is in the known issues below):
     jump or a PRF register below the echo rate, which the overdue scan
     cannot follow (`doc/spec/budgets.rst`, "Burst start hold").
 30. A first echo that arrives as an overdue declaration starts is held up to
-    593 dp clocks against 609, measured in the burst timing testbench with
+    597 dp clocks against 609, measured in the burst timing testbench with
     the corner turn's open port always ready. A slot or ring that is not
     ready at the open adds to the hold.
 31. After a link reset the next bursts use the host centroid, so the
@@ -273,3 +273,9 @@ Open (each is in the known issues below):
     The ring-flush input of burst timing is simulated only in its unit
     testbench (one flush inside a burst); the top-level SRAM resets relax
     their polarization.
+32. The control-reset set of the burst timing testbench, built with real
+    echoes (3,584 samples in 6,428 clocks) and 30 % stalls, never declares
+    the skipped burst of subswath 3 in cycle 1 that the model declares, on
+    the RTL of main as well; without stalls, and in the default build, it
+    passes. The cause was not examined, and test_control does not run that
+    combination.

@@ -88,6 +88,14 @@ The deferred declarations took 533 and 784 clocks after the open for two
 and three bursts, inside the first echo. The overdue scan's declaration
 took 263 clocks, so a start that meets one is held 593 clocks at most.
 
+On the base with the 48-bit line window, whose load reads 19 words instead
+of 17, the same runs gave first-echo holds of 328 to 332 clocks, deferred
+loops of 533 and 784 to 787 clocks and a scan declaration of 265 clocks, so
+the worst hold is 597 clocks, 12 below the bound. The control-reset set of
+that base, built with real echoes and 30 % stalls, fails to declare its
+skipped burst (3, 1) with or without these changes. It is not one of the
+real-echo runs of test_control, and its cause was not examined.
+
 ## Not checked
 
 The top-level runs do not show the estimator's skip in the lines, because
