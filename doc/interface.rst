@@ -487,8 +487,10 @@ testbench that forces them.
      - SOFT_RESET bit 4 or 5
      - The SRAM pins go idle on a clock edge, and STATUS bit 4 or 5 falls
        until the controller has restarted. Every burst in that ring is
-       dropped. How the lines of those bursts are closed, and the effect on
-       the accumulator, are open (see "Requests that meet").
+       dropped, no burst opens while the ring is flushed, and the chain
+       rejoins at the next first echo of a burst with the host centroid.
+       How the lines of those bursts are closed, and the effect on the
+       accumulator, are open (see "Requests that meet").
    * - eth_rx
      - none
      - The command being executed gets no acknowledgement, and words already
