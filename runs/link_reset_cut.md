@@ -63,6 +63,12 @@ polarization 0: lines received 32, matched 32, relaxed 0, skipped 0, extra 0, ..
 polarization 1: lines received 42, matched 42, relaxed 0, skipped 0, extra 0, ...
 ```
 
+After the branch was moved onto the base with the 48-bit line window and
+the control reset, the three cut runs passed again (750, 786 and 842 s),
+with the same counts and lines, and so did the short and faults cases of
+the CI tier (42 and 20 lines of each polarization). The whole faults case
+and reset_link_a were not run again on that base.
+
 ## Skipped bursts at one start
 
 The burst timing testbench was built with real echoes (3,584 samples in
