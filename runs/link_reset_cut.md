@@ -67,7 +67,8 @@ After the branch was moved onto the base with the 48-bit line window and
 the control reset, the three cut runs passed again (750, 786 and 842 s),
 with the same counts and lines, and so did the short and faults cases of
 the CI tier (42 and 20 lines of each polarization). The whole faults case
-and reset_link_a were not run again on that base.
+and reset_link_a were not run again on that base. On the later base with
+the flash controller only cut_first was run again, and it passed (895 s).
 
 ## Skipped bursts at one start
 
