@@ -222,6 +222,10 @@ RESETS = ["link_a", "link_b", "chain_a", "chain_b", "sram_a", "sram_b", "eth_rx"
 # its lines, and chain A must match the cut case of the model.
 CUT_FRAME = int(read_case("cut")["cut_frame_a"])
 CUT_SAMPLES = {"first": 0, "middle": 2132, "last": 3583}
+# An SRAM reset forced while the mosaic has reads of its table in flight.
+# It falls in the focusing of the first burst of subswath 0, and the case
+# runs whole, so that later bursts of that subswath show the rejoin.
+SRAM_READS = ["sram_a", "sram_b"]
 
 # The cut at the first echo of cycle 1 keeps one burst of every subswath,
 # the fewest that give expected lines in all four. The short case also
@@ -238,6 +242,9 @@ if FULL:
     SCENARIOS.update({"cut_" + place: ("short", (0, 1),
                                        ["+cut_frame=%d" % CUT_FRAME, "+cut_sample=%d" % sample], {"a": "cut"})
                       for place, sample in CUT_SAMPLES.items()})
+    SCENARIOS.update({"reads_" + domain: ("short", None, ["+reset=%s_reads" % domain,
+                                                          "+reset_frame=40"])
+                      for domain in SRAM_READS})
 else:
     SCENARIOS = {"short": ("short", (0, 1), ["+flash=smoke"]), "faults": ("faults", (0, 1), [])}
 
@@ -375,3 +382,15 @@ def test_reset_alone(runs, domain):
     if domain == "control":
         assert re.search(r"NOTE  STATUS read in the first dp cycle after control_reset: [0-9a-f]{8}, "
                          r"done after \d+ cycles", text), text[-3000:]
+
+
+# The reset must lose mosaic reads, the other polarization stays exact, and
+# the reset chain sends lines flagged missing and then lines of bursts
+# focused after it rejoined.
+@full_only
+@pytest.mark.parametrize("domain", SRAM_READS)
+def test_sram_reset_with_mosaic_reads(runs, domain):
+    code, text = runs["reads_" + domain]
+    assert passed(code, text), failures(text)
+    lost = re.search(r"NOTE  %s reset lost (\d+) mosaic reads" % domain, text)
+    assert lost and int(lost.group(1)) > 0, text[-3000:]

@@ -488,6 +488,7 @@ module tw_top_host (
     for (int p = 0; p < 2; p++) begin
       if (relaxed_from[p] >= 0.0 && relaxed_until[p] < 0.0) begin
         if (lines_after[p] == 0) return 1'b0;
+        if (rejoin_expected[p] && lines_rejoined[p] == 0) return 1'b0;
         continue;
       end
       for (int s = 0; s < 4; s++)
@@ -531,6 +532,10 @@ module tw_top_host (
   int lines_partial  [2] = '{0, 0};
   int image_packets  [2] = '{0, 0};
   int lines_after    [2] = '{0, 0};
+  int lines_flagged  [2] = '{0, 0};
+  int lines_rejoined [2] = '{0, 0};
+  bit flagged_seen   [2][4];
+  bit rejoin_expected [2] = '{1'b0, 1'b0};
   real first_line_time [2] = '{-1.0, -1.0};
 
   // Arrival of each line for the rate harness
@@ -644,6 +649,17 @@ module tw_top_host (
     if (first_line_time[polarization] < 0.0) first_line_time[polarization] = $realtime;
     if (relaxed_from[polarization] >= 0.0 && $realtime > relaxed_from[polarization] && looks != 0)
       lines_after[polarization]++;
+
+    // A line without a missing burst after a flagged one of its subswath
+    // can hold only bursts that were focused after the chain rejoined.
+    if (relaxed_from[polarization] >= 0.0 && $realtime > relaxed_from[polarization]) begin
+      if (missing != 0) begin
+        lines_flagged[polarization]++;
+        flagged_seen[polarization][subswath] = 1'b1;
+      end else if (looks != 0 && flagged_seen[polarization][subswath]) begin
+        lines_rejoined[polarization]++;
+      end
+    end
     if (line_log != 0)
       $fdisplay(line_log, "line %0d %0d %0d %0d %0d %0d %0d %0.0f", polarization, subswath, line,
                 line_echo[polarization], looks, missing, replaced, $realtime);

@@ -723,7 +723,8 @@ module tw_top_tb #(
     endcase
   endtask
 
-  // ============================================================================
+  // =====================================================================`endif
+
   // Link A reset that cuts one echo
   // ============================================================================
 
@@ -811,6 +812,68 @@ module tw_top_tb #(
 
   always @(posedge dut.dp_clock)
     if (cut_frame >= 0 && dut.u_chain_a.compressor.echo_error) fail("chain A compressor framing error");
+=======
+  // ---------------------------------------------------------------- SRAM reset with mosaic reads in flight
+  // The reads of each mosaic are counted at its own ports. The SRAM reset is
+  // forced only while reads of the in-flight table are outstanding, and the
+  // count left when sram_ready returns is the number of reads that the reset
+  // lost, which must not be zero.
+  int mosaic_reads_out [2] = '{0, 0};
+  int reads_lost       [2] = '{-1, -1};
+
+`ifndef TW_STAND_IN
+  always @(posedge dut.dp_clock) begin
+    mosaic_reads_out[0] += int'(dut.u_chain_a.mosaic_request_valid && dut.u_chain_a.mosaic_request_ready
+                                && !dut.u_chain_a.mosaic_request_write)
+                         - int'(dut.u_chain_a.mosaic_response_valid);
+    mosaic_reads_out[1] += int'(dut.u_chain_b.mosaic_request_valid && dut.u_chain_b.mosaic_request_ready
+                                && !dut.u_chain_b.mosaic_request_write)
+                         - int'(dut.u_chain_b.mosaic_response_valid);
+  end
+
+  function automatic bit table_reads_out(input int polarization);
+    return polarization == 0
+      ? dut.u_chain_a.mosaic.issue_pointer != dut.u_chain_a.mosaic.return_pointer
+      : dut.u_chain_b.mosaic.issue_pointer != dut.u_chain_b.mosaic.return_pointer;
+  endfunction
+
+  task automatic sram_reset_with_reads(input int polarization);
+    string name;
+    bit    found;
+    name  = polarization == 0 ? "sram_a" : "sram_b";
+    found = 1'b0;
+    for (int t = 0; t < 4000000 && !found; t++) begin
+      @(posedge dut.dp_clock);
+      found = table_reads_out(polarization) && mosaic_reads_out[polarization] >= 2;
+    end
+    checks++;
+    if (!found) begin
+      fail($sformatf("%s: no mosaic read in flight within 44 ms", name));
+      return;
+    end
+
+    host.relaxed_from[polarization]    = $realtime;
+    host.rejoin_expected[polarization] = 1'b1;
+    note($sformatf("%s forced with %0d mosaic reads in flight", name, mosaic_reads_out[polarization]));
+    if (polarization == 0) force dut.sram_a_reset = 1'b1;
+    else                   force dut.sram_b_reset = 1'b1;
+    #2000000;
+    @(negedge dut.sram_clock);
+    if (polarization == 0) release dut.sram_a_reset;
+    else                   release dut.sram_b_reset;
+
+    while (dut.sram_ready[polarization]) #10000;
+    while (!dut.sram_ready[polarization]) #10000;
+    reads_lost[polarization]       = mosaic_reads_out[polarization];
+    mosaic_reads_out[polarization] = 0;
+    note($sformatf("%s reset lost %0d mosaic reads", name, reads_lost[polarization]));
+    checks++;
+    if (reads_lost[polarization] <= 0) fail($sformatf("%s reset met no mosaic read in flight", name));
+  endtask
+`else
+  task automatic sram_reset_with_reads(input int polarization);
+    fail($sformatf("SRAM reset of polarization %0d needs the design", polarization));
+  endtask
 `endif
 
   bit reset_done = 1'b0;
@@ -840,6 +903,8 @@ module tw_top_tb #(
       "chain_b": soft_reset(3, 1);
       "sram_a":  soft_reset(4, 0);
       "sram_b":  soft_reset(5, 1);
+      "sram_a_reads": sram_reset_with_reads(0);
+      "sram_b_reads": sram_reset_with_reads(1);
       default:   forced_reset(reset_name);
     endcase
     reset_done = 1'b1;
@@ -1301,6 +1366,16 @@ module tw_top_tb #(
                p, host.lines_received[p], host.lines_matched[p], host.lines_relaxed[p],
                host.lines_skipped[p], host.lines_extra[p], host.lines_partial[p],
                host.outstanding(p), host.lines_after[p], host.image_packets[p]);
+    for (int p = 0; p < 2; p++)
+      if (reads_lost[p] >= 0) begin
+        $display("polarization %0d after the SRAM reset: %0d lines flagged missing, %0d lines rejoined",
+                 p, host.lines_flagged[p], host.lines_rejoined[p]);
+        checks += 2;
+        if (host.lines_flagged[p] == 0)
+          fail($sformatf("polarization %0d: no line flagged missing after the SRAM reset", p));
+        if (host.lines_rejoined[p] == 0)
+          fail($sformatf("polarization %0d: no line focused after the SRAM reset", p));
+      end
     for (int s = 0; s < 2; s++)
       $display("sram %s: %0d accesses in %0d cycles, %0d model errors, %0.6f s of traffic",
                s == 0 ? "A" : "B", sram_accesses[s], sram_cycles[s],
