@@ -23,12 +23,21 @@ BENCH = ["tb/primitives/ODDRX1F.v", "tb/sram/BB.v", "tb/sram/OFS1P3DX.v",
 ECHO_PERIOD = 201
 
 
+# Rows of 32 words with the sram clock at a quarter of its rate keep a whole
+# row write queued behind a full write batch while the column reads of its
+# burst are served, the window that ring rule 2 closes.
+SHORT_ROWS = 32
+SLOW_SRAM  = 26668
+
+
 # ---------------------------------------------------------------- build and run
-def build(source, image):
+def build(source, image, row_words=None):
     if shutil.which("iverilog") is None:
         pytest.fail("iverilog is not installed")
     os.makedirs(os.path.dirname(image), exist_ok=True)
     command = ["iverilog", "-g2012", "-s", "tw_sram_tb", "-o", image] + RTL + BENCH
+    if row_words is not None:
+        command[2:2] = ["-Ptw_sram_tb.ROW_WORDS=%d" % row_words]
     result = subprocess.run(command, cwd=source, capture_output=True, text=True, timeout=600)
     assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
     return image
@@ -37,6 +46,11 @@ def build(source, image):
 @pytest.fixture(scope="module")
 def simulator():
     return build(ROOT, os.path.join(BUILD, "sim", "tw_sram_tb.vvp"))
+
+
+@pytest.fixture(scope="module")
+def short_rows():
+    return build(ROOT, os.path.join(BUILD, "sim", "tw_sram_tb_short.vvp"), SHORT_ROWS)
 
 
 def run(image, **options):
@@ -48,7 +62,7 @@ def run(image, **options):
                        r"flushes (\d+) samples (\d+) mosaic_checked (\d+) time_ns (\d+)", output)
     counters = re.search(r"tw_sram_tb: counters writes (\d+) reads (\d+) mosaic (\d+) "
                          r"turnarounds (\d+) idle (\d+) dropped_responses (\d+)", output)
-    waits = re.search(r"tw_sram_tb: waits open (\d+) bin (\d+)", output)
+    waits = re.search(r"tw_sram_tb: waits open (\d+) bin (\d+) retire (\d+)", output)
     turns = re.search(r"tw_nobl_sram_model: turns write_read (\d+) adjacent (\d+) spaced (\d+) "
                       r"longest_overlap_ps (\d+)", output)
     assert passed and counters and waits and turns, output[-3000:]
@@ -56,7 +70,7 @@ def run(image, **options):
     figures = dict(zip(names, map(int, passed.groups())))
     names = ["writes", "reads", "mosaic", "turnarounds", "idle", "dropped_responses"]
     figures.update(zip(names, map(int, counters.groups())))
-    figures.update(zip(["open_wait", "bin_wait"], map(int, waits.groups())))
+    figures.update(zip(["open_wait", "bin_wait", "retire_wait"], map(int, waits.groups())))
     figures.update(zip(["write_read", "adjacent", "spaced", "overlap_ps"],
                        map(int, turns.groups())))
     return figures
@@ -96,6 +110,14 @@ def test_rows_reused_after_last_read(simulator):
     # up, so a row freed at the last read issue would be overwritten first.
     figures = run(simulator, seed=5, bursts=12, min_echoes=16, max_echoes=16, stall=60, mosaic=20)
     assert figures["read"] == 12
+
+
+def test_last_write_retires_before_read(short_rows):
+    # a closed burst must wait for its last row write to leave the controller
+    figures = run(short_rows, seed=14, bursts=12, min_echoes=2, max_echoes=3, mosaic=30,
+                  sram_period=SLOW_SRAM)
+    assert figures["read"] == 12
+    assert figures["retire_wait"] > 0
 
 
 def test_read_right_after_last_write(simulator):
@@ -170,10 +192,8 @@ BREAKS = [
     # a burst is closed on its end or drop message alone, before its rows are in
     ("rtl/sram/tw_corner_turn.sv",
      "(slot_counted[scan] ? slot_seen[scan] : 9'd0) == slot_committed[scan]", "1'b1"),
-    # a burst is read before its last row write has left the controller; the
-    # bench always reads a burst's last row last, so this break goes unseen
-    pytest.param("rtl/sram/tw_corner_turn.sv", "!(scan_written && scan_margin[15])", "1'b1",
-                 marks=pytest.mark.xfail(strict=True, reason="known miss: no stimulus reads a late row early")),
+    # a burst is read before its last row write has left the controller
+    ("rtl/sram/tw_corner_turn.sv", "!(scan_written && scan_margin[15])", "1'b1"),
     # replaced rows keep whatever the SRAM holds
     ("rtl/sram/tw_corner_turn.sv", "valid_memory[output_pointer[BUFFER_BITS-1:0]] ? data_memory",
      "1'b1 ? data_memory"),
@@ -189,15 +209,21 @@ def test_broken_copy_fails(tmp_path, path, good, bad):
     text = (tmp_path / path).read_text()
     assert good in text
     (tmp_path / path).write_text(text.replace(good, bad))
-    image = build(str(tmp_path), str(tmp_path / "tw_sram_tb.vvp"))
     # Seed 3 alone no longer closes a burst early enough for the close
     # break once the retired count arrives two dp cycles later, so seed 2
     # runs too and one failing run is enough.
+    if "scan_margin" in good:
+        image = build(str(tmp_path), str(tmp_path / "tw_sram_tb.vvp"), SHORT_ROWS)
+        runs = [["+seed=14", "+bursts=12", "+min_echoes=2", "+max_echoes=3", "+mosaic=30",
+                 "+sram_period=%d" % SLOW_SRAM]]
+    else:
+        image = build(str(tmp_path), str(tmp_path / "tw_sram_tb.vvp"))
+        runs = [["+seed=%d" % seed, "+bursts=8", "+first_replaced=1", "+mosaic=40", "+drop=40",
+                 "+drop_in_row=1"] for seed in (3, 2)]
     outputs = []
-    for seed in (3, 2):
-        result = subprocess.run(["vvp", "-n", image, f"+seed={seed}", "+bursts=8", "+first_replaced=1",
-                                 "+mosaic=40", "+drop=40", "+drop_in_row=1"],
-                                capture_output=True, text=True, timeout=1800)
+    for options in runs:
+        result = subprocess.run(["vvp", "-n", image] + options, capture_output=True, text=True,
+                                timeout=1800)
         outputs.append(result.stdout)
     failed = [output for output in outputs if "tw_sram_tb: FAIL" in output]
     assert failed, outputs[0][-2000:]

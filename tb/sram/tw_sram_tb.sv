@@ -4,11 +4,12 @@
 
 `timescale 1ps/1ps
 
-module tw_sram_tb;
-
+module tw_sram_tb
   import tw_pkg::*;
+#(
+  parameter int ROW_WORDS = 96
+);
 
-  localparam int ROW_WORDS   = 96;
   localparam int ROWS        = 32;
   localparam int DP_PERIOD   = 11111;
   localparam int SRAM_PERIOD = 6667;
@@ -36,6 +37,7 @@ module tw_sram_tb;
   int last_replaced   = 0;
   int drop_in_row     = 0;
   int reset_probe     = 0;
+  int sram_period     = SRAM_PERIOD;
 
   // ==========================================================================
   // Clocks and resets
@@ -60,8 +62,8 @@ module tw_sram_tb;
     #(SRAM_PERIOD);
     forever begin
       sram_clock = 1'b1;
-      #(SRAM_PERIOD / 2) sram_clock = 1'b0;
-      #(SRAM_PERIOD - SRAM_PERIOD / 2);
+      #(sram_period / 2) sram_clock = 1'b0;
+      #(sram_period - sram_period / 2);
     end
   end
 
@@ -297,6 +299,14 @@ module tw_sram_tb;
   int     flushed_tag = -1;
   int     open_wait = 0;
   int     bin_wait = 0;
+  int     retire_wait = 0;
+
+  // Cycles in which a closed burst waits only for its last row write to
+  // retire, which shows that a run reaches the window of ring rule 2
+  always @(posedge dp_clock)
+    if (corner_turn.scan_ready && corner_turn.scan_written && corner_turn.scan_margin[15]
+        && !corner_turn.flushing)
+      retire_wait++;
 
   task automatic fail(input string message);
     errors++;
@@ -663,6 +673,7 @@ module tw_sram_tb;
     void'($value$plusargs("last_replaced=%d", last_replaced));
     void'($value$plusargs("drop_in_row=%d", drop_in_row));
     void'($value$plusargs("reset_probe=%d", reset_probe));
+    void'($value$plusargs("sram_period=%d", sram_period));
     void'($urandom(seed));
 
     open_valid = 0;
@@ -706,7 +717,7 @@ module tw_sram_tb;
     if (reset_probe && probe_checked != flushes)
       fail($sformatf("%0d of %0d probes after a reset checked", probe_checked, flushes));
 
-    $display("tw_sram_tb: waits open %0d bin %0d", open_wait, bin_wait);
+    $display("tw_sram_tb: waits open %0d bin %0d retire %0d", open_wait, bin_wait, retire_wait);
     $display("tw_sram_tb: counters writes %0d reads %0d mosaic %0d turnarounds %0d idle %0d dropped_responses %0d",
              count_row_writes, count_column_reads, count_mosaic, count_turnarounds, count_idle,
              count_dropped_responses);
