@@ -164,6 +164,9 @@ FIELDS = ["lines", "codes", "cycles", "merges", "requalified", "blocked", "drain
           "stale", "slot_stalls", "event_waits"]
 
 
+FLUSH = re.compile(r"tw_mosaic_tb: flushes (\d+) reads_lost (\d+) writes_lost (\d+) confirm_waits (\d+)")
+
+
 def run(simulator, folder, seed, **options):
     command = [simulator, "+vectors=" + folder, "+verilator+seed+%d" % seed, "+verilator+rand+reset+2"]
     command += ["+%s=%d" % (key, value) for key, value in options.items()]
@@ -171,7 +174,11 @@ def run(simulator, folder, seed, **options):
     output = result.stdout + result.stderr
     passed = PASS.search(output)
     assert result.returncode == 0 and passed, output[-3000:]
-    return dict(zip(FIELDS, (int(value) for value in passed.groups())))
+    figures = dict(zip(FIELDS, (int(value) for value in passed.groups())))
+    flush = FLUSH.search(output)
+    figures.update(zip(["flushes", "reads_lost", "writes_lost", "confirm_waits"],
+                       (int(value) for value in flush.groups())))
+    return figures
 
 
 # ---------------------------------------------------------------- tests
@@ -183,7 +190,7 @@ def test_merges_with_variable_latency(simulator):
     folder = write_case("merges", [phase], grid, 150)
     figures = run(simulator, folder, seed=1, gap=20, stall=30, ready=70, serve=60, latency=40)
     assert figures["lines"] == sum(len(sub) for sub in phase[1])
-    assert figures["merges"] > 0 and figures["drain_waits"] > 0
+    assert figures["merges"] > 0 and figures["confirm_waits"] > 0
 
 
 def test_write_back_races(simulator):
@@ -201,13 +208,15 @@ def test_write_back_races(simulator):
 def test_readout_waits_for_the_last_updates(simulator):
     # The last updates of every burst go to columns 0 to 3 with slow
     # responses, so a readout that did not wait would read those words first.
+    # The event waits for their write-backs to be confirmed, which leaves
+    # the drain mark reached when the event ends.
     geometry, grid = make_geometry(pitch=64, half_window=100)
     generator = np.random.default_rng(606)
     phase = build_phase(geometry, grid, range(3), set(), generator, offset=150,
                         columns=40, repeat=0.2, distance=8, tail=4)
     folder = write_case("drain", [phase], grid, 150)
     figures = run(simulator, folder, seed=6, ready=90, serve=40, latency=80)
-    assert figures["drain_waits"] > 0
+    assert figures["confirm_waits"] > 0
 
 
 def test_back_to_back_without_stalls(simulator):
@@ -242,3 +251,21 @@ def test_reset_in_mid_traffic(simulator):
                   reset_after=len(before[0]) // 2, reset_delay=3)
     assert figures["stale"] > 0 and figures["discarded"] > 0
     assert figures["lines"] >= sum(len(sub) for sub in after[1])
+
+
+
+# A ring flush lands while the readout has reads in flight. The queue model
+# performs part of its queue and loses the rest with every response, and the
+# lines must still match the model.
+@pytest.mark.parametrize("seed", [7, 8])
+def test_flush_with_readout_in_flight(simulator, seed):
+    geometry, grid = make_geometry(pitch=64, half_window=100)
+    generator = np.random.default_rng(700 + seed)
+    phase = build_phase(geometry, grid, range(3), set(), generator, offset=150,
+                        columns=60, repeat=0.3, distance=12)
+    events = [index for index, item in enumerate(phase[0]) if item >> 188 == 2]
+    folder = write_case("flush_%d" % seed, [phase], grid, 150)
+    figures = run(simulator, folder, seed=seed, ready=80, serve=70, latency=30,
+                  flush_after=events[5] + 1)
+    assert figures["lines"] == sum(len(sub) for sub in phase[1])
+    assert figures["flushes"] == 1 and figures["reads_lost"] > 0

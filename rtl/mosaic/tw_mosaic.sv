@@ -8,6 +8,7 @@ module tw_mosaic
 ) (
   input  logic         clock,
   input  logic         reset,
+  input  logic         ring_flush,
 
   input  logic [31:0]  grid_pitch,
   input  logic [7:0]   output_offset,
@@ -103,7 +104,7 @@ module tw_mosaic
 
   typedef enum logic [3:0] {EV_IDLE, EV_START, EV_PARTIAL, EV_FOLD, EV_SLOT, EV_CHECK, EV_LOOP, EV_READ,
                             EV_HOLD, EV_WRITE, EV_FINISH} event_state_t;
-  typedef enum logic [2:0] {RO_IDLE, RO_RECORD, RO_HOLD, RO_HEADER, RO_READ, RO_ZERO} readout_state_t;
+  typedef enum logic [2:0] {RO_IDLE, RO_RECORD, RO_HOLD, RO_HEADER, RO_LINE, RO_CONFIRM} readout_state_t;
 
   event_state_t   event_state;
   readout_state_t readout_state;
@@ -138,6 +139,13 @@ module tw_mosaic
 
   assign pipeline_empty = !(a_valid || f_valid || g_valid || s_valid || b_valid || c_valid);
   assign update_ready   = !reset && !a_valid && !event_valid && !event_busy && !clearing;
+
+  // subswaths that have taken an update since reset
+  logic [3:0] touched;
+
+  always_ff @(posedge clock)
+    if (reset)                             touched <= '0;
+    else if (update_valid && update_ready) touched[update_subswath] <= 1'b1;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -285,9 +293,9 @@ module tw_mosaic
   logic [35:0] w_data;
   logic        response_entry, response_expected;
 
-  assign c_hit_now  = c_valid && c_hit && entry_open[c_index];
+  assign c_hit_now  = c_valid && c_hit && entry_open[c_index] && !ring_flush;
   assign c_full     = allocate_pointer - head_pointer == 5'(ENTRIES);
-  assign c_allocate = c_valid && !c_hit_now && !c_full;
+  assign c_allocate = c_valid && !c_hit_now && !c_full && !ring_flush;
   assign c_act      = c_hit_now || c_allocate;
   assign merge_head = c_hit_now && c_index == head_pointer[3:0];
   assign merged     = {1'b0, delta_at_merge[c_index]} + {1'b0, c_power};
@@ -298,7 +306,8 @@ module tw_mosaic
   assign delta_data  = !c_hit_now ? c_power : merged[36] ? '1 : merged[35:0];
   assign write_back = (!w_valid || w_taken) && head_pointer != return_pointer && !merge_head;
 
-  assign response_entry    = response_valid && !response_tag[7] && !clearing;
+  assign response_entry    = response_valid && !response_tag[7] && !response_tag[6] && !clear_writes
+                             && !ring_flush;
   assign response_expected = return_pointer != issue_pointer && response_tag[3:0] == return_pointer[3:0]
                              && response_tag[6:4] == '0;
 
@@ -319,8 +328,11 @@ module tw_mosaic
     end
   end
 
+  // A ring flush loses every request and response in flight, so the
+  // table is emptied. Its updates belong to a burst that the flush drops,
+  // because an event is taken only when the table is empty and confirmed.
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || ring_flush) begin
       entry_open       <= '0;
       allocate_pointer <= '0;
       return_pointer   <= '0;
@@ -341,6 +353,24 @@ module tw_mosaic
       end
     end
   end
+
+  // ==========================================================================
+  // Write confirmation
+  // ==========================================================================
+  // The controller performs the mosaic queue in order, so a returned read
+  // confirms every write that entered the request port before it. A target
+  // is the number of the first read after a write. Where no read follows,
+  // a fence read (tag 40h) is sent, and its response only counts.
+  logic [7:0] reads_issued, reads_returned, table_target, zero_target, clear_target;
+  logic       read_load, write_back_load, clear_last_load, table_empty, table_confirmed;
+  logic       clear_writes;
+
+  function automatic logic reached(input logic [7:0] count, input logic [7:0] target);
+    reached = 8'(count - target) < 8'd128;
+  endfunction
+
+  assign table_empty     = head_pointer == allocate_pointer && !w_valid;
+  assign table_confirmed = reached(reads_returned, table_target);
 
   // ==========================================================================
   // Line records
@@ -365,6 +395,9 @@ module tw_mosaic
   logic [16:0] event_partial;
   logic [7:0]  event_fold;
   logic        event_go, event_ignore, event_first, event_opens;
+  logic        burst_missing;
+  logic [15:0] burst_replaced;
+  logic [7:0]  burst_version;
   logic        overflow_error, late_error, response_error;
   logic [7:0]  looks, missing;
   logic [15:0] replaced;
@@ -373,21 +406,24 @@ module tw_mosaic
   assign es          = event_subswath;
   assign event_busy  = event_state != EV_IDLE;
   assign event_ready = !reset && event_state == EV_FINISH;
-  assign event_opens = !started[es] && !event_missing;
+  assign event_opens = !started[es] && (!burst_missing || touched[es]);
   assign event_go    = event_state == EV_LOOP && !event_done && b_fits
                        && readout_state != RO_RECORD && readout_state != RO_HOLD
                        && readout_state != RO_HEADER;
 
   // An event starts only when no line advance follows in the next clock,
   // because the advance and the first line of a subswath share a write port.
+  // It also waits until the write-backs of the table are confirmed, so that
+  // a ring flush can lose only updates of a burst whose event has not been
+  // taken.
   assign event_enter = event_state == EV_IDLE && event_valid && pipeline_empty && !clearing
-                       && !readout_step;
+                       && !readout_step && table_empty && table_confirmed && !ring_flush;
   assign event_start_line = !started[b_subswath] || earlier(close_line[b_subswath], event_first_line)
                             ? event_first_line : close_line[b_subswath];
 
   assign looks        = record[39:32];
   assign missing      = record[31:24];
-  assign replaced_sum = {1'b0, record[23:8]} + {1'b0, event_replaced};
+  assign replaced_sum = {1'b0, record[23:8]} + {1'b0, burst_replaced};
   assign replaced     = replaced_sum[16] ? '1 : replaced_sum[15:0];
 
   always_ff @(posedge clock) begin
@@ -403,7 +439,7 @@ module tw_mosaic
         EV_IDLE:
           if (event_enter) event_state <= EV_START;
         EV_START: begin
-          event_ignore <= !started[es] && event_missing;
+          event_ignore <= !started[es] && !event_opens;
           event_first  <= event_opens;
           if (event_opens) started[es] <= 1'b1;
           event_state <= EV_PARTIAL;
@@ -460,8 +496,18 @@ module tw_mosaic
       for (int s = 0; s < 4; s++)
         if (!drained[s] && head_pointer == mark[s] && !(event_state == EV_FINISH && es == 2'(s)))
           drained[s] <= 1'b1;
+      if (ring_flush) drained <= '1;
     end
   end
+
+  // A flush can turn the event of a focused burst into a missing one while
+  // it is presented, so the fields that differ are taken at its start.
+  always_ff @(posedge clock)
+    if (event_enter) begin
+      burst_missing  <= event_missing;
+      burst_replaced <= event_replaced;
+      burst_version  <= event_version;
+    end
 
   // ==========================================================================
   // Subswath line registers
@@ -511,11 +557,16 @@ module tw_mosaic
   // ==========================================================================
   // Readout engine
   // ==========================================================================
+  // A word is written with zero only after its read has returned, and a line
+  // advances only when its last zero write is confirmed. A ring flush then
+  // loses only reads of words that still hold their sums and zero writes that
+  // are sent again, so the line in readout leaves complete.
   logic [1:0]   pick;
   logic         pick_valid;
-  logic [11:0]  readout_column;
-  logic [16:0]  readout_offset;
-  logic         header_space, credit, readout_read, readout_zero;
+  logic [12:0]  read_column, returned_column, zero_column;
+  logic [16:0]  readout_base;
+  logic         header_space, credit, readout_read, readout_zero, readout_last_zero;
+  logic         readout_room, readout_return, want_zero, want_read;
   logic [127:0] header;
 
   // next_line never passes close_line, so a subswath has a closed line
@@ -533,9 +584,15 @@ module tw_mosaic
   assign header = {next_line[readout_subswath], readout_subswath, POLARIZATION, 5'b0,
                    record[39:32], record[31:24], record[23:8], record[7:0], 16'b0,
                    line_time[readout_subswath][47:16]};
-  // The line advance is applied one clock after the last zero write, and no
-  // readout starts in that clock, so a stale next_line is never read out.
-  assign readout_step = readout_zero && readout_column == LAST_COLUMN;
+
+  assign want_zero         = readout_state == RO_LINE && zero_column != returned_column;
+  assign want_read         = readout_state == RO_LINE && read_column != 13'(tw_pkg::RANGE_BINS)
+                             && readout_room;
+  assign readout_last_zero = readout_zero && zero_column == 13'(LAST_COLUMN);
+
+  // The line advance is applied one clock after the step, and no readout
+  // starts in that clock, so a stale next_line is never read out.
+  assign readout_step = readout_state == RO_CONFIRM && reached(reads_returned, zero_target) && !ring_flush;
 
   always_ff @(posedge clock)
     if (reset) readout_advance <= 1'b0;
@@ -545,7 +602,9 @@ module tw_mosaic
     if (reset) begin
       readout_state    <= RO_IDLE;
       readout_subswath <= '0;
-      readout_column   <= '0;
+      read_column      <= '0;
+      returned_column  <= '0;
+      zero_column      <= '0;
     end else begin
       case (readout_state)
         RO_IDLE:
@@ -559,21 +618,33 @@ module tw_mosaic
         RO_HOLD:
           readout_state <= RO_HEADER;
         RO_HEADER: begin
-          readout_column <= '0;
-          readout_offset <= slot_offset(next_slot[readout_subswath], 12'd0);
-          readout_state  <= RO_READ;
+          readout_base  <= slot_offset(next_slot[readout_subswath], 12'd0);
+          readout_state <= RO_LINE;
         end
-        RO_READ:
-          if (readout_read) readout_state <= RO_ZERO;
-        RO_ZERO:
-          if (readout_zero) begin
-            readout_column <= readout_column + 1'b1;
-            readout_offset <= readout_offset + 1'b1;
-            readout_state  <= readout_step ? RO_IDLE : RO_READ;
-          end
+        RO_LINE:
+          if (readout_last_zero) readout_state <= RO_CONFIRM;
+        RO_CONFIRM:
+          if (readout_step) readout_state <= RO_IDLE;
         default:
           readout_state <= RO_IDLE;
       endcase
+
+      if (readout_state == RO_HEADER) begin
+        read_column     <= '0;
+        returned_column <= '0;
+        zero_column     <= '0;
+      end else begin
+        if (readout_read)   read_column     <= read_column + 1'b1;
+        if (readout_return) returned_column <= returned_column + 1'b1;
+        if (readout_zero)   zero_column     <= zero_column + 1'b1;
+      end
+
+      // reads in flight are read again and the line is zeroed again
+      if (ring_flush && (readout_state == RO_LINE || readout_state == RO_CONFIRM)) begin
+        read_column   <= returned_column;
+        zero_column   <= '0;
+        readout_state <= RO_LINE;
+      end
     end
   end
 
@@ -585,15 +656,15 @@ module tw_mosaic
     record_write         = 1'b0;
     record_write_address = {es, event_slot};
     record_write_data    = '0;
-    if (clearing) begin
+    if (clear_writes) begin
       record_write         = 1'b1;
       record_write_address = clear_record;
     end else if (event_state == EV_WRITE) begin
       record_write = 1'b1;
-      if (event_missing)
+      if (burst_missing)
         record_write_data = {looks, missing == 8'hFF ? missing : missing + 1'b1, record[23:0]};
       else
-        record_write_data = {looks == 8'hFF ? looks : looks + 1'b1, missing, replaced, event_version};
+        record_write_data = {looks == 8'hFF ? looks : looks + 1'b1, missing, replaced, burst_version};
     end else if (readout_state == RO_HEADER) begin
       record_write         = 1'b1;
       record_write_address = {readout_subswath, next_slot[readout_subswath]};
@@ -606,35 +677,51 @@ module tw_mosaic
   // A write-back goes ahead of every later read, so a read of the same word
   // that was allocated after the write-back formed sees the sum. Readout and
   // new reads take turns, so that neither stalls the other for a whole line.
-  logic        request_free, request_pending, turn;
-  logic        readout_want, read_want, read_issue, readout_room, readout_return, flight_room;
+  // A fence read goes last and only when a confirmation waits for a read.
+  logic        request_free, request_pending, turn, fence_want;
+  logic        readout_want, read_want, read_issue, flight_room;
   logic [5:0]  readout_flight, flight_next;
   logic [4:0]  unissued;
   logic [18:0] clear_word;
-  logic        clear_last;
+  logic        clear_last, clear_settling;
+  logic [16:0] read_offset, zero_offset;
+  logic        port_open, choose_write, choose_readout, choose_read, choose_fence;
 
   // Outputs are held low while in reset, before the first edge clears them
   assign request_valid = request_pending && !reset;
   assign request_free  = !request_pending || request_ready;
-  assign clear_last   = clear_word == '1;
-  assign w_taken      = request_free && !clearing && w_valid;
+  assign clear_last    = clear_word == '1;
+  assign clearing      = clear_writes || clear_settling;
+  assign w_taken       = request_free && choose_write;
+  assign read_offset   = readout_base + 17'(read_column[11:0]);
+  assign zero_offset   = readout_base + 17'(zero_column[11:0]);
+
   // The controller returns at most 64 reads per client, and the table holds
-  // up to 16 of them, so readout keeps at most 48 reads in flight.
-  assign readout_return = response_valid && response_tag[7] && !clearing;
+  // up to 16 of them, so readout keeps at most 47 reads in flight and one
+  // fence read may follow them.
+  assign readout_return = response_valid && response_tag[7] && !clear_writes && !ring_flush;
   assign flight_next    = readout_flight + 6'(readout_read) - 6'(readout_return);
   assign readout_room   = credit && flight_room;
-  assign readout_want   = (readout_state == RO_READ && readout_room) || readout_state == RO_ZERO;
+  assign readout_want   = want_zero || want_read;
   assign read_want      = unissued != '0;
+  assign fence_want     = (event_valid && event_state == EV_IDLE && pipeline_empty && table_empty
+                           && !reached(reads_issued, table_target))
+                        || (readout_state == RO_CONFIRM && !reached(reads_issued, zero_target))
+                        || (clear_settling && !reached(reads_issued, clear_target));
 
   // source choice, apart from the port handshake
-  logic choose_write, choose_readout, choose_read;
-  assign choose_write   = !clearing && w_valid;
-  assign choose_readout = !clearing && !w_valid && readout_want && (!read_want || !turn);
-  assign choose_read    = !clearing && !w_valid && read_want && (!readout_want || turn);
+  assign port_open      = !clear_writes && !ring_flush;
+  assign choose_write   = port_open && w_valid;
+  assign choose_readout = port_open && !w_valid && readout_want && (!read_want || !turn);
+  assign choose_read    = port_open && !w_valid && read_want && (!readout_want || turn);
+  assign choose_fence   = port_open && !w_valid && !readout_want && !read_want && fence_want;
 
-  assign readout_read = request_free && choose_readout && readout_state == RO_READ;
-  assign readout_zero = request_free && choose_readout && readout_state == RO_ZERO;
-  assign read_issue   = request_free && choose_read;
+  assign readout_zero    = request_free && choose_readout && want_zero;
+  assign readout_read    = request_free && choose_readout && !want_zero;
+  assign read_issue      = request_free && choose_read;
+  assign read_load       = readout_read || read_issue || (request_free && choose_fence);
+  assign write_back_load = request_free && choose_write;
+  assign clear_last_load = request_free && clear_writes && clear_last && !ring_flush;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -644,19 +731,37 @@ module tw_mosaic
       unissued        <= '0;
       issue_pointer   <= '0;
       turn            <= 1'b0;
-      clearing        <= 1'b1;
+      clear_writes    <= 1'b1;
+      clear_settling  <= 1'b0;
       clear_word      <= '0;
       clear_record    <= '0;
+    end else if (ring_flush) begin
+      // A clear that a flush meets starts again, because its writes in
+      // flight are lost.
+      request_pending <= 1'b0;
+      readout_flight  <= '0;
+      flight_room     <= 1'b1;
+      unissued        <= '0;
+      issue_pointer   <= '0;
+      if (clearing) begin
+        clear_writes   <= 1'b1;
+        clear_settling <= 1'b0;
+        clear_word     <= '0;
+      end
     end else begin
-      if (clearing && clear_record != '1) clear_record <= clear_record + 1'b1;
+      if (clear_writes && clear_record != '1) clear_record <= clear_record + 1'b1;
       readout_flight <= flight_next;
-      flight_room    <= flight_next < 6'd48;
+      flight_room    <= flight_next < 6'd47;
       unissued       <= unissued + 5'(c_allocate) - 5'(read_issue);
+      if (clear_settling && reached(reads_returned, clear_target)) clear_settling <= 1'b0;
       if (request_free) begin
-        request_pending <= clearing || w_valid || readout_want || read_want;
-        if (clearing) begin
+        request_pending <= clear_writes || choose_write || choose_readout || choose_read || choose_fence;
+        if (clear_writes) begin
           clear_word <= clear_word + 1'b1;
-          if (clear_last) clearing <= 1'b0;
+          if (clear_last) begin
+            clear_writes   <= 1'b0;
+            clear_settling <= 1'b1;
+          end
         end
         if (choose_readout) turn <= 1'b1;
         if (choose_read) begin
@@ -670,14 +775,37 @@ module tw_mosaic
   // Port fields load on every free clock, whatever the source
   always_ff @(posedge clock)
     if (request_free) begin
-      request_write <= clearing || choose_write || (choose_readout && readout_state == RO_ZERO);
+      request_write <= clear_writes || choose_write || (choose_readout && want_zero);
       request_data  <= choose_write ? w_data : '0;
-      request_tag   <= choose_read ? {4'b0, issue_pointer[3:0]} : choose_readout ? 8'h80 : 8'h00;
-      if (clearing)            request_address <= word_address(clear_word);
+      request_tag   <= choose_read ? {4'b0, issue_pointer[3:0]} : choose_readout ? 8'h80
+                     : choose_fence ? 8'h40 : 8'h00;
+      if (clear_writes)        request_address <= word_address(clear_word);
       else if (w_valid)        request_address <= w_address;
-      else if (choose_readout) request_address <= word_address({readout_subswath, readout_offset});
+      else if (choose_readout) request_address <= word_address({readout_subswath,
+                                                                want_zero ? zero_offset : read_offset});
       else                     request_address <= word_address(key_at_issue[issue_pointer[3:0]]);
     end
+
+  // Reads lost in a flush are forgotten, and the write-backs lost with them
+  // belong to the dropped burst.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reads_issued   <= '0;
+      reads_returned <= '0;
+      table_target   <= '0;
+      zero_target    <= '0;
+      clear_target   <= '0;
+    end else if (ring_flush) begin
+      reads_returned <= reads_issued;
+      table_target   <= reads_issued;
+    end else begin
+      if (read_load)                         reads_issued   <= reads_issued + 1'b1;
+      if (response_valid && !clear_writes)   reads_returned <= reads_returned + 1'b1;
+      if (write_back_load)                   table_target   <= reads_issued + 1'b1;
+      if (readout_last_zero)                 zero_target    <= reads_issued + 1'b1;
+      if (clear_last_load)                   clear_target   <= reads_issued + 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Errors
@@ -702,6 +830,7 @@ module tw_mosaic
     .readout_valid (readout_return),
     .readout_data  (response_data),
     .reserve       (readout_read),
+    .release_count (ring_flush ? readout_flight : 6'd0),
     .credit,
     .header_push   (readout_state == RO_HEADER),
     .header_data   (header),

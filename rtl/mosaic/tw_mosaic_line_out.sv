@@ -11,6 +11,7 @@ module tw_mosaic_line_out
   input  logic         readout_valid,
   input  logic [35:0]  readout_data,
   input  logic         reserve,
+  input  logic [5:0]   release_count,
   output logic         credit,
 
   input  logic         header_push,
@@ -82,13 +83,14 @@ module tw_mosaic_line_out
   // Line buffer
   // ==========================================================================
   // Every readout read reserves its place before it is issued, because read
-  // responses cannot be held back.
+  // responses cannot be held back. Reads lost in a ring flush give their
+  // places back.
   logic [7:0]             buffer [2**BUFFER_BITS];
   logic [BUFFER_BITS:0]   write_pointer, read_pointer, reserved, reserved_next;
   logic                   fetch, pop, out_valid;
   logic [7:0]             out_data;
 
-  assign reserved_next = reserved + 13'(reserve) - 13'(pop);
+  assign reserved_next = reserved + 13'(reserve) - 13'(pop) - 13'(release_count);
   assign pop    = line_valid && line_ready;
   assign fetch  = (!out_valid || pop) && write_pointer != read_pointer;
 

@@ -647,6 +647,7 @@ module tw_chain
   ) mosaic (
     .clock            (dp_clock),
     .reset            (chain_reset[MOSAIC_RESET]),
+    .ring_flush       (ring_flush),
     .grid_pitch       (grid_pitch),
     .output_offset    (output_offset),
     .update_valid     (mosaic_update_valid),

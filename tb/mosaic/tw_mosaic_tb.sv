@@ -17,7 +17,7 @@ module tw_mosaic_tb;
   // ==========================================================================
   string folder;
   int    gap_percent, stall_percent, ready_percent, serve_percent, latency_limit;
-  int    reset_after, reset_delay, pause_limit, cycle_limit;
+  int    reset_after, reset_delay, pause_limit, cycle_limit, flush_after, flush_cycles;
 
   logic [191:0] items_0   [MAXIMUM_ITEMS],           items_1   [MAXIMUM_ITEMS];
   logic [127:0] headers_0 [MAXIMUM_LINES],           headers_1 [MAXIMUM_LINES];
@@ -37,6 +37,8 @@ module tw_mosaic_tb;
     if (!$value$plusargs("reset_delay=%d", reset_delay)) reset_delay = 0;
     if (!$value$plusargs("pause=%d", pause_limit))     pause_limit   = 0;
     if (!$value$plusargs("cycles=%d", cycle_limit))    cycle_limit   = 20000000;
+    if (!$value$plusargs("flush_after=%d", flush_after)) flush_after = -1;
+    if (!$value$plusargs("flush_cycles=%d", flush_cycles)) flush_cycles = 20;
 
     $readmemh({folder, "/items_0.hex"},   items_0);
     $readmemh({folder, "/headers_0.hex"}, headers_0);
@@ -69,6 +71,7 @@ module tw_mosaic_tb;
   // ==========================================================================
   logic         clock = 1'b0;
   logic         reset = 1'b1;
+  logic         ring_flush = 1'b0;
   logic [31:0]  grid_pitch;
   logic [7:0]   output_offset;
 
@@ -228,6 +231,7 @@ module tw_mosaic_tb;
   // Observation of the pipeline hazards
   // ==========================================================================
   int merges, requalified, blocked, drain_waits, discarded, slot_stalls, event_waits, stale_outstanding;
+  int confirm_waits;
 
   always @(posedge clock) if (!reset) begin
     if (dut.c_hit_now) merges++;
@@ -239,6 +243,9 @@ module tw_mosaic_tb;
     if (response_valid && dut.clearing) discarded++;
     if (dut.b_valid && !dut.b_fits && !dut.b_late) slot_stalls++;
     if (dut.event_state == 6 && !dut.event_go && !dut.event_done) event_waits++;
+    if (event_valid && dut.event_state == 0 && dut.pipeline_empty && !dut.clearing
+        && !(dut.table_empty && dut.table_confirmed))
+      confirm_waits++;
 
     // the readout never passes the closed lines
     for (int s = 0; s < 4; s++)
@@ -255,6 +262,46 @@ module tw_mosaic_tb;
           && (dut.event_state == 0 || dut.event_state >= 5))
         $fatal(1, "tw_mosaic_tb: readout slot %0d of line %0d", dut.next_slot[s], dut.next_line[s]);
   end
+
+  // ==========================================================================
+  // Ring flush
+  // ==========================================================================
+  // The driver stops after the chosen item, and the flush starts once the
+  // readout has reads in flight. The controller performs a random part of
+  // its queue, and every other request and every response is lost.
+  int  flush_countdown, flush_waited, flushes, reads_lost, writes_lost;
+  bit  flush_armed;
+
+  task automatic start_flush();
+    int performed;
+    performed = $urandom_range(queue_write.size());
+    for (int i = 0; i < performed; i++) serve_queue_always();
+    reads_lost  = answer_tag.size();
+    writes_lost = 0;
+    foreach (queue_write[i])
+      if (queue_write[i]) writes_lost++;
+      else                reads_lost++;
+    queue_address.delete();
+    queue_data.delete();
+    queue_write.delete();
+    queue_tag.delete();
+    answer_data.delete();
+    answer_tag.delete();
+    answer_due.delete();
+    if (reads_lost == 0) $fatal(1, "tw_mosaic_tb: the flush met no read in flight");
+    flushes++;
+    flush_armed     = 1'b0;
+    ring_flush      = 1'b1;
+    flush_countdown = flush_cycles;
+  endtask
+
+  task automatic serve_queue_always();
+    int saved;
+    saved = serve_percent;
+    serve_percent = 100;
+    serve_queue();
+    serve_percent = saved;
+  endtask
 
   // ==========================================================================
   // Main loop
@@ -301,6 +348,10 @@ module tw_mosaic_tb;
           reset_pending   = 1'b1;
           reset_countdown = reset_delay;
         end
+        if (transferred == flush_after) begin
+          flush_armed  = 1'b1;
+          flush_waited = 0;
+        end
       end else begin
         idle_cycles++;
       end
@@ -332,16 +383,26 @@ module tw_mosaic_tb;
         end
       end
 
+      // ---------------------------------------------------------------- flush
+      if (ring_flush) begin
+        if (flush_countdown == 0) ring_flush = 1'b0;
+        else                      flush_countdown--;
+      end else if (flush_armed) begin
+        flush_waited++;
+        if (dut.readout_state != 0 && dut.readout_flight >= 4) start_flush();
+        else if (flush_waited > 2000000) $fatal(1, "tw_mosaic_tb: no readout in flight to flush");
+      end
+
       // ---------------------------------------------------------------- controller
-      serve_queue();
+      if (!ring_flush) serve_queue();
       response_valid = 1'b0;
-      if (answer_tag.size() != 0 && answer_due[0] <= cycles) begin
+      if (!ring_flush && answer_tag.size() != 0 && answer_due[0] <= cycles) begin
         response_valid = 1'b1;
         response_data  = answer_data.pop_front();
         response_tag   = answer_tag.pop_front();
         void'(answer_due.pop_front());
       end
-      request_ready = queue_write.size() < QUEUE_DEPTH && chance(ready_percent);
+      request_ready = !ring_flush && queue_write.size() < QUEUE_DEPTH && chance(ready_percent);
 
       // ---------------------------------------------------------------- packetizer
       // With a pause limit the line stream stays stalled until the mosaic has
@@ -350,9 +411,11 @@ module tw_mosaic_tb;
       else                                              line_ready = !chance(stall_percent);
 
       // ---------------------------------------------------------------- next item
-      if (reset) begin
-        update_valid = 1'b0;
-        event_valid  = 1'b0;
+      if (reset || flush_armed || ring_flush) begin
+        if (!holding) begin
+          update_valid = 1'b0;
+          event_valid  = 1'b0;
+        end
       end else if (!holding) begin
         if (!released && chance(gap_percent)) begin
           update_valid = 1'b0;
@@ -362,12 +425,15 @@ module tw_mosaic_tb;
         end
       end
 
-      if (finished && !reset && !reset_pending && (reset_after < 0 || phase == 1) && all_lines_in()) begin
+      if (finished && !reset && !reset_pending && (reset_after < 0 || phase == 1) && all_lines_in()
+          && (flush_after < 0 || flushes != 0)) begin
         repeat (200) @(posedge clock);
         $write("tw_mosaic_tb: PASS lines %0d codes %0d cycles %0d merges %0d requalified %0d ",
                checked_lines, checked_codes, cycles, merges, requalified);
         $display("blocked %0d drain_waits %0d discarded %0d stale %0d slot_stalls %0d event_waits %0d",
                  blocked, drain_waits, discarded, stale_outstanding, slot_stalls, event_waits);
+        $display("tw_mosaic_tb: flushes %0d reads_lost %0d writes_lost %0d confirm_waits %0d", flushes,
+                 reads_lost, writes_lost, confirm_waits);
         $finish;
       end
     end
