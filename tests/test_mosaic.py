@@ -256,13 +256,14 @@ def test_reset_in_mid_traffic(simulator):
 
 # A ring flush lands while the readout has reads in flight. The queue model
 # performs part of its queue and loses the rest with every response, and the
-# lines must still match the model.
+# lines must still match the model. Every word of a window gets a look, so
+# a lost read of a word that was zeroed shows as a wrong code.
 @pytest.mark.parametrize("seed", [7, 8])
 def test_flush_with_readout_in_flight(simulator, seed):
     geometry, grid = make_geometry(pitch=64, half_window=100)
     generator = np.random.default_rng(700 + seed)
     phase = build_phase(geometry, grid, range(3), set(), generator, offset=150,
-                        columns=60, repeat=0.3, distance=12)
+                        columns=RANGE_BINS, repeat=0.05, distance=12)
     events = [index for index, item in enumerate(phase[0]) if item >> 188 == 2]
     folder = write_case("flush_%d" % seed, [phase], grid, 150)
     figures = run(simulator, folder, seed=seed, ready=80, serve=70, latency=30,

@@ -244,7 +244,7 @@ module tw_mosaic_tb;
     if (dut.b_valid && !dut.b_fits && !dut.b_late) slot_stalls++;
     if (dut.event_state == 6 && !dut.event_go && !dut.event_done) event_waits++;
     if (event_valid && dut.event_state == 0 && dut.pipeline_empty && !dut.clearing
-        && !(dut.table_empty && dut.table_confirmed))
+        && !dut.readout_step && !dut.event_enter)
       confirm_waits++;
 
     // the readout never passes the closed lines
