@@ -4,6 +4,7 @@
 
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -20,8 +21,8 @@ PRF = 14000.0
 @pytest.fixture(scope="module")
 def testbench(tmp_path_factory):
     folder = tmp_path_factory.mktemp("focuser")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "--top-module", "tw_focuser_tb",
-               "-Mdir", str(folder / "obj"), "-o", "tw_focuser_tb", "-f", SOURCES]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "--assert", "--top-module",
+               "tw_focuser_tb", "-Mdir", str(folder / "obj"), "-o", "tw_focuser_tb", "-f", SOURCES]
     subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
     return folder
 
@@ -136,3 +137,43 @@ def test_rounding_equals_round_limit(tmp_path):
                             capture_output=True, text=True, timeout=900)
     proved = re.findall(r"unit (\d) shift (\d+): rounding equals round_limit", result.stdout)
     assert result.returncode == 0 and len(proved) == 6, result.stdout + result.stderr
+
+
+# ---------------------------------------------------------------- ordering assertions fire
+# Each damage breaks the order that one assertion states, in a copy of the
+# tree, and the copy must stop on that assertion.
+DAMAGES = [
+    # a third column is taken while two hold slots
+    ("rtl/focuser/tw_azimuth_focuser.sv",
+     "(filling || (!slot_busy[input_slot] && request_state == REQUEST_IDLE))",
+     "(filling || request_state == REQUEST_IDLE)", "a context entered a full tail"),
+    # a finished transform frees both column slots
+    ("rtl/focuser/tw_azimuth_focuser.sv", "slot_busy[transform_slot]  <= 1'b0;", "slot_busy <= '0;",
+     "the head context has no column slot"),
+    # the shift-register stages start their emission a clock early
+    ("rtl/focuser/tw_focuser_stage.sv", "if (SHIFTED ? finishing : in_valid && &count) begin",
+     "if (SHIFTED ? in_valid && &count : in_valid && &count) begin",
+     "difference entered during an emission"),
+    # the memory stages emit from the first input of the second half
+    ("rtl/focuser/tw_focuser_stage.sv", "if (SHIFTED ? finishing : in_valid && &count) begin",
+     "if (SHIFTED ? finishing : in_valid && count[COUNT_BITS-1]) begin",
+     "emission during a second half"),
+]
+
+
+@pytest.mark.parametrize("path, good, bad, message", DAMAGES)
+def test_assertion_fires_on_damaged_copy(tmp_path, path, good, bad, message):
+    for folder in ("rtl", "tb"):
+        shutil.copytree(os.path.join(ROOT, folder), tmp_path / folder)
+    text = (tmp_path / path).read_text()
+    assert text.count(good) == 1
+    (tmp_path / path).write_text(text.replace(good, bad))
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "--assert", "--top-module",
+               "tw_focuser_tb", "-Mdir", str(tmp_path / "obj"), "-o", "tw_focuser_tb",
+               "-MAKEFLAGS", "OPT_FAST=-O0", "-f", "tb/focuser/files.f"]
+    subprocess.run(command, cwd=tmp_path, check=True, capture_output=True)
+    folder = vectors(tmp_path / "case", "--seed", "1", "--columns", "40")
+    result = subprocess.run([str(tmp_path / "obj" / "tw_focuser_tb"), "+vectors=%s" % folder],
+                            cwd=tmp_path, capture_output=True, text=True, timeout=600)
+    output = result.stdout + result.stderr
+    assert result.returncode != 0 and message in output and "PASS" not in output, output[-3000:]

@@ -54,7 +54,8 @@ def build(name, extra=(), parameters=()):
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
     # The simulation runs about a fifth faster with -O2 than with the default -Os.
-    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "4", "-O3",
+    # --assert turns on the ordering assertions of the RTL.
+    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "4", "-O3", "--assert",
                 "-MAKEFLAGS", "OPT_FAST=-O2",
                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SYMRSVDWORD",
                 "--top-module", "tw_top_tb", "-Mdir", str(directory), "-o", "tw_top_tb"]
@@ -281,6 +282,20 @@ def runs(binaries):
         futures = {label: pool.submit(run, binary, work, label, arguments)
                    for label, binary, work, arguments in jobs}
         return {label: future.result() for label, future in futures.items()}
+
+
+# The ordering assertions of the focuser must be compiled into the design build.
+ASSERTIONS = ["a context entered a full tail", "the head context has no column slot",
+              "difference entered during an emission", "emission during a second half"]
+
+
+def assertions_missing(directory):
+    text = "".join(path.read_text(errors="ignore") for path in directory.glob("*.cpp"))
+    return [message for message in ASSERTIONS if message not in text]
+
+
+def test_design_build_has_assertions(binaries):
+    assert assertions_missing(binaries["top"].parent) == []
 
 
 # ============================================================================

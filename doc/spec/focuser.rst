@@ -265,6 +265,31 @@ clocks after the last input of a block. The seventh stage holds a pair when
 its second sample arrives and forms the sum and then the difference with one
 carry chain.
 
+These orders, and the order of the column contexts, are checked by the
+simulation assertions listed below. They are left out of synthesis
+(SYNTHESIS defined), and they run in the focuser testbench and in the
+top-level testbench.
+
+.. list-table:: Ordering assertions
+   :header-rows: 1
+
+   * - Block
+     - Assertion
+     - Order it checks
+   * - tw_azimuth_focuser
+     - a context never enters a full tail that does not move up in that
+       clock
+     - at most two columns hold slots
+   * - tw_azimuth_focuser
+     - a full head has its column slot busy
+     - the head context belongs to the column in the transform slot
+   * - tw_focuser_stage, fifth and sixth stages
+     - no difference enters the difference line while it emits
+     - one shift of the difference line per clock
+   * - tw_focuser_stage, first to fourth stages
+     - no emission in a second half of a block
+     - the read slot may follow the half of the block
+
 The W8 factor multiplies by 46,341 over two clocks as
 45 s 2^10 + (s + 128) 2^8 + 5 s, which includes the rounding constant 2^15.
 A sample that takes no W8 factor passes the product in the select that also
@@ -613,6 +638,11 @@ testbench.
      - one expected power changed, and the testbench must fail at that update
    * - No vectors
      - missing vector folder, and the testbench must fail
+   * - Damaged copies, one per assertion
+     - a third column taken while two hold slots, both slots freed by one
+       transform, the fifth and sixth stages emitting a clock early, and the
+       first four stages emitting from the first second-half input. Each copy
+       must stop on its own assertion.
 
 The suite simulates the behavioural branch of tw_focuser_multiplier and of
 the rounding chain. The branch with MULT18X18D and CCU2C was simulated only

@@ -249,6 +249,17 @@ module tw_azimuth_focuser
     if (advance) context_head <= context_tail;
   end
 
+`ifndef SYNTHESIS
+  // queue order checks
+  always_ff @(posedge clk)
+    if (!reset) begin
+      assert (request_state != REQUEST_LATCH || !tail_full || advance)
+        else $fatal(1, "tw_azimuth_focuser: a context entered a full tail");
+      assert (!head_full || slot_busy[transform_slot])
+        else $fatal(1, "tw_azimuth_focuser: the head context has no column slot");
+    end
+`endif
+
   // ================================================================ transform
   // Four spectrum slots are taken in order at the start of a column and
   // released by the interpolator. The transform size changes only when no

@@ -169,6 +169,14 @@ module tw_focuser_stage
           .sum, .difference
         );
 
+`ifndef SYNTHESIS
+        // one shift of the difference line per clock
+        always_ff @(posedge clk)
+          if (!reset)
+            assert (!(late_fly && emitting))
+              else $fatal(1, "tw_focuser_stage: depth %0d difference entered during an emission", DEPTH);
+`endif
+
         // keep and in_slot are used only by the memory form
         /* verilator lint_off UNUSEDSIGNAL */
         logic unused;
@@ -202,6 +210,14 @@ module tw_focuser_stage
         logic [READS:0]                fly_pipe, keep_pipe, emit_pipe;
 
         assign read_slot = count[COUNT_BITS-1] ? in_slot : emit_slot;
+
+`ifndef SYNTHESIS
+        // the read slot follows the half of the block
+        always_ff @(posedge clk)
+          if (!reset)
+            assert (!(emitting && count[COUNT_BITS-1]))
+              else $fatal(1, "tw_focuser_stage: depth %0d emission during a second half", DEPTH);
+`endif
 
         assign word_pipe[0] = store[read_slot];
         assign data_pipe[0] = in_data;
