@@ -205,14 +205,19 @@ the plan and is listed below with its fix and coverage.
      - A reset of either side of a shared FIFO restarts both sides through
        a flush handshake. An SRAM reset discards outstanding accesses and
        every ring burst, and the chain rejoins at the next burst start.
-       The ring model checks this.
+       The ring model checks this. The mosaic empties its table on the ring
+       flush and reads and zeroes its line in readout again. It takes an
+       event only when its write-backs are confirmed by a later read, and
+       zeroes a word only after its read returned, so the flush loses only
+       updates of a burst that is declared missing.
      - runs/murphi_ring.md (SRAM reset in the model),
        test_sram::test_sram_reset_mid_traffic,
        test_sram::test_access_in_first_cycle_after_reset,
        test_link::test_fifo_random_resets, test_mosaic::test_reset_in_mid_traffic,
-       test_top::test_reset_alone (full tier: SRAM A/B and chain A/B).
-       Recovery of the mosaic's in-flight accesses after an SRAM reset
-       alone is open.
+       test_mosaic::test_flush_with_readout_in_flight,
+       test_top::test_reset_alone (full tier: SRAM A/B and chain A/B),
+       test_top::test_sram_reset_with_mosaic_reads (full tier: SRAM A/B
+       reset with mosaic reads in flight).
    * - S4
      - moderate
      - The centroid estimate of a 256-echo burst is ready 17.3 ms after its

@@ -58,7 +58,10 @@ subswath s has had a burst since the chain was enabled, a later burst of it
 in cycle k that has not opened is declared missing in the cases below. A
 burst that is open when the link is lost is dropped and declared missing at
 once. A burst dropped by a ring flush is declared missing in the same way,
-but the overdue rule of a flush is the one of a link that is up.
+but the overdue rule of a flush is the one of a link that is up. Every
+burst in the ring at an SRAM reset is declared missing. The lines that such
+a reset can leave with part of a look are given in section "Mosaic
+pipeline", "Ring flush".
 
 - An echo of a later burst of the same subswath is committed first.
 - The estimate reaches n_first(s, k) + N_s + 2 while the link is up, which

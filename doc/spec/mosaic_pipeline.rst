@@ -34,6 +34,11 @@ section.
      - in
      - 1, 1
      - dp clock and the chain reset, active high
+   * - ring_flush
+     - in
+     - 1
+     - high while the corner turn flushes the ring after an SRAM reset
+       (section "Ring flush")
    * - grid_pitch
      - in
      - 32
@@ -88,7 +93,7 @@ section.
    * - clearing
      - out
      - 1
-     - high from reset until the accumulator is cleared
+     - high from reset until the clear of the accumulator is confirmed
    * - errors
      - out
      - 3
@@ -117,11 +122,18 @@ start of the grid (j_lo = 0, j_hi = -1) is sent as it is.
 The first focused event of a subswath after reset starts the subswath. Its
 j_lo becomes the next line to send and event_line_time gives that line's
 time, which then grows by grid_pitch per line. A missing event before that
-start is acknowledged and ignored, as in the model.
+start is acknowledged and ignored, as in the model. The exception is a
+subswath that has taken updates since reset, which happens only when a ring
+flush drops a burst while it is focused. Its missing event then starts the
+subswath, so that the words that the burst reached are read out and zeroed
+under a missing count.
 
-An event is taken only while the update pipeline is empty, and
-update_ready is held low while event_valid is high, so a line closes with
-every earlier update counted. For every line of the window from
+An event is taken only while the update pipeline and the in-flight table
+are empty and the last write-back of the table is confirmed (section
+"Write confirmation"). update_ready is held low while event_valid is high,
+so a line closes with every earlier update counted and written. The fields
+that a ring flush can change while an event is presented (event_missing,
+event_replaced, event_version) are taken when the event starts. For every line of the window from
 max(j_lo, close line) to j_hi the line record is updated. A focused burst
 adds one look (saturating at 255), adds its replaced echoes (saturating at
 65,535) and sets the version. A missing burst adds one to the missing count
@@ -196,10 +208,16 @@ below make this hold for every timing of the responses.
      - the readout takes a word before its last update is written, and the
        update then lands in the next line of the slot (variant 4)
    * - A line uses its slot only after the last zero write of the line 42
-       below it has entered the request port, for updates and line records
-       alike
+       below it has been confirmed, for updates and line records alike
      - the new line adds to words of an old line that has not been sent
        (variant 6)
+   * - An event is taken only when the table is empty and its last
+       write-back is confirmed
+     - a ring flush loses a write-back of a burst whose look is already
+       counted, and the line leaves with part of that look
+   * - A word is written with zero only after its readout read has returned
+     - a ring flush loses the read of a word whose zero write was performed,
+       and the line leaves with a zero pixel
 
 The write-back forms usat(sum + read data, 36) one clock after the response
 of the head entry arrived. Response data is stored per entry, and a response
@@ -213,13 +231,44 @@ The request register is loaded in the order below whenever it is free.
 1. Clear writes, while clearing.
 2. The formed write-back.
 3. Readout requests and new table reads, taking turns when both wait.
+4. A fence read (tag 40h), only when a confirmation waits for a read.
 
 The controller performs the requests of the mosaic queue in order, so a read
 after a write of the same word returns the written value and read responses
 return in request order. The turns keep a readout from holding off the
 table for a whole line and the reverse. The controller returns at most 64
-reads per client, so readout keeps at most 48 reads in flight beside the 16
-of the table.
+reads per client, so readout keeps at most 47 reads in flight beside the 16
+of the table and one fence read.
+
+Write confirmation
+------------------
+
+The controller gives no answer to a write. Because the mosaic queue is
+performed in order, a returned read confirms every write that entered the
+request register before it. The mosaic counts the reads that it issues and
+the responses that return, and keeps three targets, each the number of the
+first read after a write:
+
+.. list-table:: Confirmation targets
+   :header-rows: 1
+
+   * - Target
+     - Set when
+     - Waited for by
+   * - table_target
+     - a write-back enters the request register
+     - an event
+   * - zero_target
+     - the last zero write of a line enters the request register
+     - the line advance
+   * - clear_target
+     - the last clear write enters the request register
+     - the end of the clear
+
+A target is reached when the response count reaches it. When no read has
+been issued after the write and a confirmation waits, a fence read of an
+accumulator word is sent. Its response only counts. At most one fence read
+is in flight, and it costs one read per burst event and one per line.
 
 Readout and line out
 --------------------
@@ -232,6 +281,11 @@ and written with zero. The line advances one clock after its last zero write
 enters the request port, and no readout starts in that clock. The header
 follows section "Image lines", with the line echo taken from bits 47:16 of
 the line time.
+
+Readout reads run ahead of the zero writes. A word is written with zero only
+after its read has returned, zero writes go ahead of further readout reads,
+and the line advances when the last zero write is confirmed. The line then
+never leaves its slot before its words are zero.
 
 Read data of the readout passes a four-stage code pipeline (leading one,
 three bits below it, offset and clamp) into a line buffer of 4,096 codes,
@@ -247,10 +301,11 @@ A chain reset clears every register of the mosaic. While reset is high,
 update_ready, event_ready, request_valid and line_valid are held low. When
 reset ends the mosaic writes zero to all 524,288 words of the accumulator
 and to the 256 line records, with update_ready and event_ready low, and
-then starts with no subswath started. Partial looks of lines that were open
-at the reset therefore never reach a new line. The clear takes at least
-524,288 dp clocks (5.8 ms). An update or an event may be presented in the
-first clock after reset ends. It waits at ready low until the clear is done.
+then starts with no subswath started once the last clear write is
+confirmed. Partial looks of lines that were open at the reset therefore
+never reach a new line. The clear takes at least 524,288 dp clocks
+(5.8 ms). An update or an event may be presented in the first clock after
+reset ends. It waits at ready low until the clear is done.
 
 Read responses that arrive while clearing are dropped. The sram side of the
 controller finishes the requests that it took before the reset, and their
@@ -259,13 +314,43 @@ mosaic relies on this. A response of a read from before the reset that
 arrived after the clear would be taken for a new read (model variant 5,
 which ends the clear one write early).
 
+Ring flush
+----------
+
 An SRAM reset alone loses every request and response in flight (section
-"Corner turn and SRAM controller", "Resets"). The mosaic does not recover
-from it today. It loses its reads in flight, its table waits for responses
-that never come, and the chain sends no further line. This is open, and the
-fix will be one of two. Either the control block resets the chain together
-with its SRAM, which also drops the lines that were open, or the mosaic
-discards its table when the corner turn flushes the ring.
+"Corner turn and SRAM controller", "Resets"), and the corner turn raises
+ring_flush until the crossings have restarted. The mosaic keeps its line
+state and line records, which are in the dp domain, and repairs what the
+SRAM side may have lost. While ring_flush is high it issues no request and
+ignores every response, and in every clock of the flush:
+
+- the in-flight table, the write-back register, the request register and
+  the read counts are emptied, and every drain mark counts as reached,
+- a line in readout is read again from the first column whose read did not
+  return and is zeroed again from column 0, and the line buffer gives back
+  the places of the lost reads,
+- a clear in progress, or one waiting for its confirmation, starts again
+  from word 0.
+
+The rules of section "Update pipeline" make this enough. Every update in
+the table belongs to a burst whose event has not been taken, and the flush
+drops that burst, so its event arrives as a missing one. A line in readout
+has lost no word, because a word is zeroed only after its read returned,
+and every earlier line advanced only after its zero writes were confirmed.
+The outcome of an SRAM reset alone is therefore as follows.
+
+- Every line that had been sent, or is being sent, is exact.
+- The bursts in the ring at the reset are declared missing, and every line
+  of their windows leaves with its missing count raised.
+- A burst dropped while it was focused leaves the updates that were written
+  before the reset, and those that the focuser still sends for it, in the
+  words of its window. Those lines carry its missing count, so a line with
+  a missing count may hold part of a look.
+- The chain rejoins at the next burst start, and lines whose windows hold
+  no dropped burst are exact again.
+
+Updates that arrive after the missing event has closed their line are
+dropped and set error bit 0.
 
 Resources and timing
 --------------------
@@ -307,7 +392,7 @@ The Murphi model and the testbench are run as listed below.
      - Command
    * - Pipeline model, design and six failing variants
      - ``make -C formal mosaic`` (outside CI)
-   * - RTL against model.mosaic, six cases
+   * - RTL against model.mosaic, eight cases
      - ``pytest tests/test_mosaic.py``
    * - Unit timed alone, four seeds
      - ``tb/mosaic/run_ooc.sh``, with ``SEEDS="3 4"`` for the last two
@@ -319,10 +404,21 @@ data after a random delay of up to 80 clocks. It stalls the line stream at
 random and, in one case, until the mosaic refuses the focuser for 3,000
 clocks. The reset case asserts the chain reset halfway through its first
 traffic, with reads in flight, and presents the first update of the new
-traffic in the first clock after the reset ends. Lines are compared, header
-and codes, with model.mosaic. Each case reports how often the hazards of the
-rule table occurred and fails when the one it targets did not occur. The
-counts of the last run are given below.
+traffic in the first clock after the reset ends. The flush cases stop the
+updates after a burst event, wait until the readout has at least four reads
+in flight, and raise ring_flush for 20 clocks. Every word of their windows
+gets a look. The queue model performs a random part of its queue at the
+flush and loses the rest with every response, so the flush must lose at
+least one read. The previous mosaic, without ring_flush, fails both flush
+cases (a wrong code, and error bit 2), and so does a copy that takes an
+event before its write-backs are confirmed or that zeroes a word before its
+read returns (wrong codes). Lines are compared,
+header and codes, with model.mosaic. Each case reports how often the hazards
+of the rule table occurred and fails when the one it targets did not occur.
+The counts of the last run are given below. A confirmation wait is a clock
+in which an event waits only for the table to empty and its write-backs to
+be confirmed. The response of the fence read that confirms the clear
+arrives while clearing is high and is counted there in every case.
 
 .. list-table:: Testbench cases and hazard counts
    :header-rows: 1
@@ -333,63 +429,93 @@ counts of the last run are given below.
      - Merges
      - Checked again
      - Write-back held
-     - Drain waits
+     - Confirmation waits
      - Slot stalls
-     - Responses dropped in clear
+     - Responses while clearing
+     - Reads lost in a flush
    * - merges
      - 48
-     - 1,386,362
-     - 1,437
-     - 25
-     - 14
-     - 34
+     - 1,387,806
+     - 1,442
+     - 28
+     - 22
+     - 1,329
      - 0
+     - 1
      - 0
    * - races
      - 32
-     - 913,793
-     - 3,987
-     - 50
-     - 47
-     - 1
+     - 914,311
+     - 3,983
+     - 55
+     - 53
+     - 361
      - 0
+     - 1
      - 0
    * - drain
      - 48
-     - 2,059,357
+     - 2,062,380
      - 286
      - 0
      - 0
-     - 53
+     - 2,233
      - 0
+     - 1
      - 0
    * - dense
      - 32
-     - 736,067
+     - 736,200
      - 2,161
      - 0
      - 0
-     - 1
+     - 363
      - 0
+     - 1
      - 0
    * - slots
      - 304
-     - 3,435,066
-     - 692
-     - 1
+     - 3,442,018
+     - 691
      - 0
+     - 0
+     - 1,608
+     - 2,251,675
      - 1
-     - 2,247,653
      - 0
    * - reset
      - 44
-     - 2,233,998
-     - 2,376
-     - 40
-     - 29
-     - 69
+     - 2,236,065
+     - 2,412
+     - 37
+     - 34
+     - 1,894
      - 0
-     - 10
+     - 12
+     - 0
+   * - flush, seed 7
+     - 48
+     - 1,493,775
+     - 5,462
+     - 3
+     - 6
+     - 1,199
+     - 0
+     - 1
+     - 11
+   * - flush, seed 8
+     - 48
+     - 1,494,101
+     - 5,487
+     - 5
+     - 3
+     - 1,135
+     - 0
+     - 1
+     - 5
+
+Because an event now waits for its write-backs, the drain mark is reached
+when the event ends in every case, and the readout never waits for it.
 
 The event engine never had to wait for the slot rule in these cases, so that
 wait is checked by the model only.

@@ -411,7 +411,8 @@ block RAM that holds the buffered metadata, so the stream takes one dp clock
 more from a response to its consumers than the buffer read alone. While the flush lasts the issued-write count follows the retired
 count, so a new write is never matched against a write that the reset threw
 away. The flush ends one cycle after sram_ready returns, and a request can be
-taken in the first cycle after that.
+taken in the first cycle after that. The mosaic takes ring_flush too and
+repairs its own accesses (section "Mosaic pipeline", "Ring flush").
 
 Burst timing takes ``ring_flush`` on an input of its own. On its rise the
 burst that it has open is dropped at the next echo boundary, with the
@@ -469,6 +470,10 @@ The tests and their results are given below.
    * - test_read_right_after_last_write
      - short bursts under heavy mosaic traffic
      - pass
+   * - test_last_write_retires_before_read
+     - rows of 32 words, sram clock at a quarter rate, bursts of 2 and 3
+       echoes
+     - pass, closed bursts waited for retirement in 227 dp cycles
    * - test_drop_with_rows_in_flight, test_drop_between_rows
      - link lost inside a row and between rows
      - pass
@@ -488,7 +493,7 @@ The tests and their results are given below.
      - write data a cycle early, read in the cycle after a write, slot
        closed before its rows, burst read before its last write retired,
        mask ignored
-     - four faults fail the testbench, the retired-count fault does not
+     - every fault fails the testbench
    * - test_pins_in_io_cells
      - packing on the SRAM A pins
      - pass, 61 of 62 pins registered, ADV/LD# constant
@@ -502,8 +507,14 @@ losses are mostly turnaround waits, because the mosaic stimulus mixes reads
 and writes at random. A reset of the dp side alone and full-size rows were
 not simulated.
 
-Rule 2 is not exercised by the testbench. With the retired-count check
-removed every run still passes, because a burst's last write is to the last
-bin of its last row, which the column reader reads last. The same holds for
-the earlier slot table. The broken-copy case stays in the suite as a known
-miss until a stimulus that reads a late row early is added.
+Rule 2 needs its own stimulus. A burst's last write is to the last bin of
+its last row, which the column reader reads last, and with rows of 96 words
+and the sram clock at its rate every write of that row has retired before
+the reader reaches it. A run with the retired-count check removed passes
+there. The testbench is therefore also built with rows of 32 words
+(ROW_WORDS) and run with the sram clock at a quarter of its rate
+(+sram_period=26668). A whole row of the last echo then stays queued behind
+a full write batch while the column reads of its burst take the next batch.
+The copy without the check reads unwritten words of the last echo, for
+example "burst 1 column 0 echo 2 read xxxxxxxxx, expected 01010001b", on
+six seeds out of six, and the design passes.
