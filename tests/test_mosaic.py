@@ -164,6 +164,7 @@ FIELDS = ["lines", "codes", "cycles", "merges", "requalified", "blocked", "drain
           "stale", "slot_stalls", "event_waits"]
 
 
+SHARE = re.compile(r"tw_mosaic_tb: contended (\d+) readout (\d+)")
 FLUSH = re.compile(r"tw_mosaic_tb: flushes (\d+) reads_lost (\d+) writes_lost (\d+) confirm_waits (\d+)")
 
 
@@ -178,6 +179,8 @@ def run(simulator, folder, seed, **options):
     flush = FLUSH.search(output)
     figures.update(zip(["flushes", "reads_lost", "writes_lost", "confirm_waits"],
                        (int(value) for value in flush.groups())))
+    share = SHARE.search(output)
+    figures.update(zip(["contended", "readout_contended"], (int(value) for value in share.groups())))
     return figures
 
 
@@ -227,6 +230,20 @@ def test_back_to_back_without_stalls(simulator):
     folder = write_case("dense", [phase], grid, 0)
     figures = run(simulator, folder, seed=3)
     assert figures["merges"] > 0
+
+
+def test_readout_keeps_half_of_the_port(simulator):
+    # Back-to-back updates keep table requests waiting through every readout,
+    # and readout must still take half of the requests, which the line
+    # latency budget assumes.
+    geometry, grid = make_geometry(pitch=64, half_window=100)
+    generator = np.random.default_rng(303)
+    phase = build_phase(geometry, grid, range(2), set(), generator, offset=0,
+                        columns=300, repeat=0.3, distance=0)
+    folder = write_case("share", [phase], grid, 0)
+    figures = run(simulator, folder, seed=3)
+    assert figures["contended"] > 10000
+    assert figures["readout_contended"] >= 0.49 * figures["contended"]
 
 
 def test_slot_reuse_under_line_stalls(simulator):

@@ -351,8 +351,8 @@ Line latency
 The specification requires each mosaic line to leave within 50 ms of its
 last echo. The last echo of a line is the last echo of the last burst whose
 window holds it. The chain of steps from that echo to the end of the line's
-last packet is given below for 256-echo bursts at 14 kHz on the densest
-accepted grid, which closes up to 31.7 lines per burst.
+last packet is given below for 256-echo bursts at 14 kHz on the grids that
+the envelope accepts.
 
 .. list-table:: Worst-case line latency, N = 256 at 14 kHz
    :header-rows: 1
@@ -371,30 +371,68 @@ accepted grid, which closes up to 31.7 lines per burst.
    * - Burst read from the ring
      - 17.28
      - bound of section "Ring slack", earlier bursts included
-   * - Last column focused
+   * - Last column focused and its event taken
      - 0.01
      - 308 clocks to the spectrum, 21 to the first update and 9 per line
-       for 31 lines, from the focuser latencies
-   * - Readout of the closed lines
-     - 11.7
-     - 31.7 lines x 6,144 accesses at the mosaic share of 16.7 M/s
+       for 31 lines, from the focuser latencies, and one mosaic round trip
+       of at most 2.9 us to confirm the last write-back
+   * - Readout of the lines that the burst closes
+     - 19.6
+     - derived below
+   * - Readout of the previous burst's lines still running
+     - 1.3
+     - derived below
    * - Line out, packetizer and wire
      - 0.06
      - three packets of 8.98 us, each possibly behind one of the other
        polarization
    * - Total
-     - 29.2
-     - margin 20.8 ms, with the mosaic pipeline not counted
+     - 38.4
+     - margin 11.6 ms
 
-The readout step assumes that the readout has the mosaic share to itself.
-The mosaic unit gives readout and new update reads alternate turns, and every
-update read is followed by its write-back, so while updates of the next burst
-wait the readout gets one access in three. At that rate the readout step
-would take 35 ms and the total would pass 50 ms. Whether the grid envelope
-keeps the update traffic low enough during a readout has not been derived.
-The full-rate runs of runs/fullrate.md measured at most 11.7 ms at
-N = 256 on the densest accepted grid, so that traffic did not reach this
-case.
+The readout bound follows from the grid envelope and the request rule of the
+mosaic (section "Mosaic pipeline", "Request port"). The lines closed by one
+burst cost A = 6,144 accesses each, and the updates of one burst cost B. The
+envelope holds A + B to 11 M/s over the burst period of 18.29 ms, that is
+A + B <= 201,143. The controller serves the mosaic queue at no less than its
+worst-case share S = 15.7 M/s of section "SRAM controller" while the queue
+holds requests. Two bounds then hold for the time t that the readout of one
+burst's lines takes.
+
+- While table requests wait, readout takes two requests for every table
+  read, and every table read brings its write-back, so readout keeps at
+  least half of the requests and t <= 2A / S.
+- The queue never idles while readout work is left, and the table can add
+  at most the updates of one burst already focused and of the bursts read
+  from the ring during t. The corner turn reads a 256-echo burst in no less
+  than 8.74 ms (786,432 reads at 90 M/s), so t <= (A + B + B t / 8.74 ms) / S.
+
+The larger of the two minima over the envelope is 19.6 ms, at B = 47,400 and
+A = 153,700 (25 lines closed per burst, a window of about 8 lines). That is
+1.3 ms longer than the burst period, so the lines of the next burst may wait
+that long for the readout to free. The wait does not build up, because in
+every burst period readout gets at least S x 18.29 ms - B >= A + 86,000
+accesses. At the densest grid of 31.7 lines per burst the updates are small
+(B = 6,144) and the second bound gives 13.1 ms.
+
+The earlier request rule gave readout one request for every table read, and
+so a third of the requests while table requests wait. The first bound is then
+3A / S, and the maximum is 25.4 ms at B = 68,000, 7.1 ms longer than the
+burst period. With the other steps the total came to 50.1 ms, over the
+specification. A unit test checks that the readout keeps half of the
+requests while table requests wait (test_mosaic::test_readout_keeps_half_of_the_port,
+50.0 % against 33.2 % with the earlier rule).
+
+The table keeps a quarter of the requests for its reads while a readout runs,
+7.85 M/s of accesses with the write-backs. Where the updates of a burst need
+more than that, the focuser falls behind the column reads for the length of
+the readout. Over the envelope this costs at most 0.82 ms (B = 165,000, a
+readout of 4.6 ms), inside the ring slack of 1.04 ms of section "Ring
+slack". With the earlier rule it cost at most 0.10 ms.
+
+The full-rate runs of runs/fullrate.md measured at most 11.7 ms at N = 256
+on the densest accepted grid with the earlier rule. Whether they were
+repeated with the new rule is stated in that record.
 
 A line whose last burst is missing closes when the burst timing unit declares
 that burst missing, by the rule of section "Line closing". With the link up

@@ -230,13 +230,17 @@ The request register is loaded in the order below whenever it is free.
 
 1. Clear writes, while clearing.
 2. The formed write-back.
-3. Readout requests and new table reads, taking turns when both wait.
+3. Readout requests and new table reads. When both wait, readout takes two
+   requests for every new table read.
 4. A fence read (tag 40h), only when a confirmation waits for a read.
 
 The controller performs the requests of the mosaic queue in order, so a read
 after a write of the same word returns the written value and read responses
-return in request order. The turns keep a readout from holding off the
-table for a whole line and the reverse. The controller returns at most 64
+return in request order. Every table read is followed by its write-back, so
+while both wait the readout keeps half of the requests and the table a
+quarter for reads and a quarter for write-backs. The half bounds the line
+latency (section "Budgets", "Line latency"), and the table is never held
+off for a whole line. The controller returns at most 64
 reads per client, so readout keeps at most 47 reads in flight beside the 16
 of the table and one fence read.
 
@@ -392,7 +396,7 @@ The Murphi model and the testbench are run as listed below.
      - Command
    * - Pipeline model, design and six failing variants
      - ``make -C formal mosaic`` (outside CI)
-   * - RTL against model.mosaic, eight cases
+   * - RTL against model.mosaic, nine cases
      - ``pytest tests/test_mosaic.py``
    * - Unit timed alone, four seeds
      - ``tb/mosaic/run_ooc.sh``, with ``SEEDS="3 4"`` for the last two
@@ -415,7 +419,10 @@ event before its write-backs are confirmed or that zeroes a word before its
 read returns (wrong codes). Lines are compared,
 header and codes, with model.mosaic. Each case reports how often the hazards
 of the rule table occurred and fails when the one it targets did not occur.
-The counts of the last run are given below. A confirmation wait is a clock
+The share case replays the dense case and requires that readout takes at
+least 49 % of the requests loaded while table requests wait (50.0 % in the
+last run, 33.2 % with the earlier one-for-one turns). The counts of the last
+run are given below. A confirmation wait is a clock
 in which an event waits only for the table to empty and its write-backs to
 be confirmed. The response of the fence read that confirms the clear
 arrives while clearing is high and is counted there in every case.
@@ -435,84 +442,84 @@ arrives while clearing is high and is counted there in every case.
      - Reads lost in a flush
    * - merges
      - 48
-     - 1,387,806
-     - 1,442
-     - 28
-     - 22
-     - 1,329
+     - 1,387,792
+     - 1,501
+     - 15
+     - 29
+     - 1,527
      - 0
      - 1
      - 0
    * - races
      - 32
-     - 914,311
-     - 3,983
-     - 55
-     - 53
-     - 361
+     - 914,012
+     - 4,051
+     - 31
+     - 32
+     - 633
      - 0
      - 1
      - 0
    * - drain
      - 48
-     - 2,062,380
+     - 2,063,792
      - 286
      - 0
      - 0
-     - 2,233
+     - 2,978
      - 0
      - 1
      - 0
    * - dense
      - 32
-     - 736,200
+     - 736,191
      - 2,161
      - 0
      - 0
-     - 363
+     - 487
      - 0
      - 1
      - 0
    * - slots
      - 304
-     - 3,442,018
-     - 691
+     - 3,443,672
+     - 690
      - 0
      - 0
-     - 1,608
-     - 2,251,675
+     - 2,145
+     - 2,248,316
      - 1
      - 0
    * - reset
      - 44
-     - 2,236,065
-     - 2,412
+     - 2,239,976
+     - 2,480
+     - 21
      - 37
-     - 34
-     - 1,894
+     - 2,177
      - 0
-     - 12
+     - 19
      - 0
    * - flush, seed 7
      - 48
-     - 1,493,775
+     - 1,495,219
      - 5,462
      - 3
      - 6
-     - 1,199
+     - 1,453
      - 0
      - 1
-     - 11
+     - 18
    * - flush, seed 8
      - 48
-     - 1,494,101
+     - 1,494,366
      - 5,487
      - 5
      - 3
-     - 1,135
+     - 1,537
      - 0
      - 1
-     - 5
+     - 13
 
 Because an event now waits for its write-backs, the drain mark is reached
 when the event ends in every case, and the readout never waits for it.

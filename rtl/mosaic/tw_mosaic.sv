@@ -675,10 +675,13 @@ module tw_mosaic
   // Request port
   // ==========================================================================
   // A write-back goes ahead of every later read, so a read of the same word
-  // that was allocated after the write-back formed sees the sum. Readout and
-  // new reads take turns, so that neither stalls the other for a whole line.
+  // that was allocated after the write-back formed sees the sum. When both
+  // wait, readout takes two requests for every new read. Readout then keeps
+  // at least half of the mosaic share, which bounds the line latency, and
+  // the table keeps a quarter for its reads and a quarter for write-backs.
   // A fence read goes last and only when a confirmation waits for a read.
-  logic        request_free, request_pending, turn, fence_want;
+  logic        request_free, request_pending, fence_want;
+  logic [1:0]  readout_turns;
   logic        readout_want, read_want, read_issue, flight_room;
   logic [5:0]  readout_flight, flight_next;
   logic [4:0]  unissued;
@@ -712,8 +715,8 @@ module tw_mosaic
   // source choice, apart from the port handshake
   assign port_open      = !clear_writes && !ring_flush;
   assign choose_write   = port_open && w_valid;
-  assign choose_readout = port_open && !w_valid && readout_want && (!read_want || !turn);
-  assign choose_read    = port_open && !w_valid && read_want && (!readout_want || turn);
+  assign choose_readout = port_open && !w_valid && readout_want && (!read_want || readout_turns != '0);
+  assign choose_read    = port_open && !w_valid && read_want && (!readout_want || readout_turns == '0);
   assign choose_fence   = port_open && !w_valid && !readout_want && !read_want && fence_want;
 
   assign readout_zero    = request_free && choose_readout && want_zero;
@@ -730,7 +733,7 @@ module tw_mosaic
       flight_room     <= 1'b1;
       unissued        <= '0;
       issue_pointer   <= '0;
-      turn            <= 1'b0;
+      readout_turns   <= 2'd2;
       clear_writes    <= 1'b1;
       clear_settling  <= 1'b0;
       clear_word      <= '0;
@@ -763,10 +766,10 @@ module tw_mosaic
             clear_settling <= 1'b1;
           end
         end
-        if (choose_readout) turn <= 1'b1;
+        if (choose_readout && readout_turns != '0) readout_turns <= readout_turns - 1'b1;
         if (choose_read) begin
           issue_pointer <= issue_pointer + 1'b1;
-          turn          <= 1'b0;
+          readout_turns <= 2'd2;
         end
       end
     end

@@ -231,7 +231,7 @@ module tw_mosaic_tb;
   // Observation of the pipeline hazards
   // ==========================================================================
   int merges, requalified, blocked, drain_waits, discarded, slot_stalls, event_waits, stale_outstanding;
-  int confirm_waits;
+  int confirm_waits, contended, readout_contended;
 
   always @(posedge clock) if (!reset) begin
     if (dut.c_hit_now) merges++;
@@ -246,6 +246,12 @@ module tw_mosaic_tb;
     if (event_valid && dut.event_state == 0 && dut.pipeline_empty && !dut.clearing
         && !dut.readout_step && !dut.event_enter)
       confirm_waits++;
+
+    // share of the request port that readout gets while table requests wait
+    if (dut.request_free && dut.readout_want && (dut.read_want || dut.w_valid) && !dut.clearing) begin
+      contended++;
+      if (dut.readout_read || dut.readout_zero) readout_contended++;
+    end
 
     // the readout never passes the closed lines
     for (int s = 0; s < 4; s++)
@@ -434,6 +440,7 @@ module tw_mosaic_tb;
                  blocked, drain_waits, discarded, stale_outstanding, slot_stalls, event_waits);
         $display("tw_mosaic_tb: flushes %0d reads_lost %0d writes_lost %0d confirm_waits %0d", flushes,
                  reads_lost, writes_lost, confirm_waits);
+        $display("tw_mosaic_tb: contended %0d readout %0d", contended, readout_contended);
         $finish;
       end
     end
