@@ -443,9 +443,12 @@ or the specification yet.
        most 260 clocks after the release.
      - settled
    * - SRAM reset while the mosaic unit has read-modify-writes in flight
-     - The responses are lost in the controller. The mosaic unit has no
-       signal that tells it so, and its recovery is not specified.
-     - open
+     - The requests and responses are lost in the controller, and the mosaic
+       unit repairs its own accesses during the ring flush. Lines already
+       sent or in readout are exact. The bursts in the ring are declared
+       missing, and a burst dropped while it was focused may leave part of
+       a look in the lines that carry its missing count.
+     - settled
 
 Reset of one domain
 ===================
@@ -487,10 +490,11 @@ testbench that forces them.
      - SOFT_RESET bit 4 or 5
      - The SRAM pins go idle on a clock edge, and STATUS bit 4 or 5 falls
        until the controller has restarted. Every burst in that ring is
-       dropped, no burst opens while the ring is flushed, and the chain
-       rejoins at the next first echo of a burst with the host centroid.
-       How the lines of those bursts are closed, and the effect on the
-       accumulator, are open (see "Requests that meet").
+       dropped and declared missing, and the focuser restarts. No burst
+       opens while the ring is flushed. The lines of those bursts leave with
+       their missing counts raised, and the chain rejoins at the next first
+       echo of a burst with the host centroid (see "Requests that meet").
+       The other polarization is untouched.
    * - eth_rx
      - none
      - The command being executed gets no acknowledgement, and words already
@@ -543,13 +547,9 @@ testbench cannot yet check them.
 - The hold time of the SRAM address and control pins, which is negative
   in section "SRAM I/O timing" until an output delay or longer traces are
   added.
-- The mosaic unit's recovery from an SRAM reset alone, which today loses
-  its reads in flight and hangs. The fix will be that the control block
-  resets the chain together with its SRAM, or that the mosaic discards its
-  table on a ring flush. The closing of the lines of bursts that a flush
-  drops from the ring is open with it.
 - The line output across a schedule change while a chain runs, and across a
   disable and enable by the host, whose open burst is not declared missing.
 - A status by which the host can tell that both focusers are idle before it
   writes the weighting.
-- The line latency under heavy update traffic during a readout.
+- The line latency under heavy update traffic during a readout is derived
+  (section "Budgets", "Line latency") but not measured.

@@ -590,7 +590,10 @@ queue in one clock. column_ready, phase_ready and update_valid are low and
 weight writes are ignored while reset is high. The weighting RAM keeps its
 contents through a reset. The phase
 generator context of the chain must be reset with it, because rotations of
-an abandoned column would otherwise reach the next one. The testbench resets
+an abandoned column would otherwise reach the next one. The chain also holds
+the focuser and its phase generator context in reset while the corner turn
+flushes the ring after an SRAM reset, because every column they hold then
+belongs to a dropped burst. The testbench resets
 chain a in mid-traffic, presents a column in the first clock after the
 reset, and checks that chain b continues unchanged.
 

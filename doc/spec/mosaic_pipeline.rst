@@ -347,14 +347,12 @@ The outcome of an SRAM reset alone is therefore as follows.
 - The bursts in the ring at the reset are declared missing, and every line
   of their windows leaves with its missing count raised.
 - A burst dropped while it was focused leaves the updates that were written
-  before the reset, and those that the focuser still sends for it, in the
-  words of its window. Those lines carry its missing count, so a line with
-  a missing count may hold part of a look.
+  before the reset in the words of its window. The focuser restarts with
+  the flush and sends no further update of it. Those lines carry its
+  missing count, so a line with a missing count may hold part of a look.
 - The chain rejoins at the next burst start, and lines whose windows hold
   no dropped burst are exact again.
 
-Updates that arrive after the missing event has closed their line are
-dropped and set error bit 0.
 
 Resources and timing
 --------------------

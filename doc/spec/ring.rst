@@ -404,11 +404,15 @@ reports sram_ready low in the dp domain for that time.
 
 The corner turn starts a flush when sram_ready falls. Every open, written or
 reading burst becomes dropped, the column reader stops, the response buffer
-is emptied, and a column sample already in the output register is kept and
-delivered. The sample fetched from the buffer behind it is dropped with the
-buffer. The column outputs leave from fabric registers one stage after the
-block RAM that holds the buffered metadata, so the stream takes one dp clock
-more from a response to its consumers than the buffer read alone. While the flush lasts the issued-write count follows the retired
+is emptied, and a column sample already in the output register is dropped
+with the sample fetched from the buffer behind it. The column outputs leave
+from fabric registers one stage after the block RAM that holds the buffered
+metadata, so the stream takes one dp clock more from a response to its
+consumers than the buffer read alone. The focuser, the centroid estimator
+and the chain's phase generator context are reset for as long as
+ring_flush is high, because every column they hold belongs to a dropped
+burst. A column cut by the flush would otherwise leave its context and its
+rotations in front of the next column. While the flush lasts the issued-write count follows the retired
 count, so a new write is never matched against a write that the reset threw
 away. The flush ends one cycle after sram_ready returns, and a request can be
 taken in the first cycle after that. The mosaic takes ring_flush too and

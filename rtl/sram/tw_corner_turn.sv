@@ -460,10 +460,10 @@ module tw_corner_turn
     end
   end
 
-  // The output registers keep their sample through a flush, so valid never
-  // falls under a waiting consumer. The fetched sample behind them is
-  // dropped with the buffer. The row-valid bit of the metadata is not used,
-  // because valid_memory gives it a clock earlier.
+  // A flush drops the sample in the output register and the one fetched
+  // behind it. The focuser restarts with the flush and would otherwise take
+  // that sample as part of the next column. The row-valid bit of the
+  // metadata is not used, because valid_memory gives it a clock earlier.
   /* verilator lint_off UNUSEDSIGNAL */
   meta_t       fetch_meta;
   meta_t       output_meta;
@@ -485,6 +485,7 @@ module tw_corner_turn
 
   always_ff @(posedge clock or posedge reset) begin
     if (reset)              column_valid <= 1'b0;
+    else if (flush_start)   column_valid <= 1'b0;
     else if (output_load)   column_valid <= 1'b1;
     else if (output_accept) column_valid <= 1'b0;
   end

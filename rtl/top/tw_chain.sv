@@ -91,7 +91,8 @@ module tw_chain
   output logic             line_sent,
   output logic [1:0]       sram_accesses,
   output logic             mosaic_access,
-  output logic [9:0]       ring_rows
+  output logic [9:0]       ring_rows,
+  output logic             ring_flush
 );
 
   // ==========================================================================
@@ -208,7 +209,6 @@ module tw_chain
   logic [8:0]  close_echoes;
   logic        missing_valid, missing_ready;
   burst_info_t burst_record;
-  logic        ring_flush;
 
   logic burst_refused, event_missing_sent;
 
@@ -497,7 +497,7 @@ module tw_chain
 
   tw_doppler doppler (
     .clock               (dp_clock),
-    .reset               (chain_reset[DOPPLER_RESET]),
+    .reset               (chain_reset[DOPPLER_RESET] || ring_flush),
     .column_valid        (column_valid),
     .column_ready        (column_ready),
     .column_data         (column_data),
@@ -521,9 +521,12 @@ module tw_chain
   logic [11:0] update_column;
   logic [1:0]  update_subswath;
 
+  // A ring flush drops every burst that the focuser and the estimator hold,
+  // so both restart with it, and the top level restarts the chain's phase
+  // generator context with them.
   tw_azimuth_focuser focuser (
     .clk                   (dp_clock),
-    .reset                 (chain_reset[FOCUSER_RESET]),
+    .reset                 (chain_reset[FOCUSER_RESET] || ring_flush),
     .column_valid          (column_valid),
     .column_ready          (column_ready),
     .column_data           (column_data),

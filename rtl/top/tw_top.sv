@@ -162,6 +162,7 @@ module tw_top #(
   logic [1:0][1:0]  sram_accesses;
   logic [1:0]       mosaic_access;
   logic [1:0][9:0]  ring_rows;
+  logic [1:0]       ring_flush;
 
   tw_control u_control (
     .clock               (dp_clock),
@@ -349,7 +350,8 @@ module tw_top #(
     .line_sent                (line_sent[0]),
     .sram_accesses            (sram_accesses[0]),
     .mosaic_access            (mosaic_access[0]),
-    .ring_rows                (ring_rows[0])
+    .ring_rows                (ring_rows[0]),
+    .ring_flush               (ring_flush[0])
   );
 
   tw_chain #(
@@ -422,7 +424,8 @@ module tw_top #(
     .line_sent                (line_sent[1]),
     .sram_accesses            (sram_accesses[1]),
     .mosaic_access            (mosaic_access[1]),
-    .ring_rows                (ring_rows[1])
+    .ring_rows                (ring_rows[1]),
+    .ring_flush               (ring_flush[1])
   );
 
   // ============================================================================
@@ -431,7 +434,8 @@ module tw_top #(
 
   tw_phasegen u_phasegen (
     .clk                (dp_clock),
-    .chain_reset        ({chain_b_reset[CHAIN_PHASEGEN], chain_a_reset[CHAIN_PHASEGEN]}),
+    .chain_reset        ({chain_b_reset[CHAIN_PHASEGEN] || ring_flush[1],
+                          chain_a_reset[CHAIN_PHASEGEN] || ring_flush[0]}),
     .request_valid      (phase_request_valid),
     .request_ready      (phase_request_ready),
     .request_bin        (phase_request_bin),

@@ -296,7 +296,6 @@ module tw_sram_tb
   int     samples = 0;
   int     flushes = 0;
   int     mosaic_checked = 0;
-  int     flushed_tag = -1;
   int     open_wait = 0;
   int     bin_wait = 0;
   int     retire_wait = 0;
@@ -456,10 +455,8 @@ module tw_sram_tb
   end
 
   always @(posedge dp_clock) begin
-    if (ring_flush && current_tag >= 0) begin
-      flushed_tag = current_tag;
-      current_tag = -1;
-    end
+    // the flush drops the sample in the output register with its burst
+    if (ring_flush) current_tag = -1;
     if (ring_flush) begin
       for (int t = 0; t < 16; t++) if (burst_expected[t] && !burst_complete[t]) begin
         burst_expected[t] = 0;
@@ -471,10 +468,7 @@ module tw_sram_tb
       tag = column_burst_tag;
       samples++;
 
-      if (current_tag < 0 && tag == flushed_tag) begin
-        // the one sample held in the output register across a flush
-        flushed_tag = -1;
-      end else begin
+      begin
         if (current_tag < 0) begin
           if (read_order.size() == 0 || read_order[0] != tag)
             fail($sformatf("burst with tag %0d read out of order", tag));
