@@ -804,9 +804,15 @@ module tw_mosaic
     end else begin
       if (read_load)                         reads_issued   <= reads_issued + 1'b1;
       if (response_valid && !clear_writes)   reads_returned <= reads_returned + 1'b1;
-      if (write_back_load)                   table_target   <= reads_issued + 1'b1;
-      if (readout_last_zero)                 zero_target    <= reads_issued + 1'b1;
-      if (clear_last_load)                   clear_target   <= reads_issued + 1'b1;
+
+      // A reached target follows the response count, so that the 8-bit
+      // distance never wraps while no write sets it again.
+      if (write_back_load)                           table_target <= reads_issued + 1'b1;
+      else if (table_confirmed)                      table_target <= reads_returned;
+      if (readout_last_zero)                         zero_target  <= reads_issued + 1'b1;
+      else if (reached(reads_returned, zero_target)) zero_target  <= reads_returned;
+      if (clear_last_load)                           clear_target <= reads_issued + 1'b1;
+      else if (reached(reads_returned, clear_target)) clear_target <= reads_returned;
     end
   end
 
