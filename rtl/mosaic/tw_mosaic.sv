@@ -57,6 +57,10 @@ module tw_mosaic
   localparam logic [11:0] LAST_COLUMN = 12'(tw_pkg::RANGE_BINS - 1);
   localparam logic [31:0] SLOT_COUNT  = 32'(tw_pkg::LINE_SLOTS);
 
+  // The fence read takes a word past the 42 slots of subswath 0, which only
+  // the clear writes, so it never reads a word whose write is still in flight.
+  localparam logic [18:0] FENCE_WORD  = 19'(tw_pkg::LINE_SLOTS * tw_pkg::RANGE_BINS);
+
   // ==========================================================================
   // Slot arithmetic
   // ==========================================================================
@@ -786,7 +790,8 @@ module tw_mosaic
       else if (w_valid)        request_address <= w_address;
       else if (choose_readout) request_address <= word_address({readout_subswath,
                                                                 want_zero ? zero_offset : read_offset});
-      else                     request_address <= word_address(key_at_issue[issue_pointer[3:0]]);
+      else if (choose_read)    request_address <= word_address(key_at_issue[issue_pointer[3:0]]);
+      else                     request_address <= word_address(FENCE_WORD);
     end
 
   // Reads lost in a flush are forgotten, and the write-backs lost with them
