@@ -225,7 +225,11 @@ CUT_FRAME = int(read_case("cut")["cut_frame_a"])
 CUT_SAMPLES = {"first": 0, "middle": 2132, "last": 3583}
 # An SRAM reset forced while the mosaic has reads of its table in flight.
 # It falls in the focusing of the first burst of subswath 0, and the case
-# runs whole, so that later bursts of that subswath show the rejoin.
+# runs whole, so that later bursts of that subswath show the rejoin. The
+# first burst of each subswath after the rejoin is focused with the host's
+# centroid, not with the estimate of the dropped burst that the model used,
+# which moved codes by up to 23 in the runs of runs/sram_reset.md, so a line
+# with the model's header may differ by 32 codes.
 SRAM_READS = ["sram_a", "sram_b"]
 
 # The cut at the first echo of cycle 1 keeps one burst of every subswath,
@@ -244,7 +248,7 @@ if FULL:
                                        ["+cut_frame=%d" % CUT_FRAME, "+cut_sample=%d" % sample], {"a": "cut"})
                       for place, sample in CUT_SAMPLES.items()})
     SCENARIOS.update({"reads_" + domain: ("short", None, ["+reset=%s_reads" % domain,
-                                                          "+reset_frame=40"])
+                                                          "+reset_frame=40", "+nearest_codes=32"])
                       for domain in SRAM_READS})
 else:
     SCENARIOS = {"short": ("short", (0, 1), ["+flash=smoke"]), "faults": ("faults", (0, 1), [])}

@@ -533,6 +533,9 @@ module tw_top_host (
   int image_packets  [2] = '{0, 0};
   int lines_after    [2] = '{0, 0};
   int lines_flagged  [2] = '{0, 0};
+  int lines_near     [2] = '{0, 0};
+  int nearest_limit  [2] = '{0, 0};
+  int largest_step   [2] = '{0, 0};
   int lines_rejoined [2] = '{0, 0};
   bit flagged_seen   [2][4];
   bit rejoin_expected [2] = '{1'b0, 1'b0};
@@ -712,6 +715,27 @@ module tw_top_host (
                      line_echo[polarization], want[87:80], want[79:72], want[71:56],
                      want[55:48], want[31:0]));
       if (!keep_going) $fatal(1, "first mismatch");
+    end
+
+    // A rejoined chain focuses the first burst of each subswath with the
+    // host's centroid, so where nearest_limit is set a relaxed line with the
+    // expected header may differ from the reference by that many codes.
+    if (relaxed(polarization) && nearest_limit[polarization] > 0) begin
+      int step;
+      wrong = 0;
+      for (int x = 0; x < PIXELS; x++) begin
+        step = int'(line_pixels[polarization][x]) - int'(expected_codes[polarization][index * PIXELS + x]);
+        if (step < 0) step = -step;
+        if (step > largest_step[polarization]) largest_step[polarization] = step;
+        if (step > nearest_limit[polarization]) wrong++;
+      end
+      checks++;
+      if (wrong != 0)
+        fail($sformatf("polarization %0d subswath %0d line %0d: %0d codes differ by more than %0d",
+                       polarization, subswath, line, wrong, nearest_limit[polarization]));
+      else
+        lines_near[polarization]++;
+      return;
     end
 
     // pixels

@@ -37,6 +37,7 @@ module tw_top_tb #(
   int    gap_words, timeout_ms, settle_ms, due_lines, reset_frame, stall_every_us, stall_us;
   int    cut_frame, cut_sample;
   int    crc_fails [2];
+  int    nearest_codes;
   real   reference_ppm;
   bit    full_rate, compare;
 
@@ -63,6 +64,7 @@ module tw_top_tb #(
     if (!$value$plusargs("stall_every_us=%d", stall_every_us)) stall_every_us = 3000;
     if (!$value$plusargs("stall_us=%d", stall_us)) stall_us = 400;
     if (!$value$plusargs("reference_ppm=%f", reference_ppm)) reference_ppm = 60.0;
+    if (!$value$plusargs("nearest_codes=%d", nearest_codes)) nearest_codes = 0;
     if (!$value$plusargs("echo_log=%s", echo_log_path)) echo_log_path = "";
     if (!$value$plusargs("line_log=%s", line_log_path)) line_log_path = "";
     if (!$value$plusargs("refused=%s", refused_path)) refused_path = "";
@@ -854,6 +856,7 @@ module tw_top_tb #(
 
     host.relaxed_from[polarization]    = $realtime;
     host.rejoin_expected[polarization] = 1'b1;
+    host.nearest_limit[polarization]   = nearest_codes;
     note($sformatf("%s forced with %0d mosaic reads in flight", name, mosaic_reads_out[polarization]));
     if (polarization == 0) force dut.sram_a_reset = 1'b1;
     else                   force dut.sram_b_reset = 1'b1;
@@ -1368,8 +1371,9 @@ module tw_top_tb #(
                host.outstanding(p), host.lines_after[p], host.image_packets[p]);
     for (int p = 0; p < 2; p++)
       if (reads_lost[p] >= 0) begin
-        $display("polarization %0d after the SRAM reset: %0d lines flagged missing, %0d lines rejoined",
-                 p, host.lines_flagged[p], host.lines_rejoined[p]);
+        $display("polarization %0d after the SRAM reset: %0d lines flagged missing, %0d lines rejoined, %0d lines within %0d codes, largest difference %0d",
+                 p, host.lines_flagged[p], host.lines_rejoined[p], host.lines_near[p],
+                 host.nearest_limit[p], host.largest_step[p]);
         checks += 2;
         if (host.lines_flagged[p] == 0)
           fail($sformatf("polarization %0d: no line flagged missing after the SRAM reset", p));
