@@ -21,8 +21,12 @@ const
   -- that outlast the controller's queue and a delay of 2, six for 3.
   CLEAR_WRITES : 5;
 
-  -- number of chain resets in one run
+  -- number of chain resets and of SRAM resets (ring flushes) in one run
   RESETS      : 1;
+  FLUSHES     : 0;
+
+  -- reads in flight at most: table, line buffer and one fence read
+  FLIGHT      : ENTRIES + FIFO_DEPTH + 1;
 
   -- Rule variants kept for their counterexamples (0 is the design):
   -- 1 merges into the entry that the compare found, even if it closed since,
@@ -30,7 +34,9 @@ const
   -- 3 moves an update into stage C while stage C still acts,
   -- 4 starts a readout without waiting for the drain mark,
   -- 5 ends the clear one write early,
-  -- 6 drops the slot rule for updates and line records.
+  -- 6 drops the slot rule for updates and line records,
+  -- 7 takes an event before its write-backs are confirmed,
+  -- 8 zeroes a readout word before its read has returned.
   VARIANT     : 0;
 
 type
@@ -49,8 +55,11 @@ type
   pipe_t    : 0..PIPE_DEPTH;
   fifo_t    : 0..FIFO_DEPTH;
   age_t     : 0..DELAY;
+  flight_t  : 0..FLIGHT;
+  due_t     : 0..FLIGHT+1;
+  ccount_t  : 0..COLUMNS;
 
-  readout_t : enum { RO_IDLE, RO_HEADER, RO_READ, RO_ZERO };
+  readout_t : enum { RO_IDLE, RO_HEADER, RO_LINE, RO_CONFIRM };
   event_t   : enum { EV_IDLE, EV_CHECK, EV_LOOP };
 
   entry_r : record
@@ -66,6 +75,7 @@ type
     column  : column_t;
     data    : value_t;
     readout : boolean;
+    fence   : boolean;
     entry   : entry_t;
     stale   : boolean;
   end;
@@ -73,6 +83,7 @@ type
   response_r : record
     data    : value_t;
     readout : boolean;
+    fence   : boolean;
     entry   : entry_t;
     stale   : boolean;
   end;
@@ -107,10 +118,18 @@ var
   w_column     : column_t;
   w_data       : value_t;
 
-  -- request port register, and the turn between readout and new reads
+  -- request port register, and the readout requests left before a new read
   r_valid      : boolean;
   r            : request_r;
-  turn         : boolean;
+  turns        : 0..2;
+
+  -- write confirmation, counted from the responses: reads issued and not
+  -- returned, and for each target the responses still due to reach it
+  outstanding  : flight_t;
+  table_due    : due_t;
+  zero_due     : due_t;
+  clear_due    : due_t;
+  settling     : boolean;
 
   -- line state
   started      : boolean;
@@ -121,17 +140,21 @@ var
   records      : array [slot_t] of record_r;
   clearing     : boolean;
   clear_word   : word_t;
+  touched      : boolean;
 
   -- event engine
   event_state  : event_t;
   event_line   : bound_t;
   event_fits   : boolean;
   event_over   : boolean;
+  ev_missing   : boolean;
 
   -- readout and line out
   readout      : readout_t;
   advance      : boolean;
-  readout_col  : column_t;
+  read_col     : ccount_t;
+  ret_col      : ccount_t;
+  zero_col     : ccount_t;
   h_valid      : boolean;
   h_line       : line_t;
   h_record     : record_r;
@@ -166,7 +189,9 @@ var
   ref_next     : bound_t;
   out_next     : bound_t;
   owner        : array [slot_t] of line_t;
+  tainted      : array [line_t] of boolean;
   resets_left  : 0..RESETS;
+  flushes_left : 0..FLUSHES;
 
 -- ============================================================================
 -- Helpers
@@ -180,6 +205,14 @@ end;
 function in_flight() : 0..2*ENTRIES;
 begin
   return (allocate_ptr + 2 * ENTRIES - head_ptr) % (2 * ENTRIES);
+end;
+
+function less_one(d : due_t) : due_t;
+begin
+  if d = 0 then
+    return 0;
+  end;
+  return d - 1;
 end;
 
 function window_low(k : burst_t) : line_t;
@@ -264,7 +297,13 @@ begin
   undefine w_data;
   r_valid := false;
   undefine r;
-  turn    := false;
+  turns   := 2;
+  outstanding  := 0;
+  table_due    := 0;
+  zero_due     := 0;
+  clear_due    := 0;
+  settling     := false;
+  touched      := false;
   started    := false;
   next_line  := 0;
   close_line := 0;
@@ -274,9 +313,12 @@ begin
   undefine event_line;
   undefine event_fits;
   undefine event_over;
+  undefine ev_missing;
   readout := RO_IDLE;
   advance := false;
-  undefine readout_col;
+  undefine read_col;
+  undefine ret_col;
+  undefine zero_col;
   h_valid := false;
   undefine h_line;
   undefine h_record;
@@ -290,6 +332,7 @@ begin
     end;
     expect_looks[l] := 0;
     expect_miss[l]  := 0;
+    tainted[l]      := false;
   end;
   ref_started := false;
   ref_next    := 0;
@@ -334,6 +377,14 @@ var
   old_next      : bound_t;
   old_started   : boolean;
   old_advance   : boolean;
+  old_settling  : boolean;
+  old_table_due : due_t;
+  old_zero_due  : due_t;
+  old_clear_due : due_t;
+  old_empty     : boolean;
+  zero_want     : boolean;
+  read_more     : boolean;
+  fence_want    : boolean;
   b_hit         : boolean;
   b_entry       : entry_t;
   p             : response_r;
@@ -353,6 +404,11 @@ begin
   old_next     := next_line;
   old_started  := started;
   old_advance  := advance;
+  old_settling  := settling;
+  old_table_due := table_due;
+  old_zero_due  := zero_due;
+  old_clear_due := clear_due;
+  old_empty     := in_flight() = 0 & !w_valid;
 
   -- compare of stage B against the table as it stands before this edge
   b_hit := false;
@@ -380,12 +436,22 @@ begin
       if p.stale then
         error "response of a read from before the reset was taken";
       end;
-      if p.readout then
+      if outstanding = 0 then
+        error "response with no read in flight";
+      end;
+      outstanding := outstanding - 1;
+      table_due   := less_one(table_due);
+      zero_due    := less_one(zero_due);
+      clear_due   := less_one(clear_due);
+      if p.fence then
+        -- a fence read only counts
+      elsif p.readout then
         if fifo_count = FIFO_DEPTH then
           error "line buffer overflow";
         end;
         fifo[fifo_count] := p.data;
         fifo_count := fifo_count + 1;
+        ret_col := ret_col + 1;
       else
         if return_ptr = issue_ptr | p.entry != return_ptr % ENTRIES then
           error "read response out of order";
@@ -406,8 +472,18 @@ begin
   -- ---------------------------------------------------------------- request port register
   r_free := !r_valid | request_ready;
   r_load := false;
-  readout_want := (readout = RO_READ & reserved < FIFO_DEPTH) | readout = RO_ZERO;
+  zero_want := false;
+  read_more := false;
+  if readout = RO_LINE then
+    zero_want := zero_col < ret_col | (VARIANT = 8 & zero_col < read_col);
+    read_more := read_col < COLUMNS & reserved < FIFO_DEPTH;
+  end;
+  readout_want := zero_want | read_more;
   read_want    := issue_ptr != allocate_ptr;
+  fence_want   := (event_valid & event_state = EV_IDLE & !b_valid & !c_valid & old_empty
+                   & outstanding < table_due)
+                  | (readout = RO_CONFIRM & outstanding < zero_due)
+                  | (settling & outstanding < clear_due);
   w_taken := false;
   undefine n;
   if r_free then
@@ -416,46 +492,55 @@ begin
         n.write := true;
         n.slot := (clear_word % (SLOTS * COLUMNS)) / COLUMNS;
         n.column := clear_word % COLUMNS;
-        n.data := 0; n.readout := false; n.stale := false;
+        n.data := 0; n.readout := false; n.fence := false; n.stale := false;
         r_load := true;
         clear_word := clear_word + 1;
         if clear_word = CLEAR_WRITES | (VARIANT = 5 & clear_word = CLEAR_WRITES - 1) then
-          clearing := false;
+          clearing  := false;
+          settling  := true;
+          clear_due := outstanding + 1;
           undefine clear_word;
         end;
       end;
     elsif w_valid then
       n.write := true; n.slot := w_slot; n.column := w_column; n.data := w_data;
-      n.readout := false; n.stale := false;
+      n.readout := false; n.fence := false; n.stale := false;
       r_load := true;
       w_taken := true;
-    elsif readout = RO_READ & reserved < FIFO_DEPTH & (!read_want | !turn) then
-      n.write := false; n.slot := next_line % SLOTS; n.column := readout_col;
-      n.readout := true; n.stale := false;
-      r_load := true;
-      reserved := reserved + 1;
-      readout := RO_ZERO;
-      turn := true;
-    elsif readout = RO_ZERO & (!read_want | !turn) then
-      n.write := true; n.slot := next_line % SLOTS; n.column := readout_col;
-      n.data := 0; n.readout := true; n.stale := false;
-      r_load := true;
-      turn := true;
-      if readout_col = COLUMNS - 1 then
-        advance := true;
-        readout := RO_IDLE;
-        undefine readout_col;
+      table_due := outstanding + 1;
+    elsif readout_want & (!read_want | turns > 0) then
+      if zero_want then
+        n.write := true; n.slot := next_line % SLOTS; n.column := zero_col;
+        n.data := 0; n.readout := true; n.fence := false; n.stale := false;
+        zero_col := zero_col + 1;
+        if zero_col = COLUMNS then
+          zero_due := outstanding + 1;
+          readout  := RO_CONFIRM;
+        end;
       else
-        readout_col := readout_col + 1;
-        readout := RO_READ;
+        n.write := false; n.slot := next_line % SLOTS; n.column := read_col;
+        n.readout := true; n.fence := false; n.stale := false;
+        reserved    := reserved + 1;
+        read_col    := read_col + 1;
+        outstanding := outstanding + 1;
+      end;
+      r_load := true;
+      if turns > 0 then
+        turns := turns - 1;
       end;
     elsif read_want then
       n.write := false; n.slot := entries[issue_ptr % ENTRIES].slot;
       n.column := entries[issue_ptr % ENTRIES].column;
-      n.readout := false; n.entry := issue_ptr % ENTRIES; n.stale := false;
+      n.readout := false; n.fence := false; n.entry := issue_ptr % ENTRIES; n.stale := false;
       r_load := true;
       issue_ptr := increment(issue_ptr);
-      turn := false;
+      outstanding := outstanding + 1;
+      turns := 2;
+    elsif fence_want then
+      n.write := false; n.slot := 0; n.column := 0;
+      n.readout := false; n.fence := true; n.stale := false;
+      r_load := true;
+      outstanding := outstanding + 1;
     end;
   end;
 
@@ -472,7 +557,8 @@ begin
     else
       pipe[pipe_count].data    := sram[q.slot][q.column];
       pipe[pipe_count].readout := q.readout;
-      if q.readout then
+      pipe[pipe_count].fence   := q.fence;
+      if q.readout | q.fence then
         undefine pipe[pipe_count].entry;
       else
         pipe[pipe_count].entry := q.entry;
@@ -578,6 +664,7 @@ begin
   -- ---------------------------------------------------------------- update port
   update_fire := u_valid & update_ready;
   if update_fire then
+    touched  := true;
     b_valid  := true;
     b_line   := u_line;
     b_column := u_column;
@@ -608,8 +695,10 @@ begin
   event_done := false;
   switch event_state
   case EV_IDLE:
-    if event_valid & !old_b_valid & !old_c_valid & !old_clearing then
-      if !started & src_missing then
+    if event_valid & !old_b_valid & !old_c_valid & !old_clearing & !old_settling & old_empty
+       & (old_table_due = 0 | VARIANT = 7) then
+      ev_missing := src_missing;
+      if !started & src_missing & !touched then
         event_done := true;
       else
         if !started then
@@ -641,7 +730,7 @@ begin
       event_done := true;
     elsif (event_fits | VARIANT = 6) & old_readout != RO_HEADER then
       claim(event_line);
-      if src_missing then
+      if ev_missing then
         records[event_line % SLOTS].missing := records[event_line % SLOTS].missing + 1;
       else
         records[event_line % SLOTS].looks := records[event_line % SLOTS].looks + 1;
@@ -670,13 +759,20 @@ begin
         end;
       end;
       ref_next := close_of(src_burst);
-    elsif ref_started then
-      for l : line_t do
-        if l >= window_low(src_burst) & l >= ref_next & l <= window_high(src_burst) then
-          expect_miss[l] := expect_miss[l] + 1;
-        end;
+    else
+      if !ref_started & touched then
+        ref_started := true;
+        ref_next    := window_low(src_burst);
+        out_next    := window_low(src_burst);
       end;
-      ref_next := close_of(src_burst);
+      if ref_started then
+        for l : line_t do
+          if l >= window_low(src_burst) & l >= ref_next & l <= window_high(src_burst) then
+            expect_miss[l] := expect_miss[l] + 1;
+          end;
+        end;
+        ref_next := close_of(src_burst);
+      end;
     end;
     source_start(src_burst + 1, missing);
   end;
@@ -693,11 +789,24 @@ begin
     h_record := records[next_line % SLOTS];
     records[next_line % SLOTS].looks   := 0;
     records[next_line % SLOTS].missing := 0;
-    readout     := RO_READ;
-    readout_col := 0;
+    readout  := RO_LINE;
+    read_col := 0;
+    ret_col  := 0;
+    zero_col := 0;
+  elsif old_readout = RO_CONFIRM & old_zero_due = 0 then
+    advance := true;
+    readout := RO_IDLE;
+    undefine read_col;
+    undefine ret_col;
+    undefine zero_col;
   elsif old_readout = RO_IDLE & readout = RO_IDLE & !old_advance & started & (drained | VARIANT = 4)
-        & next_line < close_line & !h_valid & !old_clearing then
+        & next_line < close_line & !h_valid & !old_clearing & !old_settling then
     readout := RO_HEADER;
+  end;
+
+  -- ---------------------------------------------------------------- end of the clear
+  if old_settling & old_clear_due = 0 then
+    settling := false;
   end;
 
   -- ---------------------------------------------------------------- deferred line advance
@@ -712,7 +821,7 @@ begin
     if h_line != out_next then
       error "line out of order";
     end;
-    if fifo[0] != expected[h_line][out_column] then
+    if fifo[0] != expected[h_line][out_column] & !tainted[h_line] then
       error "line does not hold exactly the sum of its updates";
     end;
     if h_record.looks != expect_looks[h_line] | h_record.missing != expect_miss[h_line] then
@@ -775,6 +884,81 @@ begin
   source_start(0, false);
 end;
 
+-- SRAM reset alone (ring flush): the controller loses its queue and every
+-- response, the mosaic repairs its accesses, and the focuser restarts, so a
+-- burst whose event has not been taken becomes missing. Its updates that
+-- were already sent may or may not be in the words of its window.
+rule "ring flush"
+  flushes_left > 0
+==>
+begin
+  flushes_left := flushes_left - 1;
+  undefine queue;
+  queue_count := 0;
+  queue_age   := 0;
+  undefine pipe;
+  pipe_count := 0;
+  pipe_age   := 0;
+
+  -- table, write-back and request register
+  for e : entry_t do
+    entries[e].open := false;
+    undefine entries[e].slot;
+    undefine entries[e].column;
+    entries[e].delta := 0;
+    undefine read_data[e];
+  end;
+  allocate_ptr := 0;
+  issue_ptr    := 0;
+  return_ptr   := 0;
+  head_ptr     := 0;
+  w_valid := false;
+  undefine w_slot;
+  undefine w_column;
+  undefine w_data;
+  r_valid := false;
+  undefine r;
+
+  -- lost reads are forgotten
+  outstanding := 0;
+  table_due   := 0;
+  zero_due    := 0;
+  clear_due   := 0;
+  drained     := true;
+
+  -- the line in readout is read again where its reads were lost and
+  -- zeroed again from its first column
+  if readout = RO_LINE | readout = RO_CONFIRM then
+    reserved := reserved - (read_col - ret_col);
+    read_col := ret_col;
+    zero_col := 0;
+    readout  := RO_LINE;
+  end;
+
+  -- a clear starts again
+  if clearing | settling then
+    clearing   := true;
+    settling   := false;
+    clear_word := 0;
+  end;
+
+  -- the focuser restarts
+  if src_burst < BURSTS & !(src_event & event_state != EV_IDLE) then
+    if src_sent > 0 & !src_missing then
+      for l : line_t do
+        if l >= window_low(src_burst) & l <= window_high(src_burst) then
+          tainted[l] := true;
+        end;
+      end;
+    end;
+    src_missing := true;
+    src_event   := true;
+    u_valid     := false;
+    undefine u_line;
+    undefine u_column;
+  end;
+end;
+
 -- ============================================================================
 -- Start state and properties
 -- ============================================================================
@@ -799,6 +983,7 @@ begin
   pipe_count := 0;
   pipe_age   := 0;
   resets_left := RESETS;
+  flushes_left := FLUSHES;
   source_start(0, first_missing);
 end;
 end;

@@ -206,7 +206,8 @@ below make this hold for every timing of the responses.
    * - The readout of lines closed by an event waits until the head of the
        table reaches the drain mark (the allocation count at the event)
      - the readout takes a word before its last update is written, and the
-       update then lands in the next line of the slot (variant 4)
+       update then lands in the next line of the slot (variant 4, which no
+       longer fails since an event waits for its write-backs)
    * - A line uses its slot only after the last zero write of the line 42
        below it has been confirmed, for updates and line records alike
      - the new line adds to words of an old line that has not been sent
@@ -214,10 +215,10 @@ below make this hold for every timing of the responses.
    * - An event is taken only when the table is empty and its last
        write-back is confirmed
      - a ring flush loses a write-back of a burst whose look is already
-       counted, and the line leaves with part of that look
+       counted, and the line leaves with part of that look (variant 7)
    * - A word is written with zero only after its readout read has returned
      - a ring flush loses the read of a word whose zero write was performed,
-       and the line leaves with a zero pixel
+       and the line leaves with a zero pixel (variant 8)
 
 The write-back forms usat(sum + read data, 36) one clock after the response
 of the head entry arrived. Response data is stored per entry, and a response
@@ -392,7 +393,7 @@ The Murphi model and the testbench are run as listed below.
 
    * - Check
      - Command
-   * - Pipeline model, design and six failing variants
+   * - Pipeline model, design, ring flush and eight failing variants
      - ``make -C formal mosaic`` (outside CI)
    * - RTL against model.mosaic, nine cases
      - ``pytest tests/test_mosaic.py``

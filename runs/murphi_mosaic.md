@@ -55,6 +55,34 @@ The last timing change lets an update in stage B act on its checks from its seco
 | checks used from the second clock in B      | variant 2 fails at DELAY 2                  | variant 2 passes at DELAY 2, fails at 3           |
 | same, design at DELAY 3 with the reset      | 643,722 states, 286 s                       | 755,485 states, 332 s, run without the reset now  |
 
+## Ring flush and write confirmation
+
+The mosaic now repairs its accesses when an SRAM reset flushes the ring, takes an event only when its write-backs are confirmed by a later read (a fence read where none follows), zeroes a readout word only after its read returns, and gives readout two requests for every table read. The model took all four. The confirmation is held as the reads in flight and, for each target, the responses still due. A rule "ring flush" empties the controller's queue and response pipe, repairs the mosaic and restarts the focuser, and the lines of a burst dropped while it was focused are exempt from the data check. The runs below used one thread (`THREADS=1`).
+
+The last run of the target passed in 8 minutes 6 seconds. Its figures are given below, with the runs outside the target that decided the sizes.
+
+| Model                                            | States    | Time       | Result                                                        |
+|--------------------------------------------------|-----------|------------|---------------------------------------------------------------|
+| design with the chain reset                      | 181,098   | 150 s      | no error, liveness holds                                      |
+| design without reset                             | 74,569    | 89 s       | no error, liveness holds                                      |
+| design, DELAY 3, clear of 6, without reset       | 105,438   | 134 s      | no error, liveness holds                                      |
+| ring flush alone, DELAY 1, bursts of one update  | 38,098    | 34 s       | no error, liveness holds                                      |
+| variant 1, bursts of three updates, no reset     | 10,907    | 2 s        | line does not hold exactly the sum of its updates             |
+| variant 2, bursts of three updates, no reset     | 13,500    | 3 s        | line does not hold exactly the sum of its updates             |
+| variant 5                                        | 3,431     | 1 s        | response of a read from before the reset was taken            |
+| variant 6                                        | 5,848     | 1 s        | line uses a slot before the readout of its old line completed |
+| variant 7, flush size                            | 3,325     | 1 s        | line does not hold exactly the sum of its updates             |
+| variant 8, flush size                            | 11,620    | 3 s        | line does not hold exactly the sum of its updates             |
+| outside the target: ring flush alone, DELAY 2    | 630,000 explored | over 300 s | no error while exploring, liveness proof not finished |
+| outside the target: reset and flush, DELAY 2     | 1,410,000 explored | over 600 s | no error while exploring, liveness proof not finished |
+| outside the target: design, bursts of three      | 440,000 explored | over 300 s | no error while exploring, not finished              |
+| outside the target: variant 1, DELAY 2 and 3     |           |            | passes (DELAY 3 not finished in 300 s)                        |
+| outside the target: variants 2 and 3, DELAY 3    | 260,000 explored | over 300 s | no error found                                       |
+| outside the target: variant 3, bursts of three   | 900,000 explored | over 300 s | no error found                                       |
+| outside the target: variant 4                    |           |            | passes                                                        |
+
+Because an event now waits for the write-backs of its burst, the updates of the next burst never meet an entry of the last one, and the merge races of variants 1 to 3 need three updates to one word within a burst. Variants 1 and 2 fail that way, but the design at that size did not finish in five minutes (440,000 states explored with no error). Variant 3 was not made to fail at a size that runs in time. Variant 4 passes because the drain mark is always reached when an event ends. Variants 3 and 4 stay in the model and are no longer run by the target, and tests/test_mosaic.py keeps their directed cases. Variants 7 and 8 have RTL counterparts, and a copy of the RTL with each fails the flush cases of tests/test_mosaic.py.
+
 ## Not checked
 
-The model has 2 slots, 2 table entries and 3 lines, one chain reset per run and no SRAM reset. Saturation at 36 bits, the fold and slot stages, the block RAM latency of the line records and the readout limit of 48 reads are not in it and are covered by the RTL testbench only. The delay bound of the controller is an assumption of the model, and the RTL relies on it through the length of the clear.
+The model has 2 slots, 2 table entries and 3 lines, and one chain reset or one ring flush per run, never both at once. Saturation at 36 bits, the fold and slot stages, the block RAM latency of the line records and the readout limit of 47 reads are not in it and are covered by the RTL testbench only. The delay bound of the controller is an assumption of the model, and the RTL relies on it through the length of the clear.
