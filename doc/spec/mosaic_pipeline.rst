@@ -359,7 +359,9 @@ Resources and timing
 --------------------
 
 The unit was synthesized and placed alone (runs/mosaic_ooc.md). Its
-figures are given below.
+figures are given below. They were taken before the ring flush, the write
+confirmation and the two-for-one request rule were added, and the unit has
+not been synthesized alone since.
 
 .. list-table:: tw_mosaic alone on the LFE5U-85F-8BG381
    :header-rows: 1
