@@ -69,4 +69,4 @@ The fence read took the word at the table's issue pointer, which a write-back ma
 
 ## Not run
 
-On the final tree (4598c0f with the bench of 2981c14) reset_sram_a and reset_sram_b of the full tier and the short and faults runs of the default tier (cut at the first echo of subswath 0, cycle 1) were run before this record was written, and passed (short 42 of 42 and faults 20 of 20 lines per polarization, 782 s and 642 s). The SRAM-reset runs with reads in flight, the whole short and faults cases and the other resets of the full tier were run on the earlier trees named above and not repeated. The stand-in runs were not run on this branch. Every run above has the assertions of the focuser compiled in (--assert), and none fired.
+On the final tree (4598c0f with the bench of 2981c14) reset_sram_a and reset_sram_b of the full tier and the short and faults runs of the default tier (cut at the first echo of subswath 0, cycle 1) were run before this record was written, and passed (short 42 of 42 and faults 20 of 20 lines per polarization, 782 s and 642 s). The SRAM-reset runs with reads in flight were then repeated on the final tree with the limit of 32 and passed (1866 s and 1848 s, figures as in the table above). The whole short and faults cases and the other resets of the full tier were run on the earlier trees named above and not repeated. The stand-in runs were not run on this branch. Every run above has the assertions of the focuser compiled in (--assert), and none fired.
