@@ -28,8 +28,9 @@ FRAME_STRIDE = 0x2000
 FULL = os.environ.get("TW_TOP_FULL") == "1"
 full_only = pytest.mark.skipif(not FULL, reason="full tier, run with TW_TOP_FULL=1")
 
-# At most three simulations run at once to stay inside the CI budget.
-JOBS = min(3, int(os.environ.get("TW_TOP_JOBS", "3")))
+# Three simulations run at once by default, which keeps the CI tier inside
+# its budget beside the other tests. The full tier may take more.
+JOBS = max(1, int(os.environ.get("TW_TOP_JOBS", "3")))
 
 
 # ---------------------------------------------------------------- sources

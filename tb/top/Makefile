@@ -3,6 +3,7 @@
 # ============================================================================
 
 PYTHON ?= /usr/bin/python3
+JOBS   ?= 3
 ROOT   := $(abspath ../..)
 
 export PYTHONPATH := $(ROOT)
@@ -12,4 +13,4 @@ export TMPDIR     := /tmp
 
 # ---------------------------------------------------------------- full tier
 toptest:
-	cd $(ROOT) && TW_TOP_FULL=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx tests/test_top.py
+	cd $(ROOT) && TW_TOP_FULL=1 TW_TOP_JOBS=$(JOBS) $(PYTHON) -m pytest -q -p no:cacheprovider -rsx tests/test_top.py
