@@ -14,7 +14,7 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test synth pack fanout boundaries pnr sta flashimage model scenes fullrate toptest release clean
+.PHONY: ci lint test synth pack fanout boundaries pnr sta flashimage model scenes fullrate toptest netsim fourstate release clean
 
 # ---------------------------------------------------------------- continuous integration
 ci: lint
@@ -90,7 +90,14 @@ fullrate:
 toptest:
 	$(MAKE) -C tb/top toptest
 
-release: ci model scenes toptest fullrate pnr
+# ---------------------------------------------------------------- synthesized netlist, outside CI
+netsim: synth
+	TW_NETSIM=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx --durations=0 tests/test_netsim.py
+
+fourstate: synth
+	TW_FOURSTATE=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx --durations=0 -n 2 tests/test_fourstate.py
+
+release: ci model scenes toptest fullrate netsim fourstate pnr
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/stamps

@@ -202,6 +202,12 @@ module tw_top_tb #(
   assign fpga_enable_b = 1'b0;
   assign fpga_value_a  = '0;
   assign fpga_value_b  = '0;
+`elsif TW_NETLIST
+  // Flattened netlist names, escaped
+  assign fpga_enable_a = !dut.\u_chain_a.sram.dq_tristate_pin [0];
+  assign fpga_enable_b = !dut.\u_chain_b.sram.dq_tristate_pin [0];
+  assign fpga_value_a  = dut.\u_chain_a.sram.dq_out_pin ;
+  assign fpga_value_b  = dut.\u_chain_b.sram.dq_out_pin ;
 `else
   assign fpga_enable_a = !dut.u_chain_a.sram.dq_tristate_pin[0];
   assign fpga_enable_b = !dut.u_chain_b.sram.dq_tristate_pin[0];
@@ -1449,6 +1455,7 @@ module tw_top_tb #(
       read_register(IDENT, value);
       checks++;
       if (value !== 32'h5457_0001) fail($sformatf("IDENT reads %08h", value));
+      else note($sformatf("IDENT reads %08h", value));
     end
     flash_before_traffic();
     configure({case_folder, "/registers.txt"});
