@@ -2,6 +2,7 @@
 # test_netsim.py : smoke test of the synthesized netlist
 # ============================================================================
 
+import hashlib
 import os
 import pathlib
 import re
@@ -19,6 +20,8 @@ NETLIST_JSON = ROOT / "build" / "synth" / "tw_top.json"
 # runs only from make netsim, which synthesizes first.
 ENABLED = os.environ.get("TW_NETSIM") == "1"
 pytestmark = pytest.mark.skipif(not ENABLED, reason="netlist smoke test, run with make netsim")
+
+JOBS = min(3, int(os.environ.get("TW_NETSIM_JOBS", "3")))
 
 BENCH = ["tb/sram/tw_nobl_sram_model.sv", "tb/top/tw_top_board.sv", "tb/top/tw_top_link_tx.sv",
          "tb/top/tw_top_host.sv", "tb/top/tw_top_tb.sv", "tb/netsim/tw_netsim_tb.sv"]
@@ -57,11 +60,33 @@ def netlist_verilog(name, plants=()):
     return verilog, result.stdout
 
 
-def build(name, verilog):
+def source_key(verilog, library, optimize):
+    """SHA-256 over the content of every source of a build and its C++ optimization."""
+    listed = [line.strip() for line in (ROOT / "tb/netsim/files.f").read_text().splitlines()
+              if line.strip().endswith(".v")]
+    paths = [verilog, library / "cells_sim.v", ROOT / "tb/netsim/files.f"] \
+        + [ROOT / path for path in listed + BENCH]
+    digest = hashlib.sha256((optimize + " OPT_SLOW=-O0").encode())
+    for path in paths:
+        digest.update(pathlib.Path(path).read_bytes())
+    return digest.hexdigest()
+
+
+# The netlist takes about 20 minutes to build, so a binary built from the same
+# sources is kept. The code that runs once (block RAM contents among it) is
+# compiled without optimization, because it makes one file that gcc takes
+# over half an hour to optimize.
+def build(name, verilog, optimize="-O2"):
     directory = BUILD / name
     library = cell_library()
-    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "3", "-O3",
-                "-MAKEFLAGS", "OPT_FAST=-O2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    binary = directory / "obj" / "tw_netsim_tb"
+    key = source_key(verilog, library, optimize)
+    stamp = directory / "build.key"
+    if binary.exists() and stamp.exists() and stamp.read_text().strip() == key:
+        return binary
+    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", str(JOBS), "-O3",
+                "-MAKEFLAGS", "OPT_FAST=%s OPT_SLOW=-O0" % optimize, "-Wno-fatal", "-Wno-lint",
+                "-Wno-style",
                 "-Wno-SYMRSVDWORD", "-DTW_NETLIST", "-DNO_INCLUDES",
                 "--top-module", "tw_netsim_tb", "-Mdir", str(directory / "obj"),
                 "-o", "tw_netsim_tb", "-I%s" % library, str(library / "cells_sim.v"),
@@ -70,7 +95,8 @@ def build(name, verilog):
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=7200)
     (directory / "build.log").write_text(result.stdout + result.stderr)
     assert result.returncode == 0, result.stderr[-4000:]
-    return directory / "obj" / "tw_netsim_tb"
+    stamp.write_text(key + "\n")
+    return binary
 
 
 def run(binary, work, arguments, timeout=3600):
@@ -138,10 +164,12 @@ def test_netlist_smoke(smoke):
 def test_netlist_planted_fault():
     verilog, log = netlist_verilog("planted", [PLANTED])
     assert "INIT of" in log, log
-    binary = build("planted", verilog)
+    # The fault shows within the first millisecond, so the build skips the
+    # C++ optimization, which takes most of the build time.
+    binary = build("planted", verilog, optimize="-O0")
     work = BUILD / "planted" / "run"
     work.mkdir(parents=True, exist_ok=True)
-    code, text = run(binary, work, prepare("short", work, CUT) + ["+timeout_ms=5"])
+    code, text = run(binary, work, prepare("short", work, CUT) + ["+timeout_ms=1"])
     assert code != 0, text[-3000:]
     assert not re.search(r"^PASS", text, re.M), text[-3000:]
     assert re.search(r"FAIL  no ARP reply", text), text[-3000:]
