@@ -35,6 +35,8 @@ Full-size runs are outside CI:
 | `make model`    | Murphi models of the echo ring and the mosaic read-modify-write pipeline     |
 | `make scenes`   | every point-target scene of the model against the double-precision reference |
 | `make fullrate` | whole top level in Verilator at 14 kHz on the densest accepted grids (N = 256, 129, 65, 64 and a 256/64 mix), link A down for 200 ms and for good, every line compared with the model |
+| `make netsim`   | top-level testbench on the synthesized netlist in Verilator, and a planted fault |
+| `make fourstate`| synthesized netlist from reset in Icarus, unknown values at the output pins   |
 | `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
 | `make pnr`      | place and route on seeds 1 to 4 side by side (rows floorplan, router1), timing analysis of each seed, clock crossings bounded |
 | `make sta`      | timing analysis of an earlier run's routed SDFs again (`scripts/sta.py`)      |
@@ -231,8 +233,12 @@ Open (each is in the known issues below):
 23. The focuser's two-entry context queue and its shift-register delays
     rest on ordering arguments written in comments (at most two columns hold
     slots; no emission during a second half), not on a proof.
-24. The Verilog netlist of the whole design has not been simulated; every
-    bench runs the RTL.
+24. The four-state run (`make fourstate`) has never finished. Icarus 13
+    cannot elaborate the RTL (named struct assignment patterns, string
+    parameters passed down, enum conditionals without a cast, variable
+    indices into multi-dimensional packed arrays), and on the netlist vvp
+    did not reach the release of reset_n within 6 minutes and 10 GB. Its two
+    tests are strict expected failures (`runs/netsim.md`).
 25. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
     and product registers only at its pins, so the multiply inside the range
     compressor's and the focuser's blocks is checked nowhere by the tools.
