@@ -115,7 +115,23 @@ ARP reply", with the run cut at 1 ms. The copy is built without C++
 optimization (15 minutes with one job) because the failure shows within the
 first 310 us.
 
-PLANTEDSTATE
+`TW_NETSIM=1 TW_NETSIM_JOBS=1 pytest tests/test_netsim.py -k planted`
+passed in 23.5 minutes (build and run). The copy printed the lines below.
+
+```
+2019 ns  NETSIM  link_a_reset and link_b_reset released
+42318 ns  NETSIM  sram_a_reset and sram_b_reset released
+42322 ns  NETSIM  eth_tx_reset and eth_rx_reset released
+42327 ns  NETSIM  control_reset released
+310000 ns  FAIL  no ARP reply
+1000000 ns  FAIL  time-out after 1 ms: frames sent A 0 B 0, lines received 0 and 0
+FAIL tw_top_tb 2 errors
+```
+
+This failure proves nothing yet about the check. The netlist without the
+fault failed the same way when its block RAMs were black boxes, and it has
+not yet run with the block RAM model, so the unfaulted netlist has not been
+seen to answer ARP.
 
 ## 4. Four-state run
 
