@@ -731,8 +731,7 @@ module tw_top_tb #(
     endcase
   endtask
 
-  // =====================================================================`endif
-
+  // ============================================================================
   // Link A reset that cuts one echo
   // ============================================================================
 
@@ -820,7 +819,8 @@ module tw_top_tb #(
 
   always @(posedge dut.dp_clock)
     if (cut_frame >= 0 && dut.u_chain_a.compressor.echo_error) fail("chain A compressor framing error");
-=======
+`endif
+
   // ---------------------------------------------------------------- SRAM reset with mosaic reads in flight
   // The reads of each mosaic are counted at its own ports. The SRAM reset is
   // forced only while reads of the in-flight table are outstanding, and the
