@@ -148,7 +148,15 @@ module tw_burst_events
     end
   end
 
-  assign head = order_memory[order_read[ORDER_BITS-1:0]];
+  // The head entry is held in a register. After a pop, a reset or a write
+  // into an empty queue it is read again from the LUT RAM in the next
+  // clock, and the head is not offered in that clock (head_stale).
+  logic head_stale;
+
+  always_ff @(posedge clock) begin
+    head       <= order_memory[order_read[ORDER_BITS-1:0]];
+    head_stale <= reset || order_pop || order_push && order_write[ORDER_BITS-1:0] == order_read[ORDER_BITS-1:0];
+  end
 
   // ==========================================================================
   // Slot records
@@ -158,9 +166,9 @@ module tw_burst_events
   logic [8:0]  slot_echoes   [16];
   logic [8:0]  slot_received [16];
   logic [8:0]  slot_cut      [16];
-  logic [15:0] slot_skip;
-  logic [15:0] slot_lost;
-  logic [15:0] slot_flushed;
+  logic [15:0] slot_skip, slot_skip_next;
+  logic [15:0] slot_lost, slot_lost_next;
+  logic [15:0] slot_flushed, slot_flushed_next;
   logic        flush_seen;
 
   always_ff @(posedge clock) begin
@@ -182,25 +190,45 @@ module tw_burst_events
   // A burst that burst timing drops on a link loss, and every burst that a
   // flush drops from the ring, still closes its lines, so its own entry
   // goes out as a missing event. A burst dropped by a disable is skipped.
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      slot_skip    <= '0;
-      slot_lost    <= '0;
-      slot_flushed <= '0;
-      flush_seen   <= 1'b0;
-    end else begin
-      flush_seen <= ring_flush;
-      if (ring_flush && !flush_seen) slot_flushed <= '1;
-      if (close_valid && close_drop) begin
-        slot_skip[close_tag] <= !close_missing;
-        slot_lost[close_tag] <= close_missing;
-      end
-      if (open_push) begin
-        slot_skip[open_tag]    <= 1'b0;
-        slot_lost[open_tag]    <= 1'b0;
-        slot_flushed[open_tag] <= 1'b0;
-      end
+  always_comb begin
+    slot_skip_next    = slot_skip;
+    slot_lost_next    = slot_lost;
+    slot_flushed_next = slot_flushed;
+    if (ring_flush && !flush_seen) slot_flushed_next = '1;
+    if (close_valid && close_drop) begin
+      slot_skip_next[close_tag] = !close_missing;
+      slot_lost_next[close_tag] = close_missing;
     end
+    if (open_push) begin
+      slot_skip_next[open_tag]    = 1'b0;
+      slot_lost_next[open_tag]    = 1'b0;
+      slot_flushed_next[open_tag] = 1'b0;
+    end
+    if (reset) begin
+      slot_skip_next    = '0;
+      slot_lost_next    = '0;
+      slot_flushed_next = '0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    slot_skip    <= slot_skip_next;
+    slot_lost    <= slot_lost_next;
+    slot_flushed <= slot_flushed_next;
+    flush_seen   <= !reset && ring_flush;
+  end
+
+  // The flags of the head's slot are registered beside the head, from the
+  // same LUT RAM read and the next state of the flags
+  logic [3:0] head_tag_next;
+  logic       head_skip_flag, head_lost_flag, head_flushed_flag;
+
+  assign head_tag_next = order_memory[order_read[ORDER_BITS-1:0]].tag;
+
+  always_ff @(posedge clock) begin
+    head_skip_flag    <= slot_skip_next[head_tag_next];
+    head_lost_flag    <= slot_lost_next[head_tag_next];
+    head_flushed_flag <= slot_flushed_next[head_tag_next];
   end
 
   // ==========================================================================
@@ -277,12 +305,11 @@ module tw_burst_events
   logic head_valid, head_skip, head_missing, head_focused, fence;
   logic owed_reached;
 
-  assign head_valid   = order_count != '0;
-  assign head_skip    = head_valid && !head.missing && slot_skip[head.tag];
-  assign head_missing = head_valid && (head.missing || (slot_flushed[head.tag] || slot_lost[head.tag])
-                                                       && !slot_skip[head.tag]);
-  assign head_focused = head_valid && !head.missing && !slot_skip[head.tag] && !slot_flushed[head.tag]
-                        && !slot_lost[head.tag] && done_valid && owed_reached;
+  assign head_valid   = order_count != '0 && !head_stale;
+  assign head_skip    = head_valid && !head.missing && head_skip_flag;
+  assign head_missing = head_valid && (head.missing || (head_flushed_flag || head_lost_flag) && !head_skip_flag);
+  assign head_focused = head_valid && !head.missing && !head_skip_flag && !head_flushed_flag && !head_lost_flag
+                        && done_valid && owed_reached;
 
   // The event leaves from registers, so the mosaic never sees the queue
   // read and the slot flags in the clock in which it decides. It is loaded
@@ -313,8 +340,10 @@ module tw_burst_events
   end
 
   // Updates of the next burst wait until the mosaic has taken the event
-  // of this one
-  assign fence                = head_focused || (event_valid && event_focused);
+  // of this one. While the head is read again the fence holds on the count
+  // alone, because the head may be a burst whose updates are complete.
+  assign fence                = head_focused || (event_valid && event_focused)
+                                || head_stale && done_valid && owed_reached;
   assign mosaic_update_valid  = focuser_update_valid && !fence;
   assign focuser_update_ready = mosaic_update_ready && !fence;
 
@@ -333,43 +362,43 @@ module tw_burst_events
 
   // ---------------------------------------------------------------- update count against the head entry
   // owed_reached is updates == done_owed[done_read] for the next clock.
-  // Every compare it may need is formed from registers, and the pop, the
-  // update handshake and a write of the head entry only select among them,
+  // Every compare it may need is formed from registers, and the update
+  // handshake and a write of the head entry only select among them,
   // because the fence that it drives reaches the focuser and the mosaic.
-  logic [1:0]  read_here, read_next;
-  logic [19:0] owed_here, owed_next, owed_first;
+  // The pop is not among the selects. The flag is wrong in the clock after
+  // a pop (done_popped), in which the head is stale and the event register
+  // holds the focused event, so neither the release nor the fence uses it.
+  logic [1:0]  read_here;
+  logic [19:0] owed_here, owed_first;
   logic        match_here_sum, match_here_memory, step_here_sum, step_here_memory;
-  logic        zero_next_sum, zero_next_memory, zero_first_memory;
-  logic        write_here, write_next, write_first;
+  logic        zero_sum, zero_first_memory;
+  logic        write_here, write_first;
+  logic        done_popped;
 
   assign read_here  = done_read[1:0];
-  assign read_next  = done_read[1:0] + 2'd1;
   assign owed_here  = done_owed[read_here];
-  assign owed_next  = done_owed[read_next];
   assign owed_first = done_owed[0];
 
   assign match_here_memory = updates == owed_here;
   assign match_here_sum    = updates == owed_sum;
   assign step_here_memory  = updates + 20'd1 == owed_here;
   assign step_here_sum     = updates + 20'd1 == owed_sum;
-  assign zero_next_memory  = owed_next == '0;
-  assign zero_next_sum     = owed_sum == '0;
+  assign zero_sum          = owed_sum == '0;
   assign zero_first_memory = owed_first == '0;
 
   assign write_here  = burst_end && done_write[1:0] == read_here;
-  assign write_next  = burst_end && done_write[1:0] == read_next;
   assign write_first = burst_end && done_write[1:0] == 2'd0;
 
   always_ff @(posedge clock) begin
     if (reset || (ring_flush && !flush_seen))
-      owed_reached <= write_first ? zero_next_sum : zero_first_memory;
-    else if (done_pop)
-      owed_reached <= write_next ? zero_next_sum : zero_next_memory;
+      owed_reached <= write_first ? zero_sum : zero_first_memory;
     else if (mosaic_update_valid && mosaic_update_ready)
       owed_reached <= write_here ? step_here_sum : step_here_memory;
     else
       owed_reached <= write_here ? match_here_sum : match_here_memory;
   end
+
+  always_ff @(posedge clock) done_popped <= done_pop;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -385,13 +414,25 @@ module tw_burst_events
   // Simulation checks
   // ==========================================================================
 `ifdef FORMAL
-  always_comb if (done_valid) assert (owed_reached == (updates == done_owed[done_read[1:0]]));
+  always_comb begin
+    if (done_valid && !done_popped) assert (owed_reached == (updates == done_owed[done_read[1:0]]));
+    if (!head_stale) assert (head == order_memory[order_read[ORDER_BITS-1:0]]);
+    assert (head_skip_flag == slot_skip[head.tag]);
+    assert (head_lost_flag == slot_lost[head.tag]);
+    assert (head_flushed_flag == slot_flushed[head.tag]);
+  end
 `elsif SYNTHESIS
 `else
-  always_ff @(posedge clock)
-    if (!reset && done_valid && owed_reached != (updates == done_owed[done_read[1:0]]))
+  always_ff @(posedge clock) begin
+    if (!reset && done_valid && !done_popped && owed_reached != (updates == done_owed[done_read[1:0]]))
       $fatal(1, "tw_burst_events: owed_reached %0d against updates %0d and owed %0d", owed_reached,
              updates, done_owed[done_read[1:0]]);
+    if (!reset && !head_stale && head != order_memory[order_read[ORDER_BITS-1:0]])
+      $fatal(1, "tw_burst_events: head register differs from entry %0d", order_read);
+    if (!reset && {head_skip_flag, head_lost_flag, head_flushed_flag}
+                  != {slot_skip[head.tag], slot_lost[head.tag], slot_flushed[head.tag]})
+      $fatal(1, "tw_burst_events: flags of slot %0d differ from the head register", head.tag);
+  end
 `endif
 
 endmodule
