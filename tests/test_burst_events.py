@@ -1,5 +1,5 @@
 # ============================================================================
-# test_burst_events.py : precomputed update-count flag of the event unit
+# test_burst_events.py : registered head and update-count flag of the event unit
 # ============================================================================
 
 import os
@@ -13,9 +13,22 @@ SOURCES = ["rtl/common/tw_pkg.sv", "rtl/control/tw_control_pkg.sv"]
 EVENTS  = "rtl/top/tw_burst_events.sv"
 
 # From any state and any inputs, one clock later owed_reached must equal the
-# compare of the update count with the head entry that it replaces.
+# compare of the update count with the head entry that it replaces, and the
+# head register and its slot flags must equal the queue entry they copy.
 PROOF = ("proc; chformal -lower; opt_clean; memory -nomap; memory_map; opt -fast; flatten; "
          "sat -seq 2 -prove-asserts -prove-skip 1 -verify -timeout 300")
+
+# Wrong selects planted in the source, each of which the proof must reject
+PLANTED = {
+    "update step": ("owed_reached <= write_here ? step_here_sum : step_here_memory;",
+                    "owed_reached <= write_here ? step_here_sum : match_here_memory;"),
+    "write into empty queue": (
+        "head_stale <= reset || order_pop || order_push && order_write[ORDER_BITS-1:0] "
+        "== order_read[ORDER_BITS-1:0];",
+        "head_stale <= reset || order_pop;"),
+    "flag state": ("head_skip_flag    <= slot_skip_next[head_tag_next];",
+                   "head_skip_flag    <= slot_skip[head_tag_next];"),
+}
 
 
 def prove(events):
@@ -27,17 +40,18 @@ def prove(events):
                           capture_output=True, text=True, timeout=600)
 
 
-def test_owed_flag_matches_the_compare():
+def test_registers_match_their_sources():
     result = prove(os.path.join(ROOT, EVENTS))
     assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
 
 
-def test_proof_fails_on_a_wrong_flag(tmp_path):
+@pytest.mark.parametrize("plant", sorted(PLANTED))
+def test_proof_fails_on_a_wrong_select(tmp_path, plant):
+    good, bad = PLANTED[plant]
     text = open(os.path.join(ROOT, EVENTS)).read()
-    good = "owed_reached <= write_here ? step_here_sum : step_here_memory;"
     assert text.count(good) == 1
     broken = tmp_path / "tw_burst_events.sv"
-    broken.write_text(text.replace(good, "owed_reached <= write_here ? step_here_sum : match_here_memory;"))
+    broken.write_text(text.replace(good, bad))
     result = prove(str(broken))
     assert result.returncode != 0
     assert "proof did fail" in result.stdout + result.stderr
