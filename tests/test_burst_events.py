@@ -26,8 +26,8 @@ PLANTED = {
         "head_stale <= reset || order_pop || order_push && order_write[ORDER_BITS-1:0] "
         "== order_read[ORDER_BITS-1:0];",
         "head_stale <= reset || order_pop;"),
-    "flag state": ("head_skip_flag    <= slot_skip_next[head_tag_next];",
-                   "head_skip_flag    <= slot_skip[head_tag_next];"),
+    "flag state": ("head_skip_flag    <= !head_opened && slot_skip_closed[head_tag_next];",
+                   "head_skip_flag    <= !head_opened && slot_skip[head_tag_next];"),
 }
 
 

@@ -166,9 +166,9 @@ module tw_burst_events
   logic [8:0]  slot_echoes   [16];
   logic [8:0]  slot_received [16];
   logic [8:0]  slot_cut      [16];
-  logic [15:0] slot_skip, slot_skip_next;
-  logic [15:0] slot_lost, slot_lost_next;
-  logic [15:0] slot_flushed, slot_flushed_next;
+  logic [15:0] slot_skip, slot_skip_closed;
+  logic [15:0] slot_lost, slot_lost_closed;
+  logic [15:0] slot_flushed, slot_flushed_closed;
   logic        flush_seen;
 
   always_ff @(posedge clock) begin
@@ -191,44 +191,47 @@ module tw_burst_events
   // flush drops from the ring, still closes its lines, so its own entry
   // goes out as a missing event. A burst dropped by a disable is skipped.
   always_comb begin
-    slot_skip_next    = slot_skip;
-    slot_lost_next    = slot_lost;
-    slot_flushed_next = slot_flushed;
-    if (ring_flush && !flush_seen) slot_flushed_next = '1;
+    slot_skip_closed    = slot_skip;
+    slot_lost_closed    = slot_lost;
+    slot_flushed_closed = slot_flushed;
+    if (ring_flush && !flush_seen) slot_flushed_closed = '1;
     if (close_valid && close_drop) begin
-      slot_skip_next[close_tag] = !close_missing;
-      slot_lost_next[close_tag] = close_missing;
-    end
-    if (open_push) begin
-      slot_skip_next[open_tag]    = 1'b0;
-      slot_lost_next[open_tag]    = 1'b0;
-      slot_flushed_next[open_tag] = 1'b0;
+      slot_skip_closed[close_tag] = !close_missing;
+      slot_lost_closed[close_tag] = close_missing;
     end
     if (reset) begin
-      slot_skip_next    = '0;
-      slot_lost_next    = '0;
-      slot_flushed_next = '0;
+      slot_skip_closed    = '0;
+      slot_lost_closed    = '0;
+      slot_flushed_closed = '0;
     end
   end
 
   always_ff @(posedge clock) begin
-    slot_skip    <= slot_skip_next;
-    slot_lost    <= slot_lost_next;
-    slot_flushed <= slot_flushed_next;
-    flush_seen   <= !reset && ring_flush;
+    slot_skip    <= slot_skip_closed;
+    slot_lost    <= slot_lost_closed;
+    slot_flushed <= slot_flushed_closed;
+    if (open_push) begin
+      slot_skip[open_tag]    <= 1'b0;
+      slot_lost[open_tag]    <= 1'b0;
+      slot_flushed[open_tag] <= 1'b0;
+    end
+    flush_seen <= !reset && ring_flush;
   end
 
   // The flags of the head's slot are registered beside the head, from the
-  // same LUT RAM read and the next state of the flags
+  // same LUT RAM read and the next state of the flags. The open enters last
+  // because it arrives late from burst timing.
   logic [3:0] head_tag_next;
+  logic       head_opened;
   logic       head_skip_flag, head_lost_flag, head_flushed_flag;
 
   assign head_tag_next = order_memory[order_read[ORDER_BITS-1:0]].tag;
+  assign head_opened   = open_push && open_tag == head_tag_next;
 
   always_ff @(posedge clock) begin
-    head_skip_flag    <= slot_skip_next[head_tag_next];
-    head_lost_flag    <= slot_lost_next[head_tag_next];
-    head_flushed_flag <= slot_flushed_next[head_tag_next];
+    head_skip_flag    <= !head_opened && slot_skip_closed[head_tag_next];
+    head_lost_flag    <= !head_opened && slot_lost_closed[head_tag_next];
+    head_flushed_flag <= !head_opened && slot_flushed_closed[head_tag_next];
   end
 
   // ==========================================================================
