@@ -369,8 +369,9 @@ module tw_burst_events
   // handshake and a write of the head entry only select among them,
   // because the fence that it drives reaches the focuser and the mosaic.
   // The pop is not among the selects. The flag is wrong in the clock after
-  // a pop (done_popped), in which the head is stale and the event register
-  // holds the focused event, so neither the release nor the fence uses it.
+  // a pop (done_popped). In that clock the head is stale, so the release
+  // ignores the flag, and the event register holds the focused event, which
+  // holds the fence on its own.
   logic [1:0]  read_here;
   logic [19:0] owed_here, owed_first;
   logic        match_here_sum, match_here_memory, step_here_sum, step_here_memory;
@@ -418,7 +419,9 @@ module tw_burst_events
   // ==========================================================================
 `ifdef FORMAL
   always_comb begin
-    if (done_valid && !done_popped) assert (owed_reached == (updates == done_owed[done_read[1:0]]));
+    if (done_valid && !(done_popped && event_valid && event_focused))
+      assert (owed_reached == (updates == done_owed[done_read[1:0]]));
+    if (done_popped) assert (head_stale);
     if (!head_stale) assert (head == order_memory[order_read[ORDER_BITS-1:0]]);
     assert (head_skip_flag == slot_skip[head.tag]);
     assert (head_lost_flag == slot_lost[head.tag]);
