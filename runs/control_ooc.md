@@ -221,3 +221,93 @@ the 56 bits of held chain settings and the wider window operands of the
 envelope check, and the 98 of `tw_burst_timing` are the two window registers
 and two control bits. Seed 2 was not run, and the units were not timed in the
 whole design.
+
+
+# Registered head of the event order
+
+In attempt 13 of the whole design (bf42096, `runs/pnr_timing_notes.md`)
+the only failing dp_clock endpoints were the owed_reached flop of each
+event unit, 14 LUT levels from the order queue's read pointer through the
+LUT RAM, the slot flags of the head, head_focused and done_pop. Three
+changes in `rtl/top/tw_burst_events.sv` take that read out of the clock
+in which the unit decides:
+
+- The head entry is a 159-bit register, loaded every clock from the LUT
+  RAM at the read pointer. After a pop, a reset or a write into an empty
+  queue the register is one entry behind for one clock (head_stale), and
+  the head is not offered in that clock.
+- The skip, lost and flushed flags of the head's slot are registered from
+  the same read and the next state of the flags. An open of the same slot
+  clears them in the last LUT, because it arrives late from burst timing.
+- owed_reached no longer selects on done_pop. It is wrong in the clock
+  after a pop, in which the head is stale and the focused event waits in
+  the event register and holds the fence on its own. While the head is
+  stale the fence also holds on done_valid and owed_reached, in case the
+  next head is a burst whose updates are complete.
+
+Each pop and each write into an empty queue costs the event order one
+clock, so an event leaves one clock later than before.
+
+## Proof
+
+`tests/test_burst_events.py` proves with `yosys sat -seq 2` from any state
+and any inputs that, one clock later, the head register equals the queue
+entry at the read pointer unless head_stale is set, the registered flags
+equal the flags of the head's slot, head_stale is set after a done pop,
+and owed_reached equals the compare of the update count with the head
+entry except in the clock after a pop that left the focused event waiting.
+The proof is run against three planted wrong selects and must fail on each
+(a match instead of a step compare on an update, head_stale without the
+write into an empty queue, a skip flag from the current instead of the
+next state). All four tests passed in 7 s with `-n 4`, and each planted
+select ended in `proof did fail`.
+
+## Timing alone
+
+The unit was run with `UNITS=tw_burst_events SEED=<seed> PARALLEL=1
+tb/control/run_ooc.sh` (static placer, 120 MHz) on seeds 1 and 2, on this
+RTL and on main at b05ed48 with the same tools. The frequencies and the
+packed cells of seed 1 are given below.
+
+| RTL          | Seed 1 MHz | Seed 2 MHz | TRELLIS_COMB | TRELLIS_FF | DPR16X4 |
+|--------------|------------|------------|--------------|------------|---------|
+| main b05ed48 | 78.41      | 86.94      | 964          | 344        | 72      |
+| this RTL     | 152.37     | 151.47     | 1,099        | 505        | 72      |
+
+```
+main seed 1  order_read -> order_memory -> head_focused -> done_pop, update handshake -> owed_reached, 3.11 ns logic, 7.71 ns routing
+main seed 2  the same path, 3.13 ns logic, 8.37 ns routing
+seed 1       order_write -> order_room -> open_push -> slot_cut write address, 1.85 ns logic, 4.71 ns routing
+seed 2       order_write -> order_count != 0 -> head_focused -> event_load -> event register CE, 2.07 ns logic, 4.53 ns routing
+```
+
+Both worst paths now start at the order count, which is formed from the
+two pointers with a carry chain. The head register needs no second LUT RAM
+read port, because it reads at the read pointer as the old head did.
+
+## Attempt 13 with a shorter period
+
+To see which paths follow the event unit, the attempt-13 SDFs of seeds 1
+and 3 were analysed again with a local copy of `scripts/sta.py` in which
+the dp_clock period was 3 ns shorter. Most event unit paths within 3 ns of
+the limit start at the read pointer and pass the LUT RAM read and the head
+flags, among them those into the focuser's interpolation queue (+0.83 and
++1.02 ns), into the event registers' enables (+1.23 to +2.28 ns) and into
+the update count, so the change above removes them as well. The others
+are the writes into the unit's LUT RAMs from burst timing and the focuser
+(+2.65 to +2.92 ns) and the event registers into the mosaic's line
+registers (+1.90 ns and more), which the change does not touch. The next
+paths in dp_clock are outside the unit.
+
+| Seed | Slack | Path |
+|------|-------|------|
+| 1 | +0.094 ns | u_control.address -> memory_read_address -> refused -> u_clocks.software_reset_chain_a (LSR), 9 levels |
+| 1 | +0.108 ns | u_control.address -> refused -> staged_prf (CE), 130 endpoints, 9 levels |
+| 1 | +0.327 ns | u_chain_b.sram -> u_chain_b.corner_turn (CE), 12 levels |
+| 3 | +0.382 ns | u_chain_a.sram.row_fifo.write_state -> compressor.queue_pop -> factor_advance, 8 levels |
+| 3 | +0.717 ns | u_chain_b.sram -> u_chain_b.corner_turn (CE), 13 levels |
+
+With the event unit out of the way, attempt 13 would therefore reach about
+90.8 MHz on seed 1 and 93.2 MHz on seed 3, on the control unit's host
+register read and the compressor's queue pop. A new placement will move
+these figures.
