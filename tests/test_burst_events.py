@@ -55,3 +55,37 @@ def test_proof_fails_on_a_wrong_select(tmp_path, plant):
     result = prove(str(broken))
     assert result.returncode != 0
     assert "proof did fail" in result.stdout + result.stderr
+
+
+# ============================================================================
+# Simulation checks under random inputs
+# ============================================================================
+BENCH = "tb/top/tw_burst_events_tb.sv"
+
+
+def simulate(events, build):
+    if shutil.which("verilator") is None:
+        pytest.fail("verilator is not installed")
+    sources = [os.path.join(ROOT, name) for name in SOURCES] + [events, os.path.join(ROOT, BENCH)]
+    subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                    "--top-module", "tw_burst_events_tb", "-Mdir", str(build), "-o", "bench"] + sources,
+                   check=True, capture_output=True, timeout=600)
+    return subprocess.run([str(build / "bench")], capture_output=True, text=True, timeout=600)
+
+
+def test_checks_hold_under_random_inputs(tmp_path):
+    result = simulate(os.path.join(ROOT, EVENTS), tmp_path)
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+    assert "%Fatal" not in result.stdout + result.stderr
+    assert "events focused" in result.stdout
+
+
+@pytest.mark.parametrize("plant", sorted(PLANTED))
+def test_checks_fire_on_a_wrong_select(tmp_path, plant):
+    good, bad = PLANTED[plant]
+    text = open(os.path.join(ROOT, EVENTS)).read()
+    broken = tmp_path / "tw_burst_events.sv"
+    broken.write_text(text.replace(good, bad))
+    result = simulate(str(broken), tmp_path / "build")
+    assert "%Fatal" in result.stdout + result.stderr
+    assert "tw_burst_events:" in result.stdout + result.stderr

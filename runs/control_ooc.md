@@ -259,8 +259,13 @@ entry except in the clock after a pop that left the focused event waiting.
 The proof is run against three planted wrong selects and must fail on each
 (a match instead of a step compare on an update, head_stale without the
 write into an empty queue, a skip flag from the current instead of the
-next state). All four tests passed in 7 s with `-n 4`, and each planted
-select ended in `proof did fail`.
+next state). The simulation checks of the unit hold the same three properties. The
+bench `tb/top/tw_burst_events_tb.sv` drives every input at random for
+200,000 clocks (6 focused and 3,759 missing events), and no check fires on
+this RTL. Each of the three planted selects stops it with `$fatal`. All
+eight tests of `tests/test_burst_events.py` passed in 31 s with `-n 4`.
+Random inputs reach few focused events, because the owed counts are large,
+so the bench checks the invariants and not the event order.
 
 ## Timing alone
 
