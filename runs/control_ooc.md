@@ -259,7 +259,7 @@ entry except in the clock after a pop that left the focused event waiting.
 The proof is run against three planted wrong selects and must fail on each
 (a match instead of a step compare on an update, head_stale without the
 write into an empty queue, a skip flag from the current instead of the
-next state). The simulation checks of the unit hold the same three properties. The
+next state), and it ended in `proof did fail` on each. The simulation checks of the unit hold the same three properties. The
 bench `tb/top/tw_burst_events_tb.sv` drives every input at random for
 200,000 clocks (6 focused and 3,759 missing events), and no check fires on
 this RTL. Each of the three planted selects stops it with `$fatal`. All
@@ -316,3 +316,23 @@ With the event unit out of the way, attempt 13 would therefore reach about
 90.8 MHz on seed 1 and 93.2 MHz on seed 3, on the control unit's host
 register read and the compressor's queue pop. A new placement will move
 these figures.
+
+## Top level
+
+`TW_TOP_JOBS=2 /usr/bin/python3 -m pytest -q tests/test_top.py` (CI tier)
+passed on e259999 in 21.7 minutes: 5 passed and 16 full-tier cases
+skipped, every line compared with the model. The later commits of this
+work change only the formal checks, comments, the unit bench and this
+record, so the simulated RTL is the same. `make lint` and
+`tests/test_lint.py` (7 passed) are clean.
+
+## Not done or not met
+
+- The whole design was not placed and routed with this RTL, so the
+  routed dp_clock figure and the next limits above are estimates from
+  attempt 13.
+- The full tier of the top-level testbench was not run.
+- The one-clock bubble after each pop was not measured in the full-rate
+  runs. It delays every event by one clock.
+- The order count is still formed from the two pointers with a carry
+  chain, and it starts both worst paths of the unit alone (6.6 ns).
