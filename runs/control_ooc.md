@@ -276,7 +276,7 @@ packed cells of seed 1 are given below.
 
 | RTL          | Seed 1 MHz | Seed 2 MHz | TRELLIS_COMB | TRELLIS_FF | DPR16X4 |
 |--------------|------------|------------|--------------|------------|---------|
-| main b05ed48 | 78.41      | 86.94      | 964          | 344        | 72      |
+| main b05ed48 | 92.44      | 86.94      | 964          | 344        | 72      |
 | this RTL     | 152.37     | 151.47     | 1,099        | 505        | 72      |
 
 ```
