@@ -320,7 +320,7 @@ these figures.
 ## Top level
 
 `TW_TOP_JOBS=2 /usr/bin/python3 -m pytest -q tests/test_top.py` (CI tier)
-passed on e259999 in 21.7 minutes: 5 passed and 16 full-tier cases
+passed on 145245c in 21.7 minutes: 5 passed and 16 full-tier cases
 skipped, every line compared with the model. The later commits of this
 work change only the formal checks, comments, the unit bench and this
 record, so the simulated RTL is the same. `make lint` and
