@@ -7,6 +7,9 @@ module tw_burst_events_tb;
   import tw_control_pkg::*;
   logic clock = 0, reset = 1;
   logic open_valid, slot_open_ready, close_valid, close_drop, close_missing, ring_flush, missing_valid;
+  // open_defer and open_release stay unconnected on a unit without the
+  // deferred open, so the bench serves both versions
+  logic open_defer, open_release;
   logic replaced_valid, column_transfer, column_first, column_last, focuser_update_valid, mosaic_update_ready, event_ready;
   logic [3:0] open_tag, close_tag, replaced_tag, column_burst_tag;
   logic [8:0] close_echoes;
@@ -36,6 +39,8 @@ module tw_burst_events_tb;
     open_valid           <= $urandom_range(0, 3) == 0;
     slot_open_ready      <= 1'($urandom);
     open_tag             <= 4'($urandom);
+    open_defer           <= $urandom_range(0, 7) == 0;
+    open_release         <= $urandom_range(0, 31) == 0;
     missing_valid        <= $urandom_range(0, 7) == 0;
     close_valid          <= $urandom_range(0, 7) == 0;
     close_tag            <= 4'($urandom);
