@@ -23,7 +23,7 @@ pytestmark = pytest.mark.skipif(not ENABLED, reason="netlist smoke test, run wit
 
 JOBS = min(3, int(os.environ.get("TW_NETSIM_JOBS", "3")))
 
-BENCH = ["tb/sram/tw_nobl_sram_model.sv", "tb/top/tw_top_board.sv", "tb/top/tw_top_link_tx.sv",
+BENCH = ["tb/sram/tw_nobl_sram_model.sv", "tb/flash/tw_spi_nor_model.sv", "tb/top/tw_top_board.sv", "tb/top/tw_top_link_tx.sv",
          "tb/top/tw_top_host.sv", "tb/top/tw_top_tb.sv", "tb/netsim/tw_netsim_tb.sv"]
 
 # The run ends at the first echo of the first burst of subswath 1, so the

@@ -15,7 +15,8 @@ export TMPDIR     := /tmp
 # ---------------------------------------------------------------- sources
 PRIM_LIST  := $(ROOT)/tb/primitives/files.f
 PRIMITIVES := -f $(PRIM_LIST) $(if $(shell grep -s -l DELAYG $(PRIM_LIST)),,$(ROOT)/tb/top/DELAYG.v)
-BENCH      := $(ROOT)/tb/sram/tw_nobl_sram_model.sv $(ROOT)/tb/top/tw_top_board.sv \
+BENCH      := $(ROOT)/tb/sram/tw_nobl_sram_model.sv $(ROOT)/tb/flash/tw_spi_nor_model.sv \
+              $(ROOT)/tb/top/tw_top_board.sv \
               $(ROOT)/tb/top/tw_top_link_tx.sv \
               $(ROOT)/tb/top/tw_top_host.sv $(ROOT)/tb/top/tw_top_tb.sv
 RTL        := -f $(ROOT)/rtl/files.f
