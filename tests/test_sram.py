@@ -15,7 +15,7 @@ BUILD = os.environ.get("TW_SRAM_BUILD", os.path.join(ROOT, "build", "sram"))
 
 RTL = ["rtl/common/tw_pkg.sv", "rtl/common/tw_sync.sv", "rtl/common/tw_async_fifo.sv",
        "rtl/sram/tw_sram_head.sv", "rtl/sram/tw_sram_controller.sv", "rtl/sram/tw_corner_turn.sv"]
-BENCH = ["tb/primitives/ODDRX1F.v", "tb/sram/BB.v", "tb/sram/OFS1P3DX.v",
+BENCH = ["tb/primitives/ODDRX1F.v", "tb/primitives/DELAYG.v", "tb/sram/BB.v", "tb/sram/OFS1P3DX.v",
          "tb/sram/tw_nobl_sram_model.sv", "tb/sram/tw_sram_tb.sv"]
 
 # rows of 96 words stand for rows of 3,072, so one echo period of 71.4 us
@@ -78,7 +78,7 @@ def run(image, **options):
 
 # ---------------------------------------------------------------- lint
 @pytest.mark.parametrize("top, files", [
-    ("tw_sram_controller", RTL[1:5] + BENCH[:3]),
+    ("tw_sram_controller", RTL[1:5] + BENCH[:4]),
     ("tw_corner_turn", [RTL[0], RTL[5]]),
 ])
 def test_lint(top, files):
@@ -194,6 +194,9 @@ BREAKS = [
      "(slot_counted[scan] ? slot_seen[scan] : 9'd0) == slot_committed[scan]", "1'b1"),
     # a burst is read before its last row write has left the controller
     ("rtl/sram/tw_corner_turn.sv", "!(scan_written && scan_margin[15])", "1'b1"),
+    # forwarded clock from the first cycle: the SRAM meets CE# and WE# at
+    # their power-up value
+    ("rtl/sram/tw_sram_controller.sv", ".D0   (clock_start[1]),", ".D0   (1'b1),"),
     # replaced rows keep whatever the SRAM holds
     ("rtl/sram/tw_corner_turn.sv", "valid_memory[output_pointer[BUFFER_BITS-1:0]] ? data_memory",
      "1'b1 ? data_memory"),
@@ -253,10 +256,13 @@ def test_pins_in_io_cells():
         handle.writelines(lines)
 
     sources = " ".join(os.path.join(ROOT, name) for name in RTL[1:5] + ["tb/sram/tw_sram_pins_top.sv"])
-    script = ("read_verilog -lib +/ecp5/cells_bb.v; read_verilog -lib %s %s; read_slang %s "
+    # the cell library goes to read_slang itself, so DELAYG keeps its parameters
+    library = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                             check=True).stdout.strip() + "/ecp5/cells_bb.v"
+    script = ("read_verilog -lib %s %s; read_slang -v %s %s "
               "--top tw_sram_pins_top; synth_ecp5 -top tw_sram_pins_top -json %s"
               % (os.path.join(ROOT, "tb/sram/BB.v"), os.path.join(ROOT, "tb/sram/OFS1P3DX.v"),
-                 sources, os.path.join(folder, "pins.json")))
+                 library, sources, os.path.join(folder, "pins.json")))
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                             timeout=900, env=dict(os.environ, TMPDIR="/tmp"))
     assert result.returncode == 0, result.stderr[-3000:]
@@ -279,6 +285,18 @@ def test_pins_in_io_cells():
     pins = {name: bel for name, bel in bels["TRELLIS_IO"].items()
             if not any(port in name for port in PIN_SITES)}
     assert len(pins) == 62, sorted(pins)
-    # ADV/LD# is a constant low, so synthesis leaves no register to place
     missing = sorted(name for name, bel in pins.items() if bel not in logic_sites)
-    assert missing == ["sram_adv_ld_n$tr_io"], missing
+    assert missing == [], missing
+
+    # address and control leave an ODDRX1F and 60 taps of output delay
+    settings = {}
+    for name, cell in cells.items():
+        if cell["type"] in ("IOLOGIC", "SIOLOGIC") and name.endswith("$tr_io$IOL"):
+            parameters = cell["parameters"]
+            settings[name[:-len("$tr_io$IOL")]] = (parameters["MODE"], parameters["DELAY.OUTDEL"],
+                                                   int(parameters["DELAY.DEL_VALUE"], 2))
+    delayed = ["sram_address[%d]" % index for index in range(21)] + \
+              ["sram_ce_n", "sram_we_n", "sram_adv_ld_n", "sram_oe_n"]
+    expected = {name: ("IDDRX1_ODDRX1", "ENABLED", 60) for name in delayed}
+    expected["sram_clock"] = ("IDDRX1_ODDRX1", "DISABLED", 0)
+    assert {name: settings.get(name) for name in expected} == expected

@@ -34,13 +34,8 @@ JOBS = max(1, int(os.environ.get("TW_TOP_JOBS", "3")))
 
 
 # ---------------------------------------------------------------- sources
-# The Ethernet block needs DELAYG, which tb/primitives does not model yet.
 def primitive_sources():
-    listed = ROOT / "tb" / "primitives" / "files.f"
-    files = ["-f", str(listed)]
-    if "DELAYG" not in listed.read_text():
-        files.append(str(ROOT / "tb" / "top" / "DELAYG.v"))
-    return files
+    return ["-f", str(ROOT / "tb" / "primitives" / "files.f")]
 
 
 def rtl_sources():

@@ -394,44 +394,57 @@ module tw_sram_controller #(
   // Pin registers
   // ==========================================================================
 
-  // The control pins power up deselected and keep that through the reset.
-  (* syn_useioff *) logic [20:0] address_pin;
+  // Each address and control pin leaves an ODDRX1F with both halves equal,
+  // the cell type of the forwarded clock, and then a fixed output delay of
+  // 60 taps (1.5 ns) in the same I/O cell. The clock leaves its ODDRX1F
+  // ahead of the pins, so without the delay the pins would change inside
+  // the SRAM's hold time.
+  localparam int PIN_COUNT      = 25;
+  localparam int PIN_DELAY_TAPS = 60;
+
+  logic [PIN_COUNT-1:0] pin_next;
+  logic [PIN_COUNT-1:0] pin_out;
+
+  // CE#, WE# and OE# go high in reset, so the pins are idle
+  assign pin_next = {reset_local,                                      // OE#
+                     1'b0,                                             // ADV/LD#
+                     reset_local || !(command_valid && command.write), // WE#
+                     reset_local || !command_valid,                    // CE#
+                     command.address};
+
+  for (genvar index = 0; index < PIN_COUNT; index++) begin : g_pin
+    logic registered;
+
+    ODDRX1F pin_register (
+      .SCLK (sram_clock),
+      .RST  (1'b0),
+      .D0   (pin_next[index]),
+      .D1   (pin_next[index]),
+      .Q    (registered)
+    );
+
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(PIN_DELAY_TAPS)) pin_delay (
+      .A (registered),
+      .Z (pin_out[index])
+    );
+  end
+
+  assign {sram_oe_n, sram_adv_ld_n, sram_we_n, sram_ce_n, sram_address} = pin_out;
+
+  // An ODDRX1F powers up with its output low, so CE# and WE# are asserted
+  // at the SRAM until the first sram_clock edge and, behind the delay, until
+  // 1.5 ns after it. The forwarded clock is held low for two cycles after
+  // configuration, so its first rising edge meets the pins deselected.
   /* verilator lint_off PROCASSINIT */
-  (* syn_useioff *) logic        ce_n_pin     = 1'b1;
-  (* syn_useioff *) logic        we_n_pin     = 1'b1;
-  (* syn_useioff *) logic        adv_ld_n_pin = 1'b0;
-  (* syn_useioff *) logic        oe_n_pin     = 1'b1;
+  logic [1:0] clock_start = 2'b00;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge sram_clock) begin
-    address_pin <= command.address;
-  end
-
-  // CE# and OE# go high in reset, so the pins are idle
-  always_ff @(posedge sram_clock) begin
-    if (reset_local) begin
-      ce_n_pin     <= 1'b1;
-      we_n_pin     <= 1'b1;
-      oe_n_pin     <= 1'b1;
-      adv_ld_n_pin <= 1'b0;
-    end else begin
-      adv_ld_n_pin <= 1'b0;
-      ce_n_pin <= !command_valid;
-      we_n_pin <= !(command_valid && command.write);
-      oe_n_pin <= 1'b0;
-    end
-  end
-
-  assign sram_address  = address_pin;
-  assign sram_ce_n     = ce_n_pin;
-  assign sram_we_n     = we_n_pin;
-  assign sram_adv_ld_n = adv_ld_n_pin;
-  assign sram_oe_n     = oe_n_pin;
+  always_ff @(posedge sram_clock) clock_start <= {clock_start[0], 1'b1};
 
   ODDRX1F clock_forward (
     .SCLK (sram_clock),
     .RST  (1'b0),
-    .D0   (1'b1),
+    .D0   (clock_start[1]),
     .D1   (1'b0),
     .Q    (sram_clock_out)
   );

@@ -14,7 +14,7 @@ export TMPDIR     := /tmp
 
 # ---------------------------------------------------------------- sources
 PRIM_LIST  := $(ROOT)/tb/primitives/files.f
-PRIMITIVES := -f $(PRIM_LIST) $(if $(shell grep -s -l DELAYG $(PRIM_LIST)),,$(ROOT)/tb/top/DELAYG.v)
+PRIMITIVES := -f $(PRIM_LIST)
 BENCH      := $(ROOT)/tb/sram/tw_nobl_sram_model.sv $(ROOT)/tb/flash/tw_spi_nor_model.sv \
               $(ROOT)/tb/top/tw_top_board.sv \
               $(ROOT)/tb/top/tw_top_link_tx.sv \

@@ -11,6 +11,7 @@ tb/primitives/DELAYF.v
 tb/primitives/IDDRX2F.v
 tb/primitives/IDDRX1F.v
 tb/primitives/ODDRX1F.v
+tb/primitives/DELAYG.v
 tb/primitives/USRMCLK.v
 tb/sram/BB.v
 tb/sram/OFS1P3DX.v

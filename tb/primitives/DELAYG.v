@@ -1,11 +1,9 @@
 // ============================================================================
-// DELAYG.v : simulation model of the ECP5 fixed input delay
+// DELAYG.v : simulation model of the ECP5 fixed delay
 // ============================================================================
 
-`timescale 1ps / 1ps
-
-// The delay only moves the capture point in silicon, so the input passes
-// straight through and the parameters stay unused.
+// The delay is not modelled. The signal passes straight through, and the
+// I/O budget carries the taps, so the parameters stay unused.
 /* verilator lint_off UNUSEDPARAM */
 
 module DELAYG #(
