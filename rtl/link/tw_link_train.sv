@@ -5,7 +5,7 @@
 module tw_link_train #(
   parameter int SETTLE_CYCLES = 8,
   parameter int CHECK_WORDS   = 16,
-  parameter int MINIMUM_EYE   = 8,
+  parameter int MINIMUM_EYE   = 10,
   parameter int RETRY_WAIT    = 128,
   parameter int RETRY_LIMIT   = 64
 ) (
