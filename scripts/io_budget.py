@@ -12,10 +12,11 @@ database of speed grade 8, and everything else from the assumed figures
 below. Several SDFs (one per seed) give the worst case over all of them.
 
 usage: io_budget.py SDF [SDF ...] [--trellis DIR] [--capture-steps S]
-                    [--address-delay-taps N] [--rgmii-taps N]
+                    [--address-delay-taps N] [--rgmii-taps N] [--minimum-eye N]
 
-The taps of the RGMII receive DELAYFs are read from the tw_top.config
-that nextpnr writes beside each SDF, unless --rgmii-taps gives them.
+The taps of the RGMII receive DELAYFs and of the SRAM address and control
+output delays are read from the tw_top.config that nextpnr writes beside
+each SDF, unless --rgmii-taps and --address-delay-taps give them.
 
 Exits 1 when an SDF cannot be read, an I/O cell is missing or has the wrong
 clock or mode, or a database entry is missing, and 2 when a margin is
@@ -48,7 +49,8 @@ ETH_PERIOD  = 8.0
 LINK_PERIOD = 20.0 / 3.0
 UNIT_INTERVAL = 5.0 / 3.0
 CAPTURE_STEP = SRAM_PERIOD / 40.0
-MINIMUM_EYE = 8
+TRAINING = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        "rtl", "link", "tw_link_train.sv")
 CENTRED_TAPS = 39
 
 # ============================================================================
@@ -65,8 +67,8 @@ def sram_groups(side):
     return {
         "clock":   dict(cells=[f"{port}_clock$tr_io$IOL"], mode={"ODDRX1F"}, clock="sram_clock"),
         "address": dict(cells=names(port + "_address[{}]$tr_io$IOL", 21)
-                        + [f"{port}_{pin}$tr_io$IOL" for pin in ("ce_n", "we_n", "oe_n")],
-                        mode={"OREG"}, clock="sram_clock"),
+                        + [f"{port}_{pin}$tr_io$IOL" for pin in ("ce_n", "we_n", "adv_ld_n", "oe_n")],
+                        mode={"ODDRX1F"}, clock="sram_clock"),
         "data":    dict(cells=names(f"u_chain_{side}.sram.g_dq[{{}}].dq_buffer$IOL", 36),
                         mode={"OREG", "TSREG", "IREG"}, clock="sram_capture_clock"),
     }
@@ -117,7 +119,7 @@ ASSUMED = {
     "lvds_clock_duty":   (0.10, "assumed, forwarded clock and edge tree duty cycle"),
     "lvds_channel":      (0.05, "assumed, intersymbol interference and crosstalk"),
     "lvds_drift":        (0.10, "assumed, sampling point drift between trainings"),
-    "delay_tap":         (0.025, "assumed, DELAYF tap step"),
+    "delay_tap":         (0.025, "assumed, DELAYF and DELAYG tap step"),
 }
 
 
@@ -436,8 +438,8 @@ def sram_budget(figures, cells, capture, address_taps):
     trace = (assumed("sram_trace") - assumed("sram_trace_match"), assumed("sram_trace") + assumed("sram_trace_match"))
     clock_out = (oddr[0] + hops["IOLDO"][0] + pad_out[0], oddr[1] + hops["IOLDO"][1] + pad_out[1])
     address_delay = address_taps * assumed("delay_tap")
-    address_out = (oreg[0] + hops["IOLDO"][0] + pad_out[0] + address_delay,
-                   oreg[1] + hops["IOLDO"][1] + pad_out[1] + address_delay)
+    address_out = (oddr[0] + hops["IOLDO"][0] + pad_out[0] + address_delay,
+                   oddr[1] + hops["IOLDO"][1] + pad_out[1] + address_delay)
     data_out = (min(oreg[0] + hops["IOLDO"][0] + pad_out[0], tsreg[0] + hops["IOLTO"][0] + pad_enable[0]),
                 max(oreg[1] + hops["IOLDO"][1] + pad_out[1], tsreg[1] + hops["IOLTO"][1] + pad_enable[1]))
     enable_out = (tsreg[0] + hops["IOLTO"][0] + pad_enable[0], tsreg[1] + hops["IOLTO"][1] + pad_enable[1])
@@ -449,13 +451,12 @@ def sram_budget(figures, cells, capture, address_taps):
     # ---------------------------------------------------------------- FPGA outputs
     table = Table("SRAM FPGA outputs from the sram clock at the I/O cells", ["min", "max"])
     table.add("forwarded clock, ODDRX1F", oddr, "Trellis IOLOGIC ODDRX1F")
-    table.add("address and control, OREG", oreg, "Trellis IOLOGIC OREG")
+    table.add("address and control, ODDRX1F", oddr, "Trellis IOLOGIC ODDRX1F")
     table.add("write data, OREG on the capture clock", oreg, "Trellis IOLOGIC OREG")
     table.add("output enable, TSREG on the capture clock", tsreg, "Trellis IOLOGIC TSREG")
     table.add("I/O cell to pad buffer", hops["IOLDO"], "SDF")
-    if address_taps:
-        table.add(f"address and control output delay, {address_taps} taps", (address_delay, address_delay),
-                  ASSUMED["delay_tap"][1])
+    table.add(f"address and control output delay, {address_taps} taps", (address_delay, address_delay),
+              "configuration, " + ASSUMED["delay_tap"][1])
     table.add("LVCMOS25 output buffer", pad_out, "Trellis PIO LVCMOS25")
     table.add("LVCMOS25 output enable", pad_enable, "Trellis PIO LVCMOS25")
     table.add("LVCMOS25 input buffer", pad_in, "Trellis PIO LVCMOS25")
@@ -568,29 +569,52 @@ def sram_budget(figures, cells, capture, address_taps):
     return tables
 
 
-def receive_taps(path, option):
-    """DELAYF taps of the RGMII inputs, from the option or the configuration beside the SDF.
+def delay_taps(path, rgmii_option, address_option):
+    """Taps of the RGMII receive DELAYFs and of the SRAM address and control delays.
 
-    The receive inputs are the only I/O cells with a fixed delay, so the
-    nonzero DEL_VALUE words of the configuration must be five equal ones,
-    or none at all.
+    Each comes from its option or from the configuration beside the SDF. An
+    I/O cell with DELAY.OUTDEL enabled delays its output, every other one its
+    input. The nonzero input delays must be the five RGMII inputs with one
+    value, or none at all, and the output delays the address and control
+    pins of both SRAMs with one value.
     """
-    if option is not None:
-        return option
+    if rgmii_option is not None and address_option is not None:
+        return rgmii_option, address_option
     config = os.path.join(os.path.dirname(os.path.abspath(path)), "tw_top.config")
     try:
         with open(config) as handle:
-            words = re.findall(r"DELAY\.DEL_VALUE ([01]{7})", handle.read())
+            text = handle.read()
     except OSError:
-        raise BudgetError(f"no {config} beside {path} (give --rgmii-taps)")
-    if not words:
+        raise BudgetError(f"no {config} beside {path} (give --rgmii-taps and --address-delay-taps)")
+    inputs, outputs = [], []
+    for tile in re.split(r"^\.tile ", text, flags=re.M)[1:]:
+        for cell, word in re.findall(r"^word: (S?IOLOGIC[AB])\.DELAY\.DEL_VALUE ([01]{7})$", tile, re.M):
+            enabled = re.search(rf"^enum: {cell}\.DELAY\.OUTDEL ENABLED$", tile, re.M)
+            (outputs if enabled else inputs).append(int(word, 2))
+    if not inputs and not outputs:
         raise BudgetError(f"{config} has no DEL_VALUE word")
-    values = [int(word, 2) for word in words if int(word, 2)]
-    if not values:
-        return 0
-    if len(values) == 5 and len(set(values)) == 1:
-        return values[0]
-    raise BudgetError(f"{config}: cannot tell the RGMII receive taps from {sorted(values)}")
+
+    rgmii = rgmii_option
+    if rgmii is None:
+        values = [value for value in inputs if value]
+        if not values:
+            rgmii = 0
+        elif len(values) == 5 and len(set(values)) == 1:
+            rgmii = values[0]
+        else:
+            raise BudgetError(f"{config}: cannot tell the RGMII receive taps from {sorted(values)}")
+
+    address = address_option
+    if address is None:
+        expected = 2 * len(GROUPS["sram_a"]["address"]["cells"])
+        if not outputs:
+            address = 0
+        elif len(outputs) == expected and len(set(outputs)) == 1:
+            address = outputs[0]
+        else:
+            raise BudgetError(f"{config}: {len(outputs)} output delays of {sorted(set(outputs))} taps, "
+                              f"not {expected} of one value")
+    return rgmii, address
 
 
 def rgmii_budget(figures, cells, taps):
@@ -664,7 +688,21 @@ def rgmii_budget(figures, cells, taps):
     return tables
 
 
-def link_budget(figures, cells):
+def minimum_eye(option):
+    """MINIMUM_EYE of tw_link_train, from the option or the RTL."""
+    if option is not None:
+        return option
+    try:
+        with open(TRAINING) as handle:
+            match = re.search(r"parameter\s+int\s+MINIMUM_EYE\s*=\s*(\d+)", handle.read())
+    except OSError as error:
+        raise BudgetError(f"cannot read {TRAINING}: {error}")
+    if not match:
+        raise BudgetError(f"{TRAINING} has no MINIMUM_EYE")
+    return int(match.group(1))
+
+
+def link_budget(figures, cells, shortest_run):
     setup, hold = cells.check("IOLOGIC:MODE=IDDRX2F", "DI", "ECLK")
     edge_width = cells.width("IOLOGIC:MODE=IDDRX2F", "ECLK")
     pad_width = cells.width("PIO:IOTYPE=LVDS", "PAD")
@@ -695,8 +733,10 @@ def link_budget(figures, cells):
     seen = eye + assumed("delay_tap") + assumed("lvds_drift")
     needed = 2 * (assumed("delay_tap") + assumed("lvds_drift"))
     table.add("passing run at training, in taps", (seen / assumed("delay_tap"), None), "eye before drift")
-    table.add("run that covers drift and centring, against MINIMUM_EYE",
-              (needed / assumed("delay_tap"), MINIMUM_EYE), "tw_link_train")
+    needed_taps = round(needed / assumed("delay_tap"), 6)
+    table.add("run that covers drift and centring, against MINIMUM_EYE", (needed_taps, shortest_run),
+              "tw_link_train")
+    table.margin("margin, in taps", (None, shortest_run - needed_taps))
     table.add("edge clock half period against the ECLK pulse width",
               (UNIT_INTERVAL - assumed("lvds_clock_duty") / 2, edge_width), "Trellis IOLOGIC IDDRX2F")
     table.margin("margin", (None, UNIT_INTERVAL - assumed("lvds_clock_duty") / 2 - edge_width))
@@ -746,17 +786,21 @@ def main():
     parser.add_argument("sdf", nargs="+")
     parser.add_argument("--trellis")
     parser.add_argument("--capture-steps", type=int, default=25)
-    parser.add_argument("--address-delay-taps", type=int, default=0)
+    parser.add_argument("--address-delay-taps", type=int)
     parser.add_argument("--rgmii-taps", type=int)
+    parser.add_argument("--minimum-eye", type=int)
     options = parser.parse_args()
 
     try:
         cells = Cells(find_database(options.trellis))
         runs = []
         taps = set()
+        address_taps = set()
         for path in options.sdf:
             sdf = read_sdf(path)
-            taps.add(receive_taps(path, options.rgmii_taps))
+            rgmii, address = delay_taps(path, options.rgmii_taps, options.address_delay_taps)
+            taps.add(rgmii)
+            address_taps.add(address)
             figures = {interface: {group: extract(sdf, interface, group, spec)
                                    for group, spec in groups.items()}
                        for interface, groups in GROUPS.items()}
@@ -772,9 +816,12 @@ def main():
                                   f"{len(routes):4} routes {min(routes):6.3f} to {max(routes):6.3f} ns")
         figures = merge(runs)
         capture = options.capture_steps * CAPTURE_STEP
-        tables = (sram_budget([figures["sram_a"], figures["sram_b"]], cells, capture, options.address_delay_taps)
+        if len(address_taps) > 1:
+            raise BudgetError(f"the runs differ in their address output delays: {sorted(address_taps)} taps")
+        tables = (sram_budget([figures["sram_a"], figures["sram_b"]], cells, capture, address_taps.pop())
                   + rgmii_budget(figures["rgmii"], cells, max(taps, key=lambda value: abs(CENTRED_TAPS - value)))
-                  + link_budget({side: figures[side] for side in ("link_a", "link_b")}, cells))
+                  + link_budget({side: figures[side] for side in ("link_a", "link_b")}, cells,
+                                minimum_eye(options.minimum_eye)))
     except BudgetError as error:
         print(f"io_budget: ERROR {error}")
         return 1

@@ -89,14 +89,14 @@ class Design:
         return "\n".join(lines) + "\n"
 
 
-def tw_top(route=1500, leave_out=None):
+def tw_top(route=1500, leave_out=None, address_pins=("TXDATA0", "TXDATA1")):
     design = Design(route)
     for side in "ab":
         port = f"sram_{side}"
         design.output(f"{port}_clock", "sram_clock", ("TXDATA0", "TXDATA1"))
-        for pin in [f"address[{i}]" for i in range(21)] + ["ce_n", "we_n", "oe_n"]:
+        for pin in [f"address[{i}]" for i in range(21)] + ["ce_n", "we_n", "adv_ld_n", "oe_n"]:
             if f"{port}_{pin}" != leave_out:
-                design.output(f"{port}_{pin}", "sram_clock")
+                design.output(f"{port}_{pin}", "sram_clock", address_pins)
         for i in range(36):
             cell = f"u_chain_{side}.sram.g_dq[{i}].dq_buffer$IOL"
             pad = f"u_chain_{side}.sram.g_dq[{i}].dq_buffer"
@@ -113,7 +113,7 @@ def tw_top(route=1500, leave_out=None):
     return design.text()
 
 
-def run(tmp_path, *texts, arguments=("--rgmii-taps", "39")):
+def run(tmp_path, *texts, arguments=("--rgmii-taps", "39", "--address-delay-taps", "60")):
     paths = []
     for index, text in enumerate(texts):
         path = tmp_path / f"seed_{index + 1}.sdf"
@@ -138,7 +138,7 @@ def margin(output, title, row="margin"):
 def test_full_design_gives_every_budget(tmp_path):
     result = run(tmp_path, tw_top())
     assert "io_budget: ERROR" not in result.stdout, result.stdout
-    assert "141 I/O cells" in result.stdout, result.stdout
+    assert "143 I/O cells" in result.stdout, result.stdout
     for title in ("SRAM read capture", "SRAM write data", "RGMII transmit", "Link eye"):
         assert title in result.stdout
 
@@ -167,7 +167,7 @@ def test_negative_margin_fails(tmp_path):
 def test_missing_io_cell_fails(tmp_path):
     result = run(tmp_path, tw_top(leave_out="sram_b_address[7]"))
     assert result.returncode == 1
-    assert "sram_b address: 1 of 24 I/O cells missing, first sram_b_address[7]$tr_io$IOL" in result.stdout
+    assert "sram_b address: 1 of 25 I/O cells missing, first sram_b_address[7]$tr_io$IOL" in result.stdout
 
 
 def test_wrong_clock_fails(tmp_path):
@@ -179,10 +179,17 @@ def test_wrong_clock_fails(tmp_path):
 
 def test_unregistered_pin_fails(tmp_path):
     text = "\n".join(line for line in tw_top().splitlines()
-                     if "sram_a_we_n\\$tr_io\\$IOL/TXDATA0" not in line) + "\n"
+                     if "sram_a_we_n\\$tr_io\\$IOL/TXDATA" not in line) + "\n"
     result = run(tmp_path, text)
     assert result.returncode == 1
-    assert "sram_a_we_n$tr_io$IOL is unregistered, not OREG" in result.stdout
+    assert "sram_a_we_n$tr_io$IOL is unregistered, not ODDRX1F" in result.stdout
+
+
+def test_address_in_oreg_fails(tmp_path):
+    # the pin registers of the routed 16ab00f, before the ODDRX1F cells
+    result = run(tmp_path, tw_top(address_pins=("TXDATA0",)))
+    assert result.returncode == 1
+    assert "sram_a_address[0]$tr_io$IOL is OREG, not ODDRX1F" in result.stdout
 
 
 @pytest.mark.parametrize("damage, message", [
@@ -211,43 +218,83 @@ def test_missing_database_fails(tmp_path):
     assert result.returncode == 1 and "Trellis database not found" in result.stdout
 
 
-# ---------------------------------------------------------------- receive taps from the configuration
-def configuration(tmp_path, values):
-    words = [f"word: IOLOGICA.DELAY.DEL_VALUE {value:07b}" for value in values]
-    (tmp_path / "tw_top.config").write_text("\n".join(words) + "\n")
+# ---------------------------------------------------------------- delay taps from the configuration
+def configuration(tmp_path, inputs, outputs=()):
+    """One tile per delay, output delays with OUTDEL enabled, as nextpnr writes them."""
+    lines = []
+    for index, value in enumerate(inputs):
+        lines += [f".tile MIB_R{index}C0:PICL0", f"word: IOLOGICA.DELAY.DEL_VALUE {value:07b}",
+                  "enum: IOLOGICA.MODE IDDRX1_ODDRX1", ""]
+    for index, value in enumerate(outputs):
+        lines += [f".tile MIB_R0C{index}:PIOT0", f"word: IOLOGICB.DELAY.DEL_VALUE {value:07b}",
+                  "enum: IOLOGICB.DELAY.OUTDEL ENABLED", "enum: IOLOGICB.MODE IDDRX1_ODDRX1", ""]
+    (tmp_path / "tw_top.config").write_text("\n".join(lines) + "\n")
 
 
-def test_receive_taps_read_beside_the_sdf(tmp_path):
-    configuration(tmp_path, [0] * 136 + [39] * 5)
-    result = run(tmp_path, tw_top(), arguments=("--address-delay-taps", "60"))
+def test_taps_read_beside_the_sdf(tmp_path):
+    configuration(tmp_path, [0] * 86 + [39] * 5, [60] * 50)
+    result = run(tmp_path, tw_top(), arguments=())
     assert result.returncode == 0, result.stdout
     assert "DELAYF delay of 39 taps" in result.stdout
+    assert "address and control output delay, 60 taps" in result.stdout
 
 
 def test_receive_without_delay_fails(tmp_path):
     # the DELAYFs of the routed 16ab00f carried DEL_VALUE 0
-    configuration(tmp_path, [0] * 141)
+    configuration(tmp_path, [0] * 91, [60] * 50)
     result = run(tmp_path, tw_top(), arguments=())
     assert result.returncode == 2, result.stdout
     assert "NEGATIVE margin in RGMII receive at the FPGA, PHY receive delay on" in result.stdout
 
 
-@pytest.mark.parametrize("values, message", [
-    ([0] * 136 + [39] * 4 + [20], "cannot tell the RGMII receive taps"),
-    ([], "has no DEL_VALUE word"),
-    (None, "tw_top.config beside"),
+def test_address_hold_needs_the_output_delay(tmp_path):
+    # without the delay the address leaves its ODDRX1F with the forwarded
+    # clock and changes inside the SRAM's hold time
+    configuration(tmp_path, [0] * 86 + [39] * 5)
+    plain = run(tmp_path, tw_top(), arguments=())
+    assert plain.returncode == 2, plain.stdout
+    assert "NEGATIVE margin in SRAM address and control" in plain.stdout
+    configuration(tmp_path, [0] * 86 + [39] * 5, [60] * 50)
+    delayed = run(tmp_path, tw_top(), arguments=())
+    assert delayed.returncode == 0, delayed.stdout
+
+
+@pytest.mark.parametrize("inputs, outputs, message", [
+    ([0] * 86 + [39] * 4 + [20], [60] * 50, "cannot tell the RGMII receive taps"),
+    ([0] * 91, [60] * 49 + [30], "50 output delays of [30, 60] taps, not 50 of one value"),
+    ([0] * 91, [60] * 48, "48 output delays of [60] taps, not 50 of one value"),
+    ([], [], "has no DEL_VALUE word"),
+    (None, None, "tw_top.config beside"),
 ])
-def test_unclear_receive_taps_fail(tmp_path, values, message):
-    if values is not None:
-        configuration(tmp_path, values)
+def test_unclear_taps_fail(tmp_path, inputs, outputs, message):
+    if inputs is not None:
+        configuration(tmp_path, inputs, outputs)
     result = run(tmp_path, tw_top(), arguments=())
     assert result.returncode == 1 and message in result.stdout, result.stdout
 
 
-def test_address_hold_needs_the_output_delay(tmp_path):
-    # the forwarded clock leaves its ODDRX1F 0.28 ns before an address
-    # leaves its OREG, less than the SRAM's hold time
-    plain = run(tmp_path, tw_top())
-    delayed = run(tmp_path, tw_top(), arguments=("--rgmii-taps", "39", "--address-delay-taps", "60"))
-    assert "NEGATIVE margin in SRAM address and control" in plain.stdout
-    assert delayed.returncode == 0, delayed.stdout
+def test_seeds_with_different_delays_fail(tmp_path):
+    for seed, taps in ((1, 60), (2, 50)):
+        folder = tmp_path / f"seed_{seed}"
+        folder.mkdir()
+        configuration(folder, [0] * 86 + [39] * 5, [taps] * 50)
+        (folder / "tw_top.sdf").write_text(tw_top())
+    result = subprocess.run([sys.executable, SCRIPT, str(tmp_path / "seed_1" / "tw_top.sdf"),
+                             str(tmp_path / "seed_2" / "tw_top.sdf")], capture_output=True, text=True,
+                            timeout=300)
+    assert result.returncode == 1 and "differ in their address output delays" in result.stdout, result.stdout
+
+
+# ---------------------------------------------------------------- link training threshold
+def test_training_threshold_read_from_the_rtl(tmp_path):
+    result = run(tmp_path, tw_top())
+    assert result.returncode == 0, result.stdout
+    assert margin(result.stdout, "Link training", "margin, in taps") == [0.0]
+
+
+def test_training_threshold_below_the_drift_fails(tmp_path):
+    # a passing run of 8 taps cannot hold 0.10 ns of drift and one tap of centring
+    result = run(tmp_path, tw_top(), arguments=("--rgmii-taps", "39", "--address-delay-taps", "60",
+                                                "--minimum-eye", "8"))
+    assert result.returncode == 2, result.stdout
+    assert "NEGATIVE margin in Link training and clocking" in result.stdout
