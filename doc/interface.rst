@@ -156,7 +156,10 @@ mode input has no effect.
 
 Every sram clock cycle carries one access or none. An idle cycle has CE#
 high. The forwarded clock sram_a_clock is an ODDRX1F copy of the sram clock,
-so its rising edge leaves with every sram edge. The bus cycles of one read
+so its rising edge leaves with every sram edge, and the address and control
+pins follow it by a fixed delay of about 1.5 ns. The forwarded clock starts
+two sram cycles after configuration, and its first rising edge finds CE#,
+WE# and OE# high. The bus cycles of one read
 and one write are given below, counted from the sram edge E0 at which the I/O
 registers launch the address.
 

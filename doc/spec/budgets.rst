@@ -768,17 +768,24 @@ only the skew between cells and between nets is charged. Every other figure
 is assumed, because no SRAM part, PHY, link transmitter or board has been
 chosen.
 
-The budgets below were computed from the routed run of commit 16ab00f
-(netlist of 768aec4, seeds 1 to 4, rows floorplan, router1), attempt 12 of
-runs/pnr.md. ``scripts/io_budget.py`` rebuilds every
-table from the SDFs of a run and keeps the worst case over the seeds that
-it is given. It reads the taps of the RGMII receive DELAYFs from the
-``tw_top.config`` beside each SDF, and ``--address-delay-taps`` adds the
-output delay proposed in section "SRAM I/O timing".
+The routed figures below come from the run of commit 16ab00f (netlist of
+768aec4, seeds 1 to 4, rows floorplan, router1), attempt 12 of
+runs/pnr.md. The SRAM address and control pins have since moved into
+ODDRX1F cells with an output delay, and that netlist has not been routed.
+Their budget uses no routed delay, only the database, the fixed 0.10 ns hop
+of the SDF and the assumed tap, so it is given for the new cells, while the
+other SRAM tables, the RGMII and the link tables keep the figures of
+16ab00f. ``scripts/io_budget.py`` rebuilds every table from the SDFs of a
+run and keeps the worst case over the seeds that it is given. It reads the
+taps of the RGMII receive DELAYFs and of the address and control output
+delays from the ``tw_top.config`` beside each SDF, and MINIMUM_EYE from
+tw_link_train. It now rejects the SDFs of 16ab00f, whose address cells are
+OREG cells and whose ADV/LD# has no I/O cell.
 
 .. code-block:: none
 
    scripts/io_budget.py build/pnr/seed_*/tw_top.sdf [--address-delay-taps N] [--rgmii-taps N]
+                        [--minimum-eye N]
 
 The script stops with an error when an I/O cell of the table below is
 missing, unregistered, clocked by another net or in another mode, when a
@@ -800,10 +807,10 @@ are given below.
      - sram_clock
      - 1 each
    * - SRAM A and B
-     - address, CE#, WE#, OE#
-     - OREG
+     - address, CE#, WE#, ADV/LD#, OE#
+     - ODDRX1F with an output delay
      - sram_clock
-     - 24 each
+     - 25 each
    * - SRAM A and B
      - DQ
      - OREG, TSREG and IREG
@@ -830,8 +837,9 @@ are given below.
      - link_clock, edge clock
      - 4 each
 
-ADV/LD# is a constant and has no register. The device figures taken from
-the database are given below as minimum and maximum, in ns.
+The device figures taken from the database are given below as minimum and
+maximum, in ns. The database has no figure for the output delay, which is
+counted as its taps alone.
 
 .. list-table:: I/O cell and buffer figures, speed grade 8
    :header-rows: 1
@@ -954,18 +962,20 @@ the chosen parts and board before release.
    * - Sampling point drift between trainings
      - 0.10
      - voltage and temperature in flight
-   * - DELAYF tap step
+   * - DELAYF and DELAYG tap step
      - 0.025
-     - 128 taps
+     - 128 taps, no insertion delay counted
 
 SRAM I/O timing
 ---------------
 
 Each SRAM bus runs on the sram clock and its capture clock, both from
-PLL 1. The forwarded clock leaves an ODDRX1F and the address and control
-pins leave OREG cells on the sram clock. The DQ cells run on the capture clock,
-4.167 ns (SRAM_CAPTURE_STEPS = 25) after the sram clock, with the write
-data in an OREG, the output enable in a TSREG and the read data in an IREG.
+PLL 1. The forwarded clock and the address and control pins leave ODDRX1F
+cells on the sram clock, and every address and control cell has a fixed
+output delay of 60 taps (DELAYG, DEL_VALUE 60) in the same I/O cell. The
+DQ cells run on the capture clock, 4.167 ns (SRAM_CAPTURE_STEPS = 25) after
+the sram clock, with the write data in an OREG, the output enable in a
+TSREG and the read data in an IREG.
 Times are counted from an sram clock edge at the I/O cells, and the capture
 clock is charged 0.35 ns against it for skew, phase error and jitter. The
 FPGA paths to and from the pins are given below.
@@ -979,9 +989,9 @@ FPGA paths to and from the pins are given below.
    * - sram clock to the forwarded clock pin
      - 2.575
      - 2.609
-   * - sram clock to address and control pins
-     - 2.854
-     - 2.884
+   * - sram clock to address and control pins, 60 taps of 25 ps
+     - 4.075
+     - 4.109
    * - capture clock to write data valid at the DQ pins
      - 2.560
      - 2.884
@@ -991,7 +1001,8 @@ FPGA paths to and from the pins are given below.
 
 The address and control budget at the SRAM is given below. The address
 that leaves at one edge is taken by the SRAM at the next edge of the
-forwarded clock.
+forwarded clock. The clock and the address leave the same cell type, so
+the output delay alone sets the hold margin.
 
 .. list-table:: SRAM address and control
    :header-rows: 1
@@ -1003,8 +1014,8 @@ forwarded clock.
      - 6.67
      -
    * - forwarded clock path less address path, traces included
-     - -0.41
-     - 0.15
+     - -1.63
+     - 1.37
    * - SRAM tS, tH
      - -1.50
      - -0.50
@@ -1015,55 +1026,22 @@ forwarded clock.
      - -0.10
      -
    * - margin
-     - 4.51
-     - -0.51
+     - 3.28
+     - 0.72
 
-The hold margin is negative. The forwarded clock leaves its ODDRX1F
-0.28 ns before an address leaves its OREG, so in the worst case the address
-at the SRAM changes 0.15 ns after the clock edge, against a hold time of
-0.50 ns. Neither testbench shows this, because the SRAM model takes the
-address at the clock edge with no hold time. A copy of the SRAM testbench
-with the board figures of this budget (3.11 ns clock, 3.38 ns address,
-control and write data, 1.43 ns read data, tCO 3.4 ns, tDOH 1.5 ns) passes
-six of its cases, and it fails only once the address reaches the SRAM
-before the clock (3.00 ns against 3.11 ns).
+Both margins stay positive for any tap step from 13.1 ps to 79.7 ps. With
+the address and control in OREG cells and no delay, as in the routed
+16ab00f, the forwarded clock left its ODDRX1F 0.28 ns before an address
+left its OREG and the hold margin was -0.51 ns (setup 4.51 ns). The SRAM
+model of the testbenches takes the address at the clock edge with no hold
+time, and the DELAYG model passes its input straight through, so neither
+testbench checks these margins.
 
-The address and control traces could be made at least 0.51 ns longer than
-the clock trace. A shorter clock trace would not do, because it takes the
-time from the write data setup, which has 0.24 ns. The proposed fix is a
-fixed output delay of 60 DELAYF taps (1.5 ns) behind every address and
-control OREG, a DELAYG with DEL_MODE USER_DEFINED and DEL_VALUE 60 between
-each pin register and its port. On a small design placed on the same pins
-nextpnr puts such a delay into the I/O cell of the register (DELAY.OUTDEL
-enabled). The budget with the delay is given below. Both margins stay
-positive for any tap step from 8.4 ps to 75 ps, and the six cases of the
-testbench copy pass with the address and control pins delayed to 4.88 ns
-at the SRAM. The change touches tw_sram_controller and has not been made.
-
-.. list-table:: SRAM address and control with a 60-tap output delay
-   :header-rows: 1
-
-   * - Item
-     - Setup (ns)
-     - Hold (ns)
-   * - clock period
-     - 6.67
-     -
-   * - forwarded clock path less address path, traces included
-     - -1.91
-     - 1.65
-   * - SRAM tS, tH
-     - -1.50
-     - -0.50
-   * - clock skew between I/O cells
-     - -0.15
-     - -0.15
-   * - PLL jitter
-     - -0.10
-     -
-   * - margin
-     - 3.01
-     - 1.00
+The fixed delay is placed by nextpnr in the I/O cell of the ODDRX1F
+(MODE IDDRX1_ODDRX1, DELAY.OUTDEL enabled, DEL_VALUE 60), on the side
+banks and on the top bank alike. The ODDRX1F cells power up with their
+outputs low, so the forwarded clock is held low for two sram cycles after
+configuration, until CE#, WE# and OE# have left their cells high.
 
 A read issued at edge E0 is driven by the SRAM after edge E2 and taken by
 the capture clock after edge E3. The read capture budget is given below.
@@ -1211,8 +1189,7 @@ their overlap are given below.
 The capture delay of 4.167 ns lies in the window, 0.27 ns above its lower
 end and 0.24 ns below its upper end. One step of 0.167 ns either way stays
 inside, so SRAM_CAPTURE_STEPS keeps its value of 25 and READ_LATENCY its
-value of 5. Every SRAM margin is positive except the address and control
-hold.
+value of 5. Every SRAM margin is positive.
 
 RGMII I/O timing
 ----------------
@@ -1377,8 +1354,8 @@ against the capture window, given below per bit.
      - 0.760
 
 Training sees an eye of 0.885 ns, about 35 taps. The checks on the tap
-search and on the clocking are given below, and every margin in them is
-positive.
+search and on the clocking are given below, and none of their margins is
+negative.
 
 .. list-table:: Link training and clocking
    :header-rows: 1
@@ -1399,6 +1376,10 @@ positive.
      - 1.467 ns
      - 1.250 ns
      - 0.217 ns
+   * - passing run that drift and centring need, against MINIMUM_EYE
+     - 10 taps
+     - 10 taps
+     - 0 taps
    * - IDDRX2F to link flop, routed worst case
      - 2.453 ns
      - 6.667 ns
@@ -1408,10 +1389,11 @@ The tap range holds a whole eye only for a tap step of 23.2 ps or more, so
 the assumed 25 ps leaves 7 %. With a smaller step the longest passing run
 can be an eye cut off by either end of the search, and the lane is then
 centred off the middle of its eye. A lane that drifts by 0.10 ns and is
-centred within one tap needs a passing run of 10 taps, while training
-accepts 8 (MINIMUM_EYE of tw_link_train). A lane that trains at 8 taps is
-therefore outside this budget, and MINIMUM_EYE should be raised to 10. This
-change has not been made.
+centred within one tap needs a passing run of 2 x (0.100 + 0.025) ns, or
+10 taps, so training accepts no shorter run (MINIMUM_EYE of tw_link_train
+is 10). The six scenarios of the link receiver testbench train and pass
+with it. The bound has no spare tap, and a lane whose eye is below 10 taps
+is retrained rather than used.
 
 Figures of the specification
 ----------------------------

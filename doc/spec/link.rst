@@ -163,7 +163,7 @@ needs no action from the transmitter. Its steps are given below.
        are equal and are a rotation of 1100.
    * - Centring
      - Each lane goes back to tap 0 and steps to the middle of its longest
-       run of passing taps. A run shorter than 8 taps on any lane restarts the
+       run of passing taps. A run shorter than 10 taps on any lane restarts the
        search.
    * - Word alignment
      - For each lane the bit slip (0 to 3) that shows 1100 is chosen, and 16

@@ -275,10 +275,21 @@ address, and read data is driven in the cycle after the address edge and
 taken by the FPGA at the next edge. A read followed by a write therefore uses
 the bus back to back, while a write followed by a read needs one deselect
 cycle in this design (see "Bus turnaround"). Every pin is registered in its
-I/O cell (syn_useioff, and OFS1P3DX for the tristate registers), and the
-clock is forwarded by an ODDRX1F in phase with the sram clock. ADV/LD# is a
-constant low, so every access loads its own address and that pin has no
-register.
+I/O cell. The clock is forwarded by an ODDRX1F in phase with the sram
+clock. The address and control pins leave ODDRX1F cells that take the same
+value in both halves of the cycle, each followed by a fixed output delay of
+60 taps (about 1.5 ns) in the same I/O cell, because the address would
+otherwise change at the SRAM inside its hold time (section "SRAM I/O
+timing" of the budgets). The DQ registers are I/O flip-flops (syn_useioff,
+and OFS1P3DX for the tristate registers). ADV/LD# is a constant low, so
+every access loads its own address.
+
+The ODDRX1F cells power up with their outputs low, which asserts CE#, WE#
+and OE# at the SRAM until the first sram edge and the delay after it. The
+forwarded clock is therefore held low for the first two sram clock cycles
+after configuration, and its first rising edge reaches the SRAM with the
+device deselected. An SRAM reset does not stop the forwarded clock and
+holds CE#, WE# and OE# high.
 
 An ECP5 I/O cell has one clock for its input, output and tristate registers.
 The DQ cells therefore run wholly on the capture clock, write data as well
@@ -294,7 +305,8 @@ inside the data window. Address and control stay on the sram clock.
    * - 0
      - command register loaded by the arbiter
    * - 1
-     - address, CE#, WE# in the pin registers (sram clock)
+     - address, CE#, WE# in the ODDRX1F pin cells (sram clock), at the
+       pins 1.5 ns later
    * - 2
      - SRAM takes the address
    * - 3
@@ -493,14 +505,15 @@ The tests and their results are given below.
    * - test_saturated_efficiency
      - every queue kept full
      - pass, efficiency 95.3 %
-   * - test_broken_copy_fails (5 faults)
+   * - test_broken_copy_fails (6 faults)
      - write data a cycle early, read in the cycle after a write, slot
        closed before its rows, burst read before its last write retired,
-       mask ignored
+       forwarded clock from the first cycle, mask ignored
      - every fault fails the testbench
    * - test_pins_in_io_cells
      - packing on the SRAM A pins
-     - pass, 61 of 62 pins registered, ADV/LD# constant
+     - pass, 62 of 62 pins registered, address and control in ODDRX1F
+       cells with 60 taps of output delay
 
 Efficiency is accesses divided by accesses plus idle cycles, and the
 turnaround waits count as idle. At the full-rate pattern most idle cycles
