@@ -53,7 +53,11 @@ The counts against the commit before the change are given below.
 
 The 48 address, CE#, WE# and OE# registers were already OREG cells in
 their I/O logic, so the count rises by the two ADV/LD# cells only. The
-design fits as before.
+design fits as before. CE# and WE# now have their reset in a LUT ahead of
+the ODDRX1F instead of on the register's LSR. The pin harness of
+`test_pins_in_io_cells` (the controller on the SRAM A pins, placed and
+routed at 150 MHz) reached 180.2 MHz on the sram clock, against 173.3 MHz
+at 9a674e4.
 
 ## Budget
 
