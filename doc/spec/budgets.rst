@@ -1391,9 +1391,10 @@ can be an eye cut off by either end of the search, and the lane is then
 centred off the middle of its eye. A lane that drifts by 0.10 ns and is
 centred within one tap needs a passing run of 2 x (0.100 + 0.025) ns, or
 10 taps, so training accepts no shorter run (MINIMUM_EYE of tw_link_train
-is 10). The six scenarios of the link receiver testbench train and pass
-with it. The bound has no spare tap, and a lane whose eye is below 10 taps
-is retrained rather than used.
+is 10). The bound has no spare tap, and a lane whose eye is below 10 taps
+is retrained rather than used. The six scenarios of the link receiver
+testbench train and pass with it, but their lanes find passing runs of 60
+to 62 taps, so no test brings a lane near the threshold.
 
 Figures of the specification
 ----------------------------
