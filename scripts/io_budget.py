@@ -588,7 +588,7 @@ def delay_taps(path, rgmii_option, address_option):
         raise BudgetError(f"no {config} beside {path} (give --rgmii-taps and --address-delay-taps)")
     inputs, outputs = [], []
     for tile in re.split(r"^\.tile ", text, flags=re.M)[1:]:
-        for cell, word in re.findall(r"^word: (S?IOLOGIC[AB])\.DELAY\.DEL_VALUE ([01]{7})$", tile, re.M):
+        for cell, word in re.findall(r"^word: (S?IOLOGIC[A-D])\.DELAY\.DEL_VALUE ([01]{7})$", tile, re.M):
             enabled = re.search(rf"^enum: {cell}\.DELAY\.OUTDEL ENABLED$", tile, re.M)
             (outputs if enabled else inputs).append(int(word, 2))
     if not inputs and not outputs:

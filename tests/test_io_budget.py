@@ -225,9 +225,11 @@ def configuration(tmp_path, inputs, outputs=()):
     for index, value in enumerate(inputs):
         lines += [f".tile MIB_R{index}C0:PICL0", f"word: IOLOGICA.DELAY.DEL_VALUE {value:07b}",
                   "enum: IOLOGICA.MODE IDDRX1_ODDRX1", ""]
+    # the side banks hold I/O cells C and D in tiles of their own
     for index, value in enumerate(outputs):
-        lines += [f".tile MIB_R0C{index}:PIOT0", f"word: IOLOGICB.DELAY.DEL_VALUE {value:07b}",
-                  "enum: IOLOGICB.DELAY.OUTDEL ENABLED", "enum: IOLOGICB.MODE IDDRX1_ODDRX1", ""]
+        cell = "IOLOGIC" + "ABCD"[index % 4]
+        lines += [f".tile MIB_R0C{index}:PIOT0", f"word: {cell}.DELAY.DEL_VALUE {value:07b}",
+                  f"enum: {cell}.DELAY.OUTDEL ENABLED", f"enum: {cell}.MODE IDDRX1_ODDRX1", ""]
     (tmp_path / "tw_top.config").write_text("\n".join(lines) + "\n")
 
 
