@@ -771,11 +771,13 @@ chosen.
 The routed figures below come from the run of commit 16ab00f (netlist of
 768aec4, seeds 1 to 4, rows floorplan, router1), attempt 12 of
 runs/pnr.md. The SRAM address and control pins have since moved into
-ODDRX1F cells with an output delay, and that netlist has not been routed.
-Their budget uses no routed delay, only the database, the fixed 0.10 ns hop
-of the SDF and the assumed tap, so it is given for the new cells, while the
-other SRAM tables, the RGMII and the link tables keep the figures of
-16ab00f. ``scripts/io_budget.py`` rebuilds every table from the SDFs of a
+ODDRX1F cells with an output delay. Their budget uses no routed delay, only
+the database, the fixed 0.10 ns hop of the SDF and the assumed tap, so it
+is given for the new cells, while the other SRAM tables, the RGMII and the
+link tables keep the figures of 16ab00f. One seed of the new netlist
+(6d2c432, seed 1, rows floorplan, router1, timing not met) was routed, and
+the script gave every table of it without a negative margin
+(runs/sram_pins.md). ``scripts/io_budget.py`` rebuilds every table from the SDFs of a
 run and keeps the worst case over the seeds that it is given. It reads the
 taps of the RGMII receive DELAYFs and of the address and control output
 delays from the ``tw_top.config`` beside each SDF, and MINIMUM_EYE from

@@ -71,10 +71,31 @@ The figures come from the Trellis database (ODDRX1F clock to output
 0.739 to 0.743 ns), the fixed 0.10 ns hop of the SDF and the assumed tap
 of 25 ps. Both margins stay positive for tap steps from 13.1 ps to 79.7 ps.
 
+## Routed seed
+
+The packed netlist of 6d2c432 was placed and routed on seed 1 alone
+(`scripts/pnr.py --seeds 1`, rows floorplan, router1, 47 minutes on a
+loaded machine). It routed completely and missed timing as the earlier
+netlists do (dp_clock 71.0 MHz, sram_clock 109.3 MHz, link clocks 141.1 and
+140.0 MHz). Its configuration holds 50 output delays of 60 taps, spread
+over I/O cells A to D. The first run of `scripts/io_budget.py` read only
+the 30 of them in cells A and B and stopped, and the script was corrected.
+It then gave every table without a negative margin.
+
+```
+address and control output delay, 60 taps        1.500     1.500
+margin (address and control at the SRAM)         3.283     0.716
+sram flop to DQ cell ... margin                             0.790
+DQ cell to sram flop ... margin                             0.395
+all (capture delay window)                        3.899     4.408
+io_budget: 13 tables, 0 with a negative margin
+```
+
+This netlist was synthesized before MINIMUM_EYE was raised to 10, and the
+script reads MINIMUM_EYE from the RTL. One seed was routed, not four.
+
 ## Not checked
 
-The netlist with the delay has not been routed, so no routed configuration
-of it has been read by `scripts/io_budget.py`, and the other I/O tables keep
-the figures of 16ab00f. The testbench models pass the DELAYG input straight
-through and take the address at the clock edge, so no simulation checks the
-hold margin. No hardware was run.
+The testbench models pass the DELAYG input straight through and take the
+address at the clock edge, so no simulation checks the hold margin. No
+hardware was run.
