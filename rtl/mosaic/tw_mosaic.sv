@@ -296,6 +296,7 @@ module tw_mosaic
   logic [20:0] w_address;
   logic [35:0] w_data;
   logic        response_entry, response_expected;
+  logic        clear_writes;
 
   assign c_hit_now  = c_valid && c_hit && entry_open[c_index] && !ring_flush;
   assign c_full     = allocate_pointer - head_pointer == 5'(ENTRIES);
@@ -367,7 +368,6 @@ module tw_mosaic
   // a fence read (tag 40h) is sent, and its response only counts.
   logic [7:0] reads_issued, reads_returned, table_target, zero_target, clear_target;
   logic       read_load, write_back_load, clear_last_load, table_empty, table_confirmed;
-  logic       clear_writes;
 
   function automatic logic reached(input logic [7:0] count, input logic [7:0] target);
     reached = 8'(count - target) < 8'd128;
