@@ -129,7 +129,9 @@ of section "Link format".
        word except sync 0 is a framing error
    * - Clock stopped
      - declared after 64 dp clocks (711 ns) without a heartbeat from the link
-       domain, then counted as a link loss
+       domain, then counted as a link loss. STATUS shows the link untrained
+       once the committed echoes have left the echo FIFO, and for as long as
+       the clock stays stopped
 
 The transmitter must send the idle word whenever no frame is in progress,
 because training runs only in the gaps between frames, after every reset and
@@ -140,7 +142,10 @@ A frame that fails its CRC never reaches the chain. Its echo reads as zero
 in the ring, is counted in CRC_FAILS and is flagged in the line headers as a
 replaced echo. A frame that finds the echo FIFO full is dropped and counted
 as well. A link loss drops the burst that is open, and its lines carry a
-missing burst. The timing budget of the link inputs (eye width against
+missing burst. While the link is down, every burst of the schedule is
+declared missing two echoes after its first echo number, and its lines are
+closed. The chain rejoins at the first echo of a burst after the link has
+trained again. The timing budget of the link inputs (eye width against
 jitter and the DELAYF step) is given in section "Link I/O timing".
 
 SRAM bus

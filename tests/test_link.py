@@ -127,6 +127,7 @@ SCENARIOS = {
     4: "link domain reset alone in mid-traffic",
     5: "dp domain reset alone in mid-traffic",
     6: "framing errors past the limit",
+    7: "forwarded clock stopped for good",
 }
 
 
@@ -148,6 +149,9 @@ MUTANTS = [
     # a loss rewinds nothing, so the cut frame stays in the FIFO
     ("link/tw_link_framer.sv", "      fifo_discard  <= 1'b1;\n      if (link_reset) begin",
      "      fifo_discard  <= 1'b0;\n      if (link_reset) begin", 2),
+    # the trained flag follows the frozen link domain after the clock stops
+    ("link/tw_link_core.sv", "if (trained_seen && !trained_stale && !clock_lost) status_trained",
+     "if (trained_seen) status_trained", 7),
 ]
 
 

@@ -273,7 +273,8 @@ compressor directly, and the unit gates only the handshake.
      - Meaning
    * - enable, link_up
      - 1, 1
-     - CHAIN_ENABLE bit of the chain, link trained and framing in dp
+     - CHAIN_ENABLE bit of the chain, and status_trained of the link
+       receiver in dp
    * - ring_flush
      - 1
      - the corner turn flushes its ring
@@ -496,7 +497,10 @@ committed echo and advances by one every 1 / PRF seconds in between, using
 the PRF of the active set and the dp clock rate. While the link is up a
 burst is overdue when the estimate reaches n_first + N + 2, so a burst whose
 first echoes failed their CRC still opens at its first good echo. While the
-link is down it is overdue at n_first + 2. Both echo numbers are stored per
+link is down it is overdue at n_first + 2. The link counts as down while
+link_up is low, which includes a forwarded clock that has stopped for good,
+because the link receiver holds its trained flag low from a clock loss until
+the link has trained again. Both echo numbers are stored per
 subswath when its schedule moves on, with the N of the set that moved it.
 Each declaration leaves as a record with missing_valid and takes 265
 clocks. A burst start that finds a declaration in progress waits for it.

@@ -98,7 +98,7 @@ stream rules of section "Unit boundaries".
      - out
      - 1
      - dp
-     - training complete
+     - training complete and the forwarded clock running, see "Trained flag"
    * - status_lane_delay
      - out
      - 4 x 7
@@ -269,6 +269,39 @@ a cut echo. The causes of a link loss are given below.
    * - Training lost
      - 8,192 words after a framing error without 16 idle words in a row
 
+Trained flag
+------------
+
+``status_trained`` is the trained flag of the link domain taken into dp
+through two flops, with two corrections made in dp. A stopped forwarded
+clock also stops the link domain, so its trained flag keeps the value that
+it had when the clock stopped. The flag is therefore taken as stale from the
+clock loss until the synchronized flag has been seen low, which the restart
+of the link domain ensures once the clock runs again. A stale flag counts as
+low. The fall of ``status_trained`` is further held until no committed entry
+is left in the FIFO, because burst timing takes the fall as the point of the
+loss and closes the open burst at the next echo boundary. Echoes committed
+before the loss are therefore passed on as echoes of their burst. The rise
+is not held. The rules are given below, in order of priority.
+
+.. list-table:: status_trained in each dp clock
+   :header-rows: 1
+
+   * - Condition
+     - status_trained
+   * - dp reset
+     - 0, and the stale flag is cleared
+   * - synchronized trained high, not stale, clock not lost
+     - 1
+   * - otherwise, no committed entry readable
+     - 0
+   * - otherwise
+     - unchanged
+
+With the clock stopped for good, STATUS shows the link untrained after the
+711 ns of the watchdog and the time that the compressor takes for the one
+committed echo that the FIFO can still hold (about 40 us).
+
 A reset of either side flushes the whole FIFO. The two pointers are cleared
 together by a handshake, so a reset of one side can never leave a pointer
 mid-range against a cleared one. The handshake runs as follows.
@@ -405,6 +438,11 @@ are given below.
    * - 6
      - sync word broken in frames 2 to 5
      - one link loss, no echo_fail, later frames delivered
+   * - 7
+     - forwarded clock stopped for good while frame 2 is being read
+     - frame 2 delivered whole, one link loss, ``status_trained`` low within
+       100 us and to the end, never falling while a committed entry is
+       readable
 
 In every scenario the consumer holds ``echo_ready`` high for the first eight
 cycles after either reset ends, and the stream rule is checked on every

@@ -197,6 +197,7 @@ module tw_link_core #(
   logic [3:0]      event_seen;
   logic [3:0]      event_last;
   logic            trained_seen;
+  logic            trained_stale;
 
   assign event_pulse = {loss_request, drop_event, crc_error_event, echo_event};
 
@@ -226,8 +227,18 @@ module tw_link_core #(
       status_link_losses <= '0;
       status_lane_delay  <= '0;
       status_trained     <= 1'b0;
+      trained_stale      <= 1'b0;
     end else begin
-      status_trained <= trained_seen;
+      // A stopped link clock freezes trained at its last value, so the flag
+      // counts as stale from a clock loss until the link domain has shown it
+      // low. The fall is passed on only once the committed echoes have left
+      // the FIFO, because burst timing takes it as the point of the loss.
+      if (clock_lost)         trained_stale <= 1'b1;
+      else if (!trained_seen) trained_stale <= 1'b0;
+
+      if (trained_seen && !trained_stale && !clock_lost) status_trained <= 1'b1;
+      else if (!read_valid)                              status_trained <= 1'b0;
+
       if (event_seen[0] && !event_last[0]) status_echoes     <= status_echoes + 1'b1;
       if (event_seen[1] && !event_last[1]) status_crc_errors <= status_crc_errors + 1'b1;
       if (event_seen[2] && !event_last[2]) status_drops      <= status_drops + 1'b1;

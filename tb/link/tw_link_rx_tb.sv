@@ -274,6 +274,16 @@ module tw_link_rx_tb;
     note_disturbance(0, event_time, $realtime);
   endtask
 
+  // The trained flag may fall only once the committed echoes have left.
+  bit stopped_for_good = 1'b0;
+  bit trained_last     = 1'b0;
+
+  always @(posedge dp_clock) begin
+    trained_last <= status_trained;
+    if (stopped_for_good && trained_last && !status_trained && dut.core.read_valid)
+      fail("trained fell with committed entries left in the FIFO");
+  end
+
   task automatic wait_trained(real limit_ps);
     real start;
     start = $realtime;
@@ -365,6 +375,19 @@ module tw_link_rx_tb;
                          transmitter.frame_start_time[5] + FRAME_WORDS * 4.0e6 / 600.0);
       end
 
+      // forwarded clock stopped for good while a committed echo is being read
+      7: begin
+        for (int i = 0; i < 3; i++) push_frame(i);
+        wait (dut.core.reader.in_echo && dut.core.reader.echo_header[31:0] == 32'd1002);
+        event_time          = $realtime;
+        transmitter.stopped = 1'b1;
+        transmitter.queue.delete();
+        note_disturbance(0, event_time, 1.0e15);
+        stopped_for_good = 1'b1;
+        #(100.0e6);
+        if (status_trained) fail("link reads trained 100 us after its clock stopped for good");
+      end
+
       default: fail("unknown scenario");
     endcase
 
@@ -434,12 +457,17 @@ module tw_link_rx_tb;
                                                       status_link_losses));
     end
     if (scenario == 4 && aborts_seen != 1) fail("cut echo was not aborted");
-    if (scenario != 1 && required_after < 2)
+    if (scenario == 7) begin
+      if (!received[2])                fail("the echo committed before the stop was not delivered");
+      if (status_link_losses != 16'd1) fail($sformatf("link losses %0d, expected 1", status_link_losses));
+      if (status_trained)              fail("link reads trained with its clock stopped");
+    end
+    if (scenario != 1 && scenario != 7 && required_after < 2)
       fail($sformatf("only %0d required frames after the disturbance", required_after));
     if (scenario == 5 && status_echoes == 16'd0) fail("no echo after the dp reset");
     if (scenario != 5 && status_echoes != 16'(echoes_seen) && scenario != 4)
       fail($sformatf("echo count %0d, delivered %0d", status_echoes, echoes_seen));
-    if (!status_trained) fail("not trained at the end");
+    if (scenario != 7 && !status_trained) fail("not trained at the end");
 
     $display("RESULT scenario %0d delivered %0d of %0d missing %0d after %0d crc_errors %0d fails %0d aborts %0d losses %0d drops %0d delays %0d %0d %0d %0d",
              scenario, echoes_seen, frame_count, missing, required_after, status_crc_errors,
