@@ -3,10 +3,12 @@
 # ============================================================================
 
 import concurrent.futures
+import json
 import os
 import pathlib
 import re
 import subprocess
+import sys
 
 import numpy as np
 import pytest
@@ -250,6 +252,23 @@ else:
     SCENARIOS = {"short": ("short", (0, 1), ["+flash=smoke"]), "faults": ("faults", (0, 1), [])}
 
 
+# Link A is lost in cycle 1 of a 14 kHz run of 64-echo bursts on the densest
+# grid, for good and for 40 echoes (2.6 ms), while link B runs on. The frames
+# and the model's lines come from tb/fullrate/make_stimulus.py, which also
+# keeps the lines that the missing bursts close.
+LINK_DOWN = {"link_a_lost": "lost_short", "link_a_outage": "outage_short"} if FULL else {}
+
+
+def link_down_arguments(label):
+    sys.path.insert(0, str(ROOT / "tb" / "fullrate"))
+    import make_stimulus
+    work = BUILD / "runs" / label
+    make_stimulus.main([LINK_DOWN[label], str(work)])
+    arguments = (work / "plusargs.txt").read_text().split()
+    return work, [argument for argument in arguments if not argument.startswith("+settle_ms")] \
+        + ["+settle_ms=20"]
+
+
 def case_arguments(label):
     name, cut, extra, *lines_from = SCENARIOS[label]
     work = BUILD / "runs" / label
@@ -409,3 +428,34 @@ def test_sram_reset_with_mosaic_reads(runs, domain):
     assert passed(code, text), failures(text)
     lost = re.search(r"NOTE  %s reset lost (\d+) mosaic reads" % domain, text)
     assert lost and int(lost.group(1)) > 0, text[-3000:]
+
+
+@pytest.fixture(scope="module")
+def link_down_runs(binaries):
+    jobs = {label: link_down_arguments(label) for label in LINK_DOWN}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
+        futures = {label: pool.submit(run, binaries["top"], work, label, arguments)
+                   for label, (work, arguments) in jobs.items()}
+        return {label: future.result() for label, future in futures.items()}
+
+
+# With link A down, chain B must match the model in full and chain A must
+# declare the bursts that it misses. STATUS must show link A untrained 200 us
+# after its clock stops, and after the outage chain A rejoins at the next
+# burst start and its lines match the model again.
+@full_only
+@pytest.mark.parametrize("label", sorted(LINK_DOWN))
+def test_link_a_down(link_down_runs, label):
+    code, text = link_down_runs[label]
+    assert passed(code, text), failures(text)
+    facts = json.loads((BUILD / "runs" / label / "run.json").read_text())
+    for polarization in (0, 1):
+        expected = sum(facts["expected"][polarization])
+        assert re.search(r"polarization %d: lines received \d+, matched %d," % (polarization, expected),
+                         text), text[-3000:]
+    assert re.search(r"NOTE  STATUS [0-9a-f]{7}[02468ace] 200 us after link A stopped", text), text[-3000:]
+    missing = re.search(r"counter MISSING +A (\d+) B (\d+)", text)
+    assert missing and int(missing.group(2)) == 0, text[-3000:]
+    assert int(missing.group(1)) >= 2, text[-3000:]
+    if facts["loss"][1] is not None:
+        assert "NOTE  link A started again" in text

@@ -34,7 +34,10 @@ TRAINING_IDLE_US = 300
 # next cycle as well. The outage run ends instead at the first echo of
 # subswath 1 in cycle 13, once every subswath has had a burst after the
 # rejoin at subswath 1 of cycle 12. Every run takes the densest grid of
-# dense_grid, and n64 first commits two grids that must be refused.
+# dense_grid, and n64 first commits two grids that must be refused. The
+# runs lost_short and outage_short lose link A in cycle 1 for good and for
+# 40 echoes, end in cycle 1 after a burst that the loss touched, and are run
+# by the full tier of the top-level testbench.
 RUNS = {
     "n256":   dict(echoes=256, cycles=1),
     "n64":    dict(echoes=64, cycles=2, refused=True),
@@ -43,6 +46,8 @@ RUNS = {
     "n129":   dict(echoes=129, cycles=1),
     "outage": dict(echoes=64, cycles=13, frames=13 * 256 + 64 + 1, loss=(292, 2800)),
     "lost":   dict(echoes=64, cycles=4, loss=(612, None)),
+    "lost_short":   dict(echoes=64, cycles=2, frames=400, loss=(300, None)),
+    "outage_short": dict(echoes=64, cycles=2, frames=449, loss=(300, 40)),
 }
 
 

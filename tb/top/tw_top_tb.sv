@@ -433,6 +433,10 @@ module tw_top_tb #(
     while (queued(link) != 0) #100000;
     #20000;
     note($sformatf("link %s stopped before frame %0d", link == 0 ? "A" : "B", frames_pushed[link]));
+    if (outage_us[link] < 0 || outage_us[link] >= 1000) fork
+      automatic int stopped_link = link;
+      check_untrained(stopped_link);
+    join_none
     if (outage_us[link] < 0) begin
       if (link == 0) link_a.stopped = 1'b1;
       else           link_b.stopped = 1'b1;
@@ -442,6 +446,20 @@ module tw_top_tb #(
     else           link_b.stop_for(real'(outage_us[link]) * 1.0e6);
     note($sformatf("link %s started again", link == 0 ? "A" : "B"));
     #(TRAINING_IDLE_PS);
+  endtask
+
+  // The watchdog and the drain of the committed echoes take far less than
+  // the 200 us allowed here.
+  task automatic check_untrained(input int link);
+    logic [31:0] value;
+    #200000000;
+    read_register(STATUS, value);
+    checks++;
+    if (value[link])
+      fail($sformatf("STATUS %08h 200 us after link %s stopped, the link reads trained", value,
+                     link == 0 ? "A" : "B"));
+    else
+      note($sformatf("STATUS %08h 200 us after link %s stopped", value, link == 0 ? "A" : "B"));
   endtask
 
   function automatic bit down_to_end(input int link);
