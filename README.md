@@ -101,7 +101,7 @@ Open (each is in the known issues below):
 | Timing closure | not met at 768aec4: dp_clock 66.4 to 69.4 MHz against 90, sram_clock 113.3 to 121.5 MHz against 150, link clocks A and B 140.0 and 137.3 MHz on seed 3 (met on seeds 1, 2 and 4); eth_tx, rgmii_rxc and the reference clock met (`runs/pnr.md`, attempt 11) |
 | Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
 | Flash update path with the golden image | not built |
-| Full-rate runs with a 256/64 mix and with link A down | failed: the mix drops 68 echoes per link; with link A down chain A closes no line and does not rejoin, and link B fails 3 CRCs (`runs/fullrate.md`) |
+| Full-rate runs with a 256/64 mix and with link A down | failed: the mix drops 68 echoes per link; with link A down chain A closed no line and did not rejoin, and link B failed 3 CRCs (`runs/fullrate.md`). The link-down cause is fixed and covered by the full tier at 14 kHz (`runs/link_down.md`), and the full-rate runs were not repeated |
 
 ## Known issues
 
@@ -184,18 +184,22 @@ Open (each is in the known issues below):
     later. While a chain is stopped, by a control reset or by the host,
     lines that wait for a later burst stay open, and a burst dropped by a
     host write of zero to CHAIN_ENABLE is not flagged missing.
-16. With link A down, chain A and chain B fail at full rate
-    (`runs/fullrate.md`, runs lost and outage, 16ab00f). When the forwarded
-    clock of link A stops for good, a link loss is counted (ERROR bit 4),
-    but STATUS still shows link A trained at the end, chain A declares no
-    missing burst (MISSING 0) and 25 lines of A never leave, 89 ms after the
-    loss. With link A down for 200 ms, chain A declares no missing burst
-    either, commits none of the 301 echoes sent after link A returns
-    (ECHOES A 292, ERROR bit 6 set) and 176 of its lines never leave, and
-    link B fails the CRC of 3 frames while link A is down (CRC_FAILS B 3,
-    replaced echoes in the subswath-1 bursts of cycles 1, 5 and 7). The
-    same stimulus without the loss gives no CRC failure and the model's
-    lines. The causes were not isolated.
+16. With link A down, chain A failed at full rate (`runs/fullrate.md`,
+    runs lost and outage, 16ab00f), because a stopped forwarded clock froze
+    the link domain with its trained flag high. Burst timing never saw the
+    link go down, so the open burst stayed open at the head of the ordered
+    burst events, every missing burst queued behind it, and after eight
+    queued declarations burst timing waited for room with the loss
+    unhandled and stopped taking echoes (`runs/link_down.md`). The link
+    receiver now holds the flag low from the clock loss until the link has
+    trained again, and the full tier runs link A lost for good and for 40
+    echoes at 14 kHz with both chains matching the model. The full-rate
+    runs lost and outage were not run again. In the outage run link B also
+    failed the CRC of 3 frames while link A was down (CRC_FAILS B 3). A
+    reproduction of that run's first 31 ms, which covers the first failing
+    burst, gave no CRC failure on link B, so the cause is not isolated. No path from link A to link B's capture and framing was found
+    in the design, and both transmitter models and the capture models draw
+    their jitter and metastable bits from one random sequence.
 17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
     HOME and an idle machine (test suite 20.8 minutes, synthesis and
     packing beside it), just over its twenty-minute budget. The suite is
@@ -255,7 +259,15 @@ Open (each is in the known issues below):
     68, ERROR bits 6 and 7, `runs/fullrate.md` run mix). A burst takes its N
     rows when it opens, and 256 + 64 + 256 rows do not fit the 512-row ring
     while the first burst is still read, so the burst start waits and the
-    echo FIFO overflows. The grid envelope accepts the schedule.
+    echo FIFO overflows. The grid envelope accepts the schedule, and should,
+    because bursts of 64 to 256 echoes in any subswath are required at
+    14 kHz and the ring has the room if a burst takes its rows echo by echo.
+    The first burst (256) becomes readable 127 us after its last echo and is
+    read in 17.28 ms at the guaranteed 45.5 M/s. The third burst writes its
+    first row 93 us after its first echo, 64 echo periods after the end of
+    the first, and has written about 179 rows when the first is freed, so
+    about 256 + 64 + 179 = 499 rows are held at the peak, 13 rows (0.9 ms)
+    below 512. The corner turn and its ring model are not changed yet.
 28. The full-rate run with link A down for 200 ms simulates about 250 ms and
     took over three hours beside other jobs (about 1.3 ms of simulated time
     per minute), above the 90 minutes aimed at. The other runs took 30 to
