@@ -197,9 +197,10 @@ Open (each is in the known issues below):
     runs lost and outage were not run again. In the outage run link B also
     failed the CRC of 3 frames while link A was down (CRC_FAILS B 3). A
     reproduction of that run's first 31 ms, which covers the first failing
-    burst, gave no CRC failure on link B, so the cause is not isolated. No path from link A to link B's capture and framing was found
-    in the design, and both transmitter models and the capture models draw
-    their jitter and metastable bits from one random sequence.
+    burst, gave no CRC failure on link B, so the cause is not isolated.
+    No path from link A to link B's capture and framing was found in the
+    design, and both transmitter models and the capture models draw their
+    jitter and metastable bits from one random sequence.
 17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
     HOME and an idle machine (test suite 20.8 minutes, synthesis and
     packing beside it), just over its twenty-minute budget. The suite is

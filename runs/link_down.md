@@ -79,6 +79,12 @@ outage_short), with the densest grid of the N = 64 runs. The full tier of
 | lost_short | after | PASS, 337 checks | 21 of 21, 3 extra | 21 of 21 | 3 | 0000033e |
 | outage_short | after | PASS, 349 checks | 18 of 18, 6 extra | 24 of 24 | 2 | 0000033f |
 
+The rows after the fix come from the build with the monitor, before the
+branch was moved onto the ring-flush and abort changes of burst timing. On
+that base (26d5c94) `test_link_a_down` passed again for both runs without
+the monitor, with the same counters and line counts (1,418 s of wall time
+for the two runs side by side).
+
 Lines received with a missing burst that the model has not yet declared
 are extra, because the model declares a missing burst only when a later
 burst of its subswath arrives. In outage_short chain A committed 365 of the
