@@ -106,20 +106,29 @@ the trained flag never falls while a committed entry is readable.
 ## Chain B
 
 In the full-rate outage run link B failed the CRC of 3 frames while link A
-was down. The first 31 ms of that run were simulated again on the old design
-with the monitor above (frames 0 to 402 of link B, with link A stopped before
-frame 292 as before). Link B's frames 320 to 383, which held the first
-failure, passed with no CRC failure. The failure was not reproduced, so its
-cause is not isolated. A second monitor in every IDDRX2F model counted data
-edges inside the model's 60 ps setup or hold window, but printed only the
-first 20 of each lane, all during the tap search, so it shows nothing about
-later edges. No path from link A into link B's capture,
+was down, the first in frames 320 to 383. The first 31 ms of that run were
+simulated again on the old design with the monitor above (frames 0 to 402 of
+link B, with link A stopped before frame 292 as before). A monitor on the
+CRC error and drop events of both framers reported none, so the failure was
+not reproduced and its cause is not isolated. That monitor was not seen to
+fire on a bad frame in these runs, and the lines of the failing burst leave
+only at 32.9 ms, after the cut, so the line compare does not cover it. A
+further monitor in every IDDRX2F model counted data edges inside the model's
+60 ps setup or hold window, but printed only the first 20 of each lane, all
+during the tap search, so it shows nothing about later edges. A run of the
+harness sources of 16ab00f with the original registers was not a
+reproduction either, because that bench has no outage time and restarted
+link A after 5 us. No path from link A into link B's capture,
 training or framing was found in the design (separate clocks, resets and
 FIFOs, with the start sequence of each link acting on its own primitives).
 The two transmitter models and the capture models draw their jitter and
 metastable bits from one random sequence, so stopping link A changes every
 later draw of link B, which is the only coupling of the two links found in
 the bench.
+
+The whole faults case of the full tier (link A lost for 5 us in subswath
+2, cycle 1, with CRC failures) passed on the same base as the link-down
+tests, with 64 of 64 lines of each polarization (1,796 s).
 
 ## Not run
 
