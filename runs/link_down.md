@@ -98,6 +98,10 @@ The outage_short stimulus was not run on the old design. Its first check
 after the stop is the same STATUS read as in the two runs before the fix,
 which failed in both.
 
+The whole faults case of the full tier (link A lost for 5 us in subswath
+2, cycle 1, with CRC failures) passed on the same base as the link-down
+tests, with 64 of 64 lines of each polarization (1,796 s).
+
 The link testbench has a scenario 7 that stops the forwarded clock for good
 while a committed echo is read. On the old link core it fails with the link
 trained 100 us after the stop and at the end, and with the fix it passes and
@@ -118,20 +122,22 @@ further monitor in every IDDRX2F model counted data edges inside the model's
 during the tap search, so it shows nothing about later edges. A run of the
 harness sources of 16ab00f with the original registers was not a
 reproduction either, because that bench has no outage time and restarted
-link A after 5 us. No path from link A into link B's capture,
-training or framing was found in the design (separate clocks, resets and
-FIFOs, with the start sequence of each link acting on its own primitives).
-The two transmitter models and the capture models draw their jitter and
-metastable bits from one random sequence, so stopping link A changes every
-later draw of link B, which is the only coupling of the two links found in
-the bench.
+link A after 5 us.
 
-The whole faults case of the full tier (link A lost for 5 us in subswath
-2, cycle 1, with CRC failures) passed on the same base as the link-down
-tests, with 64 of 64 lines of each polarization (1,796 s).
+No path from link A into link B's capture, training or framing was found
+in the design (separate clocks, resets and FIFOs, with the start sequence of
+each link acting on its own primitives). Chain B's pace does depend on chain
+A through the shared phase generator, Ethernet output and control block,
+and so may the read timing of link B's echo FIFO, which was not examined.
+In the bench, the two transmitter models and the capture models draw their
+jitter and metastable bits from one random sequence, so stopping link A
+changes every later draw of link B. Neither was shown to cause the failure.
 
 ## Not run
 
 The full-rate runs lost and outage were not run again, so the 200 ms outage
-and the rejoin after it are covered only by the 40-echo outage above. The
-256/64 mix is unchanged.
+and the rejoin after it are covered only by the 40-echo outage above, and
+the stall of the order queue after eight declarations was not simulated.
+The other scenarios of the full tier and the CI tier of the top level were
+not run on this branch. On the final base (4e8c719) only lint and the link
+testbench were run. The 256/64 mix is unchanged.
