@@ -199,8 +199,10 @@ Open (each is in the known issues below):
     reproduction of that run's first 31 ms, which covers the first failing
     burst, gave no CRC failure on link B, so the cause is not isolated.
     No path from link A to link B's capture and framing was found in the
-    design, and both transmitter models and the capture models draw their
-    jitter and metastable bits from one random sequence.
+    design. Chain B's pace depends on chain A through the shared units, and
+    both transmitter models and the capture models draw their jitter and
+    metastable bits from one random sequence, but neither was shown to
+    cause the failures.
 17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
     HOME and an idle machine (test suite 20.8 minutes, synthesis and
     packing beside it), just over its twenty-minute budget. The suite is
