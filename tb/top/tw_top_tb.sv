@@ -316,9 +316,23 @@ module tw_top_tb #(
     expect_done($sformatf("write of %06h", address), status);
   endtask
 
+  // The compressor refuses replica words while an echo is still in it, so
+  // after a control reset the host sends a refused replica block again.
+  task automatic write_block_retried(input logic [31:0] start, input logic [31:0] words [$]);
+    int status;
+    host.write_block(start, words, status);
+    for (int attempt = 0; attempt < 20 && status == 1
+                          && (start[23:12] == 12'h001 || start[23:12] == 12'h002); attempt++) begin
+      #100000000;
+      note($sformatf("replica block at %06h refused, sent again", start));
+      host.write_block(start, words, status);
+    end
+    expect_done($sformatf("write block at %06h", start), status);
+  endtask
+
   // Consecutive addresses of the case file go out as one write block.
   task automatic configure(input string path);
-    int          handle, status, count;
+    int          handle, count;
     logic [31:0] address, data, start;
     logic [31:0] words [$];
     handle = $fopen(path, "r");
@@ -329,8 +343,7 @@ module tw_top_tb #(
     count = 0;
     while ($fscanf(handle, "%h %h\n", address, data) == 2) begin
       if (words.size() != 0 && (address != start + words.size() || words.size() == 364)) begin
-        host.write_block(start, words, status);
-        expect_done($sformatf("write block at %06h", start), status);
+        write_block_retried(start, words);
         words = {};
       end
       if (words.size() == 0) start = address;
@@ -338,10 +351,7 @@ module tw_top_tb #(
       written[address] = data;
       count++;
     end
-    if (words.size() != 0) begin
-      host.write_block(start, words, status);
-      expect_done($sformatf("write block at %06h", start), status);
-    end
+    if (words.size() != 0) write_block_retried(start, words);
     $fclose(handle);
     note($sformatf("%0d register writes from %s", count, path));
   endtask
