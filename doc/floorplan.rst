@@ -8,8 +8,8 @@ Floorplan
 Each polarization is placed on the side of the die that holds its pins.
 Chain A, with link A and SRAM A in banks 6 and 7, takes the left half, and
 chain B, with link B and SRAM B in banks 2 and 3, the right half. The shared
-units (phase generator, control, Ethernet) have no region and settle between
-the two chains near the top banks, where the PHY is.
+units (phase generator, control, Ethernet, flash controller) have no region
+and settle between the two chains.
 
 Only the multipliers and block RAMs are confined. The fabric cells of every
 unit stay free, because neither placer legalized region constraints on logic
@@ -92,5 +92,5 @@ its shared rate stage stays free between them.
 The compressors fill the lower rows, nearer the link pins in banks 6 and 3,
 and the focusers the upper rows. The corner turn, the SRAM controller and
 the mosaic of each chain are placed by the placer near the SRAM pins of
-their side. The placement of the committed seed is drawn in
-``runs/placement_768aec4.png`` (one dot per placed cell, coloured by unit).
+their side. The placement of the committed seed at 4e8c719 is drawn in
+``runs/placement_4e8c719.png`` (one dot per placed cell, coloured by unit).

@@ -620,21 +620,68 @@ The phase generator again keeps its accumulators far from the limit.
 - The link core timed alone misses 200 MHz by 1 % on heap seed 2, and its
   static placer no longer legalizes seed 1.
 
+## Attempt 15: commit 4e8c719, every change integrated, seeds 1 to 4
+
+The netlist holds the changes of attempts 13 and 14, the registered head of
+the burst event unit, the flash controller, the SRAM address and control
+pins in ODDRX1F cells behind a 60-tap output delay, the ring-flush and
+abort paths, the control-reset outcome and the 48-bit line window. It packs
+to 71,262 TRELLIS_COMB (85.2 %), 59,436 TRELLIS_FF, 177 DP16KD and 147
+MULT18X18D. `make pnr` routed all four seeds in 68.3 minutes of wall time
+beside the full tier of the top-level testbench and five full-rate runs.
+The achieved frequencies in MHz are given below beside attempt 12.
+
+| clock | target | 12, seeds 1 / 2 / 3 / 4 | 15, seed 1 | 15, seed 2 | 15, seed 3 | 15, seed 4 |
+|---|---|---|---|---|---|---|
+| dp_clock | 90.00 | 69.32 / 68.28 / 66.37 / 69.42 | 91.24 | 94.22 | 80.57 | 89.26 |
+| sram_clock | 150.01 | 119.96 / 115.05 / 121.48 / 113.26 | 178.16 | 176.83 | 168.80 | 178.22 |
+| link_clock[0] | 150.01 | 159.18 / 160.31 / 139.96 / 156.91 | 157.11 | 162.63 | 162.60 | 150.99 |
+| link_clock[1] | 150.01 | 150.60 / 154.87 / 137.25 / 158.81 | 143.37 | 159.18 | 146.18 | 124.63 |
+| eth_tx_clock | 125.00 | 163.83 / 172.32 / 169.20 / 162.89 | 177.02 | 180.41 | 156.76 | 162.89 |
+| rgmii_rxc | 125.00 | 174.70 / 187.69 / 185.98 / 184.26 | 182.95 | 191.28 | 186.78 | 206.78 |
+
+`scripts/sta.py` agrees with nextpnr on every seed and clock and finds no
+hold violation on any seed (worst hold 0.263 ns). Seed 2 meets every clock,
+setup and hold. The failing endpoints of the others are given below.
+
+```
+seed 1  link_clock[1]   2  worst -0.309  u_chain_b.link.core.train.timer DI <- train.sync_miss
+seed 3  dp_clock      216  worst -1.300  u_chain_a.timing.* CE, u_chain_a.events.slot_cut <- u_chain_a.timing.work_echoes
+                                         u_chain_a.link.core.reader.echo_header CE <- echo_fifo.flush_request_seen
+seed 3  link_clock[1]   2  worst -0.175  train.timer
+seed 4  dp_clock        4  worst -0.092  u_chain_a.timing.step LSR <- u_chain_a.timing.work_echoes
+seed 4  link_clock[1]   5  worst -1.358  u_chain_b.link.core.train.timer / timer_done DI <- train.departed (10 LUT levels)
+```
+
+Two kinds of path remain. The link training state machine loads its timer
+and timer_done flag under every state's conditions, so the deskew state's
+departed and sync_miss flags reach them through ten LUT levels. timer_done
+equals a zero timer in every reachable state and can be taken from the
+timer alone. Burst timing's decision on a committed echo (its echo index
+against the burst length, the ring flush and the stopped flag added in
+this round) feeds the enables of the burst registers in the same clock.
+Every clock crossing is within its bound on every seed
+(`scripts/crossings.py`). The phase generator has no failing endpoint on
+any seed; its worst path was not extracted at this commit.
+
+The committed seed is 1, which misses link_clock[1] by 0.31 ns, so timing
+is not closed: the committed seed and one other must both meet.
+
 ## Placement picture
 
-Seed 1 of attempt 11 wrote its placement before routing with
+Seed 1 of attempt 15 wrote its placement before routing with
 `flow/placement_dump.py`, and `scripts/placement_png.py` drew it into
-`runs/placement_768aec4.png` (one dot per placed cell, coloured by unit,
+`runs/placement_4e8c719.png` (one dot per placed cell, coloured by unit,
 y = 0 at the top). Chain A fills the left half and chain B the right, each
-with its focuser in the upper part and its compressor in the lower part,
-and the shared phase generator, control and Ethernet units sit between
-them at the top.
+with its focuser in the upper rows and its compressor in the lower rows,
+and the shared phase generator, control, Ethernet and flash units sit
+between them. The regions are described in `doc/floorplan.rst`.
 
 ## What limits the design and what the next run changes
 
-At bf42096 (attempt 14) sram_clock and both link clocks meet 150 MHz on
-seeds 1 and 3, and dp_clock reaches 81.8 and 79.8 MHz against 90, limited
-by two endpoints, the owed_reached flop of each chain's burst event unit.
-The next run holds that unit's head entry and slot flags in registers and
-runs on all four seeds with the flash controller and the reset fixes in
-the netlist.
+At 4e8c719 (attempt 15) seed 2 meets every clock, and the committed seed 1
+misses only link_clock[1] (143.4 MHz) on the link training timer. The next
+run takes timer_done from the timer alone and moves the start of the
+timer out of the deskew decision, and registers burst timing's echo
+decision (echo index against burst length) a clock ahead of the burst
+register enables.
