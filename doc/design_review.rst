@@ -40,10 +40,12 @@ cover them.
        outside it is refused (section "Grid envelope").
      - test_model_geometry::test_dense_grid_refused_for_short_bursts,
        test_control::test_register_file (commits at every limit and one
-       past it), runs/fullrate.md runs n64, n65, n129 and n256 (14 kHz on
-       the densest accepted grid, mosaic rate at 99.99999 % of its share,
-       96.1 to 97.1 M SRAM accesses/s, every line matched; in n64 the grid
-       one pitch step denser and the R1 grid refused at commit). The
+       past it), runs/fullrate.md runs n64, n65 and n129 at 4e8c719 and
+       runs/fullrate_history.md run n256 at 16ab00f (14 kHz on the densest
+       accepted grid, mosaic rate at 99.99999 % of its share, 96.1 to
+       97.1 M SRAM accesses/s, every line matched; in n64 the grid one pitch
+       step denser and the R1 grid refused at commit). At 4e8c719 run n256
+       lost one echo of link A to a CRC failure (README, known issues). The
        line-slot limit cannot be reached at the same time without gaps
        between bursts (at most 75.6 % of the slots at N = 256).
    * - R2
@@ -65,10 +67,12 @@ cover them.
        the last echo of a burst while its first sample is offered, after
        2,132 and after 3,583 samples, chain A against the model's cut case
        and chain B exact), test_top::test_reset_alone[link_a] and [link_b]
-       (full tier, the other polarization exact). runs/fullrate.md run
-       outage (link A down for 200 ms, chain B at full rate compared bit for
-       bit) fails: link B fails the CRC of 3 frames while link A is down,
-       and chain A does not rejoin (README, known issues).
+       (full tier, the other polarization exact), test_top::test_link_a_down
+       (full tier: link A lost for good and for 40 echoes at 14 kHz, both
+       chains against the model). The full-rate run outage at 16ab00f
+       (link A down for 200 ms) failed before the link fix: link B failed
+       the CRC of 3 frames while link A was down, and chain A did not
+       rejoin; it was not run again (README, known issues).
    * - R3
      - serious
      - Link A down for 200 ms: lines whose last burst is missing are never
@@ -79,9 +83,12 @@ cover them.
      - test_model_mosaic::test_missing_burst_is_counted_and_closes_lines,
        test_model_chain::test_fault_case_headers,
        test_control::test_burst_descriptors (a cycle with the link down).
-       runs/fullrate.md runs outage (200 ms) and lost (down to the end)
-       fail: with the forwarded clock stopped for good, chain A declares no
-       missing burst and its lines stop (README, known issues).
+       test_link::test_link_scenario (a stopped forwarded clock reads as
+       untrained), test_top::test_link_a_down (full tier, link A lost for
+       good and for 40 echoes at 14 kHz, missing bursts flagged, chain A
+       rejoins). The full-rate runs outage (200 ms) and lost failed at
+       16ab00f, before the link fix, and were not run again
+       (runs/link_down.md, README, known issues).
    * - R4
      - serious
      - Two 256-echo bursts: reading burst A at 43.0 M/s takes as long as
@@ -92,18 +99,18 @@ cover them.
      - test_sram::test_full_rate_pattern, test_sram::test_saturated_efficiency
        (99.8 % with every queue full, 95.3 % with the write-to-read
        deselect cycle), runs/sram_ooc.md, runs/fullrate.md (N = 256 at
-       14 kHz on the densest grid: no echo lost, ring peak 512 of 512,
-       97.1 M/s at the pins; the 256/64 mix of run mix loses 68 echoes per
-       link because three bursts do not fit the ring, README, known
-       issues).
+       14 kHz on the densest grid at 16ab00f: no echo lost, ring peak 512
+       of 512, 97.1 M/s at the pins; the 256/64 mix of run mix loses 68 to
+       69 echoes per link because three bursts do not fit the ring, README,
+       known issues).
    * - R5
      - serious
      - N = 129 at 14 kHz pads to 256, 85.4 M samples/s, 95 % of a
        one-sample-per-clock path.
      - The azimuth path carries two samples per clock.
      - test_focuser::test_column_rate_meets_the_burst_budget,
-       runs/fullrate.md runs n65 and n129 (14 kHz, no dropped echo, every
-       line matched, within 4.03 and 6.00 ms).
+       runs/fullrate.md runs n65 and n129 at 4e8c719 (14 kHz, no dropped
+       echo, every line matched, within 4.00 and 5.97 ms).
    * - R6
      - serious
      - One sine-table port per chain gives half a sample per clock and the
