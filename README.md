@@ -34,12 +34,15 @@ Full-size runs are outside CI:
 |-----------------|------------------------------------------------------------------------------|
 | `make model`    | Murphi models of the echo ring and the mosaic read-modify-write pipeline     |
 | `make scenes`   | every point-target scene of the model against the double-precision reference |
-| `make fullrate` | whole top level in Verilator at 14 kHz on the densest accepted grids (N = 256, 129, 65, 64 and a 256/64 mix), link A down for 200 ms and for good, every line compared with the model |
+| `make fullrate` | whole top level in Verilator at 14 kHz on the densest accepted grids (N = 256, 129, 65, 64 and a 256/64 mix), link A down for 200 ms and for good, every line compared with the model, SRAM accesses by class |
+| `make toptest`  | full tier of the top-level testbench: whole cases, every reset alone, flash update, link resets and losses, SRAM resets with reads in flight |
 | `make netsim`   | top-level testbench on the synthesized netlist in Verilator, and a planted fault |
 | `make fourstate`| synthesized netlist from reset in Icarus, unknown values at the output pins   |
 | `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
 | `make pnr`      | place and route on seeds 1 to 4 side by side (rows floorplan, router1), timing analysis of each seed, clock crossings bounded |
 | `make sta`      | timing analysis of an earlier run's routed SDFs again (`scripts/sta.py`)      |
+| `make flashimage` | golden and primary bitstreams of the committed seed and the two-image flash file (ecppack, ecpmulti) |
+| `make boundaries` | unit outputs that leave through logic, and paths between units, from the RTL |
 | `make release`  | all of the above                                                             |
 
 `build/` may be a link to a cache folder. Synthesis is keyed on the content
@@ -62,129 +65,148 @@ of the same content.
 
 ## Status
 
-Figures below come from the run records named with them. The whole-design
-synthesis and packing figures are from commit 6abdcf8
-(`runs/whole_synthesis.md`); the netlist of 768aec4 differs only in the
-reset of the TXC output cell and packs to the same counts. The
-place-and-route figures are from 768aec4 (`runs/pnr.md`, attempt 11), with
-attempt 10 (42032bd, netlist of 6abdcf8) for comparison. The top-level
-full tier ran at 768aec4, the full-rate runs at 16ab00f with the harness of
-this revision, and the CI tier at every landing; later commits change only
-documents, tests and scripts. Unit
-figures are from the commits of their run records.
+Figures below come from the run records named with them. The whole design
+at commit 4e8c719 was synthesized, packed, placed and routed on four seeds
+(`runs/pnr.md`, attempt 15), and the full tier of the top-level testbench
+and five full-rate runs ran at the same commit. Later commits change the
+link receiver's trained flag after a clock loss (697b7de, with its own
+full-tier tests, `runs/link_down.md`), the top-level bench's host and the
+documents. The CI tier runs at every landing. Unit figures are from the
+commits of their run records.
 
 Met:
 
 | Item | Figure | Run |
 |---|---|---|
 | Pin and bank plan against iodb.json | 170 pins, left 65 of 65, right 67 of 67, top 34 of 60; 19 bad LPFs rejected | `tests/test_pins.py` |
-| Model against double-precision reference | 21 targets in 6 scenes on the reference pixel, worst 0.17 dB, squint at 14 kHz | `runs/model_scenes.md` |
+| Model against double-precision reference | 21 targets in 6 scenes on the reference pixel, worst 0.17 dB; the squint scene at 14 kHz with a 48-bit line window | `runs/model_scenes.md` |
 | Grid interpolation kernel | worst peak error 0.043 dB over N = 64 to 256 | `doc/spec/azimuth.rst`, `tests/test_model_tables.py` |
 | Echo ring model | 312,504 states with SRAM reset, no error, liveness proved; 3 variants fail | `make model`, `runs/murphi_ring.md` |
-| Mosaic pipeline model | 310,136 states with reset, no error; 6 variants fail | `make model`, `runs/murphi_mosaic.md` |
-| Units bit-exact to the model alone | range compressor, phase generator, focuser, control and estimator, mosaic | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py` |
-| Units at a third above their clock alone | every unit; range compressor 123.2 and 129.0 MHz, sram domain 173.0 and 182.6 MHz against 150 | `runs/*_ooc.md` |
-| Link receiver with skew, jitter and drift | six scenarios bit for bit | `tests/test_link.py`, `runs/link_ooc.md` |
-| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle, 42/42 and 20/20 lines per polarization; full tier: whole cases 128/128 and 64/64 | `tests/test_top.py`, `make toptest` |
-| Whole design fits the device | 69,013 TRELLIS_COMB of 83,640 (82.5 %), flip-flops 67.8 %, DP16KD 176 of 208, MULT18X18D 147 of 156 | `runs/whole_synthesis.md` |
-| Whole design placed and routed | seeds 1 to 4 routed completely at 768aec4 and at 42032bd (rows floorplan, router1, 43 to 54 minutes side by side); placement picture `runs/placement_768aec4.png` | `make pnr`, `runs/pnr.md` attempts 10 and 11 |
-| Clock crossings bounded from routed delays | every pair on four seeds at 768aec4: unrelated clocks at most 3.19 ns against 6.67 ns, sram to capture 3.06 to 3.30 ns against 4.17 ns, back 1.56 to 1.59 ns against 2.50 ns | `scripts/crossings.py`, `runs/pnr.md` attempt 11 |
-| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | N = 256, 129, 65 and 64: no dropped echo, every line of both polarizations bit for bit with the model, worst latency 11.67 ms against 50 ms; SRAM 96.1 to 97.1 M accesses/s at the pins on average (7.9 to 8.9 M/s below 105 M/s), at most 98.5 M/s over one burst; the next denser grid refused at commit | `make fullrate`, `runs/fullrate.md` |
-| Reset of each domain alone in mid-traffic | link A/B, chain A/B, SRAM A/B, eth_rx, eth_tx pass with the other polarization exact (full tier, faults case); after control_reset a STATUS read in the first dp cycle is served once, 259 cycles later, and 20 lines of each polarization from bursts closed before the reset match in full (full tier at f04385c, control case again with its final bench) | `make toptest` |
-| Link A reset that cuts an echo | cut while the first sample is offered, inside its target return after 2,132 samples and after 3,583 samples: chain A 32/32 lines against the model's cut case, chain B 42/42, every bin of the cut echo zero | `tests/test_top.py` full tier, `runs/link_reset_cut.md` |
+| Mosaic pipeline model | with write confirmation, fence reads and the ring flush: 181,098 states with the chain reset, no error; weakened variants fail | `make model`, `runs/murphi_mosaic.md` |
+| Units bit-exact to the model alone | range compressor (with the abort of a cut echo), phase generator, focuser (with ordering assertions), control and estimator, mosaic, flash controller against its NOR model | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py`, `test_flash.py` |
+| Units at a third above their clock alone | every unit; burst event unit 152.4 and 151.5 MHz, flash controller 156.4 and 159.5 MHz against 120 | `runs/*_ooc.md` |
+| Link receiver with skew, jitter, drift and a stopped clock | seven scenarios bit for bit, training threshold 10 taps | `tests/test_link.py`, `runs/link_ooc.md` |
+| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at 4e8c719: whole short and faults cases, flash update, link A reset cutting an echo at three points, resets of link, chain, SRAM and Ethernet domains alone; the control reset case failed at 4e8c719 and passes at 8c3c2c7 (see below) | `tests/test_top.py`, `make toptest` |
+| Whole design fits the device | 71,262 TRELLIS_COMB of 83,640 (85.2 %), 59,436 flip-flops (71.1 %), DP16KD 177 of 208, MULT18X18D 147 of 156, at 4e8c719 | `runs/pnr.md` attempt 15 |
+| Whole design placed and routed | seeds 1 to 4 at 4e8c719 in 68 minutes side by side; seed 2 meets every clock, setup and hold; placement picture `runs/placement_4e8c719.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 15 |
+| Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock to 2 ps; no hold violation on any seed (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py` |
+| Clock crossings bounded from routed delays | every pair on four seeds at 4e8c719 within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 15 |
+| I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
+| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 4e8c719: N = 129, 65 and 64 with no dropped echo and every line of both polarizations bit for bit, worst latency 5.97 ms against 50 ms, SRAM 96.1 to 96.7 M/s at the pins against 105 M/s; at 16ab00f also N = 256 (11.67 ms) | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
+| Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later. At 4e8c719 the case failed because the bench's host treated a replica block refused while an echo was still in the compressor as an error; the interface allows that refusal, the host now sends the block again, and the case passes at 8c3c2c7 | `tests/test_top.py` full tier, `tests/test_control.py` |
+| SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
+| Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model | `tests/test_top.py` full tier, `runs/link_down.md` |
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
+| Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
+| Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
 
 Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Timing closure | not met at 768aec4: dp_clock 66.4 to 69.4 MHz against 90, sram_clock 113.3 to 121.5 MHz against 150, link clocks A and B 140.0 and 137.3 MHz on seed 3 (met on seeds 1, 2 and 4); eth_tx, rgmii_rxc and the reference clock met (`runs/pnr.md`, attempt 11) |
-| Coverage, netlist smoke test, four-state run, fault planting in CI | not done |
-| Flash update path with the golden image | not built |
-| Full-rate runs with a 256/64 mix and with link A down | failed: the mix drops 68 echoes per link; with link A down chain A closed no line and did not rejoin, and link B failed 3 CRCs (`runs/fullrate.md`). The link-down cause is fixed and covered by the full tier at 14 kHz (`runs/link_down.md`), and the full-rate runs were not repeated |
+| Timing closure | not closed at 4e8c719: the committed seed 1 misses link_clock[1] (143.4 MHz against 150) on the link training timer; seed 2 meets every clock; seeds 3 and 4 miss dp_clock (80.6 and 89.3 MHz) and link_clock[1] (`runs/pnr.md`, attempt 15) |
+| Full-rate runs | N = 256 at 4e8c719 lost one echo of link A to a CRC failure, so 16 lines of chain A differ; the 256/64 mix drops 69 echoes per link; the 200 ms outage and the lost link were not run again at 4e8c719 (`runs/fullrate.md`) |
+| Netlist smoke test, four-state run, coverage, fault planting in CI | not done or not passing |
 
 ## Known issues
 
-1. Timing is not met in the routed whole design (`runs/pnr.md`, attempts
-   11 and 12, netlist of 768aec4, four seeds). dp_clock reaches 66.4 to 69.4
-   MHz against 90, sram_clock 113.3 to 121.5 MHz against 150, and both link
-   clocks miss 150 MHz on seed 3 (140.0 and 137.3 MHz). `scripts/sta.py`
-   lists every failing endpoint of attempt 12 (`runs/sta.md`): dp_clock 289
-   to 1,027 endpoints (worst -3.29 to -3.96 ns), sram_clock 91 to 130 (-1.57
-   to -2.16 ns), link clocks 4 and 3 on seed 3 only. The dp_clock failures
-   start at the corner turn's metadata block RAM (4.1 to 4.3 ns
-   clock-to-out) and end at the Doppler estimator's owner registers and
-   block end, the burst events' owed sum and replaced flags, or start at the
-   burst events' order queue and end at the mosaic's line registers and the
-   focuser's interpolation queue. The sram_clock failures run from the
-   request queue counts into the controller's batch state and command
-   register, mostly routing. The link clocks miss on the training timer and
-   on the gray decode after the read-pointer synchronizer. The routed runs
-   use the rows floorplan (`doc/floorplan.rst`) and router1. Router2
-   bottomed out at 1,626 overused wires or more on that placement and at
-   27,394 without a floorplan (attempts 1 to 9), and router1 was not tried
-   without the floorplan on this netlist.
+1. Timing is not closed at 4e8c719 (`runs/pnr.md`, attempt 15). The
+   committed seed 1 meets every clock but link_clock[1] (143.4 MHz against
+   150, 2 endpoints, -0.31 ns), seed 2 meets every clock, setup and hold, and
+   seeds 3 and 4 miss dp_clock (80.6 and 89.3 MHz) and link_clock[1] (146.2
+   and 124.6 MHz). The link misses are in the training state machine, whose
+   timer and timer_done flag are loaded under every state's conditions, so
+   the deskew state's flags reach them through ten LUT levels. The dp_clock
+   misses start at burst timing's burst length (work_echoes) and end at the
+   burst registers' enables, a decision that the ring-flush and control
+   reset changes of this round lengthened. Three attempts changed the RTL by
+   kind of path (attempts 13 to 15 after attempt 12 listed every failing
+   endpoint), and the worst dp_clock figure rose from 66.4 to 80.6 MHz and
+   sram_clock from 113.3 to 168.8 MHz. The routed runs use the rows
+   floorplan (`doc/floorplan.rst`) and router1; router2 bottomed out at
+   1,626 overused wires or more on that placement. The phase generator has
+   no failing endpoint on any seed, and its worst path was not extracted at
+   this commit (+0.85 to +1.82 ns in attempts 13 and 14).
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
    against 10; mosaic 2,605 against 2,200; burst timing, event glue and
    control 6,167 against 1,500 together; range compressor 33 EBR against 32
    and 32 multipliers against 30; corner turn and SRAM controller 12 EBR
-   against 6. Multipliers are 147 of 156 and EBR 176 of 208
-   (`doc/spec/budgets.rst`).
+   against 6. The flash controller adds one EBR. Multipliers are 147 of 156 and EBR 177 of 208 at 4e8c719.
 3. The top-level bench's SRAM board delays (3.5 ns clock, 4.0 ns address,
-   control and write data, 0.5 ns read data) are assumed. With no board the
-   read capture takes the wrong cycle, so the board must give a clock plus
-   read-data round trip of 3.17 to 8.33 ns. The bench checks no setup or
-   hold at the SRAM pins.
-4. An SRAM reset alone loses the mosaic's in-flight reads and the mosaic
-   waits for them (second review, S3). This was found by reading the RTL;
-   the bench's SRAM-reset cases pass, so their reset did not meet a read in
-   flight. The chain must be reset with its SRAM or the mosaic must discard
-   its table on a ring flush.
+   control and write data, 0.5 ns read data) and its SRAM model's output
+   timing (2.5 and 1.0 ns) are assumed and differ from the figures of the
+   I/O budget (3.11, 3.38 and 1.43 ns; 3.4 and 1.5 ns). The DELAYG model
+   passes its input straight through, and the SRAM models check no setup or
+   hold at their pins, so no simulation checks the 1.5 ns output delay of
+   the address and control pins or the hold margin it gives.
+4. Every SRAM, PHY, transmitter, board, clock skew and delay-tap figure of
+   the I/O budgets (`doc/spec/budgets.rst`) is assumed and marked so; the
+   Trellis I/O cell figures are single-corner, its flip-flop setup and hold
+   columns appear swapped (the larger is charged as setup), and it holds no
+   figure for the output delay (60 taps of an assumed 25 ps). The thinnest
+   margins are the write data setup (0.24 ns), the read-then-write
+   turnaround (0.27 ns) and the link training threshold, which has no spare
+   tap (a passing run of 10 taps against the 10 that drift and centring
+   need). Only the address and control tables were rebuilt from a routed
+   run of the new pin cells (seed 1 of 6d2c432, `runs/sram_pins.md`); the
+   other tables carry the figures of 16ab00f.
+5. After an SRAM reset the first burst of each subswath is focused with the
+   host centroid, so the rejoined chain's lines differ from the model of a
+   run without the reset by up to 23 codes; the bench accepts them within 32
+   codes, a limit set after seeing the runs. A burst dropped while it was
+   focused can leave part of a look in lines that carry its missing count,
+   and the MISSING counter also counts a burst whose event turned missing in
+   a flush after the mosaic had taken it (`runs/sram_reset.md`).
+6. The worst line latency of 38.4 ms (`doc/spec/budgets.rst`, readout two
+   requests for every table read) is derived over the grid envelope, not
+   measured at that worst case; the full-rate runs reach at most 11.63 ms (N = 256,
+   4e8c719).
 7. The 48-bit line window (A_lo and A_hi with their upper halves at
    subswath offsets 0xB and 0xC) is checked by the control testbenches, whose
    far set places every window 75,000 echoes ahead of its burst, and by the
    squint scene at 14 kHz in the model (`runs/model_scenes.md`). No
-   top-level case uses a window beyond 32,768 echoes; the case files only
-   write the new words.
-8. The SRAM and RGMII I/O budgets use assumed board and device figures, and
-   the 600 Mb/s LVDS capture is not timed.
-9. The worst-case line latency may reach about 52 ms against 50 ms when
-   readout shares the mosaic queue with updates (`doc/spec/budgets.rst`).
-10. A broken corner turn that reads a burst before its last write retires is
-    not caught by the SRAM testbench (strict expected failure in
-    `tests/test_sram.py`).
-11. The flash update path and golden image are not built; the flash pins are
-    tied off.
-12. The Ethernet receive buffer holds four frames, UDP checksums are not
-    checked, and MDIO is not driven (PHY settings from straps).
-13. The full-rate runs of harness a7d4707-dirty lost one echo per link to a
+   top-level case uses a window beyond 32,768 echoes.
+8. The flash update path rests on assumed device behaviour: power-up from
+   the golden image, a reconfiguration that loads the boot address, and the
+   fallback to the golden image when the primary fails to load. No board
+   was run. ecpmulti points the primary image back to address 0, so a board
+   running the primary needs two reconfiguration requests to load a new
+   one. The flash figures and the 8 ns USRMCLK path delay are assumed. The
+   top-level update writes a sparse test image (10 pages in 3 sectors) with
+   shortened busy times; a full-size update (about 12 s) was not simulated,
+   and the real time-outs run only in the unit testbench. The RTL enforces
+   the slot range and alignment; the update order and the reconfiguration
+   request are the host's. `make flashimage` on seed 1 of 4e8c719 gave a
+   golden and a primary image of 2,338,263 bytes each (36 sectors of the
+   64 sectors of a slot); neither was loaded into a device.
+   `ecpmulti --golden` crashes in this build and is not used.
+9. The Ethernet receive buffer holds four frames, UDP checksums are not
+   checked, and MDIO is not driven (PHY settings from straps).
+10. The full-rate runs of harness a7d4707-dirty lost one echo per link to a
     CRC failure. The runs of 3fa975c, with the SRAM board, lost none
     (`runs/fullrate_history.md`), but the cause of the earlier failure was
     not isolated.
-14. Write data and its output enable leave on the SRAM capture clock
-    (4.17 ns), because an ECP5 I/O cell has one clock. A read right after a
-    write would have met the write data on DQ for 3.17 ns, so the controller
-    now puts a deselect cycle between them and the SRAM model checks the
-    drive windows. The check rests on assumed SRAM figures (tCLZ 1.5 ns,
-    tCHZ 3.4 ns) and assumed board delays, and the wait costs about 1.5 % of
-    the SRAM cycles in the short case (`doc/spec/budgets.rst`).
-15. The top-level control reset case ends at the first echo of cycle 1, so
+11. Write data and its output enable leave on the SRAM capture clock
+    (4.17 ns), because an ECP5 I/O cell has one clock. The controller puts a
+    deselect cycle between a write and a following read, and the SRAM model
+    checks the drive windows against assumed SRAM figures (tCLZ 1.5 ns,
+    tCHZ 3.4 ns); the wait costs about 1.5 % of the SRAM cycles in the short
+    case. The arbiter's choice cycle costs another cycle per batch (saturated
+    efficiency 94.2 % against 95.2 % before, `runs/pnr.md` attempt 14).
+12. The top-level control reset case ends at the first echo of cycle 1, so
     it compares the lines of bursts closed before the reset with the model
     in full (20 of each polarization) but no line of a burst opened after
-    the restart leaves within it. Such lines would also differ from the
-    model of a run without the reset, because the first burst of every
-    subswath after a restart uses the host centroid. The model takes the
-    reset (`ControlReset` in `model.chain.focus`), but no expected lines
-    are made from the times of a run, so the restart is compared with the
-    model only at the burst level (`tests/test_control.py`). The access in
-    the first cycle after the reset is forced on the register bus by the
-    bench, because the Ethernet command engine leaves its reset two cycles
-    later. While a chain is stopped, by a control reset or by the host,
-    lines that wait for a later burst stay open, and a burst dropped by a
-    host write of zero to CHAIN_ENABLE is not flagged missing.
-16. With link A down, chain A failed at full rate (`runs/fullrate.md`,
+    the restart leaves within it; those would use the host centroid. The
+    restart is compared with the model at the burst level only
+    (`tests/test_control.py`). The access in the first cycle after the reset
+    is forced on the register bus by the bench, because the Ethernet command
+    engine leaves its reset two cycles later. While a chain is stopped, by a
+    control reset or by the host, lines that wait for a later burst stay
+    open, and a burst dropped by a host write of zero to CHAIN_ENABLE is not
+    flagged missing. A disabled chain drops its echoes.
+13. With link A down, chain A failed at full rate (`runs/fullrate.md`,
     runs lost and outage, 16ab00f), because a stopped forwarded clock froze
     the link domain with its trained flag high. Burst timing never saw the
     link go down, so the open burst stayed open at the head of the ordered
@@ -203,16 +225,22 @@ Open (each is in the known issues below):
     both transmitter models and the capture models draw their jitter and
     metastable bits from one random sequence, but neither was shown to
     cause the failures.
-17. `make ci` took 21.2 minutes on a clean clone of b2e6bb1 with an empty
-    HOME and an idle machine (test suite 20.8 minutes, synthesis and
-    packing beside it), just over its twenty-minute budget. The suite is
-    paced by the top-level fixture (20.8 minutes: the Verilator build and
-    the short case, cut at its first cycle); no other single test takes
-    more than 1.5 minutes. A four-thread Verilator build of the top level
-    ran that case slower than one thread (stopped after 23 minutes). A
-    shorter CI cut would trade lines checked for time and was not made.
-    The test target prints the fifteen slowest tests.
-18. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
+    At 4e8c719 the full-rate run at N = 256 lost one echo of link A to a
+    CRC failure (CRC_FAILS A 1, ERROR 0, no FIFO overflow), so the lines of
+    chain A that hold it carry one replaced echo and 16 of 64 differ from
+    the model, while chain B matched 64 of 64. The same run passed at
+    16ab00f. The cause was not isolated; it may be the same as that of
+    known issue 10.
+14. `bash .ci/run` on a clean clone of 8c3c2c7 with an empty HOME passed in
+    30.2 minutes on a machine that was also running the full tier of the
+    top-level testbench, so that figure is not the idle time. The CI record
+    of the previous landing (0e33910) gave 12.3 minutes. The suite is paced
+    by the top-level fixture: the Verilator build of the top level and its
+    stand-in (12.3 minutes here under load) and the short and faults cases
+    cut at their first cycle (17.3 minutes here). No other test takes more
+    than 2.1 minutes. Whether an idle run stays under twenty minutes is read
+    from the CI record of this landing; no check was dropped to shorten it.
+15. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
     (`flow/chain_ends.py`), the constant folding of `flow/tie_offs.py` and
     the range compressor's hand-built carry chains
     (`rtl/range/tw_range_chain.sv`) rely on the CCU2C behaviour of the cell
@@ -222,43 +250,46 @@ Open (each is in the known issues below):
     combinational MULT18X18D model; multiplier clock, enable and reset pins
     that no register selects are opened on the reading that the block
     ignores them.
-19. The synthesized netlist of the whole range compressor was not simulated
-    (a first attempt gave a wrong first bin, as did the old netlist in the
-    same set-up, so the set-up is suspect). The rotate and stage netlists
-    agreed with their RTL on 600,000 and 1,500,000 outputs.
-20. The first two forward stages of the range FFT have no saturation. They
+16. The synthesized netlist of the whole range compressor was not simulated
+    alone (a first attempt gave a wrong first bin, as did the old netlist in
+    the same set-up, so the set-up is suspect). The rotate and stage
+    netlists agreed with their RTL on 600,000 and 1,500,000 outputs.
+17. The first two forward stages of the range FFT have no saturation. They
     rely on the framer's 16-bit sign extension, which simulation assertions
     check; a change there would be caught in simulation only.
-22. The overdue rule of burst timing uses the burst length of the set
+18. The overdue rule of burst timing uses the burst length of the set
     active when the subswath's schedule last advanced, which differs only
-    after a commit that changes N mid-run and is not tested. A control
-    reset forgets the schedule, so no earlier N is used after it. At a
-    control reset the model declares the bursts overdue by the last good
-    echo number, and the RTL by its running estimate, so the two can differ
-    for a reset within one echo period of an overdue time; no test places
-    a reset there.
-23. The focuser's two-entry context queue and its shift-register delays
-    rest on ordering arguments written in comments (at most two columns hold
-    slots; no emission during a second half), not on a proof.
-24. The four-state run (`make fourstate`) has never finished. Icarus 13
+    after a commit that changes N mid-run and is not tested. At a control
+    reset the model declares the bursts overdue by the last good echo
+    number, and the RTL by its running estimate, so the two can differ for
+    a reset within one echo period of an overdue time; no test places a
+    reset there.
+19. The netlist smoke test (`make netsim`) has not passed. Its first build
+    ran the netlist with block RAMs as black boxes and stopped at "no ARP
+    reply"; the rebuild with the project's DP16KD model did not finish
+    (Verilator needs 22 to 45 minutes to build the whole netlist here). Its
+    planted-fault run fails as it must, but that proves nothing without a
+    passing run of the clean netlist. The netlist runs use the project's own
+    DP16KD and MULT18X18D models, checked on small cases only, because the
+    yosys ECP5 library has none that simulates (`runs/netsim.md`).
+20. The four-state run (`make fourstate`) has never finished. Icarus 13
     cannot elaborate the RTL (named struct assignment patterns, string
     parameters passed down, enum conditionals without a cast, variable
     indices into multi-dimensional packed arrays), and on the netlist vvp
     did not reach the release of reset_n within 6 minutes and 10 GB. Its two
     tests are strict expected failures (`runs/netsim.md`).
-25. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
+21. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
     and product registers only at its pins, so the multiply inside the range
     compressor's and the focuser's blocks is checked nowhere by the tools.
     `scripts/sta.py` holds the 126 such blocks against a bound of 5.68 ns
-    built from the data's INPUT and OUTPUT modes (worst slack 5.43 ns at
-    dp_clock in attempt 12). The bound is derived, not measured. Hold is
-    checked at every endpoint inside one clock by `scripts/sta.py` (worst
-    0.26 ns, none failing); paths to and from pins are not timed by it.
-26. Neither the Trellis database nor nextpnr's SDF holds any skew between
+    built from the data's INPUT and OUTPUT modes. The bound is derived, not
+    measured. Paths to and from pins are not timed by `scripts/sta.py`; the
+    I/O budgets cover them.
+22. Neither the Trellis database nor nextpnr's SDF holds any skew between
     the outputs of one PLL, so the pairs of one VCO are checked by
     `scripts/crossings.py` against their phase offsets without that skew.
-27. A schedule of 256- and 64-echo bursts (256, 64, 256, 64) at 14 kHz loses
-    68 echoes per link at the start of the second 256-echo burst (CRC_FAILS
+23. A schedule of 256- and 64-echo bursts (256, 64, 256, 64) at 14 kHz loses
+    68 echoes per link (69 at 4e8c719) at the start of the second 256-echo burst (CRC_FAILS
     68, ERROR bits 6 and 7, `runs/fullrate.md` run mix). A burst takes its N
     rows when it opens, and 256 + 64 + 256 rows do not fit the 512-row ring
     while the first burst is still read, so the burst start waits and the
@@ -271,32 +302,31 @@ Open (each is in the known issues below):
     the first, and has written about 179 rows when the first is freed, so
     about 256 + 64 + 179 = 499 rows are held at the peak, 13 rows (0.9 ms)
     below 512. The corner turn and its ring model are not changed yet.
-28. The full-rate run with link A down for 200 ms simulates about 250 ms and
+24. The full-rate run with link A down for 200 ms simulates about 250 ms and
     took over three hours beside other jobs (about 1.3 ms of simulated time
-    per minute), above the 90 minutes aimed at. The other runs took 30 to
-    100 minutes.
-29. A burst start that must declare more than 16 skipped bursts of its
+    per minute), so it was not repeated at the last commit.
+25. A burst start that must declare more than 16 skipped bursts of its
     subswath itself holds the second echo of the burst beyond the 609 dp
     clocks that the echo FIFO allows, 251 clocks more for every further
     burst, and the link may then drop that echo. This needs an echo-number
     jump or a PRF register below the echo rate, which the overdue scan
     cannot follow (`doc/spec/budgets.rst`, "Burst start hold").
-30. A first echo that arrives as an overdue declaration starts is held up to
+26. A first echo that arrives as an overdue declaration starts is held up to
     597 dp clocks against 609, measured in the burst timing testbench with
     the corner turn's open port always ready. A slot or ring that is not
     ready at the open adds to the hold.
-31. After a link reset the next bursts use the host centroid, so the
+27. After a link reset the next bursts use the host centroid, so the
     top-level runs cannot show in the lines that the estimator skips the
-    cut echo. The lines of the cut case do not even change with the cut
-    echo's data (only its burst's replaced count does), so the runs check
-    the zero bins of the cut echo, and the model shows that a zero row
-    gives the same lag sums as a skipped one.
-    The ring-flush input of burst timing is simulated only in its unit
-    testbench (one flush inside a burst); the top-level SRAM resets relax
-    their polarization.
-32. The control-reset set of the burst timing testbench, built with real
+    cut echo; they check the zero bins of the cut echo, and the model shows
+    that a zero row gives the same lag sums as a skipped one. The ring-flush
+    input of burst timing is simulated alone in its unit testbench (one
+    flush inside a burst) and at the top level through the SRAM resets.
+28. The control-reset set of the burst timing testbench, built with real
     echoes (3,584 samples in 6,428 clocks) and 30 % stalls, never declares
-    the skipped burst of subswath 3 in cycle 1 that the model declares, on
-    the RTL of main as well; without stalls, and in the default build, it
-    passes. The cause was not examined, and test_control does not run that
-    combination.
+    the skipped burst of subswath 3 in cycle 1 that the model declares; the
+    RTL before the ring-flush input did the same. Without stalls, and in the
+    default build, it passes. The cause was not examined, and test_control
+    does not run that combination.
+29. Coverage of the RTL's lines by the testbench was not measured, and CI
+    plants no faults in copies of the design or flow; the project's own
+    checks are each seen to fail on a planted fault in their tests.
