@@ -270,8 +270,8 @@ follows from the rules of section "Register map".
    are refused while a chain is enabled.
 #. Write DETECT_SHIFT and OUTPUT_OFFSET of each chain.
 #. Set CHAIN_ENABLE, which is refused unless a geometry set and a grid are
-   active. Each chain then waits for the first echo that carries the
-   first-echo flag.
+   active. Each chain then opens a burst at its first good echo, with or
+   without the first-echo flag.
 
 A geometry set can be committed again while the chains run (see "Requests
 that meet"). The grid, the replicas and the weighting can be changed only
