@@ -1326,10 +1326,9 @@ sample, and CLKDIVF divides it into the 150 MHz link clock. Training
 steps every lane's DELAYF until the lane is centred in its own eye (section
 "Training"), so every static delay is taken out, whether it lies in the
 board, the input buffers, the DELAYF insertion or the edge clock tree. Skew
-between pairs is absorbed within a bit by the taps, within a word by the
-bit slip of 0 to 3, and across words by a lane delay of 0 to 3 words, in
-all up to 15 bit times (25 ns). What remains is the eye of each lane
-against the capture window, given below per bit.
+between pairs is taken out by the taps, the bit slip and the lane delays,
+up to the bound of doc/interface.rst ("Link at the pins"). What remains is
+the eye of each lane against the capture window, given below per bit.
 
 .. list-table:: Link eye at each IDDRX2F
    :header-rows: 1
