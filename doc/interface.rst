@@ -433,11 +433,6 @@ or the specification yet.
    * - Host address change while image packets are queued
      - Takes effect at the next fragment.
      - settled
-   * - Device address change
-     - Frames received after the write are judged against the new address.
-       The acknowledgement of the changing command still comes from the old
-       address.
-     - settled
    * - Link loss while the compressor reads a committed echo
      - The committed echo completes. The open burst is dropped at the next
        echo boundary and its lines are flagged with a missing burst.

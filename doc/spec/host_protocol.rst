@@ -66,7 +66,7 @@ signals follow section "Unit boundaries".
    * - device_mac, device_ip
      - 48, 32
      - dp
-     - device address, from the register block
+     - device address, constants of tw_top
    * - register_*
      - as specified
      - dp
@@ -87,17 +87,13 @@ signals follow section "Unit boundaries".
 Device address
 --------------
 
-The device MAC and IPv4 addresses are inputs from the register block, which
-must reset them to the values below. The host can change both by register
-writes, and every frame received after the write is judged against the new
-values. The acknowledgement of the command that changes an address is still
-sent from the address to which that command was sent.
+The device MAC and IPv4 addresses are fixed at the values below.
 
-.. list-table:: Default device address
+.. list-table:: Device address
    :header-rows: 1
 
    * - Field
-     - Default
+     - Value
      - Note
    * - device MAC
      - 02:54:57:00:00:01
