@@ -167,7 +167,8 @@ to its completion. The counters are listed below.
      - bursts declared missing
    * - 0x000028, 0x000029
      - LINES
-     - image lines sent
+     - image lines read out of the mosaic, including lines dropped for want
+       of a host or an image port
    * - 0x00002A, 0x00002B
      - SRAM_ACCESSES
      - requests accepted at the row write, column read and mosaic ports of
