@@ -164,7 +164,9 @@ to its completion. The counters are listed below.
      - bursts focused
    * - 0x000026, 0x000027
      - MISSING
-     - bursts declared missing
+     - bursts declared missing, counted when the mosaic takes the burst,
+       which can be milliseconds after the declaration, and refused bursts,
+       counted when they are refused
    * - 0x000028, 0x000029
      - LINES
      - image lines read out of the mosaic, including lines dropped for want
