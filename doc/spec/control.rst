@@ -94,6 +94,9 @@ below. A refused write changes nothing.
    * - Weighting write while either chain is enabled
      - refused
      - 2
+   * - Weighting read
+     - refused
+     - none
    * - Grid word write while either chain is enabled
      - refused
      - 2

@@ -355,8 +355,9 @@ Azimuth weighting
 
 Word 0x003000 + 256 s + n holds a[n] of subswath s in bits 17:0, unsigned,
 at most 131,071. Entries at n of N and above are not used. The weighting can
-be written only while both chains are disabled. The default weighting is the
-Hann weighting of section "Azimuth weighting".
+be written only while both chains are disabled. The weighting cannot be
+read back. A read is refused with ``register_error`` and sets no ERROR bit.
+The default weighting is the Hann weighting of section "Azimuth weighting".
 
 Flash controller
 ----------------
