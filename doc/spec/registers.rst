@@ -396,7 +396,8 @@ Addresses of the region from 0x004048 to 0x004FFF are unmapped.
      - 24:0
      - bit 0 busy, 1 done, 2 refused, 3 time-out, 4 compare mismatch,
        5 write enable not latched, bits 15:8 flash status register from the
-       last status read, bits 24:16 code of the last command
+       last status read, bits 24:16 code of the last FLASH_COMMAND write
+       made while not busy, a refused one included
    * - 0x004043
      - FLASH_ID
      - R
