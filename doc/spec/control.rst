@@ -532,8 +532,10 @@ its open.
 
 After a link loss or at the start of a ring flush the chain waits for an
 echo with the first-echo flag, and the chain epoch is incremented. Echoes
-decided while the flush lasts are dropped. After a reset or a new CHAIN_ENABLE the
-first good echo opens a burst, with or without the flag, as in the model.
+decided while the flush lasts are dropped. After a new CHAIN_ENABLE or a
+control reset the first good echo opens a burst, with or without the flag,
+as in the model. After a chain reset the chain waits for an echo with the
+first-echo flag, because the corner turn leaves its reset with a ring flush.
 Clearing CHAIN_ENABLE closes the open burst with its rows dropped and
 declares nothing.
 
