@@ -254,9 +254,9 @@ What each reset does is given below.
    * - sram_a_reset
      - the sram side of SRAM controller A, and the SRAM A pins go idle (CE#
        high)
-     - everything of polarization B. Chain A is not reset, its requests
-       wait at ready low and corner turn A flushes the ring, but mosaic A
-       hangs (see below)
+     - everything of polarization B. Chain A is not reset. Its requests
+       wait at ready low and corner turn A flushes the ring, with the
+       outcome of section "Mosaic pipeline", "Ring flush"
    * - link_b_reset, chain_b_reset, sram_b_reset
      - as for polarization A
      - as for polarization A, with the roles of A and B exchanged
@@ -277,15 +277,6 @@ What each reset does is given below.
      - every other domain, which stays in reset only if its own sources are
        asserted
 
-An SRAM reset alone is not yet survived by its chain, and this is open. The
-mosaic loses the reads that it has in flight, its table then waits for
-responses that never come, and no further line leaves the chain. The fix
-will be one of two: the control block resets the chain together with its
-SRAM, or the mosaic discards its table when the corner turn flushes the
-ring. Until then a software reset of an SRAM should be written together with
-the reset of its chain (SOFT_RESET bits 2 and 4 for chain A), which has not
-been simulated.
-
 A lost link (forwarded clock stopped, training lost or framing errors) does
 not assert link_a_reset. The link receiver restarts its own training and
 framing and drops the uncommitted part of its echo FIFO, while committed
@@ -301,7 +292,7 @@ The crossings inside tw_clocks are given below for the crossing table of the
 design. Each reset synchronizer takes an asynchronous assertion and releases
 through three flip-flops of the destination clock. The last flip-flop of the
 chain and control resets is built once for each unit it feeds (14 per chain,
-3 for control), every copy set by the same request and fed by the same
+4 for control), every copy set by the same request and fed by the same
 second stage, so that no reset net spans the die.
 
 .. list-table:: Crossings in tw_clocks

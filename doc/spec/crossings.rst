@@ -205,7 +205,7 @@ table is not yet filled.
      - sram capture
      - sram
      - phase offset of one VCO
-     - below 4.000 ns less setup, at SRAM_CAPTURE_STEPS = 16
+     - below 2.500 ns less setup, at SRAM_CAPTURE_STEPS = 25
      - not measured
    * - Receive descriptor queue, pointers of 3 bits
      - eth_rx, dp
@@ -289,13 +289,13 @@ four seeds, without clock skew. The SRAM A pins placed alone (runs/sram_ooc.md) 
 2.35 ns and 1.30 ns, which left 0.32 ns against the first capture delay of
 2.667 ns, so the capture delay was raised to 4.167 ns (25 steps).
 
-The following crossings are not yet defined, because the logic on one side
-is not built or not connected.
+rx_frame_good and rx_frame_dropped of the Ethernet block are pulses in
+eth_rx and have no consumer yet. A consumer in dp would need a stretch or a
+toggle crossing.
 
-- rx_frame_good and rx_frame_dropped of the Ethernet block are pulses in
-  eth_rx and have no consumer yet. A consumer in dp would need a stretch or a
-  toggle crossing.
-- The flash controller and its clock (MCLK through USRMCLK) are not built.
+The flash controller runs in dp and drives MCLK from a dp flop through
+USRMCLK, so it adds no crossing. Its pin timing is that of section "SPI
+interface".
 
 The SRAM_ACCESSES and MOSAIC_ACCESSES counters take their events from the dp
 side of the request queues (tw_chain), so they need no crossing. The access
