@@ -669,14 +669,8 @@ set CHAIN_ENABLE again. The first good echo after that opens a burst, with
 or without its first-echo flag, and the echoes of that burst before it are
 counted as replaced.
 
-The flash controller is not built. It must abandon any operation at a
-control reset, deassert ``flash_cs_n`` (high) within one MCLK period and
-drive no MCLK edge while the reset is asserted. An erase or program that the
-flash has already accepted runs to its end inside the flash, so the
-controller must read the flash status register and wait while its
-write-in-progress bit is set before it issues any other command after a
-reset. The primary region that was being written is then invalid until the
-host repeats the update, and the golden region is never written.
+A control reset aborts a flash operation as given in section "Flash update
+path", "Control reset".
 
 ``model.chain.focus`` takes a ``ControlReset`` marker at the point of the
 reset, with the set that the host commits before the restart. At the marker
