@@ -290,8 +290,8 @@ four seeds, without clock skew. The SRAM A pins placed alone (runs/sram_ooc.md) 
 2.667 ns, so the capture delay was raised to 4.167 ns (25 steps).
 
 rx_frame_good and rx_frame_dropped of the Ethernet block are pulses in
-eth_rx and have no consumer yet. A consumer in dp would need a stretch or a
-toggle crossing.
+eth_rx and have no consumer yet, so they have no crossing. A consumer in dp
+would need a stretch or a toggle crossing.
 
 The flash controller runs in dp and drives MCLK from a dp flop through
 USRMCLK, so it adds no crossing. Its pin timing is that of section "SPI

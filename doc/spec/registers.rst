@@ -169,8 +169,8 @@ to its completion. The counters are listed below.
        counted when they are refused
    * - 0x000028, 0x000029
      - LINES
-     - image lines read out of the mosaic, including lines dropped for want
-       of a host or an image port
+     - image lines read out of the mosaic, including lines dropped while no
+       host is known or the image port is zero
    * - 0x00002A, 0x00002B
      - SRAM_ACCESSES
      - requests accepted at the row write, column read and mosaic ports of
