@@ -107,6 +107,31 @@ def summarize(seed, options):
     return report, None
 
 
+def read_log(seed, options):
+    path = os.path.join(options.build, f"seed_{seed}", "nextpnr.log")
+    if not os.path.exists(path):
+        return None
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def judge_run(code, log):
+    """Flow faults and timing failures of one nextpnr run, from its exit code
+    (None when only the log is read) and its log."""
+    if code is None:
+        code = 0 if log is not None and "Program finished normally" in log else 1
+    return ([f"nextpnr exit code {code}"] if code != 0 else []), []
+
+
+def decide(seeds, met, failures):
+    """Verdict of the run and its summary lines."""
+    committed = met.get(COMMITTED_SEED, False)
+    others = any(ok for seed, ok in met.items() if seed != COMMITTED_SEED)
+    verdict = committed and others and not failures
+    return verdict, [f"committed seed met: {committed}; another seed met: {others}",
+                     "timing closed" if verdict else "timing NOT closed"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", nargs="+", type=int, default=[1, 2, 3, 4])
@@ -128,11 +153,7 @@ def main():
 
     start = time.time()
     if options.summary_only:
-        codes = {}
-        for seed in options.seeds:
-            log = os.path.join(options.build, f"seed_{seed}", "nextpnr.log")
-            finished = os.path.exists(log) and "Program finished normally" in open(log).read()
-            codes[seed] = 0 if finished else 1
+        codes = {seed: None for seed in options.seeds}
     else:
         processes = {seed: run_seed(seed, options) for seed in options.seeds}
         codes = {seed: process.wait() for seed, process in processes.items()}
@@ -151,8 +172,8 @@ def main():
         if error:
             failures.append(error)
             continue
-        if codes[seed] != 0:
-            failures.append(f"seed {seed}: nextpnr exit code {codes[seed]}")
+        flow, timing_errors = judge_run(codes[seed], read_log(seed, options))
+        failures += [f"seed {seed}: {fault}" for fault in flow]
         if not utilization_done:
             lines.append(f"{'resource':<16} {'used':>8} {'available':>10}")
             for cell, entry in sorted(report["utilization"].items()):
@@ -168,7 +189,7 @@ def main():
             ok = achieved >= target
             all_met &= ok
             lines.append(f"{seed:>4}  {clock:<40} {achieved:>9.2f} {target:>9.2f}  {'yes' if ok else 'NO'}")
-        met[seed] = all_met and codes[seed] == 0
+        met[seed] = all_met and not flow and not timing_errors
         paths[seed] = worst_paths(report)
 
     # The analyses take a few GB each, so two run at a time.
@@ -204,11 +225,8 @@ def main():
     lines.append("")
     for failure in failures:
         lines.append("FAIL " + failure)
-    committed = met.get(COMMITTED_SEED, False)
-    others = any(ok for seed, ok in met.items() if seed != COMMITTED_SEED)
-    verdict = committed and others and not failures
-    lines.append(f"committed seed met: {committed}; another seed met: {others}")
-    lines.append("timing closed" if verdict else "timing NOT closed")
+    verdict, text = decide(options.seeds, met, failures)
+    lines += text
     dump = os.path.join(options.build, f"seed_{COMMITTED_SEED}", "placement.txt")
     picture = os.path.join(options.build, "placement.png")
     if not os.path.exists(dump) or subprocess.call(
