@@ -5,23 +5,30 @@
 """Place and route the synthesized design with nextpnr-ecp5, one process per
 seed, and summarize utilization and the achieved frequency of every clock.
 
-Seed 1 is the committed seed. A run passes when every constrained clock meets
-its target on the committed seed and on at least one other seed. Each seed's
-routed delays are then analysed by scripts/sta.py, and a seed counts as met
-only if no endpoint fails setup or hold there. Any missing report, crash,
-unparsed report or failed analysis fails the run.
+Seed 1 is the committed seed. Timing is closed when the committed seed and at
+least one of three other seeds meet every clock, and all of them are
+reported. Each seed's routed delays are analysed by scripts/sta.py, and a
+seed counts as met only if no endpoint fails setup or hold there. A seed that
+nextpnr ends with frequency errors alone has missed timing. Any other error,
+missing report, crash, unparsed report or failed analysis fails the run.
 """
 
 import argparse
 import concurrent.futures
 import json
 import os
+import re
 import subprocess
 import sys
 import time
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 COMMITTED_SEED = 1
+
+# A clock or a pair of related clocks that misses its target
+FREQUENCY_FAILURE = re.compile(r"ERROR: Max frequency for (?:clock\s+'[^']+'|.+?->.+?): "
+                               r"[0-9.]+ MHz \(FAIL at [0-9.]+ MHz\)")
+MESSAGE_COUNT = re.compile(r"[0-9]+ warnings?, ([0-9]+) errors?")
 
 
 def run_seed(seed, options):
@@ -116,20 +123,50 @@ def read_log(seed, options):
 
 
 def judge_run(code, log):
-    """Flow faults and timing failures of one nextpnr run, from its exit code
-    (None when only the log is read) and its log."""
-    if code is None:
-        code = 0 if log is not None and "Program finished normally" in log else 1
-    return ([f"nextpnr exit code {code}"] if code != 0 else []), []
+    """Flow faults and timing failures of one nextpnr run.
+
+    Without an allow-fail option nextpnr reports a missed clock as an error,
+    finishes normally and exits with code 1. Such a run is a timing result.
+    Any other error, a missing end of the log, an error count that disagrees
+    with the ERROR lines, or an exit code that does not follow from them is a
+    flow fault. The code is None when only the log is read.
+    """
+    if log is None:
+        return ["no nextpnr log"], []
+    lines = [line.strip() for line in log.splitlines()]
+    errors = [line for line in lines if line.startswith("ERROR:")]
+    timing = [line for line in errors if FREQUENCY_FAILURE.fullmatch(line)]
+    flow = [f"nextpnr {line}" for line in errors if not FREQUENCY_FAILURE.fullmatch(line)]
+
+    # nextpnr prints no count when there was no warning and no error
+    counts = [match for match in map(MESSAGE_COUNT.fullmatch, lines) if match]
+    counted = int(counts[-1].group(1)) if counts else 0
+    if counted != len(errors):
+        flow.append(f"the log counts {counted} errors, {len(errors)} ERROR lines found")
+    if "Info: Program finished normally." not in lines:
+        flow.append("nextpnr did not finish normally")
+    if code is not None and code != (1 if errors else 0):
+        flow.append(f"nextpnr exit code {code}")
+    return flow, timing
 
 
 def decide(seeds, met, failures):
-    """Verdict of the run and its summary lines."""
+    """Verdict of the run and its summary lines.
+
+    Timing is closed when the committed seed and at least one of three or
+    more other seeds meet every clock, and every seed ran to a report.
+    """
+    others = sorted(set(seeds) - {COMMITTED_SEED})
     committed = met.get(COMMITTED_SEED, False)
-    others = any(ok for seed, ok in met.items() if seed != COMMITTED_SEED)
-    verdict = committed and others and not failures
-    return verdict, [f"committed seed met: {committed}; another seed met: {others}",
-                     "timing closed" if verdict else "timing NOT closed"]
+    closing = [seed for seed in others if met.get(seed, False)]
+    lines = [f"committed seed {COMMITTED_SEED} met: {'yes' if committed else 'no'}; "
+             f"other seeds met: {', '.join(map(str, closing)) or 'none'} of {len(others)}"]
+    complete = COMMITTED_SEED in seeds and len(others) >= 3
+    if not complete:
+        lines.append(f"FAIL the committed seed and three others are needed, seeds {' '.join(map(str, seeds))} ran")
+    verdict = committed and bool(closing) and complete and not failures
+    lines.append("timing closed" if verdict else "timing NOT closed")
+    return verdict, lines
 
 
 def main():
@@ -160,6 +197,7 @@ def main():
     minutes = (time.time() - start) / 60.0
 
     failures = []
+    missed = []
     met = {}
     paths = {}
     lines = [f"place and route, {len(options.seeds)} seeds, {minutes:.1f} min wall"
@@ -168,12 +206,13 @@ def main():
              + (f", placer {options.placer}" if options.placer != "static" else ""), ""]
     utilization_done = False
     for seed in options.seeds:
+        flow, timing_errors = judge_run(codes[seed], read_log(seed, options))
+        failures += [f"seed {seed}: {fault}" for fault in flow]
+        missed += [f"seed {seed}: {' '.join(error.split()[1:])}" for error in timing_errors]
         report, error = summarize(seed, options)
         if error:
             failures.append(error)
             continue
-        flow, timing_errors = judge_run(codes[seed], read_log(seed, options))
-        failures += [f"seed {seed}: {fault}" for fault in flow]
         if not utilization_done:
             lines.append(f"{'resource':<16} {'used':>8} {'available':>10}")
             for cell, entry in sorted(report["utilization"].items()):
@@ -223,6 +262,8 @@ def main():
             lines.append(f"      {row[9]} -> {row[10]}")
 
     lines.append("")
+    for line in missed:
+        lines.append("missed " + line)
     for failure in failures:
         lines.append("FAIL " + failure)
     verdict, text = decide(options.seeds, met, failures)
