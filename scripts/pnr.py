@@ -114,6 +114,18 @@ def summarize(seed, options):
     return report, None
 
 
+def check_targets(seed, options):
+    """Faults of the clock targets that nextpnr timed on one seed (scripts/check_clocks.py)."""
+    report = os.path.join(options.build, f"seed_{seed}", "report.json")
+    result = subprocess.run([sys.executable, os.path.join("scripts", "check_clocks.py"), "--report", report],
+                            capture_output=True, text=True)
+    faults = [line.split("error: ", 1)[1] for line in result.stdout.splitlines()
+              if line.startswith("check_clocks: error: ")]
+    if result.returncode and not faults:
+        faults = [f"clock target check failed: {(result.stdout + result.stderr).strip()[-300:]}"]
+    return faults
+
+
 def read_log(seed, options):
     path = os.path.join(options.build, f"seed_{seed}", "nextpnr.log")
     if not os.path.exists(path):
@@ -192,6 +204,12 @@ def main():
     if options.summary_only:
         codes = {seed: None for seed in options.seeds}
     else:
+        # A wrong reference frequency or divider would be timed, and could
+        # close, at the wrong targets, so the run does not start.
+        if subprocess.call([sys.executable, os.path.join("scripts", "check_clocks.py"),
+                            "--lpf", options.lpf]):
+            print("place and route not started: the clocks differ from the required clocks")
+            return 1
         processes = {seed: run_seed(seed, options) for seed in options.seeds}
         codes = {seed: process.wait() for seed, process in processes.items()}
     minutes = (time.time() - start) / 60.0
@@ -213,6 +231,7 @@ def main():
         if error:
             failures.append(error)
             continue
+        failures += [f"seed {seed}: {fault}" for fault in check_targets(seed, options)]
         if not utilization_done:
             lines.append(f"{'resource':<16} {'used':>8} {'available':>10}")
             for cell, entry in sorted(report["utilization"].items()):
