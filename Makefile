@@ -97,7 +97,12 @@ netsim: synth
 fourstate: synth
 	TW_FOURSTATE=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx --durations=0 -n 2 tests/test_fourstate.py
 
-release: ci model scenes toptest fullrate netsim fourstate pnr
+# ---------------------------------------------------------------- release
+# make sta is left out, because make pnr analyses the same routed delays. The
+# flash image packs the committed seed of this run, so it follows pnr even
+# under -j.
+release: ci model scenes toptest fullrate netsim fourstate fanout boundaries pnr
+	$(MAKE) flashimage
 
 clean:
 	rm -rf build/synth build/pack build/pnr build/stamps
