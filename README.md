@@ -39,11 +39,11 @@ Full-size runs are outside CI:
 | `make netsim`   | top-level testbench on the synthesized netlist in Verilator, and a planted fault |
 | `make fourstate`| synthesized netlist from reset in Icarus, unknown values at the output pins   |
 | `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
-| `make pnr`      | place and route on seeds 1 to 4 side by side (rows floorplan, router1), timing analysis of each seed, clock crossings bounded |
+| `make pnr`      | clock targets against the required clocks before and after the run (`scripts/check_clocks.py`), place and route on seeds 1 to 4 side by side (rows floorplan, router1), timing analysis of each seed, clock crossings bounded. Timing is closed when seed 1 and one of seeds 2 to 4 meet every clock, setup and hold |
 | `make sta`      | timing analysis of an earlier run's routed SDFs again (`scripts/sta.py`)      |
 | `make flashimage` | golden and primary bitstreams of the committed seed and the two-image flash file (ecppack, ecpmulti) |
 | `make boundaries` | unit outputs that leave through logic, and paths between units, from the RTL |
-| `make release`  | all of the above                                                             |
+| `make release`  | all of the above except `make sta`, whose analysis `make pnr` already runs, with `make flashimage` after `make pnr` |
 
 `build/` may be a link to a cache folder. Synthesis is keyed on the content
 of its inputs (`scripts/stage.py`), so a clean clone reuses an earlier result
