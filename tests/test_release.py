@@ -2,6 +2,7 @@
 # test_release.py : commands of make release
 # ============================================================================
 
+import os
 import pathlib
 import shutil
 import subprocess
@@ -14,7 +15,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 @pytest.fixture(scope="module")
 def commands():
     assert shutil.which("make"), "make is not installed"
-    result = subprocess.run(["make", "-n", "release"], cwd=ROOT, capture_output=True, text=True, timeout=120)
+    # drop the flags of a calling make, whose job server is not ours
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    result = subprocess.run(["make", "-n", "release"], cwd=ROOT, capture_output=True, text=True,
+                            timeout=120, env=environment)
     assert result.returncode == 0, result.stderr[-2000:]
     return result.stdout.splitlines()
 

@@ -89,7 +89,10 @@ dividers and reports.
 ## 3. Not checked
 
 - `make pnr` and `make release` were not run with these changes. The
-  dependency graph of `make release` was read with `make -n`.
+  commands of `make release` were read from its dry run (`make -n`), which
+  `tests/test_release.py` checks for every full-size target and for ecppack
+  and ecpmulti after place and route. Against the previous release target 6
+  of its 13 cases failed.
 - The classification of a whole-design log rests on canned tails written
   after the attempt 15 figures and on the two small runs above. An error
   line that the whole design prints and that these runs never showed will
