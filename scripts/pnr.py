@@ -30,6 +30,9 @@ FREQUENCY_FAILURE = re.compile(r"ERROR: Max frequency for (?:clock\s+'[^']+'|.+?
                                r"[0-9.]+ MHz \(FAIL at [0-9.]+ MHz\)")
 MESSAGE_COUNT = re.compile(r"[0-9]+ warnings?, ([0-9]+) errors?")
 
+# Options that turn a missed or unconstrained clock into a warning
+FORBIDDEN_OPTIONS = ("--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-rel-clk")
+
 
 def run_seed(seed, options):
     folder = os.path.join(options.build, f"seed_{seed}")
@@ -149,6 +152,8 @@ def judge_run(code, log):
     errors = [line for line in lines if line.startswith("ERROR:")]
     timing = [line for line in errors if FREQUENCY_FAILURE.fullmatch(line)]
     flow = [f"nextpnr {line}" for line in errors if not FREQUENCY_FAILURE.fullmatch(line)]
+    flow += [f"missed clock passed as a warning: {line}" for line in lines
+             if line.startswith("Warning: Max frequency") and "(FAIL at" in line]
 
     # nextpnr prints no count when there was no warning and no error
     counts = [match for match in map(MESSAGE_COUNT.fullmatch, lines) if match]
@@ -199,6 +204,9 @@ def main():
     parser.add_argument("--summary-only", action="store_true",
                         help="summarize the reports of an earlier run")
     options = parser.parse_args()
+    forbidden = [option for option in options.extra.split() if option.split("=")[0] in FORBIDDEN_OPTIONS]
+    if forbidden:
+        parser.error(f"{' '.join(forbidden)} would hide a missed clock")
 
     start = time.time()
     if options.summary_only:

@@ -4,6 +4,8 @@
 
 import importlib.util
 import pathlib
+import subprocess
+import sys
 
 import pytest
 
@@ -49,6 +51,7 @@ def test_related_clock_failure_is_a_timing_result():
     (1, "met"),
     (0, "timing"),
     (-11, "met"),
+    (0, "allow_fail"),
 ])
 def test_flow_failure(code, case):
     flow, _ = judge(code, case)
@@ -103,3 +106,11 @@ def test_timing_failures_of_two_seeds_leave_a_verdict():
         met[seed] = not flow and not timing
     verdict, _ = pnr.decide(SEEDS, met, failures)
     assert verdict
+
+
+@pytest.mark.parametrize("extra", ["--timing-allow-fail", "--freq 90 --lpf-allow-unconstrained", "--ignore-rel-clk"])
+def test_allow_fail_options_are_refused(tmp_path, extra):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "pnr.py"), f"--extra={extra}",
+                             "--seeds", "1", "--json", str(tmp_path / "absent.json"), "--build", str(tmp_path)],
+                            capture_output=True, text=True, cwd=ROOT, timeout=120)
+    assert result.returncode == 2 and "would hide a missed clock" in result.stderr, result.stderr
