@@ -34,6 +34,10 @@ the ERROR lines or an exit code that does not follow from them fail the run.
 `tests/test_pnr.py` reads seven canned log tails. Against the previous
 behaviour 8 of its 22 cases failed, among them the timing-only exit of
 attempt 15's committed seed taken for a flow failure, and all pass now.
+Because a missed clock must stay an error, `scripts/pnr.py` also refuses
+`--timing-allow-fail`, `--lpf-allow-unconstrained` and `--ignore-rel-clk`
+in its experiment options, and fails a log that passes a missed clock as a
+warning (four more cases, which failed on the previous script).
 
 ## 2. Clock targets
 
