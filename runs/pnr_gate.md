@@ -31,7 +31,7 @@ failure, so the verdict needed all four seeds to meet. Its log is now read.
 Frequency errors alone make a seed a timing result (it has missed), and any
 other error, a log without its normal end, an error count that disagrees with
 the ERROR lines or an exit code that does not follow from them fail the run.
-`tests/test_pnr.py` reads seven canned log tails. Against the previous
+`tests/test_pnr.py` reads canned log tails. Against the previous
 behaviour 8 of its 22 cases failed, among them the timing-only exit of
 attempt 15's committed seed taken for a flow failure, and all pass now.
 Because a missed clock must stay an error, `scripts/pnr.py` also refuses
