@@ -212,6 +212,21 @@ def test_testbench_fails_without_vectors(benches, tmp_path, bench):
     assert "FAIL no vectors" in output and "PASS" not in output, output
 
 
+# With block 31 never taken by the angle unit, the next burst of the
+# subswath looks it up before its estimate is written, which the testbench
+# must report.
+def test_estimator_reports_a_lookup_ahead_of_the_write(vectors, tmp_path):
+    source = (pathlib.Path(ROOT) / "rtl/control/tw_doppler.sv").read_text()
+    taken = "ANGLE_IDLE: if (handoff) begin"
+    assert taken in source
+    skipping = tmp_path / "tw_doppler.sv"
+    skipping.write_text(source.replace(taken, "ANGLE_IDLE: if (handoff && handoff_block != 5'd31) begin"))
+    binary = build(tmp_path, "tw_doppler_tb", [str(skipping), "tb/control/tw_doppler_tb.sv"])
+    output = simulate(binary, vectors)
+    assert "lookups ahead of the estimate write" in output, output
+    assert "block estimates never written" in output and "PASS" not in output, output
+
+
 # Without the wait for a chain that reads the idle bank, the bank check of
 # tw_control must stop the register testbench.
 def test_bank_check_fails_without_the_interlock(vectors, tmp_path):
