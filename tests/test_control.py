@@ -156,10 +156,13 @@ def test_commit_at_a_burst_start(benches, vectors, edge):
     assert passed(output) and "version %d" % version in output, output
 
 
-@pytest.mark.parametrize("stall", [0, 25])
-def test_centroid_estimator(benches, vectors, stall):
-    output = simulate(benches["doppler"], vectors, "+stall=%d" % stall)
-    assert passed(output) and "7 bursts, 21504 lookups" in output, output
+# A burst's first sample follows the last of the previous burst in the next
+# clock, or 27 clocks (0.3 us) later, so that the next burst of a subswath
+# starts its reads while the angles of the previous one are still computed.
+@pytest.mark.parametrize("stall, gap", [(0, 0), (25, 0), (0, 27)])
+def test_centroid_estimator(benches, vectors, stall, gap):
+    output = simulate(benches["doppler"], vectors, "+stall=%d" % stall, "+gap=%d" % gap)
+    assert passed(output) and "9 bursts, 27648 lookups" in output, output
 
 
 # ---------------------------------------------------------------- the testbenches fail on bad input
@@ -210,6 +213,23 @@ def test_testbench_fails_on_a_wrong_vector(benches, vectors, tmp_path, bench, na
 def test_testbench_fails_without_vectors(benches, tmp_path, bench):
     output = simulate(benches[bench], tmp_path / "missing")
     assert "FAIL no vectors" in output and "PASS" not in output, output
+
+
+# Marked complete at the angle write of block 31 instead of at the last
+# sample of the burst, the estimates are missed by a next burst that starts
+# within the 410 clocks of the angle unit, and used when its reads start
+# 1,000 clocks later.
+def test_estimator_fails_with_completion_at_the_last_angle(vectors, tmp_path):
+    source = (pathlib.Path(ROOT) / "rtl/control/tw_doppler.sv").read_text()
+    complete = "end else if (burst_end) begin"
+    assert complete in source
+    late = tmp_path / "tw_doppler.sv"
+    late.write_text(source.replace(complete, "end else if (angle_state == ANGLE_WRITE && angle_block == 5'd31) begin"))
+    binary = build(tmp_path, "tw_doppler_tb", [str(late), "tb/control/tw_doppler_tb.sv"])
+    output = simulate(binary, vectors, "+gap=0")
+    assert "mismatch" in output and "PASS" not in output, output
+    output = simulate(binary, vectors, "+gap=1000")
+    assert passed(output), output
 
 
 # With block 31 never taken by the angle unit, the next burst of the

@@ -194,9 +194,10 @@ follows.
 
 A block whose sums are both zero keeps the centroid that was in use. The
 estimate of a subswath's burst is used by that subswath's next burst, and it
-is latched when that next burst's first column is read. The first burst of a
-subswath after start or rejoin uses the host centroid of the active geometry
-for every block.
+is latched when that next burst's first column is read, however soon that
+read follows the end of the previous burst. The first burst of a subswath
+after start or rejoin uses the host centroid of the active geometry for
+every block.
 
 Model checks
 ------------

@@ -582,18 +582,26 @@ two blocks.
 The estimates are kept in one block RAM of 4 subswaths by 32 blocks. The
 record of the burst (subswath, epoch and host centroid) is taken with the
 first sample of column 0. The burst uses the stored estimates of its
-subswath when they were completed in the same chain epoch, and the host
-centroid otherwise. The estimate of block b is written only after the last
-sample of block b, when every column of the block has already looked its
-centroid up, so the burst keeps the value that was in use at its start. An
-empty block keeps the value that was in use. The focuser's lookup (centroid_block
-to centroid) is registered twice, in the block RAM and at the output, with
-the value valid two clocks after the block number.
+subswath when the previous burst of that subswath was read to its last
+sample in the same chain epoch, and the host centroid otherwise. That last
+sample marks the estimates complete before the angle of block 31 is
+written, so a next burst that starts in the following clock uses them. The
+estimate of block b is written only after the last sample of block b, when
+every column of the block has already looked its centroid up, so the burst
+keeps the value that was in use at its start. An empty block keeps the
+value that was in use. The focuser's lookup (centroid_block to centroid) is
+registered twice, in the block RAM and at the output, with the value valid
+two clocks after the block number.
 
-The estimator relies on two properties of the column stream. Columns are
-read in increasing index, and the next burst of a subswath starts its column
-reads at least one echo period after the previous one ends, which holds
-because its echoes arrive a full cycle later.
+The estimator relies on the columns of every burst being read in increasing
+index, from 0 to 3,071, and on no other property of the column stream. The
+next burst of a subswath can start its reads in the clock after the previous
+one ends, for example after a start or an enable, when the accumulator clear
+holds the first burst back until the second is readable, or at full rate
+with one subswath. The angle of block b is written within 410 clocks of the
+last sample of block b. The next burst of the subswath reads 2,976 columns
+of at least 64 samples, at least 190,464 clocks, before it looks block b
+up, so it always finds that angle written.
 
 Resets
 ------
@@ -769,9 +777,13 @@ The testbenches in tb/control run in Verilator against vectors that
      - a bank flip that reaches the unit two clocks before to three clocks
        after the burst start, with the whole descriptor compared
    * - tw_doppler_tb
-     - seven bursts of model range-compressed columns plus a tone per
-       block, with replaced echoes, an empty block and a rejoin, with and
-       without 25 % stalls; the centroid looked up at every column
+     - nine bursts of model range-compressed columns plus a tone per
+       block, with replaced echoes, empty blocks, a rejoin and three bursts
+       of one subswath in a row, with and without 25 % stalls. Each burst's
+       first sample follows the previous burst's last in the next clock, or
+       27 clocks (0.3 us) later. The centroid is looked up at every column,
+       and no lookup may reach a block whose angle from the previous burst
+       of the subswath is not yet written
 
 Each testbench also fails on a vector with one changed digit and on a
 missing vector folder, which ``test_control`` checks. ``test_control`` also
@@ -784,7 +796,11 @@ checks that its bank check stops the register testbench. It also builds a
 copy of ``tw_burst_timing`` that declares skipped bursts ahead of the open,
 as the unit did before, whose jump set fails the hold check with holds of
 849 and 1,100 clocks, and a copy with open_defer tied low, which fails the
-order check. The units were not
+order check. Two copies of ``tw_doppler`` check its testbench. One marks the
+estimates complete at the angle of block 31 and must fail when bursts follow
+in the next clock and pass when 1,000 clocks lie between them. The other
+never takes block 31 into the angle unit, and the lookup check must report
+it. The units were not
 simulated together with the link receiver, the compressor, the corner turn
 or the focuser except in the top-level testbench, and the forward port was
 driven by a behavioural responder.

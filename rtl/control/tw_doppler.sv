@@ -37,7 +37,7 @@ module tw_doppler (
   // ==========================================================================
   // Burst in use
   // ==========================================================================
-  logic        transfer, burst_start;
+  logic        transfer, burst_start, burst_end;
   logic [1:0]  subswath;
   logic [7:0]  epoch;
   logic [47:0] host_centroid;
@@ -56,6 +56,24 @@ module tw_doppler (
       epoch           <= burst_epoch;
       host_centroid   <= burst_host_centroid;
       estimate_in_use <= estimate_valid[burst_subswath] && estimate_epoch[burst_subswath] == burst_epoch;
+    end
+  end
+
+  // The estimates of a burst count as complete with its last sample, not
+  // with the angle of block 31, because the next burst of the subswath can
+  // start in the following clock. Every angle is written within 410 clocks
+  // of the last sample of its block, and the next burst reaches that block
+  // 2,976 columns later.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      estimate_valid <= '0;
+    end else if (burst_end) begin
+      for (int s = 0; s < 4; s++) begin
+        if (subswath == 2'(s)) begin
+          estimate_valid[s] <= 1'b1;
+          estimate_epoch[s] <= epoch;
+        end
+      end
     end
   end
 
@@ -84,20 +102,19 @@ module tw_doppler (
 
   assign last_of_block = transfer && column_last && column_index[4:0] == 5'h1f
                          && third_of_block(column_index[11:5]);
+  assign burst_end     = last_of_block && column_index[11:5] == 7'd95;
 
   // The owner of a block is taken a clock after its last sample, because
   // the next burst can start before the block sum reaches the angle unit.
   // The burst registers change at the earliest on that clock edge, since a
   // block end and a burst start are never one sample.
   logic [1:0]  owner_subswath;
-  logic [7:0]  owner_epoch;
   logic        owner_in_use;
   logic [47:0] owner_host;
 
   always_ff @(posedge clock) begin
     if (block_end) begin
       owner_subswath <= subswath;
-      owner_epoch    <= epoch;
       owner_in_use   <= estimate_in_use;
       owner_host     <= host_centroid;
     end
@@ -234,7 +251,6 @@ module tw_doppler (
   logic [31:0]           z, angle;
   logic [4:0]            step, angle_block;
   logic [1:0]            angle_subswath;
-  logic [7:0]            angle_epoch;
   logic                  angle_in_use, angle_zero;
   logic [47:0]           angle_host;
 
@@ -254,9 +270,8 @@ module tw_doppler (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      angle_state    <= ANGLE_IDLE;
-      write_enable   <= 1'b0;
-      estimate_valid <= '0;
+      angle_state  <= ANGLE_IDLE;
+      write_enable <= 1'b0;
     end else begin
       write_enable <= 1'b0;
       case (angle_state)
@@ -266,7 +281,6 @@ module tw_doppler (
           angle_zero     <= block_real == '0 && block_imag == '0;
           angle_block    <= handoff_block;
           angle_subswath <= owner_subswath;
-          angle_epoch    <= owner_epoch;
           angle_in_use   <= owner_in_use;
           angle_host     <= owner_host;
           angle_state    <= ANGLE_SEARCH;
@@ -333,14 +347,6 @@ module tw_doppler (
           write_enable  <= !angle_zero || !angle_in_use;
           write_address <= {angle_subswath, angle_block};
           write_data    <= angle_zero ? angle_host : {z, 16'h0000};
-          if (angle_block == 5'd31) begin
-            for (int s = 0; s < 4; s++) begin
-              if (angle_subswath == 2'(s)) begin
-                estimate_valid[s] <= 1'b1;
-                estimate_epoch[s] <= angle_epoch;
-              end
-            end
-          end
           angle_state <= ANGLE_IDLE;
         end
       endcase

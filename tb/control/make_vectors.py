@@ -901,7 +901,7 @@ def write_doppler(folder, seed):
     spec = chain.short_case()
     geometry = spec["geometry"]
     plan = [(0, 0, 0, (), None), (1, 0, 0, (5,), 7), (0, 1, 0, (0, 31, 63), 3), (1, 1, 0, (), None),
-            (0, 2, 0, (), 3), (0, 3, 1, (), None), (1, 2, 1, (), None)]
+            (0, 2, 0, (), 3), (0, 3, 1, (), None), (0, 4, 1, (), 5), (0, 5, 1, (), None), (1, 2, 1, (), None)]
     estimates = {}
     host_words = []
     expected = []
