@@ -336,3 +336,48 @@ record, so the simulated RTL is the same. `make lint` and
   runs. It delays every event by one clock.
 - The order count is still formed from the two pointers with a carry
   chain, and it starts both worst paths of the unit alone (6.6 ns).
+
+
+# Estimates complete at the burst's last sample
+
+`tw_doppler` chose between the stored estimates and the host centroid at
+the first sample of a burst's column 0, from a per-subswath flag that the
+angle unit set when it wrote block 31, up to about 405 clocks after the
+previous burst's last sample. After a start the accumulator clear holds the
+first burst back until the second is readable, so the second burst's reads
+follow within 0.3 us and the flag was still clear. The flag and its epoch
+are now set by the last sample of column 3,071. Every angle is written
+within 410 clocks of its block's last sample, and the next burst of the
+subswath looks that block up at least 190,464 clocks later.
+
+The unit was run alone at the dp clock with
+`FREQUENCY=90 UNITS=tw_doppler PARALLEL=1 tb/control/run_ooc.sh`, and with
+`SEED=2`, on 0921f32 and on d74ce2c with the same tools. The figures are
+given below.
+
+| Seed | MHz before | MHz after | TRELLIS_COMB before | after | TRELLIS_FF before | after |
+|------|------------|-----------|---------------------|-------|-------------------|-------|
+| 1    | 146.8      | 167.1     | 1,373               | 1,381 | 1,304             | 1,288 |
+| 2    | 162.9      | 169.0     | 1,373               | 1,381 | 1,304             | 1,288 |
+
+```
+before seed 1  earlier_q -> product_qq (MULT18X18D), 3.46 ns logic, 3.35 ns routing
+before seed 2  vector_imag -> vector_real (LSR), full-scale test, 2.09 ns logic, 4.05 ns routing
+after  seed 1  earlier_i -> product_qi (MULT18X18D), 3.46 ns logic, 2.52 ns routing
+after  seed 2  estimates (DP16KD) -> centroid, 4.57 ns logic, 1.35 ns routing
+```
+
+The 16 flip-flops removed are the epoch of the block owner and of the
+angle unit. No worst path touches the new enable. It is formed from the
+column stream ports in about three LUT levels, as the burst start's is, and
+paths from ports are not timed out of context, so its delay in the whole
+design is checked only by the next place and route of the whole design,
+which was not run here.
+
+`/usr/bin/python3 -m pytest -q tests/test_control.py` passed on d74ce2c
+(48 passed), and `/usr/bin/python3 -m pytest -q tests/test_top.py` (CI
+tier) passed in 42.2 minutes beside other jobs, 6 passed and 22 full-tier
+cases skipped. `make lint` and the `read_slang` check of the whole RTL are
+clean. The full tier of the top-level testbench was not run, and no
+top-level case was added that reads two bursts of one subswath without a
+gap.
