@@ -20,23 +20,23 @@ ring:
 	mkdir -p $(RING_BUILD)
 	cp ring.m $(RING_BUILD)/ring.m
 	sed 's/^  RESETS       : 1;/  RESETS       : 0;/' ring.m > $(RING_BUILD)/ring_noreset.m
-	for v in 1 2 3; do \
+	for v in 1 2 3 4 5; do \
 	  sed "s/^  VARIANT      : 0;/  VARIANT      : $$v;/" ring.m > $(RING_BUILD)/ring_variant$$v.m; \
 	done
-	cd $(RING_BUILD) && for m in ring ring_noreset ring_variant1 ring_variant2 ring_variant3; do \
+	cd $(RING_BUILD) && for m in ring ring_noreset ring_variant1 ring_variant2 ring_variant3 ring_variant4 ring_variant5; do \
 	  $(RUMUR) --threads $(THREADS) $$m.m -o $$m.c && \
 	  $(CC) -O2 -mcx16 -o $$m $$m.c -lpthread || exit 1; \
 	done
 	cd $(RING_BUILD) && timeout 300 ./ring > ring.log 2>&1 && grep -q 'No error found' ring.log
 	cd $(RING_BUILD) && timeout 300 ./ring_noreset > ring_noreset.log 2>&1 && grep -q 'No error found' ring_noreset.log
-	cd $(RING_BUILD) && for v in 1 2 3; do \
+	cd $(RING_BUILD) && for v in 1 2 3 4 5; do \
 	  if timeout 300 ./ring_variant$$v > ring_variant$$v.log 2>&1; then \
 	    echo "ring_variant$$v passed but must fail"; exit 1; \
 	  fi; \
 	  grep -q 'error trace' ring_variant$$v.log || exit 1; \
 	done
 	cd $(RING_BUILD) && grep -h -E 'No error|states, .* rules fired' ring.log ring_noreset.log
-	cd $(RING_BUILD) && for v in 1 2 3; do grep -A2 'error trace for' ring_variant$$v.log | sed -n 3p; done
+	cd $(RING_BUILD) && for v in 1 2 3 4 5; do grep -A2 'error trace for' ring_variant$$v.log | sed -n 3p; done
 
 # ---------------------------------------------------------------- mosaic pipeline
 # The design must pass with and without the chain reset rule, and every kept

@@ -3,7 +3,7 @@
 -- ============================================================================
 
 const
-  ROWS         : 4;
+  ROWS         : 3;
   SLOTS        : 2;
   MAX_LENGTH   : 2;
   QUEUE_DEPTH  : 2;
@@ -16,7 +16,9 @@ const
   -- Rule variants kept for their counterexamples (0 is the design):
   -- 1 frees a burst's rows when its last column read is issued,
   -- 2 opens a burst for reading when its last write is accepted,
-  -- 3 frees a dropped burst once its queued writes have left.
+  -- 3 frees a dropped burst once its queued writes have left,
+  -- 4 reads a burst before the bursts ahead of it are freed,
+  -- 5 writes a row without waiting for the burst that still holds it.
   VARIANT      : 0;
 
 type
@@ -29,7 +31,7 @@ type
   depth_t      : 0..QUEUE_DEPTH;
   stream_t     : 0..STREAM_DEPTH;
   population_t : 0..SLOTS;
-  free_rows_t  : 0..ROWS;
+  span_t       : 0..SLOTS * MAX_LENGTH;
 
   slot_state_t : enum { FREE, OPEN, WRITTEN, READING, DONE, DROPPED };
   source_t     : enum { SOURCE_IDLE, SOURCE_ACTIVE };
@@ -81,7 +83,6 @@ var
   owner          : array [row_t] of slot_t;
   row_valid      : array [row_t] of boolean;
   head_row       : row_t;
-  free_rows      : free_rows_t;
   next_slot      : slot_t;
   oldest_slot    : slot_t;
   active         : population_t;
@@ -162,16 +163,29 @@ begin
   return false;
 end;
 
-function allocated_rows() : 0..ROWS * 2;
-  var n : 0..ROWS * 2;
+-- rows of the bursts ahead of s that are not yet freed
+function rows_ahead(s : slot_t) : span_t;
+  var n : span_t;
+      t : slot_t;
 begin
   n := 0;
-  for s : slot_t do
-    if slots[s].state != FREE then
-      n := n + slots[s].length;
+  t := oldest_slot;
+  for i : 0..SLOTS-1 do
+    if i < active & t != s then
+      n := n + slots[t].length;
+      t := (t + 1) % SLOTS;
     end;
   end;
   return n;
+end;
+
+-- echo e of burst s may take its row once no burst ahead still holds it
+function row_free(s : slot_t; e : echo_t) : boolean;
+begin
+  if slots[s].state != OPEN then
+    return true;
+  end;
+  return rows_ahead(s) + e < ROWS | VARIANT = 5;
 end;
 
 procedure clear_slot(s : slot_t);
@@ -274,7 +288,7 @@ end;
 ruleset length : length_t; first : echo_t do
   rule "burst start"
     source = SOURCE_IDLE & first < length & stream_count < STREAM_DEPTH
-    & active < SLOTS & slots[next_slot].state = FREE & free_rows >= length
+    & active < SLOTS & slots[next_slot].state = FREE
   ==>
   begin
     slots[next_slot].state     := OPEN;
@@ -283,13 +297,7 @@ ruleset length : length_t; first : echo_t do
     slots[next_slot].length    := length;
     slots[next_slot].seen      := 0;
     undefine slots[next_slot].committed;
-    for i : 0..MAX_LENGTH-1 do
-      if i < length then
-        owner[(head_row + i) % ROWS] := next_slot;
-      end;
-    end;
     head_row  := (head_row + length) % ROWS;
-    free_rows := free_rows - length;
     active    := active + 1;
 
     source        := SOURCE_ACTIVE;
@@ -356,6 +364,7 @@ end;
 rule "bin arrives"
   stream_count > 0
   & (slots[stream[0].slot].state != OPEN | write_count < QUEUE_DEPTH)
+  & row_free(stream[0].slot, stream[0].echo)
 ==>
   var b : bin_r;
       r : row_t;
@@ -367,6 +376,10 @@ begin
       error "bin of an older burst under a reused tag";
     end;
     r := (slots[b.slot].base + b.echo) % ROWS;
+    if !isundefined(owner[r]) then
+      error "row taken while another burst holds it";
+    end;
+    owner[r] := b.slot;
     write_queue[write_count].row  := r;
     write_queue[write_count].slot := b.slot;
     write_queue[write_count].id   := b.id;
@@ -410,15 +423,21 @@ end;
 rule "rows freed"
   active > 0 & slots[oldest_slot].state = DONE
 ==>
+  var r : row_t;
 begin
   for i : 0..MAX_LENGTH-1 do
     if i < slots[oldest_slot].length then
-      row_valid[(slots[oldest_slot].base + i) % ROWS] := false;
-      undefine owner[(slots[oldest_slot].base + i) % ROWS];
-      undefine sram[(slots[oldest_slot].base + i) % ROWS];
+      r := (slots[oldest_slot].base + i) % ROWS;
+      if !isundefined(owner[r]) then
+        if owner[r] != oldest_slot then
+          error "freed row held by a later burst";
+        end;
+      end;
+      row_valid[r] := false;
+      undefine owner[r];
+      undefine sram[r];
     end;
   end;
-  free_rows := free_rows + slots[oldest_slot].length;
   clear_slot(oldest_slot);
   oldest_slot := (oldest_slot + 1) % SLOTS;
   active      := active - 1;
@@ -431,6 +450,7 @@ end;
 rule "read start"
   !reader_busy & readable_exists()
   & slots[next_readable()].state = WRITTEN
+  & (next_readable() = oldest_slot | VARIANT = 4)
 ==>
   var s : slot_t;
 begin
@@ -567,7 +587,6 @@ begin
     undefine sram[r];
   end;
   head_row    := 0;
-  free_rows   := ROWS;
   next_slot   := 0;
   oldest_slot := 0;
   active      := 0;
@@ -585,8 +604,11 @@ begin
   response_count := 0;
 end;
 
-invariant "row accounting"
-  free_rows + allocated_rows() = ROWS;
+invariant "rows lie in their own burst"
+  forall r : row_t do
+    isundefined(owner[r])
+    | (r + ROWS - slots[owner[r]].base) % ROWS < slots[owner[r]].length
+  endforall;
 
 invariant "free slot owns no row"
   forall r : row_t do

@@ -63,14 +63,17 @@ def run(image, **options):
     counters = re.search(r"tw_sram_tb: counters writes (\d+) reads (\d+) mosaic (\d+) "
                          r"turnarounds (\d+) idle (\d+) dropped_responses (\d+)", output)
     waits = re.search(r"tw_sram_tb: waits open (\d+) bin (\d+) retire (\d+)", output)
+    schedule = re.search(r"tw_sram_tb: schedule late (\d+) worst_lateness (\d+) peak_rows (\d+)",
+                         output)
     turns = re.search(r"tw_nobl_sram_model: turns write_read (\d+) adjacent (\d+) spaced (\d+) "
                       r"longest_overlap_ps (\d+)", output)
-    assert passed and counters and waits and turns, output[-3000:]
+    assert passed and counters and waits and schedule and turns, output[-3000:]
     names = ["bursts", "opened", "read", "dropped", "flushes", "samples", "mosaic_checked", "time_ns"]
     figures = dict(zip(names, map(int, passed.groups())))
     names = ["writes", "reads", "mosaic", "turnarounds", "idle", "dropped_responses"]
     figures.update(zip(names, map(int, counters.groups())))
     figures.update(zip(["open_wait", "bin_wait", "retire_wait"], map(int, waits.groups())))
+    figures.update(zip(["late", "worst_lateness", "peak_rows"], map(int, schedule.groups())))
     figures.update(zip(["write_read", "adjacent", "spaced", "overlap_ps"],
                        map(int, turns.groups())))
     return figures
@@ -168,6 +171,21 @@ def test_full_rate_pattern(simulator):
     # a burst that waits for rows, or a row that waits for the queue, would
     # cost echoes at the compressor
     assert figures["open_wait"] == 0
+
+
+def test_long_short_long_schedule(simulator):
+    # Bursts of 16, 4, 16, 4, 16 and 4 rows back to back stand for 256, 64,
+    # 256 and 64 echoes at 14 kHz, and columns are taken at the guaranteed
+    # 45.5 M/s. The third burst needs rows of the first while that one is
+    # still read, so it must take its rows echo by echo.
+    figures = run(simulator, seed=15, bursts=6, alternate=1, min_echoes=4, max_echoes=16,
+                  echo_period=ECHO_PERIOD, paced=1, column_pace=455, mosaic=12)
+    print("long, short, long: late %d worst lateness %d cycles peak rows %d open_wait %d"
+          % (figures["late"], figures["worst_lateness"], figures["peak_rows"], figures["open_wait"]))
+    assert figures["read"] == 6
+    assert figures["open_wait"] == 0
+    assert figures["late"] == 0
+    assert figures["peak_rows"] > 16 + 4
 
 
 def test_saturated_efficiency(simulator):

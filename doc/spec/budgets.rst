@@ -311,10 +311,12 @@ of a controller that is waiting for work, so it is not a limit.
 Ring slack
 ----------
 
-The ring holds 512 rows, two bursts of 256 echoes. While burst A is read,
-burst B is written, and the first echo of burst C needs a row of A, which is
+The ring holds 512 rows. A burst takes its rows echo by echo (section "Echo
+ring"), so after the last echo of a burst A every further echo takes one
+more row, whichever burst it belongs to. With A of 256 echoes the ring is
+full after 256 further echoes, and the next echo needs a row of A, which is
 freed only when the last column of A has been read. The slack is given
-below.
+below for any mix of burst lengths after A.
 
 .. list-table:: Ring slack behind a 256-echo burst
    :header-rows: 1
@@ -323,7 +325,7 @@ below.
    * - Step
      - Time
      - Derivation
-   * - Burst B arrives
+   * - 256 further echoes arrive
      - 18.29 ms
      - 256 echo periods
    * - Burst A is read
@@ -334,16 +336,24 @@ below.
      - 18.29 - 17.28
 
 The compressor latency shifts both ends. Burst A becomes readable 127 us
-after its last echo, and the first row of burst C is written 93 us after its
-first echo, one echo period after the end of B. Together these add 0.04 ms to
-the slack. Shorter bursts leave more slack, because the ring then holds more
-than two bursts, and the 16 burst slots are the limit only for bursts shorter
+after its last echo, its 256 row-valid bits are cleared in 2.8 us after the
+read, and the row of the next echo is written 93 us after that echo, one
+echo period after the 256th. Together these add 0.03 ms, for a slack of
+1.04 ms. A shorter burst A leaves more slack, because 512 - N later echoes
+then fit beside it. The 16 burst slots are the limit only for bursts shorter
 than 32 echoes.
 
+At 14 kHz 242 echoes are written while burst A waits to be freed, so at most
+256 + 242 = 498 rows are in use, whatever the lengths of the bursts after
+A. The schedule of 256, 64, 256 and 64 echoes reaches that peak with 178
+rows of its third burst.
+
 A burst is read in 67.5 us per echo and arrives in 71.4 us per echo, so the
-reader gains 3.9 us per echo on the arrivals. The reading of any burst
-therefore ends at most 17.28 ms after it becomes readable, whatever the mix
-of burst lengths before it.
+reader gains 3.9 us per echo on the arrivals. A burst is read only after the
+burst before it is freed, which costs at most 2.8 us per burst, less than the
+250 us that the reader gains over a burst of 64 echoes. The reading of any
+burst therefore ends at most 17.28 ms after it becomes readable, whatever
+the mix of burst lengths before it.
 
 Line latency
 ------------

@@ -17,9 +17,21 @@ Echo ring
 
 The ring holds 512 rows of 3,072 words, words 0 to 1,572,863 of the SRAM.
 Range bin b of the echo in ring row r is at word 3,072 r + b. A burst of N
-echoes receives N consecutive rows (modulo 512) when it opens, and echo index
-n goes to row (base + n) mod 512. Rows are handed out in burst order and
-freed in the same order, so the free rows always form one contiguous run.
+echoes is placed on N consecutive rows (modulo 512) when it opens, and echo
+index n goes to row (base + n) mod 512. Bursts are placed and freed in the
+same order, so the rows in use always form one contiguous run.
+
+A burst opens whatever the number of free rows. It takes each row when the
+first bin of that row is written, and that write waits until every older
+burst that held the row has been freed. The corner turn counts ring
+positions modulo 2^14 for this. Each slot keeps the position of its first
+row, the free position is the first row of the oldest burst not yet freed,
+and the row at position p may be written once p + 1 - free position is at
+most 512. A bin that must wait stays in the write register with bin_ready
+low. The room flag is registered, so the first bin of every row waits one
+cycle. The ring can then hold the rows of one burst and of every echo that
+arrives while that burst is read, whatever the burst lengths (section "Ring
+slack" of the budgets).
 
 Each open burst holds one of 16 slots, and its slot number is the burst tag
 that travels with its bins and columns. Slots are used in turn, 0 to 15 and
@@ -37,7 +49,10 @@ is written and cleared when the row is freed. A column read of a row whose
 bit is clear returns zero, so replaced and missing echoes read as zero. The
 burst timing unit opens a burst at its first good echo index, and the rows
 of earlier indices simply stay clear. After a reset of the dp side the whole
-mask is swept clear (512 cycles) before the first burst opens.
+mask is swept clear (512 cycles) before the first burst opens. A row that no
+echo of a burst wrote may still carry the bit of an older burst until that
+burst is freed, so a burst is read only once it is the oldest burst in the
+ring.
 
 The column reader keeps up to 64 column reads in flight in a response
 buffer. The mask and the data and metadata of the buffer are placed in
@@ -87,8 +102,8 @@ Ring rules
 
 The ring protocol was model-checked before the RTL was written (formal/ring.m,
 with its results in runs/murphi_ring.md). The rules below are those that the
-model needed. Each of rules 1 to 3 fails in the model when it is weakened,
-and the weakened form is kept in the model as a variant.
+model needed. Each of rules 1 to 3, 6 and 7 fails in the model when it is
+weakened, and the weakened form is kept in the model as a variant.
 
 1. A slot counts as closed only when its end or drop message has arrived
    and the number of rows received under its tag, kept or discarded, equals
@@ -111,6 +126,11 @@ and the weakened form is kept in the model as a variant.
    in the ring (see "Resets"). The burst timing unit drops the burst it has
    open, still sending the committed count, and rejoins at the next burst
    start.
+6. A row is written only after every older burst that held it has been
+   freed. Otherwise the write lands in a row whose burst is still read.
+7. A burst is read only when every older burst has been freed. A row that
+   the burst never wrote could otherwise return the data of an older burst
+   whose row-valid bit is still set.
 
 Rule 1 has a cost when the last echoes of a burst fail. The slot then waits
 for the close message, which the burst timing unit sends once the fate of
@@ -131,8 +151,8 @@ signals are in the dp domain.
      - Meaning
    * - open_valid, open_ready
      - 1, 1
-     - open a burst. Ready is low while the next slot is in use, while fewer
-       than N rows are free, during a flush and during the mask sweep.
+     - open a burst. Ready is low while the next slot is in use, during a
+       flush and during the mask sweep.
    * - open_descriptor
      - 187
      - burst_desc_t, N taken from field echoes (1 to 256)
@@ -159,7 +179,8 @@ signals are in the dp domain.
 
 The corner turn also reports free_rows (10 bits), dropped_rows (rows of
 dropped bursts discarded, 16 bits, wrapping) and protocol_error (sticky
-until reset).
+until reset). free_rows is 512 less the rows in use, which run from the
+first row of the oldest burst not yet freed to the last row written.
 
 SRAM controller
 ---------------
@@ -501,7 +522,12 @@ The tests and their results are given below.
      - pass
    * - test_full_rate_pattern
      - 14 kHz pattern, mosaic share of 11 M/s
-     - pass, no burst waited for rows, efficiency 80.8 %
+     - pass, no open waited, efficiency 80.8 %
+   * - test_long_short_long_schedule
+     - bursts of 16, 4, 16, 4, 16 and 4 rows back to back at the 14 kHz
+       pace, columns taken at 45.5 M/s
+     - pass, every row taken within its echo period, 31 of 32 rows in use
+       at the peak
    * - test_saturated_efficiency
      - every queue kept full
      - pass, efficiency 95.3 %

@@ -70,9 +70,10 @@ module tw_corner_turn
   output logic              protocol_error
 );
 
-  localparam int SLOTS       = 16;
-  localparam int ROW_BITS    = $clog2(ROWS);
-  localparam int BUFFER      = 1 << BUFFER_BITS;
+  localparam int SLOTS         = 16;
+  localparam int ROW_BITS      = $clog2(ROWS);
+  localparam int BUFFER        = 1 << BUFFER_BITS;
+  localparam int POSITION_BITS = 14;
 
   // The codes were chosen by packed size. Codes 0 to 5 in this order took
   // about 300 more TRELLIS_COMB.
@@ -81,8 +82,9 @@ module tw_corner_turn
     SLOT_DONE = 3'b110, SLOT_DROPPED = 3'b101
   } slot_state_t;
 
-  typedef logic [ROW_BITS-1:0] row_t;
-  typedef logic [20:0]         address_t;
+  typedef logic [ROW_BITS-1:0]      row_t;
+  typedef logic [20:0]              address_t;
+  typedef logic [POSITION_BITS-1:0] position_t;
 
   function automatic row_t row_add(row_t base, logic [8:0] offset);
     logic [ROW_BITS:0] sum;
@@ -102,6 +104,7 @@ module tw_corner_turn
   logic [8:0]  slot_committed [SLOTS];
   logic        slot_closed    [SLOTS];
   logic [15:0] slot_last      [SLOTS];
+  position_t   slot_start     [SLOTS];
   logic [15:0] slot_counted;
   logic [15:0] slot_written;
 
@@ -110,6 +113,9 @@ module tw_corner_turn
   logic [3:0]  next_slot;
   logic [3:0]  oldest_slot;
   row_t        head_row;
+  position_t   head_position;
+  position_t   free_position;
+  position_t   taken_position;
   logic        flushing;
   logic        flush_start;
   logic [15:0] write_issued;
@@ -141,14 +147,11 @@ module tw_corner_turn
 
   // The slot and flush part of ready is registered and falls for one cycle
   // after each open, so it is never judged on the slot that the open just
-  // took. The row count is compared with the descriptor as presented. An
-  // open taken in the cycle a flush starts stays open, and the burst timing
-  // unit drops it when it sees ring_flush.
+  // took. An open taken in the cycle a flush starts stays open, and the
+  // burst timing unit drops it when it sees ring_flush.
   logic open_possible;
 
-  assign open_ready  = open_possible
-                       && {1'b0, free_rows} >= {2'b0, open_descriptor.echoes}
-                       && open_descriptor.echoes != '0;
+  assign open_ready  = open_possible && open_descriptor.echoes != '0;
   assign open_tag    = next_slot;
   assign open_accept = open_valid && open_ready;
 
@@ -177,11 +180,18 @@ module tw_corner_turn
   row_t        held_row;
   logic [11:0] held_bin;
   logic [35:0] held_data;
+  logic [8:0]  held_echo;
+  position_t   held_end;
   logic        held_done;
   logic        bin_accept;
   logic        bin_expected;
+  logic        held_room;
+  logic        room;
+  logic        room_stale;
+  logic        bin_new_row;
 
-  assign held_done  = held_valid && (!held_write || row_request_ready);
+  assign held_room  = room && !room_stale;
+  assign held_done  = held_valid && (!held_write || (row_request_ready && held_room));
   assign bin_ready  = !held_valid || held_done;
   assign bin_accept = bin_valid && bin_ready;
   assign bin_expected = slot_state[bin_burst_tag] == SLOT_OPEN
@@ -208,13 +218,34 @@ module tw_corner_turn
     if (bin_accept) begin
       held_last <= bin_last;
       held_tag  <= bin_burst_tag;
+      held_echo <= bin_echo_index;
       held_row  <= row_add(slot_base[bin_burst_tag], bin_echo_index);
+      held_end  <= slot_start[bin_burst_tag] + position_t'(bin_echo_index) + 1'b1;
       held_bin  <= bin_index;
       held_data <= bin_data;
     end
   end
 
-  assign row_request_valid   = held_valid && held_write;
+  // ---------------------------------------------------------------- row room
+  // A row is taken when its first write goes out, and only once every older
+  // burst that held the row has been freed. The room flag is registered and
+  // so judges the row held in the cycle before. It is trusted only while the
+  // held bin stays in that row, which costs one cycle at the start of each
+  // row. Room can only grow, because the free position only advances.
+  assign bin_new_row = bin_index == '0 || held_last || bin_echo_index != held_echo
+                       || bin_burst_tag != held_tag;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      room       <= 1'b0;
+      room_stale <= 1'b1;
+    end else begin
+      room       <= held_end - free_position <= position_t'(ROWS);
+      room_stale <= bin_accept ? bin_new_row : 1'b0;
+    end
+  end
+
+  assign row_request_valid   = held_valid && held_write && held_room;
   assign row_request_address = address_t'(held_row * ROW_WORDS) + address_t'(held_bin);
   assign row_request_data    = held_data;
 
@@ -323,7 +354,10 @@ module tw_corner_turn
   assign read_skip  = reader == READ_IDLE
                       && (slot_state[read_slot] == SLOT_DROPPED || slot_state[read_slot] == SLOT_DONE
                           || (slot_state[read_slot] == SLOT_FREE && read_slot != next_slot));
-  assign read_start = reader == READ_IDLE && slot_state[read_slot] == SLOT_WRITTEN && !flushing;
+  // A burst is read only once every older burst is freed. Its rows that no
+  // echo wrote may still hold an older burst's row-valid bits until then.
+  assign read_start = reader == READ_IDLE && slot_state[read_slot] == SLOT_WRITTEN && !flushing
+                      && read_slot == oldest_slot;
 
   assign request_advance = !request_valid || column_request_ready;
   assign stage_load      = reader == READ_ISSUE && request_advance
@@ -528,6 +562,7 @@ module tw_corner_turn
 
   logic        response_unexpected;
   logic        close_accept, free_last;
+  position_t   taken_minus_free;
   slot_state_t next_state [SLOTS];
 
   assign response_unexpected = column_response_valid && !flushing
@@ -536,6 +571,7 @@ module tw_corner_turn
   assign close_accept = close_valid && !slot_closed[close_tag]
                         && (slot_state[close_tag] == SLOT_OPEN || slot_state[close_tag] == SLOT_DROPPED);
   assign free_last    = row_valid_clear && !sweeping && free_left == 9'd1;
+  assign taken_minus_free = taken_position - free_position;
 
   // ---------------------------------------------------------------- slot states
   // Each slot decodes its own transitions, and a later line wins over an
@@ -576,6 +612,7 @@ module tw_corner_turn
   always_ff @(posedge clock) begin
     if (open_accept) begin
       slot_base[next_slot]   <= head_row;
+      slot_start[next_slot]  <= head_position;
       slot_length[next_slot] <= open_descriptor.echoes;
     end
     if (close_accept) slot_committed[close_tag] <= close_echoes;
@@ -589,6 +626,9 @@ module tw_corner_turn
       next_slot      <= '0;
       oldest_slot    <= '0;
       head_row       <= '0;
+      head_position  <= '0;
+      free_position  <= '0;
+      taken_position <= '0;
       free_rows      <= 10'(ROWS);
       write_issued   <= '0;
       scan           <= '0;
@@ -603,8 +643,9 @@ module tw_corner_turn
         slot_closed[next_slot]  <= 1'b0;
         slot_counted[next_slot] <= 1'b0;
         slot_written[next_slot] <= 1'b0;
-        head_row  <= row_add(head_row, open_descriptor.echoes);
-        next_slot <= next_slot + 1'b1;
+        head_row      <= row_add(head_row, open_descriptor.echoes);
+        head_position <= head_position + position_t'(open_descriptor.echoes);
+        next_slot     <= next_slot + 1'b1;
       end
 
       // close
@@ -621,6 +662,7 @@ module tw_corner_turn
         if (held_write) begin
           slot_written[held_tag] <= 1'b1;
           write_issued           <= write_issued + 1'b1;
+          taken_position         <= held_end;
         end
       end
 
@@ -640,9 +682,11 @@ module tw_corner_turn
           oldest_slot <= oldest_slot + 1'b1;
         end
       end
-      free_rows <= free_rows
-                   + (free_last ? 10'(slot_length[oldest_slot]) : 10'd0)
-                   - (open_accept ? {1'b0, open_descriptor.echoes} : 10'd0);
+      if (free_last) free_position <= free_position + position_t'(slot_length[oldest_slot]);
+
+      // rows in use run from the free position to the last row taken
+      free_rows <= taken_minus_free[POSITION_BITS-1] ? 10'(ROWS)
+                                                     : 10'(ROWS) - 10'(taken_minus_free);
 
       if (flush_start || flushing) begin
         slot_written <= '0;

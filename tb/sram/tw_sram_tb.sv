@@ -38,6 +38,9 @@ module tw_sram_tb
   int drop_in_row     = 0;
   int reset_probe     = 0;
   int sram_period     = SRAM_PERIOD;
+  int paced           = 0;
+  int alternate       = 0;
+  int column_pace     = 0;
 
   // ==========================================================================
   // Clocks and resets
@@ -299,6 +302,9 @@ module tw_sram_tb
   int     open_wait = 0;
   int     bin_wait = 0;
   int     retire_wait = 0;
+  int     late_echoes = 0;
+  int     worst_lateness = 0;
+  int     peak_rows = 0;
 
   // Cycles in which a closed burst waits only for its last row write to
   // retire, which shows that a run reaches the window of ring rule 2
@@ -306,6 +312,9 @@ module tw_sram_tb
     if (corner_turn.scan_ready && corner_turn.scan_written && corner_turn.scan_margin[15]
         && !corner_turn.flushing)
       retire_wait++;
+
+  always @(posedge dp_clock)
+    if (!dp_reset && ROWS - int'(free_rows) > peak_rows) peak_rows = ROWS - int'(free_rows);
 
   task automatic fail(input string message);
     errors++;
@@ -332,6 +341,12 @@ module tw_sram_tb
   // ==========================================================================
 
   logic flush_seen = 1'b0;
+
+  // With paced set, echo e of a burst arrives at a fixed time, and bursts
+  // follow each other with no gap. The echo FIFO in front of the compressor
+  // holds one echo, so a row that is not taken in full before the next echo
+  // arrives stands for an overflow.
+  longint schedule_next = -1;
 
   always @(posedge dp_clock) if (ring_flush) flush_seen <= 1'b1;
 
@@ -378,6 +393,8 @@ module tw_sram_tb
     int         drop_at = -1;
     bit         dropped_here = 0;
     int         start_time;
+    longint     burst_start;
+    longint     arrival;
 
     for (int e = 0; e < echoes; e++)
       if ($urandom_range(99) < replace_percent) replaced[e] = 1;
@@ -390,6 +407,13 @@ module tw_sram_tb
     // wait for the next burst start after a flush
     while (ring_flush) @(posedge dp_clock);
     flush_seen = 1'b0;
+
+    if (paced) begin
+      if (schedule_next < 0) schedule_next = $time;
+      burst_start   = schedule_next;
+      schedule_next = schedule_next + longint'(echoes) * echo_period * DP_PERIOD;
+      while ($time < burst_start + longint'(first) * echo_period * DP_PERIOD) @(posedge dp_clock);
+    end
 
     open_valid                        <= 1'b1;
     open_descriptor                   <= '0;
@@ -420,11 +444,19 @@ module tw_sram_tb
         dropped_here = 1;
         break;
       end
+      arrival = burst_start + longint'(e) * echo_period * DP_PERIOD;
+      if (paced) while ($time < arrival) @(posedge dp_clock);
       if (!replaced[e]) begin
         send_row(tag, serial, e, e == drop_at && drop_in_row, dropped_here, committed);
         burst_mask[tag][e] = 1;
       end
-      while ($time - start_time < echo_period * DP_PERIOD) @(posedge dp_clock);
+      if (paced) begin
+        if ($time - arrival > longint'(echo_period) * DP_PERIOD) late_echoes++;
+        if (($time - arrival) / DP_PERIOD > worst_lateness)
+          worst_lateness = int'(($time - arrival) / DP_PERIOD);
+      end else begin
+        while ($time - start_time < echo_period * DP_PERIOD) @(posedge dp_clock);
+      end
     end
 
     if (flush_seen && !dropped_here) begin
@@ -450,8 +482,18 @@ module tw_sram_tb
   int          tag;
   logic [35:0] expected;
 
+  // With column_pace set (0.1 M/s), the sink takes columns at that rate,
+  // banking at most four samples, in place of random stalls.
+  int pace_credit = 0;
+
   always @(posedge dp_clock) begin
-    column_ready <= $urandom_range(99) >= stall_percent;
+    if (column_pace > 0) begin
+      if (column_valid && column_ready) pace_credit -= 900;
+      pace_credit  = pace_credit + column_pace > 4 * 900 ? 4 * 900 : pace_credit + column_pace;
+      column_ready <= pace_credit >= 900;
+    end else begin
+      column_ready <= $urandom_range(99) >= stall_percent;
+    end
   end
 
   always @(posedge dp_clock) begin
@@ -668,6 +710,13 @@ module tw_sram_tb
     void'($value$plusargs("drop_in_row=%d", drop_in_row));
     void'($value$plusargs("reset_probe=%d", reset_probe));
     void'($value$plusargs("sram_period=%d", sram_period));
+    void'($value$plusargs("paced=%d", paced));
+    void'($value$plusargs("alternate=%d", alternate));
+    void'($value$plusargs("column_pace=%d", column_pace));
+    if (paced && echo_period == 0) begin
+      $display("tw_sram_tb: FAIL paced needs echo_period");
+      $finish;
+    end
     void'($urandom(seed));
 
     open_valid = 0;
@@ -683,7 +732,8 @@ module tw_sram_tb
     fork
       begin
         for (int b = 0; b < bursts; b++)
-          run_burst(b + 1, $urandom_range(max_echoes, min_echoes));
+          run_burst(b + 1, !alternate ? $urandom_range(max_echoes, min_echoes)
+                                      : b % 2 == 0 ? max_echoes : min_echoes);
       end
       begin
         // SRAM resets land at random points of the run
@@ -712,6 +762,8 @@ module tw_sram_tb
       fail($sformatf("%0d of %0d probes after a reset checked", probe_checked, flushes));
 
     $display("tw_sram_tb: waits open %0d bin %0d retire %0d", open_wait, bin_wait, retire_wait);
+    $display("tw_sram_tb: schedule late %0d worst_lateness %0d peak_rows %0d", late_echoes,
+             worst_lateness, peak_rows);
     $display("tw_sram_tb: counters writes %0d reads %0d mosaic %0d turnarounds %0d idle %0d dropped_responses %0d",
              count_row_writes, count_column_reads, count_mosaic, count_turnarounds, count_idle,
              count_dropped_responses);
