@@ -188,6 +188,16 @@ def test_long_short_long_schedule(simulator):
     assert figures["peak_rows"] > 16 + 4
 
 
+def test_row_waits_for_its_room(simulator):
+    # Columns taken at 30 M/s leave the first burst in the ring until the
+    # third needs its rows, so rows of the third burst must wait for them.
+    figures = run(simulator, seed=15, bursts=6, alternate=1, min_echoes=4, max_echoes=16,
+                  echo_period=ECHO_PERIOD, paced=1, column_pace=300, mosaic=12)
+    assert figures["read"] == 6
+    assert figures["bin_wait"] > 0
+    assert figures["peak_rows"] == 32
+
+
 def test_saturated_efficiency(simulator):
     # back-to-back rows and a mosaic request in most dp cycles keep every
     # queue full, so idle cycles are lost bus cycles
@@ -218,7 +228,14 @@ BREAKS = [
     # replaced rows keep whatever the SRAM holds
     ("rtl/sram/tw_corner_turn.sv", "valid_memory[output_pointer[BUFFER_BITS-1:0]] ? data_memory",
      "1'b1 ? data_memory"),
+    # a row is written while the burst that holds it is still read
+    ("rtl/sram/tw_corner_turn.sv", "assign held_room  = room && !room_stale;",
+     "assign held_room  = 1'b1;"),
 ]
+
+# the schedule of test_row_waits_for_its_room
+SLOW_READOUT = ["+seed=15", "+bursts=6", "+alternate=1", "+min_echoes=4", "+max_echoes=16",
+                "+echo_period=%d" % ECHO_PERIOD, "+paced=1", "+column_pace=300", "+mosaic=12"]
 
 
 @pytest.mark.parametrize("path, good, bad", BREAKS)
@@ -237,6 +254,9 @@ def test_broken_copy_fails(tmp_path, path, good, bad):
         image = build(str(tmp_path), str(tmp_path / "tw_sram_tb.vvp"), SHORT_ROWS)
         runs = [["+seed=14", "+bursts=12", "+min_echoes=2", "+max_echoes=3", "+mosaic=30",
                  "+sram_period=%d" % SLOW_SRAM]]
+    elif "held_room" in good:
+        image = build(str(tmp_path), str(tmp_path / "tw_sram_tb.vvp"))
+        runs = [SLOW_READOUT]
     else:
         image = build(str(tmp_path), str(tmp_path / "tw_sram_tb.vvp"))
         runs = [["+seed=%d" % seed, "+bursts=8", "+first_replaced=1", "+mosaic=40", "+drop=40",

@@ -618,8 +618,8 @@ scripts/unit_area.py) and its latest run alone (TRELLIS_COMB after packing).
      - 2
      - 1,800, 6, 0 with the controller
      - 1,465
-     - 1,933
-     - 546
+     - 2,249
+     - 735
      - 3
      - 2
      - runs/sram_ooc.md

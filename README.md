@@ -70,8 +70,10 @@ at commit 4e8c719 was synthesized, packed, placed and routed on four seeds
 (`runs/pnr.md`, attempt 15), and the full tier of the top-level testbench
 and five full-rate runs ran at the same commit. Later commits change the
 link receiver's trained flag after a clock loss (697b7de, with its own
-full-tier tests, `runs/link_down.md`), the top-level bench's host and the
-documents. The CI tier runs at every landing. Unit figures are from the
+full-tier tests, `runs/link_down.md`), the corner turn, which takes ring
+rows echo by echo (7ccebcf, unit tests and ring model only, known issue 23),
+the top-level bench's host and the documents. The CI tier runs at every
+landing. Unit figures are from the
 commits of their run records.
 
 Met:
@@ -81,7 +83,7 @@ Met:
 | Pin and bank plan against iodb.json | 170 pins, left 65 of 65, right 67 of 67, top 34 of 60; 19 bad LPFs rejected | `tests/test_pins.py` |
 | Model against double-precision reference | 21 targets in 6 scenes on the reference pixel, worst 0.17 dB; the squint scene at 14 kHz with a 48-bit line window | `runs/model_scenes.md` |
 | Grid interpolation kernel | worst peak error 0.043 dB over N = 64 to 256 | `doc/spec/azimuth.rst`, `tests/test_model_tables.py` |
-| Echo ring model | 312,504 states with SRAM reset, no error, liveness proved; 3 variants fail | `make model`, `runs/murphi_ring.md` |
+| Echo ring model | rows taken echo by echo: 159,030 states with SRAM reset, no error, liveness proved; 5 variants fail | `make model`, `runs/murphi_ring.md` |
 | Mosaic pipeline model | with write confirmation, fence reads and the ring flush: 181,098 states with the chain reset, no error; weakened variants fail | `make model`, `runs/murphi_mosaic.md` |
 | Units bit-exact to the model alone | range compressor (with the abort of a cut echo), phase generator, focuser (with ordering assertions), control and estimator, mosaic, flash controller against its NOR model | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py`, `test_flash.py` |
 | Units at a third above their clock alone | every unit; burst event unit 152.4 and 151.5 MHz, flash controller 156.4 and 159.5 MHz against 120 | `runs/*_ooc.md` |
@@ -105,7 +107,7 @@ Open (each is in the known issues below):
 | Item | State |
 |---|---|
 | Timing closure | not closed at 4e8c719: the committed seed 1 misses link_clock[1] (143.4 MHz against 150) on the link training timer; seed 2 meets every clock; seeds 3 and 4 miss dp_clock (80.6 and 89.3 MHz) and link_clock[1] (`runs/pnr.md`, attempt 15) |
-| Full-rate runs | N = 256 at 4e8c719 lost one echo of link A to a CRC failure, so 16 lines of chain A differ; the 256/64 mix drops 69 echoes per link; the 200 ms outage and the lost link were not run again at 4e8c719 (`runs/fullrate.md`) |
+| Full-rate runs | N = 256 at 4e8c719 lost one echo of link A to a CRC failure, so 16 lines of chain A differ; the 256/64 mix dropped 69 echoes per link at 4e8c719 and was not run with the corner turn that takes rows echo by echo; the 200 ms outage and the lost link were not run again at 4e8c719 (`runs/fullrate.md`) |
 | Netlist smoke test, four-state run, coverage, fault planting in CI | not done or not passing |
 
 ## Known issues
@@ -288,20 +290,18 @@ Open (each is in the known issues below):
 22. Neither the Trellis database nor nextpnr's SDF holds any skew between
     the outputs of one PLL, so the pairs of one VCO are checked by
     `scripts/crossings.py` against their phase offsets without that skew.
-23. A schedule of 256- and 64-echo bursts (256, 64, 256, 64) at 14 kHz loses
-    68 echoes per link (69 at 4e8c719) at the start of the second 256-echo burst (CRC_FAILS
-    68, ERROR bits 6 and 7, `runs/fullrate.md` run mix). A burst takes its N
-    rows when it opens, and 256 + 64 + 256 rows do not fit the 512-row ring
-    while the first burst is still read, so the burst start waits and the
-    echo FIFO overflows. The grid envelope accepts the schedule, and should,
-    because bursts of 64 to 256 echoes in any subswath are required at
-    14 kHz and the ring has the room if a burst takes its rows echo by echo.
-    The first burst (256) becomes readable 127 us after its last echo and is
-    read in 17.28 ms at the guaranteed 45.5 M/s. The third burst writes its
-    first row 93 us after its first echo, 64 echo periods after the end of
-    the first, and has written about 179 rows when the first is freed, so
-    about 256 + 64 + 179 = 499 rows are held at the peak, 13 rows (0.9 ms)
-    below 512. The corner turn and its ring model are not changed yet.
+23. The corner turn takes ring rows echo by echo (ring rule 6 of
+    `doc/spec/ring.rst`), so a burst no longer waits at its open for N free
+    rows. At 4e8c719, when a burst took its N rows at the open, the
+    full-rate mix run (256, 64, 256 and 64 echoes at 14 kHz) lost 69 echoes
+    per link at the start of its second 256-echo burst (ERROR bits 6 and 7,
+    RING_PEAK 320, `runs/fullrate.md` run mix). The new rule is checked by
+    the ring model and, at a scale of 16 echoes to 256, by
+    `test_sram.py::test_long_short_long_schedule`. The ring then holds at
+    most 498 rows at 14 kHz for any burst mix (`doc/spec/budgets.rst`, "Ring
+    slack"). The full-rate runs and the full tier have not been run with
+    this corner turn, and it has not been placed and routed in the whole
+    design.
 24. The full-rate run with link A down for 200 ms simulates about 250 ms and
     took over three hours beside other jobs (about 1.3 ms of simulated time
     per minute), so it was not repeated at the last commit.
@@ -313,8 +313,8 @@ Open (each is in the known issues below):
     cannot follow (`doc/spec/budgets.rst`, "Burst start hold").
 26. A first echo that arrives as an overdue declaration starts is held up to
     597 dp clocks against 609, measured in the burst timing testbench with
-    the corner turn's open port always ready. A slot or ring that is not
-    ready at the open adds to the hold.
+    the corner turn's open port always ready. A slot that is not free at the
+    open adds to the hold.
 27. After a link reset the next bursts use the host centroid, so the
     top-level runs cannot show in the lines that the estimator skips the
     cut echo; they check the zero bins of the cut echo, and the model shows

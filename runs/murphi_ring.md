@@ -50,6 +50,40 @@ bursts are closed by the close messages that the burst source sends anyway,
 and their rows drain in order. The model showed that the burst source must
 still send the committed count for the burst it drops at the flush.
 
+## Rows taken echo by echo
+
+The model above placed a burst on N free rows at its open, as the corner turn
+did then. That rule made a 256-echo burst after 256 and 64 wait at its open
+while the first burst was read, and the full-rate mix run lost echoes
+(runs/fullrate.md). The model now opens a burst on any rows and lets a bin
+take its row only when the bursts ahead of it leave room (ring rule 6), and
+it reads a burst only when it is the oldest in the ring (ring rule 7). With 4
+rows two bursts of 2 never overlap, so the ring was cut to 3 rows. The runs
+below are from rumur 2025.02.02 at that size.
+
+| Configuration | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| design, SRAM reset on (2 slots) | 159,030 | 639,684 | 4 s | no error, liveness proved |
+| design, SRAM reset off (2 slots) | 58,338 | 144,486 | 2 s | no error, liveness proved |
+| design, SRAM reset on, 3 slots, identities modulo 4 | 4,036,860 | 17,984,736 | 125 s | no error, liveness proved |
+| variant 1, rows freed at the last read issue | 5,763 | 16,752 | 0 s | "valid row read back unwritten" |
+| variant 2, burst readable at its last write accepted | 218 | 369 | 0 s | "write into a row of a finished burst" |
+| variant 3, dropped burst closed when its queued writes left | 107 | 153 | 0 s | "bin for a slot that is not open" |
+| variant 4, burst read before the bursts ahead are freed | 33,510 | 117,129 | 1 s | "column read returned another burst's row" |
+| variant 5, row taken without waiting for room | 438 | 829 | 0 s | "row taken while another burst holds it" |
+
+Variant 5 is the new rule without its wait. Its trace is five steps long. A
+burst of 2 opens on rows 0 and 1, writes echo 0 and is dropped by a link loss
+with its count of 1. The next burst of 2 opens on rows 2 and 0 at its echo 1,
+whose bin takes row 0 while the dropped burst still holds it.
+
+Variant 4 reads a burst as soon as it is written. In its trace the first
+burst is dropped after writing row 0 and is not yet freed. The second burst,
+on rows 2 and 0, writes echo 0 in row 2 and loses echo 1. It is read at
+once, and the read of row 0 finds the row-valid bit and the word of the
+dropped burst. The corner turn therefore starts a read only when the burst
+is the oldest in the ring.
+
 ## Directed tests
 
 Each counterexample is a directed test in tests/test_sram.py:

@@ -394,3 +394,41 @@ tw_nobl_sram_model: turns write_read 258782 adjacent 0 spaced 225887 longest_ove
   may follow a write to the same word.
 - test_pins_in_io_cells passed. The routed delays of the sram to capture
   crossings were not read again, because the DQ path did not change.
+
+# Corner turn with rows taken echo by echo
+
+The corner turn no longer takes all N rows of a burst at the open. Each
+slot keeps the ring position of its first row, and the write register holds
+a row write until a registered room flag shows that the row is free. The
+column reader starts a burst only when it is the oldest in the ring. The
+unit was timed alone with the corner turn commands of `tb/sram/sram_ooc.sh`
+(yosys 0.69, `synth_ecp5 -abc9`, nextpnr-ecp5 0.11.1 `--out-of-context
+--placer static`, dp held to 120 MHz) on seeds 1 and 2, and the corner turn
+of the commit before (0921f32) was run the same way as the baseline.
+
+| Corner turn | Seed 1 | Seed 2 | TRELLIS_COMB | FF | DPR16X4 | CCU2C | DP16KD |
+|---|---|---|---|---|---|---|---|
+| 0921f32, rows at the open | 146.95 MHz | 150.06 MHz | 2,204 | 668 | 79 | 113 | 3 |
+| rows taken echo by echo | 150.29 MHz | 142.96 MHz | 2,249 | 735 | 83 | 145 | 3 |
+
+```
+corner_nextpnr1.log: Info: Max frequency for clock 'clock': 150.29 MHz (PASS at 120.00 MHz)
+corner_nextpnr2.log: Info: Max frequency for clock 'clock': 142.96 MHz (PASS at 120.00 MHz)
+```
+
+Both seeds keep a margin above the 120 MHz target, 19 % above it at the
+worse seed. The critical path of both seeds runs from read_row through the
+multiplier of the column read address (read_row x ROW_WORDS) into
+stage_address, 4.37 ns of logic and 2.63 ns of routing on seed 2, which this
+change did not touch. The room flag, the position adders and the
+oldest-slot compare of the reader start are not on it. The packed size
+grows by 45 TRELLIS_COMB and 67 flip-flops.
+
+## Not run
+
+`tb/sram/sram_ooc.sh` itself stops in the controller synthesis, where
+read_slang rejects the DEL_MODE and DEL_VALUE parameters of DELAYG because
+the script reads the cell library with read_verilog. The corner turn part
+was therefore run by hand with the same commands. The controller was not
+changed and not timed again, and the whole design was not placed and
+routed with this corner turn.
