@@ -94,15 +94,16 @@ cover them.
      - Two 256-echo bursts: reading burst A at 43.0 M/s takes as long as
        writing burst B, so the ring slack is zero.
      - Row writes have strict priority, column reads are guaranteed
-       45.5 M/s (1.00 ms of slack), and the controller is designed for
-       90 % efficiency.
+       45.5 M/s (1.04 ms of slack), the controller is designed for 90 %
+       efficiency, and a burst takes its ring rows echo by echo.
      - test_sram::test_full_rate_pattern, test_sram::test_saturated_efficiency
        (99.8 % with every queue full, 95.3 % with the write-to-read
-       deselect cycle), runs/sram_ooc.md, runs/fullrate.md (N = 256 at
-       14 kHz on the densest grid at 16ab00f: no echo lost, ring peak 512
-       of 512, 97.1 M/s at the pins; the 256/64 mix of run mix loses 68 to
-       69 echoes per link because three bursts do not fit the ring, README,
-       known issues).
+       deselect cycle), test_sram::test_long_short_long_schedule,
+       runs/murphi_ring.md, runs/sram_ooc.md, runs/fullrate.md (N = 256 at
+       14 kHz on the densest grid at 16ab00f: no echo lost, 97.1 M/s at
+       the pins; the 256/64 mix lost 69 echoes per link at 4e8c719, when a
+       burst took its rows at the open, and was not run with the new rule,
+       README, known issue 23).
    * - R5
      - serious
      - N = 129 at 14 kHz pads to 256, 85.4 M samples/s, 95 % of a

@@ -485,7 +485,11 @@ Rows are shortened to 96 words in a ring of
 32 rows, which keeps the ratio of two 256-echo bursts to 512 rows, and one
 14 kHz echo period becomes 201 dp cycles at the same write rate. The column
 stream is checked word for word, replaced rows included, with the order of
-bursts, columns and echoes.
+bursts, columns and echoes. In the paced runs the echoes arrive at fixed
+times with no gap between bursts, and the column sink takes columns at a
+fixed rate instead of stalling at random. The echo FIFO in front of the
+compressor holds one echo, so a row that is not taken in full before the
+next echo arrives counts as late.
 
 The tests and their results are given below.
 
@@ -528,13 +532,18 @@ The tests and their results are given below.
        pace, columns taken at 45.5 M/s
      - pass, every row taken within its echo period, 31 of 32 rows in use
        at the peak
+   * - test_row_waits_for_its_room
+     - the same schedule with columns taken at 30 M/s
+     - pass, rows of the third burst wait for the first to be freed, 32 of
+       32 rows in use
    * - test_saturated_efficiency
      - every queue kept full
      - pass, efficiency 95.3 %
-   * - test_broken_copy_fails (6 faults)
+   * - test_broken_copy_fails (7 faults)
      - write data a cycle early, read in the cycle after a write, slot
        closed before its rows, burst read before its last write retired,
-       forwarded clock from the first cycle, mask ignored
+       forwarded clock from the first cycle, mask ignored, row written
+       without room
      - every fault fails the testbench
    * - test_pins_in_io_cells
      - packing on the SRAM A pins
@@ -561,3 +570,9 @@ a full write batch while the column reads of its burst take the next batch.
 The copy without the check reads unwritten words of the last echo, for
 example "burst 1 column 0 echo 2 read xxxxxxxxx, expected 01010001b", on
 six seeds out of six, and the design passes.
+
+Rule 7 is not shown by a failing test. A burst can overlap only the rows of
+the burst read just before it, and that burst's mask bits are cleared one
+per cycle from its first row, which is the row that the later burst reaches
+last, so the clear stays ahead of the reader. The rule is kept because the
+model shows the fault when a dropped burst is still waiting to be freed.

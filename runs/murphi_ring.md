@@ -89,8 +89,10 @@ is the oldest in the ring.
 Each counterexample is a directed test in tests/test_sram.py:
 test_drop_with_rows_in_flight and test_drop_between_rows (variant 3),
 test_read_right_after_last_write (variant 2), test_rows_reused_after_last_read
-(variant 1), and test_sram_reset_mid_traffic with
-test_access_in_first_cycle_after_reset for the SRAM reset.
+(variant 1), test_row_waits_for_its_room (variant 5), and
+test_sram_reset_mid_traffic with test_access_in_first_cycle_after_reset for
+the SRAM reset. Variant 4 has no failing test, for the reason given in
+section "Verification" of the ring specification.
 
 With rule 2 removed from a copy of the corner turn, the directed test for
 variant 2 and the full-rate test still pass. The scan, the reader start and
