@@ -168,7 +168,7 @@ def test_full_rate_pattern(simulator):
           "time_ns %d open_wait %d bin_wait %d"
           % (accesses, figures["idle"], figures["turnarounds"], figures["write_read"], efficiency,
              figures["time_ns"], figures["open_wait"], figures["bin_wait"]))
-    # a burst that waits for rows, or a row that waits for the queue, would
+    # a burst that waits at its open, or a row that waits for the queue, would
     # cost echoes at the compressor
     assert figures["open_wait"] == 0
 

@@ -240,7 +240,7 @@ module tw_corner_turn
       room       <= 1'b0;
       room_stale <= 1'b1;
     end else begin
-      room       <= held_end - free_position <= position_t'(ROWS);
+      room       <= (held_end - free_position) <= position_t'(ROWS);
       room_stale <= bin_accept ? bin_new_row : 1'b0;
     end
   end
