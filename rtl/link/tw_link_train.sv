@@ -75,8 +75,10 @@ module tw_link_train #(
   } train_state_t;
 
   train_state_t    state;
-  logic [7:0]      timer;
+  logic [8:0]      timer;
   logic            timer_done;
+  logic            timer_load;
+  logic [8:0]      timer_length;
   logic [6:0]      tap;
   logic            last_tap;
   logic [6:0]      retries;
@@ -92,6 +94,7 @@ module tw_link_train #(
   logic [3:0]      centred;
   logic            eye_small;
   logic [3:0]      lane_idle;
+  logic            all_idle;
   logic [3:0]      departed;
   logic [3:0][2:0] age;
   logic [3:0][2:0] skew;
@@ -121,27 +124,100 @@ module tw_link_train #(
                   best_length[2] < 8'(MINIMUM_EYE) || best_length[3] < 8'(MINIMUM_EYE);
     last_tap   <= tap == 7'd127;
     retry_left <= retries != 7'(RETRY_LIMIT);
+    all_idle   <= 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
       run_longest[lane] <= run_length[lane] >= best_length[lane];
       centred[lane]     <= lane_delay[lane] == target[lane];
       lane_idle[lane]   <= aligned[lane] == IDLE_NIBBLE;
+      if (aligned[lane] != IDLE_NIBBLE) all_idle <= 1'b0;
     end
   end
 
-  // A timer loaded with n raises timer_done on the n-th clock after the load.
-  task automatic start_timer(input int cycles);
-    timer      <= 8'(cycles - 1);
-    timer_done <= cycles == 1;
-  endtask
+  // ==========================================================================
+  // Sequence timer
+  // ==========================================================================
+
+  // A timer started for n clocks is loaded with n - 2 and counts down to -1,
+  // where it stops, so its sign bit is the done flag from the n-th clock
+  // after the load on. The load follows the state and registered flags only,
+  // and states that leave the timer unused load it anyway, to keep the deskew
+  // decision off this path.
+  function automatic logic [8:0] timer_count(input int cycles);
+    return 9'(cycles - 2);
+  endfunction
+
+  if (SETTLE_CYCLES < 1 || SETTLE_CYCLES > 257 || CHECK_WORDS < 1 || CHECK_WORDS > 257
+      || RETRY_WAIT < 1 || RETRY_WAIT > 257) begin : g_timer_range
+    $error("tw_link_train: timer lengths must lie in 1 to 257");
+  end
+
+  assign timer_done = timer[8];
+
+  always_comb begin
+    timer_load   = 1'b0;
+    timer_length = timer_count(SETTLE_CYCLES);
+    case (state)
+      T_LOAD, T_RETRY, T_STEP:
+        timer_load = timer_done;
+
+      T_SETTLE, T_ALIGN_SETTLE: begin
+        timer_load   = timer_done;
+        timer_length = timer_count(CHECK_WORDS);
+      end
+
+      T_RECORD: begin
+        timer_load = 1'b1;
+        if (pass == '0 && retry_left) timer_length = timer_count(RETRY_WAIT);
+        else if (last_tap)            timer_length = timer_count(4);
+        else                          timer_length = timer_count(2);
+      end
+
+      T_CENTRE_LOAD: begin
+        timer_load   = timer_done;
+        timer_length = timer_count(4);
+      end
+
+      T_CENTRE_TEST:
+        timer_load = 1'b1;
+
+      T_ALIGN: begin
+        timer_load   = 1'b1;
+        timer_length = timer_count(4);
+      end
+
+      T_ALIGN_CHECK: begin
+        timer_load = !all_idle || timer_done;
+        if (all_idle)        timer_length = timer_count(16);
+        else if (retry_left) timer_length = timer_count(RETRY_WAIT);
+        else                 timer_length = timer_count(4);
+      end
+
+      T_ARM: begin
+        timer_load   = !all_idle;
+        timer_length = timer_count(16);
+      end
+
+      T_DESKEW: begin
+        timer_load   = 1'b1;
+        timer_length = timer_count(16);
+      end
+
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge link_clock)
+    if (restart)          timer <= timer_count(4);
+    else if (timer_load)  timer <= timer_length;
+    else if (!timer_done) timer <= timer - 1'b1;
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
 
   always_ff @(posedge link_clock) begin
     delay_move      <= '0;
     delay_direction <= '0;
-
-    if (timer != '0) begin
-      timer      <= timer - 1'b1;
-      timer_done <= timer == 8'd1;
-    end
 
     if (restart) begin
       state        <= T_LOAD;
@@ -153,7 +229,6 @@ module tw_link_train #(
       trained      <= 1'b0;
       departed     <= '0;
       age          <= '0;
-      start_timer(4);
     end else begin
       case (state)
         // scan from tap 0
@@ -165,17 +240,13 @@ module tw_link_train #(
           if (timer_done) begin
             delay_load_n <= '1;
             state        <= T_SETTLE;
-            start_timer(SETTLE_CYCLES);
           end
         end
 
         T_SETTLE: begin
           pass      <= '1;
           reference <= raw;
-          if (timer_done) begin
-            state <= T_CHECK;
-            start_timer(CHECK_WORDS);
-          end
+          if (timer_done) state <= T_CHECK;
         end
 
         T_CHECK: begin
@@ -191,7 +262,6 @@ module tw_link_train #(
           if (pass == '0 && retry_left) begin
             retries <= retries + 1'b1;
             state   <= T_RETRY;
-            start_timer(RETRY_WAIT);
           end else begin
             retries <= '0;
             for (int lane = 0; lane < 4; lane++) begin
@@ -206,21 +276,12 @@ module tw_link_train #(
                 run_length[lane] <= '0;
               end
             end
-            if (last_tap) begin
-              state <= T_CENTRE_LOAD;
-              start_timer(4);
-            end else begin
-              state <= T_STEP;
-              start_timer(2);
-            end
+            state <= last_tap ? T_CENTRE_LOAD : T_STEP;
           end
         end
 
         T_RETRY:
-          if (timer_done) begin
-            state <= T_SETTLE;
-            start_timer(SETTLE_CYCLES);
-          end
+          if (timer_done) state <= T_SETTLE;
 
         // MOVE acts on its falling edge
         T_STEP: begin
@@ -228,7 +289,6 @@ module tw_link_train #(
           if (timer_done) begin
             tap   <= tap + 1'b1;
             state <= T_SETTLE;
-            start_timer(SETTLE_CYCLES);
           end
         end
 
@@ -241,7 +301,6 @@ module tw_link_train #(
           if (timer_done) begin
             if (eye_small) begin
               state <= T_LOAD;
-              start_timer(4);
             end else begin
               delay_load_n <= '1;
               state        <= T_CENTRE_MOVE;
@@ -262,12 +321,7 @@ module tw_link_train #(
         end
 
         T_CENTRE_TEST:
-          if (centred == 4'b1111) begin
-            state <= T_CENTRE_WAIT;
-            start_timer(SETTLE_CYCLES);
-          end else begin
-            state <= T_CENTRE_MOVE;
-          end
+          state <= (centred == 4'b1111) ? T_CENTRE_WAIT : T_CENTRE_MOVE;
 
         T_CENTRE_WAIT:
           if (timer_done) state <= T_ALIGN;
@@ -281,29 +335,18 @@ module tw_link_train #(
               if (window[7 - offset -: 4] == IDLE_NIBBLE) slip[lane] <= 2'(offset);
           end
           state <= T_ALIGN_SETTLE;
-          start_timer(4);
         end
 
         T_ALIGN_SETTLE:
-          if (timer_done) begin
-            state <= T_ALIGN_CHECK;
-            start_timer(CHECK_WORDS);
-          end
+          if (timer_done) state <= T_ALIGN_CHECK;
 
         T_ALIGN_CHECK:
-          if (lane_idle != 4'b1111) begin
+          if (!all_idle) begin
             retries <= retries + 1'b1;
-            if (retry_left) begin
-              state <= T_ALIGN_RETRY;
-              start_timer(RETRY_WAIT);
-            end else begin
-              state <= T_LOAD;
-              start_timer(4);
-            end
+            state   <= retry_left ? T_ALIGN_RETRY : T_LOAD;
           end else if (timer_done) begin
             retries <= '0;
             state   <= T_ARM;
-            start_timer(16);
           end
 
         T_ALIGN_RETRY:
@@ -313,8 +356,7 @@ module tw_link_train #(
         T_ARM: begin
           departed <= '0;
           age      <= '0;
-          if (lane_idle != 4'b1111) start_timer(16);
-          else if (timer_done)      state <= T_DESKEW;
+          if (all_idle && timer_done) state <= T_DESKEW;
         end
 
         T_DESKEW: begin
@@ -323,7 +365,6 @@ module tw_link_train #(
             if (departed[lane]) age[lane] <= age[lane] + 1'b1;
           if (deskew_fault) begin
             state <= T_ARM;
-            start_timer(16);
           end else if (deciding) begin
             for (int lane = 0; lane < 4; lane++)
               skew[lane] <= departed[lane] ? age[lane] + 3'd2 : 3'd1;

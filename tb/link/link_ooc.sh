@@ -8,6 +8,7 @@ set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${1:-$ROOT/build/link/ooc}
 SEED=${2:-1}
+PLACER=${PLACER:-static}
 mkdir -p "$OUT"
 export TMPDIR=/tmp
 
@@ -31,5 +32,5 @@ CLOCKS
 
 # ---------------------------------------------------------------- place and route
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$OUT/tw_link_core.json" \
-  --out-of-context --placer static --seed "$SEED" --pre-pack "$OUT/clocks.py" \
+  --out-of-context --placer "$PLACER" --seed "$SEED" --pre-pack "$OUT/clocks.py" \
   --report "$OUT/report.json" --log "$OUT/nextpnr.log" -q
