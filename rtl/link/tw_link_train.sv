@@ -38,7 +38,7 @@ module tw_link_train #(
   logic [3:0][3:0] raw_last;
   logic [3:0][1:0] slip;
   logic [3:0][3:0] aligned;
-  logic [3:0][4:0][3:0] history;
+  logic [3:0][5:0][3:0] history;
 
   always_ff @(posedge link_clock) begin
     raw      <= lane_bits;
@@ -59,7 +59,7 @@ module tw_link_train #(
 
   always_ff @(posedge link_clock) begin
     for (int lane = 0; lane < 4; lane++) begin
-      history[lane]   <= {history[lane][3:0], aligned[lane]};
+      history[lane]   <= {history[lane][4:0], aligned[lane]};
       sync_miss[lane] <= aligned[lane] != SYNC_NIBBLES[4 * lane +: 4];
     end
   end
@@ -84,10 +84,13 @@ module tw_link_train #(
   logic [6:0]      retries;
   logic            retry_left;
   logic [3:0]      pass;
+  logic [3:0]      pass_checked;
+  logic            none_passed;
   logic [3:0][3:0] reference;
   logic [3:0][6:0] run_start;
   logic [3:0][7:0] run_length;
   logic [3:0]      run_longest;
+  logic [3:0]      run_empty;
   logic [3:0][6:0] best_start;
   logic [3:0][7:0] best_length;
   logic [3:0][6:0] target;
@@ -104,6 +107,8 @@ module tw_link_train #(
   logic [3:0]      departed_next;
   logic            deciding;
   logic            deskew_fault;
+  logic            decided;
+  logic            faulted;
 
   always_comb begin
     departing    = '0;
@@ -114,7 +119,14 @@ module tw_link_train #(
       if (departed[lane] && age[lane] > 3'd2) deskew_fault = 1'b1;
     end
     departed_next = departed | departing;
-    deciding      = state == T_DESKEW && departed_next == 4'b1111 && !deskew_fault;
+    deciding      = departed_next == 4'b1111 && !deskew_fault;
+  end
+
+  // The decision is registered and acted on a clock later, so the deskew
+  // flags reach only these two flops.
+  always_ff @(posedge link_clock) begin
+    decided <= state == T_DESKEW && deciding;
+    faulted <= state == T_DESKEW && deskew_fault;
   end
 
   // Flags for the sequence below are registered a clock ahead, so every
@@ -127,11 +139,17 @@ module tw_link_train #(
     all_idle   <= 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
       run_longest[lane] <= run_length[lane] >= best_length[lane];
+      run_empty[lane]   <= run_length[lane] == '0;
       centred[lane]     <= lane_delay[lane] == target[lane];
       lane_idle[lane]   <= aligned[lane] == IDLE_NIBBLE;
       if (aligned[lane] != IDLE_NIBBLE) all_idle <= 1'b0;
     end
   end
+
+  // pass flags after this clock's check word
+  always_comb
+    for (int lane = 0; lane < 4; lane++)
+      pass_checked[lane] = pass[lane] && raw[lane] == reference[lane] && is_rotation(reference[lane]);
 
   // ==========================================================================
   // Sequence timer
@@ -167,9 +185,9 @@ module tw_link_train #(
 
       T_RECORD: begin
         timer_load = 1'b1;
-        if (pass == '0 && retry_left) timer_length = timer_count(RETRY_WAIT);
-        else if (last_tap)            timer_length = timer_count(4);
-        else                          timer_length = timer_count(2);
+        if (none_passed && retry_left) timer_length = timer_count(RETRY_WAIT);
+        else if (last_tap)             timer_length = timer_count(4);
+        else                           timer_length = timer_count(2);
       end
 
       T_CENTRE_LOAD: begin
@@ -244,14 +262,15 @@ module tw_link_train #(
         end
 
         T_SETTLE: begin
-          pass      <= '1;
-          reference <= raw;
+          pass        <= '1;
+          none_passed <= 1'b0;
+          reference   <= raw;
           if (timer_done) state <= T_CHECK;
         end
 
         T_CHECK: begin
-          for (int lane = 0; lane < 4; lane++)
-            if (raw[lane] != reference[lane] || !is_rotation(reference[lane])) pass[lane] <= 1'b0;
+          pass        <= pass_checked;
+          none_passed <= pass_checked == '0;
           if (timer_done) state <= T_RECORD;
         end
 
@@ -259,7 +278,7 @@ module tw_link_train #(
         // the lane skews spread the eye edges. The tap is checked again in a
         // later idle gap, and the retries span more than one frame.
         T_RECORD: begin
-          if (pass == '0 && retry_left) begin
+          if (none_passed && retry_left) begin
             retries <= retries + 1'b1;
             state   <= T_RETRY;
           end else begin
@@ -267,10 +286,10 @@ module tw_link_train #(
             for (int lane = 0; lane < 4; lane++) begin
               if (pass[lane]) begin
                 run_length[lane] <= run_length[lane] + 1'b1;
-                if (run_length[lane] == '0) run_start[lane] <= tap;
+                if (run_empty[lane]) run_start[lane] <= tap;
                 if (run_longest[lane]) begin
                   best_length[lane] <= run_length[lane] + 1'b1;
-                  best_start[lane]  <= (run_length[lane] == '0) ? tap : run_start[lane];
+                  best_start[lane]  <= run_empty[lane] ? tap : run_start[lane];
                 end
               end else begin
                 run_length[lane] <= '0;
@@ -363,11 +382,10 @@ module tw_link_train #(
           departed <= departed_next;
           for (int lane = 0; lane < 4; lane++)
             if (departed[lane]) age[lane] <= age[lane] + 1'b1;
-          if (deskew_fault) begin
+          if (faulted) begin
             state <= T_ARM;
-          end else if (deciding) begin
-            for (int lane = 0; lane < 4; lane++)
-              skew[lane] <= departed[lane] ? age[lane] + 3'd2 : 3'd1;
+          end else if (decided) begin
+            for (int lane = 0; lane < 4; lane++) skew[lane] <= age[lane] + 3'd2;
             trained <= 1'b1;
             state   <= T_TRAINED;
           end
@@ -382,9 +400,9 @@ module tw_link_train #(
   // Deskewed word
   // ==========================================================================
 
-  // Lane l carries word bit 4 k + l in nibble bit k. The skew is set on the
-  // deciding clock one word deeper than the sync nibbles sit then, so the
-  // first sync word is the first word out.
+  // Lane l carries word bit 4 k + l in nibble bit k. The skew is set a clock
+  // after the deciding clock, two words deeper than the sync nibbles sat on
+  // the deciding clock, so the first sync word is the first word out.
   always_ff @(posedge link_clock) begin
     for (int lane = 0; lane < 4; lane++)
       for (int k = 0; k < 4; k++) word[4 * k + lane] <= history[lane][skew[lane]][k];
