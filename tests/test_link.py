@@ -176,6 +176,115 @@ def test_planted_fault_is_caught(tmp_path, mutant):
         assert "FAIL tw_link_rx_tb" in output, output[-2000:]
 
 
+# ---------------------------------------------------------------- training logic depth
+DESKEW_FLAGS = {"departed", "age", "sync_miss", "lane_idle"}
+MAXIMUM_LEVELS = 4
+
+
+def synthesize_train(rtl_root, work):
+    os.makedirs(work, exist_ok=True)
+    netlist = os.path.join(work, "tw_link_train.json")
+    script = ("read_slang %s --top tw_link_train; "
+              "synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top tw_link_train; write_json %s"
+              % (os.path.join(rtl_root, "link", "tw_link_train.sv"), netlist))
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                            timeout=600)
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+    return netlist
+
+
+def register_cones(netlist):
+    """For each register, the registers that reach its inputs and the LUT4 levels between.
+
+    A register is named by its flip-flop cells (yosys calls them NAME_TRELLIS_FF_Q...). A
+    carry cell counts one level where a signal enters it and none along the chain."""
+    with open(netlist) as handle:
+        design = json.load(handle)
+    cells = design["modules"]["tw_link_train"]["cells"]
+    drivers = {}
+    for name, cell in cells.items():
+        for pin, direction in cell["port_directions"].items():
+            if direction == "output":
+                for bit in cell["connections"][pin]:
+                    drivers[bit] = (name, pin)
+
+    def register_of(name):
+        return re.sub(r"_TRELLIS_FF_Q.*$", "", name)
+
+    arrivals = {}
+
+    def arrival(bit):
+        if bit not in arrivals:
+            if bit not in drivers:
+                arrivals[bit] = (0, frozenset(["port"]))
+            else:
+                name, _ = drivers[bit]
+                cell = cells[name]
+                if cell["type"] in ("TRELLIS_FF", "DP16KD"):
+                    arrivals[bit] = (0, frozenset([register_of(name)]))
+                else:
+                    levels, sources = 0, set()
+                    for pin, direction in cell["port_directions"].items():
+                        if direction != "input":
+                            continue
+                        for source_bit in cell["connections"][pin]:
+                            source_levels, source_names = arrival(source_bit)
+                            if cell["type"] == "CCU2C" and pin == "CIN":
+                                source_levels -= 1
+                            levels = max(levels, source_levels)
+                            sources |= source_names
+                    arrivals[bit] = (levels + 1, frozenset(sources))
+        return arrivals[bit]
+
+    cones = {}
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        levels, sources = cones.get(register_of(name), (0, set()))
+        for pin in ("DI", "CE", "LSR"):
+            for bit in cell["connections"].get(pin, []):
+                pin_levels, pin_sources = arrival(bit)
+                levels = max(levels, pin_levels)
+                sources = sources | pin_sources
+        cones[register_of(name)] = (levels, sources)
+    return cones
+
+
+def training_depth_faults(cones):
+    faults = []
+    for register in ("timer", "timer_done", "state"):
+        if register not in cones:
+            faults.append("no register %s in the netlist" % register)
+            continue
+        levels, sources = cones[register]
+        if "state" not in sources:
+            faults.append("%s does not see the state, so the names did not resolve" % register)
+        reached = sorted(sources & DESKEW_FLAGS)
+        if reached:
+            faults.append("%s is reached by %s" % (register, ", ".join(reached)))
+    for register, (levels, _) in sorted(cones.items()):
+        if levels > MAXIMUM_LEVELS:
+            faults.append("%s is %d LUT levels deep" % (register, levels))
+    return faults
+
+
+def test_deskew_flags_stay_off_the_sequence():
+    netlist = synthesize_train(os.path.join(ROOT, "rtl"), os.path.join(BUILD, "depth"))
+    assert training_depth_faults(register_cones(netlist)) == []
+
+
+def test_depth_check_rejects_a_deskew_load(tmp_path):
+    rtl_copy = tmp_path / "rtl"
+    shutil.copytree(os.path.join(ROOT, "rtl", "link"), rtl_copy / "link")
+    path = rtl_copy / "link" / "tw_link_train.sv"
+    original = "      T_DESKEW: begin\n        timer_load   = 1'b1;"
+    text = path.read_text()
+    assert text.count(original) == 1, "mutation site not found"
+    path.write_text(text.replace(original, "      T_DESKEW: begin\n        timer_load   = deskew_fault;"))
+    faults = training_depth_faults(register_cones(synthesize_train(str(rtl_copy), str(tmp_path))))
+    assert any("timer" in fault and "departed" in fault for fault in faults), faults
+
+
 # ---------------------------------------------------------------- out-of-context timing
 TARGETS = {"link_clock": 200.0, "dp_clock": 120.0}
 
