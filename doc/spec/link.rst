@@ -179,6 +179,15 @@ repeated after 128 clocks, up to 64 times, which spans more than one frame.
 The tap step of DELAYF is taken as 25 ps (assumed), so the search covers
 3.2 ns, or 1.9 bit times, and always contains one whole eye.
 
+A lane departs when it leaves the idle pattern, and it must depart with its
+nibble of sync 0. The deskew decision is registered in the link clock after
+the last lane departs, and the lane delays are set and the trained flag
+raised one clock later, so the first sync word reaches the framer three link
+clocks after the last lane's sync nibble enters the lane history. A lane
+that departs with another nibble, or more than three words ahead of the last
+lane, sends the receiver back to wait for 16 idle words and the next sync
+word.
+
 Word alignment is done in the fabric on a window of two successive IDDRX2F
 words. ALIGNWD of IDDRX2F and CLKDIVF is tied low.
 
@@ -451,6 +460,22 @@ Icarus) with a depth of 16, random resets of either side or both, write
 clock stops, random clock ratios with either clock the faster, and a full
 FIFO. A scoreboard follows commits, discards
 and flushes, and every read must return the oldest committed entry.
+
+Training must absorb a lane that arrives up to 11.5 bit times (19.2 ns)
+after another, at any phase of the lanes against the link clock. The deskew
+takes lanes up to three words apart after word alignment, but the delays
+chosen in centring move the sampled bits of each lane, so the bound is the
+largest skew that ``tb/link/skew_sweep.py`` found to pass at every phase. The
+sweep runs scenario 1 with lane 3 delayed on lane 1 in quarter bits and all
+lanes shifted together over one word, and at the worst phase the first
+failure was at 11.75 bits. Lanes that are all in phase within a tap fail the
+tap check together at every eye edge, so each edge tap is retried, and
+training then takes longer than the 150 us that the testbench waits.
+
+A structural test synthesizes the training logic alone with the flow's
+mapping and requires that no deskew flag (departed, age, sync_miss,
+lane_idle) reaches the timer or the state, and that no register is more
+than four LUT levels deep.
 
 Contract notes
 --------------

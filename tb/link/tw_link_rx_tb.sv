@@ -469,6 +469,11 @@ module tw_link_rx_tb;
       fail($sformatf("echo count %0d, delivered %0d", status_echoes, echoes_seen));
     if (scenario != 7 && !status_trained) fail("not trained at the end");
 
+    $display("SKEW %0.0f %0.0f %0.0f %0.0f ps slip %0d %0d %0d %0d skew %0d %0d %0d %0d",
+             transmitter.skew_ps[0], transmitter.skew_ps[1], transmitter.skew_ps[2],
+             transmitter.skew_ps[3], dut.core.train.slip[0], dut.core.train.slip[1],
+             dut.core.train.slip[2], dut.core.train.slip[3], dut.core.train.skew[0],
+             dut.core.train.skew[1], dut.core.train.skew[2], dut.core.train.skew[3]);
     $display("RESULT scenario %0d delivered %0d of %0d missing %0d after %0d crc_errors %0d fails %0d aborts %0d losses %0d drops %0d delays %0d %0d %0d %0d",
              scenario, echoes_seen, frame_count, missing, required_after, status_crc_errors,
              fails_seen,

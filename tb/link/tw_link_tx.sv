@@ -28,6 +28,8 @@ module tw_link_tx (
     skew_ps[1] = 520.0;
     skew_ps[2] = 90.0;
     skew_ps[3] = 1310.0;
+    for (int lane = 0; lane < 4; lane++)
+      void'($value$plusargs($sformatf("skew%0d=%%f", lane), skew_ps[lane]));
   end
 
   // ------------------------------------------------------------------ serializer

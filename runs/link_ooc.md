@@ -48,3 +48,62 @@ Info: Max frequency for clock   'dp_clock': 172.27 MHz (PASS at 120.00 MHz)
 ## Not checked
 
 The 600 Mb/s capture in the I/O cells is not timed here and needs the pin plan and the I/O budget. The routed delays of the clock crossings are not bounded, because nextpnr does not time paths between clocks. The static placer result stands on one seed.
+
+# Training timer and deskew decision
+
+The place and route of the whole design at 4e8c719 (runs/pnr.md, attempt 15) missed link_clock[1] on three of four seeds, worst 124.6 MHz on seed 4, on paths from the deskew flags of `tw_link_train` (departed, age, sync_miss) into the training timer and its done flag, through ten LUT levels. The timer and timer_done were loaded by a task called in most branches of the state machine, so every state's condition, the combinational deskew fault and the deskew decision among them, sat in front of both registers.
+
+## Fixes
+
+The timer now counts n - 2 down to -1 and stops there, so its sign bit is the done flag and no second register has to follow the loads. It holds every length from 1 to 257 clocks, and a parameter outside that range stops elaboration. The load is one case on the state, with registered flags only. The deskew state loads the timer on every clock, because no state after it reads the timer before the arm state reloads it. The all-idle test is a flop of its own.
+
+The deskew fault and decision are registered in two flops (faulted, decided), and the state, the lane skews and the trained flag act on them a clock later. The skew is set one word deeper to keep sync 0 the first word out, so the lane history holds six words and training ends one link clock later than before. The all-fail test of a tap (none_passed) and the empty-run test (run_empty) are flops too, so the state, the timer and the best run updates each start from one flop.
+
+`tests/test_link.py::test_deskew_flags_stay_off_the_sequence` synthesizes `tw_link_train` alone with the flow's mapping (`synth_ecp5 -abc9 -nowidelut -cmp2softlogic`) and checks that no deskew flag reaches the timer, its done flag or the state, and that no register is more than four LUT levels deep. On the RTL of 0921f32 it fails with seven faults, the first `timer is reached by age, departed, lane_idle, sync_miss`.
+
+| Register, module alone | 0921f32 | This change |
+|---|---|---|
+| timer | 5 levels, from departed, age, sync_miss, lane_idle | 4 levels, from state, flags and timer |
+| state | 5 levels, from departed, age, sync_miss, lane_idle | 4 levels, from decided and faulted |
+| deepest register | 5 levels (best_length, state, timer, timer_done) | 4 levels |
+
+## Results
+
+The core was placed and routed with `PLACER=heap tb/link/link_ooc.sh OUT SEED` on seeds 1 to 4, at 0921f32 and with this change. The figures in MHz are given below.
+
+| Seed | link_clock before | link_clock after | dp_clock before | dp_clock after | Worst link_clock path after |
+|---|---|---|---|---|---|
+| 1 | 195.73 | 197.20 | 173.52 | 178.70 | echo_fifo.write_state -> write_accept -> write_pointer |
+| 2 | 212.99 | 209.07 | 181.26 | 183.39 | restart -> framer.drop_event (LSR) |
+| 3 | 209.25 | 218.34 | 177.59 | 181.16 | echo_fifo.write_state -> write_accept -> write_pointer |
+| 4 | 203.05 | 227.07 | 183.42 | 152.91 | framer.crc -> crc (fold) |
+
+Before the change the worst link_clock path of seed 1 was in training (`train.pass` to the best_length reset, 5.11 ns), and that of seed 2 ran from best_length to eye_small. After it no seed has a training path as its worst. The worst path of seed 1 lies in the write port of the commit FIFO (`rtl/common/tw_async_fifo.sv`), which was not changed.
+
+```
+Info:   clk-to-q  0.40  0.40 Source echo_fifo.write_state_TRELLIS_FF_Q_1.Q
+Info:      logic  0.18  3.21 Source echo_fifo.write_accept_LUT4_Z.F
+Info:    routing  1.16  4.37 Net echo_fifo.write_accept (46,8) -> (36,9)
+Info: 1.13 ns logic, 3.94 ns routing
+ERROR: Max frequency for clock 'link_clock': 197.20 MHz (FAIL at 200.00 MHz)
+```
+
+The core packs to 1,643 TRELLIS_COMB and 1,170 TRELLIS_FF (1,644 and 1,146 before).
+
+## Lane skew absorbed
+
+`tb/link/skew_sweep.py` runs scenario 1 of the link testbench with two frames, lanes 0 to 2 at their testbench skews (150, 520 and 90 ps) and lane 3 late on lane 1 by a swept skew, all four shifted by a common delay. The table below gives the largest skew in bits at which training completed and both frames were delivered, with every smaller skew of the sweep passing too (quarter-bit steps from 10 bits, one bit is 1,667 ps).
+
+| Common delay, bits | 0 | 0.5 | 1.0 | 1.5 | 2.0 | 2.5 | 3.0 | 3.5 |
+|---|---|---|---|---|---|---|---|---|
+| Largest skew passed | 12.50 | 12.00 | 15.50 | 15.00 | 14.50 | 14.00 | 13.50 | 13.00 |
+
+The limit falls as the common delay grows within each branch and jumps up by about one word where lanes 0 to 2 move to the next word, so the common delay was also sampled in sixteenths of a bit from 0.5 to 1.0 bit and in hundredths up to 0.99 bit. The smallest limit found is 11.5 bits, at a common delay of 0.94 bit, where 11.75 bits fails. The RTL of 0921f32 gave the same pass or fail at each of the 136 points of the coarse sweep and the 49 points from 0.56 to 0.94 bit. Beyond the limit training does not complete, because the deskew faults on every frame, and no frame is delivered.
+
+Training therefore absorbs 11.5 bits (2.9 words, 19.2 ns) of lane 3 behind lane 1 at every phase sampled, which is 19.6 ns (11.76 bits) from the earliest lane, and up to 15.5 bits (25.8 ns) at the best phase. Only lane 3 was delayed, lanes 0 to 2 stayed 0.26 bit apart, and the transmitter kept its 30 ps of jitter and 250 ppm of drift.
+
+With all four lanes at the same delay (100 ps), training did not complete within the 150 us that the testbench waits, on either RTL. Every lane fails the tap check together at every eye edge, so each edge tap is retried 64 times. With twelve frames the link trained later and delivered the last five. This was not changed.
+
+## Not checked
+
+The static placer, which `tb/link/link_ooc.sh` uses by default, did not legalize the core with this change on seed 1 (RAM overlap still 50 % after 2,247 iterations, stopped after 3 minutes), as it had not at 0921f32, so every figure above is from the heap placer. The whole design was not placed and routed again, so the effect on link_clock[1] in the full floorplan is not measured. The write port of the commit FIFO, now the worst path of seed 1, was left alone.
