@@ -149,6 +149,9 @@ MUTANTS = [
     # a loss rewinds nothing, so the cut frame stays in the FIFO
     ("link/tw_link_framer.sv", "      fifo_discard  <= 1'b1;\n      if (link_reset) begin",
      "      fifo_discard  <= 1'b0;\n      if (link_reset) begin", 2),
+    # the empty-run flag of the tap record is never set
+    ("link/tw_link_train.sv", "run_empty[lane]   <= run_length[lane] == '0;",
+     "run_empty[lane]   <= 1'b0;", 1),
     # the trained flag follows the frozen link domain after the clock stops
     ("link/tw_link_core.sv", "if (trained_seen && !trained_stale && !clock_lost) status_trained",
      "if (trained_seen) status_trained", 7),

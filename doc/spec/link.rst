@@ -475,7 +475,10 @@ training then takes longer than the 150 us that the testbench waits.
 A structural test synthesizes the training logic alone with the flow's
 mapping and requires that no deskew flag (departed, age, sync_miss,
 lane_idle) reaches the timer or the state, and that no register is more
-than four LUT levels deep.
+than four LUT levels deep. The testbench checks on every link clock that the
+training flags registered a clock ahead (all_idle, none_passed, run_empty)
+match their sources where the sequence reads them, and that the deskew is
+never decided before every lane has departed.
 
 Contract notes
 --------------

@@ -274,6 +274,24 @@ module tw_link_rx_tb;
     note_disturbance(0, event_time, $realtime);
   endtask
 
+  // Training flags registered a clock ahead must match their sources where
+  // the sequence reads them.
+  always @(posedge link_clock)
+    if (!dut.core.restart) begin
+      if (dut.core.train.all_idle !== (dut.core.train.lane_idle == 4'b1111))
+        fail("training all_idle differs from its lanes");
+      if (dut.core.train.state == dut.core.train.T_RECORD) begin
+        if (dut.core.train.none_passed !== (dut.core.train.pass == 4'b0000))
+          fail("training none_passed differs from pass");
+        for (int lane = 0; lane < 4; lane++)
+          if (dut.core.train.run_empty[lane] !== (dut.core.train.run_length[lane] == 8'd0))
+            fail($sformatf("training run_empty of lane %0d differs from its run", lane));
+      end
+      if (dut.core.train.state == dut.core.train.T_DESKEW && dut.core.train.decided
+          && dut.core.train.departed !== 4'b1111)
+        fail("deskew decided before every lane departed");
+    end
+
   // The trained flag may fall only once the committed echoes have left.
   bit stopped_for_good = 1'b0;
   bit trained_last     = 1'b0;
