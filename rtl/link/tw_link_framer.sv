@@ -136,9 +136,20 @@ module tw_link_framer #(
   assign framing_error  = word_valid && ((between_frames && !word_sync0 && !word_idle)
                                         || (state == F_SYNC1 && !word_sync1));
 
+  // The CRC and its compare are preset or rewritten at every frame before
+  // they are read, so they take no reset, which keeps restart off their path.
   always_ff @(posedge link_clock) begin
     word_term <= word_term_next;
     crc_fold  <= word_valid && (state == F_HEADER || state == F_PAYLOAD);
+
+    if (word_valid && state == F_SYNC1 && word_sync1) crc <= 32'hFFFFFFFF;
+    else if (crc_fold)                                crc <= crc_shifted ^ word_term;
+
+    if (word_valid && state == F_CRC_HIGH) crc_high <= word;
+    if (word_valid && state == F_CRC_LOW) begin
+      crc_high_match <= crc_high == crc[31:16];
+      crc_low_match  <= word == crc[15:0];
+    end
   end
 
   always_ff @(posedge link_clock) begin
@@ -173,8 +184,6 @@ module tw_link_framer #(
 
       if (write_wanted && !fifo_ready && !marker_slot) overflow <= 1'b1;
 
-      if (crc_fold) crc <= crc_shifted ^ word_term;
-
       if (word_valid) begin
         case (state)
           F_GAP:
@@ -185,7 +194,6 @@ module tw_link_framer #(
               state    <= F_HEADER;
               index    <= '0;
               overflow <= 1'b0;
-              crc      <= 32'hFFFFFFFF;
             end
 
           F_HEADER: begin
@@ -208,16 +216,11 @@ module tw_link_framer #(
 
           // The last payload word is folded in while the high CRC word
           // arrives, so both halves are compared with the low word.
-          F_CRC_HIGH: begin
-            crc_high <= word;
-            state    <= F_CRC_LOW;
-          end
+          F_CRC_HIGH:
+            state <= F_CRC_LOW;
 
-          F_CRC_LOW: begin
-            crc_high_match <= crc_high == crc[31:16];
-            crc_low_match  <= word == crc[15:0];
-            state          <= F_CHECK;
-          end
+          F_CRC_LOW:
+            state <= F_CHECK;
 
           // also the first word between frames
           F_CHECK: begin

@@ -67,28 +67,28 @@ The deskew fault and decision are registered in two flops (faulted, decided), an
 | state | 5 levels, from departed, age, sync_miss, lane_idle | 4 levels, from decided and faulted |
 | deepest register | 5 levels (best_length, state, timer, timer_done) | 4 levels |
 
+The framer's CRC, its high word and both compare flags were written in the reset branch of the frame sequence, so restart and link_reset sat in front of the CRC fold. They are preset or rewritten at every frame before they are read, so they now take no reset. This also removes 109 TRELLIS_COMB from the core.
+
 ## Results
 
-The core was placed and routed with `PLACER=heap tb/link/link_ooc.sh OUT SEED` on seeds 1 to 4, at 0921f32 and with this change. The figures in MHz are given below.
+The core was placed and routed with `PLACER=heap tb/link/link_ooc.sh OUT SEED` on seeds 1 to 4, at 0921f32, with the training changes alone and with the framer change as well. The figures in MHz are given below.
 
-| Seed | link_clock before | link_clock after | dp_clock before | dp_clock after | Worst link_clock path after |
+| Seed | link_clock 0921f32 | link_clock, training | link_clock, training and framer | dp_clock 0921f32 | dp_clock, final |
 |---|---|---|---|---|---|
-| 1 | 195.73 | 197.20 | 173.52 | 178.70 | echo_fifo.write_state -> write_accept -> write_pointer |
-| 2 | 212.99 | 209.07 | 181.26 | 183.39 | restart -> framer.drop_event (LSR) |
-| 3 | 209.25 | 218.34 | 177.59 | 181.16 | echo_fifo.write_state -> write_accept -> write_pointer |
-| 4 | 203.05 | 227.07 | 183.42 | 152.91 | framer.crc -> crc (fold) |
+| 1 | 195.73 | 197.20 | 222.77 | 173.52 | 163.27 |
+| 2 | 212.99 | 209.07 | 212.45 | 181.26 | 179.44 |
+| 3 | 209.25 | 218.34 | 219.01 | 177.59 | 163.67 |
+| 4 | 203.05 | 227.07 | 216.45 | 183.42 | 167.84 |
 
-Before the change the worst link_clock path of seed 1 was in training (`train.pass` to the best_length reset, 5.11 ns), and that of seed 2 ran from best_length to eye_small. After it no seed has a training path as its worst. The worst path of seed 1 lies in the write port of the commit FIFO (`rtl/common/tw_async_fifo.sv`), which was not changed.
+Before the change the worst link_clock path of seed 1 was in training (`train.pass` to the best_length reset, 5.11 ns), and that of seed 2 ran from best_length to eye_small. With the training changes alone the worst path of seed 1 lay in the write port of the commit FIFO, that of seed 2 ran from restart to the framer's event flags and that of seed 4 was the CRC fold. With both changes every seed meets 200 MHz, and the worst path of every seed is in the commit FIFO (`rtl/common/tw_async_fifo.sv`, not changed): the write state or the synchronized read pointer through write_accept into the write pointer, the write state, or, on seed 3, the framer's pending_fails.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source echo_fifo.write_state_TRELLIS_FF_Q_1.Q
-Info:      logic  0.18  3.21 Source echo_fifo.write_accept_LUT4_Z.F
-Info:    routing  1.16  4.37 Net echo_fifo.write_accept (46,8) -> (36,9)
-Info: 1.13 ns logic, 3.94 ns routing
-ERROR: Max frequency for clock 'link_clock': 197.20 MHz (FAIL at 200.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source echo_fifo.read_request_seen_TRELLIS_FF_Q.Q
+Info: 1.13 ns logic, 3.58 ns routing
+Info: Max frequency for clock 'link_clock': 212.45 MHz (PASS at 200.00 MHz)
 ```
 
-The core packs to 1,643 TRELLIS_COMB and 1,170 TRELLIS_FF (1,644 and 1,146 before).
+The final core packs to 1,534 TRELLIS_COMB and 1,170 TRELLIS_FF (1,644 and 1,146 at 0921f32). The dp_clock figures move with placement only, because no dp logic changed.
 
 ## Lane skew absorbed
 
@@ -106,4 +106,4 @@ With all four lanes at the same delay (100 ps), training did not complete within
 
 ## Not checked
 
-The static placer, which `tb/link/link_ooc.sh` uses by default, did not legalize the core with this change on seed 1 (RAM overlap still 50 % after 2,247 iterations, stopped after 3 minutes), as it had not at 0921f32, so every figure above is from the heap placer. The whole design was not placed and routed again, so the effect on link_clock[1] in the full floorplan is not measured. The write port of the commit FIFO, now the worst path of seed 1, was left alone.
+The static placer, which `tb/link/link_ooc.sh` uses by default, did not legalize the core with this change on seed 1 (RAM overlap still 50 % after 2,247 iterations, stopped after 3 minutes), as it had not at 0921f32, so every figure above is from the heap placer. The whole design was not placed and routed again, so the effect on link_clock[1] in the full floorplan is not measured. The write port of the commit FIFO, now the worst path of every seed, was left alone, because it is shared code outside the link unit.
