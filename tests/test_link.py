@@ -319,8 +319,9 @@ def test_timing_check_rejects_bad_reports():
                     reason="place and route of the link core runs outside CI (TW_FULL=1)")
 def test_out_of_context_timing():
     work = os.path.join(BUILD, "ooc")
+    # The static placer does not legalize the core's block RAMs.
     subprocess.run([os.path.join(ROOT, "tb", "link", "link_ooc.sh"), work], check=True,
-                   timeout=3600)
+                   timeout=3600, env=dict(os.environ, PLACER="heap"))
     with open(os.path.join(work, "report.json")) as handle:
         report = json.load(handle)
     assert timing_failures(report) == []
