@@ -121,11 +121,11 @@ of section "Link format".
      - free. Each lane is centred in its own eye by a DELAYF tap search over
        128 taps (25 ps per tap, assumed, 3.2 ns in all)
    * - Lane to lane skew
-     - at most 1.22 ns between any two lanes, the largest skew that the link
-       testbench covers (lanes at 90 to 1,310 ps, scenario 1 of
-       tests/test_link.py). It is absorbed within the bit by the taps, within
-       the word by a bit slip of 0 to 3, and across words by a lane delay of
-       0 to 3 words
+     - at most 11.5 bit times (19.2 ns), the largest delay of one lane
+       behind the others that training absorbed at every phase in the link
+       testbench's sweep (section "Link receiver", "Verification"). It is
+       absorbed within the bit by the taps, within the word by a bit slip of
+       0 to 3, and across words by a lane delay of 0 to 3 words
    * - Between frames
      - the idle word 0xFF00, which is also the training pattern. Any other
        word except sync 0 is a framing error
