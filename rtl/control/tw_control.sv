@@ -130,7 +130,7 @@ module tw_control
   assign grid_region      = address[23:5] == 19'h00018;
   assign replica_region   = address[23:12] == 12'h001 || address[23:12] == 12'h002;
   assign weighting_region = address[23:10] == 14'h000C;
-  assign flash_region     = address[23:12] == 12'h004;
+  assign flash_region     = address[23:12] == 12'h004 && address[11:0] < 12'h048;
 
   assign region_word      = address[3:0];
   assign subswath_word    = !address[6] && region_word <= 4'hC;

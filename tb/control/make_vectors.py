@@ -428,6 +428,12 @@ def register_operations(seed):
     regs.read(0x004010, 0, error=1)
     regs.add(RESPONDER, data=0)
     regs.read(0x002004, 0x0BADF00D)
+    regs.write(0x004047, 0xCAFE0047)
+    regs.read(0x004047, 0xCAFE0047)
+    regs.read(0x004048, 0, error=1)
+    regs.write(0x004FFF, 1, error=1)
+    regs.errors |= 8
+    regs.check_errors()
 
     # Status inputs and the software reset pulse
     regs.add(INPUTS, data=0b11 << 8 | 0b10 << 6)
