@@ -488,9 +488,11 @@ testbench that forces them.
      - SOFT_RESET bit 2 or 3
      - The chain's counters clear, and its accumulator is cleared again
        (524,288 writes, at least 5.8 ms) before the first update. Lines of
-       that chain not yet sent are lost. Output resumes with the first line
-       of the first burst after the chain rejoins at a first echo. Packet
-       numbers continue. The other polarization is untouched.
+       that chain not yet sent are lost. The fragments of the line that the
+       reset cuts that have not left are dropped, and the next line starts
+       with fragment 0. Output resumes with the first line of the first
+       burst after the chain rejoins at a first echo. Packet numbers
+       continue. The other polarization is untouched.
    * - SRAM A or B
      - SOFT_RESET bit 4 or 5
      - The SRAM pins go idle on a clock edge, and STATUS bit 4 or 5 falls

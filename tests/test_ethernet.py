@@ -20,6 +20,18 @@ def run(command, timeout):
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
 
 
+def simulate(directory, rtl_files):
+    directory.mkdir(parents=True, exist_ok=True)
+    build = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-TIMESCALEMOD",
+                 "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-ZERODLY",
+                 "--top-module", "tw_eth_tb", "-Mdir", str(directory), "-o", "tw_eth_tb",
+                 "-j", "2", "-f", str(rtl_files), "-f", str(TB_FILES)], 900)
+    assert build.returncode == 0, build.stderr[-4000:]
+    result = run([str(directory / "tw_eth_tb")], 900)
+    (directory / "output.txt").write_text(result.stdout)
+    return result
+
+
 def test_lint():
     # The I/O cells are device primitives, so their simulation models stand in
     result = run(["verilator", "--lint-only", "-Wall", "--timescale", "1ps/1ps",
@@ -31,16 +43,7 @@ def test_lint():
 
 @pytest.fixture(scope="module")
 def simulation():
-    directory = BUILD / "sim"
-    directory.mkdir(parents=True, exist_ok=True)
-    build = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-TIMESCALEMOD",
-                 "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-ZERODLY",
-                 "--top-module", "tw_eth_tb", "-Mdir", str(directory), "-o", "tw_eth_tb",
-                 "-j", "2", "-f", str(RTL_FILES), "-f", str(TB_FILES)], 900)
-    assert build.returncode == 0, build.stderr[-4000:]
-    result = run([str(directory / "tw_eth_tb")], 900)
-    (directory / "output.txt").write_text(result.stdout)
-    return result
+    return simulate(BUILD / "sim", RTL_FILES)
 
 
 def test_testbench_passes(simulation):
@@ -60,3 +63,23 @@ def test_testbench_exercised_everything(simulation):
     assert int(complete.group(1)) >= 30
     assert int(pressure.group(1)) > 0
     assert int(pressure.group(3)) > 800
+    cut = re.search(r"lines cut by chain resets (\d+)", text)
+    assert cut and int(cut.group(1)) == 4, text[-2000:]
+
+
+# Without the restart at line_first the packetizer carries a cut line's
+# column count into the next line, which the testbench must catch.
+def test_testbench_fails_without_the_line_restart(tmp_path):
+    source = (ROOT / "rtl" / "ethernet" / "tw_eth_packetizer.sv").read_text()
+    guards = ["assign line_restart  = state == CLAIM && line_valid && line_first && line_open;",
+              "if (line_first && line_open) begin"]
+    assert all(guard in source for guard in guards)
+    broken = tmp_path / "tw_eth_packetizer.sv"
+    broken.write_text(source.replace(guards[0], "assign line_restart  = 1'b0;")
+                            .replace(guards[1], "if (1'b0) begin"))
+    files = tmp_path / "files.f"
+    files.write_text("".join(str(broken) + "\n" if line.endswith("tw_eth_packetizer.sv") else line + "\n"
+                             for line in RTL_FILES.read_text().splitlines()))
+    result = simulate(tmp_path / "sim", files)
+    assert "FAIL" in result.stdout and "PASS" not in result.stdout, result.stdout[-2000:]
+    assert "image packet of line 141" in result.stdout, result.stdout[-2000:]

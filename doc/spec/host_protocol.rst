@@ -363,10 +363,13 @@ The packet number of each polarization starts at zero after control_reset
 and counts every image packet handed to the transmit MAC. A gap in the
 numbers tells the host that packets were lost on the way. A fragment ends
 after 1,024 pixels or at line_last, and the next pixel after line_last starts
-a new line with fragment index zero. The packetizer relies on the stream
-carrying exactly 3,072 pixels from line_first to line_last. A shorter line is
-sent with its true column count and the length error flag, and a longer one
-continues with fragment index 3 and above.
+a new line with fragment index zero. A pixel with line_first that arrives
+before line_last also starts a new line with fragment index zero, and the
+fragment being built of the cut line is dropped. The packetizer relies on
+the stream carrying exactly 3,072 pixels from line_first to line_last. A
+line that ends early at line_last is sent with its true column count and the
+length error flag, and a longer one continues with fragment index 3 and
+above.
 
 Transmit order
 --------------

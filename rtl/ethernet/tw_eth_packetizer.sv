@@ -49,7 +49,9 @@ module tw_eth_packetizer
   logic [15:0]  first_column;
   logic [7:0]   fragment;
   logic         line_done, length_error;
-  logic         cut_line, line_tail;
+  logic         cut_line, line_tail, line_open, line_restart;
+  logic         held;
+  logic [7:0]   held_pixel;
   logic [31:0]  packet_number;
   logic [4:0]   header_index;
 
@@ -128,7 +130,7 @@ module tw_eth_packetizer
   always_comb begin
     write_enable_next  = 1'b0;
     write_address_next = {tx_slot, 11'(PIXEL_OFFSET) + count};
-    write_data_next    = line_data;
+    write_data_next    = held ? held_pixel : line_data;
     if (udp_write_enable) begin
       write_enable_next  = 1'b1;
       write_address_next = {tx_slot, 5'd0, udp_write_offset};
@@ -137,7 +139,7 @@ module tw_eth_packetizer
       write_enable_next  = 1'b1;
       write_address_next = {tx_slot, 11'(UDP_OFFSET) + 11'(header_index)};
       write_data_next    = header_byte;
-    end else if (transfer && sending) begin
+    end else if (transfer && sending || claim && held) begin
       write_enable_next  = 1'b1;
     end
   end
@@ -156,9 +158,18 @@ module tw_eth_packetizer
   // A control reset can leave the mosaic in the middle of a line. Its tail
   // arrives without line_first and is dropped up to line_last, so no packet
   // leaves with a cut line.
-  assign line_tail     = cut_line || (first_column == 16'd0 && line_valid && !line_first);
-  assign claim         = state == CLAIM && line_valid && !line_tail && !tx_reset && host_known
-                         && image_port != 16'd0 && !tx_full;
+  assign line_tail     = !held && (cut_line || (first_column == 16'd0 && line_valid && !line_first));
+  assign claim         = state == CLAIM && (held || line_valid) && !line_tail && !line_restart && !tx_reset
+                         && host_known && image_port != 16'd0 && !tx_full;
+
+  // A chain reset can cut a line anywhere, and the next line then arrives
+  // with line_first while a line is still open here. The fragment being
+  // built is dropped and the new line is claimed from fragment 0. In PIXELS
+  // the first pixel is taken before the cut is seen, so it is held and
+  // written at the claim. This keeps line_first out of line_ready, which
+  // would otherwise close a path from the mosaic back into the mosaic.
+  assign line_restart  = state == CLAIM && line_valid && line_first && line_open;
+
   assign tx_push       = state == PUSH && sending && !tx_aborted;
   logic [10:0] payload_bytes;
 
@@ -210,6 +221,9 @@ module tw_eth_packetizer
       line_done        <= 1'b0;
       length_error     <= 1'b0;
       cut_line         <= 1'b0;
+      line_open        <= 1'b0;
+      held             <= 1'b0;
+      held_pixel       <= '0;
       line_number      <= '0;
       subswath         <= '0;
       looks            <= '0;
@@ -229,11 +243,20 @@ module tw_eth_packetizer
         // Lines are taken and dropped while no host has asked for them, so
         // the mosaic never waits on an absent host.
         CLAIM:
-          if (!tx_reset && line_valid && (claim || line_tail || !host_known || image_port == 16'd0)) begin
+          if (line_restart) begin
+            first_column <= '0;
+            fragment     <= '0;
+            cut_line     <= 1'b0;
+            line_open    <= 1'b0;
+            held         <= 1'b0;
+          end else if (!tx_reset && (held || line_valid)
+                       && (claim || line_tail || !host_known || image_port == 16'd0)) begin
             state            <= PIXELS;
             sending          <= claim;
             cut_line         <= line_tail;
-            count            <= '0;
+            line_open        <= line_open || line_tail;
+            held             <= 1'b0;
+            count            <= 11'(held);
             line_done        <= 1'b0;
             length_error     <= first_column >= 16'(LINE_PIXELS);
             destination_mac  <= host_mac;
@@ -245,7 +268,8 @@ module tw_eth_packetizer
 
         PIXELS:
           if (transfer) begin
-            count <= count + 1'b1;
+            count     <= count + 1'b1;
+            line_open <= !line_last;
             if (line_first) begin
               line_number     <= line_header[LH_LINE +: 32];
               subswath        <= line_header[LH_SUBSWATH +: 2];
@@ -255,7 +279,15 @@ module tw_eth_packetizer
               version         <= line_header[LH_VERSION +: 8];
               line_echo       <= line_header[LH_ECHO +: 32];
             end
-            if (fragment_end) begin
+            if (line_first && line_open) begin
+              state        <= CLAIM;
+              held         <= 1'b1;
+              held_pixel   <= line_data;
+              count        <= '0;
+              first_column <= '0;
+              fragment     <= '0;
+              cut_line     <= 1'b0;
+            end else if (fragment_end) begin
               line_done    <= line_last;
               if (line_last) cut_line <= 1'b0;
               header_index <= '0;

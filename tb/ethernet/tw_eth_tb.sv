@@ -483,9 +483,13 @@ module tw_eth_tb;
       fail("image fragment position");
   endfunction
 
-  task automatic send_line(input int polarization, input int line);
+  // A line stopped short of its last column stands for one cut by a chain
+  // reset, and a line started past column 0 for the tail after a control
+  // reset.
+  task automatic send_line(input int polarization, input int line, input int start = 0,
+                           input int stop = LINE_PIXELS);
     int key = key_of(polarization, line);
-    for (int column = 0; column < LINE_PIXELS; column++) begin
+    for (int column = start; column < stop; column++) begin
       @(negedge dp_clock);
       while ($urandom_range(0, 99) < stall_percent) begin
         line_valid[polarization] = 1'b0;
@@ -507,7 +511,17 @@ module tw_eth_tb;
     end
     @(negedge dp_clock);
     line_valid[polarization] = 1'b0;
-    lines_sent[polarization]++;
+    if (stop == LINE_PIXELS) lines_sent[polarization]++;
+  endtask
+
+  // Only the fragments completed before the cut may leave
+  int cut_masks [int];
+
+  task automatic send_cut_line(input int polarization, input int line, input int stop);
+    int key = key_of(polarization, line);
+    send_line(polarization, line, 0, stop);
+    may_lose[key]  = 1;
+    cut_masks[key] = (1 << (stop / FRAGMENT_PIXELS)) - 1;
   endtask
 
   task automatic send_lines(input int polarization, input int first, input int count);
@@ -731,9 +745,62 @@ module tw_eth_tb;
     join
     #200000000;
 
+    // ---------------------------------------------------------------- lines cut by a chain reset
+    // Each cut line is followed by whole lines, which must leave in three
+    // fragments from column 0. The cuts fall inside fragment 0, exactly at
+    // the end of fragment 0, inside fragment 1 and one pixel before the end
+    // of the line, where the next line follows at once.
+    stall_percent = 20;
+    fork
+      begin
+        send_cut_line(0, 140, 500);
+        #20000000;
+        send_lines(0, 141, 1);
+        send_cut_line(0, 142, FRAGMENT_PIXELS);
+        #20000000;
+        send_lines(0, 143, 1);
+      end
+      begin
+        send_cut_line(1, 240, FRAGMENT_PIXELS + 300);
+        #20000000;
+        send_lines(1, 241, 1);
+        send_cut_line(1, 242, LINE_PIXELS - 1);
+        send_lines(1, 243, 1);
+      end
+    join
+    #100000000;
+
+    // A control reset leaves the packetizer dropping the tail of line 150,
+    // and a chain reset cuts that tail too
+    fork
+      send_line(0, 150, 0, 600);
+      begin
+        #2000000;
+        @(posedge dp_clock);
+        #10;
+        control_reset   = 1'b1;
+        images_expected = 0;
+        mark_open_lines();
+        #300000;
+        @(posedge dp_clock);
+        #100 control_reset = 1'b0;
+      end
+    join
+    send_line(0, 150, 600, 1800);
+    read_block(23, 'h10, 4, "command after the second control reset");
+    images_expected = 1;
+    send_lines(0, 151, 2);
+    #100000000;
+
     // ---------------------------------------------------------------- image summary
     begin
       static int complete = 0, partial = 0;
+      foreach (cut_masks[key]) begin
+        checks++;
+        if (fragment_mask[key] != cut_masks[key])
+          fail($sformatf("line %0d of polarization %0d cut by a chain reset, fragments %b, expected %b",
+                         key % 65536, key / 65536, fragment_mask[key][2:0], cut_masks[key][2:0]));
+      end
       foreach (fragment_mask[key]) begin
         checks++;
         if (fragment_mask[key] == 3'b111) complete++;
@@ -748,6 +815,7 @@ module tw_eth_tb;
                complete, partial, lost_fragments, image_packets);
       $display("back-pressure cycles %0d, cut frames at resets %0d, register requests %0d",
                backpressure_cycles, cut_frames, bus_requests);
+      $display("lines cut by chain resets %0d", cut_masks.size());
       expect_true(backpressure_cycles > 0, "image lines were never back-pressured");
       expect_true(short_gaps == 0, "interframe gap under 12 bytes");
     end
