@@ -1,6 +1,6 @@
 # Control units timed alone
 
-The three control units (`tw_control`, `tw_burst_timing`, `tw_doppler`) were synthesized one at a time with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`). The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/control/run_ooc.sh build/control/ooc_runN`, with `SEED=2` for the second seed. Runs 1 to 5 used seed 1 only, and runs 6 onwards both seeds. From run 9 the script passes `-abc9`, as the whole-design flow does, and the runs are kept in `build/control_area`. Run 9 repeats run 8 with it and gives the same netlist figures and frequencies, because yosys 0.69 already maps with abc9. Run 12 is the current RTL.
+The three control units (`tw_control`, `tw_burst_timing`, `tw_doppler`) were synthesized one at a time with yosys 0.69 (`read_slang`, `synth_ecp5`) and placed and routed out of context with nextpnr-ecp5 0.11 on the LFE5U-85F-8BG381 (`--out-of-context --placer static --freq 120`). The unit target is 120 MHz, a third above the 90 MHz dp clock. The command is `tb/control/run_ooc.sh build/control/ooc_runN`, with `SEED=2` for the second seed. Runs 1 to 5 used seed 1 only, and runs 6 onwards both seeds. From run 9 the script passes `-abc9`, as the whole-design flow does, and the runs are kept in `build/control_area`. Run 9 repeats run 8 with it and gives the same netlist figures and frequencies, because yosys 0.69 already maps with abc9. Run 13 times tw_control alone with `UNITS=tw_control`, first on the RTL before the flash region decode was cut to the 72 words of the flash controller and then on the current RTL, on the same day. The unit then had 1,342 LUT4, 233 CCU2C and 1,321 flip-flops against 1,413, 229 and 1,321 before.
 
 The area targets for the units are listed below. TRELLIS_COMB is nextpnr's count, which holds LUT4s, two per CCU2C and the LUT RAM cells.
 
@@ -35,6 +35,8 @@ The maximum frequency of each run is given below, in MHz after routing.
 | 11  | the same RTL, seed 2                                     | 146.6      | not run         | not run    |
 | 12  | counter read shares the write adder, seed 1              | 147.0      | as run 10       | as run 10  |
 | 12  | the same RTL, seed 2                                     | 146.6      | as run 10       | as run 10  |
+| 13  | RTL before the flash decode change, seed 1               | 159.1      | not run         | not run    |
+| 13  | flash region decoded to its 72 words, seed 1             | 161.6      | not run         | not run    |
 
 The utilization before and after the area work is given below from the nextpnr reports. It is the same on both seeds. The budget column is the specification's estimate, in which one line covers burst timing, control and status together, and the estimator has its own line per chain.
 

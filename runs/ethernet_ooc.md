@@ -4,25 +4,25 @@ The Ethernet core (`tw_eth_core`, both MACs, the packet buffers, the command eng
 
 ## Results
 
-The current RTL meets every target on all four seeds. The figures are given below.
+The current RTL, with the line restart of the packetizer, meets every target on all four seeds. The figures are given below.
 
 | Seed | eth_tx     | eth_rx     | dp         |
 |------|------------|------------|------------|
-| 1    | 196.8 MHz  | 219.2 MHz  | 137.4 MHz  |
-| 2    | 199.7 MHz  | 208.6 MHz  | 131.7 MHz  |
-| 3    | 197.1 MHz  | 216.9 MHz  | 132.7 MHz  |
-| 4    | 199.7 MHz  | 191.7 MHz  | 133.6 MHz  |
+| 1    | 196.7 MHz  | 210.8 MHz  | 127.5 MHz  |
+| 2    | 195.7 MHz  | 245.7 MHz  | 123.1 MHz  |
+| 3    | 197.2 MHz  | 210.6 MHz  | 127.0 MHz  |
+| 4    | 197.2 MHz  | 209.8 MHz  | 134.2 MHz  |
 
 Utilization is the same for every seed.
 
 | Resource     | Used  | Estimate in the plan |
 |--------------|-------|----------------------|
-| TRELLIS_COMB | 4,049 | 3,500 LUTs           |
-| TRELLIS_FF   | 2,138 |                      |
+| TRELLIS_COMB | 4,025 | 3,500 LUTs           |
+| TRELLIS_FF   | 2,160 |                      |
 | DP16KD       | 10    | 10                   |
 | TRELLIS_RAMW | 13    |                      |
 
-The logic is 16 % over the plan's estimate of 3,500 LUTs (2,939 LUT4 and 387 carry cells). Synthesized alone, one Ethernet, IPv4 and UDP header writer takes about 430 LUT4 and one packetizer, its header writer included, about 670, so the three header writers are the largest single item. Sharing one header writer between the three queues is the next step if the device total needs it.
+The logic is 15 % over the plan's estimate of 3,500 LUTs (2,915 LUT4 and 387 carry cells). Synthesized alone, one Ethernet, IPv4 and UDP header writer takes about 430 LUT4 and one packetizer, its header writer included, about 670, so the three header writers are the largest single item. Sharing one header writer between the three queues is the next step if the device total needs it.
 
 ## Before and after
 
@@ -47,6 +47,27 @@ The dp paths were a chain of adders in front of the IPv4 header writer. The fram
 
 The cross-domain paths that nextpnr reports are the gray pointers into their first synchronizer flip-flop, 0.92 ns to 0.94 ns on seed 1, against 6.1 ns to 8.3 ns of destination period.
 
+## Line restart in the packetizer
+
+A chain reset cuts a line in the mosaic without line_last, and the packetizer carried the cut line's column count, fragment index and first column into the next line. The packetizer now restarts at fragment 0 when line_first arrives inside an open line. The first pixel of the new line is held in a register and written at the claim, so line_ready still depends only on the packetizer's own registers. The change adds 20 flip-flops (line_open, held and the held pixel of each packetizer).
+
+The core was run on the same day before and after the change with `tb/ethernet/run_ooc.sh build/ethernet/ooc_before 1 2 3 4` and `tb/ethernet/run_ooc.sh build/ethernet/ooc_after 1 2 3 4`. The figures are given below.
+
+| Seed | eth_tx before | eth_tx after | eth_rx before | eth_rx after | dp before  | dp after   |
+|------|---------------|--------------|---------------|--------------|------------|------------|
+| 1    | 199.5 MHz     | 196.7 MHz    | 215.9 MHz     | 210.8 MHz    | 130.7 MHz  | 127.5 MHz  |
+| 2    | 199.5 MHz     | 195.7 MHz    | 234.1 MHz     | 245.7 MHz    | 129.6 MHz  | 123.1 MHz  |
+| 3    | 196.3 MHz     | 197.2 MHz    | 214.8 MHz     | 210.6 MHz    | 135.1 MHz  | 127.0 MHz  |
+| 4    | 195.4 MHz     | 197.2 MHz    | 235.0 MHz     | 209.8 MHz    | 129.4 MHz  | 134.2 MHz  |
+
+The worst dp path is the same before and after, from the receive buffer output into the IPv4 header writer of the command engine, which the change does not touch. It went from 7.71 ns to 8.13 ns on seed 2 with the new placement. The lowest figures leave 57 % over 125 MHz on eth_tx, 68 % on eth_rx and 37 % over 90 MHz on dp.
+
+```
+Info:   clk-to-q  4.26  4.26 Source rx_buffer.bytes.0.2.DOB0
+Info:      setup  0.00  8.13 Source control.header_writer.word_LUT4_Z_14_D_..._TRELLIS_FF_Q.DI
+Info: Max frequency for clock     'dp_clock': 123.05 MHz (PASS at 120.00 MHz)
+```
+
 ## Checks of the check
 
 A copy of the tree with the dp target raised to 250 MHz made `run_ooc.sh` stop with exit code 1 (`ERROR: Max frequency for clock 'dp_clock': 137.38 MHz (FAIL at 250.00 MHz)`).
@@ -56,4 +77,4 @@ A copy of the tree with the dp target raised to 250 MHz made `run_ooc.sh` stop w
 - nextpnr does not report hold in this flow, so hold was not checked.
 - The delay from a descriptor queue entry (LUT RAM, write clock) to the read side is not in the report. The design relies on it being shorter than one destination period.
 - The I/O cells were only placed once with the RGMII wrapper alone and a throw-away pin file (`--lpf-allow-unconstrained`, RXC on B12), which showed that DELAYF, IDDRX1F and ODDRX1F pack into the I/O logic. Their timing at the pins is not analysed by nextpnr and rests on the assumed figures of the I/O budget.
-- The whole design was not built here.
+- The whole design was not built here, and the line restart was not placed and routed in the whole design.
