@@ -36,7 +36,9 @@ The maximum frequency of each run is given below, in MHz after routing.
 | 12  | counter read shares the write adder, seed 1              | 147.0      | as run 10       | as run 10  |
 | 12  | the same RTL, seed 2                                     | 146.6      | as run 10       | as run 10  |
 | 13  | RTL before the flash decode change, seed 1               | 159.1      | not run         | not run    |
+| 13  | the same RTL, seed 2                                     | 160.3      | not run         | not run    |
 | 13  | flash region decoded to its 72 words, seed 1             | 161.6      | not run         | not run    |
+| 13  | the same RTL, seed 2                                     | 167.1      | not run         | not run    |
 
 The utilization before and after the area work is given below from the nextpnr reports. It is the same on both seeds. The budget column is the specification's estimate, in which one line covers burst timing, control and status together, and the estimator has its own line per chain.
 
