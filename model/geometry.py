@@ -103,6 +103,12 @@ def window_lines(grid, subswath, centre_echo):
     return first, last
 
 
+def window_time(grid, subswath, centre_echo):
+    """T_{j_lo} - n_c 2^16, also for a window that holds no line."""
+    first, _ = window_lines(grid, subswath, centre_echo)
+    return line_time(grid, first) - centre_echo * TIME_ONE
+
+
 def last_cycle_of_line(geometry, grid, subswath, line):
     """Cycle number of the last burst of a subswath whose window holds a line."""
     sub = geometry.subswaths[subswath]

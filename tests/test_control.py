@@ -111,8 +111,10 @@ def test_register_file(benches, vectors, hold):
 # The edge set moves the grid origin by 20 pitches, so the first windows
 # start below line 0 or hold no line. The far set moves every line window
 # 75,000 echoes ahead of its burst centre, beyond a 32-bit A_lo and A_hi.
+# The sparse set has windows of a quarter pitch, and most of its bursts,
+# the first of every subswath among them, hold no line.
 @pytest.mark.parametrize("stall", [0, 30])
-@pytest.mark.parametrize("vector_set", ["burst", "edge", "far"])
+@pytest.mark.parametrize("vector_set", ["burst", "edge", "far", "sparse"])
 def test_burst_descriptors(benches, vectors, stall, vector_set):
     output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=%s" % vector_set)
     assert passed(output) and "7 missing" in output and "1 refused" in output, output
@@ -146,6 +148,39 @@ def test_hold_of_real_echoes(benches, vectors, stall, vector_set):
 def test_control_reset_outcome(benches, vectors, stall):
     output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=reset")
     assert passed(output) and "17 opens, 17 closes, 2 missing" in output, output
+
+
+# The mosaic starts a subswath at the first line and line time of its first
+# event and adds P for every later line, and the event glue adds n_c 2^16 to
+# the record. Every record of the vectors must give T_{j_lo} that way, also
+# where its window holds no line, so that each line echo is floor(T_j / 2^16).
+@pytest.mark.parametrize("vector_set", ["burst", "edge", "sparse"])
+def test_record_line_time_gives_the_line_echo(vectors, vector_set):
+    widths = [2, 32, 32, 32, 8, 48, 32, 32, 48, 32, 32, 32, 8]
+
+    def fields(word):
+        values = []
+        for width in reversed(widths):
+            values.append(word & ((1 << width) - 1))
+            word >>= width
+        return values[::-1]
+
+    words = [int(line.split()[1], 16) for line in (vectors / ("%s_opens.hex" % vector_set)).read_text().split("\n") if line]
+    words += [int(line, 16) for line in (vectors / ("%s_missing.hex" % vector_set)).read_text().split() if line]
+    origin, pitch = divmod(int((vectors / ("%s_geometry.hex" % vector_set)).read_text().split()[2], 16), 1 << 32)
+    grid = geo.Grid(origin=origin, pitch=pitch)
+    geometry = chain.short_case()["geometry"]
+    empty = 0
+    for word in words:
+        subswath, cycle_number, first, _, lines, line_time = fields(word)[:6]
+        centre = geo.burst_centre(geometry, subswath, cycle_number)
+        start = (line_time + centre * geo.TIME_ONE) % (1 << 48)
+        empty += lines == 0
+        for offset in range(4):
+            line = first + offset
+            line_echo = (start + offset * pitch) % (1 << 48) >> 16
+            assert line_echo == geo.line_time(grid, line) // geo.TIME_ONE % (1 << 32), (vector_set, word)
+    assert empty > 0 or vector_set == "burst"
 
 
 @pytest.mark.parametrize("edge", [-2, -1, 0, 1, 2, 3])

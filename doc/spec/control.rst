@@ -432,7 +432,7 @@ The fields are listed below.
      - j_hi - j_lo + 1, zero for an empty window
    * - line_time
      - 48
-     - T_{j_lo} - n_c 2^16, zero for an empty window
+     - T_{j_lo} - n_c 2^16, also for an empty window
    * - close_line
      - 32
      - lines below it close once this burst is done
@@ -776,6 +776,10 @@ The testbenches in tb/control run in Verilator against vectors that
    * - tw_burst_timing_tb, switch mode
      - a bank flip that reaches the unit two clocks before to three clocks
        after the burst start, with the whole descriptor compared
+   * - tw_burst_timing_tb, sparse set
+     - the burst stimulus on a grid of 48 echoes with line windows of a
+       quarter pitch between two grid lines, so that 11 opens and 6 missing
+       bursts hold no line, with and without 30 % stalls
    * - tw_doppler_tb
      - nine bursts of model range-compressed columns plus a tone per
        block, with replaced echoes, empty blocks, a rejoin and three bursts

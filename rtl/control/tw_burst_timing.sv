@@ -707,11 +707,7 @@ module tw_burst_timing
 
               WINDOW_HIGH_LINE: begin
                 window_last_line <= line;
-                window_lines     <= 8'(line - window_first_line + 32'd1);
-                if (line_empty) begin
-                  window_lines     <= 8'd0;
-                  window_line_time <= 48'd0;
-                end
+                window_lines     <= line_empty ? 8'd0 : 8'(line - window_first_line + 32'd1);
                 state <= missing_work ? MISSING_SEND : OPEN;
               end
 

@@ -590,9 +590,8 @@ def burst_record(geometry, grid, subswath, cycle_number, centre, epoch):
     sub = geometry.subswaths[subswath]
     first, last = geo.window_lines(grid, sub, centre)
     lines = max(0, last - first + 1)
-    line_time = geo.line_time(grid, first) - centre * TIME_ONE if lines else 0
     return [subswath, cycle_number & MASK_32, first & MASK_32, last & MASK_32, lines & 0xFF,
-            line_time & MASK_48, close_line(geometry, grid, subswath, cycle_number) & MASK_32,
+            geo.window_time(grid, sub, centre) & MASK_48, close_line(geometry, grid, subswath, cycle_number) & MASK_32,
             grid.pitch, sub.centroid & MASK_48, sub.rate, sub.near_range, sub.bin_spacing, epoch]
 
 
@@ -711,6 +710,20 @@ def jump_stimulus():
     return geometry, geometry, grid, events
 
 
+def sparse_stimulus():
+    """The burst stimulus on a grid of 48 echoes, with line windows of a
+    quarter pitch placed between two grid lines at every first burst, so
+    that about two bursts in three hold no line."""
+    geometry, second, grid, events = burst_stimulus()
+    grid = Grid(origin=grid.origin, pitch=48 * TIME_ONE)
+    for setup in (geometry, second):
+        for s, sub in enumerate(setup.subswaths):
+            centre = geo.burst_centre(setup, s, 0) * TIME_ONE
+            sub.window_low = (grid.origin - centre + grid.pitch // 8) % grid.pitch - grid.pitch
+            sub.window_high = sub.window_low + grid.pitch // 4
+    return geometry, second, grid, events
+
+
 def expected_bursts(geometry, second, grid, events):
     """Opens, closes and missing bursts that the model's burst logic gives."""
     opens, closes, missing = [], [], []
@@ -817,7 +830,8 @@ def far_stimulus(later=200_000, before=75_000):
 def write_bursts(folder, name="burst", origin_lines=0, stimulus=None):
     """Vector files name_*.hex. A grid origin moved by origin_lines pitches gives
     windows that start below line 0 or are empty in the first bursts."""
-    stimulus = stimulus or {"reset": reset_stimulus, "far": far_stimulus}.get(name, burst_stimulus)
+    stimulus = stimulus or {"reset": reset_stimulus, "far": far_stimulus,
+                            "sparse": sparse_stimulus}.get(name, burst_stimulus)
     geometry, second, grid, events = stimulus()
     grid = Grid(origin=grid.origin + origin_lines * grid.pitch, pitch=grid.pitch)
     opens, closes, missing = expected_bursts(geometry, second, grid, events)
@@ -946,6 +960,7 @@ def main():
         print("edge bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "edge", 20))
         print("reset bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "reset"))
         print("far bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "far"))
+        print("sparse bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "sparse"))
         print("jump bursts: %d opens, %d closes, %d missing"
               % write_bursts(options.folder, "jump", stimulus=jump_stimulus))
     if options.only in (None, "doppler"):
