@@ -150,6 +150,16 @@ def test_control_reset_outcome(benches, vectors, stall):
     assert passed(output) and "17 opens, 17 closes, 2 missing" in output, output
 
 
+# CHAIN_ENABLE cleared and set again while an echo passes, while the first
+# echo of a burst passes and between two echoes. Each open burst is dropped
+# without a declaration, and the next echo opens a burst without the
+# first-echo flag.
+@pytest.mark.parametrize("stall", [0, 30])
+def test_enable_cleared_and_set_within_an_echo(benches, vectors, stall):
+    output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=toggle")
+    assert passed(output) and "19 opens, 19 closes, 0 missing" in output, output
+
+
 # The mosaic starts a subswath at the first line and line time of its first
 # event and adds P for every later line, and the event glue adds n_c 2^16 to
 # the record. Every record of the vectors must give T_{j_lo} that way, also
@@ -304,7 +314,7 @@ def test_bank_check_fails_without_the_interlock(vectors, tmp_path):
 @pytest.mark.parametrize("unit, guarded, broken, bench, arguments, message", [
     ("tw_control", "    if (grid_active) begin\n      chain_shift", "    if (1'b1) begin\n      chain_shift",
      "registers", [], "output 4"),
-    ("tw_burst_timing", "close_missing <= enable || stopped;", "close_missing <= enable;",
+    ("tw_burst_timing", "close_missing <= !disabled || stopped;", "close_missing <= !disabled;",
      "bursts", ["+set=reset"], "never declared"),
     ("tw_burst_timing", "if (link_echo_valid && echo_first) state <= DROP;", "",
      "bursts", ["+set=reset"], "FAIL time-out"),

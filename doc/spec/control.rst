@@ -537,7 +537,9 @@ control reset the first good echo opens a burst, with or without the flag,
 as in the model. After a chain reset the chain waits for an echo with the
 first-echo flag, because the corner turn leaves its reset with a ring flush.
 Clearing CHAIN_ENABLE closes the open burst with its rows dropped and
-declares nothing.
+declares nothing. The clear is acted on at the next echo boundary, and it
+is remembered until then, so the outcome is the same when CHAIN_ENABLE has
+been set again before that boundary.
 
 Doppler-centroid estimator
 --------------------------
@@ -780,6 +782,13 @@ The testbenches in tb/control run in Verilator against vectors that
      - the burst stimulus on a grid of 48 echoes with line windows of a
        quarter pitch between two grid lines, so that 11 opens and 6 missing
        bursts hold no line, with and without 30 % stalls
+   * - tw_burst_timing_tb, toggle set
+     - CHAIN_ENABLE cleared and set again for two clocks while an echo
+       passes, while a first echo passes and for one clock between two
+       echoes. Each open burst closes with its rows dropped and no
+       declaration, and the next echo, without the first-echo flag, opens a
+       burst. 19 opens and closes and no missing burst, with and without
+       30 % stalls
    * - tw_doppler_tb
      - nine bursts of model range-compressed columns plus a tone per
        block, with replaced echoes, empty blocks, a rejoin and three bursts

@@ -108,7 +108,7 @@ module tw_burst_timing
   logic [3:0]  started;
   logic        waiting;
   logic        lost;
-  logic        link_seen, enable_seen, stopped, flush_seen;
+  logic        link_seen, enable_seen, stopped, disabled, flush_seen;
   logic [7:0]  epoch;
   logic        refused_valid;
   logic [13:0] refused_burst;
@@ -515,6 +515,7 @@ module tw_burst_timing
       link_seen        <= 1'b0;
       enable_seen      <= 1'b0;
       stopped          <= 1'b0;
+      disabled         <= 1'b0;
       flush_seen       <= 1'b0;
       epoch            <= '0;
       refused_valid    <= 1'b0;
@@ -543,14 +544,6 @@ module tw_burst_timing
       // after it has seen the schedule that the last burst left.
       if (state != IDLE)   quiet <= '1;
       else if (quiet != 0) quiet <= quiet - 3'd1;
-
-      // A loss is acted on at the next echo boundary, so no echo is cut. An
-      // enable that falls together with the active set marks a control
-      // reset, whose open burst is declared missing like a lost one. A ring
-      // flush drops the open burst in the same way, but the link stays up
-      // for the overdue rule.
-      if (link_seen && !link_up || enable_seen && !enable || ring_flush && !flush_seen) lost <= 1'b1;
-      if (enable_seen && !enable) stopped <= !geometry_active;
 
       // ---------------------------------------------------------------- echo transfer
       // The first echo of a burst passes from its open handshake, while the
@@ -783,18 +776,25 @@ module tw_burst_timing
 
         // ---------------------------------------------------------------- link lost or chain disabled
         // A lost burst is declared missing through its close, and the event
-        // glue turns its own open record into the missing event.
+        // glue turns its own open record into the missing event. A disable
+        // is acted on here even when the enable has already risen again, so
+        // the schedule is forgotten and a host disable declares nothing.
         LOST: begin
           lost       <= 1'b0;
-          waiting    <= 1'b1;
+          disabled   <= 1'b0;
+          waiting    <= !disabled;
           epoch      <= epoch + 8'd1;
           burst_open <= 1'b0;
           state      <= IDLE;
+          if (disabled) begin
+            started       <= '0;
+            refused_valid <= 1'b0;
+          end
           if (burst_open) begin
             close_valid   <= 1'b1;
             close_tag     <= burst_tag;
             close_drop    <= 1'b1;
-            close_missing <= enable || stopped;
+            close_missing <= !disabled || stopped;
             close_echoes  <= burst_count;
           end
         end
@@ -811,6 +811,18 @@ module tw_burst_timing
           end
         end
       endcase
+
+      // A loss is acted on at the next echo boundary, so no echo is cut. An
+      // enable that falls together with the active set marks a control
+      // reset, whose open burst is declared missing like a lost one. A ring
+      // flush drops the open burst in the same way, but the link stays up
+      // for the overdue rule. These come after LOST, so an event in its
+      // clock is kept for the next pass.
+      if (link_seen && !link_up || enable_seen && !enable || ring_flush && !flush_seen) lost <= 1'b1;
+      if (enable_seen && !enable) begin
+        stopped  <= !geometry_active;
+        disabled <= 1'b1;
+      end
     end
   end
 

@@ -724,6 +724,28 @@ def sparse_stimulus():
     return geometry, second, grid, events
 
 
+def toggle_stimulus():
+    """Echo headers of four clean cycles with CHAIN_ENABLE cleared and set
+    again while an echo passes (toggle) and between two echoes (pulse).
+
+    Echoes 21 to 23 of subswath 1, cycle 1 are not sent, so its echo 24
+    arrives without the first-echo flag.
+    """
+    spec = chain.short_case()
+    geometry, grid = spec["geometry"], spec["grid"]
+    toggles = {(1, 1, 20): "toggle", (3, 2, 0): "toggle", (2, 2, 40): "pulse"}
+    bursts = sorted((geo.burst_first_echo(geometry, s, k), s, k) for k in range(4) for s in range(4))
+    events = []
+    for first, s, cycle_number in bursts:
+        for index in range(64):
+            if (s, cycle_number) == (1, 1) and 21 <= index <= 23:
+                continue
+            events.append(("echo", s, cycle_number * 4 + s, index, first + index, index == 0, index == 63))
+            if (s, cycle_number, index) in toggles:
+                events.append((toggles[s, cycle_number, index], 0, 0, 0, first + index, False, False))
+    return geometry, geometry, grid, events
+
+
 def expected_bursts(geometry, second, grid, events):
     """Opens, closes and missing bursts that the model's burst logic gives."""
     opens, closes, missing = [], [], []
@@ -767,6 +789,18 @@ def expected_bursts(geometry, second, grid, events):
             waiting = False
             continue
         if stopped:
+            continue
+
+        # The host clears CHAIN_ENABLE and sets it again. The open burst is
+        # dropped without a declaration, and the schedule starts afresh.
+        if kind in ("toggle", "pulse"):
+            if open_burst is not None:
+                closes.append((open_burst["tag"], 1, open_burst["count"]))
+                open_burst = None
+            done = {}
+            epoch += 1
+            refused = None
+            waiting = False
             continue
         if kind in ("down", "flush"):
             if open_burst is not None:
@@ -830,8 +864,8 @@ def far_stimulus(later=200_000, before=75_000):
 def write_bursts(folder, name="burst", origin_lines=0, stimulus=None):
     """Vector files name_*.hex. A grid origin moved by origin_lines pitches gives
     windows that start below line 0 or are empty in the first bursts."""
-    stimulus = stimulus or {"reset": reset_stimulus, "far": far_stimulus,
-                            "sparse": sparse_stimulus}.get(name, burst_stimulus)
+    stimulus = stimulus or {"reset": reset_stimulus, "far": far_stimulus, "sparse": sparse_stimulus,
+                            "toggle": toggle_stimulus}.get(name, burst_stimulus)
     geometry, second, grid, events = stimulus()
     grid = Grid(origin=grid.origin + origin_lines * grid.pitch, pitch=grid.pitch)
     opens, closes, missing = expected_bursts(geometry, second, grid, events)
@@ -845,7 +879,7 @@ def write_bursts(folder, name="burst", origin_lines=0, stimulus=None):
     # echo never waits for more than one echo period, so a jump in the echo
     # numbers takes no time.
     origin = geometry.schedule_origin
-    kinds = {"echo": 0, "down": 1, "commit": 2, "stop": 3, "start": 4, "flush": 5}
+    kinds = {"echo": 0, "down": 1, "commit": 2, "stop": 3, "start": 4, "flush": 5, "toggle": 6, "pulse": 7}
     time = 0
     with open(os.path.join(folder, name + "_events.hex"), "w") as stream:
         for kind, s, number, index, echo_number, first, last in events:
@@ -961,6 +995,7 @@ def main():
         print("reset bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "reset"))
         print("far bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "far"))
         print("sparse bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "sparse"))
+        print("toggle bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "toggle"))
         print("jump bursts: %d opens, %d closes, %d missing"
               % write_bursts(options.folder, "jump", stimulus=jump_stimulus))
     if options.only in (None, "doppler"):

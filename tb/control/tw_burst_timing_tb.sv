@@ -224,11 +224,19 @@ module tw_burst_timing_tb #(
   end
 
   // ---------------------------------------------------------------- echo driver
-  task automatic send_echo(logic [63:0] header);
+  // With toggle set, the enable falls for two clocks and rises again in the
+  // middle of the echo, after some of its samples have passed.
+  task automatic send_echo(logic [63:0] header, bit toggle = 1'b0);
     bit accepted;
     int presented;
     for (int sample = 0; sample < ECHO_SAMPLES; sample++) begin
       @(negedge clock);
+      if (toggle && sample == ECHO_SAMPLES / 2) begin
+        link_echo_valid = 1'b0;
+        enable          = 1'b0;
+        repeat (2) @(negedge clock);
+        enable          = 1'b1;
+      end
       while (chance(stall_percent)) begin
         link_echo_valid = 1'b0;
         @(negedge clock);
@@ -334,7 +342,7 @@ module tw_burst_timing_tb #(
       case (event_kind[index])
         4'd0: begin
           link_up = 1'b1;
-          send_echo(event_header[index]);
+          send_echo(event_header[index], index + 1 < event_count && event_kind[index + 1] == 4'd6);
         end
         // A loss lasts at least a few clocks, even when the device has held
         // the echoes so long that the next event is already due
@@ -363,6 +371,14 @@ module tw_burst_timing_tb #(
           ring_flush = 1'b1;
           repeat (4) @(posedge clock);
           ring_flush = 1'b0;
+        end
+
+        // Kind 6 marks the echo before it, whose driver toggles the enable.
+        // Kind 7 clears the enable for one clock between two echoes.
+        4'd7: begin
+          enable = 1'b0;
+          @(negedge clock);
+          enable = 1'b1;
         end
         default: ;
       endcase
