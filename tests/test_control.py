@@ -333,6 +333,29 @@ def test_reset_checks_fail_on_broken_rtl(vectors, tmp_path, unit, guarded, broke
     assert message in output and "PASS" not in output, output
 
 
+# The echo decision and the window count use flags registered a clock or
+# more ahead. Each is made stale in a copy, and the simulation check of the
+# unit must stop the testbench.
+@pytest.mark.parametrize("guarded, broken, vector_set, message", [
+    ("header_inside   <= echo_header[40:32] < burst_echoes;", "header_inside   <= header_index < burst_echoes;",
+     "burst", "echo decision flags differ"),
+    ("    line_empty <= $signed(line) < $signed(window_first_line);",
+     "    if (state == LOAD) line_empty <= $signed(line) < $signed(window_first_line);",
+     "sparse", "empty-window flag stale"),
+])
+def test_flag_checks_fail_on_stale_flags(vectors, tmp_path, guarded, broken, vector_set, message):
+    source = (pathlib.Path(ROOT) / "rtl/control/tw_burst_timing.sv").read_text()
+    assert guarded in source
+    copy = tmp_path / "tw_burst_timing.sv"
+    copy.write_text(source.replace(guarded, broken))
+    sources = UNITS["tw_burst_timing"][:-1] + [str(copy), "tb/control/tw_burst_timing_tb.sv"]
+    binary = build(tmp_path, "tw_burst_timing_tb", sources)
+    result = subprocess.run([str(binary), "+vectors=%s" % vectors, "+set=%s" % vector_set], cwd=ROOT,
+                            capture_output=True, text=True, timeout=600)
+    output = result.stdout + result.stderr
+    assert message in output and "PASS" not in output, output
+
+
 # Declared ahead of the open, as before the open was deferred, two skipped
 # bursts hold the first echo for about 850 clocks and three for 1,100.
 def test_hold_check_fails_with_declarations_ahead_of_the_open(vectors, tmp_path):

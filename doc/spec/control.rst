@@ -813,7 +813,10 @@ order check. Two copies of ``tw_doppler`` check its testbench. One marks the
 estimates complete at the angle of block 31 and must fail when bursts follow
 in the next clock and pass when 1,000 clocks lie between them. The other
 never takes block 31 into the angle unit, and the lookup check must report
-it. The units were not
-simulated together with the link receiver, the compressor, the corner turn
+it. The echo decision of ``tw_burst_timing`` uses comparisons registered a
+clock or more ahead, and in simulation the unit stops when one differs from
+the comparison that it replaces. Two copies with a stale flag (the burst
+length test and the empty-window test) are stopped by that check. The units
+were not simulated together with the link receiver, the compressor, the corner turn
 or the focuser except in the top-level testbench, and the forward port was
 driven by a behavioural responder.

@@ -122,7 +122,11 @@ module tw_burst_timing
   logic [11:0] header_burst;
   logic [8:0]  header_index;
   logic [31:0] header_number;
+  logic        header_inside, header_same, header_refused;
 
+  // The comparisons of the echo decision are registered with the header,
+  // so DECIDE sees flags only. The open burst and the refused burst never
+  // change in the IDLE clock that leads to DECIDE.
   always_ff @(posedge clock) begin
     if (state == IDLE) begin
       header_subswath <= echo_header[63:62];
@@ -131,6 +135,9 @@ module tw_burst_timing
       header_burst    <= echo_header[59:48];
       header_index    <= echo_header[40:32];
       header_number   <= echo_header[31:0];
+      header_inside   <= echo_header[40:32] < burst_echoes;
+      header_same     <= {echo_header[63:62], echo_header[59:48]} == {burst_subswath, burst_number};
+      header_refused  <= refused_valid && {echo_header[63:62], echo_header[59:48]} == refused_burst;
     end
   end
 
@@ -390,13 +397,19 @@ module tw_burst_timing
   logic [47:0] window_line_time;
   logic [7:0]  window_lines;
   logic [4:0]  next_cycle_slot, next_first_slot;
-  logic        line_empty;
+  logic        line_empty, index_fits;
 
   assign fetch           = decoded && !fetched;
   assign multiply_start  = state == RUN && fetch && step == WINDOW_BASE;
   assign next_cycle_slot = {3'b101, work_subswath};
   assign next_first_slot = {3'b110, work_subswath};
-  assign line_empty      = $signed(line) < $signed(window_first_line);
+
+  // line settles two clocks before the step that reads line_empty, and the
+  // header and the burst length long before the open
+  always_ff @(posedge clock) begin
+    line_empty <= $signed(line) < $signed(window_first_line);
+    index_fits <= header_index < work_echoes;
+  end
 
   // ---------------------------------------------------------------- operand of each step
   // The decoded step is registered before the operand is read, so the
@@ -597,14 +610,12 @@ module tw_burst_timing
           work_subswath <= header_subswath;
           missing_work  <= 1'b0;
           step          <= SCHEDULE_FIRST;
-          if (!geometry_active || ring_flush || waiting && !header_first) begin
+          if (!geometry_active || ring_flush || waiting && !header_first || header_refused) begin
             state <= DROP;
-          end else if (refused_valid && refused_burst == {header_subswath, header_burst}) begin
-            state <= DROP;
-          end else if (burst_open && {burst_subswath, burst_number} != {header_subswath, header_burst}) begin
+          end else if (burst_open && !header_same) begin
             state <= CLOSE;
           end else if (burst_open) begin
-            state <= header_index < burst_echoes ? PASS : DROP;
+            state <= header_inside ? PASS : DROP;
           end else begin
             geometry_reading <= 1'b1;
             state            <= LOAD;
@@ -623,7 +634,7 @@ module tw_burst_timing
 
         LOAD: begin
           load_count <= load_count + 5'd1;
-          if (load_arrived == LOAD_WORDS - 5'd1) begin
+          if (load_count == LOAD_WORDS + LOAD_DELAY - 5'd1) begin
             geometry_reading <= 1'b0;
             decoded          <= 1'b0;
             fetched          <= 1'b0;
@@ -753,18 +764,11 @@ module tw_burst_timing
           if (open_valid && open_ready) begin
             open_valid      <= 1'b0;
             burst_open      <= 1'b1;
-            burst_subswath  <= work_subswath;
-            burst_number    <= header_burst;
-            burst_echoes    <= work_echoes;
             burst_count     <= '0;
-            burst_tag       <= open_tag;
             for (int s = 0; s < SUBSWATHS; s++) begin
               if (work_subswath == 2'(s)) started[s] <= 1'b1;
             end
-            echo_descriptor <= open_descriptor;
-            echo_burst_tag  <= open_tag;
             early           <= 1'b1;
-            early_keep      <= header_index < work_echoes;
             step            <= deferring ? ORDER_RELOAD : ADVANCE_CYCLE;
             decoded         <= 1'b0;
             fetched         <= 1'b0;
@@ -826,6 +830,20 @@ module tw_burst_timing
     end
   end
 
+  // ---------------------------------------------------------------- registers of the open burst
+  // open_valid is high only in OPEN, so the handshake alone enables them
+  always_ff @(posedge clock) begin
+    if (!reset && open_valid && open_ready) begin
+      burst_subswath  <= work_subswath;
+      burst_number    <= header_burst;
+      burst_echoes    <= work_echoes;
+      burst_tag       <= open_tag;
+      echo_descriptor <= open_descriptor;
+      echo_burst_tag  <= open_tag;
+      early_keep      <= index_fits;
+    end
+  end
+
   assign pass_state      = state == PASS || early && early_keep;
   assign drop_state      = state == DROP || early && !early_keep;
   assign link_echo_ready = pass_state ? echo_ready
@@ -867,5 +885,25 @@ module tw_burst_timing
       chain_epoch:   epoch
     };
   end
+
+  // ==========================================================================
+  // Simulation checks
+  // ==========================================================================
+  // The decision flags are formed a clock or more before they are used,
+  // from values that must not change in between.
+`ifndef SYNTHESIS
+  always_ff @(posedge clock) begin
+    if (!reset && state == DECIDE
+        && {header_inside, header_same, header_refused}
+           != {header_index < burst_echoes, {header_subswath, header_burst} == {burst_subswath, burst_number},
+               refused_valid && refused_burst == {header_subswath, header_burst}})
+      $fatal(1, "tw_burst_timing: echo decision flags differ from the header");
+    if (!reset && open_valid && (state != OPEN || index_fits != (header_index < work_echoes)))
+      $fatal(1, "tw_burst_timing: open handshake outside OPEN or index flag stale");
+    if (!reset && state == RUN && step == WINDOW_HIGH_LINE && fetched
+        && line_empty != ($signed(line) < $signed(window_first_line)))
+      $fatal(1, "tw_burst_timing: empty-window flag stale");
+  end
+`endif
 
 endmodule

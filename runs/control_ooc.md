@@ -385,3 +385,52 @@ cases skipped. `make lint` and the `read_slang` check of the whole RTL are
 clean. The full tier of the top-level testbench was not run, and no
 top-level case was added that reads two bursts of one subswath without a
 gap.
+
+# Echo decision of burst timing registered ahead
+
+In attempt 15 of the whole design (`runs/pnr.md`) seeds 3 and 4 missed
+dp_clock in `tw_burst_timing`. The decision on a committed echo (the echo
+index against the burst length, the burst and refusal compares and the
+ring flush) fed the state register in the same clock, and with the
+whole-design options (`-nowidelut -cmp2softlogic`) each compare became a
+LUT tree, so the burst registers' enables and the step reset sat behind it.
+The unit now registers the compares with the header in IDLE
+(header_inside, header_same, header_refused), registers the first echo's
+index test (index_fits) and the empty-window test (line_empty) a clock or
+more before they are read, and loads the registers of the open burst under
+the open handshake alone, because open_valid is high only in OPEN. The end
+of the geometry read compares load_count with a constant. In simulation
+the unit stops when a registered flag differs from the compare it replaces.
+Every set of the burst testbench gives the same holds as before (330, 334,
+328 and 776 clocks), so no echo moves by a clock.
+
+The unit was run with `UNITS=tw_burst_timing PARALLEL=1 SEED=<seed>
+tb/control/run_ooc.sh` (static placer, 120 MHz) on main at 0921f32 and on
+this RTL. It was also synthesized with the options of `flow/synth.sh` (carry
+map, `-nowidelut -cmp2softlogic`) and placed out of context on seed 1 with
+the same nextpnr options, by a script kept outside the tree. The results
+are given below.
+
+| RTL     | Synthesis     | Seed | MHz    | TRELLIS_COMB | TRELLIS_FF | Worst path                                                          |
+|---------|---------------|------|--------|--------------|------------|---------------------------------------------------------------------|
+| 0921f32 | run_ooc.sh    | 1    | 144.03 | 1,869        | 1,474      | line -> empty-window compare -> window_lines LSR, 3.25 + 3.69 ns     |
+| 0921f32 | run_ooc.sh    | 2    | 133.83 | 1,869        | 1,474      | line -> empty-window compare -> window_line_time CE, 3.14 + 4.33 ns  |
+| 0921f32 | flow options  | 1    | 146.82 | 1,849        | 1,474      | acc -> missing_work LSR, 1.94 + 4.87 ns                              |
+| this    | run_ooc.sh    | 1    | 146.18 | 1,879        | 1,480      | step -> step CE (program sequencer), 1.67 + 5.17 ns                  |
+| this    | run_ooc.sh    | 2    | 152.72 | 1,879        | 1,480      | state -> operand LUT RAM write address, 1.60 + 4.95 ns               |
+| this    | flow options  | 1    | 148.72 | 1,857        | 1,480      | state -> window_lines LSR, 1.94 + 4.78 ns                            |
+
+A netlist walk of the flow-option netlists counts the LUT levels in front
+of each register pin. The enables of the open burst's registers (the echo
+descriptor, burst number, length and tag) fell from 3 to 2 levels, and the
+state register's next value from 7 to 5 levels, with no compare of the
+echo header left in it. Each of the two flag checks was seen to stop the
+testbench once, on a copy that forms header_inside from the previous
+header and on a copy that forms line_empty only in LOAD
+(`test_control::test_flag_checks_fail_on_stale_flags`).
+
+Not done: the whole design was not placed and routed with this RTL, so
+the dp_clock figure of attempt 15 is not yet replaced. The out-of-context
+runs hold no placement of the event glue, the corner turn or the
+compressor, which drive open_ready, echo_ready and link_echo_valid into
+this unit in the whole design.
