@@ -114,18 +114,19 @@ module tw_mosaic_tb;
   // ==========================================================================
   int   phase, item, transferred, cycles, idle_cycles;
   bit   reset_pending, finished;
-  logic [191:0] current;
-
-  assign current = phase == 0 ? items_0[item] : items_1[item];
 
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
   endfunction
 
+  // The item is read here and not through a continuous assignment, which
+  // would still hold the old phase in the clock in which the reset ends.
   task automatic present();
+    logic [191:0] current;
     update_valid = 1'b0;
     event_valid  = 1'b0;
     if (finished || reset) return;
+    current = phase == 0 ? items_0[item] : items_1[item];
     case (current[191:188])
       4'd1: begin
         update_valid    = 1'b1;
