@@ -141,6 +141,14 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
     result = ChainResult(lines={s: [] for s in range(SUBSWATHS)})
     burst = {"descriptor": None}
 
+    def declare_missing(s, last):
+        first = last if done_cycle[s] is None else done_cycle[s] + 1
+        for cycle in range(first, last + 1):
+            mosaics[s].add_missing(geometry, grid, cycle)
+        if last >= first:
+            done_cycle[s] = last
+            result.lines[s].extend(mosaics[s].close(geometry, grid, last, output_offset))
+
     def finish():
         descriptor = burst["descriptor"]
         if descriptor is None:
@@ -208,11 +216,7 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
                     last = overdue_cycle(active[0], s, done_cycle[s], latest)
                 else:
                     continue
-                first = last if done_cycle[s] is None else done_cycle[s] + 1
-                for cycle in range(first, last + 1):
-                    mosaics[s].add_missing(geometry, grid, cycle)
-                if last >= first:
-                    result.lines[s].extend(mosaics[s].close(geometry, grid, last, output_offset))
+                declare_missing(s, last)
             if echo.geometry is not None:
                 _check_commit(active[0], echo.geometry)
                 active[0] = echo.geometry
@@ -223,10 +227,14 @@ def focus(geometry, grid, replica, echoes, polarization=0, detection_shift=0, ou
             result.control_resets += 1
             continue
 
-        # A lost link drops the open burst, and the chain rejoins at the next
-        # good first echo with the host centroid in every subswath.
+        # A lost link drops the open burst and declares it missing, and the
+        # chain rejoins at the next good first echo with the host centroid in
+        # every subswath.
         if isinstance(echo, LinkLoss):
+            descriptor = burst["descriptor"]
             burst["descriptor"] = None
+            if descriptor is not None:
+                declare_missing(descriptor.subswath, descriptor.cycle_number)
             estimates[:] = [None] * SUBSWATHS
             waiting = True
             result.link_losses += 1

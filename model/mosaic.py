@@ -111,7 +111,7 @@ class SubswathMosaic:
         centre = burst_centre(geometry, self.subswath, cycle_number)
         first, last = window_lines(grid, geometry.subswaths[self.subswath], centre)
         if self.next_line is None:
-            return
+            self.next_line = first
         for line in range(max(first, self.next_line), last + 1):
             self._line(line).missing += 1
 

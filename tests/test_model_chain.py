@@ -126,6 +126,24 @@ def test_link_loss_resets_centroid():
     assert (2, 6) not in [(d.subswath, d.burst_number) for d in result.descriptors]
 
 
+def test_link_loss_in_first_burst():
+    # The first burst of subswath 1 is lost after its echo 20, so its lines
+    # leave from its first window line with a missing count.
+    spec = chain.short_case()
+    geometry, grid = spec["geometry"], spec["grid"]
+    scene = spec["scenes"][0]
+    echoes = chain.burst_echoes(scene, geometry, range(3), loss=(1, 0, 20, 2))
+    result = chain.focus(geometry, grid, chain.replica_spectrum(scene), echoes)
+    first, last = geo.window_lines(grid, geometry.subswaths[1], geo.burst_centre(geometry, 1, 0))
+    following = geo.window_lines(grid, geometry.subswaths[1], geo.burst_centre(geometry, 1, 1))[0]
+    lines = result.lines[1]
+    assert first < following <= last
+    assert [line.line for line in lines[:2]] == [first, first + 1]
+    assert all(line.missing == (line.line <= last) for line in lines)
+    assert all(line.looks == 0 for line in lines if line.line < following)
+    assert all(line.looks > 0 for line in lines if following <= line.line <= last)
+
+
 def test_geometry_commit_reaches_next_burst():
     spec = chain.short_case()
     geometry = spec["geometry"]

@@ -77,6 +77,25 @@ def test_missing_burst_is_counted_and_closes_lines():
     assert [line.missing for line in closed] == [0] * 5 + [1] * 13
 
 
+def test_missing_first_burst_starts_the_subswath():
+    # 64-echo bursts every 64 echoes with a window of +-64 echoes and a pitch
+    # of 64 echoes: burst k holds lines k and k + 1 and closes line k
+    subswath = Subswath(echoes=64, burst_offset=0, walk=0, reference_echo=0, centroid=0, rate=1,
+                        near_range=1, bin_spacing=1, window_low=-64 * TIME_ONE,
+                        window_high=64 * TIME_ONE)
+    geometry = Geometry(prf=1000, cycle=64, schedule_origin=0, subswaths=[subswath] * 4)
+    grid = Grid(origin=0, pitch=64 * TIME_ONE)
+    mosaic = SubswathMosaic(0, 0)
+
+    mosaic.add_missing(geometry, grid, 1293)
+    closed = mosaic.close(geometry, grid, 1293, 0)
+    powers = np.full((2, 3072), 5, dtype=np.int64)
+    mosaic.add_burst(BurstUpdate(first_line=1294, powers=powers, valid=None), 0, 1)
+    closed += mosaic.close(geometry, grid, 1294, 0)
+    assert [(line.line, line.looks, line.missing) for line in closed] == [(1293, 0, 1), (1294, 1, 1)]
+    assert closed[1].power[0] == 5 and not closed[0].power.any()
+
+
 def test_late_update_is_an_error():
     mosaic = SubswathMosaic(0, 0)
     mosaic.next_line = 5

@@ -256,6 +256,31 @@ def test_slot_reuse_under_line_stalls(simulator):
     assert figures["slot_stalls"] + figures["event_waits"] > 0
 
 
+def test_missing_first_burst(simulator):
+    # A missing first burst starts its subswath like a focused one. With a
+    # pitch of one cycle, burst k of subswaths 0 and 3 holds lines k and
+    # k + 1 and closes line k. Every window of subswath 1 is empty, and
+    # subswath 2 starts with two missing bursts.
+    windows = [(-256, 256), (-80, -16), (-400, 400), (-256, 256)]
+    subswaths = [Subswath(echoes=64, burst_offset=64 * s, walk=0, reference_echo=0, centroid=0,
+                          rate=1, near_range=1, bin_spacing=1, window_low=low * TIME_ONE,
+                          window_high=high * TIME_ONE)
+                 for s, (low, high) in enumerate(windows)]
+    geometry = Geometry(prf=1000, cycle=256, schedule_origin=0, subswaths=subswaths, version=9)
+    grid = Grid(origin=0, pitch=256 * TIME_ONE)
+    assert envelope_problems(geometry, grid) == []
+    generator = np.random.default_rng(808)
+    missing = {(0, 1293), (1, 1293), (2, 1293), (2, 1294), (3, 1295)}
+    phase = build_phase(geometry, grid, range(1293, 1298), missing, generator, offset=150,
+                        columns=60, repeat=0.3, distance=12)
+    first = [(line.line, line.looks, line.missing) for line in phase[1][0][:2]]
+    assert first == [(1293, 0, 1), (1294, 1, 1)]
+    assert phase[1][1][0].line == 1294
+    folder = write_case("first_missing", [phase], grid, 150)
+    figures = run(simulator, folder, seed=9, gap=20, stall=30, ready=70, serve=60, latency=40)
+    assert figures["lines"] == sum(len(sub) for sub in phase[1])
+
+
 def test_reset_in_mid_traffic(simulator):
     geometry, grid = make_geometry(pitch=64, half_window=100)
     generator = np.random.default_rng(505)

@@ -48,9 +48,9 @@ A line closes when every burst of its subswath up to cycle k_last(j) has been
 focused or declared missing. Bursts of one subswath are focused in schedule
 order, so after burst k of subswath s is done every line with
 k_last(j) <= k is read out, in increasing j. The first line of a subswath
-after start is j_lo of its first burst. From then on every line is sent once,
-including lines that no window reaches, which leave with zero pixels and a
-look count of zero.
+after start is j_lo of its first burst, focused or missing. From then on
+every line is sent once, including lines that no window reaches, which leave
+with zero pixels and a look count of zero.
 
 The burst timing unit of each chain keeps an echo-number estimate, which is
 set by every committed echo and advances at the PRF in between. Once

@@ -119,14 +119,11 @@ k + 1 as event_close_line, and the mosaic needs no geometry arithmetic. Line
 numbers are compared by their 32-bit difference, so an empty window at the
 start of the grid (j_lo = 0, j_hi = -1) is sent as it is.
 
-The first focused event of a subswath after reset starts the subswath. Its
-j_lo becomes the next line to send and event_line_time gives that line's
-time, which then grows by grid_pitch per line. A missing event before that
-start is acknowledged and ignored, as in the model. The exception is a
-subswath that has taken updates since reset, which happens only when a ring
-flush drops a burst while it is focused. Its missing event then starts the
-subswath, so that the words that the burst reached are read out and zeroed
-under a missing count.
+The first event of a subswath after reset, focused or missing, starts the
+subswath. Its j_lo becomes the next line to send and event_line_time gives
+that line's time, which then grows by grid_pitch per line. Because a
+missing event can start a subswath, its line time is used too, also when its
+window is empty.
 
 An event is taken only while the update pipeline and the in-flight table
 are empty and the last write-back of the table is confirmed (section
@@ -359,9 +356,7 @@ Resources and timing
 --------------------
 
 The unit was synthesized and placed alone (runs/mosaic_ooc.md). Its
-figures are given below. They were taken before the ring flush, the write
-confirmation and the two-for-one request rule were added, and the unit has
-not been synthesized alone since.
+figures are given below. Seeds 1 and 2 reach 134.05 and 133.28 MHz.
 
 .. list-table:: tw_mosaic alone on the LFE5U-85F-8BG381
    :header-rows: 1
@@ -371,9 +366,9 @@ not been synthesized alone since.
    * - Clock target
      - 120 MHz (dp 90 MHz plus a third)
    * - TRELLIS_COMB
-     - 3,403 (estimate 2,200)
+     - 3,727 (estimate 2,200)
    * - TRELLIS_FF
-     - 2,137
+     - 2,221
    * - DP16KD
      - 4 (line buffer 2, line records 2)
    * - LUT RAM
@@ -381,9 +376,10 @@ not been synthesized alone since.
    * - MULT18X18D
      - 0
 
-The logic is over its estimate. Cutting parts out of a copy showed the
-16-entry key compare and merge path at 646 TRELLIS_COMB, the log code at 201
-and the header queue at 90.
+The logic is over its estimate. Cutting parts out of a copy, before the ring
+flush and the write confirmation were added, showed the 16-entry key compare
+and merge path at 646 TRELLIS_COMB, the log code at 201 and the header queue
+at 90.
 
 Verification
 ------------
@@ -397,7 +393,7 @@ The Murphi model and the testbench are run as listed below.
      - Command
    * - Pipeline model, design, ring flush and eight failing variants
      - ``make -C formal mosaic`` (outside CI)
-   * - RTL against model.mosaic, nine cases
+   * - RTL against model.mosaic, ten cases
      - ``pytest tests/test_mosaic.py``
    * - Unit timed alone, four seeds
      - ``tb/mosaic/run_ooc.sh``, with ``SEEDS="3 4"`` for the last two
@@ -408,8 +404,11 @@ random ready, performs them in order with random service and returns read
 data after a random delay of up to 80 clocks. It stalls the line stream at
 random and, in one case, until the mosaic refuses the focuser for 3,000
 clocks. The reset case asserts the chain reset halfway through its first
-traffic, with reads in flight, and presents the first update of the new
-traffic in the first clock after the reset ends. The flush cases stop the
+traffic, with reads in flight, and presents the first item of the new
+traffic, a missing event that starts subswath 0, in the first clock after
+the reset ends. The first-missing case starts every subswath but one with a
+missing event, two of them in a row in subswath 2, and every window of
+subswath 1 is empty. The flush cases stop the
 updates after a burst event, wait until the readout has at least four reads
 in flight, and raise ring_flush for 20 clocks. Every word of their windows
 gets a look. The queue model performs a random part of its queue at the
@@ -417,8 +416,10 @@ flush and loses the rest with every response, so the flush must lose at
 least one read. The previous mosaic, without ring_flush, fails both flush
 cases (a wrong code, and error bit 2), and so does a copy that takes an
 event before its write-backs are confirmed or that zeroes a word before its
-read returns (wrong codes). Lines are compared,
-header and codes, with model.mosaic. Each case reports how often the hazards
+read returns (wrong codes). A mosaic that ignores a missing event ahead of
+the first focused event of its subswath fails the first-missing, reset and
+slots cases (a header with the wrong line). Lines are compared, header and
+codes, with model.mosaic. Each case reports how often the hazards
 of the rule table occurred and fails when the one it targets did not occur.
 The share case replays the dense case and requires that readout takes at
 least 49 % of the requests loaded while table requests wait (50.0 % in the
@@ -482,22 +483,22 @@ arrives while clearing is high and is counted there in every case.
      - 1
      - 0
    * - slots
-     - 304
-     - 3,443,672
-     - 690
+     - 320
+     - 3,583,758
+     - 692
      - 0
      - 0
-     - 2,145
-     - 2,248,316
+     - 2,052
+     - 2,389,327
      - 1
      - 0
    * - reset
-     - 44
-     - 2,239,976
-     - 2,480
-     - 21
-     - 37
-     - 2,177
+     - 48
+     - 2,280,716
+     - 2,491
+     - 31
+     - 40
+     - 2,251
      - 0
      - 19
      - 0
@@ -521,6 +522,16 @@ arrives while clearing is high and is counted there in every case.
      - 0
      - 1
      - 13
+   * - first missing
+     - 20
+     - 1,090,702
+     - 477
+     - 0
+     - 0
+     - 1,563
+     - 0
+     - 1
+     - 0
 
 Because an event now waits for its write-backs, the drain mark is reached
 when the event ends in every case, and the readout never waits for it.

@@ -144,13 +144,6 @@ module tw_mosaic
   assign pipeline_empty = !(a_valid || f_valid || g_valid || s_valid || b_valid || c_valid);
   assign update_ready   = !reset && !a_valid && !event_valid && !event_busy && !clearing;
 
-  // subswaths that have taken an update since reset
-  logic [3:0] touched;
-
-  always_ff @(posedge clock)
-    if (reset)                             touched <= '0;
-    else if (update_valid && update_ready) touched[update_subswath] <= 1'b1;
-
   always_ff @(posedge clock) begin
     if (reset) begin
       a_valid <= 1'b0;
@@ -398,7 +391,7 @@ module tw_mosaic
   logic [5:0]  event_slot;
   logic [16:0] event_partial;
   logic [7:0]  event_fold;
-  logic        event_go, event_ignore, event_first, event_opens;
+  logic        event_go, event_first, event_opens;
   logic        burst_missing;
   logic [15:0] burst_replaced;
   logic [7:0]  burst_version;
@@ -410,7 +403,7 @@ module tw_mosaic
   assign es          = event_subswath;
   assign event_busy  = event_state != EV_IDLE;
   assign event_ready = !reset && event_state == EV_FINISH;
-  assign event_opens = !started[es] && (!burst_missing || touched[es]);
+  assign event_opens = !started[es];
   assign event_go    = event_state == EV_LOOP && !event_done && b_fits
                        && readout_state != RO_RECORD && readout_state != RO_HOLD
                        && readout_state != RO_HEADER;
@@ -433,7 +426,6 @@ module tw_mosaic
   always_ff @(posedge clock) begin
     if (reset) begin
       event_state    <= EV_IDLE;
-      event_ignore   <= 1'b0;
       started        <= '0;
       mark           <= '0;
       drained        <= '1;
@@ -443,7 +435,6 @@ module tw_mosaic
         EV_IDLE:
           if (event_enter) event_state <= EV_START;
         EV_START: begin
-          event_ignore <= !started[es] && !event_opens;
           event_first  <= event_opens;
           if (event_opens) started[es] <= 1'b1;
           event_state <= EV_PARTIAL;
@@ -460,7 +451,7 @@ module tw_mosaic
           // the first slot of a subswath waits for a line advance to write
           if (!(event_first && readout_advance)) begin
             event_slot  <= slot_of_fold(event_fold);
-            event_state <= event_ignore ? EV_FINISH : EV_CHECK;
+            event_state <= EV_CHECK;
           end
         EV_CHECK:
           event_state <= EV_LOOP;
@@ -486,10 +477,8 @@ module tw_mosaic
           event_state <= EV_CHECK;
         end
         EV_FINISH: begin
-          if (!event_ignore) begin
-            mark[es]    <= allocate_pointer;
-            drained[es] <= 1'b0;
-          end
+          mark[es]    <= allocate_pointer;
+          drained[es] <= 1'b0;
           event_state <= EV_IDLE;
         end
         default:
@@ -530,8 +519,7 @@ module tw_mosaic
   assign line_time_data  = readout_advance ? line_time[readout_subswath] + 48'(grid_pitch) : event_line_time;
 
   assign close_write     = (event_state == EV_START && event_opens)
-                           || (event_state == EV_FINISH && !event_ignore
-                               && earlier(close_line[b_subswath], event_close_line));
+                           || (event_state == EV_FINISH && earlier(close_line[b_subswath], event_close_line));
   assign close_line_data = event_state == EV_START ? event_first_line : event_close_line;
 
   assign slot_write      = readout_advance || (event_state == EV_SLOT && event_first);

@@ -108,9 +108,9 @@ module tw_burst_events
   // Burst timing drives one record for an open and a missing burst alike,
   // so the entry needs no select. It gives the window start relative to
   // the burst centre, as the focuser wants it, and the mosaic takes the
-  // absolute T_j, so the centre is added back here. The time and version of
-  // a missing entry are never read, because a missing event does not start
-  // a subswath and its version goes out as zero.
+  // absolute T_j, so the centre is added back here. A missing event can
+  // start a subswath, so its time is used too. For a declared burst the
+  // descriptor carries that burst's centre, from the same program.
   always_comb begin
     order_entry = '{
       missing:    !open_push,

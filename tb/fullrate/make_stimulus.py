@@ -181,11 +181,13 @@ class _KeptMosaic(mosaic.SubswathMosaic):
 
     def __init__(self, *arguments):
         super().__init__(*arguments)
+        self.declared = None
         _KeptMosaic.made.append(self)
 
     def add_missing(self, geometry, grid, cycle_number):
         super().add_missing(geometry, grid, cycle_number)
         self.close(geometry, grid, cycle_number, self.output_offset)
+        self.declared = cycle_number
 
 
 def expected_lines(geometry, grid, replica, echoes, polarization, last_cycle):
@@ -201,7 +203,8 @@ def expected_lines(geometry, grid, replica, echoes, polarization, last_cycle):
         for descriptor in result.descriptors:
             done[descriptor.subswath] = descriptor.cycle_number
         for s, kept in enumerate(_KeptMosaic.made):
-            for cycle in range(done[s] + 1, last_cycle + 1) if s in done else []:
+            cycles = [cycle for cycle in (done.get(s), kept.declared) if cycle is not None]
+            for cycle in range(max(cycles) + 1, last_cycle + 1) if cycles else []:
                 kept.add_missing(geometry, grid, cycle)
     for s, kept in enumerate(_KeptMosaic.made):
         result.lines[s] = list(kept.sent)
