@@ -111,3 +111,22 @@ The new invariant check was run once on a broken copy in which the start of a su
 - The unit reaches 3,403 TRELLIS_COMB against the target of 1,900. Most of the rest is the 16-entry compare and merge path, the four line compares, the 48-bit line times with their adder, and the log code. Fewer table entries would cost mosaic throughput and were not tried.
 - The cut was measured out of context only. No whole-design synthesis was run, so the share that reaches the packed design is not known.
 - tests/test_mosaic.py gives 6 passed, and tests/test_lint.py gives 7 passed. Of the top-level tests only `test_short_case` of tests/test_top.py was run, and it passed. No simulation after place and route was run.
+
+# Missing first burst
+
+The mosaic now starts a subswath at its first event, focused or missing, and the flags of subswaths that had taken updates went away. The unit was timed alone before and after with `tb/mosaic/run_ooc.sh` (seeds 1 and 2, 120 MHz). The run before is the RTL of the ring flush and the write confirmation, which had not been timed alone.
+
+| RTL    | Seed 1 (MHz) | Seed 2 (MHz) | TRELLIS_COMB | FF    | DP16KD | LUT RAM |
+|--------|--------------|--------------|--------------|-------|--------|---------|
+| before | 126.74       | 126.84       | 3,809        | 2,226 | 4      | 37      |
+| after  | 134.05       | 133.28       | 3,727        | 2,221 | 4      | 37      |
+
+```
+seed 1: Info: Max frequency for clock 'clock': 134.05 MHz (PASS at 120.00 MHz)
+seed 2: Info: Max frequency for clock 'clock': 133.28 MHz (PASS at 120.00 MHz)
+before, seed 1: head_pointer -> reads_issued CE, 2.12 ns logic, 5.76 ns routing
+after, seed 1:  read_column -> flight_room, 2.91 ns logic, 4.55 ns routing
+after, seed 2:  b_subswath -> close_line CE, 2.45 ns logic, 5.05 ns routing
+```
+
+Both seeds meet 120 MHz with 13 MHz to spare. The change removes 82 TRELLIS_COMB and 5 flip-flops. The worst path before passes the drain flags, whose update lost its ignored-event term, but whether the gain comes from that or from placement was not examined. Seeds 3 and 4 were not run, and the unit was not timed beside other logic.
