@@ -140,7 +140,6 @@ var
   records      : array [slot_t] of record_r;
   clearing     : boolean;
   clear_word   : word_t;
-  touched      : boolean;
 
   -- event engine
   event_state  : event_t;
@@ -303,7 +302,6 @@ begin
   zero_due     := 0;
   clear_due    := 0;
   settling     := false;
-  touched      := false;
   started    := false;
   next_line  := 0;
   close_line := 0;
@@ -664,7 +662,6 @@ begin
   -- ---------------------------------------------------------------- update port
   update_fire := u_valid & update_ready;
   if update_fire then
-    touched  := true;
     b_valid  := true;
     b_line   := u_line;
     b_column := u_column;
@@ -698,20 +695,16 @@ begin
     if event_valid & !old_b_valid & !old_c_valid & !old_clearing & !old_settling & old_empty
        & (old_table_due = 0 | VARIANT = 7) then
       ev_missing := src_missing;
-      if !started & src_missing & !touched then
-        event_done := true;
+      if !started then
+        started    := true;
+        next_line  := window_low(src_burst);
+        close_line := window_low(src_burst);
+      end;
+      event_state := EV_CHECK;
+      if window_low(src_burst) > close_line then
+        event_line := window_low(src_burst);
       else
-        if !started then
-          started    := true;
-          next_line  := window_low(src_burst);
-          close_line := window_low(src_burst);
-        end;
-        event_state := EV_CHECK;
-        if window_low(src_burst) > close_line then
-          event_line := window_low(src_burst);
-        else
-          event_line := close_line;
-        end;
+        event_line := close_line;
       end;
     end;
   case EV_CHECK:
@@ -744,12 +737,12 @@ begin
 
   -- ---------------------------------------------------------------- reference of the closing
   if event_done then
+    if !ref_started then
+      ref_started := true;
+      ref_next    := window_low(src_burst);
+      out_next    := window_low(src_burst);
+    end;
     if !src_missing then
-      if !ref_started then
-        ref_started := true;
-        ref_next    := window_low(src_burst);
-        out_next    := window_low(src_burst);
-      end;
       for l : line_t do
         if l >= window_low(src_burst) & l <= window_high(src_burst) then
           if l < ref_next then
@@ -760,19 +753,12 @@ begin
       end;
       ref_next := close_of(src_burst);
     else
-      if !ref_started & touched then
-        ref_started := true;
-        ref_next    := window_low(src_burst);
-        out_next    := window_low(src_burst);
-      end;
-      if ref_started then
-        for l : line_t do
-          if l >= window_low(src_burst) & l >= ref_next & l <= window_high(src_burst) then
-            expect_miss[l] := expect_miss[l] + 1;
-          end;
+      for l : line_t do
+        if l >= window_low(src_burst) & l >= ref_next & l <= window_high(src_burst) then
+          expect_miss[l] := expect_miss[l] + 1;
         end;
-        ref_next := close_of(src_burst);
       end;
+      ref_next := close_of(src_burst);
     end;
     source_start(src_burst + 1, missing);
   end;

@@ -84,7 +84,7 @@ Met:
 | Model against double-precision reference | 21 targets in 6 scenes on the reference pixel, worst 0.17 dB; the squint scene at 14 kHz with a 48-bit line window | `runs/model_scenes.md` |
 | Grid interpolation kernel | worst peak error 0.043 dB over N = 64 to 256 | `doc/spec/azimuth.rst`, `tests/test_model_tables.py` |
 | Echo ring model | rows taken echo by echo: 159,030 states with SRAM reset, no error, liveness proved; 5 variants fail | `make model`, `runs/murphi_ring.md` |
-| Mosaic pipeline model | with write confirmation, fence reads and the ring flush: 181,098 states with the chain reset, no error; weakened variants fail | `make model`, `runs/murphi_mosaic.md` |
+| Mosaic pipeline model | with write confirmation, fence reads and the ring flush: 186,762 states with the chain reset, no error; weakened variants fail | `make model`, `runs/murphi_mosaic.md` |
 | Units bit-exact to the model alone | range compressor (with the abort of a cut echo), phase generator, focuser (with ordering assertions), control and estimator, mosaic, flash controller against its NOR model | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py`, `test_flash.py` |
 | Units at a third above their clock alone | every unit; burst event unit 152.4 and 151.5 MHz, flash controller 156.4 and 159.5 MHz against 120 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter, drift and a stopped clock | seven scenarios bit for bit, training threshold 10 taps | `tests/test_link.py`, `runs/link_ooc.md` |

@@ -83,6 +83,20 @@ The last run of the target passed in 8 minutes 6 seconds. Its figures are given 
 
 Because an event now waits for the write-backs of its burst, the updates of the next burst never meet an entry of the last one, and the merge races of variants 1 to 3 need three updates to one word within a burst. Variants 1 and 2 fail that way, but the design at that size did not finish in five minutes (440,000 states explored with no error). Variant 3 was not made to fail at a size that runs in time. Variant 4 passes because the drain mark is always reached when an event ends. Variants 3 and 4 stay in the model and are no longer run by the target, and tests/test_mosaic.py keeps their directed cases. Variants 7 and 8 have RTL counterparts, and a copy of the RTL with each fails the flush cases of tests/test_mosaic.py.
 
+## Missing first burst
+
+The design and its reference started a subswath only at a focused event, unless the subswath had taken updates since reset, so a missing event that came first was ignored. The specification wants the first line of a subswath to be j_lo of its first burst, focused or missing. Both parts of the model now start the subswath at its first event, and the touched flag is gone. The start state with a missing first burst (`first_missing`) covers the case at every size of the target.
+
+A copy of the model with the old rule in the design and the new reference, run without the reset at the size of the target, failed with `line out of order` after 1,834 states. The target then passed in 8 minutes 48 seconds with two threads. Its figures are given below.
+
+| Model                                            | States before | States after | Time after | Result after                |
+|--------------------------------------------------|---------------|--------------|------------|-----------------------------|
+| design with the chain reset                      | 181,098       | 186,762      | 135 s      | no error, liveness holds    |
+| design without reset                             | 74,569        | 79,553       | 90 s       | no error, liveness holds    |
+| design, DELAY 3, clear of 6, without reset       | 105,438       | 112,685      | 139 s      | no error, liveness holds    |
+| ring flush alone, DELAY 1, bursts of one update  | 38,098        | 40,772       | 34 s       | no error, liveness holds    |
+| variants 1, 2, 5, 6, 7 and 8                     |               |              | 0 to 3 s   | each fails as before        |
+
 ## Not checked
 
 The model has 2 slots, 2 table entries and 3 lines, and one chain reset or one ring flush per run, never both at once. Saturation at 36 bits, the fold and slot stages, the block RAM latency of the line records and the readout limit of 47 reads are not in it and are covered by the RTL testbench only. The delay bound of the controller is an assumption of the model, and the RTL relies on it through the length of the clear.
