@@ -231,7 +231,8 @@ the plan and is listed below with its fix and coverage.
      - The centroid estimate of a 256-echo burst is ready 17.3 ms after its
        end, later than the next burst of the subswath starts (13.7 ms).
      - The estimate is latched when the next burst's first column is read,
-       after the previous estimate is complete.
+       which follows the last column read of the previous burst. Each block's
+       angle is written long before the next burst reaches that block.
      - test_model_chain::test_centroid_latch,
        test_control::test_centroid_estimator.
    * - S5
