@@ -177,7 +177,8 @@ def decide(seeds, met, failures):
     committed = met.get(COMMITTED_SEED, False)
     closing = [seed for seed in others if met.get(seed, False)]
     lines = [f"committed seed {COMMITTED_SEED} met: {'yes' if committed else 'no'}; "
-             f"other seeds met: {', '.join(map(str, closing)) or 'none'} of {len(others)}"]
+             f"other seeds that met: {len(closing)} of {len(others)} "
+             f"(seeds {' '.join(map(str, closing)) or 'none'})"]
     complete = COMMITTED_SEED in seeds and len(others) >= 3
     if not complete:
         lines.append(f"FAIL the committed seed and three others are needed, seeds {' '.join(map(str, seeds))} ran")
