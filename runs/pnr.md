@@ -667,11 +667,72 @@ any seed; its worst path was not extracted at this commit.
 The committed seed is 1, which misses link_clock[1] by 0.31 ns, so timing
 is not closed: the committed seed and one other must both meet.
 
+## Attempt 16: commit 0692477, repairs of the port-level cases and the two timing fixes, seeds 1 to 4
+
+The netlist holds the corner turn that takes ring rows echo by echo, the
+mosaic that starts a subswath at a missing event, the packetizer's restart
+of a cut line, the estimator's completion at a burst's last sample, the
+burst timing repairs (enable cleared and set within one echo, record line
+time for an empty window) with its echo decision registered ahead, the
+unmapped words of the flash region, and the link training state machine
+whose timer done flag is the timer's sign bit and whose deskew decision is
+registered a clock before it acts. It packs to 71,400 TRELLIS_COMB
+(85.4 %), 59,610 TRELLIS_FF, 177 DP16KD and 147 MULT18X18D. `make pnr`
+checked the clock targets against the required clocks before the run
+(`scripts/check_clocks.py`, every clock at its required frequency) and
+routed all four seeds in 84.9 minutes of wall time beside the full tier of
+the top-level testbench and six full-rate runs. The achieved frequencies in
+MHz are given below beside attempt 15.
+
+| clock | target | 15, seeds 1 / 2 / 3 / 4 | 16, seed 1 | 16, seed 2 | 16, seed 3 | 16, seed 4 |
+|---|---|---|---|---|---|---|
+| dp_clock | 90.00 | 91.24 / 94.22 / 80.57 / 89.26 | 92.32 | 81.50 | 87.29 | 98.30 |
+| sram_clock | 150.01 | 178.16 / 176.83 / 168.80 / 178.22 | 174.37 | 159.46 | 165.86 | 177.15 |
+| link_clock[0] | 150.01 | 157.11 / 162.63 / 162.60 / 150.99 | 161.00 | 169.98 | 175.56 | 158.68 |
+| link_clock[1] | 150.01 | 143.37 / 159.18 / 146.18 / 124.63 | 189.83 | 182.18 | 164.72 | 168.86 |
+| eth_tx_clock | 125.00 | 177.02 / 180.41 / 156.76 / 162.89 | 169.52 | 185.49 | 158.60 | 163.64 |
+| rgmii_rxc | 125.00 | 182.95 / 191.28 / 186.78 / 206.78 | 219.01 | 219.97 | 196.19 | 201.41 |
+
+`scripts/sta.py` agrees with nextpnr on every seed and clock and finds no
+hold violation on any seed (worst hold 0.263 ns, seed 3). The reports' clock
+targets match the required clocks on every seed. Every clock crossing is
+within its bound on every seed (`scripts/crossings.py`). The verdict line
+of `scripts/pnr.py` reads as follows.
+
+```
+missed seed 2: Max frequency for clock '$glbnet$dp_clock': 81.50 MHz (FAIL at 90.00 MHz)
+missed seed 3: Max frequency for clock '$glbnet$dp_clock': 87.29 MHz (FAIL at 90.00 MHz)
+committed seed 1 met: yes; other seeds met: 4 of 3
+timing closed
+```
+
+The committed seed 1 (worst dp_clock slack 0.279 ns) and seed 4 meet every
+clock, setup and hold, so timing is closed by the rule of the requirements.
+The verdict line above printed the list of seeds that met and then the
+count of the others, which reads badly, and now gives the count and the
+seeds. The link training changes removed every link clock miss: the worst
+link_clock[1] figure rose from 124.6 to 164.7 MHz. Seeds 2 and 3 still miss
+dp_clock, as given below.
+
+```
+seed 2  dp_clock  78  worst -1.159  u_chain_a.timing.step LSR, burst_number CE, u_chain_a.corner_turn.next_state CE
+                                    <- u_chain_a.timing.work_echoes (9 LUT levels, 83 % routing)
+seed 3  dp_clock   2  worst -0.345  u_chain_b.compressor.state CE <- u_chain_b.link.core.echo_fifo.read_ack_state
+                                    (11 LUT levels through the echo completion unit, 79 % routing)
+```
+
+The seed 2 path still starts at burst timing's burst length (work_echoes),
+now through the FFT size decode and the corner turn's open handshake into
+the disable flag and the step reset, a path that the out-of-context runs
+of the unit cannot see because the handshake comes from the corner turn.
+The seed 3 path runs from the echo FIFO's read side through the echo
+completion unit into the compressor's state enable.
+
 ## Placement picture
 
-Seed 1 of attempt 15 wrote its placement before routing with
+Seed 1 of attempt 16 wrote its placement before routing with
 `flow/placement_dump.py`, and `scripts/placement_png.py` drew it into
-`runs/placement_4e8c719.png` (one dot per placed cell, coloured by unit,
+`runs/placement_0692477.png` (one dot per placed cell, coloured by unit,
 y = 0 at the top). Chain A fills the left half and chain B the right, each
 with its focuser in the upper rows and its compressor in the lower rows,
 and the shared phase generator, control, Ethernet and flash units sit
@@ -679,9 +740,10 @@ between them. The regions are described in `doc/floorplan.rst`.
 
 ## What limits the design and what the next run changes
 
-At 4e8c719 (attempt 15) seed 2 meets every clock, and the committed seed 1
-misses only link_clock[1] (143.4 MHz) on the link training timer. The next
-run takes timer_done from the timer alone and moves the start of the
-timer out of the deskew decision, and registers burst timing's echo
-decision (echo index against burst length) a clock ahead of the burst
-register enables.
+At 0692477 (attempt 16) the committed seed 1 and seed 4 meet every clock,
+setup and hold, and timing is closed. The dp_clock margin of the committed
+seed is 0.279 ns. Seeds 2 and 3 miss dp_clock on two kinds of path, which
+are the next changes if the design grows: the burst length of burst
+timing reaching the corner turn's open handshake and the step reset, and
+the echo FIFO's read side reaching the compressor's state enable through
+the echo completion unit.
