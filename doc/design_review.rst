@@ -99,11 +99,11 @@ cover them.
      - test_sram::test_full_rate_pattern, test_sram::test_saturated_efficiency
        (99.8 % with every queue full, 95.3 % with the write-to-read
        deselect cycle), test_sram::test_long_short_long_schedule,
-       runs/murphi_ring.md, runs/sram_ooc.md, runs/fullrate.md (N = 256 at
-       14 kHz on the densest grid at 16ab00f: no echo lost, 97.1 M/s at
-       the pins; the 256/64 mix lost 69 echoes per link at 4e8c719, when a
-       burst took its rows at the open, and was not run with the new rule,
-       README, known issue 23).
+       runs/murphi_ring.md, runs/sram_ooc.md, runs/fullrate.md (at
+       0692477 the 256/64 mix at 14 kHz committed every echo, RING_PEAK
+       400, 101.0 M/s at the pins; N = 256 on the densest grid read 97.1 M/s
+       at the pins and lost one echo of link A to a CRC failure, README
+       known issues).
    * - R5
      - serious
      - N = 129 at 14 kHz pads to 256, 85.4 M samples/s, 95 % of a
