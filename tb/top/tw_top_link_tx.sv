@@ -34,7 +34,6 @@ module tw_top_link_tx (
   end
 
   // ------------------------------------------------------------------ serializer
-  // Delays are bit times and lane offsets, zero only between equal offsets.
   /* verilator lint_off ZERODLY */
   real         unit_interval;
   real         next_edge;
@@ -92,10 +91,14 @@ module tw_top_link_tx (
           end
 
         // lane l carries bit 4 (3 - t) + l in bit time t
+        // Two lane edges that fall in one picosecond are written without a
+        // delay between them. Under Verilator --timing a write after a zero
+        // delay reached the design only at the next event of the simulation,
+        // up to a bit time late.
         for (int i = 0; i < 4; i++) begin
           value = current[4 * (3 - slot) + order[i]];
           if (value !== lane_pads[order[i]]) begin
-            #(start + delay[order[i]] - $realtime);
+            if (start + delay[order[i]] - $realtime >= 0.5) #(start + delay[order[i]] - $realtime);
             lane_pads[order[i]] = value;
           end
         end

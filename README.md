@@ -66,15 +66,12 @@ of the same content.
 ## Status
 
 Figures below come from the run records named with them. The whole design
-at commit 4e8c719 was synthesized, packed, placed and routed on four seeds
-(`runs/pnr.md`, attempt 15), and the full tier of the top-level testbench
-and five full-rate runs ran at the same commit. Later commits change the
-link receiver's trained flag after a clock loss (697b7de, with its own
-full-tier tests, `runs/link_down.md`), the corner turn, which takes ring
-rows echo by echo (7ccebcf, unit tests and ring model only, known issue 23),
-the top-level bench's host and the documents. The CI tier runs at every
-landing. Unit figures are from the
-commits of their run records.
+at commit 0692477 was synthesized, packed, placed and routed on four seeds
+(`runs/pnr.md`, attempt 16), and the full tier of the top-level testbench
+and six full-rate runs ran at the same commit. Later commits change only
+the verdict line of `scripts/pnr.py`, run records and documents. The CI
+tier runs at every landing. Unit figures are from the commits of their run
+records.
 
 Met:
 
@@ -88,13 +85,14 @@ Met:
 | Units bit-exact to the model alone | range compressor (with the abort of a cut echo), phase generator, focuser (with ordering assertions), control and estimator, mosaic, flash controller against its NOR model | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py`, `test_flash.py` |
 | Units at a third above their clock alone | every unit; burst event unit 152.4 and 151.5 MHz, flash controller 156.4 and 159.5 MHz against 120 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter, drift and a stopped clock | seven scenarios bit for bit, training threshold 10 taps | `tests/test_link.py`, `runs/link_ooc.md` |
-| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at 4e8c719: whole short and faults cases, flash update, link A reset cutting an echo at three points, resets of link, chain, SRAM and Ethernet domains alone; the control reset case failed at 4e8c719 and passes at 8c3c2c7 (see below) | `tests/test_top.py`, `make toptest` |
-| Whole design fits the device | 71,262 TRELLIS_COMB of 83,640 (85.2 %), 59,436 flip-flops (71.1 %), DP16KD 177 of 208, MULT18X18D 147 of 156, at 4e8c719 | `runs/pnr.md` attempt 15 |
-| Whole design placed and routed | seeds 1 to 4 at 4e8c719 in 68 minutes side by side; seed 2 meets every clock, setup and hold; placement picture `runs/placement_4e8c719.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 15 |
-| Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock to 2 ps; no hold violation on any seed (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py` |
-| Clock crossings bounded from routed delays | every pair on four seeds at 4e8c719 within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 15 |
+| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at 0692477: TOPTEST_RESULT | `tests/test_top.py`, `make toptest` |
+| Whole design fits the device | 71,400 TRELLIS_COMB of 83,640 (85.4 %), 59,610 flip-flops (71.3 %), DP16KD 177 of 208, MULT18X18D 147 of 156, at 0692477 | `runs/pnr.md` attempt 16 |
+| Timing closure, setup and hold | at 0692477 the committed seed 1 (dp_clock 92.32 MHz against 90, worst slack 0.279 ns) and seed 4 meet every clock; seeds 2 and 3 miss dp_clock (81.50 and 87.29 MHz); clock targets held against the required clocks before and after the run; seeds 1 to 4 in 85 minutes side by side; placement picture `runs/placement_0692477.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 16, `tests/test_pnr.py`, `tests/test_clock_targets.py` |
+| Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock; no hold violation on any seed at 0692477 (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py`, `runs/pnr.md` attempt 16 |
+| Clock crossings bounded from routed delays | every pair on four seeds at 0692477 within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 16 |
+| Bitstream packs | `make flashimage` on seed 1 of 0692477: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
-| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 4e8c719: N = 129, 65 and 64 with no dropped echo and every line of both polarizations bit for bit, worst latency 5.97 ms against 50 ms, SRAM 96.1 to 96.7 M/s at the pins against 105 M/s; at 16ab00f also N = 256 (11.67 ms) | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
+| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 0692477: N = 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 10.95 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good with chain A's missing bursts flagged and both chains matching the model | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
 | Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later. At 4e8c719 the case failed because the bench's host treated a replica block refused while an echo was still in the compressor as an error; the interface allows that refusal, the host now sends the block again, and the case passes at 8c3c2c7 | `tests/test_top.py` full tier, `tests/test_control.py` |
 | SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
 | Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model | `tests/test_top.py` full tier, `runs/link_down.md` |
@@ -106,29 +104,23 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Timing closure | not closed at 4e8c719: the committed seed 1 misses link_clock[1] (143.4 MHz against 150) on the link training timer; seed 2 meets every clock; seeds 3 and 4 miss dp_clock (80.6 and 89.3 MHz) and link_clock[1] (`runs/pnr.md`, attempt 15) |
-| Full-rate runs | N = 256 at 4e8c719 lost one echo of link A to a CRC failure, so 16 lines of chain A differ; the 256/64 mix dropped 69 echoes per link at 4e8c719 and was not run with the corner turn that takes rows echo by echo; the 200 ms outage and the lost link were not run again at 4e8c719 (`runs/fullrate.md`) |
+| Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure, so 16 lines of chain A differ; the 200 ms outage was not run again (`runs/fullrate.md`) |
 | Netlist smoke test, four-state run, coverage, fault planting in CI | not done or not passing |
 
 ## Known issues
 
-1. Timing is not closed at 4e8c719 (`runs/pnr.md`, attempt 15). The
-   committed seed 1 meets every clock but link_clock[1] (143.4 MHz against
-   150, 2 endpoints, -0.31 ns), seed 2 meets every clock, setup and hold, and
-   seeds 3 and 4 miss dp_clock (80.6 and 89.3 MHz) and link_clock[1] (146.2
-   and 124.6 MHz). The link misses are in the training state machine, whose
-   timer and timer_done flag are loaded under every state's conditions, so
-   the deskew state's flags reach them through ten LUT levels. The dp_clock
-   misses start at burst timing's burst length (work_echoes) and end at the
-   burst registers' enables, a decision that the ring-flush and control
-   reset changes of this round lengthened. Three attempts changed the RTL by
-   kind of path (attempts 13 to 15 after attempt 12 listed every failing
-   endpoint), and the worst dp_clock figure rose from 66.4 to 80.6 MHz and
-   sram_clock from 113.3 to 168.8 MHz. The routed runs use the rows
-   floorplan (`doc/floorplan.rst`) and router1; router2 bottomed out at
-   1,626 overused wires or more on that placement. The phase generator has
-   no failing endpoint on any seed, and its worst path was not extracted at
-   this commit (+0.85 to +1.82 ns in attempts 13 and 14).
+1. Timing closes at 0692477 by the rule of the requirements (the committed
+   seed and one of three others), with little margin. The committed seed 1
+   meets dp_clock with 0.279 ns of slack and seed 4 with 0.938 ns, while
+   seeds 2 and 3 miss dp_clock at 81.50 and 87.29 MHz (`runs/pnr.md`,
+   attempt 16). Seed 2 misses on burst timing's burst length reaching the
+   corner turn's open handshake and the step reset (78 endpoints, 9 LUT
+   levels), and seed 3 on the echo FIFO's read side reaching the
+   compressor's state enable through the echo completion unit (2
+   endpoints). A change elsewhere in the design can move the committed seed
+   onto such a path. The routed runs use the rows floorplan
+   (`doc/floorplan.rst`) and router1. The phase generator has no failing
+   endpoint on any seed, and its worst path was not extracted.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
@@ -227,12 +219,11 @@ Open (each is in the known issues below):
     both transmitter models and the capture models draw their jitter and
     metastable bits from one random sequence, but neither was shown to
     cause the failures.
-    At 4e8c719 the full-rate run at N = 256 lost one echo of link A to a
-    CRC failure (CRC_FAILS A 1, ERROR 0, no FIFO overflow), so the lines of
-    chain A that hold it carry one replaced echo and 16 of 64 differ from
-    the model, while chain B matched 64 of 64. The same run passed at
-    16ab00f. The cause was not isolated; it may be the same as that of
-    known issue 10.
+    At 4e8c719 and again at 0692477 the full-rate run at N = 256 lost one
+    echo of link A to a CRC failure (CRC_FAILS A 1, ERROR 0, no FIFO
+    overflow), so the lines of chain A that hold it (subswath 0, lines 1 to
+    16) carry one replaced echo and differ from the model, while chain B
+    matched 64 of 64. The same run passed at 16ab00f. N256_CAUSE
 14. `bash .ci/run` on a clean clone of 8c3c2c7 with an empty HOME passed in
     30.2 minutes on a machine that was also running the full tier of the
     top-level testbench, so that figure is not the idle time. The CI record
@@ -291,17 +282,17 @@ Open (each is in the known issues below):
     the outputs of one PLL, so the pairs of one VCO are checked by
     `scripts/crossings.py` against their phase offsets without that skew.
 23. The corner turn takes ring rows echo by echo (ring rule 6 of
-    `doc/spec/ring.rst`), so a burst no longer waits at its open for N free
-    rows. At 4e8c719, when a burst took its N rows at the open, the
-    full-rate mix run (256, 64, 256 and 64 echoes at 14 kHz) lost 69 echoes
-    per link at the start of its second 256-echo burst (ERROR bits 6 and 7,
-    RING_PEAK 320, `runs/fullrate.md` run mix). The new rule is checked by
-    the ring model and, at a scale of 16 echoes to 256, by
-    `test_sram.py::test_long_short_long_schedule`. The ring then holds at
-    most 498 rows at 14 kHz for any burst mix (`doc/spec/budgets.rst`, "Ring
-    slack"). The full-rate runs and the full tier have not been run with
-    this corner turn, and it has not been placed and routed in the whole
-    design.
+    `doc/spec/ring.rst`) and reads a burst only once it is the oldest in
+    the ring (rule 7). The 256/64 mix at 14 kHz commits every echo at
+    0692477 (RING_PEAK 400 against the 498 rows derived in
+    `doc/spec/budgets.rst`, "Ring slack"). Rule 7 has no failing test in
+    simulation, because the RTL clears an older burst's row-valid bits
+    ahead of the reader, so only the ring model shows the fault. A fault
+    that trusted a stale room flag could only touch bin 0 of a column
+    already read and is not caught by the tests. RING_PEAK now counts from
+    the oldest row not freed to the last row written, not the rows
+    reserved at the opens. The change of the allocation rule had no review
+    beyond the ring model and the tests named.
 24. The full-rate run with link A down for 200 ms simulates about 250 ms and
     took over three hours beside other jobs (about 1.3 ms of simulated time
     per minute), so it was not repeated at the last commit.
@@ -330,3 +321,35 @@ Open (each is in the known issues below):
 29. Coverage of the RTL's lines by the testbench was not measured, and CI
     plants no faults in copies of the design or flow; the project's own
     checks are each seen to fail on a planted fault in their tests.
+30. The repairs of 0692477 (ring rows echo by echo, a missing first burst
+    that starts its subswath, a chain reset that cuts a line in the
+    packetizer, the centroid estimate of a burst read without a gap, an
+    enable cleared and set within one echo, ERROR bit 3 for the unmapped
+    flash words, the line time of an empty window) are each tested in
+    their unit testbench or model, on a test that failed before the repair.
+    Only the ring rule is also shown at the top level (full-rate mix run).
+    No top-level case drives the other six at the pins. The top-level host
+    relaxes its checks of a polarization after a soft reset, so it would
+    not catch the cut-line fault of the packetizer.
+31. The packetizer holds the first pixel of a line that arrives inside a
+    cut line and drops its line_last flag, so a one-pixel line after a cut
+    would be joined to the next line. The mosaic always sends 3,072-pixel
+    lines, and the Ethernet testbench sends no short line.
+32. A burst cut while it is read (dropped during focusing) never marks its
+    estimates complete, but the block angles that it wrote replace those of
+    the previous complete burst, and a later burst of the same epoch would
+    use them. This is unchanged by the completion rule of 0692477 and not
+    tested.
+33. Link training absorbs a lane up to 11.5 bit times behind the others at
+    every phase in the link testbench's sweep, which moves lane 3 only.
+    Lanes that are all in phase within a tap fail the tap check together at
+    every eye edge, so training then takes longer than the 150 us that the
+    testbench waits; it was not measured how much longer.
+34. `tb/sram/sram_ooc.sh` fails on its controller step, because read_slang
+    rejects the DEL_MODE and DEL_VALUE parameters of the DELAYG model, so
+    the corner turn was timed alone by the same commands run by hand
+    (`runs/sram_ooc.md`). `tb/control/run_ooc.sh` synthesizes without the
+    `-nowidelut -cmp2softlogic` options of the whole-design flow.
+35. The flash controller keeps its own refusal of words 0x004048 to
+    0x004FFF, which the register decode of `tw_control` no longer forwards
+    to it.
