@@ -114,3 +114,34 @@ same in both, so the run was not repeated.
 The mix, lost and outage runs fail on the design, as listed in the README
 known issues. The runs took 30 to 100 minutes each beside other jobs, four
 at a time, and the outage run over three hours.
+
+## Harness 0692477, rows taken echo by echo, and the CRC failure at N = 256
+
+At 0692477 the mix, lost, n129, n64 and n65 runs pass (`runs/fullrate.md`),
+and n256 again lost one echo of link A to a CRC failure (CRC_FAILS A 1,
+lines 1 to 16 of subswath 0 carry a replaced echo), as at 4e8c719. A
+harness built with bound monitors (kept outside the tree) saved the words
+of the failing frame and timed every lane edge of link A against its
+capture clock. The failing frame is frame 80 of link A, and it differs from
+the sent frame in one bit (word 4,365, bit 4, lane 0). Training had centred
+every lane (lane 0 at tap 90 of a 59-tap eye from tap 61), and the only
+sample inside the model's 60 ps window after training was that bit, with
+the data edge 45 ps before the clock edge.
+
+```
+8018488781  link_a.lane_pads[0] = 0, lane 2 changes at the same time
+8018489599  lanes[0] DELAYF input A = 0 (818 ps after the pad)
+8018491949  IDDRX2F D = 0, 2,350 ps later as set by tap 90
+8018491994  ECLK edge, D changed 45 ps before it: random bit
+```
+
+On every other edge the DELAYF input changes in the same picosecond as the
+transmitter's pad. Here lanes 2 and 0 had equal delays once jitter was
+added (90 + 30 and 150 - 30 ps), so the serializer wrote lane 0 after a
+zero delay, and under Verilator `--timing` that write reached the design
+only at the next event of the simulation, 818 ps later. The failure is the
+bench's, not the design's. The serializer of `tb/top/tw_top_link_tx.sv`
+now writes lane edges that fall in one picosecond without a delay between
+them. The same coincidence can explain the earlier single CRC failures of
+a7d4707-dirty and of the outage run at 16ab00f, which were not
+reproduced with the monitors.
