@@ -85,7 +85,7 @@ Met:
 | Units bit-exact to the model alone | range compressor (with the abort of a cut echo), phase generator, focuser (with ordering assertions), control and estimator, mosaic, flash controller against its NOR model | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py`, `test_flash.py` |
 | Units at a third above their clock alone | every unit; burst event unit 152.4 and 151.5 MHz, flash controller 156.4 and 159.5 MHz against 120 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter, drift and a stopped clock | seven scenarios bit for bit, training threshold 10 taps | `tests/test_link.py`, `runs/link_ooc.md` |
-| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at 0692477: TOPTEST_RESULT | `tests/test_top.py`, `make toptest` |
+| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at 0692477, 29 of 29 passed in 167 minutes at four jobs: whole short and faults cases, flash update, link A reset cutting an echo at three points, resets of the link, chain, SRAM, Ethernet and control domains alone, SRAM resets with mosaic reads in flight, link A lost for good and for 40 echoes at 14 kHz, and the stand-in checks of the bench | `tests/test_top.py`, `make toptest` |
 | Whole design fits the device | 71,400 TRELLIS_COMB of 83,640 (85.4 %), 59,610 flip-flops (71.3 %), DP16KD 177 of 208, MULT18X18D 147 of 156, at 0692477 | `runs/pnr.md` attempt 16 |
 | Timing closure, setup and hold | at 0692477 the committed seed 1 (dp_clock 92.32 MHz against 90, worst slack 0.279 ns) and seed 4 meet every clock; seeds 2 and 3 miss dp_clock (81.50 and 87.29 MHz); clock targets held against the required clocks before and after the run; seeds 1 to 4 in 85 minutes side by side; placement picture `runs/placement_0692477.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 16, `tests/test_pnr.py`, `tests/test_clock_targets.py` |
 | Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock; no hold violation on any seed at 0692477 (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py`, `runs/pnr.md` attempt 16 |
@@ -93,9 +93,9 @@ Met:
 | Bitstream packs | `make flashimage` on seed 1 of 0692477: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
 | Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 0692477: N = 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 10.95 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good with chain A's missing bursts flagged and both chains matching the model | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
-| Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later. At 4e8c719 the case failed because the bench's host treated a replica block refused while an echo was still in the compressor as an error; the interface allows that refusal, the host now sends the block again, and the case passes at 8c3c2c7 | `tests/test_top.py` full tier, `tests/test_control.py` |
-| SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
-| Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model | `tests/test_top.py` full tier, `runs/link_down.md` |
+| Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later; passes at 0692477 | `tests/test_top.py` full tier, `tests/test_control.py` |
+| SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier at 0692477, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
+| Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
 | Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
@@ -104,7 +104,7 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure, so 16 lines of chain A differ; the 200 ms outage was not run again (`runs/fullrate.md`) |
+| Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure caused by the bench's transmitter model, so 16 lines of chain A differ; the run with the corrected bench (1449b60) was not finished; the 200 ms outage was not run again (`runs/fullrate.md`, `runs/fullrate_history.md`) |
 | Netlist smoke test, four-state run, coverage, fault planting in CI | not done or not passing |
 
 ## Known issues
@@ -180,8 +180,8 @@ Open (each is in the known issues below):
    checked, and MDIO is not driven (PHY settings from straps).
 10. The full-rate runs of harness a7d4707-dirty lost one echo per link to a
     CRC failure. The runs of 3fa975c, with the SRAM board, lost none
-    (`runs/fullrate_history.md`), but the cause of the earlier failure was
-    not isolated.
+    (`runs/fullrate_history.md`). That failure was not reproduced; the
+    bench fault found at N = 256 (known issue 13) can explain it.
 11. Write data and its output enable leave on the SRAM capture clock
     (4.17 ns), because an ECP5 I/O cell has one clock. The controller puts a
     deselect cycle between a write and a following read, and the SRAM model
@@ -223,7 +223,14 @@ Open (each is in the known issues below):
     echo of link A to a CRC failure (CRC_FAILS A 1, ERROR 0, no FIFO
     overflow), so the lines of chain A that hold it (subswath 0, lines 1 to
     16) carry one replaced echo and differ from the model, while chain B
-    matched 64 of 64. The same run passed at 16ab00f. N256_CAUSE
+    matched 64 of 64. The same run passed at 16ab00f. The cause is the
+    top-level bench (`runs/fullrate_history.md`): when jitter gave two lanes
+    of the transmitter model the same edge time, the second was written
+    after a zero delay, and under Verilator that write reached the design
+    818 ps late, inside the capture window. The transmitter no longer
+    waits between edges of one picosecond (1449b60). The N = 256 run with
+    that bench had not finished when this list was written, so the design's
+    result at N = 256 is not yet known.
 14. `bash .ci/run` on a clean clone of 8c3c2c7 with an empty HOME passed in
     30.2 minutes on a machine that was also running the full tier of the
     top-level testbench, so that figure is not the idle time. The CI record
