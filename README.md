@@ -69,7 +69,8 @@ Figures below come from the run records named with them. The whole design
 at commit 0692477 was synthesized, packed, placed and routed on four seeds
 (`runs/pnr.md`, attempt 16), and the full tier of the top-level testbench
 and six full-rate runs ran at the same commit. Later commits change only
-the verdict line of `scripts/pnr.py`, run records and documents. The CI
+the verdict line of `scripts/pnr.py`, the top-level bench's link
+transmitter model (known issue 13), run records and documents. The CI
 tier runs at every landing. Unit figures are from the commits of their run
 records.
 
