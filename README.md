@@ -232,15 +232,16 @@ Open (each is in the known issues below):
     waits between edges of one picosecond (1449b60). The N = 256 run with
     that bench had not finished when this list was written, so the design's
     result at N = 256 is not yet known.
-14. `bash .ci/run` on a clean clone of 8c3c2c7 with an empty HOME passed in
-    30.2 minutes on a machine that was also running the full tier of the
-    top-level testbench, so that figure is not the idle time. The CI record
-    of the previous landing (0e33910) gave 12.3 minutes. The suite is paced
-    by the top-level fixture: the Verilator build of the top level and its
-    stand-in (12.3 minutes here under load) and the short and faults cases
-    cut at their first cycle (17.3 minutes here). No other test takes more
-    than 2.1 minutes. Whether an idle run stays under twenty minutes is read
-    from the CI record of this landing; no check was dropped to shorten it.
+14. `bash .ci/run` on a clean clone of 120cce8 with an empty HOME passed in
+    42.4 minutes on a machine that was also running the full-rate run at
+    N = 256 and, at its start, a harness build, so that figure is not the
+    idle time. The CI record of the previous landing (0921f32) gave 26.9
+    minutes, above the twenty that CI should take. The suite is paced by
+    the top-level fixture: the Verilator build of the top level and its
+    stand-in (17.3 minutes here) and the short and faults cases cut at
+    their first cycle (24.3 minutes here), which simulate 29 ms at about
+    20 us of simulated time per second. No other test takes more than 3.1
+    minutes. No check was dropped to shorten it.
 15. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
     (`flow/chain_ends.py`), the constant folding of `flow/tie_offs.py` and
     the range compressor's hand-built carry chains
