@@ -230,8 +230,11 @@ Open (each is in the known issues below):
     after a zero delay, and under Verilator that write reached the design
     818 ps late, inside the capture window. The transmitter no longer
     waits between edges of one picosecond (1449b60). The N = 256 run with
-    that bench had not finished when this list was written, so the design's
-    result at N = 256 is not yet known.
+    that bench printed no line difference in its first 67 minutes of CPU
+    time, which at the slowest simulation speed seen here (18 us/s) is past
+    the 31 ms at which the failing run reported chain A's lines 1 to 16. It
+    had not finished when this list was written, so no result at N = 256
+    is claimed.
 14. `bash .ci/run` on a clean clone of 120cce8 with an empty HOME passed in
     42.4 minutes on a machine that was also running the full-rate run at
     N = 256 and, at its start, a harness build, so that figure is not the
