@@ -149,7 +149,8 @@ is a one-clock pulse in dp, and bit 0 belongs to chain A.
      - SRAM accesses of each chain in the clock, 0 to 3
    * - ring_rows
      - 2 x 10
-     - echo ring rows in use, for RING_PEAK
+     - echo ring rows in use (512 less the corner turn's free_rows), for
+       RING_PEAK
 
 The 14 event counters are kept in LUT RAM, one entry per counter. Every
 entry is read once in 16 clocks, and the events that arrived since its last

@@ -180,7 +180,8 @@ to its completion. The counters are listed below.
      - requests accepted at the mosaic port, readout included
    * - 0x00002E, 0x00002F
      - RING_PEAK
-     - largest number of echo ring rows in use
+     - largest number of echo ring rows in use, counted from the first row
+       of the oldest burst not yet freed to the last row written
 
 Geometry
 --------

@@ -301,10 +301,8 @@ Open (each is in the known issues below):
     simulation, because the RTL clears an older burst's row-valid bits
     ahead of the reader, so only the ring model shows the fault. A fault
     that trusted a stale room flag could only touch bin 0 of a column
-    already read and is not caught by the tests. RING_PEAK now counts from
-    the oldest row not freed to the last row written, not the rows
-    reserved at the opens. The change of the allocation rule had no review
-    beyond the ring model and the tests named.
+    already read and is not caught by the tests. The allocation rule had no
+    review beyond the ring model and the tests named.
 24. The full-rate run with link A down for 200 ms simulates about 250 ms and
     took over three hours beside other jobs (about 1.3 ms of simulated time
     per minute), so it was not repeated at the last commit.
