@@ -17,11 +17,16 @@ sources="rtl/common/tw_pkg.sv rtl/control/tw_control_pkg.sv rtl/control/tw_contr
 sources="$sources rtl/control/tw_control_envelope.sv rtl/control/tw_control.sv"
 sources="$sources rtl/control/tw_burst_timing.sv rtl/control/tw_doppler.sv rtl/top/tw_burst_events.sv"
 
-# ---------------------------------------------------------------- synthesis
+# ---------------------------------------------------------------- synthesis, as in flow/synth.sh
 for unit in $units; do
   yosys -q -l "$output/yosys_$unit.log" -p "
     read_slang $sources --top $unit
-    synth_ecp5 -abc9 -top $unit -json $output/$unit.json
+    proc
+    setattr -set keep 1 a:keep %ci1 c:* %i
+    synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top $unit -run begin:map_gates
+    techmap -map +/techmap.v -map flow/ccu2c_map.v
+    synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top $unit -run map_gates:
+    write_json $output/$unit.json
     tee -o $output/utilization_$unit.txt stat"
 done
 

@@ -8,6 +8,7 @@ tb/primitives/EHXPLLL.v
 tb/primitives/ECLKSYNCB.v
 tb/primitives/CLKDIVF.v
 tb/primitives/DELAYF.v
+tb/primitives/DELAYG.v
 tb/primitives/IDDRX2F.v
 tb/primitives/IDDRX1F.v
 tb/primitives/ODDRX1F.v

@@ -26,22 +26,32 @@ PY
 # a placed pin, so the attribute is taken off for the unit alone. The clock
 # forwarder and the DQ buffers need pins too and are deleted, which leaves
 # the pin registers on the port nets.
+# The synthesis steps are those of flow/synth.sh.
+PRIMITIVES=$(yosys-config --datdir)/ecp5/cells_bb.v
+
 yosys -q -l "$OUT/controller_yosys.log" -p "
-  read_verilog -lib +/ecp5/cells_bb.v
-  read_verilog -lib $ROOT/tb/sram/BB.v $ROOT/tb/sram/OFS1P3DX.v
-  read_slang $ROOT/rtl/common/tw_sync.sv $ROOT/rtl/common/tw_async_fifo.sv \
+  read_slang -v $PRIMITIVES -v $ROOT/rtl/top/tw_ecp5_cells.v $ROOT/rtl/common/tw_sync.sv $ROOT/rtl/common/tw_async_fifo.sv \
              $ROOT/rtl/sram/tw_sram_head.sv $ROOT/rtl/sram/tw_sram_controller.sv \
              --top tw_sram_controller
-  synth_ecp5 -abc9 -top tw_sram_controller
-  delete t:ODDRX1F t:TRELLIS_IO
+  proc
+  setattr -set keep 1 a:keep %ci1 c:* %i
+  synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top tw_sram_controller -run begin:map_gates
+  techmap -map +/techmap.v -map $ROOT/flow/ccu2c_map.v
+  synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top tw_sram_controller -run map_gates:
+  delete t:ODDRX1F t:TRELLIS_IO t:DELAYG
   setattr -unset syn_useioff
   setattr -unset syn_useioff w:*
   write_json $OUT/controller.json
   tee -o $OUT/controller_utilization.txt stat"
 
 yosys -q -l "$OUT/corner_yosys.log" -p "
-  read_slang $ROOT/rtl/common/tw_pkg.sv $ROOT/rtl/sram/tw_corner_turn.sv --top tw_corner_turn
-  synth_ecp5 -abc9 -top tw_corner_turn -json $OUT/corner.json
+  read_slang -v $PRIMITIVES $ROOT/rtl/common/tw_pkg.sv $ROOT/rtl/sram/tw_corner_turn.sv --top tw_corner_turn
+  proc
+  setattr -set keep 1 a:keep %ci1 c:* %i
+  synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top tw_corner_turn -run begin:map_gates
+  techmap -map +/techmap.v -map $ROOT/flow/ccu2c_map.v
+  synth_ecp5 -abc9 -nowidelut -cmp2softlogic -top tw_corner_turn -run map_gates:
+  write_json $OUT/corner.json
   tee -o $OUT/corner_utilization.txt stat"
 
 # ---------------------------------------------------------------- place and route

@@ -4,6 +4,14 @@
 
 `timescale 1ps / 1ps
 
+// Probes into the RTL hierarchy, which neither the stand-in nor the
+// flattened netlist has
+`ifndef TW_STAND_IN
+`ifndef TW_NETLIST
+`define TW_TOP_PROBES
+`endif
+`endif
+
 // Delays are clock periods and run times taken from the options, never zero.
 /* verilator lint_off ZERODLY */
 
@@ -516,7 +524,7 @@ module tw_top_tb #(
   longint mosaic_reads  [2];
   longint mosaic_writes [2];
 
-`ifndef TW_STAND_IN
+`ifdef TW_TOP_PROBES
   initial begin
     row_writes    = '{0, 0};
     column_reads  = '{0, 0};
@@ -544,7 +552,7 @@ module tw_top_tb #(
 
   function automatic void sram_snapshot();
     logic [31:0] idle [2];
-`ifdef TW_STAND_IN
+`ifndef TW_TOP_PROBES
     idle = '{0, 0};
 `else
     idle = '{dut.u_chain_a.sram.count_idle, dut.u_chain_b.sram.count_idle};
@@ -768,7 +776,7 @@ module tw_top_tb #(
   // reset then lands on that sample whatever its latency, and the hold is
   // released when the zero completion starts. The compressor stalls in the
   // same way when its bin queue is full.
-`ifndef TW_STAND_IN
+`ifdef TW_TOP_PROBES
   bit cut_bins_seen = 1'b0;
 
   // Every range bin of the cut echo must leave the compressor as zero
@@ -857,7 +865,7 @@ module tw_top_tb #(
   int mosaic_reads_out [2] = '{0, 0};
   int reads_lost       [2] = '{-1, -1};
 
-`ifndef TW_STAND_IN
+`ifdef TW_TOP_PROBES
   always @(posedge dut.dp_clock) begin
     mosaic_reads_out[0] += int'(dut.u_chain_a.mosaic_request_valid && dut.u_chain_a.mosaic_request_ready
                                 && !dut.u_chain_a.mosaic_request_write)
@@ -909,14 +917,14 @@ module tw_top_tb #(
   endtask
 `else
   task automatic sram_reset_with_reads(input int polarization);
-    fail($sformatf("SRAM reset of polarization %0d needs the design", polarization));
+    fail($sformatf("SRAM reset of polarization %0d needs the RTL hierarchy", polarization));
   endtask
 `endif
 
   bit reset_done = 1'b0;
 
   task automatic reset_scenario();
-`ifndef TW_STAND_IN
+`ifdef TW_TOP_PROBES
     if (cut_frame >= 0) begin
       cut_scenario();
       reset_done = 1'b1;
@@ -1376,7 +1384,7 @@ module tw_top_tb #(
 
     // Lines of bursts closed before a control reset leave as without it.
     // The stand-in plays its lines again from the first.
-`ifndef TW_STAND_IN
+`ifdef TW_TOP_PROBES
     if (reset_name == "control")
       for (int p = 0; p < 2; p++) begin
         checks++;

@@ -355,11 +355,11 @@ Open (each is in the known issues below):
     Lanes that are all in phase within a tap fail the tap check together at
     every eye edge, so training then takes longer than the 150 us that the
     testbench waits; it was not measured how much longer.
-34. `tb/sram/sram_ooc.sh` fails on its controller step, because read_slang
-    rejects the DEL_MODE and DEL_VALUE parameters of the DELAYG model, so
-    the corner turn was timed alone by the same commands run by hand
-    (`runs/sram_ooc.md`). `tb/control/run_ooc.sh` synthesizes without the
-    `-nowidelut -cmp2softlogic` options of the whole-design flow.
+34. `tb/sram/sram_ooc.sh` exits 1, because the SRAM controller alone reaches
+    189.07 MHz against the script's 200 MHz, a third above its 150 MHz
+    clock (`runs/sram_ooc.md`). The path is the column FIFO's block RAM
+    output into its read register, 4.26 ns of it the DP16KD clock-to-out
+    without the output register. The clock is met in the whole design.
 35. The flash controller keeps its own refusal of words 0x004048 to
     0x004FFF, which the register decode of `tw_control` no longer forwards
     to it.

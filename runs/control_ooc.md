@@ -434,3 +434,17 @@ the dp_clock figure of attempt 15 is not yet replaced. The out-of-context
 runs hold no placement of the event glue, the corner turn or the
 compressor, which drive open_ready, echo_ready and link_echo_valid into
 this unit in the whole design.
+
+## Script with the options of the whole-design flow
+
+`tb/control/run_ooc.sh` now synthesizes with the steps of `flow/synth.sh`
+(keep attributes, the project's carry map, `-nowidelut -cmp2softlogic`).
+It was run on seed 1 at 120 MHz at the RTL of 0692477 (unchanged since)
+with the script of the commit after 2d56aa2. Every unit passes.
+
+| Unit            | Seed 1     | TRELLIS_COMB |
+|-----------------|------------|--------------|
+| tw_control      | 139.66 MHz | 1,864        |
+| tw_burst_timing | 148.72 MHz | 1,857        |
+| tw_burst_events | 141.38 MHz | 1,153        |
+| tw_doppler      | 152.00 MHz | 1,386        |

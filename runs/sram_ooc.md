@@ -426,9 +426,37 @@ grows by 45 TRELLIS_COMB and 67 flip-flops.
 
 ## Not run
 
-`tb/sram/sram_ooc.sh` itself stops in the controller synthesis, where
+At that commit `tb/sram/sram_ooc.sh` itself stopped in the controller synthesis (repaired in the next section), where
 read_slang rejects the DEL_MODE and DEL_VALUE parameters of DELAYG because
 the script reads the cell library with read_verilog. The corner turn part
 was therefore run by hand with the same commands. The controller was not
 changed and not timed again, and the whole design was not placed and
 routed with this corner turn.
+
+## Script with the options of the whole-design flow
+
+`tb/sram/sram_ooc.sh` now reads the cell library and the I/O stubs with
+`read_slang -v`, as `flow/synth.sh` does, which removes the DELAYG
+parameter error, and synthesizes with the same steps (keep attributes, the
+project's carry map, `-nowidelut -cmp2softlogic`). The DELAYG cells are
+deleted with the other pin cells. The script was run on seed 1 at the RTL
+of 0692477 (unchanged since, script of the commit after 2d56aa2).
+
+| Unit       | Clock | Target  | Seed 1     | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|------------|-------|---------|------------|--------------|------------|--------|
+| controller | sram  | 200 MHz | 189.07 MHz | 1,227        | 1,764      | 9      |
+| controller | dp    | 120 MHz | 193.84 MHz |              |            |        |
+| corner     | dp    | 120 MHz | 136.84 MHz | 1,983        | 735        | 3      |
+
+```
+controller_nextpnr.log: Info: Max frequency for clock   'dp_clock': 193.84 MHz (PASS at 120.00 MHz)
+controller_nextpnr.log: ERROR: Max frequency for clock 'sram_clock': 189.07 MHz (FAIL at 200.00 MHz)
+corner_nextpnr.log: Info: Max frequency for clock 'clock': 136.84 MHz (PASS at 120.00 MHz)
+```
+
+The controller's sram path is now the column read FIFO's block RAM output
+into its read register (4.26 ns clock-to-out and 1.03 ns of routing), a
+figure of the DP16KD without its output register, so the 200 MHz target of
+the script stays missed while the 150 MHz clock is met. The script
+therefore still exits 1. The corner turn's worst path is its state
+machine's next-state logic, at 14 % above its 120 MHz target.
