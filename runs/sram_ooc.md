@@ -427,8 +427,8 @@ grows by 45 TRELLIS_COMB and 67 flip-flops.
 ## Not run
 
 At that commit `tb/sram/sram_ooc.sh` itself stopped in the controller synthesis (repaired in the next section), where
-read_slang rejects the DEL_MODE and DEL_VALUE parameters of DELAYG because
-the script reads the cell library with read_verilog. The corner turn part
+read_slang rejected the DEL_MODE and DEL_VALUE parameters of DELAYG because
+the script read the cell library with read_verilog. The corner turn part
 was therefore run by hand with the same commands. The controller was not
 changed and not timed again, and the whole design was not placed and
 routed with this corner turn.
