@@ -94,8 +94,8 @@ toptest:
 netsim: synth
 	TW_NETSIM=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx --durations=0 tests/test_netsim.py
 
-fourstate: synth
-	TW_FOURSTATE=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx --durations=0 -n 2 tests/test_fourstate.py
+fourstate:
+	TW_FOURSTATE=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx --durations=0 -n 2 --dist loadgroup tests/test_fourstate.py
 
 # ---------------------------------------------------------------- release
 # make sta is left out, because make pnr analyses the same routed delays. The

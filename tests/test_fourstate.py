@@ -2,6 +2,8 @@
 # test_fourstate.py : unknown output values after reset, Icarus
 # ============================================================================
 
+import functools
+import json
 import os
 import pathlib
 import re
@@ -12,31 +14,23 @@ import pytest
 
 ROOT  = pathlib.Path(__file__).resolve().parent.parent
 BUILD = pathlib.Path(os.environ.get("TW_FOURSTATE_BUILD", ROOT / "build" / "fourstate"))
-NETLIST_JSON = ROOT / "build" / "synth" / "tw_top.json"
 
-# Icarus takes several minutes to compile the netlist, so the test runs only
-# from make fourstate, which synthesizes first.
+# Icarus takes several minutes to compile the design, so the test runs only
+# from make fourstate.
 ENABLED = os.environ.get("TW_FOURSTATE") == "1"
-pytestmark = pytest.mark.skipif(not ENABLED, reason="four-state run, run with make fourstate")
+FOURSTATE = pytest.mark.skipif(not ENABLED, reason="four-state run, run with make fourstate")
 
-PRIMITIVES = ["tb/primitives/EHXPLLL.v", "tb/primitives/ECLKSYNCB.v", "tb/primitives/CLKDIVF.v",
-              "tb/primitives/IDDRX2F.v", "tb/primitives/IDDRX1F.v", "tb/primitives/ODDRX1F.v",
-              "tb/primitives/USRMCLK.v", "tb/fourstate/DELAYF.v", "tb/netsim/MULT18X18D.v",
-              "tb/netsim/tw_netsim_dp16kd.v"]
+# The bench comes first, because Icarus gives a module without a timescale
+# of its own the last one seen, and otherwise 1 s. With 1 s the PLL model's
+# half periods round to zero and vvp loops at one time step.
+SOURCES = ["tb/fourstate/tw_fourstate_tb.sv",
+           "tb/primitives/EHXPLLL.v", "tb/primitives/ECLKSYNCB.v", "tb/primitives/CLKDIVF.v",
+           "tb/primitives/IDDRX2F.v", "tb/primitives/IDDRX1F.v", "tb/primitives/ODDRX1F.v",
+           "tb/primitives/DELAYG.v", "tb/primitives/USRMCLK.v", "tb/fourstate/DELAYF.v",
+           "tb/sram/BB.v", "tb/sram/OFS1P3DX.v", "tb/range/CCU2C.v", "tb/netsim/MULT18X18D.v"]
 
-# vvp is held to 12 GB and one hour, because the run grows by about 2 GB a
-# minute while it loads the netlist.
-MEMORY_LIMIT = 12 * 1024 ** 3
-
-# The run has never reached the release of reset_n (2 us): vvp was stopped
-# after 6 and 9 minutes at 10 and 16 GB, before its first line of output.
-SLOW = pytest.mark.xfail(strict=True, raises=(AssertionError, subprocess.TimeoutExpired),
-                         reason="vvp does not reach the end of reset on the whole netlist")
-
-
-def limit_memory():
-    resource.setrlimit(resource.RLIMIT_AS, (MEMORY_LIMIT, MEMORY_LIMIT))
-
+# The run needs about 0.3 GB, so the limit only guards against a runaway
+MEMORY_LIMIT = 4 * 1024 ** 3
 
 PORTS = ["reconfigure_n", "flash_cs_n", "flash_mosi", "phy_mdc", "phy_mdio", "led",
          "sram_a_clock", "sram_a_address", "sram_a_ce_n", "sram_a_we_n", "sram_a_adv_ld_n",
@@ -44,63 +38,250 @@ PORTS = ["reconfigure_n", "flash_cs_n", "flash_mosi", "phy_mdc", "phy_mdio", "le
          "sram_b_we_n", "sram_b_adv_ld_n", "sram_b_oe_n", "sram_b_dq", "rgmii_txc", "rgmii_tx",
          "phy_reset_n"]
 
-
-def cell_library():
-    share = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
-                           check=True).stdout.strip()
-    return pathlib.Path(share) / "ecp5"
+FLIP_FLOPS = ("$dff", "$adff", "$aldff")
+HIGH_IMPEDANCE = "high-impedance state (Z) will be treated as undefined state (X)"
 
 
-def simulate(name, plants=()):
+# ============================================================================
+# Behavioural netlist
+# ============================================================================
+
+# The RTL is elaborated by read_slang, processes become flip-flops and mux
+# trees, and the hierarchy is flattened. No opt pass runs, so no mux with an
+# undefined input is folded. Parallel muxes become mux trees and bit-wise
+# muxes single-bit muxes, because write_verilog prints those as conditional
+# operators, which merge X, where a parallel mux would become a casez that
+# takes its default on an unknown select.
+def elaborate(directory):
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                            check=True).stdout.strip()
+    netlist = directory / "tw_top_rtl.json"
+    log = directory / "elaborate.log"
+    subprocess.run(["yosys", "-q", "-l", str(log), "-p",
+                    f"read_slang -v {datdir}/ecp5/cells_bb.v -f rtl/files.f --top tw_top; "
+                    "hierarchy -top tw_top; proc; flatten; pmuxtree; "
+                    "techmap -map tb/fourstate/bwmux_map.v t:$bwmux; memory_collect; opt_clean; "
+                    f"write_json {netlist}"], cwd=ROOT, check=True, capture_output=True)
+    return netlist, log.read_text()
+
+
+def initial_bits(module):
+    bits = {}
+    for net in module["netnames"].values():
+        value = net["attributes"].get("init")
+        if value is None:
+            continue
+        value = str(value)
+        if not set(value) <= set("01x") or len(value) != len(net["bits"]):
+            value = format(int(value), "0%db" % len(net["bits"]))
+        for bit, state in zip(net["bits"], reversed(value)):
+            if isinstance(bit, int) and state != "x":
+                bits[bit] = state
+    return len(bits)
+
+
+def fresh_net(module):
+    return max(bit for net in module["netnames"].values() for bit in net["bits"]
+               if isinstance(bit, int)) + 1
+
+
+# read_slang reads a constant 1'bz as X. Each such site must be a plain
+# assignment of Z to a top-level port, whose constant driver is removed so the
+# board pull in the bench sets the pin, as on the board.
+def restore_high_impedance(module, log):
+    restored = []
+    for match in re.finditer(r"^(\S+?):(\d+):\d+: warning: " + re.escape(HIGH_IMPEDANCE), log, re.M):
+        path, line = match.group(1), int(match.group(2))
+        text = (ROOT / path).read_text().splitlines()[line - 1]
+        assignment = re.match(r"\s*assign\s+(\w+)\s*=\s*\d*'b[zZ]\s*;", text)
+        assert assignment, f"{path}:{line}: Z outside a port assignment: {text.strip()}"
+        port = module["ports"].get(assignment.group(1))
+        assert port and all(bit == "x" for bit in port["bits"]), f"{path}:{line}: {text.strip()}"
+        bits = list(range(fresh_net(module), fresh_net(module) + len(port["bits"])))
+        port["bits"] = bits
+        module["netnames"][assignment.group(1)]["bits"] = bits
+        restored.append(assignment.group(1))
+    return restored
+
+
+# An asynchronous reset is removed by making the flip-flop a plain one, and
+# a synchronous reset by taking the mux with the constant out of its D input.
+def remove_reset(module, port_name):
+    port = set(bit for bit in module["ports"][port_name]["bits"] if isinstance(bit, int))
+    cells = module["cells"]
+    for name, cell in cells.items():
+        if cell["type"] not in FLIP_FLOPS or not port & set(cell["connections"]["Q"]):
+            continue
+        if cell["type"] != "$dff":
+            kept = ("CLK", "D", "Q")
+            cell["connections"] = {key: value for key, value in cell["connections"].items()
+                                   if key in kept}
+            cell["port_directions"] = {key: value for key, value in cell["port_directions"].items()
+                                       if key in kept}
+            cell["parameters"] = {key: cell["parameters"][key] for key in ("WIDTH", "CLK_POLARITY")}
+            kind = cell["type"]
+            cell["type"] = "$dff"
+            return f"{kind} {name} made a plain flip-flop"
+        drivers = {bit: (mux, index) for mux in cells.values() if mux["type"] == "$mux"
+                   for index, bit in enumerate(mux["connections"]["Y"])}
+        data = list(cell["connections"]["D"])
+        removed = 0
+        for position, bit in enumerate(data):
+            mux, index = drivers.get(bit, (None, 0))
+            if mux is None:
+                continue
+            first, second = mux["connections"]["A"][index], mux["connections"]["B"][index]
+            if isinstance(second, str) and isinstance(first, int):
+                data[position] = first
+                removed += 1
+            elif isinstance(first, str) and isinstance(second, int):
+                data[position] = second
+                removed += 1
+        assert removed, f"no reset mux in front of {name}"
+        cell["connections"]["D"] = data
+        return f"reset mux in front of {name} ({port_name}) removed"
+    raise AssertionError(f"no flip-flop drives {port_name}")
+
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+def limit_memory():
+    resource.setrlimit(resource.RLIMIT_AS, (MEMORY_LIMIT, MEMORY_LIMIT))
+
+
+@functools.lru_cache(maxsize=None)
+def simulate(name, plant=None):
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
-    prepared = directory / "tw_top_sim.json"
-    verilog = directory / "tw_top_unknown.v"
+    elaborated, log = elaborate(directory)
+
+    design = json.loads(elaborated.read_text())
+    module = design["modules"]["tw_top"]
+    expected_bits = initial_bits(module)
+    notes = [f"Z restored on {port}" for port in restore_high_impedance(module, log)]
+    if plant:
+        notes.append(remove_reset(module, plant))
+    prepared = directory / "tw_top_prepared.json"
+    prepared.write_text(json.dumps(design))
+
+    # opt_clean after read_json gives each initial value back to the net
+    # that write_verilog declares as the register
+    verilog = directory / "tw_top_rtl.v"
+    subprocess.run(["yosys", "-q", "-p", f"read_json {prepared}; opt_clean; "
+                    f"write_verilog -noattr {verilog}"], cwd=ROOT, check=True)
+    declared = 0
+    for match in re.finditer(r"^\s*reg (?:\[(\d+):(\d+)\] )?\S+ ?\s*= \S+;", verilog.read_text(), re.M):
+        declared += abs(int(match.group(1)) - int(match.group(2))) + 1 if match.group(1) else 1
+    assert declared == expected_bits, f"{declared} initial bits written, {expected_bits} in the RTL"
+    notes.append(f"{declared} register bits with an initial value")
+
     binary = directory / "tw_fourstate_tb.vvp"
-
-    command = ["/usr/bin/python3", "flow/netlist_sim.py", str(NETLIST_JSON), str(prepared),
-               "--rename", "DP16KD=tw_netsim_dp16kd"]
-    for fault in plants:
-        command += ["--plant", fault]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    assert result.returncode == 0, result.stdout + result.stderr
-    planted = result.stdout
-
-    subprocess.run(["yosys", "-q", "-p",
-                    f"read_json {prepared}; techmap -map tb/fourstate/ff_unknown_map.v t:TRELLIS_FF; "
-                    f"opt_clean; write_verilog -noattr {verilog}"], cwd=ROOT, check=True)
-
-    library = cell_library()
-    result = subprocess.run(["iverilog", "-g2012", "-DNO_INCLUDES", "-s", "tw_fourstate_tb",
-                             "-o", str(binary), "-I%s" % library, str(library / "cells_sim.v")]
-                            + PRIMITIVES + [str(verilog), "tb/fourstate/tw_fourstate_tb.sv"],
+    result = subprocess.run(["iverilog", "-g2012", "-DTW_UNKNOWN_START", "-s", "tw_fourstate_tb",
+                             "-o", str(binary)] + SOURCES + [str(verilog)],
                             cwd=ROOT, capture_output=True, text=True, timeout=3600)
     (directory / "compile.log").write_text(result.stdout + result.stderr)
     assert result.returncode == 0, result.stderr[-4000:]
 
-    result = subprocess.run(["vvp", "-n", str(binary), "+window_us=20"], cwd=ROOT,
+    result = subprocess.run(["vvp", "-n", str(binary), "+window_us=20"], cwd=directory,
                             capture_output=True, text=True, timeout=3600,
                             preexec_fn=limit_memory)
     text = result.stdout + result.stderr
-    (directory / "run.log").write_text(text)
-    return planted, text
+    (directory / "run.log").write_text("\n".join(notes) + "\n" + text)
+    assert result.returncode == 0, text[-3000:]
+    return notes, text
 
 
-@SLOW
-def test_outputs_known_after_reset():
-    _, text = simulate("netlist")
-    tail = text[-4000:]
+def failing_ports(text):
+    return set(re.findall(r"us  FAIL  (\w+) is ", text))
+
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+@pytest.mark.xdist_group("clean")
+@FOURSTATE
+def test_run_reaches_the_window():
+    notes, text = simulate("clean")
+    assert "Z restored on phy_mdio" in notes, notes
     for domain in ("board", "control", "sram_a", "sram_b", "eth_tx"):
-        assert re.search(r"us  reset of %s released" % domain, text), tail
+        assert re.search(r"us  reset of %s released" % domain, text), text[-3000:]
     for port in PORTS:
         assert re.search(r"us  first known  %s " % port, text), port
-    assert "FAIL" not in text, tail
-    assert re.search(r"^PASS tw_fourstate_tb 23 ports", text, re.M), tail
+    assert re.search(r"^window [\d.]+ to [\d.]+ us, \d+ port events checked", text, re.M), text[-3000:]
 
 
-@SLOW
+# The command register of each SRAM controller loads the head of the row
+# queue while no access issues, and the two queue entries have no reset, so
+# the address pins carry X from 27 ns after the reset to the end of the
+# window, with CE# high.
+@pytest.mark.xdist_group("clean")
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="SRAM address pins unknown while deselected after reset")
+@FOURSTATE
+def test_outputs_known_after_reset():
+    _, text = simulate("clean")
+    assert failing_ports(text) == set(), sorted(failing_ports(text))
+    assert re.search(r"^PASS tw_fourstate_tb 23 ports", text, re.M), text[-3000:]
+
+
+@pytest.mark.xdist_group("clean")
+@FOURSTATE
+def test_outputs_other_than_sram_address_known():
+    _, text = simulate("clean")
+    assert failing_ports(text) <= {"sram_a_address", "sram_b_address"}, sorted(failing_ports(text))
+    assert "never known" not in text, text[-3000:]
+
+
+@pytest.mark.xdist_group("planted")
+@FOURSTATE
 def test_unreset_output_caught():
-    planted, text = simulate("planted", ["unreset:phy_reset_n"])
-    assert "reset of" in planted, planted
+    notes, text = simulate("planted", "phy_reset_n")
+    assert any("phy_reset_n) removed" in note or "plain flip-flop" in note for note in notes), notes
     assert re.search(r"FAIL  phy_reset_n is x", text), text[-3000:]
     assert re.search(r"^FAIL tw_fourstate_tb \d+ errors", text, re.M), text[-3000:]
+
+
+# ---------------------------------------------------------------- netlist edits on small cases
+def small_module():
+    return {"ports": {"phy_mdc": {"direction": "output", "bits": ["x"]},
+                      "phy_mdio": {"direction": "inout", "bits": ["x"]},
+                      "phy_reset_n": {"direction": "output", "bits": [4]}},
+            "netnames": {"phy_mdc": {"bits": ["x"], "attributes": {}},
+                         "phy_mdio": {"bits": ["x"], "attributes": {}},
+                         "phy_reset_n": {"bits": [4], "attributes": {}},
+                         "next": {"bits": [3], "attributes": {}}},
+            "cells": {"register": {"type": "$dff", "parameters": {"WIDTH": 1, "CLK_POLARITY": 1},
+                                   "port_directions": {"CLK": "input", "D": "input", "Q": "output"},
+                                   "connections": {"CLK": [2], "D": [3], "Q": [4]}}}}
+
+
+def warning_at(line):
+    return f"rtl/top/tw_top.sv:{line}:21: warning: {HIGH_IMPEDANCE}\n"
+
+
+def test_high_impedance_restored_on_a_port():
+    source = (ROOT / "rtl/top/tw_top.sv").read_text().splitlines()
+    line = next(index for index, text in enumerate(source, 1) if "assign phy_mdio = 1'bz;" in text)
+    module = small_module()
+    assert restore_high_impedance(module, warning_at(line)) == ["phy_mdio"]
+    assert module["ports"]["phy_mdio"]["bits"] == [5]
+
+
+def test_high_impedance_elsewhere_refused():
+    source = (ROOT / "rtl/top/tw_top.sv").read_text().splitlines()
+    line = next(index for index, text in enumerate(source, 1) if "assign phy_mdc" in text)
+    with pytest.raises(AssertionError, match="Z outside a port assignment"):
+        restore_high_impedance(small_module(), warning_at(line))
+
+
+def test_reset_removal_needs_a_reset():
+    module = small_module()
+    with pytest.raises(AssertionError, match="no reset mux"):
+        remove_reset(module, "phy_reset_n")
+    module["cells"]["reset_mux"] = {"type": "$mux", "connections": {"A": [6], "B": ["0"],
+                                                                    "S": [7], "Y": [3]}}
+    assert "removed" in remove_reset(module, "phy_reset_n")
+    assert module["cells"]["register"]["connections"]["D"] == [6]

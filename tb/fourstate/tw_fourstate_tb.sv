@@ -9,11 +9,24 @@ module tw_fourstate_tb;
   // ---------------------------------------------------------------- options
   integer window_us;
   integer limit_us;
+  integer dump_from_ns;
+  integer dump_ns;
 
   initial begin
     if (!$value$plusargs("window_us=%d", window_us)) window_us = 20;
     if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 400;
   end
+
+  // ---------------------------------------------------------------- waveform of the top-level nets
+  initial
+    if ($value$plusargs("dump_from_ns=%d", dump_from_ns)) begin
+      if (!$value$plusargs("dump_ns=%d", dump_ns)) dump_ns = 200;
+      #(dump_from_ns * 1000.0);
+      $dumpfile("tw_fourstate.vcd");
+      $dumpvars(1, dut);
+      #(dump_ns * 1000.0);
+      $dumpoff;
+    end
 
   // ============================================================================
   // Board
@@ -127,9 +140,10 @@ module tw_fourstate_tb;
 
   localparam PORTS = 23;
 
-  integer errors = 0;
-  integer changes [0:PORTS-1];
-  reg     known   [0:PORTS-1];
+  integer          errors = 0;
+  integer          changes [0:PORTS-1];
+  reg              known   [0:PORTS-1];
+  reg [8*16-1:0]   names   [0:PORTS-1];
 
   // Each port is checked on every change once its domain is out of reset
   task automatic check(input integer index, input [8*16-1:0] name, input integer width,
@@ -139,11 +153,12 @@ module tw_fourstate_tb;
     mask    = (36'd1 << width) - 36'd1;
     unknown = ^(value & mask) === 1'bx;
     if (!released[domain]) return;
+    names[index]   = name;
     changes[index] = changes[index] + 1;
     if (unknown) begin
       errors = errors + 1;
       if (errors <= 40)
-        $display("%0.3f us  FAIL  %0s is %b, %0.3f us after the %0s reset", $realtime / 1.0e6,
+        $display("%0.3f us  FAIL  %0s is %0b, %0.3f us after the %0s reset", $realtime / 1.0e6,
                  name, value & mask, ($realtime - release_time[domain]) / 1.0e6,
                  domain_name(domain));
     end else if (!known[index]) begin
@@ -209,7 +224,7 @@ module tw_fourstate_tb;
     for (i = 0; i < PORTS; i = i + 1)
       if (!known[i]) begin
         errors = errors + 1;
-        $display("FAIL  port %0d never known in the window", i);
+        $display("FAIL  %0s never known in the window", names[i]);
       end
     $display("window %0.3f to %0.3f us, %0d port events checked", last_release / 1.0e6,
              $realtime / 1.0e6, total_changes(0));

@@ -75,10 +75,17 @@ module MULT18X18D (
   localparam integer P_CLOCK = select(REG_OUTPUT_CLK),   P_ENABLE = select(REG_OUTPUT_CE),   P_RESET = select(REG_OUTPUT_RST);
   localparam ASYNC = RESETMODE == "ASYNC";
 
+  // The four-state run starts every register unknown
+`ifdef TW_UNKNOWN_START
+  localparam START = 1'bx;
+`else
+  localparam START = 1'b0;
+`endif
+
   // ---------------------------------------------------------------- input registers
   // The sign controls are registered with their operand.
-  reg [18:0] a_register = 19'd0;
-  reg [18:0] b_register = 19'd0;
+  reg [18:0] a_register = {19{START}};
+  reg [18:0] b_register = {19{START}};
 
   generate
     if (ASYNC) begin : async_inputs
@@ -108,8 +115,8 @@ module MULT18X18D (
   wire        [36:0] product = {a_operand[18] | b_operand[18], full_product[35:0]};
 
   // ---------------------------------------------------------------- pipeline and output registers
-  reg [36:0] pipeline_register = 37'd0;
-  reg [36:0] output_register   = 37'd0;
+  reg [36:0] pipeline_register = {37{START}};
+  reg [36:0] output_register   = {37{START}};
   wire [36:0] pipeline_value = (REG_PIPELINE_CLK == "NONE") ? product : pipeline_register;
 
   generate
