@@ -37,7 +37,7 @@ Full-size runs are outside CI:
 | `make fullrate` | whole top level in Verilator at 14 kHz on the densest accepted grids (N = 256, 129, 65, 64 and a 256/64 mix), link A down for 200 ms and for good, every line compared with the model, SRAM accesses by class |
 | `make toptest`  | full tier of the top-level testbench: whole cases, every reset alone, flash update, link resets and losses, SRAM resets with reads in flight |
 | `make netsim`   | top-level testbench on the synthesized netlist in Verilator, and a planted fault |
-| `make fourstate`| synthesized netlist from reset in Icarus, unknown values at the output pins   |
+| `make fourstate`| behavioural netlist of the RTL from power-up in Icarus, unknown values at the output pins, and a planted fault |
 | `make fanout`   | constant-net sinks and the widest nets of the packed design                  |
 | `make pnr`      | clock targets against the required clocks before and after the run (`scripts/check_clocks.py`), place and route on seeds 1 to 4 side by side (rows floorplan, router1), timing analysis of each seed, clock crossings bounded. Timing is closed when seed 1 and one of seeds 2 to 4 meet every clock, setup and hold |
 | `make sta`      | timing analysis of an earlier run's routed SDFs again (`scripts/sta.py`)      |
@@ -107,7 +107,8 @@ Open (each is in the known issues below):
 | Item | State |
 |---|---|
 | Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure caused by the bench's transmitter model, so 16 lines of chain A differ; the run with the corrected bench (1449b60) was not finished; the 200 ms outage was not run again (`runs/fullrate.md`, `runs/fullrate_history.md`) |
-| Netlist smoke test, four-state run, coverage, fault planting in CI | not done or not passing |
+| Netlist smoke test, coverage, fault planting in CI | not done or not passing |
+| Four-state run | at d26ead2 the SRAM address pins of both controllers are unknown while deselected after reset; the other 21 ports are known (known issue 20) |
 
 ## Known issues
 
@@ -278,12 +279,27 @@ Open (each is in the known issues below):
     passing run of the clean netlist. The netlist runs use the project's own
     DP16KD and MULT18X18D models, checked on small cases only, because the
     yosys ECP5 library has none that simulates (`runs/netsim.md`).
-20. The four-state run (`make fourstate`) has never finished. Icarus 13
-    cannot elaborate the RTL (named struct assignment patterns, string
-    parameters passed down, enum conditionals without a cast, variable
-    indices into multi-dimensional packed arrays), and on the netlist vvp
-    did not reach the release of reset_n within 6 minutes and 10 GB. Its two
-    tests are strict expected failures (`runs/netsim.md`).
+20. The four-state run (`make fourstate`) does not pass. It runs a
+    behavioural netlist that Yosys writes from the RTL (`proc`, `flatten`,
+    `pmuxtree`, no `opt`) in Icarus 13, from power-up with every register
+    and memory unknown except the 1,774 register bits that the RTL
+    initializes (`runs/netsim.md`, section 4). At d26ead2 it released every
+    domain and ran a 20 us window, and the target took 5.0 minutes. The
+    SRAM address pins of both controllers are unknown from 27 ns after
+    their reset, with CE# high, because the command register loads the
+    never-written queue-head entries of `tw_sram_head`, which have no
+    reset, on every cycle. The RTL
+    was left unchanged, so `test_outputs_known_after_reset` stays a strict
+    expected failure, and the other 21 ports are known. A planted register
+    without reset (phy_reset_n) is caught. The earlier hang on the cell
+    netlist came from the file order, which gave the PLL model Icarus's
+    default timescale of 1 s. The run covers the RTL and not what synthesis
+    made of it, and its clean result relies on the initial values of the
+    crossing FIFOs being the power-up state. read_slang reads the `1'bz` of
+    phy_mdio as X. The test restores the Z, but the synthesized netlist
+    drives phy_mdio from an undefined constant (one run of the cell netlist
+    by hand showed it unknown), and whether the device drives MDIO against
+    the board pull-up was not checked.
 21. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
     and product registers only at its pins, so the multiply inside the range
     compressor's and the focuser's blocks is checked nowhere by the tools.

@@ -6,12 +6,13 @@
 
 The synthesized netlist of main at 4383f7b (`build/synth/tw_top.json`, the
 output of `flow/synth.sh` after `flow/chain_ends.py` and `flow/tie_offs.py`)
-was written as Verilog and simulated in two ways. `make netsim` runs the
-top-level testbench (`tb/top/tw_top_tb.sv`, with its board, link and host
-models) on the netlist in Verilator. `make fourstate` runs the netlist from
-reset in Icarus Verilog 13 with every flip-flop starting unknown. Neither
-target is in CI, because the netlist alone takes 13 minutes to compile in
-Icarus and over 20 minutes to build in Verilator.
+was written as Verilog and simulated in Verilator by `make netsim`, which
+runs the top-level testbench (`tb/top/tw_top_tb.sv`, with its board, link
+and host models) on it. `make fourstate` (section 4) runs a behavioural
+netlist that Yosys writes from the RTL in Icarus Verilog 13, from power-up
+with every register and memory unknown, and the same bench was also run
+once on the cell netlist. Neither target is in CI, because a build takes
+several minutes in Icarus and over 20 minutes in Verilator.
 
 ## 1. Netlist preparation
 
@@ -135,9 +136,11 @@ seen to answer ARP.
 
 ## 4. Four-state run
 
-The RTL is beyond Icarus 13. After two mechanical rewrites of a copy
+### 4.1 Behavioural netlist
+
+The RTL itself is beyond Icarus 13. After two mechanical rewrites of a copy
 (named struct assignment patterns made positional, string parameters
-untyped), elaboration still stopped on these constructs:
+untyped), elaboration still stopped on the constructs below.
 
 | Construct                                                        | Sites                                                         |
 |------------------------------------------------------------------|---------------------------------------------------------------|
@@ -147,28 +150,164 @@ untyped), elaboration still stopped on these constructs:
 | variable index into an outer dimension of a packed array         | 5, in link training, mosaic and control                       |
 | automatic variables in a fork (`tb/primitives/DELAYF.v`)         | 1 ("Overriding the default variable lifetime")                |
 
-The run therefore uses the netlist. Because the library's TRELLIS_FF starts
-at its set or reset value, as configuration does on the device,
-`tb/fourstate/ff_unknown_map.v` maps every TRELLIS_FF back to a Yosys
-flip-flop without an initial value, so an output is known only through its
-reset or its data. The bench (`tb/fourstate/tw_fourstate_tb.sv`) starts
-checking each pin when the reset of its domain falls: the SRAM pins with
-sram_a_reset or sram_b_reset, the RGMII transmit pins and phy_reset_n with
-eth_tx_reset, the LEDs with control_reset, and the constant pins (flash,
-MDC, MDIO, reconfigure_n) with reset_n. The SRAM DQ pins are pulled down and
-MDIO is pulled up, so a released pin is known and only a driven X fails.
+`make fourstate` therefore lets Yosys elaborate the RTL and write it back as
+plain Verilog (`tests/test_fourstate.py`). The commands are `read_slang` of
+`rtl/files.f` with `cells_bb.v`, `hierarchy`, `proc`, `flatten`,
+`pmuxtree`, a map of `$bwmux` to single-bit muxes
+(`tb/fourstate/bwmux_map.v`), `memory_collect` and `opt_clean`, then
+`write_json`, two edits of the JSON, `read_json`, `opt_clean` and
+`write_verilog -noattr`. The vendor cells stay cells and run on the models
+listed in the test (`tb/primitives`, `tb/fourstate/DELAYF.v`, `tb/sram`,
+`tb/range/CCU2C.v` and `tb/netsim/MULT18X18D.v` with `TW_UNKNOWN_START`,
+which starts its registers unknown). The netlist holds the cells below.
 
-The run was not completed. Icarus compiled the netlist in 13 minutes (a
-298 MB vvp file). vvp was stopped twice before it printed its first line,
-the release of reset_n at 2 us: after 9 minutes at 16 GB, growing by about
-2 GB a minute, and after 6 minutes at 10 GB. The first-known values of the
-pins, and the failure of the copy with phy_reset_n left without its reset
-(`flow/netlist_sim.py --plant unreset:phy_reset_n`), were therefore never
-seen. Both tests of `tests/test_fourstate.py` are strict expected failures,
-and vvp is held to 12 GB so that the target cannot exhaust the machine.
+| Cells                                             | Count  |
+|---------------------------------------------------|--------|
+| word-level logic and arithmetic                   | 37,576 |
+| of these, `$mux` and single-bit `$_MUX_`          | 22,890 |
+| `$dff`, `$dffe`, `$aldff`                         | 4,434  |
+| memories (`$mem_v2`), kept as arrays              | 467    |
+| CCU2C of the range compressor's carry chains      | 5,284  |
+| MULT18X18D                                        | 126    |
+| ODDRX1F, BB, OFS1P3DX, DELAYG, DELAYF             | 58, 72, 72, 50, 13 |
+| IDDRX2F, IDDRX1F, EHXPLLL, ECLKSYNCB, CLKDIVF, USRMCLK | 8, 5, 2, 2, 2, 1 |
+
+The X behaviour of each step was chosen as follows.
+
+| Step                       | Effect on unknown values                                                                 |
+|----------------------------|------------------------------------------------------------------------------------------|
+| no `opt` pass              | no mux with an undefined input is folded, and the undefined constants that read_slang leaves in dead branches stay in |
+| `pmuxtree`                 | write_verilog prints a `$pmux` as a `casez`, which takes its default on an unknown select. As a mux tree it merges X like a conditional operator |
+| `$bwmux` map               | write_verilog has no form for it, and a single-bit mux keeps a bit known where both inputs agree |
+| `proc`                     | an `if` or `case` of the RTL becomes a mux, so an unknown condition merges both branches instead of taking the `else` |
+| initial values             | the 1,774 register bits that the RTL declares with a value start at it, every other register and every memory without `$readmemh` contents start at X. The test counts the bits again in the written Verilog, because `read_json` without `opt_clean` left 322 of them on an alias that write_verilog does not declare as the register |
+| Z                          | read_slang reads `assign phy_mdio = 1'bz` as X ("high-impedance state (Z) will be treated as undefined state (X)"). The test removes the constant driver of every port so assigned and refuses a Z warning anywhere else, and the bench's pull-up then sets the pin |
+
+Some optimism remains in the written Verilog. A register's enable is a mux
+and merges X, but a memory write with an unknown enable or address writes
+nothing, an asynchronous reset at X takes the data branch, and a clock at X
+counts as an edge. The netlist is made from the RTL, not from
+`flow/synth.sh`, so nothing done by synthesis, `flow/chain_ends.py` or
+`flow/tie_offs.py` is covered. In the cell netlist of 2d56aa2, 1,744 of
+the 1,774 initial bits were found by net name on a TRELLIS_FF whose REGSET
+matches the value, every one with GSR disabled, and the other 30 were not
+found by name (a check run once by hand). That a flip-flop with GSR disabled
+starts at its REGSET value after configuration was not checked. The DELAYF
+model ignores MOVE, and the IDDRX2F, CLKDIVF and ECLKSYNCB models start at
+zero.
+
+### 4.2 Cause of the earlier hang
+
+The earlier run on the cell netlist never released reset because of the
+order of the source files. Icarus gives a module without a timescale of its
+own the last one seen, and none at all means 1 s. `tb/primitives/EHXPLLL.v`
+has no timescale and was read before any file that set one, so its half
+periods, computed from `$realtime` in seconds, rounded to zero and vvp
+toggled the PLL outputs without advancing time while the event queue grew.
+The bench, which sets 1 ps, is now read first. The PLL model alone shows the
+same, at 1,000 output edges from a 25 MHz input (CLKI_DIV 5, CLKFB_DIV 18,
+CLKOP_DIV 8).
+
+| Order                       | Result                                          |
+|-----------------------------|-------------------------------------------------|
+| EHXPLLL.v before the bench  | 1,000 edges, all at 140 ns                       |
+| bench before EHXPLLL.v      | 438 edges in 5 us (90 MHz)                      |
+
+The runs of the whole design are given below.
+
+| Run                                                         | Compile          | Run to 63 us      | Memory             | Outcome                         |
+|-------------------------------------------------------------|------------------|-------------------|--------------------|---------------------------------|
+| cell netlist, PLL model first (record above, 4383f7b)       | 13 min           | reset not released after 6 and 9 min | 10 and 16 GB | stopped                  |
+| behavioural netlist, PLL model first                        | 3.3 min          | no line in 30 s   | 1.4 GB after 30 s, 2.7 GB a minute | stopped            |
+| behavioural netlist, bench first (`make fourstate`, d26ead2) | 3.5 to 6.8 min | 51 s              | 0.25 to 0.35 GB | section 4.3 |
+| cell netlist, bench first, by hand                          | 15.2 min, 3.8 GB | 5.3 min           | 1.4 GB             | section 4.4                     |
+
+`make fourstate` builds and runs the clean and the planted copy side by
+side and took 5 minutes 2 seconds at d26ead2, with a peak of 0.86 GB.
+
+### 4.3 Result
+
+The bench (`tb/fourstate/tw_fourstate_tb.sv`) checks each pin from the fall
+of its domain's reset: the SRAM pins with sram_a_reset or sram_b_reset, the
+RGMII transmit pins and phy_reset_n with eth_tx_reset, the LEDs with
+control_reset, and the constant pins (flash, MDC, MDIO, reconfigure_n) with
+reset_n. The SRAM DQ pins are pulled down and MDIO is pulled up, so a pin
+that is not driven reads its pull and only a driven X fails. The window
+runs 20 us past the last release. Every domain was released and every port
+was known at its release, as shown below.
+
+```
+2.000 us  reset of board released
+2.000 us  first known  phy_mdio         1'h1
+42.320 us  reset of sram_a released
+42.320 us  first known  sram_a_address   21'h0
+42.320 us  first known  sram_a_ce_n      1'h1
+42.324 us  reset of eth_tx released
+42.324 us  first known  phy_reset_n      1'h0
+42.329 us  reset of control released
+42.329 us  first known  led              5'h1
+42.347 us  FAIL  sram_b_address is xxxxxxxxxxxxxxxxxxxxx, 0.027 us after the sram_b reset
+42.347 us  FAIL  sram_a_address is xxxxxxxxxxxxxxxxxxxxx, 0.027 us after the sram_a reset
+window 42.329 to 63.000 us, 47002 port events checked
+FAIL tw_fourstate_tb 6 errors
+```
+
+The SRAM address pins of both controllers turn unknown 27 ns after the
+reset and stay so to the end of the window, with CE# high. The command
+register of `tw_sram_controller` loads the head of the current queue on
+every cycle, whether an access issues or not, and the two entries of
+`tw_sram_head` have no reset, so the pins carry an entry that was never
+written. A NoBL SRAM ignores the address while CE# is high, and on the device
+the entries start at their configuration value, so no wrong access follows.
+It is still an unknown output after reset, and the RTL was left unchanged.
+`test_outputs_known_after_reset` stays a strict expected failure for it, and
+`test_outputs_other_than_sram_address_known` passes and holds the other 21
+ports.
+
+A first JSON edit without the `opt_clean` of section 4.1 kept only 1,452 of
+the 1,774 initial bits. In that run CE# and WE# of both SRAMs went unknown
+53 ns after their reset and DQ at 71 ns, because the pointers and flush
+state of `tw_async_fifo` have no reset and rely on their initial values.
+The clean result therefore depends on those values being the power-up state
+of the flip-flops.
+
+### 4.4 Cell netlist
+
+The same bench ran once by hand on the cell netlist of 2d56aa2 (the
+`make synth` output for its rtl/ and flow/), prepared as in section 1 and
+with every TRELLIS_FF mapped to a flip-flop without initial value (the map
+`tb/fourstate/ff_unknown_map.v` of 2d56aa2, since removed). It agreed with
+the behavioural netlist on the SRAM address (unknown from 42.347 us) and on
+every other SRAM, RGMII, flash and LED pin. In addition phy_mdio was
+unknown from reset_n on, because the synthesized netlist drives it. Yosys
+demotes the port to an output ("Demoting inout port tw_top.phy_mdio to
+output") whose driver is the undefined constant that read_slang made of the
+Z, and nextpnr places an I/O cell for it (`phy_mdio$tr_io`). Whether the
+device then drives MDIO against the board pull-up was not checked.
+
+### 4.5 Planted fault
+
+The planted copy has the synchronous reset taken off the register that
+drives phy_reset_n (the mux with the constant in front of its D input is
+removed in the JSON). The bench fails on it as it must.
+
+```
+reset mux in front of $driver$phy_reset_n (phy_reset_n) removed
+42.324 us  FAIL  phy_reset_n is x, 0.000 us after the eth_tx reset
+FAIL  phy_reset_n never known in the window
+FAIL tw_fourstate_tb 9 errors
+```
+
+The edits of the JSON have their own tests on small cases, which run in CI:
+a Z warning at a line other than a port assignment is refused, and a
+register with no reset mux cannot be planted.
 
 ## 5. Not checked
 
 Nothing was simulated with SDF delays. The smoke test covers one burst of
 each polarization and no reset, link loss or stall scenario. The four-state
-run did not run.
+run covers power-up and the first 20 us after the last domain reset, with
+idle links, no Ethernet frame and no flash access, so the units see no
+traffic. No domain reset after the first, no software reset and no
+access in the first cycle after a reset was run in four states. The cell
+netlist ran in four states once by hand and is not a make target.
