@@ -215,8 +215,8 @@ def test_run_reaches_the_window():
 
 # The command register of each SRAM controller loads the head of the row
 # queue while no access issues, and the two queue entries have no reset, so
-# the address pins carry X from 27 ns after the reset to the end of the
-# window, with CE# high.
+# the address pins carry X with CE# high from 27 ns after the reset until
+# the first access of the mosaic's accumulator clear, 0.27 us later.
 @pytest.mark.xdist_group("clean")
 @pytest.mark.xfail(strict=True, raises=AssertionError,
                    reason="SRAM address pins unknown while deselected after reset")

@@ -286,7 +286,8 @@ Open (each is in the known issues below):
     initializes (`runs/netsim.md`, section 4). At d26ead2 it released every
     domain and ran a 20 us window, and the target took 5.0 minutes. The
     SRAM address pins of both controllers are unknown from 27 ns after
-    their reset, with CE# high, because the command register loads the
+    their reset until the first access of the mosaic's accumulator clear
+    0.27 us later, with CE# high, because the command register loads the
     never-written queue-head entries of `tw_sram_head`, which have no
     reset, on every cycle. The RTL
     was left unchanged, so `test_outputs_known_after_reset` stays a strict
@@ -296,10 +297,12 @@ Open (each is in the known issues below):
     default timescale of 1 s. The run covers the RTL and not what synthesis
     made of it, and its clean result relies on the initial values of the
     crossing FIFOs being the power-up state. read_slang reads the `1'bz` of
-    phy_mdio as X. The test restores the Z, but the synthesized netlist
-    drives phy_mdio from an undefined constant (one run of the cell netlist
-    by hand showed it unknown), and whether the device drives MDIO against
-    the board pull-up was not checked.
+    phy_mdio as X. The test restores the Z, but synthesis demotes
+    phy_mdio to an output driven by that undefined constant, and the packed
+    design holds an output I/O cell for it whose data input has no driver,
+    so the FPGA can drive MDIO against the PHY instead of leaving it to the
+    pull-up (shown by one four-state run of the cell netlist and by
+    `nextpnr-ecp5 --pack-only`). The RTL was not changed for this fault.
 21. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
     and product registers only at its pins, so the multiply inside the range
     compressor's and the focuser's blocks is checked nowhere by the tools.

@@ -253,7 +253,13 @@ FAIL tw_fourstate_tb 6 errors
 ```
 
 The SRAM address pins of both controllers turn unknown 27 ns after the
-reset and stay so to the end of the window, with CE# high. The command
+reset, with CE# high, and stay so for 0.27 us, until the mosaic starts to
+clear its accumulator (the first access, a write to 0x180000, leaves at
+42.620 us). At 42.623 us they are unknown once more within one time step,
+when the ODDRX1F model's output turns to its falling-edge register, which
+still holds the cycle before. A waveform of 42.3 to 63 us shows CE# and
+WE# pulsing for the clear from 42.627 us on with every address known. The
+command
 register of `tw_sram_controller` loads the head of the current queue on
 every cycle, whether an access issues or not, and the two entries of
 `tw_sram_head` have no reset, so the pins carry an entry that was never
@@ -282,8 +288,13 @@ every other SRAM, RGMII, flash and LED pin. In addition phy_mdio was
 unknown from reset_n on, because the synthesized netlist drives it. Yosys
 demotes the port to an output ("Demoting inout port tw_top.phy_mdio to
 output") whose driver is the undefined constant that read_slang made of the
-Z, and nextpnr places an I/O cell for it (`phy_mdio$tr_io`). Whether the
-device then drives MDIO against the board pull-up was not checked.
+Z. `nextpnr-ecp5 --pack-only --write` of that netlist gives the pin a
+TRELLIS_IO with DIR OUTPUT whose I input is a net without a driver
+(`phy_mdio$const`), where phy_mdc has the packer's ground. The pin is
+therefore an enabled output with no defined level instead of an input left
+to the board pull-up, so the FPGA can drive MDIO against the PHY. This is a
+fault of the design, and the RTL was not changed for it. The level that the
+bitstream gives the pin was not looked at.
 
 ### 4.5 Planted fault
 
