@@ -274,15 +274,19 @@ A first JSON edit without the `opt_clean` of section 4.1 kept only 1,452 of
 the 1,774 initial bits. In that run CE# and WE# of both SRAMs went unknown
 53 ns after their reset and DQ at 71 ns, because the pointers and flush
 state of `tw_async_fifo` have no reset and rely on their initial values.
-The clean result therefore depends on those values being the power-up state
-of the flip-flops.
+The clean result of the behavioural netlist therefore depends on those
+values being the power-up state of the flip-flops. The cell netlist of
+section 4.4, in which every flip-flop starts unknown, kept CE#, WE# and DQ
+known, and the difference was not examined.
 
 ### 4.4 Cell netlist
 
 The same bench ran once by hand on the cell netlist of 2d56aa2 (the
 `make synth` output for its rtl/ and flow/), prepared as in section 1 and
 with every TRELLIS_FF mapped to a flip-flop without initial value (the map
-`tb/fourstate/ff_unknown_map.v` of 2d56aa2, since removed). It agreed with
+`tb/fourstate/ff_unknown_map.v` of 2d56aa2, since removed). Its block RAMs
+start at their INITVAL contents and its multiplier registers at zero. It
+agreed with
 the behavioural netlist on the SRAM address (unknown from 42.347 us) and on
 every other SRAM, RGMII, flash and LED pin. In addition phy_mdio was
 unknown from reset_n on, because the synthesized netlist drives it. Yosys
