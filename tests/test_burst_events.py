@@ -89,3 +89,14 @@ def test_checks_fire_on_a_wrong_select(tmp_path, plant):
     result = simulate(str(broken), tmp_path / "build")
     assert "%Fatal" in result.stdout + result.stderr
     assert "tw_burst_events:" in result.stdout + result.stderr
+
+
+def test_open_check_fires_on_a_stuck_ready(tmp_path):
+    text = open(os.path.join(ROOT, EVENTS)).read()
+    good = "assign open_ready      = slot_open_ready && order_room;"
+    assert text.count(good) == 1
+    broken = tmp_path / "tw_burst_events.sv"
+    broken.write_text(text.replace(good, "assign open_ready      = '0;"))
+    result = simulate(str(broken), tmp_path / "build")
+    assert "%Fatal" in result.stdout + result.stderr
+    assert "open taken" in result.stdout + result.stderr

@@ -64,6 +64,13 @@ module tw_burst_events_tb;
                                            $urandom, $urandom, $urandom, $urandom});
   end
 
+  // ---------------------------------------------------------------- open handshake
+  // An open taken from burst timing is exactly the open handed to the corner turn
+  always @(posedge clock)
+    if (!reset && (open_valid && open_ready) != (slot_open_valid && slot_open_ready))
+      $fatal(1, "tw_burst_events: open taken %0b but handed on %0b",
+             open_valid && open_ready, slot_open_valid && slot_open_ready);
+
   // ---------------------------------------------------------------- event count
   int focused = 0, missing = 0;
 
