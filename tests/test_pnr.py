@@ -4,6 +4,7 @@
 
 import importlib.util
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -114,3 +115,11 @@ def test_allow_fail_options_are_refused(tmp_path, extra):
                              "--seeds", "1", "--json", str(tmp_path / "absent.json"), "--build", str(tmp_path)],
                             capture_output=True, text=True, cwd=ROOT, timeout=120)
     assert result.returncode == 2 and "would hide a missed clock" in result.stderr, result.stderr
+
+
+# ---------------------------------------------------------------- device
+def test_device_is_the_lfe5u_85f_8bg381():
+    makefile = (ROOT / "Makefile").read_text()
+    match = re.search(r"^DEVICE\s*:=\s*(.*)$", makefile, re.M)
+    assert match, "Makefile has no DEVICE"
+    assert pnr.DEVICE == match.group(1).split() == ["--85k", "--package", "CABGA381", "--speed", "8"]
