@@ -53,7 +53,8 @@ def run_check(check, copy, timeout):
     except OSError as error:
         code, output = None, f"cannot run: {error}"
     lines = [line for line in output.splitlines() if line.strip()]
-    return code, time.monotonic() - start, lines[-6:]
+    failed = [line[:110] for line in lines if line.startswith(("FAILED ", "ERROR "))]
+    return code, time.monotonic() - start, failed[:1] + lines[-6:]
 
 
 def judge(check, code):
@@ -134,7 +135,9 @@ def main():
     for row, verdict, seconds, tail in results:
         print(f"{row['id']:>3}  {row['file']:<36} {row['line']:>5}  {row['operator']:<18} "
               f"{verdict:<14} {seconds:>5.0f}s")
-        if verdict != "caught":
+        if verdict == "caught":
+            print(f"       | {tail[0] if tail else ''}")
+        else:
             failures.append(f"row {row['id']} ({row['file']}:{row['line']}, {row['operator']}): {verdict}")
             for line in tail:
                 print(f"       | {line}")
