@@ -14,11 +14,11 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test synth pack fanout boundaries pnr sta flashimage model scenes fullrate toptest netsim fourstate release clean
+.PHONY: ci lint test faults synth pack fanout boundaries pnr sta flashimage model scenes fullrate toptest netsim fourstate release clean
 
 # ---------------------------------------------------------------- continuous integration
 ci: lint
-	$(MAKE) -j2 test pack
+	$(MAKE) -j3 test pack faults
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) \
@@ -26,6 +26,10 @@ lint:
 
 test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider -n 8 --dist loadfile --durations=15 tests
+
+# every active row of the fault table planted in its own copy, three at a time
+faults:
+	$(PYTHON) scripts/plant_faults.py --jobs 3
 
 # ---------------------------------------------------------------- synthesis and packing
 synth:
