@@ -25,8 +25,13 @@ workers (model, scene subset, pin check, clock and unit testbenches, lint
 checks, top-level testbench), synthesizes the whole design with Yosys
 (`flow/synth.sh`: `read_slang`, `synth_ecp5 -abc9 -nowidelut` with the project's carry
 map, then `flow/chain_ends.py` and `flow/tie_offs.py`) and packs it for the device with
-nextpnr-ecp5, printing the packed utilization. `.ci/run` installs what it
-needs from Debian's packages and calls it.
+nextpnr-ecp5, printing the packed utilization. Beside the suite and the
+packing it plants every active row of the fault table
+(`tests/cases/faults/table.txt`) in its own copy of the tree and fails unless
+the row's check fails there (`make faults`, `scripts/plant_faults.py`, rows
+drawn by `scripts/draw_faults.py`, described in
+`tests/cases/faults/README.rst`). `.ci/run` installs what it needs from
+Debian's packages and calls it.
 
 Full-size runs are outside CI:
 
@@ -100,6 +105,7 @@ Met:
 | Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
+| Planted faults caught in CI | 5 of 5 active rows of the fault table (seed 20261223: three in the RTL, two in the place-and-route settings) fail their checks, in 100 s at c8d4860; rows 1 and 5 were missed at d256e59 and are caught by a bench check and a test added since | `make faults`, `tests/cases/faults/README.rst` |
 | Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
 
 Open (each is in the known issues below):
@@ -107,7 +113,7 @@ Open (each is in the known issues below):
 | Item | State |
 |---|---|
 | Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure caused by the bench's transmitter model, so 16 lines of chain A differ; the run with the corrected bench (1449b60) was not finished; the 200 ms outage was not run again (`runs/fullrate.md`, `runs/fullrate_history.md`) |
-| Netlist smoke test, coverage, fault planting in CI | not done or not passing |
+| Netlist smoke test, coverage | not done or not passing |
 | Four-state run | at d26ead2 the SRAM address pins of both controllers are unknown while deselected after reset; the other 21 ports are known (known issue 20) |
 
 ## Known issues
@@ -354,9 +360,20 @@ Open (each is in the known issues below):
     echo of the open burst can now wait for a declaration, 268 clocks at
     most in that testbench. The whole design was not placed and routed with
     this change, and `tests/test_top.py` was not run on it.
-29. Coverage of the RTL's lines by the testbench was not measured, and CI
-    plants no faults in copies of the design or flow; the project's own
-    checks are each seen to fail on a planted fault in their tests.
+29. Coverage of the RTL's lines by the testbench was not measured. CI
+    plants the five rows of the fault table, drawn once with seed 20261223,
+    and each is caught at c8d4860. Two of them passed their checks when first
+    planted: `open_ready` of the burst event unit held at zero, which its
+    bench did not observe, and speed grade 7 in `scripts/pnr.py`, which no
+    test read. A bench check and a test now catch them. Five rows are a small
+    sample of about 4,600 eligible design lines. No row has yet come from the
+    LPF or `flow/synth.sh`, and the only check of `flow/synth.sh` that fits
+    CI reads its keep step (`tests/test_register_copies.py`), so most faults
+    in its options would pass. `tw_top.sv`, `tw_chain.sv`, the cell file and
+    the hex tables are not drawn, because only the top-level testbench
+    covers them. The checks stop at their first failure, and row 2 is caught
+    by the unit's lint alone. A change to a drawn line makes CI fail until
+    the row is retired and another drawn (`tests/cases/faults/README.rst`).
 30. The repairs of 0692477 (ring rows echo by echo, a missing first burst
     that starts its subswath, a chain reset that cuts a line in the
     packetizer, the centroid estimate of a burst read without a gap, an
