@@ -143,7 +143,7 @@ def depths(items):
             paren += 1
         elif text == ")":
             paren -= 1
-        elif text in ("[",):
+        elif text == "[":
             bracket += 1
         elif text == "]":
             bracket -= 1
@@ -178,8 +178,7 @@ def literal_value(text):
 def literal_text(width, base, value):
     if not base:
         return str(value)
-    digits = {"b": "b", "o": "o", "d": "d", "h": "h"}[base[-1].lower()]
-    body = format(value, {"b": "b", "o": "o", "d": "d", "h": "X"}[digits])
+    body = format(value, {"b": "b", "o": "o", "d": "d", "h": "X"}[base[-1].lower()])
     return f"{width if width is not None else ''}'{base}{body}"
 
 
@@ -321,14 +320,15 @@ def stuck_at_zero(code, items, is_declaration):
         return
     levels = depths(items)
     for index in range(first + 1, len(items) - 1):
-        if levels[index] == (0, 0) and items[index][1] in ("=", "<="):
+        kind, text = items[index][:2]
+        if levels[index] != (0, 0) or kind != "operator" or text in (".", "[", "]", "{", "}"):
+            continue
+        if text in ("=", "<="):
             start, end = items[index + 1][2], items[-1][2]
             if code[start:end].strip() not in ("'0", "0", "1'b0"):
                 yield replace(code, start, end, "'0")
-            return
-        if levels[index] == (0, 0) and items[index][1] not in (".",) and items[index][0] == "operator" \
-                and items[index][1] not in ("[", "]", "{", "}"):
-            return
+        # any other operator ahead of the assignment (a call, a label, an event) is no assignment
+        return
 
 
 DESIGN_OPERATORS = {
