@@ -3,12 +3,15 @@
 # ============================================================================
 
 import concurrent.futures
+import itertools
 import json
 import os
 import pathlib
+import queue
 import re
 import subprocess
 import sys
+import threading
 
 import numpy as np
 import pytest
@@ -52,9 +55,11 @@ def build(name, extra=(), parameters=()):
     directory = BUILD / name
     directory.mkdir(parents=True, exist_ok=True)
     # The simulation runs about a fifth faster with -O2 than with the default -Os.
-    # --assert turns on the ordering assertions of the RTL.
-    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "4", "-O3", "--assert",
-                "-MAKEFLAGS", "OPT_FAST=-O2",
+    # --assert turns on the ordering assertions of the RTL. Functions are split
+    # at 2,000 statements, because the dp clock's sequential block alone took
+    # gcc three minutes at -O2 and held back the whole build.
+    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "8", "-O3", "--assert",
+                "--output-split-cfuncs", "2000", "-MAKEFLAGS", "OPT_FAST=-O2",
                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SYMRSVDWORD",
                 "--top-module", "tw_top_tb", "-Mdir", str(directory), "-o", "tw_top_tb"]
                + list(parameters) + primitive_sources() + [str(ROOT / path) for path in BENCH]
@@ -278,29 +283,72 @@ def case_arguments(label):
 
 
 # ---------------------------------------------------------------- builds and runs
+class Simulations:
+    """JOBS simulations at a time, design runs taken ahead of stand-in runs."""
+
+    def __init__(self, jobs):
+        self.queue = queue.PriorityQueue()
+        self.order = itertools.count()
+        self.workers = [threading.Thread(target=self.work, daemon=True) for _ in range(jobs)]
+        for worker in self.workers:
+            worker.start()
+
+    def work(self):
+        while True:
+            _, _, future, arguments = self.queue.get()
+            if future is None:
+                return
+            if future.set_running_or_notify_cancel():
+                try:
+                    future.set_result(run(*arguments))
+                except BaseException as error:
+                    future.set_exception(error)
+
+    def submit(self, priority, *arguments):
+        future = concurrent.futures.Future()
+        self.queue.put((priority, next(self.order), future, arguments))
+        return future
+
+    def stop(self):
+        for _ in self.workers:
+            self.queue.put((9, next(self.order), None, None))
+
+
+# The stand-in builds in under a minute, so its runs go ahead while the
+# design builds, and the design runs start as soon as their binary exists.
 @pytest.fixture(scope="module")
-def binaries():
+def campaign():
     stand_in = ["-DTW_STAND_IN", str(ROOT / "tb" / "top" / "tw_top_stand_in.sv")] + rtl_sources()
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        top = pool.submit(build, "top", rtl_sources())
-        bench = pool.submit(build, "stand_in", stand_in)
-        return {"top": top.result(), "stand_in": bench.result()}
+    simulations = Simulations(JOBS)
+    futures = {}
+    try:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as builds:
+            top = builds.submit(build, "top", rtl_sources())
+            bench = builds.submit(build, "stand_in", stand_in)
+            work = BUILD / "stand_in"
+            checks = stand_in_scenarios(work)
+            binaries = {"stand_in": bench.result()}
+            for label, arguments in checks.items():
+                futures["stand_in_" + label] = simulations.submit(1, binaries["stand_in"], work,
+                                                                  "stand_in_" + label, arguments)
+
+            design = {label: case_arguments(label) for label in SCENARIOS}
+            binaries["top"] = top.result()
+            for label, (work, arguments) in design.items():
+                futures[label] = simulations.submit(0, binaries["top"], work, label, arguments)
+        yield binaries, futures
+    finally:
+        simulations.stop()
 
 
 @pytest.fixture(scope="module")
-def runs(binaries):
-    """Every scenario of the tier, the design runs first because they are the longest."""
-    jobs = []
-    for label in SCENARIOS:
-        work, arguments = case_arguments(label)
-        jobs.append((label, binaries["top"], work, arguments))
-    work = BUILD / "stand_in"
-    for label, arguments in stand_in_scenarios(work).items():
-        jobs.append(("stand_in_" + label, binaries["stand_in"], work, arguments))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
-        futures = {label: pool.submit(run, binary, work, label, arguments)
-                   for label, binary, work, arguments in jobs}
-        return {label: future.result() for label, future in futures.items()}
+def binaries(campaign):
+    return campaign[0]
+
+
+@pytest.fixture(scope="module")
+def runs(campaign):
+    return {label: future.result() for label, future in campaign[1].items()}
 
 
 # The ordering assertions of the focuser must be compiled into the design build.
