@@ -24,8 +24,20 @@ lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) \
 	  -f $(RTL)/files.f -f tb/primitives/files.f
 
+# The top-level testbench paces the suite, so it runs in its own pytest at
+# normal priority and the other files run beside it at nice 10 on seven
+# workers. Its output follows theirs.
 test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider -n 8 --dist loadfile --durations=15 tests
+	@mkdir -p build
+	$(PYTHON) -m pytest -q -p no:cacheprovider --durations=8 tests/test_top.py > build/test_top.log 2>&1 & \
+	top=$$!; \
+	nice -n 10 $(PYTHON) -m pytest -q -p no:cacheprovider -n 7 --dist loadfile --durations=15 \
+	  --ignore=tests/test_top.py tests; \
+	rest=$$?; \
+	wait $$top; \
+	status=$$?; \
+	cat build/test_top.log; \
+	test $$rest -eq 0 -a $$status -eq 0
 
 # every active row of the fault table planted in its own copy, three at a time
 faults:
