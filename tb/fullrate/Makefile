@@ -43,7 +43,7 @@ $(HARNESS): $(BENCH) $(RTL_FILES)
 	@mkdir -p $(BUILD)/obj
 	git -C $(ROOT) describe --always --dirty > $(BUILD)/obj/revision.txt
 	cd $(ROOT) && verilator --binary --timing --timescale 1ps/1ps -j 4 -O3 \
-	  -MAKEFLAGS OPT_FAST=-O2 \
+	  --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SYMRSVDWORD --top-module tw_top_tb \
 	  -GFRAME_LIMIT=$(FRAME_LIMIT) -Mdir $(BUILD)/obj -o tw_top_tb \
 	  $(PRIMITIVES) $(BENCH) $(RTL) > $(BUILD)/obj/build.log 2>&1
