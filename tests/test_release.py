@@ -26,7 +26,8 @@ def commands():
 
 @pytest.mark.parametrize("command", [
     "verilator --lint-only",
-    "-m pytest -q -p no:cacheprovider -n 8",
+    "-m pytest -q -p no:cacheprovider --durations=8 tests/test_top.py",
+    "-m pytest -q -p no:cacheprovider -n 7 --dist loadfile --durations=15",
     "model.acceptance --all",
     "TW_TOP_FULL=1",
     "TW_NETSIM=1",
