@@ -20,13 +20,16 @@ and the review findings in
 make ci
 ```
 
-`make ci` lints the whole RTL with Verilator, runs the pytest suite on eight
-workers (model, scene subset, pin check, clock and unit testbenches, lint
-checks, top-level testbench), synthesizes the whole design with Yosys
+`make ci` lints the whole RTL with Verilator, runs the pytest suite
+(model, scene subset, pin check, clock and unit testbenches, lint checks,
+top-level testbench), synthesizes the whole design with Yosys
 (`flow/synth.sh`: `read_slang`, `synth_ecp5 -abc9 -nowidelut` with the project's carry
 map, then `flow/chain_ends.py` and `flow/tie_offs.py`) and packs it for the device with
-nextpnr-ecp5, printing the packed utilization. Beside the suite and the
-packing it plants every active row of the fault table
+nextpnr-ecp5, printing the packed utilization. The top-level testbench
+runs in its own pytest at normal priority, because its design build and
+short case set the length of CI, and the other test files run beside it on
+seven workers at nice 10. Its output is printed after theirs. Beside the
+suite and the packing, CI plants every active row of the fault table
 (`tests/cases/faults/table.txt`) in its own copy of the tree and fails unless
 the row's check fails there (`make faults`, `scripts/plant_faults.py`, rows
 drawn by `scripts/draw_faults.py`, described in
@@ -242,16 +245,22 @@ Open (each is in the known issues below):
     the 31 ms at which the failing run reported chain A's lines 1 to 16. It
     had not finished when this list was written, so no result at N = 256
     is claimed.
-14. `bash .ci/run` on a clean clone of 120cce8 with an empty HOME passed in
-    42.4 minutes on a machine that was also running the full-rate run at
-    N = 256 and, at its start, a harness build, so that figure is not the
-    idle time. The CI record of the previous landing (0921f32) gave 26.9
-    minutes, above the twenty that CI should take. The suite is paced by
-    the top-level fixture: the Verilator build of the top level and its
-    stand-in (17.3 minutes here) and the short and faults cases cut at
-    their first cycle (24.3 minutes here), which simulate 29 ms at about
-    20 us of simulated time per second. No other test takes more than 3.1
-    minutes. No check was dropped to shorten it.
+14. `bash .ci/run` on a clean clone of d5a749f with an empty HOME passed in
+    14.3 minutes, with a 1-minute load of 15.8 to 33.2 from other work on
+    the 15 cores during it, so the figure is not the idle time. The CI
+    record of 2d56aa2 gave 36.3 minutes (42.4 at 120cce8, beside a
+    full-rate run). The top-level pytest still paces CI at 838 s: the
+    design build took 224 s and the short case 614 s (610 CPU s, 47 us of
+    simulated time per second), against 17.3 and 24.3 minutes before.
+    The other files took 764 s at nice 10. The gain comes from splitting
+    the generated functions of the design build, which had one function
+    that gcc compiled for three minutes, from the run-time library at -O2,
+    and from the lower priority of the other files (`runs/ci_time.md`).
+    The short and faults logs match the logs of 2d56aa2 line for line.
+    About 58 % of a top-level run is Verilator's scheduling of time steps,
+    so a faster bench model would gain little. On a machine that is busier
+    still CI can again pass twenty minutes. No check was dropped or cut
+    shorter.
 15. The flow's carry map (`flow/ccu2c_map.v`), the chain-end rewrite
     (`flow/chain_ends.py`), the constant folding of `flow/tie_offs.py` and
     the range compressor's hand-built carry chains
