@@ -145,3 +145,28 @@ now writes lane edges that fall in one picosecond without a delay between
 them. The same coincidence can explain the earlier single CRC failures of
 a7d4707-dirty and of the outage run at 16ab00f, which were not
 reproduced with the monitors.
+
+## Harness bdbfc63, corrected transmitter
+
+The n256 and outage runs were built from bdbfc63 (RTL of 0692477, the
+transmitter that writes lane edges of one picosecond without a delay) and
+run side by side beside other work. Both passed, with no CRC failure on
+either link.
+
+| Run    | Outcome | Lines matched (A and B) | CRC_FAILS A, B | MISSING A, B | Worst latency | Wall time |
+|--------|---------|-------------------------|----------------|--------------|---------------|-----------|
+| n256   | passed  | 64 and 64 of 64 and 64  | 0, 0           | 0, 0         | 11.63 ms      | 47 min    |
+| outage | passed  | 191 and 191 of 191 and 191 | 0, 0        | 45, 0        | 3.55 ms       | 101 min   |
+
+```
+n256:   counter CRC_FAILS        A 0 B 0
+n256:   PASS tw_top_tb 668 checks
+outage: counter MISSING          A 45 B 0
+outage: register ERROR 00000010
+outage: PASS tw_top_tb 1691 checks
+```
+
+The outage run at 16ab00f had failed the CRC of 3 frames of link B while
+link A was down. None failed here, which agrees with the bench fault found
+at N = 256 as its cause, although that run was not repeated with the old
+transmitter to show it.
