@@ -60,13 +60,18 @@ def netlist_verilog(name, plants=()):
     return verilog, result.stdout
 
 
+# gcc spends most of the build on the few largest generated functions, so
+# they are split as in the top-level builds
+SPLIT = ["--output-split-cfuncs", "2000"]
+
+
 def source_key(verilog, library, optimize):
     """SHA-256 over the content of every source of a build and its C++ optimization."""
     listed = [line.strip() for line in (ROOT / "tb/netsim/files.f").read_text().splitlines()
               if line.strip().endswith(".v")]
     paths = [verilog, library / "cells_sim.v", ROOT / "tb/netsim/files.f"] \
         + [ROOT / path for path in listed + BENCH]
-    digest = hashlib.sha256((optimize + " OPT_SLOW=-O0").encode())
+    digest = hashlib.sha256((optimize + " OPT_SLOW=-O0 " + " ".join(SPLIT)).encode())
     for path in paths:
         digest.update(pathlib.Path(path).read_bytes())
     return digest.hexdigest()
@@ -84,7 +89,8 @@ def build(name, verilog, optimize="-O2"):
     stamp = directory / "build.key"
     if binary.exists() and stamp.exists() and stamp.read_text().strip() == key:
         return binary
-    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", str(JOBS), "-O3",
+    command = (["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", str(JOBS), "-O3"]
+               + SPLIT + [
                 "-MAKEFLAGS", "OPT_FAST=%s OPT_SLOW=-O0" % optimize, "-Wno-fatal", "-Wno-lint",
                 "-Wno-style",
                 "-Wno-SYMRSVDWORD", "-DTW_NETLIST", "-DNO_INCLUDES",

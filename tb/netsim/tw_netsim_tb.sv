@@ -34,8 +34,8 @@ module tw_netsim_tb;
   // ---------------------------------------------------------------- domain resets
   // Each reset is seen asserted first, because two-state nets start at zero
   initial begin
-    wait (bench.dut.control_reset === 3'b111);
-    wait (bench.dut.control_reset === 3'b000);
+    wait (bench.dut.control_reset === '1);
+    wait (bench.dut.control_reset === '0);
     $display("%0t ns  NETSIM  control_reset released", $time / 1000);
   end
 
