@@ -117,6 +117,7 @@ Open (each is in the known issues below):
 |---|---|
 | Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure caused by the bench's transmitter model, so 16 lines of chain A differ; the run with the corrected bench (1449b60) was not finished; the 200 ms outage was not run again (`runs/fullrate.md`, `runs/fullrate_history.md`) |
 | Netlist smoke test, coverage | not done or not passing |
+| Four-state run | at d26ead2 the SRAM address pins of both controllers are unknown while deselected after reset; the other 21 ports are known (known issue 20) |
 
 ## Known issues
 
@@ -293,19 +294,30 @@ Open (each is in the known issues below):
     passing run of the clean netlist. The netlist runs use the project's own
     DP16KD and MULT18X18D models, checked on small cases only, because the
     yosys ECP5 library has none that simulates (`runs/netsim.md`).
-20. The four-state run (`make fourstate`) passes at 30b7289 (RTL of 8d226bd,
-    `runs/netsim.md`, section 4). It runs a behavioural netlist that Yosys
-    writes from the RTL (`proc`, `flatten`, `pmuxtree`, no `opt`) in
-    Icarus 13 from power-up, with every register and memory unknown except
-    the 1,774 register bits that the RTL initializes, through every domain
-    reset and a 20 us window with idle links. It covers the RTL and not what
-    synthesis made of it, and its clean result relies on the initial values
-    of the crossing FIFOs being the power-up state. The SRAM address pins
-    are checked only while CE# is asserted, because both controllers put the
-    never-written, unreset queue-head entries of `tw_sram_head` on them for
-    0.27 us after their reset with CE# high. A NoBL SRAM ignores them then,
-    and the RTL was not changed for it. The cell netlist ran in four states
-    once by hand at 2d56aa2, before the MDIO buffer, and is not a target.
+20. The four-state run (`make fourstate`) does not pass. It runs a
+    behavioural netlist that Yosys writes from the RTL (`proc`, `flatten`,
+    `pmuxtree`, no `opt`) in Icarus 13, from power-up with every register
+    and memory unknown except the 1,774 register bits that the RTL
+    initializes (`runs/netsim.md`, section 4). At d26ead2 it released every
+    domain and ran a 20 us window, and the target took 5.0 minutes. The
+    SRAM address pins of both controllers are unknown from 27 ns after
+    their reset until the first access of the mosaic's accumulator clear
+    0.27 us later, with CE# high, because the command register loads the
+    never-written queue-head entries of `tw_sram_head`, which have no
+    reset, on every cycle. The RTL
+    was left unchanged, so `test_outputs_known_after_reset` stays a strict
+    expected failure, and the other 21 ports are known. A planted register
+    without reset (phy_reset_n) is caught. The earlier hang on the cell
+    netlist came from the file order, which gave the PLL model Icarus's
+    default timescale of 1 s. The run covers the RTL and not what synthesis
+    made of it, and its clean result relies on the initial values of the
+    crossing FIFOs being the power-up state. read_slang reads the `1'bz` of
+    phy_mdio as X. The test restores the Z, but synthesis demotes
+    phy_mdio to an output driven by that undefined constant, and the packed
+    design holds an output I/O cell for it whose data input has no driver,
+    so the FPGA can drive MDIO against the PHY instead of leaving it to the
+    pull-up (shown by one four-state run of the cell netlist and by
+    `nextpnr-ecp5 --pack-only`). The RTL was not changed for this fault.
 21. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
     and product registers only at its pins, so the multiply inside the range
     compressor's and the focuser's blocks is checked nowhere by the tools.

@@ -317,39 +317,6 @@ The edits of the JSON have their own tests on small cases, which run in CI:
 a Z warning at a line other than a port assignment is refused, and a
 register with no reset mux cannot be planted.
 
-### 4.6 Address checked with CE#, MDIO behind a buffer
-
-Two changes followed. The MDIO pin now leaves through a BB with its output
-disabled (8d226bd), so synthesis keeps it an input and the elaborated
-design holds no Z constant. The test no longer repairs a Z, and any Z that
-read_slang reads as X now fails the run. The SRAM takes its address only
-with CE# asserted, so the bench checks the address pins while CE# is low or
-unknown, 1 ps after each change of either, and an unknown address with CE#
-high is not an error. The command register's unknown address while the
-SRAM is deselected is kept as a known issue of the RTL.
-
-`make fourstate` at 30b7289 (RTL of 8d226bd) passed, 5 tests in 4.4 minutes on a
-machine with a load average near 25. The clean run is given below.
-
-```
-2.000 us  first known  phy_mdio         1'h1
-42.320 us  first known  sram_a_address   21'h0
-42.320 us  first known  sram_b_address   21'h0
-42.329 us  reset of control released
-window 42.329 to 63.000 us, 44554 port events checked
-PASS tw_fourstate_tb 23 ports
-```
-
-The planted run forces sram_b_address to X for 50 ns with CE# high and then
-50 ns with CE# low. Only the second is reported.
-
-```
-44.320 us  address X planted with CE# high
-44.370 us  address X planted with CE# low
-44.370 us  FAIL  sram_b_address is xxxxxxxxxxxxxxxxxxxxx, 2.050 us after the sram_b reset
-FAIL tw_fourstate_tb 4 errors
-```
-
 ## 5. Not checked
 
 Nothing was simulated with SDF delays. The smoke test covers one burst of
