@@ -78,8 +78,7 @@ at commit 0692477 was synthesized, packed, placed and routed on four seeds
 (`runs/pnr.md`, attempt 16), and the full tier of the top-level testbench
 and six full-rate runs ran at the same commit. Later commits change only
 the verdict line of `scripts/pnr.py`, the top-level bench's link
-transmitter model (known issue 13), the overdue scan of burst timing
-(known issue 28, timed alone only), run records and documents. The CI
+transmitter model (known issue 13), run records and documents. The CI
 tier runs at every landing. Unit figures are from the commits of their run
 records.
 
@@ -357,18 +356,19 @@ Open (each is in the known issues below):
     that a zero row gives the same lag sums as a skipped one. The ring-flush
     input of burst timing is simulated alone in its unit testbench (one
     flush inside a burst) and at the top level through the SRAM resets.
-28. The overdue scan of burst timing hands a due burst to the first idle
-    clock in which no first sample waits, which the echo reader's two
-    header entries give between echoes. A source that presents the next
-    first sample in the clock after a last sample would still hold the
-    declaration off, and no testbench presents echoes that way. Up to
-    2d56aa2 the scan needed eight idle clocks in a row, so the control-reset
-    set with real echoes and 30 % stalls, whose echoes follow within seven
-    clocks, never declared the skipped burst of subswath 3 in cycle 1. That
-    set now passes and runs in test_control (`runs/burst_reset.md`). An
-    echo of the open burst can now wait for a declaration, 268 clocks at
-    most in that testbench. The whole design was not placed and routed with
-    this change, and `tests/test_top.py` was not run on it.
+28. With real echoes and 30 % stalls the control-reset set of the burst
+    timing testbench never declares the skipped burst of subswath 3 in cycle
+    1 that the model declares (`test_control::test_control_reset_with_real_echoes[30]`,
+    a strict expected failure). The overdue scan is trusted only after eight
+    idle clocks in a row, and with those stalls the echoes follow within
+    seven clocks, so the scan gets no turn before the reset
+    (`runs/burst_reset.md`). Without stalls, and with the default echoes, the
+    set passes. A repair that counts the quiet clocks also while an echo is
+    passed or dropped and holds a due subswath until IDLE passed the unit
+    tests of burst timing and of the event unit, but the whole design placed
+    and routed with it and with the MDIO buffer of known issue 9 missed
+    dp_clock or link_clock[0] on all four seeds (`runs/pnr.md`, attempt 17),
+    so this RTL does not hold it.
 29. Coverage of the RTL's lines by the testbench was not measured. CI
     plants the five rows of the fault table, drawn once with seed 20261223,
     and each is caught at c8d4860. Two of them passed their checks when first
