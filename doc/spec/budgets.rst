@@ -88,10 +88,8 @@ the held echo, so no echo may be held longer than
 The holds are given below. The first two rows are measured in the burst
 timing testbench with echoes of 3,584 samples in 6,428 clocks, with the open
 port always ready and starts that declare none, two and three skipped
-bursts. The third row is measured in the same testbench with 30 % stalls on
-every port, where the echoes follow one another closely and an overdue
-declaration takes the gap before an echo of the open burst. The fourth row
-adds the longest overdue declaration (265 clocks) to the longest start.
+bursts. The third row adds the longest overdue declaration (265 clocks) to
+the longest start.
 
 .. list-table:: Hold of one echo
    :header-rows: 1
@@ -106,9 +104,6 @@ adds the longest overdue declaration (265 clocks) to the longest start.
    * - First echo of a burst
      - 328 to 332
      - 277
-   * - Echo of the open burst presented as an overdue declaration starts
-     - 264 to 268
-     - 341
    * - First echo presented as an overdue declaration starts
      - 597
      - 12

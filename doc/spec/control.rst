@@ -508,13 +508,6 @@ the link has trained again. Both echo numbers are stored per
 subswath when its schedule moves on, with the N of the set that moved it.
 Each declaration leaves as a record with missing_valid and takes 265
 clocks. A burst start that finds a declaration in progress waits for it.
-The scan is trusted while the unit is idle or passes or drops an echo, and
-a burst that it finds overdue is held until the next clock in which the
-unit is idle and no first sample waits. The echo reader gives two such
-clocks between echoes (the header entries), so echoes that follow one
-another closely delay a declaration by one echo at most. An echo presented
-while a declaration runs waits for it, at most 268 clocks for an echo of
-the open burst in the burst timing testbench.
 
 Bursts that a new burst of the same subswath skipped, and that the scan has
 not declared, are declared by the start itself. It opens the burst first
@@ -780,11 +773,9 @@ The testbenches in tb/control run in Verilator against vectors that
        open_release) while a skipped burst of an earlier cycle of its
        subswath is still undeclared
    * - tw_burst_timing_tb, real echoes
-     - the short case, the jump set and the reset set with echoes of 3,584
-       samples in 6,428 clocks (``-GECHO_CLOCKS=6428 -GECHO_SAMPLES=3584``);
-       no echo held longer than 609 clocks. With 30 % stalls these echoes
-       follow one another within a few clocks, so the reset set checks that
-       the overdue burst is declared before the reset without an idle gap
+     - the short case and the jump set with echoes of 3,584 samples in
+       6,428 clocks (``-GECHO_CLOCKS=6428 -GECHO_SAMPLES=3584``); no echo
+       held longer than 609 clocks
    * - tw_burst_timing_tb, switch mode
      - a bank flip that reaches the unit two clocks before to three clocks
        after the burst start, with the whole descriptor compared
@@ -818,10 +809,8 @@ builds a copy of ``tw_control`` without the wait for a chain read and
 checks that its bank check stops the register testbench. It also builds a
 copy of ``tw_burst_timing`` that declares skipped bursts ahead of the open,
 as the unit did before, whose jump set fails the hold check with holds of
-849 and 1,100 clocks, a copy with open_defer tied low, which fails the
-order check, and a copy whose overdue scan is trusted only after eight
-clocks in IDLE, as before, whose reset set with real echoes and 30 % stalls
-never declares the overdue burst. Two copies of ``tw_doppler`` check its testbench. One marks the
+849 and 1,100 clocks, and a copy with open_defer tied low, which fails the
+order check. Two copies of ``tw_doppler`` check its testbench. One marks the
 estimates complete at the angle of block 31 and must fail when bursts follow
 in the next clock and pass when 1,000 clocks lie between them. The other
 never takes block 31 into the angle unit, and the lookup check must report
