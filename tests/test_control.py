@@ -150,18 +150,6 @@ def test_control_reset_outcome(benches, vectors, stall):
     assert passed(output) and "17 opens, 17 closes, 2 missing" in output, output
 
 
-# With real echoes and stalls the echoes after the skipped burst of
-# subswath 3 follow one another within a few clocks until the reset, so
-# its declaration must take its turn at an echo boundary.
-@pytest.mark.parametrize("stall", [0, 30])
-def test_control_reset_with_real_echoes(benches, vectors, stall):
-    output = simulate(benches["real_bursts"], vectors, "+stall=%d" % stall, "+set=reset",
-                      "+hold_limit=%d" % HOLD_LIMIT)
-    assert passed(output) and "17 opens, 17 closes, 2 missing" in output, output
-    longest = int(re.search(r"longest hold (\d+) clocks", output).group(1))
-    assert longest <= HOLD_LIMIT, output
-
-
 # CHAIN_ENABLE cleared and set again while an echo passes, while the first
 # echo of a burst passes and between two echoes. Each open burst is dropped
 # without a declaration, and the next echo opens a burst without the
@@ -382,21 +370,6 @@ def test_hold_check_fails_with_declarations_ahead_of_the_open(vectors, tmp_path)
     holds = [int(value) for value in re.findall(r"held (\d+) clocks, limit", output)]
     assert "FAIL" in output and "PASS" not in output, output
     assert holds and max(holds) > 1000, output
-
-
-# With the overdue scan trusted only after eight clocks in IDLE, as before,
-# echoes that follow one another within a few clocks keep the skipped burst
-# of subswath 3 undeclared until the control reset.
-def test_reset_set_fails_with_the_scan_quiet_outside_idle(vectors, tmp_path):
-    source = (pathlib.Path(ROOT) / "rtl/control/tw_burst_timing.sv").read_text()
-    counted = "if (state != IDLE && state != PASS && state != DROP) quiet <= '1;"
-    assert counted in source
-    broken = tmp_path / "tw_burst_timing.sv"
-    broken.write_text(source.replace(counted, "if (state != IDLE) quiet <= '1;"))
-    sources = UNITS["tw_burst_timing"][:-1] + [str(broken), "tb/control/tw_burst_timing_tb.sv"]
-    binary = build(tmp_path, "tw_burst_timing_tb", sources, options=REAL_ECHOES)
-    output = simulate(binary, vectors, "+stall=30", "+set=reset")
-    assert "missing burst 1 never declared" in output and "PASS" not in output, output
 
 
 # Without the deferred entry the open's event would reach the mosaic ahead

@@ -176,30 +176,19 @@ module tw_burst_timing
   // Both echo numbers are kept per subswath, with the link state as the
   // upper address bit.
   logic [31:0] late_memory [2 * SUBSWATHS];
-  logic [1:0]  scan, scan_late, scan_due, overdue_subswath;
-  logic        late_started, missing_due, overdue;
+  logic [1:0]  scan, scan_late, scan_due;
+  logic        late_started, missing_due;
 
-  // A due subswath is held until IDLE can take it, because echoes that
-  // follow one another within a few clocks leave IDLE too short for the
-  // scan to come round to it. IDLE still needs one clock with no first
-  // sample waiting, which the two header entries of the echo reader give.
   always_ff @(posedge clock) begin
     if (reset) begin
       scan        <= '0;
       missing_due <= 1'b0;
-      overdue     <= 1'b0;
     end else begin
       scan         <= scan + 2'd1;
       scan_late    <= scan;
       late_started <= started[scan] && $signed(estimate - late_memory[{link_up, scan}]) >= 0;
       scan_due     <= scan_late;
       missing_due  <= estimate_valid && late_started;
-      if (quiet != 0) begin
-        overdue <= 1'b0;
-      end else if (missing_due && !overdue) begin
-        overdue          <= 1'b1;
-        overdue_subswath <= scan_due;
-      end
     end
   end
 
@@ -565,11 +554,9 @@ module tw_burst_timing
       flush_seen     <= ring_flush;
 
       // The overdue pipeline is three clocks long, so it is trusted again only
-      // after it has seen the schedule that the last burst left. Passing or
-      // dropping an echo leaves the schedule alone and moves the estimate
-      // only at the PRF, as IDLE does, so the count runs down there too.
-      if (state != IDLE && state != PASS && state != DROP) quiet <= '1;
-      else if (quiet != 0)                                 quiet <= quiet - 3'd1;
+      // after it has seen the schedule that the last burst left.
+      if (state != IDLE)   quiet <= '1;
+      else if (quiet != 0) quiet <= quiet - 3'd1;
 
       // ---------------------------------------------------------------- echo transfer
       // The first echo of a burst passes from its open handshake, while the
@@ -599,10 +586,10 @@ module tw_burst_timing
             if (link_echo_valid && echo_first) state <= DROP;
           end else if (link_echo_valid && echo_first) begin
             state <= DECIDE;
-          end else if (overdue && geometry_active) begin
+          end else if (missing_due && quiet == 0 && geometry_active) begin
             load_bank          <= geometry_bank;
             load_count         <= '0;
-            work_subswath      <= overdue_subswath;
+            work_subswath      <= scan_due;
             missing_work       <= 1'b1;
             missing_from_order <= 1'b0;
             step               <= MISSING_CYCLE;
