@@ -150,6 +150,20 @@ def test_control_reset_outcome(benches, vectors, stall):
     assert passed(output) and "17 opens, 17 closes, 2 missing" in output, output
 
 
+# With real echoes and stalls the echoes after the skipped burst of
+# subswath 3 follow one another within seven clocks until the reset, and
+# the overdue scan is trusted only after eight clocks in IDLE, so the burst
+# is never declared (README known issue 28).
+@pytest.mark.parametrize("stall", [0, pytest.param(30, marks=pytest.mark.xfail(
+    strict=True, reason="overdue scan starved by echoes within seven clocks"))])
+def test_control_reset_with_real_echoes(benches, vectors, stall):
+    output = simulate(benches["real_bursts"], vectors, "+stall=%d" % stall, "+set=reset",
+                      "+hold_limit=%d" % HOLD_LIMIT)
+    assert passed(output) and "17 opens, 17 closes, 2 missing" in output, output
+    longest = int(re.search(r"longest hold (\d+) clocks", output).group(1))
+    assert longest <= HOLD_LIMIT, output
+
+
 # CHAIN_ENABLE cleared and set again while an echo passes, while the first
 # echo of a burst passes and between two echoes. Each open burst is dropped
 # without a declaration, and the next echo opens a burst without the
