@@ -184,7 +184,8 @@ def simulate(name, plant=None):
     (directory / "compile.log").write_text(result.stdout + result.stderr)
     assert result.returncode == 0, result.stderr[-4000:]
 
-    result = subprocess.run(["vvp", "-n", str(binary), "+window_us=20"], cwd=directory,
+    arguments = ["+window_us=20"] + (["+address_plant_us=2"] if plant else [])
+    result = subprocess.run(["vvp", "-n", str(binary)] + arguments, cwd=directory,
                             capture_output=True, text=True, timeout=3600,
                             preexec_fn=limit_memory)
     text = result.stdout + result.stderr
@@ -213,26 +214,16 @@ def test_run_reaches_the_window():
     assert re.search(r"^window [\d.]+ to [\d.]+ us, \d+ port events checked", text, re.M), text[-3000:]
 
 
-# The command register of each SRAM controller loads the head of the row
-# queue while no access issues, and the two queue entries have no reset, so
-# the address pins carry X with CE# high from 27 ns after the reset until
-# the first access of the mosaic's accumulator clear, 0.27 us later.
+# The address pins are checked only while CE# is asserted, because the
+# command register loads the head of the row queue while no access issues
+# and the queue entries have no reset, so the address carries X with CE#
+# high from 27 ns after the reset until the first access, 0.27 us later.
 @pytest.mark.xdist_group("clean")
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="SRAM address pins unknown while deselected after reset")
 @FOURSTATE
 def test_outputs_known_after_reset():
     _, text = simulate("clean")
     assert failing_ports(text) == set(), sorted(failing_ports(text))
     assert re.search(r"^PASS tw_fourstate_tb 23 ports", text, re.M), text[-3000:]
-
-
-@pytest.mark.xdist_group("clean")
-@FOURSTATE
-def test_outputs_other_than_sram_address_known():
-    _, text = simulate("clean")
-    assert failing_ports(text) <= {"sram_a_address", "sram_b_address"}, sorted(failing_ports(text))
-    assert "never known" not in text, text[-3000:]
 
 
 @pytest.mark.xdist_group("planted")
@@ -241,6 +232,13 @@ def test_unreset_output_caught():
     notes, text = simulate("planted", "phy_reset_n")
     assert any("phy_reset_n) removed" in note or "plain flip-flop" in note for note in notes), notes
     assert re.search(r"FAIL  phy_reset_n is x", text), text[-3000:]
+
+    # the address fault is reported only once CE# is low
+    high = re.search(r"^([\d.]+) us  address X planted with CE# high", text, re.M)
+    low = re.search(r"^([\d.]+) us  address X planted with CE# low", text, re.M)
+    assert high and low, text[-3000:]
+    times = [float(time) for time in re.findall(r"^([\d.]+) us  FAIL  sram_b_address is x", text, re.M)]
+    assert times and min(times) >= float(low.group(1)), (high.group(0), low.group(0), times)
     assert re.search(r"^FAIL tw_fourstate_tb \d+ errors", text, re.M), text[-3000:]
 
 

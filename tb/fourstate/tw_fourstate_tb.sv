@@ -168,6 +168,19 @@ module tw_fourstate_tb;
     end
   endtask
 
+  // The SRAM takes the address only with CE# asserted, so an address pin is
+  // checked while CE# is low or unknown. The check waits 1 ps for CE# and
+  // the address of one clock edge to settle.
+  task automatic check_address(input integer index, input [8*16-1:0] name, input integer domain,
+                               input integer chain);
+    reg        ce_n;
+    reg [20:0] address;
+    #1;
+    ce_n    = chain == 0 ? sram_a_ce_n : sram_b_ce_n;
+    address = chain == 0 ? sram_a_address : sram_b_address;
+    if (ce_n !== 1'b1 || ^address !== 1'bx) check(index, name, 21, domain, address);
+  endtask
+
   // ---------------------------------------------------------------- every output and bidirectional pin
   always @(reconfigure_n or released)   check(0,  "reconfigure_n",   1,  BOARD, reconfigure_n);
   always @(flash_cs_n or released)      check(1,  "flash_cs_n",      1,  BOARD, flash_cs_n);
@@ -176,14 +189,16 @@ module tw_fourstate_tb;
   always @(phy_mdio or released)        check(4,  "phy_mdio",        1,  BOARD, phy_mdio);
   always @(led or released)             check(5,  "led",             5,  CONTROL, led);
   always @(sram_a_clock or released)    check(6,  "sram_a_clock",    1,  SRAM_A, sram_a_clock);
-  always @(sram_a_address or released)  check(7,  "sram_a_address",  21, SRAM_A, sram_a_address);
+  always @(sram_a_address or sram_a_ce_n or released)
+                                        check_address(7,  "sram_a_address", SRAM_A, 0);
   always @(sram_a_ce_n or released)     check(8,  "sram_a_ce_n",     1,  SRAM_A, sram_a_ce_n);
   always @(sram_a_we_n or released)     check(9,  "sram_a_we_n",     1,  SRAM_A, sram_a_we_n);
   always @(sram_a_adv_ld_n or released) check(10, "sram_a_adv_ld_n", 1,  SRAM_A, sram_a_adv_ld_n);
   always @(sram_a_oe_n or released)     check(11, "sram_a_oe_n",     1,  SRAM_A, sram_a_oe_n);
   always @(sram_a_dq or released)       check(12, "sram_a_dq",       36, SRAM_A, sram_a_dq);
   always @(sram_b_clock or released)    check(13, "sram_b_clock",    1,  SRAM_B, sram_b_clock);
-  always @(sram_b_address or released)  check(14, "sram_b_address",  21, SRAM_B, sram_b_address);
+  always @(sram_b_address or sram_b_ce_n or released)
+                                        check_address(14, "sram_b_address", SRAM_B, 1);
   always @(sram_b_ce_n or released)     check(15, "sram_b_ce_n",     1,  SRAM_B, sram_b_ce_n);
   always @(sram_b_we_n or released)     check(16, "sram_b_we_n",     1,  SRAM_B, sram_b_we_n);
   always @(sram_b_adv_ld_n or released) check(17, "sram_b_adv_ld_n", 1,  SRAM_B, sram_b_adv_ld_n);
@@ -193,6 +208,26 @@ module tw_fourstate_tb;
   always @(rgmii_tx_ctl or rgmii_txd or released)
                                         check(21, "rgmii_tx",        5,  ETH_TX, {rgmii_tx_ctl, rgmii_txd});
   always @(phy_reset_n or released)     check(22, "phy_reset_n",     1,  ETH_TX, phy_reset_n);
+
+  // ---------------------------------------------------------------- planted address fault
+  // An unknown address is forced for 50 ns with CE# high, which must pass,
+  // and then for 50 ns with CE# low, which must fail.
+  integer address_plant_us;
+
+  initial
+    if ($value$plusargs("address_plant_us=%d", address_plant_us)) begin
+      wait (released[SRAM_B]);
+      #(address_plant_us * 1.0e6);
+      force sram_b_ce_n    = 1'b1;
+      force sram_b_address = 21'bx;
+      $display("%0.3f us  address X planted with CE# high", $realtime / 1.0e6);
+      #50000;
+      force sram_b_ce_n = 1'b0;
+      $display("%0.3f us  address X planted with CE# low", $realtime / 1.0e6);
+      #50000;
+      release sram_b_address;
+      release sram_b_ce_n;
+    end
 
   // ============================================================================
   // Sequence
