@@ -8,6 +8,8 @@ import subprocess
 
 import pytest
 
+import sim_coverage
+
 ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SOURCES = ["rtl/common/tw_pkg.sv", "rtl/control/tw_control_pkg.sv"]
 EVENTS  = "rtl/top/tw_burst_events.sv"
@@ -67,8 +69,8 @@ def simulate(events, build):
     if shutil.which("verilator") is None:
         pytest.fail("verilator is not installed")
     sources = [os.path.join(ROOT, name) for name in SOURCES] + [events, os.path.join(ROOT, BENCH)]
-    subprocess.run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                    "--top-module", "tw_burst_events_tb", "-Mdir", str(build), "-o", "bench"] + sources,
+    subprocess.run(sim_coverage.verilator(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint",
+                    "-Wno-style", "--top-module", "tw_burst_events_tb", "-Mdir", str(build), "-o", "bench"] + sources),
                    check=True, capture_output=True, timeout=600)
     return subprocess.run([str(build / "bench")], capture_output=True, text=True, timeout=600)
 

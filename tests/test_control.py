@@ -13,6 +13,8 @@ import pytest
 
 from model import chain, geometry as geo
 
+import sim_coverage
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PACKAGES = ["rtl/common/tw_pkg.sv", "rtl/control/tw_control_pkg.sv"]
 UNITS = {
@@ -61,7 +63,7 @@ def build(folder, top, sources, name=None, options=()):
     name = name or top
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", top,
                "-Mdir", str(folder / name), "-o", top] + list(options) + sources
-    subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
+    subprocess.run(sim_coverage.verilator(command), cwd=ROOT, check=True, capture_output=True)
     return folder / name / top
 
 

@@ -9,6 +9,8 @@ import subprocess
 
 import pytest
 
+import sim_coverage
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "ethernet"
 
@@ -22,10 +24,10 @@ def run(command, timeout):
 
 def simulate(directory, rtl_files):
     directory.mkdir(parents=True, exist_ok=True)
-    build = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-TIMESCALEMOD",
+    build = run(sim_coverage.verilator(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-TIMESCALEMOD",
                  "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-ZERODLY",
                  "--top-module", "tw_eth_tb", "-Mdir", str(directory), "-o", "tw_eth_tb",
-                 "-j", "2", "-f", str(rtl_files), "-f", str(TB_FILES)], 900)
+                 "-j", "2", "-f", str(rtl_files), "-f", str(TB_FILES)]), 900)
     assert build.returncode == 0, build.stderr[-4000:]
     result = run([str(directory / "tw_eth_tb")], 900)
     (directory / "output.txt").write_text(result.stdout)

@@ -10,6 +10,8 @@ import subprocess
 
 import pytest
 
+import sim_coverage
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 UNIT = ["rtl/flash/tw_flash_spi.sv", "rtl/flash/tw_flash.sv"]
 BENCH = ["tb/flash/tw_spi_nor_model.sv", "tb/flash/tw_flash_tb.sv"]
@@ -19,7 +21,7 @@ def build(root, folder):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--top-module", "tw_flash_tb", "-Mdir", str(folder),
                "-o", "tw_flash_tb"] + UNIT + BENCH
-    result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=900)
+    result = subprocess.run(sim_coverage.verilator(command), cwd=root, capture_output=True, text=True, timeout=900)
     assert result.returncode == 0, result.stderr[-4000:]
     return folder / "tw_flash_tb"
 

@@ -10,6 +10,8 @@ import sys
 
 import pytest
 
+import sim_coverage
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SOURCES = os.path.join(ROOT, "tb", "focuser", "files.f")
 RTL = os.path.join(ROOT, "rtl", "focuser", "files.f")
@@ -23,7 +25,7 @@ def testbench(tmp_path_factory):
     folder = tmp_path_factory.mktemp("focuser")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "--assert", "--top-module",
                "tw_focuser_tb", "-Mdir", str(folder / "obj"), "-o", "tw_focuser_tb", "-f", SOURCES]
-    subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
+    subprocess.run(sim_coverage.verilator(command), cwd=ROOT, check=True, capture_output=True)
     return folder
 
 
@@ -126,7 +128,7 @@ def test_synthesis_branch_matches_model(tmp_path):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "-DSYNTHESIS", "--top-module",
                "tw_focuser_tb", "-Mdir", str(tmp_path / "obj"), "-o", "tw_focuser_tb",
                "tb/range/MULT18X18D.v", "tb/range/CCU2C.v", "-f", SOURCES]
-    subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
+    subprocess.run(sim_coverage.verilator(command), cwd=ROOT, check=True, capture_output=True)
     folder = vectors(tmp_path / "case", "--seed", "12", "--columns", "24")
     output = simulate(tmp_path, folder, "+gaps=20", "+stalls=40")
     assert passed(output), output
@@ -171,7 +173,7 @@ def test_assertion_fires_on_damaged_copy(tmp_path, path, good, bad, message):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-O2", "--assert", "--top-module",
                "tw_focuser_tb", "-Mdir", str(tmp_path / "obj"), "-o", "tw_focuser_tb",
                "-MAKEFLAGS", "OPT_FAST=-O0", "-f", "tb/focuser/files.f"]
-    subprocess.run(command, cwd=tmp_path, check=True, capture_output=True)
+    subprocess.run(sim_coverage.verilator(command), cwd=tmp_path, check=True, capture_output=True)
     folder = vectors(tmp_path / "case", "--seed", "1", "--columns", "40")
     result = subprocess.run([str(tmp_path / "obj" / "tw_focuser_tb"), "+vectors=%s" % folder],
                             cwd=tmp_path, capture_output=True, text=True, timeout=600)

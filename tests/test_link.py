@@ -13,6 +13,8 @@ import pytest
 
 from model.link import encode_frame, FRAME_WORDS
 
+import sim_coverage
+
 ROOT       = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD      = os.path.join(ROOT, "build", "link")
 PRIMITIVES = ["IDDRX2F.v", "DELAYF.v", "ECLKSYNCB.v", "CLKDIVF.v"]
@@ -53,7 +55,7 @@ def build_link_bench(rtl_root, work):
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", "4",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tw_link_rx_tb",
                "-Mdir", os.path.join(work, "obj")] + source_paths(rtl_root)
-    result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=900)
+    result = subprocess.run(sim_coverage.verilator(command), cwd=work, capture_output=True, text=True, timeout=900)
     assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
     return os.path.join(work, "obj", "Vtw_link_rx_tb")
 

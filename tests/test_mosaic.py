@@ -16,6 +16,8 @@ from model.geometry import (Geometry, Grid, Subswath, TIME_ONE, RANGE_BINS, SUBS
                             burst_centre, envelope_problems, line_time, window_lines)
 from model.mosaic import SubswathMosaic, pack_header
 
+import sim_coverage
+
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD     = os.path.join(ROOT, "build", "mosaic")
 
@@ -152,7 +154,7 @@ def simulator():
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", "4",
                "-O3", "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "tw_mosaic_tb", "-Mdir", os.path.dirname(SIMULATOR), *SOURCES]
-    result = subprocess.run(command, cwd=SOURCE, capture_output=True, text=True)
+    result = subprocess.run(sim_coverage.verilator(command), cwd=SOURCE, capture_output=True, text=True)
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     return SIMULATOR
 

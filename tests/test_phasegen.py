@@ -13,6 +13,8 @@ import pytest
 from model import phasegen
 from model.fixed import rnd, signed
 
+import sim_coverage
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SOURCES = ["tb/phasegen/tw_phasegen_tb.sv", "rtl/phasegen/tw_phasegen.sv",
            "rtl/phasegen/tw_phasegen_rate.sv", "rtl/phasegen/tw_phasegen_chain.sv"]
@@ -101,7 +103,7 @@ def testbench(tmp_path_factory):
     folder = tmp_path_factory.mktemp("phasegen")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", "tw_phasegen_tb",
                "-Mdir", str(folder / "obj"), "-o", "tw_phasegen_tb"] + SOURCES
-    subprocess.run(command, cwd=ROOT, check=True, capture_output=True)
+    subprocess.run(sim_coverage.verilator(command), cwd=ROOT, check=True, capture_output=True)
     return folder
 
 

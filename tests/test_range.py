@@ -13,6 +13,8 @@ import pytest
 from model.fixed import rnd
 from model.range_compress import compress_echo, walk_columns, walk_offset, replica_words, RANGE_BINS
 
+import sim_coverage
+
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD     = os.path.join(ROOT, "build", "range")
 
@@ -158,7 +160,7 @@ def build(folder, *extra):
                "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "tw_range_tb", "-Mdir", folder,
                *extra, *sources, "tb/range/tw_range_tb.sv"]
-    result = subprocess.run(command, cwd=SOURCE, capture_output=True, text=True)
+    result = subprocess.run(sim_coverage.verilator(command), cwd=SOURCE, capture_output=True, text=True)
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     return os.path.join(folder, "Vtw_range_tb")
 
@@ -272,7 +274,7 @@ def build_completion(folder, source):
     os.makedirs(folder, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "--top-module", "tw_echo_complete_tb",
                "-Mdir", folder, "-o", "tb", "rtl/common/tw_pkg.sv", source, "tb/range/tw_echo_complete_tb.sv"]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    result = subprocess.run(sim_coverage.verilator(command), cwd=ROOT, capture_output=True, text=True)
     assert result.returncode == 0, result.stdout[-4000:] + result.stderr[-4000:]
     return os.path.join(folder, "tb")
 
@@ -318,7 +320,7 @@ def test_cut_check_fails_without_the_zeroing(tmp_path):
                for name in sources]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", "4",
                "--top-module", "tw_range_tb", "-Mdir", str(tmp_path / "obj"), *sources, "tb/range/tw_range_tb.sv"]
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    result = subprocess.run(sim_coverage.verilator(command), cwd=ROOT, capture_output=True, text=True)
     assert result.returncode == 0, result.stderr[-4000:]
     folder = os.path.join(BUILD, "cut_broken")
     count = write_case(folder, chirp_replica(), [("chirp", "slow"), ("full", "random")], seed=81, cuts={1: 1792})

@@ -19,6 +19,8 @@ import pytest
 from model import chain, geometry as geo
 from model.link import crc32_mpeg2, FRAME_WORDS
 
+import sim_coverage
+
 ROOT  = pathlib.Path(__file__).resolve().parent.parent
 BUILD = pathlib.Path(os.environ.get("TW_TOP_BUILD", ROOT / "build" / "top"))
 CASES = ROOT / "tests" / "cases" / "chain"
@@ -65,7 +67,8 @@ def build(name, extra=(), parameters=()):
                 "--top-module", "tw_top_tb", "-Mdir", str(directory), "-o", "tw_top_tb"]
                + list(parameters) + primitive_sources() + [str(ROOT / path) for path in BENCH]
                + list(extra))
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=1800)
+    result = subprocess.run(sim_coverage.verilator(command), cwd=ROOT, capture_output=True, text=True,
+                            timeout=sim_coverage.timeout(1800))
     (directory / "build.log").write_text(result.stdout + result.stderr)
     assert result.returncode == 0, result.stderr[-4000:]
     return directory / "tw_top_tb"
