@@ -14,7 +14,7 @@ STAGE    := $(PYTHON) scripts/stage.py
 RTL      := rtl
 LPF      := constraints/tarwhine.lpf
 
-.PHONY: ci lint test faults synth pack fanout boundaries pnr sta flashimage model scenes fullrate toptest netsim fourstate release clean
+.PHONY: ci lint test faults synth pack fanout boundaries pnr sta flashimage model scenes fullrate toptest netsim fourstate coverage release clean
 
 # ---------------------------------------------------------------- continuous integration
 ci: lint
@@ -113,11 +113,33 @@ netsim: synth
 fourstate:
 	TW_FOURSTATE=1 $(PYTHON) -m pytest -q -p no:cacheprovider -rsx --durations=0 -n 2 --dist loadgroup tests/test_fourstate.py
 
+# ---------------------------------------------------------------- line coverage, outside CI
+# The CI tier of the top-level testbench runs first and alone, because its two
+# instrumented builds already fill the machine. The Icarus benches (test_sram,
+# test_clocks, the FIFO bench of test_link) collect nothing.
+COVERAGE       := build/coverage
+COVERAGE_UNITS := tests/test_burst_events.py tests/test_control.py tests/test_ethernet.py \
+                  tests/test_flash.py tests/test_focuser.py tests/test_link.py tests/test_mosaic.py \
+                  tests/test_phasegen.py tests/test_range.py
+COVERAGE_RUN   := TW_COVERAGE=$(CURDIR)/$(COVERAGE)/data $(PYTHON) -m pytest -q -p no:cacheprovider -rfEx
+
+coverage:
+	rm -rf $(COVERAGE)/data $(COVERAGE)/top && mkdir -p $(COVERAGE)/data
+	-TW_TOP_BUILD=$(CURDIR)/$(COVERAGE)/top TW_TOP_JOBS=2 $(COVERAGE_RUN) \
+	  --junitxml=$(COVERAGE)/top.xml tests/test_top.py
+	-$(COVERAGE_RUN) -n 2 --dist loadfile --junitxml=$(COVERAGE)/units.xml $(COVERAGE_UNITS)
+	verilator_coverage --write $(COVERAGE)/merged.dat $(COVERAGE)/data/*.dat
+	verilator_coverage --filter-type line --write-info $(COVERAGE)/line.info $(COVERAGE)/merged.dat
+	verilator_coverage --filter-type branch --write-info $(COVERAGE)/branch.info $(COVERAGE)/merged.dat
+	$(PYTHON) scripts/coverage.py --line $(COVERAGE)/line.info --branch $(COVERAGE)/branch.info \
+	  --data $(COVERAGE)/data --tests $(COVERAGE)/top.xml $(COVERAGE)/units.xml \
+	  --files $(RTL)/files.f --output runs/coverage.md
+
 # ---------------------------------------------------------------- release
 # make sta is left out, because make pnr analyses the same routed delays. The
 # flash image packs the committed seed of this run, so it follows pnr even
 # under -j.
-release: ci model scenes toptest fullrate netsim fourstate fanout boundaries pnr
+release: ci model scenes toptest fullrate netsim fourstate coverage fanout boundaries pnr
 	$(MAKE) flashimage
 
 clean:

@@ -34,6 +34,7 @@ def commands():
     "TW_FOURSTATE=1",
     "FANOUT_DUMP=",
     "scripts/boundaries.py",
+    "scripts/coverage.py",
     "scripts/pnr.py --seeds 1 2 3 4",
     "ecppack --bootaddr 0x400000",
     "ecpmulti --flashsize 128",
