@@ -33,7 +33,6 @@ def read_info(path):
     if not path.is_file():
         raise InputError("%s: missing" % path)
     lines = {}
-    branches = {}
     current = None
     records = 0
     for number, text in enumerate(path.read_text().splitlines(), 1):
@@ -45,7 +44,6 @@ def read_info(path):
                 raise InputError("%s:%d: SF inside a record" % (path, number))
             current = text[3:]
             lines.setdefault(current, {})
-            branches.setdefault(current, [0, 0])
             continue
         if current is None:
             raise InputError("%s:%d: outside a record: %s" % (path, number, text))
@@ -58,19 +56,15 @@ def read_info(path):
             line, count = int(match.group(1)), int(match.group(2))
             lines[current][line] = max(count, lines[current].get(line, 0))
             continue
-        match = re.fullmatch(r"BRDA:\d+,\d+,\d+,(\d+|-)", text)
-        if match:
-            branches[current][0] += 1
-            branches[current][1] += match.group(1) not in ("0", "-")
-            continue
-        if re.fullmatch(r"(BRF|BRH|LF|LH|FNF|FNH):\d+", text) or re.fullmatch(r"FN(DA)?:.*", text):
+        # branch arms are counted per instance, so only their lines are used
+        if re.fullmatch(r"BRDA:\d+,\d+,\d+,(\d+|-)", text) or re.fullmatch(r"(BRF|BRH|LF|LH):\d+", text):
             continue
         raise InputError("%s:%d: unparsed line: %s" % (path, number, text))
     if current is not None:
         raise InputError("%s: last record not closed" % path)
     if records == 0:
         raise InputError("%s: no record" % path)
-    return lines, branches
+    return lines
 
 
 def design_path(name):
@@ -202,8 +196,7 @@ def commit():
 # ---------------------------------------------------------------- counting
 def count(line_info, branch_info, listing):
     hits = {}
-    branch_totals = {}
-    for lines, branches in (line_info, branch_info):
+    for lines in (line_info, branch_info):
         for name, counts in lines.items():
             path = design_path(name)
             if path is None or not path.startswith("rtl/"):
@@ -211,12 +204,6 @@ def count(line_info, branch_info, listing):
             merged = hits.setdefault(path, {})
             for line, value in counts.items():
                 merged[line] = max(value, merged.get(line, 0))
-        for name, (total, hit) in branches.items():
-            path = design_path(name)
-            if path is not None and path.startswith("rtl/"):
-                entry = branch_totals.setdefault(path, [0, 0])
-                entry[0] += total
-                entry[1] += hit
 
     table = {}
     for path in design_files(listing):
@@ -230,7 +217,6 @@ def count(line_info, branch_info, listing):
             "missed": sorted(line for line, value in design.items() if not value),
             "simulation_total": len(simulation),
             "simulation_covered": sum(1 for value in simulation.values() if value),
-            "branches": branch_totals.get(path, [0, 0]),
         }
     strays = sorted(set(hits) - set(table))
     if strays:
@@ -269,11 +255,9 @@ def record(files, arguments, outcomes, run_data, revision):
     runs, builds, skipped, per_build = run_data
     units = {}
     for path, entry in files.items():
-        unit = units.setdefault(path.split("/")[1], [0, 0, 0, 0])
+        unit = units.setdefault(path.split("/")[1], [0, 0])
         unit[0] += entry["covered"]
         unit[1] += entry["total"]
-        unit[2] += entry["branches"][1]
-        unit[3] += entry["branches"][0]
     covered = sum(entry["covered"] for entry in files.values())
     total = sum(entry["total"] for entry in files.values())
     simulation_covered = sum(entry["simulation_covered"] for entry in files.values())
@@ -293,13 +277,11 @@ def record(files, arguments, outcomes, run_data, revision):
     text += ["## 1 Result", ""]
     text += ["The testbenches cover %d of %d coverable lines of the RTL (%.1f %%), which %s the "
              "target of %.0f %%." % (covered, total, percent(covered, total), verdict, TARGET), ""]
-    text += ["The figures per unit are given below. Branches are the if, else and case arms that "
-             "Verilator counts with its line coverage, shown for reference.", ""]
-    rows = [[unit, units[unit][0], units[unit][1], "%.1f" % percent(units[unit][0], units[unit][1]),
-             units[unit][2], units[unit][3]] for unit in sorted(units)]
-    rows.append(["total", covered, total, "%.1f" % percent(covered, total),
-                 sum(entry[2] for entry in units.values()), sum(entry[3] for entry in units.values())])
-    text += markdown(["Unit", "Lines covered", "Lines", "%", "Branches covered", "Branches"], rows) + [""]
+    text += ["The figures per unit are given below.", ""]
+    rows = [[unit, units[unit][0], units[unit][1], "%.1f" % percent(units[unit][0], units[unit][1])]
+            for unit in sorted(units)]
+    rows.append(["total", covered, total, "%.1f" % percent(covered, total)])
+    text += markdown(["Unit", "Lines covered", "Lines", "%"], rows) + [""]
 
     text += ["## 2 Counting rule", ""]
     text += ["A line counts when Verilator placed a line or branch point on it and the synthesis flow "
@@ -307,7 +289,7 @@ def record(files, arguments, outcomes, run_data, revision):
              "other lines without a point are not counted. The lines that only simulation compiles "
              "(`ifndef SYNTHESIS` checks, the behavioural `else` arms of the multiplier blocks, the "
              "`ifdef VERILATOR` table load) are kept apart: %d of %d of them are covered. A line whose "
-             "points were reached by any run of any build counts as covered." % (
+             "points were reached in any instance by any run of any build counts as covered." % (
                  simulation_covered, simulation_total), ""]
 
     text += ["## 3 Results per file", ""]
