@@ -122,6 +122,14 @@ def test_burst_descriptors(benches, vectors, stall, vector_set):
     assert passed(output) and "7 missing" in output and "1 refused" in output, output
 
 
+# Bursts of 65, 128, 129 and 256 echoes lie on both sides of each bound of
+# the FFT length and the centre index, which every descriptor carries.
+@pytest.mark.parametrize("stall", [0, 30])
+def test_descriptors_of_long_bursts(benches, vectors, stall):
+    output = simulate(benches["bursts"], vectors, "+stall=%d" % stall, "+set=lengths")
+    assert passed(output) and "8 opens, 8 closes, 0 missing" in output, output
+
+
 # No burst is sent in cycles 1, 2 and 4 to 6, and the echo numbers jump, so
 # the first burst of each subswath after a gap finds two and then three
 # skipped bursts of its own that the overdue scan could not declare.
@@ -267,6 +275,19 @@ def test_testbench_fails_on_a_wrong_vector(benches, vectors, tmp_path, bench, na
     folder = corrupt(vectors, tmp_path / "broken", name, line_number, digit)
     arguments = ["+set=reset"] if name.startswith("reset") else []
     output = simulate(benches[bench], folder, *arguments)
+    assert "FAIL" in output and "PASS" not in output, output
+
+
+# The FFT length field of a descriptor starts 160 bits from its right end
+def test_testbench_fails_on_a_wrong_fft_length(benches, vectors, tmp_path):
+    folder = tmp_path / "broken"
+    shutil.copytree(vectors, folder)
+    path = folder / "lengths_opens.hex"
+    lines = path.read_text().splitlines()
+    descriptor, record = lines[3].split()
+    lines[3] = "%x %s" % (int(descriptor, 16) ^ 1 << 160, record)
+    path.write_text("\n".join(lines) + "\n")
+    output = simulate(benches["bursts"], folder, "+set=lengths")
     assert "FAIL" in output and "PASS" not in output, output
 
 

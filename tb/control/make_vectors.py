@@ -692,6 +692,27 @@ def reset_stimulus():
     return geometry, second, grid, events
 
 
+def lengths_stimulus():
+    """Two clean cycles of bursts of 65, 128, 129 and 256 echoes, which lie on
+    both sides of the bounds of the FFT length and the centre index."""
+    geometry, grid = chain.short_case()["geometry"], chain.short_case()["grid"]
+    offset = 0
+    for sub, echoes in zip(geometry.subswaths, (65, 128, 129, 256)):
+        sub.echoes = echoes
+        sub.burst_offset = offset
+        offset += echoes
+    geometry.cycle = offset
+
+    events = []
+    for cycle_number in range(2):
+        for s, sub in enumerate(geometry.subswaths):
+            first = geo.burst_first_echo(geometry, s, cycle_number)
+            for index in range(sub.echoes):
+                events.append(("echo", s, cycle_number * 4 + s, index, first + index, index == 0,
+                               index == sub.echoes - 1))
+    return geometry, geometry, grid, events
+
+
 def jump_stimulus():
     """Echo headers of the short case with no burst sent in cycles 1, 2 and 4 to 6.
 
@@ -865,7 +886,7 @@ def write_bursts(folder, name="burst", origin_lines=0, stimulus=None):
     """Vector files name_*.hex. A grid origin moved by origin_lines pitches gives
     windows that start below line 0 or are empty in the first bursts."""
     stimulus = stimulus or {"reset": reset_stimulus, "far": far_stimulus, "sparse": sparse_stimulus,
-                            "toggle": toggle_stimulus}.get(name, burst_stimulus)
+                            "toggle": toggle_stimulus, "lengths": lengths_stimulus}.get(name, burst_stimulus)
     geometry, second, grid, events = stimulus()
     grid = Grid(origin=grid.origin + origin_lines * grid.pitch, pitch=grid.pitch)
     opens, closes, missing = expected_bursts(geometry, second, grid, events)
@@ -996,6 +1017,7 @@ def main():
         print("far bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "far"))
         print("sparse bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "sparse"))
         print("toggle bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "toggle"))
+        print("lengths bursts: %d opens, %d closes, %d missing" % write_bursts(options.folder, "lengths"))
         print("jump bursts: %d opens, %d closes, %d missing"
               % write_bursts(options.folder, "jump", stimulus=jump_stimulus))
     if options.only in (None, "doppler"):
