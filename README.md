@@ -51,6 +51,7 @@ Full-size runs are outside CI:
 | `make sta`      | timing analysis of an earlier run's routed SDFs again (`scripts/sta.py`)      |
 | `make flashimage` | golden and primary bitstreams of the committed seed and the two-image flash file (ecppack, ecpmulti) |
 | `make boundaries` | unit outputs that leave through logic, and paths between units, from the RTL |
+| `make coverage`  | line coverage of the RTL from the Verilator unit benches and the CI tier of the top-level testbench, per file against 90 % (`scripts/coverage.py`, `runs/coverage.md`) |
 | `make release`  | all of the above except `make sta`, whose analysis `make pnr` already runs, with `make flashimage` after `make pnr` |
 
 `build/` may be a link to a cache folder. Synthesis is keyed on the content
@@ -99,6 +100,7 @@ Met:
 | Timing closure, setup and hold | at 0692477 the committed seed 1 (dp_clock 92.32 MHz against 90, worst slack 0.279 ns) and seed 4 meet every clock; seeds 2 and 3 miss dp_clock (81.50 and 87.29 MHz); clock targets held against the required clocks before and after the run; seeds 1 to 4 in 85 minutes side by side; placement picture `runs/placement_0692477.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 16, `tests/test_pnr.py`, `tests/test_clock_targets.py` |
 | Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock; no hold violation on any seed at 0692477 (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py`, `runs/pnr.md` attempt 16 |
 | Clock crossings bounded from routed delays | every pair on four seeds at 0692477 within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 16 |
+| Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at a6902c3; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
 | Bitstream packs | `make flashimage` on seed 1 of 0692477: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
 | Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 0692477: N = 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 10.95 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good with chain A's missing bursts flagged and both chains matching the model | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
@@ -115,8 +117,7 @@ Open (each is in the known issues below):
 | Item | State |
 |---|---|
 | Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure caused by the bench's transmitter model, so 16 lines of chain A differ; the run with the corrected bench (1449b60) was not finished; the 200 ms outage was not run again (`runs/fullrate.md`, `runs/fullrate_history.md`) |
-| Netlist smoke test, coverage | not done or not passing |
-| Four-state run | at d26ead2 the SRAM address pins of both controllers are unknown while deselected after reset; the other 21 ports are known (known issue 20) |
+| Netlist smoke test | not passing (known issue 19) |
 
 ## Known issues
 
@@ -369,8 +370,17 @@ Open (each is in the known issues below):
     and routed with it and with the MDIO buffer of known issue 9 missed
     dp_clock or link_clock[0] on all four seeds (`runs/pnr.md`, attempt 17),
     so this RTL does not hold it.
-29. Coverage of the RTL's lines by the testbench was not measured. CI
-    plants the five rows of the fault table, drawn once with seed 20261223,
+29. `make coverage` at a6902c3 counts 4,510 of 4,570 coverable RTL lines
+    (98.7 %) as reached by the Verilator unit benches and the CI tier of the
+    top level (`runs/coverage.md`). The full tier of the top level and the
+    Icarus benches (`test_sram`, `test_clocks`, the FIFO bench of
+    `test_link`) were not measured, so the corner turn's flush and drop
+    lines count as missed although `test_sram` reaches them. Verilator puts
+    no line point on a continuous assignment, so the 619 `assign`
+    statements are outside the count, it never counts the arms inside a
+    function body as reached, and a line reached by one of two instances
+    counts as covered. No toggle figure was taken.
+    CI plants the five rows of the fault table, drawn once with seed 20261223,
     and each is caught at c8d4860. Two of them passed their checks when first
     planted: `open_ready` of the burst event unit held at zero, which its
     bench did not observe, and speed grade 7 in `scripts/pnr.py`, which no
