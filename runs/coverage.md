@@ -135,7 +135,7 @@ The following was not run under coverage:
 - `make fullrate` and `make netsim`.
 - The Icarus benches: `tests/test_sram.py` (SRAM controller and corner turn), `tests/test_clocks.py` (clock and reset block, primitive models) and the FIFO bench of `tests/test_link.py`. Icarus writes no coverage data. No RTL file is reached only by these benches, because the top-level build reaches every one of their files, but the drop and flush lines of `tw_corner_turn.sv` listed below are reached in simulation only by `test_sram` and the full tier.
 - The stand-in build of the top-level bench writes no coverage file, because its three CI-tier runs are planted bench faults that end in `$fatal`. It models the design by a stand-in and adds no RTL line.
-- Toggle coverage. The hook passes `--coverage-toggle` as well when `TW_COVERAGE_TOGGLE=1`, but no toggle figure was taken.
+- Toggle coverage of the top level. Section 7 gives a toggle figure of the unit benches alone.
 
 ## 5 Lines not reached
 
@@ -166,3 +166,25 @@ The first run at 9fd1bc5 gave 4,506 of 4,570 lines (98.6 %). Burst timing then m
 - A line is covered when any instance reached it, so a block with two instances (the two chains) counts as covered if one chain alone reached it.
 - Arms inside function bodies are never counted as reached by this Verilator, so those lines stay in the missed list whatever the tests do.
 - The lines in `ifdef SYNTHESIS` branches (multiplier blocks and carry chains) are reached only by the `-DSYNTHESIS` builds of `test_range` and `test_focuser`, against the project's own primitive models.
+
+## 7 Toggle coverage of the unit benches
+
+The unit files were run once more at a6902c3 with `TW_COVERAGE_TOGGLE=1`, which adds `--coverage-toggle` to every instrumented build (13.5 minutes on two workers, against 8.5 minutes for lines alone, and 36 against 40 s for the flash bench by itself, so toggle points cost little in a unit build). The top level was not built with toggle points. The data were merged with `verilator_coverage --write` and `--filter-type toggle --write-info`, and the BRDA entries of the `rtl/` files were counted. Each entry is one transition (0 to 1 or 1 to 0) of one bit in one instance, so a bit of a block with two instances counts twice. `scripts/coverage.py` does not take this figure, and it is not held against a target.
+
+The figures per unit are given below.
+
+| Unit     | Transitions seen | Transitions |    % |
+|----------|------------------|-------------|------|
+| common   |              933 |         994 | 93.9 |
+| control  |           12,160 |      17,260 | 70.5 |
+| ethernet |            6,775 |      11,760 | 57.6 |
+| flash    |              988 |       1,162 | 85.0 |
+| focuser  |           35,304 |      37,876 | 93.2 |
+| link     |            2,764 |       3,668 | 75.4 |
+| mosaic   |            6,534 |       6,692 | 97.6 |
+| phasegen |           15,564 |      16,152 | 96.4 |
+| range    |           84,126 |      87,544 | 96.1 |
+| top      |            3,523 |       4,988 | 70.6 |
+| total    |          168,671 |     188,096 | 89.7 |
+
+The SRAM unit does not appear, because its only unit bench runs in Icarus. The bits behind the low figures of the Ethernet, control and top units were not examined.
