@@ -747,3 +747,53 @@ are the next changes if the design grows: the burst length of burst
 timing reaching the corner turn's open handshake and the step reset, and
 the echo FIFO's read side reaching the compressor's state enable through
 the echo completion unit.
+
+## Attempt 17: commit 8d226bd, overdue scan repair and MDIO buffer, seeds 1 to 4
+
+The netlist of attempt 16 gained two changes: burst timing trusts its
+overdue scan also while an echo is passed or dropped and holds a due
+subswath until IDLE (3 more flip-flops), and the MDIO pin got a BB with its
+output disabled. It packs to 71,413 TRELLIS_COMB (85.4 %), 59,616
+TRELLIS_FF, 177 DP16KD and 147 MULT18X18D. `make pnr` checked the clock
+targets before and after the run and routed all four seeds side by side
+beside other work. The worst setup slack in ns from `scripts/sta.py` is
+given below, with the failing endpoints in parentheses.
+
+| clock | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| dp_clock | -0.327 (50) | 0.769 | -0.328 (3) | -0.378 (15) |
+| link_clock[0] | 0.013 | -0.276 (1) | -0.362 (6) | 0.857 |
+| link_clock[1] | 1.334 | 1.235 | 0.961 | 0.782 |
+| sram_clock | 1.116 | 0.589 | 0.859 | 0.857 |
+| eth_tx_clock | 2.562 | 1.482 | 2.012 | 2.289 |
+| rgmii_rxc | 3.487 | 2.927 | 3.158 | 2.759 |
+
+No seed has a hold violation (worst 0.263 ns), and every crossing is within
+its bound. The verdict line of `scripts/pnr.py` reads as follows.
+
+```
+committed seed 1 met: no; other seeds that met: 0 of 3 (seeds none)
+timing NOT closed
+```
+
+The failing paths are given below.
+
+```
+seed 1  dp_clock       50  -0.327  u_chain_a.events.slot_cut WAD <- u_chain_a.timing.work_echoes
+                                   (through the corner turn's zero-length check in open_ready, 8 LUT levels, 86 % routing)
+seed 4  dp_clock       15  -0.378  u_chain_a.corner_turn.next_state CE <- u_chain_a.timing.work_echoes (8 levels)
+seed 3  dp_clock        3  -0.328  u_clocks.software_reset_link_b LSR <- u_control.address (9 levels, 82 % routing)
+seed 2  link_clock[0]   1  -0.276  u_chain_a.link.core.train.all_idle LSR <- u_chain_a.link.core.train.raw (5 levels, 81 % routing)
+seed 3  link_clock[0]   6  -0.362  u_chain_a.link.core.echo_fifo.write_pointer DI <- echo_fifo.write_state
+```
+
+The path of seeds 1 and 4 is the one that made seed 2 of attempt 16 miss:
+burst timing's burst length reaches the corner turn's open_ready through
+the zero-length check (`open_descriptor.echoes != '0`), and open_ready fans
+out into the event unit and the corner turn's state. Neither change of this
+attempt is on it, so the placement moved the committed seed onto it, as
+known issue 1 warned. A registered zero-length check was tried in the
+corner turn and failed 6 to 13 of the 27 SRAM unit tests (bursts read out
+of order), so it was taken out unexamined. Both changes of this attempt
+were then reverted, and main keeps the RTL of attempt 16, whose seeds 1 and
+4 close timing.
