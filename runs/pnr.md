@@ -793,7 +793,8 @@ the zero-length check (`open_descriptor.echoes != '0`), and open_ready fans
 out into the event unit and the corner turn's state. Neither change of this
 attempt is on it, so the placement moved the committed seed onto it, as
 known issue 1 warned. A registered zero-length check was tried in the
-corner turn and failed 6 to 13 of the 27 SRAM unit tests (bursts read out
-of order), so it was taken out unexamined. Both changes of this attempt
+corner turn. It failed 6 of the 27 SRAM unit tests (a burst read out of
+order among them), and 13 with its flag reset added, so it was taken out
+without finding the cause. Both changes of this attempt
 were then reverted, and main keeps the RTL of attempt 16, whose seeds 1 and
 4 close timing.
