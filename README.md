@@ -74,14 +74,15 @@ of the same content.
 
 ## Status
 
-Figures below come from the run records named with them. The whole design
-at commit 0692477 was synthesized, packed, placed and routed on four seeds
-(`runs/pnr.md`, attempt 16), and the full tier of the top-level testbench
-and six full-rate runs ran at the same commit. Later commits change only
-the verdict line of `scripts/pnr.py`, the top-level bench's link
-transmitter model (known issue 13), run records and documents. The CI
-tier runs at every landing. Unit figures are from the commits of their run
-records.
+Figures below come from the run records named with them. The RTL is that
+of commit 0692477, which was synthesized, packed, placed and routed on four
+seeds (`runs/pnr.md`, attempt 16), and the full tier of the top-level
+testbench and six full-rate runs ran at that commit. Later commits change
+the benches, tests, flow scripts, run records and documents, and no RTL
+file. A repair of burst timing and an MDIO buffer were placed and routed
+(attempt 17), closed timing on no seed and were taken out again (known
+issues 1, 9 and 28). The CI tier runs at every landing. Unit figures are
+from the commits of their run records.
 
 Met:
 
@@ -103,7 +104,7 @@ Met:
 | Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at a6902c3; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
 | Bitstream packs | `make flashimage` on seed 1 of 0692477: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
-| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 0692477: N = 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 10.95 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good with chain A's missing bursts flagged and both chains matching the model | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
+| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 0692477: N = 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 10.95 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good with chain A's missing bursts flagged and both chains matching the model; with the corrected transmitter (harness bdbfc63, same RTL) N = 256 (64 of 64 lines each, worst latency 11.63 ms) and link A down for 200 ms (191 of 191 each, 45 bursts flagged missing on chain A), no CRC failure | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
 | Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later; passes at 0692477 | `tests/test_top.py` full tier, `tests/test_control.py` |
 | SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier at 0692477, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
 | Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
@@ -116,7 +117,6 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Full-rate runs | N = 256 at 0692477 (as at 4e8c719) lost one echo of link A to a CRC failure caused by the bench's transmitter model, so 16 lines of chain A differ; the run with the corrected bench (1449b60) was not finished; the 200 ms outage was not run again (`runs/fullrate.md`, `runs/fullrate_history.md`) |
 | Netlist smoke test | not passing (known issue 19) |
 
 ## Known issues
@@ -133,6 +133,14 @@ Open (each is in the known issues below):
    onto such a path. The routed runs use the rows floorplan
    (`doc/floorplan.rst`) and router1. The phase generator has no failing
    endpoint on any seed, and its worst path was not extracted.
+   Attempt 17 (8d226bd, 3 flip-flops more in burst timing and the MDIO
+   buffer) closed timing on no seed: seeds 1 and 4 missed dp_clock on the
+   same burst length path, now through the corner turn's zero-length check
+   in open_ready into the event unit (-0.327 and -0.378 ns), seed 3 on the
+   control address decode (-0.328 ns) and link_clock[0], and seed 2 on
+   link_clock[0] at link training's all_idle reset (-0.276 ns). A
+   registered zero-length check failed the SRAM unit tests and was not
+   kept, so the path is not yet removed.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
@@ -189,7 +197,15 @@ Open (each is in the known issues below):
    64 sectors of a slot); neither was loaded into a device.
    `ecpmulti --golden` crashes in this build and is not used.
 9. The Ethernet receive buffer holds four frames, UDP checksums are not
-   checked, and MDIO is not driven (PHY settings from straps).
+   checked, and no unit drives MDC or MDIO (PHY settings from straps). The
+   RTL assigns Z to phy_mdio, which read_slang reads as an undefined
+   constant, so synthesis demotes the pin to an output and the packed
+   design holds an output I/O cell for it whose data input has no driver
+   (`runs/netsim.md`, section 4.4). The FPGA can then drive MDIO instead of
+   leaving it to the board pull-up. MDC is held low, so no management
+   frame starts, but the pin is not an input as intended. A BB with its
+   output disabled keeps it an input; it was part of attempt 17 and was
+   taken out with it.
 10. The full-rate runs of harness a7d4707-dirty lost one echo per link to a
     CRC failure. The runs of 3fa975c, with the SRAM board, lost none
     (`runs/fullrate_history.md`). That failure was not reproduced; the
@@ -240,12 +256,13 @@ Open (each is in the known issues below):
     of the transmitter model the same edge time, the second was written
     after a zero delay, and under Verilator that write reached the design
     818 ps late, inside the capture window. The transmitter no longer
-    waits between edges of one picosecond (1449b60). The N = 256 run with
-    that bench printed no line difference in its first 67 minutes of CPU
-    time, which at the slowest simulation speed seen here (18 us/s) is past
-    the 31 ms at which the failing run reported chain A's lines 1 to 16. It
-    had not finished when this list was written, so no result at N = 256
-    is claimed.
+    waits between edges of one picosecond (1449b60). With that bench
+    (harness bdbfc63, RTL of 0692477) the N = 256 run and the 200 ms outage
+    run passed with no CRC failure on either link: 64 of 64 and 191 of 191
+    lines of each polarization, MISSING 45 on chain A in the outage
+    (`runs/fullrate_history.md`). The other five full-rate runs were not
+    repeated with the corrected bench, and `runs/fullrate.md` still holds
+    the report of 0692477.
 14. `bash .ci/run` on a clean clone of d5a749f with an empty HOME passed in
     14.3 minutes, with a 1-minute load of 15.8 to 33.2 from other work on
     the 15 cores during it, so the figure is not the idle time. The CI
@@ -338,9 +355,10 @@ Open (each is in the known issues below):
     that trusted a stale room flag could only touch bin 0 of a column
     already read and is not caught by the tests. The allocation rule had no
     review beyond the ring model and the tests named.
-24. The full-rate run with link A down for 200 ms simulates about 250 ms and
-    took over three hours beside other jobs (about 1.3 ms of simulated time
-    per minute), so it was not repeated at the last commit.
+24. The full-rate run with link A down for 200 ms simulates about 248 ms
+    and took 101 minutes beside other jobs at harness bdbfc63, where it
+    passed. It is not in CI and was not run with the later bench changes,
+    which alter no simulated event.
 25. A burst start that must declare more than 16 skipped bursts of its
     subswath itself holds the second echo of the burst beyond the 609 dp
     clocks that the echo FIFO allows, 251 clocks more for every further
