@@ -110,6 +110,7 @@ Met:
 | Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
+| Four-state run after reset | every domain released and all 23 output and bidirectional ports known in a 20 us window (SRAM address while CE# is asserted), planted unreset output and unknown address caught, behavioural netlist of the RTL in Icarus 13 at c06ea91 | `make fourstate`, `runs/netsim.md` section 4 |
 | Planted faults caught in CI | 5 of 5 active rows of the fault table (seed 20261223: three in the RTL, two in the place-and-route settings) fail their checks, in 100 s at c8d4860; rows 1 and 5 were missed at d256e59 and are caught by a bench check and a test added since | `make faults`, `tests/cases/faults/README.rst` |
 | Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
 
@@ -311,30 +312,20 @@ Open (each is in the known issues below):
     passing run of the clean netlist. The netlist runs use the project's own
     DP16KD and MULT18X18D models, checked on small cases only, because the
     yosys ECP5 library has none that simulates (`runs/netsim.md`).
-20. The four-state run (`make fourstate`) does not pass. It runs a
-    behavioural netlist that Yosys writes from the RTL (`proc`, `flatten`,
-    `pmuxtree`, no `opt`) in Icarus 13, from power-up with every register
-    and memory unknown except the 1,774 register bits that the RTL
-    initializes (`runs/netsim.md`, section 4). At d26ead2 it released every
-    domain and ran a 20 us window, and the target took 5.0 minutes. The
-    SRAM address pins of both controllers are unknown from 27 ns after
-    their reset until the first access of the mosaic's accumulator clear
-    0.27 us later, with CE# high, because the command register loads the
-    never-written queue-head entries of `tw_sram_head`, which have no
-    reset, on every cycle. The RTL
-    was left unchanged, so `test_outputs_known_after_reset` stays a strict
-    expected failure, and the other 21 ports are known. A planted register
-    without reset (phy_reset_n) is caught. The earlier hang on the cell
-    netlist came from the file order, which gave the PLL model Icarus's
-    default timescale of 1 s. The run covers the RTL and not what synthesis
-    made of it, and its clean result relies on the initial values of the
-    crossing FIFOs being the power-up state. read_slang reads the `1'bz` of
-    phy_mdio as X. The test restores the Z, but synthesis demotes
-    phy_mdio to an output driven by that undefined constant, and the packed
-    design holds an output I/O cell for it whose data input has no driver,
-    so the FPGA can drive MDIO against the PHY instead of leaving it to the
-    pull-up (shown by one four-state run of the cell netlist and by
-    `nextpnr-ecp5 --pack-only`). The RTL was not changed for this fault.
+20. The four-state run (`make fourstate`) passes at c06ea91 (RTL of 0692477,
+    `runs/netsim.md`, section 4). It runs a behavioural netlist that Yosys
+    writes from the RTL (`proc`, `flatten`, `pmuxtree`, no `opt`) in
+    Icarus 13 from power-up, with every register and memory unknown except
+    the 1,774 register bits that the RTL initializes, through every domain
+    reset and a 20 us window with idle links. It covers the RTL and not what
+    synthesis made of it, and its clean result relies on the initial values
+    of the crossing FIFOs being the power-up state. The SRAM address pins
+    are checked only while CE# is asserted, because both controllers put
+    the never-written, unreset queue-head entries of `tw_sram_head` on them
+    for 0.27 us after their reset with CE# high, which a NoBL SRAM ignores.
+    The test restores the Z of phy_mdio that read_slang reads as X (known
+    issue 9). The cell netlist ran in four states once by hand at 2d56aa2
+    and is not a target.
 21. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
     and product registers only at its pins, so the multiply inside the range
     compressor's and the focuser's blocks is checked nowhere by the tools.

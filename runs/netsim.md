@@ -317,6 +317,35 @@ The edits of the JSON have their own tests on small cases, which run in CI:
 a Z warning at a line other than a port assignment is refused, and a
 register with no reset mux cannot be planted.
 
+### 4.6 Address checked while CE# is asserted
+
+The SRAM takes its address only with CE# asserted, so the bench now checks
+the address pins while CE# is low or unknown, 1 ps after each change of
+either, and an unknown address with CE# high is not an error. The unknown
+address of section 4.3 is kept as a known issue of the RTL. The Z of
+phy_mdio is still restored as in section 4.1.
+
+`make fourstate` at c06ea91 (RTL of 0692477) passed, 6 tests in 9.2 minutes on
+a loaded machine. The clean run is given below.
+
+```
+Z restored on phy_mdio
+42.320 us  first known  sram_a_address   21'h0
+42.320 us  first known  sram_b_address   21'h0
+window 42.329 to 63.000 us, 44554 port events checked
+PASS tw_fourstate_tb 23 ports
+```
+
+The planted run forces sram_b_address to X for 50 ns with CE# high and then
+for 50 ns with CE# low. Only the second is reported.
+
+```
+44.320 us  address X planted with CE# high
+44.370 us  address X planted with CE# low
+44.370 us  FAIL  sram_b_address is xxxxxxxxxxxxxxxxxxxxx, 2.050 us after the sram_b reset
+FAIL tw_fourstate_tb 4 errors
+```
+
 ## 5. Not checked
 
 Nothing was simulated with SDF delays. The smoke test covers one burst of
