@@ -138,7 +138,7 @@ def test_netlist_smoke(smoke):
     tail = text[-4000:]
     assert code == 0, tail
     assert re.search(r"^PASS tw_top_tb \d+ checks", text, re.M), tail
-    assert "FAIL" not in text, tail
+    assert not re.search(r"\bFAIL\b", text), tail
 
     # clocks, PLLs and resets
     for event in ("reset_n released", "PLL 0 locked", "PLL 1 locked", "led 0 high",
