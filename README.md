@@ -110,6 +110,7 @@ Met:
 | Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
+| Netlist smoke test | synthesized netlist in the top-level bench: every clock within 0.1 %, IDENT over RGMII, 65 echoes per link, 10 of 10 lines of each polarization bit for bit; planted LUT fault caught (no ARP reply), at 5dcff52 | `make netsim`, `runs/netsim.md` |
 | Four-state run after reset | every domain released and all 23 output and bidirectional ports known in a 20 us window (SRAM address while CE# is asserted), planted unreset output and unknown address caught, behavioural netlist of the RTL in Icarus 13 at c06ea91 | `make fourstate`, `runs/netsim.md` section 4 |
 | Planted faults caught in CI | 5 of 5 active rows of the fault table (seed 20261223: three in the RTL, two in the place-and-route settings) fail their checks, in 100 s at c8d4860; rows 1 and 5 were missed at d256e59 and are caught by a bench check and a test added since | `make faults`, `tests/cases/faults/README.rst` |
 | Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
@@ -118,7 +119,9 @@ Open (each is in the known issues below):
 
 | Item | State |
 |---|---|
-| Netlist smoke test | not passing (known issue 19) |
+| Overdue declaration with echoes closer than eight clocks | the skipped burst is not declared before a control reset; the repair closed timing on no seed and is not in the RTL (known issues 28, 1) |
+| MDIO pin | packed as an output with an undriven data input instead of an input (known issue 9) |
+| Timing margin | committed seed 1 meets dp_clock by 0.279 ns; the burst length path into the corner turn's open_ready is the limiter whenever the placement moves (known issue 1) |
 
 ## Known issues
 
@@ -308,14 +311,12 @@ Open (each is in the known issues below):
     number, and the RTL by its running estimate, so the two can differ for
     a reset within one echo period of an overdue time; no test places a
     reset there.
-19. The netlist smoke test (`make netsim`) has not passed. Its first build
-    ran the netlist with block RAMs as black boxes and stopped at "no ARP
-    reply"; the rebuild with the project's DP16KD model did not finish
-    (Verilator needs 22 to 45 minutes to build the whole netlist here). Its
-    planted-fault run fails as it must, but that proves nothing without a
-    passing run of the clean netlist. The netlist runs use the project's own
-    DP16KD and MULT18X18D models, checked on small cases only, because the
-    yosys ECP5 library has none that simulates (`runs/netsim.md`).
+19. The netlist smoke test (`make netsim`) passes at 5dcff52 on the netlist of
+    the RTL of 0692477, but covers one burst of each polarization of the
+    short case with no reset, loss or stall, and no SDF delays
+    (`runs/netsim.md`). The netlist runs use the project's own DP16KD and
+    MULT18X18D models, checked on small cases only, because the yosys ECP5
+    library has none that simulates.
 20. The four-state run (`make fourstate`) passes at c06ea91 (RTL of 0692477,
     `runs/netsim.md`, section 4). It runs a behavioural netlist that Yosys
     writes from the RTL (`proc`, `flatten`, `pmuxtree`, no `opt`) in

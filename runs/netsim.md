@@ -99,11 +99,34 @@ link B +220 ppm). The reset lines of that build were printed at 0 ns,
 because two-state nets start at zero, so each reset is now seen asserted
 before its release is reported.
 
-The build with the block RAM model had not finished when this record was
-written (gcc still on one of its two halves after 28 minutes on the loaded
-machine), so the smoke test has not yet run on the netlist with working
-block RAMs. Its pass criteria above are unchanged, and the outcome belongs
-in this section once `make netsim` has run.
+### 2.1 Smoke test passed
+
+The netlist of the RTL of 0692477 (`make synth` at 5dcff52) was built with the
+block RAM model, the DELAYG model that the SRAM address delays now need,
+and the generated functions split at 2,000 statements, which brought the
+build down to about 15 minutes. Two bench faults had stopped the earlier
+attempts: the SRAM traffic counters and cut-echo checks of the top-level
+bench read the RTL hierarchy, which the flattened netlist lacks, and the
+control reset was compared with a 3-bit value after it gained a fourth
+copy. The test's check for a failure also matched the CRC_FAILS counter
+line, and now matches FAIL as a word. `make netsim` at 5dcff52 passed both
+tests in 29.5 minutes beside other work. The run printed the lines below.
+
+```
+42327 ns  NETSIM  control_reset released
+53449 ns  NETSIM  clock dp 90.004 MHz
+115400 ns  NOTE  IDENT reads 54570001
+counter ECHOES           A 65 B 65
+register STATUS 0000033f
+polarization 0: lines received 10, matched 10, relaxed 0, skipped 0, extra 0, partial 0, outstanding 0, after reset 0, packets 30
+polarization 1: lines received 10, matched 10, relaxed 0, skipped 0, extra 0, partial 0, outstanding 0, after reset 0, packets 30
+PASS tw_top_tb 316 checks
+```
+
+The first burst of subswath 0 of each polarization left the netlist bit for
+bit as the model's lines, so the synthesized design with its block RAMs,
+multipliers, carry chains and the rewrites of `flow/chain_ends.py` and
+`flow/tie_offs.py` answers ARP and the register protocol and focuses.
 
 ## 3. Planted fault
 
@@ -129,10 +152,8 @@ passed in 23.5 minutes (build and run). The copy printed the lines below.
 FAIL tw_top_tb 2 errors
 ```
 
-This failure proves nothing yet about the check. The netlist without the
-fault failed the same way when its block RAMs were black boxes, and it has
-not yet run with the block RAM model, so the unfaulted netlist has not been
-seen to answer ARP.
+The unfaulted netlist answers ARP and passes (section 2.1), so this
+failure is the fault's. At 5dcff52 the planted copy failed in the same way.
 
 ## 4. Four-state run
 
