@@ -267,11 +267,11 @@ Open (each is in the known issues below):
     (`runs/fullrate_history.md`). The other five full-rate runs were not
     repeated with the corrected bench, and `runs/fullrate.md` still holds
     the report of 0692477.
-14. `bash .ci/run` on a clean clone of 9a4e4f0 (with the fault planting of
-    known issue 29) with an empty HOME passed in 16.9 minutes (1,014 s)
-    beside a netlist build and a four-state run (1-minute load 5 to 8 near
-    its end); the top-level pytest took 983 s, the other files 393 s and
-    the planting 110 s. On a clean clone of d5a749f it passed in
+14. `bash .ci/run` on a clean clone of 1a1a8a6 (with the fault planting of
+    known issue 29) with an empty HOME passed in 15.8 minutes (945 s)
+    beside a full-rate run, and at 9a4e4f0 in 16.9 minutes (1,014 s)
+    beside a netlist build and a four-state run; there the top-level
+    pytest took 983 s, the other files 393 s and the planting 110 s. On a clean clone of d5a749f it passed in
     14.3 minutes, with a 1-minute load of 15.8 to 33.2 from other work on
     the 15 cores during it, so the figure is not the idle time. The CI
     record of 2d56aa2 gave 36.3 minutes (42.4 at 120cce8, beside a
