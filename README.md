@@ -104,7 +104,7 @@ Met:
 | Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at a6902c3; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
 | Bitstream packs | `make flashimage` on seed 1 of 0692477: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
-| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | at 0692477: N = 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 10.95 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good with chain A's missing bursts flagged and both chains matching the model; with the corrected transmitter (harness bdbfc63, same RTL) N = 256 (64 of 64 lines each, worst latency 11.63 ms) and link A down for 200 ms (191 of 191 each, 45 bursts flagged missing on chain A), no CRC failure | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
+| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | harness 429e12e (RTL of 0692477, corrected transmitter): all seven runs pass, N = 256, 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 11.63 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good and down for 200 ms with chain A's missing bursts flagged (45 in the outage) and both chains matching the model; no CRC failure on any link | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
 | Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later; passes at 0692477 | `tests/test_top.py` full tier, `tests/test_control.py` |
 | SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier at 0692477, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
 | Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
@@ -260,13 +260,10 @@ Open (each is in the known issues below):
     of the transmitter model the same edge time, the second was written
     after a zero delay, and under Verilator that write reached the design
     818 ps late, inside the capture window. The transmitter no longer
-    waits between edges of one picosecond (1449b60). With that bench
-    (harness bdbfc63, RTL of 0692477) the N = 256 run and the 200 ms outage
-    run passed with no CRC failure on either link: 64 of 64 and 191 of 191
-    lines of each polarization, MISSING 45 on chain A in the outage
-    (`runs/fullrate_history.md`). The other five full-rate runs were not
-    repeated with the corrected bench, and `runs/fullrate.md` still holds
-    the report of 0692477.
+    waits between edges of one picosecond (1449b60). With that bench all
+    seven full-rate runs pass at harness 429e12e (RTL of 0692477), N = 256
+    and the 200 ms outage with no CRC failure on either link
+    (`runs/fullrate.md`, `runs/fullrate_history.md`).
 14. `bash .ci/run` on a clean clone of 1a1a8a6 (with the fault planting of
     known issue 29) with an empty HOME passed in 15.8 minutes (945 s)
     beside a full-rate run, and at 9a4e4f0 in 16.9 minutes (1,014 s)
@@ -351,10 +348,9 @@ Open (each is in the known issues below):
     that trusted a stale room flag could only touch bin 0 of a column
     already read and is not caught by the tests. The allocation rule had no
     review beyond the ring model and the tests named.
-24. The full-rate run with link A down for 200 ms simulates about 248 ms
-    and took 101 minutes beside other jobs at harness bdbfc63, where it
-    passed. It is not in CI and was not run with the later bench changes,
-    which alter no simulated event.
+24. The full-rate run with link A down for 200 ms simulates 248 ms and
+    took 88 minutes at harness 429e12e beside other jobs, where it passed.
+    It is a make target outside CI.
 25. A burst start that must declare more than 16 skipped bursts of its
     subswath itself holds the second echo of the burst beyond the 609 dp
     clocks that the echo FIFO allows, 251 clocks more for every further

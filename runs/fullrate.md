@@ -2,18 +2,18 @@
 
 # Full-rate runs
 
-Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz) across four subswaths, the host configures the design over UDP, and every image line of both polarizations is compared bit for bit with the lines of model.chain. The harness waits until every expected line has left, or 60 ms after the last frame at most. The runs are built and started by `make fullrate` (tb/fullrate), and this record is rewritten by its report step. The harness was built from revision 0692477 (a -dirty suffix marks uncommitted changes).
+Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz) across four subswaths, the host configures the design over UDP, and every image line of both polarizations is compared bit for bit with the lines of model.chain. The harness waits until every expected line has left, or 60 ms after the last frame at most. The runs are built and started by `make fullrate` (tb/fullrate), and this record is rewritten by its report step. The harness was built from revision 429e12e (a -dirty suffix marks uncommitted changes).
 
 The outcome of each run is given below, with the lines matched, the worst line latency against the limit of 50 ms and the SRAM accesses at the pins of chains A and B.
 
 | Run          | Outcome | Lines matched (A and B of expected) | Worst latency (ms) | SRAM at pins (M/s) |
 |--------------|---------|-------------------------------------|--------------------|--------------------|
-| n256         | failed  | 48 and 64 of 64 and 64              | 11.63              | 97.08 and 97.10    |
+| n256         | passed  | 64 and 64 of 64 and 64              | 11.63              | 97.08 and 97.10    |
 | n64          | passed  | 28 and 28 of 28 and 28              | 3.48               | 96.05 and 96.06    |
 | mix          | passed  | 18 and 18 of 18 and 18              | 10.95              | 100.96 and 101.00  |
 | n65          | passed  | 29 and 29 of 29 and 29              | 4.00               | 96.66 and 96.70    |
 | n129         | passed  | 30 and 30 of 30 and 30              | 5.97               | 96.06 and 96.09    |
-| outage       | not run | -                                   | -                  | -                  |
+| outage       | passed  | 191 and 191 of 191 and 191          | 3.55               | 17.54 and 95.78    |
 | lost         | passed  | 57 and 57 of 57 and 57              | 3.48               | 58.68 and 96.11    |
 | lost_short   | not run | -                                   | -                  | -                  |
 | outage_short | not run | -                                   | -                  | -                  |
@@ -22,17 +22,17 @@ The outcome of each run is given below, with the lines matched, the worst line l
 
 The first failure of each run is given below.
 
-| Run          | First failure                                                                                           |
-|--------------|---------------------------------------------------------------------------------------------------------|
-| n256         | polarization 0 subswath 0 line 1: looks 1 missing 0 replaced 1 version 1 echo 645, expected 1 0 0 1 645 |
-| n64          | none                                                                                                    |
-| mix          | none                                                                                                    |
-| n65          | none                                                                                                    |
-| n129         | none                                                                                                    |
-| outage       | not run                                                                                                 |
-| lost         | none                                                                                                    |
-| lost_short   | not run                                                                                                 |
-| outage_short | not run                                                                                                 |
+| Run          | First failure |
+|--------------|---------------|
+| n256         | none          |
+| n64          | none          |
+| mix          | none          |
+| n65          | none          |
+| n129         | none          |
+| outage       | none          |
+| lost         | none          |
+| lost_short   | not run       |
+| outage_short | not run       |
 
 ## Run n256
 
@@ -47,22 +47,7 @@ The envelope of each subswath is given below. The mosaic rate share is the left 
 | 2        | 256 | 1024.00           | 11.0000           | 99.999999 %     | 32         | 75.6 %            |
 | 3        | 256 | 1024.00           | 11.0000           | 99.999999 %     | 32         | 75.6 %            |
 
-The harness failed. Its first failure lines are given below.
-
-```
-30911929 ns  FAIL  polarization 0 subswath 0 line 1: looks 1 missing 0 replaced 1 version 1 echo 645, expected 1 0 0 1 645
-30911929 ns  FAIL  polarization 0 subswath 0 line 1 column 0: code 47, expected 48
-30993284 ns  FAIL  polarization 0 subswath 0 line 2: looks 1 missing 0 replaced 1 version 1 echo 709, expected 1 0 0 1 709
-30993284 ns  FAIL  polarization 0 subswath 0 line 2 column 0: code 47, expected 48
-31077208 ns  FAIL  polarization 0 subswath 0 line 3: looks 1 missing 0 replaced 1 version 1 echo 774, expected 1 0 0 1 774
-31077208 ns  FAIL  polarization 0 subswath 0 line 3 column 0: code 46, expected 47
-31165044 ns  FAIL  polarization 0 subswath 0 line 4: looks 1 missing 0 replaced 1 version 1 echo 838, expected 1 0 0 1 838
-31165044 ns  FAIL  polarization 0 subswath 0 line 4 column 0: code 45, expected 46
-31249760 ns  FAIL  polarization 0 subswath 0 line 5: looks 1 missing 0 replaced 1 version 1 echo 903, expected 1 0 0 1 903
-31249760 ns  FAIL  polarization 0 subswath 0 line 5 column 0: code 44, expected 45
-31331220 ns  FAIL  polarization 0 subswath 0 line 6: looks 1 missing 0 replaced 1 version 1 echo 967, expected 1 0 0 1 967
-31331220 ns  FAIL  polarization 0 subswath 0 line 6 column 1: code 36, expected 38
-```
+The harness passed without a failure line.
 
 ERROR read 00000000 at the end.
 
@@ -70,7 +55,7 @@ The figures of each chain are given below. Dropped echoes are the frames sent le
 
 | Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
 |-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
-| A     | 1025        | 0                 | 1       | 1            | 398 of 512 | 4      | 0       | 64             | 48      | 0     | 11.629             | 0          |
+| A     | 1025        | 0                 | 0       | 0            | 398 of 512 | 4      | 0       | 64             | 64      | 0     | 11.629             | 0          |
 | B     | 1025        | 0                 | 0       | 0            | 398 of 512 | 4      | 0       | 64             | 64      | 0     | 11.627             | 0          |
 
 The SRAM accesses of each chain are given below in M/s, averaged over 54.0 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 18.3 ms (one burst of 256 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
@@ -273,7 +258,47 @@ The lines that left are summarized below by subswath. The latency runs from the 
 
 ## Run outage
 
-The stimulus of this run was not generated.
+The run sends 593 echoes on link A and 3393 on link B at 14000 Hz with N = 64, a cycle of 256 echoes. The grid pitch is 71.264 echoes, the smallest at which every subswath accepts a line window of one cycle, and each window is then the widest that the mosaic rate accepts at that pitch. A pitch one step (2^-16 echoes) smaller is refused. Link A stops before frame 292 (echo 1292) and misses 2800 echoes, 200.0 ms, before it is trained again. Link B runs at full rate throughout.
+
+The envelope of each subswath is given below. The mosaic rate share is the left side of the rate check over its right side, and the slot share is W + C 2^16 over 42 P.
+
+| Subswath | N  | Window W (echoes) | Mosaic rate (M/s) | Share of 11 M/s | Open lines | Share of 42 slots |
+|----------|----|-------------------|-------------------|-----------------|------------|-------------------|
+| 0        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 1        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 2        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+| 3        | 64 | 256.00            | 11.0000           | 99.999998 %     | 8          | 17.1 %            |
+
+The harness passed without a failure line.
+
+ERROR read 00000010 at the end.
+
+The figures of each chain are given below. Dropped echoes are the frames sent less ECHOES and the echoes that a rejoining chain must skip until the first echo of a burst. Every frame is sent with a good CRC, so a CRC failure is a dropped echo as well. Lines matched are the model's lines received with the same header and codes. Extra lines left after the model's last line of their subswath and are not compared.
+
+| Chain | Echoes sent | Skipped at rejoin | Dropped | CRC failures | Ring peak  | BURSTS | MISSING | Lines expected | Matched | Extra | Worst latency (ms) | Over 50 ms |
+|-------|-------------|-------------------|---------|--------------|------------|--------|---------|----------------|---------|-------|--------------------|------------|
+| A     | 593         | 44                | 0       | 0            | 106 of 512 | 8      | 45      | 191            | 191     | 0     | 3.555              | 0          |
+| B     | 3393        | 0                 | 0       | 0            | 106 of 512 | 53     | 0       | 191            | 191     | 0     | 3.477              | 0          |
+
+The SRAM accesses of each chain are given below in M/s, averaged over 237.5 ms from the first echo of the second burst to the end of the last frame on link B. The classes are requests taken at the controller's ports, and the pins count clocks with CE# low. The efficiency is the pin rate over the 150 M/s of the clock, and the margin is taken against the 105 M/s that the specification allows at 70 % (the budget needs 97 M/s). The peak is the busiest 4.6 ms (one burst of 64 echoes) at the pins, and busy efficiency is the share of accesses among the clocks in which work waited.
+
+| Chain | Row writes | Column reads | Mosaic reads | Mosaic writes | Sum at ports | At pins | Efficiency | Margin to 105 M/s | Peak burst | Busy efficiency |
+|-------|------------|--------------|--------------|---------------|--------------|---------|------------|-------------------|------------|-----------------|
+| A     | 6.20       | 5.78         | 2.78         | 2.78          | 17.54        | 17.54   | 11.7 %     | 87.46 (83.3 %)    | 98.46      | 74.1 %          |
+| B     | 43.02      | 43.03        | 4.86         | 4.86          | 95.78        | 95.78   | 63.9 %     | 9.22 (8.8 %)      | 98.61      | 81.3 %          |
+
+The lines that left are summarized below by subswath. The latency runs from the end of the last echo of the line's last burst on the link to the end of the line's last fragment on RGMII. Where that burst was missed, its last echo is taken at the time it arrived on the other link (last column).
+
+| Pol. | Subswath | Lines | Line numbers | Looks  | No look | With missing bursts | Worst latency (ms) | Worst from a missed burst (ms) |
+|------|----------|-------|--------------|--------|---------|---------------------|--------------------|--------------------------------|
+| A    | 0        | 50    | 1 to 50      | 0 to 1 | 43      | 43                  | 3.484              | -1.146                         |
+| A    | 1        | 47    | 2 to 48      | 0 to 1 | 39      | 39                  | 3.482              | -4.027                         |
+| A    | 2        | 47    | 3 to 49      | 0 to 1 | 39      | 39                  | 3.480              | -4.023                         |
+| A    | 3        | 47    | 4 to 50      | 0 to 1 | 40      | 40                  | 3.555              | -4.022                         |
+| B    | 0        | 50    | 1 to 50      | 1 to 1 | 0       | 0                   | 3.477              | -                              |
+| B    | 1        | 47    | 2 to 48      | 1 to 1 | 0       | 0                   | 3.477              | -                              |
+| B    | 2        | 47    | 3 to 49      | 1 to 1 | 0       | 0                   | 3.477              | -                              |
+| B    | 3        | 47    | 4 to 50      | 1 to 1 | 0       | 0                   | 3.477              | -                              |
 
 ## Run lost
 

@@ -170,3 +170,12 @@ The outage run at 16ab00f had failed the CRC of 3 frames of link B while
 link A was down. None failed here, which agrees with the bench fault found
 at N = 256 as its cause, although that run was not repeated with the old
 transmitter to show it.
+
+## Harness 429e12e, all seven runs
+
+All seven runs were rebuilt and run side by side at harness 429e12e (RTL
+of 0692477, the corrected transmitter, the top-level build split at 2,000
+statements with its runtime library at -O2). Every run passed with no CRC
+failure on either link (`runs/fullrate.md`). The outage run took 88
+minutes (46.9 us of simulated time per second) and N = 256 36 minutes of
+CPU time.
