@@ -79,7 +79,7 @@ of commit 0692477, which was synthesized, packed, placed and routed on four
 seeds (`runs/pnr.md`, attempt 16), and the full tier of the top-level
 testbench and six full-rate runs ran at that commit; all seven full-rate
 runs, the netlist smoke test and the four-state run passed on it later
-(harness 429e12e, 1a1a8a6 and c06ea91). Later commits change
+(harness 429e12e, 5dcff52 and c06ea91). Later commits change
 the benches, tests, flow scripts, run records and documents, and no RTL
 file. A repair of burst timing and an MDIO buffer were placed and routed
 (attempt 17), closed timing on no seed and were taken out again (known
