@@ -103,7 +103,7 @@ Met:
 | Timing closure, setup and hold | at 0692477 the committed seed 1 (dp_clock 92.32 MHz against 90, worst slack 0.279 ns) and seed 4 meet every clock; seeds 2 and 3 miss dp_clock (81.50 and 87.29 MHz); clock targets held against the required clocks before and after the run; seeds 1 to 4 in 85 minutes side by side; placement picture `runs/placement_0692477.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 16, `tests/test_pnr.py`, `tests/test_clock_targets.py` |
 | Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock; no hold violation on any seed at 0692477 (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py`, `runs/pnr.md` attempt 16 |
 | Clock crossings bounded from routed delays | every pair on four seeds at 0692477 within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 16 |
-| Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at a6902c3; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
+| Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at 686f521; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
 | Bitstream packs | `make flashimage` on seed 1 of 0692477: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
 | Full-rate runs at 14 kHz, four subswaths, densest accepted grids | harness 429e12e (RTL of 0692477, corrected transmitter): all seven runs pass, N = 256, 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 11.63 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good and down for 200 ms with chain A's missing bursts flagged (45 in the outage) and both chains matching the model; no CRC failure on any link | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
@@ -114,7 +114,7 @@ Met:
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
 | Netlist smoke test | synthesized netlist in the top-level bench: every clock within 0.1 %, IDENT over RGMII, 65 echoes per link, 10 of 10 lines of each polarization bit for bit; planted LUT fault caught (no ARP reply), at 5dcff52 | `make netsim`, `runs/netsim.md` |
 | Four-state run after reset | every domain released and all 23 output and bidirectional ports known in a 20 us window (SRAM address while CE# is asserted), planted unreset output and unknown address caught, behavioural netlist of the RTL in Icarus 13 at c06ea91 | `make fourstate`, `runs/netsim.md` section 4 |
-| Planted faults caught in CI | 5 of 5 active rows of the fault table (seed 20261223: three in the RTL, two in the place-and-route settings) fail their checks, in 100 s at c8d4860; rows 1 and 5 were missed at d256e59 and are caught by a bench check and a test added since | `make faults`, `tests/cases/faults/README.rst` |
+| Planted faults caught in CI | 5 of 5 active rows of the fault table (seed 20261223: three in the RTL, two in the place-and-route settings) fail their checks, in 100 s at f1557e1; rows 1 and 5 were missed at 7546ea0 and are caught by a bench check and a test added since | `make faults`, `tests/cases/faults/README.rst` |
 | Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
 
 Open (each is in the known issues below):
@@ -270,7 +270,7 @@ Open (each is in the known issues below):
     known issue 29) with an empty HOME passed in 15.8 minutes (945 s)
     beside a full-rate run, and at 9a4e4f0 in 16.9 minutes (1,014 s)
     beside a netlist build and a four-state run; there the top-level
-    pytest took 983 s, the other files 393 s and the planting 110 s. On a clean clone of d5a749f it passed in
+    pytest took 983 s, the other files 393 s and the planting 110 s. On a clean clone of 8f00ec3 it passed in
     14.3 minutes, with a 1-minute load of 15.8 to 33.2 from other work on
     the 15 cores during it, so the figure is not the idle time. The CI
     record of 2d56aa2 gave 36.3 minutes (42.4 at 120cce8, beside a
@@ -382,7 +382,7 @@ Open (each is in the known issues below):
     and routed with it and with the MDIO buffer of known issue 9 missed
     dp_clock or link_clock[0] on all four seeds (`runs/pnr.md`, attempt 17),
     so this RTL does not hold it.
-29. `make coverage` at a6902c3 counts 4,510 of 4,570 coverable RTL lines
+29. `make coverage` at 686f521 counts 4,510 of 4,570 coverable RTL lines
     (98.7 %) as reached by the Verilator unit benches and the CI tier of the
     top level (`runs/coverage.md`). The full tier of the top level and the
     Icarus benches (`test_sram`, `test_clocks`, the FIFO bench of
@@ -393,7 +393,7 @@ Open (each is in the known issues below):
     function body as reached, and a line reached by one of two instances
     counts as covered. Toggle coverage was taken for the unit benches only
     (89.7 % of bit transitions, Ethernet 57.6 %, not examined). CI plants the five rows of the fault table, drawn once with seed 20261223,
-    and each is caught at c8d4860. Two of them passed their checks when first
+    and each is caught at f1557e1. Two of them passed their checks when first
     planted: `open_ready` of the burst event unit held at zero, which its
     bench did not observe, and speed grade 7 in `scripts/pnr.py`, which no
     test read. A bench check and a test now catch them. Five rows are a small

@@ -63,7 +63,7 @@ an arriving first echo over a declaration is unchanged.
 The results before and after the fix are given below. The simulations use
 the vectors of `tb/control/make_vectors.py`, with `+hold_limit=609`.
 
-| Run                                          | 2d56aa2                 | 6c7c5bc                        |
+| Run                                          | 2d56aa2                 | b4b906e                        |
 |----------------------------------------------|-------------------------|--------------------------------|
 | reset set, real echoes, 30 % stalls          | FAIL, 1 of 2 missing    | PASS, 2 missing, hold 331      |
 | reset set, real echoes, no stalls            | PASS, hold 328          | PASS, hold 328                 |
@@ -88,26 +88,26 @@ a copy of `rtl/`, `flow/` and the script, all on the same day.
 | Script  | RTL     | Seed 1 MHz | Seed 2 MHz | TRELLIS_COMB | TRELLIS_FF |
 |---------|---------|------------|------------|--------------|------------|
 | 2d56aa2 | 2d56aa2 | 146.18     | 152.72     | 1,879        | 1,480      |
-| 2d56aa2 | 6c7c5bc | 157.11     | 159.39     | 1,875        | 1,483      |
+| 2d56aa2 | b4b906e | 157.11     | 159.39     | 1,875        | 1,483      |
 | ef0ed74 | 2d56aa2 | 148.72     | 147.06     | 1,857        | 1,480      |
-| ef0ed74 | 6c7c5bc | 143.80     | 145.56     | 1,859        | 1,483      |
+| ef0ed74 | b4b906e | 143.80     | 145.56     | 1,859        | 1,483      |
 
 The fix adds three flip-flops. The spread between the seeds is placement
 noise, and no worst path ends in the changed logic.
 
 ```
-2d56aa2 script, 6c7c5bc seed 1  excess -> line DI, 2.98 ns logic, 3.44 ns routing
-2d56aa2 script, 6c7c5bc seed 2  step -> file_memory write address, 1.30 ns logic, 4.99 ns routing
-ef0ed74 script, 6c7c5bc seed 1  state -> product_low CE, 1.48 ns logic, 5.48 ns routing
-ef0ed74 script, 6c7c5bc seed 2  step -> file_memory write address, 1.66 ns logic, 5.24 ns routing
+2d56aa2 script, b4b906e seed 1  excess -> line DI, 2.98 ns logic, 3.44 ns routing
+2d56aa2 script, b4b906e seed 2  step -> file_memory write address, 1.30 ns logic, 4.99 ns routing
+ef0ed74 script, b4b906e seed 1  state -> product_low CE, 1.48 ns logic, 5.48 ns routing
+ef0ed74 script, b4b906e seed 2  step -> file_memory write address, 1.66 ns logic, 5.24 ns routing
 ```
 
 `test_control::test_control_reset_with_real_echoes` failed at 30 % stalls
-on 2d56aa2 and passes on 6c7c5bc.
+on 2d56aa2 and passes on b4b906e.
 `test_control::test_reset_set_fails_with_the_scan_quiet_outside_idle`
 builds a copy with the old quiet rule and requires that test's run to fail.
 `tests/test_control.py` and `tests/test_burst_events.py` passed on
-6c7c5bc (68 passed, `pytest -n 2`, 4.0 minutes).
+b4b906e (68 passed, `pytest -n 2`, 4.0 minutes).
 
 ## 4 Not checked
 
@@ -120,3 +120,11 @@ builds a copy with the old quiet rule and requires that test's run to fail.
   overdue still leaves that burst undeclared, because the loss is taken at
   the echo boundary ahead of the declaration, while the model declares it
   (known issue 18).
+
+## Outcome in the whole design
+
+The whole design was placed and routed with this repair and the MDIO
+buffer (`runs/pnr.md`, attempt 17, 8d226bd) and closed timing on no seed,
+so both were reverted. The RTL is again that of 0692477, and the reset set
+with real echoes and 30 % stalls is kept in test_control as a strict
+expected failure (README known issue 28).

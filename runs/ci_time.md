@@ -72,12 +72,12 @@ with other work.
 | Commit  | Time         | 1-minute load | Top-level pytest | Design build | Other files | Result |
 |---------|--------------|---------------|------------------|--------------|-------------|--------|
 | 2d56aa2 | 36.3 min     | not recorded  |                  |              |             | pass   |
-| 47b04a0 | 15 min 13 s  | 7.6 to 21.1   | 891 s            | 239 s        | 529 s       | fail   |
-| d5a749f | 14 min 17 s  | 15.8 to 33.2  | 838 s            | 224 s        | 764 s       | pass   |
+| a42f12c | 15 min 13 s  | 7.6 to 21.1   | 891 s            | 239 s        | 529 s       | fail   |
+| 8f00ec3 | 14 min 17 s  | 15.8 to 33.2  | 838 s            | 224 s        | 764 s       | pass   |
 
-The run of 47b04a0 failed on `tests/test_release.py`, which looked for the
+The run of a42f12c failed on `tests/test_release.py`, which looked for the
 old single pytest command in `make release`, and that check now looks for
-both commands (d5a749f). In the run of d5a749f the short case took 614 s
+both commands (8f00ec3). In the run of 8f00ec3 the short case took 614 s
 (610 CPU s against 803 at 2d56aa2) and the faults case 481 s (477 CPU s
 against 607). Both logs match the logs of 2d56aa2 line for line apart from
 the paths of their files.

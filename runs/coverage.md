@@ -1,6 +1,6 @@
 # Line coverage of the RTL
 
-Written by `scripts/coverage.py` from the run of `make coverage` at a6902c3. The tests gave 161 passed, 0 failed, 0 expected failures and 23 skipped. Instrumented builds: 17, coverage files written by their runs: 91, builds of planted copies left uninstrumented: 28.
+Written by `scripts/coverage.py` from the run of `make coverage` at 686f521. The tests gave 161 passed, 0 failed, 0 expected failures and 23 skipped. Instrumented builds: 17, coverage files written by their runs: 91, builds of planted copies left uninstrumented: 28.
 
 ## 1 Result
 
@@ -158,7 +158,7 @@ The lines that no run reached are listed below with the cause. Default arms of s
 | `rtl/flash/tw_flash_spi.sv`, `rtl/ethernet/tw_eth_mac_tx.sv`, `tw_eth_udp_header.sv`, `tw_eth_control.sv` | 126, 139-140, 163-164, 508-509 | Default arms. |
 | `rtl/sram/tw_sram_controller.sv` | 628 | Count of read responses that found their port not ready. Every consumer takes responses at once. |
 
-The first run at 9fd1bc5 gave 4,506 of 4,570 lines (98.6 %). Burst timing then missed lines 259 to 263 of `tw_burst_timing.sv`, the FFT length and centre index of bursts longer than 64 echoes, because every unit and CI-tier run uses 64-echo bursts. `test_control::test_descriptors_of_long_bursts` now gives it bursts of 65, 128, 129 and 256 echoes and compares each descriptor with the model, and `test_testbench_fails_on_a_wrong_fft_length` shows that the bench fails on a wrong FFT length in those vectors.
+The first run at 3e424b1 gave 4,506 of 4,570 lines (98.6 %). Burst timing then missed lines 259 to 263 of `tw_burst_timing.sv`, the FFT length and centre index of bursts longer than 64 echoes, because every unit and CI-tier run uses 64-echo bursts. `test_control::test_descriptors_of_long_bursts` now gives it bursts of 65, 128, 129 and 256 echoes and compares each descriptor with the model, and `test_testbench_fails_on_a_wrong_fft_length` shows that the bench fails on a wrong FFT length in those vectors.
 
 ## 6 Weaknesses of the figure
 
@@ -169,7 +169,7 @@ The first run at 9fd1bc5 gave 4,506 of 4,570 lines (98.6 %). Burst timing then m
 
 ## 7 Toggle coverage of the unit benches
 
-The unit files were run once more at a6902c3 with `TW_COVERAGE_TOGGLE=1`, which adds `--coverage-toggle` to every instrumented build (13.5 minutes on two workers, against 8.5 minutes for lines alone, and 36 against 40 s for the flash bench by itself, so toggle points cost little in a unit build). The top level was not built with toggle points. The data were merged with `verilator_coverage --write` and `--filter-type toggle --write-info`, and the BRDA entries of the `rtl/` files were counted. Each entry is one transition (0 to 1 or 1 to 0) of one bit in one instance, so a bit of a block with two instances counts twice. `scripts/coverage.py` does not take this figure, and it is not held against a target.
+The unit files were run once more at 686f521 with `TW_COVERAGE_TOGGLE=1`, which adds `--coverage-toggle` to every instrumented build (13.5 minutes on two workers, against 8.5 minutes for lines alone, and 36 against 40 s for the flash bench by itself, so toggle points cost little in a unit build). The top level was not built with toggle points. The data were merged with `verilator_coverage --write` and `--filter-type toggle --write-info`, and the BRDA entries of the `rtl/` files were counted. Each entry is one transition (0 to 1 or 1 to 0) of one bit in one instance, so a bit of a block with two instances counts twice. `scripts/coverage.py` does not take this figure, and it is not held against a target.
 
 The figures per unit are given below.
 

@@ -240,11 +240,11 @@ The runs of the whole design are given below.
 |-------------------------------------------------------------|------------------|-------------------|--------------------|---------------------------------|
 | cell netlist, PLL model first (record above, 4383f7b)       | 13 min           | reset not released after 6 and 9 min | 10 and 16 GB | stopped                  |
 | behavioural netlist, PLL model first                        | 3.3 min          | no line in 30 s   | 1.4 GB after 30 s, 2.7 GB a minute | stopped            |
-| behavioural netlist, bench first (`make fourstate`, d26ead2) | 3.5 to 6.8 min | 51 s              | 0.25 to 0.35 GB | section 4.3 |
+| behavioural netlist, bench first (`make fourstate`, f7b451e) | 3.5 to 6.8 min | 51 s              | 0.25 to 0.35 GB | section 4.3 |
 | cell netlist, bench first, by hand                          | 15.2 min, 3.8 GB | 5.3 min           | 1.4 GB             | section 4.4                     |
 
 `make fourstate` builds and runs the clean and the planted copy side by
-side and took 5 minutes 2 seconds at d26ead2, with a peak of 0.86 GB.
+side and took 5 minutes 2 seconds at f7b451e, with a peak of 0.86 GB.
 
 ### 4.3 Result
 
