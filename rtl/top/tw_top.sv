@@ -526,9 +526,19 @@ module tw_top #(
 
   // ---------------------------------------------------------------- management
   // No unit drives MDC or MDIO. The PHY takes its settings from its strap
-  // pins, MDIO is left to the board pull-up and MDC is held low.
-  assign phy_mdc  = 1'b0;
-  assign phy_mdio = 1'bz;
+  // pins, MDIO is left to the board pull-up and MDC is held low. MDIO gets a
+  // buffer with its output disabled, because synthesis turns a bare 'z
+  // assignment into an output driver.
+  logic mdio_unused;
+
+  assign phy_mdc = 1'b0;
+
+  BB mdio_buffer (
+    .I (1'b0),
+    .T (1'b1),
+    .O (mdio_unused),
+    .B (phy_mdio)
+  );
 
   // ============================================================================
   // Configuration flash and board
