@@ -46,14 +46,18 @@ faults:
 # ---------------------------------------------------------------- synthesis and packing
 synth:
 	$(STAGE) synth -i $(RTL) flow -o build/synth/$(TOP).json \
-	  build/synth/utilization.txt -- flow/synth.sh
+	  build/synth/utilization.txt build/synth/yosys.log -- flow/synth.sh
 	$(PYTHON) scripts/utilization.py build/synth/utilization.txt
 
+# Simulators keep a 'z on a port and synthesis does not, so the I/O cells are
+# checked in the packed netlist.
 pack: synth
 	@mkdir -p build/pack
 	nextpnr-ecp5 $(DEVICE) --json build/synth/$(TOP).json --lpf $(LPF) \
-	  --pack-only --log build/pack/nextpnr.log
+	  --pack-only --log build/pack/nextpnr.log --write build/pack/packed.json
 	$(PYTHON) scripts/pack_report.py build/pack/nextpnr.log
+	$(PYTHON) scripts/check_io_cells.py --synth-log build/synth/yosys.log \
+	  --packed build/pack/packed.json --top $(RTL)/top/$(TOP).sv
 
 # ---------------------------------------------------------------- place and route, outside CI
 fanout: synth
