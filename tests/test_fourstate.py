@@ -80,28 +80,11 @@ def initial_bits(module):
     return len(bits)
 
 
-def fresh_net(module):
-    return max(bit for net in module["netnames"].values() for bit in net["bits"]
-               if isinstance(bit, int)) + 1
-
-
-# read_slang reads a constant 1'bz as X. Each such site must be a plain
-# assignment of Z to a top-level port, whose constant driver is removed so the
-# board pull in the bench sets the pin, as on the board.
-def restore_high_impedance(module, log):
-    restored = []
-    for match in re.finditer(r"^(\S+?):(\d+):\d+: warning: " + re.escape(HIGH_IMPEDANCE), log, re.M):
-        path, line = match.group(1), int(match.group(2))
-        text = (ROOT / path).read_text().splitlines()[line - 1]
-        assignment = re.match(r"\s*assign\s+(\w+)\s*=\s*\d*'b[zZ]\s*;", text)
-        assert assignment, f"{path}:{line}: Z outside a port assignment: {text.strip()}"
-        port = module["ports"].get(assignment.group(1))
-        assert port and all(bit == "x" for bit in port["bits"]), f"{path}:{line}: {text.strip()}"
-        bits = list(range(fresh_net(module), fresh_net(module) + len(port["bits"])))
-        port["bits"] = bits
-        module["netnames"][assignment.group(1)]["bits"] = bits
-        restored.append(assignment.group(1))
-    return restored
+# read_slang reads a constant 1'bz as X, so a pin left to the board must have
+# an I/O primitive with its output disabled, and a Z constant stops the run.
+def refuse_high_impedance(log):
+    sites = re.findall(r"^(\S+?:\d+):\d+: warning: " + re.escape(HIGH_IMPEDANCE), log, re.M)
+    assert not sites, "Z constant read as X at " + ", ".join(sites)
 
 
 # An asynchronous reset is removed by making the flip-flop a plain one, and
@@ -160,7 +143,8 @@ def simulate(name, plant=None):
     design = json.loads(elaborated.read_text())
     module = design["modules"]["tw_top"]
     expected_bits = initial_bits(module)
-    notes = [f"Z restored on {port}" for port in restore_high_impedance(module, log)]
+    refuse_high_impedance(log)
+    notes = []
     if plant:
         notes.append(remove_reset(module, plant))
     prepared = directory / "tw_top_prepared.json"
@@ -205,8 +189,7 @@ def failing_ports(text):
 @pytest.mark.xdist_group("clean")
 @FOURSTATE
 def test_run_reaches_the_window():
-    notes, text = simulate("clean")
-    assert "Z restored on phy_mdio" in notes, notes
+    _, text = simulate("clean")
     for domain in ("board", "control", "sram_a", "sram_b", "eth_tx"):
         assert re.search(r"us  reset of %s released" % domain, text), text[-3000:]
     for port in PORTS:
@@ -256,23 +239,10 @@ def small_module():
                                    "connections": {"CLK": [2], "D": [3], "Q": [4]}}}}
 
 
-def warning_at(line):
-    return f"rtl/top/tw_top.sv:{line}:21: warning: {HIGH_IMPEDANCE}\n"
-
-
-def test_high_impedance_restored_on_a_port():
-    source = (ROOT / "rtl/top/tw_top.sv").read_text().splitlines()
-    line = next(index for index, text in enumerate(source, 1) if "assign phy_mdio = 1'bz;" in text)
-    module = small_module()
-    assert restore_high_impedance(module, warning_at(line)) == ["phy_mdio"]
-    assert module["ports"]["phy_mdio"]["bits"] == [5]
-
-
-def test_high_impedance_elsewhere_refused():
-    source = (ROOT / "rtl/top/tw_top.sv").read_text().splitlines()
-    line = next(index for index, text in enumerate(source, 1) if "assign phy_mdc" in text)
-    with pytest.raises(AssertionError, match="Z outside a port assignment"):
-        restore_high_impedance(small_module(), warning_at(line))
+def test_high_impedance_refused():
+    refuse_high_impedance("")
+    with pytest.raises(AssertionError, match=r"Z constant read as X at rtl/top/tw_top.sv:531"):
+        refuse_high_impedance(f"rtl/top/tw_top.sv:531:21: warning: {HIGH_IMPEDANCE}\n")
 
 
 def test_reset_removal_needs_a_reset():
