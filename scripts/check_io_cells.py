@@ -9,7 +9,8 @@ usage: check_io_cells.py --synth-log LOG --packed JSON [--top tw_top.sv]
 A simulator keeps a high-impedance constant on a port, but synthesis does
 not, so this check reads what synthesis and nextpnr's packer produced:
 
-- the synthesis log holds no line in which an inout port is demoted;
+- the synthesis log holds no line in which an inout port is demoted, to an
+  output or to an input;
 - every pin of tw_top has one TRELLIS_IO cell in the packed netlist, whose
   DIR agrees with the port's direction: INPUT for an input, OUTPUT for an
   output, and INPUT or BIDIR for an inout;
@@ -30,7 +31,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_pins  # noqa: E402
 
-DEMOTION = re.compile(r"^Demoting inout port (\S+) to output\.", re.M)
+DEMOTION = re.compile(r"^Demoting inout port (\S+) to (input|output)\.", re.M)
 # the last line yosys writes into a log given by -l after a whole script
 LOG_END = re.compile(r"^End of script\.", re.M)
 # synth_ecp5 runs as synth_lattice in the yosys of this flow
@@ -64,7 +65,9 @@ def read_packed(path):
     except (OSError, ValueError) as error:
         fail(f"cannot read packed netlist {path}: {error}")
     # nextpnr names the one module of the netlist it writes 'top'
-    modules = design.get("modules", {})
+    if not isinstance(design, dict) or not isinstance(design.get("modules"), dict):
+        fail(f"packed netlist {path} has no modules")
+    modules = design["modules"]
     if len(modules) != 1:
         fail(f"packed netlist {path} has {len(modules)} modules, expected 1")
     module = next(iter(modules.values()))
@@ -74,15 +77,16 @@ def read_packed(path):
 
 
 def drivers(module):
-    """Net bits with a driver: a cell output or a top-level input."""
+    """Net bits with a driver: a cell output or a top-level input. A pad net
+    counts as driven only through the I/O cell's O output."""
     driven = set()
     for cell in module["cells"].values():
         directions = cell.get("port_directions", {})
         for port, bits in cell.get("connections", {}).items():
-            if directions.get(port) in ("output", "inout"):
+            if directions.get(port) == "output":
                 driven.update(bit for bit in bits if isinstance(bit, int))
     for port in module["ports"].values():
-        if port.get("direction") in ("input", "inout"):
+        if port.get("direction") == "input":
             driven.update(bit for bit in port["bits"] if isinstance(bit, int))
     return driven
 
@@ -103,8 +107,8 @@ def check(options):
 
     # ---------------------------------------------------------------- synthesis
     text = read_log(options.synth_log)
-    for port in DEMOTION.findall(text):
-        faults.append(f"synthesis demoted inout port {port} to an output")
+    for port, direction in DEMOTION.findall(text):
+        faults.append(f"synthesis demoted inout port {port} to an {direction}")
 
     # ---------------------------------------------------------------- packed cells
     ports = check_pins.parse_top(options.top)
@@ -144,10 +148,13 @@ def check(options):
         for pins in needed.get(cell_direction, []):
             nets = [connections.get(pin, []) for pin in pins]
             used = [(pin, net) for pin, net in zip(pins, nets) if len(net) == 1]
-            if len(used) != 1:
+            if len(used) > 1:
+                faults.append(f"{bit}: both {' and '.join(pins)} of I/O cell {cell_name} "
+                              f"({cell_direction}) are connected")
+            elif not used:
                 faults.append(f"{bit}: {' or '.join(pins)} of I/O cell {cell_name} "
                               f"({cell_direction}) is unconnected")
-            elif isinstance(used[0][1][0], int) and used[0][1][0] not in driven:
+            elif used[0][1][0] not in driven and used[0][1][0] not in ("0", "1"):
                 faults.append(f"{bit}: input {used[0][0]} of I/O cell {cell_name} "
                               f"({cell_direction}) is on a net without a driver")
 

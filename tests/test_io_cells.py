@@ -99,8 +99,6 @@ def test_demoted_inout_fails(case):
     assert_fault(code, output, "tw_top.phy_mdio")
 
 
-@pytest.mark.xfail(strict=True, reason="check_io_cells.py matches only demotions 'to output.', "
-                   "while DEMINOUT also writes 'to input.' for an inout that is never driven")
 def test_inout_demoted_to_input_fails(case):
     edit_log(case, DEMINOUT, DEMINOUT + "Demoting inout port tw_top.sram_dq to input.\n")
     code, output = run_check(case)
