@@ -25,7 +25,9 @@ make ci
 top-level testbench), synthesizes the whole design with Yosys
 (`flow/synth.sh`: `read_slang`, `synth_ecp5 -abc9 -nowidelut` with the project's carry
 map, then `flow/chain_ends.py` and `flow/tie_offs.py`) and packs it for the device with
-nextpnr-ecp5, printing the packed utilization. The top-level testbench
+nextpnr-ecp5, printing the packed utilization and checking every pin's
+I/O cell in the packed netlist against the port's direction
+(`scripts/check_io_cells.py`). The top-level testbench
 runs in its own pytest at normal priority, because its design build and
 short case set the length of CI, and the other test files run beside it on
 seven workers at nice 10. Its output is printed after theirs. Beside the
@@ -113,7 +115,7 @@ Met:
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
 | Netlist smoke test | synthesized netlist in the top-level bench: every clock within 0.1 %, IDENT over RGMII, 65 echoes per link, 10 of 10 lines of each polarization bit for bit; planted LUT fault caught (no ARP reply), at 5dcff52 | `make netsim`, `runs/netsim.md` |
-| Four-state run after reset | every domain released and all 23 output and bidirectional ports known in a 20 us window (SRAM address while CE# is asserted), planted unreset output and unknown address caught, behavioural netlist of the RTL in Icarus 13 at c06ea91 | `make fourstate`, `runs/netsim.md` section 4 |
+| Four-state run after reset | every domain released and all 23 output and bidirectional ports known in a 20 us window (SRAM address while CE# is asserted), planted unreset output and unknown address caught, behavioural netlist of the RTL in Icarus 13 at c91bf92 | `make fourstate`, `runs/netsim.md` section 4 |
 | Planted faults caught in CI | 5 of 5 active rows of the fault table (seed 20261223: three in the RTL, two in the place-and-route settings) fail their checks, in 100 s at f1557e1; rows 1 and 5 were missed at 7546ea0 and are caught by a bench check and a test added since | `make faults`, `tests/cases/faults/README.rst` |
 | Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
 
@@ -203,15 +205,10 @@ Open (each is in the known issues below):
    64 sectors of a slot); neither was loaded into a device.
    `ecpmulti --golden` crashes in this build and is not used.
 9. The Ethernet receive buffer holds four frames, UDP checksums are not
-   checked, and no unit drives MDC or MDIO (PHY settings from straps). The
-   RTL assigns Z to phy_mdio, which read_slang reads as an undefined
-   constant, so synthesis demotes the pin to an output and the packed
-   design holds an output I/O cell for it whose data input has no driver
-   (`runs/netsim.md`, section 4.4). The FPGA can then drive MDIO instead of
-   leaving it to the board pull-up. MDC is held low, so no management
-   frame starts, but the pin is not an input as intended. A BB with its
-   output disabled keeps it an input; it was part of attempt 17 and was
-   taken out with it.
+   checked, and no unit drives MDC or MDIO, so the PHY takes its settings
+   from its straps. MDC is held low and MDIO has a BB with its output
+   disabled. The packed I/O cells are checked for direction and drivers
+   (`scripts/check_io_cells.py`), not for the level of a configured device.
 10. The full-rate runs of harness a7d4707-dirty lost one echo per link to a
     CRC failure. The runs of 3fa975c, with the SRAM board, lost none
     (`runs/fullrate_history.md`). That failure was not reproduced; the
@@ -316,8 +313,8 @@ Open (each is in the known issues below):
     (`runs/netsim.md`). The netlist runs use the project's own DP16KD and
     MULT18X18D models, checked on small cases only, because the yosys ECP5
     library has none that simulates.
-20. The four-state run (`make fourstate`) passes at c06ea91 (RTL of 0692477,
-    `runs/netsim.md`, section 4). It runs a behavioural netlist that Yosys
+20. The four-state run (`make fourstate`) passes at c91bf92 (RTL of b2dbabf,
+    `runs/netsim.md`, sections 4 and 4.7). It runs a behavioural netlist that Yosys
     writes from the RTL (`proc`, `flatten`, `pmuxtree`, no `opt`) in
     Icarus 13 from power-up, with every register and memory unknown except
     the 1,774 register bits that the RTL initializes, through every domain
@@ -327,9 +324,8 @@ Open (each is in the known issues below):
     are checked only while CE# is asserted, because both controllers put
     the never-written, unreset queue-head entries of `tw_sram_head` on them
     for 0.27 us after their reset with CE# high, which a NoBL SRAM ignores.
-    The test restores the Z of phy_mdio that read_slang reads as X (known
-    issue 9). The cell netlist ran in four states once by hand at 2d56aa2
-    and is not a target.
+    The run stops on any Z constant, which read_slang reads as X. The cell
+    netlist ran in four states once by hand at 2d56aa2 and is not a target.
 21. nextpnr-ecp5 and the Trellis timing data time a MULT18X18D with operand
     and product registers only at its pins, so the multiply inside the range
     compressor's and the focuser's blocks is checked nowhere by the tools.

@@ -367,6 +367,21 @@ for 50 ns with CE# low. Only the second is reported.
 FAIL tw_fourstate_tb 4 errors
 ```
 
+### 4.7 MDIO buffer
+
+At b2dbabf phy_mdio has a BB with its output disabled, and the RTL holds no
+Z constant. The test no longer restores a port driver and stops instead on
+any Z warning of read_slang. `make fourstate` at c91bf92 passed, 5 tests in
+5.9 minutes beside two place-and-route runs. The pin is now known from the
+board pull-up of the bench, as before.
+
+```
+2.000 us  first known  phy_mdio         1'h1
+42.320 us  first known  sram_a_address   21'h0
+window 42.329 to 63.000 us, 44554 port events checked
+PASS tw_fourstate_tb 23 ports
+```
+
 ## 5. Not checked
 
 Nothing was simulated with SDF delays. The smoke test covers one burst of
