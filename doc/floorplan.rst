@@ -92,5 +92,5 @@ its shared rate stage stays free between them.
 The compressors fill the lower rows, nearer the link pins in banks 6 and 3,
 and the focusers the upper rows. The corner turn, the SRAM controller and
 the mosaic of each chain are placed by the placer near the SRAM pins of
-their side. The placement of the committed seed at 0692477 is drawn in
-``runs/placement_0692477.png`` (one dot per placed cell, coloured by unit).
+their side. The placement of the committed seed at b2dbabf is drawn in
+``runs/placement_b2dbabf.png`` (one dot per placed cell, coloured by unit).

@@ -77,16 +77,15 @@ of the same content.
 ## Status
 
 Figures below come from the run records named with them. The RTL is that
-of commit 0692477, which was synthesized, packed, placed and routed on four
-seeds (`runs/pnr.md`, attempt 16), and the full tier of the top-level
-testbench and six full-rate runs ran at that commit; all seven full-rate
-runs, the netlist smoke test and the four-state run passed on it later
-(harness 429e12e, 5dcff52 and c06ea91). Later commits change
-the benches, tests, flow scripts, run records and documents, and no RTL
-file. A repair of burst timing and an MDIO buffer were placed and routed
-(attempt 17), closed timing on no seed and were taken out again (known
-issues 1, 9 and 28). The CI tier runs at every landing. Unit figures are
-from the commits of their run records.
+of commit b2dbabf, which is the RTL of 0692477 with a BB on phy_mdio. It
+was synthesized, packed, placed and routed on four seeds (`runs/pnr.md`,
+attempt 18), and the four-state run passed on it (c91bf92). The full tier
+of the top-level testbench, the seven full-rate runs and the netlist smoke
+test ran on the RTL of 0692477 (at 0692477, harness 429e12e and 5dcff52),
+which differs only in that buffer, and none of them drives MDIO. Later
+commits change the tests, flow scripts, run records and documents, and no
+RTL file. The CI tier runs at every landing. Unit figures are from the
+commits of their run records.
 
 Met:
 
@@ -101,12 +100,13 @@ Met:
 | Units at a third above their clock alone | every unit; burst event unit 152.4 and 151.5 MHz, flash controller 156.4 and 159.5 MHz against 120 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter, drift and a stopped clock | seven scenarios bit for bit, training threshold 10 taps | `tests/test_link.py`, `runs/link_ooc.md` |
 | Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at 0692477, 29 of 29 passed in 167 minutes at four jobs: whole short and faults cases, flash update, link A reset cutting an echo at three points, resets of the link, chain, SRAM, Ethernet and control domains alone, SRAM resets with mosaic reads in flight, link A lost for good and for 40 echoes at 14 kHz, and the stand-in checks of the bench | `tests/test_top.py`, `make toptest` |
-| Whole design fits the device | 71,400 TRELLIS_COMB of 83,640 (85.4 %), 59,610 flip-flops (71.3 %), DP16KD 177 of 208, MULT18X18D 147 of 156, at 0692477 | `runs/pnr.md` attempt 16 |
-| Timing closure, setup and hold | at 0692477 the committed seed 1 (dp_clock 92.32 MHz against 90, worst slack 0.279 ns) and seed 4 meet every clock; seeds 2 and 3 miss dp_clock (81.50 and 87.29 MHz); clock targets held against the required clocks before and after the run; seeds 1 to 4 in 85 minutes side by side; placement picture `runs/placement_0692477.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 16, `tests/test_pnr.py`, `tests/test_clock_targets.py` |
-| Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock; no hold violation on any seed at 0692477 (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py`, `runs/pnr.md` attempt 16 |
-| Clock crossings bounded from routed delays | every pair on four seeds at 0692477 within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 16 |
+| Whole design fits the device | 71,359 TRELLIS_COMB of 83,640 (85.3 %), 59,610 flip-flops (71.3 %), DP16KD 177 of 208, MULT18X18D 147 of 156, at b2dbabf | `runs/pnr.md` attempt 18 |
+| Pins packed with their port's direction | 160 pins, one I/O cell each, no inout port demoted; phy_mdio bidirectional with its output disabled; the check fails on c82065c with the three faults of phy_mdio | `make pack` in CI, `scripts/check_io_cells.py`, `tests/test_io_cells.py`, `runs/io_cells.md` |
+| Timing closure, setup and hold | at b2dbabf the committed seed 1 (dp_clock 90.23 MHz against 90, worst slack 0.028 ns) and seeds 3 and 4 meet every clock; seed 2 misses dp_clock (89.72 MHz, 4 endpoints); clock targets held against the required clocks before and after the run; seeds 1 to 4 in 55 minutes side by side; placement picture `runs/placement_b2dbabf.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 18, `tests/test_pnr.py`, `tests/test_clock_targets.py` |
+| Every endpoint timed from the routed delays | `scripts/sta.py` on each seed's SDF agrees with nextpnr's worst path of every clock; no hold violation on any seed at b2dbabf (worst 0.263 ns); planted hold violation reported | `runs/sta.md`, `tests/test_sta.py`, `runs/pnr.md` attempt 18 |
+| Clock crossings bounded from routed delays | every pair on four seeds at b2dbabf within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 18 |
 | Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at 686f521; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
-| Bitstream packs | `make flashimage` on seed 1 of 0692477: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
+| Bitstream packs | `make flashimage` on seed 1 of b2dbabf: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
 | Full-rate runs at 14 kHz, four subswaths, densest accepted grids | harness 429e12e (RTL of 0692477, corrected transmitter): all seven runs pass, N = 256, 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 11.63 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good and down for 200 ms with chain A's missing bursts flagged (45 in the outage) and both chains matching the model; no CRC failure on any link | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
 | Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later; passes at 0692477 | `tests/test_top.py` full tier, `tests/test_control.py` |
@@ -124,31 +124,25 @@ Open (each is in the known issues below):
 | Item | State |
 |---|---|
 | Overdue declaration with echoes closer than eight clocks | the skipped burst is not declared before a control reset; the repair closed timing on no seed and is not in the RTL (known issues 28, 1) |
-| MDIO pin | packed as an output with an undriven data input instead of an input (known issue 9) |
-| Timing margin | committed seed 1 meets dp_clock by 0.279 ns; the burst length path into the corner turn's open_ready is the limiter whenever the placement moves (known issue 1) |
+| Timing margin | committed seed 1 meets dp_clock by 0.028 ns; the burst length path into the corner turn and burst timing, and the control unit's forward port into the flash controller, take turns at the limit as the placement moves (known issue 1) |
 
 ## Known issues
 
-1. Timing closes at 0692477 by the rule of the requirements (the committed
+1. Timing closes at b2dbabf by the rule of the requirements (the committed
    seed and one of three others), with little margin. The committed seed 1
-   meets dp_clock with 0.279 ns of slack and seed 4 with 0.938 ns, while
-   seeds 2 and 3 miss dp_clock at 81.50 and 87.29 MHz (`runs/pnr.md`,
-   attempt 16). Seed 2 misses on burst timing's burst length reaching the
-   corner turn's open handshake and the step reset (78 endpoints, 9 LUT
-   levels), and seed 3 on the echo FIFO's read side reaching the
-   compressor's state enable through the echo completion unit (2
-   endpoints). A change elsewhere in the design can move the committed seed
-   onto such a path. The routed runs use the rows floorplan
+   meets dp_clock with 0.028 ns of slack and seeds 3 and 4 with 0.259 and
+   0.320 ns, while seed 2 misses it at 89.72 MHz (`runs/pnr.md`,
+   attempt 18). Two kinds of dp_clock path take turns at the limit as the
+   placement moves. One is burst timing's burst length (work_echoes)
+   reaching the corner turn's open handshake, the event unit and the step
+   register (seed 2 here, seeds 1 and 4 of attempt 17 through the corner
+   turn's zero-length check in open_ready, seed 2 of attempt 16). The
+   other is the control unit's register data and decode reaching the
+   flash controller's command decode (seed 1 here) or the software resets
+   (seed 3 of attempt 17). Any change to the RTL can move the committed
+   seed onto one of them. The routed runs use the rows floorplan
    (`doc/floorplan.rst`) and router1. The phase generator has no failing
    endpoint on any seed, and its worst path was not extracted.
-   Attempt 17 (8d226bd, 3 flip-flops more in burst timing and the MDIO
-   buffer) closed timing on no seed: seeds 1 and 4 missed dp_clock on the
-   same burst length path, now through the corner turn's zero-length check
-   in open_ready into the event unit (-0.327 and -0.378 ns), seed 3 on the
-   control address decode (-0.328 ns) and link_clock[0], and seed 2 on
-   link_clock[0] at link training's all_idle reset (-0.276 ns). A
-   registered zero-length check failed the SRAM unit tests and was not
-   kept, so the path is not yet removed.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR
@@ -375,9 +369,8 @@ Open (each is in the known issues below):
     set passes. A repair that counts the quiet clocks also while an echo is
     passed or dropped and holds a due subswath until IDLE passed the unit
     tests of burst timing and of the event unit, but the whole design placed
-    and routed with it and with the MDIO buffer of known issue 9 missed
-    dp_clock or link_clock[0] on all four seeds (`runs/pnr.md`, attempt 17),
-    so this RTL does not hold it.
+    and routed with it missed dp_clock or link_clock[0] on all four seeds
+    (`runs/pnr.md`, attempt 17), so the RTL does not hold it.
 29. `make coverage` at 686f521 counts 4,510 of 4,570 coverable RTL lines
     (98.7 %) as reached by the Verilator unit benches and the CI tier of the
     top level (`runs/coverage.md`). The full tier of the top level and the

@@ -728,26 +728,6 @@ of the unit cannot see because the handshake comes from the corner turn.
 The seed 3 path runs from the echo FIFO's read side through the echo
 completion unit into the compressor's state enable.
 
-## Placement picture
-
-Seed 1 of attempt 16 wrote its placement before routing with
-`flow/placement_dump.py`, and `scripts/placement_png.py` drew it into
-`runs/placement_0692477.png` (one dot per placed cell, coloured by unit,
-y = 0 at the top). Chain A fills the left half and chain B the right, each
-with its focuser in the upper rows and its compressor in the lower rows,
-and the shared phase generator, control, Ethernet and flash units sit
-between them. The regions are described in `doc/floorplan.rst`.
-
-## What limits the design and what the next run changes
-
-At 0692477 (attempt 16) the committed seed 1 and seed 4 meet every clock,
-setup and hold, and timing is closed. The dp_clock margin of the committed
-seed is 0.279 ns. Seeds 2 and 3 miss dp_clock on two kinds of path, which
-are the next changes if the design grows: the burst length of burst
-timing reaching the corner turn's open handshake and the step reset, and
-the echo FIFO's read side reaching the compressor's state enable through
-the echo completion unit.
-
 ## Attempt 17: commit 8d226bd, overdue scan repair and MDIO buffer, seeds 1 to 4
 
 The netlist of attempt 16 gained two changes: burst timing trusts its
@@ -798,3 +778,75 @@ order among them), and 13 with its flag reset added, so it was taken out
 without finding the cause. Both changes of this attempt
 were then reverted, and main keeps the RTL of attempt 16, whose seeds 1 and
 4 close timing.
+
+## Attempt 18: commit b2dbabf, MDIO buffer alone, seeds 1 to 4
+
+The netlist of attempt 16 gained one change: phy_mdio has a BB with T held
+high and I tied low, so its I/O cell is bidirectional with the output
+disabled instead of an output with an undriven data input
+(`runs/io_cells.md`). It packs to 71,359 TRELLIS_COMB (85.3 %), 59,610
+TRELLIS_FF, 177 DP16KD and 147 MULT18X18D. `make pnr` checked the clock
+targets against the required clocks before and after the run and routed
+all four seeds in 55.3 minutes of wall time, beside a second place and
+route run of four seeds and a four-state run. The achieved frequencies in
+MHz and the worst setup slack in ns from `scripts/sta.py` are given below.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| dp_clock | 90.00 | 90.23 (0.028) | 89.72 (-0.035, 4 endpoints) | 92.15 (0.259) | 92.67 (0.320) |
+| sram_clock | 150.01 | 177.56 (1.034) | 169.95 (0.782) | 158.73 (0.366) | 164.77 (0.597) |
+| link_clock[0] | 150.01 | 178.09 (1.051) | 176.99 (1.016) | 167.14 (0.683) | 173.52 (0.903) |
+| link_clock[1] | 150.01 | 178.73 (1.071) | 174.79 (0.945) | 176.87 (1.012) | 157.75 (0.327) |
+| eth_tx_clock | 125.00 | 172.15 (2.191) | 171.82 (2.180) | 151.22 (1.387) | 166.33 (1.988) |
+| rgmii_rxc | 125.00 | 215.42 (3.358) | 195.01 (2.872) | 220.41 (3.463) | 201.01 (3.025) |
+
+`scripts/sta.py` agrees with nextpnr on every seed and clock and finds no
+hold violation (worst hold 0.263 ns, dp_clock of seeds 1 and 2). The 126
+multipliers hold their derived bound with 5.431 ns to spare. Every clock
+crossing is within its bound on every seed (13 bounded pairs a seed,
+`scripts/crossings.py`). The verdict of `scripts/pnr.py` reads as follows.
+
+```
+missed seed 2: Max frequency for clock '$glbnet$dp_clock': 89.72 MHz (FAIL at 90.00 MHz)
+committed seed 1 met: yes; other seeds that met: 2 of 3 (seeds 3 4)
+timing closed
+```
+
+The committed seed 1 and seeds 3 and 4 meet every clock, setup and hold,
+so timing is closed by the rule of the requirements. The margin of the
+committed seed on dp_clock is 0.028 ns, on the control unit's forward
+write data into the flash controller's command decode and timer. Seed 2
+misses on burst timing's burst length again. The worst dp_clock paths are
+given below.
+
+```
+seed 1  11.08 ns  logic 1.98 ns  u_control.data -> u_flash.timer_limit (forward write data through the flash command decode)
+seed 2  11.15 ns  logic 1.44 ns  u_chain_a.timing.work_echoes -> u_chain_a.timing.step
+seed 3  10.85 ns  logic 1.26 ns  u_chain_a.timing.work_echoes -> u_chain_a.events.slot_cut read address
+seed 4  10.79 ns  logic 1.62 ns  u_clocks.u_chain_b_reset copy 5 -> u_chain_b.compressor.forward.wide_table_advance
+```
+
+`make flashimage` on seed 1 gave a golden and a primary image of 2,338,263
+bytes each in a 6,532,571-byte flash file.
+
+## Placement picture
+
+Seed 1 of attempt 18 wrote its placement before routing with
+`flow/placement_dump.py`, and `scripts/placement_png.py` drew it into
+`runs/placement_b2dbabf.png` (one dot per placed cell, coloured by unit,
+y = 0 at the top). Chain A fills the left half and chain B the right, each
+with its focuser in the upper rows and its compressor in the lower rows,
+and the shared phase generator, control, Ethernet and flash units sit
+between them. The regions are described in `doc/floorplan.rst`.
+
+## What limits the design
+
+At b2dbabf (attempt 18) the committed seed 1 and seeds 3 and 4 meet every
+clock, setup and hold, and timing is closed, with 0.028 ns of dp_clock
+margin on the committed seed. Two kinds of dp_clock path take turns at the
+limit as the placement moves: burst timing's burst length (work_echoes)
+reaching the corner turn's open handshake, the event unit and the step
+register (seed 2 here, seeds 1 and 4 of attempt 17, seed 2 of attempt 16),
+and the control unit's register decode and forward port into the flash
+controller and the software resets (seed 1 here, seed 3 of attempt 17).
+Either is the next change if the RTL changes again.
