@@ -778,21 +778,18 @@ only the skew between cells and between nets is charged. Every other figure
 is assumed, because no SRAM part, PHY, link transmitter or board has been
 chosen.
 
-The routed figures below come from the run of commit 16ab00f (netlist of
-768aec4, seeds 1 to 4, rows floorplan, router1), attempt 12 of
-runs/pnr.md. The SRAM address and control pins have since moved into
-ODDRX1F cells with an output delay. Their budget uses no routed delay, only
-the database, the fixed 0.10 ns hop of the SDF and the assumed tap, so it
-is given for the new cells, while the other SRAM tables, the RGMII and the
-link tables keep the figures of 16ab00f. One seed of the new netlist
-(6d2c432, seed 1, rows floorplan, router1, timing not met) was routed, and
-the script gave every table of it without a negative margin
-(runs/sram_pins.md). ``scripts/io_budget.py`` rebuilds every table from the SDFs of a
-run and keeps the worst case over the seeds that it is given. It reads the
-taps of the RGMII receive DELAYFs and of the address and control output
-delays from the ``tw_top.config`` beside each SDF, and MINIMUM_EYE from
-tw_link_train. It now rejects the SDFs of 16ab00f, whose address cells are
-OREG cells and whose ADV/LD# has no I/O cell.
+The routed figures of every table below come from the run of commit
+b2dbabf (seeds 1 to 4, rows floorplan, router1, timing closed on seeds 1, 3
+and 4), attempt 18 of runs/pnr.md. On every seed its address and control
+pins leave ODDRX1F cells with an output delay of 60 taps, and its RGMII
+receive DELAYFs hold 39 taps. The script gave every table of the four seeds
+without a negative margin (runs/io_budget.md). ``scripts/io_budget.py``
+rebuilds every table from the SDFs of a run and keeps the worst case over
+the seeds that it is given. It reads the taps of the RGMII receive DELAYFs
+and of the address and control output delays from the ``tw_top.config``
+beside each SDF, and MINIMUM_EYE from tw_link_train. It rejects the SDFs of
+16ab00f, whose address cells are OREG cells and whose ADV/LD# has no I/O
+cell.
 
 .. code-block:: none
 
@@ -1148,30 +1145,30 @@ cell (0.113 ns for OREG, 0.155 ns for TSREG) or of the sram flop
 period, less the 0.35 ns between the two clocks. The worst case of every
 seed is given below.
 
-.. list-table:: SRAM transfers inside the FPGA, commit 16ab00f
+.. list-table:: SRAM transfers inside the FPGA, commit b2dbabf
    :header-rows: 1
 
    * - Seed
      - sram flop to DQ cell (ns)
      - DQ cell to sram flop (ns)
    * - 1
-     - 3.18
-     - 1.66
+     - 3.32
+     - 1.86
    * - 2
-     - 3.35
-     - 1.68
+     - 3.28
+     - 1.89
    * - 3
-     - 3.11
-     - 1.67
+     - 3.21
+     - 1.74
    * - 4
-     - 3.18
-     - 1.67
+     - 3.21
+     - 1.72
    * - bound
      - 3.82
      - 2.15
    * - margin, worst seed
-     - 0.46
-     - 0.47
+     - 0.50
+     - 0.26
 
 Each budget above holds for a range of capture delays. The ranges and
 their overlap are given below.
@@ -1192,8 +1189,8 @@ their overlap are given below.
      - 3.90
      -
    * - transfers inside the FPGA, worst seed
-     - 3.70
-     - 4.64
+     - 3.67
+     - 4.43
    * - all
      - 3.90
      - 4.41
@@ -1253,11 +1250,11 @@ explicit DEL_VALUE over the delay of the mode, however, and read_slang
 passes DEL_VALUE 0 to every DELAYF, so the inputs of the routed 16ab00f had
 no delay (every DEL_VALUE word of its tw_top.config is 0). A one-cell design
 placed through read_slang shows 0 taps without the value and 39 with it.
-tw_eth_rgmii sets DEL_VALUE 39 explicitly, and the Ethernet testbench and
-lint pass with it. The clock tree itself is in neither the SDF nor the
-database, so it is taken as the 39 taps, within 0.35 ns. The receive budget
-at the IDDRX1F is given below for the routed taps and for the taps of the
-corrected RTL, both with the PHY's receive delay on.
+tw_eth_rgmii sets DEL_VALUE 39 explicitly, and the five inputs of every
+seed of b2dbabf have 39 taps. The clock tree itself is in neither the SDF
+nor the database, so it is taken as the 39 taps, within 0.35 ns. The
+receive budget at the IDDRX1F is given below for the 0 taps of 16ab00f and
+the 39 taps of b2dbabf, both with the PHY's receive delay on.
 
 .. list-table:: RGMII receive at the FPGA
    :header-rows: 1
@@ -1311,21 +1308,21 @@ of the next, which the RTL does not handle. The register paths behind the
 cells are timed by nextpnr in their own clocks, and their routed worst case
 is given below.
 
-.. list-table:: RGMII transfers inside the FPGA, commit 16ab00f
+.. list-table:: RGMII transfers inside the FPGA, commit b2dbabf
    :header-rows: 1
 
    * - Transfer
      - Worst (ns)
      - Bound (ns)
    * - eth_tx flop to ODDRX1F
-     - 2.45
+     - 2.21
      - 8.00
    * - IDDRX1F to eth_rx flop
-     - 2.85
+     - 1.91
      - 8.00
 
-Every RGMII margin is positive with the 39 receive taps of the corrected
-RTL. The routed 16ab00f has a receive hold margin of -0.42 ns.
+Every RGMII margin of the routed b2dbabf is positive. The 0 receive taps of
+the routed 16ab00f gave a hold margin of -0.42 ns.
 
 Link I/O timing
 ---------------
@@ -1392,9 +1389,9 @@ negative.
      - 10 taps
      - 0 taps
    * - IDDRX2F to link flop, routed worst case
-     - 2.453 ns
+     - 2.653 ns
      - 6.667 ns
-     - 4.214 ns
+     - 4.014 ns
 
 The tap range holds a whole eye only for a tap step of 23.2 ps or more, so
 the assumed 25 ps leaves 7 %. With a smaller step the longest passing run
