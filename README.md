@@ -107,7 +107,7 @@ Met:
 | Clock crossings bounded from routed delays | every pair on four seeds at b2dbabf within its bound | `scripts/crossings.py`, `runs/pnr.md` attempt 18 |
 | Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at 686f521; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
 | Bitstream packs | `make flashimage` on seed 1 of b2dbabf: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
-| I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/sram_pins.md` |
+| I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, worst case over the four seeds of b2dbabf, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/io_budget.md`, `runs/sram_pins.md` |
 | Full-rate runs at 14 kHz, four subswaths, densest accepted grids | harness 429e12e (RTL of 0692477, corrected transmitter): all seven runs pass, N = 256, 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 11.63 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good and down for 200 ms with chain A's missing bursts flagged (45 in the outage) and both chains matching the model; no CRC failure on any link | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
 | Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later; passes at 0692477 | `tests/test_top.py` full tier, `tests/test_control.py` |
 | SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier at 0692477, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
@@ -161,13 +161,16 @@ Open (each is in the known issues below):
    the I/O budgets (`doc/spec/budgets.rst`) is assumed and marked so; the
    Trellis I/O cell figures are single-corner, its flip-flop setup and hold
    columns appear swapped (the larger is charged as setup), and it holds no
-   figure for the output delay (60 taps of an assumed 25 ps). The thinnest
-   margins are the write data setup (0.24 ns), the read-then-write
-   turnaround (0.27 ns) and the link training threshold, which has no spare
-   tap (a passing run of 10 taps against the 10 that drift and centring
-   need). Only the address and control tables were rebuilt from a routed
-   run of the new pin cells (seed 1 of 6d2c432, `runs/sram_pins.md`); the
-   other tables carry the figures of 16ab00f.
+   figure for the output delay (60 taps of an assumed 25 ps). Every table
+   carries the worst case over the four seeds of the routed run of b2dbabf
+   (attempt 18, `runs/io_budget.md`), with no negative margin. The thinnest
+   margins are the write data setup (0.24 ns), the transfer from the DQ
+   cells to the sram flip-flops (0.26 ns, SRAM A on seed 2; the seeds that
+   closed timing leave 0.29 ns or more), the read-then-write turnaround
+   (0.27 ns) and the link training threshold, which has no spare tap (a
+   passing run of 10 taps against the 10 that drift and centring need).
+   The capture window's upper end is set by the write data at 4.41 ns, and
+   the DQ transfer limit lies 0.02 ns above it.
 5. After an SRAM reset the first burst of each subswath is focused with the
    host centroid, so the rejoined chain's lines differ from the model of a
    run without the reset by up to 23 codes; the bench accepts them within 32
