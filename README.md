@@ -142,7 +142,12 @@ Open (each is in the known issues below):
    (seed 3 of attempt 17). Any change to the RTL can move the committed
    seed onto one of them. The routed runs use the rows floorplan
    (`doc/floorplan.rst`) and router1. The phase generator has no failing
-   endpoint on any seed, and its worst path was not extracted.
+   endpoint on any seed, and its worst path was not extracted. The same
+   netlist with the corner turn's open_ready taken from its register alone,
+   without the burst length decode, met every clock on all four seeds
+   (dp_clock slack 0.969 ns on seed 1, `runs/pnr.md`, attempt 18b); that
+   change is not in the RTL, and the tiers of the top-level testbench were
+   not run on it.
 2. Unit sizes above the specification's estimates (estimates, recorded, not
    targets to pad or cut to), in the whole netlist of 6c84ae3: focuser 7,564
    LUT-equivalents against 5,000 with 31 multipliers against 14 and 12 EBR

@@ -829,6 +829,44 @@ seed 4  10.79 ns  logic 1.62 ns  u_clocks.u_chain_b_reset copy 5 -> u_chain_b.co
 `make flashimage` on seed 1 gave a golden and a primary image of 2,338,263
 bytes each in a 6,532,571-byte flash file.
 
+## Attempt 18b: b2dbabf with open_ready taken from its register, seeds 1 to 4, not in main
+
+Beside attempt 18, the same netlist with one more change was placed and
+routed to measure the burst length path: the corner turn's open_ready no
+longer decodes the burst length, so it is the registered slot and flush
+flag alone. A burst has 1 to 256 echoes by the corner turn's interface and
+the control block refuses burst lengths outside 64 to 256, so the removed
+term was never false in the design. A simulation check in the corner turn
+stops on an open of 0 or more than 256 echoes, and an SRAM bench case that
+offers a burst of no echoes showed it (without the check that bench case
+passes with the empty burst taken). The SRAM and burst event unit tests
+passed with it (36 tests). The change is given below.
+
+```
+-  assign open_ready  = open_possible && open_descriptor.echoes != '0;
++  assign open_ready  = open_possible;
++  // simulation only
++  if (open_valid && (open_descriptor.echoes == '0 || open_descriptor.echoes > 9'd256))
++    $fatal(1, "tw_corner_turn: open with %0d echoes, outside 1 to 256", open_descriptor.echoes);
+```
+
+It packs to the same 71,359 TRELLIS_COMB and 59,610 TRELLIS_FF. All four
+seeds met every clock, setup and hold, in 48.3 minutes of wall time. The
+dp_clock figures are given below beside attempt 18.
+
+| dp_clock | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| attempt 18, MHz (slack ns) | 90.23 (0.028) | 89.72 (-0.035) | 92.15 (0.259) | 92.67 (0.320) |
+| attempt 18b, MHz (slack ns) | 98.60 (0.969) | 96.43 (0.741) | 91.60 (0.194) | 96.02 (0.697) |
+
+No worst dp_clock path of attempt 18b starts at the burst length. They run
+from the echo FIFO's read side into the compressor state (seed 1) and from
+the chain B reset copies into the compressor and the estimator (seeds 2 to
+4). The worst link_clock[1] slack is 0.019 ns (seed 4). The change is not
+in main, so that the RTL of the layout differs from attempt 16 by the MDIO
+buffer alone. The full tier, the full-rate runs and the netlist smoke test
+were not run on it.
+
 ## Placement picture
 
 Seed 1 of attempt 18 wrote its placement before routing with
@@ -849,4 +887,6 @@ reaching the corner turn's open handshake, the event unit and the step
 register (seed 2 here, seeds 1 and 4 of attempt 17, seed 2 of attempt 16),
 and the control unit's register decode and forward port into the flash
 controller and the software resets (seed 1 here, seed 3 of attempt 17).
-Either is the next change if the RTL changes again.
+Either is the next change if the RTL changes again. Attempt 18b shows that
+taking open_ready from its register alone removes the first kind from the
+worst paths of every seed.
