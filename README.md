@@ -79,10 +79,10 @@ of the same content.
 Figures below come from the run records named with them. The RTL is that
 of commit b2dbabf, which is the RTL of 0692477 with a BB on phy_mdio. It
 was synthesized, packed, placed and routed on four seeds (`runs/pnr.md`,
-attempt 18), and the four-state run passed on it (c91bf92). The full tier
-of the top-level testbench, the seven full-rate runs and the netlist smoke
-test ran on the RTL of 0692477 (at 0692477, harness 429e12e and 5dcff52),
-which differs only in that buffer, and none of them drives MDIO. Later
+attempt 18), and the four-state run and the netlist smoke test passed on
+it (c91bf92 and e82e557). The full tier of the top-level testbench and the
+seven full-rate runs ran on the RTL of 0692477 (at 0692477 and harness
+429e12e), which differs only in that buffer, and neither drives MDIO. Later
 commits change the tests, flow scripts, run records and documents, and no
 RTL file. The CI tier runs at every landing. Unit figures are from the
 commits of their run records.
@@ -114,7 +114,7 @@ Met:
 | Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
-| Netlist smoke test | synthesized netlist in the top-level bench: every clock within 0.1 %, IDENT over RGMII, 65 echoes per link, 10 of 10 lines of each polarization bit for bit; planted LUT fault caught (no ARP reply), at 5dcff52 | `make netsim`, `runs/netsim.md` |
+| Netlist smoke test | synthesized netlist in the top-level bench: every clock within 0.1 %, IDENT over RGMII, 65 echoes per link, 10 of 10 lines of each polarization bit for bit; planted LUT fault caught (no ARP reply), at e82e557 (RTL of b2dbabf) | `make netsim`, `runs/netsim.md` |
 | Four-state run after reset | every domain released and all 23 output and bidirectional ports known in a 20 us window (SRAM address while CE# is asserted), planted unreset output and unknown address caught, behavioural netlist of the RTL in Icarus 13 at c91bf92 | `make fourstate`, `runs/netsim.md` section 4 |
 | Planted faults caught in CI | 5 of 5 active rows of the fault table (seed 20261223: three in the RTL, two in the place-and-route settings) fail their checks, in 100 s at f1557e1; rows 1 and 5 were missed at 7546ea0 and are caught by a bench check and a test added since | `make faults`, `tests/cases/faults/README.rst` |
 | Flash update path with golden fallback | SPI master on region 3, golden slot refused in the RTL (k-induction proof), updates cut at three stages by a control reset and by a host that stops leave a slot the boot rule rejects, whole update read back | `tests/test_flash.py`, `tests/test_top.py` full tier, `runs/flash_ooc.md` |
@@ -309,8 +309,8 @@ Open (each is in the known issues below):
     number, and the RTL by its running estimate, so the two can differ for
     a reset within one echo period of an overdue time; no test places a
     reset there.
-19. The netlist smoke test (`make netsim`) passes at 5dcff52 on the netlist of
-    the RTL of 0692477, but covers one burst of each polarization of the
+19. The netlist smoke test (`make netsim`) passes at e82e557 on the netlist of
+    the RTL of b2dbabf, but covers one burst of each polarization of the
     short case with no reset, loss or stall, and no SDF delays
     (`runs/netsim.md`). The netlist runs use the project's own DP16KD and
     MULT18X18D models, checked on small cases only, because the yosys ECP5

@@ -128,6 +128,24 @@ bit as the model's lines, so the synthesized design with its block RAMs,
 multipliers, carry chains and the rewrites of `flow/chain_ends.py` and
 `flow/tie_offs.py` answers ARP and the register protocol and focuses.
 
+### 2.2 Netlist with the MDIO buffer
+
+`make netsim` at e82e557 (netlist of the RTL of b2dbabf, which adds the
+BB on phy_mdio) passed both tests in 50.0 minutes beside a full tier of the
+top-level testbench, the full-rate runs and a place and route run. The
+smoke test printed the same lines as at 5dcff52, and the planted copy failed
+with "FAIL  no ARP reply" as before.
+
+```
+53449 ns  NETSIM  clock dp 90.004 MHz
+115400 ns  NOTE  IDENT reads 54570001
+counter ECHOES           A 65 B 65
+counter CRC_FAILS        A 0 B 0
+polarization 0: lines received 10, matched 10, relaxed 0, skipped 0, extra 0, partial 0, outstanding 0, after reset 0, packets 30
+polarization 1: lines received 10, matched 10, relaxed 0, skipped 0, extra 0, partial 0, outstanding 0, after reset 0, packets 30
+PASS tw_top_tb 316 checks
+```
+
 ## 3. Planted fault
 
 The copy for the planted fault has the INIT of the receive MAC's reset LUT
