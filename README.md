@@ -79,11 +79,9 @@ of the same content.
 Figures below come from the run records named with them. The RTL is that
 of commit b2dbabf, which is the RTL of 0692477 with a BB on phy_mdio. It
 was synthesized, packed, placed and routed on four seeds (`runs/pnr.md`,
-attempt 18), and the four-state run and the netlist smoke test passed on
-it (c91bf92 and e82e557). The full tier of the top-level testbench and the
-seven full-rate runs ran on the RTL of 0692477 (at 0692477 and harness
-429e12e), which differs only in that buffer, and neither drives MDIO. Later
-commits change the tests, flow scripts, run records and documents, and no
+attempt 18). The full tier of the top-level testbench, the seven full-rate
+runs, the netlist smoke test (all at e82e557) and the four-state run (at
+c91bf92) passed on it. Later commits change the tests, flow scripts, run records and documents, and no
 RTL file. The CI tier runs at every landing. Unit figures are from the
 commits of their run records.
 
@@ -99,7 +97,7 @@ Met:
 | Units bit-exact to the model alone | range compressor (with the abort of a cut echo), phase generator, focuser (with ordering assertions), control and estimator, mosaic, flash controller against its NOR model | `tests/test_range.py`, `test_phasegen.py`, `test_focuser.py`, `test_control.py`, `test_mosaic.py`, `test_flash.py` |
 | Units at a third above their clock alone | every unit; burst event unit 152.4 and 151.5 MHz, flash controller 156.4 and 159.5 MHz against 120 | `runs/*_ooc.md` |
 | Link receiver with skew, jitter, drift and a stopped clock | seven scenarios bit for bit, training threshold 10 taps | `tests/test_link.py`, `runs/link_ooc.md` |
-| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at 0692477, 29 of 29 passed in 167 minutes at four jobs: whole short and faults cases, flash update, link A reset cutting an echo at three points, resets of the link, chain, SRAM, Ethernet and control domains alone, SRAM resets with mosaic reads in flight, link A lost for good and for 40 echoes at 14 kHz, and the stand-in checks of the bench | `tests/test_top.py`, `make toptest` |
+| Top level against the model, bit for bit | CI tier: short and faults cases cut at the first cycle; full tier at e82e557 (RTL of b2dbabf), 29 of 29 passed in 83 minutes at four jobs: whole short and faults cases, flash update, link A reset cutting an echo at three points, resets of the link, chain, SRAM, Ethernet and control domains alone, SRAM resets with mosaic reads in flight, link A lost for good and for 40 echoes at 14 kHz, and the stand-in checks of the bench | `tests/test_top.py`, `make toptest` |
 | Whole design fits the device | 71,359 TRELLIS_COMB of 83,640 (85.3 %), 59,610 flip-flops (71.3 %), DP16KD 177 of 208, MULT18X18D 147 of 156, at b2dbabf | `runs/pnr.md` attempt 18 |
 | Pins packed with their port's direction | 160 pins, one I/O cell each, no inout port demoted; phy_mdio bidirectional with its output disabled; the check fails on c82065c with the three faults of phy_mdio | `make pack` in CI, `scripts/check_io_cells.py`, `tests/test_io_cells.py`, `runs/io_cells.md` |
 | Timing closure, setup and hold | at b2dbabf the committed seed 1 (dp_clock 90.23 MHz against 90, worst slack 0.028 ns) and seeds 3 and 4 meet every clock; seed 2 misses dp_clock (89.72 MHz, 4 endpoints); clock targets held against the required clocks before and after the run; seeds 1 to 4 in 55 minutes side by side; placement picture `runs/placement_b2dbabf.png`, regions in `doc/floorplan.rst` | `make pnr`, `runs/pnr.md` attempt 18, `tests/test_pnr.py`, `tests/test_clock_targets.py` |
@@ -108,10 +106,10 @@ Met:
 | Line coverage of the RTL | 4,510 of 4,570 coverable lines (98.7 %) against 90 %, from the Verilator unit benches and the CI tier of the top level at 686f521; continuous assignments carry no line point and are not counted | `make coverage`, `runs/coverage.md` |
 | Bitstream packs | `make flashimage` on seed 1 of b2dbabf: golden and primary images of 2,338,263 bytes each in a 6,532,571-byte flash file (ecppack, ecpmulti) | `make flashimage` |
 | I/O timing budgets | SRAM, RGMII and 600 Mb/s link budgets with every assumed figure marked, worst case over the four seeds of b2dbabf, no negative margin; SRAM address hold +0.72 ns with the 60-tap output delay | `doc/spec/budgets.rst`, `scripts/io_budget.py`, `runs/io_budget.md`, `runs/sram_pins.md` |
-| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | harness 429e12e (RTL of 0692477, corrected transmitter): all seven runs pass, N = 256, 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 11.63 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good and down for 200 ms with chain A's missing bursts flagged (45 in the outage) and both chains matching the model; no CRC failure on any link | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
-| Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later; passes at 0692477 | `tests/test_top.py` full tier, `tests/test_control.py` |
-| SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier at 0692477, SRAM A and B) | `tests/test_top.py`, `runs/sram_reset.md` |
-| Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477) | `tests/test_top.py` full tier, `runs/link_down.md` |
+| Full-rate runs at 14 kHz, four subswaths, densest accepted grids | harness e82e557 (RTL of b2dbabf, corrected transmitter): all seven runs pass, N = 256, 129, 65 and 64 and the 256/64 mix with no dropped echo and every line of both polarizations bit for bit, worst latency 11.63 ms against 50 ms, SRAM 96.1 to 101.0 M/s at the pins against 105 M/s; link A lost for good and down for 200 ms with chain A's missing bursts flagged (45 in the outage) and both chains matching the model; no CRC failure on any link | `make fullrate`, `runs/fullrate.md`, `runs/fullrate_history.md` |
+| Control-domain reset while the chains run | specified and modelled; lines of bursts closed before the reset match in full, a STATUS read in the first dp cycle after the reset is served once, 259 cycles later; passes at 0692477 and again at e82e557 | `tests/test_top.py` full tier, `tests/test_control.py` |
+| SRAM reset with mosaic reads in flight | 2 reads lost, missing bursts flagged, the chain rejoins, the other polarization 128/128 (full tier at 0692477, SRAM A and B; passes again at e82e557) | `tests/test_top.py`, `runs/sram_reset.md` |
+| Link A lost for good and for 40 echoes at 14 kHz | missing bursts flagged, chain A rejoins, both chains match the model (full tier at 0692477 and e82e557) | `tests/test_top.py` full tier, `runs/link_down.md` |
 | Hold of a first echo at a burst start | at most 332 dp clocks against 609, also with two and three skipped bursts at one start | `tests/test_control.py`, `doc/spec/budgets.rst` |
 | Line latency bound | 38.4 ms derived over the grid envelope against 50 ms | `doc/spec/budgets.rst`, `test_mosaic::test_readout_keeps_half_of_the_port` |
 | Netlist smoke test | synthesized netlist in the top-level bench: every clock within 0.1 %, IDENT over RGMII, 65 echoes per link, 10 of 10 lines of each polarization bit for bit; planted LUT fault caught (no ARP reply), at e82e557 (RTL of b2dbabf) | `make netsim`, `runs/netsim.md` |
@@ -262,8 +260,9 @@ Open (each is in the known issues below):
     after a zero delay, and under Verilator that write reached the design
     818 ps late, inside the capture window. The transmitter no longer
     waits between edges of one picosecond (1449b60). With that bench all
-    seven full-rate runs pass at harness 429e12e (RTL of 0692477), N = 256
-    and the 200 ms outage with no CRC failure on either link
+    seven full-rate runs pass at harness 429e12e (RTL of 0692477) and again
+    at harness e82e557 (RTL of b2dbabf), N = 256 and the 200 ms outage with
+    no CRC failure on either link
     (`runs/fullrate.md`, `runs/fullrate_history.md`).
 14. `bash .ci/run` on a clean clone of 1a1a8a6 (with the fault planting of
     known issue 29) with an empty HOME passed in 15.8 minutes (945 s)
@@ -349,7 +348,8 @@ Open (each is in the known issues below):
     already read and is not caught by the tests. The allocation rule had no
     review beyond the ring model and the tests named.
 24. The full-rate run with link A down for 200 ms simulates 248 ms and
-    took 88 minutes at harness 429e12e beside other jobs, where it passed.
+    took 88 minutes at harness 429e12e and again at e82e557 beside other
+    jobs, and passed both times.
     It is a make target outside CI.
 25. A burst start that must declare more than 16 skipped bursts of its
     subswath itself holds the second echo of the burst beyond the 609 dp

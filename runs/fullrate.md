@@ -2,7 +2,7 @@
 
 # Full-rate runs
 
-Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz) across four subswaths, the host configures the design over UDP, and every image line of both polarizations is compared bit for bit with the lines of model.chain. The harness waits until every expected line has left, or 60 ms after the last frame at most. The runs are built and started by `make fullrate` (tb/fullrate), and this record is rewritten by its report step. The harness was built from revision 429e12e (a -dirty suffix marks uncommitted changes).
+Each run drives the whole top level in Verilator from tb/top/tw_top_tb.sv with +full_rate. Both links send frames every 10,714 link clocks (14 kHz) across four subswaths, the host configures the design over UDP, and every image line of both polarizations is compared bit for bit with the lines of model.chain. The harness waits until every expected line has left, or 60 ms after the last frame at most. The runs are built and started by `make fullrate` (tb/fullrate), and this record is rewritten by its report step. The harness was built from revision e82e557-dirty (a -dirty suffix marks uncommitted changes).
 
 The outcome of each run is given below, with the lines matched, the worst line latency against the limit of 50 ms and the SRAM accesses at the pins of chains A and B.
 
