@@ -264,8 +264,10 @@ Open (each is in the known issues below):
     at harness e82e557 (RTL of b2dbabf), N = 256 and the 200 ms outage with
     no CRC failure on either link
     (`runs/fullrate.md`, `runs/fullrate_history.md`).
-14. `bash .ci/run` on a clean clone of 1a1a8a6 (with the fault planting of
-    known issue 29) with an empty HOME passed in 15.8 minutes (945 s)
+14. `bash .ci/run` on a clean clone of 2663d21 (with the I/O cell check in
+    the pack stage) with an empty HOME passed in 13.3 minutes (800 s) on an
+    otherwise idle machine. On a clean clone of 1a1a8a6 (with the fault
+    planting of known issue 29) it passed in 15.8 minutes (945 s)
     beside a full-rate run, and at 9a4e4f0 in 16.9 minutes (1,014 s)
     beside a netlist build and a four-state run; there the top-level
     pytest took 983 s, the other files 393 s and the planting 110 s. On a clean clone of 8f00ec3 it passed in
